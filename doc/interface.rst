@@ -1,0 +1,642 @@
+.. ----------------------------------------------------------------------
+.. interface.rst: ports, registers and transfer rules of both levels
+.. ----------------------------------------------------------------------
+
+==================================
+Dhulikhel-VSA interface definition
+==================================
+
+1 Overview
+==========
+
+The volume scan assembler (``vsa_top``) takes sectorial frames from a
+beamformer on the frame link, tags each frame with the weld encoder
+position, and folds it into a 64 x 128 voxel slice of the part volume.
+Finished slices leave on the volume output to a DMA engine. A host
+configures the assembler through a 32-bit AHB-Lite slave. Four copies
+of one hardened partition (``vsa_part``) each own 16 columns of the
+slice. This document gives everything that can be seen at the ports of
+both levels and in the registers. The testbench and the reference model
+are written from it.
+
+All numbers are decimal unless written as ``0x...``. Bit 0 is the least
+significant bit. A cycle is one period of ``clk`` unless stated.
+
+2 Data formats
+==============
+
+2.1 Frame
+---------
+
+A frame is 32 focal laws by 128 samples of 8-bit unsigned amplitude,
+sent as 512 words of 64 bits. Word ``k`` (0 to 511) holds law ``k/16``
+and samples ``8*(k mod 16)`` to ``8*(k mod 16)+7``. Sample
+``8*(k mod 16)+b`` is in bits ``[8b+7:8b]``.
+
+2.2 Geometry node
+-----------------
+
+The geometry table of each partition holds a grid of nodes over its 16
+columns and 128 rows. Each node holds the values below. Both fractional
+values are unsigned with 4 fractional bits, so they are stored as
+integers in units of 1/16.
+
+.. list-table:: Geometry node fields
+   :header-rows: 1
+
+   * - Field
+     - Width
+     - Range
+     - Meaning
+   * - law
+     - 9
+     - 0 to 511 (0.0 to 31.9375)
+     - fractional focal law
+   * - sample
+     - 11
+     - 0 to 2047 (0.0 to 127.9375)
+     - fractional sample index
+   * - covered
+     - 1
+     - 0 or 1
+     - the node lies inside the inspected region
+
+The node grid is set by the parameter ``GEOM_NODES`` of ``vsa_geom``.
+
+.. list-table:: Node grid per GEOM_NODES
+   :header-rows: 1
+
+   * - GEOM_NODES
+     - NODE_COLS x NODE_ROWS
+     - COL_STEP
+     - ROW_STEP
+   * - 51
+     - 3 x 17
+     - 8
+     - 8
+   * - 34
+     - 2 x 17
+     - 16
+     - 8
+   * - 27
+     - 3 x 9
+     - 8
+     - 16
+
+Node ``n`` has node column ``i = n / NODE_ROWS`` and node row
+``j = n mod NODE_ROWS``. It sits at local column ``i*COL_STEP`` and row
+``j*ROW_STEP``.
+
+2.3 Voxel computation
+---------------------
+
+For the voxel at local column ``c`` (0 to 15) and row ``r`` (0 to 127)
+of a partition, with ``i = c / COL_STEP``, ``u = c mod COL_STEP``,
+``j = r / ROW_STEP`` and ``v = r mod ROW_STEP``, the four corner nodes
+are ``N00 = (i, j)``, ``N10 = (i+1, j)``, ``N01 = (i, j+1)`` and
+``N11 = (i+1, j+1)``. With ``CS = COL_STEP``, ``RS = ROW_STEP`` and
+``K = log2(CS*RS)``, each of law and sample is interpolated as::
+
+    S = N00*(CS-u)*(RS-v) + N10*u*(RS-v) + N01*(CS-u)*v + N11*u*v
+    q = (S + 2**(K-1)) >> K
+
+This gives ``law_q`` (9 bits) and ``sample_q`` (11 bits) in units of
+1/16. Then::
+
+    L  = law_q >> 4,  f = law_q & 15
+    if L == 31: L1 = 31 else L1 = L + 1
+    s  = min((sample_q + 8) >> 4, 127)
+    a  = (A[L][s]*(16-f) + A[L1][s]*f + 8) >> 4
+
+``A[l][s]`` is the amplitude of law ``l``, sample ``s`` of the current
+frame. Where ``L`` is 31, ``a`` equals ``A[31][s]``. The voxel is
+covered only where all four corner nodes are covered. The single value
+``s`` is both the frame address and the time of flight.
+
+2.4 Voxel and peak-hold
+-----------------------
+
+A voxel is 16 bits: amplitude in ``[15:8]``, time of flight in ``[7:1]``
+and an even parity bit in ``[0]``, so that the exclusive OR of all 16
+bits is 0. A zero voxel has good parity.
+
+Each frame updates every voxel of the slice once, as below. ``old`` is
+the voxel read back from the bank, and ``new`` is ``{a, s, parity}``.
+
+.. list-table:: Voxel update
+   :header-rows: 1
+
+   * - Case
+     - Written value
+     - Parity error counted
+   * - first frame of a slice, covered
+     - ``new``
+     - no (the bank is not read)
+   * - first frame of a slice, uncovered
+     - 0
+     - no
+   * - later frame, ``old`` has bad parity, covered
+     - ``new``
+     - yes
+   * - later frame, ``old`` has bad parity, uncovered
+     - 0
+     - yes
+   * - later frame, covered, ``a > old.amplitude``
+     - ``new``
+     - no
+   * - later frame, covered, ``a <= old.amplitude``
+     - ``old``
+     - no
+   * - later frame, uncovered
+     - ``old``
+     - no
+
+A voxel of equal amplitude keeps the earlier time of flight. One upset
+is counted once, because the rewritten voxel always has good parity.
+
+2.5 Volume output word order
+----------------------------
+
+A slice leaves as one header word followed by 2,048 voxel words. The
+voxel words are partition 0's words 0 to 511, then partition 1's,
+partition 2's and partition 3's. Word ``w`` of partition ``p`` holds
+column ``16p + w/32`` and rows ``4*(w mod 32)`` to ``4*(w mod 32)+3``.
+Row ``4*(w mod 32)+m`` is in bits ``[16m+15:16m]``.
+
+.. list-table:: Slice header word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 15:0
+     - bin of the slice, two's complement
+   * - 31:16
+     - slice sequence number, 0 for the first slice after ``rst_n``,
+       then incremented by 1 for each slice, modulo 65,536
+   * - 47:32
+     - number of frames folded into the slice
+   * - 48
+     - a parity error was counted during a sweep of this slice
+   * - 49
+     - LINK_ERRORS was incremented since the previous header was sent
+   * - 50
+     - ENC_ERRORS was incremented since the previous header was sent
+   * - 63:51
+     - 0
+
+3 Top-level ports
+=================
+
+The top-level ports are listed below by interface. Every input except
+the clocks, resets, ``enc_a``, ``enc_b`` and the scan controls is
+sampled on the rising edge of its clock.
+
+.. list-table:: vsa_top ports
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - clk
+     - in
+     - 1
+     - 
+     - core and AHB clock, 117.6 MHz (8.5 ns)
+   * - rst_n
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - fl_clk
+     - in
+     - 1
+     - 
+     - frame link clock, 80 MHz (12.5 ns), asynchronous to clk
+   * - fl_rst_n
+     - in
+     - 1
+     - async
+     - frame link reset, active low
+   * - fl_valid
+     - in
+     - 1
+     - fl_clk
+     - link word valid
+   * - fl_ready
+     - out
+     - 1
+     - fl_clk
+     - the intake accepts a word
+   * - fl_data
+     - in
+     - 64
+     - fl_clk
+     - link word
+   * - fl_last
+     - in
+     - 1
+     - fl_clk
+     - last word of a frame
+   * - haddr, htrans, hwrite, hsize, hburst, hprot, hmastlock, hsel,
+       hready, hwdata
+     - in
+     - 32, 2, 1, 3, 3, 4, 1, 1, 1, 32
+     - clk
+     - AHB-Lite slave inputs
+   * - hrdata, hreadyout, hresp
+     - out
+     - 32, 1, 1
+     - clk
+     - AHB-Lite slave outputs
+   * - vo_valid
+     - out
+     - 1
+     - clk
+     - volume word valid
+   * - vo_ready
+     - in
+     - 1
+     - clk
+     - the DMA accepts a word
+   * - vo_data
+     - out
+     - 64
+     - clk
+     - volume word
+   * - vo_last
+     - out
+     - 1
+     - clk
+     - last voxel word of a slice
+   * - enc_a, enc_b
+     - in
+     - 1, 1
+     - async
+     - quadrature encoder
+   * - scan_en
+     - in
+     - 1
+     - 
+     - scan shift enable
+   * - test_mode
+     - in
+     - 1
+     - 
+     - test mode: clock gates enabled, synchronized resets held off
+   * - scan_in
+     - in
+     - 12
+     - 
+     - scan chain inputs
+   * - scan_out
+     - out
+     - 12
+     - 
+     - scan chain outputs
+
+Scan chains 0 to 7 are the partition chains (chain ``c`` of ``u_partP``
+is top chain ``2P+c``), chains 8 to 10 hold the top's ``clk`` registers
+and chain 11 its ``fl_clk`` registers. In functional mode ``scan_en``
+and ``test_mode`` are 0.
+
+3.1 Frame link
+--------------
+
+A word is transferred on a rising edge of ``fl_clk`` where ``fl_valid``
+and ``fl_ready`` are both 1. ``fl_ready`` may change at any time, and the
+beamformer may hold ``fl_valid`` low between any two words. A frame
+whose ``fl_last`` is on its 512th word is accepted. A frame whose
+``fl_last`` comes earlier is dropped, and the next word starts a new
+frame. A frame without ``fl_last`` on its 512th word is dropped, and
+words are discarded up to and including the next ``fl_last``. Each
+dropped frame increments LINK_ERRORS.
+
+The frame's encoder tag is the position (and its bin) at the ``fl_clk``
+edge that transfers its first word. The tag is taken in the ``clk``
+domain within 4 ``clk`` cycles of that edge, so an encoder step within
+that window may or may not be included.
+
+A frame whose first word is read from the intake FIFO while
+CTRL.ENABLE is 0 is discarded whole. It is not counted as an error.
+
+3.2 AHB-Lite slave
+------------------
+
+The slave follows AHB-Lite with these choices:
+
+- Only 32-bit accesses (``hsize`` = 2) to word-aligned addresses are
+  supported. Any other size, and any address not in the register map,
+  gets an ERROR response.
+- ``hburst``, ``hprot`` and ``hmastlock`` are ignored. Bursts are
+  handled as single transfers.
+- Registers of the top answer with no wait state. Partition registers
+  answer after a number of wait states that depends on the placement
+  (at most 16).
+- An ERROR is the usual two-cycle response: ``hresp`` = 1 with
+  ``hreadyout`` = 0, then ``hresp`` = 1 with ``hreadyout`` = 1.
+- ``hreadyout`` is 1 while no access is pending, in reset too. An
+  address phase that completes while the logic behind the slave is
+  still in reset is captured and its data phase is held with
+  ``hreadyout`` = 0 until the reset has ended. It is then carried out.
+
+3.3 Volume output
+-----------------
+
+A word is transferred on a rising edge of ``clk`` where ``vo_valid``
+and ``vo_ready`` are both 1. Once ``vo_valid`` is 1 it stays 1, with
+``vo_data`` and ``vo_last`` unchanged, until the word is transferred.
+``vo_ready`` may be held low for any time. ``vo_valid`` is 0 while
+``rst_n`` is asserted and until the internal reset has ended.
+
+3.4 Encoder
+-----------
+
+``enc_a`` and ``enc_b`` are asynchronous. Each is synchronized by two
+flip-flops. The decoder counts every edge (4x decode). The sequence of
+``(enc_a, enc_b)`` values 00, 10, 11, 01, 00 counts up, and the reverse
+counts down. A change of both inputs between two samples is an illegal
+step: the position is unchanged and ENC_ERRORS is incremented. The
+inputs must be stable for at least 4 ``clk`` cycles between changes.
+
+The position is a signed 32-bit count. The bin tracker holds a bin
+``b`` and its lower boundary ``lo = b*W``, where W is BIN_WIDTH and H is
+HYST. In each cycle it makes at most one step::
+
+    if position >= lo + W + H:  b = b + 1, lo = lo + W
+    elif position < lo - H:     b = b - 1, lo = lo - W
+
+The bin is a signed 16-bit value. CTRL.ZERO sets position, ``b`` and
+``lo`` to 0.
+
+4 Registers
+===========
+
+The register map is below. Offsets are taken from ``haddr[15:0]``.
+Writes to read-only registers get an ERROR response.
+
+.. list-table:: AHB register map
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x0000
+     - CTRL
+     - RW
+     - 0
+     - [0] ENABLE: accept frames. [1] CLOSE: write 1 to close the
+       current slice at the next frame boundary, reads 0. [2] ZERO:
+       write 1 to set the position and the bin to 0, reads 0.
+   * - 0x0004
+     - STATUS
+     - RO
+     - 1
+     - [0] PAUSED. [1] SLICE_OPEN: the current slice holds at least one
+       frame. [4:2] RING_COUNT: full ring slots. [5] DRAINING: a slice
+       is waiting for or in its drain.
+   * - 0x0008
+     - BIN_WIDTH
+     - RW
+     - 1024
+     - [15:0] encoder counts per bin, at least 1
+   * - 0x000C
+     - HYST
+     - RW
+     - 0
+     - [15:0] hysteresis H in counts, less than BIN_WIDTH
+   * - 0x0010
+     - POSITION
+     - RO
+     - 0
+     - [31:0] encoder position, two's complement
+   * - 0x0014
+     - BIN
+     - RO
+     - 0
+     - [15:0] current bin, sign-extended to 32 bits
+   * - 0x0018
+     - ENC_ERRORS
+     - RW
+     - 0
+     - [15:0] illegal encoder steps, saturating; a write clears it
+   * - 0x001C
+     - LINK_ERRORS
+     - RW
+     - 0
+     - [15:0] dropped link frames, saturating; a write clears it
+   * - 0x1000 + 0x400*p + 8*n
+     - NODE_LAW
+     - RW
+     - 0
+     - node ``n`` of partition ``p``: [8:0] law, [15] covered
+   * - 0x1004 + 0x400*p + 8*n
+     - NODE_SAMPLE
+     - RW
+     - 0
+     - node ``n`` of partition ``p``: [10:0] sample
+   * - 0x1200 + 0x400*p
+     - PERR_COUNT
+     - RW
+     - 0
+     - [15:0] parity errors of partition ``p``, saturating; a write
+       clears it
+   * - 0x1204 + 0x400*p
+     - PERR_ADDR
+     - RO
+     - 0
+     - [12:0] voxel of the last parity error, ``2048*p + 128*c + r``
+       with ``c`` and ``r`` local; [31] set once an error is latched
+
+Unused bits read 0. Nodes ``n >= GEOM_NODES`` are not mapped.
+
+4.1 Geometry writes
+-------------------
+
+A write to NODE_LAW or NODE_SAMPLE is carried out only while
+STATUS.PAUSED is 1. At any other time it gets an ERROR response and
+changes nothing. Reads of the table are allowed at any time.
+
+STATUS.PAUSED is 1 when CTRL.ENABLE is 0 and the broadcast has
+acknowledged that it will start no further frame, and every frame that
+it started has been swept and written back in all four partitions. The
+ring may still hold frames that were received before ENABLE fell; they
+are broadcast after ENABLE is set again.
+
+4.2 Frames, slices and bins
+---------------------------
+
+Frames are processed in the order of arrival. The broadcast starts a
+frame only when ENABLE is 1 and a ring slot is full. At each frame
+boundary (before a frame's broadcast starts, or at once while no frame
+is being broadcast) the current slice is closed when it holds at least
+one frame and either CLOSE is pending or the next frame's bin differs
+from the slice's bin. The next frame then opens a new slice. A CLOSE
+written while no slice is open is dropped. The order of a CLOSE and a
+frame that completes its arrival in the same few cycles is free.
+
+A closed slice is sent on the volume output as soon as the output is
+free, in the order of closing. A new slice may use a bank only after
+that bank's previous slice has been read out completely. Each partition
+holds its first voxel of the new slice until then. The broadcast of the
+frame into the frame stores goes ahead meanwhile.
+
+5 Resets
+========
+
+``rst_n`` and ``fl_rst_n`` are asserted asynchronously and released
+through a two-stage synchronizer in their own domain. The minimum
+asserted length of each is 200 ns (16 ``fl_clk`` periods, 24 ``clk``
+periods), with both clocks running. This covers the release
+synchronizer, the transfer of the reset into the other domain, the
+synchronous clearing of the intake FIFO and the reload of its pointer
+synchronizers.
+
+.. list-table:: Effect of each reset
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - ``rst_n``
+     - Every ``clk`` register of the top and the partitions returns to
+       its reset value, including the register map, the ring, the slice
+       state and the volume output. The ``fl_clk`` side of the intake
+       sees the reset through a synchronizer, drives ``fl_ready`` low,
+       clears its FIFO write pointer synchronously, and discards link
+       words up to and including the next ``fl_last``.
+   * - ``fl_rst_n``
+     - Every ``fl_clk`` register returns to its reset value and
+       ``fl_ready`` is 0. The ``clk`` side of the intake sees the reset
+       through a synchronizer, clears its FIFO read pointer
+       synchronously and frees a partly written ring slot. The ring's
+       full slots, the broadcast, the partitions, the register map and
+       the volume output are unaffected. Words are discarded up to and
+       including the next ``fl_last``.
+
+``fl_ready`` stays 0 until both sides are out of reset and the pointer
+synchronizers have reloaded. After power-up and after either reset the
+beamformer must send a word with ``fl_last`` = 1 (or a whole frame that
+is then discarded) before the first frame that is to be kept.
+
+6 Partition ports
+=================
+
+``vsa_part`` has the ports below. Every input except ``clk``, ``rst_n``
+and the scan controls goes straight into a register, and every output
+comes straight from one. ``rst_n`` comes from a single register of the
+top, which releases it synchronously to ``clk``.
+
+.. list-table:: vsa_part ports
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - clk, rst_n
+     - in
+     - 1, 1
+     - clock and reset
+   * - bc_valid, bc_addr, bc_data
+     - in
+     - 1, 9, 64
+     - frame word ``bc_addr`` to be written into the frame store
+   * - ctl_frame
+     - in
+     - 1
+     - pulse: the frame in the frame store is complete, start its sweep
+   * - ctl_first
+     - in
+     - 1
+     - with ``ctl_frame``: this frame opens a new slice
+   * - ctl_close
+     - in
+     - 1
+     - pulse: close the accumulating slice
+   * - st_ready
+     - out
+     - 1
+     - pulse: the last frame-store read of the sweep has been issued
+   * - st_busy
+     - out
+     - 1
+     - level: a frame or a closing is not finished
+   * - st_closed
+     - out
+     - 1
+     - pulse: the last write of a closed slice has been made
+   * - st_perr
+     - out
+     - 1
+     - pulse: a parity error was counted
+   * - dr_req
+     - in
+     - 1
+     - pulse: read out the oldest closed bank
+   * - dr_credit
+     - in
+     - 1
+     - pulse: the top can take one more drain word
+   * - dr_valid, dr_last, dr_data
+     - out
+     - 1, 1, 64
+     - drain word, ``dr_last`` on word 511
+   * - cfg_valid, cfg_write, cfg_addr, cfg_wdata
+     - in
+     - 1, 1, 8, 16
+     - register request
+   * - cfg_rvalid, cfg_rdata
+     - out
+     - 1, 16
+     - response to every request, read data or 0 for a write
+   * - scan_en, test_mode
+     - in
+     - 1, 1
+     - scan controls
+   * - scan_in, scan_out
+     - in, out
+     - 2, 2
+     - scan chains
+
+6.1 Broadcast and sweep
+-----------------------
+
+A cycle with ``bc_valid`` = 1 writes ``bc_data`` into the frame store at
+frame word ``bc_addr``. The top sends the 512 words of a frame in
+consecutive cycles. It sends the first word only after ``st_ready`` for
+the previous frame, so the write reaches the SRAM after the last read.
+``ctl_frame`` follows the last word by at least one cycle.
+
+On ``ctl_frame`` the partition sweeps its 2,048 voxels, column-major
+with the row fastest, one voxel per cycle. With ``ctl_first`` = 1 it
+first waits until the other bank is free, then accumulates into it.
+``st_ready`` is pulsed once per ``ctl_frame``.
+
+6.2 Closing and drain
+---------------------
+
+``ctl_close`` closes the accumulating slice when it holds at least one
+frame, and is ignored otherwise. The top sends it only between the
+``ctl_frame`` of one frame and the first ``bc_valid`` of the next. The
+next ``ctl_frame`` after a ``ctl_close`` that closed a slice has
+``ctl_first`` = 1, as does the first after ``rst_n``. ``st_closed`` is
+pulsed once the last voxel write of the closed slice has been made.
+
+``dr_req`` starts the read-out of the oldest closed bank. The partition
+sends words 0 to 511 of the bank in order, one for each ``dr_credit``
+pulse received since ``dr_req`` (credits may arrive before or with
+``dr_req``). The bank is free again after word 511 has been read.
+
+6.3 Register bus
+----------------
+
+``cfg_valid`` carries one request, and the top sends a new one only
+after ``cfg_rvalid`` for the previous. ``cfg_addr`` 0 to
+``2*GEOM_NODES-1`` selects the node words (``2n`` law and covered,
+``2n+1`` sample, as in NODE_LAW and NODE_SAMPLE), 0x80 the parity error
+count and 0x81 the last error address. The partition stores and returns
+the local voxel index ``128*c + r`` in bits [10:0] of 0x81, with bit 15
+set once an error is latched.

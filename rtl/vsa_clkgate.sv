@@ -1,0 +1,19 @@
+// ----------------------------------------------------------------------
+// vsa_clkgate.sv: integrated clock gate with test enable
+// ----------------------------------------------------------------------
+
+module vsa_clkgate (
+  input  logic clk,
+  input  logic en,
+  input  logic test_en,
+  output logic gclk
+);
+
+  sg13g2_slgcp_1 u_cell (
+    .CLK  (clk),
+    .GATE (en),
+    .SCE  (test_en),
+    .GCLK (gclk)
+  );
+
+endmodule
