@@ -340,6 +340,15 @@ The slave follows AHB-Lite with these choices:
   address phase that completes while the logic behind the slave is
   still in reset is captured and its data phase is held with
   ``hreadyout`` = 0 until the reset has ended. It is then carried out.
+- The address-phase registers have no reset. After power-up the master
+  must keep the bus idle with ``hready`` = 1 for at least one ``clk``
+  cycle before ``rst_n`` is released.
+- An access whose address phase completed before ``rst_n`` was
+  asserted is abandoned, because the master is reset with the slave.
+  ``hreadyout`` returns to 1 and nothing is carried out, also where an
+  ERROR response had begun. Only an address phase that completes while
+  the internal reset is still asserted after ``rst_n`` has risen is held
+  and carried out.
 
 3.3 Volume output
 -----------------
@@ -489,8 +498,8 @@ frame into the frame stores goes ahead meanwhile.
 
 ``rst_n`` and ``fl_rst_n`` are asserted asynchronously and released
 through a two-stage synchronizer in their own domain. The minimum
-asserted length of each is 200 ns (16 ``fl_clk`` periods, 24 ``clk``
-periods), with both clocks running. This covers the release
+asserted length of each is 200 ns (16 ``fl_clk`` periods, more than 23
+``clk`` periods), with both clocks running. This covers the release
 synchronizer, the transfer of the reset into the other domain, the
 synchronous clearing of the intake FIFO and the reload of its pointer
 synchronizers.
@@ -504,9 +513,11 @@ synchronizers.
      - Every ``clk`` register of the top and the partitions returns to
        its reset value, including the register map, the ring, the slice
        state and the volume output. The ``fl_clk`` side of the intake
-       sees the reset through a synchronizer, drives ``fl_ready`` low,
-       clears its FIFO write pointer synchronously, and discards link
-       words up to and including the next ``fl_last``.
+       sees the reset through a synchronizer, drives ``fl_ready`` low
+       within 3 ``fl_clk`` edges, clears its FIFO write pointer
+       synchronously, and discards link words up to and including the
+       next ``fl_last``. Words transferred in those 3 edges are taken
+       by the link receiver, which is not in reset, and discarded.
    * - ``fl_rst_n``
      - Every ``fl_clk`` register returns to its reset value and
        ``fl_ready`` is 0. The ``clk`` side of the intake sees the reset

@@ -1,0 +1,201 @@
+.. ----------------------------------------------------------------------
+.. design_review.rst: review findings and their covering tests
+.. ----------------------------------------------------------------------
+
+==============================
+Dhulikhel-VSA design review
+==============================
+
+1 Findings
+==========
+
+The plan was reviewed by reading, against the requirements alone, before
+any design work. The reviewers looked for faults in ordinary operation,
+at limits, errors and mode changes, and in the budgets, and kept only
+those they could show with a concrete failing case. Each finding was
+then fixed in the plan, and the specification carries the fix. Rows
+DR-1 to DR-12 are those findings. Rows DR-13 to DR-18 are further cases
+that the specification settles, each with the failing case that the rule
+prevents.
+
+Testbench runs are named by their plusargs. None of the covering runs
+has been run yet, so each is marked to be run until its result is
+recorded in the run records.
+
+.. list-table:: Review findings
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A scan crosses bins 0 to 499 and stops. Only a bin change closes a
+       slice, so bin 499 never leaves its bank, and the next scan folds
+       its frames into it.
+     - high
+     - CTRL.CLOSE closes the slice at the next frame boundary, CTRL.ENABLE
+       gates frame acceptance, and the header carries a sequence number.
+     - ``+test=close_scan``, to be run
+   * - DR-2
+     - A write to node 20 of partition 2 is decoded by all four identical
+       partitions, so columns 0 to 31 and 48 to 63 take partition 2's
+       geometry.
+     - medium
+     - The top decodes the partition field and drives only that
+       instance's cfg\_ station. It adds the instance number to error
+       addresses.
+     - ``+test=geometry``, to be run
+   * - DR-3
+     - The next broadcast may start one cycle after the last frame-store
+       read, while the last bank write lands about six cycles later. A
+       swap on ctl\_ writes word 511 of the old slice into the new bank,
+       and a drain started on the same event collides with that write.
+     - medium
+     - The bank select travels with each voxel, the swap takes effect with
+       the new slice's first voxel, and the drain waits for st_closed.
+     - ``+test=slices``, to be run
+   * - DR-4
+     - With write pointer 13 and read pointer 10 in an 8-word FIFO, rst_n
+       alone clears only the read side, which then pops 13 stale words
+       into the ring. fl_rst_n alone pops 6.
+     - high
+     - Either reset clears both FIFO sides and both pointer
+       synchronizers, each side is released through its own
+       synchronizer, fl_ready stays 0 until both are out of reset, and
+       the intake discards words up to the next fl_last.
+     - ``+test=resets`` and ``+test=reset_sweep``, to be run
+   * - DR-5
+     - A voxel at sample 127.6 rounds to 128, which stores a time of
+       flight of 0 and reads sample 0 of the law, often the interface
+       echo.
+     - high
+     - Round, then saturate at 127, and use that one value for both the
+       address and the time of flight.
+     - ``+test=edge_nodes``, to be run
+   * - DR-6
+     - A probe resting on a bin boundary with one count of vibration
+       changes bin every frame. Every frame becomes a slice, the drain
+       needs vo_ready 80% of the time, and a bin's peaks are overwritten
+       by one-frame slices.
+     - medium
+     - A programmable hysteresis of HYST counts past each boundary, and a
+       sequence number so that a re-entered bin is a separate slice.
+     - ``+test=encoder``, to be run
+   * - DR-7
+     - A host rewrites the geometry table while frames run. One frame
+       then mixes old and new geometry, and one node's new law with its
+       old sample.
+     - medium
+     - Geometry writes are accepted only while STATUS.PAUSED is 1. Any
+       other write gets an ERROR and changes nothing.
+     - ``+test=geom_write``, to be run
+   * - DR-8
+     - An upset in an uncovered voxel holding zero is written back with
+       its bad parity, so every later frame counts it again and the drain
+       sends an amplitude of 128.
+     - medium
+     - On any mismatch the voxel is written back restarted (covered) or
+       as zero (uncovered), with good parity.
+     - ``+test=parity``, to be run
+   * - DR-9
+     - The SRAMs block Metal1 to Metal4 and Metal5 runs east-west, so
+       about 230 nets from the ports and 190 between the bands must pass
+       in two 48 um corridors, about 97% of the derated Metal2 and Metal4
+       tracks.
+     - medium
+     - A 960 um partition with corridors of about 88 um, a net budget per
+       corridor in the specification, and a 16-bit cfg\_ bus.
+     - Partition global route with no overflow, congestion map in the run
+       record, to be run
+   * - DR-10
+     - A 40 um halo on bank A leaves 20 um of a 60 um port strip, five
+       rows, which the port scan flops and their buffers fill to 97%.
+     - medium
+     - A port strip of about 100 um and a halo under 10 um on every
+       pinless SRAM edge.
+     - Floorplan check in CI (strip utilization and legality), to be run
+   * - DR-11
+     - At the fast corner, S2 beside the bc\_ pins gives about 0.20 ns of
+       data path, where 300 ps of tree skew, OCV and 50 ps of uncertainty
+       need about 0.30 ns. Every bc\_, ctl\_ and cfg\_ input misses hold by
+       about 0.1 ns, and the dr\_ and st\_ outputs likewise.
+     - medium
+     - Every port budget carries a minimum of -0.35 ns against the mean
+       clock arrival, so the side that owns the register pads it.
+     - Flat timing across both levels at the fast corner, every partition
+       port in all four placements, to be run
+   * - DR-12
+     - At x = 20 every Metal2 and Metal4 pin lands 0.32 um off track, and
+       at x = 940 it lands 0.16 um off, so one LEF meets the tracks
+       differently in two placements.
+     - medium
+     - All partition sizes and origins on 0.48 um in x and 0.42 um in y,
+       and the partition height a whole number of rows.
+     - Floorplan check in CI on all four origins, to be run
+   * - DR-13
+     - rst_n alone clears the read pointer at once while the fl_clk side
+       is still sampling it. A jump of several Gray bits can be captured
+       half done, and the write side takes a false full or empty state
+       into a FIFO that the read side assumes is clear.
+     - high
+     - Each reset's assertion is synchronized into the other domain,
+       which stops and clears its FIFO side synchronously. No domain
+       samples state that the other clears asynchronously, and the whole
+       sequence fits in the 200 ns minimum.
+     - ``+test=resets`` and ``+test=reset_sweep``, to be run
+   * - DR-14
+     - The host writes CLOSE after the last frame of a scan, and no frame
+       follows. The close waits for a frame boundary that never comes, so
+       the last slice is never drained.
+     - high
+     - An idle assembler counts as a frame boundary. The top sends
+       ctl_close, which closes the slice and starts the last-write report
+       without a frame. A close of a slice with no frames is ignored.
+     - ``+test=close_scan``, to be run
+   * - DR-15
+     - Three one-frame slices follow each other while vo_ready is held
+       low. The third slice's first voxel lands in a bank whose drain has
+       not finished, so the DMA receives words of two slices mixed.
+     - medium
+     - Each partition holds the first voxel of a new slice until its
+       target bank has been read out completely. The broadcast into the
+       frame store goes ahead meanwhile.
+     - ``+test=slices`` and ``+test=stalls``, to be run
+   * - DR-16
+     - The AHB master is not reset with rst_n and issues a write in the
+       cycle that rst_n falls. A slave in reset would end the access with
+       OKAY and drop the write, or a captured address cleared by reset
+       would carry the write to CTRL.
+     - medium
+     - The address phase is captured in registers without reset.
+       hreadyout is held at 0 for a captured access until the internal
+       reset has ended, and the access is then carried out. hreadyout is
+       1 when no access is pending.
+     - ``+test=ahb_reset``, to be run
+   * - DR-17
+     - Word 0 of frame k+1 is accepted while the last words of frame k
+       are still in the FIFO. A single tag register taken on word 0 then
+       gives frame k the position of frame k+1, and a tag taken at the
+       ring write lags by the FIFO's backlog.
+     - medium
+     - The tag is the position when the link accepts word 0, sent to clk
+       through a synchronizer and held until the frame is written to its
+       slot, with one tag for each frame in flight.
+     - ``+test=encoder``, to be run
+   * - DR-18
+     - STATUS.PAUSED is taken from ENABLE alone and reads 1 while the last
+       started frame is still being swept. The host writes a node, which
+       is accepted and mixes geometry within that frame.
+     - medium
+     - PAUSED is the broadcast's acknowledgement that it will start no
+       more frames and that every started frame has finished in all
+       partitions. It drives both the status bit and the acceptance of
+       geometry writes.
+     - ``+test=geom_write``, to be run
+
+A smaller point was corrected in the plan without a row. The A_ADDR hold
+time at the slow corner is about 0.9 to 1.0 ns at a typical clock slew,
+not 0.85 ns.

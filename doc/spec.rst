@@ -1,0 +1,681 @@
+.. ----------------------------------------------------------------------
+.. spec.rst: specification with floorplan and clocking
+.. ----------------------------------------------------------------------
+
+================================
+Dhulikhel-VSA specification
+================================
+
+1 Design
+========
+
+Dhulikhel-VSA is the volume scan assembler of a phased-array
+weld-inspection ASIC, built in IHP SG13G2 and clocked at 117.6 MHz. It
+takes beamformed sectorial frames from the beamformer on an 80 MHz link,
+tags each frame with the position of the weld encoder, and folds the
+frame into a 64 x 128 voxel slice of the part. One slice is kept for each
+bin of the scan axis. Finished slices go to a DMA engine on the volume
+output, and a host sets up the assembler through a 32-bit AHB-Lite slave.
+
+The design has two levels. The top (``vsa_top``) holds the intake, the
+encoder decoder, the frame ring, the broadcast, the drain and the AHB
+slave. It places four copies of one hardened partition (``vsa_part``),
+each of which owns 16 columns of the slice. What is seen at the ports
+and in the registers of both levels is defined in the Dhulikhel-VSA
+interface definition.
+
+1.1 Units
+---------
+
+The top contains the units below.
+
+================  ===============  =========================================
+Unit              Module           Function
+================  ===============  =========================================
+Frame intake      ``vsa_intake``   fl_clk receiver, asynchronous FIFO, frame
+                                   length check, ring write, encoder tag
+Encoder decoder   ``vsa_encoder``  input synchronizers, 4x decode, position,
+                                   bin tracking with hysteresis
+Frame ring        ``vsa_ring``     four slots of one frame, slot state, tags
+Frame broadcast   ``vsa_bcast``    slot read, pipeline stations, frame and
+                                   slice control, pause
+Slice drain       ``vsa_drain``    drain receivers, partition order, header,
+                                   vo\_ handshake
+AHB-Lite slave    ``vsa_ahb``      register file, commands, register bus,
+                                   one cfg\_ station per partition
+================  ===============  =========================================
+
+Each partition contains the units below.
+
+==================  ===============  =======================================
+Unit                Module           Function
+==================  ===============  =======================================
+Frame store         ``vsa_fstore``   even-law and odd-law copies of the frame
+Geometry            ``vsa_geom``     node table, bilinear interpolation
+Law interpolation   ``vsa_lawint``   reads of laws L and L+1, byte select,
+                                     interpolation across laws
+Peak-hold           ``vsa_peak``     two voxel banks, read-modify-write,
+                                     parity, bank swap, drain read
+Partition control   ``vsa_pctl``     sweep sequencer, ctl\_ and st\_
+                                     handshakes, cfg\_ decode
+==================  ===============  =======================================
+
+SRAMs, clock gates and synchronizers are instantiated only through
+their wrappers (``vsa_sram_512x64``, ``vsa_sram_256x64``,
+``vsa_clkgate``, ``vsa_sync`` and ``vsa_rst_sync``).
+
+1.2 Memories
+------------
+
+The 20 SRAMs are single-port macros of the kit, listed below with their
+outlines from the kit's LEF.
+
+==========================  ================================  =====  ===================
+Use                         Macro                             Count  Size (um)
+==========================  ================================  =====  ===================
+Ring slots 0 to 3           RM_IHPSG13_1P_512x64_c2_bm_bist   4      784.48 x 191.34
+Voxel banks A and B         RM_IHPSG13_1P_512x64_c2_bm_bist   8      784.48 x 191.34
+Frame store even and odd    RM_IHPSG13_1P_256x64_c2_bm_bist   8      784.48 x 118.78
+==========================  ================================  =====  ===================
+
+Every write is a whole 64-bit word, so A_BM is tied high. The BIST
+inputs are tied low and A_DLY is tied high, as the macro's datasheet
+requires. Each DOUT bus goes straight into a register placed at the
+macro's pins, and each SRAM input comes from a register placed near the
+macro.
+
+2 Frame timing
+==============
+
+2.1 Frame period
+----------------
+
+A frame is broadcast from its ring slot into the frame stores of all
+four partitions at one word per cycle, and then every partition sweeps
+its 2,048 voxels at one voxel per cycle. The next broadcast starts once
+the last frame-store read of the sweep has been issued in all four
+partitions, so the broadcast of one frame never overlaps the sweep of
+the previous one. The latencies between these steps are budgets that
+the RTL must meet. The table below gives each one and their sum, which
+must stay within the 2,600 cycles of the specification.
+
+=================  ===========================================  ===========================================  =========
+Interval           From                                         To                                           Cycles
+=================  ===========================================  ===========================================  =========
+Broadcast          ring read of word 0                          ring read of word 511                        511
+ctl\_ path         ring read of word 511                        ctl_frame in the partition input register    5 to 6
+Partition start    ctl_frame in the partition input register    first frame-store read                       8 max
+Sweep              first frame-store read                       last frame-store read                        2,047
+st\_ return        last frame-store read                        st_ready in the top input register           2
+Top restart        st_ready in the top input register           next ring read of word 0                     6 max
+Frame period                                                                                                 2,580 max
+=================  ===========================================  ===========================================  =========
+
+The ctl\_ path takes at least 5 cycles because ctl_frame must reach the
+partition one cycle after the last bc\_ word (section 2.2). The
+partition start covers the six-cycle broadcast, since the last word is
+written into the frame store 6 cycles after its ring read and the first
+sweep read must come after that write. The frame period is therefore at
+most 2,580 cycles, 20 cycles inside the specification's limit. The
+workload run of the testbench measures it as ``bench_cycles_per_frame``.
+
+A partition that waits for its bank (section 3.2) issues its sweep
+later than the others. The top therefore restarts only after st_ready
+has arrived from all four partitions.
+
+2.2 Broadcast stations
+----------------------
+
+The specification allows 6 cycles from a ring read to the frame-store
+write, and all four partitions must write in the same cycle. The stations
+below use all six in every partition.
+
+======  ===========================================  ==============================
+Edge    Register                                     Place
+======  ===========================================  ==============================
+t       ring SRAM samples the read address           southeast region
+t+1     DOUT capture at the ring slot's pins         southeast region
+t+2     station S1, slot select                      east end of the spine
+t+3     station S2, one copy per partition           spine, beside that
+                                                     partition's bc\_ pins
+t+4     partition bc\_ input register                partition port strip
+t+5     frame-store A_DIN register                   frame band, at the SRAM pins
+t+6     frame SRAM samples A_DIN                     frame band
+======  ===========================================  ==============================
+
+Five of these registers are placed by rules that hold for any
+partition. The ring's DOUT must be captured at its pins (section 5), a
+partition input goes straight into a register, and SRAM inputs come from
+registers beside the macro. The remaining two, S1 and S2, carry the
+word along the spine. S1 joins the four slots into one bus at the
+spine's east end. S2 sits beside each partition's pins, so the top's
+share of every bc\_ port path is the same short path in all four
+placements, and the partition's budget need not grow with distance.
+
+The far pair sets the count. The lengths below are taken from the
+floorplan of section 6, and the delays use an estimate of 0.3 ns per mm
+for a buffered Metal3 or Metal4 route at the slow corner (the kit's
+0.103 ohm per square at 0.2 um width, a sg13g2_buf_8 every millimetre and
+an assumed 0.2 fF/um with coupling). Register overhead is 0.45 ns of
+clock-to-Q and 0.20 ns of setup (sg13g2_dfrbp_1, slow corner), and every
+hop carries 0.25 ns of uncertainty and 5% OCV on the data path.
+
+=============  ===========================  ==================  =====================
+Hop            Far pair (u_part0, u_part2)  Near pair           Slack, far pair (ns)
+=============  ===========================  ==================  =====================
+t+1 to t+2     1.9 mm, 4:1 slot select      1.9 mm              6.4 (estimate)
+t+2 to t+3     1.3 mm                       0.2 mm              6.8 (estimate)
+t+3 to t+4     0.1 mm                       0.1 mm              see section 9
+t+4 to t+5     2.4 mm inside the partition  2.4 mm              6.6 (estimate)
+=============  ===========================  ==================  =====================
+
+Wire delay alone does not force a station, since even the far pair's
+whole route of about 5.7 mm takes about 1.7 ns (estimate). What the far
+pair needs is S2. Its bc\_ pins lie about 1.3 mm from S1, and without S2
+the top's share of its bc\_ port paths would be that long while the
+near pair's stays under 0.2 mm, so one budget would have to cover both.
+For the near pair alone, S1 already stands beside its pins and S2 could
+be dropped. Every partition writes in the same cycle, so the near pair
+keeps S2 as well. A budget that starves the far
+pair shows first as the S1 to S2 path.
+
+The ctl\_ lines run through the same stations as bc\_, one cycle behind
+the last word, so that a partition sees ctl_frame only after the last
+word of its frame.
+
+2.3 Drain
+---------
+
+A closed slice leaves as one header word and 2,048 voxel words, in
+partition order. Each partition sends one drain word for each dr_credit
+pulse. The top requests all four partitions together, and each drain
+receiver holds 16 words, so every partition's first words are waiting
+when the merge reaches it. The credit round trip (top credit register,
+partition input register, bank read, DOUT capture, partition output
+register, top receiver) must stay within those 16 cycles, and a slice
+then leaves in at most 2,049 + 16 = 2,065 cycles with vo_ready held at
+1. That is less than one frame period, so a run of one-frame slices is
+drained without stalling the sweep as long as vo_ready is 1 in at least
+81% of the cycles.
+
+3 Slices, pausing and intake
+============================
+
+3.1 Closing a slice
+-------------------
+
+A slice is closed at a frame boundary, when the next frame's bin
+differs from the slice's bin or when CTRL.CLOSE is pending. An idle
+assembler counts as a frame boundary, so a close written after the last
+frame of a scan takes effect at once. The top then sends ctl_close on
+the partition bus, with no frame behind it. Each partition closes its
+accumulating slice after the last voxel write of the frame being swept,
+if any, and pulses st_closed, after which the top requests the drain.
+A close of a slice that holds no frame is ignored, both by the top and
+by the partitions.
+
+3.2 Bank hand-over
+------------------
+
+The bank select travels with each voxel down the sweep pipeline, so the
+swap takes effect with the first voxel of the new slice's first frame.
+Each partition holds that first voxel until its target bank has been
+read out completely by the drain. The broadcast of the frame into the
+frame stores goes ahead meanwhile, and only the sweep waits. The
+first frame of a slice writes every word of the bank without reading it,
+so a drained bank never needs clearing.
+
+3.3 Pausing
+-----------
+
+STATUS.PAUSED is the broadcast's acknowledgement, after CTRL.ENABLE has
+been written 0, that it will start no further frame and that every frame
+it started has finished in all four partitions, which means swept and
+written back. One register in ``vsa_bcast`` holds it, and the same
+signal is read in STATUS and gates the acceptance of geometry writes in
+``vsa_ahb``. A write of CTRL.ENABLE = 1 counts as ending the pause from
+the cycle in which it completes, for the status bit and the write gate
+alike, so a status read and a geometry write that follow each other
+always agree.
+
+A ctl_frame or ctl_close takes 2 cycles from S1 to the partition's input
+register, and the partition must raise st_busy within 5 cycles after
+that. PAUSED therefore rises only when st_busy is low in every
+partition, no frame is being broadcast, and 8 cycles have passed since
+the last ctl_frame or ctl_close left S1.
+
+3.4 Intake and encoder tag
+--------------------------
+
+The intake FIFO is 8 words deep with Gray pointers and two-stage
+pointer synchronizers. A write pointer takes about 3 clk cycles to reach
+the read side and the read pointer about 3 fl_clk cycles to return, so
+8 words keep the link at one word per fl_clk cycle. The clk side drains
+faster than the link fills, so the FIFO is empty in normal operation.
+
+A frame's encoder tag is the position, with its bin, at the fl_clk edge
+on which the link accepts the frame's word 0. The fl_clk side toggles a
+flag on that edge, the flag reaches clk through a two-stage
+synchronizer, and the clk side then captures position and bin. The tag
+is held until the frame has been written to its ring slot, where it is
+stored with the slot. Word 0 of the next frame can be accepted while the
+last words of the current one are still in the FIFO, so the intake holds
+two tags. A dropped or discarded frame drops its tag. fl_last travels
+with each word through the FIFO, so the length check and the discard
+after a reset are made on the clk side.
+
+4 Clocks and modes
+==================
+
+4.1 Clocks
+----------
+
+The design has two clocks, listed below with their SDC names.
+
+======  ======  ===================  ===============  ==================
+Clock   Port    Functional period    Shift period     Uncertainty
+======  ======  ===================  ===============  ==================
+clk     clk     8.5 ns (117.6 MHz)   40 ns (25 MHz)   0.25 ns setup,
+                                                      0.05 ns hold
+fl_clk  fl_clk  12.5 ns (80 MHz)     40 ns (25 MHz)   0.35 ns setup,
+                                                      0.05 ns hold
+======  ======  ===================  ===============  ==================
+
+The AHB slave runs on clk. fl_clk is asynchronous to clk in both
+modes, and the only paths between them are the intake FIFO's pointers
+and words, the encoder tag flag and the reset handshake. Each of them is
+either a two-stage synchronizer or a FIFO word held stable while its
+pointer crosses, and each is bounded by set_max_delay. The encoder
+inputs are asynchronous and synchronized, and their paths are bounded
+the same way, because a quadrature input has no clock to time it
+against.
+
+4.2 Modes
+---------
+
+Each level has one SDC per mode, set by the two test inputs below.
+
+=======  =======  =========  ==============================================
+Mode     scan_en  test_mode  Behaviour
+=======  =======  =========  ==============================================
+func     0        0          functional operation at the periods above
+shift    1        1          chains shift at 25 MHz, every clock gate is
+                             enabled through its test enable, synchronized
+                             resets are held inactive
+=======  =======  =========  ==============================================
+
+4.3 Clock plan
+--------------
+
+Each level builds its own tree. Inside each partition the SRAM clock
+pins are tapped from the tree 0.4 ns ahead of the registers (planned
+offset, slow corner), which buys setup on every DOUT path and hold on
+every SRAM input (section 5). The ring SRAMs of the top get the same
+offset. The offset shrinks with the tree's delay at the fast corner,
+and section 5 allows for half of it there (estimate).
+
+The top's tree delivers clk to each partition's clk pin early by that
+partition's own insertion delay, as read from the partition's Liberty
+view at each corner. The partition registers and the top registers on
+each port path then arrive within 300 ps of each other, in all four
+placements. Only flat timing across both levels shows that skew, and it
+is checked there. fl_clk has a tree of its own in the southeast region.
+
+Every partition has clock gates, through ``vsa_clkgate``, on the
+geometry table (written only while paused), the sweep pipeline and the
+drain read.
+
+5 SRAM timing
+=============
+
+The read and hold margins of the SRAMs come from the kit's Liberty
+views. The figures below were read at a clock slew of 0.1072 ns, a data
+slew of 0.0616 ns and a DOUT load of 0.0100 pF, which are table points
+near the planned slews. The 512x64 and 256x64 macros carry identical
+setup and hold tables, so one column serves both.
+
+============================  =====================  ======================
+Figure                        slow_1p08V_125C (ns)   fast_1p32V_m55C (ns)
+============================  =====================  ======================
+clock-to-DOUT, 512x64         6.48 (6.31 to 6.73)    2.37
+clock-to-DOUT, 256x64         5.22 (5.04 to 5.46)    1.91
+A_ADDR setup                  -0.64                  -0.21
+A_ADDR hold                   0.89 (up to 1.38)      0.36
+A_DIN setup                   -0.81                  -0.25
+A_DIN hold                    1.03 (up to 1.22)      0.40
+============================  =====================  ======================
+
+The bracketed ranges span the whole table. Rise and fall were both read,
+and the worse one is given.
+
+The read margin is the DOUT path into its capture register. With the
+0.4 ns offset, the 8.5 ns period, 0.25 ns of uncertainty, 5% OCV on the
+DOUT delay, 0.20 ns of register setup and 0.05 ns for OCV on the
+diverging clock branches, the slow-corner slack is 8.5 + 0.4 - 0.25 -
+1.05 x 6.48 - 0.20 - 0.05 = 1.60 ns for a 512x64 and 2.92 ns for a
+256x64. At the slowest clock slew in the table the 512x64 keeps 1.45 ns,
+and without the offset it would keep 1.20 ns. No logic may stand
+between DOUT and its register.
+
+The hold margin is the path from a register into A_ADDR or A_DIN. The
+SRAM clock arrives 0.4 ns early, so the data must take at least the
+hold figure plus 0.05 ns of uncertainty less 0.4 ns. With 0.41 ns of
+clock-to-Q after a 5% early derate and 0.05 ns for OCV on the branches,
+A_DIN needs 1.03 + 0.05 - 0.40 - 0.41 + 0.05 = 0.32 ns of added delay at
+the slow corner, and up to 0.51 ns at the slowest slews. That covers
+about 300 pins per partition (34 address, 256 data and 12 enable inputs).
+At the fast corner, with the offset halved to 0.2 ns (estimate), A_DIN
+needs 0.40 + 0.05 - 0.20 - 0.18 + 0.03 = 0.10 ns (0.18 ns of derated
+clock-to-Q and 0.03 ns of branch OCV), so the slow corner sets the
+padding. Setup on these inputs is not at risk, because their
+setup figures are negative and the paths are short.
+
+6 Floorplan
+===========
+
+6.1 Partition outline
+---------------------
+
+The partition is sized from its four SRAMs, its cells and the
+specification's 53% utilization.
+
+==========================================  =====================
+Input                                       Value
+==========================================  =====================
+SRAM area (2 x 512x64, 2 x 256x64)          0.4866 mm2
+Standard cells after tree and repair        0.40 mm2 (estimate)
+Utilization                                 53%
+Width (784.48 um SRAM and two corridors)    960.00 um
+Row height                                  3.78 um
+==========================================  =====================
+
+The cell area is an estimate of 14,000 cells at an assumed 24 um2 each,
+plus 15 to 20% for the clock tree and repair. The area
+needed is (0.4866 + 0.40) / 0.53 = 1.673 mm2, and at 960 um this is
+1,742.5 um of height, rounded up to 461 rows. The outline is therefore
+960.00 x 1,742.58 um (1.673 mm2), at 53.0% utilization. The width is
+2,000 Metal2 tracks and the height 4,149 Metal3 tracks, so every pin
+lies on track in both R0 and MX. A trial synthesis gives less than the
+estimate (0.178 mm2 of cells before scan, tree and repair), so the
+utilization of the placed partition is checked against the
+specification's figure once the tree and repair are in.
+
+6.2 Partition bands
+-------------------
+
+The partition is stacked from its port edge upward as below (R0, y of
+each lower edge). Every SRAM pin edge faces a band, and every pinless
+edge keeps a halo of less than 10 um.
+
+====================  ========  ===========  ==============  ===================================
+Band                  y (um)    Height (um)  Orientation     Contents
+====================  ========  ===========  ==============  ===================================
+Port strip            0.00      98.28                        26 rows of port registers
+Halo                  98.28     3.78                         no cells
+Voxel bank A          102.06    191.34       MX, pins up
+Voxel band            293.40    190.44                       peak-hold, parity, drain read
+Voxel bank B          483.84    191.34       R0, pins down
+Gap                   675.18    3.96                         no rows
+Frame store even      679.14    118.78       MX, pins up
+Frame band            797.92    825.80                       geometry, interpolation,
+                                                             law interpolation, control
+Frame store odd       1623.72   118.78       R0, pins down
+Margin                1742.50   0.08
+====================  ========  ===========  ==============  ===================================
+
+The port strip holds the 192 port registers with their scan muxes and
+hold padding, each group beside its pins. Its depth is set by the
+densest group. The 74 bc\_ registers and their padding take about
+6,000 um2 (estimate) beside the east corridor, and 26 rows over about
+110 um of width hold them at under 60% local density.
+
+The two bands share the remaining 1,016.24 um in proportion to the cell
+area of a trial synthesis with GEOM_NODES = 51, before scan and repair.
+The frame band takes about 155,400 um2 (geometry 118,300, frame store
+14,600, law interpolation 13,900, control 8,600), and the voxel band
+about 30,000 um2 (peak-hold 22,700 and the hold delay cells of the bank
+inputs). Equal density asks for 165 um of voxel band, and it gets
+190.44 um because the two banks' 400 pins face it.
+
+6.3 Corridors and net budget
+----------------------------
+
+The SRAMs block Metal1 to Metal4, and Metal5 runs east-west, so every
+north-south net passes in the two side corridors. The SRAMs stand at
+x = 87.84 um, which leaves corridors of 87.84 um (west) and 87.68 um
+(east). A corridor holds 183 tracks on each of Metal2 and Metal4 at the
+0.48 um pitch. Derated to 35% on Metal2 and 85% on Metal4, as global
+routing adjusts them, that is 219 usable tracks. The net budget is 150
+nets per corridor in each segment, 68% of the usable tracks.
+
+The nets are counted from the port list in the interface definition
+(section 6). The pins are grouped so that the drain and the register
+bus use the west corridor, toward the volume output and the AHB slave,
+and the broadcast, frame control and status use the east corridor,
+toward the ring. Clock, reset, scan enable, test mode and the two chains
+are allowed 12 nets per segment, half on each side.
+
+==============================================  ======  ======  ==========
+Segment                                         West    East    Budget
+==============================================  ======  ======  ==========
+Port strip to voxel band (beside bank A)        117     87      150 each
+Voxel band to frame band (beside bank B and     73      111     150 each
+frame store even)
+==============================================  ======  ======  ==========
+
+The first segment carries all 192 registered port nets. The second
+carries the 124 port nets that serve the frame band (bc\_, ctl\_, cfg\_
+and st\_), about 30 nets of voxel stream (amplitude, time of flight,
+covered, valid, first frame, bank select and word address), 12 for
+parity reports and 6 of control. cfg\_ is kept at 16 bits each way to
+stay within the budget. The smallest corridor that meets it is about
+69 um, so 88 um leaves room for hold padding and detours.
+
+6.4 Die and placements
+----------------------
+
+The die is an L, 3,336 um wide and 3,736 um tall, with the beamformer in
+a northeast notch of 1,334 x 1,868 um, which is 40% of the width and half
+the height. Its area is 3,336 x 3,736 - 1,334 x 1,868 = 9.97 mm2. The
+arm west of the notch is 2,002 um wide, and holds two partitions with a
+channel between them. The height is two partitions and the spine, with
+about 20 um at the south and north edges.
+
+The four placements are listed below. Every origin is a multiple of
+0.48 um in x and 0.42 um in y, so one LEF presents its pins on track in
+every placement.
+
+==========  =======  =====  ==================  ===========  ========
+Instance    Columns  Arm    Origin (um)         Orientation  Distance
+==========  =======  =====  ==================  ===========  ========
+u_part0     0-15     south  (19.68, 20.16)      MX           far
+u_part1     16-31    south  (1019.52, 20.16)    MX           near
+u_part2     32-47    west   (19.68, 1973.16)    R0           far
+u_part3     48-63    west   (1019.52, 1973.16)  R0           near
+==========  =======  =====  ==================  ===========  ========
+
+The channel between the partitions of a pair is 1,019.52 - 979.68 =
+39.84 um, within the specification's 40 um, and holds no cells. The
+south pair spans y = 20.16 to 1,762.74 and the west pair y = 1,973.16 to
+3,715.74. The east edge of the near pair, at x = 1,979.52, leaves
+22.48 um to the notch.
+
+6.5 Top regions and pins
+------------------------
+
+The spine is 210.42 um tall (y = 1,762.74 to 1,973.16). It runs from the
+west edge to the southeast region, and all four partitions face it with
+their port edges (MX in the south arm, R0 in the west arm). It carries
+the AHB slave and the volume output at its west end, the drain receivers
+and cfg\_ stations beside each partition, and the broadcast stations.
+
+The southeast region lies below the notch (x = 2,002 to 3,336, y = 0 to
+1,868). It holds the intake along the notch floor, the four ring SRAMs
+as two facing pairs stacked near the spine's east end, the broadcast
+control between the pairs and the encoder decoder on the south edge.
+No top-level signal is routed over a partition.
+
+The top-level pins are placed as below.
+
+=================================================  ==============================
+Ports                                              Edge
+=================================================  ==============================
+fl_clk, fl_rst_n, fl_valid, fl_ready, fl_data,     notch floor (y = 1,868),
+fl_last                                            facing the beamformer
+AHB-Lite (``h*``)                                  west
+vo_valid, vo_ready, vo_data, vo_last               west
+clk, rst_n, scan_en, test_mode, scan_in, scan_out  west
+enc_a, enc_b                                       south, below the encoder
+=================================================  ==============================
+
+7 Power
+=======
+
+The grid layers of each level are below.
+
+=========  ======  ===================================  =================
+Level      Rails   Straps                               Fed from
+=========  ======  ===================================  =================
+vsa_part   Metal1  Metal5 (also across the SRAMs'       its TopMetal1
+                   Metal4 supply pins), TopMetal1       supply pins
+vsa_top    Metal1  Metal5 over the ring SRAMs,          bumps on TopMetal2
+                   TopMetal1, TopMetal2 over the die
+=========  ======  ===================================  =================
+
+The partition routes signals on Metal1 to Metal5, and the top up to
+TopMetal1. The top joins its TopMetal2 straps to each partition's
+TopMetal1 pins.
+
+The drops of the two levels add, so the specification's 3% of static IR
+drop per rail is shared out as 1.0% in the partition (12 mV at 1.20 V)
+and 2.0% at the top (24 mV). The partition is judged fed at its own
+TopMetal1 pins, and the top at bumps on a 200 um square grid for each
+rail. Every TopMetal2 line wider than 5 um keeps 5 um from any line
+that runs beside it for more than 50 um (the kit's TM2.bR), straps and
+rings included.
+
+8 Scan
+======
+
+Both levels use full scan. The chains are listed below.
+
+============  ==============================  ================
+Top chain     Contents                        Clock
+============  ==============================  ================
+0 to 7        chain c of u_partP is 2P + c    clk
+8 to 10       top registers                   clk
+11            top registers                   fl_clk
+============  ==============================  ================
+
+Each partition has two chains. A chain never crosses a clock domain,
+and no chain ends on the first stage of a synchronizer. Each partition
+chain ends in a lockup latch before its scan_out, so it can be joined to
+a register on another tree. In the shift mode the synchronized resets
+are held inactive through test_mode, and every clock gate is enabled
+through its test enable.
+
+9 Port budgets
+==============
+
+The partition has one constraint set per mode, which must hold in all
+four placements. Every budget counts from the mean clock arrival at the
+registers. The first budgets, taken from this floorplan, are below.
+
+=================================  =========  =========  ===========
+Ports                              Max (ns)   Min (ns)   Mode
+=================================  =========  =========  ===========
+Inputs (bc\_, ctl\_, dr\_, cfg\_,   4.0        -0.35      func
+rst_n)
+Outputs (st\_, dr\_, cfg\_)         4.0        -0.35      func
+All ports                          10.0       -0.35      shift
+=================================  =========  =========  ===========
+
+The maximum gives the top 4.0 ns and the partition 4.25 ns after
+uncertainty. The top's worst need, for the far pair, is about 1.2 ns
+(0.45 ns clock-to-Q, 0.3 mm of route, a buffer and 0.3 ns of skew, with
+5% OCV), and the partition's about 1.4 ns, so both sides keep more than
+2.5 ns (estimate). The minimum allows for 300 ps of skew between the two
+trees plus 5% OCV on about 1 ns of diverging tree, so the side that owns
+the register pads its own hold.
+
+After the first flat run with extracted parasitics across both levels,
+each port group's maximum is moved once so that the worst partition
+slack and the worst top slack over the four placements are equal,
+rounded down to 0.05 ns. The budgets are then frozen. Both sets are kept
+in the budget record, with each instance's port slack.
+
+10 Resets
+=========
+
+10.1 Effect of each reset
+-------------------------
+
+rst_n resets the clk domain of both levels and fl_rst_n the fl_clk
+domain. Each is asserted asynchronously and released through a
+two-stage synchronizer in its own domain. The partitions' rst_n comes
+from one top register, so all four leave reset on the same edge. The
+effect of each reset alone, as seen at the ports, is given in the
+interface definition (section 5). Inside, they act as below.
+
+==========  ==============================================  =========================
+Reset       Own domain                                      Other domain
+==========  ==============================================  =========================
+rst_n       every clk register of both levels, ring,        sees the reset through a
+            slices, register map, drain and vo\_ cleared    synchronizer, stops and
+                                                            clears its FIFO side
+fl_rst_n    every fl_clk register cleared, fl_ready 0       sees the reset through a
+                                                            synchronizer, clears its
+                                                            FIFO side, frees a partly
+                                                            written ring slot
+==========  ==============================================  =========================
+
+10.2 Reset transfer
+-------------------
+
+Each reset's assertion is synchronized into the other domain, where the
+FIFO is stopped and its pointer cleared synchronously. No domain
+samples state that the other clears asynchronously. Each side of the
+intake publishes a running flag, which the other side receives through
+a two-stage synchronizer that runs through both resets. A side clears
+its own pointer only after it has seen the other side stop, and it
+forces its synchronized copy of the other pointer to zero while it
+clears, so neither side samples a pointer jump while it runs. fl_ready
+stays 0 until both sides are out of reset and both pointer
+synchronizers have reloaded. The rst_n transfer takes up to 3 fl_clk
+edges, and words that the link transfers in that window are discarded
+with the rest of their frame.
+
+10.3 Minimum length
+-------------------
+
+The minimum length must cover the whole handshake with both clocks
+running. Counting every step in periods of the slower clock, fl_clk
+(12.5 ns), bounds both resets.
+
+==============================================================  =======  ========
+Step                                                            Edges    ns
+==============================================================  =======  ========
+transfer of the assertion into the other side (2 stages)        3        37.5
+stop and clear of that side's pointer                           1        12.5
+transfer of its stop back to the reset side (2 stages)          3        37.5
+clear of the reset side's pointer                               1        12.5
+reload of the pointer synchronizers (2 stages)                  3        37.5
+Handshake                                                       11       137.5
+==============================================================  =======  ========
+
+Every other register with a reset clears as soon as the reset is
+asserted, and the registers without one (the AHB address phase and data
+paths behind a valid bit) need no clearing. The minimum is set at
+200 ns, 16 fl_clk periods, which leaves 62.5 ns of margin over the
+handshake.
+
+10.4 Host access during reset
+-----------------------------
+
+The AHB address phase is captured in registers without reset, which
+load on every clk edge on which hready is 1. A captured access holds
+hreadyout at 0 until the internal reset of both levels has ended, and
+is then carried out. hreadyout is 1 whenever no access is pending, in
+reset too. At power-up these registers are defined after the first clk
+edge on which hready is 1 with the master idle, which the AHB-Lite
+multiplexor provides while the system is in reset.
