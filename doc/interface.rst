@@ -174,13 +174,13 @@ Row ``4*(w mod 32)+m`` is in bits ``[16m+15:16m]``.
      - slice sequence number, 0 for the first slice after ``rst_n``,
        then incremented by 1 for each slice, modulo 65,536
    * - 47:32
-     - number of frames folded into the slice
+     - number of frames folded into the slice, saturating at 65,535
    * - 48
      - a parity error was counted during a sweep of this slice
    * - 49
-     - LINK_ERRORS was incremented since the previous header was sent
+     - LINK_ERRORS was incremented since the previous header was taken
    * - 50
-     - ENC_ERRORS was incremented since the previous header was sent
+     - ENC_ERRORS was incremented since the previous header was taken
    * - 63:51
      - 0
 
@@ -313,10 +313,12 @@ frame. A frame without ``fl_last`` on its 512th word is dropped, and
 words are discarded up to and including the next ``fl_last``. Each
 dropped frame increments LINK_ERRORS.
 
-The frame's encoder tag is the position (and its bin) at the ``fl_clk``
+The frame's encoder tag is the bin of the position at the ``fl_clk``
 edge that transfers its first word. The tag is taken in the ``clk``
 domain within 4 ``clk`` cycles of that edge, so an encoder step within
-that window may or may not be included.
+that window may or may not be included. At most two frame starts can
+wait for their tag, so ``fl_ready`` can fall briefly at a frame start
+that follows short frames.
 
 A frame whose first word is read from the intake FIFO while
 CTRL.ENABLE is 0 is discarded whole. It is not counted as an error.
@@ -343,12 +345,13 @@ The slave follows AHB-Lite with these choices:
 - The address-phase registers have no reset. After power-up the master
   must keep the bus idle with ``hready`` = 1 for at least one ``clk``
   cycle before ``rst_n`` is released.
-- An access whose address phase completed before ``rst_n`` was
-  asserted is abandoned, because the master is reset with the slave.
-  ``hreadyout`` returns to 1 and nothing is carried out, also where an
-  ERROR response had begun. Only an address phase that completes while
-  the internal reset is still asserted after ``rst_n`` has risen is held
-  and carried out.
+- An access whose data phase is under way when ``rst_n`` is asserted is
+  held in the same way and carried out after the reset ends. An ERROR
+  response that has begun completes its second cycle, and that access
+  is not carried out. A held access starts at the second ``clk`` edge
+  after the internal reset ends.
+- A read in the cycle after a write to the same register returns the
+  written value.
 
 3.3 Volume output
 -----------------
@@ -377,7 +380,8 @@ HYST. In each cycle it makes at most one step::
     elif position < lo - H:     b = b - 1, lo = lo - W
 
 The bin is a signed 16-bit value. CTRL.ZERO sets position, ``b`` and
-``lo`` to 0.
+``lo`` to 0. After ``rst_n`` the first input state sampled is the
+reference, and edges in the first 3 cycles are not counted.
 
 4 Registers
 ===========
@@ -460,7 +464,14 @@ Writes to read-only registers get an ERROR response.
      - [12:0] voxel of the last parity error, ``2048*p + 128*c + r``
        with ``c`` and ``r`` local; [31] set once an error is latched
 
-Unused bits read 0. Nodes ``n >= GEOM_NODES`` are not mapped.
+Unused bits read 0. Nodes ``n >= GEOM_NODES`` are not mapped. A write
+to ENC_ERRORS or LINK_ERRORS in the same cycle as a new event clears
+the counter, and that event is lost.
+
+The flags of header bits 49 and 50 are taken when the header enters the
+output pipeline, up to 2 words before it appears on ``vo_data``. An
+increment in that cycle goes into this header. An increment that a
+saturated counter ignores sets no flag.
 
 4.1 Geometry writes
 -------------------
@@ -472,14 +483,18 @@ changes nothing. Reads of the table are allowed at any time.
 STATUS.PAUSED is 1 when CTRL.ENABLE is 0 and the broadcast has
 acknowledged that it will start no further frame, and every frame that
 it started has been swept and written back in all four partitions. The
-ring may still hold frames that were received before ENABLE fell; they
-are broadcast after ENABLE is set again.
+ring may still hold frames that were received before ENABLE fell. They
+are broadcast after ENABLE is set again. PAUSED is 0 while a closing is
+in progress, and it may read 1 for up to 2 cycles after a CLOSE write.
+A geometry write in the same cycle as a write of ENABLE = 1 is refused.
 
 4.2 Frames, slices and bins
 ---------------------------
 
 Frames are processed in the order of arrival. The broadcast starts a
-frame only when ENABLE is 1 and a ring slot is full. At each frame
+frame only when ENABLE is 1 and a ring slot is full, and the bin
+comparison is made only then. A pending CLOSE takes effect whatever the
+value of ENABLE. At each frame
 boundary (before a frame's broadcast starts, or at once while no frame
 is being broadcast) the current slice is closed when it holds at least
 one frame and either CLOSE is pending or the next frame's bin differs
@@ -624,7 +639,12 @@ the previous frame, so the write reaches the SRAM after the last read.
 On ``ctl_frame`` the partition sweeps its 2,048 voxels, column-major
 with the row fastest, one voxel per cycle. With ``ctl_first`` = 1 it
 first waits until the other bank is free, then accumulates into it.
-``st_ready`` is pulsed once per ``ctl_frame``.
+``st_ready`` is pulsed once per ``ctl_frame``, in the cycle in which the
+last read address is presented to the frame SRAMs, so the first
+``bc_valid`` of the next frame may reach the pin in the following cycle.
+``st_busy`` rises 2 cycles after ``ctl_frame`` (or an accepted
+``ctl_close``) reaches the pin. It falls with the ``st_closed`` pulse, or
+5 cycles after ``st_ready`` when no closing is pending.
 
 6.2 Closing and drain
 ---------------------
@@ -636,10 +656,30 @@ next ``ctl_frame`` after a ``ctl_close`` that closed a slice has
 ``ctl_first`` = 1, as does the first after ``rst_n``. ``st_closed`` is
 pulsed once the last voxel write of the closed slice has been made.
 
+A ``ctl_close`` in the same cycle as a ``ctl_frame`` is taken after the
+frame, so it closes the slice that holds that frame. A ``ctl_close``
+that arrives while a first frame waits for its bank closes the slice
+after that frame's sweep. A ``ctl_frame`` with ``ctl_first`` = 1 while a
+slice is still open closes that slice (``st_closed`` is pulsed) and opens
+a new one, and one with ``ctl_first`` = 0 while no slice is open also
+opens a new one.
+
 ``dr_req`` starts the read-out of the oldest closed bank. The partition
 sends words 0 to 511 of the bank in order, one for each ``dr_credit``
-pulse received since ``dr_req`` (credits may arrive before or with
-``dr_req``). The bank is free again after word 511 has been read.
+pulse. Credits are counted from reset and never cleared, so credits sent
+before ``dr_req`` and spare credits carry over to the next drain. At
+most 1,023 may be outstanding. A ``dr_req`` that arrives during a drain,
+or before a bank is closed, is held (one deep) and served next. The
+bank is free again after word 511 has been read. From ``dr_credit`` at
+the pin to the matching ``dr_valid`` at the pin is 6 cycles, and the top
+relies on it being at most 8.
+
+The top also relies on three more timing rules of the partition:
+``st_busy`` rises within 5 cycles of ``ctl_frame`` or ``ctl_close`` being
+in the partition's input register, every ``st_perr`` of a slice comes no
+later than its ``st_closed``, and ``st_closed`` comes before the next
+``ctl_frame``. ``GEOM_NODES`` of ``vsa_ahb`` must equal that of
+``vsa_geom``.
 
 6.3 Register bus
 ----------------
@@ -650,4 +690,7 @@ after ``cfg_rvalid`` for the previous. ``cfg_addr`` 0 to
 ``2n+1`` sample, as in NODE_LAW and NODE_SAMPLE), 0x80 the parity error
 count and 0x81 the last error address. The partition stores and returns
 the local voxel index ``128*c + r`` in bits [10:0] of 0x81, with bit 15
-set once an error is latched.
+set once an error is latched. ``cfg_rvalid`` follows ``cfg_valid`` by 2
+cycles. A write to 0x80 in the same cycle as a new parity error leaves
+the count at 1, so no error is lost. Writes to 0x81 and to unmapped
+addresses change nothing.

@@ -1,0 +1,34 @@
+# ----------------------------------------------------------------------
+# vsa_part.toml: sign-off configuration of the hardened partition
+# ----------------------------------------------------------------------
+
+include = "signoff/vsa_part.limits.toml"
+design  = "designs/vsa_part.json"
+
+[files]
+synth = "build/vsa_part/1_synth.v"
+odb   = "build/vsa_part/7_final.odb"
+gds   = "build/vsa_part/7_final.gds"
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/vsa_part.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/vsa_part.shift.sdc"]
+
+[[macro]]
+name  = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/RM_IHPSG13_1P_512x64_c2_bm_bist.sv"]
+
+[[macro]]
+name  = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["tb/RM_IHPSG13_1P_256x64_c2_bm_bist.sv"]
+
+# Scan is stitched after placement, so the RTL's scan ports are rewired
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in before the power grid and stitched after global placement"

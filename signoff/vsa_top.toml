@@ -1,0 +1,46 @@
+# ----------------------------------------------------------------------
+# vsa_top.toml: sign-off configuration of the assembler top
+# ----------------------------------------------------------------------
+
+include  = "signoff/vsa_top.limits.toml"
+design   = "designs/vsa_top.json"
+patience = 4
+
+[files]
+synth = "build/vsa_top/1_synth.v"
+odb   = "build/vsa_top/7_final.odb"
+gds   = "build/vsa_top/7_final.gds"
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/vsa_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/vsa_top.shift.sdc"]
+
+[[macro]]
+name  = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/RM_IHPSG13_1P_512x64_c2_bm_bist.sv"]
+
+[[macro]]
+name  = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["tb/RM_IHPSG13_1P_256x64_c2_bm_bist.sv"]
+
+[[macro]]
+name = "vsa_part"
+lef  = "build/vsa_part/views/vsa_part.lef"
+gds  = "build/vsa_part/7_final.gds"
+lib  = { slow = "build/vsa_part/views/vsa_part_slow.lib", typical = "build/vsa_part/views/vsa_part_typ.lib", fast = "build/vsa_part/views/vsa_part_fast.lib" }
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in before the power grid and stitched after global placement"
+
+# Quadrature encoder pins from outside the chip
+[[crossing]]
+scheme = "synchroniser"
+from   = ["enc_a", "enc_b"]
+reason = "asynchronous encoder inputs, each through two flip-flops"
