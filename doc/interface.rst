@@ -342,14 +342,14 @@ The slave follows AHB-Lite with these choices:
   address phase that completes while the logic behind the slave is
   still in reset is captured and its data phase is held with
   ``hreadyout`` = 0 until the reset has ended. It is then carried out.
-- The address-phase registers have no reset. After power-up the master
-  must keep the bus idle with ``hready`` = 1 for at least one ``clk``
-  cycle before ``rst_n`` is released.
+- The address-phase registers have no reset, apart from their valid
+  flag, which ``rst_n`` clears directly. The master must keep the bus
+  idle while ``rst_n`` is low.
 - An access whose data phase is under way when ``rst_n`` is asserted is
-  held in the same way and carried out after the reset ends. An ERROR
-  response that has begun completes its second cycle, and that access
-  is not carried out. A held access starts at the second ``clk`` edge
-  after the internal reset ends.
+  abandoned, because the master is reset with the slave. ``hreadyout``
+  returns to 1 and nothing is carried out. An ERROR response that has
+  begun completes its second cycle. A held access starts at the second
+  ``clk`` edge after the internal reset ends.
 - A read in the cycle after a write to the same register returns the
   written value.
 
@@ -462,7 +462,8 @@ Writes to read-only registers get an ERROR response.
      - RO
      - 0
      - [12:0] voxel of the last parity error, ``2048*p + 128*c + r``
-       with ``c`` and ``r`` local; [31] set once an error is latched
+       with ``c`` and ``r`` local; [31] set once an error is latched.
+       The register reads 0 until then.
 
 Unused bits read 0. Nodes ``n >= GEOM_NODES`` are not mapped. A write
 to ENC_ERRORS or LINK_ERRORS in the same cycle as a new event clears

@@ -7,6 +7,7 @@ module vsa_ahb #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             pin_rst_n,
   input  logic             test_mode,
 
   // bus, decoded from haddr[15:0] and written from hwdata[15:0]
@@ -73,16 +74,25 @@ module vsa_ahb #(
   // Address phase capture
   // ----------------------------------------------------------------------
 
-  // No reset, so that an access made while the logic is in reset is kept
-  // and carried out once the reset ends.
+  // Cleared by the pin itself, not by the synchronized reset, so that an
+  // access made in the cycles after rst_n rises is kept and carried out
+  // once the internal reset ends. The master is idle while rst_n is low,
+  // so the flag's D input is 0 when the pin releases it.
   logic        capture_valid;
   logic [15:0] capture_addr;
   logic        capture_write;
   logic [2:0]  capture_size;
 
+  always_ff @(posedge clk or negedge pin_rst_n) begin
+    if (!pin_rst_n) begin
+      capture_valid <= 1'b0;
+    end else if (hready) begin
+      capture_valid <= hsel && htrans[1];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (hready) begin
-      capture_valid <= hsel && htrans[1];
       capture_addr  <= haddr[15:0];
       capture_write <= hwrite;
       capture_size  <= hsize;
@@ -295,7 +305,7 @@ module vsa_ahb #(
           part_wait <= 1'b0;
           out_ready <= 1'b1;
           if (request_addr == CFG_PERR_ADDR) begin
-            hrdata <= {response_data[15], 18'd0, request_part, response_data[10:0]};
+            hrdata <= {response_data[15], 18'd0, response_data[15] ? request_part : 2'd0, response_data[10:0]};
           end else begin
             hrdata <= {16'd0, response_data};
           end

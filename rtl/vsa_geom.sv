@@ -64,6 +64,8 @@ module vsa_geom #(
   for (genvar n = 0; n < GEOM_NODES; n++) begin : g_node
     logic        law_write;
     logic        sample_write;
+    logic        law_enable;
+    logic        sample_enable;
     logic        law_clk;
     logic        sample_clk;
     logic [8:0]  law_q;
@@ -73,16 +75,21 @@ module vsa_geom #(
     assign law_write    = node_write & (node_address == 7'(2 * n));
     assign sample_write = node_write & (node_address == 7'(2 * n + 1));
 
+    // The gate also opens in reset, so the table is cleared by clock
+    // edges too where a simulator starts with rst_n already low.
+    assign law_enable    = law_write | ~rst_n;
+    assign sample_enable = sample_write | ~rst_n;
+
     vsa_clkgate u_law_gate (
       .clk     (clk),
-      .en      (law_write),
+      .en      (law_enable),
       .test_en (test_mode),
       .gclk    (law_clk)
     );
 
     vsa_clkgate u_sample_gate (
       .clk     (clk),
-      .en      (sample_write),
+      .en      (sample_enable),
       .test_en (test_mode),
       .gclk    (sample_clk)
     );

@@ -257,6 +257,7 @@ module vsa_top (
   vsa_ahb u_ahb (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .pin_rst_n       (rst_n),
     .test_mode       (test_mode),
     .haddr           (haddr),
     .htrans          (htrans),

@@ -1,0 +1,71 @@
+#!/bin/sh
+# ----------------------------------------------------------------------
+# run_bench.sh: build the testbench with Verilator and run every run
+# ----------------------------------------------------------------------
+
+set -u
+cd "$(dirname "$0")/.."
+BUILD=${BUILD:-build/h3}
+THREADS=4
+RUNS=${RUNS:-"workload stalls resets reset_sweep close_scan geometry slices edge_nodes encoder geom_write parity ahb_reset"}
+
+mkdir -p "$BUILD/logs"
+
+# Random register start state, as at power-up; the seed varies per run below
+verilator --binary --timing -j "$THREADS" -Wno-fatal -Wno-lint -Wno-style \
+  --x-assign unique --x-initial unique --timescale 1ns/1ps -Wno-WIDTH -Wno-ZERODLY \
+  --top-module vsa_tb -Mdir "$BUILD/obj" -o vsa_tb \
+  tb/vsa_tb_pkg.sv tb/RM_IHPSG13_1P_512x64_c2_bm_bist.sv tb/RM_IHPSG13_1P_256x64_c2_bm_bist.sv \
+  tb/models/sg13g2_slgcp_1.v rtl/*.sv tb/vsa_tb.sv \
+  > "$BUILD/logs/build.log" 2>&1
+if [ $? -ne 0 ] || [ ! -x "$BUILD/obj/vsa_tb" ]; then
+  tail -n 30 "$BUILD/logs/build.log"
+  echo "build failed, see $BUILD/logs/build.log"
+  echo "0 passed, 1 failed"
+  exit 1
+fi
+
+# Runs, at most four at a time
+run_one() {
+  name=$1
+  seed=$2
+  start=$(date +%s%N)
+  "$BUILD/obj/vsa_tb" +verilator+rand+reset+2 +verilator+seed+"$seed" \
+    +test="$name" +seed="$seed" +period_ns=8.5 > "$BUILD/logs/$name.log" 2>&1
+  end=$(date +%s%N)
+  # Verilator closes with its own report lines, which begin with '- '
+  last=$(grep -v '^- ' "$BUILD/logs/$name.log" | tail -n 1)
+  if [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL\|%Error" "$BUILD/logs/$name.log"; then
+    verdict=PASS
+  else
+    verdict=FAIL
+  fi
+  tenths=$(( (end - start) / 100000000 ))
+  printf '%-12s %s %4d.%d s\n' "$name" "$verdict" $((tenths / 10)) $((tenths % 10)) > "$BUILD/logs/$name.result"
+}
+
+seed=1
+count=0
+for name in $RUNS; do
+  run_one "$name" "$seed" &
+  seed=$((seed + 1))
+  count=$((count + 1))
+  if [ $count -ge $THREADS ]; then
+    wait
+    count=0
+  fi
+done
+wait
+
+passed=0
+failed=0
+for name in $RUNS; do
+  cat "$BUILD/logs/$name.result"
+  if grep -q " PASS " "$BUILD/logs/$name.result"; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+  fi
+done
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
