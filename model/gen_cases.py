@@ -67,6 +67,9 @@ RANDOM = 2
 EDGE = 3
 AFFINE_EDIT = 4
 SINGLE = 5
+HOLES = 6
+HOLE_CLASSES = 4
+CLEARED = 10
 
 # Estimated cost in clk cycles, for the watchdog
 COST_FRAME = 2700
@@ -160,7 +163,29 @@ def make_tables(geom_nodes):
         for node in single[partition]:
             node.covered = 0
     return [affine_table(geom_nodes), hole, random_table(geom_nodes, 7331),
-            edge_table(geom_nodes), edited, single]
+            edge_table(geom_nodes), edited, single] + holes_tables(geom_nodes) + [
+                [[Node() for _ in range(geom_nodes)] for _ in range(PARTITIONS)]]
+
+
+def holes_tables(geom_nodes):
+    """Isolated uncovered nodes, one class of four per table.
+
+    The class (i + 2j + partition) mod 4 gives the four corners of every cell
+    four different classes, so each uncovered node is the only uncovered
+    corner of its cells, and over the four tables every node of every
+    partition is uncovered once.
+    """
+    node_rows = GRIDS[geom_nodes][1]
+    tables = []
+    for hole_class in range(HOLE_CLASSES):
+        table = affine_table(geom_nodes)
+        for partition, nodes in enumerate(table):
+            for node, value in enumerate(nodes):
+                i, j = divmod(node, node_rows)
+                if (i + 2 * j + partition) % HOLE_CLASSES == hole_class:
+                    value.covered = 0
+        tables.append(table)
+    return tables
 
 
 # ----------------------------------------------------------------------
@@ -291,7 +316,7 @@ class Scenario:
         if fate == "kept":
             if words == FRAME_WORDS:
                 self.model.frame(self.frames[index], self.upsets)
-            else:
+            elif self.model.enable:
                 self.model.link_error()
         self.upsets = []
         argument = (gaps & 0xFF) | ((pause_word & 0xFFFF) << 8) | ((pause_cycles & 0xFFFF) << 24)
@@ -495,10 +520,13 @@ def run_close_scan(s):
     s.close()
     s.wait_out()
 
-    # Frames sent while disabled are discarded whole
+    # Frames sent while disabled are discarded whole, uncounted whatever their length
     s.write(CTRL, 0)
     s.frame(8)
+    s.frame(9, words=300)
+    s.frame(10, words=600)
     s.sync(skip_ring=True)
+    s.read(LINK_ERRORS)
     s.write(CTRL, 1)
     s.frame(9)
     s.frame(10)
@@ -517,6 +545,16 @@ def run_geometry(s):
     s.frame(6)
     s.close()
 
+    # Every node uncovered once, read back and seen in the voxels of a first frame
+    for hole_class in range(HOLE_CLASSES):
+        s.write(CTRL, 0)
+        s.poll_paused()
+        s.geometry(HOLES + hole_class)
+        s.geometry_check(HOLES + hole_class)
+        s.write(CTRL, 1)
+        s.frame(7 + hole_class)
+        s.close()
+
 
 def run_slices(s):
     flush(s)
@@ -526,6 +564,30 @@ def run_slices(s):
         s.frame(frame + 4, run_async=True)
         s.encoder(4 if frame % 2 == 0 else -8)
     s.wait(6000)
+    s.output(0)
+    s.close()
+    s.wait_out()
+
+    # Slice C closes while the header of slice B waits behind a full output
+    # pipeline. The output stops with the last three words of slice A untaken,
+    # which is exactly what the output registers hold, so A's drain ends and
+    # B's header cannot follow.
+    s.output(2)
+    s.encoder(4)
+    s.frame(0)
+    s.encoder(4)
+    s.frame(1)
+    slice_a = len(s.descriptors) - 1
+    s.frame(2)
+    s.encoder(4)
+    s.frame(3)
+    s.wait(9000)
+    s.output(0)
+    s.emit(OP_WAIT_OUT, 0, 0, slice_a + 1, SLICE_WORDS - 3, SLICE_WORDS)
+    s.output(2)
+    s.encoder(4)
+    s.frame(4)
+    s.wait(3000)
     s.output(0)
     s.close()
 
@@ -678,6 +740,7 @@ def run_ahb_reset(s):
                     node_law_address(2, 26), node_sample_address(2, 26)):
         s.read(address)
     s.read_status(0x3F)
+    s.geometry_check(CLEARED)
     s.write(STATUS, 0)
     s.write(POSITION, 5)
     s.write(perr_addr_address(0), 1)
@@ -690,6 +753,33 @@ def run_ahb_reset(s):
     s.read(HYST + 1)
     s.read(HYST)
 
+    # Every bit of every read-write register, both ways
+    s.write(BIN_WIDTH, 0xFFFFFFFF)
+    s.read(BIN_WIDTH)
+    for pattern in (0xFFFF5555, 0x0000AAAA, 0x00000000):
+        s.write(HYST, pattern)
+        s.read(HYST)
+    for pattern in (0xAAAA5555, 0x5555AAAA, 0x00000400):
+        s.write(BIN_WIDTH, pattern)
+        s.read(BIN_WIDTH)
+    for register in (ENC_ERRORS, LINK_ERRORS):
+        s.write(register, 0xFFFFFFFF)
+        s.read(register)
+    for partition in range(PARTITIONS):
+        node = 3 + 7 * partition
+        for law, sample in ((0xFFFFFFFF, 0xFFFFFFFF), (0x7FFF8155, 0xFFFFFAAA),
+                            (0x000000AA, 0x00000555), (0, 0)):
+            s.write(node_law_address(partition, node), law)
+            s.write(node_sample_address(partition, node), sample)
+            s.read(node_law_address(partition, node))
+            s.read(node_sample_address(partition, node))
+        s.write(perr_count_address(partition), 0xFFFFFFFF)
+        s.read(perr_count_address(partition))
+    s.write(CTRL, 0xFFFFFFF9)
+    s.read(CTRL)
+    s.write(CTRL, 0xFFFFFFF8)
+    s.read(CTRL)
+
     # Accesses in the first cycle after each reset
     s.reset(True, False)
     s.write(HYST, 2, immediate=True)
@@ -699,6 +789,7 @@ def run_ahb_reset(s):
     s.read(BIN_WIDTH)
     s.reset(True, True)
     s.read(STATUS, 0x3F, immediate=True, expected=1)
+    s.geometry_check(CLEARED)
     s.write(HYST, 1)
     s.read(HYST)
     flush(s)

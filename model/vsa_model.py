@@ -307,6 +307,8 @@ class Assembler:
         done = self.current
         self.current = None
         header = (done.bin & 0xFFFF) | (done.sequence << 16) | ((done.frames & 0xFFFF) << 32)
+        # The flags are taken at the close, which matches the header's own
+        # moment only while no closed slice waits for the output.
         header |= int(done.parity_error) << 48
         header |= int(self.link_flag) << 49
         header |= int(self.encoder_flag) << 50

@@ -41,7 +41,7 @@ module vsa_tb;
   localparam int POOL_WORDS   = 16 * 512;
   localparam int CMD_WORDS    = 8192;
   localparam int EXP_WORDS    = 16 * 2049 + 64;
-  localparam int GEOM_WORDS   = 8 * 4 * 64 * 2;
+  localparam int GEOM_WORDS   = 16 * 4 * 64 * 2;
   localparam int STATUS       = 32'h0004;
   localparam int REPORT_LIMIT = 8;
 

@@ -6,26 +6,21 @@
 
 package vsa_tb_pkg;
 
-  typedef struct {
-    string       pattern;
-    int unsigned depth;
-    int unsigned address;
-    int unsigned bit_index;
-  } upset_t;
-
-  upset_t upsets[$];
-  int     upsets_armed = 0;
-  int     upsets_delivered = 0;
+  // One entry per request in parallel queues, because Icarus has no unpacked structs
+  string       upset_pattern[$];
+  int unsigned upset_depth[$];
+  int unsigned upset_address[$];
+  int unsigned upset_bit[$];
+  int          upsets_armed = 0;
+  int          upsets_delivered = 0;
 
   // Request
   function automatic void request_upset(string suffix, int unsigned depth, int unsigned address,
                                         int unsigned bit_index);
-    upset_t request;
-    request.pattern   = {"*", suffix};
-    request.depth     = depth;
-    request.address   = address;
-    request.bit_index = bit_index;
-    upsets.push_back(request);
+    upset_pattern.push_back({"*", suffix});
+    upset_depth.push_back(depth);
+    upset_address.push_back(address);
+    upset_bit.push_back(bit_index);
     upsets_armed++;
   endfunction
 
@@ -74,10 +69,14 @@ package vsa_tb_pkg;
     if (upsets_armed == 0) begin
       return mask;
     end
-    for (int i = 0; i < upsets.size(); i++) begin
-      if (upsets[i].depth == depth && upsets[i].address == address && glob(upsets[i].pattern, normalize(path))) begin
-        mask[upsets[i].bit_index] = 1'b1;
-        upsets.delete(i);
+    for (int i = 0; i < upset_pattern.size(); i++) begin
+      if (upset_depth[i] == depth && upset_address[i] == address
+          && glob(upset_pattern[i], normalize(path))) begin
+        mask[upset_bit[i]] = 1'b1;
+        upset_pattern.delete(i);
+        upset_depth.delete(i);
+        upset_address.delete(i);
+        upset_bit.delete(i);
         upsets_armed--;
         upsets_delivered++;
         return mask;
