@@ -10,7 +10,7 @@ Dhulikhel-VSA integration notes
 ========
 
 ``vsa_top`` is the volume scan assembler, an L-shaped block of
-3,336 x 3,736 um (9.97 mm2) in IHP SG13G2 that runs at 117.6 MHz. It
+3,336.00 x 3,199.14 um (8.54 mm2) in IHP SG13G2 that runs at 117.6 MHz. It
 contains four placements of the hardened partition ``vsa_part`` and 20
 SRAMs. Its ports, registers and data formats are defined in the
 Dhulikhel-VSA interface definition, and its floorplan, clocks and
@@ -41,7 +41,7 @@ Flat timing reports            both levels, both modes, slow and fast
 3 Placement
 ===========
 
-The beamformer occupies the northeast notch of 1,334 x 1,868 um, and
+The beamformer occupies the northeast notch of 1,334.40 x 1,599.36 um, and
 nothing of the assembler lies in it. The pins are on the edges below.
 
 =================================================  =================================

@@ -376,29 +376,29 @@ setup figures are negative and the paths are short.
 6.1 Partition outline
 ---------------------
 
-The partition is sized from its four SRAMs, its cells and the
+The partition is sized from its four SRAMs, its placed cells and the
 specification's 53% utilization.
 
 ==========================================  =====================
 Input                                       Value
 ==========================================  =====================
 SRAM area (2 x 512x64, 2 x 256x64)          0.4866 mm2
-Standard cells after tree and repair        0.40 mm2 (estimate)
+Standard cells after tree and repair        0.263 mm2 (estimate)
 Utilization                                 53%
 Width (784.48 um SRAM and two corridors)    960.00 um
 Row height                                  3.78 um
 ==========================================  =====================
 
-The cell area is an estimate of 14,000 cells at an assumed 24 um2 each,
-plus 15 to 20% for the clock tree and repair. The area
-needed is (0.4866 + 0.40) / 0.53 = 1.673 mm2, and at 960 um this is
-1,742.5 um of height, rounded up to 461 rows. The outline is therefore
-960.00 x 1,742.58 um (1.673 mm2), at 53.0% utilization. The width is
-2,000 Metal2 tracks and the height 4,149 Metal3 tracks, so every pin
-lies on track in both R0 and MX. A trial synthesis gives less than the
-estimate (0.178 mm2 of cells before scan, tree and repair), so the
-utilization of the placed partition is checked against the
-specification's figure once the tree and repair are in.
+The plan's first cut assumed 0.40 mm2 of cells, which gave an outline
+of 960 x 1,742.58 um. The first placement at that outline (run
+part-place-1 in the run record) held 0.2339 mm2 of cells with scan
+flops and repair buffers, 43.1% of its core. The clock tree and the
+hold cells of the SRAM inputs add about 0.030 mm2 (estimate), so the
+area needed is (0.4866 + 0.263) / 0.53 = 1.414 mm2. At a core width of
+959.04 um this is 1,474.5 um, rounded to 390 rows. The outline is
+therefore 960.00 x 1,474.20 um (1.415 mm2), at 53.0% utilization after
+the tree. The width is 2,000 Metal2 tracks and the height 3,510 Metal3
+tracks, so every pin lies on track in both R0 and MX.
 
 6.2 Partition bands
 -------------------
@@ -417,10 +417,10 @@ Voxel band            293.40    190.44                       peak-hold, parity, 
 Voxel bank B          483.84    191.34       R0, pins down
 Gap                   675.18    3.96                         no rows
 Frame store even      679.14    118.78       MX, pins up
-Frame band            797.92    825.80                       geometry, interpolation,
+Frame band            797.92    557.42                       geometry, interpolation,
                                                              law interpolation, control
-Frame store odd       1623.72   118.78       R0, pins down
-Margin                1742.50   0.08
+Frame store odd       1355.34   118.78       R0, pins down
+Margin                1474.12   0.08
 ====================  ========  ===========  ==============  ===================================
 
 The port strip holds the 192 port registers with their scan muxes and
@@ -429,13 +429,14 @@ densest group. The 74 bc\_ registers and their padding take about
 6,000 um2 (estimate) beside the east corridor, and 26 rows over about
 110 um of width hold them at under 60% local density.
 
-The two bands share the remaining 1,016.24 um in proportion to the cell
+The two bands share the remaining 747.86 um in proportion to the cell
 area of a trial synthesis with GEOM_NODES = 51, before scan and repair.
 The frame band takes about 155,400 um2 (geometry 118,300, frame store
 14,600, law interpolation 13,900, control 8,600), and the voxel band
 about 30,000 um2 (peak-hold 22,700 and the hold delay cells of the bank
-inputs). Equal density asks for 165 um of voxel band, and it gets
-190.44 um because the two banks' 400 pins face it.
+inputs). The voxel band keeps 190.44 um because the two banks' 400
+pins face it, and the frame band takes the rest, 557.42 um, where its
+cells sit at about 35% local density.
 
 6.3 Corridors and net budget
 ----------------------------
@@ -474,12 +475,13 @@ stay within the budget. The smallest corridor that meets it is about
 6.4 Die and placements
 ----------------------
 
-The die is an L, 3,336 um wide and 3,736 um tall, with the beamformer in
-a northeast notch of 1,334 x 1,868 um, which is 40% of the width and half
-the height. Its area is 3,336 x 3,736 - 1,334 x 1,868 = 9.97 mm2. The
-arm west of the notch is 2,002 um wide, and holds two partitions with a
-channel between them. The height is two partitions and the spine, with
-about 20 um at the south and north edges.
+The die is an L, 3,336.00 um wide and 3,199.14 um tall, with the
+beamformer in a northeast notch of 1,334.40 x 1,599.36 um, which is 40%
+of the width and half the height. Its area is 3,336.00 x 3,199.14 -
+1,334.40 x 1,599.36 = 8.54 mm2. The height is two partitions and the
+spine, with 20.16 um at the south and north edges, and every edge lies
+on the 0.48 um (x) and 0.42 um (y) grid. The arm west of the notch is
+2,001.60 um wide, and holds two partitions with a channel between them.
 
 The four placements are listed below. Every origin is a multiple of
 0.48 um in x and 0.42 um in y, so one LEF presents its pins on track in
@@ -490,27 +492,27 @@ Instance    Columns  Arm    Origin (um)         Orientation  Distance
 ==========  =======  =====  ==================  ===========  ========
 u_part0     0-15     south  (19.68, 20.16)      MX           far
 u_part1     16-31    south  (1019.52, 20.16)    MX           near
-u_part2     32-47    west   (19.68, 1973.16)    R0           far
-u_part3     48-63    west   (1019.52, 1973.16)  R0           near
+u_part2     32-47    west   (19.68, 1704.78)    R0           far
+u_part3     48-63    west   (1019.52, 1704.78)  R0           near
 ==========  =======  =====  ==================  ===========  ========
 
 The channel between the partitions of a pair is 1,019.52 - 979.68 =
 39.84 um, within the specification's 40 um, and holds no cells. The
-south pair spans y = 20.16 to 1,762.74 and the west pair y = 1,973.16 to
-3,715.74. The east edge of the near pair, at x = 1,979.52, leaves
-22.48 um to the notch.
+south pair spans y = 20.16 to 1,494.36 and the west pair y = 1,704.78 to
+3,178.98. The east edge of the near pair, at x = 1,979.52, leaves
+22.08 um to the notch.
 
 6.5 Top regions and pins
 ------------------------
 
-The spine is 210.42 um tall (y = 1,762.74 to 1,973.16). It runs from the
+The spine is 210.42 um tall (y = 1,494.36 to 1,704.78). It runs from the
 west edge to the southeast region, and all four partitions face it with
 their port edges (MX in the south arm, R0 in the west arm). It carries
 the AHB slave and the volume output at its west end, the drain receivers
 and cfg\_ stations beside each partition, and the broadcast stations.
 
-The southeast region lies below the notch (x = 2,002 to 3,336, y = 0 to
-1,868). It holds the intake along the notch floor, the four ring SRAMs
+The southeast region lies below the notch (x = 1,979.52 to 3,336,
+y = 0 to 1,599.78). It holds the intake along the notch floor, the four ring SRAMs
 as two facing pairs stacked near the spine's east end, the broadcast
 control between the pairs and the encoder decoder on the south edge.
 No top-level signal is routed over a partition.
@@ -520,7 +522,7 @@ The top-level pins are placed as below.
 =================================================  ==============================
 Ports                                              Edge
 =================================================  ==============================
-fl_clk, fl_rst_n, fl_valid, fl_ready, fl_data,     notch floor (y = 1,868),
+fl_clk, fl_rst_n, fl_valid, fl_ready, fl_data,     notch floor (y = 1,599.78),
 fl_last                                            facing the beamformer
 AHB-Lite (``h*``)                                  west
 vo_valid, vo_ready, vo_data, vo_last               west

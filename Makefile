@@ -1,0 +1,18 @@
+# ----------------------------------------------------------------------
+# Makefile: implementation flow of the partition and the top
+# ----------------------------------------------------------------------
+
+BUILD   ?= build
+THREADS ?= 8
+
+export TMPDIR ?= /tmp
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+.DEFAULT_GOAL := ci-part
+.PHONY: FORCE
+FORCE:
+
+include flow/part.mk
+-include flow/top.mk

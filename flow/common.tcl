@@ -1,0 +1,171 @@
+# ----------------------------------------------------------------------
+# common.tcl: OpenROAD libraries, corners and routing setup
+# ----------------------------------------------------------------------
+
+set kit      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set cell_dir $kit/sg13g2_stdcell
+set sram_dir $kit/sg13g2_sram
+
+set sram_masters {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist}
+
+# ----------------------------------------------------------------------
+# Physical views
+# ----------------------------------------------------------------------
+
+# A checkpoint carries its own technology and cells.
+if {![info exists ::env(IN_DB)]} {
+  read_lef $cell_dir/lef/sg13g2_tech.lef
+  read_lef $cell_dir/lef/sg13g2_stdcell.lef
+  foreach master $sram_masters {
+    read_lef $sram_dir/lef/$master.lef
+  }
+  foreach lef [expr {[info exists ::env(EXTRA_LEFS)] ? $::env(EXTRA_LEFS) : {}}] {
+    read_lef $lef
+  }
+}
+
+# ----------------------------------------------------------------------
+# Timing corners
+# ----------------------------------------------------------------------
+
+# Setup is closed at slow, hold at slow and fast. A session that writes a
+# timing view loads one corner only.
+set corner_names [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : {slow fast typ}}]
+
+set cell_views {
+  slow sg13g2_stdcell_slow_1p08V_125C
+  fast sg13g2_stdcell_fast_1p32V_m40C
+  typ  sg13g2_stdcell_typ_1p20V_25C
+}
+set sram_views {
+  slow slow_1p08V_125C
+  fast fast_1p32V_m55C
+  typ  typ_1p20V_25C
+}
+
+define_corners {*}$corner_names
+foreach corner $corner_names {
+  read_liberty -corner $corner $cell_dir/lib/[dict get $cell_views $corner].lib
+  foreach master $sram_masters {
+    read_liberty -corner $corner $sram_dir/lib/${master}_[dict get $sram_views $corner].lib
+  }
+  set extra_libs EXTRA_LIBS_[string toupper $corner]
+  foreach lib [expr {[info exists ::env($extra_libs)] ? $::env($extra_libs) : {}}] {
+    read_liberty -corner $corner $lib
+  }
+}
+
+# ----------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------
+
+# A stage starts from the netlist or from the previous checkpoint.
+if {[info exists ::env(IN_DB)]} {
+  read_db $::env(IN_DB)
+} else {
+  read_verilog $::env(NETLIST)
+  link_design $::env(DESIGN)
+}
+
+# Clock gates are instantiated by hand, antenna diodes and fill are placed
+# by their own steps, and the double-drive reset flop has no scan twin.
+set_dont_use {
+  sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+  sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*
+}
+
+# ----------------------------------------------------------------------
+# Parasitics estimate
+# ----------------------------------------------------------------------
+
+# Per-layer values of the platform's correlation, in ohm and pF per um
+set_layer_rc -layer Metal1 -resistance 8.54576E-03 -capacitance 1e-10
+set_layer_rc -layer Metal2 -resistance 2.53519E-03 -capacitance 1.69121E-04
+set_layer_rc -layer Metal3 -resistance 1.54329E-03 -capacitance 1.82832E-04
+set_layer_rc -layer Metal4 -resistance 6.31424E-04 -capacitance 1.66454E-04
+set_layer_rc -layer Metal5 -resistance 6.84051E-04 -capacitance 8.57431E-05
+set_layer_rc -via Via1    -resistance 2.0E-3
+set_layer_rc -via Via2    -resistance 2.0E-3
+set_layer_rc -via Via3    -resistance 2.0E-3
+set_layer_rc -via Via4    -resistance 2.0E-3
+set_layer_rc -via TopVia1 -resistance 0.4E-3
+set_layer_rc -via TopVia2 -resistance 0.22E-3
+set_wire_rc -signal -resistance 2.07259E-03 -capacitance 1.73072E-04
+set_wire_rc -clock  -resistance 2.48603E-03 -capacitance 1.44812E-04
+
+# ----------------------------------------------------------------------
+# Shared procedures
+# ----------------------------------------------------------------------
+
+# Signal layers and global-route capacity. Crowded Metal2 pin access
+# slows the detailed router, so the global router leaves most of Metal2
+# and half of Metal3 to it.
+proc routing_layers {} {
+  set top [expr {[info exists ::env(TOP_SIGNAL_LAYER)] ? $::env(TOP_SIGNAL_LAYER) : "Metal5"}]
+  set_routing_layers -signal Metal2-$top -clock Metal2-$top
+  set_global_routing_layer_adjustment Metal2 0.65
+  set_global_routing_layer_adjustment Metal3 0.5
+  set_global_routing_layer_adjustment Metal4-$top 0.15
+}
+
+# Tracks on the cell grid: 0.48 um across and 0.42 um up on Metal1 to
+# Metal5. The thick top metals keep the pitches of the technology LEF.
+proc make_routing_tracks {} {
+  foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+  }
+  make_tracks TopMetal1
+  make_tracks TopMetal2
+}
+
+# Reads a constraint file and stops on any object that it names but that
+# the design lacks, which the timer reports only as a warning.
+proc read_constraints {sdc} {
+  utl::teeStringBegin
+  set failed [catch {read_sdc $sdc} message]
+  set text [utl::teeStringEnd]
+  if {$failed} {
+    utl::error FLW 1 "reading $sdc failed: $message"
+  }
+  set unmatched [regexp -all -line {^\[WARNING STA-[0-9]+\].*not found} $text]
+  if {$unmatched} {
+    utl::error FLW 2 "$sdc names $unmatched objects that the design lacks"
+  }
+}
+
+# Stops on any timing endpoint without a constraint.
+proc check_constrained {report} {
+  utl::teeStringBegin
+  report_checks -unconstrained -path_delay max -format end -group_path_count 20
+  check_setup -verbose -unconstrained_endpoints -no_clock -loops -multiple_clock
+  set text [utl::teeStringEnd]
+  set handle [open $report a]
+  puts $handle $text
+  close $handle
+  set endpoints [sta::endpoint_violation_count max]
+  if {[regexp -line {Warning: There (is|are) \d+ unconstrained endpoints?} $text]
+      || [regexp -line {unclocked register|no clock|unconstrained endpoint} $text]} {
+    utl::error FLW 3 "unconstrained endpoints or unclocked registers, see $report"
+  }
+}
+
+# Every supply pin of every instance must be on a net.
+proc check_supply_pins {} {
+  set open {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] ni {POWER GROUND}} continue
+      if {[$iterm getNet] eq "NULL"} {
+        lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if {[llength $open]} {
+    utl::error FLW 4 "[llength $open] supply pins unconnected, first [lrange $open 0 4]"
+  }
+}
+
+# A checkpoint already has its tracks.
+if {[info exists ::env(IN_DB)]} {
+  routing_layers
+}

@@ -1,0 +1,350 @@
+# ----------------------------------------------------------------------
+# floorplan.tcl: L-shaped die, partitions, ring SRAMs and pins
+# ----------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/common.tcl
+read_constraints $::env(SDC)
+
+set report $::env(REPORT)
+set rpt [open $report w]
+
+# The mapper's buffers go, and repair adds its own after placement.
+remove_buffers
+
+# ======================================================================
+# Die and core
+# ======================================================================
+
+# The beamformer takes the northeast notch, so the die is an L. This
+# OpenROAD takes a polygonal die and core and cuts the rows at the notch.
+set die_width    3336.0
+set die_height   3736.0
+set notch_width  1334.0
+set notch_height 1868.0
+set notch_x [expr {$die_width - $notch_width}]
+set notch_y [expr {$die_height - $notch_height}]
+
+set site_width 0.48
+set row_height 3.78
+set track_x    0.48
+set track_y    0.42
+
+proc snap {value grid} {
+  return [format %.3f [expr {floor($value / $grid + 1e-6) * $grid}]]
+}
+
+# The core starts at the partitions' outer edges, about 20 um in from the
+# die. Its edges are snapped to sites and rows, so the bottom row starts
+# 1.26 um below the south pair.
+set core_left   19.68
+set core_bottom 18.90
+set core_right  [snap [expr {$die_width - 19.68}] $site_width]
+set core_top    3715.74
+set core_notch_x [snap [expr {$notch_x - 19.6}] $site_width]
+set core_notch_y [snap [expr {$notch_y - 20.0}] $row_height]
+
+set die_outline [list \
+  0 0  $die_width 0  $die_width $notch_y  $notch_x $notch_y \
+  $notch_x $die_height  0 $die_height]
+set core_outline [list \
+  $core_left $core_bottom  $core_right $core_bottom \
+  $core_right $core_notch_y  $core_notch_x $core_notch_y \
+  $core_notch_x $core_top  $core_left $core_top]
+
+initialize_floorplan -site CoreSite -die_area $die_outline -core_area $core_outline
+make_routing_tracks
+routing_layers
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc dbu {value} {
+  return [expr {round($value * $::dbu)}]
+}
+
+proc microns {value} {
+  return [format %.3f [expr {double($value) / $::dbu}]]
+}
+
+puts $rpt "Die outline (um): $die_outline"
+puts $rpt "Core outline (um): $core_outline"
+
+# ======================================================================
+# Partitions
+# ======================================================================
+
+# Origins are lower-left corners on the 0.48 x 0.42 um track grid, so
+# every copy presents its pins on track. The south pair is mirrored so
+# that all four face the spine with their port edges.
+set partition_places {
+  u_part0 19.68   20.16   MX
+  u_part1 1019.52 20.16   MX
+  u_part2 19.68   1973.16 R0
+  u_part3 1019.52 1973.16 R0
+}
+
+set partitions [lsort [lmap inst [$block getInsts] {
+  expr {[[$inst getMaster] getName] eq "vsa_part" ? $inst : [continue]}
+}]]
+if {[llength $partitions] != 4} {
+  utl::error FLW 101 "expected 4 instances of vsa_part, found [llength $partitions]"
+}
+
+puts $rpt "\nPartitions"
+puts $rpt [format "  %-10s %10s %10s  %-6s %s" instance x y orient bbox]
+foreach {name x y orient} $partition_places {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [[$inst getMaster] getName] ne "vsa_part"} {
+    utl::error FLW 102 "no vsa_part instance named $name"
+  }
+  place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  if {[$box xMin] != [dbu $x] || [$box yMin] != [dbu $y]} {
+    utl::error FLW 103 "$name lands at [microns [$box xMin]] [microns [$box yMin]]"
+  }
+  puts $rpt [format "  %-10s %10.3f %10.3f  %-6s %s %s %s %s" $name $x $y $orient \
+    [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+}
+
+set part_width  [microns [[[$block findInst u_part0] getMaster] getWidth]]
+set part_height [microns [[[$block findInst u_part0] getMaster] getHeight]]
+
+# The spine runs between the two arms, from the west edge to the
+# southeast region, which starts at the east edge of u_part1.
+set spine_bottom [expr {20.16 + $part_height}]
+set spine_top    1973.16
+set spine_left   $core_left
+set spine_right  $core_notch_x
+set se_left      [expr {1019.52 + $part_width}]
+set se_right     $core_right
+set se_bottom    $core_bottom
+set se_top       $core_notch_y
+
+# ======================================================================
+# Ring SRAMs
+# ======================================================================
+
+# Two facing pairs below the notch. Within a pair the upper SRAM is R0
+# (pins down) and the lower one MX (pins up), so both pin edges face the
+# band that holds their input and DOUT capture registers. The pinless
+# edges of the two pairs face each other across a plain gap.
+set ring_master RM_IHPSG13_1P_512x64_c2_bm_bist
+set rings [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
+  [lmap inst [$block getInsts] {
+    expr {[[$inst getMaster] getName] eq $ring_master ? $inst : [continue]}
+  }]]
+if {[llength $rings] != 4} {
+  utl::error FLW 104 "expected 4 ring SRAMs ($ring_master), found [llength $rings]"
+}
+
+set sram_height [microns [[[lindex $rings 0] getMaster] getHeight]]
+set sram_width  [microns [[[lindex $rings 0] getMaster] getWidth]]
+
+# A 100 um strip west of the SRAMs leads the broadcast to the spine, and
+# the strip east of them holds the intake beside the link pins.
+set ring_x     [snap [expr {$se_left + 100.8}] $track_x]
+set ring_top   [expr {$se_top - 15.12}]
+set band       60.48
+set pair_gap   30.24
+
+set ring_y0 [snap [expr {$ring_top - $sram_height}] $track_y]
+set ring_y1 [snap [expr {$ring_y0 - $band - $sram_height}] $track_y]
+set ring_y2 [snap [expr {$ring_y1 - $pair_gap - $sram_height}] $track_y]
+set ring_y3 [snap [expr {$ring_y2 - $band - $sram_height}] $track_y]
+set ring_places [list \
+  $ring_x $ring_y0 R0  $ring_x $ring_y1 MX \
+  $ring_x $ring_y2 R0  $ring_x $ring_y3 MX]
+
+puts $rpt "\nRing SRAMs"
+foreach inst $rings {x y orient} $ring_places {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+  $inst setPlacementStatus FIRM
+  puts $rpt [format "  %-40s %10.3f %10.3f  %s" [$inst getName] $x $y $orient]
+}
+set ring_right [expr {$ring_x + $sram_width}]
+
+# Macro legality: every macro on the track grid, inside the die outline
+# and clear of every other macro.
+set macros [concat $partitions $rings]
+foreach inst $macros {
+  set box [$inst getBBox]
+  set name [$inst getName]
+  if {[$box xMin] % [dbu $track_x] || [$box yMin] % [dbu $track_y]} {
+    utl::error FLW 107 "$name origin ([microns [$box xMin]], [microns [$box yMin]]) is off the 0.48 x 0.42 grid"
+  }
+  set outside [expr {[$box xMin] < [dbu $core_left] || [$box yMin] < [dbu $core_bottom]
+    || [$box xMax] > [dbu $core_right] || [$box yMax] > [dbu $core_top]
+    || ([$box xMax] > [dbu $core_notch_x] && [$box yMax] > [dbu $core_notch_y])}]
+  if {$outside} {
+    utl::error FLW 108 "$name lies outside the core"
+  }
+  foreach other $macros {
+    if {$other eq $inst} continue
+    set other_box [$other getBBox]
+    if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax]
+        && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+      utl::error FLW 109 "$name overlaps [$other getName]"
+    }
+  }
+}
+
+# Rows under the macros are removed, with a small halo for pin access.
+cut_rows -halo_width_x 2.0 -halo_width_y 2.0
+
+# ======================================================================
+# Keep-outs
+# ======================================================================
+
+# The channels between the two partitions of each pair and the sliver
+# east of u_part3 hold no cells. They lose their rows, which keeps cells
+# out as a hard blockage would: the global placer counts every placement
+# blockage as fixed area inside each fence (GPL-0304 on a negative fence
+# density), so none is used.
+set channel_left  [expr {19.68 + $part_width}]
+set channel_right 1019.52
+set keep_outs [list \
+  $channel_left $core_bottom  $channel_right $spine_bottom \
+  $channel_left $spine_top    $channel_right $core_top \
+  $se_left      $spine_top    $core_notch_x  $core_top]
+
+puts $rpt "\nKeep-outs without rows"
+foreach {x1 y1 x2 y2} $keep_outs {
+  puts $rpt [format "  %10.3f %10.3f %10.3f %10.3f" $x1 $y1 $x2 $y2]
+  set cut_left  [dbu $x1]
+  set cut_right [dbu $x2]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= [dbu $y1] || [$box yMin] >= [dbu $y2]} continue
+    if {[$box xMax] <= $cut_left || [$box xMin] >= $cut_right} continue
+    set site    [$row getSite]
+    set step    [$row getSpacing]
+    set name    [$row getName]
+    set orient  [$row getOrient]
+    set x_start [$box xMin]
+    set x_end   [$box xMax]
+    set y       [$box yMin]
+    odb::dbRow_destroy $row
+    set left_sites  [expr {($cut_left - $x_start) / $step}]
+    set right_start [expr {$x_start + (($cut_right - $x_start + $step - 1) / $step) * $step}]
+    set right_sites [expr {($x_end - $right_start) / $step}]
+    if {$left_sites > 0} {
+      odb::dbRow_create $block ${name}_west $site $x_start $y $orient HORIZONTAL $left_sites $step
+    }
+    if {$right_sites > 0} {
+      odb::dbRow_create $block ${name}_east $site $right_start $y $orient HORIZONTAL $right_sites $step
+    }
+  }
+}
+
+# The partition abstract obstructs Metal1 to Metal5 only. TopMetal1 over
+# each partition carries its own supply straps, so the top routes no
+# signal there.
+set top_metal1 [[$block getTech] findLayer TopMetal1]
+foreach inst $partitions {
+  set box [$inst getBBox]
+  odb::dbObstruction_create $block $top_metal1 \
+    [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+
+# ======================================================================
+# Pins
+# ======================================================================
+
+# Bus bits sort by index, so each bus is laid out in order.
+proc ports {patterns} {
+  set names {}
+  foreach bterm [$::block getBTerms] {
+    set name [$bterm getName]
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} { lappend names $name; break }
+    }
+  }
+  return [lsort -command {apply {{a b} {
+    regexp {^([^\[]*)(?:\[(\d+)\])?} $a -> name_a bit_a
+    regexp {^([^\[]*)(?:\[(\d+)\])?} $b -> name_b bit_b
+    if {$name_a ne $name_b} { return [string compare $name_a $name_b] }
+    return [expr {($bit_a eq "" ? 0 : $bit_a) - ($bit_b eq "" ? 0 : $bit_b)}]
+  }}} $names]
+}
+
+# The ioplacer stops on a polygonal die, so pins are placed one by one on
+# a fixed pitch. Horizontal layers alternate on the side edges.
+proc place_column {names x y_start pitch layers} {
+  set y $y_start
+  set count 0
+  foreach name $names {
+    set layer [lindex $layers [expr {$count % [llength $layers]}]]
+    place_pin -pin_name $name -layer $layer -location [list $x $y] \
+      -pin_size {0.80 0.30} -force_to_die_boundary
+    set y [expr {$y + $pitch}]
+    incr count
+  }
+  return $y
+}
+
+proc place_row {names x_start y pitch} {
+  set x $x_start
+  foreach name $names {
+    place_pin -pin_name $name -layer Metal2 -location [list $x $y] \
+      -pin_size {0.30 0.80} -force_to_die_boundary
+    set x [expr {$x + $pitch}]
+  }
+}
+
+# West edge, within the spine: volume output, clock and test, AHB-Lite
+set west_pins [concat \
+  [ports {vo_*}] \
+  [ports {scan_in* scan_en test_mode}] \
+  [ports {clk rst_n}] \
+  [ports {scan_out*}] \
+  [ports {h*}]]
+set west_pitch 0.84
+set west_span  [expr {[llength $west_pins] * $west_pitch}]
+set west_start [snap [expr {($spine_bottom + $spine_top - $west_span) / 2}] $track_y]
+if {$west_start < $spine_bottom} {
+  utl::error FLW 105 "[llength $west_pins] west pins do not fit the spine"
+}
+place_column $west_pins 0 $west_start $west_pitch {Metal3 Metal5}
+
+# East edge below the notch, level with the ring SRAMs: frame link
+set link_pins [concat [ports {fl_clk fl_rst_n}] [ports {fl_valid fl_last fl_ready}] [ports {fl_data*}]]
+set link_pitch 2.52
+set link_center [expr {($ring_y1 + $ring_y0 + $sram_height) / 2}]
+set link_start [snap [expr {$link_center - [llength $link_pins] * $link_pitch / 2}] $track_y]
+place_column $link_pins $die_width $link_start $link_pitch {Metal3}
+
+# South edge below the SRAMs: encoder
+place_row [ports {enc_a enc_b}] [snap [expr {$ring_x + $sram_width / 2}] $track_x] 0 4.80
+
+set placed 0
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    if {[$bpin getPlacementStatus] ne "NONE"} { incr placed }
+  }
+}
+set total [llength [$block getBTerms]]
+if {$placed != $total} {
+  utl::error FLW 106 "$placed of $total pins placed"
+}
+puts $rpt "\nPins"
+puts $rpt [format "  west   %4d  y %.2f to %.2f, pitch %.2f on Metal3 and Metal5" \
+  [llength $west_pins] $west_start [expr {$west_start + $west_span}] $west_pitch]
+puts $rpt [format "  east   %4d  y %.2f to %.2f, pitch %.2f on Metal3" \
+  [llength $link_pins] $link_start [expr {$link_start + [llength $link_pins] * $link_pitch}] $link_pitch]
+puts $rpt [format "  south  %4d" [llength [ports {enc_a enc_b}]]]
+
+# ======================================================================
+# Scan flops
+# ======================================================================
+
+source $::env(FLOW_DIR)/part/scan_replace.tcl
+
+# ======================================================================
+# Regions
+# ======================================================================
+
+source $::env(FLOW_DIR)/top/regions.tcl
+
+close $rpt
+write_db $::env(OUT_DB)

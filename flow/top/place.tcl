@@ -1,0 +1,302 @@
+# ----------------------------------------------------------------------
+# place.tcl: top placement, scan chains and first timing
+# ----------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/common.tcl
+read_constraints $::env(SDC)
+
+set block   [ord::get_db_block]
+set dbu     [$block getDbUnitsPerMicron]
+set report  $::env(REPORT)
+set reports [file dirname $report]
+file delete $report
+
+# ----------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------
+
+global_placement -density 0.60 -timing_driven
+
+# ----------------------------------------------------------------------
+# Fences
+# ----------------------------------------------------------------------
+
+# Each fence's members keep their arrangement from global placement and
+# are scaled into the fence's box. The legalizer moves them by a row or
+# two at most.
+set fenced {}
+foreach region [$block getRegions] {
+  set members [$region getRegionInsts]
+  if {![llength $members]} continue
+  set box [lindex [$region getBoundaries] 0]
+  set x_low 1e12
+  set y_low 1e12
+  set x_high -1e12
+  set y_high -1e12
+  foreach inst $members {
+    lassign [$inst getLocation] x y
+    set x_low  [expr {min($x_low, $x)}]
+    set y_low  [expr {min($y_low, $y)}]
+    set x_high [expr {max($x_high, $x + [[$inst getMaster] getWidth])}]
+    set y_high [expr {max($y_high, $y + [[$inst getMaster] getHeight])}]
+  }
+  set x_scale [expr {min(1.0, double([$box getDX]) / max(1, $x_high - $x_low))}]
+  set y_scale [expr {min(1.0, double([$box getDY]) / max(1, $y_high - $y_low))}]
+  set x_shift [expr {max([$box xMin], min($x_low, [$box xMax] - $x_scale * ($x_high - $x_low)))}]
+  set y_shift [expr {max([$box yMin], min($y_low, [$box yMax] - $y_scale * ($y_high - $y_low)))}]
+  foreach inst $members {
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {round($x_shift + $x_scale * ($x - $x_low))}] \
+      [expr {round($y_shift + $y_scale * ($y - $y_low))}]
+    lappend fenced $inst
+  }
+}
+
+# ----------------------------------------------------------------------
+# Tie cells
+# ----------------------------------------------------------------------
+
+# Every flop without a reset ties RESET_B high, and the SRAMs tie their
+# BIST and mask pins. One tie cell for each load would add about 5,000
+# cells to the top, so neighbouring loads share one, at most 8 of them.
+# A tie on a port is left alone.
+set tie_fanout 8
+foreach {tie_master tie_port} {sg13g2_tiehi L_HI sg13g2_tielo L_LO} {
+  set loads {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $tie_master} continue
+    set net [[$inst findITerm $tie_port] getNet]
+    if {$net ne "NULL" && [llength [$net getBTerms]]} continue
+    if {$net ne "NULL"} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm getInst] ne $inst} { lappend loads $iterm }
+      }
+      odb::dbNet_destroy $net
+    }
+    odb::dbInst_destroy $inst
+  }
+
+  set keyed {}
+  foreach iterm $loads {
+    set box [$iterm getBBox]
+    set x [$box xCenter]
+    set y [$box yCenter]
+    set band [expr {int(floor($y / (20.0 * $dbu)))}]
+    lappend keyed [list $band [expr {$band % 2 ? -$x : $x}] $iterm $x $y]
+  }
+  set keyed [lsort -index 0 -integer [lsort -index 1 -real $keyed]]
+
+  set master [[ord::get_db] findMaster $tie_master]
+  set count 0
+  for {set first 0} {$first < [llength $keyed]} {incr first $tie_fanout} {
+    set group [lrange $keyed $first [expr {$first + $tie_fanout - 1}]]
+    set inst [odb::dbInst_create $block $master "tie_${tie_port}_$count"]
+    set net  [odb::dbNet_create $block "tie_${tie_port}_$count"]
+    [$inst findITerm $tie_port] connect $net
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach item $group {
+      [lindex $item 2] connect $net
+      set sum_x [expr {$sum_x + [lindex $item 3]}]
+      set sum_y [expr {$sum_y + [lindex $item 4]}]
+    }
+    $inst setLocation [expr {round($sum_x / [llength $group])}] [expr {round($sum_y / [llength $group])}]
+    $inst setPlacementStatus PLACED
+    incr count
+  }
+  utl::report "$tie_master: $count cells for [llength $loads] loads"
+}
+
+# ----------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/top/scan_stitch.tcl
+
+set handle [open $reports/scan_chains.txt w]
+foreach {number port chain} $scan_chains {
+  puts $handle "chain $number ($port): [llength $chain] flops"
+  puts $handle "  scan_in\[$number\]"
+  foreach inst $chain { puts $handle "  [$inst getName]" }
+  puts $handle "  scan_out\[$number\]"
+}
+close $handle
+
+# ----------------------------------------------------------------------
+# Repair and legalization
+# ----------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_design
+
+# Repair buffers on long nets land on the Steiner points, some of them
+# over a partition or an SRAM. Each such cell first moves just past the
+# nearest macro edge, so the legalizer's search stays short.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend macro_boxes [$inst getBBox] }
+}
+set moved 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} continue
+  set box [$inst getBBox]
+  foreach macro $macro_boxes {
+    if {[$box xMax] <= [$macro xMin] || [$box xMin] >= [$macro xMax]
+        || [$box yMax] <= [$macro yMin] || [$box yMin] >= [$macro yMax]} continue
+    set margin [expr {round(4.0 * $dbu)}]
+    set moves [list \
+      [expr {[$box xMax] - [$macro xMin] + $margin}] [expr {[$macro xMin] - [$box getDX] - $margin}] [$box yMin] \
+      [expr {[$macro xMax] - [$box xMin] + $margin}] [expr {[$macro xMax] + $margin}] [$box yMin] \
+      [expr {[$box yMax] - [$macro yMin] + $margin}] [$box xMin] [expr {[$macro yMin] - [$box getDY] - $margin}] \
+      [expr {[$macro yMax] - [$box yMin] + $margin}] [$box xMin] [expr {[$macro yMax] + $margin}]]
+    set best ""
+    foreach {distance x y} $moves {
+      if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $x $y] }
+    }
+    $inst setLocation [lindex $best 1] [lindex $best 2]
+    incr moved
+    break
+  }
+}
+utl::report "cells moved off macros: $moved"
+detailed_placement
+check_placement -verbose
+
+# ----------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------
+
+global_connect
+check_supply_pins
+check_power_grid -net VDD
+check_power_grid -net VSS
+estimate_parasitics -placement
+check_constrained $report
+
+write_db $::env(OUT_DB)
+
+# ----------------------------------------------------------------------
+# Reports at the slow corner
+# ----------------------------------------------------------------------
+
+# Timer instances of database instances, by exact name
+proc cells_of {insts} {
+  return [lmap inst $insts {sta::find_instance [$inst getName]}]
+}
+
+proc group_members {name} {
+  set region [$::block findRegion $name]
+  if {$region eq "NULL"} { utl::error FLW 150 "no fence $name" }
+  return [$region getRegionInsts]
+}
+
+# The flop that drives a net, looking back through buffers
+proc driver_flop {net} {
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { return "" }
+    set master [[$driver getMaster] getName]
+    if {[string match sg13g2_*df* $master]} { return $driver }
+    if {![string match sg13g2_buf_* $master]} { return "" }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+# Broadcast registers of one S2 station: the flops that drive the
+# partition's bc_ pins.
+proc broadcast_registers {part} {
+  set found {}
+  foreach iterm [[$::block findInst $part] getITerms] {
+    if {![string match bc_* [[$iterm getMTerm] getName]]} continue
+    set flop [driver_flop [$iterm getNet]]
+    if {$flop ne ""} { lappend found $flop }
+  }
+  return [lsort -unique $found]
+}
+
+set s1 [cells_of [group_members station_s1]]
+
+utl::teeFileBegin $report
+
+puts "\n==== Summary (all corners; setup binds at slow, 5% OCV, placement parasitics) ===="
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_wns -max -digits 3
+report_worst_slack -min -digits 3
+report_checks -scenes slow -path_delay max -format end -group_path_count 1 -digits 3
+report_design_area
+
+# Standard-cell rows, which the floorplan leaves only where cells go
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + double([$box dx]) * [$box dy]}]
+}
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set master [$inst getMaster]
+  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+}
+puts [format "standard cells %.0f um2 in %.0f um2 of rows: %.1f%%" \
+  [expr {$cell_area / $dbu / $dbu}] [expr {$row_area / $dbu / $dbu}] [expr {100.0 * $cell_area / $row_area}]]
+
+puts "\n==== Scan chains ===="
+foreach {number port chain} $scan_chains {
+  puts [format "chain %2d  %-6s %5d flops, ends on %s" $number $port [llength $chain] [[lindex $chain end] getName]]
+}
+
+puts "\n==== S1 to S2, every partition ===="
+foreach part {u_part0 u_part2 u_part1 u_part3} {
+  puts "\n---- $part ----"
+  report_checks -scenes slow -path_delay max -from $s1 -to [cells_of [broadcast_registers $part]] \
+    -fields {slew cap fanout} -format full_clock_expanded -digits 3
+}
+
+puts "\n==== Worst paths ===="
+report_checks -scenes slow -path_delay max -group_path_count 5 -format end -digits 3
+report_checks -scenes slow -path_delay max -digits 3 -fields {slew cap fanout}
+
+puts "\n==== Port paths ===="
+foreach {label from to} {
+  "frame link in"   {fl_valid fl_last fl_data[*]} {}
+  "frame link out"  {} {fl_ready}
+  "AHB in"          {haddr[*] htrans[*] hwrite hsize[*] hsel hready hwdata[*]} {}
+  "AHB out"         {} {hrdata[*] hreadyout hresp}
+  "volume in"       {vo_ready} {}
+  "volume out"      {} {vo_valid vo_last vo_data[*]}
+} {
+  puts "\n---- $label ----"
+  if {[llength $from]} {
+    report_checks -scenes slow -path_delay max -from [get_ports $from] -format end -group_path_count 3 -digits 3
+  } else {
+    report_checks -scenes slow -path_delay max -to [get_ports $to] -format end -group_path_count 3 -digits 3
+  }
+}
+
+puts "\n==== Partition pins ===="
+foreach part {u_part0 u_part1 u_part2 u_part3} {
+  puts "\n---- $part ----"
+  report_checks -scenes slow -path_delay max -to [get_pins $part/*] -format end -group_path_count 3 -digits 3
+  report_checks -scenes slow -path_delay max -from [get_pins $part/*] -format end -group_path_count 3 -digits 3
+}
+
+puts "\n==== Hold, fast corner ===="
+report_checks -scenes fast -path_delay min -format end -group_path_count 5 -digits 3
+
+utl::teeFileEnd
+
+# ----------------------------------------------------------------------
+# Congestion
+# ----------------------------------------------------------------------
+
+# A global route of the placed design, not kept, shows where the spine
+# and the southeast region will crowd.
+utl::teeFileBegin $report
+puts "\n==== Congestion (global route, not kept) ===="
+global_route -allow_congestion -congestion_report_file $reports/congestion.rpt
+utl::teeFileEnd

@@ -1,0 +1,48 @@
+.. ----------------------------------------------------------------------
+.. runs.rst: table of implementation runs
+.. ----------------------------------------------------------------------
+
+==============
+Run record
+==============
+
+Each run below was made with ``make`` at the commit named, with THREADS
+pinned to the figure given. Slack is at the slow corner
+(slow_1p08V_125C) with 5% OCV and the specification's uncertainty. Before
+the clock tree the clock is ideal. Overflow is the global router's total
+overflow, DRC the detailed router's or the deck's marker count. A dash
+means the stage was not reached.
+
+.. list-table:: Runs
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - part-place-1
+     - vsa_part
+     - placement, 960 x 1,742.58 um
+     - +0.005
+     - 0.000
+     - 
+     - 
+     - 
+     - 720,486 (43.1%)
+     - part-place-1.rst
+   * - part-place-2
+     - vsa_part
+     - placement, 960 x 1,474.20 um
+     - +0.044
+     - 0.000
+     - 
+     - 3,808
+     - 
+     - 718,022 (50.7%)
+     - part-place-1.rst
