@@ -32,3 +32,25 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in before the power grid and stitched after global placement"
+
+# ----------------------------------------------------------------------
+# Port budgets, first set from the floorplan
+# ----------------------------------------------------------------------
+
+# The top's share is sized for the far pair. The minimum allows 300 ps of
+# skew between the two trees plus OCV, so the partition pads its side.
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [-0.35, 4.0]
+output_ns = [-0.35, 4.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 20
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [-0.35, 10.0]
+output_ns = [-0.35, 10.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 20
