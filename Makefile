@@ -16,3 +16,4 @@ FORCE:
 
 include flow/part.mk
 -include flow/top.mk
+include flow/ci.mk

@@ -142,7 +142,6 @@ proc check_constrained {report} {
   set handle [open $report a]
   puts $handle $text
   close $handle
-  set endpoints [sta::endpoint_violation_count max]
   if {[regexp -line {Warning: There (is|are) \d+ unconstrained endpoints?} $text]
       || [regexp -line {unclocked register|no clock|unconstrained endpoint} $text]} {
     utl::error FLW 3 "unconstrained endpoints or unclocked registers, see $report"

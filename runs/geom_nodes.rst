@@ -78,6 +78,6 @@ The synthesis counts are not the placed counts. Scan replacement keeps
 the count but not the area, and the floorplan removes the synthesis
 buffers. Placement then adds one tie cell for each tied pin (mostly the
 reset pins of flops without reset and the SRAMs' tied inputs) and the
-repair buffers. With 51 nodes the placed partition held 13,036 cells,
-of which 1,929 were repair buffers. Timing was not compared between the
-three values.
+repair buffers. With 51 nodes the placed partition (960 x 1,474.20 um)
+held 13,004 cells, of which 1,897 were repair buffers. Only the 51-node
+netlist was placed, so timing was not compared between the three values.

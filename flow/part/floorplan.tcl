@@ -145,6 +145,19 @@ foreach inst $placed {
 
 cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
 
+# The corridors beside the SRAMs carry every north-south net. Global
+# placement may fill at most a fifth of them, which leaves room for
+# repair buffers on the long nets but keeps band logic out: cells there
+# pulled their east-west nets across the SRAMs, where only Metal5 runs.
+foreach inst $placed {
+  set box [$inst getBBox]
+  set low  [ord::dbu_to_microns [$box yMin]]
+  set high [ord::dbu_to_microns [$box yMax]]
+  set east [ord::dbu_to_microns [$box xMax]]
+  create_blockage -region [list 0 $low $sram_x $high] -max_density 20
+  create_blockage -region [list $east $low $die_width $high] -max_density 20
+}
+
 # ----------------------------------------------------------------------
 # Port edge
 # ----------------------------------------------------------------------

@@ -43,10 +43,12 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # The SRAM supply pins stand upright on Metal4, VDD! only along the pin
 # edge (38.8 um deep). Metal5 straps every 15.12 um cross that band at
-# least twice for each net, whatever the orientation.
+# least twice for each net, whatever the orientation. The halo stays
+# under a micron: at the rows' 3.78 um keep-out it cut the TopMetal1
+# vias off the rail next to each SRAM, and that rail dropped 1% of VDD.
 define_pdn_grid -name sram -macro -voltage_domains CORE \
   -cells {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist} \
-  -halo {2.88 3.78}
+  -halo {0.96 0.84}
 add_pdn_stripe -grid sram -layer Metal5 -width 2.00 -pitch 15.12 -offset 4.00
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
