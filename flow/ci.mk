@@ -4,15 +4,19 @@
 
 CI := $(BUILD)/ci
 
-.PHONY: ci ci-function ci-part ci-early-part ci-top ci-early-top
+.PHONY: ci ci-function ci-early-part ci-early-top
 
-# Function: lock, design rules, every bench run and the mutants
+# Lock, design rules, every bench run and the mutants
 ci-function:
 	signoff run signoff/vsa_top.toml --only lock,design,bench,mutants --out $(CI)/function
 
-# Sign-off's constraint and tap checks on the placed partition
+# Constraint and tap checks of the placed partition
 ci-early-part: ci-part
 	signoff run signoff/vsa_part.toml --early $(PART)/4_place.odb --out $(CI)/early_part
 
-ci: ci-function ci-early-part ci-top
-	@echo "ci: function, partition placement and floorplan check, early sign-off passed"
+# Constraint checks of the top's netlist, with the partition's placed views
+ci-early-top: synth-top views-part
+	signoff run signoff/vsa_top.toml --early $(TOP_DIR)/1_synth.v --out $(CI)/early_top
+
+ci: ci-function ci-early-part ci-early-top
+	@echo "ci: function, partition placement with its checks, early sign-off of both levels passed"

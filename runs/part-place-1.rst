@@ -63,8 +63,48 @@ The same RTL and netlist at the new outline, 8 threads::
      - +0.005
      - +0.044
 
-The congestion estimate of the placement stage (global route allowed to
-overflow) shows a total overflow of 3,808, on Metal2 (1,269), Metal3
-(700), Metal4 (1,761) and Metal5 (78). The partition's global route is
-not yet free of overflow, which the plan requires before detailed
-routing. It has not been diagnosed yet.
+The congestion estimate of the placement stage (a global route allowed
+to overflow) showed a total overflow of 3,808, on Metal2 (1,269), Metal3
+(700), Metal4 (1,761) and Metal5 (78). Binned by place, almost every
+overflow lay between y = 500 and 800 um, across the whole width, over
+bank B and the even frame store, where Metal2 to Metal4 are blocked.
+The layout picture showed the cause: the placer had filled the west
+corridor with band logic from top to bottom, so the corridors' tracks
+went to local wiring and the north-south nets were pushed over the
+SRAMs.
+
+4 Run part-place-3
+==================
+
+Partial placement blockages beside each SRAM now hold the corridors to at
+most 20% fill, which leaves room for repair buffers on the long nets and
+keeps band logic out (commit of the floorplan script that followed,
+8 threads)::
+
+    worst slack max 0.034
+    tns max 0.000
+    Design area 717915 um^2 51% utilization.
+    Total           627085        166807           26.60%             0 /  0 /  0
+
+.. list-table:: Before and after the corridor blockages
+   :header-rows: 1
+
+   * - Figure
+     - part-place-2
+     - part-place-3
+   * - Global-route overflow
+     - 3,808
+     - 0
+   * - Routing resource used
+     - 31.9%
+     - 26.6%
+   * - WNS, ideal clock (ns)
+     - +0.044
+     - +0.034
+
+After placement, 206 nets pass beside bank A (136 west, 70 east) and
+149 beside bank B and the even store (75 west, 74 east), within the 219
+usable tracks of each corridor. Hold is not repaired before the clock
+tree (worst -0.65 ns with an ideal clock). The partition's TopMetal1
+supply pins reach 0.22 um beyond the outline at the north and south
+edges, which is still to be fixed.

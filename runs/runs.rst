@@ -46,3 +46,13 @@ means the stage was not reached.
      - 
      - 718,022 (50.7%)
      - part-place-1.rst
+   * - part-place-3
+     - vsa_part
+     - placement, corridor blockages
+     - +0.034
+     - 0.000
+     - 
+     - 0
+     - 
+     - 717,915 (50.7%)
+     - part-place-1.rst

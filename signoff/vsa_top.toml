@@ -33,6 +33,16 @@ lef  = "build/vsa_part/views/vsa_part.lef"
 gds  = "build/vsa_part/7_final.gds"
 lib  = { slow = "build/vsa_part/views/vsa_part_slow.lib", typical = "build/vsa_part/views/vsa_part_typ.lib", fast = "build/vsa_part/views/vsa_part_fast.lib" }
 
+# Scan ports keep a budget in the functional mode too, where they reach
+# the scan inputs of the first flops with scan_en held low
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 20
+
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
