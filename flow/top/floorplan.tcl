@@ -111,9 +111,12 @@ set part_width  [microns [[[$block findInst u_part0] getMaster] getWidth]]
 set part_height [microns [[[$block findInst u_part0] getMaster] getHeight]]
 
 # The spine runs between the two arms, from the west edge to the
-# southeast region, which starts at the east edge of u_part1.
+# southeast region, which starts at the east edge of u_part1. Its
+# height follows from the partition's own: both pairs keep their planned
+# origins and face it with their port edges.
 set spine_bottom [expr {20.16 + $part_height}]
 set spine_top    1973.16
+set north_top    [expr {$spine_top + $part_height}]
 set spine_left   $core_left
 set spine_right  $core_notch_x
 set se_left      [expr {1019.52 + $part_width}]
@@ -196,8 +199,8 @@ cut_rows -halo_width_x 2.0 -halo_width_y 2.0
 # Keep-outs
 # ======================================================================
 
-# The channels between the two partitions of each pair and the sliver
-# east of u_part3 hold no cells. They lose their rows, which keeps cells
+# The channels between the two partitions of each pair, the sliver east
+# of u_part3 and any strip above the north pair hold no cells. They lose their rows, which keeps cells
 # out as a hard blockage would: the global placer counts every placement
 # blockage as fixed area inside each fence (GPL-0304 on a negative fence
 # density), so none is used.
@@ -207,6 +210,9 @@ set keep_outs [list \
   $channel_left $core_bottom  $channel_right $spine_bottom \
   $channel_left $spine_top    $channel_right $core_top \
   $se_left      $spine_top    $core_notch_x  $core_top]
+if {$north_top < $core_top - $row_height} {
+  lappend keep_outs $core_left $north_top $se_left $core_top
+}
 
 puts $rpt "\nKeep-outs without rows"
 foreach {x1 y1 x2 y2} $keep_outs {

@@ -43,11 +43,13 @@ add_pdn_stripe -grid core -layer TopMetal2 -width $strap_width -pitch $strap_pit
 
 # Over the west arm the TopMetal2 straps meet only the partitions' own
 # straps. A regular VSS strap falls in the channel between the pairs
-# (x = 995.44 to 999.44), and one 6 um VDD strap beside it (x = 982.44
-# to 988.44) ties the VDD straps of that arm to the rest of the grid.
+# (x = 995.44 to 999.44), and one 6 um VDD strap beside it (x = 1007.0
+# to 1013.0) ties the VDD straps of that arm to the rest of the grid. It
+# keeps 6.5 um from u_part3, because pdngen cuts a strap that passes a
+# macro closer than that.
 set core_left [ord::dbu_to_microns [[$block getCoreArea] xMin]]
 add_pdn_stripe -grid core -layer TopMetal1 -width 6.00 -pitch 4000.0 \
-  -offset [expr {985.44 - $core_left}] -number_of_straps 1 -starts_with POWER
+  -offset [expr {1010.00 - $core_left}] -number_of_straps 1 -starts_with POWER
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 

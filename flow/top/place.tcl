@@ -126,8 +126,13 @@ close $handle
 # Repair and legalization
 # ----------------------------------------------------------------------
 
+# scan_en and test_mode are constant in functional mode, and the repair
+# skips constant nets. Both reach thousands of pins and must meet the
+# fanout limit in shift, so the case analysis is lifted for the repair.
+unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # Repair buffers on long nets land on the Steiner points, some of them
 # over a partition or an SRAM. Each such cell first moves just past the
@@ -220,7 +225,7 @@ proc broadcast_registers {part} {
 
 set s1 [cells_of [group_members station_s1]]
 
-utl::teeFileBegin $report
+utl::teeFileAppendBegin $report
 
 puts "\n==== Summary (all corners; setup binds at slow, 5% OCV, placement parasitics) ===="
 report_worst_slack -max -digits 3
@@ -296,7 +301,7 @@ utl::teeFileEnd
 
 # A global route of the placed design, not kept, shows where the spine
 # and the southeast region will crowd.
-utl::teeFileBegin $report
+utl::teeFileAppendBegin $report
 puts "\n==== Congestion (global route, not kept) ===="
-global_route -allow_congestion -congestion_report_file $reports/congestion.rpt
+global_route -allow_congestion -congestion_iterations 3 -congestion_report_file $reports/congestion.rpt
 utl::teeFileEnd

@@ -1,0 +1,416 @@
+# ----------------------------------------------------------------------
+# check_floorplan_top.tcl: placed top against its floorplan targets
+# ----------------------------------------------------------------------
+
+# Usage: openroad -no_init -exit scripts/check_floorplan_top.tcl with
+# IN_DB set to a placed vsa_top database. Every miss is listed, and the
+# script exits non-zero on any.
+
+read_db $::env(IN_DB)
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set misses {}
+set checks 0
+
+proc miss {text} {
+  lappend ::misses $text
+}
+
+proc um {value} {
+  return [format %.3f [expr {double($value) / $::dbu}]]
+}
+
+proc dbu {value} {
+  return [expr {round($value * $::dbu)}]
+}
+
+proc overlaps {a b} {
+  return [expr {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax]
+    && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]}]
+}
+
+# ======================================================================
+# Targets
+# ======================================================================
+
+set die_outline {0 0 3336 0 3336 1868 2002 1868 2002 3736 0 3736}
+set partition_places {
+  u_part0 19.68   20.16   MX
+  u_part1 1019.52 20.16   MX
+  u_part2 19.68   1973.16 R0
+  u_part3 1019.52 1973.16 R0
+}
+set ring_master     RM_IHPSG13_1P_512x64_c2_bm_bist
+set southeast_left  1979.52
+set notch_y         1868.0
+set core_top        3715.74
+set max_utilization 0.60
+set max_fence_fill  0.75
+set top_signal      TopMetal1
+
+# ======================================================================
+# Die
+# ======================================================================
+
+incr checks
+set points [[$block getDieAreaPolygon] getPoints]
+set corners {}
+for {set i 0} {$i < [$points size]} {incr i} {
+  set point [$points get $i]
+  lappend corners [list [um [$point getX]] [um [$point getY]]]
+}
+set expected {}
+foreach {x y} $die_outline { lappend expected [list [format %.3f $x] [format %.3f $y]] }
+foreach corner $expected {
+  if {[lsearch -exact $corners $corner] < 0} { miss "die outline lacks corner $corner" }
+}
+if {[llength [lsort -unique $corners]] != [llength $expected]} {
+  miss "die outline has corners [lsort -unique $corners]"
+}
+
+# ======================================================================
+# Macros
+# ======================================================================
+
+incr checks
+set macros {}
+foreach {name x y orient} $partition_places {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [[$inst getMaster] getName] ne "vsa_part"} {
+    miss "no vsa_part named $name"
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$box xMin] != [dbu $x] || [$box yMin] != [dbu $y] || [$inst getOrient] ne $orient} {
+    miss "$name at ([um [$box xMin]], [um [$box yMin]]) [$inst getOrient], not ($x, $y) $orient"
+  }
+  lappend macros $inst
+}
+set partition_count 0
+set rings {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master eq "vsa_part"} { incr partition_count }
+  if {$master eq $ring_master} { lappend rings $inst }
+}
+if {$partition_count != 4} { miss "$partition_count instances of vsa_part" }
+if {[llength $rings] != 4} { miss "[llength $rings] ring SRAMs" }
+
+# Ring SRAMs face in pairs: an R0 SRAM (pins down) sits above an MX SRAM
+# (pins up), and both lie below the notch, east of the partitions.
+set rings [lsort -command {apply {{a b} {
+  expr {[[$b getBBox] yMin] - [[$a getBBox] yMin]}
+}}} $rings]
+foreach {upper lower} $rings {
+  if {[$upper getOrient] ne "R0" || [$lower getOrient] ne "MX"} {
+    miss "ring pair [$upper getName] [$upper getOrient] over [$lower getName] [$lower getOrient] does not face"
+  }
+}
+foreach inst $rings {
+  set box [$inst getBBox]
+  if {[$box xMin] < [dbu $southeast_left] || [$box yMax] > [dbu $notch_y]} {
+    miss "[$inst getName] lies outside the southeast region"
+  }
+  lappend macros $inst
+}
+
+incr checks
+foreach inst $macros {
+  set box [$inst getBBox]
+  if {[$box xMin] % [dbu 0.48] || [$box yMin] % [dbu 0.42]} {
+    miss "[$inst getName] origin off the 0.48 x 0.42 grid"
+  }
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    miss "[$inst getName] is [$inst getPlacementStatus], not fixed"
+  }
+  foreach other $macros {
+    if {$other ne $inst && [overlaps $box [$other getBBox]]} {
+      miss "[$inst getName] overlaps [$other getName]"
+    }
+  }
+}
+
+# ======================================================================
+# Keep-outs and utilization
+# ======================================================================
+
+# The spine lies between the port edges of the two pairs. The channels
+# between the partitions of each pair, the sliver east of u_part3 and
+# any strip above the north pair are keep-outs.
+set south_box [[$block findInst u_part0] getBBox]
+set north_box [[$block findInst u_part2] getBBox]
+set spine [list 19.68 [um [$south_box yMax]] 1982.40 [um [$north_box yMin]]]
+set channel_left  [um [$south_box xMax]]
+set channel_right [um [[[$block findInst u_part1] getBBox] xMin]]
+set keep_outs [list \
+  $channel_left 18.90 $channel_right [um [$south_box yMax]] \
+  $channel_left [um [$north_box yMin]] $channel_right $core_top \
+  $southeast_left [um [$north_box yMin]] 1982.40 $core_top]
+if {[um [$north_box yMax]] < $core_top - 3.78} {
+  lappend keep_outs 19.68 [um [$north_box yMax]] $southeast_left $core_top
+}
+
+# Standard cells stay in the spine and the southeast region: off every
+# macro, out of the channels and below the notch. No row enters a
+# channel.
+incr checks
+set blockages {}
+foreach {x1 y1 x2 y2} $keep_outs {
+  set rect [odb::Rect]
+  $rect init [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]
+  lappend blockages $rect
+}
+foreach row [$block getRows] {
+  foreach blocked $blockages {
+    if {[overlaps [$row getBBox] $blocked]} { miss "row [$row getName] enters a channel" }
+  }
+}
+lassign [lmap value $spine {dbu $value}] spine_left spine_bottom spine_right spine_top
+set cell_area 0.0
+set stray 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set master [$inst getMaster]
+  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+  set bad [expr {[$inst getPlacementStatus] eq "NONE"}]
+  foreach other [concat $macros] {
+    if {[overlaps $box [$other getBBox]]} { set bad 1 }
+  }
+  foreach blocked $blockages {
+    if {[overlaps $box $blocked]} { set bad 1 }
+  }
+  set in_spine     [expr {[$box yMin] >= $spine_bottom && [$box yMax] <= $spine_top}]
+  set in_southeast [expr {[$box xMin] >= [dbu $southeast_left] && [$box yMax] <= [dbu $notch_y]}]
+  if {!$in_spine && !$in_southeast} { set bad 1 }
+  if {$bad} {
+    incr stray
+    if {$stray <= 5} { miss "[$inst getName] at ([um [$box xMin]], [um [$box yMin]]) is off the cell areas" }
+  }
+}
+if {$stray > 5} { miss "[expr {$stray - 5}] more cells off the cell areas" }
+
+incr checks
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + double([$box dx]) * [$box dy]}]
+}
+set utilization [expr {$cell_area / $row_area}]
+if {$utilization > $max_utilization} {
+  miss [format "utilization %.1f%% of the rows, over %.0f%%" [expr {100 * $utilization}] [expr {100 * $max_utilization}]]
+}
+
+# Fenced cells lie in their fence, which they fill to a bounded share.
+# The legalizer may move a member two rows past the fence's edge.
+incr checks
+set fence_slack [dbu 7.56]
+set fences {}
+foreach region [$block getRegions] {
+  set boxes [$region getBoundaries]
+  set box_area 0.0
+  foreach box $boxes { set box_area [expr {$box_area + double([$box getDX]) * [$box getDY]}] }
+  set area 0.0
+  set members [$region getRegionInsts]
+  foreach inst $members {
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+    lassign [$inst getLocation] x y
+    set inside 0
+    foreach box $boxes {
+      if {$x >= [$box xMin] - $fence_slack && $x < [$box xMax] + $fence_slack
+          && $y >= [$box yMin] - $fence_slack && $y < [$box yMax] + $fence_slack} { set inside 1 }
+    }
+    if {!$inside} { miss "[$inst getName] lies outside its fence [$region getName]" }
+  }
+  set fill [expr {$box_area > 0 ? $area / $box_area : 0}]
+  lappend fences [$region getName] [llength $members] $fill
+  if {$fill > $max_fence_fill} {
+    miss [format "fence %s %.0f%% full" [$region getName] [expr {100 * $fill}]]
+  }
+}
+foreach name {station_u_part0 station_u_part1 station_u_part2 station_u_part3 station_s1} {
+  if {[$block findRegion $name] eq "NULL"} { miss "no fence $name" }
+}
+
+# ======================================================================
+# Pins
+# ======================================================================
+
+incr checks
+set die [$block getDieArea]
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set bpins [$bterm getBPins]
+  if {![llength $bpins]} { miss "port $name has no pin"; continue }
+  set box [[lindex $bpins 0] getBBox]
+  set west  [expr {[$box xMin] == [$die xMin]}]
+  set east  [expr {[$box xMax] == [$die xMax] && [$box yMax] <= [dbu $notch_y]}]
+  set south [expr {[$box yMin] == [$die yMin]}]
+  set in_spine [expr {[$box yMin] >= $spine_bottom && [$box yMax] <= $spine_top}]
+  if {[string match fl_* $name]} {
+    set good $east
+  } elseif {$name in {enc_a enc_b}} {
+    set good $south
+  } else {
+    set good [expr {$west && $in_spine}]
+  }
+  if {!$good} { miss "port $name at ([um [$box xMin]], [um [$box yMin]]) is on the wrong side" }
+}
+
+# ======================================================================
+# Routing layers
+# ======================================================================
+
+# Signals stop at TopMetal1, and TopMetal1 over every partition is
+# closed to them.
+incr checks
+set tech [$block getTech]
+set top_layer [$tech findLayer $top_signal]
+set obstructed {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[[$box getTechLayer] getName] eq $top_signal} { lappend obstructed $box }
+}
+foreach inst [lrange $macros 0 3] {
+  set box [$inst getBBox]
+  set covered 0
+  foreach shape $obstructed {
+    if {[$shape xMin] <= [$box xMin] && [$shape yMin] <= [$box yMin]
+        && [$shape xMax] >= [$box xMax] && [$shape yMax] >= [$box yMax]} { set covered 1 }
+  }
+  if {!$covered} { miss "[$inst getName] has no $top_signal obstruction over it" }
+}
+set max_routing [$block getMaxRoutingLayer]
+if {$max_routing > 0 && $max_routing > [$top_layer getRoutingLevel]} {
+  miss "signal routing reaches level $max_routing, above $top_signal"
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  foreach shape [odb::getRectangles $wire] {
+    if {[[$shape getTechLayer] getRoutingLevel] > [$top_layer getRoutingLevel]} {
+      miss "[$net getName] is routed above $top_signal"
+      break
+    }
+  }
+}
+
+# ======================================================================
+# Scan chains
+# ======================================================================
+
+# Chain c of u_partP is top chain 2P+c. Chains 8 to 10 hold the top's
+# clk flops and chain 11 its fl_clk flops; each runs from its scan_in to
+# its scan_out through SCD and Q and ends on no synchronizer first stage.
+incr checks
+proc through_buffers {net direction} {
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+      if {$direction eq "forward" && [$iterm isInputSignal]} { set next [[$inst findITerm X] getNet] }
+      if {$direction eq "back" && [$iterm isOutputSignal]} { set next [[$inst findITerm A] getNet] }
+    }
+    if {$next eq ""} { return $net }
+    set net $next
+  }
+  return $net
+}
+
+proc port_net {name} {
+  set bterm [$::block findBTerm $name]
+  if {$bterm eq "NULL"} { return "NULL" }
+  return [$bterm getNet]
+}
+
+for {set part 0} {$part < 4} {incr part} {
+  for {set chain 0} {$chain < 2} {incr chain} {
+    set top [expr {2 * $part + $chain}]
+    set inst [$::block findInst u_part$part]
+    set in  [[$inst findITerm "scan_in\[$chain\]"] getNet]
+    set out [[$inst findITerm "scan_out\[$chain\]"] getNet]
+    if {$in eq "NULL" || [through_buffers [port_net "scan_in\[$top\]"] forward] ne [through_buffers $in forward]} {
+      miss "scan_in\[$top\] does not reach u_part$part/scan_in\[$chain\]"
+    }
+    if {$out eq "NULL" || [through_buffers [port_net "scan_out\[$top\]"] back] ne [through_buffers $out back]} {
+      miss "u_part$part/scan_out\[$chain\] does not reach scan_out\[$top\]"
+    }
+  }
+}
+
+# Scan inputs on a net and on the buffer tree behind it
+proc scan_loads {net} {
+  set found {}
+  if {$net eq "NULL"} { return $found }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "SCD"} {
+      lappend found $inst
+    } elseif {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      lappend found {*}[scan_loads [[$inst findITerm X] getNet]]
+    }
+  }
+  return $found
+}
+
+set on_chain [dict create]
+set chain_lengths {}
+foreach {number port} {8 clk 9 clk 10 clk 11 fl_clk} {
+  set net [port_net "scan_in\[$number\]"]
+  set last ""
+  set length 0
+  while {$length < 100000} {
+    set next [scan_loads $net]
+    if {[llength $next] == 0} break
+    if {[llength $next] > 1} { miss "chain $number forks after [expr {$last eq "" ? "scan_in" : [$last getName]}]"; break }
+    set next [lindex $next 0]
+    if {[dict exists $on_chain $next]} { miss "[$next getName] is on two chains"; break }
+    dict set on_chain $next $number
+    set last $next
+    incr length
+    set net [[$next findITerm Q] getNet]
+  }
+  lappend chain_lengths $number $length
+  if {$last eq ""} { miss "chain $number is empty"; continue }
+  if {[through_buffers [port_net "scan_out\[$number\]"] back] ne [through_buffers [[$last findITerm Q] getNet] back]} {
+    miss "chain $number does not end on scan_out\[$number\]"
+  }
+  if {[string match *stage1* [$last getName]]} {
+    miss "chain $number ends on the synchronizer first stage [$last getName]"
+  }
+}
+
+set scan_enable [port_net scan_en]
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    if {[string match sg13g2_df* [[$inst getMaster] getName]]} { miss "[$inst getName] is no scan flop" }
+    continue
+  }
+  if {![dict exists $on_chain $inst]} { miss "[$inst getName] is on no chain" }
+  set sce [[$inst findITerm SCE] getNet]
+  if {$sce eq "NULL" || [through_buffers $sce back] ne [through_buffers $scan_enable forward] && [through_buffers $sce back] ne $scan_enable} {
+    miss "[$inst getName] SCE is not on scan_en"
+  }
+}
+
+# ======================================================================
+# Verdict
+# ======================================================================
+
+puts [format "utilization %.1f%% of the rows, fences:" [expr {100 * $utilization}]]
+foreach {name count fill} $fences {
+  puts [format "  %-16s %6d cells %5.1f%%" $name $count [expr {100 * $fill}]]
+}
+puts "scan chains (number flops): $chain_lengths"
+foreach text [lrange $misses 0 49] { puts "MISS $text" }
+if {[llength $misses] > 50} { puts "MISS ... [expr {[llength $misses] - 50}] more" }
+puts "$checks groups of targets checked"
+if {[llength $misses]} {
+  puts "floorplan check: FAIL, [llength $misses] misses"
+  exit 1
+}
+puts "floorplan check: PASS"

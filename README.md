@@ -1,0 +1,85 @@
+<!-- ---------------------------------------------------------------------
+  README.md: what the design is, how to build it, where it stands
+---------------------------------------------------------------------- -->
+
+# Dhulikhel-VSA volume scan assembler
+
+Dhulikhel-VSA is the volume scan assembler of a phased-array
+weld-inspection ASIC in IHP SG13G2 at 117.6 MHz. It takes beamformed
+sectorial frames (32 focal laws by 128 samples) on an 80 MHz link, tags
+each with the weld encoder's position, and folds it into a 64 x 128
+voxel slice of the part volume by peak-hold of amplitude and time of
+flight. Finished slices go to a DMA engine, and a host configures the
+assembler over AHB-Lite. The top (`vsa_top`) holds the intake, encoder
+decoder, four-slot frame ring, broadcast, drain and AHB slave, and places
+four copies of one hardened partition (`vsa_part`), each owning 16
+columns. There are 20 SRAMs.
+
+![Placed partition](runs/vsa_part_place.png)
+
+The picture is the placed partition (run part-place-3), port edge at the
+bottom: voxel bank A, the voxel band, bank B and the even frame store,
+the frame band, and the odd frame store at the top.
+
+The design is **not signed off**. This state is a trial netlist: the
+RTL, the bench and both levels' constraints are complete, the partition
+is placed, and the top's placement is still being closed.
+
+## Targets and results
+
+The table gives each target of the specification against what has been
+measured, with the run that gave it.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Core clock | 8.5 ns | partition placed, WNS +0.034 ns, TNS 0 (slow corner, 5% OCV, ideal clock) | part-place-3 |
+| Frame rate | at most 2,600 cycles per frame | 2,568 | signoff bench, commit e0214a3 |
+| Partition size | about 14,000 cells (27 to 51 nodes) | 10,057 synthesized at GEOM_NODES = 51, 13,004 placed | runs/geom_nodes.rst, part-place-3 |
+| Top size | about 11,000 cells of its own | 17,528 synthesized (the drain receivers take 10,546) | make synth-top |
+| SRAMs | 20 | 20 | netlists |
+| Partition utilization | 53% | 50.7% placed, before the clock tree | part-place-3 |
+| Partition global route | no overflow | 0 | part-place-3 |
+| Channels between partitions | at most 40 um | 39.84 um | floorplan |
+| Bench | every run passes | 12 of 12 | signoff bench, commit e0214a3 |
+| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 18 of 20 | signoff mutants, commit ebcf57d |
+| Coverage | 90% lines and branches | passes | signoff coverage, commit 4e4a22b |
+| Top placement | WNS at or above -0.43 ns | not met yet | in progress |
+| Flat timing, port slack in four placements, IR drop, DRC, LVS | pass | not run | |
+
+## Building
+
+The tools on the machine are used as installed: Yosys (with read_slang),
+OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3, and the
+machine's `signoff` command, which is the project's sign-off. The kit is
+IHP SG13G2 in `$PDK_ROOT`.
+
+    make ci              # the test command: bench and mutants, partition flow through placement, early sign-off
+    make place-part      # partition: synthesis, floorplan, power grid, scan, placement
+    make views-part      # partition LEF and one Liberty view per corner
+    make place-top       # top, with the partition's views
+    tests/run_bench.sh   # every bench run in Verilator, outside sign-off
+    scripts/sim_reset_4state.sh   # four-state reset simulation in Icarus
+
+Results go to `build/`. A stage runs again only when the content of one
+of its inputs changes.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| rtl/ | SystemVerilog of both levels, one module per file |
+| tb/ | self-checking top-level testbench and the SRAM models it injects upsets through |
+| model/ | reference model and the generator of tests/cases/ |
+| tests/ | generated vectors, the bench script and the four-state reset bench |
+| constraints/ | one SDC per level and mode (func, shift) |
+| flow/ | synthesis and OpenROAD scripts, one per stage, and the make fragments |
+| scripts/ | the project's own checks (floorplan and scan targets, four-state reset) |
+| signoff/ | sign-off configurations, the specification's limits and the pending list |
+| doc/ | specification, interface definition, review table, integration notes |
+| runs/ | run table, run records and the layout picture |
+
+## Open items
+
+What is not met stands in `signoff/pending` with its figure. The main
+ones are the top's placement, the clock trees, routing, GDS, flat timing
+and the first set of budgets with each instance's port slack.
