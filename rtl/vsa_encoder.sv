@@ -95,9 +95,20 @@ module vsa_encoder (
   logic               step_up;
   logic               step_down;
 
-  assign width      = {18'd0, bin_width};
-  assign upper_span = {18'd0, bin_width} + {18'd0, hysteresis};
-  assign lower_span = -{18'd0, hysteresis};
+  // Local copies of the two settings: the register file sits at the far
+  // end of the spine, and the sums need not be formed in the step path.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      width      <= 34'sd1024;
+      upper_span <= 34'sd1024;
+      lower_span <= 34'sd0;
+    end else begin
+      width      <= {18'd0, bin_width};
+      upper_span <= {18'd0, bin_width} + {18'd0, hysteresis};
+      lower_span <= -{18'd0, hysteresis};
+    end
+  end
+
   assign distance   = {{2{position[31]}}, position} - lower;
   assign step_up    = (distance >= upper_span);
   assign step_down  = (distance < lower_span);

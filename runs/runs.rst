@@ -56,3 +56,23 @@ means the stage was not reached.
      - 
      - 717,915 (50.7%)
      - part-place-1.rst
+   * - top-place-1
+     - vsa_top
+     - placement, first-cut outline
+     - -133.818
+     - -6,190.3
+     - -0.720
+     - 
+     - 
+     - 
+     - top-place-1.rst
+   * - top-fp-2
+     - vsa_top
+     - power grid, 3,336 x 3,199.14 um; placement stopped (DPL-0036)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - top-place-1.rst

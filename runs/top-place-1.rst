@@ -1,0 +1,59 @@
+.. ----------------------------------------------------------------------
+.. top-place-1.rst: first top placements
+.. ----------------------------------------------------------------------
+
+=========================
+Top placement, first runs
+=========================
+
+1 Runs
+======
+
+The top was placed with the placed partition's views (LEF and one
+Liberty view a corner, written in separate sessions), 4 threads, at the
+plan's first-cut outline of 3,336 x 3,736 um with partitions at the
+first-cut origins. Top logic was fenced by region: the AHB slave and
+volume output at the spine's west end, a broadcast station beside each
+partition's pins, S1 at the spine's east end, the intake beside the link
+pins and the encoder on the south edge. The run that finished placement
+(top-place-1) took 46 minutes and missed by far::
+
+    wns max -133.818
+    worst slack min -0.720
+
+2 Diagnosis
+===========
+
+The worst path ran from ``u_ahb/bin_width[0]`` at the west end of the
+spine to ``u_encoder/lower[32]`` on the south edge, about 3.5 mm away,
+through the bin tracker's 16-bit sum, its 34-bit difference and compare
+and its 34-bit boundary update::
+
+    0.000   u_ahb/bin_width[0]$_DFF_PN0_/CLK
+    ...     u_encoder/wire10244/X (sg13g2_buf_8) and some 60 more wire buffers
+    141.557 u_encoder/lower[32]$_DFFE_PN0P_/D
+    -133.818 slack (VIOLATED)
+
+The path's gates were not kept together: most stages carry wire buffers
+of 1 to 3 ns, so the encoder's arithmetic was spread between the two
+ends. A recovery path from the core reset synchronizer to
+``u_encoder/position[0]`` missed by 1.87 ns through a chain of
+``sg13g2_buf_1``, and the S1 to S2 paths of the broadcast met with about
+3.2 ns to spare to all four partitions.
+
+3 Fixes
+=======
+
+- The encoder now keeps local registered copies of the bin width and of
+  the two spans, so no path runs from the register file into the step
+  logic, and the 16-bit sum is out of the step path. The bench passes
+  unchanged (12 of 12).
+- The top's outline now follows the resized partition (specification,
+  section 6.4): 3,336.00 x 3,199.14 um, notch 1,334.40 x 1,599.36 um,
+  west pair at y = 1,704.78, and the frame-link pins on the notch floor.
+  The floorplan and power grid of the new outline were built (run
+  top-fp-2); its placement stopped in legalization (DPL-0036) with the
+  placement script as it stood, and is still open.
+
+The top's placed WNS is therefore not yet measured at the new outline,
+and the goal of -0.43 ns at the slow corner is not met.

@@ -22,8 +22,10 @@ bottom: voxel bank A, the voxel band, bank B and the even frame store,
 the frame band, and the odd frame store at the top.
 
 The design is **not signed off**. This state is a trial netlist: the
-RTL, the bench and both levels' constraints are complete, the partition
-is placed, and the top's placement is still being closed.
+RTL, the bench and both levels' constraints are complete and pass the
+early sign-off checks, the partition is placed with timing met before
+the clock tree, and the top's placement is not closed. No level has a
+clock tree, routing or GDS yet.
 
 ## Targets and results
 
@@ -43,7 +45,7 @@ measured, with the run that gave it.
 | Bench | every run passes | 12 of 12 | signoff bench, commit e0214a3 |
 | Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 18 of 20 | signoff mutants, commit ebcf57d |
 | Coverage | 90% lines and branches | passes | signoff coverage, commit 4e4a22b |
-| Top placement | WNS at or above -0.43 ns | not met yet | in progress |
+| Top placement | WNS at or above -0.43 ns | not met: -133.8 ns at the first-cut outline; not yet placed at the new outline | top-place-1 |
 | Flat timing, port slack in four placements, IR drop, DRC, LVS | pass | not run | |
 
 ## Building
