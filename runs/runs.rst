@@ -66,13 +66,13 @@ means the stage was not reached.
      - 
      - 
      - top-place-1.rst
-   * - top-fp-2
+   * - top-place-2
      - vsa_top
-     - power grid, 3,336 x 3,199.14 um; placement stopped (DPL-0036)
+     - placement, 3,336 x 3,199.14 um
+     - -19.601
+     - -2,539.5
+     - -0.705
+     - 47,064
      - 
-     - 
-     - 
-     - 
-     - 
-     - 
+     - 515,769 of rows (27.9%)
      - top-place-1.rst

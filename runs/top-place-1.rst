@@ -51,9 +51,54 @@ ends. A recovery path from the core reset synchronizer to
 - The top's outline now follows the resized partition (specification,
   section 6.4): 3,336.00 x 3,199.14 um, notch 1,334.40 x 1,599.36 um,
   west pair at y = 1,704.78, and the frame-link pins on the notch floor.
-  The floorplan and power grid of the new outline were built (run
-  top-fp-2); its placement stopped in legalization (DPL-0036) with the
-  placement script as it stood, and is still open.
+- The fenced groups are now placed by scaling the global placement of
+  their members into their boxes, because the global placer diverged
+  with fences (GPL-0304). The AHB slave is no longer fenced, because a
+  west-end fence crowded out the drain FIFO and legalization failed
+  (DPL-0036).
 
-The top's placed WNS is therefore not yet measured at the new outline,
-and the goal of -0.43 ns at the slow corner is not met.
+4 Run top-place-2
+=================
+
+At the new outline, 4 threads, with the encoder's local copies in, the
+placement finished in about 4 minutes (``make place-top check-top``)::
+
+    worst slack max -19.601
+    tns max -2539.483
+    worst slack min -0.705
+
+.. list-table:: Before and after
+   :header-rows: 1
+
+   * - Figure
+     - top-place-1
+     - top-place-2
+   * - Outline (um)
+     - 3,336 x 3,736
+     - 3,336 x 3,199.14
+   * - WNS (ns)
+     - -133.818
+     - -19.601
+   * - TNS (ns)
+     - -6,190.3
+     - -2,539.5
+   * - S1 to S2, far pair (ns)
+     - about +3.2
+     - +5.836 (u_part0), +5.878 (u_part2)
+
+The worst path is still the encoder's bin tracker (``u_encoder/lower``),
+with 27.4 ns of logic: its 34-bit difference, compare and boundary
+update must be pipelined in the RTL. The AHB read path from ``haddr`` to
+the ``hrdata`` register misses by 8.1 ns, and ``fl_ready`` by 0.28 ns.
+Violating endpoints by unit: ring 333, drain 127, broadcast 96, encoder
+82, AHB 51, intake 14. The global route estimate overflows by 47,064,
+mostly on Metal3, much of it over ``u_part1``, where the router cut
+across the partition rather than detour through the spine junction. The
+3,120 drain FIFO flops (about 198,000 um2) do not fit beside the
+partition pins, and the 210 um spine looks short of area and horizontal
+tracks for 17,500 cells of top logic. These are the next work: the
+tracker and the AHB read path in the RTL, a shared drain FIFO, and the
+spine's height.
+
+The top's placed WNS is far from the goal of -0.43 ns at the slow
+corner, which is not met.

@@ -33,17 +33,17 @@ proc overlaps {a b} {
 # Targets
 # ======================================================================
 
-set die_outline {0 0 3336 0 3336 1868 2002 1868 2002 3736 0 3736}
+set die_outline {0 0 3336 0 3336 1599.78 2001.6 1599.78 2001.6 3199.14 0 3199.14}
 set partition_places {
   u_part0 19.68   20.16   MX
   u_part1 1019.52 20.16   MX
-  u_part2 19.68   1973.16 R0
-  u_part3 1019.52 1973.16 R0
+  u_part2 19.68   1704.78 R0
+  u_part3 1019.52 1704.78 R0
 }
 set ring_master     RM_IHPSG13_1P_512x64_c2_bm_bist
 set southeast_left  1979.52
-set notch_y         1868.0
-set core_top        3715.74
+set notch_y         1599.78
+set core_top        3178.98
 set max_utilization 0.60
 set max_fence_fill  0.75
 set top_signal      TopMetal1
@@ -202,9 +202,7 @@ if {$utilization > $max_utilization} {
 }
 
 # Fenced cells lie in their fence, which they fill to a bounded share.
-# The legalizer may move a member two rows past the fence's edge.
 incr checks
-set fence_slack [dbu 7.56]
 set fences {}
 foreach region [$block getRegions] {
   set boxes [$region getBoundaries]
@@ -218,8 +216,7 @@ foreach region [$block getRegions] {
     lassign [$inst getLocation] x y
     set inside 0
     foreach box $boxes {
-      if {$x >= [$box xMin] - $fence_slack && $x < [$box xMax] + $fence_slack
-          && $y >= [$box yMin] - $fence_slack && $y < [$box yMax] + $fence_slack} { set inside 1 }
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} { set inside 1 }
     }
     if {!$inside} { miss "[$inst getName] lies outside its fence [$region getName]" }
   }
@@ -246,11 +243,11 @@ foreach bterm [$block getBTerms] {
   if {![llength $bpins]} { miss "port $name has no pin"; continue }
   set box [[lindex $bpins 0] getBBox]
   set west  [expr {[$box xMin] == [$die xMin]}]
-  set east  [expr {[$box xMax] == [$die xMax] && [$box yMax] <= [dbu $notch_y]}]
+  set floor [expr {[$box yMax] == [dbu $notch_y] && [$box xMin] >= [dbu 2001.6]}]
   set south [expr {[$box yMin] == [$die yMin]}]
   set in_spine [expr {[$box yMin] >= $spine_bottom && [$box yMax] <= $spine_top}]
   if {[string match fl_* $name]} {
-    set good $east
+    set good $floor
   } elseif {$name in {enc_a enc_b}} {
     set good $south
   } else {

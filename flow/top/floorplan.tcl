@@ -17,10 +17,10 @@ remove_buffers
 
 # The beamformer takes the northeast notch, so the die is an L. This
 # OpenROAD takes a polygonal die and core and cuts the rows at the notch.
-set die_width    3336.0
-set die_height   3736.0
-set notch_width  1334.0
-set notch_height 1868.0
+set die_width    3336.00
+set die_height   3199.14
+set notch_width  1334.40
+set notch_height 1599.36
 set notch_x [expr {$die_width - $notch_width}]
 set notch_y [expr {$die_height - $notch_height}]
 
@@ -39,7 +39,7 @@ proc snap {value grid} {
 set core_left   19.68
 set core_bottom 18.90
 set core_right  [snap [expr {$die_width - 19.68}] $site_width]
-set core_top    3715.74
+set core_top    3178.98
 set core_notch_x [snap [expr {$notch_x - 19.6}] $site_width]
 set core_notch_y [snap [expr {$notch_y - 20.0}] $row_height]
 
@@ -79,8 +79,8 @@ puts $rpt "Core outline (um): $core_outline"
 set partition_places {
   u_part0 19.68   20.16   MX
   u_part1 1019.52 20.16   MX
-  u_part2 19.68   1973.16 R0
-  u_part3 1019.52 1973.16 R0
+  u_part2 19.68   1704.78 R0
+  u_part3 1019.52 1704.78 R0
 }
 
 set partitions [lsort [lmap inst [$block getInsts] {
@@ -111,11 +111,10 @@ set part_width  [microns [[[$block findInst u_part0] getMaster] getWidth]]
 set part_height [microns [[[$block findInst u_part0] getMaster] getHeight]]
 
 # The spine runs between the two arms, from the west edge to the
-# southeast region, which starts at the east edge of u_part1. Its
-# height follows from the partition's own: both pairs keep their planned
-# origins and face it with their port edges.
+# southeast region, which starts at the east edge of u_part1. It is
+# 210.42 um tall, and both pairs face it with their port edges.
 set spine_bottom [expr {20.16 + $part_height}]
-set spine_top    1973.16
+set spine_top    1704.78
 set north_top    [expr {$spine_top + $part_height}]
 set spine_left   $core_left
 set spine_right  $core_notch_x
@@ -313,12 +312,20 @@ if {$west_start < $spine_bottom} {
 }
 place_column $west_pins 0 $west_start $west_pitch {Metal3 Metal5}
 
-# East edge below the notch, level with the ring SRAMs: frame link
+# Notch floor, facing the beamformer: frame link. The pins touch the
+# floor from below, since -force_to_die_boundary would move them to the
+# bounding box of the polygonal die.
 set link_pins [concat [ports {fl_clk fl_rst_n}] [ports {fl_valid fl_last fl_ready}] [ports {fl_data*}]]
-set link_pitch 2.52
-set link_center [expr {($ring_y1 + $ring_y0 + $sram_height) / 2}]
-set link_start [snap [expr {$link_center - [llength $link_pins] * $link_pitch / 2}] $track_y]
-place_column $link_pins $die_width $link_start $link_pitch {Metal3}
+set link_pitch 2.40
+set link_x_center [expr {($ring_x + $sram_width + $core_right) / 2}]
+set link_start [snap [expr {$link_x_center - [llength $link_pins] * $link_pitch / 2}] $track_x]
+set x $link_start
+foreach name $link_pins {
+  place_pin -pin_name $name -layer Metal2 -location [list $x [expr {$notch_y - 0.40}]] \
+    -pin_size {0.30 0.80}
+  set x [expr {$x + $link_pitch}]
+}
+set link_center $se_top
 
 # South edge below the SRAMs: encoder
 place_row [ports {enc_a enc_b}] [snap [expr {$ring_x + $sram_width / 2}] $track_x] 0 4.80
@@ -336,8 +343,8 @@ if {$placed != $total} {
 puts $rpt "\nPins"
 puts $rpt [format "  west   %4d  y %.2f to %.2f, pitch %.2f on Metal3 and Metal5" \
   [llength $west_pins] $west_start [expr {$west_start + $west_span}] $west_pitch]
-puts $rpt [format "  east   %4d  y %.2f to %.2f, pitch %.2f on Metal3" \
-  [llength $link_pins] $link_start [expr {$link_start + [llength $link_pins] * $link_pitch}] $link_pitch]
+puts $rpt [format "  notch  %4d  x %.2f to %.2f at y %.2f, pitch %.2f on Metal2" \
+  [llength $link_pins] $link_start [expr {$link_start + [llength $link_pins] * $link_pitch}] $notch_y $link_pitch]
 puts $rpt [format "  south  %4d" [llength [ports {enc_a enc_b}]]]
 
 # ======================================================================

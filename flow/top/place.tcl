@@ -15,16 +15,17 @@ file delete $report
 # Global placement
 # ----------------------------------------------------------------------
 
-global_placement -density 0.60 -timing_driven
+# A low density leaves room in the spine for the cells that the fences
+# push out.
+global_placement -density 0.45 -timing_driven
 
 # ----------------------------------------------------------------------
 # Fences
 # ----------------------------------------------------------------------
 
 # Each fence's members keep their arrangement from global placement and
-# are scaled into the fence's box. The legalizer moves them by a row or
-# two at most.
-set fenced {}
+# are scaled into the fence's box. A group on each fence then holds them
+# there through every legalization, which keeps all other cells out.
 foreach region [$block getRegions] {
   set members [$region getRegionInsts]
   if {![llength $members]} continue
@@ -48,9 +49,85 @@ foreach region [$block getRegions] {
     lassign [$inst getLocation] x y
     $inst setLocation [expr {round($x_shift + $x_scale * ($x - $x_low))}] \
       [expr {round($y_shift + $y_scale * ($y - $y_low))}]
-    lappend fenced $inst
   }
 }
+
+# The timing-driven placer's buffers stay where the members were, so
+# they go, and the repair below buffers the nets again.
+remove_buffers
+
+foreach region [$block getRegions] {
+  set group [odb::dbGroup_create $region [$region getName]]
+  foreach inst [$region getRegionInsts] {
+    $group addInst $inst
+  }
+}
+
+# A cell over a macro, or inside a fence that is not its own, moves just
+# past the nearest edge that leads into the spine or the southeast
+# region, the only areas with rows, so the legalizer's search stays
+# short. A move can land in another keep-out, hence the second pass.
+proc clear_keep_outs {} {
+  set south [[$::block findInst u_part0] getBBox]
+  set north [[$::block findInst u_part2] getBBox]
+  set east  [[$::block findInst u_part1] getBBox]
+  set core  [$::block getCoreArea]
+  set areas [list \
+    [$core xMin] [$south yMax] [$east xMax] [$north yMin] \
+    [$east xMax] [$core yMin] [$core xMax] [$north yMin]]
+
+  set keep_outs {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend keep_outs [$inst getBBox] "" }
+  }
+  foreach region [$::block getRegions] {
+    foreach box [$region getBoundaries] { lappend keep_outs $box [$region getName] }
+  }
+  set margin [expr {round(4.0 * $::dbu)}]
+  set moved 0
+  for {set pass 0} {$pass < 2} {incr pass} {
+    foreach inst [$::block getInsts] {
+      if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} continue
+      set own [expr {[$inst getRegion] eq "NULL" ? "" : [[$inst getRegion] getName]}]
+      set box [$inst getBBox]
+      foreach {area name} $keep_outs {
+        if {$name ne "" && $name eq $own} continue
+        if {[$box xMax] <= [$area xMin] || [$box xMin] >= [$area xMax]
+            || [$box yMax] <= [$area yMin] || [$box yMin] >= [$area yMax]} continue
+        set candidates [list \
+          [expr {[$area xMin] - [$box getDX] - $margin}] [$box yMin] \
+          [expr {[$area xMax] + $margin}] [$box yMin] \
+          [$box xMin] [expr {[$area yMin] - [$box getDY] - $margin}] \
+          [$box xMin] [expr {[$area yMax] + $margin}]]
+        # Without such an edge, the nearest point of the spine or the
+        # southeast region
+        foreach {x1 y1 x2 y2} $areas {
+          lappend candidates \
+            [expr {max($x1 + $margin, min([$box xMin], $x2 - [$box getDX] - $margin))}] \
+            [expr {max($y1 + $margin, min([$box yMin], $y2 - [$box getDY] - $margin))}]
+        }
+        set best ""
+        foreach {x y} $candidates {
+          set usable 0
+          foreach {x1 y1 x2 y2} $areas {
+            if {$x >= $x1 && $x + [$box getDX] <= $x2 && $y >= $y1 && $y + [$box getDY] <= $y2} { set usable 1 }
+          }
+          if {!$usable} continue
+          set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
+          if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $x $y] }
+        }
+        if {$best ne ""} {
+          $inst setLocation [lindex $best 1] [lindex $best 2]
+          incr moved
+        }
+        break
+      }
+    }
+  }
+  utl::report "cells moved out of keep-outs: $moved"
+}
+
+clear_keep_outs
 
 # ----------------------------------------------------------------------
 # Tie cells
@@ -135,35 +212,8 @@ repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # Repair buffers on long nets land on the Steiner points, some of them
-# over a partition or an SRAM. Each such cell first moves just past the
-# nearest macro edge, so the legalizer's search stays short.
-set macro_boxes {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} { lappend macro_boxes [$inst getBBox] }
-}
-set moved 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} continue
-  set box [$inst getBBox]
-  foreach macro $macro_boxes {
-    if {[$box xMax] <= [$macro xMin] || [$box xMin] >= [$macro xMax]
-        || [$box yMax] <= [$macro yMin] || [$box yMin] >= [$macro yMax]} continue
-    set margin [expr {round(4.0 * $dbu)}]
-    set moves [list \
-      [expr {[$box xMax] - [$macro xMin] + $margin}] [expr {[$macro xMin] - [$box getDX] - $margin}] [$box yMin] \
-      [expr {[$macro xMax] - [$box xMin] + $margin}] [expr {[$macro xMax] + $margin}] [$box yMin] \
-      [expr {[$box yMax] - [$macro yMin] + $margin}] [$box xMin] [expr {[$macro yMin] - [$box getDY] - $margin}] \
-      [expr {[$macro yMax] - [$box yMin] + $margin}] [$box xMin] [expr {[$macro yMax] + $margin}]]
-    set best ""
-    foreach {distance x y} $moves {
-      if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $x $y] }
-    }
-    $inst setLocation [lindex $best 1] [lindex $best 2]
-    incr moved
-    break
-  }
-}
-utl::report "cells moved off macros: $moved"
+# over a partition, an SRAM or a fence.
+clear_keep_outs
 detailed_placement
 check_placement -verbose
 
@@ -184,46 +234,9 @@ write_db $::env(OUT_DB)
 # Reports at the slow corner
 # ----------------------------------------------------------------------
 
-# Timer instances of database instances, by exact name
-proc cells_of {insts} {
-  return [lmap inst $insts {sta::find_instance [$inst getName]}]
-}
-
-proc group_members {name} {
-  set region [$::block findRegion $name]
-  if {$region eq "NULL"} { utl::error FLW 150 "no fence $name" }
-  return [$region getRegionInsts]
-}
-
-# The flop that drives a net, looking back through buffers
-proc driver_flop {net} {
-  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-    }
-    if {$driver eq ""} { return "" }
-    set master [[$driver getMaster] getName]
-    if {[string match sg13g2_*df* $master]} { return $driver }
-    if {![string match sg13g2_buf_* $master]} { return "" }
-    set net [[$driver findITerm A] getNet]
-  }
-  return ""
-}
-
-# Broadcast registers of one S2 station: the flops that drive the
-# partition's bc_ pins.
-proc broadcast_registers {part} {
-  set found {}
-  foreach iterm [[$::block findInst $part] getITerms] {
-    if {![string match bc_* [[$iterm getMTerm] getName]]} continue
-    set flop [driver_flop [$iterm getNet]]
-    if {$flop ne ""} { lappend found $flop }
-  }
-  return [lsort -unique $found]
-}
-
-set s1 [cells_of [group_members station_s1]]
+# Stations by the register names of the broadcast: S1 is bc_s1_*, and
+# the S2 copy of partition P is g_part[P].bc_s2_*.
+set s1 [get_pins u_bcast/bc_s1_*/CLK]
 
 utl::teeFileAppendBegin $report
 
@@ -256,9 +269,9 @@ foreach {number port chain} $scan_chains {
 }
 
 puts "\n==== S1 to S2, every partition ===="
-foreach part {u_part0 u_part2 u_part1 u_part3} {
-  puts "\n---- $part ----"
-  report_checks -scenes slow -path_delay max -from $s1 -to [cells_of [broadcast_registers $part]] \
+foreach part {0 2 1 3} {
+  puts "\n---- u_part$part ----"
+  report_checks -scenes slow -path_delay max -from $s1 -to [get_pins u_bcast/g_part?$part?.bc_s2_*/D] \
     -fields {slew cap fanout} -format full_clock_expanded -digits 3
 }
 
@@ -303,5 +316,5 @@ utl::teeFileEnd
 # and the southeast region will crowd.
 utl::teeFileAppendBegin $report
 puts "\n==== Congestion (global route, not kept) ===="
-global_route -allow_congestion -congestion_iterations 3 -congestion_report_file $reports/congestion.rpt
+global_route -verbose -allow_congestion -congestion_iterations 3 -congestion_report_file $reports/congestion.rpt
 utl::teeFileEnd

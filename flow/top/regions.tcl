@@ -8,7 +8,8 @@
 # as region instances without groups: the global placer's own fences
 # count every row-free area of the die (the notch, the channels) as
 # fixed area inside each fence and diverge (GPL-0304), so the placement
-# script moves the members into their boxes itself.
+# script moves the members into their boxes itself and adds the groups,
+# which the legalizer keeps, after global placement.
 set fence_density 0.5
 set grouped [dict create]
 
@@ -183,23 +184,22 @@ fence station_s1 $s1 [list [expr {$se_left - $s1_length}] $middle_bottom [expr {
 # Units
 # ----------------------------------------------------------------------
 
-# AHB-Lite slave and the volume output registers at the spine's west end.
-# The rest of the drain (FIFO storage and its read multiplexers) is left
-# to the placer.
-set volume {}
-foreach bterm [$block getBTerms] {
-  if {[string match vo_* [$bterm getName]] && [$bterm getNet] ne "NULL"} {
-    lappend volume {*}[flops_on_net [$bterm getNet]]
-  }
-}
-set west [ungrouped [lsort -unique [concat [insts_matching u_ahb/*] $volume]]]
-set west_length [band_depth [cell_area $west] [expr {$middle_top - $middle_bottom}] 150.0 1200.0]
-fence west_end $west [list $spine_left $middle_bottom [expr {$spine_left + $west_length}] $middle_top]
+# The AHB-Lite slave and the volume output stage get no fence. Their
+# pins already hold them at the spine's west end, and a fence there
+# crowded out the drain storage that shares that end (DPL-0036).
 
-# Intake beside the link pins, east of the ring SRAMs
+# Intake east of the ring SRAMs, as close to the link pins as the
+# southeast region allows
 set intake [ungrouped [insts_matching u_intake/*]]
-fence intake $intake [list [expr {$ring_right + 10.08}] $se_bottom $se_right $se_top]
+set intake_left [expr {$ring_right + 10.08}]
+set intake_height [band_depth [cell_area $intake] [expr {$se_right - $intake_left}] 120.0 800.0]
+set intake_bottom [expr {max($se_bottom, min($se_top - $intake_height, $link_center - $intake_height / 2))}]
+fence intake $intake [list $intake_left $intake_bottom $se_right [expr {$intake_bottom + $intake_height}]]
 
-# Encoder decoder on the south edge, below the SRAMs
+# Encoder decoder on the south edge, centred on its pins
 set encoder [ungrouped [insts_matching u_encoder/*]]
-fence encoder $encoder [list [expr {$se_left + $clearance}] $se_bottom $se_right [expr {$se_bottom + 151.2}]]
+set encoder_height 151.2
+set encoder_width [band_depth [cell_area $encoder] $encoder_height 120.0 1200.0]
+set encoder_center [expr {$ring_x + $sram_width / 2}]
+set encoder_left [expr {max($se_left + $clearance, $encoder_center - $encoder_width / 2)}]
+fence encoder $encoder [list $encoder_left $se_bottom [expr {$encoder_left + $encoder_width}] [expr {$se_bottom + $encoder_height}]]

@@ -45,7 +45,7 @@ measured, with the run that gave it.
 | Bench | every run passes | 12 of 12 | signoff bench, commit e0214a3 |
 | Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 18 of 20 | signoff mutants, commit ebcf57d |
 | Coverage | 90% lines and branches | passes | signoff coverage, commit 4e4a22b |
-| Top placement | WNS at or above -0.43 ns | not met: -133.8 ns at the first-cut outline; not yet placed at the new outline | top-place-1 |
+| Top placement | WNS at or above -0.43 ns | not met: -19.6 ns (encoder bin tracker, AHB read path) | top-place-2 |
 | Flat timing, port slack in four placements, IR drop, DRC, LVS | pass | not run | |
 
 ## Building
