@@ -93,8 +93,10 @@ integration adds next to them must keep the same rule.
 ======
 
 There are 12 chains. Chains 0 to 7 are the partition chains, 8 to 10
-the top's clk registers and 11 its fl_clk registers. Every partition
-chain ends in a lockup latch. The chains are shifted at 25 MHz with a
+the top's clk registers and 11 its fl_clk registers. A partition
+chain has no top register on it and no lockup latch. An integration
+that joins a partition chain to a register on another tree must add a
+lockup latch there. The chains are shifted at 25 MHz with a
 budget of 10 ns of the 40 ns period on every scan port.
 
 8 Conditions at the ports

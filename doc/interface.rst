@@ -333,9 +333,11 @@ The slave follows AHB-Lite with these choices:
   gets an ERROR response.
 - ``hburst``, ``hprot`` and ``hmastlock`` are ignored. Bursts are
   handled as single transfers.
-- Registers of the top answer with no wait state. Partition registers
-  answer after a number of wait states that depends on the placement
-  (at most 16).
+- Every access is decoded from registers in its first data-phase cycle,
+  which is a wait state. ``hwdata`` is taken in that cycle, so the
+  master must drive it from the start of the data phase. Registers of the top answer with one wait
+  state. Partition registers answer after a number of wait states that
+  depends on the placement (at most 16).
 - An ERROR is the usual two-cycle response: ``hresp`` = 1 with
   ``hreadyout`` = 0, then ``hresp`` = 1 with ``hreadyout`` = 1.
 - ``hreadyout`` is 1 while no access is pending, in reset too. An
@@ -374,13 +376,18 @@ inputs must be stable for at least 4 ``clk`` cycles between changes.
 
 The position is a signed 32-bit count. The bin tracker holds a bin
 ``b`` and its lower boundary ``lo = b*W``, where W is BIN_WIDTH and H is
-HYST. In each cycle it makes at most one step::
+HYST. It compares ``lo`` with the position of the cycle before, and it
+makes at most one step in any three cycles::
 
     if position >= lo + W + H:  b = b + 1, lo = lo + W
     elif position < lo - H:     b = b - 1, lo = lo - W
 
-The bin is a signed 16-bit value. CTRL.ZERO sets position, ``b`` and
-``lo`` to 0. After ``rst_n`` the first input state sampled is the
+The bin is a signed 16-bit value and follows the position within 2
+cycles. POSITION, BIN and the encoder tag are read from copies one
+cycle behind the counters, so BIN also follows POSITION within 2
+cycles. CTRL.ZERO sets position, ``b`` and ``lo`` to 0. A write to
+BIN_WIDTH or HYST takes effect in the tracker 4 cycles after the write.
+After ``rst_n`` the first input state sampled is the
 reference, and edges in the first 3 cycles are not counted.
 
 4 Registers

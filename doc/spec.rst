@@ -39,8 +39,8 @@ Encoder decoder   ``vsa_encoder``  input synchronizers, 4x decode, position,
 Frame ring        ``vsa_ring``     four slots of one frame, slot state, tags
 Frame broadcast   ``vsa_bcast``    slot read, pipeline stations, frame and
                                    slice control, pause
-Slice drain       ``vsa_drain``    drain receivers, partition order, header,
-                                   vo\_ handshake
+Slice drain       ``vsa_drain``    drain stations and receiver, partition
+                                   order, header, vo\_ handshake
 AHB-Lite slave    ``vsa_ahb``      register file, commands, register bus,
                                    one cfg\_ station per partition
 ================  ===============  =========================================
@@ -188,15 +188,24 @@ word of its frame.
 
 A closed slice leaves as one header word and 2,048 voxel words, in
 partition order. Each partition sends one drain word for each dr_credit
-pulse. The top requests all four partitions together, and each drain
-receiver holds 16 words, so every partition's first words are waiting
-when the merge reaches it. The credit round trip (top credit register,
-partition input register, bank read, DOUT capture, partition output
-register, top receiver) must stay within those 16 cycles, and a slice
-then leaves in at most 2,049 + 16 = 2,065 cycles with vo_ready held at
-1. That is less than one frame period, so a run of one-frame slices is
-drained without stalling the sweep as long as vo_ready is 1 in at least
-81% of the cycles.
+pulse. The top requests all four partitions together and then credits
+them in turn, so one receiver of 14 words at the spine's west end
+serves all four. A station register beside each partition's dr\_ pins
+takes its words, and only the partition that holds credits sends. The
+credit round trip (top credit register, partition input register, bank
+read, DOUT capture, partition output register, top station, receiver)
+is 11 cycles, so 14 words keep the output at one word per cycle within
+a partition. The next partition gets its first credit once the last
+word of the one before has reached the receiver, which costs at most
+12 cycles at each of the three changes. A slice then leaves in at most
+2,049 + 12 + 3 x 12 = 2,097 cycles with vo_ready held at 1. That is
+less than one frame period, so a run of one-frame slices is drained
+without stalling the sweep as long as vo_ready is 1 in at least 82% of
+the cycles (2,097 / 2,568).
+
+The receiver replaces one FIFO for each partition, which held 3,120
+flip-flops and did not fit the spine beside the partitions (placement
+run top-place-2).
 
 3 Slices, pausing and intake
 ============================
@@ -508,8 +517,9 @@ south pair spans y = 20.16 to 1,494.36 and the west pair y = 1,704.78 to
 The spine is 210.42 um tall (y = 1,494.36 to 1,704.78). It runs from the
 west edge to the southeast region, and all four partitions face it with
 their port edges (MX in the south arm, R0 in the west arm). It carries
-the AHB slave and the volume output at its west end, the drain receivers
-and cfg\_ stations beside each partition, and the broadcast stations.
+the AHB slave, the drain receiver and the volume output at its west
+end, the drain and cfg\_ stations beside each partition, and the
+broadcast stations.
 
 The southeast region lies below the notch (x = 1,979.52 to 3,336,
 y = 0 to 1,599.78). It holds the intake along the notch floor, the four ring SRAMs
@@ -570,11 +580,12 @@ Top chain     Contents                        Clock
 ============  ==============================  ================
 
 Each partition has two chains. A chain never crosses a clock domain,
-and no chain ends on the first stage of a synchronizer. Each partition
-chain ends in a lockup latch before its scan_out, so it can be joined to
-a register on another tree. In the shift mode the synchronized resets
-are held inactive through test_mode, and every clock gate is enabled
-through its test enable.
+and no chain ends on the first stage of a synchronizer. Top chains 0 to
+7 run from a top scan_in pin through one partition chain to a top
+scan_out pin, with no top register on them, so no chain passes between
+the top's tree and a partition's tree and none needs a lockup latch.
+In the shift mode the synchronized resets are held inactive through
+test_mode, and every clock gate is enabled through its test enable.
 
 9 Port budgets
 ==============

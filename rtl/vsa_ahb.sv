@@ -74,20 +74,30 @@ module vsa_ahb #(
   // Address phase capture
   // ----------------------------------------------------------------------
 
-  // Cleared by the pin itself, not by the synchronized reset, so that an
-  // access made in the cycles after rst_n rises is kept and carried out
-  // once the internal reset ends. The master is idle while rst_n is low,
-  // so the flag's D input is 0 when the pin releases it.
+  // Every access is decoded from these registers in its first data-phase
+  // cycle, which is a wait state, because the bus leaves only 3.5 ns of
+  // the cycle after haddr. The flags are cleared by the pin itself, not
+  // by the synchronized reset, so that an access made in the cycles after
+  // rst_n rises is kept and carried out once the internal reset ends. The
+  // master is idle while rst_n is low, so their D input is 0 when the pin
+  // releases them.
   logic        capture_valid;
+  logic        capture_new;
   logic [15:0] capture_addr;
   logic        capture_write;
   logic [2:0]  capture_size;
+  logic        live;
+  logic        access_start;
 
   always_ff @(posedge clk or negedge pin_rst_n) begin
     if (!pin_rst_n) begin
       capture_valid <= 1'b0;
+      capture_new   <= 1'b0;
     end else if (hready) begin
       capture_valid <= hsel && htrans[1];
+      capture_new   <= hsel && htrans[1];
+    end else if (access_start) begin
+      capture_new <= 1'b0;
     end
   end
 
@@ -98,14 +108,6 @@ module vsa_ahb #(
       capture_size  <= hsize;
     end
   end
-
-  // An access captured while held is carried out one cycle after the
-  // reset ends, so that no register without reset samples the reset.
-  logic live;
-  logic held;
-  logic replay;
-
-  assign replay = live && held && capture_valid;
 
   // ----------------------------------------------------------------------
   // Decode
@@ -118,18 +120,18 @@ module vsa_ahb #(
   logic [15:0] access_addr;
   logic        access_write;
   logic [2:0]  access_size;
-  logic        access_start;
   access_t     access;
   logic [2:0]  top_index;
   logic [1:0]  part_index;
   logic [7:0]  part_addr;
   logic        enable_next;
+  logic        engine_idle;
 
-  assign access_valid = replay ? capture_valid : (hsel && htrans[1]);
-  assign access_addr  = replay ? capture_addr : haddr[15:0];
-  assign access_write = replay ? capture_write : hwrite;
-  assign access_size  = replay ? capture_size : hsize;
-  assign access_start = replay || (live && hready && !(held && capture_valid));
+  assign access_valid = capture_valid;
+  assign access_addr  = capture_addr;
+  assign access_write = capture_write;
+  assign access_size  = capture_size;
+  assign access_start = live && capture_new && engine_idle;
   assign top_index    = access_addr[4:2];
   assign part_index   = access_addr[11:10];
 
@@ -178,6 +180,16 @@ module vsa_ahb #(
   logic        encoder_step;
   logic        link_step;
 
+  // The write data is registered in the wait state, while the master
+  // already drives it, so that hwdata reaches no logic.
+  logic [15:0] write_data;
+
+  always_ff @(posedge clk) begin
+    if (access_start) begin
+      write_data <= hwdata[15:0];
+    end
+  end
+
   assign write_now    = write_pending && hreadyout;
   assign encoder_step = encoder_error && (encoder_errors != 16'hffff);
   assign link_step    = link_error && (link_errors != 16'hffff);
@@ -191,9 +203,9 @@ module vsa_ahb #(
     link_errors_next    = link_errors + {15'd0, link_step};
     if (write_now) begin
       case (write_index)
-        REG_CTRL:        enable_next         = hwdata[0];
-        REG_BIN_WIDTH:   bin_width_next      = hwdata[15:0];
-        REG_HYST:        hysteresis_next     = hwdata[15:0];
+        REG_CTRL:        enable_next         = write_data[0];
+        REG_BIN_WIDTH:   bin_width_next      = write_data;
+        REG_HYST:        hysteresis_next     = write_data;
         REG_ENC_ERRORS:  encoder_errors_next = 16'd0;
         REG_LINK_ERRORS: link_errors_next    = 16'd0;
         default:         ;
@@ -218,8 +230,8 @@ module vsa_ahb #(
       link_counted    <= 1'b0;
     end else begin
       enable          <= enable_next;
-      close_request   <= ctrl_write && hwdata[1];
-      zero            <= ctrl_write && hwdata[2];
+      close_request   <= ctrl_write && write_data[1];
+      zero            <= ctrl_write && write_data[2];
       bin_width       <= bin_width_next;
       hysteresis      <= hysteresis_next;
       encoder_errors  <= encoder_errors_next;
@@ -253,7 +265,6 @@ module vsa_ahb #(
   logic        out_ready;
   logic        error_first;
   logic        error_second;
-  logic        engine_idle;
   logic        part_launch;
   logic        part_wait;
   logic [1:0]  request_part;
@@ -267,17 +278,16 @@ module vsa_ahb #(
   // The two ERROR cycles have no reset, so a response that has begun
   // finishes its second cycle when rst_n is asserted between them.
   always_ff @(posedge clk) begin
-    error_first  <= access_start && engine_idle && (access == ACCESS_ERROR);
+    error_first  <= access_start && (access == ACCESS_ERROR);
     error_second <= error_first;
   end
 
   assign hresp     = error_first || error_second;
-  assign hreadyout = error_second || (out_ready && !error_first && !(capture_valid && held));
+  assign hreadyout = error_second || (out_ready && !error_first && !capture_new);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       live          <= 1'b0;
-      held          <= 1'b1;
       out_ready     <= 1'b1;
       hrdata        <= 32'd0;
       write_pending <= 1'b0;
@@ -289,9 +299,6 @@ module vsa_ahb #(
       request_write <= 1'b0;
     end else begin
       live <= 1'b1;
-      if (live) begin
-        held <= 1'b0;
-      end
 
       if (write_now) begin
         write_pending <= 1'b0;
@@ -310,7 +317,7 @@ module vsa_ahb #(
             hrdata <= {16'd0, response_data};
           end
         end
-      end else if (access_start && engine_idle) begin
+      end else if (access_start) begin
         case (access)
           ACCESS_READ: begin
             out_ready <= 1'b1;
@@ -340,8 +347,6 @@ module vsa_ahb #(
   // Register bus
   // ----------------------------------------------------------------------
 
-  // The write data is taken in the cycle after the address phase, when
-  // hwdata is valid.
   logic        request_valid;
   logic [15:0] request_wdata;
 
@@ -355,7 +360,7 @@ module vsa_ahb #(
 
   always_ff @(posedge clk) begin
     if (part_launch) begin
-      request_wdata <= request_write ? hwdata[15:0] : 16'd0;
+      request_wdata <= request_write ? write_data : 16'd0;
     end
   end
 

@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------
 
 module vsa_drain #(
-  parameter int DEPTH = 12
+  parameter int DEPTH = 14
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -89,92 +89,143 @@ module vsa_drain #(
   end
 
   // ----------------------------------------------------------------------
-  // Drain receivers
+  // Credits
   // ----------------------------------------------------------------------
 
-  // The credit round trip is 10 cycles (4 in the top, 6 in the partition
-  // from dr_credit to dr_valid), and 12 entries keep vo_ at one word per
-  // cycle with two cycles to spare. Credits in flight plus words held
-  // never exceed the depth.
-  logic [1:0]             source;
-  logic                   merge_load;
-  logic [3:0]             pop;
-  logic [3:0]             fifo_empty;
-  logic [3:0][64:0]       fifo_head;
+  // One receiver serves the partitions in turn. The next partition gets
+  // its first credit only once the last word of the one before has
+  // arrived, so words of two partitions never meet at the receiver. The
+  // credit round trip is 11 cycles (5 in the top, 6 in the partition
+  // from dr_credit to dr_valid), and 14 entries keep vo_ at one word per
+  // cycle within a partition. Credits in flight plus words held never
+  // exceed the depth.
+  logic [1:0]  source;
+  logic        merge_load;
+  logic [1:0]  credit_source;
+  logic [9:0]  credits_left;
+  logic        credit_wait;
+  logic [AW:0] room;
+  logic        issue;
+  logic        pop;
+  logic        receive_valid;
+  logic        receive_last;
+  logic        dr_req_q;
+  logic [3:0]  dr_credit_q;
+
+  assign issue = (room != '0) && (credits_left != 10'd0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      credit_source <= 2'd0;
+      credits_left  <= 10'd0;
+      credit_wait   <= 1'b0;
+      room          <= (AW + 1)'(DEPTH);
+      dr_req_q      <= 1'b0;
+      dr_credit_q   <= 4'd0;
+    end else begin
+      dr_req_q    <= accept;
+      dr_credit_q <= issue ? 4'(1) << credit_source : 4'd0;
+      room        <= room - {{AW{1'b0}}, issue} + {{AW{1'b0}}, pop};
+      if (accept) begin
+        credit_source <= 2'd0;
+        credits_left  <= 10'd512;
+      end else if (credit_wait && receive_valid && receive_last) begin
+        credit_source <= credit_source + 2'd1;
+        credits_left  <= 10'd512;
+        credit_wait   <= 1'b0;
+      end else if (issue) begin
+        credits_left <= credits_left - 10'd1;
+        if ((credits_left == 10'd1) && (credit_source != 2'd3)) begin
+          credit_wait <= 1'b1;
+        end
+      end
+    end
+  end
+
+  assign dr_req    = {4{dr_req_q}};
+  assign dr_credit = dr_credit_q;
+
+  // ----------------------------------------------------------------------
+  // Receiver
+  // ----------------------------------------------------------------------
+
+  // A station register beside each partition's pins, then one shared
+  // FIFO at the output end. Only the partition that holds credits sends,
+  // so the stations are merged by an OR of their valid-masked words.
+  logic [3:0]       station_valid;
+  logic [3:0][64:0] station_word;
+  logic [64:0]      receive_word;
 
   for (genvar p = 0; p < 4; p++) begin : g_part
-    logic                   dr_req_q;
-    logic                   dr_credit_q;
-    logic [AW:0]            room;
-    logic [9:0]             credits_left;
-    logic                   issue;
-    logic [AW-1:0]          write_ptr;
-    logic [AW-1:0]          read_ptr;
-    logic [AW:0]            held;
-    logic [DEPTH-1:0][64:0] entries;
-
-    assign issue = (room != '0) && (credits_left != 10'd0);
+    logic        valid_q;
+    logic [64:0] word_q;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        dr_req_q     <= 1'b0;
-        dr_credit_q  <= 1'b0;
-        room         <= (AW + 1)'(DEPTH);
-        credits_left <= 10'd0;
+        valid_q <= 1'b0;
       end else begin
-        dr_req_q    <= accept;
-        dr_credit_q <= issue;
-        room        <= room - {{AW{1'b0}}, issue} + {{AW{1'b0}}, pop[p]};
-        if (accept) begin
-          credits_left <= 10'd512;
-        end else if (issue) begin
-          credits_left <= credits_left - 10'd1;
-        end
+        valid_q <= dr_valid[p];
       end
     end
 
-    assign dr_req[p]    = dr_req_q;
-    assign dr_credit[p] = dr_credit_q;
-
-    // Receiver FIFO
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        write_ptr <= '0;
-        read_ptr  <= '0;
-        held      <= '0;
-      end else begin
-        if (dr_valid[p]) begin
-          write_ptr <= (write_ptr == AW'(DEPTH - 1)) ? '0 : write_ptr + 1'b1;
-        end
-        if (pop[p]) begin
-          read_ptr <= (read_ptr == AW'(DEPTH - 1)) ? '0 : read_ptr + 1'b1;
-        end
-        held <= held + {{AW{1'b0}}, dr_valid[p]} - {{AW{1'b0}}, pop[p]};
-      end
-    end
-
-    for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-      logic        gated_clk;
-      logic [64:0] word_q;
-
-      vsa_clkgate u_gate (
-        .clk     (clk),
-        .en      (dr_valid[p] && (write_ptr == AW'(i))),
-        .test_en (test_mode),
-        .gclk    (gated_clk)
-      );
-
-      always_ff @(posedge gated_clk) begin
+    always_ff @(posedge clk) begin
+      if (dr_valid[p]) begin
         word_q <= {dr_last[p], dr_data[p]};
       end
-
-      assign entries[i] = word_q;
     end
 
-    assign fifo_empty[p] = (held == '0);
-    assign fifo_head[p]  = entries[read_ptr];
-    assign pop[p]        = merge_load && !header_pending && active && (source == 2'(p)) && !fifo_empty[p];
+    assign station_valid[p] = valid_q;
+    assign station_word[p]  = valid_q ? word_q : 65'd0;
   end
+
+  assign receive_valid = |station_valid;
+  assign receive_word  = station_word[0] | station_word[1] | station_word[2] | station_word[3];
+  assign receive_last  = receive_word[64];
+
+  logic [AW-1:0]          write_ptr;
+  logic [AW-1:0]          read_ptr;
+  logic [AW:0]            held;
+  logic [DEPTH-1:0][64:0] entries;
+  logic                   fifo_empty;
+  logic [64:0]            fifo_head;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_ptr <= '0;
+      read_ptr  <= '0;
+      held      <= '0;
+    end else begin
+      if (receive_valid) begin
+        write_ptr <= (write_ptr == AW'(DEPTH - 1)) ? '0 : write_ptr + 1'b1;
+      end
+      if (pop) begin
+        read_ptr <= (read_ptr == AW'(DEPTH - 1)) ? '0 : read_ptr + 1'b1;
+      end
+      held <= held + {{AW{1'b0}}, receive_valid} - {{AW{1'b0}}, pop};
+    end
+  end
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic        gated_clk;
+    logic [64:0] word_q;
+
+    vsa_clkgate u_gate (
+      .clk     (clk),
+      .en      (receive_valid && (write_ptr == AW'(i))),
+      .test_en (test_mode),
+      .gclk    (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      word_q <= receive_word;
+    end
+
+    assign entries[i] = word_q;
+  end
+
+  assign fifo_empty = (held == '0);
+  assign fifo_head  = entries[read_ptr];
+  assign pop        = merge_load && !header_pending && active && !fifo_empty;
 
   // ----------------------------------------------------------------------
   // Merge in partition order
@@ -191,8 +242,8 @@ module vsa_drain #(
 
   assign merge_load  = !merge_valid || !skid_valid;
   assign header_take = merge_load && header_pending;
-  assign word        = fifo_head[source];
-  assign word_take   = |pop;
+  assign word        = fifo_head;
+  assign word_take   = pop;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

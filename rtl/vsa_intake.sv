@@ -426,7 +426,9 @@ module vsa_intake #(
   logic [15:0] frame_bin;
 
   assign at_start  = (word_index == 9'd0);
-  assign pop       = reader_running && !empty && (!at_start || ((tag_count != 2'd0) && (!enable || ring_free)));
+  // A frame starts only once the commit of the one before has reached
+  // the ring, whose count is then up to date.
+  assign pop       = reader_running && !empty && (!at_start || ((tag_count != 2'd0) && (!enable || (ring_free && !ring_commit))));
   assign tag_take  = pop && at_start;
   assign skip_word = at_start ? !enable : skip;
   assign frame_end = head[64] || (word_index == 9'd511);
@@ -449,11 +451,25 @@ module vsa_intake #(
     end
   end
 
-  assign ring_write  = pop && !skip_word;
-  assign ring_addr   = word_index;
-  assign ring_data   = head[63:0];
-  assign ring_commit = pop && !skip_word && frame_end && complete;
-  assign ring_bin    = frame_bin;
+  // The ring port is registered, because the ring SRAMs lie across the
+  // southeast region from the intake.
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      ring_write  <= 1'b0;
+      ring_commit <= 1'b0;
+    end else begin
+      ring_write  <= pop && !skip_word;
+      ring_commit <= pop && !skip_word && frame_end && complete;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      ring_addr <= word_index;
+      ring_data <= head[63:0];
+    end
+    ring_bin <= frame_bin;
+  end
 
   // A dropped frame is counted unless it was discarded for ENABLE
   always_ff @(posedge clk or negedge core_rst_n) begin

@@ -215,6 +215,12 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 # over a partition, an SRAM or a fence.
 clear_keep_outs
 detailed_placement
+
+# Setup repair only. Hold waits for the clock tree.
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
+clear_keep_outs
+detailed_placement
 check_placement -verbose
 
 # ----------------------------------------------------------------------
