@@ -493,7 +493,9 @@ acknowledged that it will start no further frame, and every frame that
 it started has been swept and written back in all four partitions. The
 ring may still hold frames that were received before ENABLE fell. They
 are broadcast after ENABLE is set again. PAUSED is 0 while a closing is
-in progress, and it may read 1 for up to 2 cycles after a CLOSE write.
+in progress. STATUS is read from a copy one cycle behind the live
+state, so PAUSED may read 1 for up to 3 cycles after a CLOSE write. A
+geometry write is judged on the live state.
 A geometry write in the same cycle as a write of ENABLE = 1 is refused.
 
 4.2 Frames, slices and bins

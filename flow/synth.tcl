@@ -49,9 +49,15 @@ foreach module [split [string trim [tee -q -s result.string select -list-mod *]]
 # Generic synthesis
 # ----------------------------------------------------------------------
 
+# The top skips the generic ABC pass, which turns its 32- and 34-bit
+# adders into ripple chains that miss the cycle across the die.
+set generic_args {}
+if {$design ne "vsa_part"} {
+  lappend generic_args -noabc
+}
 synth -flatten -top $design -run :fine
 opt -purge
-synth -flatten -top $design -run fine:check
+synth -flatten {*}$generic_args -top $design -run fine:check
 chformal -remove
 delete t:\$print
 

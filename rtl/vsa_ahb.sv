@@ -241,13 +241,21 @@ module vsa_ahb #(
     end
   end
 
+  // Status comes from across the die, so it is read from a local copy
+  // one cycle behind its sources.
+  logic [5:0] status_copy;
+
+  always_ff @(posedge clk) begin
+    status_copy <= {draining, ring_count, slice_open, paused};
+  end
+
   // Reads see a write that completes in the same cycle
   logic [31:0] read_value;
 
   always_comb begin
     case (top_index)
       REG_CTRL:        read_value = {31'd0, enable_next};
-      REG_STATUS:      read_value = {26'd0, draining, ring_count, slice_open, paused};
+      REG_STATUS:      read_value = {26'd0, status_copy};
       REG_BIN_WIDTH:   read_value = {16'd0, bin_width_next};
       REG_HYST:        read_value = {16'd0, hysteresis_next};
       REG_POSITION:    read_value = position;
