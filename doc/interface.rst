@@ -386,7 +386,8 @@ The bin is a signed 16-bit value and follows the position within 2
 cycles. POSITION, BIN and the encoder tag are read from copies one
 cycle behind the counters, so BIN also follows POSITION within 2
 cycles. CTRL.ZERO sets position, ``b`` and ``lo`` to 0. A write to
-BIN_WIDTH or HYST takes effect in the tracker 4 cycles after the write.
+BIN_WIDTH or HYST moves BIN no later than the sixth ``clk`` edge after
+the edge that completes the write's data phase.
 After ``rst_n`` the first input state sampled is the
 reference, and edges in the first 3 cycles are not counted.
 

@@ -198,7 +198,8 @@ is 11 cycles, so 14 words keep the output at one word per cycle within
 a partition. The next partition gets its first credit once the last
 word of the one before has reached the receiver, which costs at most
 12 cycles at each of the three changes. A slice then leaves in at most
-2,049 + 12 + 3 x 12 = 2,097 cycles with vo_ready held at 1. That is
+2,049 + 12 + 3 x 12 = 2,097 cycles with vo_ready held at 1, which the
+workload run measures as drain_cycles_per_slice. That is
 less than one frame period, so a run of one-frame slices is drained
 without stalling the sweep as long as vo_ready is 1 in at least 82% of
 the cycles (2,097 / 2,568).

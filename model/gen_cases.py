@@ -48,6 +48,8 @@ OP_POLL = 0x0F
 OP_NODE_READ = 0x10
 OP_NODE_WRITE = 0x11
 OP_WAIT_WORD = 0x12
+OP_FOLLOW = 0x13
+OP_CLOSE_WINDOW = 0x14
 
 # Flags
 EXPECT_ERROR = 0x01
@@ -303,6 +305,14 @@ class Scenario:
             self.pin = (self.pin + direction) % 4
         self.emit(OP_ENCODER, 0, 0, steps, 0, abs(steps) * 7)
 
+    def follow(self, direction, delay):
+        """One step, then position and bin read alternately after a delay of 0 to 3."""
+        self.model.encoder_step(direction)
+        self.pin = (self.pin + direction) % 4
+        position = self.model.encoder.position & 0xFFFFFFFF
+        bin_value = self.model.encoder.bin & 0xFFFFFFFF
+        self.emit(OP_FOLLOW, 0, delay, direction, position | (bin_value << 32), 80)
+
     def encoder_illegal(self):
         self.model.encoder_illegal()
         self.pin = (self.pin + 2) % 4
@@ -350,6 +360,10 @@ class Scenario:
     def inject(self, partition, word, bit):
         self.upsets.append((partition, word, bit))
         self.emit(OP_INJECT, 0, partition, word, bit)
+
+    def close_window(self, start):
+        """Opens or ends the phase that the close order cover judges."""
+        self.emit(OP_CLOSE_WINDOW, 0, 0, int(start))
 
     def figure(self, first, last):
         self.emit(OP_FIGURE, 0, 0, first, last)
@@ -590,6 +604,22 @@ def run_slices(s):
     s.wait(3000)
     s.output(0)
     s.close()
+    s.wait_out()
+
+    # One-frame slices queue behind a stalled output, which then runs slowly.
+    # Each partition resumes once its own part of a bank has been drained, in
+    # the order 0 to 3, so the four close the same slice in different cycles.
+    s.close_window(True)
+    s.output(2)
+    for frame in range(5):
+        s.encoder(4)
+        s.frame(frame + 10, run_async=True)
+    s.wait(6000)
+    s.output(1, 232)
+    s.close()
+    s.wait_out()
+    s.output(0)
+    s.close_window(False)
 
 
 def run_edge_nodes(s):
@@ -650,6 +680,35 @@ def run_encoder(s):
     s.read(POSITION)
     s.read(BIN)
     s.frame(8)
+    s.close()
+
+    # Bin read right behind the position, across boundaries and inside the
+    # hysteresis, with a bin change at each of the four delays
+    s.encoder(9)
+    s.follow(1, 0)
+    s.follow(-1, 1)
+    s.encoder(-3)
+    s.follow(-1, 1)
+    s.encoder(4)
+    s.follow(1, 2)
+    s.encoder(-4)
+    s.follow(-1, 3)
+    s.encoder(-7)
+    s.follow(-1, 0)
+    s.follow(1, 2)
+
+    # New settings move the bin without an encoder step
+    s.encoder(2)
+    s.read(BIN)
+    s.write(HYST, 0)
+    s.read(HYST)
+    s.read(BIN)
+    s.write(HYST, 2)
+    s.encoder(5)
+    s.write(BIN_WIDTH, 3)
+    s.read(BIN_WIDTH)
+    s.read(BIN)
+    s.frame(9)
     s.close()
 
 

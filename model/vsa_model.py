@@ -136,7 +136,7 @@ class Encoder:
         self.low = 0
 
     def track(self):
-        # One step per cycle, repeated until settled
+        # Steps repeated until settled
         while True:
             if self.position >= self.low + self.bin_width + self.hyst:
                 self.bin += 1
@@ -207,11 +207,14 @@ class Assembler:
             if data & 4:
                 self.encoder.zero()
             return True
+        # The tracker compares continuously, so new settings move the bin at once
         if address == BIN_WIDTH:
             self.encoder.bin_width = data & 0xFFFF
+            self.encoder.track()
             return True
         if address == HYST:
             self.encoder.hyst = data & 0xFFFF
+            self.encoder.track()
             return True
         if address == ENC_ERRORS:
             self.encoder.errors = 0

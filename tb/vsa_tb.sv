@@ -31,6 +31,8 @@ module vsa_tb;
   localparam int OP_NODE_READ      = 'h10;
   localparam int OP_NODE_WRITE     = 'h11;
   localparam int OP_WAIT_WORD      = 'h12;
+  localparam int OP_FOLLOW         = 'h13;
+  localparam int OP_CLOSE_WINDOW   = 'h14;
 
   localparam int EXPECT_ERROR = 1;
   localparam int DONT_CARE    = 2;
@@ -43,7 +45,15 @@ module vsa_tb;
   localparam int EXP_WORDS    = 16 * 2049 + 64;
   localparam int GEOM_WORDS   = 16 * 4 * 64 * 2;
   localparam int STATUS       = 32'h0004;
+  localparam int POSITION     = 32'h0010;
+  localparam int BIN          = 32'h0014;
   localparam int REPORT_LIMIT = 8;
+
+  // Limits of the specification
+  localparam int TOP_WAITS       = 1;
+  localparam int PARTITION_WAITS = 16;
+  localparam int DRAIN_CYCLES    = 2097;
+  localparam int BIN_LAG         = 2;
 
   // ----------------------------------------------------------------------
   // Clocks
@@ -177,6 +187,7 @@ module vsa_tb;
   endfunction
 
   task automatic finish_run();
+    report_figures();
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -215,6 +226,12 @@ module vsa_tb;
   bit          dump = 1'b0;
   int          wrong_words [4];
 
+  // Drain time of slices that met vo_ready at 1 throughout
+  longint      drain_start;
+  bit          drain_stalled;
+  int          drain_slices = 0;
+  int          drain_max = 0;
+
   function automatic int block_base(int block);
     return 1 + descriptor_count + block * SLICE_WORDS;
   endfunction
@@ -235,6 +252,7 @@ module vsa_tb;
     logic [63:0] entry;
     logic [63:0] first;
     logic [63:0] second;
+    int          drain_cycles;
     if (descriptor >= descriptor_count) begin
       fail($sformatf("unexpected volume word %h after the last expected slice", data));
       return;
@@ -250,6 +268,8 @@ module vsa_tb;
       first_difference = "";
       for (int p = 0; p < 4; p++) wrong_words[p] = 0;
       $display("slice %0d: header %h at cycle %0d", descriptor, data, cycle);
+      drain_start = cycle;
+      drain_stalled = 1'b0;
     end
     if (dump) begin
       $display("VO %0d %0d %h", descriptor, word_index, data);
@@ -273,6 +293,18 @@ module vsa_tb;
     end
     if (last !== (word_index == SLICE_WORDS - 1)) begin
       fail($sformatf("slice %0d, %s: vo_last is %b", descriptor, describe(word_index), last));
+    end
+    if (word_index == SLICE_WORDS - 1 && !drain_stalled) begin
+      drain_cycles = int'(cycle - drain_start) + 1;
+      drain_slices++;
+      if (drain_cycles > drain_max) begin
+        drain_max = drain_cycles;
+      end
+      $display("slice %0d: drained in %0d cycles with vo_ready at 1", descriptor, drain_cycles);
+      if (drain_cycles > DRAIN_CYCLES) begin
+        fail($sformatf("slice %0d took %0d cycles from header to last word, limit %0d",
+                       descriptor, drain_cycles, DRAIN_CYCLES));
+      end
     end
     word_index++;
     if (word_index == SLICE_WORDS) begin
@@ -328,6 +360,9 @@ module vsa_tb;
       end else if (rst_n) begin
         if (held && (vo_valid !== 1'b1 || vo_data !== held_data || vo_last !== held_last)) begin
           fail("volume word changed or withdrawn before its transfer");
+        end
+        if (word_index > 0 && vo_ready !== 1'b1) begin
+          drain_stalled = 1'b1;
         end
         if (vo_valid === 1'b1 && vo_ready) begin
           take_word(vo_data, vo_last);
@@ -476,6 +511,114 @@ module vsa_tb;
                    mask, data));
   endtask
 
+  // Back-to-back reads in pipeline, alternating between two registers. Each
+  // address phase falls in the last data cycle of the read before.
+  localparam int STREAM_READS = 16;
+
+  logic [31:0] stream_data [STREAM_READS];
+
+  task automatic ahb_read_stream(logic [31:0] even_address, logic [31:0] odd_address);
+    int waits = 0;
+    @(posedge clk);
+    #1;
+    ahb_active = 1'b1;
+    haddr  = even_address;
+    htrans = 2'b10;
+    hwrite = 1'b0;
+    hsize  = 3'd2;
+    hsel   = 1'b1;
+    do begin
+      @(posedge clk);
+    end while (hreadyout !== 1'b1);
+    for (int k = 0; k < STREAM_READS; k++) begin
+      #1;
+      if (k + 1 < STREAM_READS) begin
+        haddr = k % 2 == 0 ? odd_address : even_address;
+      end else begin
+        htrans = 2'b00;
+        hsel   = 1'b0;
+      end
+      do begin
+        @(posedge clk);
+        waits++;
+      end while (hreadyout !== 1'b1 && waits < 2000);
+      stream_data[k] = hrdata;
+      if (hresp !== 1'b0) begin
+        fail($sformatf("read %0d of a pipelined stream: ERROR response", k));
+      end
+    end
+    if (waits >= 2000) begin
+      fail("pipelined stream of reads never completes");
+    end
+    ahb_active = 1'b0;
+  endtask
+
+  // ----------------------------------------------------------------------
+  // AHB-Lite monitor
+  // ----------------------------------------------------------------------
+
+  // An address phase within 8 edges of the end of rst_n may be held for the
+  // internal reset, so its wait states are not judged.
+  int          edges_since_reset = 0;
+  bit          phase_pending = 1'b0;
+  bit          phase_judged;
+  logic [15:0] phase_offset;
+  bit          phase_write;
+  int          phase_waits;
+  int          top_reads = 0;
+  int          top_writes = 0;
+  int          top_waits_min = 1 << 30;
+  int          top_waits_max = 0;
+  int          partition_accesses = 0;
+  int          partition_waits_max = 0;
+
+  function automatic void judge_access();
+    string kind = phase_write ? "write" : "read";
+    if (phase_offset < 16'h0020) begin
+      if (phase_write) top_writes++;
+      else top_reads++;
+      if (phase_waits < top_waits_min) top_waits_min = phase_waits;
+      if (phase_waits > top_waits_max) top_waits_max = phase_waits;
+      if (phase_waits != TOP_WAITS) begin
+        fail($sformatf("%s of top register %h took %0d wait states, expected %0d", kind,
+                       phase_offset, phase_waits, TOP_WAITS));
+      end
+    end else if (phase_offset[15:12] == 4'h1) begin
+      partition_accesses++;
+      if (phase_waits > partition_waits_max) partition_waits_max = phase_waits;
+      if (phase_waits > PARTITION_WAITS) begin
+        fail($sformatf("%s of partition register %h took %0d wait states, limit %0d", kind,
+                       phase_offset, phase_waits, PARTITION_WAITS));
+      end
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      edges_since_reset = 0;
+      phase_pending = 1'b0;
+    end else begin
+      if (phase_pending) begin
+        if (hreadyout === 1'b1) begin
+          phase_pending = 1'b0;
+          if (phase_judged && hresp === 1'b0) begin
+            judge_access();
+          end
+        end else begin
+          phase_waits++;
+        end
+      end
+      if (hsel === 1'b1 && htrans[1] === 1'b1 && hreadyout === 1'b1) begin
+        phase_pending = 1'b1;
+        phase_judged  = edges_since_reset >= 8;
+        phase_offset  = haddr[15:0];
+        phase_write   = hwrite;
+        phase_waits   = 0;
+      end
+      edges_since_reset++;
+    end
+  end
+
   // ----------------------------------------------------------------------
   // Geometry tables
   // ----------------------------------------------------------------------
@@ -564,6 +707,7 @@ module vsa_tb;
 
   int encoder_state = 0;
   bit encoder_moved = 1'b0;
+  int follow_checks = 0;
 
   task automatic encoder_apply();
     @(posedge clk);
@@ -588,6 +732,78 @@ module vsa_tb;
       encoder_apply();
     end
   endtask
+
+  // One step, then position and bin read alternately, each bin 2 cycles
+  // after a position. The delay before the reads sets where the first read
+  // of the new position falls, so four delays find its first cycle.
+  task automatic encoder_follow(int direction, int delay, logic [31:0] position,
+                                logic [31:0] bin_value);
+    int first = -1;
+    encoder_state = (encoder_state + (direction < 0 ? 3 : 1)) % 4;
+    @(posedge clk);
+    #3.3;
+    case (encoder_state)
+      0:       {enc_a, enc_b} = 2'b00;
+      1:       {enc_a, enc_b} = 2'b10;
+      2:       {enc_a, enc_b} = 2'b11;
+      default: {enc_a, enc_b} = 2'b01;
+    endcase
+    repeat (delay) @(posedge clk);
+    ahb_read_stream(POSITION, BIN);
+    for (int k = 0; k + 1 < STREAM_READS && first < 0; k += 2) begin
+      if (stream_data[k] === position) begin
+        first = k;
+      end
+    end
+    if (first < 0) begin
+      fail($sformatf("position never read as %0d after an encoder step", $signed(position)));
+    end else begin
+      follow_checks++;
+      $display("position %0d in read %0d after a delay of %0d, then bin %0d", $signed(position),
+               first, delay, $signed(stream_data[first + 1]));
+      if (stream_data[first + 1] !== bin_value) begin
+        fail($sformatf("bin %0d read %0d cycles after position %0d, expected %0d",
+                       $signed(stream_data[first + 1]), BIN_LAG, $signed(position),
+                       $signed(bin_value)));
+      end
+    end
+    encoder_moved = 1'b1;
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Partition close order
+  // ----------------------------------------------------------------------
+
+  // The window marks a phase in which the four partitions should close each
+  // slice in different cycles. The sign-off bench may not read the partition
+  // ports, so tests/close_order_cover.sv judges the window where
+  // tests/run_bench.sh binds it in.
+  bit close_window = 1'b0;
+
+  // ----------------------------------------------------------------------
+  // Figures
+  // ----------------------------------------------------------------------
+
+  function automatic void report_figures();
+    if (top_reads + top_writes == 0) begin
+      fail("no top register access was timed");
+    end else begin
+      $display("top registers: %0d reads and %0d writes with %0d to %0d wait states", top_reads,
+               top_writes, top_waits_min, top_waits_max);
+      $display("FIGURE top_register_wait_states %0d", top_waits_max);
+    end
+    if (partition_accesses > 0) begin
+      $display("FIGURE partition_register_wait_states %0d", partition_waits_max);
+    end
+    if (drain_slices > 0) begin
+      $display("FIGURE drain_cycles_per_slice %0d", drain_max);
+    end else if (test_name == "workload") begin
+      fail("no slice was drained with vo_ready held at 1");
+    end
+    if (test_name == "encoder" && follow_checks == 0) begin
+      fail("the bin was never read right behind the position");
+    end
+  endfunction
 
   // ----------------------------------------------------------------------
   // Resets
@@ -852,6 +1068,15 @@ module vsa_tb;
 
         OP_NODE_WRITE: begin
           node_write(data, field, int'(argument), flags);
+        end
+
+        OP_FOLLOW: begin
+          encoder_follow(data, field, argument[31:0], argument[63:32]);
+        end
+
+        OP_CLOSE_WINDOW: begin
+          close_window = data != 0;
+          repeat (4) @(posedge clk);
         end
 
         default: begin

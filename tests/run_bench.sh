@@ -12,12 +12,13 @@ RUNS=${RUNS:-"workload stalls resets reset_sweep close_scan geometry slices edge
 
 mkdir -p "$BUILD/logs"
 
-# Random register start state, as at power-up; the seed varies per run below
+# Random register start state, as at power-up; the seed varies per run below.
+# The close order cover reads partition ports, so only this build binds it in.
 verilator --binary --timing -j "$THREADS" -Wno-fatal -Wno-lint -Wno-style \
   --x-assign unique --x-initial unique --timescale 1ns/1ps -Wno-WIDTH -Wno-ZERODLY \
   --top-module vsa_tb -Mdir "$BUILD/obj" -o vsa_tb \
   tb/vsa_tb_pkg.sv tb/RM_IHPSG13_1P_512x64_c2_bm_bist.sv tb/RM_IHPSG13_1P_256x64_c2_bm_bist.sv \
-  tb/models/sg13g2_slgcp_1.v "$RTL"/*.sv tb/vsa_tb.sv \
+  tb/models/sg13g2_slgcp_1.v "$RTL"/*.sv tb/vsa_tb.sv tests/close_order_cover.sv \
   > "$BUILD/logs/build.log" 2>&1
 if [ $? -ne 0 ] || [ ! -x "$BUILD/obj/vsa_tb" ]; then
   tail -n 30 "$BUILD/logs/build.log"
