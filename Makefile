@@ -17,3 +17,4 @@ FORCE:
 include flow/part.mk
 -include flow/top.mk
 include flow/ci.mk
+-include flow/checks.mk

@@ -1,0 +1,249 @@
+# ----------------------------------------------------------------------
+# checks.mk: the project's own checks beside the sign-off command
+# ----------------------------------------------------------------------
+
+CHECKS := $(BUILD)/checks
+
+# Every check reads the final databases unless told otherwise, for
+# example CHECK_PART_DB=build/vsa_part/4_place.odb while the partition
+# is being routed.
+CHECK_PART_DB ?= $(BUILD)/vsa_part/7_final.odb
+CHECK_TOP_DB  ?= $(BUILD)/vsa_top/7_final.odb
+CHECK_PART_LEF ?= $(BUILD)/vsa_part/views/vsa_part.lef
+
+# Extracted parasitics, as the sign-off command writes them for each level
+PART_SPEF_SLOW ?= $(BUILD)/signoff/vsa_part/parasitics/slow_1p08V_125C.spef
+PART_SPEF_FAST ?= $(BUILD)/signoff/vsa_part/parasitics/fast_1p32V_m40C.spef
+TOP_SPEF_SLOW  ?= $(BUILD)/signoff/vsa_top/parasitics/slow_1p08V_125C.spef
+TOP_SPEF_FAST  ?= $(BUILD)/signoff/vsa_top/parasitics/fast_1p32V_m40C.spef
+
+# ESTIMATE=1 allows estimated or missing parasitics for development, and
+# every result then says that it is not a sign-off figure.
+ESTIMATE ?= 0
+
+CHECK_OPENROAD := openroad -no_init -threads 4 -exit
+CHECK_STA      := sta -no_init -no_splash -exit
+
+.PHONY: own-checks check-scan-shift check-clock-tree check-utilization check-tm2 flat-timing port-slack
+.PHONY: check-scan-shift-bad check-clock-tree-bad check-utilization-bad check-tm2-bad flat-timing-bad port-slack-bad
+.PHONY: flat-timing-estimate port-slack-estimate
+
+# ----------------------------------------------------------------------
+# Scan shift
+# ----------------------------------------------------------------------
+
+check-scan-shift:
+	PART_DB=$(CHECK_PART_DB) TOP_DB=$(CHECK_TOP_DB) OUT=$(CHECKS)/scan scripts/scan_shift.sh part top
+
+# The first flop of partition chain 0 takes a constant scan input.
+check-scan-shift-bad:
+	! PART_DB=$(CHECK_PART_DB) OUT=$(CHECKS)/scan_bad FAULT=scan_in0 scripts/scan_shift.sh part
+	grep -q 'FAIL  part shift' $(CHECKS)/scan_bad/result.txt
+
+# ----------------------------------------------------------------------
+# Utilization and channels
+# ----------------------------------------------------------------------
+
+# The specification's 53%, to the nearest percent
+UTIL_MIN    ?= 52.5
+UTIL_MAX    ?= 53.5
+CHANNEL_MAX ?= 40.0
+
+check-utilization:
+	mkdir -p $(CHECKS)/utilization
+	status=0; \
+	CHECK=utilization UTIL_MIN=$(UTIL_MIN) UTIL_MAX=$(UTIL_MAX) IN_DB=$(CHECK_PART_DB) \
+	  REPORT=$(CHECKS)/utilization/partition.txt \
+	  $(CHECK_OPENROAD) scripts/check_utilization.tcl > $(CHECKS)/utilization/partition.log 2>&1 || status=1; \
+	CHECK=channels CHANNEL_MAX=$(CHANNEL_MAX) PART_LEF=$(CHECK_PART_LEF) IN_DB=$(CHECK_TOP_DB) \
+	  REPORT=$(CHECKS)/utilization/channels.txt \
+	  $(CHECK_OPENROAD) scripts/check_utilization.tcl > $(CHECKS)/utilization/channels.log 2>&1 || status=1; \
+	grep -h -v '^\(OpenROAD\|Features\|This program\|Components\|\[INFO\)' \
+	  $(CHECKS)/utilization/partition.log $(CHECKS)/utilization/channels.log; \
+	exit $$status
+
+# u_part1 is moved 10 um east in the session, so its channel is 49.84 um.
+check-utilization-bad:
+	mkdir -p $(CHECKS)/utilization_bad
+	! FAULT=1 CHECK=channels CHANNEL_MAX=$(CHANNEL_MAX) PART_LEF=$(CHECK_PART_LEF) IN_DB=$(CHECK_TOP_DB) \
+	  REPORT=$(CHECKS)/utilization_bad/channels.txt \
+	  $(CHECK_OPENROAD) scripts/check_utilization.tcl > $(CHECKS)/utilization_bad/channels.log 2>&1
+	cat $(CHECKS)/utilization_bad/channels.txt
+	grep -q '^FAIL  u_part0-u_part1' $(CHECKS)/utilization_bad/channels.txt
+
+# ----------------------------------------------------------------------
+# TopMetal2 spacing
+# ----------------------------------------------------------------------
+
+check-tm2:
+	mkdir -p $(CHECKS)/tm2
+	IN_DB=$(CHECK_TOP_DB) REPORT=$(CHECKS)/tm2/result.txt \
+	  openroad -python -no_init -threads 4 scripts/check_tm2_spacing.py > $(CHECKS)/tm2/run.log 2>&1 \
+	  || { cat $(CHECKS)/tm2/result.txt 2>/dev/null || tail -20 $(CHECKS)/tm2/run.log; exit 1; }
+	cat $(CHECKS)/tm2/result.txt
+
+# A 10 um line is added 3 um beside the first strap in the session.
+check-tm2-bad:
+	mkdir -p $(CHECKS)/tm2_bad
+	! FAULT=1 IN_DB=$(CHECK_TOP_DB) REPORT=$(CHECKS)/tm2_bad/result.txt \
+	  openroad -python -no_init -threads 4 scripts/check_tm2_spacing.py > $(CHECKS)/tm2_bad/run.log 2>&1
+	cat $(CHECKS)/tm2_bad/result.txt
+	grep -q '^FAIL  space 3.00 um' $(CHECKS)/tm2_bad/result.txt
+
+# ----------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------
+
+# The SRAM clock pins are planned 0.4 ns ahead of the registers at the
+# slow corner. The check accepts 0.3 to 0.5 ns, which keeps the read
+# margin of a 512x64 above 1.5 ns and the hold padding of A_DIN under
+# 0.45 ns at that corner.
+SRAM_OFFSET_MIN ?= 0.3
+SRAM_OFFSET_MAX ?= 0.5
+TREE_FANOUT_MAX ?= 64
+CLOCK_PART_DB   ?= $(CHECK_PART_DB)
+CLOCK_TOP_DB    ?= $(CHECK_TOP_DB)
+
+# Runs one level at one corner: level, database, SDC, SPEF.
+define clock_check
+	IN_DB=$(2) CORNERS=$(3) CORNER=$(3) FLOW_DIR=$(CURDIR)/flow SDC_FILE=constraints/$(1).func.sdc \
+	  SPEF=$(if $(filter 1,$(ESTIMATE)),,$(4)) ESTIMATE=$(ESTIMATE) TREE_FANOUT_MAX=$(TREE_FANOUT_MAX) \
+	  SRAM_OFFSET_MIN=$(SRAM_OFFSET_MIN) SRAM_OFFSET_MAX=$(SRAM_OFFSET_MAX) \
+	  $(if $(filter vsa_top,$(1)),EXTRA_LIBS_$(shell echo $(3) | tr a-z A-Z)=$(abspath $(BUILD)/vsa_part/views/vsa_part_$(3).lib) \
+	    PART_LIB=$(BUILD)/vsa_part/views/vsa_part_$(3).lib) \
+	  REPORT=$(CHECKS)/clock/$(1)_$(3).txt \
+	  $(CHECK_OPENROAD) scripts/check_clock_tree.tcl > $(CHECKS)/clock/$(1)_$(3).log 2>&1 || status=1; \
+	cat $(CHECKS)/clock/$(1)_$(3).txt 2>/dev/null || { tail -5 $(CHECKS)/clock/$(1)_$(3).log; status=1; };
+endef
+
+check-clock-tree:
+	mkdir -p $(CHECKS)/clock
+	status=0; \
+	$(call clock_check,vsa_part,$(CLOCK_PART_DB),slow,$(PART_SPEF_SLOW)) \
+	$(call clock_check,vsa_part,$(CLOCK_PART_DB),fast,$(PART_SPEF_FAST)) \
+	$(call clock_check,vsa_top,$(CLOCK_TOP_DB),slow,$(TOP_SPEF_SLOW)) \
+	$(call clock_check,vsa_top,$(CLOCK_TOP_DB),fast,$(TOP_SPEF_FAST)) \
+	exit $$status
+
+# The placed partition has no tree, which must fail rather than pass.
+check-clock-tree-bad:
+	mkdir -p $(CHECKS)/clock_bad
+	! IN_DB=$(BUILD)/vsa_part/4_place.odb CORNERS=slow CORNER=slow FLOW_DIR=$(CURDIR)/flow \
+	  SDC_FILE=constraints/vsa_part.func.sdc ESTIMATE=1 TREE_FANOUT_MAX=$(TREE_FANOUT_MAX) \
+	  SRAM_OFFSET_MIN=$(SRAM_OFFSET_MIN) SRAM_OFFSET_MAX=$(SRAM_OFFSET_MAX) \
+	  REPORT=$(CHECKS)/clock_bad/vsa_part_slow.txt \
+	  $(CHECK_OPENROAD) scripts/check_clock_tree.tcl > $(CHECKS)/clock_bad/vsa_part_slow.log 2>&1
+	cat $(CHECKS)/clock_bad/vsa_part_slow.txt
+	grep -q '^FAIL  clk tree' $(CHECKS)/clock_bad/vsa_part_slow.txt
+
+# ----------------------------------------------------------------------
+# Flat timing and port slack
+# ----------------------------------------------------------------------
+
+FLAT_PART_DB ?= $(CHECK_PART_DB)
+FLAT_TOP_DB  ?= $(CHECK_TOP_DB)
+FLAT         := $(CHECKS)/timing
+PORT_SKEW_MAX ?= 0.3
+CLOCK_TREE_BUILT ?= 1
+
+# Netlists of both levels, written from their databases.
+$(FLAT)/netlists/vsa_part.v: FORCE
+	mkdir -p $(FLAT)/netlists
+	IN_DB=$(FLAT_PART_DB) OUT_NETLIST=$@ $(CHECK_OPENROAD) scripts/write_netlist.tcl > $(FLAT)/netlists/vsa_part.log 2>&1 \
+	  || { tail -5 $(FLAT)/netlists/vsa_part.log; exit 1; }
+
+$(FLAT)/netlists/vsa_top.v: FORCE
+	mkdir -p $(FLAT)/netlists
+	IN_DB=$(FLAT_TOP_DB) OUT_NETLIST=$@ $(CHECK_OPENROAD) scripts/write_netlist.tcl > $(FLAT)/netlists/vsa_top.log 2>&1 \
+	  || { tail -5 $(FLAT)/netlists/vsa_top.log; exit 1; }
+
+# Runs one mode at one corner: mode, corner, top SPEF, partition SPEF,
+# port table (0 or 1), SDC, output folder.
+define flat_run
+	CORNER=$(2) MODE=$(1) OUT=$(7) ESTIMATE=$(ESTIMATE) CLOCK_TREE_BUILT=$(CLOCK_TREE_BUILT) \
+	  PORT_SLACK=$(5) PORT_SKEW_MAX=$(PORT_SKEW_MAX) SDC_FILE=$(6) \
+	  TOP_NETLIST=$(FLAT)/netlists/vsa_top.v PART_NETLIST=$(FLAT)/netlists/vsa_part.v \
+	  TOP_SPEF=$(3) PART_SPEF=$(4) \
+	  timeout 3600 $(CHECK_STA) scripts/flat_timing.tcl > $(7).log 2>&1 || status=1; \
+	grep -h '^\(ok\|FAIL\|note\|flat timing\)' $(7).log || { tail -5 $(7).log; status=1; };
+endef
+
+define flat_all
+	status=0; \
+	$(call flat_run,func,slow,$(TOP_SPEF_SLOW),$(PART_SPEF_SLOW),$(1),constraints/vsa_top.func.sdc,$(FLAT)/$(2)func_slow) \
+	$(call flat_run,func,fast,$(TOP_SPEF_FAST),$(PART_SPEF_FAST),$(1),constraints/vsa_top.func.sdc,$(FLAT)/$(2)func_fast) \
+	$(call flat_run,shift,slow,$(TOP_SPEF_SLOW),$(PART_SPEF_SLOW),$(1),constraints/vsa_top.shift.sdc,$(FLAT)/$(2)shift_slow) \
+	$(call flat_run,shift,fast,$(TOP_SPEF_FAST),$(PART_SPEF_FAST),$(1),constraints/vsa_top.shift.sdc,$(FLAT)/$(2)shift_fast) \
+	exit $$status
+endef
+
+flat-timing: $(FLAT)/netlists/vsa_part.v $(FLAT)/netlists/vsa_top.v
+	$(call flat_all,0,)
+
+port-slack: $(FLAT)/netlists/vsa_part.v $(FLAT)/netlists/vsa_top.v
+	$(call flat_all,1,ports_)
+
+# Development on the placed databases, with placement estimates of the
+# parasitics and ideal clocks. Never a sign-off figure.
+ESTIMATE_DIR := $(FLAT)/estimate
+
+$(ESTIMATE_DIR)/vsa_part.spef: FORCE
+	mkdir -p $(ESTIMATE_DIR)
+	IN_DB=$(FLAT_PART_DB) FLOW_DIR=$(CURDIR)/flow CORNERS=slow OUT_SPEF=$@ OUT_NETLIST=$(ESTIMATE_DIR)/vsa_part.v \
+	  $(CHECK_OPENROAD) scripts/write_netlist.tcl > $(ESTIMATE_DIR)/vsa_part.log 2>&1 \
+	  || { tail -5 $(ESTIMATE_DIR)/vsa_part.log; exit 1; }
+
+$(ESTIMATE_DIR)/vsa_top.spef: FORCE
+	mkdir -p $(ESTIMATE_DIR)
+	IN_DB=$(FLAT_TOP_DB) FLOW_DIR=$(CURDIR)/flow CORNERS=slow OUT_SPEF=$@ OUT_NETLIST=$(ESTIMATE_DIR)/vsa_top.v \
+	  EXTRA_LIBS_SLOW=$(abspath $(BUILD)/vsa_part/views/vsa_part_slow.lib) \
+	  $(CHECK_OPENROAD) scripts/write_netlist.tcl > $(ESTIMATE_DIR)/vsa_top.log 2>&1 \
+	  || { tail -5 $(ESTIMATE_DIR)/vsa_top.log; exit 1; }
+
+ESTIMATE_VARS := ESTIMATE=1 CLOCK_TREE_BUILT=0 \
+  FLAT_PART_DB=$(BUILD)/vsa_part/4_place.odb FLAT_TOP_DB=$(BUILD)/vsa_top/4_place.odb \
+  PART_SPEF_SLOW=$(ESTIMATE_DIR)/vsa_part.spef PART_SPEF_FAST=$(ESTIMATE_DIR)/vsa_part.spef \
+  TOP_SPEF_SLOW=$(ESTIMATE_DIR)/vsa_top.spef TOP_SPEF_FAST=$(ESTIMATE_DIR)/vsa_top.spef
+
+flat-timing-estimate:
+	$(MAKE) --no-print-directory $(ESTIMATE_VARS) $(ESTIMATE_DIR)/vsa_part.spef $(ESTIMATE_DIR)/vsa_top.spef flat-timing
+
+port-slack-estimate:
+	$(MAKE) --no-print-directory $(ESTIMATE_VARS) $(ESTIMATE_DIR)/vsa_part.spef $(ESTIMATE_DIR)/vsa_top.spef port-slack
+
+# Without ESTIMATE=1 a missing SPEF fails.
+flat-timing-bad: $(FLAT)/netlists/vsa_part.v $(FLAT)/netlists/vsa_top.v
+	status=0; \
+	$(call flat_run,func,slow,$(FLAT)/missing_top.spef,$(FLAT)/missing_part.spef,0,constraints/vsa_top.func.sdc,$(FLAT)/bad_spef) \
+	test $$status -eq 1
+	grep -q '^FAIL  spef' $(FLAT)/bad_spef/summary.txt
+
+# A copy of the functional SDC with a 3 ns clock drives port slack
+# negative. It runs on the placed databases with estimates.
+port-slack-bad:
+	$(MAKE) --no-print-directory $(ESTIMATE_VARS) $(ESTIMATE_DIR)/vsa_part.spef $(ESTIMATE_DIR)/vsa_top.spef \
+	  $(FLAT)/netlists/vsa_part.v $(FLAT)/netlists/vsa_top.v port-slack-bad-run
+
+.PHONY: port-slack-bad-run
+port-slack-bad-run:
+	mkdir -p $(FLAT)/bad_period
+	sed 's/-name clk    -period 8.5 /-name clk    -period 3.0 /' constraints/vsa_top.func.sdc > $(FLAT)/bad_period/vsa_top.func.sdc
+	grep -q 'period 3.0' $(FLAT)/bad_period/vsa_top.func.sdc
+	status=0; \
+	$(call flat_run,func,slow,$(TOP_SPEF_SLOW),$(PART_SPEF_SLOW),1,$(FLAT)/bad_period/vsa_top.func.sdc,$(FLAT)/bad_period/run) \
+	test $$status -eq 1
+	grep -q '^FAIL  port_slack' $(FLAT)/bad_period/run/summary.txt
+
+# ----------------------------------------------------------------------
+# All of them
+# ----------------------------------------------------------------------
+
+OWN_CHECKS := check-scan-shift check-clock-tree check-utilization check-tm2 flat-timing port-slack
+
+own-checks:
+	failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks: $(words $(OWN_CHECKS)) passed"
