@@ -16,12 +16,13 @@ those they could show with a concrete failing case. Each finding was
 then fixed in the plan, and the specification carries the fix. Rows
 DR-1 to DR-12 are those findings. Rows DR-13 to DR-18 are further cases
 that the specification settles, each with the failing case that the rule
-prevents.
+prevents. Rows DR-19 to DR-21 are the cases that the changes made to
+close the top's placement raise, worked through in the same way.
 
 Testbench runs are named by their plusargs. Each named run passed in
-the sign-off bench check at commit e0214a3 (16 of 16 items), and the
-mutant run at commit ebcf57d caught 30 of 30 mutants over all modules
-and 18 of 20 in control logic. Flow runs that have not been made yet are
+the sign-off bench check at commit afdd741 (16 of 16 items), and the
+mutant run at that commit caught 30 of 30 mutants over all modules and
+18 of 20 in control logic. Flow runs that have not been made yet are
 marked to be run.
 
 .. list-table:: Review findings
@@ -203,6 +204,36 @@ marked to be run.
        partitions. It drives both the status bit and the acceptance of
        geometry writes.
      - ``+test=geom_write``, passes
+   * - DR-19
+     - The drain credits one partition at a time through one receiver.
+       If the next partition were credited as soon as the last credit of
+       the one before was sent, a nearer partition's first words could
+       reach the receiver before a farther one's last words and leave out
+       of order.
+     - high
+     - The next partition gets its first credit only once the last word
+       of the one before has reached the receiver, which costs at most 12
+       cycles at each change (specification, section 2.3).
+     - ``+test=workload`` (drain_cycles_per_slice at most 2,097) and
+       ``+test=slices``, pass
+   * - DR-20
+     - Every AHB access now takes its decode in a wait state, and hwdata
+       is registered there. A master that drives hwdata only in the last
+       cycle of the data phase would write stale data.
+     - low
+     - The interface definition requires hwdata from the start of the
+       data phase, as AHB-Lite masters drive it, and the bench checks one
+       wait state on every top register access.
+     - every run (bus monitor), passes
+   * - DR-21
+     - The bin tracker's compare results are registered two cycles behind
+       a boundary change. Without a guard, the stale results step the bin
+       twice for one crossing.
+     - high
+     - The two cycles after a step or a zero make no step. The encoder
+       inputs are stable for 4 cycles, so the tracker keeps up.
+     - ``+test=encoder`` (BIN read right behind POSITION across
+       boundaries in both directions), passes
 
 A smaller point was corrected in the plan without a row. The A_ADDR hold
 time at the slow corner is about 0.9 to 1.0 ns at a typical clock slew,

@@ -76,3 +76,43 @@ means the stage was not reached.
      - 
      - 515,769 of rows (27.9%)
      - top-place-1.rst
+   * - top-place-4
+     - vsa_top
+     - placement, pipelined RTL
+     - -2.086
+     - -48.7
+     - -0.702
+     - 
+     - 
+     - 
+     - top-place-8.rst
+   * - top-place-5
+     - vsa_top
+     - placement, synthesis without generic ABC
+     - -0.025
+     - -0.025
+     - -0.695
+     - 25,325
+     - 
+     - 365,264 of rows (19.8%)
+     - top-place-8.rst
+   * - top-place-7
+     - vsa_top
+     - placement, unit fences at a third
+     - -36.561
+     - -27,732.0
+     - -0.712
+     - 670,543
+     - 
+     - 
+     - top-place-8.rst
+   * - top-place-8
+     - vsa_top
+     - placement, no unit fences
+     - +0.092
+     - 0.000
+     - -0.694
+     - 4,036
+     - 
+     - 364,845 of rows (19.7%)
+     - top-place-8.rst

@@ -16,8 +16,10 @@ file delete $report
 # ----------------------------------------------------------------------
 
 # A low density leaves room in the spine for the cells that the fences
-# push out.
-global_placement -density 0.45 -timing_driven
+# push out. The spine's west half, where the far pair's ports, the drain
+# receiver and the AHB slave meet, overflowed without the routability
+# mode (run top-place-8).
+global_placement -density 0.45 -timing_driven -routability_driven
 
 # ----------------------------------------------------------------------
 # Fences
@@ -85,6 +87,7 @@ proc clear_keep_outs {} {
   }
   set margin [expr {round(4.0 * $::dbu)}]
   set moved 0
+  set joined 0
   for {set pass 0} {$pass < 2} {incr pass} {
     foreach inst [$::block getInsts] {
       if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} continue
@@ -92,6 +95,16 @@ proc clear_keep_outs {} {
       set box [$inst getBBox]
       foreach {area name} $keep_outs {
         if {$name ne "" && $name eq $own} continue
+        # A repair buffer or tie that lands in a unit's fence serves the
+        # unit's own nets, so it joins that fence rather than crowd its
+        # edge. The stations' thin bands keep only their registers.
+        if {$name ne "" && $own eq "" && ![string match station_* $name]
+            && [regexp {^sg13g2_(buf|inv|tie)} [[$inst getMaster] getName]]} {
+          [$::block findRegion $name] addInst $inst
+          [$::block findGroup $name] addInst $inst
+          incr joined
+          break
+        }
         if {[$box xMax] <= [$area xMin] || [$box xMin] >= [$area xMax]
             || [$box yMax] <= [$area yMin] || [$box yMin] >= [$area yMax]} continue
         set candidates [list \
@@ -124,7 +137,7 @@ proc clear_keep_outs {} {
       }
     }
   }
-  utl::report "cells moved out of keep-outs: $moved"
+  utl::report "cells moved out of keep-outs: $moved, joined to a fence: $joined"
 }
 
 clear_keep_outs

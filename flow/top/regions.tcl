@@ -184,22 +184,9 @@ fence station_s1 $s1 [list [expr {$se_left - $s1_length}] $middle_bottom [expr {
 # Units
 # ----------------------------------------------------------------------
 
-# The AHB-Lite slave and the volume output stage get no fence. Their
-# pins already hold them at the spine's west end, and a fence there
-# crowded out the drain storage that shares that end (DPL-0036).
-
-# Intake east of the ring SRAMs, as close to the link pins as the
-# southeast region allows
-set intake [ungrouped [insts_matching u_intake/*]]
-set intake_left [expr {$ring_right + 10.08}]
-set intake_height [band_depth [cell_area $intake] [expr {$se_right - $intake_left}] 120.0 800.0]
-set intake_bottom [expr {max($se_bottom, min($se_top - $intake_height, $link_center - $intake_height / 2))}]
-fence intake $intake [list $intake_left $intake_bottom $se_right [expr {$intake_bottom + $intake_height}]]
-
-# Encoder decoder on the south edge, centred on its pins
-set encoder [ungrouped [insts_matching u_encoder/*]]
-set encoder_height 151.2
-set encoder_width [band_depth [cell_area $encoder] $encoder_height 120.0 1200.0]
-set encoder_center [expr {$ring_x + $sram_width / 2}]
-set encoder_left [expr {max($se_left + $clearance, $encoder_center - $encoder_width / 2)}]
-fence encoder $encoder [list $encoder_left $se_bottom [expr {$encoder_left + $encoder_width}] [expr {$se_bottom + $encoder_height}]]
+# The units get no fence. Their pins hold the AHB-Lite slave and the
+# volume output at the spine's west end, the intake at the link pins and
+# the encoder at its pins on the south edge. A fence at the west end
+# crowded out the drain storage there (DPL-0036), and the fences of the
+# intake and the encoder, filled to half, overflowed in global routing
+# (run top-place-5).

@@ -21,11 +21,10 @@ The picture is the placed partition (run part-place-3), port edge at the
 bottom: voxel bank A, the voxel band, bank B and the even frame store,
 the frame band, and the odd frame store at the top.
 
-The design is **not signed off**. This state is a trial netlist: the
-RTL, the bench and both levels' constraints are complete and pass the
-early sign-off checks, the partition is placed with timing met before
-the clock tree, and the top's placement is not closed. No level has a
-clock tree, routing or GDS yet.
+The design is **not signed off**. Both levels are placed at full size
+with timing met at the slow corner before the clock tree. The
+partition's clock tree is built and its routing is under way. The top
+has no clock tree, routing or GDS yet.
 
 ## Targets and results
 
@@ -34,18 +33,19 @@ measured, with the run that gave it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 8.5 ns | partition placed, WNS +0.034 ns, TNS 0 (slow corner, 5% OCV, ideal clock) | part-place-3 |
-| Frame rate | at most 2,600 cycles per frame | 2,568 | signoff bench, commit e0214a3 |
+| Core clock | 8.5 ns | partition placed, WNS +0.034 ns, TNS 0 (slow corner, 5% OCV, ideal clock); top placed, WNS +0.092 ns, TNS 0 | part-place-3, top-place-8 |
+| Frame rate | at most 2,600 cycles per frame | 2,568 | signoff bench, commit afdd741 |
 | Partition size | about 14,000 cells (27 to 51 nodes) | 10,057 synthesized at GEOM_NODES = 51, 13,004 placed | runs/geom_nodes.rst, part-place-3 |
-| Top size | about 11,000 cells of its own | 17,528 synthesized (the drain receivers take 10,546) | make synth-top |
+| Top size | about 11,000 cells of its own | 13,540 synthesized, 4,470 of them in the drain | make synth-top, commit 2c298d0 |
 | SRAMs | 20 | 20 | netlists |
 | Partition utilization | 53% | 50.7% placed, before the clock tree | part-place-3 |
 | Partition global route | no overflow | 0 | part-place-3 |
 | Channels between partitions | at most 40 um | 39.84 um | floorplan |
-| Bench | every run passes | 12 of 12 | signoff bench, commit e0214a3 |
-| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 18 of 20 | signoff mutants, commit ebcf57d |
+| Bench | every run passes | 12 of 12 | signoff bench, commit afdd741 |
+| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 18 of 20 | signoff mutants, commit afdd741 |
 | Coverage | 90% lines and branches | passes | signoff coverage, commit 4e4a22b |
-| Top placement | WNS at or above -0.43 ns | not met: -19.6 ns (encoder bin tracker, AHB read path) | top-place-2 |
+| Top placement | WNS at or above -0.43 ns | +0.092 ns, global route estimate overflows by 4,036 | top-place-8 |
+| Slice drain | at most 2,097 cycles with vo_ready at 1 | 2,081 | bench workload, commit 59c8e5a |
 | Flat timing, port slack in four placements, IR drop, DRC, LVS | pass | not run | |
 
 ## Building
