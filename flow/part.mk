@@ -3,7 +3,8 @@
 # ----------------------------------------------------------------------
 
 PART       := $(BUILD)/vsa_part
-PART_RTL   ?= $(sort $(wildcard rtl/*.sv))
+PART_RTL   ?= $(addprefix rtl/,vsa_sync.sv vsa_clkgate.sv vsa_sram_256x64.sv vsa_sram_512x64.sv \
+  vsa_fstore.sv vsa_geom.sv vsa_lawint.sv vsa_peak.sv vsa_pctl.sv vsa_part.sv)
 PART_SDC   := constraints/vsa_part.func.sdc
 PART_STAMP := $(PART)/stamps
 
@@ -26,8 +27,29 @@ $(PART_STAMP)/pdn: $(PART)/2_floorplan.odb FORCE
 $(PART_STAMP)/place: $(PART)/3_pdn.odb FORCE
 	@scripts/stamp.sh $@ $< flow/common.tcl flow/part/place.tcl flow/part/scan_stitch.tcl $(PART_SDC)
 
-$(PART_STAMP)/views: $(PART)/4_place.odb FORCE
-	@scripts/stamp.sh $@ $< flow/common.tcl flow/part/views.tcl $(PART_SDC)
+$(PART_STAMP)/cts: $(PART)/4_place.odb FORCE
+	@scripts/stamp.sh $@ $< flow/common.tcl flow/part/cts.tcl $(PART_SDC)
+
+$(PART_STAMP)/grt: $(PART)/5_cts.odb FORCE
+	@scripts/stamp.sh $@ $< flow/common.tcl flow/part/grt.tcl $(PART_SDC)
+
+$(PART_STAMP)/route: $(PART)/6_grt.odb FORCE
+	@scripts/stamp.sh $@ $< flow/common.tcl flow/part/route.tcl
+
+$(PART_STAMP)/final: $(PART)/7_route.odb FORCE
+	@scripts/stamp.sh $@ $< flow/common.tcl flow/part/final.tcl $(PART_SDC)
+
+$(PART_STAMP)/gds: $(PART)/7_final.def FORCE
+	@scripts/stamp.sh $@ $< scripts/gds_part.py
+
+# The views come from the final database once the flow has reached it,
+# and from the placement before, so that the top can start early.
+PART_VIEW_DB   := $(firstword $(wildcard $(PART)/7_final.odb) $(PART)/4_place.odb)
+PART_VIEW_SPEF  = $(if $(filter %/7_final.odb,$(PART_VIEW_DB)),SPEF=$(PART)/7_final_$$corner.spef)
+
+$(PART_STAMP)/views: $(PART_VIEW_DB) FORCE
+	@scripts/stamp.sh $@ $< flow/common.tcl flow/part/views.tcl $(PART_SDC) \
+	  $(if $(filter %/7_final.odb,$(PART_VIEW_DB)),$(wildcard $(PART)/7_final_*.spef))
 
 $(PART_STAMP)/early_lef: $(PART)/3_pdn.odb FORCE
 	@scripts/stamp.sh $@ $< flow/common.tcl flow/part/views.tcl
@@ -60,6 +82,33 @@ $(PART)/4_place.odb: $(PART_STAMP)/place
 	  $(OPENROAD) flow/part/place.tcl > $(PART)/logs/4_place.log 2>&1 \
 	  || { tail -20 $(PART)/logs/4_place.log; exit 1; }
 
+$(PART)/5_cts.odb: $(PART_STAMP)/cts
+	$(PART_ENV) IN_DB=$(PART)/4_place.odb REPORT=$(PART)/reports/5_cts.rpt OUT_DB=$@ \
+	  $(OPENROAD) flow/part/cts.tcl > $(PART)/logs/5_cts.log 2>&1 \
+	  || { tail -20 $(PART)/logs/5_cts.log; exit 1; }
+
+$(PART)/6_grt.odb: $(PART_STAMP)/grt
+	$(PART_ENV) IN_DB=$(PART)/5_cts.odb REPORT=$(PART)/reports/6_grt.rpt OUT_DB=$@ \
+	  $(OPENROAD) flow/part/grt.tcl > $(PART)/logs/6_grt.log 2>&1 \
+	  || { tail -20 $(PART)/logs/6_grt.log; exit 1; }
+
+$(PART)/7_route.odb: $(PART_STAMP)/route
+	$(PART_ENV) IN_DB=$(PART)/6_grt.odb REPORT=$(PART)/reports/7_route.rpt OUT_DB=$@ \
+	  $(OPENROAD) flow/part/route.tcl > $(PART)/logs/7_route.log 2>&1 \
+	  || { tail -20 $(PART)/logs/7_route.log; exit 1; }
+
+# The final stage also writes the DEF, the netlist and one SPEF a corner.
+$(PART)/7_final.odb: $(PART_STAMP)/final
+	$(PART_ENV) IN_DB=$(PART)/7_route.odb REPORT=$(PART)/reports/7_final.rpt OUT_DB=$@ \
+	  $(OPENROAD) flow/part/final.tcl > $(PART)/logs/7_final.log 2>&1 \
+	  || { tail -20 $(PART)/logs/7_final.log; exit 1; }
+
+$(PART)/7_final.def $(PART)/7_final.v: $(PART)/7_final.odb
+
+$(PART)/7_final.gds: $(PART_STAMP)/gds
+	$(PYTHON_EXE) scripts/gds_part.py $(PART)/7_final.def $@ > $(PART)/logs/7_gds.log 2>&1 \
+	  || { tail -20 $(PART)/logs/7_gds.log; exit 1; }
+
 # The top starts from this LEF, which has the final outline, pins and
 # supply pins but no placed cells.
 $(PART)/views/vsa_part.floorplan.lef: $(PART_STAMP)/early_lef
@@ -76,11 +125,11 @@ PART_VIEWS   := $(PART)/views/vsa_part.lef $(foreach corner,$(PART_CORNERS),$(PA
 $(PART)/views/vsa_part.lef: $(PART_STAMP)/views
 	mkdir -p $(PART)/views
 	for corner in $(PART_CORNERS); do \
-	  $(PART_ENV) IN_DB=$(PART)/4_place.odb CORNERS=$$corner LIB=$(PART)/views/vsa_part_$$corner.lib \
+	  $(PART_ENV) IN_DB=$(PART_VIEW_DB) $(PART_VIEW_SPEF) CORNERS=$$corner LIB=$(PART)/views/vsa_part_$$corner.lib \
 	    $(OPENROAD) flow/part/views.tcl > $(PART)/logs/views_$$corner.log 2>&1 \
 	    || { tail -20 $(PART)/logs/views_$$corner.log; exit 1; }; \
 	done
-	$(PART_ENV) IN_DB=$(PART)/4_place.odb CORNERS=typ LEF=$@ \
+	$(PART_ENV) IN_DB=$(PART_VIEW_DB) CORNERS=typ LEF=$@ \
 	  $(OPENROAD) flow/part/views.tcl > $(PART)/logs/views_lef.log 2>&1 \
 	  || { tail -20 $(PART)/logs/views_lef.log; exit 1; }
 
@@ -94,15 +143,23 @@ $(PART)/reports/check_floorplan.rpt: $(PART_STAMP)/check
 # Targets
 # ----------------------------------------------------------------------
 
-.PHONY: synth-part floorplan-part pdn-part place-part views-part early-lef-part check-part ci-part clean-part
+.PHONY: synth-part floorplan-part pdn-part place-part cts-part grt-part route-part final-part views-part signoff-part early-lef-part check-part ci-part clean-part
 
 synth-part:     $(PART)/1_synth.v
 floorplan-part: $(PART)/2_floorplan.odb
 pdn-part:       $(PART)/3_pdn.odb
 place-part:     $(PART)/4_place.odb
+cts-part:       $(PART)/5_cts.odb
+grt-part:       $(PART)/6_grt.odb
+route-part:     $(PART)/7_route.odb
+final-part:     $(PART)/7_final.odb $(PART)/7_final.gds
 views-part:     $(PART)/views/vsa_part.lef
 early-lef-part: $(PART)/views/vsa_part.floorplan.lef
 check-part:     $(PART)/reports/check_floorplan.rpt
+
+# Whole sign-off of the final partition, both modes and every corner
+signoff-part: final-part
+	signoff run signoff/vsa_part.toml --out $(BUILD)/signoff_part
 
 # The CI flow: through global placement with its fatal checks, then the
 # floorplan and scan check of the placed partition.

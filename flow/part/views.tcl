@@ -31,8 +31,15 @@ if {[info exists ::env(LIB)]} {
   }
   close $source
   close $target
+  # A database with a clock tree is timed with propagated clocks, and a
+  # routed one with its extracted parasitics.
+  set ::clock_tree_built [expr {[llength [get_nets -quiet clknet_*]] > 0}]
   read_constraints $undriven
 
-  estimate_parasitics -placement
+  if {[info exists ::env(SPEF)]} {
+    read_spef $::env(SPEF)
+  } else {
+    estimate_parasitics -placement
+  }
   write_timing_model -library_name vsa_part_$corner -cell_name vsa_part $::env(LIB)
 }

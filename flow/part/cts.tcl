@@ -1,0 +1,182 @@
+# ----------------------------------------------------------------------
+# cts.tcl: partition clock tree, SRAM clock taps and repair
+# ----------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/common.tcl
+read_constraints $::env(SDC)
+
+set report $::env(REPORT)
+file delete $report
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+
+# The SRAM clock pins leave the clock net while the tree is built, so the
+# tree balances only registers and clock gates. They are tapped early
+# below.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $sram_masters} {
+    set pin [$inst findITerm A_CLK]
+    lappend sram_clock_pins $pin
+    $pin disconnect
+  }
+}
+
+# Liberty's fanout limit of 8 holds on the tree too, so leaf clusters
+# take at most 8 sinks. Level balancing was left off because it added
+# 0.2 ns of skew across the 1.47 mm height.
+clock_tree_synthesis \
+  -root_buf                     sg13g2_buf_16 \
+  -buf_list                     {sg13g2_buf_4 sg13g2_buf_8} \
+  -sink_clustering_enable \
+  -sink_clustering_size         8 \
+  -sink_clustering_max_diameter 100 \
+  -distance_between_buffers     150 \
+  -repair_clock_nets
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------
+# SRAM clock taps
+# ----------------------------------------------------------------------
+
+# Each SRAM clock pin gets a buffer beside it, fed from the register
+# tree net that brings it nearest 0.4 ns ahead of the registers' mean
+# arrival at the slow corner. Nets behind clock gates and nets that
+# already drive 8 loads are not tried.
+proc slow_arrival {pin} {
+  sta::worst_slack_cmd max
+  set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  return [sta::time_sta_ui [dict get $arrival clk slow]]
+}
+
+proc load_count {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { incr loads }
+  }
+  return $loads
+}
+
+set sram_lead   0.40
+set tap_reach   [ord::microns_to_dbu 200]
+set row_height  [ord::microns_to_dbu 3.78]
+set tap_master  [[ord::get_db] findMaster sg13g2_buf_4]
+set tree_nets   {}
+foreach net [$block getNets] {
+  if {[regexp {^clknet_[^/]*_clk(_regs)?$} [$net getName]] && [load_count $net] < 8} {
+    lappend tree_nets $net
+  }
+}
+
+set sram_target [expr {[mean_clock_arrival clk slow] - $sram_lead}]
+set tap_summary {}
+set tap_index 0
+foreach clock_pin $sram_clock_pins {
+  set sram [$clock_pin getInst]
+  set pin_box [$clock_pin getBBox]
+  set pin_x [$pin_box xMin]
+  set pin_y [$pin_box yMin]
+  set below [expr {$pin_y - [[$sram getBBox] yMin] < [ord::microns_to_dbu 1]}]
+  set tap_y [expr {$below ? $pin_y - $row_height : $pin_y}]
+
+  set tap [odb::dbInst_create $block $tap_master sram_clock_tap_$tap_index]
+  $tap setLocation $pin_x $tap_y
+  $tap setPlacementStatus PLACED
+  set leaf [odb::dbNet_create $block sram_clock_$tap_index]
+  $leaf setSigType CLOCK
+  [$tap findITerm X] connect $leaf
+  $clock_pin connect $leaf
+  set tap_input [$tap findITerm A]
+  set sta_pin [get_pins -of_objects [get_nets [$leaf getName]] -filter "direction == input"]
+
+  set best {}
+  foreach net $tree_nets {
+    set near 0
+    foreach iterm [$net getITerms] {
+      lassign [[$iterm getInst] getLocation] x y
+      if {abs($x - $pin_x) + abs($y - $tap_y) < $tap_reach} { set near 1; break }
+    }
+    if {!$near} continue
+    $tap_input connect $net
+    estimate_parasitics -placement
+    set error [expr {abs([slow_arrival $sta_pin] - $sram_target)}]
+    if {$best eq "" || $error < [lindex $best 1]} { set best [list $net $error] }
+    $tap_input disconnect
+  }
+  if {$best eq ""} {
+    utl::error FLW 40 "no tree net within reach of [$sram getName]/A_CLK"
+  }
+  $tap_input connect [lindex $best 0]
+  lappend tap_summary [list [$sram getName] [$leaf getName] [[lindex $best 0] getName]]
+  incr tap_index
+}
+estimate_parasitics -placement
+detailed_placement
+
+# ----------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------
+
+# With the tree built the constraints count the port budgets from the
+# registers' mean arrival.
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+estimate_parasitics -placement
+
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization 62
+repair_timing -hold -hold_margin 0.05 -max_utilization 62
+detailed_placement
+check_placement -verbose
+
+global_connect
+check_supply_pins
+estimate_parasitics -placement
+check_constrained $report
+
+# ----------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------
+
+utl::teeFileAppendBegin $report
+puts "\n== slack after the tree, placement parasitics"
+foreach corner {slow fast} {
+  puts "-- $corner"
+  report_checks -path_delay max -scenes $corner -format slack_only -digits 3
+  puts "tns max [format %.3f [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene $corner] max]]]"
+  report_checks -path_delay min -scenes $corner -format slack_only -digits 3
+  puts "tns min [format %.3f [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene $corner] min]]]"
+  report_clock_skew -setup -scenes $corner -digits 3
+  report_clock_skew -hold -scenes $corner -digits 3
+}
+
+puts "\n== clock arrival at the registers and the SRAM clock pins"
+lassign [::clock_arrival::measure clk] name register_pins means
+foreach corner {slow fast} {
+  set arrivals {}
+  dict for {pin corners} $register_pins { lappend arrivals [dict get $corners $corner] }
+  set mean [dict get $means $corner]
+  puts [format "%-5s registers   mean %.3f  min %.3f  max %.3f ns" $corner \
+    [sta::time_sta_ui $mean] [sta::time_sta_ui [tcl::mathfunc::min {*}$arrivals]] \
+    [sta::time_sta_ui [tcl::mathfunc::max {*}$arrivals]]]
+  foreach tap $tap_summary {
+    lassign $tap sram leaf net
+    set pin [get_pins -of_objects [get_nets $leaf] -filter "direction == input"]
+    set arrival [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk $corner]
+    puts [format "%-5s %-26s %.3f ns, %.3f ns ahead, from %s" $corner $sram \
+      [sta::time_sta_ui $arrival] [sta::time_sta_ui [expr {$mean - $arrival}]] $net]
+  }
+}
+
+report_design_area
+report_cell_usage
+report_checks -path_delay max -scenes slow -fields {slew cap fanout} -digits 3
+report_checks -path_delay min -scenes fast -fields {slew cap fanout} -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+utl::teeFileEnd
+
+write_db $::env(OUT_DB)

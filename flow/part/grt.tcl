@@ -1,0 +1,72 @@
+# ----------------------------------------------------------------------
+# grt.tcl: partition global route, repair and antenna diodes
+# ----------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/common.tcl
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+
+set report $::env(REPORT)
+file delete $report
+set congestion $::env(STAGE_DIR)/reports/6_congestion.rpt
+
+# ----------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------
+
+# Layers and capacity come from common.tcl: Metal2 to Metal5, with
+# adjustments of 0.65, 0.5 and 0.15. The router stops on any overflow.
+global_route -congestion_report_file $congestion -verbose
+
+# ----------------------------------------------------------------------
+# Repair on global-route parasitics
+# ----------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+utl::teeFileAppendBegin $report
+puts "== slack before repair, global-route parasitics"
+report_checks -path_delay max -scenes slow -format slack_only -digits 3
+report_checks -path_delay min -scenes slow -format slack_only -digits 3
+report_checks -path_delay min -scenes fast -format slack_only -digits 3
+utl::teeFileEnd
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0.03 -repair_tns 100 -max_utilization 62
+repair_timing -hold -hold_margin 0.05 -max_utilization 62
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion
+
+# ----------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------
+
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+check_placement -verbose
+check_antennas -report_file $::env(STAGE_DIR)/reports/6_antenna.rpt
+
+global_connect
+check_supply_pins
+
+# ----------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+
+utl::teeFileAppendBegin $report
+puts "\n== slack after repair, global-route parasitics"
+foreach corner {slow fast} {
+  puts "-- $corner"
+  report_checks -path_delay max -scenes $corner -format slack_only -digits 3
+  puts "tns max [format %.3f [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene $corner] max]]]"
+  report_checks -path_delay min -scenes $corner -format slack_only -digits 3
+  puts "tns min [format %.3f [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene $corner] min]]]"
+}
+report_design_area
+report_checks -path_delay max -scenes slow -fields {slew cap fanout} -digits 3
+report_checks -path_delay min -scenes fast -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+utl::teeFileEnd
+
+write_db $::env(OUT_DB)
