@@ -6,9 +6,9 @@ CI := $(BUILD)/ci
 
 .PHONY: ci ci-function ci-early-part ci-early-top
 
-# Lock, design rules, every bench run and the mutants
+# Lock, design rules, every bench run, the mutants and coverage
 ci-function:
-	signoff run signoff/vsa_top.toml --only lock,design,bench,mutants --out $(CI)/function
+	signoff run signoff/vsa_top.toml --only lock,design,bench,mutants,coverage --out $(CI)/function
 
 # Constraint and tap checks of the placed partition
 ci-early-part: ci-part

@@ -43,7 +43,7 @@ measured, with the run that gave it.
 | Channels between partitions | at most 40 um | 39.84 um | floorplan |
 | Bench | every run passes | 12 of 12 | signoff bench, commit afdd741 |
 | Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 18 of 20 | signoff mutants, commit afdd741 |
-| Coverage | 90% lines and branches | passes | signoff coverage, commit 4e4a22b |
+| Coverage | 90% lines and branches | passes (7 uncovered lines and branches listed) | signoff coverage, commit 29d455f |
 | Top placement | WNS at or above -0.43 ns | +0.092 ns, global route estimate overflows by 4,036 | top-place-8 |
 | Slice drain | at most 2,097 cycles with vo_ready at 1 | 2,081 | bench workload, commit 59c8e5a |
 | Flat timing, port slack in four placements, IR drop, DRC, LVS | pass | not run | |
@@ -55,7 +55,7 @@ OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3, and the
 machine's `signoff` command, which is the project's sign-off. The kit is
 IHP SG13G2 in `$PDK_ROOT`.
 
-    make ci              # the test command: bench and mutants, partition flow through placement, early sign-off
+    make ci              # the test command: bench, mutants and coverage, partition flow through placement, early sign-off
     make place-part      # partition: synthesis, floorplan, power grid, scan, placement
     make views-part      # partition LEF and one Liberty view per corner
     make place-top       # top, with the partition's views
