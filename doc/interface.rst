@@ -696,7 +696,9 @@ later than its ``st_closed``, and ``st_closed`` comes before the next
 ----------------
 
 ``cfg_valid`` carries one request, and the top sends a new one only
-after ``cfg_rvalid`` for the previous. ``cfg_addr`` 0 to
+after ``cfg_rvalid`` for the previous. ``cfg_write``, ``cfg_addr`` and
+``cfg_wdata`` are read only with ``cfg_valid``, so the top drives the
+two partitions of a column pair from one station. ``cfg_addr`` 0 to
 ``2*GEOM_NODES-1`` selects the node words (``2n`` law and covered,
 ``2n+1`` sample, as in NODE_LAW and NODE_SAMPLE), 0x80 the parity error
 count and 0x81 the last error address. The partition stores and returns

@@ -190,10 +190,12 @@ A closed slice leaves as one header word and 2,048 voxel words, in
 partition order. Each partition sends one drain word for each dr_credit
 pulse. The top requests all four partitions together and then credits
 them in turn, so one receiver of 14 words at the spine's west end
-serves all four. A station register beside each partition's dr\_ pins
-takes its words, and only the partition that holds credits sends. The
+serves all four. The two partitions of a column pair face each other
+across the spine, and one station register between them takes the
+words of either. Only the partition that holds credits sends, so the
+spine carries one word from each pair. The
 credit round trip (top credit register, partition input register, bank
-read, DOUT capture, partition output register, top station, receiver)
+read, DOUT capture, partition output register, pair station, receiver)
 is 11 cycles, so 14 words keep the output at one word per cycle within
 a partition. The next partition gets its first credit once the last
 word of the one before has reached the receiver, which costs at most

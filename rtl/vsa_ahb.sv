@@ -372,34 +372,45 @@ module vsa_ahb #(
     end
   end
 
-  logic [3:0]       response_hit;
-  logic [3:0][15:0] response_word;
+  // One station serves the two partitions of a column pair, which face
+  // each other across the spine (u_part0 and u_part2, u_part1 and
+  // u_part3). Each partition has its own cfg_valid, and only one request
+  // is outstanding, so the pair shares the request fields and the
+  // response register.
+  logic [1:0]       response_hit;
+  logic [1:0][15:0] response_word;
+  logic [3:0]       select;
 
   for (genvar p = 0; p < 4; p++) begin : g_part
-    logic        cfg_valid_q;
+    logic cfg_valid_q;
+
+    assign select[p] = request_valid && (request_part == 2'(p));
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        cfg_valid_q <= 1'b0;
+      end else begin
+        cfg_valid_q <= select[p];
+      end
+    end
+
+    assign cfg_valid[p] = cfg_valid_q;
+  end
+
+  for (genvar s = 0; s < 2; s++) begin : g_pair
     logic        cfg_write_q;
     logic [7:0]  cfg_addr_q;
     logic [15:0] cfg_wdata_q;
     logic        cfg_rvalid_q;
     logic [15:0] cfg_rdata_q;
-    logic        select;
     logic        station_clk;
+    logic        answer;
 
-    assign select = request_valid && (request_part == 2'(p));
-
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        cfg_valid_q  <= 1'b0;
-        cfg_rvalid_q <= 1'b0;
-      end else begin
-        cfg_valid_q  <= select;
-        cfg_rvalid_q <= cfg_rvalid[p];
-      end
-    end
+    assign answer = cfg_rvalid[s] || cfg_rvalid[s + 2];
 
     vsa_clkgate u_gate (
       .clk     (clk),
-      .en      (select),
+      .en      (select[s] || select[s + 2]),
       .test_en (test_mode),
       .gclk    (station_clk)
     );
@@ -410,21 +421,31 @@ module vsa_ahb #(
       cfg_wdata_q <= request_wdata;
     end
 
-    always_ff @(posedge clk) begin
-      if (cfg_rvalid[p]) begin
-        cfg_rdata_q <= cfg_rdata[p];
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        cfg_rvalid_q <= 1'b0;
+      end else begin
+        cfg_rvalid_q <= answer;
       end
     end
 
-    assign cfg_valid[p]     = cfg_valid_q;
-    assign cfg_write[p]     = cfg_write_q;
-    assign cfg_addr[p]      = cfg_addr_q;
-    assign cfg_wdata[p]     = cfg_wdata_q;
-    assign response_hit[p]  = cfg_rvalid_q;
-    assign response_word[p] = cfg_rvalid_q ? cfg_rdata_q : 16'd0;
+    always_ff @(posedge clk) begin
+      if (answer) begin
+        cfg_rdata_q <= cfg_rvalid[s] ? cfg_rdata[s] : cfg_rdata[s + 2];
+      end
+    end
+
+    assign cfg_write[s]      = cfg_write_q;
+    assign cfg_write[s + 2]  = cfg_write_q;
+    assign cfg_addr[s]       = cfg_addr_q;
+    assign cfg_addr[s + 2]   = cfg_addr_q;
+    assign cfg_wdata[s]      = cfg_wdata_q;
+    assign cfg_wdata[s + 2]  = cfg_wdata_q;
+    assign response_hit[s]   = cfg_rvalid_q;
+    assign response_word[s]  = cfg_rvalid_q ? cfg_rdata_q : 16'd0;
   end
 
   assign response_valid = |response_hit;
-  assign response_data  = response_word[0] | response_word[1] | response_word[2] | response_word[3];
+  assign response_data  = response_word[0] | response_word[1];
 
 endmodule

@@ -149,37 +149,44 @@ module vsa_drain #(
   // Receiver
   // ----------------------------------------------------------------------
 
-  // A station register beside each partition's pins, then one shared
-  // FIFO at the output end. Only the partition that holds credits sends,
-  // so the stations are merged by an OR of their valid-masked words.
-  logic [3:0]       station_valid;
-  logic [3:0][64:0] station_word;
+  // The two partitions of a column pair face each other across the spine
+  // (u_part0 and u_part2, u_part1 and u_part3) and share one station
+  // register there. Only the partition that holds credits sends, so the
+  // station takes whichever of the two is valid, and the two stations
+  // are merged by an OR of their valid-masked words. The spine then
+  // carries one word from each pair to the receiver, not one from each
+  // partition.
+  logic [1:0]       station_valid;
+  logic [1:0][64:0] station_word;
   logic [64:0]      receive_word;
 
-  for (genvar p = 0; p < 4; p++) begin : g_part
+  for (genvar s = 0; s < 2; s++) begin : g_pair
     logic        valid_q;
     logic [64:0] word_q;
+    logic        arrive;
+
+    assign arrive = dr_valid[s] || dr_valid[s + 2];
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         valid_q <= 1'b0;
       end else begin
-        valid_q <= dr_valid[p];
+        valid_q <= arrive;
       end
     end
 
     always_ff @(posedge clk) begin
-      if (dr_valid[p]) begin
-        word_q <= {dr_last[p], dr_data[p]};
+      if (arrive) begin
+        word_q <= dr_valid[s] ? {dr_last[s], dr_data[s]} : {dr_last[s + 2], dr_data[s + 2]};
       end
     end
 
-    assign station_valid[p] = valid_q;
-    assign station_word[p]  = valid_q ? word_q : 65'd0;
+    assign station_valid[s] = valid_q;
+    assign station_word[s]  = valid_q ? word_q : 65'd0;
   end
 
   assign receive_valid = |station_valid;
-  assign receive_word  = station_word[0] | station_word[1] | station_word[2] | station_word[3];
+  assign receive_word  = station_word[0] | station_word[1];
   assign receive_last  = receive_word[64];
 
   logic [AW-1:0]          write_ptr;
