@@ -116,3 +116,33 @@ means the stage was not reached.
      - 
      - 364,845 of rows (19.7%)
      - top-place-8.rst
+   * - top-place-9
+     - vsa_top
+     - placement, routability mode
+     - -0.047
+     - -0.051
+     - -0.692
+     - 3,937
+     - 
+     - 365,505 of rows (19.8%)
+     - top-place-8.rst
+   * - top-place-10
+     - vsa_top
+     - placement, shared pair stations
+     - +0.007
+     - 0.000
+     - -0.693
+     - 853
+     - 
+     - 347,926 of rows (18.8%)
+     - top-place-8.rst
+   * - top-place-11
+     - vsa_top
+     - placement, ring bands 120.96 um
+     - +0.058
+     - 0.000
+     - -0.728
+     - 760
+     - 
+     - 346,636 of rows (18.7%)
+     - top-place-8.rst

@@ -132,11 +132,55 @@ them in place, and only the port stations and S1 keep fences::
      - 4,036
      - 19.7%
 
-5 Open
+5 Spine and ring band
+=====================
+
+Top-place-8 left 4,036 of overflow, most of it in the spine's west half
+(x = 400 to 900 um) and in gcells over the far pair's edge, on the nets
+of the drain, the cfg\_ responses and the broadcast. The routability
+mode of the global placer (top-place-9) changed little. The two
+partitions of a column pair face each other across the spine, so one
+drain station and one cfg\_ station now serve each pair, and the spine
+carries one drain word from each pair instead of one from each
+partition (top-place-10). The rest lay in the 60 um bands between the
+facing ring SRAMs, which carry the DIN and DOUT of both SRAMs of a pair,
+and the bands are now 120.96 um (top-place-11)::
+
+    worst slack max 0.058
+    tns max 0.000
+    worst slack min -0.728
+    Total          1684733        275654           16.36%             5 /  7 / 760
+
+.. list-table:: Spine and band changes
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - WNS (ns)
+     - Overflow
+   * - top-place-8
+     - no unit fences
+     - +0.092
+     - 4,036
+   * - top-place-9
+     - routability-driven global placement
+     - -0.047
+     - 3,937
+   * - top-place-10
+     - one drain and cfg\_ station for each column pair
+     - +0.007
+     - 853
+   * - top-place-11
+     - ring bands 120.96 um
+     - +0.058
+     - 760
+
+6 Open
 ======
 
-The overflow of 4,036 (2,019 on Metal3) must reach zero before detailed
-routing. The hold slack of -0.694 ns before the clock tree is left to
+The overflow of 760 of the placement's estimate is spread thinly, the
+largest in the strip west of the ring SRAMs beside the gap between the
+two pairs. The hold slack of -0.728 ns before the clock tree is left to
 the repair after the tree. The placement uses the partition's placed
 views, so the partition's port timing is an estimate until its routed
 views exist.

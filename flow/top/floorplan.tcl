@@ -147,7 +147,10 @@ set sram_width  [microns [[[lindex $rings 0] getMaster] getWidth]]
 # the strip east of them holds the intake beside the link pins.
 set ring_x     [snap [expr {$se_left + 100.8}] $track_x]
 set ring_top   [expr {$se_top - 15.12}]
-set band       60.48
+# Each band carries the DIN and DOUT of both its SRAMs out to the west
+# and east strips, about 300 nets on Metal3 and Metal5. A 60 um band
+# overflowed (run top-place-10).
+set band       120.96
 set pair_gap   30.24
 
 set ring_y0 [snap [expr {$ring_top - $sram_height}] $track_y]

@@ -33,7 +33,7 @@ measured, with the run that gave it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 8.5 ns | partition placed, WNS +0.034 ns, TNS 0 (slow corner, 5% OCV, ideal clock); top placed, WNS +0.092 ns, TNS 0 | part-place-3, top-place-8 |
+| Core clock | 8.5 ns | partition placed, WNS +0.034 ns, TNS 0 (slow corner, 5% OCV, ideal clock); top placed, WNS +0.058 ns, TNS 0 | part-place-3, top-place-11 |
 | Frame rate | at most 2,600 cycles per frame | 2,568 | signoff bench, commit afdd741 |
 | Partition size | about 14,000 cells (27 to 51 nodes) | 10,057 synthesized at GEOM_NODES = 51, 13,004 placed | runs/geom_nodes.rst, part-place-3 |
 | Top size | about 11,000 cells of its own | 13,540 synthesized, 4,470 of them in the drain | make synth-top, commit 2c298d0 |
@@ -44,7 +44,7 @@ measured, with the run that gave it.
 | Bench | every run passes | 12 of 12 | signoff bench, commit afdd741 |
 | Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 18 of 20 | signoff mutants, commit afdd741 |
 | Coverage | 90% lines and branches | passes (7 uncovered lines and branches listed) | signoff coverage, commit 29d455f |
-| Top placement | WNS at or above -0.43 ns | +0.092 ns, global route estimate overflows by 4,036 | top-place-8 |
+| Top placement | WNS at or above -0.43 ns | +0.058 ns, global route estimate overflows by 760 | top-place-11 |
 | Slice drain | at most 2,097 cycles with vo_ready at 1 | 2,081 | bench workload, commit 59c8e5a |
 | Flat timing, port slack in four placements, IR drop, DRC, LVS | pass | not run | |
 
