@@ -54,3 +54,14 @@ reason = "scan flops are swapped in before the power grid and stitched after glo
 scheme = "synchroniser"
 from   = ["enc_a", "enc_b"]
 reason = "asynchronous encoder inputs, each through two flip-flops"
+
+# The AHB slave's address-phase flags are cleared by the rst_n pin, not
+# by the synchronized reset, so that an access made just after rst_n rises
+# is kept (interface definition, section 3.2). The master keeps the bus
+# idle while rst_n is low, so the flags' D input is 0 when the pin
+# releases them, and their release cannot be metastable.
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+to     = ["u_ahb.capture_valid", "u_ahb.capture_new"]
+reason = "address-phase flags cleared by the rst_n pin; the bus is idle while rst_n is low, so D is 0 at release"
