@@ -18,3 +18,4 @@ include flow/part.mk
 -include flow/top.mk
 include flow/ci.mk
 -include flow/checks.mk
+-include flow/signoff.mk
