@@ -703,7 +703,7 @@ two partitions of a column pair from one station. ``cfg_addr`` 0 to
 ``2n+1`` sample, as in NODE_LAW and NODE_SAMPLE), 0x80 the parity error
 count and 0x81 the last error address. The partition stores and returns
 the local voxel index ``128*c + r`` in bits [10:0] of 0x81, with bit 15
-set once an error is latched. ``cfg_rvalid`` follows ``cfg_valid`` by 2
+set once an error is latched. ``cfg_rvalid`` follows ``cfg_valid`` by 3
 cycles. A write to 0x80 in the same cycle as a new parity error leaves
 the count at 1, so no error is lost. Writes to 0x81 and to unmapped
 addresses change nothing.

@@ -28,7 +28,8 @@ module vsa_fstore (
   logic        fs_odd_cs_q;
   logic        fs_odd_we_q;
   logic [7:0]  fs_odd_addr_q;
-  logic [63:0] fs_din_q;
+  logic [63:0] fs_even_din_q;
+  logic [63:0] fs_odd_din_q;
 
   logic [63:0] fs_even_rdata;
   logic [63:0] fs_odd_rdata;
@@ -77,7 +78,17 @@ module vsa_fstore (
   always_ff @(posedge clk) begin
     fs_even_addr_q <= write_even ? write_address : read_even_address;
     fs_odd_addr_q  <= write_odd ? write_address : read_odd_address;
-    fs_din_q       <= bc_data_q;
+  end
+
+  // Each SRAM has its own data register beside its pins. One register
+  // for both drove 557 um of corridor and missed the slew limit.
+  always_ff @(posedge clk) begin
+    if (write_even) begin
+      fs_even_din_q <= bc_data_q;
+    end
+    if (write_odd) begin
+      fs_odd_din_q <= bc_data_q;
+    end
   end
 
   // Frame SRAMs
@@ -86,7 +97,7 @@ module vsa_fstore (
     .cs    (fs_even_cs_q),
     .we    (fs_even_we_q),
     .addr  (fs_even_addr_q),
-    .wdata (fs_din_q),
+    .wdata (fs_even_din_q),
     .rdata (fs_even_rdata)
   );
 
@@ -95,7 +106,7 @@ module vsa_fstore (
     .cs    (fs_odd_cs_q),
     .we    (fs_odd_we_q),
     .addr  (fs_odd_addr_q),
-    .wdata (fs_din_q),
+    .wdata (fs_odd_din_q),
     .rdata (fs_odd_rdata)
   );
 

@@ -118,13 +118,20 @@ module vsa_geom #(
     assign sample_readback[n] = {5'd0, sample_q};
   end
 
-  // Readback
+  // Readback, registered here because the node table lies in the frame
+  // band and the register bus in the port strip, about 1 mm apart
+  logic [15:0] readback;
+
   always_comb begin
-    node_read_data = '0;
+    readback = '0;
     for (int n = 0; n < GEOM_NODES; n++) begin
-      node_read_data = node_read_data | ((node_address == 7'(2 * n)) ? law_readback[n] : 16'd0);
-      node_read_data = node_read_data | ((node_address == 7'(2 * n + 1)) ? sample_readback[n] : 16'd0);
+      readback = readback | ((node_address == 7'(2 * n)) ? law_readback[n] : 16'd0);
+      readback = readback | ((node_address == 7'(2 * n + 1)) ? sample_readback[n] : 16'd0);
     end
+  end
+
+  always_ff @(posedge clk) begin
+    node_read_data <= readback;
   end
 
   // ----------------------------------------------------------------------

@@ -332,12 +332,30 @@ module vsa_pctl (
     end
   end
 
+  // A read is answered a cycle after the node table's registered
+  // readback, so the request fields are held one cycle longer.
+  logic       read_valid_q;
+  logic       read_write_q;
+  logic [7:0] read_addr_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_valid_q <= 1'b0;
+      read_write_q <= 1'b0;
+      read_addr_q  <= '0;
+    end else begin
+      read_valid_q <= cfg_valid_q;
+      read_write_q <= cfg_write_q;
+      read_addr_q  <= cfg_addr_q;
+    end
+  end
+
   always_comb begin
-    if (!cfg_addr_q[7]) begin
+    if (!read_addr_q[7]) begin
       read_value = node_read_data;
-    end else if (cfg_addr_q == PERR_COUNT) begin
+    end else if (read_addr_q == PERR_COUNT) begin
       read_value = perr_count_q;
-    end else if (cfg_addr_q == PERR_ADDR) begin
+    end else if (read_addr_q == PERR_ADDR) begin
       read_value = {perr_seen_q, 4'd0, parity_index};
     end else begin
       read_value = '0;
@@ -349,8 +367,8 @@ module vsa_pctl (
       cfg_rvalid_q <= 1'b0;
       cfg_rdata_q  <= '0;
     end else begin
-      cfg_rvalid_q <= cfg_valid_q;
-      cfg_rdata_q  <= (cfg_valid_q & ~cfg_write_q) ? read_value : 16'd0;
+      cfg_rvalid_q <= read_valid_q;
+      cfg_rdata_q  <= (read_valid_q & ~read_write_q) ? read_value : 16'd0;
     end
   end
 
