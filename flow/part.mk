@@ -36,8 +36,8 @@ $(PART_STAMP)/grt: $(PART)/5_cts.odb FORCE
 $(PART_STAMP)/route: $(PART)/6_grt.odb FORCE
 	@scripts/stamp.sh $@ $< flow/common.tcl flow/part/route.tcl
 
-$(PART_STAMP)/final: $(PART)/7_route.odb FORCE
-	@scripts/stamp.sh $@ $< flow/common.tcl flow/part/final.tcl $(PART_SDC)
+$(PART_STAMP)/final: $(PART)/7_route.odb $(PART)/7_route.spef FORCE
+	@scripts/stamp.sh $@ $< $(PART)/7_route.spef flow/common.tcl flow/part/final.tcl $(PART_SDC)
 
 $(PART_STAMP)/gds: $(PART)/7_final.def FORCE
 	@scripts/stamp.sh $@ $< scripts/gds_part.py
@@ -45,11 +45,11 @@ $(PART_STAMP)/gds: $(PART)/7_final.def FORCE
 # The views come from the final database once the flow has reached it,
 # and from the placement before, so that the top can start early.
 PART_VIEW_DB   := $(firstword $(wildcard $(PART)/7_final.odb) $(PART)/4_place.odb)
-PART_VIEW_SPEF  = $(if $(filter %/7_final.odb,$(PART_VIEW_DB)),SPEF=$(PART)/7_final_$$corner.spef)
+PART_VIEW_SPEF := $(if $(filter %/7_final.odb,$(PART_VIEW_DB)),SPEF=$(PART)/7_final.spef)
 
 $(PART_STAMP)/views: $(PART_VIEW_DB) FORCE
 	@scripts/stamp.sh $@ $< flow/common.tcl flow/part/views.tcl $(PART_SDC) \
-	  $(if $(filter %/7_final.odb,$(PART_VIEW_DB)),$(wildcard $(PART)/7_final_*.spef))
+	  $(if $(filter %/7_final.odb,$(PART_VIEW_DB)),$(PART)/7_final.spef)
 
 $(PART_STAMP)/early_lef: $(PART)/3_pdn.odb FORCE
 	@scripts/stamp.sh $@ $< flow/common.tcl flow/part/views.tcl
@@ -97,13 +97,16 @@ $(PART)/7_route.odb: $(PART_STAMP)/route
 	  $(OPENROAD) flow/part/route.tcl > $(PART)/logs/7_route.log 2>&1 \
 	  || { tail -20 $(PART)/logs/7_route.log; exit 1; }
 
-# The final stage also writes the DEF, the netlist and one SPEF a corner.
+# The route stage also writes its SPEF, and the final stage the DEF, the
+# netlist and the final SPEF.
 $(PART)/7_final.odb: $(PART_STAMP)/final
 	$(PART_ENV) IN_DB=$(PART)/7_route.odb REPORT=$(PART)/reports/7_final.rpt OUT_DB=$@ \
 	  $(OPENROAD) flow/part/final.tcl > $(PART)/logs/7_final.log 2>&1 \
 	  || { tail -20 $(PART)/logs/7_final.log; exit 1; }
 
-$(PART)/7_final.def $(PART)/7_final.v: $(PART)/7_final.odb
+$(PART)/7_route.spef: $(PART)/7_route.odb
+
+$(PART)/7_final.def $(PART)/7_final.v $(PART)/7_final.spef: $(PART)/7_final.odb
 
 $(PART)/7_final.gds: $(PART_STAMP)/gds
 	$(PYTHON_EXE) scripts/gds_part.py $(PART)/7_final.def $@ > $(PART)/logs/7_gds.log 2>&1 \
