@@ -146,3 +146,33 @@ means the stage was not reached.
      - 
      - 346,636 of rows (18.7%)
      - top-place-8.rst
+   * - part-route-1
+     - vsa_part
+     - clock tree
+     - +0.064
+     - 0.000
+     - +0.051
+     - 
+     - 
+     - 
+     - part-route-1.rst
+   * - part-route-1
+     - vsa_part
+     - global route
+     - -0.147
+     - -5.27
+     - +0.038
+     - 0
+     - 
+     - 
+     - part-route-1.rst
+   * - part-route-1
+     - vsa_part
+     - final, try 4 (sign-off)
+     - -0.414
+     - -2.005
+     - +0.028
+     - 0
+     - 0
+     - 53.1%
+     - part-route-1.rst
