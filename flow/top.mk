@@ -87,3 +87,102 @@ check-top:     $(TOP_DIR)/reports/check_floorplan.rpt
 
 clean-top:
 	rm -rf $(TOP_DIR)
+
+# ======================================================================
+# Back end: clock tree to GDS
+# ======================================================================
+
+# The back end runs in the top's folder by default. TOP_BE_DIR points it
+# at another folder that holds a copy of 4_place.odb.
+TOP_BE_DIR   ?= $(TOP_DIR)
+export GRT_OVERFLOW_LIMIT ?= 100
+TOP_BE_STAMP := $(TOP_BE_DIR)/stamps
+TOP_BE_ENV   := $(TOP_ENV) STAGE_DIR=$(TOP_BE_DIR)
+PART_GDS     := $(PART)/7_final.gds
+
+# Kit layouts merged into the top's stream
+TOP_KIT    := $(PDK_ROOT)/ihp-sg13g2
+TOP_GDS_IN := $(TOP_KIT)/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+  $(TOP_KIT)/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds \
+  $(TOP_KIT)/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds
+TOP_LEF_IN := $(TOP_KIT)/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef \
+  $(TOP_KIT)/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+  $(TOP_KIT)/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+  $(TOP_KIT)/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
+  $(abspath $(TOP_PART_LEF))
+
+# Detailed routing runs on at most 8 threads.
+TOP_ROUTE_THREADS := $(shell echo $$(( $(THREADS) < 8 ? $(THREADS) : 8 )))
+
+# ----------------------------------------------------------------------
+# Stamps
+# ----------------------------------------------------------------------
+
+$(TOP_BE_STAMP)/cts: $(TOP_BE_DIR)/4_place.odb FORCE
+	@scripts/stamp.sh $@ $< $(TOP_PART_LIBS) flow/common.tcl flow/top/cts.tcl flow/top/keep_outs.tcl $(TOP_SDC)
+
+$(TOP_BE_STAMP)/grt: $(TOP_BE_DIR)/5_cts.odb FORCE
+	@scripts/stamp.sh $@ $< flow/common.tcl flow/top/grt.tcl flow/top/keep_outs.tcl $(TOP_SDC)
+
+$(TOP_BE_STAMP)/route: $(TOP_BE_DIR)/6_grt.odb FORCE
+	@scripts/stamp.sh $@ $< flow/common.tcl flow/top/route.tcl $(TOP_SDC)
+
+$(TOP_BE_STAMP)/final: $(TOP_BE_DIR)/7_route.odb FORCE
+	@scripts/stamp.sh $@ $< flow/common.tcl flow/top/final.tcl $(TOP_SDC)
+
+# A missing partition layout fails here, and the top's stream is not
+# written without it.
+$(TOP_BE_STAMP)/gds: $(TOP_BE_DIR)/7_final.odb FORCE
+	@test -f $(PART_GDS) || { echo "$(PART_GDS) is missing: route the partition first"; exit 1; }
+	@scripts/stamp.sh $@ $(TOP_BE_DIR)/7_final.def $(PART_GDS) $(TOP_GDS_IN) $(TOP_LEF_IN) scripts/gds_top.py
+
+# ----------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------
+
+$(TOP_BE_DIR)/5_cts.odb: $(TOP_BE_STAMP)/cts
+	mkdir -p $(TOP_BE_DIR)/reports $(TOP_BE_DIR)/logs
+	$(TOP_BE_ENV) IN_DB=$(TOP_BE_DIR)/4_place.odb REPORT=$(TOP_BE_DIR)/reports/5_cts.rpt OUT_DB=$@ \
+	  $(OPENROAD) flow/top/cts.tcl > $(TOP_BE_DIR)/logs/5_cts.log 2>&1 \
+	  || { tail -20 $(TOP_BE_DIR)/logs/5_cts.log; exit 1; }
+
+# Writes 6_grt_congested.odb instead, and fails, when the route
+# overflows by more than GRT_OVERFLOW_LIMIT. The first pass allows 100
+# gcells, spread over the spine and the far pair's edge (81 after the
+# repair on routed wires), and leaves them to the detailed router.
+$(TOP_BE_DIR)/6_grt.odb: $(TOP_BE_STAMP)/grt
+	$(TOP_BE_ENV) IN_DB=$(TOP_BE_DIR)/5_cts.odb REPORT=$(TOP_BE_DIR)/reports/6_grt.rpt OUT_DB=$@ \
+	  $(OPENROAD) flow/top/grt.tcl > $(TOP_BE_DIR)/logs/6_grt.log 2>&1 \
+	  || { tail -20 $(TOP_BE_DIR)/logs/6_grt.log; exit 1; }
+
+$(TOP_BE_DIR)/7_route.odb: $(TOP_BE_STAMP)/route
+	$(TOP_BE_ENV) IN_DB=$(TOP_BE_DIR)/6_grt.odb REPORT=$(TOP_BE_DIR)/reports/7_route.rpt OUT_DB=$@ \
+	  openroad -no_init -threads $(TOP_ROUTE_THREADS) -exit flow/top/route.tcl > $(TOP_BE_DIR)/logs/7_route.log 2>&1 \
+	  || { tail -20 $(TOP_BE_DIR)/logs/7_route.log; exit 1; }
+
+# The final stage also writes the DEF, the netlist and one SPEF a corner.
+$(TOP_BE_DIR)/7_final.odb: $(TOP_BE_STAMP)/final
+	$(TOP_BE_ENV) IN_DB=$(TOP_BE_DIR)/7_route.odb REPORT=$(TOP_BE_DIR)/reports/7_final.rpt OUT_DB=$@ \
+	  $(OPENROAD) flow/top/final.tcl > $(TOP_BE_DIR)/logs/7_final.log 2>&1 \
+	  || { tail -20 $(TOP_BE_DIR)/logs/7_final.log; exit 1; }
+
+$(TOP_BE_DIR)/7_final.def $(TOP_BE_DIR)/7_final.v: $(TOP_BE_DIR)/7_final.odb
+
+$(TOP_BE_DIR)/7_final.gds: $(TOP_BE_STAMP)/gds
+	$(PYTHON_EXE) scripts/gds_top.py --def $(TOP_BE_DIR)/7_final.def --top vsa_top \
+	  --tech $(TOP_KIT)/libs.tech/klayout/tech/sg13g2.lyt --map $(TOP_KIT)/libs.tech/klayout/tech/sg13g2.map \
+	  $(addprefix --lef ,$(TOP_LEF_IN)) $(addprefix --gds ,$(PART_GDS) $(TOP_GDS_IN)) \
+	  --allow-empty 'RM_IHPSG13_1P_BITKIT_16x2_' --out $@ > $(TOP_BE_DIR)/logs/7_gds.log 2>&1 \
+	  || { tail -20 $(TOP_BE_DIR)/logs/7_gds.log; exit 1; }
+
+# ----------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------
+
+.PHONY: cts-top grt-top route-top final-top gds-top
+
+cts-top:   $(TOP_BE_DIR)/5_cts.odb
+grt-top:   $(TOP_BE_DIR)/6_grt.odb
+route-top: $(TOP_BE_DIR)/7_route.odb
+final-top: $(TOP_BE_DIR)/7_final.odb
+gds-top:   $(TOP_BE_DIR)/7_final.gds

@@ -1,0 +1,526 @@
+# ----------------------------------------------------------------------
+# cts.tcl: top clock trees, early macro taps and repair
+# ----------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/top/keep_outs.tcl
+
+set block  [ord::get_db_block]
+set report $::env(REPORT)
+file delete $report
+set trunk_master [[ord::get_db] findMaster sg13g2_buf_16]
+
+proc microns {value} {
+  return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+# ----------------------------------------------------------------------
+# Early sinks
+# ----------------------------------------------------------------------
+
+# The ring SRAMs and the partitions leave clk while the trees are built,
+# so the trees balance registers and clock gates only. Each is tapped
+# early below.
+set early_pins {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master in $sram_masters} {
+    set iterm [$inst findITerm A_CLK]
+  } elseif {$master eq "vsa_part"} {
+    set iterm [$inst findITerm clk]
+  } else {
+    continue
+  }
+  lappend early_pins $iterm
+  $iterm disconnect
+}
+
+# ----------------------------------------------------------------------
+# Trunk and group roots
+# ----------------------------------------------------------------------
+
+# An H-tree over the whole L has its root over u_part1 and reaches the
+# west end of the spine through 6 mm of wire. The sinks are therefore
+# split into the spine, the encoder along the south edge and the rest of
+# the southeast region, each with a root of its own, and a buffered
+# trunk from the clk pin feeds the three.
+set spine_bottom [[[$block findInst u_part0] getBBox] yMax]
+set spine_top    [[[$block findInst u_part2] getBBox] yMin]
+set spine_right  [[[$block findInst u_part1] getBBox] xMax]
+set spine_middle [expr {($spine_bottom + $spine_top) / 2}]
+
+set clk_net [$block findNet clk]
+set groups [dict create spine {} southeast {} encoder {}]
+foreach iterm [$clk_net getITerms] {
+  set box [$iterm getBBox]
+  set region [[$iterm getInst] getRegion]
+  if {[$box yMin] > $spine_bottom && [$box xMax] < $spine_right} {
+    dict lappend groups spine $iterm
+  } elseif {$region ne "NULL" && [$region getName] eq "encoder"} {
+    dict lappend groups encoder $iterm
+  } else {
+    dict lappend groups southeast $iterm
+  }
+}
+
+set group_roots {}
+dict for {group iterms} $groups {
+  if {![llength $iterms]} continue
+  set x 0.0
+  set y 0.0
+  foreach iterm $iterms {
+    set box [$iterm getBBox]
+    set x [expr {$x + [$box xCenter]}]
+    set y [expr {$y + [$box yCenter]}]
+  }
+  set root [odb::dbInst_create $block $trunk_master clk_root_$group]
+  set net  [odb::dbNet_create $block clk_$group]
+  $net setSigType CLOCK
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$root findITerm X] connect $net
+  # The builder moves a placed root to the middle of its sinks, so the
+  # root is fixed where the trunk ends.
+  $root setLocation [expr {round($x / [llength $iterms])}] [expr {round($y / [llength $iterms])}]
+  $root setPlacementStatus FIRM
+  dict set group_roots $group $root
+  utl::report [format "clock group %s: %d sinks, root at (%.1f, %.1f)" $group [llength $iterms] \
+    [microns [expr {$x / [llength $iterms]}]] [microns [expr {$y / [llength $iterms]}]]]
+}
+
+# The trunk runs from the clk pin east along the middle of the spine,
+# down the west edge of the southeast region and east to the encoder's
+# root (or the southeast root without an encoder fence), with a buffer
+# every 400 um. Each root hangs from the nearest
+# trunk net.
+set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set last_root [dict get $group_roots [expr {[dict exists $group_roots encoder] ? "encoder" : "southeast"}]]
+lassign [$last_root getLocation] encoder_x encoder_y
+set corner_x [expr {$spine_right + [ord::microns_to_dbu 40]}]
+set waypoints [list \
+  [expr {[$port_box xMax] + [ord::microns_to_dbu 20]}] $spine_middle \
+  $corner_x $spine_middle \
+  $corner_x $encoder_y \
+  $encoder_x $encoder_y]
+set trunk_step [ord::microns_to_dbu 400]
+set trunk_net $clk_net
+set trunk_nodes {}
+set index 0
+set travelled $trunk_step
+foreach {x1 y1} [lrange $waypoints 0 end-2] {x2 y2} [lrange $waypoints 2 end] {
+  set length [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+  for {set along [expr {$trunk_step - $travelled}]} {$along < $length} {incr along $trunk_step} {
+    set fraction [expr {double($along) / $length}]
+    set trunk [odb::dbInst_create $block $trunk_master clk_trunk_$index]
+    $trunk setLocation [expr {round($x1 + $fraction * ($x2 - $x1))}] [expr {round($y1 + $fraction * ($y2 - $y1))}]
+    $trunk setPlacementStatus PLACED
+    [$trunk findITerm A] connect $trunk_net
+    set trunk_net [odb::dbNet_create $block clk_trunk_$index]
+    $trunk_net setSigType CLOCK
+    [$trunk findITerm X] connect $trunk_net
+    lappend trunk_nodes {*}[$trunk getLocation] $trunk_net
+    incr index
+  }
+  set travelled [expr {($travelled + $length) % $trunk_step}]
+}
+dict for {group root} $group_roots {
+  lassign [$root getLocation] root_x root_y
+  set best ""
+  foreach {node_x node_y net} $trunk_nodes {
+    set distance [expr {abs($node_x - $root_x) + abs($node_y - $root_y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $net] }
+  }
+  [$root findITerm A] connect [lindex $best 1]
+}
+
+# Trunk buffers past the last root go.
+for {set index [expr {$index - 1}]} {$index >= 0} {incr index -1} {
+  set net [$block findNet clk_trunk_$index]
+  if {[llength [$net getITerms]] > 1} break
+  odb::dbInst_destroy [$block findInst clk_trunk_$index]
+  odb::dbNet_destroy $net
+}
+
+# ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+
+# The builder starts at each clock's source, so each group root gets a
+# clock of its own for the run, and the trunk has none. The builder then
+# balances the gated branches of each group. The constraints are read
+# once the tree stands.
+dict for {group root} $group_roots {
+  create_clock -name clk_$group -period 8.5 [get_pins [$root getName]/X]
+}
+create_clock -name fl_clk -period 12.5 [get_ports fl_clk]
+
+# Liberty's fanout limit of 8 holds on the tree too, so leaf clusters
+# take at most 8 sinks, and buffers stand every 300 um on long branches.
+clock_tree_synthesis \
+  -root_buf                     sg13g2_buf_16 \
+  -buf_list                     {sg13g2_buf_8 sg13g2_buf_16} \
+  -sink_clustering_enable \
+  -sink_clustering_size         8 \
+  -sink_clustering_max_diameter 100 \
+  -distance_between_buffers     300 \
+  -apply_ndr                    none \
+  -repair_clock_nets
+
+delete_clock [all_clocks]
+dict for {group root} $group_roots {
+  $root setPlacementStatus PLACED
+}
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------
+# Fanout
+# ----------------------------------------------------------------------
+
+proc input_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  return $loads
+}
+
+# The builder leaves the first level of some gated branches with 16
+# loads. Each such net is split into groups of 8 along x, with a buffer
+# for each group, so every sink on it gains the same stage.
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set loads [input_loads $net]
+  if {[llength $loads] <= 8} continue
+  set keyed [lsort -integer -index 0 [lmap iterm $loads {
+    list [[$iterm getBBox] xCenter] $iterm
+  }]]
+  for {set first 0} {$first < [llength $keyed]} {incr first 8} {
+    set part [lrange $keyed $first [expr {$first + 7}]]
+    set x 0.0
+    set y 0.0
+    set pins {}
+    foreach item $part {
+      set box [[lindex $item 1] getBBox]
+      set x [expr {$x + [$box xCenter]}]
+      set y [expr {$y + [$box yCenter]}]
+      set iterm [lindex $item 1]
+      lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $pins \
+      -location [list [microns [expr {$x / [llength $part]}]] [microns [expr {$y / [llength $part]}]]] \
+      -buffer_name clk_split_$split -net_name clk_split_$split
+    incr split
+  }
+}
+utl::report "clock nets over the fanout limit split into $split groups"
+
+# The tree is legalized before anything is measured on it. Its buffers
+# leave the fences and macros that the builder put them on, which
+# lengthens the tree by about 0.3 ns at the slow corner.
+clear_keep_outs
+detailed_placement
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------
+# Group balance
+# ----------------------------------------------------------------------
+
+# The mean register arrival of each group at the slow corner
+proc group_means {roots} {
+  lassign [::clock_arrival::measure clk] name pins means
+  set sums {}
+  dict for {pin corners} $pins {
+    dict lappend sums [clock_root [sta::sta_to_db_inst [$pin instance]]] [dict get $corners slow]
+  }
+  set result {}
+  dict for {group root} $roots {
+    set values [dict get $sums [$root getName]]
+    dict set result $group [sta::time_sta_ui [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
+  }
+  return $result
+}
+
+# Group root that a sink hangs from, found by walking up the tree
+proc clock_root {inst} {
+  while {1} {
+    if {[string match clk_root_* [$inst getName]]} { return [$inst getName] }
+    set input ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK} && [$iterm getNet] ne "NULL"} {
+        set input $iterm
+        break
+      }
+    }
+    if {$input eq ""} { return "" }
+    set driver [[$input getNet] getFirstOutput]
+    if {$driver eq "NULL"} { return "" }
+    set inst [$driver getInst]
+  }
+}
+
+# The earliest group gets a buffer ahead of its root, one at a time,
+# until all the means are within about one stage.
+set pad_index 0
+for {set round 0} {$round < 40} {incr round} {
+  set means [group_means $group_roots]
+  utl::report "group means at slow (ns): $means"
+  set early [lindex [lsort -real -stride 2 -index 1 $means] 0]
+  set gap [expr {[tcl::mathfunc::max {*}[dict values $means]] - [dict get $means $early]}]
+  if {$gap < 0.08} break
+  set root [dict get $group_roots $early]
+  lassign [$root getLocation] root_x root_y
+  insert_buffer -buffer_cell sg13g2_buf_8 \
+    -load_pins [get_pins [$root getName]/A] \
+    -location [list [microns $root_x] [microns [expr {$root_y + [ord::microns_to_dbu 3.78]}]]] \
+    -buffer_name clk_pad_$pad_index -net_name clk_pad_$pad_index
+  incr pad_index
+  estimate_parasitics -placement
+}
+
+# ----------------------------------------------------------------------
+# Early taps
+# ----------------------------------------------------------------------
+
+# Partition insertion delay: the rising max_clock_tree_path of its clk
+# pin in the Liberty view of the corner
+proc insertion_delay {lib} {
+  set handle [open $lib]
+  set text [read $handle]
+  close $handle
+  set pin [string first {pin("clk")} $text]
+  set arc [string first max_clock_tree_path $text $pin]
+  if {$pin < 0 || $arc < 0} {
+    utl::error FLW 50 "$lib gives no max_clock_tree_path for clk"
+  }
+  regexp -start $arc {cell_rise\([^)]*\)\s*\{\s*values\("([-0-9.eE]+)"\)} $text -> value
+  return $value
+}
+
+proc slow_arrival {pin} {
+  sta::worst_slack_cmd max
+  set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $arrival clk slow]} { return "" }
+  return [sta::time_sta_ui [dict get $arrival clk slow]]
+}
+
+# Tree nets that carry clk through buffers only, never through a clock
+# gate, with room for one more load
+set tree_nets {}
+set pending [list $clk_net]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  if {[llength [input_loads $net]] < 8} { lappend tree_nets $net }
+  foreach iterm [input_loads $net] {
+    set inst [$iterm getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+    set output [$inst findITerm X]
+    if {[$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+  }
+}
+
+set sram_lead  0.40
+set slow_lib   [lindex $::env(EXTRA_LIBS_SLOW) 0]
+set part_lead  [insertion_delay $slow_lib]
+set tap_reach  [ord::microns_to_dbu 800]
+set row_height [ord::microns_to_dbu 3.78]
+set mean_slow  [mean_clock_arrival clk slow]
+utl::report [format "register mean at slow %.3f ns, partition insertion %.3f ns" $mean_slow $part_lead]
+
+# Each early sink gets a buffer beside its pin, driven from the tree net
+# within reach that brings the pin nearest its target.
+set tap_summary {}
+set tap_index 0
+foreach clock_pin $early_pins {
+  set inst [$clock_pin getInst]
+  set is_part [expr {[[$inst getMaster] getName] eq "vsa_part"}]
+  set lead   [expr {$is_part ? $part_lead : $sram_lead}]
+  set target [expr {$mean_slow - $lead}]
+  set master [[ord::get_db] findMaster [expr {$is_part ? "sg13g2_buf_16" : "sg13g2_buf_8"}]]
+
+  set pin_box [$clock_pin getBBox]
+  set pin_x [$pin_box xMin]
+  set pin_y [$pin_box yMin]
+  set inst_box [$inst getBBox]
+  set tap_y [expr {$pin_y - [$inst_box yMin] < [ord::microns_to_dbu 1] ? $pin_y - $row_height : $pin_y}]
+
+  set tap [odb::dbInst_create $block $master clk_tap_$tap_index]
+  $tap setLocation $pin_x $tap_y
+  $tap setPlacementStatus PLACED
+  set leaf [odb::dbNet_create $block clk_tap_$tap_index]
+  $leaf setSigType CLOCK
+  [$tap findITerm X] connect $leaf
+  $clock_pin connect $leaf
+  set tap_input [$tap findITerm A]
+  set sink [get_pins -of_objects [get_nets clk_tap_$tap_index] -filter "direction == input"]
+
+  # Candidates are ranked by their driver's arrival plus the delay from
+  # the tap's input to the pin, and the best eight are timed exactly. That
+  # delay starts at a guess of 0.2 ns and is measured on the first
+  # candidate, since a partition pin can load the tap heavily.
+  set candidates {}
+  foreach net $tree_nets {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set driver_arrival [slow_arrival [get_pins "[[$driver getInst] getName]/X"]]
+    if {$driver_arrival eq "" || $driver_arrival > $target} continue
+    set distance ""
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      set span [expr {abs([$box xMin] - $pin_x) + abs([$box yMin] - $tap_y)}]
+      if {$distance eq "" || $span < $distance} { set distance $span }
+    }
+    if {$distance > $tap_reach} continue
+    lappend candidates [list $net $driver_arrival [expr {0.0003 * [microns $distance]}]]
+  }
+  set tap_delay 0.2
+  set best ""
+  for {set pass 0} {$pass < 2} {incr pass} {
+    set ranked [lmap item $candidates {
+      lassign $item net driver_arrival wire
+      list [expr {abs($driver_arrival + $wire + $tap_delay - $target)}] $net $driver_arrival $wire
+    }]
+    foreach item [lrange [lsort -real -index 0 $ranked] 0 [expr {$pass ? 7 : 0}]] {
+      lassign $item guess net driver_arrival wire
+      $tap_input connect $net
+      estimate_parasitics -placement
+      set arrival [slow_arrival $sink]
+      $tap_input disconnect
+      if {$arrival eq ""} continue
+      if {!$pass} { set tap_delay [expr {$arrival - $driver_arrival - $wire}] }
+      set error [expr {abs($arrival - $target)}]
+      if {$best eq "" || $error < [lindex $best 1]} { set best [list $net $error] }
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 51 "no tree net within reach of [$inst getName]/[[$clock_pin getMTerm] getName]"
+  }
+  $tap_input connect [lindex $best 0]
+
+  # A pin that still arrives early gets buf_8 stages ahead of its tap,
+  # about 0.09 ns each.
+  estimate_parasitics -placement
+  set pad 0
+  while {$pad < 20 && $target - [slow_arrival $sink] > 0.06} {
+    lassign [$tap getLocation] tap_x tap_y
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins clk_tap_$tap_index/A] \
+      -location [list [microns $tap_x] [microns $tap_y]] \
+      -buffer_name clk_tap_pad_${tap_index}_$pad -net_name clk_tap_pad_${tap_index}_$pad
+    estimate_parasitics -placement
+    incr pad
+  }
+  lappend tap_summary [list [$inst getName] [[$clock_pin getMTerm] getName] clk_tap_$tap_index [[lindex $best 0] getName]]
+  incr tap_index
+}
+estimate_parasitics -placement
+
+clear_keep_outs
+detailed_placement
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------
+
+# The port budgets count from the registers' mean arrival, which the
+# constraints find again now that the tree is final.
+read_constraints $::env(SDC)
+estimate_parasitics -placement
+
+# The constant test controls are lifted for the repair, as in placement,
+# so their nets keep within the fanout limit in shift.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+clear_keep_outs
+detailed_placement
+estimate_parasitics -placement
+
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 10
+clear_keep_outs
+detailed_placement
+estimate_parasitics -placement
+repair_timing -hold -hold_margin 0.05
+clear_keep_outs
+detailed_placement
+check_placement -verbose
+
+global_connect
+check_supply_pins
+estimate_parasitics -placement
+check_constrained $report
+
+write_db $::env(OUT_DB)
+
+# ----------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------
+
+utl::teeFileAppendBegin $report
+
+puts "\n==== Slack after the tree, placement parasitics ===="
+foreach corner {slow fast} {
+  set scene [sta::find_scene $corner]
+  puts [format "%-5s setup wns %.3f tns %.3f   hold wns %.3f tns %.3f" $corner \
+    [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+    [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+    [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
+    [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+}
+foreach corner {slow fast} {
+  report_clock_skew -setup -scenes $corner -digits 3
+}
+
+puts "\n==== Clock arrival at the registers and the early pins ===="
+foreach clock {clk fl_clk} {
+  lassign [::clock_arrival::measure $clock] name register_pins means
+  foreach corner {slow fast typ} {
+    set arrivals {}
+    dict for {pin corners} $register_pins { lappend arrivals [dict get $corners $corner] }
+    puts [format "%-6s %-5s registers %5d  mean %.3f  min %.3f  max %.3f ns" $clock $corner \
+      [llength $arrivals] [sta::time_sta_ui [dict get $means $corner]] \
+      [sta::time_sta_ui [tcl::mathfunc::min {*}$arrivals]] [sta::time_sta_ui [tcl::mathfunc::max {*}$arrivals]]]
+  }
+}
+lassign [::clock_arrival::measure clk] name register_pins means
+foreach corner {slow fast} {
+  set mean [sta::time_sta_ui [dict get $means $corner]]
+  set part_lib [lindex $::env(EXTRA_LIBS_[string toupper $corner]) 0]
+  set corner_lead [insertion_delay $part_lib]
+  foreach tap $tap_summary {
+    lassign $tap inst pin leaf net
+    set sink [get_pins -of_objects [get_nets $leaf] -filter "direction == input"]
+    set arrival [dict get [::clock_arrival::at_vertex [lindex [$sink vertices] 0] rise] clk $corner]
+    set arrival [sta::time_sta_ui $arrival]
+    if {$pin eq "clk"} {
+      puts [format "%-5s %-36s pin %.3f ns, %.3f ahead, registers at %.3f (%+.3f from the mean), from %s" \
+        $corner $inst $arrival [expr {$mean - $arrival}] [expr {$arrival + $corner_lead}] \
+        [expr {$arrival + $corner_lead - $mean}] $net]
+    } else {
+      puts [format "%-5s %-36s pin %.3f ns, %.3f ahead, from %s" $corner $inst $arrival [expr {$mean - $arrival}] $net]
+    }
+  }
+}
+
+puts "\n==== Tree ===="
+set buffers 0
+set worst_fanout 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set worst_fanout [expr {max($worst_fanout, [llength [input_loads $net]])}]
+}
+foreach inst [$block getInsts] {
+  if {[regexp {^(clkbuf|clkload|delaybuf|clk_)} [$inst getName]]} { incr buffers }
+}
+puts "clock tree cells $buffers, largest clock fanout $worst_fanout"
+
+report_design_area
+report_checks -path_delay max -scenes slow -fields {slew cap fanout} -digits 3
+report_checks -path_delay min -scenes fast -fields {slew cap fanout} -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+utl::teeFileEnd

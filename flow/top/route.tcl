@@ -1,0 +1,62 @@
+# ----------------------------------------------------------------------
+# route.tcl: top decap and detailed route
+# ----------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/common.tcl
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+
+set block   [ord::get_db_block]
+set report  $::env(REPORT)
+set reports [file dirname $report]
+file delete $report
+
+# ----------------------------------------------------------------------
+# Decap
+# ----------------------------------------------------------------------
+
+# Decap goes in before detailed routing, where IHP's Metal1 rules stay
+# clean, and where the static drop is highest. The target and the cell
+# values are in um2 of gate area from the kit's netlists.
+analyze_power_grid -net VDD -corner slow
+insert_decap -target_cap 10000 -cells {sg13g2_decap_8 2.84 sg13g2_decap_4 1.42} -net VDD
+global_connect
+check_placement -verbose
+check_supply_pins
+
+# ----------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------
+
+# The layers are those of the global route (Metal2 to TopMetal1), so
+# signals stay off TopMetal2, which carries only the supply grid.
+detailed_route \
+  -output_drc           $reports/7_route_drc.rpt \
+  -save_guide_updates \
+  -verbose              1
+
+write_db $::env(OUT_DB)
+
+# ----------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------
+
+set violations 0
+if {[file exists $reports/7_route_drc.rpt]} {
+  set handle [open $reports/7_route_drc.rpt]
+  set violations [regexp -all -line {^violation type} [read $handle]]
+  close $handle
+}
+set decaps 0
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_decap_* [[$inst getMaster] getName]]} { incr decaps }
+}
+
+utl::teeFileAppendBegin $report
+puts "decap cells $decaps"
+puts "router violations $violations"
+utl::teeFileEnd
+
+if {$violations} {
+  utl::error FLW 70 "detailed route leaves $violations violations, see $reports/7_route_drc.rpt"
+}
