@@ -81,7 +81,7 @@ and cfg_rvalid follows cfg_valid by 3 cycles. One data register fed both
 frame stores, whose A_DIN pins lie 557 um apart across the west
 corridor, and each store now has its own. The slew on u_peak's drain
 output registers and the one clock pin at 160 ps were not addressed in
-this pass. The partition is being rebuilt with these changes.
+this pass.
 
 4 Not checked
 =============
@@ -89,3 +89,55 @@ this pass. The partition is being rebuilt with these changes.
 DRC density was not checked by the sign-off run ("density was not
 checked"). The SRAMs are black boxes in DRC and LVS. No decap cells were
 inserted.
+
+5 Run part-route-2
+==================
+
+The partition was built again from the changed RTL at commit 00f6a32
+(``make BUILD=... THREADS=8 final-part`` in a build folder of its own,
+so that the top's run on the try-4 views was left alone), and signed
+off whole from a checkout of that commit. The lock check could not see
+the specification's copies from there and was not applicable; every
+other check ran. The verdict was SIGNOFF OPEN with 24 checks passed,
+DRC and LVS among them::
+
+    fail setup/func/slow_1p08V_125C: -0.93818 ns, scan_en to u_pctl/cfg_addr_q[1]/SCE; 102 of 7130 endpoints miss
+    fail hold/func/fast_1p32V_m40C: -0.000305 ns, u_fstore/fs_odd_din_q[30] to u_fstore/u_odd.u_macro/A_DIN[30]
+    fail slew/func/slow_1p08V_125C: 20 pins over; worst u_fstore/u_even.u_macro/A_DIN[14] 1.401 ns (at most 0.5952)
+    fail slew/func/typ_1p20V_25C: 191.54 ps (at most 150), u_peak/vb_b_dout_q[33]/CLK; 1 of 2208 pins over
+
+.. list-table:: Sign-off figures of the two partition passes
+   :header-rows: 1
+
+   * - Figure
+     - part-route-1 (try 4)
+     - part-route-2
+   * - Worst setup, func slow (ns)
+     - -0.414 (register read-back)
+     - -0.938 (scan_en to SCE)
+   * - Worst hold, fast (ns)
+     - +0.028
+     - -0.0003
+   * - Slew pins over, slow
+     - 15
+     - 20
+   * - Clock-pin slew, typical (ps)
+     - 160.05
+     - 191.54
+   * - Utilization
+     - 53.1%
+     - 53.9%
+   * - IR drop
+     - 0.046%
+     - 0.054%
+   * - Power (mW)
+     - 23.0
+     - 23.2
+
+The read-back path no longer appears. The worst setup path is now the
+functional-mode budget of 4.0 ns on scan_en, which reaches about 2,200
+scan enables through its buffer tree. The frame stores' A_DIN pins
+still miss the slew limit, so the separate data registers were not
+placed beside their SRAM. Both are for the next pass, with the one
+clock pin over 150 ps.
+

@@ -176,3 +176,13 @@ means the stage was not reached.
      - 0
      - 53.1%
      - part-route-1.rst
+   * - part-route-2
+     - vsa_part
+     - final, RTL with registered readback (sign-off)
+     - -0.938
+     - -38.81
+     - -0.0003
+     - 0
+     - 0
+     - 53.9%
+     - part-route-1.rst
