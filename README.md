@@ -21,10 +21,14 @@ The picture is the placed partition (run part-place-3), port edge at the
 bottom: voxel bank A, the voxel band, bank B and the even frame store,
 the frame band, and the odd frame store at the top.
 
-The design is **not signed off**. Both levels are placed at full size
-with timing met at the slow corner before the clock tree. The
-partition's clock tree is built and its routing is under way. The top
-has no clock tree, routing or GDS yet.
+The design is **not signed off**. The partition has been taken to GDS
+twice and signed off whole (run part-route-2: SIGNOFF OPEN, 24 checks
+passed, DRC and LVS clean, setup missed by 0.938 ns on the scan-enable
+budget and 20 slew pins open). The top is placed with timing met and
+its clock tree built, and its first routing pass runs on the first
+partition pass's views (run top-route-1). Flat timing across both
+levels has not been run on extracted parasitics. RTL freeze has not
+been declared.
 
 ## Targets and results
 
@@ -38,15 +42,18 @@ measured, with the run that gave it.
 | Partition size | about 14,000 cells (27 to 51 nodes) | 10,057 synthesized at GEOM_NODES = 51, 13,004 placed | runs/geom_nodes.rst, part-place-3 |
 | Top size | about 11,000 cells of its own | 13,540 synthesized, 4,470 of them in the drain | make synth-top, commit 2c298d0 |
 | SRAMs | 20 | 20 | netlists |
-| Partition utilization | 53% | 50.7% placed, before the clock tree | part-place-3 |
-| Partition global route | no overflow | 0 | part-place-3 |
+| Partition utilization | 53% | 53.9% final | part-route-2 |
+| Partition routing | no overflow, no violation | 0 overflow, 0 router violations, DRC and LVS clean | part-route-2 |
+| Partition timing, slow and fast corners | setup and hold met | setup -0.938 ns (scan_en budget), hold -0.0003 ns | part-route-2 |
+| Partition IR drop | 1.0% of the 3% | 0.054% | part-route-2 |
 | Channels between partitions | at most 40 um | 39.84 um | floorplan |
 | Bench | every run passes | 12 of 12 | signoff bench, commit afdd741 |
 | Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 18 of 20 | signoff mutants, commit afdd741 |
 | Coverage | 90% lines and branches | passes (7 uncovered lines and branches listed) | signoff coverage, commit 29d455f |
 | Top placement | WNS at or above -0.43 ns | +0.058 ns, global route estimate overflows by 760 | top-place-11 |
 | Slice drain | at most 2,097 cycles with vo_ready at 1 | 2,081 | bench workload, commit 59c8e5a |
-| Flat timing, port slack in four placements, IR drop, DRC, LVS | pass | not run | |
+| Flat timing, port slack in four placements | pass | not run on extracted parasitics | |
+| Top IR drop, DRC, LVS | pass | not run | |
 
 ## Building
 
@@ -58,7 +65,11 @@ IHP SG13G2 in `$PDK_ROOT`.
     make ci              # the test command: bench, mutants and coverage, partition flow through placement, early sign-off
     make place-part      # partition: synthesis, floorplan, power grid, scan, placement
     make views-part      # partition LEF and one Liberty view per corner
+    make final-part      # partition: clock tree, routing, final database and GDS
     make place-top       # top, with the partition's views
+    make final-top gds-top   # top: clock tree, routing, final database and GDS
+    make signoff         # both levels to GDS, both sign-off runs and the own checks
+    make own-checks      # scan shift, utilization and channels, TM2, clock tree, flat timing, port slack
     tests/run_bench.sh   # every bench run in Verilator, outside sign-off
     scripts/sim_reset_4state.sh   # four-state reset simulation in Icarus
 
