@@ -186,3 +186,33 @@ means the stage was not reached.
      - 0
      - 53.9%
      - part-route-1.rst
+   * - top-place-12
+     - vsa_top
+     - placement, final partition views
+     - -0.004
+     - -0.004
+     - -0.709
+     - 921
+     - 
+     - 
+     - top-route-1.rst
+   * - top-route-1
+     - vsa_top
+     - clock tree
+     - +0.010
+     - 0.000
+     - +0.048
+     - 
+     - 
+     - 
+     - top-route-1.rst
+   * - top-route-1
+     - vsa_top
+     - global route after repair
+     - 
+     - 
+     - 
+     - 41
+     - 
+     - 
+     - top-route-1.rst
