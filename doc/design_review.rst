@@ -16,7 +16,7 @@ those they could show with a concrete failing case. Each finding was
 then fixed in the plan, and the specification carries the fix. Rows
 DR-1 to DR-12 are those findings. Rows DR-13 to DR-18 are further cases
 that the specification settles, each with the failing case that the rule
-prevents. Rows DR-19 to DR-21 are the cases that the changes made to
+prevents. Rows DR-19 to DR-22 are the cases that the changes made to
 close the top's placement raise, worked through in the same way.
 
 Testbench runs are named by their plusargs. Each named run passed in
@@ -234,6 +234,16 @@ marked to be run.
        inputs are stable for 4 cycles, so the tracker keeps up.
      - ``+test=encoder`` (BIN read right behind POSITION across
        boundaries in both directions), passes
+   * - DR-22
+     - One drain station and one cfg\_ station serve the two partitions
+       of a column pair. If both partitions of a pair sent in one cycle,
+       the station would keep one word and lose the other.
+     - high
+     - Only the partition that holds drain credits sends, and the top
+       has one register-bus request outstanding, so at most one partition
+       of a pair drives its dr\_ or cfg\_ response pins in any cycle.
+     - ``+test=workload``, ``+test=slices`` and ``+test=geometry`` (node
+       reads of all four partitions), pass
 
 A smaller point was corrected in the plan without a row. The A_ADDR hold
 time at the slow corner is about 0.9 to 1.0 ns at a typical clock slew,
