@@ -216,3 +216,13 @@ means the stage was not reached.
      - 
      - 
      - top-route-1.rst
+   * - top-route-1
+     - vsa_top
+     - antenna repair, stopped by GRT-0232
+     - 
+     - 
+     - 
+     - 41
+     - 
+     - 
+     - top-route-1.rst

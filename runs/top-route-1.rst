@@ -51,11 +51,27 @@ nand3_1 driving 0.829 pF over a route from x = 14 to 993 um and y =
 short of horizontal tracks for the AHB slave, the drain receiver, the
 far pair's stations and the scan ports together.
 
-4 Open
+4 Antenna repair
+================
+
+The stage stopped in its antenna repair. The first round found 162
+antenna violations and then 54 after the diodes, and the incremental
+route that follows a later round ended the stage::
+
+    [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+    Error: grt.tcl, 194 GRT-0232
+
+The repair's incremental routes do not accept the overflow that the
+stage allows, so the 41 gcells of the spine's west end stop it. No
+detailed route, final database, stream or sign-off of the top was made
+in this pass.
+
+5 Open
 ======
 
-Detailed routing, the final database, the stream and the top's sign-off
-had not finished when this record was written. The next pass must give
-the spine's west end more horizontal capacity (a taller spine at that
-end, or the drain receiver and the AHB slave moved out of the far pair's
-span) and tap the ring SRAMs against the final mean.
+The next pass must give the spine's west end more horizontal capacity
+(a taller spine at that end, or the drain receiver and the AHB slave
+moved out of the far pair's span), so that the global route closes
+without overflow and without detours, and tap the ring SRAMs against
+the final mean. The top must then be routed on the views of the
+partition's latest pass.

@@ -25,8 +25,9 @@ The design is **not signed off**. The partition has been taken to GDS
 twice and signed off whole (run part-route-2: SIGNOFF OPEN, 24 checks
 passed, DRC and LVS clean, setup missed by 0.938 ns on the scan-enable
 budget and 20 slew pins open). The top is placed with timing met and
-its clock tree built, and its first routing pass runs on the first
-partition pass's views (run top-route-1). Flat timing across both
+its clock tree built (run top-route-1), but its global route overflows
+in the spine's west end and its antenna repair stopped there, so the
+top has no detailed route, GDS or sign-off run yet. Flat timing across both
 levels has not been run on extracted parasitics. RTL freeze has not
 been declared.
 
@@ -51,6 +52,8 @@ measured, with the run that gave it.
 | Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 18 of 20 | signoff mutants, commit afdd741 |
 | Coverage | 90% lines and branches | passes (7 uncovered lines and branches listed) | signoff coverage, commit 29d455f |
 | Top placement | WNS at or above -0.43 ns | +0.058 ns, global route estimate overflows by 760 | top-place-11 |
+| Top clock tree | partition registers within 300 ps of the top's | within 0.239 ns at slow; ring SRAMs 0.62 to 0.70 ns ahead against 0.4 ns | top-route-1 |
+| Top routing | no overflow | 41 gcells after repair, antenna repair stopped (GRT-0232) | top-route-1 |
 | Slice drain | at most 2,097 cycles with vo_ready at 1 | 2,081 | bench workload, commit 59c8e5a |
 | Flat timing, port slack in four placements | pass | not run on extracted parasitics | |
 | Top IR drop, DRC, LVS | pass | not run | |
