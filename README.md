@@ -15,11 +15,12 @@ decoder, four-slot frame ring, broadcast, drain and AHB slave, and places
 four copies of one hardened partition (`vsa_part`), each owning 16
 columns. There are 20 SRAMs.
 
-![Placed partition](runs/vsa_part_place.png)
+![Routed partition](runs/vsa_part_route.png)
 
-The picture is the placed partition (run part-place-3), port edge at the
-bottom: voxel bank A, the voxel band, bank B and the even frame store,
-the frame band, and the odd frame store at the top.
+The picture is the routed and filled partition (run part-route-2, drawn
+from its DEF by scripts/layout_png.py), port edge at the bottom: voxel
+bank A, the voxel band, bank B and the even frame store, the frame band,
+and the odd frame store at the top.
 
 The design is **not signed off**. The partition has been taken to GDS
 twice and signed off whole (run part-route-2: SIGNOFF OPEN, 24 checks
