@@ -14,6 +14,14 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
+# Functional mode holds both test controls at 0, as the top's functional
+# mode does at its own scan_en and test_mode pins, so every flop takes
+# its D input and the clock gates follow their enables. The scan inputs'
+# hold checks on SCD stay active under this case analysis, so the flow
+# still repairs hold on the shift paths. Shift mode holds both at 1.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late  1.05 -cell_delay

@@ -316,6 +316,14 @@ shift    1        1          chains shift at 25 MHz, every clock gate is
                              resets are held inactive
 =======  =======  =========  ==============================================
 
+Both levels hold the two test inputs by case analysis in each mode's
+SDC, at 0 in func and at 1 in shift. The partition's scan_en therefore
+has no functional budget: the top holds its own scan_en pin at 0 in
+func, and the partition's scan enables are timed in shift, against the
+40 ns period. The hold checks of the scan inputs (SCD) stay active under
+the functional case analysis, so the flow repairs hold on the shift
+paths while it closes func.
+
 4.3 Clock plan
 --------------
 
@@ -332,6 +340,18 @@ view at each corner. The partition registers and the top registers on
 each port path then arrive within 300 ps of each other, in all four
 placements. Only flat timing across both levels shows that skew, and it
 is checked there. fl_clk has a tree of its own in the southeast region.
+
+The tree builder hangs a few registers and clock gates straight on a
+branch net whose buffer can stand across an SRAM from them. Every
+register or clock gate of the partition more than 120 um from its
+clock driver gets a buffer of its own beside it, so each clock pin
+stays under the 150 ps slew limit at typical.
+
+The top taps each partition's clk pin and each ring SRAM against the
+registers' mean arrival, and the partition taps load the trunk and move
+that mean later. Each tap is therefore padded once more, with buf_8
+stages of about 0.09 ns, against the mean measured with every tap in
+place.
 
 Every partition has clock gates, through ``vsa_clkgate``, on the
 geometry table (written only while paused), the sweep pipeline and the
@@ -450,6 +470,15 @@ inputs). The voxel band keeps 190.44 um because the two banks' 400
 pins face it, and the frame band takes the rest, 557.42 um, where its
 cells sit at about 35% local density.
 
+The frame stores' data registers are fed by the broadcast register in
+the port strip. Left to the global placer, the even store's registers
+sat in the voxel band, about 340 um from the store's pins behind bank B
+and the store itself, and each register drove its A_DIN pin round the
+macro. After global placement, each register that drives an A_DIN pin
+is moved two rows off that pin, in the band that the pin faces, with
+its hold multiplexer one row further. The long wire is then the
+broadcast register's, into standard-cell inputs.
+
 6.3 Corridors and net budget
 ----------------------------
 
@@ -523,6 +552,12 @@ their port edges (MX in the south arm, R0 in the west arm). It carries
 the AHB slave, the drain receiver and the volume output at its west
 end, the drain and cfg\_ stations beside each partition, and the
 broadcast stations.
+
+Metal3 and Metal5 are the top's only horizontal signal layers, and the
+spine carries the broadcast, drain, register and scan nets along its
+length on them. The global router keeps back 30% of Metal3 and 10% of
+Metal5 at the top, against the partition's 50% and 15%, since the top's
+cells stand at about half the partitions' density.
 
 The southeast region lies below the notch (x = 1,979.52 to 3,336,
 y = 0 to 1,599.78). It holds the intake along the notch floor, the four ring SRAMs
@@ -601,7 +636,7 @@ registers. The first budgets, taken from this floorplan, are below.
 Ports                              Max (ns)   Min (ns)   Mode
 =================================  =========  =========  ===========
 Inputs (bc\_, ctl\_, dr\_, cfg\_,   4.0        -0.35      func
-rst_n)
+rst_n, scan_in)
 Outputs (st\_, dr\_, cfg\_)         4.0        -0.35      func
 All ports                          10.0       -0.35      shift
 =================================  =========  =========  ===========

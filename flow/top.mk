@@ -36,7 +36,7 @@ $(TOP_STAMP)/pdn: $(TOP_DIR)/2_floorplan.odb FORCE
 	@scripts/stamp.sh $@ $< flow/common.tcl flow/top/pdn.tcl
 
 $(TOP_STAMP)/place: $(TOP_DIR)/3_pdn.odb FORCE
-	@scripts/stamp.sh $@ $< $(TOP_PART_LIBS) flow/common.tcl flow/top/place.tcl flow/top/scan_stitch.tcl $(TOP_SDC)
+	@scripts/stamp.sh $@ $< $(TOP_PART_LIBS) flow/common.tcl flow/top/spine.tcl flow/top/place.tcl flow/top/scan_stitch.tcl $(TOP_SDC)
 
 $(TOP_STAMP)/check: $(TOP_DIR)/4_place.odb FORCE
 	@scripts/stamp.sh $@ $< scripts/check_floorplan_top.tcl
@@ -122,10 +122,10 @@ $(TOP_BE_STAMP)/cts: $(TOP_BE_DIR)/4_place.odb FORCE
 	@scripts/stamp.sh $@ $< $(TOP_PART_LIBS) flow/common.tcl flow/top/cts.tcl flow/top/keep_outs.tcl $(TOP_SDC)
 
 $(TOP_BE_STAMP)/grt: $(TOP_BE_DIR)/5_cts.odb FORCE
-	@scripts/stamp.sh $@ $< flow/common.tcl flow/top/grt.tcl flow/top/keep_outs.tcl $(TOP_SDC)
+	@scripts/stamp.sh $@ $< flow/common.tcl flow/top/spine.tcl flow/top/grt.tcl flow/top/keep_outs.tcl $(TOP_SDC)
 
 $(TOP_BE_STAMP)/route: $(TOP_BE_DIR)/6_grt.odb FORCE
-	@scripts/stamp.sh $@ $< flow/common.tcl flow/top/route.tcl $(TOP_SDC)
+	@scripts/stamp.sh $@ $< flow/common.tcl flow/antenna.tcl flow/top/keep_outs.tcl flow/top/route.tcl $(TOP_SDC)
 
 $(TOP_BE_STAMP)/final: $(TOP_BE_DIR)/7_route.odb FORCE
 	@scripts/stamp.sh $@ $< flow/common.tcl flow/top/final.tcl $(TOP_SDC)
@@ -160,7 +160,7 @@ $(TOP_BE_DIR)/7_route.odb: $(TOP_BE_STAMP)/route
 	  openroad -no_init -threads $(TOP_ROUTE_THREADS) -exit flow/top/route.tcl > $(TOP_BE_DIR)/logs/7_route.log 2>&1 \
 	  || { tail -20 $(TOP_BE_DIR)/logs/7_route.log; exit 1; }
 
-# The final stage also writes the DEF, the netlist and one SPEF a corner.
+# The final stage also writes the DEF, the netlist and the SPEF.
 $(TOP_BE_DIR)/7_final.odb: $(TOP_BE_STAMP)/final
 	$(TOP_BE_ENV) IN_DB=$(TOP_BE_DIR)/7_route.odb REPORT=$(TOP_BE_DIR)/reports/7_final.rpt OUT_DB=$@ \
 	  $(OPENROAD) flow/top/final.tcl > $(TOP_BE_DIR)/logs/7_final.log 2>&1 \

@@ -335,6 +335,7 @@ utl::report [format "register mean at slow %.3f ns, partition insertion %.3f ns"
 # Each early sink gets a buffer beside its pin, driven from the tree net
 # within reach that brings the pin nearest its target.
 set tap_summary {}
+set tap_pads {}
 set tap_index 0
 foreach clock_pin $early_pins {
   set inst [$clock_pin getInst]
@@ -415,9 +416,29 @@ foreach clock_pin $early_pins {
     incr pad
   }
   lappend tap_summary [list [$inst getName] [[$clock_pin getMTerm] getName] clk_tap_$tap_index [[lindex $best 0] getName]]
+  lappend tap_pads $tap_index $lead $pad
   incr tap_index
 }
 estimate_parasitics -placement
+
+# The partition taps load the trunk and move the registers' mean later,
+# so taps chosen against the first mean come out early: the ring SRAMs
+# led by 0.62 to 0.70 ns against 0.40 in run top-route-1. Each tap is
+# padded again against the mean measured with all taps in place.
+set mean_slow [mean_clock_arrival clk slow]
+utl::report [format "register mean at slow with every tap %.3f ns" $mean_slow]
+foreach {index lead pad} $tap_pads {
+  set sink   [get_pins -of_objects [get_nets clk_tap_$index] -filter "direction == input"]
+  set target [expr {$mean_slow - $lead}]
+  while {$pad < 20 && $target - [slow_arrival $sink] > 0.06} {
+    lassign [[$block findInst clk_tap_$index] getLocation] tap_x tap_y
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins clk_tap_$index/A] \
+      -location [list [microns $tap_x] [microns $tap_y]] \
+      -buffer_name clk_tap_pad_${index}_$pad -net_name clk_tap_pad_${index}_$pad
+    estimate_parasitics -placement
+    incr pad
+  }
+}
 
 clear_keep_outs
 detailed_placement

@@ -38,16 +38,15 @@ write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fi
 # Parasitics
 # ----------------------------------------------------------------------
 
-# One SPEF a corner, from the kit's OpenRCX rules: maximum RC for slow and
-# minimum for fast, as for the partition.
-set rules_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx
-foreach {corner rules} {slow max fast min} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $rules_dir/ihp-sg13g2.$rules.magic.rules
-  write_spef $stage/7_final_$corner.spef
-}
+# One extraction with the kit's OpenRCX pattern rules serves both
+# corners, as for the partition: its Magic-derived min and max rules
+# gave about three times the wire capacitance of the pattern rules. The
+# sign-off extracts again with its own rules.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+write_spef $stage/7_final.spef
 foreach corner {slow fast} {
-  read_spef -corner $corner $stage/7_final_$corner.spef
+  read_spef -corner $corner $stage/7_final.spef
 }
 
 # ----------------------------------------------------------------------

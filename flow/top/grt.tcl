@@ -3,6 +3,8 @@
 # ----------------------------------------------------------------------
 
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/top/spine.tcl
+spine_capacity
 source $::env(FLOW_DIR)/top/keep_outs.tcl
 set ::clock_tree_built 1
 read_constraints $::env(SDC)

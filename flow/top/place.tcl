@@ -3,6 +3,8 @@
 # ----------------------------------------------------------------------
 
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/top/spine.tcl
+spine_capacity
 read_constraints $::env(SDC)
 
 set block   [ord::get_db_block]

@@ -30,10 +30,21 @@ check_supply_pins
 
 # The layers are those of the global route (Metal2 to TopMetal1), so
 # signals stay off TopMetal2, which carries only the supply grid.
-detailed_route \
-  -output_drc           $reports/7_route_drc.rpt \
-  -save_guide_updates \
-  -verbose              1
+source $::env(FLOW_DIR)/antenna.tcl
+source $::env(FLOW_DIR)/top/keep_outs.tcl
+set markers $reports/7_route_drc.rpt
+route_again $markers
+
+# ----------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------
+
+# The diodes of the global-route stage were placed against guides, so
+# the routed wires are checked again. Buffers added here are moved off
+# the macros and fences before legalization.
+set antenna_report $reports/7_route_antenna.rpt
+set antenna_buffers [repair_routed_antennas $antenna_report $markers route_antenna]
+check_antennas -report_file $antenna_report
 
 write_db $::env(OUT_DB)
 
@@ -54,6 +65,7 @@ foreach inst [$block getInsts] {
 
 utl::teeFileAppendBegin $report
 puts "decap cells $decaps"
+puts "antenna buffers $antenna_buffers"
 puts "router violations $violations"
 utl::teeFileEnd
 
