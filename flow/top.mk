@@ -95,7 +95,7 @@ clean-top:
 # The back end runs in the top's folder by default. TOP_BE_DIR points it
 # at another folder that holds a copy of 4_place.odb.
 TOP_BE_DIR   ?= $(TOP_DIR)
-export GRT_OVERFLOW_LIMIT ?= 100
+export GRT_OVERFLOW_LIMIT ?= 0
 TOP_BE_STAMP := $(TOP_BE_DIR)/stamps
 TOP_BE_ENV   := $(TOP_ENV) STAGE_DIR=$(TOP_BE_DIR)
 PART_GDS     := $(PART)/7_final.gds
@@ -147,9 +147,7 @@ $(TOP_BE_DIR)/5_cts.odb: $(TOP_BE_STAMP)/cts
 	  || { tail -20 $(TOP_BE_DIR)/logs/5_cts.log; exit 1; }
 
 # Writes 6_grt_congested.odb instead, and fails, when the route
-# overflows by more than GRT_OVERFLOW_LIMIT. The first pass allows 100
-# gcells, spread over the spine and the far pair's edge (81 after the
-# repair on routed wires), and leaves them to the detailed router.
+# overflows by more than GRT_OVERFLOW_LIMIT gcells (none by default).
 $(TOP_BE_DIR)/6_grt.odb: $(TOP_BE_STAMP)/grt
 	$(TOP_BE_ENV) IN_DB=$(TOP_BE_DIR)/5_cts.odb REPORT=$(TOP_BE_DIR)/reports/6_grt.rpt OUT_DB=$@ \
 	  $(OPENROAD) flow/top/grt.tcl > $(TOP_BE_DIR)/logs/6_grt.log 2>&1 \

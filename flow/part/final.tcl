@@ -69,7 +69,14 @@ set_wire_rc -signal -resistance 2.07259E-03 -capacitance 3.0E-04
 
 set before [net_signatures]
 global_route -start_incremental
+# As in placement, the functional constraints hold the test controls by case analysis,
+# and repair_design leaves a constant net alone: scan_en, which reaches
+# about 2,200 scan enables, kept one driver and 127 ns of slew (run
+# part-route-3, first try). Shift times both nets, so they are lifted
+# for the electrical repair.
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 0.15 -repair_tns 100 -max_utilization 62
 repair_timing -hold -hold_margin 0.05 -max_utilization 62
 detailed_placement

@@ -84,7 +84,14 @@ source $::env(FLOW_DIR)/part/scan_stitch.tcl
 # ----------------------------------------------------------------------
 
 estimate_parasitics -placement
+# The functional constraints hold the test controls by case analysis,
+# and repair_design leaves a constant net alone: scan_en, which reaches
+# about 2,200 scan enables, kept one driver and 127 ns of slew (run
+# part-route-3, first try). Shift times both nets, so they are lifted
+# for the electrical repair.
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_tie_fanout sg13g2_tielo/L_LO
 repair_tie_fanout sg13g2_tiehi/L_HI
 detailed_placement

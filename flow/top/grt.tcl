@@ -88,11 +88,18 @@ set allowed [expr {[info exists ::env(GRT_OVERFLOW_LIMIT)] ? $::env(GRT_OVERFLOW
 # gcells over a macro are listed by count. A route that overflows by
 # more than the limit is kept aside for diagnosis and stops the stage.
 proc route_and_judge {label} {
-  global block report reports dbu spine_bottom spine_top spine_right allowed
+  global reports
   set congestion $reports/6_congestion_$label.rpt
+  file delete $congestion
   utl::teeStringBegin
   global_route -congestion_iterations 50 -allow_congestion -verbose -congestion_report_file $congestion
-  set route_log [utl::teeStringEnd]
+  judge_route $label [utl::teeStringEnd] $congestion
+}
+
+# Judges the congestion table that a route printed. An incremental route
+# writes no congestion report, so its overflow is not split by region.
+proc judge_route {label route_log congestion} {
+  global block report reports dbu spine_bottom spine_top spine_right allowed
 
   set table ""
   set in_table 0
@@ -167,10 +174,13 @@ route_and_judge placed
 
 # Long spine nets come out of the route with several times the
 # capacitance that placement estimated, so slew, fanout buffers and
-# timing are repaired again. The test controls are lifted for the slew
-# repair, as in placement. Each change is routed incrementally, and the
-# whole design is routed once more at the end, since hold buffers in the
-# crowded spots can leave the incremental route short of capacity.
+# timing are repaired again on the routed wires, and each change is
+# routed incrementally. The test controls are lifted for the slew
+# repair, as in placement. A full route after the repair (run
+# top-place-12's trial) moved other long nets: the ring's slot
+# multiplexer then drove 1.1 mm to station S1 unbuffered, and slow
+# setup read -1.909 ns where the repair had left +0.060 ns. The last
+# route is therefore the incremental one, and it is judged as well.
 estimate_parasitics -global_routing
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
@@ -181,13 +191,15 @@ detailed_placement
 global_route -end_incremental -allow_congestion
 
 estimate_parasitics -global_routing
+global_route -start_incremental
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 10
 repair_timing -hold -hold_margin 0.05
 clear_keep_outs
 detailed_placement
 check_placement -verbose
-
-route_and_judge repaired
+utl::teeStringBegin
+global_route -end_incremental -allow_congestion -verbose
+judge_route repaired [utl::teeStringEnd] ""
 
 # ----------------------------------------------------------------------
 # Antennas
