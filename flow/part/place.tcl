@@ -83,6 +83,12 @@ source $::env(FLOW_DIR)/part/scan_stitch.tcl
 # Electrical repair and legalization
 # ----------------------------------------------------------------------
 
+# Each tie cell gets one load before the repair. With the tie cells
+# split after the case analysis below had been lifted and set again,
+# the timer no longer saw the SRAMs' 814 tied BIST and mask pins as
+# constant (unconstrained endpoints).
+repair_tie_fanout sg13g2_tielo/L_LO
+repair_tie_fanout sg13g2_tiehi/L_HI
 estimate_parasitics -placement
 # The functional constraints hold the test controls by case analysis,
 # and repair_design leaves a constant net alone: scan_en, which reaches
@@ -92,8 +98,6 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_tie_fanout sg13g2_tielo/L_LO
-repair_tie_fanout sg13g2_tiehi/L_HI
 detailed_placement
 
 # Setup repair only. Hold waits for the clock tree.

@@ -10,8 +10,45 @@ source $::env(FLOW_DIR)/common.tcl
 
 # Every layer that the partition uses is obstructed whole, so the top
 # routes no signal across it.
+# The writer bloats the obstructions 0.22 um past the outline, and the
+# top's detailed router then found no access point for the first
+# connected pin of each placement (DRT-0073 on bc_addr[0], run
+# top-route-2's trial; a copy of the view with the obstructions ending
+# at the outline gave every pin access). Each obstruction is therefore
+# clipped to the outline.
+proc clip_obstructions {lef} {
+  set handle [open $lef]
+  set text [read $handle]
+  close $handle
+  if {![regexp {SIZE ([0-9.]+) BY ([0-9.]+) ;} $text -> width height]} {
+    utl::error FLW 80 "$lef has no SIZE"
+  }
+  set out {}
+  set in_obs 0
+  set clipped 0
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*OBS\s*$} $line]} { set in_obs 1 }
+    if {$in_obs && [regexp {^\s*END\s*$} $line]} { set in_obs 0 }
+    if {$in_obs && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x1 y1 x2 y2]} {
+      set box [list [expr {max($x1, 0.0)}] [expr {max($y1, 0.0)}] \
+        [expr {min($x2, $width)}] [expr {min($y2, $height)}]]
+      if {$box ne [list $x1 $y1 $x2 $y2]} { incr clipped }
+      set line "${indent}RECT  [join [lmap value $box {format %.3f $value}] { }] ;"
+    }
+    lappend out $line
+  }
+  if {!$clipped} {
+    utl::warn FLW 81 "no obstruction of $lef reached past the outline"
+  }
+  set handle [open $lef w]
+  puts -nonewline $handle [join $out "\n"]
+  close $handle
+  utl::report "obstructions clipped to the outline: $clipped"
+}
+
 if {[info exists ::env(LEF)]} {
   write_abstract_lef -bloat_occupied_layers $::env(LEF)
+  clip_obstructions $::env(LEF)
 }
 
 # ----------------------------------------------------------------------
