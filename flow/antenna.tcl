@@ -1,6 +1,39 @@
 # ----------------------------------------------------------------------
-# antenna.tcl: antenna repair after detailed routing
+# antenna.tcl: antenna repair and rerouting after detailed routing
 # ----------------------------------------------------------------------
+
+# Pins of each signal net with their cells' masters and places, to find
+# the nets that a repair touched
+proc net_signatures {} {
+  set signatures {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+        [$inst getLocation] [$inst getOrient]]
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+# The router keeps the wires of a net whose pins changed or moved, so
+# they are taken off before it routes the changes. Returns the count.
+proc destroy_changed_wires {before} {
+  set block [ord::get_db_block]
+  set count 0
+  dict for {name pins} [net_signatures] {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr count
+    }
+  }
+  return $count
+}
 
 # Pins that an antenna report from check_antennas lists as violated
 proc violating_pins {report} {

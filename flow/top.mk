@@ -127,8 +127,9 @@ $(TOP_BE_STAMP)/grt: $(TOP_BE_DIR)/5_cts.odb FORCE
 $(TOP_BE_STAMP)/route: $(TOP_BE_DIR)/6_grt.odb FORCE
 	@scripts/stamp.sh $@ $< flow/common.tcl flow/antenna.tcl flow/top/keep_outs.tcl flow/top/route.tcl $(TOP_SDC)
 
-$(TOP_BE_STAMP)/final: $(TOP_BE_DIR)/7_route.odb FORCE
-	@scripts/stamp.sh $@ $< flow/common.tcl flow/top/final.tcl $(TOP_SDC)
+$(TOP_BE_STAMP)/final: $(TOP_BE_DIR)/7_route.odb $(TOP_BE_DIR)/7_route.spef FORCE
+	@scripts/stamp.sh $@ $< $(TOP_BE_DIR)/7_route.spef flow/common.tcl flow/antenna.tcl \
+	  flow/top/keep_outs.tcl flow/top/final.tcl $(TOP_SDC)
 
 # A missing partition layout fails here, and the top's stream is not
 # written without it.
@@ -157,6 +158,9 @@ $(TOP_BE_DIR)/7_route.odb: $(TOP_BE_STAMP)/route
 	$(TOP_BE_ENV) IN_DB=$(TOP_BE_DIR)/6_grt.odb REPORT=$(TOP_BE_DIR)/reports/7_route.rpt OUT_DB=$@ \
 	  openroad -no_init -threads $(TOP_ROUTE_THREADS) -exit flow/top/route.tcl > $(TOP_BE_DIR)/logs/7_route.log 2>&1 \
 	  || { tail -20 $(TOP_BE_DIR)/logs/7_route.log; exit 1; }
+
+# The route stage also writes the SPEF that the final stage repairs on.
+$(TOP_BE_DIR)/7_route.spef: $(TOP_BE_DIR)/7_route.odb
 
 # The final stage also writes the DEF, the netlist and the SPEF.
 $(TOP_BE_DIR)/7_final.odb: $(TOP_BE_STAMP)/final

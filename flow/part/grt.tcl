@@ -31,8 +31,8 @@ report_checks -path_delay min -scenes fast -format slack_only -digits 3
 utl::teeFileEnd
 
 global_route -start_incremental
-# As in placement, the functional constraints hold the test controls by case analysis,
-# and repair_design leaves a constant net alone: scan_en, which reaches
+# As in placement, the functional constraints hold the test controls by
+# case analysis, and repair_design leaves a constant net alone: scan_en, which reaches
 # about 2,200 scan enables, kept one driver and 127 ns of slew (run
 # part-route-3, first try). Shift times both nets, so they are lifted
 # for the electrical repair.
@@ -42,7 +42,21 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 0.03 -repair_tns 100 -max_utilization 62
 repair_timing -hold -hold_margin 0.05 -max_utilization 62
 detailed_placement
-global_route -end_incremental -congestion_report_file $congestion
+
+# The incremental route of the repair overflowed in run part-route-3
+# (GRT-0116) where the first route had none. Its overflow is read from
+# its congestion table, and an overflowing result is routed again whole,
+# which spreads the crowded nets and stops on any overflow left.
+utl::teeStringBegin
+global_route -end_incremental -allow_congestion -verbose
+set route_log [utl::teeStringEnd]
+if {![regexp -line {^Total\s+\d+\s+\d+\s+\S+\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $route_log -> overflow]} {
+  utl::error FLW 62 "no congestion table in the incremental route's log"
+}
+utl::report "overflow after the repair's incremental route: $overflow"
+if {$overflow > 0} {
+  global_route -congestion_report_file $congestion -verbose
+}
 
 # ----------------------------------------------------------------------
 # Antennas

@@ -13,6 +13,64 @@ set stage   $::env(STAGE_DIR)
 file delete $report
 
 # ----------------------------------------------------------------------
+# Repair on extracted parasitics
+# ----------------------------------------------------------------------
+
+# Long spine and southeast nets are repaired once more on the routed
+# wires, as in the partition's final stage: the route stage's SPEF is
+# read, and the nets that the repair changes are estimated from the
+# global route with the extraction's capacitance per micron.
+source $::env(FLOW_DIR)/antenna.tcl
+source $::env(FLOW_DIR)/top/keep_outs.tcl
+foreach corner $::corner_names {
+  read_spef -corner $corner $stage/7_route.spef
+}
+
+proc slack_line {title} {
+  puts "\n==== $title ===="
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    puts [format "%-5s setup wns %.3f tns %.3f   hold wns %.3f tns %.3f" $corner \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+  }
+}
+utl::teeFileBegin $report
+slack_line "Slack of the routed database, extracted"
+utl::teeFileEnd
+
+set_wire_rc -signal -resistance 2.07259E-03 -capacitance 3.0E-04
+set before [net_signatures]
+global_route -start_incremental
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 10
+repair_timing -hold -hold_margin 0.05
+clear_keep_outs
+detailed_placement
+set rerouted [destroy_changed_wires $before]
+global_route -end_incremental -allow_congestion
+set markers $reports/7_final_drc.rpt
+route_again $markers
+set antenna_buffers [repair_routed_antennas $reports/7_final_antenna.rpt $markers final_antenna]
+
+set violations 0
+if {[file exists $markers]} {
+  set handle [open $markers]
+  set violations [regexp -all -line {^\s*violation type} [read $handle]]
+  close $handle
+}
+utl::teeFileAppendBegin $report
+puts "nets rerouted after repair: $rerouted"
+puts "antenna buffers: $antenna_buffers"
+puts "router violations: $violations"
+check_antennas -report_file $reports/7_final_antenna.rpt
+utl::teeFileEnd
+
+# ----------------------------------------------------------------------
 # Fill
 # ----------------------------------------------------------------------
 
@@ -56,15 +114,7 @@ foreach corner {slow fast} {
 check_constrained $report
 
 utl::teeFileAppendBegin $report
-puts "\n==== Slack with extracted parasitics ===="
-foreach corner {slow fast} {
-  set scene [sta::find_scene $corner]
-  puts [format "%-5s setup wns %.3f tns %.3f   hold wns %.3f tns %.3f" $corner \
-    [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
-    [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
-    [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
-    [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
-}
+slack_line "Slack of the final database, extracted"
 foreach corner {slow fast} {
   report_clock_skew -setup -scenes $corner -digits 3
 }

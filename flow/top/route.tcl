@@ -72,3 +72,15 @@ utl::teeFileEnd
 if {$violations} {
   utl::error FLW 70 "detailed route leaves $violations violations, see $reports/7_route_drc.rpt"
 }
+
+# ----------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------
+
+# Extraction rewrites the router's patches into wires that the router
+# can no longer read, so it runs after the checkpoint, and the final
+# stage reads this SPEF for its repair. The kit's pattern rules serve
+# every corner, as for the partition.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+write_spef $::env(STAGE_DIR)/7_route.spef
