@@ -78,19 +78,29 @@ set_dont_use {
 # Parasitics estimate
 # ----------------------------------------------------------------------
 
-# Per-layer values of the platform's correlation, in ohm and pF per um
+# Per-layer values of the platform's correlation, in kohm and pF per um,
+# with the capacitance raised 1.85 times. Over the 401 signal nets of
+# more than 300 um in the top's routed trial (run top-route-2), the
+# kit's pattern-rule extraction read 1.89 times the wire capacitance of
+# the global-route estimate (median; 1.09 at the tenth percentile, 2.54
+# at the ninetieth), and both levels lost 1.3 to 3.5 ns of setup from
+# global route to the routed database, on small gates that the repair
+# had left on long wires. TopMetal1 takes its LEF values, raised alike.
+# The placement estimate takes 0.30 fF/um, as the extraction gives long
+# nets. Clock wires keep the platform's values.
 set_layer_rc -layer Metal1 -resistance 8.54576E-03 -capacitance 1e-10
-set_layer_rc -layer Metal2 -resistance 2.53519E-03 -capacitance 1.69121E-04
-set_layer_rc -layer Metal3 -resistance 1.54329E-03 -capacitance 1.82832E-04
-set_layer_rc -layer Metal4 -resistance 6.31424E-04 -capacitance 1.66454E-04
-set_layer_rc -layer Metal5 -resistance 6.84051E-04 -capacitance 8.57431E-05
+set_layer_rc -layer Metal2 -resistance 2.53519E-03 -capacitance 3.13E-04
+set_layer_rc -layer Metal3 -resistance 1.54329E-03 -capacitance 3.38E-04
+set_layer_rc -layer Metal4 -resistance 6.31424E-04 -capacitance 3.08E-04
+set_layer_rc -layer Metal5 -resistance 6.84051E-04 -capacitance 1.59E-04
+set_layer_rc -layer TopMetal1 -resistance 1.28049E-05 -capacitance 2.05E-04
 set_layer_rc -via Via1    -resistance 2.0E-3
 set_layer_rc -via Via2    -resistance 2.0E-3
 set_layer_rc -via Via3    -resistance 2.0E-3
 set_layer_rc -via Via4    -resistance 2.0E-3
 set_layer_rc -via TopVia1 -resistance 0.4E-3
 set_layer_rc -via TopVia2 -resistance 0.22E-3
-set_wire_rc -signal -resistance 2.07259E-03 -capacitance 1.73072E-04
+set_wire_rc -signal -resistance 2.07259E-03 -capacitance 3.0E-04
 set_wire_rc -clock  -resistance 2.48603E-03 -capacitance 1.44812E-04
 
 # ----------------------------------------------------------------------

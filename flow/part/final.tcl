@@ -68,31 +68,28 @@ utl::teeFileEnd
 set_wire_rc -signal -resistance 2.07259E-03 -capacitance 3.0E-04
 
 set before [net_signatures]
-global_route -start_incremental
-# As in placement, the functional constraints hold the test controls by case analysis,
-# and repair_design leaves a constant net alone: scan_en, which reaches
-# about 2,200 scan enables, kept one driver and 127 ns of slew (run
-# part-route-3, first try). Shift times both nets, so they are lifted
-# for the electrical repair.
-unset_case_analysis [get_ports {scan_en test_mode}]
+# The test controls keep their case analysis here. Their nets were
+# buffered in placement and at global route.
 repair_design -slew_margin 20 -cap_margin 20
-set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 0.15 -repair_tns 100 -max_utilization 62
 repair_timing -hold -hold_margin 0.05 -max_utilization 62
 detailed_placement
 
-# The router keeps the wires of a net whose pins changed or moved, so
-# they are taken off before it routes the changes.
+# The repaired design is routed again whole. An incremental route of
+# the changes stopped on congestion in run part-route-3 (GRT-0232, and
+# a Metal5 demand of 264% at global route) where a full route of the
+# same placement had none, so every signal and clock wire is taken off
+# and the design is routed globally and in detail once more.
 set rerouted 0
 dict for {name pins} [net_signatures] {
-  if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr rerouted
-  }
+  if {![dict exists $before $name] || [dict get $before $name] ne $pins} { incr rerouted }
 }
-global_route -end_incremental
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+global_route -congestion_report_file $stage/reports/7_final_congestion.rpt -verbose
 detailed_route \
   -output_drc      $stage/reports/7_final_drc.rpt \
   -droute_end_iter 64 \
@@ -164,7 +161,7 @@ check_placement -verbose
 # ----------------------------------------------------------------------
 
 utl::teeFileAppendBegin $report
-puts "\nnets rerouted after repair: $rerouted"
+puts "\nnets changed by the repair: $rerouted"
 puts "antenna buffers: [llength $pins]"
 check_antennas -report_file $antenna_report
 utl::teeFileEnd

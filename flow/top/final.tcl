@@ -3,6 +3,8 @@
 # ----------------------------------------------------------------------
 
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/top/route_settings.tcl
+spine_capacity
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 
@@ -41,18 +43,30 @@ utl::teeFileBegin $report
 slack_line "Slack of the routed database, extracted"
 utl::teeFileEnd
 
-set_wire_rc -signal -resistance 2.07259E-03 -capacitance 3.0E-04
 set before [net_signatures]
-global_route -start_incremental
-unset_case_analysis [get_ports {scan_en test_mode}]
+# The test controls keep their case analysis: lifting it inside an
+# incremental route left the router's guides congested (DRT-0352, run
+# top-route-2's trial). Their nets were repaired in placement and at
+# global route.
 repair_design -slew_margin 20 -cap_margin 20
-set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 10
 repair_timing -hold -hold_margin 0.05
 clear_keep_outs
 detailed_placement
-set rerouted [destroy_changed_wires $before]
-global_route -end_incremental -allow_congestion
+
+# The repaired design is routed again whole, as in the partition: an
+# incremental route of the changes gave congested guides in both
+# levels' trials where full routes of the same placements had none.
+set rerouted 0
+dict for {name pins} [net_signatures] {
+  if {![dict exists $before $name] || [dict get $before $name] ne $pins} { incr rerouted }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+global_route -congestion_iterations 50 -verbose -congestion_report_file $reports/7_final_congestion.rpt
 set markers $reports/7_final_drc.rpt
 route_again $markers
 set antenna_buffers [repair_routed_antennas $reports/7_final_antenna.rpt $markers final_antenna]
@@ -64,7 +78,7 @@ if {[file exists $markers]} {
   close $handle
 }
 utl::teeFileAppendBegin $report
-puts "nets rerouted after repair: $rerouted"
+puts "nets changed by the repair: $rerouted"
 puts "antenna buffers: $antenna_buffers"
 puts "router violations: $violations"
 check_antennas -report_file $reports/7_final_antenna.rpt

@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------
 
 source $::env(FLOW_DIR)/common.tcl
-source $::env(FLOW_DIR)/top/spine.tcl
+source $::env(FLOW_DIR)/top/route_settings.tcl
 spine_capacity
 source $::env(FLOW_DIR)/top/keep_outs.tcl
 set ::clock_tree_built 1

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# spine.tcl: global-route capacity of the top's horizontal layers
+# route_settings.tcl: the top's global-route capacity
 # ----------------------------------------------------------------------
 
 # The spine carries the broadcast, drain, register and scan nets along
@@ -18,3 +18,4 @@ proc spine_capacity {} {
   set_global_routing_layer_adjustment Metal5 0.10
   utl::report "top routing adjustment: Metal3 0.30, Metal5 0.10"
 }
+
