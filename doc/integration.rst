@@ -16,6 +16,10 @@ SRAMs. Its ports, registers and data formats are defined in the
 Dhulikhel-VSA interface definition, and its floorplan, clocks and
 budgets in the Dhulikhel-VSA specification.
 
+The RTL is frozen at commit b521b7b, and the outline with it: the
+outline, notch and pin edges below change only with a reason from a
+report, a review or a failing test.
+
 2 Hand-off
 ==========
 

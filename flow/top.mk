@@ -36,7 +36,7 @@ $(TOP_STAMP)/pdn: $(TOP_DIR)/2_floorplan.odb FORCE
 	@scripts/stamp.sh $@ $< flow/common.tcl flow/top/pdn.tcl
 
 $(TOP_STAMP)/place: $(TOP_DIR)/3_pdn.odb FORCE
-	@scripts/stamp.sh $@ $< $(TOP_PART_LIBS) flow/common.tcl flow/top/route_settings.tcl flow/top/place.tcl flow/top/scan_stitch.tcl $(TOP_SDC)
+	@scripts/stamp.sh $@ $< $(TOP_PART_LIBS) flow/common.tcl flow/repair.tcl flow/top/route_settings.tcl flow/top/place.tcl flow/top/scan_stitch.tcl $(TOP_SDC)
 
 $(TOP_STAMP)/check: $(TOP_DIR)/4_place.odb FORCE
 	@scripts/stamp.sh $@ $< scripts/check_floorplan_top.tcl
@@ -119,16 +119,16 @@ TOP_ROUTE_THREADS := $(shell echo $$(( $(THREADS) < 8 ? $(THREADS) : 8 )))
 # ----------------------------------------------------------------------
 
 $(TOP_BE_STAMP)/cts: $(TOP_BE_DIR)/4_place.odb FORCE
-	@scripts/stamp.sh $@ $< $(TOP_PART_LIBS) flow/common.tcl flow/top/cts.tcl flow/top/keep_outs.tcl $(TOP_SDC)
+	@scripts/stamp.sh $@ $< $(TOP_PART_LIBS) flow/common.tcl flow/repair.tcl flow/top/cts.tcl flow/top/keep_outs.tcl $(TOP_SDC)
 
 $(TOP_BE_STAMP)/grt: $(TOP_BE_DIR)/5_cts.odb FORCE
-	@scripts/stamp.sh $@ $< flow/common.tcl flow/top/route_settings.tcl flow/top/grt.tcl flow/top/keep_outs.tcl $(TOP_SDC)
+	@scripts/stamp.sh $@ $< flow/common.tcl flow/repair.tcl flow/top/route_settings.tcl flow/top/grt.tcl flow/top/keep_outs.tcl $(TOP_SDC)
 
 $(TOP_BE_STAMP)/route: $(TOP_BE_DIR)/6_grt.odb FORCE
 	@scripts/stamp.sh $@ $< flow/common.tcl flow/antenna.tcl flow/top/keep_outs.tcl flow/top/route.tcl $(TOP_SDC)
 
 $(TOP_BE_STAMP)/final: $(TOP_BE_DIR)/7_route.odb $(TOP_BE_DIR)/7_route.spef FORCE
-	@scripts/stamp.sh $@ $< $(TOP_BE_DIR)/7_route.spef flow/common.tcl flow/top/route_settings.tcl flow/antenna.tcl \
+	@scripts/stamp.sh $@ $< $(TOP_BE_DIR)/7_route.spef flow/common.tcl flow/repair.tcl flow/top/route_settings.tcl flow/antenna.tcl \
 	  flow/top/keep_outs.tcl flow/top/final.tcl $(TOP_SDC)
 
 # A missing partition layout fails here, and the top's stream is not

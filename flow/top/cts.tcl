@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------
 
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/repair.tcl
 source $::env(FLOW_DIR)/top/keep_outs.tcl
 
 set block  [ord::get_db_block]
@@ -456,13 +457,17 @@ estimate_parasitics -placement
 # The constant test controls are lifted for the repair, as in placement,
 # so their nets keep within the fanout limit in shift.
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design
+repair_design -max_wire_length 400
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 clear_keep_outs
 detailed_placement
 estimate_parasitics -placement
 
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 10
+if {[remove_rebuffer_chains]} {
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 10 -skip_buffering
+}
 clear_keep_outs
 detailed_placement
 estimate_parasitics -placement

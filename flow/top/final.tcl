@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------
 
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/repair.tcl
 source $::env(FLOW_DIR)/top/route_settings.tcl
 spine_capacity
 set ::clock_tree_built 1
@@ -48,8 +49,11 @@ set before [net_signatures]
 # incremental route left the router's guides congested (DRT-0352, run
 # top-route-2's trial). Their nets were repaired in placement and at
 # global route.
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 400
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 10
+if {[remove_rebuffer_chains]} {
+  repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 10 -skip_buffering
+}
 repair_timing -hold -hold_margin 0.05
 clear_keep_outs
 detailed_placement

@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------
 
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/repair.tcl
 source $::env(FLOW_DIR)/top/route_settings.tcl
 spine_capacity
 source $::env(FLOW_DIR)/top/keep_outs.tcl
@@ -71,6 +72,20 @@ global_connect
 clear_keep_outs
 detailed_placement
 check_placement -verbose
+
+# The tree builder gives its root nets a non-default rule. When the
+# router dropped such a rule to relieve congestion and the repair then
+# rerouted the net incrementally, an edge's usage fell below zero and
+# read 65,532 (GRT-0229 in run top-route-2's trial; GRT-0232 and a
+# Metal5 demand of 264% in the partition). The rules are taken off.
+set ndr_nets 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+utl::report "non-default rules taken off: $ndr_nets nets"
 
 # ----------------------------------------------------------------------
 # Global route
@@ -183,7 +198,7 @@ route_and_judge placed
 # route is therefore the incremental one, and it is judged as well.
 estimate_parasitics -global_routing
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design
+repair_design -max_wire_length 400
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 global_route -start_incremental
 clear_keep_outs
@@ -193,6 +208,10 @@ global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 10
+if {[remove_rebuffer_chains]} {
+  estimate_parasitics -global_routing
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 10 -skip_buffering
+}
 repair_timing -hold -hold_margin 0.05
 clear_keep_outs
 detailed_placement

@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------
 
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/repair.tcl
 source $::env(FLOW_DIR)/top/route_settings.tcl
 spine_capacity
 read_constraints $::env(SDC)
@@ -223,7 +224,7 @@ close $handle
 # fanout limit in shift, so the case analysis is lifted for the repair.
 unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length 400
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # Repair buffers on long nets land on the Steiner points, some of them
@@ -234,6 +235,10 @@ detailed_placement
 # Setup repair only. Hold waits for the clock tree.
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
+if {[remove_rebuffer_chains]} {
+  estimate_parasitics -placement
+  repair_timing -setup -repair_tns 100 -skip_buffering
+}
 clear_keep_outs
 detailed_placement
 check_placement -verbose

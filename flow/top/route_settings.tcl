@@ -19,3 +19,9 @@ proc spine_capacity {} {
   utl::report "top routing adjustment: Metal3 0.30, Metal5 0.10"
 }
 
+
+# With the extraction's capacitance, small gates on the spine's and the
+# southeast region's millimetre nets still missed setup by 1.9 to 3.5 ns
+# at placement and after the tree in run top-route-2's trial, because
+# their slew stayed under the 2.5 ns limit. Every repair_design of the
+# top buffers wires longer than 400 um.

@@ -1,0 +1,37 @@
+# ----------------------------------------------------------------------
+# repair.tcl: clean-up after timing repair
+# ----------------------------------------------------------------------
+
+# repair_timing can string dozens of one-drive buffers (rebuffer*) in
+# series on one path and then fail on it: 28 of them, about 3.3 ns, led
+# to the worst placed path of run top-route-2's trial. Every rebuffer
+# that drives or is driven by another rebuffer alone is removed, and the
+# caller repairs again. Returns the number removed.
+proc remove_rebuffer_chains {} {
+  set block [ord::get_db_block]
+  set names {}
+  foreach inst [$block getInsts] {
+    if {![string match *rebuffer* [$inst getName]]} continue
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    if {$input eq "NULL" || $output eq "NULL"} continue
+    set chained 0
+    set driver [$input getFirstOutput]
+    if {$driver ne "NULL" && [string match *rebuffer* [[$driver getInst] getName]]
+        && [llength [$input getITerms]] == 2} {
+      set chained 1
+    }
+    set loads [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] == 1 && [string match *rebuffer* [[[lindex $loads 0] getInst] getName]]} {
+      set chained 1
+    }
+    if {$chained} { lappend names [$inst getName] }
+  }
+  # remove_buffers with no argument would strip every buffer, the clock
+  # tree too, so it runs only on a list that is not empty.
+  if {[llength $names]} {
+    remove_buffers {*}$names
+  }
+  utl::report "rebuffer chains: [llength $names] buffers removed"
+  return [llength $names]
+}
