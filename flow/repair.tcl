@@ -35,3 +35,15 @@ proc remove_rebuffer_chains {} {
   utl::report "rebuffer chains: [llength $names] buffers removed"
   return [llength $names]
 }
+
+# Wire length above which the top's repair_design buffers a net whatever
+# its slew, in um. Run top-route-2's trial buffered wires over 400 um
+# (4,113 buffers) and took placed setup from -1.863 to -1.269 ns, but
+# the global route then overflowed by 3,444 gcells against none. The
+# default is 1,000 um; TOP_MAX_WIRE_UM overrides it for a trial, and 0
+# turns it off.
+proc max_wire_args {} {
+  set length [expr {[info exists ::env(TOP_MAX_WIRE_UM)] ? $::env(TOP_MAX_WIRE_UM) : 1000}]
+  if {$length > 0} { return [list -max_wire_length $length] }
+  return {}
+}

@@ -249,19 +249,27 @@ module vsa_ahb #(
     status_copy <= {draining, ring_count, slice_open, paused};
   end
 
-  // Reads see a write that completes in the same cycle
+  // Reads see a write that completes in the same cycle. The write is
+  // forwarded here, from the local write data, and not through each
+  // register's next-state logic, which the placer puts beside the
+  // register's users across the die: the read went out to it and back
+  // in one cycle (-1.9 ns at slow in the top's placement, run
+  // top-route-2). The values read are the same.
+  logic        forward;
   logic [31:0] read_value;
+
+  assign forward = write_now && (write_index == top_index);
 
   always_comb begin
     case (top_index)
-      REG_CTRL:        read_value = {31'd0, enable_next};
+      REG_CTRL:        read_value = {31'd0, forward ? write_data[0] : enable};
       REG_STATUS:      read_value = {26'd0, status_copy};
-      REG_BIN_WIDTH:   read_value = {16'd0, bin_width_next};
-      REG_HYST:        read_value = {16'd0, hysteresis_next};
+      REG_BIN_WIDTH:   read_value = {16'd0, forward ? write_data : bin_width};
+      REG_HYST:        read_value = {16'd0, forward ? write_data : hysteresis};
       REG_POSITION:    read_value = position;
       REG_BIN:         read_value = {{16{bin[15]}}, bin};
-      REG_ENC_ERRORS:  read_value = {16'd0, encoder_errors_next};
-      REG_LINK_ERRORS: read_value = {16'd0, link_errors_next};
+      REG_ENC_ERRORS:  read_value = {16'd0, forward ? 16'd0 : encoder_errors + {15'd0, encoder_step}};
+      REG_LINK_ERRORS: read_value = {16'd0, forward ? 16'd0 : link_errors + {15'd0, link_step}};
       default:         read_value = 32'd0;
     endcase
   end

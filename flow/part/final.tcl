@@ -67,29 +67,60 @@ utl::teeFileEnd
 # and lost 0.3 ns of setup.
 set_wire_rc -signal -resistance 2.07259E-03 -capacitance 3.0E-04
 
+# The tree builder gives its nets non-default rules. With them, the
+# incremental route after this repair stopped on congestion (GRT-0232,
+# run part-route-3) and a route from scratch undid the repair; with the
+# rules taken off (217 nets) the same incremental route had no overflow.
+set ndr_nets 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+
 set before [net_signatures]
-# The test controls keep their case analysis here. Their nets were
-# buffered in placement and at global route.
+global_route -start_incremental
+
+# Removal at the few reset pins nearest the port's buffer missed at fast
+# (-0.13 ns on u_pctl/read_addr_q[5] in the routed database of run
+# part-route-3), and the hold repair fixed it with delay cells at the
+# root of the reset tree, which cost every recovery path 2.7 ns (-1.40
+# ns at slow). Each reset pin with less than 0.1 ns of removal slack
+# gets a delay cell of its own first, and the port's net is kept from
+# the repair.
+set removal_pads 0
+foreach pin [get_pins -hierarchical */RESET_B] {
+  set slack [get_property $pin slack_min]
+  if {$slack eq "INF" || $slack >= 0.1} continue
+  insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pin \
+    -buffer_name removal_pad_$removal_pads -net_name removal_pad_$removal_pads
+  incr removal_pads
+}
+set reset_net [get_nets rst_n]
+set_dont_touch $reset_net
+# As in placement, the test controls' case analysis is lifted for the
+# electrical repair, so their nets keep within the fanout limit.
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 0.15 -repair_tns 100 -max_utilization 62
 repair_timing -hold -hold_margin 0.05 -max_utilization 62
+unset_dont_touch $reset_net
 detailed_placement
 
-# The repaired design is routed again whole. An incremental route of
-# the changes stopped on congestion in run part-route-3 (GRT-0232, and
-# a Metal5 demand of 264% at global route) where a full route of the
-# same placement had none, so every signal and clock wire is taken off
-# and the design is routed globally and in detail once more.
+# The router keeps the wires of a net whose pins changed or moved, so
+# they are taken off before it routes the changes.
 set rerouted 0
 dict for {name pins} [net_signatures] {
-  if {![dict exists $before $name] || [dict get $before $name] ne $pins} { incr rerouted }
+  if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
 }
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-global_route -congestion_report_file $stage/reports/7_final_congestion.rpt -verbose
+global_route -end_incremental
 detailed_route \
   -output_drc      $stage/reports/7_final_drc.rpt \
   -droute_end_iter 64 \
@@ -161,7 +192,9 @@ check_placement -verbose
 # ----------------------------------------------------------------------
 
 utl::teeFileAppendBegin $report
-puts "\nnets changed by the repair: $rerouted"
+puts "\nnon-default rules taken off: $ndr_nets nets"
+puts "nets rerouted after repair: $rerouted"
+puts "reset pins padded for removal: $removal_pads"
 puts "antenna buffers: [llength $pins]"
 check_antennas -report_file $antenna_report
 utl::teeFileEnd

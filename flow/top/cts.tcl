@@ -457,7 +457,7 @@ estimate_parasitics -placement
 # The constant test controls are lifted for the repair, as in placement,
 # so their nets keep within the fanout limit in shift.
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -max_wire_length 400
+repair_design {*}[max_wire_args]
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 clear_keep_outs
 detailed_placement

@@ -49,7 +49,7 @@ set before [net_signatures]
 # incremental route left the router's guides congested (DRT-0352, run
 # top-route-2's trial). Their nets were repaired in placement and at
 # global route.
-repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 400
+repair_design -slew_margin 20 -cap_margin 20 {*}[max_wire_args]
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 10
 if {[remove_rebuffer_chains]} {
   repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 10 -skip_buffering

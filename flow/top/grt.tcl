@@ -198,7 +198,7 @@ route_and_judge placed
 # route is therefore the incremental one, and it is judged as well.
 estimate_parasitics -global_routing
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -max_wire_length 400
+repair_design {*}[max_wire_args]
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 global_route -start_incremental
 clear_keep_outs

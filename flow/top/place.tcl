@@ -224,7 +224,7 @@ close $handle
 # fanout limit in shift, so the case analysis is lifted for the repair.
 unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
-repair_design -max_wire_length 400
+repair_design {*}[max_wire_args]
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # Repair buffers on long nets land on the Steiner points, some of them

@@ -20,8 +20,3 @@ proc spine_capacity {} {
 }
 
 
-# With the extraction's capacitance, small gates on the spine's and the
-# southeast region's millimetre nets still missed setup by 1.9 to 3.5 ns
-# at placement and after the tree in run top-route-2's trial, because
-# their slew stayed under the 2.5 ns limit. Every repair_design of the
-# top buffers wires longer than 400 um.
