@@ -39,11 +39,12 @@ proc remove_rebuffer_chains {} {
 # Wire length above which the top's repair_design buffers a net whatever
 # its slew, in um. Run top-route-2's trial buffered wires over 400 um
 # (4,113 buffers) and took placed setup from -1.863 to -1.269 ns, but
-# the global route then overflowed by 3,444 gcells against none. The
-# default is 1,000 um; TOP_MAX_WIRE_UM overrides it for a trial, and 0
-# turns it off.
+# the global route then overflowed by 3,444 gcells against none. With
+# the AHB read forwarded locally, the trial without it read -0.746 ns
+# after the tree, so it is off by default; TOP_MAX_WIRE_UM sets a length
+# for a trial.
 proc max_wire_args {} {
-  set length [expr {[info exists ::env(TOP_MAX_WIRE_UM)] ? $::env(TOP_MAX_WIRE_UM) : 1000}]
+  set length [expr {[info exists ::env(TOP_MAX_WIRE_UM)] ? $::env(TOP_MAX_WIRE_UM) : 0}]
   if {$length > 0} { return [list -max_wire_length $length] }
   return {}
 }

@@ -105,8 +105,33 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 0.15 -repair_tns 100 -max_utilization 62
-repair_timing -hold -hold_margin 0.05 -max_utilization 62
+# The sign-off's extraction left one frame store A_DIN 0.034 ns short of
+# hold at fast after a repair to 0.05 ns on the flow's (run
+# part-route-3), so the margin here is 0.1 ns.
+repair_timing -hold -hold_margin 0.1 -max_utilization 62
 unset_dont_touch $reset_net
+
+# Every output port is driven by a buffer. The repair had taken the
+# buffers off dr_data[58] and scan_out[1], which a register then drove
+# straight (sign-off port_buffers, run part-route-3); delay cells count
+# as buffers.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+  set driver [[$bterm getNet] getFirstOutput]
+  if {$driver eq "NULL"} continue
+  if {[regexp {^sg13g2_(buf|dlygate)} [[[$driver getInst] getMaster] getName]]} continue
+  insert_buffer -buffer_cell sg13g2_buf_4 -net [sta::find_net [[$bterm getNet] getName]] \
+    -buffer_name port_buffer_$port_buffers -net_name port_net_$port_buffers
+  incr port_buffers
+}
+
+# The removal pads and the hold buffers hang new loads on the reset tree
+# (22 on its root buffer in run part-route-3), so the electrical repair
+# runs once more over them.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 
 # The router keeps the wires of a net whose pins changed or moved, so
@@ -195,6 +220,7 @@ utl::teeFileAppendBegin $report
 puts "\nnon-default rules taken off: $ndr_nets nets"
 puts "nets rerouted after repair: $rerouted"
 puts "reset pins padded for removal: $removal_pads"
+puts "output ports given a buffer: $port_buffers"
 puts "antenna buffers: [llength $pins]"
 check_antennas -report_file $antenna_report
 utl::teeFileEnd

@@ -27,6 +27,7 @@ proc clear_keep_outs {} {
   }
 
   set moved 0
+  set joined 0
   for {set pass 0} {$pass < 2} {incr pass} {
     foreach inst [$block getInsts] {
       if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ni {PLACED NONE}} continue
@@ -36,6 +37,18 @@ proc clear_keep_outs {} {
         if {$name ne "" && $name eq $own} continue
         if {[$box xMax] <= [$area xMin] || [$box xMin] >= [$area xMax]
             || [$box yMax] <= [$area yMin] || [$box yMin] >= [$area yMax]} continue
+        # A repair buffer, inverter or tie that lands in a unit's fence
+        # serves the unit's own nets, so it joins that fence rather than
+        # crowd its edge. The stations' thin bands keep only their
+        # registers.
+        if {$name ne "" && $own eq "" && ![string match station_* $name]
+            && [regexp {^sg13g2_(buf|inv|tie)} [[$inst getMaster] getName]]} {
+          [$block findRegion $name] addInst $inst
+          set group [$block findGroup $name]
+          if {$group ne "NULL"} { $group addInst $inst }
+          incr joined
+          break
+        }
         set candidates [list \
           [expr {[$area xMin] - [$box getDX] - $margin}] [$box yMin] \
           [expr {[$area xMax] + $margin}] [$box yMin] \
@@ -65,5 +78,5 @@ proc clear_keep_outs {} {
       }
     }
   }
-  utl::report "cells moved out of keep-outs: $moved"
+  utl::report "cells moved out of keep-outs: $moved, joined to unit fences: $joined"
 }

@@ -70,78 +70,8 @@ foreach region [$block getRegions] {
 
 # A cell over a macro, or inside a fence that is not its own, moves just
 # past the nearest edge that leads into the spine or the southeast
-# region, the only areas with rows, so the legalizer's search stays
-# short. A move can land in another keep-out, hence the second pass.
-proc clear_keep_outs {} {
-  set south [[$::block findInst u_part0] getBBox]
-  set north [[$::block findInst u_part2] getBBox]
-  set east  [[$::block findInst u_part1] getBBox]
-  set core  [$::block getCoreArea]
-  set areas [list \
-    [$core xMin] [$south yMax] [$east xMax] [$north yMin] \
-    [$east xMax] [$core yMin] [$core xMax] [$north yMin]]
-
-  set keep_outs {}
-  foreach inst [$::block getInsts] {
-    if {[[$inst getMaster] isBlock]} { lappend keep_outs [$inst getBBox] "" }
-  }
-  foreach region [$::block getRegions] {
-    foreach box [$region getBoundaries] { lappend keep_outs $box [$region getName] }
-  }
-  set margin [expr {round(4.0 * $::dbu)}]
-  set moved 0
-  set joined 0
-  for {set pass 0} {$pass < 2} {incr pass} {
-    foreach inst [$::block getInsts] {
-      if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} continue
-      set own [expr {[$inst getRegion] eq "NULL" ? "" : [[$inst getRegion] getName]}]
-      set box [$inst getBBox]
-      foreach {area name} $keep_outs {
-        if {$name ne "" && $name eq $own} continue
-        # A repair buffer or tie that lands in a unit's fence serves the
-        # unit's own nets, so it joins that fence rather than crowd its
-        # edge. The stations' thin bands keep only their registers.
-        if {$name ne "" && $own eq "" && ![string match station_* $name]
-            && [regexp {^sg13g2_(buf|inv|tie)} [[$inst getMaster] getName]]} {
-          [$::block findRegion $name] addInst $inst
-          [$::block findGroup $name] addInst $inst
-          incr joined
-          break
-        }
-        if {[$box xMax] <= [$area xMin] || [$box xMin] >= [$area xMax]
-            || [$box yMax] <= [$area yMin] || [$box yMin] >= [$area yMax]} continue
-        set candidates [list \
-          [expr {[$area xMin] - [$box getDX] - $margin}] [$box yMin] \
-          [expr {[$area xMax] + $margin}] [$box yMin] \
-          [$box xMin] [expr {[$area yMin] - [$box getDY] - $margin}] \
-          [$box xMin] [expr {[$area yMax] + $margin}]]
-        # Without such an edge, the nearest point of the spine or the
-        # southeast region
-        foreach {x1 y1 x2 y2} $areas {
-          lappend candidates \
-            [expr {max($x1 + $margin, min([$box xMin], $x2 - [$box getDX] - $margin))}] \
-            [expr {max($y1 + $margin, min([$box yMin], $y2 - [$box getDY] - $margin))}]
-        }
-        set best ""
-        foreach {x y} $candidates {
-          set usable 0
-          foreach {x1 y1 x2 y2} $areas {
-            if {$x >= $x1 && $x + [$box getDX] <= $x2 && $y >= $y1 && $y + [$box getDY] <= $y2} { set usable 1 }
-          }
-          if {!$usable} continue
-          set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
-          if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $x $y] }
-        }
-        if {$best ne ""} {
-          $inst setLocation [lindex $best 1] [lindex $best 2]
-          incr moved
-        }
-        break
-      }
-    }
-  }
-  utl::report "cells moved out of keep-outs: $moved, joined to a fence: $joined"
-}
+# region (flow/top/keep_outs.tcl).
+source $::env(FLOW_DIR)/top/keep_outs.tcl
 
 clear_keep_outs
 

@@ -187,6 +187,8 @@ fence station_s1 $s1 [list [expr {$se_left - $s1_length}] $middle_bottom [expr {
 # The units get no fence. Their pins hold the AHB-Lite slave and the
 # volume output at the spine's west end, the intake at the link pins and
 # the encoder at its pins on the south edge. A fence at the west end
-# crowded out the drain storage there (DPL-0036), and the fences of the
-# intake and the encoder, filled to half, overflowed in global routing
-# (run top-place-5).
+# crowded out the drain storage there (DPL-0036, run top-place-5), and so
+# did a fence of the AHB-Lite slave alone in the spine's middle band,
+# 314 um long at half density (DPL-0036 on the drain's cells, run
+# top-route-2's trial). The fences of the intake and the encoder, filled
+# to half, overflowed in global routing (run top-place-5).
