@@ -160,9 +160,11 @@ views-part:     $(PART)/views/vsa_part.lef
 early-lef-part: $(PART)/views/vsa_part.floorplan.lef
 check-part:     $(PART)/reports/check_floorplan.rpt
 
-# Whole sign-off of the final partition, both modes and every corner
+# Whole sign-off of the final partition, both modes and every corner. It
+# writes to the sign-off's own folder, build/signoff/vsa_part, where the
+# top's check of its levels and the own checks' parasitics look for it.
 signoff-part: final-part
-	signoff run signoff/vsa_part.toml --out $(BUILD)/signoff_part
+	signoff run signoff/vsa_part.toml
 
 # The CI flow: through global placement with its fatal checks, then the
 # floorplan and scan check of the placed partition.
