@@ -226,3 +226,43 @@ means the stage was not reached.
      - 
      - 
      - top-route-1.rst
+   * - part-route-3a
+     - vsa_part
+     - final, test controls unbuffered
+     - -2.349
+     - -1,384.6
+     - +0.122
+     - 0
+     - 0
+     - 54%
+     - part-route-3.rst
+   * - part-route-3d
+     - vsa_part
+     - routed, before final repair
+     - +0.881
+     - 0.000
+     - -0.325
+     - 0
+     - 0
+     - 
+     - part-route-3.rst
+   * - part-route-3d
+     - vsa_part
+     - final, hold repair at the reset root
+     - -1.399
+     - -144.4
+     - -0.062
+     - 0
+     - 0
+     - 55%
+     - part-route-3.rst
+   * - part-route-3
+     - vsa_part
+     - final (sign-off)
+     - -0.149
+     - -0.158
+     - -0.0175
+     - 0
+     - 0
+     - 54.9%
+     - part-route-3.rst
