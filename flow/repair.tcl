@@ -48,3 +48,20 @@ proc max_wire_args {} {
   if {$length > 0} { return [list -max_wire_length $length] }
   return {}
 }
+
+# A net that shares its name with an instance is renamed, since Yosys
+# cannot read such a netlist ("Failed to detect width for identifier",
+# run top-route-2: the top's tie nets were named after their cells).
+# Returns the number renamed.
+proc rename_clashing_nets {} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] eq "NULL"} continue
+    $net rename "${name}_net"
+    incr count
+  }
+  utl::report "nets renamed apart from an instance of the same name: $count"
+  return $count
+}

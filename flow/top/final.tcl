@@ -105,6 +105,7 @@ check_supply_pins
 
 # The database and the DEF are written before extraction, which drops
 # the router's patches.
+rename_clashing_nets
 write_db $::env(OUT_DB)
 write_def $stage/7_final.def
 write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -114,7 +114,10 @@ foreach {tie_master tie_port} {sg13g2_tiehi L_HI sg13g2_tielo L_LO} {
   for {set first 0} {$first < [llength $keyed]} {incr first $tie_fanout} {
     set group [lrange $keyed $first [expr {$first + $tie_fanout - 1}]]
     set inst [odb::dbInst_create $block $master "tie_${tie_port}_$count"]
-    set net  [odb::dbNet_create $block "tie_${tie_port}_$count"]
+    # The net is named apart from its cell: a Verilog net that shares an
+    # instance's name stopped the sign-off's Yosys reads of the final
+    # netlist (run top-route-2).
+    set net  [odb::dbNet_create $block "tie_net_${tie_port}_$count"]
     [$inst findITerm $tie_port] connect $net
     set sum_x 0.0
     set sum_y 0.0
