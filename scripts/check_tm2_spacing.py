@@ -98,7 +98,10 @@ for net in block.getNets():
         opcode = decoder.next()
         if opcode == odb.dbWireDecoder.END_DECODE:
             break
-        if opcode in (odb.dbWireDecoder.SEGMENT, odb.dbWireDecoder.RECT):
+        # A path, junction, short or virtual wire starts wiring on its
+        # layer, and a rectangle is a patch on it.
+        if opcode in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT,
+                      odb.dbWireDecoder.VWIRE, odb.dbWireDecoder.RECT):
             layer = decoder.getLayer()
             if layer is not None and layer.getName() == LAYER:
                 signal_wires += 1
