@@ -662,6 +662,26 @@ slack and the worst top slack over the four placements are equal,
 rounded down to 0.05 ns. The budgets are then frozen. Both sets are kept
 in the budget record, with each instance's port slack.
 
+9.1 Budget record
+-----------------
+
+First set: the budgets above, from the floorplan. Each instance's worst
+port slack under it, from the first flat run on the sign-off's extracted
+parasitics (run flat-timing-1, func mode; setup at slow, hold at fast):
+
+==========  ==========  =========
+Instance    Setup (ns)  Hold (ns)
+==========  ==========  =========
+u_part0     +0.597      +0.238   
+u_part1     +1.192      +0.186   
+u_part2     +0.578      +0.232   
+u_part3     +1.526      +0.233   
+==========  ==========  =========
+
+No port misses its budget in any placement. The single rebudget has not
+been made.
+
+
 10 Resets
 =========
 

@@ -266,3 +266,63 @@ means the stage was not reached.
      - 0
      - 54.9%
      - part-route-3.rst
+   * - top-route-2
+     - vsa_top
+     - placement, part-route-3 views
+     - -0.525
+     - -2.608
+     - 
+     - 410
+     - 
+     - 64% of rows
+     - top-route-2.rst
+   * - top-route-2
+     - vsa_top
+     - clock tree
+     - -1.257
+     - -7.747
+     - +0.050
+     - 
+     - 
+     - 
+     - top-route-2.rst
+   * - top-route-2
+     - vsa_top
+     - global route after repair
+     - -1.609
+     - -12.391
+     - -0.170
+     - 0
+     - 
+     - 
+     - top-route-2.rst
+   * - top-route-2
+     - vsa_top
+     - detailed route, extracted
+     - +0.165
+     - 0.000
+     - -0.064
+     - 
+     - 0
+     - 
+     - top-route-2.rst
+   * - top-route-2
+     - vsa_top
+     - final (sign-off)
+     - -0.498
+     - -1.801
+     - -0.019
+     - 
+     - 0
+     - 64.4% of rows
+     - top-route-2.rst
+   * - flat-timing-1
+     - both
+     - flat, sign-off parasitics, func
+     - -0.600
+     - -2.545
+     - -0.022
+     - 
+     - 
+     - 
+     - flat-timing-1.rst

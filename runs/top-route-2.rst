@@ -125,3 +125,68 @@ The estimates at global route (capacitance raised 1.85 times) read
 1.8 ns worse than the extraction of the routed top; the raise was
 measured on long nets of the top's trial and is pessimistic for the
 shorter nets that dominate the worst paths here.
+3 Net names
+===========
+
+The sign-off's Yosys reads of the top's final netlist stopped on
+``Failed to detect width for identifier \tie_L_LO_62``: placement had
+named each tie net after its tie cell. Placement now names them apart,
+and the final stage renames any net that shares an instance's name
+(flow/repair.tcl). To save a rerun of the final stage, the same
+procedure was run once on build/vsa_top/7_final.odb of this run, outside
+make (``read_db``, ``rename_clashing_nets``, then ``write_db``,
+``write_def`` and ``write_verilog`` as final.tcl writes them): 471 tie
+nets were renamed. The layout and the GDS are unchanged by it. The
+flow's 7_final.spef was extracted before the rename, so it no longer
+names those nets.
+
+4 Sign-off
+==========
+
+``signoff run signoff/vsa_top.toml -j 10 --record`` (whole, both modes,
+every corner, patience 4) took 24 minutes and ended in SIGNOFF FAIL
+with 9 checks passed. Most failures were pending rows with nothing left
+under them, and were removed: gatesim, size, equiv, rtl, placement,
+macros, grid, routing, power, IR drop, DRC, LVS, corners, parasitics,
+clocks and record all passed. The misses::
+
+    fail unread_input: 41 unread inputs not listed under [[allow]] what = "unread_input": haddr[16] ... and 36 more
+    fail unlisted/func: 618 crossings with no [[crossing]] entry: fl_rst_n (asynchronous) to u_rst_link.stage2 (fl_clk), ...
+    fail other/rst_n: u_ahb.capture_valid: matches no crossing that an earlier entry has not taken
+    fail nets: 1 nets break an antenna rule: u_bcast/net11789 on Metal3 at u_bcast/_1206_/A2 (ratio 613.65, at most 200.00)
+    fail setup/func/slow_1p08V_125C: -0.49799 ns (at least 0), u_bcast/pipe_slot[5]$_DFF_PN0_/Q to u_bcast/bc_s1_data_q[32]$_DFF_P_/D; 8 of 8611 endpoints miss
+    fail output_hold/func/fast_1p32V_m40C: -0.019292 ns (at least 0), u_drain/vo_data[60]$_DFFE_PN0P_/Q to vo_data[60]; 5 of 113 endpoints miss
+    fail slew/func/slow_1p08V_125C: 6 pins over; worst u_drain/_3740_/A0 4.157 ns (at most 2.507)
+    fail capacitance/func/slow_1p08V_125C: 6 pins over; worst u_bcast/slice_bin[0]$_DFFE_PN0P_/Q 621.4 fF (at most 300)
+    fail port_buffers: 142 ports meet logic with no buffer or pad between: enc_a, enc_b, fl_ready, fl_rst_n, fl_valid and 137 more
+    fail levels vsa_part: build/signoff/vsa_part/report.json says FAIL
+
+The unread inputs are the AHB-Lite inputs that the interface definition
+(sections 3.2 and 4) leaves unused, and the crossings are the two reset
+synchronizers, the intake FIFO's pointers, toggles and words, and the
+AHB slave's flags cleared by rst_n (access_valid, where the entry named
+capture_valid). Both now have entries in signoff/vsa_top.toml, and a
+partial run (``--only crossings,structure`` in a folder of its own)
+passed them; they have not been through a whole run yet. The other
+misses stand in signoff/pending.
+
+Figures: 51,754 cells over both levels, 13,428 synthesized in the top
+(12,554 logic), 3,920 registers; 64.4% of the top's rows; 119.0 mW;
+IR drop 0.133% (1.60 mV); 0 DRC violations; clock latency 3.218 ns,
+skew 1.324 ns, port skew 0.303 ns, clock-pin slew 121.8 ps; 2.43 m of
+wire. The run appended the top's figures to runs/signoff.csv.
+
+5 Open
+======
+
+- Setup at S1's data registers (-0.498 ns): the ring's slot multiplexer
+  drives about 1 mm to S1 from small gates.
+- Output hold on vo_data (-0.019 ns) and hold -0.045 ns at fast inside
+  the top after the final stage's full reroute.
+- Port buffers on all 142 top ports; 6 slew and 6 capacitance pins;
+  one antenna net.
+- Clock skew: the top's registers spread from 2.375 to 3.356 ns at slow
+  after routing (0.37 ns at the tree stage), and the partitions' registers
+  arrive 0.49 to 0.59 ns before the top's mean (flat run), beyond the
+  specification's 300 ps; the ring SRAM taps of slots 2 and 3 are 0.56
+  and 0.63 ns ahead against 0.4.

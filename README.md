@@ -15,22 +15,39 @@ decoder, four-slot frame ring, broadcast, drain and AHB slave, and places
 four copies of one hardened partition (`vsa_part`), each owning 16
 columns. There are 20 SRAMs.
 
-![Routed partition](runs/vsa_part_route.png)
+![Routed top](runs/vsa_top_route.png)
 
-The picture is the routed and filled partition (run part-route-2, drawn
-from its DEF by scripts/layout_png.py), port edge at the bottom: voxel
-bank A, the voxel band, bank B and the even frame store, the frame band,
-and the odd frame store at the top.
+The picture is the routed and filled top (run top-route-2, drawn from
+its DEF with the partitions as their abstracts by scripts/layout_png.py):
+the four partitions in the L's west arm with the spine between the two
+pairs, and the southeast region below the notch with the four ring
+SRAMs. runs/vsa_part_route.png shows the partition (run part-route-2).
 
-The design is **not signed off**. The partition has been taken to GDS
-twice and signed off whole (run part-route-2: SIGNOFF OPEN, 24 checks
-passed, DRC and LVS clean, setup missed by 0.938 ns on the scan-enable
-budget and 20 slew pins open). The top is placed with timing met and
-its clock tree built (run top-route-1), but its global route overflows
-in the spine's west end and its antenna repair stopped there, so the
-top has no detailed route, GDS or sign-off run yet. Flat timing across both
-levels has not been run on extracted parasitics. RTL freeze has not
-been declared.
+The design is **not signed off**. This is the first full pass: both
+levels are routed, streamed to GDS and signed off whole, and every
+miss is listed in `signoff/pending` with its figure.
+
+- The partition (run part-route-3) ends in SIGNOFF OPEN once its stale
+  pending rows are removed: 25 checks pass, DRC and LVS among them, and
+  slack stays open (setup -0.149 ns on two clock-gate enables fed from
+  rst_n, output hold -0.0175 ns on two outputs).
+- The top (run top-route-2) passes DRC, LVS, gatesim, equiv, rtl,
+  power, IR drop and clocks. Open: setup -0.498 ns on 8 endpoints at
+  station S1, output hold -0.019 ns on vo_data, 142 ports with no
+  buffer, 6 slew and 6 capacitance pins, one antenna net, and the
+  partition's open slack.
+- Flat timing across both levels on the sign-off's extracted parasitics
+  (runs/flat-timing-1.rst) reads setup -0.600 ns at slow and hold
+  -0.022 ns at fast in the functional mode; port slack is positive on
+  every partition pin in all four placements, but the partitions'
+  registers arrive 0.49 to 0.59 ns before the top's, beyond the
+  planned 300 ps.
+
+The RTL is frozen at commit b521b7b, apart from one change made by these
+runs (commit 803fee4: the AHB slave forwards a completing write into a
+read from its local write data; same values, bench 12 of 12), and the
+die outline with it: 3,336.00 x 3,199.14 um with a notch of 1,334.40 x
+1,599.36 um, 8.54 mm2.
 
 ## Targets and results
 
@@ -39,25 +56,24 @@ measured, with the run that gave it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 8.5 ns | partition placed, WNS +0.034 ns, TNS 0 (slow corner, 5% OCV, ideal clock); top placed, WNS +0.058 ns, TNS 0 | part-place-3, top-place-11 |
-| Frame rate | at most 2,600 cycles per frame | 2,568 | signoff bench, commit afdd741 |
-| Partition size | about 14,000 cells (27 to 51 nodes) | 10,057 synthesized at GEOM_NODES = 51, 13,004 placed | runs/geom_nodes.rst, part-place-3 |
-| Top size | about 11,000 cells of its own | 13,540 synthesized, 4,470 of them in the drain | make synth-top, commit 2c298d0 |
+| Core clock, partition | 8.5 ns | setup -0.149 ns at slow on 2 endpoints, hold -0.0175 ns (output hold, fast) | part-route-3, sign-off |
+| Core clock, top | 8.5 ns | setup -0.498 ns at slow on 8 endpoints, output hold -0.019 ns at fast | top-route-2, sign-off |
+| Flat timing, both levels | met | func: setup -0.600 ns slow, hold -0.022 ns fast; shift: setup met, hold -0.022 ns fast | flat-timing-1 |
+| Port slack, four placements | met | 800 pins, 788 with paths, none negative | flat-timing-1 |
+| Clock plan | partition and top registers within 300 ps | partitions 0.49 to 0.59 ns before the top's mean at slow | flat-timing-1 |
+| Frame rate | at most 2,600 cycles per frame | 2,568 | sign-off bench, part-route-3 |
+| Partition size | about 14,000 cells (27 to 51 nodes) | 10,530 synthesized, 16,095 placed | part-route-3, sign-off |
+| Top size | about 11,000 cells of its own | 13,428 synthesized | top-route-2, sign-off |
 | SRAMs | 20 | 20 | netlists |
-| Partition utilization | 53% | 53.9% final | part-route-2 |
-| Partition routing | no overflow, no violation | 0 overflow, 0 router violations, DRC and LVS clean | part-route-2 |
-| Partition timing, slow and fast corners | setup and hold met | setup -0.938 ns (scan_en budget), hold -0.0003 ns | part-route-2 |
-| Partition IR drop | 1.0% of the 3% | 0.054% | part-route-2 |
-| Channels between partitions | at most 40 um | 39.84 um | floorplan |
-| Bench | every run passes | 12 of 12 | signoff bench, commit afdd741 |
-| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 18 of 20 | signoff mutants, commit afdd741 |
-| Coverage | 90% lines and branches | passes (7 uncovered lines and branches listed) | signoff coverage, commit 29d455f |
-| Top placement | WNS at or above -0.43 ns | +0.058 ns, global route estimate overflows by 760 | top-place-11 |
-| Top clock tree | partition registers within 300 ps of the top's | within 0.239 ns at slow; ring SRAMs 0.62 to 0.70 ns ahead against 0.4 ns | top-route-1 |
-| Top routing | no overflow | 41 gcells after repair, antenna repair stopped (GRT-0232) | top-route-1 |
-| Slice drain | at most 2,097 cycles with vo_ready at 1 | 2,081 | bench workload, commit 59c8e5a |
-| Flat timing, port slack in four placements | pass | not run on extracted parasitics | |
-| Top IR drop, DRC, LVS | pass | not run | |
+| Partition utilization | 53% | 54.9% | part-route-3 |
+| Channels between partitions | at most 40 um | 39.84 um | own check, top-route-2 |
+| Routing, both levels | no violation | 0 router violations, DRC clean at both levels | part-route-3, top-route-2 |
+| IR drop | 1.0% (partition), 2.0% (top) of the 3% | 0.054%, 0.133% | sign-off |
+| Bench | every run passes | all 12 runs pass in both levels' sign-off runs | sign-off, part-route-3 and top-route-2 |
+| Mutants | 26 of 30 and 14 of 20 | 100% and 90% (top's run) | sign-off, top-route-2 |
+| Coverage | 90% lines and branches | 98.8% lines, 98.2% branches (top's run) | sign-off, top-route-2 |
+| Slice drain | at most 2,097 cycles with vo_ready at 1 | 2,081 | sign-off bench |
+| Scan | every chain shifts | 2 partition and 12 top chains shift | own check, top-route-2 |
 
 ## Building
 
@@ -98,5 +114,18 @@ of its inputs changes.
 ## Open items
 
 What is not met stands in `signoff/pending` with its figure. The main
-ones are the top's placement, the clock trees, routing, GDS, flat timing
-and the first set of budgets with each instance's port slack.
+ones:
+
+- Top: setup at station S1 (the ring's slot multiplexer drives about
+  1 mm from small gates), output hold on vo_data, a buffer on each of
+  the 142 ports, 6 slew and 6 capacitance pins, one antenna net.
+- Clock plan: the top's registers spread over 0.98 ns after routing, and
+  the partitions' registers arrive about 0.5 ns before the top's mean;
+  two ring SRAM taps lead by 0.56 and 0.63 ns against 0.4.
+- Partition: setup on two clock-gate enables fed from rst_n, output
+  hold on two outputs, utilization 54.9% against 53%.
+- The single rebudget of the port budgets, from the flat run's port
+  slack, is not made yet.
+- flow/part/route.tcl and flow/part/final.tcl keep their own copies of
+  the antenna and net-signature procedures that flow/antenna.tcl holds
+  for the top; they are to be joined when the partition is built again.
