@@ -90,8 +90,9 @@ registers more than 0.3 ns apart). Its figure is the capture clock's
 network delay less the launch clock's source latency, 1.8 to 3.0 ns at
 slow, which is not the distance between the two registers' clock
 arrivals; the clock-tree check (make check-clock-tree, on the same
-parasitics) gives that distance as the partitions' registers at 0.49 to
-0.59 ns before the top's mean at slow. Both exceed the specification's
+parasitics) gives that distance as the partitions' registers at 0.66 to
+0.82 ns before the top's mean at slow (0.21 to 0.26 ns at fast), with
+the top's own registers spread from 2.890 to 4.214 ns. Both exceed the specification's
 300 ps. The port_clocks figure is a weakness of the script, listed in
 signoff/pending.
 

@@ -185,8 +185,8 @@ wire. The run appended the top's figures to runs/signoff.csv.
   the top after the final stage's full reroute.
 - Port buffers on all 142 top ports; 6 slew and 6 capacitance pins;
   one antenna net.
-- Clock skew: the top's registers spread from 2.375 to 3.356 ns at slow
-  after routing (0.37 ns at the tree stage), and the partitions' registers
-  arrive 0.49 to 0.59 ns before the top's mean (flat run), beyond the
-  specification's 300 ps; the ring SRAM taps of slots 2 and 3 are 0.56
-  and 0.63 ns ahead against 0.4.
+- Clock skew: on the sign-off's parasitics the top's registers spread
+  from 2.890 to 4.214 ns at slow (0.34 ns at the tree stage), and the
+  partitions' registers arrive 0.66 to 0.82 ns before the top's mean,
+  beyond the specification's 300 ps; the ring SRAM taps are 0.309 to
+  0.441 ns ahead, within 0.3 to 0.5.

@@ -40,8 +40,8 @@ miss is listed in `signoff/pending` with its figure.
   (runs/flat-timing-1.rst) reads setup -0.600 ns at slow and hold
   -0.022 ns at fast in the functional mode; port slack is positive on
   every partition pin in all four placements, but the partitions'
-  registers arrive 0.49 to 0.59 ns before the top's, beyond the
-  planned 300 ps.
+  registers arrive 0.66 to 0.82 ns before the top's mean at slow
+  (sign-off parasitics), beyond the planned 300 ps.
 
 The RTL is frozen at commit b521b7b, apart from one change made by these
 runs (commit 803fee4: the AHB slave forwards a completing write into a
@@ -60,7 +60,7 @@ measured, with the run that gave it.
 | Core clock, top | 8.5 ns | setup -0.498 ns at slow on 8 endpoints, output hold -0.019 ns at fast | top-route-2, sign-off |
 | Flat timing, both levels | met | func: setup -0.600 ns slow, hold -0.022 ns fast; shift: setup met, hold -0.022 ns fast | flat-timing-1 |
 | Port slack, four placements | met | 800 pins, 788 with paths, none negative | flat-timing-1 |
-| Clock plan | partition and top registers within 300 ps | partitions 0.49 to 0.59 ns before the top's mean at slow | flat-timing-1 |
+| Clock plan | partition and top registers within 300 ps | partitions 0.66 to 0.82 ns before the top's mean at slow; top register skew 1.32 ns | own clock-tree check, flat-timing-1 |
 | Frame rate | at most 2,600 cycles per frame | 2,568 | sign-off bench, part-route-3 |
 | Partition size | about 14,000 cells (27 to 51 nodes) | 10,530 synthesized, 16,095 placed | part-route-3, sign-off |
 | Top size | about 11,000 cells of its own | 13,428 synthesized | top-route-2, sign-off |
@@ -119,9 +119,10 @@ ones:
 - Top: setup at station S1 (the ring's slot multiplexer drives about
   1 mm from small gates), output hold on vo_data, a buffer on each of
   the 142 ports, 6 slew and 6 capacitance pins, one antenna net.
-- Clock plan: the top's registers spread over 0.98 ns after routing, and
-  the partitions' registers arrive about 0.5 ns before the top's mean;
-  two ring SRAM taps lead by 0.56 and 0.63 ns against 0.4.
+- Clock plan: the top's registers spread over 1.32 ns after routing (2.890
+  to 4.214 ns at slow), and the partitions' registers arrive 0.66 to
+  0.82 ns before the top's mean; the partition's bank A and B clock pins
+  lead by 0.24 ns against the planned 0.4.
 - Partition: setup on two clock-gate enables fed from rst_n, output
   hold on two outputs, utilization 54.9% against 53%.
 - The single rebudget of the port budgets, from the flat run's port
