@@ -16,7 +16,7 @@ SRAMs. Its ports, registers and data formats are defined in the
 Dhulikhel-VSA interface definition, and its floorplan, clocks and
 budgets in the Dhulikhel-VSA specification.
 
-The RTL is frozen at commit b521b7b, and the outline with it: the
+The RTL is frozen at commit 803fee4, and the outline with it: the
 outline, notch and pin edges below change only with a reason from a
 report, a review or a failing test.
 

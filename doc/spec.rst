@@ -24,12 +24,14 @@ each of which owns 16 columns of the slice. What is seen at the ports
 and in the registers of both levels is defined in the Dhulikhel-VSA
 interface definition.
 
-The RTL is frozen at commit b521b7b: the files under ``rtl/`` have not
+The RTL is frozen at commit 803fee4: the files under ``rtl/`` have not
 changed since, and the runs of the first full pass (part-route-3 and
-top-route-2) were made on them. A later RTL change needs a reason from
-a report, a review or a failing test, and is recorded with that
-reason. The die outline is fixed with it: 3,336.00 x 3,199.14 um with a
-notch of 1,334.40 x 1,599.36 um, 8.54 mm2 (section 6.4).
+top-route-2) were made on them. That commit's one RTL change came from
+these runs: the AHB slave forwards a completing write into a read from
+its local write data (same values; bench 12 of 12). A later RTL change
+needs a reason from a report, a review or a failing test, and is
+recorded with that reason. The die outline is fixed with it: 3,336.00 x
+3,199.14 um with a notch of 1,334.40 x 1,599.36 um, 8.54 mm2 (section 6.4).
 
 1.1 Units
 ---------

@@ -43,10 +43,10 @@ miss is listed in `signoff/pending` with its figure.
   registers arrive 0.66 to 0.82 ns before the top's mean at slow
   (sign-off parasitics), beyond the planned 300 ps.
 
-The RTL is frozen at commit b521b7b, apart from one change made by these
-runs (commit 803fee4: the AHB slave forwards a completing write into a
-read from its local write data; same values, bench 12 of 12), and the
-die outline with it: 3,336.00 x 3,199.14 um with a notch of 1,334.40 x
+The RTL is frozen at commit 803fee4, whose one RTL change came from
+these runs (the AHB slave forwards a completing write into a read from
+its local write data; same values, bench 12 of 12), and the die outline
+with it: 3,336.00 x 3,199.14 um with a notch of 1,334.40 x
 1,599.36 um, 8.54 mm2.
 
 ## Targets and results
