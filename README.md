@@ -125,6 +125,9 @@ ones:
   lead by 0.24 ns against the planned 0.4.
 - Partition: setup on two clock-gate enables fed from rst_n, output
   hold on two outputs, utilization 54.9% against 53%.
+- A build from a clean checkout (make signoff-build) stops in the top's
+  final stage on a one-gcell overflow after the repair, where the
+  working folder's build had none (runs/top-route-2.rst, section 6).
 - The single rebudget of the port budgets, from the flat run's port
   slack, is not made yet.
 - flow/part/route.tcl and flow/part/final.tcl keep their own copies of
