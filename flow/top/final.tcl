@@ -70,18 +70,7 @@ foreach net [$block getNets] {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-# The route of a clean checkout's build ended one gcell over on Metal5
-# (GRT-0116) where this one had none, so a small overflow is left to the
-# detailed router, whose violations the report counts.
-utl::teeStringBegin
-global_route -congestion_iterations 50 -verbose -allow_congestion -congestion_report_file $reports/7_final_congestion.rpt
-set route_log [utl::teeStringEnd]
-if {![regexp -line {^Total\s+\d+\s+\d+\s+\S+\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $route_log -> final_overflow]} {
-  utl::error FLW 63 "no congestion table in the final stage's global route"
-}
-if {$final_overflow > 20} {
-  utl::error FLW 64 "the final stage's global route overflows by $final_overflow gcells"
-}
+global_route -congestion_iterations 50 -verbose -congestion_report_file $reports/7_final_congestion.rpt
 set markers $reports/7_final_drc.rpt
 route_again $markers
 set antenna_buffers [repair_routed_antennas $reports/7_final_antenna.rpt $markers final_antenna]
@@ -96,7 +85,6 @@ utl::teeFileAppendBegin $report
 puts "nets changed by the repair: $rerouted"
 puts "antenna buffers: $antenna_buffers"
 puts "router violations: $violations"
-puts "global route overflow before detailed routing: $final_overflow"
 check_antennas -report_file $reports/7_final_antenna.rpt
 utl::teeFileEnd
 
