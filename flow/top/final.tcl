@@ -70,7 +70,35 @@ foreach net [$block getNets] {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-global_route -congestion_iterations 50 -verbose -congestion_report_file $reports/7_final_congestion.rpt
+# The reserve of spine_capacity eases the detailed router; it is not a
+# limit of the layers. A clean checkout's build overflowed here by one
+# gcell on Metal5 (capacity 12, demand 13, at 2,106 um x 1,055 um, with
+# 17% of Metal5 used over the die), where the working build had none,
+# and the detailed router refuses congested guides (DRT-0352). So an
+# overflowing route is routed once more with half the reserve (Metal3
+# 0.15, Metal5 0.05), and that route stops the stage on any overflow left.
+proc route_overflow {route_log} {
+  set totals [regexp -all -inline -line {^Total\s+\d+\s+\d+\s+\S+\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $route_log]
+  if {![llength $totals]} {
+    utl::error FLW 63 "no congestion table in the final global route's log"
+  }
+  return [lindex $totals end]
+}
+set congestion $reports/7_final_congestion.rpt
+utl::teeStringBegin
+global_route -congestion_iterations 50 -allow_congestion -verbose -congestion_report_file $congestion
+set overflow [route_overflow [utl::teeStringEnd]]
+utl::report "overflow of the final route: $overflow"
+if {$overflow > 0} {
+  file rename -force $congestion [file rootname $congestion]_reserve.rpt
+  set_global_routing_layer_adjustment Metal3 0.15
+  set_global_routing_layer_adjustment Metal5 0.05
+  utl::report "top routing adjustment for the final route: Metal3 0.15, Metal5 0.05"
+  global_route -congestion_iterations 50 -verbose -congestion_report_file $congestion
+}
+utl::teeFileAppendBegin $report
+puts "final global route overflow with the full reserve: $overflow"
+utl::teeFileEnd
 set markers $reports/7_final_drc.rpt
 route_again $markers
 set antenna_buffers [repair_routed_antennas $reports/7_final_antenna.rpt $markers final_antenna]
