@@ -43,11 +43,19 @@ set sram_views {
   typ  typ_1p20V_25C
 }
 
+# The timing views are the flow platform's, which the sign-off reads:
+# the kit's own standard-cell Liberty is a later revision (0.1.4 against
+# 0.1.3) and its SRAM views differ too. On the routed top of run
+# top-route-2, with the sign-off's capacitance factors, the kit's views
+# gave -0.599 ns of slow setup and the platform's -0.498 ns, the
+# sign-off's figure. Synthesis keeps the kit's slow view for mapping.
+set lib_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+
 define_corners {*}$corner_names
 foreach corner $corner_names {
-  read_liberty -corner $corner $cell_dir/lib/[dict get $cell_views $corner].lib
+  read_liberty -corner $corner $lib_dir/[dict get $cell_views $corner].lib
   foreach master $sram_masters {
-    read_liberty -corner $corner $sram_dir/lib/${master}_[dict get $sram_views $corner].lib
+    read_liberty -corner $corner $lib_dir/${master}_[dict get $sram_views $corner].lib
   }
   set extra_libs EXTRA_LIBS_[string toupper $corner]
   foreach lib [expr {[info exists ::env($extra_libs)] ? $::env($extra_libs) : {}}] {
@@ -88,20 +96,59 @@ set_dont_use {
 # had left on long wires. TopMetal1 takes its LEF values, raised alike.
 # The placement estimate takes 0.30 fF/um, as the extraction gives long
 # nets. Clock wires keep the platform's values.
-set_layer_rc -layer Metal1 -resistance 8.54576E-03 -capacitance 1e-10
-set_layer_rc -layer Metal2 -resistance 2.53519E-03 -capacitance 3.13E-04
-set_layer_rc -layer Metal3 -resistance 1.54329E-03 -capacitance 3.38E-04
-set_layer_rc -layer Metal4 -resistance 6.31424E-04 -capacitance 3.08E-04
-set_layer_rc -layer Metal5 -resistance 6.84051E-04 -capacitance 1.59E-04
-set_layer_rc -layer TopMetal1 -resistance 1.28049E-05 -capacitance 2.05E-04
-set_layer_rc -via Via1    -resistance 2.0E-3
-set_layer_rc -via Via2    -resistance 2.0E-3
-set_layer_rc -via Via3    -resistance 2.0E-3
-set_layer_rc -via Via4    -resistance 2.0E-3
-set_layer_rc -via TopVia1 -resistance 0.4E-3
-set_layer_rc -via TopVia2 -resistance 0.22E-3
-set_wire_rc -signal -resistance 2.07259E-03 -capacitance 3.0E-04
-set_wire_rc -clock  -resistance 2.48603E-03 -capacitance 1.44812E-04
+#
+# The sign-off extracts the slow corner with 1.12 times the nominal
+# capacitance and the fast corner with 0.88 times (the C_UNIT of its
+# SPEFs; 'signoff help timing', corners and parasitics: about 11% from
+# nominal). The flow read one nominal SPEF at every corner until run
+# top-route-2, whose final report gave +0.064 ns of slow setup where the
+# sign-off gave -0.498 ns on the same wires: a21oi_2 u_bcast/_1111_ saw
+# 0.301 pF against 0.337 pF. Each corner's estimate and each corner's
+# reading of an extracted SPEF now take the sign-off's factor.
+set cap_scale {slow 1.12 fast 0.88 typ 1.0}
+
+foreach corner $corner_names {
+  set k [dict get $cap_scale $corner]
+  foreach {layer ohms farads} {
+    Metal1    8.54576E-03 1e-10
+    Metal2    2.53519E-03 3.13E-04
+    Metal3    1.54329E-03 3.38E-04
+    Metal4    6.31424E-04 3.08E-04
+    Metal5    6.84051E-04 1.59E-04
+    TopMetal1 1.28049E-05 2.05E-04
+  } {
+    set_layer_rc -corner $corner -layer $layer -resistance $ohms -capacitance [expr {$farads * $k}]
+  }
+  foreach {via ohms} {Via1 2.0E-3 Via2 2.0E-3 Via3 2.0E-3 Via4 2.0E-3 TopVia1 0.4E-3 TopVia2 0.22E-3} {
+    set_layer_rc -corner $corner -via $via -resistance $ohms
+  }
+  set_wire_rc -corner $corner -signal -resistance 2.07259E-03 -capacitance [expr {3.0E-04 * $k}]
+  set_wire_rc -corner $corner -clock  -resistance 2.48603E-03 -capacitance [expr {1.44812E-04 * $k}]
+}
+
+# Reads an extracted SPEF at every loaded corner, each through a copy
+# whose C_UNIT carries the corner's factor of cap_scale. A SPEF without
+# a C_UNIT line stops the stage.
+proc read_corner_spef {spef} {
+  set handle [open $spef]
+  set text [read $handle]
+  close $handle
+  if {![regexp -line -indices {^\*C_UNIT\s+(\S+)\s+(\S+)\s*$} $text line value unit]} {
+    utl::error FLW 5 "$spef has no C_UNIT line"
+  }
+  set nominal [string range $text {*}$value]
+  set unit [string range $text {*}$unit]
+  foreach corner $::corner_names {
+    set k [dict get $::cap_scale $corner]
+    set copy [file rootname $spef].$corner.spef
+    set handle [open $copy w]
+    puts -nonewline $handle [string replace $text {*}$line "*C_UNIT [expr {$nominal * $k}] $unit"]
+    close $handle
+    read_spef -corner $corner $copy
+    file delete $copy
+  }
+  utl::report "read $spef at [join $::corner_names {, }] with capacitance factors [join [lmap c $::corner_names {dict get $::cap_scale $c}] {, }]"
+}
 
 # ----------------------------------------------------------------------
 # Shared procedures

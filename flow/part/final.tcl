@@ -12,9 +12,7 @@ set stage $::env(STAGE_DIR)
 set block [ord::get_db_block]
 
 proc read_parasitics {spef} {
-  foreach corner $::corner_names {
-    read_spef -corner $corner $spef
-  }
+  read_corner_spef $spef
 }
 
 proc slack_summary {title} {
@@ -60,12 +58,11 @@ utl::teeFileBegin $report
 slack_summary "slack of the routed database, extracted"
 utl::teeFileEnd
 
-# Nets that the repair changes are estimated, not extracted. The
-# extraction gives long signal nets about 0.30 fF/um against the
-# estimate's 0.17, so the estimate is raised to match, and slew and
-# load keep a margin of 20%. A margin of 40% rerouted twice the nets
-# and lost 0.3 ns of setup.
-set_wire_rc -signal -resistance 2.07259E-03 -capacitance 3.0E-04
+# Nets that the repair changes are estimated, not extracted, with the
+# 0.30 fF/um that common.tcl sets (the extraction's figure for long
+# signal nets) at each corner's factor, and slew and load keep a margin
+# of 20%. A margin of 40% rerouted twice the nets and lost 0.3 ns of
+# setup.
 
 # The tree builder gives its nets non-default rules. With them, the
 # incremental route after this repair stopped on congestion (GRT-0232,
@@ -81,6 +78,30 @@ foreach net [$block getNets] {
 
 set before [net_signatures]
 global_route -start_incremental
+
+# Every output port is driven by a buffer. The repair had taken the
+# buffers off dr_data[58] and scan_out[1], which a register then drove
+# straight (sign-off port_buffers, run part-route-3); delay cells count
+# as buffers. The buffers go in ahead of the repairs, which then time
+# them (a buf_4 added after the hold repair left dr_data[58] 0.0175 ns
+# short of output hold at fast in that run), and every output's buffer
+# is kept from the repairs.
+set port_buffers 0
+set port_drivers {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+  set driver [[$bterm getNet] getFirstOutput]
+  if {$driver eq "NULL"} continue
+  if {![regexp {^sg13g2_(buf|dlygate)} [[[$driver getInst] getMaster] getName]]} {
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [sta::find_net [[$bterm getNet] getName]] \
+      -buffer_name port_buffer_$port_buffers -net_name port_net_$port_buffers
+    incr port_buffers
+    set driver [[$bterm getNet] getFirstOutput]
+  }
+  lappend port_drivers [$driver getInst]
+}
+foreach inst $port_drivers { $inst setDoNotTouch 1 }
+
 
 # Removal at the few reset pins nearest the port's buffer missed at fast
 # (-0.13 ns on u_pctl/read_addr_q[5] in the routed database of run
@@ -111,27 +132,13 @@ repair_timing -setup -setup_margin 0.15 -repair_tns 100 -max_utilization 62
 repair_timing -hold -hold_margin 0.1 -max_utilization 62
 unset_dont_touch $reset_net
 
-# Every output port is driven by a buffer. The repair had taken the
-# buffers off dr_data[58] and scan_out[1], which a register then drove
-# straight (sign-off port_buffers, run part-route-3); delay cells count
-# as buffers.
-set port_buffers 0
-foreach bterm [$block getBTerms] {
-  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] ne "SIGNAL"} continue
-  set driver [[$bterm getNet] getFirstOutput]
-  if {$driver eq "NULL"} continue
-  if {[regexp {^sg13g2_(buf|dlygate)} [[[$driver getInst] getMaster] getName]]} continue
-  insert_buffer -buffer_cell sg13g2_buf_4 -net [sta::find_net [[$bterm getNet] getName]] \
-    -buffer_name port_buffer_$port_buffers -net_name port_net_$port_buffers
-  incr port_buffers
-}
-
 # The removal pads and the hold buffers hang new loads on the reset tree
 # (22 on its root buffer in run part-route-3), so the electrical repair
 # runs once more over them.
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports {scan_en test_mode}]
+foreach inst $port_drivers { $inst setDoNotTouch 0 }
 detailed_placement
 
 # The router keeps the wires of a net whose pins changed or moved, so

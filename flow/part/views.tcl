@@ -74,7 +74,7 @@ if {[info exists ::env(LIB)]} {
   read_constraints $undriven
 
   if {[info exists ::env(SPEF)]} {
-    read_spef $::env(SPEF)
+    read_corner_spef $::env(SPEF)
   } else {
     estimate_parasitics -placement
   }

@@ -25,9 +25,7 @@ file delete $report
 # global route with the extraction's capacitance per micron.
 source $::env(FLOW_DIR)/antenna.tcl
 source $::env(FLOW_DIR)/top/keep_outs.tcl
-foreach corner $::corner_names {
-  read_spef -corner $corner $stage/7_route.spef
-}
+read_corner_spef $stage/7_route.spef
 
 proc slack_line {title} {
   puts "\n==== $title ===="
@@ -150,9 +148,7 @@ write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fi
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 write_spef $stage/7_final.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $stage/7_final.spef
-}
+read_corner_spef $stage/7_final.spef
 
 # ----------------------------------------------------------------------
 # Reports

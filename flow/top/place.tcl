@@ -149,6 +149,32 @@ foreach {number port chain} $scan_chains {
 close $handle
 
 # ----------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------
+
+# Every switching port meets a buffer (sign-off electrical, port_buffers:
+# 142 ports of run top-route-2 met logic straight). buffer_ports skips
+# constant inputs, so the test controls' case analysis is lifted for it;
+# it leaves the clock ports, which feed their trunks' first buffers. The
+# new buffers are kept from every later repair, since the partition's
+# repair took port buffers off (run part-route-3).
+set named {}
+foreach inst [$block getInsts] { dict set named [$inst getName] 1 }
+unset_case_analysis [get_ports {scan_en test_mode}]
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+set port_buffers 0
+foreach inst [$block getInsts] {
+  if {[dict exists $named [$inst getName]]} continue
+  $inst setDoNotTouch 1
+  incr port_buffers
+}
+utl::report "port buffers: $port_buffers"
+if {$port_buffers == 0} {
+  utl::error FLW 64 "buffer_ports added no buffer"
+}
+
+# ----------------------------------------------------------------------
 # Repair and legalization
 # ----------------------------------------------------------------------
 
