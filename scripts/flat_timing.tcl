@@ -43,16 +43,17 @@ sta::set_thread_count 4
 # Libraries and netlists
 # ----------------------------------------------------------------------
 
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+# The flow platform's views, which the sign-off reads too.
+set lib_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 set cell_views {slow sg13g2_stdcell_slow_1p08V_125C fast sg13g2_stdcell_fast_1p32V_m40C}
 set sram_views {slow slow_1p08V_125C fast fast_1p32V_m55C}
 if {![dict exists $cell_views $corner]} {
   result corner 0 "unknown corner $corner"
   finish
 }
-read_liberty $kit/sg13g2_stdcell/lib/[dict get $cell_views $corner].lib
+read_liberty $lib_dir/[dict get $cell_views $corner].lib
 foreach master {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist} {
-  read_liberty $kit/sg13g2_sram/lib/${master}_[dict get $sram_views $corner].lib
+  read_liberty $lib_dir/${master}_[dict get $sram_views $corner].lib
 }
 
 foreach netlist [list $::env(PART_NETLIST) $::env(TOP_NETLIST)] {
@@ -100,12 +101,13 @@ set annotation [sta::redirect_string_end]
 set unannotated 0
 set unloaded 0
 set partial 0
+set partial_names {}
 set section ""
 foreach line [split $annotation "\n"] {
   if {[regexp {^Found \d+ unannotated} $line]} { set section whole; continue }
   if {[regexp {^Found \d+ partially} $line]} { set section partial; continue }
   if {![regexp {^ (\S.*)$} $line -> driver]} continue
-  if {$section eq "partial"} { incr partial; continue }
+  if {$section eq "partial"} { incr partial; lappend partial_names $driver; continue }
   set loads 1
   catch {
     if {[llength [get_ports -quiet $driver]]} {
@@ -123,7 +125,7 @@ foreach line [split $annotation "\n"] {
 }
 if {$unannotated || $partial} {
   result annotation [expr {$estimate ? "note" : 0}] \
-    "$unannotated unannotated and $partial partly annotated drivers, $unloaded drivers without loads"
+    "$unannotated unannotated and $partial partly annotated drivers ([join [lrange $partial_names 0 5] {, }]), $unloaded drivers without loads"
 } else {
   result annotation 1 "every loaded driver annotated, $unloaded drivers without loads"
 }

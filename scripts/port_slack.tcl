@@ -10,18 +10,50 @@ set rows {}
 set negative 0
 set skewed 0
 set pins_with_paths 0
+set compared 0
 
+# The clock pin of the register behind a path's start or end pin, or ""
+# for a port.
+proc register_clock_pin {pin} {
+  if {[$pin is_top_level_port]} { return "" }
+  set found ""
+  set pins [[$pin instance] pin_iterator]
+  while {[$pins has_next]} {
+    set candidate [$pins next]
+    if {$found eq "" && [get_property $candidate is_register_clock]} { set found $candidate }
+  }
+  $pins finish
+  return $found
+}
+
+# Worst slack through a pin, and how far apart in ns the clock reaches
+# the path's launching and capturing registers (launch less capture, at
+# their clock pins, on the side of the check), or "-" where one end is
+# a port. Before run flat-timing-2 this figure was the capture clock's
+# network delay less the launch clock's source latency, which is not
+# the registers' distance.
 proc worst_through {pin side} {
   set worst ""
+  set ends {}
   foreach end [find_timing_paths -through $pin -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
     if {[$end is_unconstrained]} continue
     set slack [sta::time_sta_ui [$end slack]]
-    if {$worst eq "" || $slack < [lindex $worst 0]} {
-      set apart [sta::time_sta_ui [expr {[$end target_clk_delay] - [$end source_clk_latency]}]]
-      set worst [list $slack $apart]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+      set ends [list [[[$end path] start_path] pin] [$end pin]]
     }
   }
-  return $worst
+  if {$worst eq ""} { return "" }
+  # The arrivals are read once the path ends are no longer held: reading
+  # them while the list of ends lives crashed the timer.
+  lassign $ends start finish
+  set launch [register_clock_pin $start]
+  set capture [register_clock_pin $finish]
+  set apart -
+  if {$launch ne "" && $capture ne ""} {
+    set apart [expr {[get_property $launch arrival_${side}_rise] - [get_property $capture arrival_${side}_rise]}]
+  }
+  return [list $worst $apart]
 }
 
 foreach name $partitions {
@@ -38,7 +70,8 @@ foreach name $partitions {
       lassign $worst slack apart
       lappend row $slack $apart
       if {$slack < 0} { incr negative }
-      if {$::clock_tree_built && abs($apart) > $skew_limit} { incr skewed }
+      if {$::clock_tree_built && $apart ne "-" && abs($apart) > $skew_limit} { incr skewed }
+      if {$apart ne "-"} { incr compared }
     }
     if {[lindex $row 3] ne "-" || [lindex $row 5] ne "-"} { incr pins_with_paths }
     lappend rows $row
@@ -112,7 +145,7 @@ close $handle
 result port_slack [expr {$negative == 0 && $pins_with_paths > 0}] \
   "[llength $rows] partition pins, $pins_with_paths with paths, $negative negative slacks, see $out/port_slack.rst"
 if {$::clock_tree_built} {
-  result port_clocks [expr {$skewed == 0}] "$skewed port paths with registers more than $skew_limit ns apart"
+  result port_clocks [expr {$skewed == 0 && $compared > 0}] "$skewed of $compared register-to-register port paths with registers more than $skew_limit ns apart"
 } else {
   result port_clocks note "ideal clocks, register arrivals not compared"
 }
