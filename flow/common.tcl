@@ -43,19 +43,22 @@ set sram_views {
   typ  typ_1p20V_25C
 }
 
-# The timing views are the flow platform's, which the sign-off reads:
-# the kit's own standard-cell Liberty is a later revision (0.1.4 against
-# 0.1.3) and its SRAM views differ too. On the routed top of run
-# top-route-2, with the sign-off's capacitance factors, the kit's views
-# gave -0.599 ns of slow setup and the platform's -0.498 ns, the
-# sign-off's figure. Synthesis keeps the kit's slow view for mapping.
+# The standard cells' timing views are the flow platform's, which the
+# sign-off reads: the kit's own Liberty is a later revision (0.1.4
+# against 0.1.3). On the routed top of run top-route-2, with the
+# sign-off's capacitance factors, the kit's views gave -0.599 ns of slow
+# setup and the platform's -0.498 ns, the sign-off's figure. The SRAMs
+# keep the kit's views, which equal the sign-off's copies; the
+# platform's state their outputs' max_capacitance in farads under a
+# unit of pF (6.4e-14), which stops the repair (RSZ-0169). Synthesis
+# keeps the kit's slow view for mapping.
 set lib_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 
 define_corners {*}$corner_names
 foreach corner $corner_names {
   read_liberty -corner $corner $lib_dir/[dict get $cell_views $corner].lib
   foreach master $sram_masters {
-    read_liberty -corner $corner $lib_dir/${master}_[dict get $sram_views $corner].lib
+    read_liberty -corner $corner $sram_dir/lib/${master}_[dict get $sram_views $corner].lib
   }
   set extra_libs EXTRA_LIBS_[string toupper $corner]
   foreach lib [expr {[info exists ::env($extra_libs)] ? $::env($extra_libs) : {}}] {

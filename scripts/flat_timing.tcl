@@ -43,8 +43,11 @@ sta::set_thread_count 4
 # Libraries and netlists
 # ----------------------------------------------------------------------
 
-# The flow platform's views, which the sign-off reads too.
+# The flow platform's standard-cell views, which the sign-off reads too,
+# and the kit's SRAM views (the platform's state max_capacitance in
+# farads under a unit of pF).
 set lib_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+set sram_lib_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 set cell_views {slow sg13g2_stdcell_slow_1p08V_125C fast sg13g2_stdcell_fast_1p32V_m40C}
 set sram_views {slow slow_1p08V_125C fast fast_1p32V_m55C}
 if {![dict exists $cell_views $corner]} {
@@ -53,7 +56,7 @@ if {![dict exists $cell_views $corner]} {
 }
 read_liberty $lib_dir/[dict get $cell_views $corner].lib
 foreach master {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist} {
-  read_liberty $lib_dir/${master}_[dict get $sram_views $corner].lib
+  read_liberty $sram_lib_dir/${master}_[dict get $sram_views $corner].lib
 }
 
 foreach netlist [list $::env(PART_NETLIST) $::env(TOP_NETLIST)] {
