@@ -84,10 +84,11 @@ global_route -start_incremental
 # straight (sign-off port_buffers, run part-route-3); delay cells count
 # as buffers. The buffers go in ahead of the repairs, which then time
 # them (a buf_4 added after the hold repair left dr_data[58] 0.0175 ns
-# short of output hold at fast in that run), and every output's buffer
-# is kept from the repairs.
+# short of output hold at fast in that run), and the setup repair keeps
+# every buffer (-skip_buffer_removal). Marking the output buffers
+# dont_touch instead stopped the hold repair (RSZ-3009 on
+# u_peak/parity_error, whose only load was its port buffer).
 set port_buffers 0
-set port_drivers {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] ne "SIGNAL"} continue
   set driver [[$bterm getNet] getFirstOutput]
@@ -96,11 +97,8 @@ foreach bterm [$block getBTerms] {
     insert_buffer -buffer_cell sg13g2_buf_4 -net [sta::find_net [[$bterm getNet] getName]] \
       -buffer_name port_buffer_$port_buffers -net_name port_net_$port_buffers
     incr port_buffers
-    set driver [[$bterm getNet] getFirstOutput]
   }
-  lappend port_drivers [$driver getInst]
 }
-foreach inst $port_drivers { $inst setDoNotTouch 1 }
 
 
 # Removal at the few reset pins nearest the port's buffer missed at fast
@@ -125,7 +123,7 @@ set_dont_touch $reset_net
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_timing -setup -setup_margin 0.15 -repair_tns 100 -max_utilization 62
+repair_timing -setup -setup_margin 0.15 -repair_tns 100 -max_utilization 62 -skip_buffer_removal
 # The sign-off's extraction left one frame store A_DIN 0.034 ns short of
 # hold at fast after a repair to 0.05 ns on the flow's (run
 # part-route-3), so the margin here is 0.1 ns.
@@ -138,7 +136,6 @@ unset_dont_touch $reset_net
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-foreach inst $port_drivers { $inst setDoNotTouch 0 }
 detailed_placement
 
 # The router keeps the wires of a net whose pins changed or moved, so

@@ -463,10 +463,10 @@ clear_keep_outs
 detailed_placement
 estimate_parasitics -placement
 
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 10
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 10 -skip_buffer_removal
 if {[remove_rebuffer_chains]} {
   estimate_parasitics -placement
-  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 10 -skip_buffering
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 10 -skip_buffering -skip_buffer_removal
 }
 clear_keep_outs
 detailed_placement

@@ -6,6 +6,16 @@ source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/repair.tcl
 source $::env(FLOW_DIR)/top/route_settings.tcl
 spine_capacity
+# This stage routes the repair's changes among the routed nets' wires,
+# and the reserve of spine_capacity, which eases a full detailed route,
+# is halved for it (Metal3 0.15, Metal5 0.05). With the full reserve the
+# incremental route of a clean checkout's build (commit 6362db1)
+# overflowed by 62 gcells, and that build's full route by one gcell on
+# Metal5 (capacity 12, demand 13), with 17% of Metal5 used over the die;
+# the detailed router refuses congested guides (DRT-0352).
+set_global_routing_layer_adjustment Metal3 0.15
+set_global_routing_layer_adjustment Metal5 0.05
+utl::report "top routing adjustment for the final stage: Metal3 0.15, Metal5 0.05"
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 
@@ -43,38 +53,28 @@ slack_line "Slack of the routed database, extracted"
 utl::teeFileEnd
 
 set before [net_signatures]
-# The test controls keep their case analysis: lifting it inside an
-# incremental route left the router's guides congested (DRT-0352, run
-# top-route-2's trial). Their nets were repaired in placement and at
-# global route.
+# The repair's changes are routed incrementally, so that the clock nets
+# and every other unchanged net keep their wires: the full reroute of
+# the clean checkout's build (commit 6362db1) moved the clock trees'
+# wires, and fast hold went from -0.061 ns on the routed database to
+# -0.417 ns on a scan path between two branches. The test controls keep
+# their case analysis: lifting it inside an incremental route left the
+# router's guides congested (DRT-0352, run top-route-2's trial). Their
+# nets were repaired in placement and at global route. Rebuffer chains
+# are not removed here, since remove_buffers inside an incremental route
+# crashed in that trial.
+global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20 {*}[max_wire_args]
-repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 10
-if {[remove_rebuffer_chains]} {
-  repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 10 -skip_buffering
-}
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 10 -skip_buffer_removal
 repair_timing -hold -hold_margin 0.05
 clear_keep_outs
 detailed_placement
 
-# The repaired design is routed again whole, as in the partition: an
-# incremental route of the changes gave congested guides in both
-# levels' trials where full routes of the same placements had none.
-set rerouted 0
-dict for {name pins} [net_signatures] {
-  if {![dict exists $before $name] || [dict get $before $name] ne $pins} { incr rerouted }
-}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-# The reserve of spine_capacity eases the detailed router; it is not a
-# limit of the layers. A clean checkout's build overflowed here by one
-# gcell on Metal5 (capacity 12, demand 13, at 2,106 um x 1,055 um, with
-# 17% of Metal5 used over the die), where the working build had none,
-# and the detailed router refuses congested guides (DRT-0352). So an
-# overflowing route is routed once more with half the reserve (Metal3
-# 0.15, Metal5 0.05), and that route stops the stage on any overflow left.
+set rerouted [destroy_changed_wires $before]
+
+# An incremental route that overflows is replaced by a full route of
+# every net but the clock nets, whose wires stay, and that route stops
+# the stage on any overflow left.
 proc route_overflow {route_log} {
   set totals [regexp -all -inline -line {^Total\s+\d+\s+\d+\s+\S+\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $route_log]
   if {![llength $totals]} {
@@ -82,20 +82,20 @@ proc route_overflow {route_log} {
   }
   return [lindex $totals end]
 }
-set congestion $reports/7_final_congestion.rpt
 utl::teeStringBegin
-global_route -congestion_iterations 50 -allow_congestion -verbose -congestion_report_file $congestion
+global_route -end_incremental -allow_congestion -verbose
 set overflow [route_overflow [utl::teeStringEnd]]
-utl::report "overflow of the final route: $overflow"
+utl::report "overflow of the incremental route: $overflow"
 if {$overflow > 0} {
-  file rename -force $congestion [file rootname $congestion]_reserve.rpt
-  set_global_routing_layer_adjustment Metal3 0.15
-  set_global_routing_layer_adjustment Metal5 0.05
-  utl::report "top routing adjustment for the final route: Metal3 0.15, Metal5 0.05"
-  global_route -congestion_iterations 50 -verbose -congestion_report_file $congestion
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  global_route -congestion_iterations 50 -verbose -congestion_report_file $reports/7_final_congestion.rpt
 }
 utl::teeFileAppendBegin $report
-puts "final global route overflow with the full reserve: $overflow"
+puts "overflow of the incremental route: $overflow[expr {$overflow > 0 ? ", routed again but for the clock nets" : ""}]"
 utl::teeFileEnd
 set markers $reports/7_final_drc.rpt
 route_again $markers

@@ -207,7 +207,7 @@ global_route -end_incremental -allow_congestion
 
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 10
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 10 -skip_buffer_removal
 # Rebuffer chains are not removed here: remove_buffers inside the
 # incremental route crashed the router (signal 11 in
 # GlobalRouter::removeNet, run top-route-2's trial). Placement and the

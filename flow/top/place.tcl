@@ -155,9 +155,11 @@ close $handle
 # Every switching port meets a buffer (sign-off electrical, port_buffers:
 # 142 ports of run top-route-2 met logic straight). buffer_ports skips
 # constant inputs, so the test controls' case analysis is lifted for it;
-# it leaves the clock ports, which feed their trunks' first buffers. The
-# new buffers are kept from every later repair, since the partition's
-# repair took port buffers off (run part-route-3).
+# it leaves the clock ports, which feed their trunks' first buffers.
+# Every later setup repair runs with -skip_buffer_removal, since the
+# partition's repair took port buffers off (run part-route-3); marking
+# them dont_touch instead stopped the hold repair (RSZ-3009: a register
+# whose only load is a dont_touch buffer gets no delay cell).
 set named {}
 foreach inst [$block getInsts] { dict set named [$inst getName] 1 }
 unset_case_analysis [get_ports {scan_en test_mode}]
@@ -166,7 +168,6 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 set port_buffers 0
 foreach inst [$block getInsts] {
   if {[dict exists $named [$inst getName]]} continue
-  $inst setDoNotTouch 1
   incr port_buffers
 }
 utl::report "port buffers: $port_buffers"
@@ -193,10 +194,10 @@ detailed_placement
 
 # Setup repair only. Hold waits for the clock tree.
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 -skip_buffer_removal
 if {[remove_rebuffer_chains]} {
   estimate_parasitics -placement
-  repair_timing -setup -repair_tns 100 -skip_buffering
+  repair_timing -setup -repair_tns 100 -skip_buffering -skip_buffer_removal
 }
 clear_keep_outs
 detailed_placement
