@@ -136,6 +136,10 @@ unset_dont_touch $reset_net
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports {scan_en test_mode}]
+# Its buffers are timed once more: in a clean checkout's build (commit
+# a959b8a) it put a buf_1 on 0.176 pF in the reset tree, and recovery
+# at slow read -0.310 ns on the final database.
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_utilization 62 -skip_buffer_removal
 detailed_placement
 
 # The router keeps the wires of a net whose pins changed or moved, so
