@@ -53,6 +53,12 @@ proc net_signatures {} {
 # would leave wires that the router rejects (DRT-1010). A setup margin
 # of 0.15 ns still left -0.41 ns at the sign-off's maximum RC, and one
 # of 0.45 ns gave -1.06 ns after the reroute.
+# The placement estimate comes first, so that the nets that the repair
+# changes are estimated: the SPEF then replaces it on every routed net.
+# Without it the resizer timed new nets by wire-load models (EST-0027),
+# found no setup violation, and a clean checkout's build (commit
+# ef56703) read -0.310 ns of recovery at slow once extracted.
+estimate_parasitics -placement
 read_parasitics $stage/7_route.spef
 utl::teeFileBegin $report
 slack_summary "slack of the routed database, extracted"

@@ -35,6 +35,10 @@ file delete $report
 # global route with the extraction's capacitance per micron.
 source $::env(FLOW_DIR)/antenna.tcl
 source $::env(FLOW_DIR)/top/keep_outs.tcl
+# The placement estimate comes first, so that the nets that the repair
+# changes are estimated; the SPEF then replaces it on every routed net.
+# Without it the resizer timed new nets by wire-load models (EST-0027).
+estimate_parasitics -placement
 read_corner_spef $stage/7_route.spef
 
 proc slack_line {title} {
