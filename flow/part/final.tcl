@@ -146,6 +146,12 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 # a959b8a) it put a buf_1 on 0.176 pF in the reset tree, and recovery
 # at slow read -0.310 ns on the final database.
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_utilization 62 -skip_buffer_removal
+# Hold is repaired last: after these two repairs a clean checkout's
+# build (commit 6726d58) read -0.050 ns at fast on a frame store A_DIN,
+# behind a slew buffer of the second electrical repair.
+set_dont_touch $reset_net
+repair_timing -hold -hold_margin 0.1 -max_utilization 62
+unset_dont_touch $reset_net
 detailed_placement
 
 # The router keeps the wires of a net whose pins changed or moved, so
