@@ -102,18 +102,18 @@ set allowed [expr {[info exists ::env(GRT_OVERFLOW_LIMIT)] ? $::env(GRT_OVERFLOW
 # spine, the southeast region or the channels, and the nets through
 # gcells over a macro are listed by count. A route that overflows by
 # more than the limit is kept aside for diagnosis and stops the stage.
-proc route_and_judge {label} {
+proc route_and_judge {label {fatal 1}} {
   global reports
   set congestion $reports/6_congestion_$label.rpt
   file delete $congestion
   utl::teeStringBegin
   global_route -congestion_iterations 50 -allow_congestion -verbose -congestion_report_file $congestion
-  judge_route $label [utl::teeStringEnd] $congestion
+  return [judge_route $label [utl::teeStringEnd] $congestion $fatal]
 }
 
 # Judges the congestion table that a route printed. An incremental route
 # writes no congestion report, so its overflow is not split by region.
-proc judge_route {label route_log congestion} {
+proc judge_route {label route_log congestion {fatal 1}} {
   global block report reports dbu spine_bottom spine_top spine_right allowed
 
   set table ""
@@ -175,13 +175,26 @@ proc judge_route {label route_log congestion} {
   puts "\ntotal overflow $overflow"
   utl::teeFileEnd
 
-  if {$overflow > $allowed} {
+  if {$overflow > $allowed && $fatal} {
     write_db [file rootname $::env(OUT_DB)]_congested.odb
     utl::error FLW 61 "global route ($label) overflows by $overflow (limit $allowed), see $report"
   }
+  return $overflow
 }
 
-route_and_judge placed
+# The reserve of spine_capacity eases the detailed router; it is not a
+# limit of the layers. A clean checkout's build (commit 2c7d4a3)
+# overflowed here by one gcell on Metal5 in the southeast, with 17% of
+# Metal5 used over the die, as its final stage had before. A route that
+# overflows is routed once more with half the reserve (Metal3 0.15,
+# Metal5 0.05), which the final stage takes too, and that route stops
+# the stage on any overflow left.
+if {[route_and_judge placed 0] > $allowed} {
+  set_global_routing_layer_adjustment Metal3 0.15
+  set_global_routing_layer_adjustment Metal5 0.05
+  utl::report "top routing adjustment after an overflow: Metal3 0.15, Metal5 0.05"
+  route_and_judge placed_half_reserve
+}
 
 # ----------------------------------------------------------------------
 # Repair on routed wires
@@ -218,7 +231,14 @@ detailed_placement
 check_placement -verbose
 utl::teeStringBegin
 global_route -end_incremental -allow_congestion -verbose
-judge_route repaired [utl::teeStringEnd] ""
+# An overflowing incremental route is replaced by a full route with half
+# the reserve, which stops the stage on any overflow left.
+if {[judge_route repaired [utl::teeStringEnd] "" 0] > $allowed} {
+  set_global_routing_layer_adjustment Metal3 0.15
+  set_global_routing_layer_adjustment Metal5 0.05
+  utl::report "top routing adjustment after an overflow: Metal3 0.15, Metal5 0.05"
+  route_and_judge repaired_full
+}
 
 # ----------------------------------------------------------------------
 # Antennas
