@@ -148,9 +148,12 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_utilization 62 -skip_buffer_removal
 # Hold is repaired last: after these two repairs a clean checkout's
 # build (commit 6726d58) read -0.050 ns at fast on a frame store A_DIN,
-# behind a slew buffer of the second electrical repair.
+# behind a slew buffer of the second electrical repair. With a margin of
+# 0.1 ns here the next build (commit 2c7d4a3) read -0.015 ns at fast
+# once routed and extracted, on u_peak's bank B A_DIN[33], and the
+# sign-off the same; the margin is 0.15 ns.
 set_dont_touch $reset_net
-repair_timing -hold -hold_margin 0.1 -max_utilization 62
+repair_timing -hold -hold_margin 0.15 -max_utilization 62
 unset_dont_touch $reset_net
 detailed_placement
 
