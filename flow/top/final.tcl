@@ -23,23 +23,21 @@ set block   [ord::get_db_block]
 set report  $::env(REPORT)
 set reports [file dirname $report]
 set stage   $::env(STAGE_DIR)
-file delete $report
-
-# ----------------------------------------------------------------------
-# Repair on extracted parasitics
-# ----------------------------------------------------------------------
-
-# Long spine and southeast nets are repaired once more on the routed
-# wires, as in the partition's final stage: the route stage's SPEF is
-# read, and the nets that the repair changes are estimated from the
-# global route with the extraction's capacitance per micron.
 source $::env(FLOW_DIR)/antenna.tcl
 source $::env(FLOW_DIR)/top/keep_outs.tcl
-# The placement estimate comes first, so that the nets that the repair
-# changes are estimated; the SPEF then replaces it on every routed net.
-# Without it the resizer timed new nets by wire-load models (EST-0027).
-estimate_parasitics -placement
-read_corner_spef $stage/7_route.spef
+
+# The stage runs in two sessions. The first (PHASE=repair) repairs on
+# the route's parasitics and routes the changes; the second
+# (PHASE=close) repairs antennas, fills, writes the views and extracts.
+# In one session the antenna buffers stopped on EST-0104 (inconsistent
+# parasitics state) once the repair's placement estimate had been made
+# (clean checkout's build, commit c157fd3; reproduced in a short
+# session), and without that estimate the repair timed its new nets by
+# wire-load models.
+set phase $::env(PHASE)
+if {$phase ni {repair close}} {
+  utl::error FLW 65 "PHASE must be repair or close, not '$phase'"
+}
 
 proc slack_line {title} {
   puts "\n==== $title ===="
@@ -52,6 +50,25 @@ proc slack_line {title} {
       [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
   }
 }
+set markers $reports/7_final_drc.rpt
+
+if {$phase eq "repair"} {
+file delete $report
+
+# ----------------------------------------------------------------------
+# Repair on extracted parasitics
+# ----------------------------------------------------------------------
+
+# Long spine and southeast nets are repaired once more on the routed
+# wires, as in the partition's final stage: the route stage's SPEF is
+# read, and the nets that the repair changes are estimated from the
+# global route with the extraction's capacitance per micron.
+# The placement estimate comes first, so that the nets that the repair
+# changes are estimated; the SPEF then replaces it on every routed net.
+# Without it the resizer timed new nets by wire-load models (EST-0027).
+estimate_parasitics -placement
+read_corner_spef $stage/7_route.spef
+
 utl::teeFileBegin $report
 slack_line "Slack of the routed database, extracted"
 utl::teeFileEnd
@@ -101,8 +118,18 @@ if {$overflow > 0} {
 utl::teeFileAppendBegin $report
 puts "overflow of the incremental route: $overflow[expr {$overflow > 0 ? ", routed again but for the clock nets" : ""}]"
 utl::teeFileEnd
-set markers $reports/7_final_drc.rpt
 route_again $markers
+utl::teeFileAppendBegin $report
+puts "nets changed by the repair: $rerouted"
+utl::teeFileEnd
+write_db $::env(OUT_DB)
+exit
+}
+
+# ----------------------------------------------------------------------
+# Antennas (second session)
+# ----------------------------------------------------------------------
+
 # Rerouted nets can break the antenna rule again, the buffers' own
 # inputs too (4 nets left after one round in a trial on a clean
 # checkout's routed top), so the repair runs up to three rounds.
@@ -120,7 +147,6 @@ if {[file exists $markers]} {
   close $handle
 }
 utl::teeFileAppendBegin $report
-puts "nets changed by the repair: $rerouted"
 puts "antenna buffers: $antenna_buffers"
 puts "router violations: $violations"
 check_antennas -report_file $reports/7_final_antenna.rpt
