@@ -26,7 +26,8 @@ interface definition.
 
 The RTL is frozen at commit 803fee4: the files under ``rtl/`` have not
 changed since, and the runs of the first full pass (part-route-3 and
-top-route-2) were made on them. That commit's one RTL change came from
+top-route-2) and the clean checkout's builds that followed (part-route-4
+and top-route-3) were made on them. That commit's one RTL change came from
 these runs: the AHB slave forwards a completing write into a read from
 its local write data (same values; bench 12 of 12). A later RTL change
 needs a reason from a report, a review or a failing test, and is
@@ -680,8 +681,21 @@ u_part2     +0.578      +0.232
 u_part3     +1.526      +0.233   
 ==========  ==========  =========
 
-No port misses its budget in any placement. The single rebudget has not
-been made.
+No port misses its budget in any placement. The same set, under the
+flat run of the clean checkout's builds part-route-4 and top-route-3
+(run flat-timing-2, func mode; setup at slow, hold at fast):
+
+==========  ==========  =========
+Instance    Setup (ns)  Hold (ns)
+==========  ==========  =========
+u_part0     +2.154      +0.393
+u_part1     +2.053      +0.401
+u_part2     +2.147      +0.432
+u_part3     +2.016      +0.393
+==========  ==========  =========
+
+No port misses its budget in any placement there either. The single
+rebudget has not been made.
 
 
 10 Resets

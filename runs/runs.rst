@@ -326,3 +326,33 @@ means the stage was not reached.
      - 
      - 
      - flat-timing-1.rst
+   * - part-route-4
+     - vsa_part
+     - final (sign-off), clean checkout
+     - +0.175
+     - 0
+     - +0.0146
+     - 0
+     - 0
+     - 55.0%
+     - clean-build-1.rst
+   * - top-route-3
+     - vsa_top
+     - final (sign-off), clean checkout
+     - +0.423
+     - 0
+     - +0.0434
+     - 0
+     - 0
+     - 64.3% of rows
+     - clean-build-1.rst
+   * - flat-timing-2
+     - both
+     - flat, sign-off parasitics, func
+     - +0.717
+     - 0
+     - +0.015
+     - 
+     - 
+     - 
+     - clean-build-1.rst

@@ -17,36 +17,40 @@ columns. There are 20 SRAMs.
 
 ![Routed top](runs/vsa_top_route.png)
 
-The picture is the routed and filled top (run top-route-2, drawn from
+The picture is the routed and filled top (run top-route-3, drawn from
 its DEF with the partitions as their abstracts by scripts/layout_png.py):
 the four partitions in the L's west arm with the spine between the two
 pairs, and the southeast region below the notch with the four ring
-SRAMs. runs/vsa_part_route.png shows the partition (run part-route-2).
+SRAMs. runs/vsa_part_route.png shows the partition (run part-route-4).
 
-The design is **not signed off**. This is the first full pass: both
-levels are routed, streamed to GDS and signed off whole, and every
-miss is listed in `signoff/pending` with its figure.
+Both levels were built by `make signoff-build` from a clean checkout to
+GDS (runs/clean-build-1.rst), and each was signed off whole.
 
-- The partition (run part-route-3) ends in SIGNOFF OPEN once its stale
-  pending rows are removed: 25 checks pass, DRC and LVS among them, and
-  slack stays open (setup -0.149 ns on two clock-gate enables fed from
-  rst_n, output hold -0.0175 ns on two outputs).
-- The top (run top-route-2) passes DRC, LVS, gatesim, equiv, rtl,
-  power, IR drop and clocks. Open: setup -0.498 ns on 8 endpoints at
-  station S1, output hold -0.019 ns on vo_data, 142 ports with no
-  buffer, 6 slew and 6 capacitance pins, one antenna net, and the
-  partition's open slack.
+- The partition (run part-route-4) is **signed off: SIGNOFF PASS**, 28
+  checks passed, setup +0.175 ns at slow and hold +0.015 ns at fast.
+- The top (run top-route-3) is **not signed off**: 25 checks pass,
+  among them DRC, LVS, slack (setup +0.423 ns, hold +0.043 ns), IR drop,
+  power, clocks, crossings and levels. Open: slew over the limit on 4
+  pins at slow (worst 2.731 ns against 2.507), listed in
+  `signoff/pending`.
 - Flat timing across both levels on the sign-off's extracted parasitics
-  (runs/flat-timing-1.rst) reads setup -0.600 ns at slow and hold
-  -0.022 ns at fast in the functional mode; port slack is positive on
-  every partition pin in all four placements, but the partitions'
-  registers arrive 0.66 to 0.82 ns before the top's mean at slow
-  (sign-off parasitics), beyond the planned 300 ps.
+  passes in both modes at slow and fast (func setup +0.717 ns, hold
+  +0.015 ns; run flat-timing-2). Port slack is positive on every
+  partition pin in all four placements, but at slow 189 of 1,544
+  register-to-register port paths have their registers more than the
+  planned 300 ps apart.
+
+The flow times every corner as the sign-off does: the slow corner's
+extraction and estimates take 1.12 times the nominal capacitance and
+the fast corner's 0.88 times, with the flow platform's standard-cell
+Liberty (flow/common.tcl). Before that change the flow's final report
+of run top-route-2 read +0.064 ns of setup where the sign-off read
+-0.498 ns.
 
 The RTL is frozen at commit 803fee4, whose one RTL change came from
-these runs (the AHB slave forwards a completing write into a read from
-its local write data; same values, bench 12 of 12), and the die outline
-with it: 3,336.00 x 3,199.14 um with a notch of 1,334.40 x
+the first full pass (the AHB slave forwards a completing write into a
+read from its local write data; same values, bench 12 of 12), and the
+die outline with it: 3,336.00 x 3,199.14 um with a notch of 1,334.40 x
 1,599.36 um, 8.54 mm2.
 
 ## Targets and results
@@ -56,24 +60,26 @@ measured, with the run that gave it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, partition | 8.5 ns | setup -0.149 ns at slow on 2 endpoints, hold -0.0175 ns (output hold, fast) | part-route-3, sign-off |
-| Core clock, top | 8.5 ns | setup -0.498 ns at slow on 8 endpoints, output hold -0.019 ns at fast | top-route-2, sign-off |
-| Flat timing, both levels | met | func: setup -0.600 ns slow, hold -0.022 ns fast; shift: setup met, hold -0.022 ns fast | flat-timing-1 |
-| Port slack, four placements | met | 800 pins, 788 with paths, none negative | flat-timing-1 |
-| Clock plan | partition and top registers within 300 ps | partitions 0.66 to 0.82 ns before the top's mean at slow; top register skew 1.32 ns | own clock-tree check, flat-timing-1 |
-| Frame rate | at most 2,600 cycles per frame | 2,568 | sign-off bench, part-route-3 |
-| Partition size | about 14,000 cells (27 to 51 nodes) | 10,530 synthesized, 16,095 placed | part-route-3, sign-off |
-| Top size | about 11,000 cells of its own | 13,428 synthesized | top-route-2, sign-off |
+| Core clock, partition | 8.5 ns | setup +0.175 ns at slow, hold +0.015 ns at fast; SIGNOFF PASS | part-route-4, sign-off |
+| Core clock, top | 8.5 ns | setup +0.423 ns at slow, hold +0.043 ns at fast | top-route-3, sign-off |
+| Flat timing, both levels | met | func: setup +0.717 ns slow, hold +0.015 ns fast; shift: setup +5.448 ns, hold +0.015 ns | flat-timing-2 |
+| Port slack, four placements | met | 800 pins, 788 with paths, none negative | flat-timing-2 |
+| Clock plan | partition and top registers within 300 ps | 189 of 1,544 port paths over 300 ps at slow (at most 0.566 ns); partitions 0.46 to 0.60 ns before the top's mean; top register skew 0.634 ns | own clock-tree check, flat-timing-2 |
+| SRAM clock lead | 0.3 to 0.5 ns at slow | partition: frame store 0.322 and 0.472, banks 0.284; ring 0.363, 0.228, 0.098, -0.140 | own clock-tree check, clean-build-1 |
+| Frame rate | at most 2,600 cycles per frame | 2,568 | sign-off bench, part-route-4 |
+| Partition size | about 14,000 cells (27 to 51 nodes) | 10,530 synthesized, 16,216 placed | part-route-4, sign-off |
+| Top size | about 11,000 cells of its own | 13,428 synthesized, 19,832 placed | top-route-3, sign-off |
 | SRAMs | 20 | 20 | netlists |
-| Partition utilization | 53% | 54.9% | part-route-3 |
-| Channels between partitions | at most 40 um | 39.84 um | own check, top-route-2 |
-| Routing, both levels | no violation | 0 router violations, DRC clean at both levels | part-route-3, top-route-2 |
-| IR drop | 1.0% (partition), 2.0% (top) of the 3% | 0.054%, 0.133% | sign-off |
-| Bench | every run passes | all 12 runs pass in both levels' sign-off runs | sign-off, part-route-3 and top-route-2 |
-| Mutants | 26 of 30 and 14 of 20 | 100% and 90% (top's run) | sign-off, top-route-2 |
-| Coverage | 90% lines and branches | 98.8% lines, 98.2% branches (top's run) | sign-off, top-route-2 |
+| Partition utilization | 53% | 55.0% | own check, part-route-4 |
+| Channels between partitions | at most 40 um | 39.84 um | own check, top-route-3 |
+| Routing, both levels | no violation | 0 router violations, DRC clean at both levels, 0 antenna nets | part-route-4, top-route-3 |
+| Electrical | Liberty's and the SDC's limits | partition clean; top: 4 pins over the slew limit at slow | sign-off |
+| IR drop | 1.0% (partition), 2.0% (top) of the 3% | 0.045%, 0.072% | sign-off |
+| Bench | every run passes | all runs pass in both levels' sign-off runs | sign-off, part-route-4 and top-route-3 |
+| Mutants | 26 of 30 and 14 of 20 | partition 28 of 30 and 18 of 20; top 100% and 90% | sign-off |
+| Coverage | 90% lines and branches | 98.8% lines, 98.2% branches (top's run) | sign-off, top-route-3 |
 | Slice drain | at most 2,097 cycles with vo_ready at 1 | 2,081 | sign-off bench |
-| Scan | every chain shifts | 2 partition and 12 top chains shift | own check, top-route-2 |
+| Scan | every chain shifts | 2 partition and 12 top chains shift | own check, clean-build-1 |
 
 ## Building
 
@@ -113,23 +119,31 @@ of its inputs changes.
 
 ## Open items
 
-What is not met stands in `signoff/pending` with its figure. The main
-ones:
+What is not met stands in `signoff/pending` with its figure:
 
-- Top: setup at station S1 (the ring's slot multiplexer drives about
-  1 mm from small gates), output hold on vo_data, a buffer on each of
-  the 142 ports, 6 slew and 6 capacitance pins, one antenna net.
-- Clock plan: the top's registers spread over 1.32 ns after routing (2.890
-  to 4.214 ns at slow), and the partitions' registers arrive 0.66 to
-  0.82 ns before the top's mean; the partition's bank A and B clock pins
-  lead by 0.24 ns against the planned 0.4.
-- Partition: setup on two clock-gate enables fed from rst_n, output
-  hold on two outputs, utilization 54.9% against 53%.
-- A build from a clean checkout (make signoff-build) stops in the top's
-  final stage on a one-gcell overflow after the repair, where the
-  working folder's build had none (runs/top-route-2.rst, section 6).
+- Top: slew over the limit on 4 pins at slow (u_encoder/_2773_/Y 2.727
+  ns, against 2.507). The final stage repairs on the route stage's
+  wires, and its incremental route overflowed, so the signal nets were
+  routed again after the repair with nothing to repair their slew.
+- Clock plan: at slow 189 of 1,544 register-to-register port paths have
+  their registers more than 300 ps apart; the partitions' registers
+  arrive 0.46 to 0.60 ns before the top's mean; three of the four ring
+  SRAMs and the partition's bank A and B SRAMs lead their registers by
+  less than 0.3 ns.
+- Partition utilization 55.0% against 53%.
 - The single rebudget of the port budgets, from the flat run's port
   slack, is not made yet.
+- Two control mutants survive (request_new and implicit_close in
+  vsa_pctl cannot be reached from the top's ports).
+
+Weaknesses found and not yet mended:
+
+- read_corner_spef (flow/common.tcl) writes its corner copies beside
+  the SPEF it reads, so two sessions that read the same SPEF at once
+  overwrite each other's copies (seen once in a short test session).
+  The flow's stages never do so.
 - flow/part/route.tcl and flow/part/final.tcl keep their own copies of
   the antenna and net-signature procedures that flow/antenna.tcl holds
-  for the top; they are to be joined when the partition is built again.
+  for the top.
+- The top's final stage removes no rebuffer chains, since remove_buffers
+  inside an incremental route crashed the router in a trial.
