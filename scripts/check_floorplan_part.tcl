@@ -231,16 +231,20 @@ proc leaf_loads {net} {
   return $loads
 }
 
-proc driven_port {net block} {
-  foreach bterm [$net getBTerms] { return [$bterm getName] }
+# Every port that a net drives, straight or through buffers and delay
+# cells. The last flop of a chain may also drive a functional output:
+# in a clean checkout's placement u_peak/dr_data[45] drove its own port
+# and, through a buffer, scan_out[1].
+proc driven_ports {net block} {
+  set ports {}
+  foreach bterm [$net getBTerms] { lappend ports [$bterm getName] }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
-      set port [driven_port [[$inst findITerm X] getNet] $block]
-      if {$port ne ""} { return $port }
+      lappend ports {*}[driven_ports [[$inst findITerm X] getNet] $block]
     }
   }
-  return ""
+  return $ports
 }
 
 set scan_flops {}
@@ -275,7 +279,7 @@ for {set chain 0} {$chain < 2} {incr chain} {
     set last $next
     set net [[$next findITerm Q] getNet]
   }
-  set ends [expr {$last ne "" && [driven_port $net $block] eq "scan_out\[$chain\]"}]
+  set ends [expr {$last ne "" && "scan_out\[$chain\]" in [driven_ports $net $block]}]
   set last_name [expr {$last eq "" ? "none" : [$last getName]}]
   result scan_chain_$chain [expr {$ends && $broken eq "" && ![string match *stage1* $last_name]}] \
     "$length flops, last $last_name $broken"
