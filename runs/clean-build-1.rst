@@ -282,3 +282,24 @@ u_part1     +2.053      +0.401
 u_part2     +2.147      +0.432
 u_part3     +2.016      +0.393
 ==========  ==========  =========
+
+6 Verdicts and what is open
+===========================
+
+With the updated pending list, ``signoff run signoff/vsa_top.toml``
+(whole, without --record) ended in **SIGNOFF OPEN vsa_top: 29 passed;
+open: electrical**; not applicable: lock, frozen, rebuilt, faults. The
+partition's whole run ended in SIGNOFF PASS (section 2). ``.ci/run``
+passed from a clean clone of commit 9aac1ee with an empty HOME (ci: 4
+passed, 0 failed), after the floorplan check was mended: in the clean
+checkout's placement the last flop of chain 1 drives its own output
+port and, through a buffer, scan_out[1], and the check had read only
+the first port it met.
+
+Open, each in signoff/pending with its figure:
+
+- the top's 4 slew pins (section 4);
+- port clocks at slow and the SRAM clock leads (section 5);
+- partition utilization 55.0% against 53%;
+- the single rebudget;
+- two control mutants that survive.
