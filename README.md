@@ -28,11 +28,11 @@ GDS (runs/clean-build-1.rst), and each was signed off whole.
 
 - The partition (run part-route-4) is **signed off: SIGNOFF PASS**, 28
   checks passed, setup +0.175 ns at slow and hold +0.015 ns at fast.
-- The top (run top-route-3) is **not signed off**: 25 checks pass,
-  among them DRC, LVS, slack (setup +0.423 ns, hold +0.043 ns), IR drop,
-  power, clocks, crossings and levels. Open: slew over the limit on 4
-  pins at slow (worst 2.731 ns against 2.507), listed in
-  `signoff/pending`.
+- The top (run top-route-3) is **not signed off: SIGNOFF OPEN**, 29
+  checks pass, among them DRC, LVS, slack (setup +0.423 ns, hold +0.043
+  ns), antenna, IR drop, power, clocks, crossings and levels (the
+  partition's PASS). Open: slew over the limit on 4 pins at slow (worst
+  2.731 ns against 2.507), listed in `signoff/pending`.
 - Flat timing across both levels on the sign-off's extracted parasitics
   passes in both modes at slow and fast (func setup +0.717 ns, hold
   +0.015 ns; run flat-timing-2). Port slack is positive on every
