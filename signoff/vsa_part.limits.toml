@@ -27,3 +27,8 @@ name           = "clk"
 modes          = ["shift"]
 period_ns      = 40.0
 uncertainty_ns = [0.05, 0.25]
+
+# partition outline, fixed with the die at RTL freeze: 960.00 x 1,474.20 um
+[[goal]]
+figure = "die_area_um2"
+max    = 1415300

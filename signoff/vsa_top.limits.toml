@@ -86,3 +86,9 @@ load_ff   = 20
 [[goal]]
 figure = "bench_cycles_per_frame"
 max    = 2600
+
+# die outline, fixed at RTL freeze: bounding box 3,336.00 x 3,199.14 um
+# (notch 1,334.40 x 1,599.36 um, 8.54 mm2 of L)
+[[goal]]
+figure = "die_area_um2"
+max    = 10672400
