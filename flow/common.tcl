@@ -141,15 +141,21 @@ proc read_corner_spef {spef} {
   }
   set nominal [string range $text {*}$value]
   set unit [string range $text {*}$unit]
+  # The scaled copies go to a folder of this session's own, so that two
+  # sessions reading one SPEF never share a copy.
+  set scratch [file join [expr {[info exists ::env(TMPDIR)] ? $::env(TMPDIR) : "/tmp"}] \
+    spef_[pid]_[clock microseconds]]
+  file mkdir $scratch
   foreach corner $::corner_names {
     set k [dict get $::cap_scale $corner]
-    set copy [file rootname $spef].$corner.spef
+    set copy [file join $scratch [file tail [file rootname $spef]].$corner.spef]
     set handle [open $copy w]
     puts -nonewline $handle [string replace $text {*}$line "*C_UNIT [expr {$nominal * $k}] $unit"]
     close $handle
     read_spef -corner $corner $copy
     file delete $copy
   }
+  file delete -force $scratch
   utl::report "read $spef at [join $::corner_names {, }] with capacitance factors [join [lmap c $::corner_names {dict get $::cap_scale $c}] {, }]"
 }
 
