@@ -40,53 +40,52 @@ set_load 0.020 [all_outputs]
 # ----------------------------------------------------------------------
 
 # Every port is registered in the port strip, so the partition needs
-# little of the cycle at its pins. The first cut gives each side about
-# half: 4.0 ns outside, which leaves the far pair's top wiring room, and
-# 8.5 - 0.25 - 4.0 = 4.25 ns inside. The minimum of -0.35 ns covers 300 ps
-# of skew between the two clock trees plus OCV, so the partition pads
-# hold at its own port registers in every placement.
+# little of the cycle at its pins. The first cut gave each side about
+# half (4.0 ns outside). Each group's maximum was then moved once, from
+# the flat run on both levels' extracted parasitics, so that the worst
+# partition slack and the worst top slack over the four placements are
+# equal. The minimum of -0.35 ns covers 300 ps of skew between the two
+# clock trees plus OCV, so the partition pads hold at its own port
+# registers in every placement.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-
-set input_max   4.0
 set input_min  -0.35
-set output_max  4.0
 set output_min -0.35
 
 # Broadcast and frame control
 set broadcast [get_ports {bc_valid bc_addr[*] bc_data[*] ctl_frame ctl_first ctl_close}]
-set_input_delay {*}$outside -max $input_max $broadcast
+set_input_delay {*}$outside -max 3.55 $broadcast
 set_input_delay {*}$outside -min $input_min $broadcast
 
 # Sweep status
 set status [get_ports {st_ready st_busy st_closed st_perr}]
-set_output_delay {*}$outside -max $output_max $status
+set_output_delay {*}$outside -max 3.35 $status
 set_output_delay {*}$outside -min $output_min $status
 
 # Drain
 set drain_in  [get_ports {dr_req dr_credit}]
 set drain_out [get_ports {dr_valid dr_last dr_data[*]}]
-set_input_delay  {*}$outside -max $input_max  $drain_in
-set_input_delay  {*}$outside -min $input_min  $drain_in
-set_output_delay {*}$outside -max $output_max $drain_out
+set_input_delay  {*}$outside -max 3.70 $drain_in
+set_input_delay  {*}$outside -min $input_min $drain_in
+set_output_delay {*}$outside -max 4.85 $drain_out
 set_output_delay {*}$outside -min $output_min $drain_out
 
 # Register bus
 set register_in  [get_ports {cfg_valid cfg_write cfg_addr[*] cfg_wdata[*]}]
 set register_out [get_ports {cfg_rvalid cfg_rdata[*]}]
-set_input_delay  {*}$outside -max $input_max  $register_in
-set_input_delay  {*}$outside -min $input_min  $register_in
-set_output_delay {*}$outside -max $output_max $register_out
+set_input_delay  {*}$outside -max 3.65 $register_in
+set_input_delay  {*}$outside -min $input_min $register_in
+set_output_delay {*}$outside -max 4.25 $register_out
 set_output_delay {*}$outside -min $output_min $register_out
 
 # Reset, released by one top register on clk and timed as recovery and removal
-set_input_delay {*}$outside -max $input_max [get_ports rst_n]
+set_input_delay {*}$outside -max 3.10 [get_ports rst_n]
 set_input_delay {*}$outside -min $input_min [get_ports rst_n]
 
 # Scan and test controls
 set scan_in  [get_ports {scan_en test_mode scan_in[*]}]
 set scan_out [get_ports {scan_out[*]}]
-set_input_delay  {*}$outside -max $input_max  $scan_in
-set_input_delay  {*}$outside -min $input_min  $scan_in
-set_output_delay {*}$outside -max $output_max $scan_out
+set_input_delay  {*}$outside -max 4.40 $scan_in
+set_input_delay  {*}$outside -min $input_min $scan_in
+set_output_delay {*}$outside -max 4.85 $scan_out
 set_output_delay {*}$outside -min $output_min $scan_out

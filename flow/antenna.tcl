@@ -51,7 +51,7 @@ proc violating_pins {report} {
   return $pins
 }
 
-proc route_again {markers} {
+proc route_detailed {markers} {
   detailed_route \
     -output_drc      $markers \
     -droute_end_iter 64 \
@@ -66,7 +66,7 @@ proc route_again {markers} {
 proc repair_routed_antennas {report markers prefix} {
   if {[check_antennas]} {
     repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
-    route_again $markers
+    route_detailed $markers
   }
   check_antennas -report_file $report
   set pins [violating_pins $report]
@@ -86,6 +86,6 @@ proc repair_routed_antennas {report markers prefix} {
   if {[llength [info procs clear_keep_outs]]} { clear_keep_outs }
   detailed_placement
   global_route -end_incremental -allow_congestion
-  route_again $markers
+  route_detailed $markers
   return $index
 }

@@ -34,10 +34,10 @@ $(PART_STAMP)/grt: $(PART)/5_cts.odb FORCE
 	@scripts/stamp.sh $@ $< flow/common.tcl flow/part/grt.tcl $(PART_SDC)
 
 $(PART_STAMP)/route: $(PART)/6_grt.odb FORCE
-	@scripts/stamp.sh $@ $< flow/common.tcl flow/part/route.tcl
+	@scripts/stamp.sh $@ $< flow/common.tcl flow/antenna.tcl flow/part/route.tcl
 
 $(PART_STAMP)/final: $(PART)/7_route.odb $(PART)/7_route.spef FORCE
-	@scripts/stamp.sh $@ $< $(PART)/7_route.spef flow/common.tcl flow/part/final.tcl $(PART_SDC)
+	@scripts/stamp.sh $@ $< $(PART)/7_route.spef flow/common.tcl flow/antenna.tcl flow/part/final.tcl $(PART_SDC)
 
 $(PART_STAMP)/gds: $(PART)/7_final.def FORCE
 	@scripts/stamp.sh $@ $< scripts/gds_part.py

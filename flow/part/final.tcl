@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------
 
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/antenna.tcl
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 
@@ -24,23 +25,6 @@ proc slack_summary {title} {
     report_checks -path_delay min -scenes $corner -format slack_only -digits 3
     puts "tns min [format %.3f [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene $corner] min]]]"
   }
-}
-
-# Pins of each signal net with their cells' masters and places, to find
-# the nets that a repair touched.
-proc net_signatures {} {
-  set signatures {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set pins {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
-        [$inst getLocation] [$inst getOrient]]
-    }
-    dict set signatures [$net getName] [lsort $pins]
-  }
-  return $signatures
 }
 
 # ----------------------------------------------------------------------
@@ -157,73 +141,13 @@ repair_timing -hold -hold_margin 0.15 -max_utilization 62
 unset_dont_touch $reset_net
 detailed_placement
 
-# The router keeps the wires of a net whose pins changed or moved, so
-# they are taken off before it routes the changes.
-set rerouted 0
-dict for {name pins} [net_signatures] {
-  if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  incr rerouted
-}
+set rerouted [destroy_changed_wires $before]
 global_route -end_incremental
-detailed_route \
-  -output_drc      $stage/reports/7_final_drc.rpt \
-  -droute_end_iter 64 \
-  -save_guide_updates \
-  -verbose         1
+route_detailed $stage/reports/7_final_drc.rpt
 
-# Antennas as in the route stage: one round of diodes, then a
-# sg13g2_buf_8 in front of each gate that is still over the ratio.
-proc violating_pins {report} {
-  set pins {}
-  set pin ""
-  set handle [open $report]
-  foreach line [split [read $handle] "\n"] {
-    if {[regexp {^\s*Pin:\s+(\S+)} $line -> name]} {
-      set pin $name
-    } elseif {[string match "*VIOLATED*" $line] && $pin ne "" && $pin ni $pins} {
-      lappend pins $pin
-    }
-  }
-  close $handle
-  return $pins
-}
-
+# Antennas as in the route stage
 set antenna_report $stage/reports/7_final_antenna.rpt
-if {[check_antennas]} {
-  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
-  detailed_route \
-    -output_drc      $stage/reports/7_final_drc.rpt \
-    -droute_end_iter 64 \
-    -save_guide_updates \
-    -verbose         1
-}
-
-check_antennas -report_file $antenna_report
-set pins [violating_pins $antenna_report]
-if {[llength $pins]} {
-  global_route -start_incremental
-  set index 0
-  foreach name $pins {
-    set pin [get_pins $name]
-    set net [sta::sta_to_db_net [$pin net]]
-    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pin \
-      -buffer_name final_antenna_buffer_$index -net_name final_antenna_net_$index
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    incr index
-  }
-  detailed_placement
-  global_route -end_incremental
-  detailed_route \
-    -output_drc      $stage/reports/7_final_drc.rpt \
-    -droute_end_iter 64 \
-    -save_guide_updates \
-    -verbose         1
-}
+set antenna_buffers [repair_routed_antennas $antenna_report $stage/reports/7_final_drc.rpt final_antenna]
 
 # ----------------------------------------------------------------------
 # Fill
@@ -244,7 +168,7 @@ puts "\nnon-default rules taken off: $ndr_nets nets"
 puts "nets rerouted after repair: $rerouted"
 puts "reset pins padded for removal: $removal_pads"
 puts "output ports given a buffer: $port_buffers"
-puts "antenna buffers: [llength $pins]"
+puts "antenna buffers: $antenna_buffers"
 check_antennas -report_file $antenna_report
 utl::teeFileEnd
 check_power_grid -net VDD

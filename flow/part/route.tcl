@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------
 
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/antenna.tcl
 
 set report $::env(REPORT)
 file delete $report
@@ -12,70 +13,14 @@ set markers $::env(STAGE_DIR)/reports/7_route_drc.rpt
 # Detailed route
 # ----------------------------------------------------------------------
 
-detailed_route \
-  -output_drc      $markers \
-  -droute_end_iter 64 \
-  -save_guide_updates \
-  -verbose         1
+route_detailed $markers
 
 # ----------------------------------------------------------------------
 # Antennas
 # ----------------------------------------------------------------------
 
 set antenna_report $::env(STAGE_DIR)/reports/7_route_antenna.rpt
-
-proc violating_pins {report} {
-  set pins {}
-  set pin ""
-  set handle [open $report]
-  foreach line [split [read $handle] "\n"] {
-    if {[regexp {^\s*Pin:\s+(\S+)} $line -> name]} {
-      set pin $name
-    } elseif {[string match "*VIOLATED*" $line] && $pin ne "" && $pin ni $pins} {
-      lappend pins $pin
-    }
-  }
-  close $handle
-  return $pins
-}
-
-# Diodes on the nets that still break the antenna rule, then another
-# pass of the router over the changed nets.
-if {[check_antennas]} {
-  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
-  detailed_route \
-    -output_drc      $markers \
-    -droute_end_iter 64 \
-    -save_guide_updates \
-    -verbose         1
-}
-
-# A small gate at the end of a long Metal2 run stayed over the ratio
-# through two more rounds of diodes, which the router had joined to
-# another island of the net. Each such gate gets a sg13g2_buf_8 in
-# front, whose larger input area brings the ratio under the limit.
-check_antennas -report_file $antenna_report
-set pins [violating_pins $antenna_report]
-if {[llength $pins]} {
-  global_route -start_incremental
-  set index 0
-  foreach name $pins {
-    set pin [get_pins $name]
-    set net [sta::sta_to_db_net [$pin net]]
-    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pin \
-      -buffer_name antenna_buffer_$index -net_name antenna_net_$index
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    incr index
-  }
-  detailed_placement
-  global_route -end_incremental
-  detailed_route \
-    -output_drc      $markers \
-    -droute_end_iter 64 \
-    -save_guide_updates \
-    -verbose         1
-}
+set antenna_buffers [repair_routed_antennas $antenna_report $markers antenna]
 
 # ----------------------------------------------------------------------
 # Checks and checkpoint
@@ -90,7 +35,7 @@ if {[file exists $markers]} {
 
 utl::teeFileBegin $report
 check_antennas -report_file $antenna_report
-puts "antenna buffers: [llength $pins]"
+puts "antenna buffers: $antenna_buffers"
 puts "router markers: $marker_count"
 utl::teeFileEnd
 

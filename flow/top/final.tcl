@@ -118,7 +118,7 @@ if {$overflow > 0} {
 utl::teeFileAppendBegin $report
 puts "overflow of the incremental route: $overflow[expr {$overflow > 0 ? ", routed again but for the clock nets" : ""}]"
 utl::teeFileEnd
-route_again $markers
+route_detailed $markers
 utl::teeFileAppendBegin $report
 puts "nets changed by the repair: $rerouted"
 utl::teeFileEnd

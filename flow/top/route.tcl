@@ -33,7 +33,7 @@ check_supply_pins
 source $::env(FLOW_DIR)/antenna.tcl
 source $::env(FLOW_DIR)/top/keep_outs.tcl
 set markers $reports/7_route_drc.rpt
-route_again $markers
+route_detailed $markers
 
 # ----------------------------------------------------------------------
 # Antennas
