@@ -19,3 +19,4 @@ include flow/part.mk
 include flow/ci.mk
 -include flow/checks.mk
 -include flow/signoff.mk
+-include flow/handoff.mk
