@@ -25,7 +25,7 @@ $(PART_STAMP)/pdn: $(PART)/2_floorplan.odb FORCE
 	@scripts/stamp.sh $@ $< flow/common.tcl flow/part/pdn.tcl
 
 $(PART_STAMP)/place: $(PART)/3_pdn.odb FORCE
-	@scripts/stamp.sh $@ $< flow/common.tcl flow/part/place.tcl flow/part/scan_stitch.tcl $(PART_SDC)
+	@scripts/stamp.sh $@ $< flow/common.tcl flow/ties.tcl flow/part/place.tcl flow/part/scan_stitch.tcl $(PART_SDC)
 
 $(PART_STAMP)/cts: $(PART)/4_place.odb FORCE
 	@scripts/stamp.sh $@ $< flow/common.tcl flow/part/cts.tcl $(PART_SDC)
@@ -49,7 +49,8 @@ PART_VIEW_SPEF := $(if $(filter %/7_final.odb,$(PART_VIEW_DB)),SPEF=$(PART)/7_fi
 
 $(PART_STAMP)/views: $(PART_VIEW_DB) FORCE
 	@scripts/stamp.sh $@ $< flow/common.tcl flow/part/views.tcl $(PART_SDC) \
-	  $(if $(filter %/7_final.odb,$(PART_VIEW_DB)),$(PART)/7_final.spef)
+	  $(if $(filter %/7_final.odb,$(PART_VIEW_DB)),$(PART)/7_final.spef \
+	    $(foreach corner,$(PART_CORNERS),$(call PART_SIGNOFF_SPEF,$(corner))))
 
 $(PART_STAMP)/early_lef: $(PART)/3_pdn.odb FORCE
 	@scripts/stamp.sh $@ $< flow/common.tcl flow/part/views.tcl
@@ -121,17 +122,25 @@ $(PART)/views/vsa_part.floorplan.lef: $(PART_STAMP)/early_lef
 	  || { tail -20 $(PART)/logs/views_floorplan.log; exit 1; }
 
 # One session a corner: with several corners loaded the fast view gets
-# the slow clock-to-output.
+# the slow clock-to-output. Once the sign-off has extracted the final
+# partition, each corner's view is timed on its SPEF, so that the top
+# taps the partition against the sign-off's clock arrivals (the flow's
+# extraction read the registers' mean 0.3 ns earlier at slow, run
+# part-route-4).
 PART_CORNERS := slow fast typ
 PART_VIEWS   := $(PART)/views/vsa_part.lef $(foreach corner,$(PART_CORNERS),$(PART)/views/vsa_part_$(corner).lib)
+# A sign-off SPEF older than the final database belongs to an earlier
+# build and is not used.
+PART_SIGNOFF_SPEF = $(shell for spef in $(BUILD)/signoff/vsa_part/parasitics/$(1)_*.spef; do \
+  test -f "$$spef" && test "$$spef" -nt $(PART)/7_final.odb && echo "$$spef"; done)
 
 $(PART)/views/vsa_part.lef: $(PART_STAMP)/views
 	mkdir -p $(PART)/views
-	for corner in $(PART_CORNERS); do \
-	  $(PART_ENV) IN_DB=$(PART_VIEW_DB) $(PART_VIEW_SPEF) CORNERS=$$corner LIB=$(PART)/views/vsa_part_$$corner.lib \
-	    $(OPENROAD) flow/part/views.tcl > $(PART)/logs/views_$$corner.log 2>&1 \
-	    || { tail -20 $(PART)/logs/views_$$corner.log; exit 1; }; \
-	done
+	$(foreach corner,$(PART_CORNERS), \
+	  $(PART_ENV) IN_DB=$(PART_VIEW_DB) $(PART_VIEW_SPEF) CORNERS=$(corner) LIB=$(PART)/views/vsa_part_$(corner).lib \
+	    $(if $(and $(PART_VIEW_SPEF),$(call PART_SIGNOFF_SPEF,$(corner))),SIGNOFF_SPEF=$(call PART_SIGNOFF_SPEF,$(corner))) \
+	    $(OPENROAD) flow/part/views.tcl > $(PART)/logs/views_$(corner).log 2>&1 \
+	    || { tail -20 $(PART)/logs/views_$(corner).log; exit 1; };)
 	$(PART_ENV) IN_DB=$(PART_VIEW_DB) CORNERS=typ LEF=$@ \
 	  $(OPENROAD) flow/part/views.tcl > $(PART)/logs/views_lef.log 2>&1 \
 	  || { tail -20 $(PART)/logs/views_lef.log; exit 1; }
@@ -141,6 +150,43 @@ $(PART)/reports/check_floorplan.rpt: $(PART_STAMP)/check
 	  $(OPENROAD) scripts/check_floorplan_part.tcl > $(PART)/logs/check_floorplan.log 2>&1 \
 	  || { tail -20 $(PART)/logs/check_floorplan.log; exit 1; }
 	mv $@.tmp $@
+
+# ----------------------------------------------------------------------
+# Release
+# ----------------------------------------------------------------------
+
+# The top is built and signed off on one released partition. Its build
+# inputs are held to the digest that the release recorded, and any
+# change to them fails the sign-off until the partition is released
+# again.
+PART_INPUTS := $(sort $(PART_RTL) flow/synth.tcl flow/common.tcl flow/antenna.tcl flow/ties.tcl \
+  $(wildcard flow/part/*.tcl) flow/part.mk scripts/stamp.sh scripts/gds_part.py \
+  constraints/vsa_part.func.sdc constraints/vsa_part.shift.sdc \
+  signoff/vsa_part.toml signoff/vsa_part.limits.toml)
+PART_RELEASE := signoff/vsa_part.release
+
+.PHONY: part-digest check-part-release check-part-release-bad
+
+RELEASE_ROOT ?= .
+
+part-digest:
+	@scripts/part_digest.sh $(RELEASE_ROOT) $(PART_INPUTS)
+
+check-part-release:
+	@digest=$$(scripts/part_digest.sh $(RELEASE_ROOT) $(PART_INPUTS)); \
+	released=$$(sed -n 's/^digest *//p' $(RELEASE_ROOT)/$(PART_RELEASE)); \
+	if [ -z "$$released" ] || [ "$$digest" != "$$released" ]; then \
+	  echo "FAIL  partition inputs $$digest differ from the release's $${released:-(none)}"; exit 1; \
+	fi; \
+	echo "ok    partition inputs match the release, digest $$digest"
+
+# A copy of the inputs with one constraint changed must fail.
+check-part-release-bad:
+	rm -rf $(BUILD)/release_bad && mkdir -p $(BUILD)/release_bad
+	tar cf - $(PART_INPUTS) $(PART_RELEASE) | tar xf - -C $(BUILD)/release_bad
+	echo "set_load 0.021 [all_outputs]" >> $(BUILD)/release_bad/constraints/vsa_part.func.sdc
+	! $(MAKE) --no-print-directory check-part-release RELEASE_ROOT=$(abspath $(BUILD)/release_bad)
+	@echo "ok    a changed constraint fails the release check"
 
 # ----------------------------------------------------------------------
 # Targets

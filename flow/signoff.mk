@@ -4,21 +4,31 @@
 
 SIGNOFF_DIR := $(BUILD)/signoff
 
-.PHONY: signoff signoff-build signoff-levels
+.PHONY: signoff signoff-build signoff-part-release signoff-top-build signoff-levels
 
-# Each step is a make of its own, because the partition's views are
-# taken from its final database only once that database exists.
-signoff-build:
+# The released partition: its build, its whole sign-off, and the views
+# that the top reads, timed on the sign-off's extraction. Each step is a
+# make of its own, because each reads what the one before wrote.
+signoff-part-release: check-part-release
 	$(MAKE) final-part
+	signoff run signoff/vsa_part.toml || echo "vsa_part: sign-off did not pass" >> $(SIGNOFF_DIR)/failed.txt
 	$(MAKE) views-part
+
+signoff-top-build:
 	$(MAKE) place-top
 	$(MAKE) final-top gds-top
 
-# Both levels whole, the partition first, then the project's own checks.
-# A failing level does not stop the next, and the target fails at the end.
+signoff-build:
+	mkdir -p $(SIGNOFF_DIR)
+	rm -f $(SIGNOFF_DIR)/failed.txt
+	$(MAKE) signoff-part-release
+	$(MAKE) signoff-top-build
+
+# The top whole and the project's own checks. A failing step does not
+# stop the next, and the target fails at the end.
 signoff-levels:
 	status=0; \
-	signoff run signoff/vsa_part.toml || status=1; \
+	test ! -f $(SIGNOFF_DIR)/failed.txt || { cat $(SIGNOFF_DIR)/failed.txt; status=1; }; \
 	signoff run signoff/vsa_top.toml || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status

@@ -36,7 +36,7 @@ $(TOP_STAMP)/pdn: $(TOP_DIR)/2_floorplan.odb FORCE
 	@scripts/stamp.sh $@ $< flow/common.tcl flow/top/pdn.tcl
 
 $(TOP_STAMP)/place: $(TOP_DIR)/3_pdn.odb FORCE
-	@scripts/stamp.sh $@ $< $(TOP_PART_LIBS) flow/common.tcl flow/repair.tcl flow/top/route_settings.tcl flow/top/keep_outs.tcl flow/top/place.tcl flow/top/scan_stitch.tcl $(TOP_SDC)
+	@scripts/stamp.sh $@ $< $(TOP_PART_LIBS) flow/common.tcl flow/repair.tcl flow/top/route_settings.tcl flow/top/keep_outs.tcl flow/ties.tcl flow/top/place.tcl flow/top/scan_stitch.tcl $(TOP_SDC)
 
 $(TOP_STAMP)/check: $(TOP_DIR)/4_place.odb FORCE
 	@scripts/stamp.sh $@ $< scripts/check_floorplan_top.tcl

@@ -38,6 +38,20 @@ clock_tree_synthesis \
   -repair_clock_nets
 
 set_propagated_clock [all_clocks]
+
+# Each geometry node's two gated clocks reach 10 or 11 registers through
+# three buffers, which the builder makes root buffers (buf_16). Those 306
+# buffers held 13,900 um2, about 1% of the core (run part-route-4), and
+# buf_4 drives their two or six loads.
+set gated_resized 0
+set small_master [[ord::get_db] findMaster sg13g2_buf_4]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_buf_16"} continue
+  if {![regexp {^clkbuf_.*g_node.*\.(law|sample)_clk$} [$inst getName]]} continue
+  $inst swapMaster $small_master
+  incr gated_resized
+}
+utl::report "gated clock buffers resized to sg13g2_buf_4: $gated_resized"
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------
@@ -66,6 +80,7 @@ set sram_lead   0.40
 set tap_reach   [ord::microns_to_dbu 200]
 set row_height  [ord::microns_to_dbu 3.78]
 set tap_master  [[ord::get_db] findMaster sg13g2_buf_4]
+set tap_masters [lmap name {sg13g2_buf_2 sg13g2_buf_8} {[ord::get_db] findMaster $name}]
 set tree_nets   {}
 foreach net [$block getNets] {
   if {[regexp {^clknet_[^/]*_clk(_regs)?$} [$net getName]] && [load_count $net] < 8} {
@@ -94,7 +109,7 @@ foreach clock_pin $sram_clock_pins {
   set tap_input [$tap findITerm A]
   set sta_pin [get_pins -of_objects [get_nets [$leaf getName]] -filter "direction == input"]
 
-  set best {}
+  set ranked {}
   foreach net $tree_nets {
     set near 0
     foreach iterm [$net getITerms] {
@@ -104,13 +119,29 @@ foreach clock_pin $sram_clock_pins {
     if {!$near} continue
     $tap_input connect $net
     estimate_parasitics -placement
-    set error [expr {abs([slow_arrival $sta_pin] - $sram_target)}]
-    if {$best eq "" || $error < [lindex $best 1]} { set best [list $net $error] }
+    lappend ranked [list $net [expr {abs([slow_arrival $sta_pin] - $sram_target)}] $tap_master]
     $tap_input disconnect
   }
-  if {$best eq ""} {
+  if {![llength $ranked]} {
     utl::error FLW 40 "no tree net within reach of [$sram getName]/A_CLK"
   }
+
+  # The nets come in steps of a buffer stage, so the four best are tried
+  # again with a weaker and a stronger tap, about 0.05 ns either way.
+  set ranked [lsort -real -index 1 $ranked]
+  set best [lindex $ranked 0]
+  foreach candidate [lrange $ranked 0 3] {
+    set net [lindex $candidate 0]
+    $tap_input connect $net
+    foreach master $tap_masters {
+      $tap swapMaster $master
+      estimate_parasitics -placement
+      set error [expr {abs([slow_arrival $sta_pin] - $sram_target)}]
+      if {$error < [lindex $best 1]} { set best [list $net $error $master] }
+    }
+    $tap_input disconnect
+  }
+  $tap swapMaster [lindex $best 2]
   $tap_input connect [lindex $best 0]
   lappend tap_summary [list [$sram getName] [$leaf getName] [[lindex $best 0] getName]]
   incr tap_index

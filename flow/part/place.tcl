@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------
 
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/ties.tcl
 read_constraints $::env(SDC)
 
 set report $::env(REPORT)
@@ -83,12 +84,12 @@ source $::env(FLOW_DIR)/part/scan_stitch.tcl
 # Electrical repair and legalization
 # ----------------------------------------------------------------------
 
-# Each tie cell gets one load before the repair. With the tie cells
-# split after the case analysis below had been lifted and set again,
-# the timer no longer saw the SRAMs' 814 tied BIST and mask pins as
-# constant (unconstrained endpoints).
-repair_tie_fanout sg13g2_tielo/L_LO
-repair_tie_fanout sg13g2_tiehi/L_HI
+# The ties are shared before the repair. With the tie cells split after
+# the case analysis below had been lifted and set again, the timer no
+# longer saw the SRAMs' 814 tied BIST and mask pins as constant
+# (unconstrained endpoints). One tie cell for each load took 1,805
+# cells and 13,100 um2, about 0.9% of the core (run part-route-4).
+share_ties
 estimate_parasitics -placement
 # The functional constraints hold the test controls by case analysis,
 # and repair_design leaves a constant net alone: scan_en, which reaches

@@ -73,10 +73,27 @@ if {[info exists ::env(LIB)]} {
   set ::clock_tree_built [expr {[llength [get_nets -quiet clknet_*]] > 0}]
   read_constraints $undriven
 
-  if {[info exists ::env(SPEF)]} {
+  # The sign-off's SPEF of the corner is read as it stands, since its
+  # extraction already carries the corner. The flow's own SPEF takes the
+  # corner's capacitance factor.
+  if {[info exists ::env(SIGNOFF_SPEF)]} {
+    read_spef $::env(SIGNOFF_SPEF)
+  } elseif {[info exists ::env(SPEF)]} {
     read_corner_spef $::env(SPEF)
   } else {
     estimate_parasitics -placement
   }
   write_timing_model -library_name vsa_part_$corner -cell_name vsa_part $::env(LIB)
+
+  # The top taps each placement's clk pin against the registers' mean
+  # arrival, which the view's max_clock_tree_path (the latest register)
+  # does not give.
+  lassign [::clock_arrival::measure clk] name register_pins means
+  set arrivals {}
+  dict for {pin corners} $register_pins { lappend arrivals [dict get $corners $corner] }
+  set handle [open [file rootname $::env(LIB)].clock w]
+  puts $handle [format "corner %s registers %d mean %.4f min %.4f max %.4f" $corner [llength $arrivals] \
+    [sta::time_sta_ui [dict get $means $corner]] \
+    [sta::time_sta_ui [tcl::mathfunc::min {*}$arrivals]] [sta::time_sta_ui [tcl::mathfunc::max {*}$arrivals]]]
+  close $handle
 }
