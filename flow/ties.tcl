@@ -18,13 +18,18 @@ proc share_ties {} {
       if {[[$inst getMaster] getName] ne $tie_master} continue
       set net [[$inst findITerm $tie_port] getNet]
       if {$net ne "NULL" && [llength [$net getBTerms]]} continue
+      # Loads are taken off one by one, so that the timer drops each pin
+      # before the net goes: destroying the net with its loads on it left
+      # the resizer a stale pin once placement had built the timing graph.
       if {$net ne "NULL"} {
         foreach iterm [$net getITerms] {
-          if {[$iterm getInst] ne $inst} { lappend loads $iterm }
+          if {[$iterm getInst] eq $inst} continue
+          lappend loads $iterm
+          $iterm disconnect
         }
-        odb::dbNet_destroy $net
       }
       odb::dbInst_destroy $inst
+      if {$net ne "NULL"} { odb::dbNet_destroy $net }
     }
 
     set keyed {}
@@ -60,4 +65,8 @@ proc share_ties {} {
     }
     utl::report "$tie_master: $count cells for [llength $loads] loads"
   }
+  # The timer keeps a vertex of each destroyed tie output once placement
+  # has built its graph (a crash in repair_design), so the graph is
+  # built again.
+  sta::network_changed_non_sdc
 }
