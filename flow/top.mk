@@ -18,7 +18,8 @@ TOP_ENV := DESIGN=vsa_top FLOW_DIR=$(CURDIR)/flow STAGE_DIR=$(TOP_DIR) SDC=$(CUR
   EXTRA_LEFS=$(abspath $(TOP_PART_LEF)) \
   EXTRA_LIBS_SLOW=$(abspath $(PART)/views/vsa_part_slow.lib) \
   EXTRA_LIBS_FAST=$(abspath $(PART)/views/vsa_part_fast.lib) \
-  EXTRA_LIBS_TYP=$(abspath $(PART)/views/vsa_part_typ.lib)
+  EXTRA_LIBS_TYP=$(abspath $(PART)/views/vsa_part_typ.lib) \
+  PART_CLOCK_SLOW=$(abspath $(PART)/views/vsa_part_slow.clock)
 
 # ----------------------------------------------------------------------
 # Stamps
@@ -119,7 +120,8 @@ TOP_ROUTE_THREADS := $(shell echo $$(( $(THREADS) < 8 ? $(THREADS) : 8 )))
 # ----------------------------------------------------------------------
 
 $(TOP_BE_STAMP)/cts: $(TOP_BE_DIR)/4_place.odb FORCE
-	@scripts/stamp.sh $@ $< $(TOP_PART_LIBS) flow/common.tcl flow/repair.tcl flow/top/cts.tcl flow/top/keep_outs.tcl $(TOP_SDC)
+	@scripts/stamp.sh $@ $< $(TOP_PART_LIBS) $(PART)/views/vsa_part_slow.clock $(PART)/views/vsa_part_fast.clock flow/common.tcl flow/repair.tcl \
+	  flow/top/cts.tcl flow/top/keep_outs.tcl $(TOP_SDC)
 
 $(TOP_BE_STAMP)/grt: $(TOP_BE_DIR)/5_cts.odb FORCE
 	@scripts/stamp.sh $@ $< flow/common.tcl flow/repair.tcl flow/top/route_settings.tcl flow/top/grt.tcl flow/top/keep_outs.tcl $(TOP_SDC)

@@ -133,26 +133,24 @@ if {[info exists ::env(SLEW_MAX)] && $::env(SLEW_MAX) ne ""} { set slew_limit $:
 # Each clock
 # ----------------------------------------------------------------------
 
-# Insertion delay of the partition's timing view, midway between its
-# min and max clock tree paths (rising edge).
+# Insertion delay of the partition: the mean arrival at its registers,
+# which its views measured on the sign-off's extraction, in the clock
+# file beside each Liberty view
 set partition_insertion 0.0
 if {[info exists ::env(PART_LIB)] && $::env(PART_LIB) ne ""} {
-  set handle [open $::env(PART_LIB)]
-  set text [read $handle]
-  close $handle
-  set paths {}
-  foreach kind {min_clock_tree_path max_clock_tree_path} {
-    set pattern [string map [list KIND $kind] {timing_type : KIND;\s*cell_rise\(scalar\) \{\s*values\("([0-9.eE+-]+)"\)}]
-    if {[regexp $pattern $text -> value]} {
-      lappend paths $value
-    }
-  }
-  if {[llength $paths] != 2} {
-    result "partition view" 0 "no clock tree paths in $::env(PART_LIB)"
+  set clock_file [file rootname $::env(PART_LIB)].clock
+  if {![file exists $clock_file]} {
+    result "partition view" 0 "missing $clock_file"
     finish
   }
-  set partition_insertion [expr {([lindex $paths 0] + [lindex $paths 1]) / 2.0}]
-  result "partition view" 1 [format "insertion %.3f ns (%s)" $partition_insertion $::env(PART_LIB)]
+  set handle [open $clock_file]
+  set text [read $handle]
+  close $handle
+  if {![regexp {mean ([-0-9.]+)} $text -> partition_insertion]} {
+    result "partition view" 0 "no mean register arrival in $clock_file"
+    finish
+  }
+  result "partition view" 1 [format "registers' mean arrival %.3f ns (%s)" $partition_insertion $clock_file]
 }
 
 set sram_offset_min $::env(SRAM_OFFSET_MIN)

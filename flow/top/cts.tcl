@@ -287,18 +287,19 @@ for {set round 0} {$round < 40} {incr round} {
 # Early taps
 # ----------------------------------------------------------------------
 
-# Partition insertion delay: the rising max_clock_tree_path of its clk
-# pin in the Liberty view of the corner
-proc insertion_delay {lib} {
-  set handle [open $lib]
+# Partition insertion delay: the mean clock arrival at its registers,
+# which the partition's views measured on the sign-off's extraction. The
+# view's max_clock_tree_path is the latest register, 0.23 ns after the
+# mean at slow (run part-route-4), and tapping against it had left the
+# partitions' registers 0.46 to 0.60 ns ahead of the top's (run
+# top-route-3).
+proc insertion_delay {clock_file} {
+  set handle [open $clock_file]
   set text [read $handle]
   close $handle
-  set pin [string first {pin("clk")} $text]
-  set arc [string first max_clock_tree_path $text $pin]
-  if {$pin < 0 || $arc < 0} {
-    utl::error FLW 50 "$lib gives no max_clock_tree_path for clk"
+  if {![regexp {mean ([-0-9.]+)} $text -> value]} {
+    utl::error FLW 50 "$clock_file gives no mean register arrival"
   }
-  regexp -start $arc {cell_rise\([^)]*\)\s*\{\s*values\("([-0-9.eE]+)"\)} $text -> value
   return $value
 }
 
@@ -326,8 +327,7 @@ while {[llength $pending]} {
 }
 
 set sram_lead  0.40
-set slow_lib   [lindex $::env(EXTRA_LIBS_SLOW) 0]
-set part_lead  [insertion_delay $slow_lib]
+set part_lead  [insertion_delay $::env(PART_CLOCK_SLOW)]
 set tap_reach  [ord::microns_to_dbu 800]
 set row_height [ord::microns_to_dbu 3.78]
 set mean_slow  [mean_clock_arrival clk slow]
@@ -516,8 +516,7 @@ foreach clock {clk fl_clk} {
 lassign [::clock_arrival::measure clk] name register_pins means
 foreach corner {slow fast} {
   set mean [sta::time_sta_ui [dict get $means $corner]]
-  set part_lib [lindex $::env(EXTRA_LIBS_[string toupper $corner]) 0]
-  set corner_lead [insertion_delay $part_lib]
+  set corner_lead [insertion_delay [string map [list _slow.clock _$corner.clock] $::env(PART_CLOCK_SLOW)]]
   foreach tap $tap_summary {
     lassign $tap inst pin leaf net
     set sink [get_pins -of_objects [get_nets $leaf] -filter "direction == input"]
