@@ -19,13 +19,13 @@ $(PART_STAMP)/synth: FORCE
 	@scripts/stamp.sh $@ $(PART_RTL) flow/synth.tcl
 
 $(PART_STAMP)/floorplan: $(PART)/1_synth.v FORCE
-	@scripts/stamp.sh $@ $< flow/common.tcl flow/part/floorplan.tcl flow/part/scan_replace.tcl $(PART_SDC)
+	@scripts/stamp.sh $@ $< flow/common.tcl flow/ties.tcl flow/part/floorplan.tcl flow/part/scan_replace.tcl $(PART_SDC)
 
 $(PART_STAMP)/pdn: $(PART)/2_floorplan.odb FORCE
 	@scripts/stamp.sh $@ $< flow/common.tcl flow/part/pdn.tcl
 
 $(PART_STAMP)/place: $(PART)/3_pdn.odb FORCE
-	@scripts/stamp.sh $@ $< flow/common.tcl flow/ties.tcl flow/part/place.tcl flow/part/scan_stitch.tcl $(PART_SDC)
+	@scripts/stamp.sh $@ $< flow/common.tcl flow/part/place.tcl flow/part/scan_stitch.tcl $(PART_SDC)
 
 $(PART_STAMP)/cts: $(PART)/4_place.odb FORCE
 	@scripts/stamp.sh $@ $< flow/common.tcl flow/part/cts.tcl $(PART_SDC)

@@ -5,7 +5,8 @@
 # Every flop without a reset ties RESET_B high, and the SRAMs tie their
 # BIST, mask and second-port pins. Each tie cell is taken off, and its
 # loads are grouped eight at a time along 20 um bands, so that
-# neighbouring loads share one new cell at their centre. A tie on a port
+# neighbouring loads share one new cell at their centre. Unplaced loads
+# keep their netlist order. A tie on a port
 # is left alone. Constant nets carry no transitions, so sharing costs no
 # timing.
 proc share_ties {} {
@@ -59,8 +60,15 @@ proc share_ties {} {
         set sum_x [expr {$sum_x + [lindex $item 3]}]
         set sum_y [expr {$sum_y + [lindex $item 4]}]
       }
-      $inst setLocation [expr {round($sum_x / [llength $group])}] [expr {round($sum_y / [llength $group])}]
-      $inst setPlacementStatus PLACED
+      # A group with an unplaced load leaves its tie to the placer.
+      set placed 1
+      foreach item $group {
+        if {![[[lindex $item 2] getInst] isPlaced]} { set placed 0 }
+      }
+      if {$placed} {
+        $inst setLocation [expr {round($sum_x / [llength $group])}] [expr {round($sum_y / [llength $group])}]
+        $inst setPlacementStatus PLACED
+      }
       incr count
     }
     utl::report "$tie_master: $count cells for [llength $loads] loads"

@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------
 
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/ties.tcl
 read_constraints $::env(SDC)
 
 set block  [ord::get_db_block]
@@ -206,10 +207,16 @@ if {$pin_count != $port_count} {
 # Tie cells and scan flops
 # ----------------------------------------------------------------------
 
-# One tie cell per load, placed at it, so that the SRAMs' tied pins need
-# no long nets.
+# Neighbouring loads share a tie cell, at most eight of them. The SRAMs'
+# tied pins are grouped along their edges. The registers are not placed
+# yet, so theirs are grouped in netlist order, which keeps the bits of
+# one register together, and the placer then puts each tie among its
+# loads. One tie cell for each load took 1,805 cells and 13,100 um2,
+# about 0.9% of the core (run part-route-4). Sharing after placement
+# instead left the resizer a stale pin (ORD-2018 in repair_design).
 repair_tie_fanout sg13g2_tielo/L_LO
 repair_tie_fanout sg13g2_tiehi/L_HI
+share_ties
 
 source $::env(FLOW_DIR)/part/scan_replace.tcl
 

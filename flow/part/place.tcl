@@ -3,7 +3,6 @@
 # ----------------------------------------------------------------------
 
 source $::env(FLOW_DIR)/common.tcl
-source $::env(FLOW_DIR)/ties.tcl
 read_constraints $::env(SDC)
 
 set report $::env(REPORT)
@@ -84,12 +83,6 @@ source $::env(FLOW_DIR)/part/scan_stitch.tcl
 # Electrical repair and legalization
 # ----------------------------------------------------------------------
 
-# The ties are shared before the repair. With the tie cells split after
-# the case analysis below had been lifted and set again, the timer no
-# longer saw the SRAMs' 814 tied BIST and mask pins as constant
-# (unconstrained endpoints). One tie cell for each load took 1,805
-# cells and 13,100 um2, about 0.9% of the core (run part-route-4).
-share_ties
 estimate_parasitics -placement
 # The functional constraints hold the test controls by case analysis,
 # and repair_design leaves a constant net alone: scan_en, which reaches

@@ -74,6 +74,20 @@ slack_line "Slack of the routed database, extracted"
 utl::teeFileEnd
 
 set before [net_signatures]
+
+# Rebuffer chains go before the incremental route starts, because
+# remove_buffers inside one crashed the router (signal 11 in
+# GlobalRouter::removeNet, run top-route-2's trial). The nets that the
+# removal changes are then marked for the incremental route by taking
+# one load off and on again.
+set chain_buffers [remove_rebuffer_chains]
+set chained_nets {}
+if {$chain_buffers} {
+  dict for {name pins} [net_signatures] {
+    if {![dict exists $before $name] || [dict get $before $name] ne $pins} { lappend chained_nets $name }
+  }
+}
+
 # The repair's changes are routed incrementally, so that the clock nets
 # and every other unchanged net keep their wires: the full reroute of
 # the clean checkout's build (commit 6362db1) moved the clock trees'
@@ -81,10 +95,17 @@ set before [net_signatures]
 # -0.417 ns on a scan path between two branches. The test controls keep
 # their case analysis: lifting it inside an incremental route left the
 # router's guides congested (DRT-0352, run top-route-2's trial). Their
-# nets were repaired in placement and at global route. Rebuffer chains
-# are not removed here, since remove_buffers inside an incremental route
-# crashed in that trial.
+# nets were repaired in placement and at global route.
 global_route -start_incremental
+foreach name $chained_nets {
+  set net [$block findNet $name]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    $iterm disconnect
+    $iterm connect $net
+    break
+  }
+}
 repair_design -slew_margin 20 -cap_margin 20 {*}[max_wire_args]
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 10 -skip_buffer_removal
 repair_timing -hold -hold_margin 0.05
@@ -120,6 +141,7 @@ puts "overflow of the incremental route: $overflow[expr {$overflow > 0 ? ", rout
 utl::teeFileEnd
 route_detailed $markers
 utl::teeFileAppendBegin $report
+puts "rebuffer chain buffers removed: $chain_buffers"
 puts "nets changed by the repair: $rerouted"
 utl::teeFileEnd
 write_db $::env(OUT_DB)
