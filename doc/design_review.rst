@@ -20,10 +20,12 @@ prevents. Rows DR-19 to DR-22 are the cases that the changes made to
 close the top's placement raise, worked through in the same way.
 
 Testbench runs are named by their plusargs. Each named run passed in
-the sign-off bench check at commit afdd741 (16 of 16 items), and the
-mutant run at that commit caught 30 of 30 mutants over all modules and
-18 of 20 in control logic. Flow runs that have not been made yet are
-marked to be run.
+the bench check of both whole sign-off runs of the clean checkout's
+builds (part-route-4 and top-route-3, run record clean-build-1). The
+mutant check of those runs passed its bars at both levels: in the
+partition's run 28 of 30 mutants were caught over all modules and 18
+of 20 in control logic, and in the top's run all of them and 90% in
+control logic. Flow runs are named as in the run record.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -111,17 +113,20 @@ marked to be run.
      - medium
      - A 960 um partition with corridors of about 88 um, a net budget per
        corridor in the specification, and a 16-bit cfg\_ bus.
-     - Partition global route with no overflow, congestion map in the run
-       record. Not met yet: the placement's estimate shows an overflow of
-       3,808 (run part-place-2), listed as open
+     - Partition global route with no overflow. Met: the placement's
+       estimate overflowed by 3,808 (run part-place-2) and by none once
+       the corridors were kept to a fifth of their area (run
+       part-place-3), and the routed partition has no global-route
+       overflow and no router violation (run part-route-4)
    * - DR-10
      - A 40 um halo on bank A leaves 20 um of a 60 um port strip, five
        rows, which the port scan flops and their buffers fill to 97%.
      - medium
      - A port strip of about 100 um and a halo under 10 um on every
        pinless SRAM edge.
-     - Floorplan check in CI (strip utilization and legality), passes
-       on the placed partition (run part-place-2)
+     - Floorplan check in CI on the placed partition (SRAM keep-outs,
+       at most 10 um at every pinless SRAM edge, core utilization).
+       Passes in CI from a clean clone (run record clean-build-1)
    * - DR-11
      - At the fast corner, S2 beside the bc\_ pins gives about 0.20 ns of
        data path, where 300 ps of tree skew, OCV and 50 ps of uncertainty
@@ -131,7 +136,10 @@ marked to be run.
      - Every port budget carries a minimum of -0.35 ns against the mean
        clock arrival, so the side that owns the register pads it.
      - Flat timing across both levels at the fast corner, every partition
-       port in all four placements, to be run
+       port in all four placements. Passes: hold +0.015 ns, no port with
+       negative slack (run flat-timing-2). The tree skew at the boundary
+       exceeds the 300 ps assumed here on 189 of 1,544 port paths at the
+       slow corner, none at fast, and stands open
    * - DR-12
      - At x = 20 every Metal2 and Metal4 pin lands 0.32 um off track, and
        at x = 940 it lands 0.16 um off, so one LEF meets the tracks
@@ -139,8 +147,9 @@ marked to be run.
      - medium
      - All partition sizes and origins on 0.48 um in x and 0.42 um in y,
        and the partition height a whole number of rows.
-     - Floorplan check in CI on all four origins, passes (run
-       part-place-2)
+     - Floorplan check in CI on all four origins and on every pin's
+       track in each of them. Passes in CI from a clean clone (run record
+       clean-build-1)
    * - DR-13
      - rst_n alone clears the read pointer at once while the fl_clk side
        is still sampling it. A jump of several Gray bits can be captured
@@ -189,9 +198,10 @@ marked to be run.
        gives frame k the position of frame k+1, and a tag taken at the
        ring write lags by the FIFO's backlog.
      - medium
-     - The tag is the position when the link accepts word 0, sent to clk
-       through a synchronizer and held until the frame is written to its
-       slot, with one tag for each frame in flight.
+     - The tag is the bin of the position when the link accepts word 0,
+       taken on clk after a synchronized flag and held until the frame is
+       written to its slot, with one tag for each of the two frames that
+       can be in flight.
      - ``+test=stalls`` (a frame waits in the FIFO with the ring full
        while the encoder moves), passes
    * - DR-18

@@ -335,9 +335,10 @@ The slave follows AHB-Lite with these choices:
   handled as single transfers.
 - Every access is decoded from registers in its first data-phase cycle,
   which is a wait state. ``hwdata`` is taken in that cycle, so the
-  master must drive it from the start of the data phase. Registers of the top answer with one wait
-  state. Partition registers answer after a number of wait states that
-  depends on the placement (at most 16).
+  master must drive it from the start of the data phase. Registers of
+  the top answer with one wait state, and partition registers (NODE_LAW,
+  NODE_SAMPLE, PERR_COUNT and PERR_ADDR) with 8, the same for every
+  partition.
 - An ERROR is the usual two-cycle response: ``hresp`` = 1 with
   ``hreadyout`` = 0, then ``hresp`` = 1 with ``hreadyout`` = 1.
 - ``hreadyout`` is 1 while no access is pending, in reset too. An

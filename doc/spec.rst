@@ -78,21 +78,130 @@ their wrappers (``vsa_sram_512x64``, ``vsa_sram_256x64``,
 ------------
 
 The 20 SRAMs are single-port macros of the kit, listed below with their
-outlines from the kit's LEF.
+outlines from the kit's LEF and their instance paths in the synthesized
+netlists. Each is placed by its master and instance path, as section 6
+gives.
 
-==========================  ================================  =====  ===================
-Use                         Macro                             Count  Size (um)
-==========================  ================================  =====  ===================
-Ring slots 0 to 3           RM_IHPSG13_1P_512x64_c2_bm_bist   4      784.48 x 191.34
-Voxel banks A and B         RM_IHPSG13_1P_512x64_c2_bm_bist   8      784.48 x 191.34
-Frame store even and odd    RM_IHPSG13_1P_256x64_c2_bm_bist   8      784.48 x 118.78
-==========================  ================================  =====  ===================
+==========================  ================================  =====  ===============  ======================================
+Use                         Macro                             Count  Size (um)        Instance
+==========================  ================================  =====  ===============  ======================================
+Ring slots 0 to 3           RM_IHPSG13_1P_512x64_c2_bm_bist   4      784.48 x 191.34  ``u_ring/g_slot[s].u_sram.u_macro``
+Voxel banks A and B         RM_IHPSG13_1P_512x64_c2_bm_bist   8      784.48 x 191.34  ``u_peak/u_bank_a.u_macro``,
+                                                                                      ``u_peak/u_bank_b.u_macro``
+Frame store even and odd    RM_IHPSG13_1P_256x64_c2_bm_bist   8      784.48 x 118.78  ``u_fstore/u_even.u_macro``,
+                                                                                      ``u_fstore/u_odd.u_macro``
+==========================  ================================  =====  ===============  ======================================
 
 Every write is a whole 64-bit word, so A_BM is tied high. The BIST
 inputs are tied low and A_DLY is tied high, as the macro's datasheet
-requires. Each DOUT bus goes straight into a register placed at the
-macro's pins, and each SRAM input comes from a register placed near the
-macro.
+requires. A_REN is the inverse of A_WEN. Each DOUT bus goes straight
+into a register placed at the macro's pins, and each SRAM input comes
+from a register placed near the macro.
+
+1.3 Size
+--------
+
+The first estimates were about 14,000 cells for each partition and
+11,000 for the top's own logic, with 51 geometry nodes. The frozen RTL
+synthesizes with GEOM_NODES = 51 to 10,530 cells for the partition and
+13,428 for the top (the synthesis of runs part-route-4 and top-route-3,
+run record clean-build-1). These figures replace the estimates as the
+planned sizes. The four partitions and the top then hold 55,548
+synthesized cells, against 67,000 in the first estimates.
+
+A count is the number of standard cells in the synthesis report's
+hierarchy total, less the SRAM macros and, at the top, the four
+partition instances. It includes the mapper's buffers (721 in the
+partition, 866 at the top) and the tie cells (9 and 8, one of each kind
+in a unit at most). The floorplan removes the synthesis buffers, and
+placement adds scan, tie, repair and clock-tree cells, so the routed
+partition of run part-route-4 holds 16,216 cells and the routed top of
+run top-route-3 19,832.
+
+The share of each unit is given below. It was read from the synthesized
+netlists of those two builds with a hierarchical Yosys ``stat``, which
+gives the same totals as the flow's own synthesis reports. Synthesis
+keeps the hierarchy of every unit and dissolves the wrappers into the
+unit around them, so the two reset synchronizers (``vsa_rst_sync``)
+count in the top's own cells.
+
+=====================  =======  =========  ===========  ==================================================
+Unit                   Cells    Registers  Clock gates  Main content
+=====================  =======  =========  ===========  ==================================================
+``vsa_geom``           7,098    1,279      102          node table of 51 x 21 bits (1,071 registers), corner
+                                                        read and readback multiplexers, three interpolation
+                                                        stages (208 registers)
+``vsa_peak``           1,196    301        0            bank input registers (86), DOUT captures (128),
+                                                        peak compare and parity, drain output (75)
+``vsa_lawint``         904      156        0            five voxel stages beside the frame SRAMs, byte
+                                                        select, one 8-bit by 4-bit interpolation
+``vsa_fstore``         842      350        0            broadcast input register (74), SRAM input
+                                                        registers (148), DOUT captures (128)
+``vsa_pctl``           487      122        0            sweep sequencer, bank state, credit counter,
+                                                        register bus and parity count
+``vsa_part`` own       3        0          0            buffers and a tie cell
+Partition              10,530   2,208      102
+``vsa_drain``          4,848    1,331      14           receiver of 14 x 65 bits (910 registers) with its
+                                                        read multiplexer, pair stations (132), merge, skid
+                                                        and output registers, slice header
+``vsa_intake``         2,464    739        8            FIFO of 8 x 65 bits on fl_clk (520), ring port
+                                                        registers (89), two tags, synchronizers and the
+                                                        reset handshake
+``vsa_encoder``        2,178    392        0            32-bit position counter, 34-bit bin tracker with
+                                                        every sum and compare registered, output copies
+``vsa_bcast``          1,443    551        5            station S1 (77) and four S2 copies (308), read
+                                                        pipeline, slice state
+``vsa_ahb``            1,380    271        2            address capture, register file, register-bus
+                                                        stations of the two column pairs
+``vsa_ring``           1,094    631        8            SRAM input and DOUT capture registers of four
+                                                        slots (560), slot tags (64)
+``vsa_top`` own        21       5          0            reset synchronizers, partition reset register
+Top                    13,428   3,920      37
+=====================  =======  =========  ===========  ==================================================
+
+The first estimates give one figure for each level and no split by
+unit, so each level is compared with its estimate through what each of
+its units must hold.
+
+The partition comes out 3,470 cells under its estimate. Everything in
+it that grows with the frame or the slice, the frame copy and both voxel
+banks, lives in its four SRAMs. ``vsa_fstore`` and ``vsa_peak`` therefore
+hold only the registers around the macros (the input registers, the
+DOUT captures at the pins and the port registers), 2,038 cells between
+them. The geometry table is the one store in flip-flops, and it is two
+thirds of the partition. Each node keeps 21 bits (9-bit law, 11-bit
+sample and the covered flag) in registers clocked through one gate per
+word, so a node costs 21 registers and two clock gates and needs no
+load multiplexer per bit. Most of the unit's logic is the multiplexer
+that reads four corner nodes in every cycle and the readback
+multiplexer of the register bus. ``vsa_lawint`` and ``vsa_pctl`` follow
+the one-voxel-per-cycle datapath of 8-bit amplitudes and stay under
+1,000 cells each.
+
+The top comes out 2,428 cells over its estimate, in three units:
+
+- ``vsa_drain`` is the largest unit of the top (36%). One receiver
+  serves the four partitions through a credit loop of 11 cycles (section
+  2.3), so it holds 14 words of 65 bits in flip-flops with a 14-way read
+  multiplexer, and the merge, skid and output registers add three more
+  64-bit words. It replaced one FIFO for each partition, which held
+  3,120 flip-flops.
+- ``vsa_encoder`` holds 392 registers. The position is a 32-bit counter
+  whose bits toggle on reduction terms rather than a carry chain, and
+  the bin tracker forms four 34-bit sums and two 34-bit compares, each
+  registered, so that no path holds more than one adder.
+- ``vsa_intake`` keeps its 8-word clock-crossing FIFO in flip-flops (520
+  registers), which is the depth that lets the link run at one word per
+  fl_clk cycle across the pointer synchronizers (section 3.4).
+
+The broadcast adds one copy of station S2 for each partition (section
+2.2), and the ring holds its frames in SRAMs, so its cells are the
+registers around the four macros.
+
+No function was added or left out to reach either figure. The trial
+synthesis of the accepted node counts (run record GEOM_NODES trial
+synthesis) put 27, 34 and 51 nodes all under 14,000 cells, and 51, the
+nearest, is kept.
 
 2 Frame timing
 ==============
@@ -275,12 +384,13 @@ the read side and the read pointer about 3 fl_clk cycles to return, so
 8 words keep the link at one word per fl_clk cycle. The clk side drains
 faster than the link fills, so the FIFO is empty in normal operation.
 
-A frame's encoder tag is the position, with its bin, at the fl_clk edge
-on which the link accepts the frame's word 0. The fl_clk side toggles a
-flag on that edge, the flag reaches clk through a two-stage
-synchronizer, and the clk side then captures position and bin. The tag
-is held until the frame has been written to its ring slot, where it is
-stored with the slot. Word 0 of the next frame can be accepted while the
+A frame's encoder tag is the 16-bit bin of the encoder position at the
+fl_clk edge on which the link accepts the frame's word 0. The fl_clk
+side toggles a flag on that edge, the flag reaches clk through a
+two-stage synchronizer, and the clk side then captures the bin. The
+position itself is not kept with the frame. The tag is held until the
+frame has been written to its ring slot, where it is stored with the
+slot. Word 0 of the next frame can be accepted while the
 last words of the current one are still in the FIFO, so the intake holds
 two tags. A dropped or discarded frame drops its tag. fl_last travels
 with each word through the FIFO, so the length check and the discard
@@ -305,7 +415,8 @@ fl_clk  fl_clk  12.5 ns (80 MHz)     40 ns (25 MHz)   0.35 ns setup,
 
 The AHB slave runs on clk. fl_clk is asynchronous to clk in both
 modes, and the only paths between them are the intake FIFO's pointers
-and words, the encoder tag flag and the reset handshake. Each of them is
+and words, the encoder tag flag and its acknowledgement, and the reset
+handshake. Each of them is
 either a two-stage synchronizer or a FIFO word held stable while its
 pointer crosses, and each is bounded by set_max_delay. The encoder
 inputs are asynchronous and synchronized, and their paths are bounded
@@ -327,10 +438,10 @@ shift    1        1          chains shift at 25 MHz, every clock gate is
 =======  =======  =========  ==============================================
 
 Both levels hold the two test inputs by case analysis in each mode's
-SDC, at 0 in func and at 1 in shift. The partition's scan_en therefore
-has no functional budget: the top holds its own scan_en pin at 0 in
-func, and the partition's scan enables are timed in shift, against the
-40 ns period. The hold checks of the scan inputs (SCD) stay active under
+SDC, at 0 in func and at 1 in shift, so no path from either input is
+timed in either mode. The partition's functional SDC lists them with the
+scan inputs, where that group's budget has no effect on them. The hold
+checks of the scan inputs (SCD) stay active under
 the functional case analysis, so the flow repairs hold on the shift
 paths while it closes func.
 
@@ -345,11 +456,23 @@ offset. The offset shrinks with the tree's delay at the fast corner,
 and section 5 allows for half of it there (estimate).
 
 The top's tree delivers clk to each partition's clk pin early by that
-partition's own insertion delay, as read from the partition's Liberty
-view at each corner. The partition registers and the top registers on
-each port path then arrive within 300 ps of each other, in all four
-placements. Only flat timing across both levels shows that skew, and it
-is checked there. fl_clk has a tree of its own in the southeast region.
+partition's own insertion delay, so that the partition registers and
+the top registers on each port path arrive within 300 ps of each other,
+in all four placements. Only flat timing across both levels shows that
+skew, and it is checked there. fl_clk has a tree of its own in the
+southeast region.
+
+The top sets each partition tap early by the rising
+max_clock_tree_path of the partition's slow Liberty view, and chooses
+the tap at the slow corner. That arc is the partition's latest register
+and not its mean, so the partitions arrive early. In the clean
+checkout's builds the partitions' registers arrived 0.464 to 0.600 ns
+before the top's mean at slow (0.189 to 0.226 ns at fast), and at slow
+189 of 1,544 register-to-register port paths had their registers more
+than 300 ps apart (runs top-route-3 and flat-timing-2). This stands open. The
+partition flow now also writes the registers' mean arrival at each
+corner beside each Liberty view (``vsa_part_<corner>.clock``), which
+the top's tree does not read yet.
 
 The tree builder hangs a few registers and clock gates straight on a
 branch net whose buffer can stand across an SRAM from them. Every
@@ -363,9 +486,20 @@ that mean later. Each tap is therefore padded once more, with buf_8
 stages of about 0.09 ns, against the mean measured with every tap in
 place.
 
-Every partition has clock gates, through ``vsa_clkgate``, on the
-geometry table (written only while paused), the sweep pipeline and the
-drain read.
+Some SRAM taps miss the 0.3 to 0.5 ns offset that the own clock-tree
+check accepts. On the sign-off's parasitics the partition's frame
+stores are 0.322 and 0.472 ns ahead of their registers and both voxel
+banks 0.284 ns ahead (run part-route-4), and the ring SRAMs 0.363,
+0.228, 0.098 and -0.140 ns ahead (run top-route-3). These stand open
+with the port skew above.
+
+Clock gates sit behind ``vsa_clkgate`` at both levels. Each partition
+gates every word of its geometry table, the law word and the sample
+word of each node, which are written only while the assembler is
+paused (102 gates at 51 nodes). The top gates the ring SRAMs' data and
+DOUT capture registers, the broadcast stations S1 and S2, the entries of
+the intake FIFO and of the drain receiver, and the register-bus
+stations (37 gates).
 
 5 SRAM timing
 =============
@@ -442,6 +576,17 @@ therefore 960.00 x 1,474.20 um (1.415 mm2), at 53.0% utilization after
 the tree. The width is 2,000 Metal2 tracks and the height 3,510 Metal3
 tracks, so every pin lies on track in both R0 and MX.
 
+The outline is frozen, and the figures above are those it was derived
+from. The partition as built is larger than that derivation assumed.
+It synthesizes to 10,530 cells (section 1.3), and routed in run
+part-route-4 it holds 16,216 cells of 0.291 mm2, which fill 55.0% of
+the core against the specification's 53%. Of that area, 1,805 tie
+cells took 13,100 um2 and the buf_16 clock buffers behind the geometry
+nodes' gates 13,900 um2. The flow has since shared each tie cell among
+up to eight neighbouring loads and drives those gated clocks with
+buf_4, and the next build of the partition will measure the utilization
+that results.
+
 6.2 Partition bands
 -------------------
 
@@ -507,13 +652,12 @@ and the broadcast, frame control and status use the east corridor,
 toward the ring. Clock, reset, scan enable, test mode and the two chains
 are allowed 12 nets per segment, half on each side.
 
-==============================================  ======  ======  ==========
-Segment                                         West    East    Budget
-==============================================  ======  ======  ==========
-Port strip to voxel band (beside bank A)        117     87      150 each
-Voxel band to frame band (beside bank B and     73      111     150 each
-frame store even)
-==============================================  ======  ======  ==========
+===============================================================  ======  ======  ==========
+Segment                                                          West    East    Budget
+===============================================================  ======  ======  ==========
+Port strip to voxel band (beside bank A)                         117     87      150 each
+Voxel band to frame band (beside bank B and frame store even)    73      111     150 each
+===============================================================  ======  ======  ==========
 
 The first segment carries all 192 registered port nets. The second
 carries the 124 port nets that serve the frame band (bc\_, ctl\_, cfg\_
@@ -567,7 +711,9 @@ Metal3 and Metal5 are the top's only horizontal signal layers, and the
 spine carries the broadcast, drain, register and scan nets along its
 length on them. The global router keeps back 30% of Metal3 and 10% of
 Metal5 at the top, against the partition's 50% and 15%, since the top's
-cells stand at about half the partitions' density.
+cells stand at about half the partitions' density. A global route that
+overflows is routed once more with half that reserve (15% and 5%), and
+the final stage routes its repair with the half reserve as well.
 
 The southeast region lies below the notch (x = 1,979.52 to 3,336,
 y = 0 to 1,599.78). It holds the intake along the notch floor, the four ring SRAMs
@@ -575,36 +721,69 @@ as two facing pairs stacked near the spine's east end, the broadcast
 control between the pairs and the encoder decoder on the south edge.
 No top-level signal is routed over a partition.
 
-The top-level pins are placed as below.
+The ring SRAMs stand in one column at x = 2,080.32 um, 100.80 um east of
+the region's west edge, so that a strip west of them leads the
+broadcast to the spine and a strip east of them holds the intake beside
+the link pins. Within each pair the upper SRAM is R0 (pins down) and
+the lower one MX (pins up), so both pin edges face the 120.96 um band
+that holds their input and DOUT capture registers. The pairs' pinless
+edges face each other across a gap of 30.24 um. Their origins are
+listed below.
 
-=================================================  ==============================
-Ports                                              Edge
-=================================================  ==============================
-fl_clk, fl_rst_n, fl_valid, fl_ready, fl_data,     notch floor (y = 1,599.78),
-fl_last                                            facing the beamformer
-AHB-Lite (``h*``)                                  west
-vo_valid, vo_ready, vo_data, vo_last               west
-clk, rst_n, scan_en, test_mode, scan_in, scan_out  west
-enc_a, enc_b                                       south, below the encoder
-=================================================  ==============================
+===================================  ======================  ===========
+Instance                             Origin (um)             Orientation
+===================================  ======================  ===========
+``u_ring/g_slot[0].u_sram.u_macro``  (2,080.32, 1,369.62)    R0
+``u_ring/g_slot[1].u_sram.u_macro``  (2,080.32, 1,057.14)    MX
+``u_ring/g_slot[2].u_sram.u_macro``  (2,080.32, 835.38)      R0
+``u_ring/g_slot[3].u_sram.u_macro``  (2,080.32, 522.90)      MX
+===================================  ======================  ===========
+
+The top-level pins are placed as below. The west pins lie within the
+spine's height, and the link pins on the notch floor between the ring
+SRAMs and the east edge.
+
+=============  =================================================  ==============================  ===================
+Interface      Ports                                              Edge                            Layer, pitch
+=============  =================================================  ==============================  ===================
+Frame link     fl_clk, fl_rst_n, fl_valid, fl_ready, fl_data,     notch floor (y = 1,599.78),     Metal2, 2.40 um
+               fl_last                                            facing the beamformer
+AHB-Lite       ``h*``                                             west                            Metal3 and Metal5,
+                                                                                                  0.84 um
+Volume output  vo_valid, vo_ready, vo_data, vo_last               west                            Metal3 and Metal5,
+                                                                                                  0.84 um
+Test, clock    clk, rst_n, scan_en, test_mode, scan_in, scan_out  west                            Metal3 and Metal5,
+                                                                                                  0.84 um
+Encoder        enc_a, enc_b                                       south, below the ring SRAMs     Metal2, 4.80 um
+=============  =================================================  ==============================  ===================
 
 7 Power
 =======
 
 The grid layers of each level are below.
 
-=========  ======  ===================================  =================
-Level      Rails   Straps                               Fed from
-=========  ======  ===================================  =================
-vsa_part   Metal1  Metal5 (also across the SRAMs'       its TopMetal1
-                   Metal4 supply pins), TopMetal1       supply pins
-vsa_top    Metal1  Metal5 over the ring SRAMs,          bumps on TopMetal2
-                   TopMetal1, TopMetal2 over the die
-=========  ======  ===================================  =================
+=========  ======  ============================================  ==================
+Level      Rails   Straps (width / pitch of each net, um)        Fed from
+=========  ======  ============================================  ==================
+vsa_part   Metal1  Metal5 over the SRAMs only (2.00 / 15.12),    its TopMetal1
+                   TopMetal1 north-south (4.00 / 48.00)          supply pins
+vsa_top    Metal1  Metal5 over the ring SRAMs (2.00 / 15.12),    bumps on TopMetal2
+                   TopMetal1 (4.00 / 50.40) outside the
+                   partitions, TopMetal2 east-west over the
+                   die (10.00 / 200.00)
+=========  ======  ============================================  ==================
+
+The partition keeps Metal5 straps off its bands, because Metal5 carries
+their east-west signals, and its Metal1 rails run east-west like Metal5
+and join the TopMetal1 straps directly. The Metal5 straps over each SRAM
+cross the macro's upright Metal4 supply pins at least twice for each
+net. The partition's TopMetal1 straps are its supply pins, 20 for each
+net over the full height.
 
 The partition routes signals on Metal1 to Metal5, and the top up to
 TopMetal1. The top joins its TopMetal2 straps to each partition's
-TopMetal1 pins.
+TopMetal1 pins. The VDD and VSS straps of TopMetal2 stand 100 um apart,
+so two wide lines are never closer than 90 um.
 
 The drops of the two levels add, so the specification's 3% of static IR
 drop per rail is shared out as 1.0% in the partition (12 mV at 1.20 V)
@@ -614,21 +793,34 @@ rail. Every TopMetal2 line wider than 5 um keeps 5 um from any line
 that runs beside it for more than 50 um (the kit's TM2.bR), straps and
 rings included.
 
+The worst static IR drop measured by the sign-off is 0.045% (0.54 mV)
+in the partition (run part-route-4) and 0.072% (0.87 mV) at the top
+(run top-route-3), well inside both shares.
+
 8 Scan
 ======
 
-Both levels use full scan. The chains are listed below.
+Both levels use full scan. Every flip-flop is replaced by its scan
+version before the power grid, and the chains are stitched by location
+after global placement, so their order follows the placement of each
+build. The chains are listed below with their lengths in the clean
+checkout's builds (runs part-route-4 and top-route-3).
 
-============  ==============================  ================
-Top chain     Contents                        Clock
-============  ==============================  ================
-0 to 7        chain c of u_partP is 2P + c    clk
-8 to 10       top registers                   clk
-11            top registers                   fl_clk
-============  ==============================  ================
+============  ==============================  ========  ================
+Top chain     Contents                        Flops     Clock
+============  ==============================  ========  ================
+0 to 7        chain c of u_partP is 2P + c    1,104     clk
+8 to 10       top registers                   1,120     clk
+11            top registers                   560       fl_clk
+============  ==============================  ========  ================
 
-Each partition has two chains. A chain never crosses a clock domain,
-and no chain ends on the first stage of a synchronizer. Top chains 0 to
+Each partition has two chains of equal length over its 2,208 flops.
+Chain 0 holds the west half of the flops and chain 1 the east half,
+each beside its own scan_in and scan_out pins. A chain climbs the outer
+column of its half and comes back down the inner one. The RTL ties
+scan_out low, and stitching connects it to the last flop of its chain.
+A chain never crosses a clock domain, and no chain ends on the first
+stage of a synchronizer. Top chains 0 to
 7 run from a top scan_in pin through one partition chain to a top
 scan_out pin, with no top register on them, so no chain passes between
 the top's tree and a partition's tree and none needs a lockup latch.
