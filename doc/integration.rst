@@ -1,5 +1,5 @@
 .. ----------------------------------------------------------------------
-.. integration.rst: notes for placing vsa_top on a die
+.. integration.rst: notes for placing vsa_part and vsa_top
 .. ----------------------------------------------------------------------
 
 =====================================
@@ -10,70 +10,364 @@ Dhulikhel-VSA integration notes
 ========
 
 ``vsa_top`` is the volume scan assembler, an L-shaped block of
-3,336.00 x 3,199.14 um (8.54 mm2) in IHP SG13G2 that runs at 117.6 MHz. It
-contains four placements of the hardened partition ``vsa_part`` and 20
-SRAMs. Its ports, registers and data formats are defined in the
+3,336.00 x 3,199.14 um (8.54 mm2) in IHP SG13G2 that runs at 117.6 MHz.
+It contains four placements of one hardened partition, ``vsa_part``,
+and 20 SRAMs. Its ports, registers and data formats are defined in the
 Dhulikhel-VSA interface definition, and its floorplan, clocks and
 budgets in the Dhulikhel-VSA specification.
 
-The RTL is frozen at commit 803fee4, and the outline with it: the
-outline, notch and pin edges below change only with a reason from a
-report, a review or a failing test.
+The RTL is frozen at commit 803fee4, and the outline with it. The
+outline, the notch and the pin edges below change only with a reason
+from a report, a review or a failing test.
 
-2 Hand-off
-==========
+Figures below that were measured name the run that gave them, from the
+run record. The partition's flow has changed since its last build
+(run part-route-4), so clock arrivals, utilization and slack will change
+with the release build, and the release's own views and reports then
+take precedence over the figures given here.
 
-The views below are handed over. Each is built by ``make`` from the
-repository, and none is kept in it.
-
-=============================  ==========================================
-View                           Contents
-=============================  ==========================================
-Partition GDS and LEF          ``vsa_part``, one abstract for all four
-                               placements
-Partition Liberty              one view per corner (slow, typical, fast),
-                               each written in a session of its own
-Partition SDC                  one per mode (func, shift), the frozen
-                               budgets
-Top GDS, LEF and netlist       ``vsa_top`` with the partitions placed
-Top SDC and SPEF               one SDC per mode, SPEF per corner
-Budget record                  first and rebudgeted port budgets, with
-                               each instance's port slack
-Flat timing reports            both levels, both modes, slow and fast
-=============================  ==========================================
-
-3 Placement
+2 Partition
 ===========
 
-The beamformer occupies the northeast notch of 1,334.40 x 1,599.36 um, and
-nothing of the assembler lies in it. The pins are on the edges below.
+2.1 Outline and placement
+-------------------------
 
-=================================================  =================================
-Ports                                              Edge
-=================================================  =================================
-fl_clk, fl_rst_n, fl_valid, fl_ready, fl_data,     notch floor, facing the
-fl_last                                            beamformer
-AHB-Lite (``h*``), vo_valid, vo_ready, vo_data,    west
-vo_last
-clk, rst_n, scan_en, test_mode, scan_in, scan_out  west
-enc_a, enc_b                                       south
-=================================================  =================================
+The partition is a rectangle of 960.00 x 1,474.20 um (390 rows of
+3.78 um), with its origin at the lower left. Its width is 2,000 Metal2
+tracks and its height 3,510 Metal3 tracks. It may be placed in R0 or MX
+only, never rotated and never mirrored about the y axis, because the
+port edge must face the top's spine and the pins keep their x only in
+these two. The abstract carries no SYMMETRY statement, so the placer
+must be held to them. Every origin must lie on the 0.48 um (x) and
+0.42 um (y) grid, so that every pin lands on a track.
 
-The link input budget of 5.0 ns of 12.5 ns assumes that the beamformer
-is adjacent. The AHB-Lite budgets (input 4.7 ns, output 4.3 ns) allow
-for a bus that crosses the die, and the volume output has 3.8 ns both
-ways.
+The four placements in ``vsa_top`` are listed below.
 
-4 Clocks and modes
-==================
+==========  =====  ==================  ===========  ==================
+Instance    Arm    Origin (um)         Orientation  Port edge
+==========  =====  ==================  ===========  ==================
+u_part0     south  (19.68, 20.16)      MX           north, facing the
+                                                    spine
+u_part1     south  (1019.52, 20.16)    MX           north
+u_part2     west   (19.68, 1704.78)    R0           south, facing the
+                                                    spine
+u_part3     west   (1019.52, 1704.78)  R0           south
+==========  =====  ==================  ===========  ==================
 
-clk (8.5 ns) also clocks the AHB-Lite slave. fl_clk (12.5 ns) comes
-from the beamformer and is asynchronous to clk. In the shift mode both
-run at 25 MHz with scan_en and test_mode at 1. In functional operation
-both inputs must be held at 0.
+2.2 Signal pins
+---------------
 
-5 Resets
-========
+All 200 signal pins lie on the south edge in R0, which becomes the
+north edge in MX. Each pin is 0.20 um wide and reaches 0.84 um into the
+outline. Neighbouring pins alternate between Metal2 and Metal4 on a
+0.96 um pitch, and every pin centre lies on the 0.48 um grid. The groups
+are placed as below, centres in um from the partition's west edge, in
+the order listed.
+
+==============  ==============================================  ================  ====================
+Group           Pins, in order                                  Centres (um)      Toward
+==============  ==============================================  ================  ====================
+Scan chain 0    scan_in[0], scan_out[0]                         24.00 to 24.96    west end
+Drain           dr_valid, dr_last, dr_data[0:63], dr_req,       28.80 to 93.12    volume output, west
+                dr_credit
+Register bus    cfg_valid, cfg_write, cfg_addr[0:7],            100.80 to 141.12  AHB slave, west
+                cfg_wdata[0:15], cfg_rvalid, cfg_rdata[0:15]
+Control         scan_en, test_mode, rst_n, clk                  474.24 to 477.12  middle
+Status, frame   st_ready, st_busy, st_closed, st_perr,          852.48 to 858.24  ring, east
+control         ctl_frame, ctl_first, ctl_close
+Broadcast       bc_valid, bc_addr[0:8], bc_data[0:63]           860.16 to 930.24  ring, east
+Scan chain 1    scan_in[1], scan_out[1]                         935.04 to 936.00  east end
+==============  ==============================================  ================  ====================
+
+Every input except clk, rst_n, scan_en and test_mode goes straight into
+a register, and every output comes straight from one, so the partition
+needs little of the cycle at its pins (section 2.6).
+
+2.3 Power pins
+--------------
+
+The supply pins are the partition's TopMetal1 straps, 20 for each net,
+each 4.00 um wide, running north-south over the full height. The VSS
+straps stand at x = 10.48 + 48k um and the VDD straps at
+x = 34.48 + 48k um (lower left edges, k = 0 to 19), so each net has a
+pitch of 48 um. The top lands its TopMetal2 grid on them. Inside, the
+partition has Metal1 rails and Metal5 straps over its SRAMs only.
+
+The partition's share of the 3% static IR-drop limit is 1.0% (12 mV at
+1.20 V), judged with the partition fed at its own TopMetal1 pins. The
+sign-off measured 0.045% (0.54 mV) in run part-route-4.
+
+2.4 Keep-outs and halos
+-----------------------
+
+The abstract obstructs Metal1 to TopMetal1 over the outline, clipped to
+it, so no signal of the top is routed across a partition. The top also
+places a TopMetal1 obstruction over each partition, removes its rows
+under each partition with a halo of 2.0 um, and keeps its station
+fences one row clear of every partition edge, which leaves the pins
+free for access. The two partitions of each pair are 39.84 um apart,
+and that channel holds no rows. Two TopMetal1 straps of the top run in
+it, a VSS strap at x = 995.44 to 999.44 um and a VDD strap of 6.00 um at
+x = 1,007.0 to 1,013.0 um, which keeps 6.5 um from the partitions east
+of it.
+
+2.5 Clock
+---------
+
+The clock pin clk is on Metal2 at x = 477.12 um. The partition's tree
+balances its 2,208 registers and 102 clock gates, and its four SRAM clock
+pins are tapped about 0.4 ns ahead of the registers' mean arrival at the
+slow corner.
+
+Each Liberty view gives the insertion delay at clk as a
+min_clock_tree_path arc (the earliest sink) and a max_clock_tree_path
+arc (the latest sink), without the SDC's derates. Beside each view the
+flow writes ``vsa_part_<corner>.clock``, one line with the number of
+registers and their mean, earliest and latest arrival at that corner.
+That mean is the reference from which every port budget counts. The
+figures of run part-route-4 are below, in ns. The arcs come from that
+run's views, and the means from the current view script on that run's
+database. Both were timed on the flow's own extraction.
+
+=========================  ===========================  ===========================  ==================
+Corner                     min_clock_tree_path (rise /  max_clock_tree_path (rise /  Registers, mean
+                           fall)                        fall)                        (earliest, latest)
+=========================  ===========================  ===========================  ==================
+slow (1.08 V, 125 C)       1.186 / 1.203                1.885 / 1.919                1.658 (1.463,
+                                                                                     1.885)
+typ (1.20 V, 25 C)         0.796 / 0.818                1.260 / 1.296                1.104 (0.969,
+                                                                                     1.260)
+fast (1.32 V, -40 C)       0.572 / 0.580                0.899 / 0.919                0.782 (0.688,
+                                                                                     0.899)
+=========================  ===========================  ===========================  ==================
+
+The sign-off's extraction reads the partition's clock later. On it the
+registers arrived at 1.735 to 2.157 ns at slow (skew 0.422 ns, run
+part-route-4 in run record clean-build-1), about 0.3 ns later than the
+flow's extraction gave. The flow therefore times each released view on
+the sign-off's extraction of its corner, once that extraction exists.
+
+The top taps each partition's clk pin early, at the slow corner and
+against the view's rising max_clock_tree_path. That arc is the latest
+register, so the partitions' registers arrived 0.464 to 0.600 ns before
+the top's mean at slow (0.189 to 0.226 ns at fast), and 189 of 1,544
+register-to-register port paths had their registers more than the
+planned 300 ps apart at slow (runs top-route-3 and flat-timing-2). This
+stands open. An integration that taps the partition itself should tap
+against the mean in the clock file.
+
+2.6 Constraint set and budgets
+------------------------------
+
+The partition has one constraint set for all four placements, one SDC
+per mode: ``vsa_part.func.sdc`` (clk at 8.5 ns, scan_en and test_mode
+held at 0) and ``vsa_part.shift.sdc`` (clk at 40 ns, both held at 1).
+Both set 0.25 ns of setup and 0.05 ns of hold uncertainty, 5% OCV on
+cells and nets, a sg13g2_buf_4 driving every input and 0.020 pF on
+every output. Every budget is the time outside the partition, counted
+from the mean clock arrival of the partition's registers. The SDCs find
+that mean with ``at_mean_arrival`` from the sign-off command's
+``sdc.tcl``, so a timer without it must set the same reference from the
+clock file.
+
+The budgets were set from the floorplan at 4.00 ns for every group and
+moved once, per group, from the flat run on both levels' extracted
+parasitics (run rebudget-1, from flat-timing-2). They are frozen. The
+functional budgets that stand are below.
+
+===========================  ===================================  ====  ========  ========  =========
+Group                        Ports                                Dir   Max (ns)  Min (ns)  First set
+===========================  ===================================  ====  ========  ========  =========
+Broadcast and frame control  bc_valid, bc_addr, bc_data,          in    3.55      -0.35     4.00
+                             ctl_frame, ctl_first, ctl_close
+Sweep status                 st_ready, st_busy, st_closed,        out   3.35      -0.35     4.00
+                             st_perr
+Drain request and credit     dr_req, dr_credit                    in    3.70      -0.35     4.00
+Drain data                   dr_valid, dr_last, dr_data           out   4.85      -0.35     4.00
+Register bus                 cfg_valid, cfg_write, cfg_addr,      in    3.65      -0.35     4.00
+                             cfg_wdata
+Register bus                 cfg_rvalid, cfg_rdata                out   4.25      -0.35     4.00
+Reset                        rst_n                                in    3.10      -0.35     4.00
+Scan in                      scan_in, scan_en, test_mode          in    4.40      -0.35     4.00
+Scan out                     scan_out                             out   4.85      -0.35     4.00
+===========================  ===================================  ====  ========  ========  =========
+
+scan_en and test_mode are held by case analysis in both modes, so no
+path from them is timed. In the shift mode every other signal port has
+10.0 ns of the 40 ns cycle outside, and -0.35 ns as its minimum. The
+minimum of -0.35 ns allows for 300 ps of skew between the two trees
+plus OCV, so that the partition pads hold at its own port registers in
+every placement. Each placement's port slack under the first set, and under
+the second once the released partition has been timed flat in the top,
+is kept in the specification's budget record (section 9.1).
+
+2.7 Scan
+--------
+
+The partition has two scan chains on clk, each from scan_in[c] to
+scan_out[c] and each holding half of the 2,208 flops: chain 0 the west
+half and chain 1 the east half. The chains are stitched by location
+after global placement, so the order of each build is found in its
+netlist. In run part-route-4 chain 0 ran from u_pctl/node_data[9] to
+u_pctl/credit_q[5], and chain 1 from u_fstore/bc_data_q[11] to
+u_peak/dr_data[45], whose flop also drives its own functional output.
+No chain ends on the first stage of a synchronizer. In the shift mode
+scan_en and test_mode are 1, every clock gate is enabled through its
+test enable, and the chains shift at 25 MHz.
+
+The top joins each partition chain to its own top pins, chain c of
+u_partP as top chain 2P + c, with no top register between. No chain
+therefore passes between the top's tree and a partition's tree, and no
+lockup latch is needed. An integration that joins a partition chain to
+a register on another tree must add a lockup latch there.
+
+2.8 Reset
+---------
+
+rst_n is active low and resets every register with a reset in the
+partition asynchronously. It must come from one register on clk that
+releases it synchronously, and its release is timed as recovery and
+removal within the reset budget above. In ``vsa_top`` a single register
+drives rst_n of all four partitions, so all four leave reset on the
+same edge. That register is cleared at once by the top's core reset and
+set on the first clk edge after the core reset synchronizer releases,
+and test_mode holds rst_n inactive in the shift mode.
+
+2.9 Release
+-----------
+
+The top is built and signed off on one released partition.
+``signoff/vsa_part.release`` records the commit of the release and the
+content digest of the partition's build inputs at that commit. The
+inputs are the partition's RTL, the synthesis and flow scripts of the
+partition (``flow/synth.tcl``, ``flow/common.tcl``,
+``flow/antenna.tcl``, ``flow/ties.tcl``, ``flow/part/*.tcl`` and
+``flow/part.mk``), the GDS and stamp scripts, both partition SDCs, and
+the partition's sign-off configuration and limits.
+
+``make check-part-release`` computes the digest of those files in the
+checkout and fails unless it equals the one recorded. A change to any
+of them, a constraint included, therefore fails the check until the
+partition is released again. ``make check-part-release-bad`` runs the
+check on a copy of the inputs with one changed constraint, which must
+fail.
+
+3 Top
+=====
+
+3.1 Outline and notch
+---------------------
+
+The die is an L with a bounding box of 3,336.00 x 3,199.14 um. The
+beamformer occupies the northeast notch of 1,334.40 x 1,599.36 um
+(x = 2,001.60 to 3,336.00, y = 1,599.78 to 3,199.14), 40% of the width
+and half the height, and nothing of the assembler lies in it. The area
+of the L is 8.54 mm2.
+
+3.2 Pins
+--------
+
+The pins are placed on the edges below, as in run top-route-3. The
+link pins touch the notch floor from below, and the west pins lie
+within the spine's height, listed from south to north.
+
+=============  ==============================================  =============================  ==========================
+Edge           Ports, from the first pin                       Position (um)                  Pins, layer, pitch
+=============  ==============================================  =============================  ==========================
+Notch floor    fl_clk, fl_rst_n, fl_last, fl_ready, fl_valid,  y = 1,599.78,                  69, Metal2, 2.40 um,
+               fl_data[0:63]                                   x = 3,007.68 to 3,170.88       0.30 x 0.80 um
+West           vo_data[0:63], vo_last, vo_ready, vo_valid,     x = 0,                         209, Metal3 and Metal5
+               scan_en, scan_in[0:11], test_mode, clk, rst_n,  y = 1,511.58 to 1,686.30       alternating, 0.84 um,
+               scan_out[0:11], AHB-Lite (``h*``)                                              0.80 x 0.30 um
+South          enc_a, enc_b                                    y = 0, x = 2,472.48 and        2, Metal2, 4.80 um
+                                                               2,477.28, below the ring
+=============  ==============================================  =============================  ==========================
+
+The budgets at the top's pins are below, in ns of the clock's period
+outside the block, each counted from the top registers' mean clock
+arrival.
+
+=======================  ========  ==========  ===========  ================
+Interface                Clock     Input max   Output max   Minimum
+=======================  ========  ==========  ===========  ================
+Frame link (fl\_)        fl_clk    5.0         5.0          0.0
+AHB-Lite (h)             clk       4.7         4.3          0.0
+Volume output (vo\_)     clk       3.8         3.8          0.0
+Scan ports, func         chain's   2.0         2.0          0.0
+All ports, shift         port's    10.0        10.0         0.0
+=======================  ========  ==========  ===========  ================
+
+The link budget assumes that the beamformer is adjacent, and the
+AHB-Lite budget allows for a bus that crosses the die. Scan chains 0 to
+10 shift on clk and chain 11 on fl_clk. rst_n, fl_rst_n, enc_a and
+enc_b are asynchronous. Their paths are bounded to 8.5 ns and have no
+hold check.
+
+3.3 Power pins
+--------------
+
+The top's supply pins are its TopMetal2 straps, which run east-west
+over the whole L, 10.00 um wide, 16 for each net. The VDD and VSS straps
+stand 100 um apart, so each net has a pitch of 200 um and no two wide
+lines come within 90 um of each other. TopMetal1 straps (4.00 um wide,
+50.40 um pitch for each net) carry the supply down to the rails of the
+spine and the southeast region, and the TopMetal2 straps join each
+partition's TopMetal1 pins directly.
+
+The package feeds the grid from bumps on a 200 um square grid for each
+net, on the centre lines of the TopMetal2 straps, with the VSS bumps
+offset by 100 um along the straps. The top's power stage writes their
+positions to ``bumps.toml`` in its reports, which the sign-off's IR-drop
+analysis reads. Run top-route-3 had 208 VDD and 200 VSS bumps. Any
+TopMetal2 line that the integration adds next to these straps must keep
+the kit's TM2.bR rule (5 um between lines wider than 5 um that run side
+by side for over 50 um).
+
+3.4 IR-drop shares
+------------------
+
+The drops of the two levels add, so the 3% static IR-drop limit per rail
+is shared out as below. The drop of the package and the bumps lies
+outside both shares.
+
+=========  ======  ============  ==========================  =================================
+Level      Share   At 1.20 V     Fed from                    Measured by the sign-off
+=========  ======  ============  ==========================  =================================
+vsa_part   1.0%    12 mV         its TopMetal1 pins          0.045% (0.54 mV), run part-route-4
+vsa_top    2.0%    24 mV         the bumps                   0.072% (0.87 mV), run top-route-3
+=========  ======  ============  ==========================  =================================
+
+3.5 Clocks and modes
+--------------------
+
+The top has two clocks, listed below.
+
+========  ===========  ============  ============  ===================  ========================
+Clock     Pin          Functional    Shift         Uncertainty          Domain
+========  ===========  ============  ============  ===================  ========================
+clk       west         8.5 ns        40 ns         0.25 setup, 0.05     core, AHB-Lite slave,
+                                                   hold (ns)            partitions
+fl_clk    notch floor  12.5 ns       40 ns         0.35 setup, 0.05     link side of the intake
+                                                   hold (ns)
+========  ===========  ============  ============  ===================  ========================
+
+fl_clk comes from the beamformer and is asynchronous to clk in both
+modes. The only paths between the two are the intake's synchronized
+pointers, flags and FIFO words, each bounded to 8.5 ns. The modes are
+func (scan_en and test_mode at 0) and shift (both at 1), with one SDC
+each. In functional operation both inputs must be held at 0.
+
+The clk tree runs as a buffered trunk from the west pin along the spine
+to three group roots (spine, encoder and the rest of the southeast
+region), and fl_clk has a tree of its own in the southeast region. The
+sign-off gave a clock latency of 3.118 ns and a skew of 0.634 ns (run
+top-route-3). Flat timing across both levels on the sign-off's
+parasitics passed in both modes at both corners: func setup +0.717 ns
+at slow and hold +0.015 ns at fast, shift setup +5.448 ns and hold
++0.015 ns (run flat-timing-2).
+
+3.6 Resets
+----------
 
 rst_n (clk domain) and fl_rst_n (fl_clk domain) are active low, and
 each may be asserted alone. Each must stay asserted for at least 200 ns
@@ -82,29 +376,16 @@ definition (section 5). After rst_n, a slice that was leaving on vo\_
 is cut short without vo_last, and the next header carries sequence
 number 0.
 
-6 Power
-=======
+3.7 Scan
+--------
 
-The top's TopMetal2 straps cover the whole die and are fed from bumps
-on a 200 um square grid for each rail. The static IR-drop limit of 3%
-per rail is shared out as 1.0% inside each partition and 2.0% in the
-top, measured from those bumps, so the package and bump drop must be
-held outside it. TopMetal2 lines wider than 5 um keep 5 um apart where
-they run side by side for over 50 um (TM2.bR), and any strap that the
-integration adds next to them must keep the same rule.
+There are 12 chains. Chains 0 to 7 are the partition chains (section
+2.7), chains 8 to 10 the top's clk registers and chain 11 its fl_clk
+registers. In run top-route-3 chains 8 to 10 held 1,120 flops each and
+chain 11 held 560. The chains shift at 25 MHz.
 
-7 Scan
-======
-
-There are 12 chains. Chains 0 to 7 are the partition chains, 8 to 10
-the top's clk registers and 11 its fl_clk registers. A partition
-chain has no top register on it and no lockup latch. An integration
-that joins a partition chain to a register on another tree must add a
-lockup latch there. The chains are shifted at 25 MHz with a
-budget of 10 ns of the 40 ns period on every scan port.
-
-8 Conditions at the ports
-=========================
+3.8 Conditions at the ports
+---------------------------
 
 The integration must hold these conditions:
 
@@ -117,5 +398,70 @@ The integration must hold these conditions:
 - enc_a and enc_b are each stable for at least 4 clk cycles between
   changes.
 - To drain a run of one-frame slices without stalling the sweep, the
-  DMA holds vo_ready at 1 in at least 81% of the cycles.
+  DMA holds vo_ready at 1 in at least 82% of the cycles.
 - scan_en and test_mode are 0 in functional operation.
+
+4 Hand-off views
+================
+
+``make handoff`` builds the views below from the final databases into
+``build/handoff``. It stops unless the top's GDS is not older than the
+partition's, the sign-off's extraction of every corner is not older than
+its level's final database, and each flat run is not older than both
+final databases and ends with a PASS or FAIL verdict. It builds the
+folder under another name and renames it only once the view check has
+passed, and it ends with an MD5 checksum of every file. None of the views is kept in the
+repository.
+
+============================================  ==================================================
+File                                          Contents
+============================================  ==================================================
+``vsa_part/vsa_part.gds``                     partition layout
+``vsa_part/vsa_part.lef``                     abstract, one for all four placements
+``vsa_part/vsa_part_<corner>.lib``            timing view of each corner, with VDD and VSS as
+                                              pg_pin groups under a voltage map
+``vsa_part/vsa_part.v``                       final netlist, scan chains included
+``vsa_part/vsa_part_<corner>.spef``           the sign-off's extraction of each corner
+``vsa_part/vsa_part.<mode>.sdc``              constraint set, one SDC per mode (func, shift)
+``vsa_top/vsa_top.gds``                       top layout, partitions included
+``vsa_top/vsa_top.v``                         final netlist of the top
+``vsa_top/vsa_top_<corner>.spef``             the sign-off's extraction of each corner
+``vsa_top/vsa_top.<mode>.sdc``                top constraints, one SDC per mode
+``budget_record.rst``                         the specification's section 9 (port budgets)
+                                              with its budget record
+``flat_timing/<mode>_<corner>/``              flat timing across both levels in func and
+                                              shift at slow and fast: summary with its
+                                              verdict, setup and hold paths, setup check
+``check_views.txt``                           report of the view check
+``MD5SUMS``                                   checksums of the files above
+============================================  ==================================================
+
+The corners are slow (slow_1p08V_125C), typ (typ_1p20V_25C) and fast
+(fast_1p32V_m40C).
+
+The hand-off holds no LEF or Liberty view of the top, no DEF of either
+level and no clock file of the partition. The clock files stay beside
+the partition's views in ``build/vsa_part/views``.
+
+The view check (``scripts/check_views.py``) holds the partition's
+abstract against its layout and its timing views, and passes only if
+every item below holds.
+
+- The GDS has the single top cell ``vsa_part``, and the LEF's FOREIGN
+  names it at the origin.
+- The LEF's SIZE equals the GDS boundary shape.
+- Every LEF pin rectangle is a GDS pin shape on the same layer, and
+  every GDS pin shape is a LEF pin rectangle.
+- Every pin is labelled inside one of its own rectangles, and every
+  label lies in a rectangle of the pin it names.
+- VDD (power) and VSS (ground) have shapes on TopMetal1 only.
+- Every layer that the GDS draws is obstructed in the LEF, and no
+  obstruction reaches past the outline.
+- In each Liberty view the pins agree with the LEF in name, direction
+  and bus width, the pg_pin groups match the LEF's supply pins, and the
+  clock pin has positive min_clock_tree_path and max_clock_tree_path
+  arcs, the minimum not above the maximum.
+
+``make handoff-check-bad`` runs the check on two faulty copies of the
+abstract, one with a pin renamed and one with a pin moved by 0.48 um,
+and requires both to fail.
