@@ -26,12 +26,15 @@ foreach inst [$block getInsts] {
 }
 
 # Liberty's fanout limit of 8 holds on the tree too, so leaf clusters
-# take at most 8 sinks. Level balancing was left off because it added
-# 0.2 ns of skew across the 1.47 mm height.
+# take at most 8 sinks, which a buf_4 drives (the builder's own choice,
+# buf_8, took 4,300 um2 for 183 leaves in run part-route-4). Level
+# balancing was left off because it added 0.2 ns of skew across the
+# 1.47 mm height.
 clock_tree_synthesis \
   -root_buf                     sg13g2_buf_16 \
   -buf_list                     {sg13g2_buf_4 sg13g2_buf_8} \
   -sink_clustering_enable \
+  -sink_clustering_buffer       sg13g2_buf_4 \
   -sink_clustering_size         8 \
   -sink_clustering_max_diameter 100 \
   -distance_between_buffers     150 \
@@ -77,7 +80,7 @@ proc load_count {net} {
 }
 
 set sram_lead   0.40
-set tap_reach   [ord::microns_to_dbu 200]
+set tap_reach   [ord::microns_to_dbu 300]
 set row_height  [ord::microns_to_dbu 3.78]
 set tap_master  [[ord::get_db] findMaster sg13g2_buf_4]
 set tap_masters [lmap name {sg13g2_buf_2 sg13g2_buf_8} {[ord::get_db] findMaster $name}]
@@ -177,7 +180,7 @@ foreach net [$block getNets] {
     }
   }
 }
-set far_master [[ord::get_db] findMaster sg13g2_buf_8]
+set far_master [[ord::get_db] findMaster sg13g2_buf_4]
 set far_index 0
 foreach iterm $far_sinks {
   set net [$iterm getNet]
