@@ -37,6 +37,7 @@
       "rtl/vsa_ahb.sv",
       "rtl/vsa_top.sv",
       "tb/vsa_tb_pkg.sv",
+      "tb/vsa_part_ports.sv",
       "tb/vsa_tb.sv"
     ],
     "inc": [],
@@ -56,7 +57,7 @@
       "+test=encoder",
       "+test=geom_write",
       "+test=parity",
-      "+test=ahb_reset"
+      "+test=ahb_reset +part_ports"
     ],
     "instance": "dut.u_part0",
     "timescale": "1ns/1ps"

@@ -49,6 +49,7 @@
     "top": "vsa_tb",
     "files": [
       "tb/vsa_tb_pkg.sv",
+      "tb/vsa_part_ports.sv",
       "tb/vsa_tb.sv"
     ],
     "inc": [],
@@ -68,7 +69,7 @@
       "+test=encoder",
       "+test=geom_write",
       "+test=parity",
-      "+test=ahb_reset"
+      "+test=ahb_reset +part_ports"
     ],
     "timescale": "1ns/1ps"
   },

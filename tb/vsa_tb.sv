@@ -162,6 +162,20 @@ module vsa_tb;
   );
 
   // ----------------------------------------------------------------------
+  // Partition at its own ports
+  // ----------------------------------------------------------------------
+
+  // With +part_ports a partition of its own runs beside the top's run
+  logic part_done;
+  int   part_errors;
+
+  vsa_part_ports u_part_ports (
+    .clk    (clk),
+    .done   (part_done),
+    .errors (part_errors)
+  );
+
+  // ----------------------------------------------------------------------
   // Vectors and run state
   // ----------------------------------------------------------------------
 
@@ -188,11 +202,11 @@ module vsa_tb;
 
   task automatic finish_run();
     report_figures();
-    if (errors == 0) begin
+    if (errors == 0 && part_errors == 0) begin
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL");
-      $error("%0d errors", errors);
+      $error("%0d errors", errors + part_errors);
     end
     $finish;
   endtask
@@ -1089,6 +1103,7 @@ module vsa_tb;
     if (descriptor != descriptor_count) begin
       fail($sformatf("%0d of %0d slices received", descriptor, descriptor_count));
     end
+    wait (part_done);
     finish_run();
   end
 

@@ -8,7 +8,15 @@ cd "$(dirname "$0")/.."
 BUILD=${BUILD:-build/h3}
 RTL=${RTL:-rtl}
 THREADS=4
-RUNS=${RUNS:-"workload stalls resets reset_sweep close_scan geometry slices edge_nodes encoder geom_write parity ahb_reset"}
+
+# Runs and their plusargs as the sign-off bench has them; RUNS picks some by name
+PLUSARGS=$(python3 -c 'import json; print("\n".join(json.load(open("designs/vsa_top.json"))["bench"]["plusargs"]))')
+if [ -z "$PLUSARGS" ]; then
+  echo "no bench runs read from designs/vsa_top.json"
+  echo "0 passed, 1 failed"
+  exit 1
+fi
+RUNS=${RUNS:-$(echo "$PLUSARGS" | sed -n 's/^+test=\([a-z_0-9]*\).*/\1/p')}
 
 mkdir -p "$BUILD/logs"
 
@@ -18,7 +26,7 @@ verilator --binary --timing -j "$THREADS" -Wno-fatal -Wno-lint -Wno-style \
   --x-assign unique --x-initial unique --timescale 1ns/1ps -Wno-WIDTH -Wno-ZERODLY \
   --top-module vsa_tb -Mdir "$BUILD/obj" -o vsa_tb \
   tb/vsa_tb_pkg.sv tb/RM_IHPSG13_1P_512x64_c2_bm_bist.sv tb/RM_IHPSG13_1P_256x64_c2_bm_bist.sv \
-  tb/models/sg13g2_slgcp_1.v "$RTL"/*.sv tb/vsa_tb.sv tests/close_order_cover.sv \
+  tb/models/sg13g2_slgcp_1.v "$RTL"/*.sv tb/vsa_part_ports.sv tb/vsa_tb.sv tests/close_order_cover.sv \
   > "$BUILD/logs/build.log" 2>&1
 if [ $? -ne 0 ] || [ ! -x "$BUILD/obj/vsa_tb" ]; then
   tail -n 30 "$BUILD/logs/build.log"
@@ -31,9 +39,10 @@ fi
 run_one() {
   name=$1
   seed=$2
+  extra=$(echo "$PLUSARGS" | grep "^+test=$name\( \|\$\)" | cut -s -d' ' -f2-)
   start=$(date +%s%N)
   "$BUILD/obj/vsa_tb" +verilator+rand+reset+2 +verilator+seed+"$seed" \
-    +test="$name" +seed="$seed" +period_ns=8.5 > "$BUILD/logs/$name.log" 2>&1
+    +test="$name" $extra +seed="$seed" +period_ns=8.5 > "$BUILD/logs/$name.log" 2>&1
   end=$(date +%s%N)
   # Verilator closes with its own report lines, which begin with '- '
   last=$(grep -v '^- ' "$BUILD/logs/$name.log" | tail -n 1)
