@@ -832,16 +832,15 @@ test_mode, and every clock gate is enabled through its test enable.
 
 The partition has one constraint set per mode, which must hold in all
 four placements. Every budget counts from the mean clock arrival at the
-registers. The first budgets, taken from this floorplan, are below.
+registers. The first budgets, taken from the floorplan, are below.
 
-=================================  =========  =========  ===========
-Ports                              Max (ns)   Min (ns)   Mode
-=================================  =========  =========  ===========
-Inputs (bc\_, ctl\_, dr\_, cfg\_,   4.0        -0.35      func
-rst_n, scan_in)
-Outputs (st\_, dr\_, cfg\_)         4.0        -0.35      func
-All ports                          10.0       -0.35      shift
-=================================  =========  =========  ===========
+==============================================  =========  =========  ===========
+Ports                                           Max (ns)   Min (ns)   Mode
+==============================================  =========  =========  ===========
+Inputs (bc\_, ctl\_, dr\_, cfg\_, rst_n, scan)  4.0        -0.35      func
+Outputs (st\_, dr\_, cfg\_, scan_out)            4.0        -0.35      func
+All ports                                       10.0       -0.35      shift
+==============================================  =========  =========  ===========
 
 The maximum gives the top 4.0 ns and the partition 4.25 ns after
 uncertainty. The top's worst need, for the far pair, is about 1.2 ns
@@ -857,25 +856,53 @@ slack and the worst top slack over the four placements are equal,
 rounded down to 0.05 ns. The budgets are then frozen. Both sets are kept
 in the budget record, with each instance's port slack.
 
+The move was made from run flat-timing-2, which timed the clean
+checkout's builds part-route-4 and top-route-3 on the sign-off's
+extraction. A port's top slack is its flat slack less its partition
+slack, and each group's maximum moved by half the difference of the two
+worst figures (run rebudget-1). The second set, which the partition is
+released under, is below. The minimum and the shift budgets did not
+move.
+
+=============================  =========  =========  ==========  ==========
+Group (func)                   First set  Second     Partition   Top
+                               max (ns)   max (ns)   slack (ns)  slack (ns)
+=============================  =========  =========  ==========  ==========
+Broadcast and frame control    4.00       3.55       +1.307      +2.109
+Sweep status (out)             4.00       3.35       +2.235      +3.454
+Drain request and credit       4.00       3.70       +1.666      +2.177
+Drain data (out)               4.00       4.85       +1.867      +0.085
+Register bus (in)              4.00       3.65       +1.771      +2.437
+Register bus (out)             4.00       4.25       +2.223      +1.717
+Reset                          4.00       3.10       +0.175      +1.972
+Scan in                        4.00       4.40       +1.435      +0.581
+Scan out                       4.00       4.85       +2.593      +0.867
+=============================  =========  =========  ==========  ==========
+
+The slack columns are the worst figures under the first set that the
+move equalised (partition alone at slow, and the worst of the four
+placements for the top).
+
 9.1 Budget record
 -----------------
 
-First set: the budgets above, from the floorplan. Each instance's worst
-port slack under it, from the first flat run on the sign-off's extracted
+First set: the budgets from the floorplan. Each instance's worst port
+slack under it, from the first flat run on the sign-off's extracted
 parasitics (run flat-timing-1, func mode; setup at slow, hold at fast):
 
 ==========  ==========  =========
 Instance    Setup (ns)  Hold (ns)
 ==========  ==========  =========
-u_part0     +0.597      +0.238   
-u_part1     +1.192      +0.186   
-u_part2     +0.578      +0.232   
-u_part3     +1.526      +0.233   
+u_part0     +0.597      +0.238
+u_part1     +1.192      +0.186
+u_part2     +0.578      +0.232
+u_part3     +1.526      +0.233
 ==========  ==========  =========
 
 No port misses its budget in any placement. The same set, under the
 flat run of the clean checkout's builds part-route-4 and top-route-3
-(run flat-timing-2, func mode; setup at slow, hold at fast):
+(run flat-timing-2, func mode; setup at slow, hold at fast), which the
+move was taken from:
 
 ==========  ==========  =========
 Instance    Setup (ns)  Hold (ns)
@@ -886,9 +913,7 @@ u_part2     +2.147      +0.432
 u_part3     +2.016      +0.393
 ==========  ==========  =========
 
-No port misses its budget in any placement there either. The single
-rebudget has not been made.
-
+No port misses its budget in any placement there either.
 
 10 Resets
 =========
