@@ -65,3 +65,35 @@ proc rename_clashing_nets {} {
   utl::report "nets renamed apart from an instance of the same name: $count"
   return $count
 }
+
+# Cells that a repair left as they were are locked while the new and
+# resized ones are legalized, and placed again after. In the routed top
+# the final stage's legalization otherwise moved 1,063 cells by up to
+# 154 um (run top-route-3): 1,297 nets lost their wires, and the
+# incremental route among the kept wires overflowed by 206 gcells.
+# Takes the masters by instance name from before the repair, returns
+# the locked instances.
+proc instance_masters {} {
+  set masters {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+proc lock_unchanged {masters} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  utl::report "cells locked for legalization: [llength $locked]"
+  return $locked
+}
+
+proc unlock {locked} {
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+}

@@ -118,7 +118,7 @@ foreach {x1 y1} [lrange $waypoints 0 end-2] {x2 y2} [lrange $waypoints 2 end] {
     $trunk setLocation [expr {round($x1 + $fraction * ($x2 - $x1))}] [expr {round($y1 + $fraction * ($y2 - $y1))}]
     $trunk setPlacementStatus PLACED
     [$trunk findITerm A] connect $trunk_net
-    set trunk_net [odb::dbNet_create $block clk_trunk_$index]
+    set trunk_net [odb::dbNet_create $block clk_trunk_net_$index]
     $trunk_net setSigType CLOCK
     [$trunk findITerm X] connect $trunk_net
     lappend trunk_nodes {*}[$trunk getLocation] $trunk_net
@@ -138,7 +138,7 @@ dict for {group root} $group_roots {
 
 # Trunk buffers past the last root go.
 for {set index [expr {$index - 1}]} {$index >= 0} {incr index -1} {
-  set net [$block findNet clk_trunk_$index]
+  set net [$block findNet clk_trunk_net_$index]
   if {[llength [$net getITerms]] > 1} break
   odb::dbInst_destroy [$block findInst clk_trunk_$index]
   odb::dbNet_destroy $net
@@ -326,6 +326,55 @@ while {[llength $pending]} {
   }
 }
 
+# Mean slow arrival, in ns, at the top's registers on a partition's port
+# paths: the register that launches the worst path into each input and
+# the one that captures the worst path from each output. These are the spine's station registers, which came out
+# 0.1 to 0.17 ns before the top's mean in run top-route-3, because the
+# southeast group's tree detours round the ring SRAMs. Partitions and
+# SRAMs at the far end of a path are not counted.
+proc port_register_mean {inst_name} {
+  set clock_pins {}
+  foreach pin [get_pins $inst_name/*] {
+    if {[get_property $pin lib_pin_name] in {clk VDD VSS}} continue
+    set direction [get_property $pin direction]
+    foreach end [find_timing_paths -through $pin -path_delay max -group_path_count 1 -endpoint_path_count 1] {
+      if {[$end is_unconstrained]} continue
+      set far [expr {$direction eq "input" ? [[[$end path] start_path] pin] : [$end pin]}]
+      if {[$far is_top_level_port]} continue
+      set cell [$far instance]
+      if {[get_property $cell ref_name] in [concat vsa_part $::sram_masters]} continue
+      set pins [$cell pin_iterator]
+      while {[$pins has_next]} {
+        set candidate [$pins next]
+        if {[get_property $candidate is_register_clock]} { dict set clock_pins [get_full_name $candidate] 1 }
+      }
+      $pins finish
+    }
+  }
+  # The arrivals are read once no path is held, as in the port slack
+  # check, since reading them while the paths lived crashed the timer.
+  set sum 0.0
+  set count 0
+  foreach name [dict keys $clock_pins] {
+    set arrival [slow_arrival [get_pins $name]]
+    if {$arrival eq ""} continue
+    set sum [expr {$sum + $arrival}]
+    incr count
+  }
+  if {!$count} {
+    utl::error FLW 52 "no clocked top register on the port paths of $inst_name"
+  }
+  utl::report [format "%s: %d top registers on its port paths, mean %.3f ns at slow" $inst_name $count [expr {$sum / $count}]]
+  return [expr {$sum / $count}]
+}
+
+# The arrival that an early sink is timed against: the port registers'
+# mean for a partition, the top's mean for an SRAM
+proc tap_reference {inst} {
+  if {[[$inst getMaster] getName] eq "vsa_part"} { return [port_register_mean [$inst getName]] }
+  return [mean_clock_arrival clk slow]
+}
+
 set sram_lead  0.40
 set part_lead  [insertion_delay $::env(PART_CLOCK_SLOW)]
 set tap_reach  [ord::microns_to_dbu 800]
@@ -342,7 +391,7 @@ foreach clock_pin $early_pins {
   set inst [$clock_pin getInst]
   set is_part [expr {[[$inst getMaster] getName] eq "vsa_part"}]
   set lead   [expr {$is_part ? $part_lead : $sram_lead}]
-  set target [expr {$mean_slow - $lead}]
+  set target [expr {[tap_reference $inst] - $lead}]
   set master [[ord::get_db] findMaster [expr {$is_part ? "sg13g2_buf_16" : "sg13g2_buf_8"}]]
 
   set pin_box [$clock_pin getBBox]
@@ -354,12 +403,12 @@ foreach clock_pin $early_pins {
   set tap [odb::dbInst_create $block $master clk_tap_$tap_index]
   $tap setLocation $pin_x $tap_y
   $tap setPlacementStatus PLACED
-  set leaf [odb::dbNet_create $block clk_tap_$tap_index]
+  set leaf [odb::dbNet_create $block clk_tap_net_$tap_index]
   $leaf setSigType CLOCK
   [$tap findITerm X] connect $leaf
   $clock_pin connect $leaf
   set tap_input [$tap findITerm A]
-  set sink [get_pins -of_objects [get_nets clk_tap_$tap_index] -filter "direction == input"]
+  set sink [get_pins -of_objects [get_nets clk_tap_net_$tap_index] -filter "direction == input"]
 
   # Candidates are ranked by their driver's arrival plus the delay from
   # the tap's input to the pin, and the best eight are timed exactly. That
@@ -416,8 +465,8 @@ foreach clock_pin $early_pins {
     estimate_parasitics -placement
     incr pad
   }
-  lappend tap_summary [list [$inst getName] [[$clock_pin getMTerm] getName] clk_tap_$tap_index [[lindex $best 0] getName]]
-  lappend tap_pads $tap_index $lead $pad
+  lappend tap_summary [list [$inst getName] [[$clock_pin getMTerm] getName] clk_tap_net_$tap_index [[lindex $best 0] getName]]
+  lappend tap_pads $tap_index $inst $lead $pad
   incr tap_index
 }
 estimate_parasitics -placement
@@ -428,9 +477,9 @@ estimate_parasitics -placement
 # padded again against the mean measured with all taps in place.
 set mean_slow [mean_clock_arrival clk slow]
 utl::report [format "register mean at slow with every tap %.3f ns" $mean_slow]
-foreach {index lead pad} $tap_pads {
-  set sink   [get_pins -of_objects [get_nets clk_tap_$index] -filter "direction == input"]
-  set target [expr {$mean_slow - $lead}]
+foreach {index inst lead pad} $tap_pads {
+  set sink   [get_pins -of_objects [get_nets clk_tap_net_$index] -filter "direction == input"]
+  set target [expr {[tap_reference $inst] - $lead}]
   while {$pad < 20 && $target - [slow_arrival $sink] > 0.06} {
     lassign [[$block findInst clk_tap_$index] getLocation] tap_x tap_y
     insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins clk_tap_$index/A] \
@@ -481,6 +530,11 @@ check_supply_pins
 estimate_parasitics -placement
 check_constrained $report
 
+# A net named as an instance loses its nodes in the route's SPEF
+# (STA-1652 on the trunk and tap nets of run top-route-3), and the final
+# repair then timed a clock mean of 2.759 ns where the sign-off read
+# 3.118 ns.
+rename_clashing_nets
 write_db $::env(OUT_DB)
 
 # ----------------------------------------------------------------------

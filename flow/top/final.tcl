@@ -74,6 +74,7 @@ slack_line "Slack of the routed database, extracted"
 utl::teeFileEnd
 
 set before [net_signatures]
+set masters_before [instance_masters]
 
 # Rebuffer chains go before the incremental route starts, because
 # remove_buffers inside one crashed the router (signal 11 in
@@ -109,8 +110,10 @@ foreach name $chained_nets {
 repair_design -slew_margin 20 -cap_margin 20 {*}[max_wire_args]
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 10 -skip_buffer_removal
 repair_timing -hold -hold_margin 0.05
+set locked [lock_unchanged $masters_before]
 clear_keep_outs
 detailed_placement
+unlock $locked
 
 set rerouted [destroy_changed_wires $before]
 
