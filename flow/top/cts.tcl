@@ -327,8 +327,8 @@ while {[llength $pending]} {
 }
 
 # Mean slow arrival, in ns, at the top's registers on a partition's port
-# paths: the register that launches the worst path into each input and
-# the one that captures the worst path from each output. These are the spine's station registers, which came out
+# paths: those that launch into its inputs and those that capture its
+# outputs. These are the spine's station registers, which came out
 # 0.1 to 0.17 ns before the top's mean in run top-route-3, because the
 # southeast group's tree detours round the ring SRAMs. Partitions and
 # SRAMs at the far end of a path are not counted.
@@ -336,10 +336,16 @@ proc port_register_mean {inst_name} {
   set clock_pins {}
   foreach pin [get_pins $inst_name/*] {
     if {[get_property $pin lib_pin_name] in {clk VDD VSS}} continue
+    if {![llength [get_nets -quiet -of_objects $pin]]} continue
     set direction [get_property $pin direction]
-    foreach end [find_timing_paths -through $pin -path_delay max -group_path_count 1 -endpoint_path_count 1] {
-      if {[$end is_unconstrained]} continue
-      set far [expr {$direction eq "input" ? [[[$end path] start_path] pin] : [$end pin]}]
+    if {$direction eq "input"} {
+      set ends [get_fanin -to $pin -startpoints_only -flat]
+    } elseif {$direction eq "output"} {
+      set ends [get_fanout -from $pin -endpoints_only -flat]
+    } else {
+      continue
+    }
+    foreach far $ends {
       if {[$far is_top_level_port]} continue
       set cell [$far instance]
       if {[get_property $cell ref_name] in [concat vsa_part $::sram_masters]} continue
@@ -351,8 +357,6 @@ proc port_register_mean {inst_name} {
       $pins finish
     }
   }
-  # The arrivals are read once no path is held, as in the port slack
-  # check, since reading them while the paths lived crashed the timer.
   set sum 0.0
   set count 0
   foreach name [dict keys $clock_pins] {
