@@ -69,6 +69,30 @@ foreach net [$block getNets] {
 set before [net_signatures]
 global_route -start_incremental
 
+# Clock drivers on buf_4 whose pins see more than 0.20 ns of slew at
+# slow on the routed wires become buf_8. The tree stage puts the gated
+# clocks' buffers on buf_4, and five of them, each on five registers
+# spread along a node, gave 154 to 203 ps at typical where the
+# sign-off allows 150 (release build's first sign-off); slow reads 1.68
+# times typical there.
+set clock_upsized 0
+set strong_master [[ord::get_db] findMaster sg13g2_buf_8]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne "sg13g2_buf_4"} continue
+  set worst 0.0
+  foreach pin [get_pins -of_objects [sta::find_net [$net getName]] -filter "direction == input"] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $worst} { set worst $slew }
+  }
+  if {$worst > 0.20} {
+    [$driver getInst] swapMaster $strong_master
+    incr clock_upsized
+  }
+}
+utl::report "clock drivers upsized for slew: $clock_upsized"
+
 # Every output port is driven by a buffer. The repair had taken the
 # buffers off dr_data[58] and scan_out[1], which a register then drove
 # straight (sign-off port_buffers, run part-route-3); delay cells count
@@ -165,6 +189,7 @@ check_placement -verbose
 
 utl::teeFileAppendBegin $report
 puts "\nnon-default rules taken off: $ndr_nets nets"
+puts "clock drivers upsized for slew: $clock_upsized"
 puts "nets rerouted after repair: $rerouted"
 puts "reset pins padded for removal: $removal_pads"
 puts "output ports given a buffer: $port_buffers"
