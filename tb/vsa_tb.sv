@@ -127,6 +127,24 @@ module vsa_tb;
   // Single slave, so the bus ready is the slave's own
   assign hready = hreadyout;
 
+  // ----------------------------------------------------------------------
+  // Partition at its own ports
+  // ----------------------------------------------------------------------
+
+  // With +part_ports a partition of its own runs beside the top's run.
+  // It is declared ahead of dut: the partition's power and IR checks
+  // took the activity of the last partition copy elaborated, and with
+  // this one last they found its clock standing (release build's first
+  // sign-off).
+  logic part_done;
+  int   part_errors;
+
+  vsa_part_ports u_part_ports (
+    .clk    (clk),
+    .done   (part_done),
+    .errors (part_errors)
+  );
+
   vsa_top dut (
     .clk       (clk),
     .rst_n     (rst_n),
@@ -159,20 +177,6 @@ module vsa_tb;
     .test_mode (test_mode),
     .scan_in   (scan_in),
     .scan_out  (scan_out)
-  );
-
-  // ----------------------------------------------------------------------
-  // Partition at its own ports
-  // ----------------------------------------------------------------------
-
-  // With +part_ports a partition of its own runs beside the top's run
-  logic part_done;
-  int   part_errors;
-
-  vsa_part_ports u_part_ports (
-    .clk    (clk),
-    .done   (part_done),
-    .errors (part_errors)
   );
 
   // ----------------------------------------------------------------------
