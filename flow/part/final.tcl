@@ -70,13 +70,13 @@ set before [net_signatures]
 global_route -start_incremental
 
 # Clock drivers on buf_4 whose pins see more than 0.20 ns of slew at
-# slow on the routed wires become buf_8. The tree stage puts the gated
-# clocks' buffers on buf_4, and five of them, each on five registers
-# spread along a node, gave 154 to 203 ps at typical where the
-# sign-off allows 150 (release build's first sign-off); slow reads 1.68
-# times typical there.
-set clock_upsized 0
-set strong_master [[ord::get_db] findMaster sg13g2_buf_8]
+# slow on the routed wires become buf_8 once the repairs are done. The
+# tree stage puts the gated clocks' buffers on buf_4, and four of them,
+# each on five registers spread along a node, gave 154 to 203 ps at
+# typical where the sign-off allows 150 (release build's first
+# sign-off); slow reads 1.68 times typical there. A swap ahead of the
+# repairs left them an inconsistent parasitics state (EST-0104).
+set weak_clock_drivers {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
   set driver [$net getFirstOutput]
@@ -86,12 +86,8 @@ foreach net [$block getNets] {
     set slew [get_property $pin slew_max]
     if {$slew ne "" && $slew > $worst} { set worst $slew }
   }
-  if {$worst > 0.20} {
-    [$driver getInst] swapMaster $strong_master
-    incr clock_upsized
-  }
+  if {$worst > 0.20} { lappend weak_clock_drivers [$driver getInst] }
 }
-utl::report "clock drivers upsized for slew: $clock_upsized"
 
 # Every output port is driven by a buffer. The repair had taken the
 # buffers off dr_data[58] and scan_out[1], which a register then drove
@@ -163,6 +159,10 @@ repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_utilization 62 -skip
 set_dont_touch $reset_net
 repair_timing -hold -hold_margin 0.15 -max_utilization 62
 unset_dont_touch $reset_net
+set strong_master [[ord::get_db] findMaster sg13g2_buf_8]
+foreach inst $weak_clock_drivers { $inst swapMaster $strong_master }
+set clock_upsized [llength $weak_clock_drivers]
+utl::report "clock drivers upsized for slew: $clock_upsized"
 detailed_placement
 
 set rerouted [destroy_changed_wires $before]
