@@ -245,6 +245,17 @@ partition (``flow/synth.tcl``, ``flow/common.tcl``,
 ``flow/part.mk``), the GDS and stamp scripts, both partition SDCs, and
 the partition's sign-off configuration and limits.
 
+The release is the build below, signed off whole (SIGNOFF PASS, run
+part-route-5).
+
+================  ==================================
+Item              Value
+================  ==================================
+Run               part-route-5
+Commit            be5b78e
+Inputs' digest    e85c09f43e6761f17bd88f42af796a2b
+================  ==================================
+
 ``make check-part-release`` computes the digest of those files in the
 checkout and fails unless it equals the one recorded. A change to any
 of them, a constraint included, therefore fails the check until the
