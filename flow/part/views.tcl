@@ -87,7 +87,9 @@ if {[info exists ::env(LIB)]} {
 
   # The top taps each placement's clk pin against the registers' mean
   # arrival, which the view's max_clock_tree_path (the latest register)
-  # does not give.
+  # does not give. A database without a tree has no such figure, and
+  # the top's tree stage then stops on the missing file.
+  if {!$::clock_tree_built} { exit }
   lassign [::clock_arrival::measure clk] name register_pins means
   set arrivals {}
   dict for {pin corners} $register_pins { lappend arrivals [dict get $corners $corner] }
