@@ -252,8 +252,8 @@ part-route-5).
 Item              Value
 ================  ==================================
 Run               part-route-5
-Commit            be5b78e
-Inputs' digest    e85c09f43e6761f17bd88f42af796a2b
+Commit            c65ba17 (built at be5b78e)
+Inputs' digest    814c9d50aa93c891b76347aa16e35679
 ================  ==================================
 
 ``make check-part-release`` computes the digest of those files in the
