@@ -97,3 +97,48 @@ proc lock_unchanged {masters} {
 proc unlock {locked} {
   foreach inst $locked { $inst setPlacementStatus PLACED }
 }
+
+# Every register or clock gate farther than reach_um from the driver of
+# its clock net gets a buffer of its own beside it. The tree builder
+# hangs some sinks straight on a branch net whose buffer stands far off:
+# in the top, u_encoder/count[26] sat 670 um from its driver, across the
+# ring, and its clock pin reached 319 ps at typical against 150 (release
+# top build's sign-off). The partition's tree stage holds its own copy,
+# frozen with the partition's release. Returns the number buffered.
+proc buffer_far_sinks {reach_um master_name prefix} {
+  set block [ord::get_db_block]
+  set reach [ord::microns_to_dbu $reach_um]
+  set row_height [ord::microns_to_dbu 3.78]
+  set far_sinks {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    lassign [$driver getAvgXY] found driver_x driver_y
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[[$iterm getInst] getMaster] getName]
+      if {![string match sg13g2_sdf* $master] && ![string match sg13g2_*lgcp* $master]} continue
+      lassign [$iterm getAvgXY] found x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} { lappend far_sinks $iterm }
+    }
+  }
+  set buffer_master [[ord::get_db] findMaster $master_name]
+  set index 0
+  foreach iterm $far_sinks {
+    set net [$iterm getNet]
+    lassign [[$iterm getInst] getLocation] x y
+    set buffer [odb::dbInst_create $block $buffer_master ${prefix}_buffer_$index]
+    $buffer setLocation $x [expr {$y + $row_height}]
+    $buffer setPlacementStatus PLACED
+    set leaf [odb::dbNet_create $block ${prefix}_net_$index]
+    $leaf setSigType CLOCK
+    $iterm disconnect
+    $iterm connect $leaf
+    [$buffer findITerm X] connect $leaf
+    [$buffer findITerm A] connect $net
+    incr index
+  }
+  utl::report "clock sinks over $reach_um um from their driver, buffered: $index"
+  return $index
+}

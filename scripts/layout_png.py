@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------
 
 # klayout -zz -r scripts/layout_png.py -rd in_def=F.def -rd out_png=F.png -rd lefs="A.lef B.lef" [-rd size=800]
+# [-rd regions=1] also draws the DEF's fences, for a floorplan picture
 import os
 import pya
 
@@ -10,6 +11,9 @@ options = pya.LoadLayoutOptions()
 options.lefdef_config.macro_resolution_mode = 1
 options.lefdef_config.lef_files = lefs.split()
 options.lefdef_config.read_lef_with_def = False
+if globals().get("regions", "0") == "1":
+    options.lefdef_config.produce_regions = True
+    options.lefdef_config.region_layer = "REGIONS (255/0)"
 
 view = pya.LayoutView()
 view.set_config("background-color", "#ffffff")

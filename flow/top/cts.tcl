@@ -220,6 +220,9 @@ foreach net [$block getNets] {
 }
 utl::report "clock nets over the fanout limit split into $split groups"
 
+# Far sinks, 20 of them past 300 um in the release's first top build
+buffer_far_sinks 300 sg13g2_buf_8 clk_far
+
 # The tree is legalized before anything is measured on it. Its buffers
 # leave the fences and macros that the builder put them on, which
 # lengthens the tree by about 0.3 ns at the slow corner.
