@@ -915,6 +915,26 @@ u_part3     +2.016      +0.393
 
 No port misses its budget in any placement there either.
 
+Second set: the budgets of section 9, under which the partition was
+released (run part-route-5). Each instance's worst port slack, from the
+flat run of the release in the top built on it (run flat-timing-4,
+top-route-5; setup at slow, hold at fast):
+
+==========  ==========  =========  ===========  ==========
+Instance    func setup  func hold  shift setup  shift hold
+            (ns)        (ns)       (ns)         (ns)
+==========  ==========  =========  ===========  ==========
+u_part0     +0.975      +0.546     +26.209      +0.546
+u_part1     +2.421      +0.570     +25.921      +0.570
+u_part2     +1.861      +0.574     +26.241      +0.574
+u_part3     +1.950      +0.508     +25.450      +0.508
+==========  ==========  =========  ===========  ==========
+
+The first set under flat-timing-2 read, in shift, +26.248, +25.553,
++26.308 and +25.516 ns of setup and the func figures for hold. No port
+misses its budget in any placement under the second set. The budgets
+are frozen.
+
 10 Resets
 =========
 

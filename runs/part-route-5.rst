@@ -2,9 +2,9 @@
 .. part-route-5.rst: partition release under the second budgets
 .. ----------------------------------------------------------------------
 
-=========================================
+================================
 Partition release (part-route-5)
-=========================================
+================================
 
 The partition was built once under the second budget set (run
 rebudget-1) with the area and clock changes below, in a fresh clone

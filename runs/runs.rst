@@ -356,3 +356,93 @@ means the stage was not reached.
      - 
      - 
      - clean-build-1.rst
+   * - part-trial-B
+     - vsa_part
+     - clock tree, root buf_16, tree buf_8
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 772,737 (54.7%)
+     - part-route-5.rst
+   * - part-trial-C
+     - vsa_part
+     - clock tree, root buf_8, tree buf_4
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 765,534 (54.1%)
+     - part-route-5.rst
+   * - part-trial-D
+     - vsa_part
+     - global route, shared ties, gated buffers on buf_4
+     - -1.132
+     - -5.246
+     - +0.001
+     - 0
+     - 
+     - 756,271 (53.5%)
+     - part-route-5.rst
+   * - part-route-5
+     - vsa_part
+     - final (sign-off), the release
+     - +0.857
+     - 0
+     - +0.0205
+     - 0
+     - 0
+     - 53.56%
+     - part-route-5.rst
+   * - top-trial-1
+     - vsa_top
+     - final, part-route-4's views, locked legalization
+     - +0.301
+     - 0
+     - +0.036
+     - 0
+     - 0
+     - 
+     - top-route-4.rst
+   * - top-route-4
+     - vsa_top
+     - final (sign-off), on part-route-5
+     - +0.619
+     - 0
+     - +0.0325
+     - 0
+     - 0
+     - 64.3% of rows
+     - top-route-4.rst
+   * - flat-timing-3
+     - both
+     - flat, sign-off parasitics, func (top-route-4)
+     - +0.681
+     - 0
+     - +0.021
+     - 
+     - 
+     - 
+     - top-route-4.rst
+   * - top-route-5
+     - vsa_top
+     - final (sign-off), on part-route-5, far-sink buffers
+     - +0.616
+     - 0
+     - +0.0251
+     - 0
+     - 0
+     - 64.3% of rows
+     - top-route-4.rst
+   * - flat-timing-4
+     - both
+     - flat, sign-off parasitics, func (top-route-5)
+     - +0.654
+     - 0
+     - +0.021
+     - 
+     - 
+     - 
+     - flat-timing-4.rst

@@ -15,43 +15,45 @@ decoder, four-slot frame ring, broadcast, drain and AHB slave, and places
 four copies of one hardened partition (`vsa_part`), each owning 16
 columns. There are 20 SRAMs.
 
-![Routed top](runs/vsa_top_route.png)
+![Top floorplan](runs/vsa_top_floorplan.png)
 
-The picture is the routed and filled top (run top-route-3, drawn from
-its DEF with the partitions as their abstracts by scripts/layout_png.py):
-the four partitions in the L's west arm with the spine between the two
-pairs, and the southeast region below the notch with the four ring
-SRAMs. runs/vsa_part_route.png shows the partition (run part-route-4).
+The picture is the top's floorplan after its power grid (run
+top-route-5, drawn from the grid stage's DEF by scripts/layout_png.py):
+the four partitions as their abstracts in the L's west arm with the
+spine between the two pairs, the southeast region below the notch with
+the four ring SRAMs, and the TopMetal2 straps. runs/vsa_top_route.png
+(top-route-3) and runs/vsa_part_route.png (part-route-4) show routed
+layouts.
 
-Both levels were built by `make signoff-build` from a clean checkout to
-GDS (runs/clean-build-1.rst), and each was signed off whole.
+## Status
 
-- The partition (run part-route-4) is **signed off: SIGNOFF PASS**, 28
-  checks passed, setup +0.175 ns at slow and hold +0.015 ns at fast.
-- The top (run top-route-3) is **not signed off: SIGNOFF OPEN**, 29
-  checks pass, among them DRC, LVS, slack (setup +0.423 ns, hold +0.043
-  ns), antenna, IR drop, power, clocks, crossings and levels (the
-  partition's PASS). Open: slew over the limit on 4 pins at slow (worst
-  2.731 ns against 2.507), listed in `signoff/pending`.
+The partition was released once under the second port budgets (runs
+rebudget-1 and part-route-5, commit be5b78e, recorded in
+`signoff/vsa_part.release` and checked by `make check-part-release`),
+and the top was built and signed off on it.
+
+- The partition (run part-route-5) is **signed off: SIGNOFF PASS**, 28
+  checks passed, setup +0.857 ns at slow, hold +0.021 ns at fast.
+- The top (run top-route-5) is **signed off: SIGNOFF PASS**, 29 checks
+  passed, setup +0.616 ns at slow, hold +0.025 ns at fast, the
+  partition's PASS among them.
 - Flat timing across both levels on the sign-off's extracted parasitics
-  passes in both modes at slow and fast (func setup +0.717 ns, hold
-  +0.015 ns; run flat-timing-2). Port slack is positive on every
-  partition pin in all four placements, but at slow 189 of 1,544
-  register-to-register port paths have their registers more than the
-  planned 300 ps apart.
+  passes in func and shift at slow and fast, and every partition pin
+  has non-negative slack in all four placements (run flat-timing-4).
+- The design is **not signed off as a whole**: of the project's own
+  checks, port_clocks (52 port paths at slow with registers more than
+  300 ps apart), the SRAM clock leads and the partition's utilization
+  (53.56%) fail. They are listed under Open items and in
+  `signoff/pending`.
 
-The flow times every corner as the sign-off does: the slow corner's
-extraction and estimates take 1.12 times the nominal capacitance and
-the fast corner's 0.88 times, with the flow platform's standard-cell
-Liberty (flow/common.tcl). Before that change the flow's final report
-of run top-route-2 read +0.064 ns of setup where the sign-off read
--0.498 ns.
+Both sign-off runs and the own checks were made in fresh clones whose
+build folders began empty (runs/part-route-5.rst,
+runs/top-route-4.rst, runs/flat-timing-4.rst). The flow times every
+corner as the sign-off does, with its capacitance factors and the flow
+platform's standard-cell Liberty (flow/common.tcl).
 
-The RTL is frozen at commit 803fee4, whose one RTL change came from
-the first full pass (the AHB slave forwards a completing write into a
-read from its local write data; same values, bench 12 of 12), and the
-die outline with it: 3,336.00 x 3,199.14 um with a notch of 1,334.40 x
-1,599.36 um, 8.54 mm2.
+The RTL is frozen at commit 803fee4, and the die outline with it:
+3,336.00 x 3,199.14 um with a notch of 1,334.40 x 1,599.36 um, 8.54 mm2.
 
 ## Targets and results
 
@@ -60,26 +62,30 @@ measured, with the run that gave it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, partition | 8.5 ns | setup +0.175 ns at slow, hold +0.015 ns at fast; SIGNOFF PASS | part-route-4, sign-off |
-| Core clock, top | 8.5 ns | setup +0.423 ns at slow, hold +0.043 ns at fast | top-route-3, sign-off |
-| Flat timing, both levels | met | func: setup +0.717 ns slow, hold +0.015 ns fast; shift: setup +5.448 ns, hold +0.015 ns | flat-timing-2 |
-| Port slack, four placements | met | 800 pins, 788 with paths, none negative | flat-timing-2 |
-| Clock plan | partition and top registers within 300 ps | 189 of 1,544 port paths over 300 ps at slow (at most 0.566 ns); partitions 0.46 to 0.60 ns before the top's mean; top register skew 0.634 ns | own clock-tree check, flat-timing-2 |
-| SRAM clock lead | 0.3 to 0.5 ns at slow | partition: frame store 0.322 and 0.472, banks 0.284; ring 0.363, 0.228, 0.098, -0.140 | own clock-tree check, clean-build-1 |
-| Frame rate | at most 2,600 cycles per frame | 2,568 | sign-off bench, part-route-4 |
-| Partition size | about 14,000 cells (27 to 51 nodes) | 10,530 synthesized, 16,216 placed | part-route-4, sign-off |
-| Top size | about 11,000 cells of its own | 13,428 synthesized, 19,832 placed | top-route-3, sign-off |
+| Core clock, partition | 8.5 ns | setup +0.857 ns at slow, hold +0.021 ns at fast; SIGNOFF PASS | part-route-5, sign-off at be5b78e |
+| Core clock, top | 8.5 ns | setup +0.616 ns at slow, hold +0.025 ns at fast; SIGNOFF PASS | top-route-5, sign-off at bd43fca |
+| Flat timing, both levels | met | func: setup +0.654 ns slow, hold +0.021 ns fast; shift: setup +5.530 ns, hold +0.021 ns | flat-timing-4 |
+| Port slack, four placements | non-negative | 800 pins, 788 with paths, none negative | flat-timing-4 |
+| Port budgets | one rebudget from a flat run | made once from flat-timing-2, second set in the specification (section 9) | rebudget-1 |
+| Clock plan | port-path registers within 300 ps | 52 of 1,544 port paths over 300 ps at slow (at most 0.336 ns), none at fast; partitions 0.045 to 0.095 ns before the top's mean; top register skew 0.833 ns | flat-timing-4, own clock check on top-route-5 |
+| SRAM clock lead | 0.3 to 0.5 ns at slow | partition: frame store 0.417 and 0.487, banks 0.185 and 0.296; ring 0.302, 0.366, 0.455, 0.297 | own clock check, part-route-5 and top-route-5 |
+| Clock-pin slew | at most 150 ps at typical | partition 118.2 ps, top 71.0 ps | sign-off, part-route-5 and top-route-5 |
+| Frame rate | at most 2,600 cycles per frame | 2,568 | sign-off bench, part-route-5 |
+| Partition size | 10,530 cells synthesized (specification section 1.3) | 10,530 synthesized, 14,850 placed | part-route-5, sign-off |
+| Top size | 13,428 cells of its own | 13,428 synthesized, 19,380 placed | top-route-5, sign-off |
 | SRAMs | 20 | 20 | netlists |
-| Partition utilization | 53% | 55.0% | own check, part-route-4 |
-| Channels between partitions | at most 40 um | 39.84 um | own check, top-route-3 |
-| Routing, both levels | no violation | 0 router violations, DRC clean at both levels, 0 antenna nets | part-route-4, top-route-3 |
-| Electrical | Liberty's and the SDC's limits | partition clean; top: 4 pins over the slew limit at slow | sign-off |
-| IR drop | 1.0% (partition), 2.0% (top) of the 3% | 0.045%, 0.072% | sign-off |
-| Bench | every run passes | all runs pass in both levels' sign-off runs | sign-off, part-route-4 and top-route-3 |
-| Mutants | 26 of 30 and 14 of 20 | partition 28 of 30 and 18 of 20; top 100% and 90% | sign-off |
-| Coverage | 90% lines and branches | 98.8% lines, 98.2% branches (top's run) | sign-off, top-route-3 |
+| Partition utilization | 53% (52.5 to 53.5%) | 53.56% | own check, part-route-5 |
+| Channels between partitions | at most 40 um | 39.84 um | own check, top-route-5 |
+| Routing, both levels | no violation | 0 router violations, DRC and LVS clean at both levels, 0 antenna nets | part-route-5, top-route-5 |
+| Electrical | Liberty's and the SDC's limits | clean at both levels | sign-off |
+| IR drop | 1.0% (partition), 2.0% (top) of the 3% | 0.041%, 0.065% | sign-off |
+| Power | reported | partition 22.60 mW, top 115.6 mW | sign-off |
+| Bench | every run passes | all runs pass in both levels' sign-off runs | sign-off, part-route-5 and top-route-5 |
+| Mutants | 26 of 30 and 14 of 20 | partition 29 of 30 and 20 of 20; top 30 of 30 and 18 of 20 | sign-off |
+| Coverage | 90% lines and branches | partition 100% and 100%; top 99.5% and 99.0% | sign-off |
 | Slice drain | at most 2,097 cycles with vo_ready at 1 | 2,081 | sign-off bench |
-| Scan | every chain shifts | 2 partition and 12 top chains shift | own check, clean-build-1 |
+| Scan | every chain shifts | 2 partition and 12 top chains shift | own check, top-route-5 |
+| TopMetal2 spacing | the specification's rule | pass | own check, top-route-5 |
 
 ## Building
 
@@ -94,7 +100,9 @@ IHP SG13G2 in `$PDK_ROOT`.
     make final-part      # partition: clock tree, routing, final database and GDS
     make place-top       # top, with the partition's views
     make final-top gds-top   # top: clock tree, routing, final database and GDS
-    make signoff         # both levels to GDS, both sign-off runs and the own checks
+    make signoff         # released partition (checked against signoff/vsa_part.release), its sign-off and views, the top to GDS, its sign-off and the own checks
+    make check-part-release   # the partition's build inputs against the release's digest
+    make handoff         # the views that chip integration receives, into build/handoff
     make own-checks      # scan shift, utilization and channels, TM2, clock tree, flat timing, port slack
     tests/run_bench.sh   # every bench run in Verilator, outside sign-off
     scripts/sim_reset_4state.sh   # four-state reset simulation in Icarus
@@ -121,29 +129,29 @@ of its inputs changes.
 
 What is not met stands in `signoff/pending` with its figure:
 
-- Top: slew over the limit on 4 pins at slow (u_encoder/_2773_/Y 2.727
-  ns, against 2.507). The final stage repairs on the route stage's
-  wires, and its incremental route overflowed, so the signal nets were
-  routed again after the repair with nothing to repair their slew.
-- Clock plan: at slow 189 of 1,544 register-to-register port paths have
-  their registers more than 300 ps apart; the partitions' registers
-  arrive 0.46 to 0.60 ns before the top's mean; three of the four ring
-  SRAMs and the partition's bank A and B SRAMs lead their registers by
-  less than 0.3 ns.
-- Partition utilization 55.0% against 53%.
-- The single rebudget of the port budgets, from the flat run's port
-  slack, is not made yet.
-- Two control mutants survive (request_new and implicit_close in
-  vsa_pctl cannot be reached from the top's ports).
+- Clock plan: at slow 52 of 1,544 register-to-register port paths have
+  their registers more than 300 ps apart (at most 0.336 ns, u_part0's
+  broadcast inputs and the cfg_rdata outputs of u_part0 and u_part2).
+  The west partitions came out about 0.15 ns later against their port
+  registers than the tree stage's placement estimate had set them
+  (runs/flat-timing-4.rst).
+- SRAM clock leads: the partition's bank A and B SRAMs lead their
+  registers by 0.185 and 0.296 ns, and ring slot 3 by 0.297 ns, against
+  0.3 to 0.5 ns. The top's register skew is 0.833 ns, set by the
+  southeast tree's detours round the ring SRAMs.
+- Partition utilization 53.56% against 52.5 to 53.5%, after three cuts
+  (runs/part-route-5.rst).
+- Mutants: one partition mutant and two top control mutants survive
+  (runs/part-ports-bench.rst).
 
-Weaknesses found and not yet mended:
+Weaknesses found and not mended:
 
-- read_corner_spef (flow/common.tcl) writes its corner copies beside
-  the SPEF it reads, so two sessions that read the same SPEF at once
-  overwrite each other's copies (seen once in a short test session).
-  The flow's stages never do so.
-- flow/part/route.tcl and flow/part/final.tcl keep their own copies of
-  the antenna and net-signature procedures that flow/antenna.tcl holds
-  for the top.
-- The top's final stage removes no rebuffer chains, since remove_buffers
-  inside an incremental route crashed the router in a trial.
+- The partition's power and IR checks take the activity of the last
+  partition copy that the bench elaborates. The stand-alone partition
+  of the partition-port run is declared ahead of the top for that
+  reason (tb/vsa_tb.sv).
+- The partition's tree stage and flow/repair.tcl hold two copies of
+  the far-sink buffering, since the partition's scripts are frozen with
+  its release.
+- The strict antenna deck of the closing notes was not run on the
+  release's GDS.
