@@ -21,10 +21,8 @@ outline, the notch and the pin edges below change only with a reason
 from a report, a review or a failing test.
 
 Figures below that were measured name the run that gave them, from the
-run record. The partition's flow has changed since its last build
-(run part-route-4), so clock arrivals, utilization and slack will change
-with the release build, and the release's own views and reports then
-take precedence over the figures given here.
+run record. The partition's figures are those of its release (run
+part-route-5) unless a section names another run.
 
 2 Partition
 ===========
@@ -95,7 +93,7 @@ partition has Metal1 rails and Metal5 straps over its SRAMs only.
 
 The partition's share of the 3% static IR-drop limit is 1.0% (12 mV at
 1.20 V), judged with the partition fed at its own TopMetal1 pins. The
-sign-off measured 0.045% (0.54 mV) in run part-route-4.
+sign-off measured 0.041% in run part-route-5.
 
 2.4 Keep-outs and halos
 -----------------------
@@ -125,36 +123,37 @@ arc (the latest sink), without the SDC's derates. Beside each view the
 flow writes ``vsa_part_<corner>.clock``, one line with the number of
 registers and their mean, earliest and latest arrival at that corner.
 That mean is the reference from which every port budget counts. The
-figures of run part-route-4 are below, in ns. The arcs come from that
-run's views, and the means from the current view script on that run's
-database. Both were timed on the flow's own extraction.
+release's figures are below, in ns (run part-route-5). Its views were
+timed on the sign-off's extraction of each corner.
 
 =========================  ===========================  ===========================  ==================
 Corner                     min_clock_tree_path (rise /  max_clock_tree_path (rise /  Registers, mean
                            fall)                        fall)                        (earliest, latest)
 =========================  ===========================  ===========================  ==================
-slow (1.08 V, 125 C)       1.186 / 1.203                1.885 / 1.919                1.658 (1.463,
-                                                                                     1.885)
-typ (1.20 V, 25 C)         0.796 / 0.818                1.260 / 1.296                1.104 (0.969,
-                                                                                     1.260)
-fast (1.32 V, -40 C)       0.572 / 0.580                0.899 / 0.919                0.782 (0.688,
-                                                                                     0.899)
+slow (1.08 V, 125 C)       1.305 / 1.318                2.078 / 2.070                1.792 (1.557,
+                                                                                     2.079)
+typ (1.20 V, 25 C)         0.879 / 0.898                1.393 / 1.402                1.189 (1.036,
+                                                                                     1.393)
+fast (1.32 V, -40 C)       0.633 / 0.639                0.993 / 0.993                0.841 (0.738,
+                                                                                     0.994)
 =========================  ===========================  ===========================  ==================
 
-The sign-off's extraction reads the partition's clock later. On it the
-registers arrived at 1.735 to 2.157 ns at slow (skew 0.422 ns, run
-part-route-4 in run record clean-build-1), about 0.3 ns later than the
-flow's extraction gave. The flow therefore times each released view on
-the sign-off's extraction of its corner, once that extraction exists.
+These figures have no driver at clk. With the SDC's driving cell
+(sg13g2_buf_4) the registers arrive at 1.886 to 2.408 ns at slow, mean
+2.122 ns (project's clock check, run part-route-5). The frame store's
+SRAM clock pins lead the registers' mean by 0.417 and 0.487 ns at slow,
+the voxel banks' by 0.185 (bank A) and 0.296 ns (bank B), under the
+planned 0.3 ns. Bank A's A_DIN sets the partition's worst hold at fast
+(+0.021 ns).
 
-The top taps each partition's clk pin early, at the slow corner and
-against the view's rising max_clock_tree_path. That arc is the latest
-register, so the partitions' registers arrived 0.464 to 0.600 ns before
-the top's mean at slow (0.189 to 0.226 ns at fast), and 189 of 1,544
-register-to-register port paths had their registers more than the
-planned 300 ps apart at slow (runs top-route-3 and flat-timing-2). This
-stands open. An integration that taps the partition itself should tap
-against the mean in the clock file.
+The top taps each partition's clk pin at the slow corner against the
+mean in the clock file, aiming the partition's registers at the mean of
+the top registers on its port paths. In run top-route-5 the partitions'
+registers arrived 0.045 to 0.095 ns before the top's mean at slow, and
+52 of 1,544 register-to-register port paths still had their registers
+more than 300 ps apart at slow, none at fast (run flat-timing-4). An
+integration that taps the partition itself should tap against the mean
+in the clock file.
 
 2.6 Constraint set and budgets
 ------------------------------
@@ -208,9 +207,9 @@ The partition has two scan chains on clk, each from scan_in[c] to
 scan_out[c] and each holding half of the 2,208 flops: chain 0 the west
 half and chain 1 the east half. The chains are stitched by location
 after global placement, so the order of each build is found in its
-netlist. In run part-route-4 chain 0 ran from u_pctl/node_data[9] to
-u_pctl/credit_q[5], and chain 1 from u_fstore/bc_data_q[11] to
-u_peak/dr_data[45], whose flop also drives its own functional output.
+netlist. In the release (run part-route-5) chain 0 runs from
+u_peak/dr_data[23] to u_pctl/st_closed, and chain 1 from
+u_fstore/bc_data_q[15] to u_fstore/bc_data_q[10].
 No chain ends on the first stage of a synchronizer. In the shift mode
 scan_en and test_mode are 1, every clock gate is enabled through its
 test enable, and the chains shift at 25 MHz.
@@ -344,8 +343,8 @@ outside both shares.
 =========  ======  ============  ==========================  =================================
 Level      Share   At 1.20 V     Fed from                    Measured by the sign-off
 =========  ======  ============  ==========================  =================================
-vsa_part   1.0%    12 mV         its TopMetal1 pins          0.045% (0.54 mV), run part-route-4
-vsa_top    2.0%    24 mV         the bumps                   0.072% (0.87 mV), run top-route-3
+vsa_part   1.0%    12 mV         its TopMetal1 pins          0.041%, run part-route-5
+vsa_top    2.0%    24 mV         the bumps                   0.065%, run top-route-5
 =========  ======  ============  ==========================  =================================
 
 3.5 Clocks and modes
@@ -371,11 +370,12 @@ each. In functional operation both inputs must be held at 0.
 The clk tree runs as a buffered trunk from the west pin along the spine
 to three group roots (spine, encoder and the rest of the southeast
 region), and fl_clk has a tree of its own in the southeast region. The
-sign-off gave a clock latency of 3.118 ns and a skew of 0.634 ns (run
-top-route-3). Flat timing across both levels on the sign-off's
-parasitics passed in both modes at both corners: func setup +0.717 ns
-at slow and hold +0.015 ns at fast, shift setup +5.448 ns and hold
-+0.015 ns (run flat-timing-2).
+project's clock check on the sign-off's extraction gave the top's
+registers 2.710 to 3.543 ns at slow, mean 2.951 ns and skew 0.833 ns
+(run top-route-5). Flat timing across both levels on the sign-off's
+parasitics passed in both modes at both corners: func setup +0.654 ns
+at slow and hold +0.021 ns at fast, shift setup +5.530 ns and hold
++0.021 ns (run flat-timing-4).
 
 3.6 Resets
 ----------
@@ -392,7 +392,7 @@ number 0.
 
 There are 12 chains. Chains 0 to 7 are the partition chains (section
 2.7), chains 8 to 10 the top's clk registers and chain 11 its fl_clk
-registers. In run top-route-3 chains 8 to 10 held 1,120 flops each and
+registers. In run top-route-5 chains 8 to 10 held 1,120 flops each and
 chain 11 held 560. The chains shift at 25 MHz.
 
 3.8 Conditions at the ports

@@ -87,12 +87,14 @@ handoff: $(HANDOFF_PART)
 # each corner, as min_clock_tree_path and max_clock_tree_path arcs (the
 # earliest and the latest sink, without the SDC's derates), and the view
 # check requires both. OpenSTA times the top through the view's own
-# setup, hold and clock-to-output arcs, which include that delay, and
-# the top's clock tree reads the max arc.
+# setup, hold and clock-to-output arcs, which include that delay. The
+# registers' mean arrival, which the top's tree taps against, is in the
+# clock file beside each view.
 	cp $(PART)/7_final.gds $(HANDOFF_WORK)/vsa_part/vsa_part.gds
 	cp $(PART)/views/vsa_part.lef $(HANDOFF_WORK)/vsa_part/vsa_part.lef
 	for corner in $(PART_CORNERS); do \
 	  $(call handoff_pg_pins,$(PART)/views/vsa_part_$$corner.lib,$(HANDOFF_WORK)/vsa_part/vsa_part_$$corner.lib); \
+	  cp $(PART)/views/vsa_part_$$corner.clock $(HANDOFF_WORK)/vsa_part/vsa_part_$$corner.clock; \
 	done
 	cp $(PART)/7_final.v $(HANDOFF_WORK)/vsa_part/vsa_part.v
 	for pair in $(HANDOFF_CORNERS); do \
