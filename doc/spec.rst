@@ -114,9 +114,9 @@ hierarchy total, less the SRAM macros and, at the top, the four
 partition instances. It includes the mapper's buffers (721 in the
 partition, 866 at the top) and the tie cells (9 and 8, one of each kind
 in a unit at most). The floorplan removes the synthesis buffers, and
-placement adds scan, tie, repair and clock-tree cells, so the routed
-partition of run part-route-4 holds 16,216 cells and the routed top of
-run top-route-3 19,832.
+placement adds scan, tie, repair and clock-tree cells, so the released
+partition (run part-route-5) holds 14,850 cells and the routed top of
+run top-route-5 19,380.
 
 The share of each unit is given below. It was read from the synthesized
 netlists of those two builds with a hierarchical Yosys ``stat``, which
@@ -462,23 +462,22 @@ in all four placements. Only flat timing across both levels shows that
 skew, and it is checked there. fl_clk has a tree of its own in the
 southeast region.
 
-The top sets each partition tap early by the rising
-max_clock_tree_path of the partition's slow Liberty view, and chooses
-the tap at the slow corner. That arc is the partition's latest register
-and not its mean, so the partitions arrive early. In the clean
-checkout's builds the partitions' registers arrived 0.464 to 0.600 ns
-before the top's mean at slow (0.189 to 0.226 ns at fast), and at slow
-189 of 1,544 register-to-register port paths had their registers more
-than 300 ps apart (runs top-route-3 and flat-timing-2). This stands open. The
-partition flow now also writes the registers' mean arrival at each
-corner beside each Liberty view (``vsa_part_<corner>.clock``), which
-the top's tree does not read yet.
+The top sets each partition tap early by the registers' mean arrival
+that the partition's views measure at each corner on the sign-off's
+extraction (``vsa_part_<corner>.clock``, 1.792 ns at slow in run
+part-route-5), and aims the partition's registers at the mean of the
+top registers on that partition's port paths, at the slow corner. In
+run top-route-5 the partitions' registers arrived 0.045 to 0.095 ns
+before the top's mean at slow, and 52 of 1,544 register-to-register
+port paths still had their registers more than 300 ps apart at slow,
+at most 0.336 ns, none at fast (run flat-timing-4). This stands open.
 
 The tree builder hangs a few registers and clock gates straight on a
 branch net whose buffer can stand across an SRAM from them. Every
 register or clock gate of the partition more than 120 um from its
-clock driver gets a buffer of its own beside it, so each clock pin
-stays under the 150 ps slew limit at typical.
+clock driver, and of the top more than 300 um, gets a buffer of its
+own beside it, so each clock pin stays under the 150 ps slew limit at
+typical.
 
 The top taps each partition's clk pin and each ring SRAM against the
 registers' mean arrival, and the partition taps load the trunk and move
@@ -488,10 +487,10 @@ place.
 
 Some SRAM taps miss the 0.3 to 0.5 ns offset that the own clock-tree
 check accepts. On the sign-off's parasitics the partition's frame
-stores are 0.322 and 0.472 ns ahead of their registers and both voxel
-banks 0.284 ns ahead (run part-route-4), and the ring SRAMs 0.363,
-0.228, 0.098 and -0.140 ns ahead (run top-route-3). These stand open
-with the port skew above.
+stores are 0.417 and 0.487 ns ahead of their registers and the voxel
+banks 0.185 and 0.296 ns ahead (run part-route-5), and the ring SRAMs
+0.302, 0.366, 0.455 and 0.297 ns ahead (run top-route-5). These stand
+open with the port skew above.
 
 Clock gates sit behind ``vsa_clkgate`` at both levels. Each partition
 gates every word of its geometry table, the law word and the sample
@@ -584,8 +583,8 @@ the core against the specification's 53%. Of that area, 1,805 tie
 cells took 13,100 um2 and the buf_16 clock buffers behind the geometry
 nodes' gates 13,900 um2. The flow has since shared each tie cell among
 up to eight neighbouring loads and drives those gated clocks with
-buf_4, and the next build of the partition will measure the utilization
-that results.
+buf_4. The release (run part-route-5) holds 14,850 cells of 0.271 mm2,
+53.56% of the core, 0.06 points over the accepted band.
 
 6.2 Partition bands
 -------------------
@@ -793,9 +792,9 @@ rail. Every TopMetal2 line wider than 5 um keeps 5 um from any line
 that runs beside it for more than 50 um (the kit's TM2.bR), straps and
 rings included.
 
-The worst static IR drop measured by the sign-off is 0.045% (0.54 mV)
-in the partition (run part-route-4) and 0.072% (0.87 mV) at the top
-(run top-route-3), well inside both shares.
+The worst static IR drop measured by the sign-off is 0.041% in the
+partition (run part-route-5) and 0.065% at the top (run top-route-5),
+well inside both shares.
 
 8 Scan
 ======
@@ -804,7 +803,8 @@ Both levels use full scan. Every flip-flop is replaced by its scan
 version before the power grid, and the chains are stitched by location
 after global placement, so their order follows the placement of each
 build. The chains are listed below with their lengths in the clean
-checkout's builds (runs part-route-4 and top-route-3).
+checkout's builds (runs part-route-4 and top-route-3) and in the release
+(runs part-route-5 and top-route-5), which are the same.
 
 ============  ==============================  ========  ================
 Top chain     Contents                        Flops     Clock
