@@ -143,3 +143,8 @@ slack, but 52 port paths at slow have their registers up to 0.336 ns
 apart.
 
 Not run on these builds: the strict antenna deck of the closing notes.
+
+With the release bars (``signoff run --release`` with an output folder
+of its own), part-route-5 gives SIGNOFF PASS with 29 checks and
+top-route-5 SIGNOFF PASS with 30, the record check comparing the
+recorded figures.

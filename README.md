@@ -46,6 +46,13 @@ and the top was built and signed off on it.
   (53.56%) fail. They are listed under Open items and in
   `signoff/pending`.
 
+With the release bars (`signoff run --release`, own output folders)
+the same builds give SIGNOFF PASS at both levels, 29 checks at the
+partition and 30 at the top. These are not yet the figures of one
+uninterrupted `make signoff` from a clean checkout: the partition's
+final stage and the top's tree stage were each redone once after a
+sign-off finding, by make in the same clones.
+
 Both sign-off runs and the own checks were made in fresh clones whose
 build folders began empty (runs/part-route-5.rst,
 runs/top-route-4.rst, runs/flat-timing-4.rst). The flow times every
