@@ -108,7 +108,24 @@ across the ring. The tree stage now gives every register or clock gate
 more than 300 um from its clock driver a buffer of its own (20 in
 top-route-4's database), as the partition's tree stage does at 120 um.
 
-4 Sign-off
+4 Mended procedures
+===================
+
+- The final stage removes rebuffer chains ahead of its incremental
+  route and marks the nets they leave for it by taking one load off and
+  on again, since remove_buffers inside an incremental route crashed
+  the router. Top-route-5 removed two such buffers; top-route-4 found
+  none.
+- The keep-out mover stands in ``flow/top/keep_outs.tcl`` alone, which
+  placement, the tree, global route and the final stage source; no
+  second copy was found in ``flow/top/place.tcl``.
+- ``read_corner_spef`` writes its scaled corner copies in a temporary
+  folder of the session's own (process id and time), no longer beside
+  the SPEF it reads.
+- The partition's route and final stages use the antenna and
+  net-signature procedures of ``flow/antenna.tcl``, the one copy.
+
+5 Sign-off
 ==========
 
 The table gives both builds' whole sign-off (top-route-5 with
