@@ -100,8 +100,20 @@ u_part2     -0.046 to +0.303   +0.044 to +0.227
 u_part3     -0.113 to +0.268   +0.044 to +0.221
 ==========  =================  =================
 
-The west column's partitions (u_part0, u_part2) came out about 0.15 ns
-later against their port registers than the tree stage's placement
-estimate had set them. Each range is narrower than 0.6 ns, so a tap
-0.1 ns earlier on those two would bring every path within 300 ps at
-both corners. That was not built.
+The cause lies inside the partition. On the sign-off's extraction the
+top's broadcast registers for u_part0 (u_bcast/g_part[0].bc_s2_data_q
+and bc_s2_addr_q) arrive at 2.90 ns at slow, where the tap put the mean
+of the partition's registers (pin 1.113 ns plus 1.792 ns). The
+partition registers that capture them (u_fstore's bc_data_q) are among
+its latest, about 0.3 ns after its mean, within its 0.52 ns register
+skew. The taps aim the mean of all 2,208 partition registers, which
+the clock file gives, and not the mean of the registers on its ports.
+
+A trial that aimed each partition at the middle of its top port
+registers' range, instead of their mean, was stopped after the tree
+stage. On the placement estimate u_part0's top port registers spanned
+only 2.866 to 3.036 ns, so its tap barely moved (2.928 against 2.918
+ns) and u_part3's moved 0.1 ns later. The next step is a clock file
+that also gives the mean arrival of the partition's own port
+registers, which changes the partition's view script and so needs a
+new release.

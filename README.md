@@ -139,9 +139,9 @@ What is not met stands in `signoff/pending` with its figure:
 - Clock plan: at slow 52 of 1,544 register-to-register port paths have
   their registers more than 300 ps apart (at most 0.336 ns, u_part0's
   broadcast inputs and the cfg_rdata outputs of u_part0 and u_part2).
-  The west partitions came out about 0.15 ns later against their port
-  registers than the tree stage's placement estimate had set them
-  (runs/flat-timing-4.rst).
+  The partition registers that capture the broadcast (u_fstore's
+  bc_data_q) are among its latest, about 0.3 ns after the mean of all
+  its registers that the taps aim at (runs/flat-timing-4.rst).
 - SRAM clock leads: the partition's bank A and B SRAMs lead their
   registers by 0.185 and 0.296 ns, and ring slot 3 by 0.297 ns, against
   0.3 to 0.5 ns. The top's register skew is 0.833 ns, set by the
