@@ -159,7 +159,11 @@ run flat-timing-4: every mode and corner passes, with no negative port
 slack, but 52 port paths at slow have their registers up to 0.336 ns
 apart.
 
-Not run on these builds: the strict antenna deck of the closing notes.
+The strict copy of the kit's antenna deck (diodes joined only through
+a higher metal not counted; KLayout, 10 minutes) on top-route-5's GDS
+flags eight gates at a cumulative Metal1 to Metal4 ratio of 200.31 to
+200.35 against 200, repeated at each higher metal. The deck's notes let
+a ratio up to 220 stand; the sign-off's antenna check passes.
 
 With the release bars (``signoff run --release`` with an output folder
 of its own), part-route-5 gives SIGNOFF PASS with 29 checks and

@@ -160,5 +160,7 @@ Weaknesses found and not mended:
 - The partition's tree stage and flow/repair.tcl hold two copies of
   the far-sink buffering, since the partition's scripts are frozen with
   its release.
-- The strict antenna deck of the closing notes was not run on the
-  release's GDS.
+- The strict antenna deck (diodes joined only through a higher metal
+  not counted) flags eight gates of the top's GDS at ratios of 200.31
+  to 200.35 against 200, which the sign-off's own check passes
+  (runs/top-route-4.rst).
