@@ -113,7 +113,11 @@ A trial that aimed each partition at the middle of its top port
 registers' range, instead of their mean, was stopped after the tree
 stage. On the placement estimate u_part0's top port registers spanned
 only 2.866 to 3.036 ns, so its tap barely moved (2.928 against 2.918
-ns) and u_part3's moved 0.1 ns later. The next step is a clock file
-that also gives the mean arrival of the partition's own port
-registers, which changes the partition's view script and so needs a
-new release.
+ns) and u_part3's moved 0.1 ns later. Aiming each partition's port
+registers rather than all its registers would move every tap by the
+same amount, since the partition is one build. About 0.1 ns earlier
+clears u_part0 (-0.142 to +0.236 ns) but takes u_part1 from -0.270 to
+about -0.370 ns. The spread itself has to shrink: the partition's
+register skew (0.52 ns at slow) falls on its port registers, so the
+remedy is a partition tree that balances its port strip, which needs a
+new release. That was not started.

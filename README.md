@@ -141,7 +141,9 @@ What is not met stands in `signoff/pending` with its figure:
   broadcast inputs and the cfg_rdata outputs of u_part0 and u_part2).
   The partition registers that capture the broadcast (u_fstore's
   bc_data_q) are among its latest, about 0.3 ns after the mean of all
-  its registers that the taps aim at (runs/flat-timing-4.rst).
+  its registers that the taps aim at, and a uniform tap shift would
+  push u_part1's paths over the other side. The partition's port
+  registers need a tighter tree (runs/flat-timing-4.rst).
 - SRAM clock leads: the partition's bank A and B SRAMs lead their
   registers by 0.185 and 0.296 ns, and ring slot 3 by 0.297 ns, against
   0.3 to 0.5 ns. The top's register skew is 0.833 ns, set by the
