@@ -88,9 +88,12 @@ handoff: $(HANDOFF_PART)
 # earliest and the latest sink, without the SDC's derates), and the view
 # check requires both. OpenSTA times the top through the view's own
 # setup, hold and clock-to-output arcs, which include that delay. The
-# registers' mean arrival, which the top's tree taps against, is in the
-# clock file beside each view.
+# registers' mean arrival is in the clock file beside each view, and
+# the port registers' offsets from it at slow, which the top's tree
+# aims at, in vsa_part_slow.ports.
 	cp $(PART)/7_final.gds $(HANDOFF_WORK)/vsa_part/vsa_part.gds
+	$(call handoff_after,$(PART)/views/vsa_part_slow.ports,$(PART)/7_final.odb)
+	cp $(PART)/views/vsa_part_slow.ports $(HANDOFF_WORK)/vsa_part/vsa_part_slow.ports
 	cp $(PART)/views/vsa_part.lef $(HANDOFF_WORK)/vsa_part/vsa_part.lef
 	for corner in $(PART_CORNERS); do \
 	  $(call handoff_pg_pins,$(PART)/views/vsa_part_$$corner.lib,$(HANDOFF_WORK)/vsa_part/vsa_part_$$corner.lib); \

@@ -19,7 +19,8 @@ TOP_ENV := DESIGN=vsa_top FLOW_DIR=$(CURDIR)/flow STAGE_DIR=$(TOP_DIR) SDC=$(CUR
   EXTRA_LIBS_SLOW=$(abspath $(PART)/views/vsa_part_slow.lib) \
   EXTRA_LIBS_FAST=$(abspath $(PART)/views/vsa_part_fast.lib) \
   EXTRA_LIBS_TYP=$(abspath $(PART)/views/vsa_part_typ.lib) \
-  PART_CLOCK_SLOW=$(abspath $(PART)/views/vsa_part_slow.clock)
+  PART_CLOCK_SLOW=$(abspath $(PART)/views/vsa_part_slow.clock) \
+  PART_PORTS_SLOW=$(abspath $(PART)/views/vsa_part_slow.ports)
 
 # ----------------------------------------------------------------------
 # Stamps
@@ -119,18 +120,19 @@ TOP_ROUTE_THREADS := $(shell echo $$(( $(THREADS) < 8 ? $(THREADS) : 8 )))
 # Stamps
 # ----------------------------------------------------------------------
 
-$(TOP_BE_STAMP)/cts: $(TOP_BE_DIR)/4_place.odb FORCE
-	@scripts/stamp.sh $@ $< $(TOP_PART_LIBS) $(PART)/views/vsa_part_slow.clock $(PART)/views/vsa_part_fast.clock flow/common.tcl flow/repair.tcl \
+$(TOP_BE_STAMP)/cts: $(TOP_BE_DIR)/4_place.odb $(PART)/views/vsa_part_slow.ports FORCE
+	@scripts/stamp.sh $@ $< $(TOP_PART_LIBS) $(PART)/views/vsa_part_slow.clock $(PART)/views/vsa_part_fast.clock \
+	  $(PART)/views/vsa_part_slow.ports flow/common.tcl flow/repair.tcl flow/top/reports.tcl scripts/register_pin.tcl \
 	  flow/top/cts.tcl flow/top/keep_outs.tcl $(TOP_SDC)
 
 $(TOP_BE_STAMP)/grt: $(TOP_BE_DIR)/5_cts.odb FORCE
-	@scripts/stamp.sh $@ $< flow/common.tcl flow/repair.tcl flow/top/route_settings.tcl flow/top/grt.tcl flow/top/keep_outs.tcl $(TOP_SDC)
+	@scripts/stamp.sh $@ $< flow/common.tcl flow/repair.tcl flow/top/reports.tcl flow/top/route_settings.tcl flow/top/grt.tcl flow/top/keep_outs.tcl $(TOP_SDC)
 
 $(TOP_BE_STAMP)/route: $(TOP_BE_DIR)/6_grt.odb FORCE
 	@scripts/stamp.sh $@ $< flow/common.tcl flow/antenna.tcl flow/top/keep_outs.tcl flow/top/route.tcl $(TOP_SDC)
 
 $(TOP_BE_STAMP)/final: $(TOP_BE_DIR)/7_route.odb $(TOP_BE_DIR)/7_route.spef FORCE
-	@scripts/stamp.sh $@ $< $(TOP_BE_DIR)/7_route.spef flow/common.tcl flow/repair.tcl flow/top/route_settings.tcl flow/antenna.tcl \
+	@scripts/stamp.sh $@ $< $(TOP_BE_DIR)/7_route.spef flow/common.tcl flow/repair.tcl flow/top/reports.tcl flow/top/route_settings.tcl flow/antenna.tcl \
 	  flow/top/keep_outs.tcl flow/top/final.tcl $(TOP_SDC)
 
 # A missing partition layout fails here, and the top's stream is not
@@ -138,6 +140,22 @@ $(TOP_BE_STAMP)/final: $(TOP_BE_DIR)/7_route.odb $(TOP_BE_DIR)/7_route.spef FORC
 $(TOP_BE_STAMP)/gds: $(TOP_BE_DIR)/7_final.odb FORCE
 	@test -f $(PART_GDS) || { echo "$(PART_GDS) is missing: route the partition first"; exit 1; }
 	@scripts/stamp.sh $@ $(TOP_BE_DIR)/7_final.def $(PART_GDS) $(TOP_GDS_IN) $(TOP_LEF_IN) scripts/gds_top.py
+
+# The clock arrivals of the partition's port registers, which the top's
+# tree aims at, come from the partition's final database and the
+# sign-off's extraction at slow (scripts/port_registers.tcl). The
+# partition's sign-off comes first.
+$(TOP_BE_STAMP)/ports: $(TOP_PART_LEF) FORCE
+	@spef='$(call PART_SIGNOFF_SPEF,slow)'; \
+	test -n "$$spef" || { echo "no sign-off SPEF of the final partition at slow: sign off the partition first"; exit 1; }; \
+	scripts/stamp.sh $@ $(PART)/7_final.odb $$spef flow/common.tcl scripts/port_registers.tcl scripts/register_pin.tcl $(PART_SDC)
+
+$(PART)/views/vsa_part_slow.ports: $(TOP_BE_STAMP)/ports
+	mkdir -p $(PART)/views $(PART)/logs
+	$(PART_ENV) IN_DB=$(PART)/7_final.odb CORNERS=slow SIGNOFF_SPEF=$(call PART_SIGNOFF_SPEF,slow) PORTS=$@.tmp \
+	  $(OPENROAD) scripts/port_registers.tcl > $(PART)/logs/port_registers.log 2>&1 \
+	  || { tail -20 $(PART)/logs/port_registers.log; exit 1; }
+	mv $@.tmp $@
 
 # ----------------------------------------------------------------------
 # Stages

@@ -12,19 +12,7 @@ set skewed 0
 set pins_with_paths 0
 set compared 0
 
-# The clock pin of the register behind a path's start or end pin, or ""
-# for a port.
-proc register_clock_pin {pin} {
-  if {[$pin is_top_level_port]} { return "" }
-  set found ""
-  set pins [[$pin instance] pin_iterator]
-  while {[$pins has_next]} {
-    set candidate [$pins next]
-    if {$found eq "" && [get_property $candidate is_register_clock]} { set found $candidate }
-  }
-  $pins finish
-  return $found
-}
+source [file join [file dirname [info script]] register_pin.tcl]
 
 # Worst slack through a pin, and how far apart in ns the clock reaches
 # the path's launching and capturing registers (launch less capture, at

@@ -4,7 +4,9 @@
 
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/repair.tcl
+source $::env(FLOW_DIR)/top/reports.tcl
 source $::env(FLOW_DIR)/top/keep_outs.tcl
+source $::env(FLOW_DIR)/../scripts/register_pin.tcl
 
 set block  [ord::get_db_block]
 set report $::env(REPORT)
@@ -14,6 +16,81 @@ set trunk_master [[ord::get_db] findMaster sg13g2_buf_16]
 proc microns {value} {
   return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
+
+# ----------------------------------------------------------------------
+# Partition reset register
+# ----------------------------------------------------------------------
+
+# The placer put part_rst_q in the southeast region, whose tree reaches
+# it 0.3 to 0.6 ns after the earliest partition registers that it
+# releases (rst_n removal, run flat-timing-4 and the trial of run
+# top-route-6). The register and the gates behind it move into the
+# spine between the partitions' rst_n pins, so that the spine's tree
+# clocks it with the top's port registers. The buffers that carried
+# rst_n along the spine are removed, and the repair below buffers the
+# nets again from there.
+set reset_register {}
+foreach inst [$block getInsts] {
+  if {[string match {part_rst_q*} [$inst getName]]} { lappend reset_register $inst }
+}
+if {[llength $reset_register] != 1} {
+  utl::error FLW 53 "[llength $reset_register] partition reset registers found, one expected"
+}
+
+set reset_pins {}
+foreach name {u_part0 u_part1 u_part2 u_part3} {
+  lappend reset_pins [[$block findInst $name] findITerm rst_n]
+}
+
+# Buffers from the rst_n pins back to the first gate
+set reset_buffers {}
+set pending [lsort -unique [lmap iterm $reset_pins {$iterm getNet}]]
+set reset_gate ""
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  set driver [[$net getFirstOutput] getInst]
+  if {[string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+    if {$driver ni $reset_buffers} {
+      lappend reset_buffers $driver
+      lappend pending [[$driver findITerm A] getNet]
+    }
+  } else {
+    set reset_gate $driver
+  }
+}
+
+# The gate's inputs whose driver is fed by the register
+set reset_cells [list $reset_register $reset_gate]
+set register_net [[$reset_register findITerm Q] getNet]
+foreach iterm [$reset_gate getITerms] {
+  if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+  set driver [[[$iterm getNet] getFirstOutput] getInst]
+  foreach input [$driver getITerms] {
+    if {[$input isInputSignal] && [$input getNet] eq $register_net} { lappend reset_cells $driver }
+  }
+}
+
+set x 0
+set y 0
+foreach iterm $reset_pins {
+  set box [$iterm getBBox]
+  incr x [$box xCenter]
+  incr y [$box yCenter]
+}
+set x [expr {$x / 4}]
+set y [expr {$y / 4}]
+foreach inst $reset_cells {
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+set names [lmap inst $reset_buffers {$inst getName}]
+if {[llength $names]} {
+  remove_buffers {*}$names
+}
+utl::report [format "partition reset: %d cells moved to (%.1f, %.1f), %d rst_n buffers removed" \
+  [llength $reset_cells] [microns $x] [microns $y] [llength $names]]
+detailed_placement
 
 # ----------------------------------------------------------------------
 # Early sinks
@@ -329,17 +406,52 @@ while {[llength $pending]} {
   }
 }
 
-# Mean slow arrival, in ns, at the top's registers on a partition's port
-# paths: those that launch into its inputs and those that capture its
-# outputs. These are the spine's station registers, which came out
-# 0.1 to 0.17 ns before the top's mean in run top-route-3, because the
-# southeast group's tree detours round the ring SRAMs. Partitions and
-# SRAMs at the far end of a path are not counted.
-proc port_register_mean {inst_name} {
-  set clock_pins {}
+# Port register offsets from scripts/port_registers.tcl
+proc read_port_offsets {file} {
+  set offsets {}
+  set handle [open $file]
+  foreach line [split [read $handle] "\n"] {
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    if {[llength $line] != 4} { utl::error FLW 54 "$file: unparsed line '$line'" }
+    lassign $line port count early late
+    dict set offsets $port [list $early $late]
+  }
+  close $handle
+  if {![dict size $offsets]} { utl::error FLW 55 "$file lists no port" }
+  return $offsets
+}
+set port_offsets [read_port_offsets $::env(PART_PORTS_SLOW)]
+
+# Partition aim
+#
+# The partition's register mean M is put in the middle of the range of
+# M + offset - t over every pair of a top register (arrival t) and a
+# partition register across a port, so the largest distance of either
+# sign is smallest. The reset is left out, since it reaches every
+# partition register rather than port registers. Aiming at the mean of the top port registers had left
+# the partition's port registers, which sit 0.13 to 0.29 ns after its
+# mean, up to 0.336 ns after the top's (run flat-timing-4).
+proc port_register_aim {inst_name} {
+  lassign [port_pair_range $inst_name] low high count
+  set aim [expr {-($low + $high) / 2}]
+  utl::report [format "%s: %d register pairs across its ports, partition mean aimed at %.3f ns at slow, registers apart by %+.3f to %+.3f" \
+    $inst_name $count $aim [expr {$aim + $low}] [expr {$aim + $high}]]
+  return $aim
+}
+
+# Smallest and largest offset less top arrival, and the pair count
+proc port_pair_range {inst_name} {
+  set low ""
+  set high ""
+  set count 0
   foreach pin [get_pins $inst_name/*] {
-    if {[get_property $pin lib_pin_name] in {clk VDD VSS}} continue
+    set port [get_property $pin lib_pin_name]
+    if {$port in {clk VDD VSS rst_n scan_en test_mode}} continue
     if {![llength [get_nets -quiet -of_objects $pin]]} continue
+    if {![dict exists $::port_offsets $port]} {
+      utl::error FLW 56 "$::env(PART_PORTS_SLOW) has no entry for port $port"
+    }
+    lassign [dict get $::port_offsets $port] early late
     set direction [get_property $pin direction]
     if {$direction eq "input"} {
       set ends [get_fanin -to $pin -startpoints_only -flat]
@@ -350,36 +462,57 @@ proc port_register_mean {inst_name} {
     }
     foreach far $ends {
       if {[$far is_top_level_port]} continue
-      set cell [$far instance]
-      if {[get_property $cell ref_name] in [concat vsa_part $::sram_masters]} continue
-      set pins [$cell pin_iterator]
-      while {[$pins has_next]} {
-        set candidate [$pins next]
-        if {[get_property $candidate is_register_clock]} { dict set clock_pins [get_full_name $candidate] 1 }
-      }
-      $pins finish
+      if {[get_property [$far instance] ref_name] in [concat vsa_part $::sram_masters]} continue
+      set clock_pin [register_clock_pin $far]
+      if {$clock_pin eq ""} continue
+      set arrival [slow_arrival $clock_pin]
+      if {$arrival eq ""} continue
+      set below [expr {$early - $arrival}]
+      set above [expr {$late - $arrival}]
+      if {$low eq "" || $below < $low} { set low $below }
+      if {$high eq "" || $above > $high} { set high $above }
+      incr count
     }
-  }
-  set sum 0.0
-  set count 0
-  foreach name [dict keys $clock_pins] {
-    set arrival [slow_arrival [get_pins $name]]
-    if {$arrival eq ""} continue
-    set sum [expr {$sum + $arrival}]
-    incr count
   }
   if {!$count} {
     utl::error FLW 52 "no clocked top register on the port paths of $inst_name"
   }
-  utl::report [format "%s: %d top registers on its port paths, mean %.3f ns at slow" $inst_name $count [expr {$sum / $count}]]
-  return [expr {$sum / $count}]
+  return [list $low $high $count]
 }
 
-# The arrival that an early sink is timed against: the port registers'
-# mean for a partition, the top's mean for an SRAM
+# Reference arrival of an early sink
 proc tap_reference {inst} {
-  if {[[$inst getMaster] getName] eq "vsa_part"} { return [port_register_mean [$inst getName]] }
+  set master [[$inst getMaster] getName]
+  if {$master eq "vsa_part"} { return [port_register_aim [$inst getName]] }
   return [mean_clock_arrival clk slow]
+}
+
+# Lead of an early sink on its reference
+proc tap_lead {inst} {
+  set master [[$inst getMaster] getName]
+  if {$master eq "vsa_part"} { return $::part_lead }
+  return $::sram_lead
+}
+
+# Tap drive strengths, strongest first
+proc tap_masters {inst} {
+  if {[[$inst getMaster] getName] eq "vsa_part"} { return {sg13g2_buf_16 sg13g2_buf_8} }
+  return {sg13g2_buf_8 sg13g2_buf_4}
+}
+
+# Buf_8 pads come in steps of about 0.09 ns, so the tap finally takes
+# the drive strength that brings its pin nearest the target.
+proc tune_tap {tap sink target masters} {
+  set best ""
+  foreach name $masters {
+    $tap swapMaster [[ord::get_db] findMaster $name]
+    estimate_parasitics -placement
+    set error [expr {abs([slow_arrival $sink] - $target)}]
+    if {$best eq "" || $error < [lindex $best 1]} { set best [list $name $error] }
+  }
+  $tap swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+  estimate_parasitics -placement
+  return [lindex $best 0]
 }
 
 set sram_lead  0.40
@@ -396,10 +529,9 @@ set tap_pads {}
 set tap_index 0
 foreach clock_pin $early_pins {
   set inst [$clock_pin getInst]
-  set is_part [expr {[[$inst getMaster] getName] eq "vsa_part"}]
-  set lead   [expr {$is_part ? $part_lead : $sram_lead}]
+  set lead   [tap_lead $inst]
   set target [expr {[tap_reference $inst] - $lead}]
-  set master [[ord::get_db] findMaster [expr {$is_part ? "sg13g2_buf_16" : "sg13g2_buf_8"}]]
+  set master [[ord::get_db] findMaster [lindex [tap_masters $inst] 0]]
 
   set pin_box [$clock_pin getBBox]
   set pin_x [$pin_box xMin]
@@ -495,6 +627,10 @@ foreach {index inst lead pad} $tap_pads {
     estimate_parasitics -placement
     incr pad
   }
+  set tap [$block findInst clk_tap_$index]
+  set strength [tune_tap $tap $sink $target [tap_masters $inst]]
+  utl::report [format "tap %d for %s: %d pads, %s, pin at %.3f ns against %.3f" $index [$inst getName] $pad \
+    $strength [slow_arrival $sink] $target]
 }
 
 clear_keep_outs
@@ -550,15 +686,7 @@ write_db $::env(OUT_DB)
 
 utl::teeFileAppendBegin $report
 
-puts "\n==== Slack after the tree, placement parasitics ===="
-foreach corner {slow fast} {
-  set scene [sta::find_scene $corner]
-  puts [format "%-5s setup wns %.3f tns %.3f   hold wns %.3f tns %.3f" $corner \
-    [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
-    [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
-    [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
-    [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
-}
+slack_line "Slack after the tree, placement parasitics"
 foreach corner {slow fast} {
   report_clock_skew -setup -scenes $corner -digits 3
 }
@@ -591,6 +719,15 @@ foreach corner {slow fast} {
       puts [format "%-5s %-36s pin %.3f ns, %.3f ahead, from %s" $corner $inst $arrival [expr {$mean - $arrival}] $net]
     }
   }
+}
+
+puts "\n==== Partition port registers at slow, placement estimate ===="
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "vsa_part"} continue
+  lassign [port_pair_range [$inst getName]] low high count
+  set mean [expr {[slow_arrival [get_pins [$inst getName]/clk]] + $part_lead}]
+  puts [format "%-8s %4d register pairs, partition register less top register %+.3f to %+.3f ns" \
+    [$inst getName] $count [expr {$mean + $low}] [expr {$mean + $high}]]
 }
 
 puts "\n==== Tree ===="

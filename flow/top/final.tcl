@@ -4,6 +4,7 @@
 
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/repair.tcl
+source $::env(FLOW_DIR)/top/reports.tcl
 source $::env(FLOW_DIR)/top/route_settings.tcl
 spine_capacity
 # This stage routes the repair's changes among the routed nets' wires,
@@ -39,17 +40,6 @@ if {$phase ni {repair close}} {
   utl::error FLW 65 "PHASE must be repair or close, not '$phase'"
 }
 
-proc slack_line {title} {
-  puts "\n==== $title ===="
-  foreach corner {slow fast} {
-    set scene [sta::find_scene $corner]
-    puts [format "%-5s setup wns %.3f tns %.3f   hold wns %.3f tns %.3f" $corner \
-      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
-      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
-      [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
-      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
-  }
-}
 set markers $reports/7_final_drc.rpt
 
 if {$phase eq "repair"} {
@@ -143,9 +133,56 @@ utl::teeFileAppendBegin $report
 puts "overflow of the incremental route: $overflow[expr {$overflow > 0 ? ", routed again but for the clock nets" : ""}]"
 utl::teeFileEnd
 route_detailed $markers
+
+# ----------------------------------------------------------------------
+# Hold ECO
+# ----------------------------------------------------------------------
+
+# The hold repair above can report a path met that the routed database
+# misses. In the trials of run top-route-6 it left ring slot 3's
+# A_DIN[0] at -0.021 ns after reporting every endpoint above 0.05 ns.
+# The routed database is therefore extracted, and each endpoint that
+# still misses hold, with over 1 ns of setup to spare, gets a delay cell
+# beside its pin and an incremental route.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+write_spef $stage/7_final_eco.spef
+read_corner_spef $stage/7_final_eco.spef
+
+set hold_pins {}
+foreach end [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 -slack_max 0.01] {
+  dict set hold_pins [get_full_name [$end pin]] [$end pin]
+}
+set eco_cells 0
+if {[dict size $hold_pins]} {
+  set before [net_signatures]
+  set masters_before [instance_masters]
+  global_route -start_incremental
+  dict for {name pin} $hold_pins {
+    set setup [lindex [find_timing_paths -path_delay max -to $pin -group_path_count 1] 0]
+    if {$setup ne "" && [sta::time_sta_ui [$setup slack]] < 1.0} {
+      utl::warn FLW 66 "hold miss at $name left alone: under 1 ns of setup slack"
+      continue
+    }
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [list $pin] \
+      -location [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]] \
+      -buffer_name hold_eco_$eco_cells -net_name hold_eco_net_$eco_cells
+    incr eco_cells
+  }
+  set locked [lock_unchanged $masters_before]
+  clear_keep_outs
+  detailed_placement
+  unlock $locked
+  destroy_changed_wires $before
+  global_route -end_incremental -allow_congestion
+  route_detailed $markers
+}
+
 utl::teeFileAppendBegin $report
 puts "rebuffer chain buffers removed: $chain_buffers"
 puts "nets changed by the repair: $rerouted"
+puts "hold misses on the routed database: [dict size $hold_pins], delay cells added: $eco_cells"
 utl::teeFileEnd
 write_db $::env(OUT_DB)
 exit

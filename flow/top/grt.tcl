@@ -4,6 +4,7 @@
 
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/repair.tcl
+source $::env(FLOW_DIR)/top/reports.tcl
 source $::env(FLOW_DIR)/top/route_settings.tcl
 spine_capacity
 source $::env(FLOW_DIR)/top/keep_outs.tcl
@@ -257,15 +258,7 @@ estimate_parasitics -global_routing
 check_constrained $report
 
 utl::teeFileAppendBegin $report
-puts "\n==== Slack at global route ===="
-foreach corner {slow fast} {
-  set scene [sta::find_scene $corner]
-  puts [format "%-5s setup wns %.3f tns %.3f   hold wns %.3f tns %.3f" $corner \
-    [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
-    [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
-    [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
-    [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
-}
+slack_line "Slack at global route"
 report_checks -path_delay max -scenes slow -fields {slew cap fanout} -digits 3
 report_checks -path_delay min -scenes fast -fields {slew cap fanout} -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators
