@@ -146,14 +146,37 @@ the voxel banks' by 0.185 (bank A) and 0.296 ns (bank B), under the
 planned 0.3 ns. Bank A's A_DIN sets the partition's worst hold at fast
 (+0.021 ns).
 
-The top taps each partition's clk pin at the slow corner against the
-mean in the clock file, aiming the partition's registers at the mean of
-the top registers on its port paths. In run top-route-5 the partitions'
-registers arrived 0.045 to 0.095 ns before the top's mean at slow, and
-52 of 1,544 register-to-register port paths still had their registers
-more than 300 ps apart at slow, none at fast (run flat-timing-4). An
-integration that taps the partition itself should tap against the mean
-in the clock file.
+The port registers do not sit at that mean. ``vsa_part_slow.ports``
+gives, for each port, the number of registers behind it and the
+earliest and latest of their arrivals after the mean, on the sign-off's
+extraction at slow (scripts/port_registers.tcl, run part-route-5). The
+groups are summarized below in ns.
+
+==================  =========  ========  ========
+Port group          Registers  Earliest  Latest
+==================  =========  ========  ========
+``bc_data``         64         -0.030    +0.287
+``bc_addr``         9          +0.140    +0.267
+``bc_valid``        1          +0.186    +0.186
+``ctl_*``           3          +0.220    +0.223
+``st_*``            4          +0.165    +0.283
+``dr_data``         64         +0.116    +0.177
+other ``dr_*``      4          +0.177    +0.209
+``cfg_wdata``       16         -0.047    +0.173
+``cfg_addr``        8          +0.169    +0.182
+``cfg_rdata``       16         +0.168    +0.209
+other ``cfg_*``     3          +0.165    +0.177
+``scan_*``          4          +0.177    +0.286
+``rst_n``           1,233      -0.222    +0.283
+==================  =========  ========  ========
+
+The top aims each partition's register mean at the middle of the
+range that its port paths span, over every pair of a top register and
+a partition register across a port, so that the largest distance of
+either sign is smallest. rst_n reaches every register and is left out
+of the aim. An integration that taps the partition itself should aim
+the same way, from the clock file and this file. The results in
+``vsa_top`` are in section 3.5.
 
 2.6 Constraint set and budgets
 ------------------------------
@@ -230,7 +253,10 @@ removal within the reset budget above. In ``vsa_top`` a single register
 drives rst_n of all four partitions, so all four leave reset on the
 same edge. That register is cleared at once by the top's core reset and
 set on the first clk edge after the core reset synchronizer releases,
-and test_mode holds rst_n inactive in the shift mode.
+and test_mode holds rst_n inactive in the shift mode. Its removal paths
+reach the earliest partition registers, 0.222 ns before their mean at
+slow, so the register should be clocked near the partitions' port
+registers. ``vsa_top`` places it in the spine between the rst_n pins.
 
 2.9 Release
 -----------
@@ -261,6 +287,10 @@ of them, a constraint included, therefore fails the check until the
 partition is released again. ``make check-part-release-bad`` runs the
 check on a copy of the inputs with one changed constraint, which must
 fail.
+
+Release 1.0 (run release-1, commit 4ed23c8) built the partition again
+from these inputs in a clean checkout. Its final DEF equals the
+release's, byte for byte, and its sign-off passed again.
 
 3 Top
 =====
@@ -344,7 +374,7 @@ outside both shares.
 Level      Share   At 1.20 V     Fed from                    Measured by the sign-off
 =========  ======  ============  ==========================  =================================
 vsa_part   1.0%    12 mV         its TopMetal1 pins          0.041%, run part-route-5
-vsa_top    2.0%    24 mV         the bumps                   0.065%, run top-route-5
+vsa_top    2.0%    24 mV         the bumps                   0.062%, run release-1
 =========  ======  ============  ==========================  =================================
 
 3.5 Clocks and modes
@@ -371,11 +401,16 @@ The clk tree runs as a buffered trunk from the west pin along the spine
 to three group roots (spine, encoder and the rest of the southeast
 region), and fl_clk has a tree of its own in the southeast region. The
 project's clock check on the sign-off's extraction gave the top's
-registers 2.710 to 3.543 ns at slow, mean 2.951 ns and skew 0.833 ns
-(run top-route-5). Flat timing across both levels on the sign-off's
-parasitics passed in both modes at both corners: func setup +0.654 ns
-at slow and hold +0.021 ns at fast, shift setup +5.530 ns and hold
-+0.021 ns (run flat-timing-4).
+registers 2.762 to 3.296 ns at slow, mean 2.988 ns and skew 0.534 ns,
+and the ring SRAMs 0.302 to 0.423 ns ahead of them (run release-1).
+The partitions' clock pins arrive at 0.998 to 1.092 ns at slow, which
+puts their registers 0.103 to 0.197 ns before the top's mean, where
+their port paths are centred. Flat timing across both levels on the
+sign-off's parasitics passed in both modes at both corners: func setup
++0.713 ns at slow and hold +0.021 ns at fast, shift setup +5.612 ns and
+hold +0.021 ns. Every partition pin has non-negative slack in all four
+placements, and all 1,544 register-to-register port paths have their
+registers within 300 ps at slow and fast (run release-1).
 
 3.6 Resets
 ----------
@@ -392,7 +427,7 @@ number 0.
 
 There are 12 chains. Chains 0 to 7 are the partition chains (section
 2.7), chains 8 to 10 the top's clk registers and chain 11 its fl_clk
-registers. In run top-route-5 chains 8 to 10 held 1,120 flops each and
+registers. In run release-1 chains 8 to 10 held 1,120 flops each and
 chain 11 held 560. The chains shift at 25 MHz.
 
 3.8 Conditions at the ports
@@ -431,6 +466,10 @@ File                                          Contents
 ``vsa_part/vsa_part.lef``                     abstract, one for all four placements
 ``vsa_part/vsa_part_<corner>.lib``            timing view of each corner, with VDD and VSS as
                                               pg_pin groups under a voltage map
+``vsa_part/vsa_part_<corner>.clock``          registers' mean, earliest and latest clock
+                                              arrival at each corner (section 2.5)
+``vsa_part/vsa_part_slow.ports``              each port's registers, earliest and latest
+                                              arrival from that mean at slow (section 2.5)
 ``vsa_part/vsa_part.v``                       final netlist, scan chains included
 ``vsa_part/vsa_part_<corner>.spef``           the sign-off's extraction of each corner
 ``vsa_part/vsa_part.<mode>.sdc``              constraint set, one SDC per mode (func, shift)
@@ -450,9 +489,8 @@ File                                          Contents
 The corners are slow (slow_1p08V_125C), typ (typ_1p20V_25C) and fast
 (fast_1p32V_m40C).
 
-The hand-off holds no LEF or Liberty view of the top, no DEF of either
-level and no clock file of the partition. The clock files stay beside
-the partition's views in ``build/vsa_part/views``.
+The hand-off holds no LEF or Liberty view of the top and no DEF of
+either level.
 
 The view check (``scripts/check_views.py``) holds the partition's
 abstract against its layout and its timing views, and passes only if

@@ -116,7 +116,7 @@ partition, 866 at the top) and the tie cells (9 and 8, one of each kind
 in a unit at most). The floorplan removes the synthesis buffers, and
 placement adds scan, tie, repair and clock-tree cells, so the released
 partition (run part-route-5) holds 14,850 cells and the routed top of
-run top-route-5 19,380.
+release 1.0 (run release-1) 19,330.
 
 The share of each unit is given below. It was read from the synthesized
 netlists of those two builds with a hierarchical Yosys ``stat``, which
@@ -465,12 +465,16 @@ southeast region.
 The top sets each partition tap early by the registers' mean arrival
 that the partition's views measure at each corner on the sign-off's
 extraction (``vsa_part_<corner>.clock``, 1.792 ns at slow in run
-part-route-5), and aims the partition's registers at the mean of the
-top registers on that partition's port paths, at the slow corner. In
-run top-route-5 the partitions' registers arrived 0.045 to 0.095 ns
-before the top's mean at slow, and 52 of 1,544 register-to-register
-port paths still had their registers more than 300 ps apart at slow,
-at most 0.336 ns, none at fast (run flat-timing-4). This stands open.
+part-route-5). The partition's port registers sit 0.13 to 0.29 ns after
+that mean, apart from a few near it (``vsa_part_slow.ports``). Each
+placement is therefore aimed at the middle of the range that its
+register pairs across the ports span, at the slow corner, so that the
+largest distance of either sign is smallest. The register that releases
+the partitions' rst_n stands in the spine between their rst_n pins and
+is clocked by the spine's tree. In release 1.0 every one of the 1,544
+register-to-register port paths has its registers within 300 ps at slow
+and fast in both modes (-0.299 to +0.243 ns at slow, run release-1).
+The widest is u_part1's bc_data[46], 1 ps inside the limit.
 
 The tree builder hangs a few registers and clock gates straight on a
 branch net whose buffer can stand across an SRAM from them. Every
@@ -485,12 +489,11 @@ that mean later. Each tap is therefore padded once more, with buf_8
 stages of about 0.09 ns, against the mean measured with every tap in
 place.
 
-Some SRAM taps miss the 0.3 to 0.5 ns offset that the own clock-tree
-check accepts. On the sign-off's parasitics the partition's frame
-stores are 0.417 and 0.487 ns ahead of their registers and the voxel
-banks 0.185 and 0.296 ns ahead (run part-route-5), and the ring SRAMs
-0.302, 0.366, 0.455 and 0.297 ns ahead (run top-route-5). These stand
-open with the port skew above.
+On the sign-off's parasitics the ring SRAMs lead the top's registers by
+0.302, 0.342, 0.422 and 0.423 ns (run release-1), within the 0.3 to
+0.5 ns that the own clock-tree check accepts. In the partition the
+frame stores lead by 0.417 and 0.487 ns, but the voxel banks by only
+0.185 and 0.296 ns (run part-route-5), which stays open.
 
 Clock gates sit behind ``vsa_clkgate`` at both levels. Each partition
 gates every word of its geometry table, the law word and the sample
@@ -793,7 +796,7 @@ that runs beside it for more than 50 um (the kit's TM2.bR), straps and
 rings included.
 
 The worst static IR drop measured by the sign-off is 0.041% in the
-partition (run part-route-5) and 0.065% at the top (run top-route-5),
+partition (run part-route-5) and 0.062% at the top (run release-1),
 well inside both shares.
 
 8 Scan
@@ -803,8 +806,8 @@ Both levels use full scan. Every flip-flop is replaced by its scan
 version before the power grid, and the chains are stitched by location
 after global placement, so their order follows the placement of each
 build. The chains are listed below with their lengths in the clean
-checkout's builds (runs part-route-4 and top-route-3) and in the release
-(runs part-route-5 and top-route-5), which are the same.
+checkout's builds (runs part-route-4 and top-route-3) and in release 1.0
+(run release-1), which are the same.
 
 ============  ==============================  ========  ================
 Top chain     Contents                        Flops     Clock
@@ -932,8 +935,23 @@ u_part3     +1.950      +0.508     +25.450      +0.508
 
 The first set under flat-timing-2 read, in shift, +26.248, +25.553,
 +26.308 and +25.516 ns of setup and the func figures for hold. No port
-misses its budget in any placement under the second set. The budgets
-are frozen.
+misses its budget in any placement under the second set.
+
+The same release under the top of release 1.0 (run release-1, whose top
+is run top-route-6, with the partitions aimed at their port registers)
+gave the figures below.
+
+==========  ==========  =========  ===========  ==========
+Instance    func setup  func hold  shift setup  shift hold
+            (ns)        (ns)       (ns)         (ns)
+==========  ==========  =========  ===========  ==========
+u_part0     +1.479      +0.492     +26.140      +0.492
+u_part1     +2.312      +0.573     +25.812      +0.573
+u_part2     +2.633      +0.546     +26.210      +0.546
+u_part3     +2.278      +0.482     +25.778      +0.482
+==========  ==========  =========  ===========  ==========
+
+No port misses its budget in any placement. The budgets are frozen.
 
 10 Resets
 =========

@@ -446,3 +446,53 @@ means the stage was not reached.
      - 
      - 
      - flat-timing-4.rst
+   * - top-route-6, first trial
+     - vsa_top
+     - final (sign-off), port-pair aim, reset register tapped, ring SRAMs at 0.43 ns
+     - +0.494
+     - 0
+     - -0.021
+     - 0
+     - 0
+     - 
+     - top-route-6.rst
+   * - top-route-6, second trial
+     - vsa_top
+     - final (sign-off), reset register in the spine, hold ECO
+     - +0.619 (flow)
+     - 0
+     - +0.016 (flow)
+     - 0
+     - 0
+     - 
+     - top-route-6.rst
+   * - release-1
+     - vsa_part
+     - final (sign-off), clean make signoff at 4ed23c8, same DEF as part-route-5
+     - +0.857
+     - 0
+     - +0.0205
+     - 0
+     - 0
+     - 53.56%
+     - release-1.rst
+   * - top-route-6 (release-1)
+     - vsa_top
+     - final (sign-off), clean make signoff at 4ed23c8
+     - +0.605
+     - 0
+     - +0.0286
+     - 0
+     - 0
+     - 64.3% of rows
+     - release-1.rst
+   * - release-1, flat timing
+     - both
+     - flat, sign-off parasitics, func (top-route-6)
+     - +0.713
+     - 0
+     - +0.021
+     - 
+     - 
+     - 
+     - release-1.rst

@@ -18,7 +18,7 @@ columns. There are 20 SRAMs.
 ![Top floorplan](runs/vsa_top_floorplan.png)
 
 The picture is the top's floorplan after its power grid (run
-top-route-5, drawn from the grid stage's DEF by scripts/layout_png.py):
+release-1, drawn from the grid stage's DEF by scripts/layout_png.py):
 the four partitions as their abstracts in the L's west arm with the
 spine between the two pairs, the southeast region below the notch with
 the four ring SRAMs, and the TopMetal2 straps. runs/vsa_top_route.png
@@ -27,72 +27,69 @@ layouts.
 
 ## Status
 
-The partition was released once under the second port budgets (runs
-rebudget-1 and part-route-5, commit be5b78e, recorded in
-`signoff/vsa_part.release` and checked by `make check-part-release`),
-and the top was built and signed off on it.
+Release 1.0 is run release-1: one uninterrupted `make signoff
+THREADS=8` at commit 4ed23c8 in a fresh clone whose build folder began
+empty, then `signoff run --release` at each level
+(runs/release-1.rst). The partition was rebuilt there from its release
+(runs rebudget-1 and part-route-5, recorded in `signoff/vsa_part.release`
+and checked by `make check-part-release`), with a final DEF equal to the
+release's, and the top (run top-route-6) was built on it.
 
-- The partition (run part-route-5) is **signed off: SIGNOFF PASS**, 28
-  checks passed, setup +0.857 ns at slow, hold +0.021 ns at fast.
-- The top (run top-route-5) is **signed off: SIGNOFF PASS**, 29 checks
-  passed, setup +0.616 ns at slow, hold +0.025 ns at fast, the
-  partition's PASS among them.
+- The partition is **signed off: SIGNOFF PASS**, 29 checks passed,
+  also under the release bars. Setup +0.857 ns at slow, hold +0.021 ns
+  at fast.
+- The top is **signed off: SIGNOFF PASS**, 30 checks passed, the
+  partition's PASS among them. Setup +0.605 ns at slow, hold +0.029 ns
+  at fast.
 - Flat timing across both levels on the sign-off's extracted parasitics
-  passes in func and shift at slow and fast, and every partition pin
-  has non-negative slack in all four placements (run flat-timing-4).
-- The design is **not signed off as a whole**: of the project's own
-  checks, port_clocks (52 port paths at slow with registers more than
-  300 ps apart), the SRAM clock leads and the partition's utilization
-  (53.56%) fail. They are listed under Open items and in
+  passes in func and shift at slow and fast. Every partition pin has
+  non-negative slack in all four placements, and all register-to-register
+  port paths have their registers within 300 ps (port_clocks), the
+  widest by 1 ps.
+- The design is **not signed off as a whole**: two of the project's own
+  checks fail on the frozen partition, the voxel banks' SRAM clock lead
+  and the partition's utilization (53.56%). `make signoff` ends with an
+  error for them. They are listed under Open items and in
   `signoff/pending`.
 
-With the release bars (`signoff run --release`, own output folders)
-the same builds give SIGNOFF PASS at both levels, 29 checks at the
-partition and 30 at the top. These are not yet the figures of one
-uninterrupted `make signoff` from a clean checkout: the partition's
-final stage and the top's tree stage were each redone once after a
-sign-off finding, by make in the same clones.
-
-Both sign-off runs and the own checks were made in fresh clones whose
-build folders began empty (runs/part-route-5.rst,
-runs/top-route-4.rst, runs/flat-timing-4.rst). The flow times every
-corner as the sign-off does, with its capacitance factors and the flow
-platform's standard-cell Liberty (flow/common.tcl).
+The flow times every corner as the sign-off does, with its capacitance
+factors and the flow platform's standard-cell Liberty (flow/common.tcl).
 
 The RTL is frozen at commit 803fee4, and the die outline with it:
 3,336.00 x 3,199.14 um with a notch of 1,334.40 x 1,599.36 um, 8.54 mm2.
 
 ## Targets and results
 
-The table gives each target of the specification against what has been
-measured, with the run that gave it.
+The table gives each target of the specification against what was
+measured in release 1.0 (run release-1, commit 4ed23c8) unless another
+run is named.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, partition | 8.5 ns | setup +0.857 ns at slow, hold +0.021 ns at fast; SIGNOFF PASS | part-route-5, sign-off at be5b78e |
-| Core clock, top | 8.5 ns | setup +0.616 ns at slow, hold +0.025 ns at fast; SIGNOFF PASS | top-route-5, sign-off at bd43fca |
-| Flat timing, both levels | met | func: setup +0.654 ns slow, hold +0.021 ns fast; shift: setup +5.530 ns, hold +0.021 ns | flat-timing-4 |
-| Port slack, four placements | non-negative | 800 pins, 788 with paths, none negative | flat-timing-4 |
+| Core clock, partition | 8.5 ns | setup +0.857 ns at slow, hold +0.021 ns at fast; SIGNOFF PASS | release-1 (same build as part-route-5) |
+| Core clock, top | 8.5 ns | setup +0.605 ns at slow, hold +0.029 ns at fast; SIGNOFF PASS | release-1 |
+| Flat timing, both levels | met | func: setup +0.713 ns slow, hold +0.021 ns fast; shift: setup +5.612 ns, hold +0.021 ns | release-1 |
+| Port slack, four placements | non-negative | 800 pins, 788 with paths, none negative | release-1 |
 | Port budgets | one rebudget from a flat run | made once from flat-timing-2, second set in the specification (section 9) | rebudget-1 |
-| Clock plan | port-path registers within 300 ps | 52 of 1,544 port paths over 300 ps at slow (at most 0.336 ns), none at fast; partitions 0.045 to 0.095 ns before the top's mean; top register skew 0.833 ns | flat-timing-4, own clock check on top-route-5 |
-| SRAM clock lead | 0.3 to 0.5 ns at slow | partition: frame store 0.417 and 0.487, banks 0.185 and 0.296; ring 0.302, 0.366, 0.455, 0.297 | own clock check, part-route-5 and top-route-5 |
-| Clock-pin slew | at most 150 ps at typical | partition 118.2 ps, top 71.0 ps | sign-off, part-route-5 and top-route-5 |
-| Frame rate | at most 2,600 cycles per frame | 2,568 | sign-off bench, part-route-5 |
-| Partition size | 10,530 cells synthesized (specification section 1.3) | 10,530 synthesized, 14,850 placed | part-route-5, sign-off |
-| Top size | 13,428 cells of its own | 13,428 synthesized, 19,380 placed | top-route-5, sign-off |
+| Clock plan | port-path registers within 300 ps | 0 of 1,544 port paths over 300 ps at slow and fast, widest -0.299 ns; top register skew 0.534 ns | release-1, own checks |
+| SRAM clock lead | 0.3 to 0.5 ns at slow | partition: frame store 0.417 and 0.487, banks 0.185 and 0.296; ring 0.302, 0.342, 0.422, 0.423 | own clock check, release-1 |
+| Clock-pin slew | at most 150 ps at typical | partition 118.2 ps, top 67.0 ps | sign-off, release-1 |
+| Frame rate | at most 2,600 cycles per frame | 2,568 | sign-off bench, release-1 |
+| Partition size | 10,530 cells synthesized (specification section 1.3) | 10,530 synthesized, 14,850 placed | release-1, sign-off |
+| Top size | 13,428 cells of its own | 13,428 synthesized, 19,330 placed | release-1, sign-off |
 | SRAMs | 20 | 20 | netlists |
-| Partition utilization | 53% (52.5 to 53.5%) | 53.56% | own check, part-route-5 |
-| Channels between partitions | at most 40 um | 39.84 um | own check, top-route-5 |
-| Routing, both levels | no violation | 0 router violations, DRC and LVS clean at both levels, 0 antenna nets | part-route-5, top-route-5 |
-| Electrical | Liberty's and the SDC's limits | clean at both levels | sign-off |
-| IR drop | 1.0% (partition), 2.0% (top) of the 3% | 0.041%, 0.065% | sign-off |
-| Power | reported | partition 22.60 mW, top 115.6 mW | sign-off |
-| Bench | every run passes | all runs pass in both levels' sign-off runs | sign-off, part-route-5 and top-route-5 |
-| Mutants | 26 of 30 and 14 of 20 | partition 29 of 30 and 20 of 20; top 30 of 30 and 18 of 20 | sign-off |
-| Coverage | 90% lines and branches | partition 100% and 100%; top 99.5% and 99.0% | sign-off |
-| Slice drain | at most 2,097 cycles with vo_ready at 1 | 2,081 | sign-off bench |
-| Scan | every chain shifts | 2 partition and 12 top chains shift | own check, top-route-5 |
-| TopMetal2 spacing | the specification's rule | pass | own check, top-route-5 |
+| Partition utilization | 53% (52.5 to 53.5%) | 53.56% | own check, release-1 |
+| Channels between partitions | at most 40 um | 39.84 um | own check, release-1 |
+| Routing, both levels | no violation | 0 router violations, DRC and LVS clean at both levels, 0 antenna nets | release-1 |
+| Electrical | Liberty's and the SDC's limits | clean at both levels | sign-off, release-1 |
+| IR drop | 1.0% (partition), 2.0% (top) of the 3% | 0.041%, 0.062% | sign-off, release-1 |
+| Power | reported | partition 22.60 mW, top 115.5 mW | sign-off, release-1 |
+| Bench | every run passes | all runs pass in both levels' sign-off runs | sign-off, release-1 |
+| Mutants | 26 of 30 and 14 of 20 | partition 29 of 30 and 20 of 20; top 30 of 30 and 18 of 20 | sign-off, release-1 |
+| Coverage | 90% lines and branches | partition 100% and 100%; top 99.5% and 99.0% | sign-off, release-1 |
+| Slice drain | at most 2,097 cycles with vo_ready at 1 | 2,081 | sign-off bench, release-1 |
+| Scan | every chain shifts | 2 partition and 12 top chains shift | own check, release-1 |
+| TopMetal2 spacing | the specification's rule | pass | own check, release-1 |
 
 ## Building
 
@@ -136,18 +133,10 @@ of its inputs changes.
 
 What is not met stands in `signoff/pending` with its figure:
 
-- Clock plan: at slow 52 of 1,544 register-to-register port paths have
-  their registers more than 300 ps apart (at most 0.336 ns, u_part0's
-  broadcast inputs and the cfg_rdata outputs of u_part0 and u_part2).
-  The partition registers that capture the broadcast (u_fstore's
-  bc_data_q) are among its latest, about 0.3 ns after the mean of all
-  its registers that the taps aim at, and a uniform tap shift would
-  push u_part1's paths over the other side. The partition's port
-  registers need a tighter tree (runs/flat-timing-4.rst).
-- SRAM clock leads: the partition's bank A and B SRAMs lead their
-  registers by 0.185 and 0.296 ns, and ring slot 3 by 0.297 ns, against
-  0.3 to 0.5 ns. The top's register skew is 0.833 ns, set by the
-  southeast tree's detours round the ring SRAMs.
+- SRAM clock leads in the partition: bank A and B lead their registers
+  by 0.185 and 0.296 ns at slow, against 0.3 to 0.5 ns. Bank A's best
+  tree net within reach gave 0.298 ns already at the tree stage. The
+  partition is frozen at its release.
 - Partition utilization 53.56% against 52.5 to 53.5%, after three cuts
   (runs/part-route-5.rst).
 - Mutants: one partition mutant and two top control mutants survive
@@ -155,14 +144,18 @@ What is not met stands in `signoff/pending` with its figure:
 
 Weaknesses found and not mended:
 
+- port_clocks passes with 1 ps to spare on u_part1's bc_data[46]. The
+  trunk taps come out about 0.08 ns earlier on the extraction than on
+  the tree stage's estimate (runs/top-route-6.rst).
 - The partition's power and IR checks take the activity of the last
   partition copy that the bench elaborates. The stand-alone partition
   of the partition-port run is declared ahead of the top for that
   reason (tb/vsa_tb.sv).
 - The partition's tree stage and flow/repair.tcl hold two copies of
   the far-sink buffering, since the partition's scripts are frozen with
-  its release.
+  its release. The other repeats are listed with their reasons in
+  runs/duplicates-1.rst.
 - The strict antenna deck (diodes joined only through a higher metal
-  not counted) flags eight gates of the top's GDS at ratios of 200.31
-  to 200.35 against 200, which the sign-off's own check passes
-  (runs/top-route-4.rst).
+  not counted) flagged eight gates of run top-route-5's GDS at ratios
+  of 200.31 to 200.35 against 200, which the sign-off's own check
+  passes (runs/top-route-4.rst). It was not run on release 1.0.
