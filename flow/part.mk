@@ -28,7 +28,7 @@ $(PART_STAMP)/place: $(PART)/3_pdn.odb FORCE
 	@scripts/stamp.sh $@ $< flow/common.tcl flow/part/place.tcl flow/part/scan_stitch.tcl $(PART_SDC)
 
 $(PART_STAMP)/cts: $(PART)/4_place.odb FORCE
-	@scripts/stamp.sh $@ $< flow/common.tcl flow/part/cts.tcl $(PART_SDC)
+	@scripts/stamp.sh $@ $< flow/common.tcl flow/repair.tcl flow/part/cts.tcl $(PART_SDC)
 
 $(PART_STAMP)/grt: $(PART)/5_cts.odb FORCE
 	@scripts/stamp.sh $@ $< flow/common.tcl flow/part/grt.tcl $(PART_SDC)
@@ -37,7 +37,7 @@ $(PART_STAMP)/route: $(PART)/6_grt.odb FORCE
 	@scripts/stamp.sh $@ $< flow/common.tcl flow/antenna.tcl flow/part/route.tcl
 
 $(PART_STAMP)/final: $(PART)/7_route.odb $(PART)/7_route.spef FORCE
-	@scripts/stamp.sh $@ $< $(PART)/7_route.spef flow/common.tcl flow/antenna.tcl flow/part/final.tcl $(PART_SDC)
+	@scripts/stamp.sh $@ $< $(PART)/7_route.spef flow/common.tcl flow/antenna.tcl flow/repair.tcl flow/part/final.tcl $(PART_SDC)
 
 $(PART_STAMP)/gds: $(PART)/7_final.def FORCE
 	@scripts/stamp.sh $@ $< scripts/gds_part.py
@@ -159,7 +159,7 @@ $(PART)/reports/check_floorplan.rpt: $(PART_STAMP)/check
 # inputs are held to the digest that the release recorded, and any
 # change to them fails the sign-off until the partition is released
 # again.
-PART_INPUTS := $(sort $(PART_RTL) flow/synth.tcl flow/common.tcl flow/antenna.tcl flow/ties.tcl \
+PART_INPUTS := $(sort $(PART_RTL) flow/synth.tcl flow/common.tcl flow/antenna.tcl flow/ties.tcl flow/repair.tcl \
   $(wildcard flow/part/*.tcl) flow/part.mk scripts/stamp.sh scripts/gds_part.py \
   constraints/vsa_part.func.sdc constraints/vsa_part.shift.sdc \
   signoff/vsa_part.toml signoff/vsa_part.limits.toml)

@@ -103,8 +103,8 @@ proc unlock {locked} {
 # hangs some sinks straight on a branch net whose buffer stands far off:
 # in the top, u_encoder/count[26] sat 670 um from its driver, across the
 # ring, and its clock pin reached 319 ps at typical against 150 (release
-# top build's sign-off). The partition's tree stage holds its own copy,
-# frozen with the partition's release. Returns the number buffered.
+# top build's sign-off). Both levels' tree stages call it. Returns the
+# number buffered.
 proc buffer_far_sinks {reach_um master_name prefix} {
   set block [ord::get_db_block]
   set reach [ord::microns_to_dbu $reach_um]
@@ -141,4 +141,60 @@ proc buffer_far_sinks {reach_um master_name prefix} {
   }
   utl::report "clock sinks over $reach_um um from their driver, buffered: $index"
   return $index
+}
+
+# Hold ECO on the routed database, for both levels' final stages. The
+# repairs before the route time the nets that they change by estimate,
+# and the route then moves them: the top's repair reported every
+# endpoint above 0.05 ns and left ring slot 3's A_DIN[0] at -0.021 ns
+# once routed (run top-route-6's trials), and the partition's needed a
+# hold margin of 0.15 ns for the same reason (bank B's A_DIN[33] at
+# -0.015 ns after a repair to 0.1 ns, commit 2c7d4a3). The routed
+# database is extracted with the kit's pattern rules (the caller defines
+# the process corner). The electrical repair runs again where a slew or
+# load limit is broken, each endpoint whose hold slack lies under
+# slack_max gets a delay cell beside its pin if it has over 1 ns of
+# setup to spare, and the changes are legalized and routed
+# incrementally. before_placement is run ahead of the legalization.
+# Returns the slew and load misses, the hold misses and the delay cells
+# added.
+proc hold_eco {spef markers slack_max repair_args before_placement} {
+  extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+  write_spef $spef
+  read_corner_spef $spef
+
+  set hold_pins {}
+  foreach end [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 -slack_max $slack_max] {
+    dict set hold_pins [get_full_name [$end pin]] [$end pin]
+  }
+  set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  set eco_cells 0
+  if {[dict size $hold_pins] || $electrical} {
+    set before [net_signatures]
+    set masters_before [instance_masters]
+    global_route -start_incremental
+    if {$electrical} {
+      repair_design -slew_margin 20 -cap_margin 20 {*}$repair_args
+    }
+    dict for {name pin} $hold_pins {
+      set setup [lindex [find_timing_paths -path_delay max -to $pin -group_path_count 1] 0]
+      if {$setup ne "" && [sta::time_sta_ui [$setup slack]] < 1.0} {
+        utl::warn FLW 66 "hold miss at $name left alone: under 1 ns of setup slack"
+        continue
+      }
+      set box [[sta::sta_to_db_pin $pin] getBBox]
+      insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [list $pin] \
+        -location [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]] \
+        -buffer_name hold_eco_$eco_cells -net_name hold_eco_net_$eco_cells
+      incr eco_cells
+    }
+    set locked [lock_unchanged $masters_before]
+    {*}$before_placement
+    detailed_placement
+    unlock $locked
+    destroy_changed_wires $before
+    global_route -end_incremental -allow_congestion
+    route_detailed $markers
+  }
+  return [list $electrical [dict size $hold_pins] $eco_cells]
 }

@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------
 
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/repair.tcl
 read_constraints $::env(SDC)
 
 set report $::env(REPORT)
@@ -161,42 +162,11 @@ detailed_placement
 # vb_b_dout_q[33] sat 350 um from its driver and its clock pin reached
 # 191.5 ps at typical against 150 (run part-route-2). Every register or
 # clock gate more than 120 um from its clock driver gets a buffer of its
-# own beside it.
-set far_reach [ord::microns_to_dbu 120]
-set far_sinks {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} continue
-  lassign [$driver getAvgXY] found driver_x driver_y
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {![string match sg13g2_sdf* $master] && ![string match sg13g2_*lgcp* $master]} continue
-    lassign [$iterm getAvgXY] found x y
-    if {abs($x - $driver_x) + abs($y - $driver_y) > $far_reach} {
-      lappend far_sinks $iterm
-    }
-  }
-}
-set far_master [[ord::get_db] findMaster sg13g2_buf_4]
-set far_index 0
-foreach iterm $far_sinks {
-  set net [$iterm getNet]
-  lassign [[$iterm getInst] getLocation] x y
-  set buffer [odb::dbInst_create $block $far_master clk_far_buffer_$far_index]
-  $buffer setLocation $x [expr {$y + $row_height}]
-  $buffer setPlacementStatus PLACED
-  set leaf [odb::dbNet_create $block clk_far_$far_index]
-  $leaf setSigType CLOCK
-  $iterm disconnect
-  $iterm connect $leaf
-  [$buffer findITerm X] connect $leaf
-  [$buffer findITerm A] connect $net
-  incr far_index
-}
-utl::report "clock sinks over 120 um from their driver, buffered: $far_index"
+# own beside it (flow/repair.tcl, which the top shares). The buffers
+# stay on buf_4: on buf_2, whose input gate is smaller, the antenna
+# repair put six diodes on one gated clock net with five of them, and
+# its driver saw a fanout of 11 against 8 (trial part-trial-F).
+buffer_far_sinks 120 sg13g2_buf_4 clk_far
 estimate_parasitics -placement
 detailed_placement
 

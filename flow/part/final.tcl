@@ -4,6 +4,7 @@
 
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/antenna.tcl
+source $::env(FLOW_DIR)/repair.tcl
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 
@@ -68,6 +69,114 @@ foreach net [$block getNets] {
 
 set before [net_signatures]
 global_route -start_incremental
+
+# ----------------------------------------------------------------------
+# SRAM clock taps on the extracted tree
+# ----------------------------------------------------------------------
+
+# The tree stage aims each SRAM's tap 0.40 ns ahead of the registers'
+# mean on the placement estimate. Two branch nets of the tree run round
+# the SRAMs on the routed database (clknet_1_0_0_clk_regs: 1,050 um of
+# wire for 413 um between its pins, 0.20 pF at slow), which the estimate
+# does not see, and the peak-hold banks came out 0.185 and 0.296 ns
+# ahead on the sign-off's extraction (run part-route-5) where the tree
+# stage had read 0.298 and 0.409. The route stage's extraction gave the
+# same leads as the sign-off's there to the picosecond, so each tap is
+# aimed again here on it. A tap more than 0.05 ns off its aim moves to
+# the tree net and buffer size whose predicted arrival is nearest: the
+# arrival at the net's nearest load pin, extracted, plus 0.2 ps a micron
+# of wire to the tap, plus the tap's own delay at that size. Nets with 8
+# loads and nets behind clock gates are not tried.
+proc slow_clock_arrival {pin} {
+  set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  return [sta::time_sta_ui [dict get $arrival clk slow]]
+}
+
+proc reaim_sram_taps {aim tolerance reach_um} {
+  set block [ord::get_db_block]
+  set reach [ord::microns_to_dbu $reach_um]
+  set masters [lmap name {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} {[ord::get_db] findMaster $name}]
+  set tree_nets {}
+  foreach net [$block getNets] {
+    if {![regexp {^clknet_[^/]*_clk(_regs)?$} [$net getName]]} continue
+    set loads 0
+    foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { incr loads } }
+    if {$loads < 8} { lappend tree_nets $net }
+  }
+  set lines {}
+  foreach sram [$block getInsts] {
+    if {![[$sram getMaster] isBlock]} continue
+    set clock_pin [$sram findITerm A_CLK]
+    set tap [[[$clock_pin getNet] getFirstOutput] getInst]
+    set tap_input [$tap findITerm A]
+    set source [$tap_input getNet]
+    sta::worst_slack_cmd max
+    set mean [mean_clock_arrival clk slow]
+    set target [expr {$mean - $aim}]
+    set sram_sta [get_pins [$sram getName]/A_CLK]
+    set tap_sta [get_pins [$tap getName]/A]
+    set arrival [slow_clock_arrival $sram_sta]
+    set lead [expr {$mean - $arrival}]
+    if {abs($lead - $aim) <= $tolerance} {
+      lappend lines [format "%-26s %.3f ns ahead, kept on %s" [$sram getName] $lead [$source getName]]
+      continue
+    }
+    # The tap's delay at each size, on its own extracted wires.
+    set original [$tap getMaster]
+    set delays {}
+    foreach master $masters {
+      $tap swapMaster $master
+      sta::worst_slack_cmd max
+      dict set delays $master [expr {[slow_clock_arrival $sram_sta] - [slow_clock_arrival $tap_sta]}]
+    }
+    $tap swapMaster $original
+    sta::worst_slack_cmd max
+    lassign [$tap_input getAvgXY] found tap_x tap_y
+    set best [list $source $original $arrival]
+    foreach net $tree_nets {
+      set nearest ""
+      foreach pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq $tap_input} continue
+        lassign [$iterm getAvgXY] found x y
+        set distance [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
+        if {$distance > $reach} continue
+        set at [expr {[slow_clock_arrival $pin] + 0.0002 * [ord::dbu_to_microns $distance]}]
+        if {$nearest eq "" || $at < $nearest} { set nearest $at }
+      }
+      if {$nearest eq ""} continue
+      foreach master $masters {
+        set predicted [expr {$nearest + [dict get $delays $master]}]
+        if {abs($predicted - $target) < abs([lindex $best 2] - $target)} {
+          set best [list $net $master $predicted]
+        }
+      }
+    }
+    lassign $best net master predicted
+    if {abs($arrival - $target) - abs($predicted - $target) < 0.03} {
+      lappend lines [format "%-26s %.3f ns ahead, kept on %s (no net within %d um does better)" \
+        [$sram getName] $lead [$source getName] $reach_um]
+      continue
+    }
+    $tap_input disconnect
+    $tap swapMaster $master
+    $tap_input connect $net
+    lappend lines [format "%-26s %.3f ns ahead on %s, moved to %s on %s, %.3f ns ahead predicted" \
+      [$sram getName] $lead [$source getName] [$master getName] [$net getName] [expr {$mean - $predicted}]]
+  }
+  return $lines
+}
+
+set tap_lines [reaim_sram_taps 0.40 0.05 200]
+# The taps were moved in the database, which left the estimator's state
+# inconsistent for the repairs below (EST-0104 at the first port buffer,
+# trial part-trial-F), so the parasitics are read again as at the start.
+estimate_parasitics -placement
+read_parasitics $stage/7_route.spef
+utl::teeFileAppendBegin $report
+puts "\n== SRAM clock taps, aimed 0.40 ns ahead on the route stage's extraction (slow)"
+foreach line $tap_lines { puts $line }
+utl::teeFileEnd
 
 # Clock drivers on buf_4 whose pins see more than 0.20 ns of slew at
 # slow on the routed wires become buf_8 once the repairs are done. The
@@ -136,8 +245,9 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 0.15 -repair_tns 100 -max_utilization 62 -skip_buffer_removal
 # The sign-off's extraction left one frame store A_DIN 0.034 ns short of
 # hold at fast after a repair to 0.05 ns on the flow's (run
-# part-route-3), so the margin here is 0.1 ns.
-repair_timing -hold -hold_margin 0.1 -max_utilization 62
+# part-route-3). The hold ECO after the route now mends such misses on
+# the routed wires, so the margin stays at 0.05 ns.
+repair_timing -hold -hold_margin 0.05 -max_utilization 62
 unset_dont_touch $reset_net
 
 # The removal pads and the hold buffers hang new loads on the reset tree
@@ -154,10 +264,13 @@ repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_utilization 62 -skip
 # build (commit 6726d58) read -0.050 ns at fast on a frame store A_DIN,
 # behind a slew buffer of the second electrical repair. With a margin of
 # 0.1 ns here the next build (commit 2c7d4a3) read -0.015 ns at fast
-# once routed and extracted, on u_peak's bank B A_DIN[33], and the
-# sign-off the same; the margin is 0.15 ns.
+# once routed and extracted, on u_peak's bank B A_DIN[33]. A margin of
+# 0.15 ns then met hold, but padded every endpoint within it: this
+# stage added 262 delay cells, 4,270 um2 or 0.30% of the core, in run
+# part-route-5. The margin is 0.05 ns, and the hold ECO after the route
+# pads what the route leaves under 0.02 ns.
 set_dont_touch $reset_net
-repair_timing -hold -hold_margin 0.15 -max_utilization 62
+repair_timing -hold -hold_margin 0.05 -max_utilization 62
 unset_dont_touch $reset_net
 set strong_master [[ord::get_db] findMaster sg13g2_buf_8]
 foreach inst $weak_clock_drivers { $inst swapMaster $strong_master }
@@ -172,6 +285,13 @@ route_detailed $stage/reports/7_final_drc.rpt
 # Antennas as in the route stage
 set antenna_report $stage/reports/7_final_antenna.rpt
 set antenna_buffers [repair_routed_antennas $antenna_report $stage/reports/7_final_drc.rpt final_antenna]
+
+# Hold on the routed wires (flow/repair.tcl). Endpoints under 0.02 ns
+# are padded: flat timing reads hold inside a block a few picoseconds
+# worse than the block alone ('signoff help closing').
+define_process_corner -ext_model_index 0 X
+lassign [hold_eco $stage/7_final_eco.spef $stage/reports/7_final_drc.rpt 0.02 {} {}] \
+  electrical hold_misses eco_cells
 
 # ----------------------------------------------------------------------
 # Fill
@@ -194,6 +314,8 @@ puts "nets rerouted after repair: $rerouted"
 puts "reset pins padded for removal: $removal_pads"
 puts "output ports given a buffer: $port_buffers"
 puts "antenna buffers: $antenna_buffers"
+puts "slew and load misses on the routed database: $electrical"
+puts "hold misses on the routed database: $hold_misses, delay cells added: $eco_cells"
 check_antennas -report_file $antenna_report
 utl::teeFileEnd
 check_power_grid -net VDD
@@ -212,8 +334,8 @@ write_verilog $stage/7_final.v
 # Parasitics and reports
 # ----------------------------------------------------------------------
 
-# One extraction with the pattern rules serves every corner.
-define_process_corner -ext_model_index 0 X
+# One extraction with the pattern rules serves every corner (the
+# process corner was defined for the hold ECO).
 extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 write_spef $stage/7_final.spef
 read_parasitics $stage/7_final.spef

@@ -39,7 +39,12 @@ global_route -start_incremental
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_timing -setup -setup_margin 0.03 -repair_tns 100 -max_utilization 62
+# No setup repair here: the global-route estimate read -2.480 ns at slow
+# before its repair and -0.850 ns after it, where the route stage's
+# extraction of the same build read +0.861 ns (run part-route-5). That
+# repair upsized 278 cells and added 66 buffers, about 1,400 um2, for
+# misses that the extraction does not show. Setup is repaired on the
+# extraction in the final stage.
 repair_timing -hold -hold_margin 0.05 -max_utilization 62
 detailed_placement
 

@@ -139,58 +139,19 @@ route_detailed $markers
 # ----------------------------------------------------------------------
 
 # The hold repair above can report a path met that the routed database
-# misses, and its delay cells can drive long wires. In the trials of run
-# top-route-6 it left ring slot 3's A_DIN[0] at -0.021 ns after
-# reporting every endpoint above 0.05 ns, and a delay cell that it put
-# at the far end of slot 1's A_ADDR[7] wire gave 1.80 ns of slew. The
-# routed database is therefore extracted. The electrical repair runs
-# again where a slew or load limit is broken, each endpoint that still
-# misses hold, with over 1 ns of setup to spare, gets a delay cell
-# beside its pin, and the changes are routed incrementally.
+# misses, and its delay cells can drive long wires: in the trials of run
+# top-route-6 a delay cell that it put at the far end of slot 1's
+# A_ADDR[7] wire gave 1.80 ns of slew. The routed database is extracted
+# and repaired once more (hold_eco in flow/repair.tcl).
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-write_spef $stage/7_final_eco.spef
-read_corner_spef $stage/7_final_eco.spef
-
-set hold_pins {}
-foreach end [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 -slack_max 0.01] {
-  dict set hold_pins [get_full_name [$end pin]] [$end pin]
-}
-set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-set eco_cells 0
-if {[dict size $hold_pins] || $electrical} {
-  set before [net_signatures]
-  set masters_before [instance_masters]
-  global_route -start_incremental
-  if {$electrical} {
-    repair_design -slew_margin 20 -cap_margin 20 {*}[max_wire_args]
-  }
-  dict for {name pin} $hold_pins {
-    set setup [lindex [find_timing_paths -path_delay max -to $pin -group_path_count 1] 0]
-    if {$setup ne "" && [sta::time_sta_ui [$setup slack]] < 1.0} {
-      utl::warn FLW 66 "hold miss at $name left alone: under 1 ns of setup slack"
-      continue
-    }
-    set box [[sta::sta_to_db_pin $pin] getBBox]
-    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [list $pin] \
-      -location [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]] \
-      -buffer_name hold_eco_$eco_cells -net_name hold_eco_net_$eco_cells
-    incr eco_cells
-  }
-  set locked [lock_unchanged $masters_before]
-  clear_keep_outs
-  detailed_placement
-  unlock $locked
-  destroy_changed_wires $before
-  global_route -end_incremental -allow_congestion
-  route_detailed $markers
-}
+lassign [hold_eco $stage/7_final_eco.spef $markers 0.01 [max_wire_args] clear_keep_outs] \
+  electrical hold_misses eco_cells
 
 utl::teeFileAppendBegin $report
 puts "rebuffer chain buffers removed: $chain_buffers"
 puts "nets changed by the repair: $rerouted"
 puts "slew and load misses on the routed database: $electrical"
-puts "hold misses on the routed database: [dict size $hold_pins], delay cells added: $eco_cells"
+puts "hold misses on the routed database: $hold_misses, delay cells added: $eco_cells"
 utl::teeFileEnd
 write_db $::env(OUT_DB)
 exit
