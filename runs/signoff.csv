@@ -3,18 +3,18 @@ vsa_part,bench_cycles_per_frame,2568
 vsa_part,bench_drain_cycles_per_slice,2081
 vsa_part,bench_partition_register_wait_states,8
 vsa_part,bench_top_register_wait_states,1
-vsa_part,cell_area_um2,270629
+vsa_part,cell_area_um2,264579
 vsa_part,core_area_um2,1.41382e+06
 vsa_part,die_area_um2,1.41523e+06
 vsa_part,excepted_endpoints,0
 vsa_part,exceptions,4
-vsa_part,hold_slack_ns,0.020542
+vsa_part,hold_slack_ns,0.023009
 vsa_part,period_ns,8.5
-vsa_part,power_mw,22.5959
-vsa_part,setup_slack_ns,0.857155
+vsa_part,power_mw,22.4933
+vsa_part,setup_slack_ns,0.573539
 vsa_part,synth_cells,10530
 vsa_part,timed_endpoints,12284
-vsa_part,wire_length_um,1.47075e+06
+vsa_part,wire_length_um,1.4632e+06
 vsa_top,bench_cycles_per_frame,2568
 vsa_top,bench_drain_cycles_per_slice,2081
 vsa_top,bench_partition_register_wait_states,8
