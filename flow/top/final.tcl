@@ -218,9 +218,46 @@ route_detailed $markers
 # top-route-6 a delay cell that it put at the far end of slot 1's
 # A_ADDR[7] wire gave 1.80 ns of slew. The routed database is extracted
 # and repaired once more (hold_eco in flow/repair.tcl).
-define_process_corner -ext_model_index 0 X
-lassign [hold_eco $stage/7_final_eco.spef $markers 0.01 [max_wire_args] clear_keep_outs] \
-  electrical hold_misses eco_cells
+# Extraction in this session rewrites the router's patches, which the
+# detailed router of the next session then refuses (DRT-1010,
+# "unsupported non-orthogonal wire", on 31 wires of run release-2's
+# close phase, whose ECO had found nothing to mend and so routed
+# nothing after its extraction). The routed database is therefore first
+# extracted by a session of its own from a copy, and the ECO runs only
+# when that extraction shows a hold or electrical miss; it then routes
+# its changes in this session, as in release 1.0.
+proc extract_copy {stage spef} {
+  set copy $stage/7_final_eco_check.odb
+  set script $stage/7_final_eco_check.tcl
+  write_db $copy
+  set handle [open $script w]
+  puts $handle "read_db $copy"
+  puts $handle "define_process_corner -ext_model_index 0 X"
+  puts $handle "extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules"
+  puts $handle "write_spef $spef"
+  close $handle
+  if {[catch {exec openroad -no_init -exit $script >& $stage/logs/7_final_eco_check.log} message]} {
+    utl::error FLW 68 "extraction of the routed copy failed: $message"
+  }
+  file delete $copy $script
+  if {![file exists $spef]} {
+    utl::error FLW 69 "extraction of the routed copy wrote no $spef"
+  }
+}
+file delete $stage/7_final_eco_check.spef
+extract_copy $stage $stage/7_final_eco_check.spef
+read_corner_spef $stage/7_final_eco_check.spef
+set check_hold [llength [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 -slack_max 0.01]]
+set check_electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+utl::report "routed copy, extracted: $check_hold hold misses, $check_electrical slew and load misses"
+set electrical 0
+set hold_misses 0
+set eco_cells 0
+if {$check_hold || $check_electrical} {
+  define_process_corner -ext_model_index 0 X
+  lassign [hold_eco $stage/7_final_eco.spef $markers 0.01 [max_wire_args] clear_keep_outs] \
+    electrical hold_misses eco_cells
+}
 
 utl::teeFileAppendBegin $report
 puts "rebuffer chain buffers removed: $chain_buffers"
