@@ -22,7 +22,7 @@ from a report, a review or a failing test.
 
 Figures below that were measured name the run that gave them, from the
 run record. The partition's figures are those of its release (run
-part-route-5) unless a section names another run.
+part-route-6) unless a section names another run.
 
 2 Partition
 ===========
@@ -93,7 +93,7 @@ partition has Metal1 rails and Metal5 straps over its SRAMs only.
 
 The partition's share of the 3% static IR-drop limit is 1.0% (12 mV at
 1.20 V), judged with the partition fed at its own TopMetal1 pins. The
-sign-off measured 0.041% in run part-route-5.
+sign-off measured 0.030% in run part-route-6.
 
 2.4 Keep-outs and halos
 -----------------------
@@ -115,7 +115,8 @@ of it.
 The clock pin clk is on Metal2 at x = 477.12 um. The partition's tree
 balances its 2,208 registers and 102 clock gates, and its four SRAM clock
 pins are tapped about 0.4 ns ahead of the registers' mean arrival at the
-slow corner.
+slow corner, on the placement estimate in the tree stage and again on
+the route stage's extraction in the final stage.
 
 Each Liberty view gives the insertion delay at clk as a
 min_clock_tree_path arc (the earliest sink) and a max_clock_tree_path
@@ -123,51 +124,50 @@ arc (the latest sink), without the SDC's derates. Beside each view the
 flow writes ``vsa_part_<corner>.clock``, one line with the number of
 registers and their mean, earliest and latest arrival at that corner.
 That mean is the reference from which every port budget counts. The
-release's figures are below, in ns (run part-route-5). Its views were
+release's figures are below, in ns (run part-route-6). Its views were
 timed on the sign-off's extraction of each corner.
 
 =========================  ===========================  ===========================  ==================
 Corner                     min_clock_tree_path (rise /  max_clock_tree_path (rise /  Registers, mean
                            fall)                        fall)                        (earliest, latest)
 =========================  ===========================  ===========================  ==================
-slow (1.08 V, 125 C)       1.305 / 1.318                2.078 / 2.070                1.792 (1.557,
-                                                                                     2.079)
-typ (1.20 V, 25 C)         0.879 / 0.898                1.393 / 1.402                1.189 (1.036,
-                                                                                     1.393)
-fast (1.32 V, -40 C)       0.633 / 0.639                0.993 / 0.993                0.841 (0.738,
-                                                                                     0.994)
+slow (1.08 V, 125 C)       1.293 / 1.308                2.001 / 1.995                1.724 (1.463,
+                                                                                     2.001)
+typ (1.20 V, 25 C)         0.873 / 0.896                1.337 / 1.348                1.140 (0.972,
+                                                                                     1.338)
+fast (1.32 V, -40 C)       0.627 / 0.639                0.953 / 0.954                0.805 (0.694,
+                                                                                     0.953)
 =========================  ===========================  ===========================  ==================
 
 These figures have no driver at clk. With the SDC's driving cell
-(sg13g2_buf_4) the registers arrive at 1.886 to 2.408 ns at slow, mean
-2.122 ns (project's clock check, run part-route-5). The frame store's
-SRAM clock pins lead the registers' mean by 0.417 and 0.487 ns at slow,
-the voxel banks' by 0.185 (bank A) and 0.296 ns (bank B), under the
-planned 0.3 ns. Bank A's A_DIN sets the partition's worst hold at fast
-(+0.021 ns).
+(sg13g2_buf_4) the registers arrive at 1.773 to 2.312 ns at slow, mean
+2.035 ns (project's clock check, run release-2, the same build). The
+frame store's SRAM clock pins lead the registers' mean by 0.417 and
+0.364 ns at slow, the voxel banks' by 0.410 (bank A) and 0.432 ns
+(bank B), within the planned 0.3 to 0.5 ns.
 
 The port registers do not sit at that mean. ``vsa_part_slow.ports``
 gives, for each port, the number of registers behind it and the
 earliest and latest of their arrivals after the mean, on the sign-off's
-extraction at slow (scripts/port_registers.tcl, run part-route-5). The
+extraction at slow (scripts/port_registers.tcl, run part-route-6). The
 groups are summarized below in ns.
 
 ==================  =========  ========  ========
 Port group          Registers  Earliest  Latest
 ==================  =========  ========  ========
-``bc_data``         64         -0.030    +0.287
-``bc_addr``         9          +0.140    +0.267
-``bc_valid``        1          +0.186    +0.186
-``ctl_*``           3          +0.220    +0.223
-``st_*``            4          +0.165    +0.283
-``dr_data``         64         +0.116    +0.177
-other ``dr_*``      4          +0.177    +0.209
-``cfg_wdata``       16         -0.047    +0.173
-``cfg_addr``        8          +0.169    +0.182
-``cfg_rdata``       16         +0.168    +0.209
-other ``cfg_*``     3          +0.165    +0.177
-``scan_*``          4          +0.177    +0.286
-``rst_n``           1,233      -0.222    +0.283
+``bc_data``         64         -0.026    +0.277
+``bc_addr``         9          +0.145    +0.271
+``bc_valid``        1          +0.192    +0.192
+``ctl_*``           3          +0.234    +0.237
+``st_*``            4          +0.170    +0.273
+``dr_data``         64         +0.124    +0.186
+other ``dr_*``      4          +0.186    +0.206
+``cfg_wdata``       16         -0.059    +0.179
+``cfg_addr``        8          +0.171    +0.190
+``cfg_rdata``       16         +0.170    +0.219
+other ``cfg_*``     3          +0.174    +0.186
+``scan_*``          4          +0.186    +0.276
+``rst_n``           1,233      -0.207    +0.273
 ==================  =========  ========  ========
 
 The top aims each partition's register mean at the middle of the
@@ -230,7 +230,7 @@ The partition has two scan chains on clk, each from scan_in[c] to
 scan_out[c] and each holding half of the 2,208 flops: chain 0 the west
 half and chain 1 the east half. The chains are stitched by location
 after global placement, so the order of each build is found in its
-netlist. In the release (run part-route-5) chain 0 runs from
+netlist. In the release (run part-route-6) chain 0 runs from
 u_peak/dr_data[23] to u_pctl/st_closed, and chain 1 from
 u_fstore/bc_data_q[15] to u_fstore/bc_data_q[10].
 No chain ends on the first stage of a synchronizer. In the shift mode
@@ -254,7 +254,7 @@ drives rst_n of all four partitions, so all four leave reset on the
 same edge. That register is cleared at once by the top's core reset and
 set on the first clk edge after the core reset synchronizer releases,
 and test_mode holds rst_n inactive in the shift mode. Its removal paths
-reach the earliest partition registers, 0.222 ns before their mean at
+reach the earliest partition registers, 0.207 ns before their mean at
 slow, so the register should be clocked near the partitions' port
 registers. ``vsa_top`` places it in the spine between the rst_n pins.
 
@@ -266,19 +266,25 @@ The top is built and signed off on one released partition.
 content digest of the partition's build inputs at that commit. The
 inputs are the partition's RTL, the synthesis and flow scripts of the
 partition (``flow/synth.tcl``, ``flow/common.tcl``,
-``flow/antenna.tcl``, ``flow/ties.tcl``, ``flow/part/*.tcl`` and
-``flow/part.mk``), the GDS and stamp scripts, both partition SDCs, and
+``flow/antenna.tcl``, ``flow/ties.tcl``, ``flow/repair.tcl``,
+``flow/part/*.tcl`` and ``flow/part.mk``), the GDS and stamp scripts, both partition SDCs, and
 the partition's sign-off configuration and limits.
 
 The release is the build below, signed off whole (SIGNOFF PASS, run
-part-route-5).
+part-route-6). It is the partition's second build under the budgets of
+the one rebudget (run rebudget-1). The first (run part-route-5, commit
+c65ba17, digest 814c9d50aa93c891b76347aa16e35679) missed two of the
+project's own checks, the voxel banks' SRAM clock lead and the
+utilization, and was built again with the final stage's tap aim and
+hold ECO and without the global-route setup repair
+(runs/part-route-6.rst). Release 1.0's top was built on the first.
 
 ================  ==================================
 Item              Value
 ================  ==================================
-Run               part-route-5
-Commit            c65ba17 (built at be5b78e)
-Inputs' digest    814c9d50aa93c891b76347aa16e35679
+Run               part-route-6
+Commit            6c4fef5
+Inputs' digest    a813c812e5317e50be6dde923807d268
 ================  ==================================
 
 ``make check-part-release`` computes the digest of those files in the
@@ -288,9 +294,9 @@ partition is released again. ``make check-part-release-bad`` runs the
 check on a copy of the inputs with one changed constraint, which must
 fail.
 
-Release 1.0 (run release-1, commit 4ed23c8) built the partition again
+Release 1.1 (run release-2, commit 9c8f2a6) built the partition again
 from these inputs in a clean checkout. Its final DEF equals the
-release's, byte for byte, and its sign-off passed again.
+release's, byte for byte, and its sign-off passed again (29 checks).
 
 3 Top
 =====
@@ -373,8 +379,8 @@ outside both shares.
 =========  ======  ============  ==========================  =================================
 Level      Share   At 1.20 V     Fed from                    Measured by the sign-off
 =========  ======  ============  ==========================  =================================
-vsa_part   1.0%    12 mV         its TopMetal1 pins          0.041%, run part-route-5
-vsa_top    2.0%    24 mV         the bumps                   0.062%, run release-1
+vsa_part   1.0%    12 mV         its TopMetal1 pins          0.030%, run part-route-6
+vsa_top    2.0%    24 mV         the bumps                   0.104%, run release-2
 =========  ======  ============  ==========================  =================================
 
 3.5 Clocks and modes
@@ -402,15 +408,23 @@ to three group roots (spine, encoder and the rest of the southeast
 region), and fl_clk has a tree of its own in the southeast region. The
 project's clock check on the sign-off's extraction gave the top's
 registers 2.762 to 3.296 ns at slow, mean 2.988 ns and skew 0.534 ns,
-and the ring SRAMs 0.302 to 0.423 ns ahead of them (run release-1).
-The partitions' clock pins arrive at 0.998 to 1.092 ns at slow, which
-puts their registers 0.103 to 0.197 ns before the top's mean, where
-their port paths are centred. Flat timing across both levels on the
-sign-off's parasitics passed in both modes at both corners: func setup
-+0.713 ns at slow and hold +0.021 ns at fast, shift setup +5.612 ns and
-hold +0.021 ns. Every partition pin has non-negative slack in all four
-placements, and all 1,544 register-to-register port paths have their
-registers within 300 ps at slow and fast (run release-1).
+and the ring SRAMs 0.302 to 0.423 ns ahead of them, in release 1.0 (run
+release-1, on the first partition release). In release 1.1 (run
+release-2, on the second) the registers arrive at 2.626 to 3.677 ns,
+mean 3.026 ns, skew 1.051 ns; ring slots 1 and 2 lead by 0.463 and
+0.448 ns, slot 3 by 0.017 ns, and slot 0 arrives 0.268 ns after the
+mean. The tree stage had aimed every ring SRAM at 0.411 to 0.419 ns on
+its estimate; the final stage then rerouted 11,347 signal nets round
+its repair, and the detailed router moved clock wires of the southeast
+region with them. The partitions' clock pins arrive at 1.080 to
+1.128 ns at slow, which puts their registers 0.174 to 0.222 ns before
+the top's mean. Flat timing across both levels on the sign-off's
+parasitics passed in both modes at both corners: func setup +0.876 ns
+at slow and hold +0.015 ns at fast, shift setup +5.557 ns and hold
++0.015 ns. Every partition pin has non-negative slack in all four
+placements, but 6 of the 1,540 register-to-register port paths have
+their registers more than 300 ps apart at slow (0 at fast), the
+widest u_part1's bc_data[46] at -0.373 ns (run release-2).
 
 3.6 Resets
 ----------
@@ -427,8 +441,8 @@ number 0.
 
 There are 12 chains. Chains 0 to 7 are the partition chains (section
 2.7), chains 8 to 10 the top's clk registers and chain 11 its fl_clk
-registers. In run release-1 chains 8 to 10 held 1,120 flops each and
-chain 11 held 560. The chains shift at 25 MHz.
+registers. In runs release-1 and release-2 chains 8 to 10 held 1,120
+flops each and chain 11 held 560. The chains shift at 25 MHz.
 
 3.8 Conditions at the ports
 ---------------------------

@@ -115,8 +115,8 @@ partition instances. It includes the mapper's buffers (721 in the
 partition, 866 at the top) and the tie cells (9 and 8, one of each kind
 in a unit at most). The floorplan removes the synthesis buffers, and
 placement adds scan, tie, repair and clock-tree cells, so the released
-partition (run part-route-5) holds 14,850 cells and the routed top of
-release 1.0 (run release-1) 19,330.
+partition (run part-route-6) holds 14,521 cells and the routed top of
+release 1.1 (run release-2) 19,911.
 
 The share of each unit is given below. It was read from the synthesized
 netlists of those two builds with a hierarchical Yosys ``stat``, which
@@ -464,17 +464,21 @@ southeast region.
 
 The top sets each partition tap early by the registers' mean arrival
 that the partition's views measure at each corner on the sign-off's
-extraction (``vsa_part_<corner>.clock``, 1.792 ns at slow in run
-part-route-5). The partition's port registers sit 0.13 to 0.29 ns after
-that mean, apart from a few near it (``vsa_part_slow.ports``). Each
+extraction (``vsa_part_<corner>.clock``, 1.724 ns at slow in run
+part-route-6). The partition's port registers sit 0.12 to 0.28 ns after
+that mean, apart from two near it (``vsa_part_slow.ports``). Each
 placement is therefore aimed at the middle of the range that its
 register pairs across the ports span, at the slow corner, so that the
 largest distance of either sign is smallest. The register that releases
 the partitions' rst_n stands in the spine between their rst_n pins and
 is clocked by the spine's tree. In release 1.0 every one of the 1,544
 register-to-register port paths has its registers within 300 ps at slow
-and fast in both modes (-0.299 to +0.243 ns at slow, run release-1).
-The widest is u_part1's bc_data[46], 1 ps inside the limit.
+and fast in both modes (-0.299 to +0.243 ns at slow, run release-1),
+the widest u_part1's bc_data[46], 1 ps inside the limit. Release 1.1
+(run release-2) misses it on 6 paths at slow (u_part1's bc_data[46] at
+-0.373 ns), because its final stage rerouted 11,347 signal nets round
+the repair and the detailed router moved clock wires of the southeast
+region with them; that stays open.
 
 The tree builder hangs a few registers and clock gates straight on a
 branch net whose buffer can stand across an SRAM from them. Every
@@ -490,10 +494,17 @@ stages of about 0.09 ns, against the mean measured with every tap in
 place.
 
 On the sign-off's parasitics the ring SRAMs lead the top's registers by
-0.302, 0.342, 0.422 and 0.423 ns (run release-1), within the 0.3 to
-0.5 ns that the own clock-tree check accepts. In the partition the
-frame stores lead by 0.417 and 0.487 ns, but the voxel banks by only
-0.185 and 0.296 ns (run part-route-5), which stays open.
+0.302, 0.342, 0.422 and 0.423 ns in release 1.0 (run release-1), within
+the 0.3 to 0.5 ns that the own clock-tree check accepts. In release 1.1
+(run release-2) slots 1 and 2 lead by 0.463 and 0.448 ns, but slot 0
+arrives 0.268 ns after the registers' mean and slot 3 leads by only
+0.017 ns, after the final stage's reroute (above); the tree stage had
+aimed all four within 0.411 to 0.419 ns. In the partition the tree stage aims each
+SRAM tap on the placement estimate, and the final stage aims it again
+on the route stage's extraction, which sees the branch wires that run
+round the SRAMs: the frame stores lead by 0.417 and 0.364 ns and the
+voxel banks by 0.410 and 0.432 ns (run part-route-6; 0.185 and
+0.296 ns in run part-route-5, aimed on the estimate only).
 
 Clock gates sit behind ``vsa_clkgate`` at both levels. Each partition
 gates every word of its geometry table, the law word and the sample
@@ -586,8 +597,14 @@ the core against the specification's 53%. Of that area, 1,805 tie
 cells took 13,100 um2 and the buf_16 clock buffers behind the geometry
 nodes' gates 13,900 um2. The flow has since shared each tie cell among
 up to eight neighbouring loads and drives those gated clocks with
-buf_4. The release (run part-route-5) holds 14,850 cells of 0.271 mm2,
-53.56% of the core, 0.06 points over the accepted band.
+buf_4. The first release (run part-route-5) held 14,850 cells of
+0.271 mm2, 53.56% of the core, 0.06 points over the accepted band. The
+second (run part-route-6) holds 14,521 cells of 0.265 mm2, 53.13% of
+the core, within the band: its final hold repair keeps a margin of
+0.05 ns and a hold ECO pads what the route leaves (276 delay cells in
+that stage before, 42 now), and the global-route stage no longer
+repairs setup on its estimate, which read 1.7 ns worse than the
+extraction.
 
 6.2 Partition bands
 -------------------
@@ -795,8 +812,8 @@ rail. Every TopMetal2 line wider than 5 um keeps 5 um from any line
 that runs beside it for more than 50 um (the kit's TM2.bR), straps and
 rings included.
 
-The worst static IR drop measured by the sign-off is 0.041% in the
-partition (run part-route-5) and 0.062% at the top (run release-1),
+The worst static IR drop measured by the sign-off is 0.030% in the
+partition (run part-route-6) and 0.104% at the top (run release-2),
 well inside both shares.
 
 8 Scan
@@ -806,8 +823,8 @@ Both levels use full scan. Every flip-flop is replaced by its scan
 version before the power grid, and the chains are stitched by location
 after global placement, so their order follows the placement of each
 build. The chains are listed below with their lengths in the clean
-checkout's builds (runs part-route-4 and top-route-3) and in release 1.0
-(run release-1), which are the same.
+checkout's builds (runs part-route-4 and top-route-3) and in releases
+1.0 and 1.1 (runs release-1 and release-2), which are the same.
 
 ============  ==============================  ========  ================
 Top chain     Contents                        Flops     Clock
@@ -951,7 +968,28 @@ u_part2     +2.633      +0.546     +26.210      +0.546
 u_part3     +2.278      +0.482     +25.778      +0.482
 ==========  ==========  =========  ===========  ==========
 
-No port misses its budget in any placement. The budgets are frozen.
+No port misses its budget in any placement.
+
+The partition was built once more under the same budgets (run
+part-route-6), with the SRAM taps aimed on the route stage's extraction
+and a smaller final hold margin (section 6.1). Under the top of release
+1.1 (run release-2) it gave the figures below.
+
+==========  ==========  =========  ===========  ==========
+Instance    func setup  func hold  shift setup  shift hold
+            (ns)        (ns)       (ns)         (ns)
+==========  ==========  =========  ===========  ==========
+u_part0     +1.760      +0.536     +26.293      +0.536
+u_part1     +1.707      +0.521     +25.821      +0.521
+u_part2     +1.763      +0.512     +26.210      +0.512
+u_part3     +1.726      +0.538     +25.943      +0.538
+==========  ==========  =========  ===========  ==========
+
+No port misses its budget in any placement. The registers of 6 of the
+1,540 register-to-register port paths stand more than 300 ps apart at
+slow there (u_part1's bc_data[46] at -0.373 ns, u_part3's
+cfg_wdata[10] at -0.342 ns), after the top's final stage had rerouted
+the nets round its repair (section 4.3). The budgets are frozen.
 
 10 Resets
 =========

@@ -29,8 +29,9 @@ need a new release of the partition.
      - Reason
    * - D1
      - part/cts.tcl and repair.tcl (far-sink buffers)
-     - The partition's copy is frozen with its release; the top's has a
-       reach and a buffer of its own.
+     - Merged with the partition's second release (run part-route-6):
+       both tree stages call ``buffer_far_sinks``, and both final
+       stages call ``hold_eco`` (flow/repair.tcl).
    * - D2
      - part/pdn.tcl and top/pdn.tcl (supply connections)
      - Frozen partition file. The two grids connect the same SRAM pins.

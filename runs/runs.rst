@@ -496,3 +496,83 @@ means the stage was not reached.
      - 
      - 
      - release-1.rst
+   * - part-trial-E
+     - vsa_part
+     - tree stage, placement buffers of the timing-driven passes not kept
+     - +0.040 (estimate)
+     - 0
+     - 
+     - 
+     - 
+     - 749,425
+     - part-route-6.rst
+   * - part-trial-F
+     - vsa_part
+     - final stage, stopped on EST-0104; far-sink buffers on buf_2, no setup repair at global route
+     - -0.702 (route stage, extracted)
+     - -0.702
+     - -0.076 (fast)
+     - 0
+     - 
+     - 749,324 at global route
+     - part-route-6.rst
+   * - part-route-6
+     - vsa_part
+     - final (sign-off), SRAM taps aimed on the extraction, hold ECO, built at 6c4fef5's inputs
+     - +0.574
+     - 0
+     - +0.023
+     - 0
+     - 0
+     - 53.13%
+     - part-route-6.rst
+   * - top-route-7, trial
+     - vsa_top
+     - final stage on part-route-6 at THREADS=6; incremental route 3 gcells over, full route 116, stopped; with the second incremental route 0
+     - +0.717 (routed, extracted)
+     - 0
+     - -0.088 (routed, fast)
+     - 0
+     - 
+     - 
+     - release-2.rst
+   * - release-2, first attempt
+     - vsa_top
+     - clean make signoff at 9c8f2a6; partition SIGNOFF PASS; top final stage stopped (incremental route 2 gcells over, full route 22)
+     - +0.787 (routed, extracted)
+     - 0
+     - -0.210 (routed, fast)
+     - 22
+     - 
+     - 
+     - release-2.rst
+   * - release-2
+     - vsa_part
+     - final (sign-off), make signoff at 21c258a, same DEF as part-route-6
+     - +0.574
+     - 0
+     - +0.023
+     - 0
+     - 0
+     - 53.13%
+     - release-2.rst
+   * - release-2
+     - vsa_top
+     - final (sign-off), continued at 2ee3451 from the final stage; 11,347 nets rerouted round the repair
+     - +0.746
+     - 0
+     - +0.015
+     - 0
+     - 0
+     - 19,911 cells
+     - release-2.rst
+   * - release-2, flat timing
+     - both
+     - flat, sign-off parasitics, func; port_clocks 6 of 1,540 over 0.3 ns at slow
+     - +0.876
+     - 0
+     - +0.015
+     - 
+     - 
+     - 
+     - release-2.rst

@@ -22,35 +22,39 @@ release-1, drawn from the grid stage's DEF by scripts/layout_png.py):
 the four partitions as their abstracts in the L's west arm with the
 spine between the two pairs, the southeast region below the notch with
 the four ring SRAMs, and the TopMetal2 straps. runs/vsa_top_route.png
-(top-route-3) and runs/vsa_part_route.png (part-route-4) show routed
-layouts.
+(release-2, the partitions as their abstracts) and runs/vsa_part_route.png
+(part-route-6) show the routed layouts.
 
 ## Status
 
-Release 1.0 is run release-1: one uninterrupted `make signoff
-THREADS=8` at commit 4ed23c8 in a fresh clone whose build folder began
-empty, then `signoff run --release` at each level
-(runs/release-1.rst). The partition was rebuilt there from its release
-(runs rebudget-1 and part-route-5, recorded in `signoff/vsa_part.release`
-and checked by `make check-part-release`), with a final DEF equal to the
-release's, and the top (run top-route-6) was built on it.
+Release 1.1 is run release-2 (runs/release-2.rst): `make signoff
+THREADS=8` at commit 21c258a in a fresh clone whose build folder began
+empty, which stopped in the top's final stage, continued at commit
+2ee3451 from that stage in the same folder. It rebuilt the partition
+from its second release (run part-route-6, recorded in
+`signoff/vsa_part.release` and checked by `make check-part-release`)
+with a final DEF equal to that run's, and built the top on it. The
+design is **not signed off as a whole**: the top's clock tree and
+port_clocks miss (Open items).
 
-- The partition is **signed off: SIGNOFF PASS**, 29 checks passed,
-  also under the release bars. Setup +0.857 ns at slow, hold +0.021 ns
-  at fast.
-- The top is **signed off: SIGNOFF PASS**, 30 checks passed, the
-  partition's PASS among them. Setup +0.605 ns at slow, hold +0.029 ns
-  at fast.
+- The partition is **signed off: SIGNOFF PASS**, 29 checks passed.
+  Setup +0.574 ns at slow, hold +0.023 ns at fast.
+- The top: the sign-off passed every check but `record` (29 passed): the
+  figures had been recorded from release 1.0's top, and the cell area
+  moved by 2.2% (hold padding on the partitions' inputs moved from the
+  partition to the top). A run with `--record` wrote the new figures
+  (SIGNOFF PASS, 29 passed, record not applicable in that run). Setup +0.746 ns at slow, hold +0.015 ns at fast.
 - Flat timing across both levels on the sign-off's extracted parasitics
-  passes in func and shift at slow and fast. Every partition pin has
-  non-negative slack in all four placements, and all register-to-register
-  port paths have their registers within 300 ps (port_clocks), the
-  widest by 1 ps.
-- The design is **not signed off as a whole**: two of the project's own
-  checks fail on the frozen partition, the voxel banks' SRAM clock lead
-  and the partition's utilization (53.56%). `make signoff` ends with an
-  error for them. They are listed under Open items and in
-  `signoff/pending`.
+  passes in func and shift at slow and fast (func setup +0.876 ns,
+  hold +0.015 ns). Every partition pin has non-negative slack in all
+  four placements, but port_clocks finds 6 of 1,540 port paths with
+  their registers more than 300 ps apart at slow (widest -0.373 ns).
+- The project's own checks: scan shift, utilization (53.13%), channels,
+  TopMetal2 spacing, flat timing and the partition's clock tree pass.
+  The top's clock tree fails (register skew 1.051 ns; ring slot 0
+  0.268 ns late and slot 3 0.017 ns ahead), and so does port_clocks,
+  after the top's final stage rerouted 11,347 nets round its repair.
+  They are listed under Open items and in `signoff/pending`.
 
 The flow times every corner as the sign-off does, with its capacitance
 factors and the flow platform's standard-cell Liberty (flow/common.tcl).
@@ -61,35 +65,36 @@ The RTL is frozen at commit 803fee4, and the die outline with it:
 ## Targets and results
 
 The table gives each target of the specification against what was
-measured in release 1.0 (run release-1, commit 4ed23c8) unless another
-run is named.
+measured in release 1.1 (run release-2, commit 21c258a) unless another
+run is named. The partition of release-2 is the build of run
+part-route-6 (the same final DEF).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, partition | 8.5 ns | setup +0.857 ns at slow, hold +0.021 ns at fast; SIGNOFF PASS | release-1 (same build as part-route-5) |
-| Core clock, top | 8.5 ns | setup +0.605 ns at slow, hold +0.029 ns at fast; SIGNOFF PASS | release-1 |
-| Flat timing, both levels | met | func: setup +0.713 ns slow, hold +0.021 ns fast; shift: setup +5.612 ns, hold +0.021 ns | release-1 |
-| Port slack, four placements | non-negative | 800 pins, 788 with paths, none negative | release-1 |
-| Port budgets | one rebudget from a flat run | made once from flat-timing-2, second set in the specification (section 9) | rebudget-1 |
-| Clock plan | port-path registers within 300 ps | 0 of 1,544 port paths over 300 ps at slow and fast, widest -0.299 ns; top register skew 0.534 ns | release-1, own checks |
-| SRAM clock lead | 0.3 to 0.5 ns at slow | partition: frame store 0.417 and 0.487, banks 0.185 and 0.296; ring 0.302, 0.342, 0.422, 0.423 | own clock check, release-1 |
-| Clock-pin slew | at most 150 ps at typical | partition 118.2 ps, top 67.0 ps | sign-off, release-1 |
-| Frame rate | at most 2,600 cycles per frame | 2,568 | sign-off bench, release-1 |
-| Partition size | 10,530 cells synthesized (specification section 1.3) | 10,530 synthesized, 14,850 placed | release-1, sign-off |
-| Top size | 13,428 cells of its own | 13,428 synthesized, 19,330 placed | release-1, sign-off |
+| Core clock, partition | 8.5 ns | setup +0.574 ns at slow, hold +0.023 ns at fast; SIGNOFF PASS | release-2 (same build as part-route-6) |
+| Core clock, top | 8.5 ns | setup +0.746 ns at slow, hold +0.015 ns at fast; 29 checks passed, record failed until recorded | release-2 |
+| Flat timing, both levels | met | func: setup +0.876 ns slow, hold +0.015 ns fast; shift: setup +5.557 ns, hold +0.015 ns | release-2 |
+| Port slack, four placements | non-negative | 800 pins, 788 with paths, none negative (worst setup +1.707 ns, hold +0.512 ns) | release-2 |
+| Port budgets | one rebudget from a flat run | made once from flat-timing-2, second set in the specification (section 9); the partition built twice under it (part-route-5, part-route-6) | rebudget-1 |
+| Clock plan | port-path registers within 300 ps | **missed**: 6 of 1,540 port paths over 300 ps at slow (0 at fast), widest -0.373 ns (u_part1 bc_data[46]); top register skew 1.051 ns | release-2 |
+| SRAM clock lead | 0.3 to 0.5 ns at slow | partition: frame store 0.417 and 0.364, banks 0.410 and 0.432; ring **missed**: slot 0 -0.268, slot 3 0.017; slots 1 and 2 0.463 and 0.448 | own clock check, release-2 |
+| Clock-pin slew | at most 150 ps at typical | partition 117.9 ps, top 72.5 ps | sign-off, release-2 |
+| Frame rate | at most 2,600 cycles per frame | 2,568 | sign-off bench, release-2 |
+| Partition size | 10,530 cells synthesized (specification section 1.3) | 10,530 synthesized, 14,521 placed | release-2, sign-off |
+| Top size | 13,428 cells of its own | 13,428 synthesized, 19,911 placed | release-2, sign-off |
 | SRAMs | 20 | 20 | netlists |
-| Partition utilization | 53% (52.5 to 53.5%) | 53.56% | own check, release-1 |
-| Channels between partitions | at most 40 um | 39.84 um | own check, release-1 |
-| Routing, both levels | no violation | 0 router violations, DRC and LVS clean at both levels, 0 antenna nets | release-1 |
-| Electrical | Liberty's and the SDC's limits | clean at both levels | sign-off, release-1 |
-| IR drop | 1.0% (partition), 2.0% (top) of the 3% | 0.041%, 0.062% | sign-off, release-1 |
-| Power | reported | partition 22.60 mW, top 115.5 mW | sign-off, release-1 |
-| Bench | every run passes | all runs pass in both levels' sign-off runs | sign-off, release-1 |
-| Mutants | 26 of 30 and 14 of 20 | partition 29 of 30 and 20 of 20; top 30 of 30 and 18 of 20 | sign-off, release-1 |
-| Coverage | 90% lines and branches | partition 100% and 100%; top 99.5% and 99.0% | sign-off, release-1 |
-| Slice drain | at most 2,097 cycles with vo_ready at 1 | 2,081 | sign-off bench, release-1 |
-| Scan | every chain shifts | 2 partition and 12 top chains shift | own check, release-1 |
-| TopMetal2 spacing | the specification's rule | pass | own check, release-1 |
+| Partition utilization | 53% (52.5 to 53.5%) | 53.13% | own check, release-2 |
+| Channels between partitions | at most 40 um | 39.84 um | own check, release-2 |
+| Routing, both levels | no violation | 0 router violations, DRC and LVS clean at both levels, 0 antenna nets | release-2 |
+| Electrical | Liberty's and the SDC's limits | clean at both levels | sign-off, release-2 |
+| IR drop | 1.0% (partition), 2.0% (top) of the 3% | 0.030%, 0.104% | sign-off, release-2 |
+| Power | reported | partition 22.49 mW, top 115.6 mW | sign-off, release-2 |
+| Bench | every run passes | all runs pass in both levels' sign-off runs | sign-off, release-2 |
+| Mutants | 26 of 30 and 14 of 20 | partition 29 of 30 and 20 of 20; top 30 of 30 and 18 of 20 | sign-off, release-2 |
+| Coverage | 90% lines and branches | partition 100% and 100%; top 99.5% and 99.0% | sign-off, release-2 |
+| Slice drain | at most 2,097 cycles with vo_ready at 1 | 2,081 | sign-off bench, release-2 |
+| Scan | every chain shifts | 2 partition and 12 top chains shift | own check, release-2 |
+| TopMetal2 spacing | the specification's rule | pass | own check, release-2 |
 
 ## Building
 
@@ -133,29 +138,42 @@ of its inputs changes.
 
 What is not met stands in `signoff/pending` with its figure:
 
-- SRAM clock leads in the partition: bank A and B lead their registers
-  by 0.185 and 0.296 ns at slow, against 0.3 to 0.5 ns. Bank A's best
-  tree net within reach gave 0.298 ns already at the tree stage. The
-  partition is frozen at its release.
-- Partition utilization 53.56% against 52.5 to 53.5%, after three cuts
-  (runs/part-route-5.rst).
 - Mutants: one partition mutant and two top control mutants survive
   (runs/part-ports-bench.rst).
+- Top clock tree (run release-2): register skew 1.051 ns, ring SRAM
+  slot 0 0.268 ns after the registers' mean and slot 3 0.017 ns ahead,
+  against 0.3 to 0.5 ns; port_clocks 6 of 1,540 paths over 300 ps at
+  slow. The tree stage had aimed the ring SRAMs at 0.411 to 0.419 ns.
+  The final stage's incremental route overflowed by 2 gcells, its
+  second incremental route took the wires off 11,347 signal nets round
+  the repair, and the detailed router moved southeast clock wires with
+  them (runs/release-2.rst). Release 1.0's top met all three on the
+  first partition release.
+
+Not done:
+
+- Release 1.1 was not built by one uninterrupted `make signoff` from an
+  empty folder at its final commit. The run at 21c258a stopped in the
+  top's final stage (DRT-1010 after an ECO extraction, mended at
+  2ee3451), and the same build folder was carried on from that stage
+  (runs/release-2.rst).
 
 Weaknesses found and not mended:
 
-- port_clocks passes with 1 ps to spare on u_part1's bc_data[46]. The
-  trunk taps come out about 0.08 ns earlier on the extraction than on
-  the tree stage's estimate (runs/top-route-6.rst).
 - The partition's power and IR checks take the activity of the last
   partition copy that the bench elaborates. The stand-alone partition
   of the partition-port run is declared ahead of the top for that
   reason (tb/vsa_tb.sv).
-- The partition's tree stage and flow/repair.tcl hold two copies of
-  the far-sink buffering, since the partition's scripts are frozen with
-  its release. The other repeats are listed with their reasons in
-  runs/duplicates-1.rst.
-- The strict antenna deck (diodes joined only through a higher metal
-  not counted) flagged eight gates of run top-route-5's GDS at ratios
-  of 200.31 to 200.35 against 200, which the sign-off's own check
-  passes (runs/top-route-4.rst). It was not run on release 1.0.
+- The top's final stage reroutes every signal net near the repair's
+  changes when their incremental route overflows (11,347 nets in run
+  release-2); the clock-tree miss above follows from that reroute.
+- The partition's hold margin moved from its final stage to the top:
+  the top's final database holds about 840 more delay cells than in
+  release 1.0 (trial on part-route-6), on paths into the partitions'
+  inputs, where each partition now holds 243 fewer.
+- The strict antenna deck of 'signoff help closing' (diodes joined only
+  through a higher metal not counted) flags 16 gates of release 1.1's
+  top GDS at ratios of 200.06 to 226.63 against 200, two of them over
+  the 220 that may stand; the sign-off's own antenna check passes them
+  (runs/release-2.rst).
+- The style pass covered new and changed files only.
