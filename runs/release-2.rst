@@ -101,8 +101,13 @@ folder:
    signoff run signoff/vsa_top.toml --record
    SIGNOFF PASS vsa_top: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
 
-A run with ``--release`` may not write the record, and none was run on
-the top after the record was written.
+A run with ``--release`` may not write the record, so the release bars
+were run on the top after it, in the same clone, on the same build:
+
+.. code-block:: text
+
+   signoff run signoff/vsa_top.toml --release --out build/release/vsa_top
+   SIGNOFF PASS vsa_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
 
 =============================  ===================  ===================
 Figure                         vsa_part             vsa_top
@@ -213,5 +218,4 @@ passing (``view check: PASS``).
 
 - An uninterrupted ``make signoff`` from an empty folder at the final
   commit (section 2).
-- ``signoff run --release`` for the top after the record was written (the partition passed it).
 
