@@ -123,7 +123,7 @@ TOP_ROUTE_THREADS := $(shell echo $$(( $(THREADS) < 8 ? $(THREADS) : 8 )))
 $(TOP_BE_STAMP)/cts: $(TOP_BE_DIR)/4_place.odb $(PART)/views/vsa_part_slow.ports FORCE
 	@scripts/stamp.sh $@ $< $(TOP_PART_LIBS) $(PART)/views/vsa_part_slow.clock $(PART)/views/vsa_part_fast.clock \
 	  $(PART)/views/vsa_part_slow.ports flow/common.tcl flow/repair.tcl flow/top/reports.tcl scripts/register_pin.tcl \
-	  flow/top/cts.tcl flow/top/keep_outs.tcl $(TOP_SDC)
+	  flow/top/taps.tcl flow/top/cts.tcl flow/top/keep_outs.tcl $(TOP_SDC)
 
 $(TOP_BE_STAMP)/grt: $(TOP_BE_DIR)/5_cts.odb FORCE
 	@scripts/stamp.sh $@ $< flow/common.tcl flow/repair.tcl flow/top/reports.tcl flow/top/route_settings.tcl flow/top/grt.tcl flow/top/keep_outs.tcl $(TOP_SDC)
@@ -133,6 +133,7 @@ $(TOP_BE_STAMP)/route: $(TOP_BE_DIR)/6_grt.odb FORCE
 
 $(TOP_BE_STAMP)/final: $(TOP_BE_DIR)/7_route.odb $(TOP_BE_DIR)/7_route.spef FORCE
 	@scripts/stamp.sh $@ $< $(TOP_BE_DIR)/7_route.spef flow/common.tcl flow/repair.tcl flow/top/reports.tcl flow/top/route_settings.tcl flow/antenna.tcl \
+	  $(PART)/views/vsa_part_slow.clock $(PART)/views/vsa_part_slow.ports scripts/register_pin.tcl flow/top/taps.tcl \
 	  flow/top/keep_outs.tcl flow/top/final.tcl $(TOP_SDC)
 
 # A missing partition layout fails here, and the top's stream is not

@@ -7,6 +7,7 @@ source $::env(FLOW_DIR)/repair.tcl
 source $::env(FLOW_DIR)/top/reports.tcl
 source $::env(FLOW_DIR)/top/keep_outs.tcl
 source $::env(FLOW_DIR)/../scripts/register_pin.tcl
+source $::env(FLOW_DIR)/top/taps.tcl
 
 set block  [ord::get_db_block]
 set report $::env(REPORT)
@@ -119,16 +120,48 @@ foreach inst [$block getInsts] {
 
 # An H-tree over the whole L has its root over u_part1 and reaches the
 # west end of the spine through 6 mm of wire. The sinks are therefore
-# split into the spine, the encoder along the south edge and the rest of
-# the southeast region, each with a root of its own, and a buffered
-# trunk from the clk pin feeds the three.
+# split into the spine, the encoder along the south edge and the bands
+# of the southeast region between the ring SRAMs, each with a root of
+# its own, and a buffered trunk from the clk pin feeds them.
+#
+# The ring SRAMs stand in one column and block Metal1 to Metal4, so a
+# clock net that joins two bands of the column has to go round its end.
+# With one southeast root, the builder's upper nets joined the channels
+# under slots 0 and 2: the net that fed slot 0's tap was routed from the
+# channel under slot 2 round the east end of the column (1,679 um of
+# wire for 590 um between its pins), and the extraction put slot 0's
+# clock 0.19 ns after the registers' mean where the placement estimate
+# had it 0.42 ns ahead, with registers spread over 0.98 ns against 0.60
+# (run release-2, route stage). Each band, cut at the SRAMs' middles,
+# gets a root of its own in its channel, and the trunk feeds the bands
+# along the column's west side.
 set spine_bottom [[[$block findInst u_part0] getBBox] yMax]
 set spine_top    [[[$block findInst u_part2] getBBox] yMin]
 set spine_right  [[[$block findInst u_part1] getBBox] xMax]
 set spine_middle [expr {($spine_bottom + $spine_top) / 2}]
 
+set column_macros [column_boxes]
+if {![llength $column_macros]} {
+  utl::error FLW 57 "no macro in the southeast region, so its clock bands are undefined"
+}
+set band_cuts [lmap box $column_macros {expr {([lindex $box 1] + [lindex $box 3]) / 2}}]
+
+# Band of a height: the number of macro middles below it
+proc band_of {y} {
+  set band 0
+  foreach cut $::band_cuts { if {$y >= $cut} { incr band } }
+  return $band
+}
+
+# Free heights of a band, between the macros above and below it
+proc band_span {band} {
+  set low  [expr {$band > 0 ? [lindex $::column_macros [expr {$band - 1}] 3] : 0}]
+  set high [expr {$band < [llength $::column_macros] ? [lindex $::column_macros $band 1] : $::spine_top}]
+  return [list $low $high]
+}
+
 set clk_net [$block findNet clk]
-set groups [dict create spine {} southeast {} encoder {}]
+set groups [dict create spine {} encoder {}]
 foreach iterm [$clk_net getITerms] {
   set box [$iterm getBBox]
   set region [[$iterm getInst] getRegion]
@@ -137,7 +170,7 @@ foreach iterm [$clk_net getITerms] {
   } elseif {$region ne "NULL" && [$region getName] eq "encoder"} {
     dict lappend groups encoder $iterm
   } else {
-    dict lappend groups southeast $iterm
+    dict lappend groups southeast_[band_of [$box yCenter]] $iterm
   }
 }
 
@@ -151,6 +184,13 @@ dict for {group iterms} $groups {
     set x [expr {$x + [$box xCenter]}]
     set y [expr {$y + [$box yCenter]}]
   }
+  set x [expr {round($x / [llength $iterms])}]
+  set y [expr {round($y / [llength $iterms])}]
+  # A band's root stays in the band's channel.
+  if {[regexp {^southeast_(\d+)$} $group -> band]} {
+    lassign [band_span $band] low high
+    set y [expr {min(max($y, $low + [ord::microns_to_dbu 8]), $high - [ord::microns_to_dbu 8])}]
+  }
   set root [odb::dbInst_create $block $trunk_master clk_root_$group]
   set net  [odb::dbNet_create $block clk_$group]
   $net setSigType CLOCK
@@ -161,20 +201,21 @@ dict for {group iterms} $groups {
   [$root findITerm X] connect $net
   # The builder moves a placed root to the middle of its sinks, so the
   # root is fixed where the trunk ends.
-  $root setLocation [expr {round($x / [llength $iterms])}] [expr {round($y / [llength $iterms])}]
+  $root setLocation $x $y
   $root setPlacementStatus FIRM
   dict set group_roots $group $root
   utl::report [format "clock group %s: %d sinks, root at (%.1f, %.1f)" $group [llength $iterms] \
-    [microns [expr {$x / [llength $iterms]}]] [microns [expr {$y / [llength $iterms]}]]]
+    [microns $x] [microns $y]]
 }
 
 # The trunk runs from the clk pin east along the middle of the spine,
-# down the west edge of the southeast region and east to the encoder's
-# root (or the southeast root without an encoder fence), with a buffer
-# every 400 um. Each root hangs from the nearest
-# trunk net.
+# down the west side of the southeast column and east to the encoder's
+# root (or the lowest band's root without an encoder fence), with a
+# buffer every 400 um. Each root hangs from the trunk net nearest by
+# routed_distance.
 set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
-set last_root [dict get $group_roots [expr {[dict exists $group_roots encoder] ? "encoder" : "southeast"}]]
+set last_root [dict get $group_roots [expr {[dict exists $group_roots encoder] ? "encoder" : \
+  [lindex [lsort -dictionary [lsearch -all -inline [dict keys $group_roots] southeast_*]] 0]}]]
 lassign [$last_root getLocation] encoder_x encoder_y
 set corner_x [expr {$spine_right + [ord::microns_to_dbu 40]}]
 set waypoints [list \
@@ -207,7 +248,7 @@ dict for {group root} $group_roots {
   lassign [$root getLocation] root_x root_y
   set best ""
   foreach {node_x node_y net} $trunk_nodes {
-    set distance [expr {abs($node_x - $root_x) + abs($node_y - $root_y)}]
+    set distance [routed_distance $node_x $node_y $root_x $root_y]
     if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $net] }
   }
   [$root findITerm A] connect [lindex $best 1]
@@ -367,29 +408,6 @@ for {set round 0} {$round < 40} {incr round} {
 # Early taps
 # ----------------------------------------------------------------------
 
-# Partition insertion delay: the mean clock arrival at its registers,
-# which the partition's views measured on the sign-off's extraction. The
-# view's max_clock_tree_path is the latest register, 0.23 ns after the
-# mean at slow (run part-route-4), and tapping against it had left the
-# partitions' registers 0.46 to 0.60 ns ahead of the top's (run
-# top-route-3).
-proc insertion_delay {clock_file} {
-  set handle [open $clock_file]
-  set text [read $handle]
-  close $handle
-  if {![regexp {mean ([-0-9.]+)} $text -> value]} {
-    utl::error FLW 50 "$clock_file gives no mean register arrival"
-  }
-  return $value
-}
-
-proc slow_arrival {pin} {
-  sta::worst_slack_cmd max
-  set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-  if {![dict exists $arrival clk slow]} { return "" }
-  return [sta::time_sta_ui [dict get $arrival clk slow]]
-}
-
 # Tree nets that carry clk through buffers only, never through a clock
 # gate, with room for one more load
 set tree_nets {}
@@ -407,78 +425,7 @@ while {[llength $pending]} {
 }
 
 # Port register offsets from scripts/port_registers.tcl
-proc read_port_offsets {file} {
-  set offsets {}
-  set handle [open $file]
-  foreach line [split [read $handle] "\n"] {
-    if {$line eq "" || [string index $line 0] eq "#"} continue
-    if {[llength $line] != 4} { utl::error FLW 54 "$file: unparsed line '$line'" }
-    lassign $line port count early late
-    dict set offsets $port [list $early $late]
-  }
-  close $handle
-  if {![dict size $offsets]} { utl::error FLW 55 "$file lists no port" }
-  return $offsets
-}
 set port_offsets [read_port_offsets $::env(PART_PORTS_SLOW)]
-
-# Partition aim
-#
-# The partition's register mean M is put in the middle of the range of
-# M + offset - t over every pair of a top register (arrival t) and a
-# partition register across a port, so the largest distance of either
-# sign is smallest. The reset is left out, since it reaches every
-# partition register rather than port registers. Aiming at the mean of the top port registers had left
-# the partition's port registers, which sit 0.13 to 0.29 ns after its
-# mean, up to 0.336 ns after the top's (run flat-timing-4).
-proc port_register_aim {inst_name} {
-  lassign [port_pair_range $inst_name] low high count
-  set aim [expr {-($low + $high) / 2}]
-  utl::report [format "%s: %d register pairs across its ports, partition mean aimed at %.3f ns at slow, registers apart by %+.3f to %+.3f" \
-    $inst_name $count $aim [expr {$aim + $low}] [expr {$aim + $high}]]
-  return $aim
-}
-
-# Smallest and largest offset less top arrival, and the pair count
-proc port_pair_range {inst_name} {
-  set low ""
-  set high ""
-  set count 0
-  foreach pin [get_pins $inst_name/*] {
-    set port [get_property $pin lib_pin_name]
-    if {$port in {clk VDD VSS rst_n scan_en test_mode}} continue
-    if {![llength [get_nets -quiet -of_objects $pin]]} continue
-    if {![dict exists $::port_offsets $port]} {
-      utl::error FLW 56 "$::env(PART_PORTS_SLOW) has no entry for port $port"
-    }
-    lassign [dict get $::port_offsets $port] early late
-    set direction [get_property $pin direction]
-    if {$direction eq "input"} {
-      set ends [get_fanin -to $pin -startpoints_only -flat]
-    } elseif {$direction eq "output"} {
-      set ends [get_fanout -from $pin -endpoints_only -flat]
-    } else {
-      continue
-    }
-    foreach far $ends {
-      if {[$far is_top_level_port]} continue
-      if {[get_property [$far instance] ref_name] in [concat vsa_part $::sram_masters]} continue
-      set clock_pin [register_clock_pin $far]
-      if {$clock_pin eq ""} continue
-      set arrival [slow_arrival $clock_pin]
-      if {$arrival eq ""} continue
-      set below [expr {$early - $arrival}]
-      set above [expr {$late - $arrival}]
-      if {$low eq "" || $below < $low} { set low $below }
-      if {$high eq "" || $above > $high} { set high $above }
-      incr count
-    }
-  }
-  if {!$count} {
-    utl::error FLW 52 "no clocked top register on the port paths of $inst_name"
-  }
-  return [list $low $high $count]
-}
 
 # Reference arrival of an early sink
 proc tap_reference {inst} {
@@ -492,12 +439,6 @@ proc tap_lead {inst} {
   set master [[$inst getMaster] getName]
   if {$master eq "vsa_part"} { return $::part_lead }
   return $::sram_lead
-}
-
-# Tap drive strengths, strongest first
-proc tap_masters {inst} {
-  if {[[$inst getMaster] getName] eq "vsa_part"} { return {sg13g2_buf_16 sg13g2_buf_8} }
-  return {sg13g2_buf_8 sg13g2_buf_4}
 }
 
 # Buf_8 pads come in steps of about 0.09 ns, so the tap finally takes
@@ -562,7 +503,7 @@ foreach clock_pin $early_pins {
     set distance ""
     foreach iterm [$net getITerms] {
       set box [$iterm getBBox]
-      set span [expr {abs([$box xMin] - $pin_x) + abs([$box yMin] - $tap_y)}]
+      set span [routed_distance [$box xMin] [$box yMin] $pin_x $tap_y]
       if {$distance eq "" || $span < $distance} { set distance $span }
     }
     if {$distance > $tap_reach} continue

@@ -6,6 +6,8 @@ source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/repair.tcl
 source $::env(FLOW_DIR)/top/reports.tcl
 source $::env(FLOW_DIR)/top/route_settings.tcl
+source $::env(FLOW_DIR)/../scripts/register_pin.tcl
+source $::env(FLOW_DIR)/top/taps.tcl
 spine_capacity
 # This stage routes the repair's changes among the routed nets' wires,
 # and the reserve of spine_capacity, which eases a full detailed route,
@@ -65,6 +67,38 @@ utl::teeFileEnd
 
 set before [net_signatures]
 set masters_before [instance_masters]
+
+# The early taps are aimed again on the route's extraction (reaim_routed_taps
+# in flow/top/taps.tcl), ahead of the buffer removal below, since
+# remove_buffers inside an incremental route crashed the router. The
+# edits leave the estimator's state inconsistent (EST-0104 in the
+# partition's final stage), so the parasitics are read again as above.
+# The stages' effect is not reported here: the SPEF of a net whose load
+# moved to a new stage no longer matches it. The sign-off's extraction
+# and the project's clock check measure the result.
+set port_offsets [read_port_offsets $::env(PART_PORTS_SLOW)]
+set part_lead [insertion_delay $::env(PART_CLOCK_SLOW)]
+utl::teeFileAppendBegin $report
+clock_plan_lines "Clock at slow on the route's extraction, before the taps are aimed again"
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "vsa_part"} continue
+  lassign [port_pair_range [$inst getName]] low high count
+  set part_mean [expr {[slow_arrival [get_pins [$inst getName]/clk]] + $part_lead}]
+  puts [format "%-8s %4d register pairs, partition register less top register %+.3f to %+.3f ns" \
+    [$inst getName] $count [expr {$part_mean + $low}] [expr {$part_mean + $high}]]
+}
+utl::teeFileEnd
+proc resync_parasitics {} {
+  estimate_parasitics -placement
+  read_corner_spef $::stage/7_route.spef
+}
+lassign [reaim_routed_taps $part_lead 0.40 0.03 0.11 resync_parasitics] tap_lines tap_added tap_removed
+utl::teeFileAppendBegin $report
+puts "\n==== Early taps aimed again ===="
+puts [join $tap_lines "\n"]
+puts "tap stages added: $tap_added, removed: $tap_removed"
+utl::teeFileEnd
+resync_parasitics
 
 # Rebuffer chains go before the incremental route starts, because
 # remove_buffers inside one crashed the router (signal 11 in

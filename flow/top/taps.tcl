@@ -1,0 +1,349 @@
+# ----------------------------------------------------------------------
+# taps.tcl: clock arrivals and aims of the top's early taps
+# ----------------------------------------------------------------------
+
+# The tree stage aims the taps of the partitions and the ring SRAMs on
+# the placement estimate, and the final stage measures them again on the
+# route's extraction (reaim_routed_taps).
+
+# Partition insertion delay: the mean clock arrival at its registers,
+# which the partition's views measured on the sign-off's extraction. The
+# view's max_clock_tree_path is the latest register, 0.23 ns after the
+# mean at slow (run part-route-4), and tapping against it had left the
+# partitions' registers 0.46 to 0.60 ns ahead of the top's (run
+# top-route-3).
+proc insertion_delay {clock_file} {
+  set handle [open $clock_file]
+  set text [read $handle]
+  close $handle
+  if {![regexp {mean ([-0-9.]+)} $text -> value]} {
+    utl::error FLW 50 "$clock_file gives no mean register arrival"
+  }
+  return $value
+}
+
+proc slow_arrival {pin} {
+  sta::worst_slack_cmd max
+  set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $arrival clk slow]} { return "" }
+  return [sta::time_sta_ui [dict get $arrival clk slow]]
+}
+
+# Port register offsets from scripts/port_registers.tcl
+proc read_port_offsets {file} {
+  set offsets {}
+  set handle [open $file]
+  foreach line [split [read $handle] "\n"] {
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    if {[llength $line] != 4} { utl::error FLW 54 "$file: unparsed line '$line'" }
+    lassign $line port count early late
+    dict set offsets $port [list $early $late]
+  }
+  close $handle
+  if {![dict size $offsets]} { utl::error FLW 55 "$file lists no port" }
+  return $offsets
+}
+# Partition aim
+#
+# The partition's register mean M is put in the middle of the range of
+# M + offset - t over every pair of a top register (arrival t) and a
+# partition register across a port, so the largest distance of either
+# sign is smallest. The reset is left out, since it reaches every
+# partition register rather than port registers. Aiming at the mean of the top port registers had left
+# the partition's port registers, which sit 0.13 to 0.29 ns after its
+# mean, up to 0.336 ns after the top's (run flat-timing-4).
+proc port_register_aim {inst_name} {
+  lassign [port_pair_range $inst_name] low high count
+  set aim [expr {-($low + $high) / 2}]
+  utl::report [format "%s: %d register pairs across its ports, partition mean aimed at %.3f ns at slow, registers apart by %+.3f to %+.3f" \
+    $inst_name $count $aim [expr {$aim + $low}] [expr {$aim + $high}]]
+  return $aim
+}
+
+# Smallest and largest offset less top arrival, and the pair count
+proc port_pair_range {inst_name} {
+  set low ""
+  set high ""
+  set count 0
+  foreach pin [get_pins $inst_name/*] {
+    set port [get_property $pin lib_pin_name]
+    if {$port in {clk VDD VSS rst_n scan_en test_mode}} continue
+    if {![llength [get_nets -quiet -of_objects $pin]]} continue
+    if {![dict exists $::port_offsets $port]} {
+      utl::error FLW 56 "$::env(PART_PORTS_SLOW) has no entry for port $port"
+    }
+    lassign [dict get $::port_offsets $port] early late
+    set direction [get_property $pin direction]
+    if {$direction eq "input"} {
+      set ends [get_fanin -to $pin -startpoints_only -flat]
+    } elseif {$direction eq "output"} {
+      set ends [get_fanout -from $pin -endpoints_only -flat]
+    } else {
+      continue
+    }
+    foreach far $ends {
+      if {[$far is_top_level_port]} continue
+      if {[get_property [$far instance] ref_name] in [concat vsa_part $::sram_masters]} continue
+      set clock_pin [register_clock_pin $far]
+      if {$clock_pin eq ""} continue
+      set arrival [slow_arrival $clock_pin]
+      if {$arrival eq ""} continue
+      set below [expr {$early - $arrival}]
+      set above [expr {$late - $arrival}]
+      if {$low eq "" || $below < $low} { set low $below }
+      if {$high eq "" || $above > $high} { set high $above }
+      incr count
+    }
+  }
+  if {!$count} {
+    utl::error FLW 52 "no clocked top register on the port paths of $inst_name"
+  }
+  return [list $low $high $count]
+}
+
+# Boxes of the macros east of the partitions (the ring SRAMs' column),
+# lowest first
+proc column_boxes {} {
+  set block [ord::get_db_block]
+  set spine_right [[[$block findInst u_part1] getBBox] xMax]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[$box xMin] < $spine_right} continue
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  return [lsort -integer -index 1 $boxes]
+}
+
+# Manhattan distance with the detour round the column: a vertical leg
+# that must cross a column macro, with both ends within its width, goes
+# round its nearer end. The tap search and the trunk use it.
+proc routed_distance {x1 y1 x2 y2} {
+  set distance [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+  set low   [expr {min($y1, $y2)}]
+  set high  [expr {max($y1, $y2)}]
+  set left  [expr {min($x1, $x2)}]
+  set right [expr {max($x1, $x2)}]
+  set detour 0
+  foreach box $::column_macros {
+    lassign $box mx0 my0 mx1 my1
+    if {$my1 <= $low || $my0 >= $high || $left < $mx0 || $right > $mx1} continue
+    set detour [expr {max($detour, 2 * min($left - $mx0, $mx1 - $right))}]
+  }
+  return [expr {$distance + $detour}]
+}
+
+# Tap drive strengths, strongest first
+proc tap_masters {inst} {
+  if {[[$inst getMaster] getName] eq "vsa_part"} { return {sg13g2_buf_16 sg13g2_buf_8} }
+  return {sg13g2_buf_8 sg13g2_buf_4}
+}
+
+# The pin that a tap clocks: the partition's clk or the SRAM's A_CLK.
+# The net also holds the antenna diode beside a partition's clk pin.
+proc tap_sink {tap} {
+  foreach iterm [[[$tap findITerm X] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} { return $iterm }
+  }
+  return ""
+}
+
+# Tree nets that carry clk from the port through buffers only, never
+# through a clock gate or to a tap's own stages, with room for one more
+# load
+proc clk_tree_nets {} {
+  set block [ord::get_db_block]
+  set nets {}
+  set pending [list [[$block findBTerm clk] getNet]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set loads {}
+    foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { lappend loads $iterm } }
+    if {[llength $loads] < 8} { lappend nets $net }
+    foreach iterm $loads {
+      set inst [$iterm getInst]
+      if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+      if {[string match clk_tap_* [$inst getName]]} continue
+      set output [$inst findITerm X]
+      if {[$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+    }
+  }
+  return $nets
+}
+
+# The first buffer ahead of a tap: the tap itself, or the first of the
+# stages that the tree stage put ahead of it (clk_tap_pad_*)
+proc tap_head {tap} {
+  set head $tap
+  while {1} {
+    set driver [[[$head findITerm A] getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match clk_tap_pad_* [[$driver getInst] getName]]} { return $head }
+    set head [$driver getInst]
+  }
+}
+
+# A tap moves to the tree net and drive strength that bring its pin
+# nearest the target, as the partition's final stage moves its SRAM
+# taps: each net with an input pin within reach_um of the input of the
+# tap's first buffer (tap_head, by routed_distance) is judged by that
+# pin's routed arrival, 0.2 ps a micron of new wire, and the delay from
+# the first buffer's input to the pin with the tap at each of masters,
+# on the extracted wires. The moved input carries the stages ahead of
+# the tap with it. Returns the net, the master and the predicted
+# arrival, or nothing when no move gains 0.02 ns.
+proc move_tap {tap sink target tree_nets reach_um masters} {
+  set ::column_macros [column_boxes]
+  set reach [ord::microns_to_dbu $reach_um]
+  set head [tap_head $tap]
+  set head_input [$head findITerm A]
+  set head_pin [get_pins [$head getName]/A]
+  set arrival [slow_arrival $sink]
+  set original [$tap getMaster]
+  set delays {}
+  foreach name $masters {
+    set master [[ord::get_db] findMaster $name]
+    $tap swapMaster $master
+    dict set delays $master [expr {[slow_arrival $sink] - [slow_arrival $head_pin]}]
+  }
+  $tap swapMaster $original
+  lassign [$head_input getAvgXY] found tap_x tap_y
+  set best [list "" $original $arrival]
+  foreach net $tree_nets {
+    if {$net eq [$head_input getNet]} continue
+    set nearest ""
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [$iterm getAvgXY] found x y
+      set distance [routed_distance $x $y $tap_x $tap_y]
+      if {$distance > $reach} continue
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set at [slow_arrival $pin]
+      if {$at eq ""} continue
+      set at [expr {$at + 0.0002 * [ord::dbu_to_microns $distance]}]
+      if {$nearest eq "" || $at < $nearest} { set nearest $at }
+    }
+    if {$nearest eq ""} continue
+    dict for {master delay} $delays {
+      set predicted [expr {$nearest + $delay}]
+      if {abs($predicted - $target) < abs([lindex $best 2] - $target)} {
+        set best [list $net $master $predicted]
+      }
+    }
+  }
+  lassign $best net master predicted
+  if {$net eq "" || abs($arrival - $target) - abs($predicted - $target) < 0.02} { return {} }
+  $head_input disconnect
+  $tap swapMaster $master
+  $head_input connect $net
+  return [list $net [$master getName] $predicted]
+}
+
+# Each early tap is measured again on the route's extraction. A
+# partition's register mean is aimed as in the tree stage, on the port
+# registers' routed arrivals, and a ring SRAM's pin at sram_lead ahead
+# of the registers' mean. A pin more than tolerance off its aim first
+# moves to a better tree net (move_tap); failing that it gets buf_8
+# stages ahead of its tap when early (pad_step each at slow), or
+# loses stages that the tree stage put there when late; a late tap
+# without stages takes the strongest drive. In run release-2 the
+# partitions' register means lay 0.02 to 0.14 ns ahead of the middle of
+# their port ranges on the sign-off's extraction, against under 0.02 ns
+# on the estimate that the tree stage aimed by, and port_clocks failed
+# on 6 paths by up to 0.073 ns. The port ranges are about 0.5 ns wide
+# against the 0.6 ns that port_clocks allows, so a stage (0.105 to 0.113
+# ns at slow in trial top-route-8) is too coarse on its own: there two
+# stages put u_part1's registers past the middle of its range and
+# port_clocks failed on 7 paths by up to 0.053 ns, which the move onto
+# a tree net of the right arrival avoids. Returns one line a tap and
+# the stages added and removed.
+proc reaim_routed_taps {part_lead sram_lead tolerance pad_step resync} {
+  set block [ord::get_db_block]
+  set mean [mean_clock_arrival clk slow]
+  set lines {}
+  set added 0
+  set removed 0
+  set tree_nets [clk_tree_nets]
+  # Every pin is measured and every move made before any stage goes in:
+  # a stage inserted ahead of a move left the estimator inconsistent for
+  # the move's trial sizes (EST-0104), and the caller's resync reads the
+  # parasitics again between the two.
+  set stage_edits {}
+  foreach tap [$block getInsts] {
+    if {![regexp {^clk_tap_(\d+)$} [$tap getName] -> index]} continue
+    set sink [tap_sink $tap]
+    if {$sink eq ""} {
+      utl::error FLW 71 "[$tap getName] clocks no pin"
+    }
+    set inst [$sink getInst]
+    set pin [get_pins [$inst getName]/[[$sink getMTerm] getName]]
+    set arrival [slow_arrival $pin]
+    if {$arrival eq ""} {
+      utl::error FLW 72 "no clk arrival at [$inst getName]"
+    }
+    set is_part [expr {[[$inst getMaster] getName] eq "vsa_part"}]
+    if {$is_part} {
+      set arrival [expr {$arrival + $part_lead}]
+      set aim [port_register_aim [$inst getName]]
+    } else {
+      set aim [expr {$mean - $sram_lead}]
+    }
+    set error [expr {$arrival - $aim}]
+    set source [[[tap_head $tap] findITerm A] getNet]
+    if {abs($error) > $tolerance} {
+      # The partition's pin is aimed at its register mean less its
+      # insertion delay.
+      set pin_target [expr {$aim - ($is_part ? $part_lead : 0)}]
+      set masters [expr {$is_part ? {sg13g2_buf_8 sg13g2_buf_16} : {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}}]
+      set move [move_tap $tap $pin $pin_target $tree_nets 200 $masters]
+      if {[llength $move]} {
+        lassign $move net master predicted
+        lappend lines [format "%-40s %+.3f ns from its aim on %s, moved to %s on %s, %+.3f predicted" \
+          [$inst getName] $error [$source getName] $master [$net getName] [expr {$predicted - $pin_target}]]
+        continue
+      }
+    }
+    set stages [expr {round(abs($error) / $pad_step)}]
+    if {abs($error) <= $tolerance || $stages == 0} {
+      lappend lines [format "%-40s %+.3f ns from its aim, kept" [$inst getName] $error]
+      continue
+    }
+    lappend stage_edits [list $tap $index [$inst getName] $is_part $error $stages]
+  }
+
+  uplevel #0 $resync
+  foreach edit $stage_edits {
+    lassign $edit tap index name is_part error stages
+    if {$error < 0} {
+      lassign [$tap getLocation] x y
+      for {set k 0} {$k < $stages} {incr k} {
+        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins [$tap getName]/A] \
+          -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+          -buffer_name clk_tap_reaim_${index}_$k -net_name clk_tap_reaim_${index}_$k
+      }
+      incr added $stages
+      lappend lines [format "%-40s %+.3f ns from its aim, stages added: %d" $name $error $stages]
+      continue
+    }
+    set pads [lsort -dictionary -decreasing [lmap pad [$block getInsts] {
+      if {![string match clk_tap_pad_${index}_* [$pad getName]]} continue
+      $pad getName
+    }]]
+    set names [lrange $pads 0 [expr {$stages - 1}]]
+    if {[llength $names]} {
+      remove_buffers {*}$names
+      incr removed [llength $names]
+      lappend lines [format "%-40s %+.3f ns from its aim, stages removed: %d" $name $error [llength $names]]
+      continue
+    }
+    set strongest [expr {$is_part ? "sg13g2_buf_16" : "sg13g2_buf_8"}]
+    if {[[$tap getMaster] getName] ne $strongest} {
+      $tap swapMaster [[ord::get_db] findMaster $strongest]
+      lappend lines [format "%-40s %+.3f ns from its aim, tap now %s" $name $error $strongest]
+    } else {
+      lappend lines [format "%-40s %+.3f ns from its aim, no stage to remove" $name $error]
+    }
+  }
+  return [list $lines $added $removed]
+}
