@@ -152,20 +152,26 @@ The flat runs without the port checks passed in both modes at both
 corners. Each instance's worst port slack (setup at slow, hold at fast)
 and the partition register's arrival less the top register's over the
 worst setup and hold path of each port (func), from
-``port_slack.tsv``:
+``port_slack.tsv`` by scripts/port_summary.py:
 
 ==========  ==========  =========  ===========  ==========  ===========================  ===========================
 Instance    func setup  func hold  shift setup  shift hold  Slow                         Fast
 ==========  ==========  =========  ===========  ==========  ===========================  ===========================
-u_part0     +1.760      +0.536     +26.293      +0.536      -0.250 (bc_data[46]) to      -0.184 (cfg_rdata[5]) to
-                                                            +0.206 (dr_credit)           +0.166 (dr_credit)
-u_part1     +1.707      +0.521     +25.821      +0.521      -0.373 (bc_data[46]) to      -0.160 (st_ready) to
-                                                            +0.104 (dr_data[62])         +0.117 (dr_credit)
-u_part2     +1.763      +0.512     +26.210      +0.512      -0.255 (bc_data[46]) to      -0.163 (cfg_rdata[5]) to
-                                                            +0.164 (dr_credit)           +0.139 (dr_credit)
-u_part3     +1.726      +0.538     +25.943      +0.538      -0.342 (cfg_wdata[10]) to    -0.184 (st_ready) to
-                                                            +0.117 (dr_credit)           +0.158 (bc_data[2])
+u_part0     +1.760      +0.536     +26.293      +0.536      -0.250 (bc_data[46]) to      -0.026 (bc_data[46]) to
+                                                            +0.229 (cfg_rdata[7])        +0.184 (cfg_rdata[7])
+u_part1     +1.707      +0.521     +25.821      +0.521      -0.373 (bc_data[46]) to      -0.064 (bc_data[46]) to
+                                                            +0.152 (st_ready)            +0.160 (st_ready)
+u_part2     +1.763      +0.512     +26.210      +0.512      -0.255 (bc_data[46]) to      -0.037 (bc_data[46]) to
+                                                            +0.201 (cfg_rdata[7])        +0.163 (cfg_rdata[7])
+u_part3     +1.726      +0.538     +25.943      +0.538      -0.342 (cfg_wdata[10]) to    -0.048 (cfg_wdata[10]) to
+                                                            +0.186 (st_ready)            +0.184 (st_ready)
 ==========  ==========  =========  ===========  ==========  ===========================  ===========================
+
+This table was first committed with the sign of every output port's
+figure turned (port_slack.tsv gives the launch register less the
+capture register, and through an output the partition register
+launches); scripts/port_summary.py now makes it, and the figures above
+are its output on this run's port_slack.tsv.
 
 5 Own checks
 ============
@@ -196,6 +202,15 @@ its changes with no overflow and left the tree as built (skew
 0.534 ns). Not tried for lack of time: keeping the clock wires fixed
 for the second route, a smaller area round the changes, or leaving a
 2-gcell overflow to the detailed router.
+
+That cause was not borne out (runs/top-route-8.rst). The route stage's
+own database and extraction already read the same miss (registers
+2.542 to 3.518 ns without the corner factor, slot 0 0.192 ns late,
+slot 3 0.085 ns ahead), and only 5 of the 424 clock nets changed their
+routed length by more than 1 um in the final stage. The late pins hung
+on clock nets that join two channels of the ring SRAM column, which
+blocks Metal1 to Metal4 and was routed round its end; the tree stage's
+estimate draws those wires straight.
 
 6 Strict antenna deck
 =====================

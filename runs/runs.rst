@@ -576,3 +576,23 @@ means the stage was not reached.
      - 
      - 
      - release-2.rst
+   * - top-route-8, trial A
+     - vsa_top
+     - final (sign-off) on release-2's placement at THREADS=8: southeast bands, first tap re-aim (0.09 ns stages); top clock check passes, port_clocks 7 of 1,540 over at slow; record failed (setup moved)
+     - +0.281
+     - 0
+     - +0.026
+     - 0
+     - 0
+     - 
+     - top-route-8.rst
+   * - top-route-8, trial B
+     - vsa_top
+     - final at 692f0e3's flow from the tree stage, THREADS=6; sign-off extraction only; clock check, flat timing and port_clocks pass
+     - +0.265 (flat, sign-off parasitics)
+     - 0
+     - +0.023 (flat, fast)
+     - 0
+     - 
+     - 
+     - top-route-8.rst
