@@ -141,7 +141,8 @@ fast (1.32 V, -40 C)       0.627 / 0.639                0.953 / 0.954           
 
 These figures have no driver at clk. With the SDC's driving cell
 (sg13g2_buf_4) the registers arrive at 1.773 to 2.312 ns at slow, mean
-2.035 ns (project's clock check, run release-2, the same build). The
+2.035 ns (project's clock check, runs release-2 and release-3, the same
+build). The
 frame store's SRAM clock pins lead the registers' mean by 0.417 and
 0.364 ns at slow, the voxel banks' by 0.410 (bank A) and 0.432 ns
 (bank B), within the planned 0.3 to 0.5 ns.
@@ -175,8 +176,11 @@ range that its port paths span, over every pair of a top register and
 a partition register across a port, so that the largest distance of
 either sign is smallest. rst_n reaches every register and is left out
 of the aim. An integration that taps the partition itself should aim
-the same way, from the clock file and this file. The results in
-``vsa_top`` are in section 3.5.
+the same way, from the clock file and this file, and measure the aim
+again on the routed extraction: in release 1.1 the placement estimate
+had put the registers' means 0.02 to 0.14 ns early, which a range
+about 0.5 ns wide against the 0.6 ns allowed does not absorb. The
+results in ``vsa_top`` are in section 3.5.
 
 2.6 Constraint set and budgets
 ------------------------------
@@ -294,9 +298,10 @@ partition is released again. ``make check-part-release-bad`` runs the
 check on a copy of the inputs with one changed constraint, which must
 fail.
 
-Release 1.1 (run release-2, commit 9c8f2a6) built the partition again
-from these inputs in a clean checkout. Its final DEF equals the
-release's, byte for byte, and its sign-off passed again (29 checks).
+Release 1.1 (run release-2, commit 9c8f2a6) and release 1.2 (run
+release-3, commit 692f0e3) built the partition again from these inputs
+in a clean checkout. Each final DEF equals the release's, byte for
+byte, and each sign-off passed again (29 checks).
 
 3 Top
 =====
@@ -380,7 +385,7 @@ outside both shares.
 Level      Share   At 1.20 V     Fed from                    Measured by the sign-off
 =========  ======  ============  ==========================  =================================
 vsa_part   1.0%    12 mV         its TopMetal1 pins          0.030%, run part-route-6
-vsa_top    2.0%    24 mV         the bumps                   0.104%, run release-2
+vsa_top    2.0%    24 mV         the bumps                   0.118%, run release-3
 =========  ======  ============  ==========================  =================================
 
 3.5 Clocks and modes
@@ -404,27 +409,34 @@ func (scan_en and test_mode at 0) and shift (both at 1), with one SDC
 each. In functional operation both inputs must be held at 0.
 
 The clk tree runs as a buffered trunk from the west pin along the spine
-to three group roots (spine, encoder and the rest of the southeast
-region), and fl_clk has a tree of its own in the southeast region. The
-project's clock check on the sign-off's extraction gave the top's
+and down the west side of the ring SRAM column to its group roots: the
+spine, and one root for each band of the southeast region between the
+ring SRAMs, which block Metal1 to Metal4 (an encoder root when the
+encoder has a fence). fl_clk has a tree of its own in the southeast
+region. The tree stage aims the partitions' and ring SRAMs' taps on
+the placement estimate, and the final stage aims them again on the
+route stage's extraction (flow/top/taps.tcl).
+
+The project's clock check on the sign-off's extraction gave the top's
 registers 2.762 to 3.296 ns at slow, mean 2.988 ns and skew 0.534 ns,
 and the ring SRAMs 0.302 to 0.423 ns ahead of them, in release 1.0 (run
-release-1, on the first partition release). In release 1.1 (run
-release-2, on the second) the registers arrive at 2.626 to 3.677 ns,
-mean 3.026 ns, skew 1.051 ns; ring slots 1 and 2 lead by 0.463 and
-0.448 ns, slot 3 by 0.017 ns, and slot 0 arrives 0.268 ns after the
-mean. The tree stage had aimed every ring SRAM at 0.411 to 0.419 ns on
-its estimate; the final stage then rerouted 11,347 signal nets round
-its repair, and the detailed router moved clock wires of the southeast
-region with them. The partitions' clock pins arrive at 1.080 to
-1.128 ns at slow, which puts their registers 0.174 to 0.222 ns before
-the top's mean. Flat timing across both levels on the sign-off's
-parasitics passed in both modes at both corners: func setup +0.876 ns
-at slow and hold +0.015 ns at fast, shift setup +5.557 ns and hold
-+0.015 ns. Every partition pin has non-negative slack in all four
-placements, but 6 of the 1,540 register-to-register port paths have
-their registers more than 300 ps apart at slow (0 at fast), the
-widest u_part1's bc_data[46] at -0.373 ns (run release-2).
+release-1, on the first partition release). Release 1.1 (run
+release-2) missed the ring SRAMs' lead (slot 0 0.268 ns late) on tap
+nets routed round the SRAM column's end (runs/top-route-8.rst). In
+release 1.2 (run release-3) the registers arrive at 2.511 to 3.413 ns,
+mean 2.861 ns, skew 0.902 ns, and the ring SRAMs lead by 0.369 to
+0.373 ns. The latest registers are the 73 behind the broadcast stage-1
+clock gate, whose clock comes from a southeast band through a far-sink
+buffer; the others lie within 2.511 and about 3.2 ns. The partitions'
+clock pins arrive at 1.090 to 1.162 ns at slow, which puts their
+registers 0.047 ns before to 0.025 ns after the top's mean. Flat timing
+across both levels on the sign-off's parasitics passes in both modes
+at both corners: func setup +0.868 ns at slow and hold +0.011 ns at
+fast, shift setup +5.817 ns and hold +0.011 ns. Every partition pin has
+non-negative slack in all four placements, and every one of the 1,540
+(func) and 1,536 (shift) register-to-register port paths has its
+registers within 300 ps at slow and fast, the widest 0.267 ns
+(u_part3's st_ready at slow, run release-3).
 
 3.6 Resets
 ----------
@@ -441,7 +453,7 @@ number 0.
 
 There are 12 chains. Chains 0 to 7 are the partition chains (section
 2.7), chains 8 to 10 the top's clk registers and chain 11 its fl_clk
-registers. In runs release-1 and release-2 chains 8 to 10 held 1,120
+registers. In runs release-1 to release-3 chains 8 to 10 held 1,120
 flops each and chain 11 held 560. The chains shift at 25 MHz.
 
 3.8 Conditions at the ports

@@ -116,7 +116,8 @@ partition, 866 at the top) and the tie cells (9 and 8, one of each kind
 in a unit at most). The floorplan removes the synthesis buffers, and
 placement adds scan, tie, repair and clock-tree cells, so the released
 partition (run part-route-6) holds 14,521 cells and the routed top of
-release 1.1 (run release-2) 19,911.
+release 1.2 (run release-3) 19,587 (19,911 in release 1.1, run
+release-2).
 
 The share of each unit is given below. It was read from the synthesized
 netlists of those two builds with a hierarchical Yosys ``stat``, which
@@ -475,10 +476,16 @@ is clocked by the spine's tree. In release 1.0 every one of the 1,544
 register-to-register port paths has its registers within 300 ps at slow
 and fast in both modes (-0.299 to +0.243 ns at slow, run release-1),
 the widest u_part1's bc_data[46], 1 ps inside the limit. Release 1.1
-(run release-2) misses it on 6 paths at slow (u_part1's bc_data[46] at
--0.373 ns), because its final stage rerouted 11,347 signal nets round
-the repair and the detailed router moved clock wires of the southeast
-region with them; that stays open.
+(run release-2) missed it on 6 paths at slow (u_part1's bc_data[46] at
+-0.373 ns): on the extraction the partitions' register means came out
+0.02 to 0.14 ns ahead of the middle of their port ranges, against under
+0.02 ns on the placement estimate that the tree stage aims by, and the
+ranges are about 0.5 ns wide. The top's final stage therefore measures
+each partition's range again on the route stage's extraction and moves
+the tap onto a tree net of the right arrival, or adds or removes buf_8
+stages ahead of it (about 0.11 ns each at slow). In release 1.2 (run
+release-3) every port path passes, at slow and fast in both modes, the
+widest 0.267 ns (u_part3's st_ready at slow).
 
 The tree builder hangs a few registers and clock gates straight on a
 branch net whose buffer can stand across an SRAM from them. Every
@@ -493,13 +500,23 @@ that mean later. Each tap is therefore padded once more, with buf_8
 stages of about 0.09 ns, against the mean measured with every tap in
 place.
 
+The four ring SRAMs stand in one column in the southeast region and
+block Metal1 to Metal4, so a clock wire between two of the channels
+that they leave has to go round the column's end, which the placement
+estimate does not see. The top's tree stage therefore splits the
+southeast sinks into bands cut at the SRAMs' middles, each with a root
+in its channel fed from the trunk along the column's west side, and
+measures every tap's distance with the detour round the column. The
+final stage aims each ring SRAM's tap again on the route stage's
+extraction, as it does a partition's.
+
 On the sign-off's parasitics the ring SRAMs lead the top's registers by
 0.302, 0.342, 0.422 and 0.423 ns in release 1.0 (run release-1), within
 the 0.3 to 0.5 ns that the own clock-tree check accepts. In release 1.1
-(run release-2) slots 1 and 2 lead by 0.463 and 0.448 ns, but slot 0
-arrives 0.268 ns after the registers' mean and slot 3 leads by only
-0.017 ns, after the final stage's reroute (above); the tree stage had
-aimed all four within 0.411 to 0.419 ns. In the partition the tree stage aims each
+(run release-2) slot 0 arrived 0.268 ns after the registers' mean and
+slot 3 led by only 0.017 ns: their taps hung on nets routed round the
+column's end (runs/top-route-8.rst). In release 1.2 (run release-3)
+they lead by 0.373, 0.373, 0.369 and 0.369 ns. In the partition the tree stage aims each
 SRAM tap on the placement estimate, and the final stage aims it again
 on the route stage's extraction, which sees the branch wires that run
 round the SRAMs: the frame stores lead by 0.417 and 0.364 ns and the
@@ -813,8 +830,8 @@ that runs beside it for more than 50 um (the kit's TM2.bR), straps and
 rings included.
 
 The worst static IR drop measured by the sign-off is 0.030% in the
-partition (run part-route-6) and 0.104% at the top (run release-2),
-well inside both shares.
+partition (run part-route-6) and 0.118% at the top (run release-3;
+0.104% in run release-2), well inside both shares.
 
 8 Scan
 ======
@@ -824,7 +841,7 @@ version before the power grid, and the chains are stitched by location
 after global placement, so their order follows the placement of each
 build. The chains are listed below with their lengths in the clean
 checkout's builds (runs part-route-4 and top-route-3) and in releases
-1.0 and 1.1 (runs release-1 and release-2), which are the same.
+1.0 to 1.2 (runs release-1 to release-3), which are the same.
 
 ============  ==============================  ========  ================
 Top chain     Contents                        Flops     Clock
@@ -986,10 +1003,25 @@ u_part3     +1.726      +0.538     +25.943      +0.538
 ==========  ==========  =========  ===========  ==========
 
 No port misses its budget in any placement. The registers of 6 of the
-1,540 register-to-register port paths stand more than 300 ps apart at
+1,540 register-to-register port paths stood more than 300 ps apart at
 slow there (u_part1's bc_data[46] at -0.373 ns, u_part3's
-cfg_wdata[10] at -0.342 ns), after the top's final stage had rerouted
-the nets round its repair (section 4.3). The budgets are frozen.
+cfg_wdata[10] at -0.342 ns), since the top's tree aimed the partition
+taps on its placement estimate (section 4.3). Under the top of release
+1.2 (run release-3), whose final stage aims them again on the routed
+extraction, the partition gives the figures below, and every port
+path's registers lie within 300 ps.
+
+==========  ==========  =========  ===========  ==========
+Instance    func setup  func hold  shift setup  shift hold
+            (ns)        (ns)       (ns)         (ns)
+==========  ==========  =========  ===========  ==========
+u_part0     +1.795      +0.515     +26.256      +0.515
+u_part1     +1.867      +0.570     +25.902      +0.571
+u_part2     +1.814      +0.511     +26.265      +0.511
+u_part3     +1.859      +0.533     +26.102      +0.533
+==========  ==========  =========  ===========  ==========
+
+No port misses its budget in any placement. The budgets are frozen.
 
 10 Resets
 =========

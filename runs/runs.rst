@@ -596,3 +596,33 @@ means the stage was not reached.
      - 
      - 
      - top-route-8.rst
+   * - release-3
+     - vsa_part
+     - final (sign-off), make signoff at 692f0e3 from an empty folder, same DEF as part-route-6
+     - +0.574
+     - 0
+     - +0.023
+     - 0
+     - 0
+     - 53.13%
+     - release-3.rst
+   * - release-3
+     - vsa_top
+     - final (sign-off), same make signoff; taps aimed again on the route's extraction; clock check passes
+     - +0.875
+     - 0
+     - +0.011
+     - 0
+     - 0
+     - 19,587 cells
+     - release-3.rst
+   * - release-3, flat timing
+     - both
+     - flat, sign-off parasitics, func; port_clocks 0 of 1,540 over 0.3 ns (widest 0.267)
+     - +0.868
+     - 0
+     - +0.011
+     - 
+     - 
+     - 
+     - release-3.rst

@@ -213,7 +213,19 @@ top register (func, ns):
 The widest pair stands 0.031 ns inside the limit (u_part1's bc_data[46]).
 The full sign-off of the top was not run on trial B; release-3 runs it.
 
-6 Left as they are
+6 In release 1.2
+================
+
+Run release-3 (runs/release-3.rst) built the top with this flow from
+an empty folder. Its final stage moved all four ring SRAM taps and put
+one stage ahead of u_part1's and u_part3's taps. On the sign-off's
+extraction the ring SRAMs lead by 0.369 to 0.373 ns, the top's clock
+check passes at both corners, and port_clocks passes in all four runs
+(widest 0.267 ns). The register skew is 0.902 ns at slow: the latest 73
+registers are the broadcast stage-1 registers of the next section's
+clock gate, and the rest lie within 2.511 and about 3.2 ns.
+
+7 Left as they are
 ==================
 
 - The trunk net that feeds two band roots (through the gap between

@@ -22,41 +22,41 @@ release-1, drawn from the grid stage's DEF by scripts/layout_png.py):
 the four partitions as their abstracts in the L's west arm with the
 spine between the two pairs, the southeast region below the notch with
 the four ring SRAMs, and the TopMetal2 straps. runs/vsa_top_route.png
-(release-2, the partitions as their abstracts) and runs/vsa_part_route.png
+(release-3, the partitions as their abstracts) and runs/vsa_part_route.png
 (part-route-6) show the routed layouts.
 
 ## Status
 
-Release 1.1 is run release-2 (runs/release-2.rst): `make signoff
-THREADS=8` at commit 21c258a in a fresh clone whose build folder began
-empty, which stopped in the top's final stage, continued at commit
-2ee3451 from that stage in the same folder. It rebuilt the partition
-from its second release (run part-route-6, recorded in
+Release 1.2 is run release-3 (runs/release-3.rst): `make signoff
+THREADS=8` at commit 692f0e3 in a fresh clone whose build folder began
+empty, which ran through in 113 minutes and exited 0. It rebuilt the
+partition from its second release (run part-route-6, recorded in
 `signoff/vsa_part.release` and checked by `make check-part-release`)
-with a final DEF equal to that run's, and built the top on it. The
-design is **not signed off as a whole**: the top's clock tree and
-port_clocks miss (Open items).
+with a final DEF equal to that run's, built the top on it, signed off
+both levels and ran the project's own checks. The commits after
+692f0e3 change records, documents and a report script that make does
+not run.
 
 - The partition is **signed off: SIGNOFF PASS**, 29 checks passed,
   also under the release bars. Setup +0.574 ns at slow, hold +0.023 ns
   at fast.
-- The top: the sign-off passed every check but `record` (29 passed): the
-  figures had been recorded from release 1.0's top, and the cell area
-  moved by 2.2% (hold padding on the partitions' inputs moved from the
-  partition to the top). A run with `--record` wrote the new figures,
-  and the top then passed under the release bars with the record (SIGNOFF
-  PASS, 30 checks). Setup +0.746 ns at slow, hold +0.015 ns at fast.
+- The top is **signed off: SIGNOFF PASS**, 30 checks passed (its record
+  among them), also under the release bars. Setup +0.875 ns at slow,
+  hold +0.011 ns at fast.
 - Flat timing across both levels on the sign-off's extracted parasitics
-  passes in func and shift at slow and fast (func setup +0.876 ns,
-  hold +0.015 ns). Every partition pin has non-negative slack in all
-  four placements, but port_clocks finds 6 of 1,540 port paths with
-  their registers more than 300 ps apart at slow (widest -0.373 ns).
-- The project's own checks: scan shift, utilization (53.13%), channels,
-  TopMetal2 spacing, flat timing and the partition's clock tree pass.
-  The top's clock tree fails (register skew 1.051 ns; ring slot 0
-  0.268 ns late and slot 3 0.017 ns ahead), and so does port_clocks,
-  after the top's final stage rerouted 11,347 nets round its repair.
-  They are listed under Open items and in `signoff/pending`.
+  passes in func and shift at slow and fast (func setup +0.868 ns, hold
+  +0.011 ns). Every partition pin has non-negative slack in all four
+  placements, and port_clocks passes in all four runs: no
+  register-to-register port path has its registers more than 300 ps
+  apart (widest 0.267 ns at slow).
+- The project's own checks all pass: scan shift, utilization (53.13%),
+  channels, TopMetal2 spacing, both levels' clock trees (ring SRAMs
+  0.369 to 0.373 ns ahead at slow), flat timing and port slack.
+
+Release 1.1 (run release-2) had missed the top's clock plan: two ring
+SRAMs' taps and the southeast tree's upper nets joined channels of the
+SRAM column and were routed round its end. runs/top-route-8.rst gives
+the cause and the change.
 
 The flow times every corner as the sign-off does, with its capacitance
 factors and the flow platform's standard-cell Liberty (flow/common.tcl).
@@ -67,36 +67,36 @@ The RTL is frozen at commit 803fee4, and the die outline with it:
 ## Targets and results
 
 The table gives each target of the specification against what was
-measured in release 1.1 (run release-2, commit 21c258a) unless another
-run is named. The partition of release-2 is the build of run
+measured in release 1.2 (run release-3, commit 692f0e3) unless another
+run is named. The partition of release-3 is the build of run
 part-route-6 (the same final DEF).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, partition | 8.5 ns | setup +0.574 ns at slow, hold +0.023 ns at fast; SIGNOFF PASS | release-2 (same build as part-route-6) |
-| Core clock, top | 8.5 ns | setup +0.746 ns at slow, hold +0.015 ns at fast; SIGNOFF PASS under the release bars after the record was renewed | release-2 |
-| Flat timing, both levels | met | func: setup +0.876 ns slow, hold +0.015 ns fast; shift: setup +5.557 ns, hold +0.015 ns | release-2 |
-| Port slack, four placements | non-negative | 800 pins, 788 with paths, none negative (worst setup +1.707 ns, hold +0.512 ns) | release-2 |
+| Core clock, partition | 8.5 ns | setup +0.574 ns at slow, hold +0.023 ns at fast; SIGNOFF PASS, also under the release bars | release-3 (same build as part-route-6) |
+| Core clock, top | 8.5 ns | setup +0.875 ns at slow, hold +0.011 ns at fast; SIGNOFF PASS, also under the release bars | release-3 |
+| Flat timing, both levels | met | func: setup +0.868 ns slow, hold +0.011 ns fast; shift: setup +5.817 ns, hold +0.011 ns | release-3 |
+| Port slack, four placements | non-negative | 800 pins, 788 with paths, none negative (worst setup +1.795 ns, hold +0.511 ns) | release-3 |
 | Port budgets | one rebudget from a flat run | made once from flat-timing-2, second set in the specification (section 9); the partition built twice under it (part-route-5, part-route-6) | rebudget-1 |
-| Clock plan | port-path registers within 300 ps | **missed**: 6 of 1,540 port paths over 300 ps at slow (0 at fast), widest -0.373 ns (u_part1 bc_data[46]); top register skew 1.051 ns | release-2 |
-| SRAM clock lead | 0.3 to 0.5 ns at slow | partition: frame store 0.417 and 0.364, banks 0.410 and 0.432; ring **missed**: slot 0 -0.268, slot 3 0.017; slots 1 and 2 0.463 and 0.448 | own clock check, release-2 |
-| Clock-pin slew | at most 150 ps at typical | partition 117.9 ps, top 72.5 ps | sign-off, release-2 |
-| Frame rate | at most 2,600 cycles per frame | 2,568 | sign-off bench, release-2 |
-| Partition size | 10,530 cells synthesized (specification section 1.3) | 10,530 synthesized, 14,521 placed | release-2, sign-off |
-| Top size | 13,428 cells of its own | 13,428 synthesized, 19,911 placed | release-2, sign-off |
+| Clock plan | port-path registers within 300 ps | 0 of 1,540 port paths over 300 ps (func) and 0 of 1,536 (shift), slow and fast; widest 0.267 ns (u_part3 st_ready, slow); top register skew 0.902 ns | release-3 |
+| SRAM clock lead | 0.3 to 0.5 ns at slow | partition: frame store 0.417 and 0.364, banks 0.410 and 0.432; ring 0.373, 0.373, 0.369 and 0.369 | own clock check, release-3 |
+| Clock-pin slew | at most 150 ps at typical | partition 117.9 ps, top 81.8 ps | sign-off, release-3 |
+| Frame rate | at most 2,600 cycles per frame | 2,568 | sign-off bench, release-3 |
+| Partition size | 10,530 cells synthesized (specification section 1.3) | 10,530 synthesized, 14,521 placed | release-3, sign-off |
+| Top size | 13,428 cells of its own | 13,428 synthesized, 19,587 placed | release-3, sign-off and final netlist |
 | SRAMs | 20 | 20 | netlists |
-| Partition utilization | 53% (52.5 to 53.5%) | 53.13% | own check, release-2 |
-| Channels between partitions | at most 40 um | 39.84 um | own check, release-2 |
-| Routing, both levels | no violation | 0 router violations, DRC and LVS clean at both levels, 0 antenna nets | release-2 |
-| Electrical | Liberty's and the SDC's limits | clean at both levels | sign-off, release-2 |
-| IR drop | 1.0% (partition), 2.0% (top) of the 3% | 0.030%, 0.104% | sign-off, release-2 |
-| Power | reported | partition 22.49 mW, top 115.6 mW | sign-off, release-2 |
-| Bench | every run passes | all runs pass in both levels' sign-off runs | sign-off, release-2 |
-| Mutants | 26 of 30 and 14 of 20 | partition 29 of 30 and 20 of 20; top 30 of 30 and 18 of 20 | sign-off, release-2 |
-| Coverage | 90% lines and branches | partition 100% and 100%; top 99.5% and 99.0% | sign-off, release-2 |
-| Slice drain | at most 2,097 cycles with vo_ready at 1 | 2,081 | sign-off bench, release-2 |
-| Scan | every chain shifts | 2 partition and 12 top chains shift | own check, release-2 |
-| TopMetal2 spacing | the specification's rule | pass | own check, release-2 |
+| Partition utilization | 53% (52.5 to 53.5%) | 53.13% | own check, release-3 |
+| Channels between partitions | at most 40 um | 39.84 um | own check, release-3 |
+| Routing, both levels | no violation | 0 router violations, DRC and LVS clean at both levels, 0 antenna nets | release-3 |
+| Electrical | Liberty's and the SDC's limits | clean at both levels | sign-off, release-3 |
+| IR drop | 1.0% (partition), 2.0% (top) of the 3% | 0.030%, 0.118% | sign-off, release-3 |
+| Power | reported | partition 22.49 mW, top 115.4 mW | sign-off, release-3 |
+| Bench | every run passes | all runs pass in both levels' sign-off runs | sign-off, release-3 |
+| Mutants | 26 of 30 and 14 of 20 | partition 29 of 30 and 20 of 20; top 30 of 30 and 18 of 20 | sign-off, release-3 |
+| Coverage | 90% lines and branches | partition 100% and 100%; top 99.5% and 99.0% | sign-off, release-3 |
+| Slice drain | at most 2,097 cycles with vo_ready at 1 | 2,081 | sign-off bench, release-3 |
+| Scan | every chain shifts | 2 partition and 12 top chains shift | own check, release-3 |
+| TopMetal2 spacing | the specification's rule | pass | own check, release-3 |
 
 ## Building
 
@@ -115,6 +115,7 @@ IHP SG13G2 in `$PDK_ROOT`.
     make check-part-release   # the partition's build inputs against the release's digest
     make handoff         # the views that chip integration receives, into build/handoff
     make own-checks      # scan shift, utilization and channels, TM2, clock tree, flat timing, port slack
+    scripts/port_summary.py build/checks/timing   # each placement's worst port slack and register spread, for the run records
     tests/run_bench.sh   # every bench run in Verilator, outside sign-off
     scripts/sim_reset_4state.sh   # four-state reset simulation in Icarus
 
@@ -142,23 +143,6 @@ What is not met stands in `signoff/pending` with its figure:
 
 - Mutants: one partition mutant and two top control mutants survive
   (runs/part-ports-bench.rst).
-- Top clock tree (run release-2): register skew 1.051 ns, ring SRAM
-  slot 0 0.268 ns after the registers' mean and slot 3 0.017 ns ahead,
-  against 0.3 to 0.5 ns; port_clocks 6 of 1,540 paths over 300 ps at
-  slow. The tree stage had aimed the ring SRAMs at 0.411 to 0.419 ns.
-  The final stage's incremental route overflowed by 2 gcells, its
-  second incremental route took the wires off 11,347 signal nets round
-  the repair, and the detailed router moved southeast clock wires with
-  them (runs/release-2.rst). Release 1.0's top met all three on the
-  first partition release.
-
-Not done:
-
-- Release 1.1 was not built by one uninterrupted `make signoff` from an
-  empty folder at its final commit. The run at 21c258a stopped in the
-  top's final stage (DRT-1010 after an ECO extraction, mended at
-  2ee3451), and the same build folder was carried on from that stage
-  (runs/release-2.rst).
 
 Weaknesses found and not mended:
 
@@ -166,16 +150,30 @@ Weaknesses found and not mended:
   partition copy that the bench elaborates. The stand-alone partition
   of the partition-port run is declared ahead of the top for that
   reason (tb/vsa_tb.sv).
+- The top's register skew is 0.902 ns at slow (release-3), set by the
+  73 broadcast stage-1 registers behind u_bcast/u_s1_gate: the placer
+  left that clock gate between ring slots 2 and 1, 670 um from its
+  registers, the tree stage grouped its clock pin there, and its clock
+  reaches the spine through a far-sink buffer with the tree's worst
+  slew (0.573 ns). Timing and the clock plan pass with it
+  (runs/release-3.rst).
+- The partitions' port ranges are about 0.5 ns wide at slow against the
+  0.6 ns that port_clocks allows, so the top's taps must land within a
+  few tens of picoseconds of the middle; release-3's widest pair stands
+  0.033 ns inside the limit. The final stage aims them from the
+  partition view's port offsets, which read one end of u_part1's range
+  0.04 ns off the flat run in a trial (runs/top-route-8.rst).
 - The top's final stage reroutes every signal net near the repair's
   changes when their incremental route overflows (11,347 nets in run
-  release-2); the clock-tree miss above follows from that reroute.
+  release-2, 11,604 in trial top-route-8 A). The clock nets kept their
+  wires there (5 of 424 changed length by more than 1 um).
 - The partition's hold margin moved from its final stage to the top:
   the top's final database holds about 840 more delay cells than in
   release 1.0 (trial on part-route-6), on paths into the partitions'
   inputs, where each partition now holds 243 fewer.
 - The strict antenna deck of 'signoff help closing' (diodes joined only
-  through a higher metal not counted) flags 16 gates of release 1.1's
-  top GDS at ratios of 200.06 to 226.63 against 200, two of them over
-  the 220 that may stand; the sign-off's own antenna check passes them
-  (runs/release-2.rst).
+  through a higher metal not counted) flags 14 gates of release 1.2's
+  top GDS at ratios of 201.25 to 204.25 against 200, none over the 220
+  that may stand; the sign-off's own antenna check passes them
+  (runs/release-3.rst, section 6).
 - The style pass covered new and changed files only.
