@@ -56,6 +56,18 @@ need a new release of the partition.
    * - D11
      - part/floorplan.tcl and top/floorplan.tcl (pin placement)
      - Marked boilerplate by the tool, same shape only.
+   * - D12
+     - top/cts.tcl and top/final.tcl (partition port-range lines)
+     - Found by ``duplicates --change --base 2b4edb1`` after release
+       1.2's build: the final stage prints each partition's port range
+       as the tree stage does. A procedure in flow/top/taps.tcl would
+       serve both, but it changes an input of the top's tree stage,
+       which release 1.2 was built from (commit 692f0e3); it is merged
+       at the top's next change. The final stage's tap move
+       (``move_tap``, flow/top/taps.tcl) follows the partition's
+       ``reaim_sram_taps`` (flow/part/final.tcl) in its logic, with
+       another set of masters and the stages ahead of a tap; the tool
+       does not pair them, and the partition's copy is a frozen file.
    * - scripts D1
      - check_clock_tree.tcl and check_utilization.tcl (verdict)
      - Same shape with each check's title. Each check stays runnable
