@@ -3,22 +3,12 @@
 # port_summary.py: each placement's worst port slack and register spread
 # ----------------------------------------------------------------------
 #
-# Reads the port_slack.tsv of the four port runs (func and shift, slow
-# and fast) that 'make port-slack' writes under build/checks/timing, and
-# prints for each partition instance its worst setup slack at slow and
-# hold slack at fast in both modes, and the range of the partition
-# register's clock arrival less the top register's over the worst setup
-# and hold path of each port in func mode. The run records' port tables
-# are taken from its output.
+# Usage: scripts/port_summary.py build/checks/timing
 #
 # port_slack.tsv gives the launch register's arrival less the capture
 # register's. Through an input the top register launches, and through an
 # output the partition register does, so the partition's less the top's
 # is the negated figure for inputs and the figure itself for outputs.
-#
-# Usage: scripts/port_summary.py build/checks/timing
-# A missing file, an unknown column or direction, or a row that does not
-# parse stops it with an error.
 
 import csv
 import os
