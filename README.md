@@ -27,6 +27,32 @@ the four ring SRAMs, and the TopMetal2 straps. runs/vsa_top_route.png
 
 ## Status
 
+**The design is not signed off.** Release 1.2's top did not rebuild
+from a clean checkout. `make signoff THREADS=8` at commit 13b11f7, whose
+build inputs are those of 692f0e3, ran in a fresh clone with an empty
+build folder on another machine of the same kind for 131 minutes and
+exited 2. The partition repeated run release-3 exactly (SIGNOFF PASS,
+setup +0.574 ns, hold +0.023 ns, partition inputs matching the
+release's digest). The top did not:
+
+| Figure | Rebuild of 13b11f7 | Release-3 |
+|---|---|---|
+| Sign-off | SIGNOFF FAIL, 29 passed, failed clocks and record | SIGNOFF PASS |
+| port_skew, func, slow | 0.5665 ns (limit 0.5), 2 of 210 port registers over | pass |
+| port_skew, func, typical | 0.518 ns | pass |
+| Setup slack against the record | 0.167 ns, recorded 0.746 ns (within 0.17) | pass |
+| Register arrival at slow | 3.059 to 4.426 ns, mean 3.520 ns | 2.511 to 3.413, mean 2.861 |
+| Register skew | 1.368 ns | 0.902 ns |
+| Ring SRAMs, slots 0 to 2 ahead | 0.557 to 0.562 ns (0.30 to 0.50 allowed) | 0.369 to 0.373 ns |
+| Worst clock slew at slow | 1.048 ns at clk_trunk_6/A | 0.573 ns at clk_far_buffer_14/A |
+
+Flat timing, port slack in the four placements, port_clocks, scan
+shift, utilization, channels and TopMetal2 spacing passed in that
+build. The top's build therefore depended on something other than its
+committed inputs, and a release that does not rebuild from its commit
+is not a release. The figures below are those of run release-3, which
+stand only for that build. signoff/pending lists the miss.
+
 Release 1.2 is run release-3 (runs/release-3.rst): `make signoff
 THREADS=8` at commit 692f0e3 in a fresh clone whose build folder began
 empty, which ran through in 113 minutes and exited 0. It rebuilt the
