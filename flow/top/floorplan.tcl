@@ -83,9 +83,10 @@ set partition_places {
   u_part3 1019.52 1704.78 R0
 }
 
-set partitions [lsort [lmap inst [$block getInsts] {
-  expr {[[$inst getMaster] getName] eq "vsa_part" ? $inst : [continue]}
-}]]
+set partitions [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
+  [lmap inst [$block getInsts] {
+    expr {[[$inst getMaster] getName] eq "vsa_part" ? $inst : [continue]}
+  }]]
 if {[llength $partitions] != 4} {
   utl::error FLW 101 "expected 4 instances of vsa_part, found [llength $partitions]"
 }

@@ -13,6 +13,16 @@
 set fence_density 0.5
 set grouped [dict create]
 
+# Instances once each, ordered by name. Sorting the handles themselves
+# orders them by memory address, which differs from run to run, and the
+# legalizer then placed a fence's registers in another order (two builds
+# of one commit, flow stage 4).
+proc unique_insts {insts} {
+  set named {}
+  foreach inst $insts { dict set named [$inst getName] $inst }
+  return [lmap name [lsort [dict keys $named]] {dict get $named $name}]
+}
+
 proc is_flop {inst} {
   return [string match sg13g2_*df* [[$inst getMaster] getName]]
 }
@@ -36,7 +46,7 @@ proc flops_on_net {net {depth 2}} {
       }
     }
   }
-  return [lsort -unique $found]
+  return [unique_insts $found]
 }
 
 proc cell_area {insts} {
@@ -128,7 +138,7 @@ foreach part [lmap name {u_part0 u_part1 u_part2 u_part3} {$block findInst $name
     lappend members {*}$flops
     if {[string match bc_* $pin]} { lappend broadcast {*}$flops }
   }
-  set members [lsort -unique $members]
+  set members [unique_insts $members]
   set part_box [$part getBBox]
   set x1 [expr {max([microns [$part_box xMin]], [microns $pin_left] - 30.0)}]
   set x2 [expr {min([microns [$part_box xMax]], [microns $pin_right] + 30.0)}]
@@ -146,7 +156,7 @@ foreach part [lmap name {u_part0 u_part1 u_part2 u_part3} {$block findInst $name
 foreach {name members box broadcast} $stations {
   fence station_$name [ungrouped $members] $box
 }
-set storage [lsort -unique $storage]
+set storage [unique_insts $storage]
 foreach inst $storage { dict set grouped $inst storage }
 puts $rpt [format "  %-16s %6d %12.0f  left free" storage [llength $storage] [cell_area $storage]]
 
@@ -174,7 +184,7 @@ foreach {name members box broadcast} $stations {
     if {$driver ne ""} { lappend s1 $driver }
   }
 }
-set s1 [ungrouped [lsort -unique $s1]]
+set s1 [ungrouped [unique_insts $s1]]
 set middle_bottom [expr {$spine_bottom + $station_depth}]
 set middle_top    [expr {$spine_top - $station_depth}]
 set s1_length [band_depth [cell_area $s1] [expr {$middle_top - $middle_bottom}] 60.0 400.0]
