@@ -4,7 +4,7 @@
 
 CI := $(BUILD)/ci
 
-.PHONY: ci ci-function ci-early-part ci-early-top
+.PHONY: ci ci-function ci-early-part ci-early-top ci-check-top
 
 # Lock, design rules, every bench run, the mutants and coverage
 ci-function:
@@ -18,5 +18,10 @@ ci-early-part: ci-part
 ci-early-top: synth-top views-part
 	signoff run signoff/vsa_top.toml --early $(TOP_DIR)/1_synth.v --out $(CI)/early_top
 
-ci: ci-function ci-early-part ci-early-top
-	@echo "ci: 4 passed, 0 failed"
+# Floorplan rules of the placed top on the placed partition's views, and
+# the clock-gate rule on a gate moved away
+ci-check-top: views-part
+	$(MAKE) check-top check-top-bad
+
+ci: ci-function ci-early-part ci-early-top ci-check-top
+	@echo "ci: 5 passed, 0 failed"

@@ -38,7 +38,7 @@ $(TOP_STAMP)/pdn: $(TOP_DIR)/2_floorplan.odb FORCE
 	@scripts/stamp.sh $@ $< flow/common.tcl flow/top/pdn.tcl
 
 $(TOP_STAMP)/place: $(TOP_DIR)/3_pdn.odb FORCE
-	@scripts/stamp.sh $@ $< $(TOP_PART_LIBS) flow/common.tcl flow/repair.tcl flow/top/route_settings.tcl flow/top/keep_outs.tcl flow/ties.tcl flow/top/place.tcl flow/top/scan_stitch.tcl $(TOP_SDC)
+	@scripts/stamp.sh $@ $< $(TOP_PART_LIBS) flow/common.tcl flow/repair.tcl flow/top/route_settings.tcl flow/top/keep_outs.tcl flow/ties.tcl flow/top/place.tcl flow/top/scan_stitch.tcl flow/top/clock_gates.tcl $(TOP_SDC)
 
 $(TOP_STAMP)/check: $(TOP_DIR)/4_place.odb FORCE
 	@scripts/stamp.sh $@ $< scripts/check_floorplan_top.tcl
@@ -75,11 +75,17 @@ $(TOP_DIR)/reports/check_floorplan.rpt: $(TOP_STAMP)/check
 	  || { tail -30 $@.tmp; exit 1; }
 	mv $@.tmp $@
 
+# u_bcast/u_s1_gate moves 500 um west in the session, so the clock-gate
+# rule must miss.
+check-top-bad: $(TOP_DIR)/4_place.odb
+	! FAULT=clock_gate IN_DB=$< $(OPENROAD) scripts/check_floorplan_top.tcl > $(TOP_DIR)/reports/check_floorplan_bad.rpt 2>&1
+	grep '^MISS clock gate u_bcast/u_s1_gate.*centroid, over' $(TOP_DIR)/reports/check_floorplan_bad.rpt
+
 # ----------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------
 
-.PHONY: synth-top floorplan-top pdn-top place-top check-top clean-top
+.PHONY: synth-top floorplan-top pdn-top place-top check-top check-top-bad clean-top
 
 synth-top:     $(TOP_DIR)/1_synth.v
 floorplan-top: $(TOP_DIR)/2_floorplan.odb
@@ -123,7 +129,7 @@ TOP_ROUTE_THREADS := $(shell echo $$(( $(THREADS) < 8 ? $(THREADS) : 8 )))
 $(TOP_BE_STAMP)/cts: $(TOP_BE_DIR)/4_place.odb $(PART)/views/vsa_part_slow.ports FORCE
 	@scripts/stamp.sh $@ $< $(TOP_PART_LIBS) $(PART)/views/vsa_part_slow.clock $(PART)/views/vsa_part_fast.clock \
 	  $(PART)/views/vsa_part_slow.ports flow/common.tcl flow/repair.tcl flow/top/reports.tcl scripts/register_pin.tcl \
-	  flow/top/taps.tcl flow/top/cts.tcl flow/top/keep_outs.tcl $(TOP_SDC)
+	  flow/top/taps.tcl flow/top/clock_slew.tcl flow/top/clock_gates.tcl flow/top/cts.tcl flow/top/keep_outs.tcl $(TOP_SDC)
 
 $(TOP_BE_STAMP)/grt: $(TOP_BE_DIR)/5_cts.odb FORCE
 	@scripts/stamp.sh $@ $< flow/common.tcl flow/repair.tcl flow/top/reports.tcl flow/top/route_settings.tcl flow/top/grt.tcl flow/top/keep_outs.tcl $(TOP_SDC)
@@ -134,7 +140,7 @@ $(TOP_BE_STAMP)/route: $(TOP_BE_DIR)/6_grt.odb FORCE
 $(TOP_BE_STAMP)/final: $(TOP_BE_DIR)/7_route.odb $(TOP_BE_DIR)/7_route.spef FORCE
 	@scripts/stamp.sh $@ $< $(TOP_BE_DIR)/7_route.spef flow/common.tcl flow/repair.tcl flow/top/reports.tcl flow/top/route_settings.tcl flow/antenna.tcl \
 	  $(PART)/views/vsa_part_slow.clock $(PART)/views/vsa_part_slow.ports scripts/register_pin.tcl flow/top/taps.tcl \
-	  flow/top/keep_outs.tcl flow/top/final.tcl $(TOP_SDC)
+	  flow/top/clock_slew.tcl flow/top/keep_outs.tcl flow/top/final.tcl $(TOP_SDC)
 
 # A missing partition layout fails here, and the top's stream is not
 # written without it.

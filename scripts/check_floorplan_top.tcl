@@ -2,10 +2,6 @@
 # check_floorplan_top.tcl: placed top against its floorplan targets
 # ----------------------------------------------------------------------
 
-# Usage: openroad -no_init -exit scripts/check_floorplan_top.tcl with
-# IN_DB set to a placed vsa_top database. Every miss is listed, and the
-# script exits non-zero on any.
-
 read_db $::env(IN_DB)
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -96,8 +92,7 @@ foreach inst [$block getInsts] {
 if {$partition_count != 4} { miss "$partition_count instances of vsa_part" }
 if {[llength $rings] != 4} { miss "[llength $rings] ring SRAMs" }
 
-# Ring SRAMs face in pairs: an R0 SRAM (pins down) sits above an MX SRAM
-# (pins up), and both lie below the notch, east of the partitions.
+# Ring SRAMs in facing pairs
 set rings [lsort -command {apply {{a b} {
   expr {[[$b getBBox] yMin] - [[$a getBBox] yMin]}
 }}} $rings]
@@ -134,12 +129,12 @@ foreach inst $macros {
 # Keep-outs and utilization
 # ======================================================================
 
-# The spine lies between the port edges of the two pairs. The channels
-# between the partitions of each pair, the sliver east of u_part3 and
-# any strip above the north pair are keep-outs.
+# Spine between the pairs
 set south_box [[$block findInst u_part0] getBBox]
 set north_box [[$block findInst u_part2] getBBox]
 set spine [list 19.68 [um [$south_box yMax]] 1982.40 [um [$north_box yMin]]]
+
+# Channels, u_part3 east sliver, north strip
 set channel_left  [um [$south_box xMax]]
 set channel_right [um [[[$block findInst u_part1] getBBox] xMin]]
 set keep_outs [list \
@@ -150,9 +145,7 @@ if {[um [$north_box yMax]] < $core_top - 3.78} {
   lappend keep_outs 19.68 [um [$north_box yMax]] $southeast_left $core_top
 }
 
-# Standard cells stay in the spine and the southeast region: off every
-# macro, out of the channels and below the notch. No row enters a
-# channel.
+# No row in a channel
 incr checks
 set blockages {}
 foreach {x1 y1 x2 y2} $keep_outs {
@@ -165,6 +158,8 @@ foreach row [$block getRows] {
     if {[overlaps [$row getBBox] $blocked]} { miss "row [$row getName] enters a channel" }
   }
 }
+
+# Cells within the cell areas
 lassign [lmap value $spine {dbu $value}] spine_left spine_bottom spine_right spine_top
 set cell_area 0.0
 set stray 0
@@ -190,6 +185,7 @@ foreach inst [$block getInsts] {
 }
 if {$stray > 5} { miss "[expr {$stray - 5}] more cells off the cell areas" }
 
+# Row utilization
 incr checks
 set row_area 0.0
 foreach row [$block getRows] {
@@ -201,7 +197,7 @@ if {$utilization > $max_utilization} {
   miss [format "utilization %.1f%% of the rows, over %.0f%%" [expr {100 * $utilization}] [expr {100 * $max_utilization}]]
 }
 
-# Fenced cells lie in their fence, which they fill to a bounded share.
+# Fence membership and fill
 incr checks
 set fences {}
 foreach region [$block getRegions] {
@@ -228,6 +224,135 @@ foreach region [$block getRegions] {
 }
 foreach name {station_u_part0 station_u_part1 station_u_part2 station_u_part3 station_s1} {
   if {[$block findRegion $name] eq "NULL"} { miss "no fence $name" }
+}
+
+# ======================================================================
+# Clock gates
+# ======================================================================
+
+# Loads through buffers and inverters
+incr checks
+proc gate_loads {gate} {
+  set loads {}
+  set nets [lmap iterm [$gate getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getNet] : [continue]}}]
+  set seen {}
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL" || [dict exists $seen $net]} continue
+    dict set seen $net 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal]} { lappend nets [$output getNet] }
+        }
+      } else {
+        lappend loads $inst
+      }
+    }
+  }
+  return $loads
+}
+
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+# The reach is the depth (shorter side) of the deepest station fence,
+# within which the floorplan keeps the registers of one station (S1
+# holds those of a single gate).
+set gate_reach 0
+foreach region [$block getRegions] {
+  if {![string match station_* [$region getName]]} continue
+  foreach box [$region getBoundaries] {
+    set gate_reach [expr {max($gate_reach, min([$box getDX], [$box getDY]))}]
+  }
+}
+if {$gate_reach == 0} { miss "no station fence, so the clock gates' reach is undefined" }
+
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} { lappend gates $inst }
+}
+set gates [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $gates]
+if {![llength $gates]} { miss "no clock gate found" }
+
+# FAULT=clock_gate moves u_bcast/u_s1_gate (or the first gate) 500 um
+# towards the middle of the die, in this session only.
+if {[info exists ::env(FAULT)] && $::env(FAULT) ne ""} {
+  if {$::env(FAULT) ne "clock_gate"} {
+    miss "unknown FAULT=$::env(FAULT)"
+  } elseif {[llength $gates]} {
+    set moved [lindex $gates 0]
+    foreach gate $gates {
+      if {[string match u_bcast/u_s1_gate* [$gate getName]]} { set moved $gate }
+    }
+    lassign [$moved getLocation] x y
+    set outline [$block getDieArea]
+    set step [expr {$x > ([$outline xMin] + [$outline xMax]) / 2 ? -[dbu 500] : [dbu 500]}]
+    $moved setLocation [expr {$x + $step}] $y
+    puts "note  FAULT=clock_gate: [$moved getName] moved [expr {$step < 0 ? "west" : "east"}] by 500 um"
+  }
+}
+
+# Gate among its sinks
+set farthest {0 ""}
+foreach gate $gates {
+  set name  [$gate getName]
+  set loads [gate_loads $gate]
+  if {![llength $loads]} {
+    miss "clock gate $name clocks no register"
+    continue
+  }
+  set x_low  1e15
+  set y_low  1e15
+  set x_high -1e15
+  set y_high -1e15
+  set x_sum 0.0
+  set y_sum 0.0
+  set load_regions {}
+  foreach inst $loads {
+    set box [$inst getBBox]
+    set x_low  [expr {min($x_low, [$box xMin])}]
+    set y_low  [expr {min($y_low, [$box yMin])}]
+    set x_high [expr {max($x_high, [$box xMax])}]
+    set y_high [expr {max($y_high, [$box yMax])}]
+    lassign [center $inst] x y
+    set x_sum [expr {$x_sum + $x}]
+    set y_sum [expr {$y_sum + $y}]
+    dict set load_regions [$inst getRegion] 1
+  }
+  lassign [center $gate] x y
+  set distance [expr {hypot($x - $x_sum / [llength $loads], $y - $y_sum / [llength $loads])}]
+  if {$distance > [lindex $farthest 0]} { set farthest [list $distance $name] }
+
+  if {$x < $x_low || $x > $x_high || $y < $y_low || $y > $y_high} {
+    miss "clock gate $name at ([um $x], [um $y]) lies outside its [llength $loads] sinks' box\
+      ([um $x_low], [um $y_low])-([um $x_high], [um $y_high])"
+  }
+  if {$distance > $gate_reach} {
+    miss "clock gate $name lies [um $distance] um from its sinks' centroid, over [um $gate_reach] um"
+  }
+  set box [$gate getBBox]
+  set region [expr {[dict size $load_regions] == 1 ? [lindex [dict keys $load_regions] 0] : "NULL"}]
+  if {$region ne "NULL"} {
+    set inside 0
+    foreach fence [$region getBoundaries] {
+      if {[$box xMin] >= [$fence xMin] && [$box xMax] <= [$fence xMax]
+          && [$box yMin] >= [$fence yMin] && [$box yMax] <= [$fence yMax]} { set inside 1 }
+    }
+    if {[$gate getRegion] ne $region || !$inside} {
+      miss "clock gate $name lies outside its sinks' fence [$region getName]"
+    }
+  } else {
+    foreach other [$block getRegions] {
+      foreach fence [$other getBoundaries] {
+        if {[overlaps $box $fence]} { miss "clock gate $name lies in fence [$other getName], not its sinks' own" }
+      }
+    }
+  }
 }
 
 # ======================================================================
@@ -260,8 +385,7 @@ foreach bterm [$block getBTerms] {
 # Routing layers
 # ======================================================================
 
-# Signals stop at TopMetal1, and TopMetal1 over every partition is
-# closed to them.
+# TopMetal1 closed over partitions
 incr checks
 set tech [$block getTech]
 set top_layer [$tech findLayer $top_signal]
@@ -279,6 +403,8 @@ foreach inst [lrange $macros 0 3] {
   }
   if {!$covered} { miss "[$inst getName] has no $top_signal obstruction over it" }
 }
+
+# Signals up to TopMetal1
 set max_routing [$block getMaxRoutingLayer]
 if {$max_routing > 0 && $max_routing > [$top_layer getRoutingLevel]} {
   miss "signal routing reaches level $max_routing, above $top_signal"
@@ -299,9 +425,7 @@ foreach net [$block getNets] {
 # Scan chains
 # ======================================================================
 
-# Chain c of u_partP is top chain 2P+c. Chains 8 to 10 hold the top's
-# clk flops and chain 11 its fl_clk flops; each runs from its scan_in to
-# its scan_out through SCD and Q and ends on no synchronizer first stage.
+# Net beyond buffers
 incr checks
 proc through_buffers {net direction} {
   for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
@@ -324,6 +448,7 @@ proc port_net {name} {
   return [$bterm getNet]
 }
 
+# Partition chains as top chains 2P+c
 for {set part 0} {$part < 4} {incr part} {
   for {set chain 0} {$chain < 2} {incr chain} {
     set top [expr {2 * $part + $chain}]
@@ -339,7 +464,7 @@ for {set part 0} {$part < 4} {incr part} {
   }
 }
 
-# Scan inputs on a net and on the buffer tree behind it
+# Scan inputs behind a net
 proc scan_loads {net} {
   set found {}
   if {$net eq "NULL"} { return $found }
@@ -354,6 +479,7 @@ proc scan_loads {net} {
   return $found
 }
 
+# Top chains 8 to 11
 set on_chain [dict create]
 set chain_lengths {}
 foreach {number port} {8 clk 9 clk 10 clk 11 fl_clk} {
@@ -381,6 +507,7 @@ foreach {number port} {8 clk 9 clk 10 clk 11 fl_clk} {
   }
 }
 
+# Every flop scanned and enabled
 set scan_enable [port_net scan_en]
 foreach inst [$block getInsts] {
   if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
@@ -403,6 +530,8 @@ foreach {name count fill} $fences {
   puts [format "  %-16s %6d cells %5.1f%%" $name $count [expr {100 * $fill}]]
 }
 puts "scan chains (number flops): $chain_lengths"
+puts [format "clock gates: %d, farthest %.1f um from its sinks' centroid (%s), reach %.2f um" \
+  [llength $gates] [um [lindex $farthest 0]] [lindex $farthest 1] [um $gate_reach]]
 foreach text [lrange $misses 0 49] { puts "MISS $text" }
 if {[llength $misses] > 50} { puts "MISS ... [expr {[llength $misses] - 50}] more" }
 puts "$checks groups of targets checked"

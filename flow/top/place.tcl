@@ -151,6 +151,10 @@ if {[remove_rebuffer_chains]} {
 }
 clear_keep_outs
 detailed_placement
+
+# Clock gates beside their registers
+source $::env(FLOW_DIR)/top/clock_gates.tcl
+place_clock_gates
 check_placement -verbose
 
 # ----------------------------------------------------------------------
