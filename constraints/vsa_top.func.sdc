@@ -18,6 +18,12 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
+# Clock-path slew, at every pin of the trees. The sign-off allows 150 ps
+# at register clock pins at typical, and the kit's buffers switch 1.54
+# times slower at slow, so 0.23 ns holds at slow (specification,
+# section 4.4).
+set_max_transition -clock_path 0.23 [all_clocks]
+
 # Functional mode holds both test controls at 0, so every flop takes its
 # D input and the reset synchronizers drive the resets.
 set_case_analysis 0 [get_ports scan_en]

@@ -531,6 +531,62 @@ DOUT capture registers, the broadcast stations S1 and S2, the entries of
 the intake FIFO and of the drain receiver, and the register-bus
 stations (37 gates).
 
+4.4 Clock gates
+---------------
+
+Every clock gate of the top is placed with the registers that it
+clocks, at the end of placement and before the tree is built
+(flow/top/clock_gates.tcl). A gate's sinks are the registers, and any
+further gate, reached from its output through buffers and inverters.
+The rule below holds for every gate, and the top's floorplan check
+measures it on the placed database.
+
+* The gate lies inside the bounding box of its sinks.
+* The gate lies in its sinks' fence where they share one, and in no
+  other fence.
+* The gate's centre lies within the depth of the deepest station fence
+  of the floorplan (64.26 um, station S1) of its sinks' centroid. A
+  station's registers lie within that depth of each other, so a gate
+  that close to their centroid is as near to them as they are to one
+  another.
+
+A gate is a sink of its group's tree, so the registers behind it
+arrive later than the group's free registers by the gate's delay and
+its own branch. The tree stage therefore measures each gate's
+registers against its group's mean at slow and, where they lie more
+than 0.08 ns off, takes the gate's clock from the tree net within
+300 um that brings them nearest that mean.
+
+The ring's data-in registers, which drive the SRAMs' A_DIN, get one
+buf_8 stage ahead of their gate, about 0.1 ns at slow. Their setup has
+over 6 ns to spare, and the later clock saves one of the two delay
+cells that the SRAM's hold time (0.98 ns at slow, 0.38 ns at fast)
+asked of 166 of the 256 A_DIN pins in release 1.2.
+
+4.5 Clock-path slew
+-------------------
+
+Both top SDCs limit the slew on every clock path to 0.23 ns
+(``set_max_transition -clock_path``). The sign-off allows 150 ps at
+register clock pins at typical. The platform Liberty's clock buffers
+(sg13g2_buf_8 and sg13g2_buf_16) switch with 1.54 times the typical
+output transition at slow for loads of 0.19 pF and more, so a tree that
+meets 150 ps at typical reaches 0.231 ns at slow. The limit is that
+figure rounded down, and it holds at every pin of the trees at every
+corner, buffer and clock-gate inputs included.
+
+The tree stage repairs every clock net to 0.17 ns at slow on the
+placement estimate, because the extraction read up to 1.33 times the
+estimate (ninetieth percentile) on release 1.2's tree. The final stage
+holds the routed tree to 0.22 ns on its own extraction, and the
+project's clock-slew check reads every pin of the top's trees in both
+modes at slow, typical and fast on the sign-off's extraction.
+
+The partitions' trees were released before the limit and their SDC
+carries none. Their worst clock pin reads 0.270 ns at slow in the flat
+run of release 1.2 (``clkbuf_0_clk/A`` of each partition), over the
+top's limit, and 0.195 ns at fast.
+
 5 SRAM timing
 =============
 

@@ -16,6 +16,7 @@ PART_SPEF_SLOW ?= $(BUILD)/signoff/vsa_part/parasitics/slow_1p08V_125C.spef
 PART_SPEF_FAST ?= $(BUILD)/signoff/vsa_part/parasitics/fast_1p32V_m40C.spef
 TOP_SPEF_SLOW  ?= $(BUILD)/signoff/vsa_top/parasitics/slow_1p08V_125C.spef
 TOP_SPEF_FAST  ?= $(BUILD)/signoff/vsa_top/parasitics/fast_1p32V_m40C.spef
+TOP_SPEF_TYP   ?= $(BUILD)/signoff/vsa_top/parasitics/typ_1p20V_25C.spef
 
 # ESTIMATE=1 allows estimated or missing parasitics for development, and
 # every result then says that it is not a sign-off figure.
@@ -24,8 +25,8 @@ ESTIMATE ?= 0
 CHECK_OPENROAD := openroad -no_init -threads 4 -exit
 CHECK_STA      := sta -no_init -no_splash -exit
 
-.PHONY: own-checks check-scan-shift check-clock-tree check-utilization check-tm2 flat-timing port-slack
-.PHONY: check-scan-shift-bad check-clock-tree-bad check-utilization-bad check-tm2-bad flat-timing-bad port-slack-bad
+.PHONY: own-checks check-scan-shift check-clock-tree check-clock-slew check-utilization check-tm2 flat-timing port-slack
+.PHONY: check-scan-shift-bad check-clock-tree-bad check-clock-slew-bad check-utilization-bad check-tm2-bad flat-timing-bad port-slack-bad
 .PHONY: flat-timing-estimate port-slack-estimate
 
 # ----------------------------------------------------------------------
@@ -137,6 +138,48 @@ check-clock-tree-bad:
 	grep -q '^FAIL  clk tree' $(CHECKS)/clock_bad/vsa_part_slow.txt
 
 # ----------------------------------------------------------------------
+# Clock-path slew
+# ----------------------------------------------------------------------
+
+CLOCK_SLEW := $(CHECKS)/clock_slew
+
+# Runs the top in one mode at one corner: mode, corner, top SPEF, limit
+# override, output file stem.
+define clock_slew_run
+	IN_DB=$(CLOCK_TOP_DB) CORNERS=$(2) CORNER=$(2) MODE=$(1) FLOW_DIR=$(CURDIR)/flow \
+	  SDC_FILE=constraints/vsa_top.$(1).sdc SPEF=$(3) CLOCK_SLEW_MAX=$(4) \
+	  EXTRA_LIBS_$(shell echo $(2) | tr a-z A-Z)=$(abspath $(BUILD)/vsa_part/views/vsa_part_$(2).lib) \
+	  REPORT=$(5).txt \
+	  $(CHECK_OPENROAD) scripts/check_clock_slew.tcl > $(5).log 2>&1 || status=1; \
+	cat $(5).txt 2>/dev/null || { tail -5 $(5).log; status=1; };
+endef
+
+# Both modes at all three corners
+check-clock-slew:
+	mkdir -p $(CLOCK_SLEW)
+	rm -f $(CLOCK_SLEW)/*.txt
+	status=0; \
+	$(call clock_slew_run,func,slow,$(TOP_SPEF_SLOW),,$(CLOCK_SLEW)/func_slow) \
+	$(call clock_slew_run,func,typ,$(TOP_SPEF_TYP),,$(CLOCK_SLEW)/func_typ) \
+	$(call clock_slew_run,func,fast,$(TOP_SPEF_FAST),,$(CLOCK_SLEW)/func_fast) \
+	$(call clock_slew_run,shift,slow,$(TOP_SPEF_SLOW),,$(CLOCK_SLEW)/shift_slow) \
+	$(call clock_slew_run,shift,typ,$(TOP_SPEF_TYP),,$(CLOCK_SLEW)/shift_typ) \
+	$(call clock_slew_run,shift,fast,$(TOP_SPEF_FAST),,$(CLOCK_SLEW)/shift_fast) \
+	grep -h '^\(PASS\|FAIL\)  clock slew' $(CLOCK_SLEW)/*.txt; \
+	exit $$status
+
+# The clock ports alone reach 0.12 ns at slow behind the SDC's driving
+# cell, so a limit of 0.1 ns must fail whatever the tree.
+check-clock-slew-bad:
+	mkdir -p $(CLOCK_SLEW)_bad
+	rm -f $(CLOCK_SLEW)_bad/*.txt
+	status=0; \
+	$(call clock_slew_run,func,slow,$(TOP_SPEF_SLOW),0.1,$(CLOCK_SLEW)_bad/func_slow) \
+	test $$status -eq 1
+	grep '^FAIL  slew' $(CLOCK_SLEW)_bad/func_slow.txt
+	grep -q '^FAIL  clock slew func slow' $(CLOCK_SLEW)_bad/func_slow.txt
+
+# ----------------------------------------------------------------------
 # Flat timing and port slack
 # ----------------------------------------------------------------------
 
@@ -238,7 +281,7 @@ port-slack-bad-run:
 # All of them
 # ----------------------------------------------------------------------
 
-OWN_CHECKS := check-scan-shift check-clock-tree check-utilization check-tm2 flat-timing port-slack
+OWN_CHECKS := check-scan-shift check-clock-tree check-clock-slew check-utilization check-tm2 flat-timing port-slack
 
 own-checks:
 	failed=""; \

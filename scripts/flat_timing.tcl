@@ -2,9 +2,7 @@
 # flat_timing.tcl: setup and hold across the top and its partitions
 # ----------------------------------------------------------------------
 
-# Run in OpenSTA (sta), one mode and one corner a session. The top's
-# netlist instantiates vsa_part four times, and the partition's own
-# netlist takes the place of its black box.
+# One mode and corner a session
 set corner   $::env(CORNER)
 set mode     $::env(MODE)
 set out      $::env(OUT)
@@ -43,9 +41,9 @@ sta::set_thread_count 4
 # Libraries and netlists
 # ----------------------------------------------------------------------
 
-# The flow platform's standard-cell views, which the sign-off reads too,
-# and the kit's SRAM views (the platform's state max_capacitance in
-# farads under a unit of pF).
+# Read the platform's standard-cell views, as the sign-off does, and the
+# kit's SRAM views, because the platform's SRAM views state
+# max_capacitance in farads under a unit of pF.
 set lib_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 set sram_lib_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 set cell_views {slow sg13g2_stdcell_slow_1p08V_125C fast sg13g2_stdcell_fast_1p32V_m40C}
@@ -59,6 +57,7 @@ foreach master {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist}
   read_liberty $sram_lib_dir/${master}_[dict get $sram_views $corner].lib
 }
 
+# Partition netlist replaces black box
 foreach netlist [list $::env(PART_NETLIST) $::env(TOP_NETLIST)] {
   if {![file exists $netlist]} {
     result netlist 0 "missing $netlist"
@@ -80,7 +79,7 @@ foreach name $partitions {
 # Parasitics
 # ----------------------------------------------------------------------
 
-# The top's SPEF, then the partition's SPEF under each instance.
+# Top SPEF, then each partition's
 set spefs [list $::env(TOP_SPEF) ""]
 foreach name $partitions { lappend spefs $::env(PART_SPEF) $name }
 foreach {spef path} $spefs {
@@ -99,8 +98,8 @@ foreach {spef path} $spefs {
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
-# A driver without loads, such as an unused input port, has no SPEF
-# entry and is not counted.
+# Drivers without loads (an unused input port) have no SPEF entry and
+# are not counted.
 set unannotated 0
 set unloaded 0
 set partial 0
@@ -137,8 +136,8 @@ if {$unannotated || $partial} {
 # Constraints
 # ----------------------------------------------------------------------
 
-# The top's SDC for this mode. With the trees built, clocks propagate
-# and the budgets count from the mean register arrival.
+# Top SDC for this mode. Once the trees are built it propagates the
+# clocks and counts the budgets from the mean register arrival.
 set ::clock_tree_built [expr {[info exists ::env(CLOCK_TREE_BUILT)] ? $::env(CLOCK_TREE_BUILT) : 1}]
 if {!$::clock_tree_built} {
   result clocks [expr {$estimate ? "note" : 0}] "ideal clocks (CLOCK_TREE_BUILT=0)"
@@ -187,6 +186,102 @@ sta::redirect_file_end
 sta::redirect_file_begin $out/hold_paths.rpt
 report_checks -path_delay min -group_path_count 10 -fields {slew cap input_pins} -digits 3
 sta::redirect_file_end
+
+# ----------------------------------------------------------------------
+# Partition clock slew
+# ----------------------------------------------------------------------
+
+# Report the top's clock-path limit inside the partitions as a note
+# only, because their trees are frozen and their own constraints set
+# none. A tree that cannot be read fails.
+set slew_limit ""
+set handle [open $::env(SDC_FILE)]
+foreach line [split [read $handle] "\n"] {
+  if {[string match "set_max_transition*" [string trim $line]] && [string match "*-clock_path*" $line]} {
+    foreach word [regsub -all {\[[^]]*\]} $line {}] {
+      if {[string is double -strict $word]} { set slew_limit $word; break }
+    }
+  }
+}
+close $handle
+
+# Clock network from each source
+set seen [dict create]
+set loads {}
+foreach clock [all_clocks] {
+  set queue [get_property $clock sources]
+  while {[llength $queue]} {
+    set pin [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach vertex [$pin vertices] {
+      set edges [$vertex out_edge_iterator]
+      while {[$edges has_next]} {
+        set edge [$edges next]
+        set to [$edge to_pin]
+        if {[$edge role] ni {wire combinational} || [dict exists $seen $to]} continue
+        dict set seen $to 1
+        lappend queue $to
+        if {[$edge role] eq "wire"} { lappend loads $to }
+      }
+      $edges finish
+    }
+  }
+}
+
+# Slew at partition clock pins
+set inside {}
+set unread 0
+foreach pin $loads {
+  set name [get_full_name $pin]
+  if {![regexp {^u_part\d+/} $name]} continue
+  set rise [get_property $pin slew_max_rise]
+  set fall [get_property $pin slew_max_fall]
+  if {![string is double -strict $rise] || ![string is double -strict $fall] || max($rise, $fall) <= 0.0} {
+    incr unread
+    continue
+  }
+  lappend inside [list [expr {max($rise, $fall)}] $name]
+}
+set inside [lsort -real -decreasing -index 0 $inside]
+set empty [lmap name $partitions {
+  if {[llength [lsearch -all -glob -index 1 $inside $name/*]]} continue
+  set name
+}]
+
+if {!$::clock_tree_built} {
+  result "partition clock slew" note "not read, the clocks are ideal"
+} elseif {![llength $inside] || [llength $empty] || $unread} {
+  result "partition clock slew" 0 \
+    "[llength $inside] clock pins read inside the partitions, $unread without a slew, none in [join $empty {, }]"
+} else {
+  set over 0
+  if {$slew_limit ne ""} {
+    foreach entry $inside { if {[lindex $entry 0] > $slew_limit} { incr over } }
+  }
+  lassign [lindex $inside 0] worst worst_pin
+  result "partition clock slew" note [format "worst %.3f ns at %s, %s of %d pins inside the partitions" \
+    $worst $worst_pin [expr {$slew_limit eq "" ? "the SDC sets no clock-path limit" : "$over over $slew_limit ns"}] \
+    [llength $inside]]
+
+  set handle [open $out/partition_clock_slew.rpt w]
+  puts $handle "mode $mode, corner $corner, limit [expr {$slew_limit eq "" ? "none" : "$slew_limit ns"}]"
+  puts $handle ""
+  puts $handle [format "%-10s %6s  %9s  %s" partition pins "worst ns" "worst pin"]
+  foreach name $partitions {
+    set entries [lsearch -all -inline -glob -index 1 $inside $name/*]
+    if {![llength $entries]} {
+      puts $handle [format "%-10s %6d  %9s" $name 0 -]
+      continue
+    }
+    puts $handle [format "%-10s %6d  %9.3f  %s" $name [llength $entries] {*}[lindex $entries 0]]
+  }
+  puts $handle ""
+  puts $handle [format "%9s  %s" "slew ns" pin]
+  foreach entry [lrange $inside 0 19] {
+    puts $handle [format "%9.3f  %s" {*}$entry]
+  }
+  close $handle
+}
 
 if {[info exists ::env(PORT_SLACK)] && $::env(PORT_SLACK) eq "1"} {
   source [file join [file dirname [info script]] port_slack.tcl]

@@ -8,6 +8,7 @@ source $::env(FLOW_DIR)/top/reports.tcl
 source $::env(FLOW_DIR)/top/keep_outs.tcl
 source $::env(FLOW_DIR)/../scripts/register_pin.tcl
 source $::env(FLOW_DIR)/top/taps.tcl
+source $::env(FLOW_DIR)/top/clock_slew.tcl
 
 set block  [ord::get_db_block]
 set report $::env(REPORT)
@@ -45,7 +46,10 @@ foreach name {u_part0 u_part1 u_part2 u_part3} {
 
 # Buffers from the rst_n pins back to the first gate
 set reset_buffers {}
-set pending [lsort -unique [lmap iterm $reset_pins {$iterm getNet}]]
+set pending {}
+foreach iterm $reset_pins {
+  if {[$iterm getNet] ni $pending} { lappend pending [$iterm getNet] }
+}
 set reset_gate ""
 while {[llength $pending]} {
   set net [lindex $pending 0]
@@ -330,7 +334,7 @@ foreach net [$block getNets] {
       set iterm [lindex $item 1]
       lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
     }
-    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $pins \
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins \
       -location [list [microns [expr {$x / [llength $part]}]] [microns [expr {$y / [llength $part]}]]] \
       -buffer_name clk_split_$split -net_name clk_split_$split
     incr split
@@ -344,6 +348,24 @@ buffer_far_sinks 300 sg13g2_buf_8 clk_far
 # The tree is legalized before anything is measured on it. Its buffers
 # leave the fences and macros that the builder put them on, which
 # lengthens the tree by about 0.3 ns at the slow corner.
+clear_keep_outs
+detailed_placement
+estimate_parasitics -placement
+
+# The builder takes buf_16 for nearly every branch and leaf buffer: 949
+# of them in release 1.2 drew 9.1 of the 11.8 mW of its clock network
+# at typical. A buf_8 switches half the internal energy, so each one
+# whose loads lie within a leaf cluster's 100 um and stay under 0.15 ns
+# of slew at slow on buf_8 keeps it. Built of buf_8 alone, the tree left
+# 128 nets over 0.17 ns after four rounds of the slew repair below
+# (trial on this flow).
+downsize_clock_buffers 0.15 100
+
+# Clock-path slew against 0.17 ns on the estimate: on release 1.2's
+# tree the extraction read a median of 1.02 and a ninetieth percentile
+# of 1.33 times the estimate at the pins over 0.1 ns, and 1.33 x 0.17
+# stays under the SDC's 0.23 ns.
+repair_clock_slew 0.17 4 {estimate_parasitics -placement}
 clear_keep_outs
 detailed_placement
 estimate_parasitics -placement
@@ -385,6 +407,87 @@ proc clock_root {inst} {
   }
 }
 
+# ----------------------------------------------------------------------
+# Gated branches
+# ----------------------------------------------------------------------
+
+# A clock gate is a sink of its group's tree, so the registers behind it
+# arrive later than the group's other registers by the gate's delay and
+# its own branch: 0.42 ns for the cfg_ station of u_part0 in a trial of
+# this flow, which widened every partition's port range to about
+# 0.67 ns. Each gate whose registers' mean lies more than 0.08 ns off its
+# group's mean takes its clock from the tree net within 300 um that
+# brings that mean nearest the group's, counting 0.2 ps a micron of new
+# wire, and keeps the move only if it helps.
+source $::env(FLOW_DIR)/top/clock_gates.tcl
+
+proc register_mean {insts} {
+  set values {}
+  foreach inst $insts {
+    if {[$inst findITerm CLK] eq "NULL"} continue
+    set arrival [slow_arrival [get_pins [$inst getName]/CLK]]
+    if {$arrival ne ""} { lappend values $arrival }
+  }
+  if {![llength $values]} { return "" }
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+set root_groups {}
+dict for {group root} $group_roots { dict set root_groups [$root getName] $group }
+set gate_reach [ord::microns_to_dbu 300]
+set moved_gates 0
+foreach gate [clock_gates $block] {
+  set registers [lmap inst [clock_gate_sinks $gate] {
+    expr {[string match sg13g2_*lgcp* [[$inst getMaster] getName]] ? [continue] : $inst}
+  }]
+  set root [clock_root $gate]
+  if {![dict exists $root_groups $root] || ![llength $registers]} continue
+  set reference [dict get [group_means $group_roots] [dict get $root_groups $root]]
+  set excess [expr {[register_mean $registers] - $reference}]
+  if {abs($excess) <= 0.08} continue
+
+  set clock_pin [$gate findITerm CLK]
+  set original [$clock_pin getNet]
+  set target [expr {[slow_arrival [get_pins [$gate getName]/CLK]] - $excess}]
+  lassign [$clock_pin getAvgXY] found gate_x gate_y
+  set best ""
+  foreach net [clk_tree_nets] {
+    if {$net eq $original} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [$iterm getAvgXY] found x y
+      set distance [routed_distance $x $y $gate_x $gate_y]
+      if {$distance > $gate_reach} continue
+      set at [slow_arrival [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+      if {$at eq ""} continue
+      set miss [expr {abs($at + 0.0002 * [ord::dbu_to_microns $distance] - $target)}]
+      if {$best eq "" || $miss < [lindex $best 0]} { set best [list $miss $net] }
+    }
+  }
+  if {$best eq "" || [lindex $best 0] > abs($excess) - 0.02} {
+    utl::report [format "%s: registers %+.3f ns from their group's mean, no better tree net" [$gate getName] $excess]
+    continue
+  }
+  $clock_pin disconnect
+  $clock_pin connect [lindex $best 1]
+  estimate_parasitics -placement
+  set after [expr {[register_mean $registers] - $reference}]
+  if {abs($after) >= abs($excess)} {
+    $clock_pin disconnect
+    $clock_pin connect $original
+    estimate_parasitics -placement
+    set after $excess
+  } else {
+    incr moved_gates
+  }
+  utl::report [format "%s: registers %+.3f ns from their group's mean, %+.3f after" [$gate getName] $excess $after]
+}
+utl::report "clock gates moved to another tree net: $moved_gates"
+repair_clock_slew 0.17 2 {estimate_parasitics -placement}
+clear_keep_outs
+detailed_placement
+estimate_parasitics -placement
+
 # The earliest group gets a buffer ahead of its root, one at a time,
 # until all the means are within about one stage.
 set pad_index 0
@@ -403,6 +506,41 @@ for {set round 0} {$round < 40} {incr round} {
   incr pad_index
   estimate_parasitics -placement
 }
+
+# ----------------------------------------------------------------------
+# Ring SRAM data-in registers
+# ----------------------------------------------------------------------
+
+# The registers that drive the ring SRAMs' A_DIN sit behind one clock
+# gate a slot and arrived level with the SRAM's early clock, so every
+# A_DIN pin took one or two delay cells for the SRAM's hold time (422
+# in release 1.2, 166 pins with two). A buf_8 stage ahead of each such
+# gate clocks them about 0.1 ns later at slow, which their setup (over
+# 6 ns to spare in release 1.2) allows.
+set din_stages 0
+foreach gate [clock_gates $block] {
+  set sinks [clock_gate_sinks $gate]
+  set feeding 0
+  foreach sink $sinks {
+    set output [$sink findITerm Q]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    foreach iterm [[$output getNet] getITerms] {
+      if {[[[$iterm getInst] getMaster] getName] in $sram_masters
+          && [string match A_DIN* [[$iterm getMTerm] getName]]} {
+        incr feeding
+        break
+      }
+    }
+  }
+  if {2 * $feeding < [llength $sinks]} continue
+  lassign [$gate getLocation] gate_x gate_y
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins [$gate getName]/CLK] \
+    -location [list [microns $gate_x] [microns [expr {$gate_y + [ord::microns_to_dbu 3.78]}]]] \
+    -buffer_name clk_din_$din_stages -net_name clk_din_$din_stages
+  incr din_stages
+}
+utl::report "ring data-in clock gates delayed by one stage: $din_stages"
+estimate_parasitics -placement
 
 # ----------------------------------------------------------------------
 # Early taps
@@ -577,6 +715,7 @@ foreach {index inst lead pad} $tap_pads {
 clear_keep_outs
 detailed_placement
 estimate_parasitics -placement
+repair_clock_slew 0.17 0 {estimate_parasitics -placement}
 
 # ----------------------------------------------------------------------
 # Timing repair

@@ -8,6 +8,7 @@ source $::env(FLOW_DIR)/top/reports.tcl
 source $::env(FLOW_DIR)/top/route_settings.tcl
 source $::env(FLOW_DIR)/../scripts/register_pin.tcl
 source $::env(FLOW_DIR)/top/taps.tcl
+source $::env(FLOW_DIR)/top/clock_slew.tcl
 spine_capacity
 # This stage routes the repair's changes among the routed nets' wires,
 # and the reserve of spine_capacity, which eases a full detailed route,
@@ -270,7 +271,7 @@ proc extract_copy {stage spef} {
   puts $handle "extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules"
   puts $handle "write_spef $spef"
   close $handle
-  if {[catch {exec openroad -no_init -exit $script >& $stage/logs/7_final_eco_check.log} message]} {
+  if {[catch {exec openroad -no_init -threads 1 -exit $script >& $stage/logs/[file rootname [file tail $spef]].log} message]} {
     utl::error FLW 68 "extraction of the routed copy failed: $message"
   }
   file delete $copy $script
@@ -293,7 +294,60 @@ if {$check_hold || $check_electrical} {
     electrical hold_misses eco_cells
 }
 
+# ----------------------------------------------------------------------
+# Clock plan on the routed wires
+# ----------------------------------------------------------------------
+
+# The re-aim above predicts each moved tap from the route stage's
+# extraction, and the new wires can land elsewhere: in a rebuild of
+# release 1.2 three ring SRAMs were predicted within 0.006 ns of their
+# aim and measured 0.15 ns off. The routed database is therefore
+# extracted again after every round of moves, and the taps are aimed
+# again on that extraction, at most twice. A plan still missed stops the
+# stage, so no tree outside it reaches the sign-off. The bounds keep
+# 10 ps inside the own clock check and port_clocks, and 10 ps inside the
+# SDC's clock-path slew limit.
+set plan_rounds 0
+for {set round 0} {1} {incr round} {
+  file delete $stage/7_final_plan.spef
+  extract_copy $stage $stage/7_final_plan.spef
+  read_corner_spef $stage/7_final_plan.spef
+  lassign [clock_plan_faults $part_lead 0.31 0.49 0.29 0.22] plan_lines plan_faults
+  utl::teeFileAppendBegin $report
+  puts "\n==== Clock plan on the routed wires, round $round ===="
+  puts [join $plan_lines "\n"]
+  puts "faults: [expr {[llength $plan_faults] ? [join $plan_faults {; }] : {none}}]"
+  utl::teeFileEnd
+  if {![llength $plan_faults]} break
+  if {$round == 2} {
+    utl::error FLW 73 "clock plan missed after two rounds of aiming on the routed wires: [join $plan_faults {; }]"
+  }
+  incr plan_rounds
+  set before [net_signatures]
+  set masters_before [instance_masters]
+  proc resync_parasitics {} {
+    estimate_parasitics -placement
+    read_corner_spef $::stage/7_final_plan.spef
+  }
+  repair_clock_slew 0.20 1 resync_parasitics
+  lassign [reaim_routed_taps $part_lead 0.40 0.03 0.11 resync_parasitics] tap_lines added removed
+  utl::teeFileAppendBegin $report
+  puts [join $tap_lines "\n"]
+  puts "tap stages added: $added, removed: $removed"
+  utl::teeFileEnd
+  resync_parasitics
+  global_route -start_incremental
+  set locked [lock_unchanged $masters_before]
+  clear_keep_outs
+  detailed_placement
+  unlock $locked
+  destroy_changed_wires $before
+  global_route -end_incremental -allow_congestion
+  route_detailed $markers
+}
+
 utl::teeFileAppendBegin $report
+puts "rounds of aiming on the routed wires: $plan_rounds"
 puts "rebuffer chain buffers removed: $chain_buffers"
 puts "nets changed by the repair: $rerouted"
 puts "slew and load misses on the routed database: $electrical"
@@ -370,6 +424,19 @@ read_corner_spef $stage/7_final.spef
 # ----------------------------------------------------------------------
 
 check_constrained $report
+
+# The plan's own bounds, without the repair phase's guard
+set port_offsets [read_port_offsets $::env(PART_PORTS_SLOW)]
+lassign [clock_plan_faults [insertion_delay $::env(PART_CLOCK_SLOW)] 0.30 0.50 0.30 0.23] plan_lines plan_faults
+utl::teeFileAppendBegin $report
+puts "\n==== Clock plan of the final database ===="
+puts [join $plan_lines "\n"]
+puts "faults: [expr {[llength $plan_faults] ? [join $plan_faults {; }] : {none}}]"
+utl::teeFileEnd
+if {[llength $plan_faults]} {
+  file delete $::env(OUT_DB) $stage/7_final.def $stage/7_final.v
+  utl::error FLW 74 "the final database misses the clock plan: [join $plan_faults {; }]"
+}
 
 utl::teeFileAppendBegin $report
 slack_line "Slack of the final database, extracted"

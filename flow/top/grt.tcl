@@ -226,7 +226,16 @@ repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 10 -skip_buf
 # incremental route crashed the router (signal 11 in
 # GlobalRouter::removeNet, run top-route-2's trial). Placement and the
 # tree stage remove them.
-repair_timing -hold -hold_margin 0.05
+#
+# Hold is not repaired here. The global route's estimate gives the clock
+# nets the signal layers' raised capacitance and reads the registers
+# 3.05 to 4.29 ns at slow where the route's extraction reads 2.83 to
+# 3.48 ns (trial top-route-8), so its skew is false: 58 to 72 of the 83
+# delay cells that it added in release 1.2 were not needed on the
+# sign-off's parasitics, and in trial top-route-7 it added 1,114 against
+# a worst slack of -2.036 ns that the extraction did not show. The tree
+# stage pads on the placement estimate, and the final stage on the
+# route's extraction.
 clear_keep_outs
 detailed_placement
 check_placement -verbose

@@ -347,3 +347,40 @@ proc reaim_routed_taps {part_lead sram_lead tolerance pad_step resync} {
   }
   return [list $lines $added $removed]
 }
+
+# The clock plan at slow on the parasitics loaded, as one line a sink
+# group and a list of the faults: each ring SRAM between sram_low and
+# sram_high ahead of the registers' mean, each partition's register
+# pairs across its ports within pair_limit of each other, and no clock
+# pin over slew_limit (clock_slew_misses in flow/top/clock_slew.tcl).
+proc clock_plan_faults {part_lead sram_low sram_high pair_limit slew_limit} {
+  set block [ord::get_db_block]
+  set mean [mean_clock_arrival clk slow]
+  set lines [list [format "registers' mean %.3f ns" $mean]]
+  set faults {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master in $::sram_masters} {
+      set lead [expr {$mean - [slow_arrival [get_pins [$inst getName]/A_CLK]]}]
+      lappend lines [format "%-24s %.3f ns ahead" [$inst getName] $lead]
+      if {$lead < $sram_low || $lead > $sram_high} {
+        lappend faults [format "%s %.3f ns ahead, outside %.2f to %.2f" [$inst getName] $lead $sram_low $sram_high]
+      }
+    } elseif {$master eq "vsa_part"} {
+      lassign [port_pair_range [$inst getName]] low high count
+      set part_mean [expr {[slow_arrival [get_pins [$inst getName]/clk]] + $part_lead}]
+      set low  [expr {$part_mean + $low}]
+      set high [expr {$part_mean + $high}]
+      lappend lines [format "%-24s %d register pairs %+.3f to %+.3f ns" [$inst getName] $count $low $high]
+      if {$low < -$pair_limit || $high > $pair_limit} {
+        lappend faults [format "%s register pairs %+.3f to %+.3f, outside %.2f" [$inst getName] $low $high $pair_limit]
+      }
+    }
+  }
+  lassign [worst_clock_slew] slew pin
+  lappend lines [format "worst clock slew %.3f ns at %s" $slew $pin]
+  if {$slew > $slew_limit} {
+    lappend faults [format "clock slew %.3f ns at %s, over %.2f" $slew $pin $slew_limit]
+  }
+  return [list $lines $faults]
+}
