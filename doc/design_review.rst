@@ -9,23 +9,24 @@ Dhulikhel-VSA design review
 1 Findings
 ==========
 
-The plan was reviewed by reading, against the requirements alone, before
-any design work. The reviewers looked for faults in ordinary operation,
-at limits, errors and mode changes, and in the budgets, and kept only
-those they could show with a concrete failing case. Each finding was
-then fixed in the plan, and the specification carries the fix. Rows
+The architecture was reviewed by reading, against the requirements
+alone, before any design work. Faults were sought in ordinary operation,
+at limits, errors and mode changes, and in the budgets, and only those
+shown with a concrete failing case were kept. Each finding was then
+fixed in the architecture, and the specification carries the fix. Rows
 DR-1 to DR-12 are those findings. Rows DR-13 to DR-18 are further cases
 that the specification settles, each with the failing case that the rule
-prevents. Rows DR-19 to DR-22 are the cases that the changes made to
-close the top's placement raise, worked through in the same way.
+prevents. Rows DR-19 to DR-22 are the cases raised by the changes that
+closed the top's placement, worked through in the same way.
 
 Testbench runs are named by their plusargs. Each named run passed in
 the bench check of both whole sign-off runs of the clean checkout's
 builds (part-route-4 and top-route-3, run record clean-build-1). The
-mutant check of those runs passed its bars at both levels: in the
+mutant check of those runs passed its bars at both levels. In the
 partition's run 28 of 30 mutants were caught over all modules and 18
-of 20 in control logic, and in the top's run all of them and 90% in
-control logic. Flow runs are named as in the run record.
+of 20 in control logic. In the top's run all of them were caught, and
+90% in control logic. Flow runs are named as in the run record. The
+findings are listed below.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -113,7 +114,7 @@ control logic. Flow runs are named as in the run record.
      - medium
      - A 960 um partition with corridors of about 88 um, a net budget per
        corridor in the specification, and a 16-bit cfg\_ bus.
-     - Partition global route with no overflow. Met: the placement's
+     - Partition global route with no overflow. Met. The placement's
        estimate overflowed by 3,808 (run part-place-2) and by none once
        the corridors were kept to a fifth of their area (run
        part-place-3), and the routed partition has no global-route
@@ -136,10 +137,10 @@ control logic. Flow runs are named as in the run record.
      - Every port budget carries a minimum of -0.35 ns against the mean
        clock arrival, so the side that owns the register pads it.
      - Flat timing across both levels at the fast corner, every partition
-       port in all four placements. Passes: hold +0.015 ns, no port with
-       negative slack (run flat-timing-2). The tree skew at the boundary
-       exceeds the 300 ps assumed here on 189 of 1,544 port paths at the
-       slow corner, none at fast, and stands open
+       port in all four placements. Passes with hold +0.015 ns and no
+       port with negative slack (run flat-timing-2). The tree skew at
+       the boundary exceeds the 300 ps assumed here on 189 of 1,544 port
+       paths at the slow corner, none at fast, and stands open
    * - DR-12
      - At x = 20 every Metal2 and Metal4 pin lands 0.32 um off track, and
        at x = 940 it lands 0.16 um off, so one LEF meets the tracks
@@ -255,6 +256,6 @@ control logic. Flow runs are named as in the run record.
      - ``+test=workload``, ``+test=slices`` and ``+test=geometry`` (node
        reads of all four partitions), pass
 
-A smaller point was corrected in the plan without a row. The A_ADDR hold
-time at the slow corner is about 0.9 to 1.0 ns at a typical clock slew,
-not 0.85 ns.
+A smaller point was corrected in the architecture without a row. The
+A_ADDR hold time at the slow corner is about 0.9 to 1.0 ns at a typical
+clock slew, not 0.85 ns.

@@ -142,10 +142,9 @@ fast (1.32 V, -40 C)       0.627 / 0.639                0.953 / 0.954           
 These figures have no driver at clk. With the SDC's driving cell
 (sg13g2_buf_4) the registers arrive at 1.773 to 2.312 ns at slow, mean
 2.035 ns (project's clock check, runs release-2 and release-3, the same
-build). The
-frame store's SRAM clock pins lead the registers' mean by 0.417 and
-0.364 ns at slow, the voxel banks' by 0.410 (bank A) and 0.432 ns
-(bank B), within the planned 0.3 to 0.5 ns.
+build). The frame store's SRAM clock pins lead the registers' mean by
+0.417 and 0.364 ns at slow, and the voxel banks' by 0.410 (bank A) and
+0.432 ns (bank B), within the planned 0.3 to 0.5 ns.
 
 The port registers do not sit at that mean. ``vsa_part_slow.ports``
 gives, for each port, the number of registers behind it and the
@@ -177,7 +176,7 @@ a partition register across a port, so that the largest distance of
 either sign is smallest. rst_n reaches every register and is left out
 of the aim. An integration that taps the partition itself should aim
 the same way, from the clock file and this file, and measure the aim
-again on the routed extraction: in release 1.1 the placement estimate
+again on the routed extraction. In release 1.1 the placement estimate
 had put the registers' means 0.02 to 0.14 ns early, which a range
 about 0.5 ns wide against the 0.6 ns allowed does not absorb. The
 results in ``vsa_top`` are in section 3.5.
@@ -221,9 +220,9 @@ Scan out                     scan_out                             out   4.85    
 scan_en and test_mode are held by case analysis in both modes, so no
 path from them is timed. In the shift mode every other signal port has
 10.0 ns of the 40 ns cycle outside, and -0.35 ns as its minimum. The
-minimum of -0.35 ns allows for 300 ps of skew between the two trees
-plus OCV, so that the partition pads hold at its own port registers in
-every placement. Each placement's port slack under the first set, and under
+minimum of -0.35 ns allows for 300 ps of skew between the two trees plus
+OCV, so that the partition pads hold at its own port registers in every
+placement. Each placement's port slack under the first set, and under
 the second once the released partition has been timed flat in the top,
 is kept in the specification's budget record (section 9.1).
 
@@ -231,13 +230,13 @@ is kept in the specification's budget record (section 9.1).
 --------
 
 The partition has two scan chains on clk, each from scan_in[c] to
-scan_out[c] and each holding half of the 2,208 flops: chain 0 the west
-half and chain 1 the east half. The chains are stitched by location
+scan_out[c] and each holding half of the 2,208 flops. Chain 0 holds the
+west half and chain 1 the east half. The chains are stitched by location
 after global placement, so the order of each build is found in its
 netlist. In the release (run part-route-6) chain 0 runs from
 u_peak/dr_data[23] to u_pctl/st_closed, and chain 1 from
-u_fstore/bc_data_q[15] to u_fstore/bc_data_q[10].
-No chain ends on the first stage of a synchronizer. In the shift mode
+u_fstore/bc_data_q[15] to u_fstore/bc_data_q[10]. No chain ends on the
+first stage of a synchronizer. In the shift mode
 scan_en and test_mode are 1, every clock gate is enabled through its
 test enable, and the chains shift at 25 MHz.
 
@@ -271,17 +270,18 @@ content digest of the partition's build inputs at that commit. The
 inputs are the partition's RTL, the synthesis and flow scripts of the
 partition (``flow/synth.tcl``, ``flow/common.tcl``,
 ``flow/antenna.tcl``, ``flow/ties.tcl``, ``flow/repair.tcl``,
-``flow/part/*.tcl`` and ``flow/part.mk``), the GDS and stamp scripts, both partition SDCs, and
-the partition's sign-off configuration and limits.
+``flow/part/*.tcl`` and ``flow/part.mk``), the GDS and stamp scripts,
+both partition SDCs, and the partition's sign-off configuration and
+limits.
 
-The release is the build below, signed off whole (SIGNOFF PASS, run
+The release is the build given below, signed off whole (SIGNOFF PASS, run
 part-route-6). It is the partition's second build under the budgets of
 the one rebudget (run rebudget-1). The first (run part-route-5, commit
 c65ba17, digest 814c9d50aa93c891b76347aa16e35679) missed two of the
 project's own checks, the voxel banks' SRAM clock lead and the
 utilization, and was built again with the final stage's tap aim and
-hold ECO and without the global-route setup repair
-(runs/part-route-6.rst). Release 1.0's top was built on the first.
+hold ECO and without the global-route setup repair (run record
+part-route-6). Release 1.0's top was built on the first.
 
 ================  ==================================
 Item              Value
@@ -420,23 +420,23 @@ route stage's extraction (flow/top/taps.tcl).
 The project's clock check on the sign-off's extraction gave the top's
 registers 2.762 to 3.296 ns at slow, mean 2.988 ns and skew 0.534 ns,
 and the ring SRAMs 0.302 to 0.423 ns ahead of them, in release 1.0 (run
-release-1, on the first partition release). Release 1.1 (run
-release-2) missed the ring SRAMs' lead (slot 0 0.268 ns late) on tap
-nets routed round the SRAM column's end (runs/top-route-8.rst). In
-release 1.2 (run release-3) the registers arrive at 2.511 to 3.413 ns,
-mean 2.861 ns, skew 0.902 ns, and the ring SRAMs lead by 0.369 to
-0.373 ns. The latest registers are the 73 behind the broadcast stage-1
-clock gate, whose clock comes from a southeast band through a far-sink
-buffer; the others lie within 2.511 and about 3.2 ns. The partitions'
-clock pins arrive at 1.090 to 1.162 ns at slow, which puts their
-registers 0.047 ns before to 0.025 ns after the top's mean. Flat timing
-across both levels on the sign-off's parasitics passes in both modes
-at both corners: func setup +0.868 ns at slow and hold +0.011 ns at
-fast, shift setup +5.817 ns and hold +0.011 ns. Every partition pin has
-non-negative slack in all four placements, and every one of the 1,540
-(func) and 1,536 (shift) register-to-register port paths has its
-registers within 300 ps at slow and fast, the widest 0.267 ns
-(u_part3's st_ready at slow, run release-3).
+release-1, on the first partition release). Release 1.1 (run release-2)
+missed the ring SRAMs' lead (slot 0 0.268 ns late) on tap nets routed
+round the SRAM column's end (run top-route-8). In release 1.2 (run
+release-3) the registers arrive at 2.511 to 3.413 ns, mean 2.861 ns,
+skew 0.902 ns, and the ring SRAMs lead by 0.369 to 0.373 ns. The latest
+registers are the 73 behind the broadcast stage-1 clock gate, whose
+clock comes from a southeast band through a far-sink buffer. The others
+lie within 2.511 and about 3.2 ns. The partitions' clock pins arrive at
+1.090 to 1.162 ns at slow, which puts their registers 0.047 ns before to
+0.025 ns after the top's mean. Flat timing across both levels on the
+sign-off's parasitics passes in both modes at both corners, with func
+setup +0.868 ns at slow and hold +0.011 ns at fast, and shift setup
++5.817 ns and hold +0.011 ns. Every partition pin has non-negative slack
+in all four placements, and every one of the 1,540 (func) and 1,536
+(shift) register-to-register port paths has its registers within 300 ps
+at slow and fast, the widest 0.267 ns (u_part3's st_ready at slow, run
+release-3).
 
 3.6 Resets
 ----------
@@ -482,8 +482,8 @@ partition's, the sign-off's extraction of every corner is not older than
 its level's final database, and each flat run is not older than both
 final databases and ends with a PASS or FAIL verdict. It builds the
 folder under another name and renames it only once the view check has
-passed, and it ends with an MD5 checksum of every file. None of the views is kept in the
-repository.
+passed, and it ends with an MD5 checksum of every file. None of the
+views is kept in the repository.
 
 ============================================  ==================================================
 File                                          Contents
@@ -506,8 +506,8 @@ File                                          Contents
 ``budget_record.rst``                         the specification's section 9 (port budgets)
                                               with its budget record
 ``flat_timing/<mode>_<corner>/``              flat timing across both levels in func and
-                                              shift at slow and fast: summary with its
-                                              verdict, setup and hold paths, setup check
+                                              shift at slow and fast (summary with its
+                                              verdict, setup and hold paths, setup check)
 ``check_views.txt``                           report of the view check
 ``MD5SUMS``                                   checksums of the files above
 ============================================  ==================================================

@@ -15,9 +15,9 @@ position, and folds it into a 64 x 128 voxel slice of the part volume.
 Finished slices leave on the volume output to a DMA engine. A host
 configures the assembler through a 32-bit AHB-Lite slave. Four copies
 of one hardened partition (``vsa_part``) each own 16 columns of the
-slice. This document gives everything that can be seen at the ports of
-both levels and in the registers. The testbench and the reference model
-are written from it.
+slice. Everything that can be seen at the ports of both levels and in
+the registers is defined here, and the testbench and the reference
+model are written from this definition.
 
 All numbers are decimal unless written as ``0x...``. Bit 0 is the least
 significant bit. A cycle is one period of ``clk`` unless stated.
@@ -61,7 +61,8 @@ integers in units of 1/16.
      - 0 or 1
      - the node lies inside the inspected region
 
-The node grid is set by the parameter ``GEOM_NODES`` of ``vsa_geom``.
+The node grid is set by the parameter ``GEOM_NODES`` of ``vsa_geom``,
+as below.
 
 .. list-table:: Node grid per GEOM_NODES
    :header-rows: 1
@@ -161,7 +162,8 @@ A slice leaves as one header word followed by 2,048 voxel words. The
 voxel words are partition 0's words 0 to 511, then partition 1's,
 partition 2's and partition 3's. Word ``w`` of partition ``p`` holds
 column ``16p + w/32`` and rows ``4*(w mod 32)`` to ``4*(w mod 32)+3``.
-Row ``4*(w mod 32)+m`` is in bits ``[16m+15:16m]``.
+Row ``4*(w mod 32)+m`` is in bits ``[16m+15:16m]``. The header word
+holds the fields below.
 
 .. list-table:: Slice header word
    :header-rows: 1
@@ -284,7 +286,8 @@ sampled on the rising edge of its clock.
      - in
      - 1
      - 
-     - test mode: clock gates enabled, synchronized resets held off
+     - test mode, which enables the clock gates and holds the
+       synchronized resets off
    * - scan_in
      - in
      - 12
@@ -372,7 +375,7 @@ and ``vo_ready`` are both 1. Once ``vo_valid`` is 1 it stays 1, with
 flip-flops. The decoder counts every edge (4x decode). The sequence of
 ``(enc_a, enc_b)`` values 00, 10, 11, 01, 00 counts up, and the reverse
 counts down. A change of both inputs between two samples is an illegal
-step: the position is unchanged and ENC_ERRORS is incremented. The
+step. It leaves the position unchanged and increments ENC_ERRORS. The
 inputs must be stable for at least 4 ``clk`` cycles between changes.
 
 The position is a signed 32-bit count. The bin tracker holds a bin
@@ -388,9 +391,9 @@ cycles. POSITION, BIN and the encoder tag are read from copies one
 cycle behind the counters, so BIN also follows POSITION within 2
 cycles. CTRL.ZERO sets position, ``b`` and ``lo`` to 0. A write to
 BIN_WIDTH or HYST moves BIN no later than the sixth ``clk`` edge after
-the edge that completes the write's data phase.
-After ``rst_n`` the first input state sampled is the
-reference, and edges in the first 3 cycles are not counted.
+the edge that completes the write's data phase. After ``rst_n`` the
+first input state sampled is the reference, and edges in the first 3
+cycles are not counted.
 
 4 Registers
 ===========
@@ -444,12 +447,12 @@ Writes to read-only registers get an ERROR response.
      - ENC_ERRORS
      - RW
      - 0
-     - [15:0] illegal encoder steps, saturating; a write clears it
+     - [15:0] illegal encoder steps, saturating. A write clears it.
    * - 0x001C
      - LINK_ERRORS
      - RW
      - 0
-     - [15:0] dropped link frames, saturating; a write clears it
+     - [15:0] dropped link frames, saturating. A write clears it.
    * - 0x1000 + 0x400*p + 8*n
      - NODE_LAW
      - RW
@@ -464,14 +467,14 @@ Writes to read-only registers get an ERROR response.
      - PERR_COUNT
      - RW
      - 0
-     - [15:0] parity errors of partition ``p``, saturating; a write
-       clears it
+     - [15:0] parity errors of partition ``p``, saturating. A write
+       clears it.
    * - 0x1204 + 0x400*p
      - PERR_ADDR
      - RO
      - 0
      - [12:0] voxel of the last parity error, ``2048*p + 128*c + r``
-       with ``c`` and ``r`` local; [31] set once an error is latched.
+       with ``c`` and ``r`` local. [31] set once an error is latched.
        The register reads 0 until then.
 
 Unused bits read 0. Nodes ``n >= GEOM_NODES`` are not mapped. A write
@@ -497,8 +500,8 @@ ring may still hold frames that were received before ENABLE fell. They
 are broadcast after ENABLE is set again. PAUSED is 0 while a closing is
 in progress. STATUS is read from a copy one cycle behind the live
 state, so PAUSED may read 1 for up to 3 cycles after a CLOSE write. A
-geometry write is judged on the live state.
-A geometry write in the same cycle as a write of ENABLE = 1 is refused.
+geometry write is judged on the live state. A geometry write in the
+same cycle as a write of ENABLE = 1 is refused.
 
 4.2 Frames, slices and bins
 ---------------------------
@@ -506,13 +509,13 @@ A geometry write in the same cycle as a write of ENABLE = 1 is refused.
 Frames are processed in the order of arrival. The broadcast starts a
 frame only when ENABLE is 1 and a ring slot is full, and the bin
 comparison is made only then. A pending CLOSE takes effect whatever the
-value of ENABLE. At each frame
-boundary (before a frame's broadcast starts, or at once while no frame
-is being broadcast) the current slice is closed when it holds at least
-one frame and either CLOSE is pending or the next frame's bin differs
-from the slice's bin. The next frame then opens a new slice. A CLOSE
-written while no slice is open is dropped. The order of a CLOSE and a
-frame that completes its arrival in the same few cycles is free.
+value of ENABLE. At each frame boundary (before a frame's broadcast
+starts, or at once while no frame is being broadcast) the current slice
+is closed when it holds at least one frame and either CLOSE is pending
+or the next frame's bin differs from the slice's bin. The next frame
+then opens a new slice. A CLOSE written while no slice is open is
+dropped. The order of a CLOSE and a frame that completes its arrival in
+the same few cycles is free.
 
 A closed slice is sent on the volume output as soon as the output is
 free, in the order of closing. A new slice may use a bank only after
@@ -529,7 +532,7 @@ asserted length of each is 200 ns (16 ``fl_clk`` periods, more than 23
 ``clk`` periods), with both clocks running. This covers the release
 synchronizer, the transfer of the reset into the other domain, the
 synchronous clearing of the intake FIFO and the reload of its pointer
-synchronizers.
+synchronizers. The effect of each reset is given below.
 
 .. list-table:: Effect of each reset
    :header-rows: 1
@@ -585,39 +588,40 @@ top, which releases it synchronously to ``clk``.
    * - ctl_frame
      - in
      - 1
-     - pulse: the frame in the frame store is complete, start its sweep
+     - pulse that starts the sweep of the completed frame in the frame
+       store
    * - ctl_first
      - in
      - 1
-     - with ``ctl_frame``: this frame opens a new slice
+     - asserted with ``ctl_frame`` when the frame opens a new slice
    * - ctl_close
      - in
      - 1
-     - pulse: close the accumulating slice
+     - pulse that closes the accumulating slice
    * - st_ready
      - out
      - 1
-     - pulse: the last frame-store read of the sweep has been issued
+     - pulse when the last frame-store read of the sweep has been issued
    * - st_busy
      - out
      - 1
-     - level: a frame or a closing is not finished
+     - level, high while a frame or a closing is unfinished
    * - st_closed
      - out
      - 1
-     - pulse: the last write of a closed slice has been made
+     - pulse when the last write of a closed slice has been made
    * - st_perr
      - out
      - 1
-     - pulse: a parity error was counted
+     - pulse for each parity error counted
    * - dr_req
      - in
      - 1
-     - pulse: read out the oldest closed bank
+     - pulse that requests the read-out of the oldest closed bank
    * - dr_credit
      - in
      - 1
-     - pulse: the top can take one more drain word
+     - pulse when the top can take one more drain word
    * - dr_valid, dr_last, dr_data
      - out
      - 1, 1, 64
@@ -687,11 +691,13 @@ the pin to the matching ``dr_valid`` at the pin is 6 cycles, and the top
 relies on it being at most 8.
 
 The top also relies on three more timing rules of the partition:
-``st_busy`` rises within 5 cycles of ``ctl_frame`` or ``ctl_close`` being
-in the partition's input register, every ``st_perr`` of a slice comes no
-later than its ``st_closed``, and ``st_closed`` comes before the next
-``ctl_frame``. ``GEOM_NODES`` of ``vsa_ahb`` must equal that of
-``vsa_geom``.
+
+- ``st_busy`` rises within 5 cycles of ``ctl_frame`` or ``ctl_close``
+  being in the partition's input register.
+- Every ``st_perr`` of a slice comes no later than its ``st_closed``.
+- ``st_closed`` comes before the next ``ctl_frame``.
+
+``GEOM_NODES`` of ``vsa_ahb`` must equal that of ``vsa_geom``.
 
 6.3 Register bus
 ----------------

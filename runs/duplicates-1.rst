@@ -29,8 +29,8 @@ need a new release of the partition.
      - Reason
    * - D1
      - part/cts.tcl and repair.tcl (far-sink buffers)
-     - Merged with the partition's second release (run part-route-6):
-       both tree stages call ``buffer_far_sinks``, and both final
+     - Merged with the partition's second release (run part-route-6).
+       Both tree stages call ``buffer_far_sinks``, and both final
        stages call ``hold_eco`` (flow/repair.tcl).
    * - D2
      - part/pdn.tcl and top/pdn.tcl (supply connections)
@@ -59,14 +59,14 @@ need a new release of the partition.
    * - D12
      - top/cts.tcl and top/final.tcl (partition port-range lines)
      - Found by ``duplicates --change --base 2b4edb1`` after release
-       1.2's build: the final stage prints each partition's port range
+       1.2's build. The final stage prints each partition's port range
        as the tree stage does. A procedure in flow/top/taps.tcl would
        serve both, but it changes an input of the top's tree stage,
-       which release 1.2 was built from (commit 692f0e3); it is merged
-       at the top's next change. The final stage's tap move
+       which release 1.2 was built from (commit 692f0e3), so it is
+       merged at the top's next change. The final stage's tap move
        (``move_tap``, flow/top/taps.tcl) follows the partition's
        ``reaim_sram_taps`` (flow/part/final.tcl) in its logic, with
-       another set of masters and the stages ahead of a tap; the tool
+       another set of masters and the stages ahead of a tap. The tool
        does not pair them, and the partition's copy is a frozen file.
    * - scripts D1
      - check_clock_tree.tcl and check_utilization.tcl (verdict)

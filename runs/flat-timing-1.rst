@@ -10,15 +10,16 @@ Flat timing and port slack, first
 =====
 
 ``make flat-timing port-slack`` (scripts/flat_timing.tcl and
-scripts/port_slack.tcl in OpenSTA) on the final databases of runs
-part-route-3 and top-route-2: both netlists written from those
-databases, the partition's netlist linked into all four placements,
-and the sign-off's extracted parasitics of each level
+scripts/port_slack.tcl in OpenSTA) timed the final databases of runs
+part-route-3 and top-route-2 in both modes at the slow and fast
+corners. Both netlists were written from those databases, and the
+partition's netlist was linked into all four placements. Each level's
+extracted parasitics came from the sign-off
 (build/signoff/vsa_top/parasitics and build/signoff/vsa_part/parasitics,
-read with -path for each partition instance). Both modes, slow and fast
-corners. An earlier run of the same targets with the top's own flow SPEF
-read setup +0.064 ns at slow; that SPEF predates the renaming of the
-top's tie nets (top-route-2.rst, section 3).
+read with -path for each partition instance). An earlier run of the
+same targets with the top's own flow SPEF read setup +0.064 ns at slow.
+That SPEF predates the renaming of the top's tie nets (run record
+top-route-2, section 3). The results are below.
 
 .. list-table:: Flat results
    :header-rows: 1
@@ -39,16 +40,18 @@ top's tie nets (top-route-2.rst, section 3).
      - +6.929
      - -0.022
 
-Each run fails its annotation item: 4 drivers read partly annotated
-(0 unannotated), which was not traced in this pass. No path crosses a
-partition boundary among the failing ones: the worst setup path is the
-top's own (station S1) and the worst hold paths are inside the top.
+Each run fails its annotation item, with 4 drivers read partly
+annotated (0 unannotated), which was not traced in this pass. None of
+the failing paths crosses a partition boundary. The worst setup path is
+the top's own (station S1), and the worst hold paths are inside the
+top.
 
 2 Port slack
 ============
 
-800 partition pins in the four placements; 788 have paths in func and
-784 in shift; none has a negative slack in either mode at either corner.
+The four placements have 800 partition pins, of which 788 have paths in
+func and 784 in shift. None has a negative slack in either mode at
+either corner.
 The smallest are 0.578 ns of setup at slow and 0.186 ns of hold at fast.
 The worst slack of each port group and placement, func at slow, as the
 script writes it (build/checks/timing/ports_func_slow/port_slack.rst)::
@@ -89,12 +92,12 @@ The port_clocks item fails in every run (1,576 port paths in func with
 registers more than 0.3 ns apart). Its figure is the capture clock's
 network delay less the launch clock's source latency, 1.8 to 3.0 ns at
 slow, which is not the distance between the two registers' clock
-arrivals; the clock-tree check (make check-clock-tree, on the same
-parasitics) gives that distance as the partitions' registers at 0.66 to
-0.82 ns before the top's mean at slow (0.21 to 0.26 ns at fast), with
-the top's own registers spread from 2.890 to 4.214 ns. Both exceed the specification's
-300 ps. The port_clocks figure is a weakness of the script, listed in
-signoff/pending.
+arrivals. The clock-tree check (make check-clock-tree, on the same
+parasitics) gives that distance, with the partitions' registers 0.66 to
+0.82 ns before the top's mean at slow (0.21 to 0.26 ns at fast) and the
+top's own registers spread from 2.890 to 4.214 ns. Both exceed the
+specification's 300 ps. The port_clocks figure is a weakness of the
+script, listed in signoff/pending.
 
 3 Budgets
 =========

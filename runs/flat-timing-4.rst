@@ -11,8 +11,8 @@ partition (part-route-5) in all four placements, on the sign-off's
 extracted parasitics of both levels (OpenSTA, one mode and corner a
 session). Flat setup and hold pass in func and shift at slow and fast,
 and no partition pin has negative slack in any placement. The
-port_clocks check fails at slow: 52 of 1,544 register-to-register port
-paths (52 of 1,536 in shift) have their registers more than 300 ps
+port_clocks check fails at slow, where 52 of 1,544 register-to-register
+port paths (52 of 1,536 in shift) have their registers more than 300 ps
 apart, at most 0.336 ns. At fast none does.
 
 Summary lines of the port-slack runs:
@@ -117,7 +117,7 @@ ns) and u_part3's moved 0.1 ns later. Aiming each partition's port
 registers rather than all its registers would move every tap by the
 same amount, since the partition is one build. About 0.1 ns earlier
 clears u_part0 (-0.142 to +0.236 ns) but takes u_part1 from -0.270 to
-about -0.370 ns. The spread itself has to shrink: the partition's
+about -0.370 ns. The spread itself has to shrink. The partition's
 register skew (0.52 ns at slow) falls on its port registers, so the
 remedy is a partition tree that balances its port strip, which needs a
 new release. That was not started.

@@ -12,7 +12,7 @@ top-route-5), the sign-off's extraction of both levels and run
 flat-timing-4, in the clone that made top-route-5. Nothing generated is
 committed. Its view check (``scripts/check_views.py``) passed.
 
-The files, 39 with the checksum list:
+The 39 files, the checksum list included, are listed below.
 
 .. code-block:: text
 
@@ -57,7 +57,7 @@ The files, 39 with the checksum list:
    vsa_top/vsa_top_slow.spef
    vsa_top/vsa_top_typ.spef
 
-The view check's lines:
+The view check printed the lines below.
 
 .. code-block:: text
 
@@ -81,6 +81,6 @@ The view check's lines:
    ok    clock vsa_part_typ.lib     clk insertion delay min 0.879/0.898 ns, max 1.393/1.402 ns (rise/fall) at 1.20 V, 25.0 C
    view check: PASS
 
-Not checked by the view check: the top's GDS, and the SPEFs' net names
+The view check does not cover the top's GDS or the SPEFs' net names
 against the netlists (flat-timing-4 found every loaded driver
 annotated on the same SPEFs).

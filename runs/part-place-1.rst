@@ -9,8 +9,8 @@ Partition placement and outline
 1 Run part-place-1
 ==================
 
-The partition was placed at the plan's first-cut outline, 960 x
-1,742.58 um (461 rows), with GEOM_NODES = 51, 8 threads
+The partition was placed at the specification's first-cut outline,
+960 x 1,742.58 um (461 rows), with GEOM_NODES = 51 on 8 threads
 (``make place-part check-part``). Setup met at the slow corner with an
 ideal clock, but the floorplan check reported the core far below the
 specification's utilization::
@@ -37,12 +37,14 @@ other band kept its height. The die lost the same height in each arm
 3 Run part-place-2
 ==================
 
-The same RTL and netlist at the new outline, 8 threads::
+The same RTL and netlist were placed at the new outline on 8 threads::
 
     worst slack max 0.044
     tns max 0.000
     Design area 718022 um^2 51% utilization.
     ok   utilization                50.7% of the core, 50 to 53% before the clock tree
+
+The table compares the two placements.
 
 .. list-table:: Before and after the resize
    :header-rows: 1
@@ -68,7 +70,7 @@ to overflow) showed a total overflow of 3,808, on Metal2 (1,269), Metal3
 (700), Metal4 (1,761) and Metal5 (78). Binned by place, almost every
 overflow lay between y = 500 and 800 um, across the whole width, over
 bank B and the even frame store, where Metal2 to Metal4 are blocked.
-The layout picture showed the cause: the placer had filled the west
+The layout picture showed the cause. The placer had filled the west
 corridor with band logic from top to bottom, so the corridors' tracks
 went to local wiring and the north-south nets were pushed over the
 SRAMs.
@@ -85,6 +87,8 @@ keeps band logic out (commit of the floorplan script that followed,
     tns max 0.000
     Design area 717915 um^2 51% utilization.
     Total           627085        166807           26.60%             0 /  0 /  0
+
+The table compares the placements before and after the blockages.
 
 .. list-table:: Before and after the corridor blockages
    :header-rows: 1

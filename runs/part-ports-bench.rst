@@ -96,10 +96,11 @@ carries noise while ``ctl_frame`` is low.
      - slices 5 and 6, with frames 7 and 8 in slice 6
 
 Alongside the frames, register requests follow one another with gaps of
-0 to 3 cycles. They are node reads, reads of 0x80 and 0x81, and writes to
-both (0x80 stays 0 and 0x81 changes nothing). 300 credits are sent before the first
-drain, then one every 9 cycles, and later up to the limit of 1,023
-outstanding. A new ``dr_req`` follows the start of the previous drain.
+0 to 3 cycles. They are node reads, reads of 0x80 and 0x81, and writes
+to both (0x80 stays 0 and 0x81 changes nothing). 300 credits are sent
+before the first drain, then one every 9 cycles, and later up to the
+limit of 1,023 outstanding. A new ``dr_req`` follows the start of the
+previous drain.
 
 The checks are listed below.
 
@@ -200,7 +201,8 @@ took 1.0 s before and 1.1 s after.
 
 Each of the three sequencer mutants was written by hand into a scratch
 copy of the RTL and run with ``RUNS=ahb_reset RTL=COPY
-tests/run_bench.sh``. Each run failed.
+tests/run_bench.sh``. Each run failed, with the first error given
+below.
 
 .. list-table:: Hand-made mutants
    :header-rows: 1
@@ -237,5 +239,5 @@ sign-off mutates its own flattened copy of the partitions, while the
 partition in this run is compiled from the unmutated source, so this run
 cannot reach them, and from the top's ports they show no difference.
 
-Not run: the gate-level simulation of the top and the whole sign-off of
-either level.
+The gate-level simulation of the top and the whole sign-off of either
+level were not run.

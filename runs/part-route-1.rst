@@ -67,9 +67,9 @@ misses::
     fail slew/func/typ_1p20V_25C: 9 pins over; worst u_fstore/u_odd.u_macro/A_DIN[13] 0.8911 ns (at most 0.476)
     fail slew/func/typ_1p20V_25C: 160.05 ps (at most 150), u_pctl/node_data[9]/CLK; 1 of 2122 pins over
 
-Its figures: hold +0.028 ns (fast) and +0.177 ns (slow), clock latency
-1.825 ns (slow) and 0.782 ns (fast), skew 0.416 ns, port skew 0.248 ns,
-IR drop 0.046%, 23.0 mW, 1.32 m of wire.
+Its other figures were hold +0.028 ns (fast) and +0.177 ns (slow),
+clock latency 1.825 ns (slow) and 0.782 ns (fast), skew 0.416 ns, port
+skew 0.248 ns, IR drop 0.046%, 23.0 mW and 1.32 m of wire.
 
 3 Fixes
 =======
@@ -97,7 +97,7 @@ The partition was built again from the changed RTL at commit 00f6a32
 (``make BUILD=... THREADS=8 final-part`` in a build folder of its own,
 so that the top's run on the try-4 views was left alone), and signed
 off whole from a checkout of that commit. The lock check could not see
-the specification's copies from there and was not applicable; every
+the specification's copies from there and was not applicable. Every
 other check ran. The verdict was SIGNOFF OPEN with 24 checks passed,
 DRC and LVS among them::
 
@@ -105,6 +105,8 @@ DRC and LVS among them::
     fail hold/func/fast_1p32V_m40C: -0.000305 ns, u_fstore/fs_odd_din_q[30] to u_fstore/u_odd.u_macro/A_DIN[30]
     fail slew/func/slow_1p08V_125C: 20 pins over; worst u_fstore/u_even.u_macro/A_DIN[14] 1.401 ns (at most 0.5952)
     fail slew/func/typ_1p20V_25C: 191.54 ps (at most 150), u_peak/vb_b_dout_q[33]/CLK; 1 of 2208 pins over
+
+The table compares the two passes.
 
 .. list-table:: Sign-off figures of the two partition passes
    :header-rows: 1

@@ -25,11 +25,11 @@ that were not needed for timing:
 
 - ``repair_tie_fanout`` gave every tied pin its own cell, 1,805 ties
   (13,100 um2) for the reset-less registers and the SRAMs' BIST, mask
-  and second-port pins;
-- the tree builder put each geometry node's two gated clocks, 10 or 11
+  and second-port pins.
+- The tree builder put each geometry node's two gated clocks, 10 or 11
   registers each, behind three root buffers (buf_16), 306 cells and
-  13,900 um2;
-- leaf clusters of 8 registers were driven by buf_8 (183 cells).
+  13,900 um2.
+- Leaf clusters of 8 registers were driven by buf_8 (183 cells).
 
 The trials judged the fixes at the tree and global-route stages.
 
@@ -43,16 +43,17 @@ The trials judged the fixes at the tree and global-route stages.
      - the tree built with buf_16/buf_8 and buf_8/buf_4 as root and
        tree buffers, without dummy loads
      - 357 and 361 registers ended over 120 um from their clock driver
-       (39 before), and their own buffers took back the saving; area
-       after the tree 772,737 and 765,534 um2 against 765,299
+       (39 before), and their own buffers took back the saving. The
+       area after the tree was 772,737 and 765,534 um2 against 765,299.
    * - part-trial-D
-     - ties shared by up to eight neighbouring loads; the gated
+     - ties shared by up to eight neighbouring loads, and the gated
        clocks' buffers resized to buf_4 after the tree
      - 756,271 um2 at global route (53.49%) against 774,081
    * - first sharing after placement
      - ties shared after timing-driven placement
-     - repair_design crashed on a stale pin (signal 11, then ORD-2018);
-       the ties are shared at the floorplan, registers in netlist order
+     - repair_design crashed on a stale pin (signal 11, then ORD-2018).
+       The ties are shared at the floorplan, with the registers in
+       netlist order.
 
 The release uses ``flow/ties.tcl`` at both levels (one copy), the gated
 buffers on buf_4, and leaf clusters and far-sink buffers on buf_4.
@@ -97,7 +98,7 @@ Each SRAM clock pin is tapped from the register tree at the slow
 corner, 0.40 ns ahead of the registers' mean. The tap now also tries a
 weaker and a stronger buffer on the four best nets and reaches 300 um.
 On the tree's placement estimate the leads were 0.407, 0.461, 0.298
-and 0.409 ns; on the sign-off's extraction (project's clock check) they
+and 0.409 ns. On the sign-off's extraction (project's clock check) they
 are below.
 
 =========================  ================  ================
@@ -128,10 +129,11 @@ The first whole sign-off of the release failed two checks.
 The clock slew came from the resized gated buffers (section 1). The
 power check took the activity of the last partition copy that the
 bench elaborates, which was the stand-alone partition of the
-partition-port run with its clock held low; the bench now declares that
+partition-port run with its clock held low. The bench now declares that
 copy ahead of the top. The second run passed every check but
 ``record``, whose figures had been recorded from part-route-4, and a
-run with ``--record`` wrote the release's figures.
+run with ``--record`` wrote the release's figures. The table compares
+the two builds.
 
 =============================  ================  ================
 Figure                         part-route-4      part-route-5
@@ -148,5 +150,5 @@ Mutants (control)              28/30 (18/20)     29/30 (20/20)
 Lines, branches                98.0%, 97.3%      100%, 100%
 =============================  ================  ================
 
-Not checked here: the partition's scan shift and four-state reset
-simulations run with the top (``make own-checks``).
+The partition's scan shift and four-state reset simulations run with
+the top (``make own-checks``) and were not checked here.

@@ -17,7 +17,7 @@ the partition's release, ``signoff/vsa_part.release`` holds its inputs'
 digest, and the top of release 1.1 (run release-2) is built on it.
 
 The trial builds ran in clones whose build folders took part-route-5's
-stages up to placement, which the changes below do not touch; make
+stages up to placement, which the changes below do not touch, and make
 reran each stage from the first whose inputs had changed. Each ran with
 THREADS=8.
 
@@ -49,9 +49,10 @@ Fix
 The final stage aims each tap again on the route stage's extraction
 (``reaim_sram_taps`` in flow/part/final.tcl). A tap more than 0.05 ns off
 its aim moves to the tree net and buffer size (buf_2, buf_4, buf_8)
-whose predicted arrival lies nearest the aim: the extracted arrival at
-the net's nearest load pin, plus 0.2 ps a micron of wire to the tap,
-plus the tap's delay at that size on its own extracted wires. Nets with
+whose predicted arrival lies nearest the aim. The prediction is the
+extracted arrival at the net's nearest load pin, plus 0.2 ps a micron
+of wire to the tap, plus the tap's delay at that size on its own
+extracted wires. Nets with
 8 loads and nets behind clock gates are not tried, and a net must have a
 load within 200 um. The changed nets are routed with the stage's other
 changes.
@@ -69,6 +70,8 @@ after the moves, as at its start.
 Result
 ------
 
+The leads are below, in ns.
+
 =========================  ================  ================  ==============
 SRAM                       part-route-5      part-route-6      Tap in
                                              (route stage)     part-route-6
@@ -84,7 +87,7 @@ u_peak/u_bank_b.u_macro    0.296             0.286, moved      clknet_2_1_0,
 
 On the sign-off's extraction of part-route-6 (slow) the leads are
 0.417 (even), 0.364 (odd), 0.410 (bank A) and 0.432 ns (bank B), all
-within 0.3 to 0.5 ns; the registers' mean is 2.035 ns (2.122 in
+within 0.3 to 0.5 ns. The registers' mean is 2.035 ns (2.122 in
 part-route-5). The prediction for the odd store was 0.358 ns, for the
 banks 0.416 and 0.408 ns.
 
@@ -114,6 +117,8 @@ stage, by master):
 Trials
 ------
 
+The trials are listed below.
+
 .. list-table::
    :header-rows: 1
 
@@ -127,8 +132,8 @@ Trials
        then added 464 delay cells (202 in part-route-5), and the area
        after the tree was 749,425 um2 against 745,880. Not taken.
    * - part-trial-F
-     - far-sink clock buffers on buf_2; no setup repair at global
-       route; SRAM taps aimed again in the final stage
+     - far-sink clock buffers on buf_2, no setup repair at global
+       route, and SRAM taps aimed again in the final stage
      - 749,324 um2 at global route (752,051 in part-route-5). The
        antenna repair put six diodes on ``clknet_1_1_0`` of
        g_node[2]'s gated clock, whose five far-sink buffers on buf_2
@@ -137,10 +142,10 @@ Trials
        setup at slow on one endpoint. The final stage stopped on
        EST-0104 (section 1). The far-sink buffers stay on buf_4.
    * - part-route-6
-     - no setup repair at global route; final hold margins 0.05 ns,
-       then a hold ECO on the routed wires; taps aimed again; the
-       far-sink buffers from the top's procedure (flow/repair.tcl), on
-       buf_4
+     - no setup repair at global route, final hold margins of 0.05 ns
+       and then a hold ECO on the routed wires, taps aimed again, and
+       the far-sink buffers from the top's procedure (flow/repair.tcl)
+       on buf_4
      - below
 
 The hold ECO (``hold_eco`` in flow/repair.tcl, which the top's final
@@ -155,8 +160,9 @@ upsizes.
 Area by origin
 --------------
 
-Cells by the step that made them (``scripts/area_by_kind.tcl`` on each
-final database), area in um2, share of the 1.414 mm2 core:
+The cells are below by the step that made them
+(``scripts/area_by_kind.tcl`` on each final database), with area in um2
+and share of the 1.414 mm2 core.
 
 ==============  ========  =========  ========  =========
 Origin          part-route-5         part-route-6
@@ -185,7 +191,7 @@ The project's check on the final database reads 53.13% (14,521 cells,
 The whole sign-off of the trial build passed every check but
 ``record``, whose figures had been recorded from part-route-5 (cell
 area 2.2% lower, setup 0.284 ns lower). A run with ``--record`` wrote
-the figures of part-route-6.
+the figures of part-route-6. The table compares the two builds.
 
 =============================  ================  ================
 Figure                         part-route-5      part-route-6

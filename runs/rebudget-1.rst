@@ -15,8 +15,8 @@ the corner capacitance factors and the platform's Liberty), so its
 slack no longer describes either level. Both runs stay in the budget
 record of the specification (section 9.1) as the first set's figures.
 
-Method
-======
+1 Method
+========
 
 ``scripts/rebudget.tcl`` (OpenSTA, func mode, slow corner) times the
 partition alone on its sign-off SPEF (slow_1p08V_125C) under the first
@@ -37,9 +37,9 @@ build at commit ``fa5bc5f``)::
     FLAT_PORTS=build/checks/timing/ports_func_slow/port_slack.tsv \
     BUDGET_MAX=4.0 sta -no_init -no_splash -exit scripts/rebudget.tcl
 
-Its table, in ns (worst partition slack, worst top slack with the
-instance and port that set it, that port's flat slack, and the port
-that sets the partition's worst):
+Its table is below, in ns (worst partition slack, worst top slack with
+the instance and port that set it, that port's flat slack, and the port
+that sets the partition's worst).
 
 .. code-block:: text
 
@@ -58,8 +58,8 @@ The scan enable and test mode inputs are held by case analysis in
 func mode and have no timed path, so the scan-in group's figure comes
 from the two scan inputs alone.
 
-Budgets
-=======
+2 Budgets
+=========
 
 The second set, as it stands in the partition's functional constraints
 and its sign-off configuration, is below (maximum in ns of the 8.5 ns
@@ -86,8 +86,8 @@ reset gives the partition 0.90 ns more. Each instance's port slack
 under the second set is in the budget record once the partition
 released under it and the top built on it have been timed flat.
 
-Not checked
-===========
+3 Not checked
+=============
 
 The partition slack per port is the worst path through the port, and
 the flat slack the worst path through the same pin in one placement.

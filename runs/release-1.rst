@@ -7,18 +7,20 @@ Release 1.0 (release-1)
 ===============================
 
 Run release-1 is one uninterrupted ``make signoff THREADS=8`` at commit
-``4ed23c8``, in a fresh clone whose build folder began empty. It took
-1 h 39 min. It rebuilt the partition from its release inputs (digest
+``4ed23c8``, in a fresh clone whose build folder began empty. It took 1
+h 39 min. It rebuilt the partition from its release inputs (digest
 814c9d50), signed it off and wrote its views, built the top (run
-top-route-6) and signed it off, and ran the own checks. ``signoff run
---release`` followed at each level with its own output folder, and
-``make handoff`` built the hand-off from the same build.
+top-route-6) and signed it off, and ran the project's own checks.
+``signoff run --release`` followed at each level with its own output
+folder, and ``make handoff`` built the hand-off from the same build.
 
 The partition's final DEF equals that of run part-route-5 byte for
 byte, so the release's figures stand.
 
 1 Sign-off
 ==========
+
+The whole sign-off of each level ended as below.
 
 .. code-block:: text
 
@@ -105,6 +107,8 @@ picoseconds.
 
 3 Own checks
 ============
+
+The project's own checks gave the lines below.
 
 .. code-block:: text
 

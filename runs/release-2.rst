@@ -7,7 +7,7 @@ Release 1.1 (release-2)
 ===============================
 
 Release 1.1 builds the top on the partition's second release (run
-part-route-6, runs/part-route-6.rst), under the same budgets.
+part-route-6), under the same budgets.
 
 1 First attempt
 ===============
@@ -35,7 +35,7 @@ router, and the spine has little to spare there.
 The final stage now gives an incremental route that overflows a second
 incremental route, in which every signal net whose pins' box meets the
 box of a changed net (10 um wider) loses its wires too. In the trial
-that route took 8,539 nets and ended with no overflow; the stage then
+that route took 8,539 nets and ended with no overflow. The stage then
 routed, and the top's sign-off passed every check but ``levels`` (the
 trial's partition sign-off folder still held its first, unrecorded run)
 and ``record`` (below). Flat timing and port slack passed there in both
@@ -67,16 +67,19 @@ the database without complaint. Commit ``2ee3451`` extracts a copy of
 the routed database in a session of its own, and runs the ECO only when
 that extraction shows a miss.
 
-The build was not begun again: ``make final-top gds-top THREADS=8``
+The build was not begun again. ``make final-top gds-top THREADS=8``
 continued it at commit 2ee3451 in the same folder, which reran only the
 top's final stage and its stream (their inputs alone had changed), and
 the top's sign-off and the project's own checks followed on that build.
 A single uninterrupted ``make signoff`` from an empty folder at the
-final commit was therefore not run for release 1.1; a run would take
-about 1 h 40 min.
+final commit was therefore not run for release 1.1. Such a run would
+take about 1 h 40 min.
 
 3 Sign-off
 ==========
+
+The sign-off of both levels, with the partition's release bars, gave
+the lines below.
 
 .. code-block:: text
 
@@ -89,12 +92,23 @@ about 1 h 40 min.
    SIGNOFF FAIL vsa_top (not signed off): 29 passed; failed: record; not applicable: lock, frozen, rebuilt, faults
 
 The top's figures had been recorded from release 1.0's top. Its cell
-area grew by 2.2%: the partition's final hold margin fell from 0.15 to
-0.05 ns, so the partitions' inputs leave less hold slack to the top,
-and the top's repair pads the paths into them (about 840 more delay
-cells in the trial, against 243 fewer in each partition). The top was
-then run with ``--record`` in a clone of its own on the same build
-folder: 
+area grew by 2.2%. The partition's final hold margin fell from 0.15 to
+0.05 ns, so the partitions' inputs were taken to leave less hold slack
+to the top, and the top's repair to pad the paths into them (about 840
+more delay cells in the trial, against 243 fewer in each partition).
+
+Note that this explanation does not hold. A count of the top's delay
+cells by the endpoints that they pad has since shown that no top delay
+cell pads a partition input in release 1.0 or release 1.2. The trial's
+extra cells (trial top-route-7, 1,480 delay cells against 634 in
+release 1.0 and 683 in release 1.2) sat at the ring SRAMs' A_DIN pins
+and on top scan paths, and most of them were added by the hold repair
+of the global-route stage, which read a worst slack of -2.036 ns. The
+count will be kept in run record release-4, which is still to be
+written.
+
+The top was then run with ``--record`` in a clone of its own on the
+same build folder:
 
 .. code-block:: text
 
@@ -108,6 +122,8 @@ were run on the top after it, in the same clone, on the same build:
 
    signoff run signoff/vsa_top.toml --release --out build/release/vsa_top
    SIGNOFF PASS vsa_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+The main figures of each level are below, from the sign-off.
 
 =============================  ===================  ===================
 Figure                         vsa_part             vsa_top
@@ -170,11 +186,13 @@ u_part3     +1.726      +0.538     +25.943      +0.538      -0.342 (cfg_wdata[10
 This table was first committed with the sign of every output port's
 figure turned (port_slack.tsv gives the launch register less the
 capture register, and through an output the partition register
-launches); scripts/port_summary.py now makes it, and the figures above
+launches). scripts/port_summary.py now makes it, and the figures above
 are its output on this run's port_slack.tsv.
 
 5 Own checks
 ============
+
+The project's own checks gave the lines below.
 
 .. code-block:: text
 
@@ -193,7 +211,7 @@ The top's tree stage had aimed the four ring SRAMs at 0.411 to 0.419 ns
 ahead and read the registers at 2.652 to 3.249 ns on its estimate. The
 final stage's second incremental route took the wires off 11,347 signal
 nets round the repair's changes, and the detailed router that routed
-them again moved clock wires of the southeast region: the registers
+them again moved clock wires of the southeast region. The registers
 now arrive at 2.626 to 3.677 ns, and the clock-path slew reaches
 0.760 ns at clk_tap_7's input, on the southeast leaf net that feeds
 slot 3's tap. The trial at THREADS=6 read the same kind of damage
@@ -203,14 +221,14 @@ its changes with no overflow and left the tree as built (skew
 for the second route, a smaller area round the changes, or leaving a
 2-gcell overflow to the detailed router.
 
-That cause was not borne out (runs/top-route-8.rst). The route stage's
+That cause was not borne out (run top-route-8). The route stage's
 own database and extraction already read the same miss (registers
 2.542 to 3.518 ns without the corner factor, slot 0 0.192 ns late,
 slot 3 0.085 ns ahead), and only 5 of the 424 clock nets changed their
 routed length by more than 1 um in the final stage. The late pins hung
 on clock nets that join two channels of the ring SRAM column, which
-blocks Metal1 to Metal4 and was routed round its end; the tree stage's
-estimate draws those wires straight.
+blocks Metal1 to Metal4 and was routed round its end, while the tree
+stage's estimate draws those wires straight.
 
 6 Strict antenna deck
 =====================
@@ -218,7 +236,8 @@ estimate draws those wires straight.
 The stricter copy of the kit's antenna deck from 'signoff help
 closing' (a diode joined only through a higher metal not counted) ran
 on the top's GDS in 10 minutes. It flags 16 gates at cumulative ratios
-of 200.06 to 226.63 against 200; two stand over the 220 that may stand.
+of 200.06 to 226.63 against 200, and two stand over the 220 that may
+stand.
 The sign-off's own antenna check passes them. They are listed in the
 README.
 

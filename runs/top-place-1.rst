@@ -10,13 +10,14 @@ Top placement, first runs
 ======
 
 The top was placed with the placed partition's views (LEF and one
-Liberty view a corner, written in separate sessions), 4 threads, at the
-plan's first-cut outline of 3,336 x 3,736 um with partitions at the
-first-cut origins. Top logic was fenced by region: the AHB slave and
-volume output at the spine's west end, a broadcast station beside each
-partition's pins, S1 at the spine's east end, the intake beside the link
-pins and the encoder on the south edge. The run that finished placement
-(top-place-1) took 46 minutes and missed by far::
+Liberty view a corner, written in separate sessions) on 4 threads, at
+the specification's first-cut outline of 3,336 x 3,736 um with
+partitions at the first-cut origins. Top logic was fenced by region,
+with the AHB slave and volume output at the spine's west end, a
+broadcast station beside each partition's pins, S1 at the spine's east
+end, the intake beside the link pins and the encoder on the south edge.
+The run that finished placement (top-place-1) took 46 minutes and missed
+by far::
 
     wns max -133.818
     worst slack min -0.720
@@ -34,7 +35,7 @@ and its 34-bit boundary update::
     141.557 u_encoder/lower[32]$_DFFE_PN0P_/D
     -133.818 slack (VIOLATED)
 
-The path's gates were not kept together: most stages carry wire buffers
+The path's gates were not kept together. Most stages carry wire buffers
 of 1 to 3 ns, so the encoder's arithmetic was spread between the two
 ends. A recovery path from the core reset synchronizer to
 ``u_encoder/position[0]`` missed by 1.87 ns through a chain of
@@ -60,12 +61,15 @@ ends. A recovery path from the core reset synchronizer to
 4 Run top-place-2
 =================
 
-At the new outline, 4 threads, with the encoder's local copies in, the
-placement finished in about 4 minutes (``make place-top check-top``)::
+At the new outline, on 4 threads and with the encoder's local copies
+in, the placement finished in about 4 minutes (``make place-top
+check-top``)::
 
     worst slack max -19.601
     tns max -2539.483
     worst slack min -0.705
+
+The table compares the two runs.
 
 .. list-table:: Before and after
    :header-rows: 1
@@ -87,14 +91,14 @@ placement finished in about 4 minutes (``make place-top check-top``)::
      - +5.836 (u_part0), +5.878 (u_part2)
 
 The worst path is still the encoder's bin tracker (``u_encoder/lower``),
-with 27.4 ns of logic: its 34-bit difference, compare and boundary
+with 27.4 ns of logic, and its 34-bit difference, compare and boundary
 update must be pipelined in the RTL. The AHB read path from ``haddr`` to
 the ``hrdata`` register misses by 8.1 ns, and ``fl_ready`` by 0.28 ns.
-Violating endpoints by unit: ring 333, drain 127, broadcast 96, encoder
-82, AHB 51, intake 14. The global route estimate overflows by 47,064,
-mostly on Metal3, much of it over ``u_part1``, where the router cut
-across the partition rather than detour through the spine junction. The
-3,120 drain FIFO flops (about 198,000 um2) do not fit beside the
+The violating endpoints by unit are ring 333, drain 127, broadcast 96,
+encoder 82, AHB 51 and intake 14. The global route estimate overflows by
+47,064, mostly on Metal3, much of it over ``u_part1``, where the router
+cut across the partition rather than detour through the spine junction.
+The 3,120 drain FIFO flops (about 198,000 um2) do not fit beside the
 partition pins, and the 210 um spine looks short of area and horizontal
 tracks for 17,500 cells of top logic. These are the next work: the
 tracker and the AHB read path in the RTL, a shared drain FIFO, and the

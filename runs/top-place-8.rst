@@ -60,7 +60,7 @@ the core, and the option was removed. The last lines of top-place-5::
     Total          1684032        475696           28.25%            27 / 34 / 25325
 
 The one endpoint left is ``fl_ready`` from the ``fl_valid`` pin, at
--0.025 ns.
+-0.025 ns. The table gives the figures of each run.
 
 .. list-table:: Placed timing at the slow corner, ideal clock
    :header-rows: 1
@@ -108,6 +108,8 @@ them in place, and only the port stations and S1 keep fences::
     worst slack min -0.694
     Total          1684032        299445           17.78%             9 /  6 / 4036
 
+The table compares the three runs.
+
 .. list-table:: Fences and congestion
    :header-rows: 1
 
@@ -150,6 +152,8 @@ and the bands are now 120.96 um (top-place-11)::
     tns max 0.000
     worst slack min -0.728
     Total          1684733        275654           16.36%             5 /  7 / 760
+
+The table gives the figures after each change.
 
 .. list-table:: Spine and band changes
    :header-rows: 1

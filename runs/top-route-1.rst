@@ -11,7 +11,8 @@ Top clock tree and routing, first
 
 The top was placed again with the partition's views from its first
 final database (part-route-1, try 4), which meets timing at the slow
-corner (top-place-12: WNS -0.004 ns, overflow estimate 921). The back
+corner (top-place-12, with WNS -0.004 ns and an overflow estimate of
+921). The back
 end then ran in the top's own folder with ``make THREADS=4 cts-top``
 and ``make THREADS=6 grt-top route-top final-top``. A trial of the same
 stages on a copy of the top-place-11 placement ran beside it and is

@@ -9,7 +9,7 @@ Top on the released partition (top-route-4, -5)
 Both builds below ran in fresh clones with ``make signoff-top-build
 THREADS=8`` on the partition's release (run part-route-5), whose views
 were timed on the sign-off's extraction. Run top-route-4 is commit
-``be5b78e``; run top-route-5 adds the far-sink buffers of section 3 at
+``be5b78e``. Run top-route-5 adds the far-sink buffers of section 3 at
 commit ``bd43fca`` and redid the stages from the tree on.
 
 1 Congestion and the four slew pins
@@ -38,7 +38,8 @@ database showed where and why.
   SRAMs (u_encoder/_2773_ from 627 to 874 um).
 
 The final stage now locks every cell that its repair left unchanged
-around the legalization (``lock_unchanged`` in ``flow/repair.tcl``).
+around the legalization (``lock_unchanged`` in ``flow/repair.tcl``),
+and reports the lines below.
 
 .. code-block:: text
 
@@ -114,10 +115,10 @@ top-route-4's database), as the partition's tree stage does at 120 um.
 - The final stage removes rebuffer chains ahead of its incremental
   route and marks the nets they leave for it by taking one load off and
   on again, since remove_buffers inside an incremental route crashed
-  the router. Top-route-5 removed two such buffers; top-route-4 found
-  none.
+  the router. Top-route-5 removed two such buffers, and top-route-4
+  found none.
 - The keep-out mover stands in ``flow/top/keep_outs.tcl`` alone, which
-  placement, the tree, global route and the final stage source; no
+  placement, the tree, global route and the final stage source. No
   second copy was found in ``flow/top/place.tcl``.
 - ``read_corner_spef`` writes its scaled corner copies in a temporary
   folder of the session's own (process id and time), no longer beside
@@ -160,10 +161,10 @@ slack, but 52 port paths at slow have their registers up to 0.336 ns
 apart.
 
 The strict copy of the kit's antenna deck (diodes joined only through
-a higher metal not counted; KLayout, 10 minutes) on top-route-5's GDS
+a higher metal not counted, in KLayout, 10 minutes) on top-route-5's GDS
 flags eight gates at a cumulative Metal1 to Metal4 ratio of 200.31 to
 200.35 against 200, repeated at each higher metal. The deck's notes let
-a ratio up to 220 stand; the sign-off's antenna check passes.
+a ratio up to 220 stand. The sign-off's antenna check passes.
 
 With the release bars (``signoff run --release`` with an output folder
 of its own), part-route-5 gives SIGNOFF PASS with 29 checks and

@@ -10,7 +10,8 @@ Run top-route-6 is the top of release 1.0. It was built by the one
 clean ``make signoff`` of run release-1 on the unchanged partition
 release (part-route-5). Two trials on copies of the release build
 came first (``make final-top gds-top THREADS=8`` from the placement of
-run top-route-5, then the top's sign-off and the own checks).
+run top-route-5, then the top's sign-off and the project's own
+checks).
 
 1 Partition aim
 ===============
@@ -28,7 +29,8 @@ mean (``vsa_part_slow.ports``, also in the hand-off). The tree stage
 pairs every top register on a port path with its port's offsets and
 aims each placement at the middle of the pairs' range, so the widest
 distance of either sign is smallest. rst_n is left out, since it
-reaches every partition register.
+reaches every partition register. The tree stage reported the aims as
+below.
 
 .. code-block:: text
 
@@ -57,6 +59,7 @@ The tree stage now moves the register and its two gates into the spine,
 between the partitions' rst_n pins, and removes the five buffers that
 carried rst_n along the spine, so the spine's tree clocks it with the
 top's port registers and the repair buffers the shorter nets again.
+The stage reports the move as below.
 
 .. code-block:: text
 
@@ -77,7 +80,7 @@ The final stage now extracts its routed database once more. Where a
 slew or load limit is broken, the electrical repair runs again, and
 every endpoint still under 0.01 ns of hold, with at least 1 ns of
 setup, gets a delay cell beside its pin. The changes are routed
-incrementally.
+incrementally, and the stage reports the lines below.
 
 .. code-block:: text
 
@@ -89,8 +92,8 @@ incrementally.
 
 The first trial aimed the ring SRAMs 0.43 ns ahead, since the
 extraction had read three of four leads shorter than the estimate in
-run top-route-5. The leads came out 0.349, 0.489, 0.299 and 0.500 ns:
-the error is about 0.1 ns either way, so the aim went back to 0.40 ns.
+run top-route-5. The leads came out 0.349, 0.489, 0.299 and 0.500 ns.
+The error is about 0.1 ns either way, so the aim went back to 0.40 ns.
 
 5 Results
 =========
@@ -115,4 +118,4 @@ Sign-off                        PASS          FAIL (slack)  PASS           PASS
 ==============================  ============  ============  =============  ============
 
 The second trial's final stage ran at 6 threads and the rest at 8.
-The release's own record is runs/release-1.rst.
+The release has its own run record, release-1.

@@ -6,16 +6,16 @@
 Top clock round the ring SRAM column (top-route-8)
 =====================================================
 
-This record covers the top's clock-tree miss of run release-2 and the
-port_clocks miss that came with it: their cause, the change to the
-tree stage and the final stage, and the trials that judged it
-(top-route-8, on the build of run release-2 from its placement on).
+The top of run release-2 missed its clock-tree targets, and the
+port_clocks limit with them. The change to the tree stage and the final
+stage that followed was judged in trials (top-route-8) on the build of
+run release-2, from its placement on.
 
 1 The miss
 ==========
 
-The project's clock check on release-2's sign-off extraction, slow
-corner:
+The project's clock check on release-2's sign-off extraction gave the
+lines below at the slow corner.
 
 .. code-block:: text
 
@@ -24,8 +24,8 @@ corner:
    FAIL  clk SRAM u_ring/g_slot[3].u_sram.u_macro/A_CLK 3.009 ns, 0.017 ns ahead (0.30 to 0.50)
    note  clk slew                       worst 0.760 ns at clk_tap_7/A; the SDC sets no clock-path limit
 
-and the port check, func slow: ``FAIL port_clocks 6 of 1540
-register-to-register port paths with registers more than 0.3 ns apart``
+The port check read ``FAIL port_clocks 6 of 1540 register-to-register
+port paths with registers more than 0.3 ns apart`` in func at slow
 (widest u_part1 bc_data[46], 0.373 ns).
 
 2 Cause
@@ -36,7 +36,7 @@ route, which took the wires off 11,347 signal nets. That was not borne
 out. The same check on the route stage's own database and extraction
 (7_route.odb and 7_route.spef, read without the corner's capacitance
 factor) already read the miss, and the final stage's figures differ by
-no more than 0.03 ns:
+no more than 0.03 ns, as below.
 
 ================================  =====================  =====================
 Figure, slow                      Route stage            Final stage
@@ -56,16 +56,18 @@ stage on both (scripts run on the release-2 build), leaves that
 estimate where a clock net joins two channels of the ring SRAM column.
 The four 512x64 SRAMs stand in one column (x 2,080 to 2,865 um) and
 block Metal1 to Metal4, so a vertical wire between two channels has to
-go round the column's end; the estimate draws it straight:
+go round the column's end, while the estimate draws it straight. It was
+found in three places:
 
 - Slot 0's tap (under slot 0, y 1,361 um) hung on clk_far_net_9, whose
   buffer stands in the channel under slot 2 (y 771 um). The route took
-  it east on Metal5 to x 2,999 um, up on Metal4 and back west: 1,679 um
+  it east on Metal5 to x 2,999 um, up on Metal4 and back west, 1,679 um
   of wire for 590 um between its pins. The slew at the tap's input was
   0.449 ns against 0.172 ns estimated, and the pin 0.66 ns later.
 - Slot 3's tap (clk_tap_7, y 718 um) hung on
-  clknet_1_1__leaf_clk_southeast, driven from the channel under slot 0:
-  3,026 um of routed wire, and a slew of 0.676 ns at the tap's input.
+  clknet_1_1__leaf_clk_southeast, driven from the channel under slot 0,
+  with 3,026 um of routed wire and a slew of 0.676 ns at the tap's
+  input.
 - The southeast tree's upper nets joined the channels in the same way
   (clknet_1_0__leaf 2,178 um, clk_southeast 1,353 um), which spread the
   registers from 0.60 ns on the estimate to 0.98 ns.
@@ -83,30 +85,31 @@ wide, against the 0.6 ns that the check allows).
 3 Change
 ========
 
-Commit ``692f0e3``:
+Commit ``692f0e3`` made the changes below.
 
-- Tree stage (flow/top/cts.tcl): the southeast sinks are split into
-  bands cut at the SRAMs' middles, each with a root of its own kept in
+- In the tree stage (flow/top/cts.tcl) the southeast sinks are split
+  into bands cut at the SRAMs' middles, each with a root of its own kept in
   its band's channel, and the trunk feeds the roots along the column's
   west side. The tap search and the choice of trunk net measure
   distance with the detour round the column (routed_distance in
   flow/top/taps.tcl).
-- Final stage (flow/top/final.tcl, reaim_routed_taps in
-  flow/top/taps.tcl): every early tap is measured again on the route's
+- In the final stage (flow/top/final.tcl, reaim_routed_taps in
+  flow/top/taps.tcl) every early tap is measured again on the route's
   extraction. A partition is aimed at the middle of its port range, a
   ring SRAM 0.40 ns ahead of the registers' mean. A tap more than
   0.03 ns off moves to the tree net and drive strength that bring its
   pin nearest (the routed arrival of a pin within 200 um plus the tap's
-  delay, as the partition's final stage moves its SRAM taps); failing a
-  move it gets buf_8 stages ahead of it, or loses stages. The final
+  delay, as the partition's final stage moves its SRAM taps). Failing a
+  move, it gets buf_8 stages ahead of it, or loses stages. The final
   stage's report prints the clock plan and each tap's decision.
 
 4 Trial A: the bands, then the final stage
 ==========================================
 
-The tree, global-route and route stages at THREADS=8 with the bands, on
-release-2's placement. The route stage's extraction, as the final stage
-reads it (corner factors applied), slow:
+The tree, global-route and route stages ran at THREADS=8 with the
+bands, on release-2's placement. The route stage's extraction, as the
+final stage reads it (corner factors applied), gave the lines below at
+slow.
 
 .. code-block:: text
 
@@ -125,7 +128,7 @@ taken out of the global-route stage.
 The final stage of that trial (first version of the re-aim, stages of
 an assumed 0.09 ns) moved the taps of slots 0, 1 and 3 and put one
 stage ahead of slot 2, one ahead of u_part3 and two ahead of u_part1.
-On the sign-off's extraction:
+The sign-off's extraction gave the lines below.
 
 .. code-block:: text
 
@@ -144,24 +147,25 @@ The trial's top sign-off passed 29 checks and failed ``record``
 worst setup path runs inside the spine, from u_ahb/write_index[1] to
 u_ahb/hrdata[18], through two hold delay cells (1.81 ns between them),
 with the capturing register clocked 0.277 ns before the launching one
-on two leaves of the spine's tree; the column does not touch that tree.
+on two leaves of the spine's tree. The column does not touch that tree.
 
-Each stage took 0.105 to 0.113 ns (u_part1's pin moved 0.209 ns, u_part3's
-0.113 ns), and u_part1's two put its registers past the middle of its
-range: its port paths now read the partition's register up to 0.353 ns
-after the top's (st_ready). The stage is taken as 0.11 ns now, the
-tolerance is 0.03 ns, and a partition's tap may also move to a tree net,
-which gives finer steps than a stage. On the same route stage the
-revised procedure gives u_part1 and u_part3 one stage each and makes
-the same SRAM moves.
+Each stage took 0.105 to 0.113 ns (u_part1's pin moved 0.209 ns,
+u_part3's 0.113 ns), and u_part1's two put its registers past the middle
+of its range. Its port paths then read the partition's register up to
+0.353 ns after the top's (st_ready). The stage is taken as 0.11 ns now,
+the tolerance is 0.03 ns, and a partition's tap may also move to a tree
+net, which gives finer steps than a stage. On the same route stage the
+revised procedure gives u_part1 and u_part3 one stage each and makes the
+same SRAM moves.
 
 5 Trial B: the committed procedure
 ==================================
 
-Commit 692f0e3's flow from the tree stage on, at THREADS=6, on the
+Commit 692f0e3's flow ran from the tree stage on, at THREADS=6, on the
 same placement (its folder's stamps named another folder, so the tree,
 global-route and route stages ran again). The route stage read the
-same clock as trial A's to the picosecond. The final stage's report:
+same clock as trial A's to the picosecond. The final stage reported
+the lines below.
 
 .. code-block:: text
 
@@ -182,7 +186,8 @@ same clock as trial A's to the picosecond. The final stage's report:
 
 No partition tap found a tree net within 200 um that did better. The
 sign-off's extraction of this database (``signoff run --only
-parasitics``, its own folder) and the project's checks on it:
+parasitics``, its own folder) and the project's checks on it gave the
+lines below.
 
 .. code-block:: text
 
@@ -200,8 +205,8 @@ parasitics``, its own folder) and the project's checks on it:
    ok    port_clocks                0 of 1540 register-to-register port paths with registers more than 0.3 ns apart   (func, slow and fast)
    ok    port_clocks                0 of 1536 register-to-register port paths with registers more than 0.3 ns apart   (shift, slow and fast)
 
-scripts/port_summary.py on its port_slack.tsv, partition register less
-top register (func, ns):
+scripts/port_summary.py on its port_slack.tsv gave the partition
+register less the top register as below (func, ns).
 
 .. code-block:: text
 
@@ -211,18 +216,19 @@ top register (func, ns):
    u_part3   slow -0.237 (cfg_wdata[10]) to +0.252 (st_ready) | fast -0.016 (cfg_wdata[10]) to +0.192 (st_ready)
 
 The widest pair stands 0.031 ns inside the limit (u_part1's bc_data[46]).
-The full sign-off of the top was not run on trial B; release-3 runs it.
+The full sign-off of the top was not run on trial B. Run release-3
+runs it.
 
 6 In release 1.2
 ================
 
-Run release-3 (runs/release-3.rst) built the top with this flow from
+Run release-3 built the top with this flow from
 an empty folder. Its final stage moved all four ring SRAM taps and put
 one stage ahead of u_part1's and u_part3's taps. On the sign-off's
 extraction the ring SRAMs lead by 0.369 to 0.373 ns, the top's clock
 check passes at both corners, and port_clocks passes in all four runs
-(widest 0.267 ns). The register skew is 0.902 ns at slow: the latest 73
-registers are the broadcast stage-1 registers of the next section's
+(widest 0.267 ns). The register skew is 0.902 ns at slow. The latest
+73 registers are the broadcast stage-1 registers of the next section's
 clock gate, and the rest lie within 2.511 and about 3.2 ns.
 
 7 Left as they are
@@ -238,8 +244,8 @@ clock gate, and the rest lie within 2.511 and about 3.2 ns.
   spine's east end. It stands beside them after the tree stage, but its
   clock pin was grouped where the placer had left it, so its clock
   comes from that band's tree through a far-sink buffer.
-- The port ranges leave little room: about 0.53 ns wide at slow
-  against the 0.6 ns allowed, so the taps must land within about
+- The port ranges leave little room. They are about 0.53 ns wide at
+  slow against the 0.6 ns allowed, so the taps must land within about
   0.035 ns of the middle, and the final stage's aim, made from the
   partition view's port offsets, read the upper end of u_part1's range
   0.04 ns lower than the flat run did in trial A (its lower end within

@@ -9,13 +9,36 @@ set block [ord::get_db_block]
 
 set kinds {
   clock_tree   {^(clkbuf|clkload|delaybuf|clk_far_buffer|sram_clock_tap|clk_)}
-  hold         {^(hold|removal_pad)[0-9_]}
   port_buffer  {^(input|output|port_buffer_)[0-9]}
   placement    {^place[0-9]}
-  electrical   {^(fanout|wire|max_cap|load_slew|split)[0-9]}
+  electrical   {^(fanout|wire|max_cap|max_length|load_slew|split)([0-9]|$)}
   setup        {^(rebuffer|gate_clone|sizeup)[0-9]}
-  antenna      {^(ANTENNA|antenna_|final_antenna)}
+  hold         {^(hold[0-9]|removal_pad_)}
+  hold_eco     {^hold_eco_}
+  antenna      {^(ANTENNA|antenna_|final_antenna|partition_diode_)}
   tie          {^tie_}
+}
+
+# repair_timing names its delay cells alike in every stage (hold123), so
+# the earlier stages' databases are read when STAGE_DBS lists them as
+# stage=database, earliest first (cts=5_cts.odb grt=6_grt.odb
+# final_repair=7_final_repaired.odb). A hold cell counts for the first
+# of them that holds its name, and one in none of them stays hold.
+set stages {}
+set first_stage {}
+if {[info exists ::env(STAGE_DBS)]} {
+  foreach pair $::env(STAGE_DBS) {
+    if {![regexp {^(\w+)=(.+)$} $pair -> stage path] || ![file exists $path]} {
+      error "STAGE_DBS entry '$pair' is not stage=database of an existing file"
+    }
+    lappend stages $stage
+    set stage_db [odb::dbDatabase_create]
+    odb::read_db $stage_db $path
+    foreach inst [[[$stage_db getChip] getBlock] getInsts] {
+      if {![dict exists $first_stage [$inst getName]]} { dict set first_stage [$inst getName] $stage }
+    }
+    odb::dbDatabase_destroy $stage_db
+  }
 }
 
 set counts {}
@@ -33,19 +56,28 @@ foreach inst [$block getInsts] {
     if {[regexp $pattern $leaf]} { set kind $label; break }
   }
   if {$kind eq "synthesis" && [string match sg13g2_tie* $name]} { set kind tie }
+  if {$kind eq "hold" && [dict exists $first_stage [$inst getName]]} {
+    set kind hold_[dict get $first_stage [$inst getName]]
+  }
   set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
   dict incr counts $kind
   dict set areas $kind [expr {[dict exists $areas $kind] ? [dict get $areas $kind] + $area : $area}]
   set total [expr {$total + $area}]
 }
 
+set order synthesis
+foreach kind [dict keys $kinds] {
+  if {$kind eq "hold"} { lappend order {*}[lmap stage $stages {string cat hold_ $stage}] }
+  lappend order $kind
+}
+
 set core [$block getCoreArea]
 set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
-puts [format "%-12s %7s %11s %7s" kind cells "area um2" "% core"]
-foreach kind [concat synthesis [dict keys $kinds]] {
+puts [format "%-18s %7s %11s %7s" kind cells "area um2" "% core"]
+foreach kind $order {
   if {![dict exists $counts $kind]} continue
-  puts [format "%-12s %7d %11.1f %7.2f" $kind [dict get $counts $kind] [dict get $areas $kind] \
+  puts [format "%-18s %7d %11.1f %7.2f" $kind [dict get $counts $kind] [dict get $areas $kind] \
     [expr {100.0 * [dict get $areas $kind] / $core_area}]]
 }
-puts [format "%-12s %7d %11.1f %7.2f" total [tcl::mathop::+ {*}[dict values $counts]] $total \
+puts [format "%-18s %7d %11.1f %7.2f" total [tcl::mathop::+ {*}[dict values $counts]] $total \
   [expr {100.0 * $total / $core_area}]]

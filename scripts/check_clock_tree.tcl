@@ -33,8 +33,7 @@ puts $report "corner    $corner"
 # Parasitics and constraints
 # ----------------------------------------------------------------------
 
-# Placement estimates (ESTIMATE=1) serve development only, and the
-# report then says so.
+# SPEF, or estimate for development
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   if {![file exists $::env(SPEF)]} {
     result parasitics 0 "missing $::env(SPEF)"
@@ -57,9 +56,7 @@ read_constraints $::env(SDC_FILE)
 # Clock tree pins
 # ----------------------------------------------------------------------
 
-# The tree is walked from each clock port through buffers, inverters and
-# clock gates. Every pin on the way is a tree pin, and every other input
-# that it reaches is a sink.
+# Tree pins and sinks
 proc tree_of {port_name} {
   set pins {}
   set sinks {}
@@ -97,7 +94,7 @@ proc tree_of {port_name} {
 
 proc pin_name {name} { return [regsub -all {\\} $name {}] }
 
-# Mean of the early and late arrival of the rising edge, in ns.
+# Mean rising arrival in ns
 proc arrival {name} {
   set pin [get_pins [pin_name $name]]
   set late  [get_property $pin arrival_max_rise]
@@ -116,7 +113,7 @@ proc stats {values} {
 # Clock-path slew limit
 # ----------------------------------------------------------------------
 
-# Taken from the SDC's set_max_transition -clock_path, if it sets one.
+# SDC limit, or SLEW_MAX
 set slew_limit ""
 set handle [open $::env(SDC_FILE)]
 foreach line [split [read $handle] "\n"] {
@@ -133,9 +130,7 @@ if {[info exists ::env(SLEW_MAX)] && $::env(SLEW_MAX) ne ""} { set slew_limit $:
 # Each clock
 # ----------------------------------------------------------------------
 
-# Insertion delay of the partition: the mean arrival at its registers,
-# which its views measured on the sign-off's extraction, in the clock
-# file beside each Liberty view
+# Partition insertion from clock file
 set partition_insertion 0.0
 if {[info exists ::env(PART_LIB)] && $::env(PART_LIB) ne ""} {
   set clock_file [file rootname $::env(PART_LIB)].clock
@@ -160,8 +155,8 @@ foreach clock [get_clocks *] {
   set name [get_name $clock]
   set port_name [get_name [lindex [get_property $clock sources] 0]]
   lassign [tree_of $port_name] tree_pins sinks cells widest
-  # A net that still drives hundreds of pins means that only repair
-  # buffers, not a tree, stand between the port and the registers.
+  # Fail a clock whose widest net drives hundreds of pins, because only
+  # repair buffers then stand between the port and the registers.
   if {$cells == 0 || $widest > $::env(TREE_FANOUT_MAX)} {
     result "$name tree" 0 "$cells cells, widest net drives $widest pins, so no tree is built"
     continue
@@ -207,7 +202,7 @@ foreach clock [get_clocks *] {
   result "$name insertion" 1 [format "registers %.3f to %.3f ns, mean %.3f ns (%d)" $early $late $mean [llength $times]]
   result "$name register skew" 1 [format "%.3f ns" [expr {$late - $early}]]
 
-  # SRAM offset, planned 0.4 ns ahead of the registers at the slow corner
+  # SRAM lead, judged at slow
   foreach sink $srams {
     set time [arrival $sink]
     if {$time eq ""} {
@@ -223,8 +218,8 @@ foreach clock [get_clocks *] {
     }
   }
 
-  # Partition clock pins. The partition's registers follow by the
-  # insertion delay in its timing view, and flat timing judges the skew.
+  # Partition clock pins are only reported, because flat timing judges
+  # their skew.
   foreach sink $partitions {
     set time [arrival $sink]
     if {$time eq ""} {

@@ -37,7 +37,7 @@ result rows [expr {on_grid($height, 3.78) && round($height / 3.78) == 390}] \
 # SRAM stack
 # ----------------------------------------------------------------------
 
-# Role, master, instance pattern, orientation and the side its pins face
+# SRAMs from the bottom up
 set stack {
   bank_a RM_IHPSG13_1P_512x64_c2_bm_bist *u_bank_a* MX up
   bank_b RM_IHPSG13_1P_512x64_c2_bm_bist *u_bank_b* R0 down
@@ -75,7 +75,7 @@ foreach {role master pattern orientation facing} $stack {
   result ${role}_status [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}] [$inst getPlacementStatus]
   set previous_top [$box yMax]
 
-  # The corridors on both sides must stay about 88 um wide.
+  # Corridors about 88 um wide
   set west [um [$box xMin]]
   set east [expr {$width - [um [$box xMax]]}]
   result ${role}_corridors [expr {$west >= 85 && $east >= 85}] "west $west, east $east um"
@@ -85,8 +85,7 @@ foreach {role master pattern orientation facing} $stack {
 # Halos and keep-outs
 # ----------------------------------------------------------------------
 
-# No cell may enter a SRAM or its keep-out, and no row may stop more
-# than 10 um short of a pinless SRAM edge.
+# No cells in SRAM keep-outs
 set keepout_x [ord::microns_to_dbu 2.88]
 set keepout_y [ord::microns_to_dbu 3.78]
 set intruders {}
@@ -103,6 +102,7 @@ foreach inst [$block getInsts] {
 }
 result keepout [expr {[llength $intruders] == 0}] "[llength $intruders] cells inside, [lrange $intruders 0 2]"
 
+# Rows within 10 um of pinless edges
 set widest 0.0
 foreach macro $macros {
   set keep [$macro getBBox]
@@ -147,8 +147,7 @@ result utilization [expr {$utilization >= 50.0 && $utilization <= 53.0}] [format
 # Pins
 # ----------------------------------------------------------------------
 
-# Every signal pin on the south edge, upright on Metal2 or Metal4, on a
-# track, and on the top's tracks in all four placements.
+# Four placements in the top
 set placements {
   u_part0 19.68   20.16   MX
   u_part1 1019.52 20.16   MX
@@ -159,6 +158,7 @@ foreach {name origin_x origin_y orientation} $placements {
   result ${name}_origin [expr {on_grid($origin_x, 0.48) && on_grid($origin_y, 0.42)}] "($origin_x, $origin_y) $orientation"
 }
 
+# Pin side, layer and track
 set misplaced {}
 set off_track {}
 set signal_pins 0
@@ -187,7 +187,7 @@ result pin_tracks [expr {[llength $off_track] == 0}] "[llength $off_track] off t
 # Layers
 # ----------------------------------------------------------------------
 
-# Signals stay on Metal1 to Metal5. TopMetal1 holds only the supply.
+# Signals up to Metal5 only
 set high {}
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
@@ -198,6 +198,8 @@ foreach net [$block getNets] {
     if {[[$shape getTechLayer] getName] in {TopMetal1 TopMetal2}} { lappend high [$net getName] }
   }
 }
+
+# Supply pins on TopMetal1
 set supply_layers {}
 foreach net {VDD VSS} {
   foreach bterm [[$block findNet $net] getBTerms] {
@@ -214,8 +216,7 @@ result supply_pins [expr {[llength $supply_layers] > 0 && [lsort -unique $supply
 # Scan chains
 # ----------------------------------------------------------------------
 
-# Repair may have buffered the scan nets, so loads are traced through
-# buffers and delay cells.
+# Loads behind buffers and delays
 proc leaf_loads {net} {
   set loads {}
   foreach iterm [$net getITerms] {
@@ -231,10 +232,10 @@ proc leaf_loads {net} {
   return $loads
 }
 
-# Every port that a net drives, straight or through buffers and delay
-# cells. The last flop of a chain may also drive a functional output:
-# in a clean checkout's placement u_peak/dr_data[45] drove its own port
-# and, through a buffer, scan_out[1].
+# Follow buffers and delay cells to the ports too, because the last flop
+# of a chain may also drive a functional output (u_peak/dr_data[45]
+# drove its own port and, through a buffer, scan_out[1] in a clean
+# checkout's placement).
 proc driven_ports {net block} {
   set ports {}
   foreach bterm [$net getBTerms] { lappend ports [$bterm getName] }
@@ -247,6 +248,7 @@ proc driven_ports {net block} {
   return $ports
 }
 
+# Scan enables
 set scan_flops {}
 foreach inst [$block getInsts] {
   if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} { dict set scan_flops [$inst getName] 0 }
@@ -258,6 +260,7 @@ foreach iterm [leaf_loads [[$block findBTerm scan_en] getNet]] {
 set unenabled [expr {[dict size $scan_flops] - $enabled}]
 result scan_enable [expr {$unenabled == 0}] "$unenabled scan flops not on scan_en"
 
+# Chains from scan_in
 set lengths {}
 for {set chain 0} {$chain < 2} {incr chain} {
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]

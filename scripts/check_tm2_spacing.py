@@ -24,7 +24,8 @@ def finish(passed):
     say("tm2 spacing: " + ("PASS" if passed else "FAIL"))
     with open(os.environ["REPORT"], "w") as handle:
         handle.write("\n".join(report_lines) + "\n")
-    # openroad -python turns sys.exit into a traceback and status 1.
+    # Exit through os._exit, because openroad -python turns sys.exit into
+    # a traceback and status 1.
     sys.stdout.flush()
     os._exit(0 if passed else 1)
 
@@ -53,9 +54,8 @@ if block.getDataBase().getTech().findLayer(LAYER) is None:
 # TopMetal2 shapes
 # ----------------------------------------------------------------------
 
-# Each shape is (net, x1, y1, x2, y2, source) in database units. Shapes
-# of placed masters count as well, moved to their instance. Blockages
-# of the block are not metal and are left out.
+# Shapes as (net, x1, y1, x2, y2, source) in database units. Blockages
+# are left out, as they are not metal.
 shapes = []
 
 for net in block.getNets():
@@ -72,6 +72,7 @@ for bterm in block.getBTerms():
                 shapes.append((bterm.getNet().getName() if bterm.getNet() else bterm.getName(),
                                box.xMin(), box.yMin(), box.xMax(), box.yMax(), "pin"))
 
+# Master shapes, moved to instance
 for inst in block.getInsts():
     master = inst.getMaster()
     boxes = [box for box in master.getObstructions()]
@@ -85,8 +86,7 @@ for inst in block.getInsts():
         inst.getTransform().apply(rect)
         shapes.append((inst.getName(), rect.xMin(), rect.yMin(), rect.xMax(), rect.yMax(), "master"))
 
-# Signal routing is checked too, although the top routes signals only up
-# to TopMetal1.
+# Signal wires on TopMetal2
 signal_wires = 0
 for net in block.getNets():
     wire = net.getWire()
@@ -98,8 +98,7 @@ for net in block.getNets():
         opcode = decoder.next()
         if opcode == odb.dbWireDecoder.END_DECODE:
             break
-        # A path, junction, short or virtual wire starts wiring on its
-        # layer, and a rectangle is a patch on it.
+        # Opcodes that carry a layer
         if opcode in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT,
                       odb.dbWireDecoder.VWIRE, odb.dbWireDecoder.RECT):
             layer = decoder.getLayer()
@@ -132,9 +131,8 @@ if not shapes:
 # Pairs
 # ----------------------------------------------------------------------
 
-# Two lines whose projections overlap by more than 50 um must keep 5 um
-# apart when either is wider than 5 um. Shapes of one net that touch or
-# overlap form one line. Shapes of two nets that touch are shorts.
+# Pairs with a wide line. Touching shapes of one net form one line, and
+# of two nets a short.
 wide_count = 0
 pairs = 0
 closest = None

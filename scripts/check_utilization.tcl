@@ -33,8 +33,7 @@ puts $report "database  $::env(IN_DB)"
 # Partition utilization
 # ----------------------------------------------------------------------
 
-# Cells and SRAMs over the core, without fill and decap, as the outline
-# was sized in the specification (section 6.1).
+# Cells and SRAMs over the core (specification, section 6.1)
 if {$::env(CHECK) eq "utilization"} {
   set core [$block getCoreArea]
   set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
@@ -75,8 +74,7 @@ if {$::env(CHECK) ne "channels"} {
   finish check
 }
 
-# Outline from the partition's LEF, which must match the master in the
-# top's database.
+# LEF size against the master
 set lef_size {}
 set handle [open $::env(PART_LEF)]
 foreach line [split [read $handle] "\n"] {
@@ -118,10 +116,7 @@ foreach inst $partitions {
     [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]] [$inst getOrient]]
 }
 
-# Every gap between two partitions that face each other, with no third
-# one between them, is a channel. A channel without cells is plain and
-# must be at most 40 um wide. One that holds cells is a region of the
-# top's logic, such as the spine, and is reported only.
+# Gaps between facing partitions
 set limit $::env(CHANNEL_MAX)
 set gaps {}
 foreach a $partitions {
@@ -157,6 +152,9 @@ foreach a $partitions {
   }
 }
 
+# A gap without cells is a plain channel of at most 40 um. One that holds
+# cells is a region of the top's logic, such as the spine, and is only
+# reported.
 foreach gap $gaps {
   lassign $gap name gx1 gy1 gx2 gy2
   set cells 0

@@ -79,7 +79,7 @@ class LefTokens:
         raise ViewError(f"{self.path}:{self.line()}: {text}")
 
 
-# Statements that the check reads past without using them
+# Statements read past
 LEF_PIN_SKIPPED = ("SHAPE", "TAPERRULE", "NETEXPR", "SUPPLYSENSITIVITY", "GROUNDSENSITIVITY", "MUSTJOIN")
 LEF_MACRO_SKIPPED = ("CLASS", "SYMMETRY", "SITE", "PROPERTY", "EEQ", "SOURCE", "FIXEDMASK")
 
@@ -351,8 +351,8 @@ def liberty_pins(library, cell_name):
             raise ViewError(f"bus {name} holds bits {listing(indices)} against width {width}")
         buses[name] = (bus.attributes.get("direction"), width, max(bits), min(bits))
 
-    # Insertion delay: write_timing_model gives the clock pin its earliest
-    # and latest sink as min and max clock tree path arcs.
+    # write_timing_model gives the clock pin its earliest and latest sink
+    # as min and max clock tree path arcs.
     for name, pin in members.items():
         if pin.attributes.get("clock") != "true":
             continue
@@ -497,8 +497,7 @@ def check_layout(macro, layout, cell_name, layer_map, supply_layer):
            + (f"; not in the LEF: {listing(extra)}" if extra else "")
            + (f"; not rectangles: {listing(odd_shapes)}" if odd_shapes else ""))
 
-    # Pin labels: every pin is named inside one of its own rectangles, and
-    # every label lies in a rectangle of the pin it names.
+    # Labels inside their own pins
     def inside(layer, x, y, name):
         return any(layer == rect_layer and rect[0] <= x <= rect[2] and rect[1] <= y <= rect[3]
                    for (rect_layer, rect), names in lef_rects.items() if name in names)
@@ -521,7 +520,7 @@ def check_layout(macro, layout, cell_name, layer_map, supply_layer):
            f"{', '.join(described) or 'none'} on {supply_layer}"
            + (f"; elsewhere or without shapes: {listing(wrong)}" if wrong else ""))
 
-    # Layers that the layout draws must be blocked or pinned in the abstract.
+    # Drawn layers all obstructed
     blocked = {layer for layer, _ in macro["obs"]}
     unknown = blocked - set(drawn_layers)
     drawn = set()
@@ -594,7 +593,7 @@ def check_liberty(path, library, macro, cell_name):
     else:
         result(f"supplies {label}", "note", "no pg_pin groups, so the LEF's supply pins are not compared")
 
-    # Insertion delay at the clock pin
+    # Clock pin insertion delay
     corner = f"{library.attributes.get('nom_voltage', '?')} V, {library.attributes.get('nom_temperature', '?')} C"
     if not clocks:
         result(f"clock {label}", False, "no pin has clock : true")

@@ -20,16 +20,16 @@ parser.add_argument("--allow-empty", default="")
 parser.add_argument("--out", required=True)
 options = parser.parse_args()
 
-# Every input must exist. A missing macro layout would leave an empty
-# cell in the stream with no more than a warning.
+# Check the inputs first, because a missing macro layout would leave an
+# empty cell in the stream with no more than a warning.
 missing = [path for path in [options.def_file, options.tech, options.map, *options.lef, *options.gds]
            if not os.path.isfile(path)]
 if missing:
     sys.exit("gds_top: missing input: " + ", ".join(missing))
 
-# The technology's LEF list is empty and would be taken relative to the
-# DEF's folder, where the vias would silently go missing. The LEFs are
-# therefore named here with absolute paths.
+# Name the LEFs by absolute path, because the technology's empty list
+# would be taken relative to the DEF's folder and the vias would go
+# missing silently.
 technology = db.Technology()
 technology.load(options.tech)
 load = technology.load_layout_options
@@ -43,21 +43,21 @@ top = layout.cell(options.top)
 if top is None:
     sys.exit(f"gds_top: {options.def_file} has no cell {options.top}")
 
-# Macro cells from the LEFs are emptied and become ghost cells, which a
-# stream read fills. Cells already filled by an earlier stream, such as
-# the standard cells inside the partition, keep their first content.
+# LEF macro cells as ghost cells
 for cell in layout.each_cell():
     if cell.cell_index() == top.cell_index() or cell.name.startswith("VIA"):
         continue
     cell.clear()
     cell.ghost_cell = True
 
+# Cells filled by an earlier stream (the standard cells inside the
+# partition) keep their first content.
 merge = db.LoadLayoutOptions()
 merge.cell_conflict_resolution = db.LoadLayoutOptions.SkipNewCell
 for path in options.gds:
     layout.read(path, merge)
 
-# Only the top and what it instantiates are written.
+# Top and its tree only
 result = db.Layout()
 result.dbu = layout.dbu
 result_top = result.create_cell(options.top)

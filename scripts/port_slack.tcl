@@ -2,9 +2,7 @@
 # port_slack.tcl: slack at every partition port in all four placements
 # ----------------------------------------------------------------------
 
-# Sourced by flat_timing.tcl after the constraints. For each pin of each
-# partition, the worst setup and hold path through it, and the clock
-# arrivals at its two registers, which must lie within 300 ps.
+# Sourced by flat_timing.tcl after the constraints
 set skew_limit $::env(PORT_SKEW_MAX)
 set rows {}
 set negative 0
@@ -14,12 +12,10 @@ set compared 0
 
 source [file join [file dirname [info script]] register_pin.tcl]
 
-# Worst slack through a pin, and how far apart in ns the clock reaches
-# the path's launching and capturing registers (launch less capture, at
-# their clock pins, on the side of the check), or "-" where one end is
-# a port. Before run flat-timing-2 this figure was the capture clock's
-# network delay less the launch clock's source latency, which is not
-# the registers' distance.
+# Worst slack through a pin, and the launch less the capture clock
+# arrival at the path's two registers, in ns on the side of the check
+# ("-" at a port). Runs before flat-timing-2 reported the capture clock's
+# network delay less the launch clock's source latency instead.
 proc worst_through {pin side} {
   set worst ""
   set ends {}
@@ -32,8 +28,8 @@ proc worst_through {pin side} {
     }
   }
   if {$worst eq ""} { return "" }
-  # The arrivals are read once the path ends are no longer held: reading
-  # them while the list of ends lives crashed the timer.
+  # Read the arrivals only once the path ends are released, because
+  # reading them while the list of ends lives crashed the timer.
   lassign $ends start finish
   set launch [register_clock_pin $start]
   set capture [register_clock_pin $finish]
@@ -44,6 +40,7 @@ proc worst_through {pin side} {
   return [list $worst $apart]
 }
 
+# Every pin of every placement
 foreach name $partitions {
   foreach pin [get_pins $name/*] {
     set port [get_property $pin lib_pin_name]
@@ -78,10 +75,10 @@ foreach row $rows {
 close $handle
 
 # ----------------------------------------------------------------------
-# Table by port group for the run record
+# Table by port group
 # ----------------------------------------------------------------------
 
-# Worst bit of each bus, setup and hold in each placement.
+# Worst bit of each bus
 set groups {}
 foreach row $rows {
   lassign $row name port direction setup setup_apart hold hold_apart

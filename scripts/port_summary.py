@@ -2,13 +2,6 @@
 # ----------------------------------------------------------------------
 # port_summary.py: each placement's worst port slack and register spread
 # ----------------------------------------------------------------------
-#
-# Usage: scripts/port_summary.py build/checks/timing
-#
-# port_slack.tsv gives the launch register's arrival less the capture
-# register's. Through an input the top register launches, and through an
-# output the partition register does, so the partition's less the top's
-# is the negated figure for inputs and the figure itself for outputs.
 
 import csv
 import os
@@ -67,6 +60,8 @@ def spread(rows, instance):
     for row in rows:
         if row["instance"] != instance:
             continue
+        # port_slack.tsv gives launch less capture. The top register
+        # launches through an input, so the sign is turned for inputs only.
         sign = -1.0 if row["direction"] == "input" else 1.0
         for key in ("setup_clock_apart_ns", "hold_clock_apart_ns"):
             if row[key] is not None:

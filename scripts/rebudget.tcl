@@ -2,10 +2,6 @@
 # rebudget.tcl: port budgets moved once from a flat run
 # ----------------------------------------------------------------------
 
-# Run in OpenSTA on the partition alone, func mode, slow corner, with
-# the extracted parasitics that the flat run read. A port's top slack
-# under a budget is its flat slack less its partition slack, because
-# the budget splits one path between the two levels.
 set out $::env(OUT)
 file mkdir $out
 
@@ -26,6 +22,7 @@ sta::set_thread_count 4
 # Partition alone
 # ----------------------------------------------------------------------
 
+# Slow corner, the flat run's SPEF
 set lib_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 set sram_lib_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 read_liberty $lib_dir/sg13g2_stdcell_slow_1p08V_125C.lib
@@ -53,6 +50,7 @@ if {$parsed != 2 || $loaded_unannotated} {
 set ::clock_tree_built 1
 read_sdc $::env(PART_SDC)
 
+# Worst setup through each port
 set partition_slack {}
 foreach port [get_ports *] {
   set name [get_full_name $port]
@@ -133,6 +131,8 @@ foreach {group direction patterns} $groups {
     lassign $row instance port dir setup
     if {![in_group $port $patterns] || $setup eq "-" || ![dict exists $partition_slack $port]} continue
     if {$dir ne $direction} { fail "$port is $dir in the flat run, $direction in its group" }
+    # Top slack is the flat slack less the partition slack, because the
+    # budget splits one path between the two levels.
     set top [expr {$setup - [dict get $partition_slack $port]}]
     if {$top_worst eq "" || $top < $top_worst} {
       set top_worst $top

@@ -2,7 +2,7 @@
 # register_pin.tcl: clock pin of the register behind a pin
 # ----------------------------------------------------------------------
 
-# Clock pin of the register behind a pin, or "" for a port
+# Register clock pin, "" for a port
 proc register_clock_pin {pin} {
   if {[$pin is_top_level_port]} { return "" }
   set found ""

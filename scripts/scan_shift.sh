@@ -3,11 +3,6 @@
 # scan_shift.sh: shift simulation through every scan chain
 # ----------------------------------------------------------------------
 
-# The kit's Verilog models run in Icarus only, where the partition alone
-# took 88 s and flops behind a deeper clock tree take their neighbour's
-# new value. Verilator runs instead, with cell models that Yosys writes
-# from the kit's Liberty and the clock gate from tb/models.
-
 set -u
 cd "$(dirname "$0")/.."
 
@@ -49,6 +44,11 @@ esac
 # Cell models
 # ----------------------------------------------------------------------
 
+# Write the cell models from the kit's Liberty with Yosys, and take the
+# clock gate from tb/models, so that Verilator can run the shift. The
+# kit's Verilog models run in Icarus only, where the partition alone took
+# 88 s and flops behind a deeper clock tree took their neighbour's new
+# value.
 yosys -q -p "read_liberty -ignore_miss_func $LIBERTY; write_verilog -noattr $OUT/cells.v" \
   > "$OUT/cells.log" 2>&1 || fail "Yosys could not read $LIBERTY, see $OUT/cells.log"
 grep -q '^module sg13g2_sdfrbpq_1(' "$OUT/cells.v" || fail "no scan flop model in $OUT/cells.v"
@@ -60,7 +60,7 @@ fi
 # Netlists and chain traces
 # ----------------------------------------------------------------------
 
-# Writes NAME.v and NAME_chains.txt from a database.
+# Netlist and chain trace
 netlist() {
   local name=$1 database=$2 chains=$3 partition=$4
   IN_DB=$database CHAINS=$chains PART_CHAINS=$partition RENAME_CLASHES=1 \
@@ -104,6 +104,7 @@ shift_level() {
     fail "$level: Verilator build failed, see $OUT/${level}_build.log"
   fi
 
+  # Chain plusargs
   local arguments
   arguments=$(awk '{printf "+length%s=%s +inverted%s=%s ", $2, $4, $2, $6}' "$OUT/${level}_chains.txt")
   timeout 600 "$build/sim" $arguments > "$OUT/${level}_run.log" 2>&1

@@ -2,15 +2,6 @@
 # ----------------------------------------------------------------------
 # sim_reset_4state.sh: four-state reset simulation of vsa_top in Icarus
 # ----------------------------------------------------------------------
-#
-# The check was shown to fail on a scratch copy of the RTL in which the
-# reset of vo_valid was removed from vsa_drain.sv:
-#   RTL=(the copy) scripts/sim_reset_4state.sh
-# printed "vo_valid   x  FAIL", ended with "4 passed, 1 failed" and
-# returned 1.
-#
-# NETLIST="top.v part.v" runs the same bench on gate-level netlists with the
-# kit's cell models instead of the RTL.
 
 set -u
 cd "$(dirname "$0")/.."
@@ -27,7 +18,7 @@ fail() {
   exit 1
 }
 
-# Sources
+# RTL, or netlists and cell models (NETLIST="top.v part.v")
 if [ -n "$NETLIST" ]; then
   [ -f "$CELLS/sg13g2_stdcell.v" ] || fail "cell models not found in $CELLS"
   DESIGN="$CELLS/sg13g2_udp.v $CELLS/sg13g2_stdcell.v $NETLIST"
@@ -52,6 +43,9 @@ fi
 timeout 300 vvp -n "$BUILD/reset_4state" > "$BUILD/run.log" 2>&1
 status=$?
 grep -v '\$finish called' "$BUILD/run.log"
+# On a scratch copy of vsa_drain.sv without the reset of vo_valid
+# (RTL=copy) the check failed, printing "vo_valid   x  FAIL" and
+# "4 passed, 1 failed" and returning 1.
 summary=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$BUILD/run.log" | tail -n 1)
 if [ $status -ne 0 ] || [ -z "$summary" ]; then
   fail "Icarus run failed (status $status), see $BUILD/run.log"

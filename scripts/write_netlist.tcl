@@ -2,8 +2,7 @@
 # write_netlist.tcl: netlist of a database and its scan chains
 # ----------------------------------------------------------------------
 
-# An estimate of the parasitics needs the libraries and layer values of
-# the flow, which common.tcl loads with the database.
+# Flow setup only for an estimate
 if {[info exists ::env(OUT_SPEF)]} {
   source $::env(FLOW_DIR)/common.tcl
   estimate_parasitics -placement -spef_file $::env(OUT_SPEF)
@@ -12,9 +11,9 @@ if {[info exists ::env(OUT_SPEF)]} {
 }
 set block [ord::get_db_block]
 
-# Verilator refuses an instance that shares its name with a net, as the
-# placer's tie cells do. For simulation such instances are renamed in this
-# session only. Timing keeps the names, which the SPEF uses.
+# Rename instances that share a net's name, in this session only,
+# because Verilator refuses them (the placer's tie cells). Timing keeps
+# the names, which the SPEF uses.
 if {[info exists ::env(RENAME_CLASHES)] && $::env(RENAME_CLASHES) eq "1"} {
   foreach inst [$block getInsts] {
     if {[$block findNet [$inst getName]] ne "NULL"} {
@@ -23,6 +22,7 @@ if {[info exists ::env(RENAME_CLASHES)] && $::env(RENAME_CLASHES) eq "1"} {
   }
 }
 
+# Netlist
 write_verilog $::env(OUT_NETLIST)
 if {![info exists ::env(OUT_CHAINS)]} { exit }
 set chain_count $::env(CHAINS)
@@ -31,8 +31,7 @@ set chain_count $::env(CHAINS)
 # Partition chains seen from the top
 # ----------------------------------------------------------------------
 
-# A hardened partition counts as the chain that it holds between its own
-# scan_in and scan_out pins, as traced in its own database.
+# A partition counts as the chain traced in its own database.
 set partition_chains {}
 if {[info exists ::env(PART_CHAINS)] && $::env(PART_CHAINS) ne ""} {
   set handle [open $::env(PART_CHAINS)]
@@ -50,8 +49,7 @@ if {[info exists ::env(PART_CHAINS)] && $::env(PART_CHAINS) ne ""} {
 # Chain trace
 # ----------------------------------------------------------------------
 
-# Walks back from scan_out through flops (SCD), low-level latches (D) and
-# buffers (A) to a scan_in port. Inverters are allowed and counted.
+# Driver of a net
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} { return $iterm }
@@ -59,6 +57,7 @@ proc driver_of {net} {
   return ""
 }
 
+# Walk back from scan_out
 proc trace_chain {block chain partition_chains} {
   set out [$block findBTerm "scan_out\[$chain\]"]
   if {$out eq "NULL"} { utl::error FLW 201 "no port scan_out\[$chain\]" }
@@ -111,6 +110,7 @@ proc trace_chain {block chain partition_chains} {
   utl::error FLW 206 "chain $chain does not reach scan_in\[$chain\]"
 }
 
+# Chains file
 set handle [open $::env(OUT_CHAINS) w]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   lassign [trace_chain $block $chain $partition_chains] length inverted lockup last
