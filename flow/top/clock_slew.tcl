@@ -43,8 +43,8 @@ proc worst_clock_slew {} {
 # 0.24 ns at slow). Each net gets one buffer at most, and the trunk,
 # whose buf_16 stand every 400 um by design, is left alone: in a trial
 # that repaired every net in rounds, four buffers went in series
-# between two trunk buffers.
-proc repair_clock_slew {target rounds refresh} {
+# between two trunk buffers. With buffers at 0 drivers are only sized.
+proc repair_clock_slew {target rounds refresh {buffers 1}} {
   set block [ord::get_db_block]
   set strong [[ord::get_db] findMaster sg13g2_buf_16]
   set dbu [$block getDbUnitsPerMicron]
@@ -70,6 +70,7 @@ proc repair_clock_slew {target rounds refresh} {
         incr changed
         continue
       }
+      if {!$buffers} continue
       dict set ::clock_slew_treated [$net getName] 1
       lassign [$driver getAvgXY] found driver_x driver_y
       set loads {}

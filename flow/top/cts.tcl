@@ -213,19 +213,34 @@ dict for {group iterms} $groups {
 }
 
 # The trunk runs from the clk pin east along the middle of the spine,
-# down the west side of the southeast column and east to the encoder's
-# root (or the lowest band's root without an encoder fence), with a
-# buffer every 400 um. Each root hangs from the trunk net nearest by
+# round the top of the southeast column, down its east side and west to
+# the encoder's root (or the lowest band's root without an encoder
+# fence), with a buffer every 400 um. Each root hangs from the trunk net nearest by
 # routed_distance.
 set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set last_root [dict get $group_roots [expr {[dict exists $group_roots encoder] ? "encoder" : \
   [lindex [lsort -dictionary [lsearch -all -inline [dict keys $group_roots] southeast_*]] 0]}]]
 lassign [$last_root getLocation] encoder_x encoder_y
+#
+# The trunk comes down the east side of the SRAM column, not the west.
+# The strip between u_part1 and the column carries the ring's data to
+# the spine, and the global router took the trunk net through it round
+# the whole column instead (0.43 to 0.70 pF for about 400 um between
+# pins, over 1 ns of slew at clk_trunk_6/A at slow, in a rebuild of
+# release 1.2 and in two trials), on Metal4 and Metal5 as well as on
+# Metal2 to Metal5. The leg runs east midway between the top SRAM and
+# the notch floor, 38.8 um above it, and down 40 um east of the column.
 set corner_x [expr {$spine_right + [ord::microns_to_dbu 40]}]
+set column_top [tcl::mathfunc::max {*}[lmap box $column_macros {lindex $box 3}]]
+set column_right [tcl::mathfunc::max {*}[lmap box $column_macros {lindex $box 2}]]
+set east_x [expr {$column_right + [ord::microns_to_dbu 40]}]
+set upper_y [expr {$column_top + [ord::microns_to_dbu 19.4]}]
 set waypoints [list \
   [expr {[$port_box xMax] + [ord::microns_to_dbu 20]}] $spine_middle \
   $corner_x $spine_middle \
-  $corner_x $encoder_y \
+  $corner_x $upper_y \
+  $east_x $upper_y \
+  $east_x $encoder_y \
   $encoder_x $encoder_y]
 set trunk_step [ord::microns_to_dbu 400]
 set trunk_net $clk_net

@@ -10,6 +10,7 @@ source $::env(FLOW_DIR)/../scripts/register_pin.tcl
 source $::env(FLOW_DIR)/top/taps.tcl
 source $::env(FLOW_DIR)/top/clock_slew.tcl
 spine_capacity
+clock_layers
 # This stage routes the repair's changes among the routed nets' wires,
 # and the reserve of spine_capacity, which eases a full detailed route,
 # is halved for it (Metal3 0.15, Metal5 0.05). With the full reserve the
@@ -329,14 +330,30 @@ for {set round 0} {1} {incr round} {
     estimate_parasitics -placement
     read_corner_spef $::stage/7_final_plan.spef
   }
-  repair_clock_slew 0.20 1 resync_parasitics
-  lassign [reaim_routed_taps $part_lead 0.40 0.03 0.11 resync_parasitics] tap_lines added removed
+  repair_clock_slew 0.20 1 resync_parasitics 0
+  lassign [reaim_routed_taps $part_lead 0.40 0.03 0.11 resync_parasitics 0] tap_lines added removed
   utl::teeFileAppendBegin $report
   puts [join $tap_lines "\n"]
   puts "tap stages added: $added, removed: $removed"
   utl::teeFileEnd
   resync_parasitics
+
+  # These rounds move taps and size drivers but add no cell. The router
+  # of this session already holds its net list from the route above, so
+  # a net made now gets no guide (DRT-0222 on a new tap stage in a trial
+  # of this flow), and each net that a move changed is marked for it by
+  # taking one load off and on again.
   global_route -start_incremental
+  dict for {name pins} [net_signatures] {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+    set net [$block findNet $name]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      $iterm disconnect
+      $iterm connect $net
+      break
+    }
+  }
   set locked [lock_unchanged $masters_before]
   clear_keep_outs
   detailed_placement

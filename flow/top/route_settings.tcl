@@ -19,4 +19,14 @@ proc spine_capacity {} {
   utl::report "top routing adjustment: Metal3 0.30, Metal5 0.10"
 }
 
+# The clock tree's upper nets (trunk, group roots, branches) route on
+# Metal4 to TopMetal1, and only leaf nets reach down to Metal2 and
+# Metal3, the layers that the spine's and the strip's signals crowd.
+# This alone did not keep the trunk out of the strip west of the ring
+# SRAMs (0.53 pF between clk_trunk_5 and clk_trunk_6 in a trial), which
+# the trunk's path in the tree stage does.
+proc clock_layers {} {
+  set_routing_layers -signal Metal2-TopMetal1 -clock Metal4-TopMetal1
+  utl::report "top clock nets above the leaves on Metal4 to TopMetal1"
+}
 

@@ -256,9 +256,9 @@ proc move_tap {tap sink target tree_nets reach_um masters} {
 # ns at slow in trial top-route-8) is too coarse on its own: there two
 # stages put u_part1's registers past the middle of its range and
 # port_clocks failed on 7 paths by up to 0.053 ns, which the move onto
-# a tree net of the right arrival avoids. Returns one line a tap and
-# the stages added and removed.
-proc reaim_routed_taps {part_lead sram_lead tolerance pad_step resync} {
+# a tree net of the right arrival avoids. With stages at 0 only moves
+# are made. Returns one line a tap and the stages added and removed.
+proc reaim_routed_taps {part_lead sram_lead tolerance pad_step resync {stages 1}} {
   set block [ord::get_db_block]
   set mean [mean_clock_arrival clk slow]
   set lines {}
@@ -304,12 +304,16 @@ proc reaim_routed_taps {part_lead sram_lead tolerance pad_step resync} {
         continue
       }
     }
-    set stages [expr {round(abs($error) / $pad_step)}]
-    if {abs($error) <= $tolerance || $stages == 0} {
+    set count [expr {round(abs($error) / $pad_step)}]
+    if {abs($error) <= $tolerance || $count == 0} {
       lappend lines [format "%-40s %+.3f ns from its aim, kept" [$inst getName] $error]
       continue
     }
-    lappend stage_edits [list $tap $index [$inst getName] $is_part $error $stages]
+    if {!$stages} {
+      lappend lines [format "%-40s %+.3f ns from its aim, no move found, stages not allowed" [$inst getName] $error]
+      continue
+    }
+    lappend stage_edits [list $tap $index [$inst getName] $is_part $error $count]
   }
 
   uplevel #0 $resync
