@@ -18,10 +18,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-# Clock-path slew, at every pin of the trees. The sign-off allows 150 ps
-# at register clock pins at typical, and the kit's buffers switch 1.54
-# times slower at slow, so 0.23 ns holds at slow (specification,
-# section 4.4).
+# Clock-path slew is limited to 0.23 ns at slow on every tree pin, because
+# the sign-off allows 150 ps at typical and the kit's buffers switch 1.54
+# times slower at slow (specification, section 4.4).
 set_max_transition -clock_path 0.23 [all_clocks]
 
 # Shift holds both controls at 1, so every flop takes its scan input,

@@ -4,14 +4,12 @@
 
 CHECKS := $(BUILD)/checks
 
-# Every check reads the final databases unless told otherwise, for
-# example CHECK_PART_DB=build/vsa_part/4_place.odb while the partition
-# is being routed.
+# Final databases by default (CHECK_PART_DB and the like override)
 CHECK_PART_DB ?= $(BUILD)/vsa_part/7_final.odb
 CHECK_TOP_DB  ?= $(BUILD)/vsa_top/7_final.odb
 CHECK_PART_LEF ?= $(BUILD)/vsa_part/views/vsa_part.lef
 
-# Extracted parasitics, as the sign-off command writes them for each level
+# Sign-off parasitics per level
 PART_SPEF_SLOW ?= $(BUILD)/signoff/vsa_part/parasitics/slow_1p08V_125C.spef
 PART_SPEF_FAST ?= $(BUILD)/signoff/vsa_part/parasitics/fast_1p32V_m40C.spef
 TOP_SPEF_SLOW  ?= $(BUILD)/signoff/vsa_top/parasitics/slow_1p08V_125C.spef
@@ -36,7 +34,7 @@ CHECK_STA      := sta -no_init -no_splash -exit
 check-scan-shift:
 	PART_DB=$(CHECK_PART_DB) TOP_DB=$(CHECK_TOP_DB) OUT=$(CHECKS)/scan scripts/scan_shift.sh part top
 
-# The first flop of partition chain 0 takes a constant scan input.
+# Constant scan input on partition chain 0
 check-scan-shift-bad:
 	! PART_DB=$(CHECK_PART_DB) OUT=$(CHECKS)/scan_bad FAULT=scan_in0 scripts/scan_shift.sh part
 	grep -q 'FAIL  part shift' $(CHECKS)/scan_bad/result.txt
@@ -45,7 +43,7 @@ check-scan-shift-bad:
 # Utilization and channels
 # ----------------------------------------------------------------------
 
-# The specification's 53%, to the nearest percent
+# Specification utilization, rounded
 UTIL_MIN    ?= 52.5
 UTIL_MAX    ?= 53.5
 CHANNEL_MAX ?= 40.0
@@ -63,7 +61,7 @@ check-utilization:
 	  $(CHECKS)/utilization/partition.log $(CHECKS)/utilization/channels.log; \
 	exit $$status
 
-# u_part1 is moved 10 um east in the session, so its channel is 49.84 um.
+# Seeded fault, u_part1 moved 10 um east (49.84 um channel)
 check-utilization-bad:
 	mkdir -p $(CHECKS)/utilization_bad
 	! FAULT=1 CHECK=channels CHANNEL_MAX=$(CHANNEL_MAX) PART_LEF=$(CHECK_PART_LEF) IN_DB=$(CHECK_TOP_DB) \
@@ -83,7 +81,7 @@ check-tm2:
 	  || { cat $(CHECKS)/tm2/result.txt 2>/dev/null || tail -20 $(CHECKS)/tm2/run.log; exit 1; }
 	cat $(CHECKS)/tm2/result.txt
 
-# A 10 um line is added 3 um beside the first strap in the session.
+# Seeded fault, 10 um line 3 um off a strap
 check-tm2-bad:
 	mkdir -p $(CHECKS)/tm2_bad
 	! FAULT=1 IN_DB=$(CHECK_TOP_DB) REPORT=$(CHECKS)/tm2_bad/result.txt \
@@ -95,17 +93,16 @@ check-tm2-bad:
 # Clock trees
 # ----------------------------------------------------------------------
 
-# The SRAM clock pins are planned 0.4 ns ahead of the registers at the
-# slow corner. The check accepts 0.3 to 0.5 ns, which keeps the read
-# margin of a 512x64 above 1.5 ns and the hold padding of A_DIN under
-# 0.45 ns at that corner.
+# The SRAM clock pins lead the registers by 0.3 to 0.5 ns at slow. This
+# keeps a 512x64's read margin above 1.5 ns and the A_DIN hold padding
+# under 0.45 ns.
 SRAM_OFFSET_MIN ?= 0.3
 SRAM_OFFSET_MAX ?= 0.5
 TREE_FANOUT_MAX ?= 64
 CLOCK_PART_DB   ?= $(CHECK_PART_DB)
 CLOCK_TOP_DB    ?= $(CHECK_TOP_DB)
 
-# Runs one level at one corner: level, database, SDC, SPEF.
+# One level at one corner (level, database, SDC, SPEF)
 define clock_check
 	IN_DB=$(2) CORNERS=$(3) CORNER=$(3) FLOW_DIR=$(CURDIR)/flow SDC_FILE=constraints/$(1).func.sdc \
 	  SPEF=$(if $(filter 1,$(ESTIMATE)),,$(4)) ESTIMATE=$(ESTIMATE) TREE_FANOUT_MAX=$(TREE_FANOUT_MAX) \
@@ -126,7 +123,7 @@ check-clock-tree:
 	$(call clock_check,vsa_top,$(CLOCK_TOP_DB),fast,$(TOP_SPEF_FAST)) \
 	exit $$status
 
-# The placed partition has no tree, which must fail rather than pass.
+# Placed partition without tree must fail
 check-clock-tree-bad:
 	mkdir -p $(CHECKS)/clock_bad
 	! IN_DB=$(BUILD)/vsa_part/4_place.odb CORNERS=slow CORNER=slow FLOW_DIR=$(CURDIR)/flow \
@@ -143,8 +140,7 @@ check-clock-tree-bad:
 
 CLOCK_SLEW := $(CHECKS)/clock_slew
 
-# Runs the top in one mode at one corner: mode, corner, top SPEF, limit
-# override, output file stem.
+# One mode and corner (mode, corner, SPEF, limit, stem)
 define clock_slew_run
 	IN_DB=$(CLOCK_TOP_DB) CORNERS=$(2) CORNER=$(2) MODE=$(1) FLOW_DIR=$(CURDIR)/flow \
 	  SDC_FILE=constraints/vsa_top.$(1).sdc SPEF=$(3) CLOCK_SLEW_MAX=$(4) \
@@ -154,7 +150,7 @@ define clock_slew_run
 	cat $(5).txt 2>/dev/null || { tail -5 $(5).log; status=1; };
 endef
 
-# Both modes at all three corners
+# Both modes, three corners
 check-clock-slew:
 	mkdir -p $(CLOCK_SLEW)
 	rm -f $(CLOCK_SLEW)/*.txt
@@ -168,8 +164,7 @@ check-clock-slew:
 	grep -h '^\(PASS\|FAIL\)  clock slew' $(CLOCK_SLEW)/*.txt; \
 	exit $$status
 
-# The clock ports alone reach 0.12 ns at slow behind the SDC's driving
-# cell, so a limit of 0.1 ns must fail whatever the tree.
+# Seeded fault, 0.1 ns limit below the clock ports' own 0.12 ns
 check-clock-slew-bad:
 	mkdir -p $(CLOCK_SLEW)_bad
 	rm -f $(CLOCK_SLEW)_bad/*.txt
@@ -189,7 +184,7 @@ FLAT         := $(CHECKS)/timing
 PORT_SKEW_MAX ?= 0.3
 CLOCK_TREE_BUILT ?= 1
 
-# Netlists of both levels, written from their databases.
+# Netlists of both levels
 $(FLAT)/netlists/vsa_part.v: FORCE
 	mkdir -p $(FLAT)/netlists
 	IN_DB=$(FLAT_PART_DB) OUT_NETLIST=$@ $(CHECK_OPENROAD) scripts/write_netlist.tcl > $(FLAT)/netlists/vsa_part.log 2>&1 \
@@ -200,8 +195,7 @@ $(FLAT)/netlists/vsa_top.v: FORCE
 	IN_DB=$(FLAT_TOP_DB) OUT_NETLIST=$@ $(CHECK_OPENROAD) scripts/write_netlist.tcl > $(FLAT)/netlists/vsa_top.log 2>&1 \
 	  || { tail -5 $(FLAT)/netlists/vsa_top.log; exit 1; }
 
-# Runs one mode at one corner: mode, corner, top SPEF, partition SPEF,
-# port table (0 or 1), SDC, output folder.
+# One mode and corner (mode, corner, SPEFs, port table, SDC, folder)
 define flat_run
 	CORNER=$(2) MODE=$(1) OUT=$(7) ESTIMATE=$(ESTIMATE) CLOCK_TREE_BUILT=$(CLOCK_TREE_BUILT) \
 	  PORT_SLACK=$(5) PORT_SKEW_MAX=$(PORT_SKEW_MAX) SDC_FILE=$(6) \
@@ -226,8 +220,8 @@ flat-timing: $(FLAT)/netlists/vsa_part.v $(FLAT)/netlists/vsa_top.v
 port-slack: $(FLAT)/netlists/vsa_part.v $(FLAT)/netlists/vsa_top.v
 	$(call flat_all,1,ports_)
 
-# Development on the placed databases, with placement estimates of the
-# parasitics and ideal clocks. Never a sign-off figure.
+# Development run on placed databases with estimated parasitics and ideal
+# clocks. Its figures are never sign-off figures.
 ESTIMATE_DIR := $(FLAT)/estimate
 
 $(ESTIMATE_DIR)/vsa_part.spef: FORCE
@@ -254,15 +248,14 @@ flat-timing-estimate:
 port-slack-estimate:
 	$(MAKE) --no-print-directory $(ESTIMATE_VARS) $(ESTIMATE_DIR)/vsa_part.spef $(ESTIMATE_DIR)/vsa_top.spef port-slack
 
-# Without ESTIMATE=1 a missing SPEF fails.
+# Missing SPEF fails without ESTIMATE=1
 flat-timing-bad: $(FLAT)/netlists/vsa_part.v $(FLAT)/netlists/vsa_top.v
 	status=0; \
 	$(call flat_run,func,slow,$(FLAT)/missing_top.spef,$(FLAT)/missing_part.spef,0,constraints/vsa_top.func.sdc,$(FLAT)/bad_spef) \
 	test $$status -eq 1
 	grep -q '^FAIL  spef' $(FLAT)/bad_spef/summary.txt
 
-# A copy of the functional SDC with a 3 ns clock drives port slack
-# negative. It runs on the placed databases with estimates.
+# Seeded fault, 3 ns clock on placed databases
 port-slack-bad:
 	$(MAKE) --no-print-directory $(ESTIMATE_VARS) $(ESTIMATE_DIR)/vsa_part.spef $(ESTIMATE_DIR)/vsa_top.spef \
 	  $(FLAT)/netlists/vsa_part.v $(FLAT)/netlists/vsa_top.v port-slack-bad-run

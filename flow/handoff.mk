@@ -10,9 +10,7 @@ HANDOFF_SIGNOFF := $(BUILD)/signoff
 HANDOFF_FLAT    := $(BUILD)/checks/timing
 HANDOFF_MAP     := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
 
-# View corner and the sign-off's extraction of it. Each sign-off SPEF
-# carries its corner's capacitance factor in C_UNIT (slow 1.12, typ 1,
-# fast 0.88).
+# View corners and sign-off SPEFs
 HANDOFF_CORNERS := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
 HANDOFF_RUNS    := func_slow func_fast shift_slow shift_fast
 
@@ -22,27 +20,23 @@ HANDOFF_RUNS    := func_slow func_fast shift_slow shift_fast
 # Inputs
 # ----------------------------------------------------------------------
 
-# The partition's LEF and Liberty come from its own view rule, whose
-# recipe writes the Liberty too, one session a corner, so a change to
-# the partition's flow rebuilds the partition first. Until the final
-# database exists that rule writes them from the placement, which is
-# never handed over.
+# The partition's LEF and Liberty come from its own view rule, so a flow
+# change rebuilds the partition first. Before the final database exists
+# that rule writes them from the placement, and those are never handed over.
 HANDOFF_PART := $(if $(wildcard $(PART)/7_final.odb),$(PART)/views/vsa_part.lef $(PART)/7_final.gds,handoff-no-final)
 
 handoff-no-final:
 	@echo "$(PART)/7_final.odb is missing: build the partition (make final-part) and run its sign-off first"
 	@exit 1
 
-# Fails unless both files exist and the first is not older than the
-# second, from which it was made.
+# Output newer than its source
 define handoff_after
 	[[ -f $(1) && -f $(2) && ! $(2) -nt $(1) ]] || { echo "$(1) is missing or older than $(2)"; exit 1; }
 endef
 
-# write_timing_model writes the supply ports VDD and VSS as plain input
-# pins. The handed-over Liberty declares them as pg_pin groups under a
-# voltage map, and the flow's own views, which the top reads, keep them
-# as written. Fails unless both pins and the voltage were found.
+# The handed-over Liberty declares VDD and VSS as pg_pin groups under a
+# voltage map, because write_timing_model writes them as plain input pins.
+# The flow's own views keep them as written.
 define handoff_pg_pins
 	awk '/^ *nom_voltage *:/ { print; voltage = $$3; sub(/;$$/, "", voltage); \
 	    print "  voltage_map (VDD, " voltage ");"; print "  voltage_map (VSS, 0.0);"; maps++; next } \
@@ -55,7 +49,7 @@ define handoff_pg_pins
 	  END { exit !(maps == 1 && supplies == 2) }' $(1) > $(2)
 endef
 
-# Runs the view check: LEF, GDS, Liberty folder, report.
+# View check (LEF, GDS, Liberty folder, report)
 define handoff_check
 	$(PYTHON_EXE) scripts/check_views.py --cell vsa_part --lef $(1) --gds $(2) \
 	  --map $(HANDOFF_MAP) --supply-layer TopMetal1 \
@@ -66,13 +60,13 @@ endef
 # Hand-off
 # ----------------------------------------------------------------------
 
-# The folder is built whole under another name and renamed once the view
-# check has passed, so a failed run never leaves a complete-looking one.
+# The folder is built under another name and renamed after the view check,
+# so a failed run never leaves a complete-looking one.
 handoff: $(HANDOFF_PART)
 	rm -rf $(HANDOFF) $(HANDOFF_WORK)
 	mkdir -p $(HANDOFF_WORK)/vsa_part $(HANDOFF_WORK)/vsa_top $(HANDOFF_WORK)/flat_timing
 
-# Sign-off results made after the databases
+# Later sign-off results
 	$(call handoff_after,$(HANDOFF_TOP)/7_final.gds,$(PART)/7_final.gds)
 	for pair in $(HANDOFF_CORNERS); do \
 	  $(call handoff_after,$(HANDOFF_SIGNOFF)/vsa_part/parasitics/$${pair#*:}.spef,$(PART)/7_final.odb); \
@@ -83,14 +77,12 @@ handoff: $(HANDOFF_PART)
 	  $(call handoff_after,$(HANDOFF_FLAT)/$$run/summary.txt,$(HANDOFF_TOP)/7_final.odb); \
 	done
 
-# Partition. write_timing_model already gives clk its insertion delay at
-# each corner, as min_clock_tree_path and max_clock_tree_path arcs (the
-# earliest and the latest sink, without the SDC's derates), and the view
-# check requires both. OpenSTA times the top through the view's own
-# setup, hold and clock-to-output arcs, which include that delay. The
-# registers' mean arrival is in the clock file beside each view, and
-# the port registers' offsets from it at slow, which the top's tree
-# aims at, in vsa_part_slow.ports.
+# Partition
+#
+# write_timing_model gives clk its insertion delay as min and max
+# clock_tree_path arcs without the SDC's derates, and the view check
+# requires both. The register mean and port offsets at slow go beside the
+# views (vsa_part_slow.ports).
 	cp $(PART)/7_final.gds $(HANDOFF_WORK)/vsa_part/vsa_part.gds
 	$(call handoff_after,$(PART)/views/vsa_part_slow.ports,$(PART)/7_final.odb)
 	cp $(PART)/views/vsa_part_slow.ports $(HANDOFF_WORK)/vsa_part/vsa_part_slow.ports
@@ -113,14 +105,12 @@ handoff: $(HANDOFF_PART)
 	done
 	cp constraints/vsa_top.func.sdc constraints/vsa_top.shift.sdc $(HANDOFF_WORK)/vsa_top/
 
-# The specification's port budgets, title to next title, with the
-# budget record
+# Port budgets and budget record
 	awk 'NR > 1 { if ($$0 ~ /^=+$$/ && last ~ /^[0-9]+ /) { if (inside) { inside = 0; exit } inside = last ~ / Port budgets$$/ } \
 	  if (inside) print last } { last = $$0 } END { if (inside) print last }' doc/spec.rst > $(HANDOFF_WORK)/budget_record.rst
 	grep -q '^[0-9.]* Budget record$$' $(HANDOFF_WORK)/budget_record.rst
 
-# A flat run goes with its verdict, PASS or FAIL, but never an estimate
-# or a run that was cut short.
+# Only a complete flat run goes, with its verdict, never an estimate.
 	for run in $(HANDOFF_RUNS); do \
 	  verdict=$$(grep '^flat timing ' $(HANDOFF_FLAT)/$$run/summary.txt || true); \
 	  case "$$verdict" in \
@@ -141,8 +131,8 @@ handoff: $(HANDOFF_PART)
 # View check on faulty views
 # ----------------------------------------------------------------------
 
-# The unchanged LEF must pass, and two copies must each fail: one with
-# bc_addr[0] renamed, and one with bc_addr[1] moved 0.48 um east.
+# The unchanged LEF must pass, and a copy with bc_addr[0] renamed and one
+# with bc_addr[1] moved 0.48 um east must each fail.
 handoff-check-bad: $(HANDOFF_PART)
 	rm -rf $(HANDOFF_BAD)
 	mkdir -p $(HANDOFF_BAD)

@@ -6,9 +6,8 @@ SIGNOFF_DIR := $(BUILD)/signoff
 
 .PHONY: signoff signoff-build signoff-part-release signoff-top-build signoff-levels
 
-# The released partition: its build, its whole sign-off, and the views
-# that the top reads, timed on the sign-off's extraction. Each step is a
-# make of its own, because each reads what the one before wrote.
+# The partition steps run as separate makes, because each reads what the
+# one before wrote.
 signoff-part-release: check-part-release
 	$(MAKE) final-part
 	signoff run signoff/vsa_part.toml || echo "vsa_part: sign-off did not pass" >> $(SIGNOFF_DIR)/failed.txt
@@ -24,8 +23,8 @@ signoff-build:
 	$(MAKE) signoff-part-release
 	$(MAKE) signoff-top-build
 
-# The top whole and the project's own checks. A failing step does not
-# stop the next, and the target fails at the end.
+# A failing top step does not stop the next, and the target fails at the
+# end.
 signoff-levels:
 	status=0; \
 	test ! -f $(SIGNOFF_DIR)/failed.txt || { cat $(SIGNOFF_DIR)/failed.txt; status=1; }; \

@@ -7,12 +7,11 @@ TOP_RTL   ?= $(sort $(wildcard rtl/*.sv))
 TOP_SDC   := constraints/vsa_top.func.sdc
 TOP_STAMP := $(TOP_DIR)/stamps
 
-# The partition enters as its placed views, one Liberty file a corner.
+# Partition placed views
 TOP_PART_LEF  := $(PART)/views/vsa_part.lef
 TOP_PART_LIBS := $(foreach corner,slow fast typ,$(PART)/views/vsa_part_$(corner).lib)
 
-# Every stage reads its inputs from the environment. The top routes
-# signals up to TopMetal1.
+# Stage environment
 TOP_ENV := DESIGN=vsa_top FLOW_DIR=$(CURDIR)/flow STAGE_DIR=$(TOP_DIR) SDC=$(CURDIR)/$(TOP_SDC) \
   TOP_SIGNAL_LAYER=TopMetal1 \
   EXTRA_LEFS=$(abspath $(TOP_PART_LEF)) \
@@ -26,7 +25,7 @@ TOP_ENV := DESIGN=vsa_top FLOW_DIR=$(CURDIR)/flow STAGE_DIR=$(TOP_DIR) SDC=$(CUR
 # Stamps
 # ----------------------------------------------------------------------
 
-# A stage runs again only when the content of an input changes.
+# Content stamps
 $(TOP_STAMP)/synth: FORCE
 	@scripts/stamp.sh $@ $(TOP_RTL) flow/synth.tcl
 
@@ -47,7 +46,7 @@ $(TOP_STAMP)/check: $(TOP_DIR)/4_place.odb FORCE
 # Stages
 # ----------------------------------------------------------------------
 
-# The partition and the SRAMs are black boxes here.
+# Partition and SRAMs as black boxes
 $(TOP_DIR)/1_synth.v: $(TOP_STAMP)/synth
 	mkdir -p $(TOP_DIR)/reports $(TOP_DIR)/logs
 	DESIGN=vsa_top STAGE_DIR=$(TOP_DIR) RTL_FILES="$(abspath $(TOP_RTL))" \
@@ -59,7 +58,7 @@ $(TOP_DIR)/2_floorplan.odb: $(TOP_STAMP)/floorplan
 	  $(OPENROAD) flow/top/floorplan.tcl > $(TOP_DIR)/logs/2_floorplan.log 2>&1 \
 	  || { tail -20 $(TOP_DIR)/logs/2_floorplan.log; exit 1; }
 
-# Also writes reports/bumps.toml, the feed points of the IR-drop analysis.
+# Also writes reports/bumps.toml for IR drop
 $(TOP_DIR)/3_pdn.odb: $(TOP_STAMP)/pdn
 	$(TOP_ENV) IN_DB=$(TOP_DIR)/2_floorplan.odb REPORT=$(TOP_DIR)/reports/3_pdn.rpt OUT_DB=$@ \
 	  $(OPENROAD) flow/top/pdn.tcl > $(TOP_DIR)/logs/3_pdn.log 2>&1 \
@@ -75,8 +74,7 @@ $(TOP_DIR)/reports/check_floorplan.rpt: $(TOP_STAMP)/check
 	  || { tail -30 $@.tmp; exit 1; }
 	mv $@.tmp $@
 
-# u_bcast/u_s1_gate moves 500 um west in the session, so the clock-gate
-# rule must miss.
+# Seeded clock-gate fault, which the check must catch
 check-top-bad: $(TOP_DIR)/4_place.odb
 	! FAULT=clock_gate IN_DB=$< $(OPENROAD) scripts/check_floorplan_top.tcl > $(TOP_DIR)/reports/check_floorplan_bad.rpt 2>&1
 	grep '^MISS clock gate u_bcast/u_s1_gate.*centroid, over' $(TOP_DIR)/reports/check_floorplan_bad.rpt
@@ -97,18 +95,17 @@ clean-top:
 	rm -rf $(TOP_DIR)
 
 # ======================================================================
-# Back end: clock tree to GDS
+# Back end to GDS
 # ======================================================================
 
-# The back end runs in the top's folder by default. TOP_BE_DIR points it
-# at another folder that holds a copy of 4_place.odb.
+# Back-end folder (TOP_BE_DIR)
 TOP_BE_DIR   ?= $(TOP_DIR)
 export GRT_OVERFLOW_LIMIT ?= 0
 TOP_BE_STAMP := $(TOP_BE_DIR)/stamps
 TOP_BE_ENV   := $(TOP_ENV) STAGE_DIR=$(TOP_BE_DIR)
 PART_GDS     := $(PART)/7_final.gds
 
-# Kit layouts merged into the top's stream
+# Kit layouts for merge
 TOP_KIT    := $(PDK_ROOT)/ihp-sg13g2
 TOP_GDS_IN := $(TOP_KIT)/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
   $(TOP_KIT)/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds \
@@ -119,7 +116,7 @@ TOP_LEF_IN := $(TOP_KIT)/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef \
   $(TOP_KIT)/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
   $(abspath $(TOP_PART_LEF))
 
-# Detailed routing runs on at most 8 threads.
+# Detailed route threads
 TOP_ROUTE_THREADS := $(shell echo $$(( $(THREADS) < 8 ? $(THREADS) : 8 )))
 
 # ----------------------------------------------------------------------
@@ -142,16 +139,12 @@ $(TOP_BE_STAMP)/final: $(TOP_BE_DIR)/7_route.odb $(TOP_BE_DIR)/7_route.spef FORC
 	  $(PART)/views/vsa_part_slow.clock $(PART)/views/vsa_part_slow.ports scripts/register_pin.tcl flow/top/taps.tcl \
 	  flow/top/clock_slew.tcl flow/top/keep_outs.tcl flow/top/final.tcl $(TOP_SDC)
 
-# A missing partition layout fails here, and the top's stream is not
-# written without it.
+# Partition layout required
 $(TOP_BE_STAMP)/gds: $(TOP_BE_DIR)/7_final.odb FORCE
 	@test -f $(PART_GDS) || { echo "$(PART_GDS) is missing: route the partition first"; exit 1; }
 	@scripts/stamp.sh $@ $(TOP_BE_DIR)/7_final.def $(PART_GDS) $(TOP_GDS_IN) $(TOP_LEF_IN) scripts/gds_top.py
 
-# The clock arrivals of the partition's port registers, which the top's
-# tree aims at, come from the partition's final database and the
-# sign-off's extraction at slow (scripts/port_registers.tcl). The
-# partition's sign-off comes first.
+# Partition port register clocks
 $(TOP_BE_STAMP)/ports: $(TOP_PART_LEF) FORCE
 	@spef='$(call PART_SIGNOFF_SPEF,slow)'; \
 	test -n "$$spef" || { echo "no sign-off SPEF of the final partition at slow: sign off the partition first"; exit 1; }; \
@@ -174,8 +167,7 @@ $(TOP_BE_DIR)/5_cts.odb: $(TOP_BE_STAMP)/cts
 	  $(OPENROAD) flow/top/cts.tcl > $(TOP_BE_DIR)/logs/5_cts.log 2>&1 \
 	  || { tail -20 $(TOP_BE_DIR)/logs/5_cts.log; exit 1; }
 
-# Writes 6_grt_congested.odb instead, and fails, when the route
-# overflows by more than GRT_OVERFLOW_LIMIT gcells (none by default).
+# Fails on overflow past GRT_OVERFLOW_LIMIT
 $(TOP_BE_DIR)/6_grt.odb: $(TOP_BE_STAMP)/grt
 	$(TOP_BE_ENV) IN_DB=$(TOP_BE_DIR)/5_cts.odb REPORT=$(TOP_BE_DIR)/reports/6_grt.rpt OUT_DB=$@ \
 	  $(OPENROAD) flow/top/grt.tcl > $(TOP_BE_DIR)/logs/6_grt.log 2>&1 \
@@ -186,12 +178,10 @@ $(TOP_BE_DIR)/7_route.odb: $(TOP_BE_STAMP)/route
 	  openroad -no_init -threads $(TOP_ROUTE_THREADS) -exit flow/top/route.tcl > $(TOP_BE_DIR)/logs/7_route.log 2>&1 \
 	  || { tail -20 $(TOP_BE_DIR)/logs/7_route.log; exit 1; }
 
-# The route stage also writes the SPEF that the final stage repairs on.
+# Also writes the route SPEF
 $(TOP_BE_DIR)/7_route.spef: $(TOP_BE_DIR)/7_route.odb
 
-# The final stage also writes the DEF, the netlist and the SPEF.
-# Two sessions: the repair and its route, then antennas, fill, views and
-# extraction (flow/top/final.tcl says why).
+# Final stage in two sessions
 $(TOP_BE_DIR)/7_final.odb: $(TOP_BE_STAMP)/final
 	$(TOP_BE_ENV) PHASE=repair IN_DB=$(TOP_BE_DIR)/7_route.odb REPORT=$(TOP_BE_DIR)/reports/7_final.rpt \
 	  OUT_DB=$(TOP_BE_DIR)/7_final_repaired.odb \

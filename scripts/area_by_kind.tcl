@@ -2,8 +2,6 @@
 # area_by_kind.tcl: standard-cell count and area by origin
 # ----------------------------------------------------------------------
 
-# Reads one database (IN_DB) and sorts every cell but fill and decap by
-# the step that made it, from the name that step gives its cells.
 read_db $::env(IN_DB)
 set block [ord::get_db_block]
 
@@ -19,11 +17,8 @@ set kinds {
   tie          {^tie_}
 }
 
-# repair_timing names its delay cells alike in every stage (hold123), so
-# the earlier stages' databases are read when STAGE_DBS lists them as
-# stage=database, earliest first (cts=5_cts.odb grt=6_grt.odb
-# final_repair=7_final_repaired.odb). A hold cell counts for the first
-# of them that holds its name, and one in none of them stays hold.
+# Earlier stage databases (STAGE_DBS) are read to attribute hold cells,
+# because repair_timing names its delay cells alike in every stage.
 set stages {}
 set first_stage {}
 if {[info exists ::env(STAGE_DBS)]} {
@@ -48,8 +43,7 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
   if {[$master isBlock] || [string match sg13g2_fill* $name] || [string match sg13g2_decap* $name]} continue
-  # A name with an escaped slash (the tree's buffers of a gated clock,
-  # clkbuf_0_u_geom\/g_node...) is one flat name.
+  # Escaped slash is one flat name
   set leaf [lindex [split [string map {\\/ _} [$inst getName]] /] end]
   set kind synthesis
   foreach {label pattern} $kinds {

@@ -29,7 +29,7 @@ puts $report "sdc       $::env(SDC_FILE)"
 puts $report "corner    $corner"
 puts $report "mode      $mode"
 
-# An error anywhere below ends in a FAIL line rather than a bare exit.
+# Errors end in a FAIL line
 if {[catch {
 
 # ----------------------------------------------------------------------
@@ -39,7 +39,7 @@ if {[catch {
 source $::env(FLOW_DIR)/common.tcl
 set block [ord::get_db_block]
 
-# Only the sign-off's extraction counts here, never an estimate.
+# Sign-off extraction only
 if {![info exists ::env(SPEF)] || $::env(SPEF) eq "" || ![file exists $::env(SPEF)]} {
   result parasitics 0 "missing SPEF '[expr {[info exists ::env(SPEF)] ? $::env(SPEF) : ""}]'"
   finish
@@ -47,7 +47,7 @@ if {![info exists ::env(SPEF)] || $::env(SPEF) eq "" || ![file exists $::env(SPE
 read_spef $::env(SPEF)
 result parasitics 1 "extracted, $::env(SPEF)"
 
-# Ideal clocks carry no slew, so the trees must be propagated.
+# Propagated clocks
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 
@@ -55,8 +55,7 @@ read_constraints $::env(SDC_FILE)
 # Limit
 # ----------------------------------------------------------------------
 
-# The value of the SDC's set_max_transition -clock_path. CLOCK_SLEW_MAX
-# overrides it to show that the check can fail.
+# SDC limit, CLOCK_SLEW_MAX override
 set limit ""
 set handle [open $::env(SDC_FILE)]
 foreach line [split [read $handle] "\n"] {
@@ -81,9 +80,7 @@ if {[info exists ::env(CLOCK_SLEW_MAX)] && $::env(CLOCK_SLEW_MAX) ne ""} {
 # Clock network
 # ----------------------------------------------------------------------
 
-# Walks the timing graph from a clock source. Wires lead to every load,
-# and combinational arcs lead through buffers, inverters, muxes and the
-# clock gates' CLK to GCLK. Register and macro clock pins end the walk.
+# Clock network walk
 proc clock_loads {source} {
   set loads {}
   set seen [dict create $source 1]
@@ -117,7 +114,7 @@ proc clock_loads {source} {
 set register_pins [dict create]
 foreach pin [all_registers -clock_pins] { dict set register_pins $pin 1 }
 
-# Every load by kind, with the clock port itself
+# Loads by kind
 set pins [dict create]
 foreach clock [all_clocks] {
   set clock_name [get_name $clock]
@@ -159,8 +156,7 @@ foreach clock [all_clocks] {
 # Coverage
 # ----------------------------------------------------------------------
 
-# The walk must reach every input on a net of sig type CLOCK and every
-# register clock pin that a clock reaches.
+# Walk coverage
 set traced [dict create]
 dict for {pin info} $pins { dict set traced [regsub -all {\\} [get_full_name $pin] {}] 1 }
 set missed {}

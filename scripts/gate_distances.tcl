@@ -2,9 +2,7 @@
 # gate_distances.tcl: top clock gates against their sinks' centroids
 # ----------------------------------------------------------------------
 
-# Usage: openroad -no_init -exit scripts/gate_distances.tcl with
-# DATABASES set to pairs of a column label and a vsa_top database, and
-# REPORT optionally set to a file that also receives the table.
+# Inputs: DATABASES (label and vsa_top database pairs), REPORT (optional)
 
 source [file join [file dirname [file normalize [info script]]] .. flow top clock_gates.tcl]
 
@@ -33,8 +31,7 @@ foreach {label path} $::env(DATABASES) {
 # Table
 # ----------------------------------------------------------------------
 
-# Distances in um from each gate's centre to the centroid of its sinks,
-# which are counted in the first database that holds the gate.
+# Gate distances in um
 set width [tcl::mathfunc::max 10 {*}[lmap label $columns {string length $label}]]
 set lines [list [format "%-44s %6s %s" "clock gate" sinks [join [lmap label $columns {format %${width}s $label}] " "]]]
 foreach name [lsort -dictionary [dict keys $rows]] {

@@ -16,8 +16,7 @@ folder = sys.argv[1]
 with open(f"{folder}/report.json") as handle:
     figures = json.load(handle)["figures"]
 
-# The sign-off's macro group holds the SRAMs and the partitions, which
-# its instance table separates.
+# Partitions split from SRAMs
 sram = 0.0
 partitions = 0.0
 with open(f"{folder}/power/instances.tsv") as handle:

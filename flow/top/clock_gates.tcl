@@ -2,7 +2,7 @@
 # clock_gates.tcl: clock gates placed beside the registers they clock
 # ----------------------------------------------------------------------
 
-# Integrated clock gates of the kit, by name
+# Kit clock gates
 proc clock_gates {block} {
   set named {}
   foreach inst [$block getInsts] {
@@ -11,7 +11,7 @@ proc clock_gates {block} {
   return [lmap name [lsort [dict keys $named]] {dict get $named $name}]
 }
 
-# Registers and further gates behind buffers and inverters
+# Sinks through buffers and inverters
 proc clock_gate_sinks {gate} {
   set pending {}
   foreach iterm [$gate getITerms] {
@@ -44,8 +44,7 @@ proc inst_center {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
 }
 
-# Count, outline box, centroid and shared fence of the sinks. The fence
-# is NULL unless every sink is in the same one.
+# Sink count, box, centroid and fence
 proc sink_extent {sinks} {
   set x_low  1e15
   set y_low  1e15
@@ -71,17 +70,15 @@ proc sink_extent {sinks} {
     region [expr {[dict size $regions] == 1 ? [lindex [dict keys $regions] 0] : "NULL"}]]
 }
 
-# Gate centre to sinks' centroid, in um
+# Gate distance to centroid
 proc sink_distance {gate extent} {
   lassign [inst_center $gate] x y
   set dbu [[$gate getBlock] getDbUnitsPerMicron]
   return [expr {hypot($x - [dict get $extent x], $y - [dict get $extent y]) / $dbu}]
 }
 
-# The reach is the depth (shorter side) of the deepest station fence, in
-# dbu. The floorplan packs a station's registers, and in S1 those of a
-# single gate, within that depth, and a gate that close to their
-# centroid is as near them as they are to each other.
+# The reach is the shorter side of the deepest station fence, because the
+# floorplan packs a station's registers within that depth.
 proc clock_gate_reach {block} {
   set reach 0
   foreach region [$block getRegions] {
@@ -96,7 +93,7 @@ proc clock_gate_reach {block} {
   return $reach
 }
 
-# Centre in the sinks' box and reach, cell in their fence or in none
+# Candidate gate check
 proc clock_gate_misses {gate extent reach} {
   set block  [$gate getBlock]
   set dbu    [$block getDbUnitsPerMicron]
@@ -141,7 +138,7 @@ proc clock_gate_misses {gate extent reach} {
   return $misses
 }
 
-# Spans less the blocked spans
+# Free spans
 proc free_spans {spans blocked} {
   set free {}
   foreach span $spans {
@@ -158,10 +155,7 @@ proc free_spans {spans blocked} {
   return $free
 }
 
-# Nearest site of each row and span, nearest first. Each holds the
-# distance, origin, orientation, the span that neighbours may be pushed
-# within, the range of the gate's origins, the site width and the row's
-# offset from the centroid (dbu).
+# Nearest site per row and span
 proc clock_gate_sites {gate extent rows blocked fenced} {
   set width  [[$gate getMaster] getWidth]
   set height [[$gate getMaster] getHeight]
@@ -204,10 +198,7 @@ proc clock_gate_sites {gate extent rows blocked fenced} {
   return [lsort -real -index 0 $sites]
 }
 
-# Room for a cell at x among a row's cells ({x_low x_high inst}), made
-# by pushing the neighbours on each side outward within the span. The
-# result is the largest push followed by the moves, or empty where a
-# fixed cell or the span's end stops them.
+# Room by pushing neighbours
 proc open_room {cells x width low high} {
   set middle [expr {$x + $width / 2.0}]
   set right_side {}
@@ -251,12 +242,9 @@ proc open_room {cells x width low high} {
 # Placement
 # ----------------------------------------------------------------------
 
-# Each gate moves to the site nearest its sinks' centroid and joins
-# their fence where they share one. The station bands are packed near
-# their partitions' pins, and the legalizer alone slides a gate along
-# the band to the first gap that holds it, so the gate's neighbours are
-# pushed apart instead where that keeps it nearer. A gate that clocks a
-# further gate waits for that gate's move.
+# Each gate moves to the site nearest its sinks' centroid and joins their
+# fence. Neighbours are pushed apart where that keeps the gate nearer,
+# because the legalizer alone slides it along the band to the first gap.
 proc place_clock_gates {} {
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
@@ -275,7 +263,7 @@ proc place_clock_gates {} {
     dict set before $gate [sink_distance $gate [sink_extent $sinks]]
   }
 
-  # Rows, and the cells, macros, blockages and fences across each
+  # Rows and their obstacles
   set rows {}
   foreach row [$block getRows] {
     set box [$row getBBox]
@@ -341,8 +329,7 @@ proc place_clock_gates {} {
       set width [[$gate getMaster] getWidth]
       set target_x [dict get $extent x]
 
-      # Least sum of distance and largest push, over each row's nearest
-      # site with its neighbours pushed apart and the row's free gaps
+      # Best site by distance and push
       set best ""
       foreach site [clock_gate_sites $gate $extent $rows $blocked $fenced] {
         lassign $site distance x y orient low high x_first x_last step dy
@@ -373,7 +360,7 @@ proc place_clock_gates {} {
         incr pushed
       }
 
-      # Fence of the sinks, or none
+      # Sink fence
       set region [dict get $extent region]
       set old [$gate getRegion]
       if {$old ne $region && $old ne "NULL"} {

@@ -2,8 +2,7 @@
 # clock_slew.tcl: clock-path slew of the top's trees
 # ----------------------------------------------------------------------
 
-# Input pins of the clock nets whose slew at slow exceeds limit, as a
-# dict of net and pins. Reads the parasitics that the caller loaded.
+# Clock pins over limit at slow
 proc clock_slew_misses {limit} {
   set block [ord::get_db_block]
   set misses {}
@@ -19,7 +18,7 @@ proc clock_slew_misses {limit} {
   return $misses
 }
 
-# Worst clock-path slew at slow and its pin
+# Worst clock-path slew
 proc worst_clock_slew {} {
   set worst [list 0.0 ""]
   dict for {net items} [clock_slew_misses 0.0] {
@@ -33,17 +32,13 @@ proc worst_clock_slew {} {
   return $worst
 }
 
-# Clock nets with a pin over target are mended on the parasitics that
-# refresh loads (the placement estimate in the tree stage, the routed
-# extraction in the final stage). A driver smaller than buf_16 is sized
-# up, and a buf_16 or a clock gate that still misses gets one buf_16
-# halfway to its far loads (those beyond half the distance of the
-# farthest), which halves the wire that each stage drives. The builder
-# left buffers up to 690 um from their loads in the spine (release 1.2,
-# 0.24 ns at slow). Each net gets one buffer at most, and the trunk,
-# whose buf_16 stand every 400 um by design, is left alone: in a trial
-# that repaired every net in rounds, four buffers went in series
-# between two trunk buffers. With buffers at 0 drivers are only sized.
+# Clock slew repair
+#
+# A driver under buf_16 is sized up, and a buf_16 or clock gate that still
+# misses gets one buf_16 halfway to its far loads. The builder left
+# buffers up to 690 um from their loads in the spine (release 1.2). The
+# trunk is left alone, because repairing every net in rounds put four
+# buffers in series between two trunk buffers in a trial.
 proc repair_clock_slew {target rounds refresh {buffers 1}} {
   set block [ord::get_db_block]
   set strong [[ord::get_db] findMaster sg13g2_buf_16]
@@ -98,8 +93,7 @@ proc repair_clock_slew {target rounds refresh {buffers 1}} {
       set y [expr {($driver_y + $sum_y / [llength $pins]) / 2.0 / $dbu}]
       insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $pins -location [list $x $y] \
         -buffer_name clk_slew_$added -net_name clk_slew_$added
-      # The tool appends a number to both names, so the new net is
-      # found from a load that moved.
+      # The new net is found from a moved load, because the tool renames both.
       [$moved getNet] setSigType CLOCK
       dict set ::clock_slew_treated [[$moved getNet] getName] 1
       utl::report [format "clock slew %.3f ns on %s: buf_16 for %d of its loads at (%.1f, %.1f)" \
@@ -116,11 +110,10 @@ proc repair_clock_slew {target rounds refresh {buffers 1}} {
 }
 set ::clock_slew_treated {}
 
-# The tree builder's buf_16 buffers (clkbuf_*) whose loads all lie
-# within reach_um become buf_8 wherever every load then stays under
-# limit at slow on the placement estimate. Buffers that drive longer
-# wires keep buf_16, since buf_8 there added up to 0.9 ns to a group's
-# insertion delay in a trial. Returns the number changed.
+# Clock buffer downsizing
+#
+# Buffers that drive longer wires keep buf_16, because buf_8 there added
+# up to 0.9 ns to a group's insertion delay in a trial.
 proc downsize_clock_buffers {limit reach_um} {
   set block [ord::get_db_block]
   set large [[ord::get_db] findMaster sg13g2_buf_16]

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# cts.tcl: top clock trees, early macro taps and repair
+# cts.tcl: top clock trees, macro taps and repair
 # ----------------------------------------------------------------------
 
 source $::env(FLOW_DIR)/common.tcl
@@ -23,14 +23,10 @@ proc microns {value} {
 # Partition reset register
 # ----------------------------------------------------------------------
 
-# The placer put part_rst_q in the southeast region, whose tree reaches
-# it 0.3 to 0.6 ns after the earliest partition registers that it
-# releases (rst_n removal, run flat-timing-4 and the trial of run
-# top-route-6). The register and the gates behind it move into the
-# spine between the partitions' rst_n pins, so that the spine's tree
-# clocks it with the top's port registers. The buffers that carried
-# rst_n along the spine are removed, and the repair below buffers the
-# nets again from there.
+# The reset register and its gates are moved into the spine, so that the
+# spine's tree clocks them with the port registers. Left in the southeast
+# region, the register was clocked 0.3 to 0.6 ns after the partition
+# registers that it releases (rst_n removal, run flat-timing-4).
 set reset_register {}
 foreach inst [$block getInsts] {
   if {[string match {part_rst_q*} [$inst getName]]} { lappend reset_register $inst }
@@ -44,7 +40,7 @@ foreach name {u_part0 u_part1 u_part2 u_part3} {
   lappend reset_pins [[$block findInst $name] findITerm rst_n]
 }
 
-# Buffers from the rst_n pins back to the first gate
+# Buffers back to first gate
 set reset_buffers {}
 set pending {}
 foreach iterm $reset_pins {
@@ -65,7 +61,7 @@ while {[llength $pending]} {
   }
 }
 
-# The gate's inputs whose driver is fed by the register
+# Gate inputs fed by register
 set reset_cells [list $reset_register $reset_gate]
 set register_net [[$reset_register findITerm Q] getNet]
 foreach iterm [$reset_gate getITerms] {
@@ -101,9 +97,8 @@ detailed_placement
 # Early sinks
 # ----------------------------------------------------------------------
 
-# The ring SRAMs and the partitions leave clk while the trees are built,
-# so the trees balance registers and clock gates only. Each is tapped
-# early below.
+# The ring SRAMs and partitions are left out of the trees and tapped early
+# below, so the trees balance registers and clock gates only.
 set early_pins {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -122,23 +117,11 @@ foreach inst [$block getInsts] {
 # Trunk and group roots
 # ----------------------------------------------------------------------
 
-# An H-tree over the whole L has its root over u_part1 and reaches the
-# west end of the spine through 6 mm of wire. The sinks are therefore
-# split into the spine, the encoder along the south edge and the bands
-# of the southeast region between the ring SRAMs, each with a root of
-# its own, and a buffered trunk from the clk pin feeds them.
-#
-# The ring SRAMs stand in one column and block Metal1 to Metal4, so a
-# clock net that joins two bands of the column has to go round its end.
-# With one southeast root, the builder's upper nets joined the channels
-# under slots 0 and 2: the net that fed slot 0's tap was routed from the
-# channel under slot 2 round the east end of the column (1,679 um of
-# wire for 590 um between its pins), and the extraction put slot 0's
-# clock 0.19 ns after the registers' mean where the placement estimate
-# had it 0.42 ns ahead, with registers spread over 0.98 ns against 0.60
-# (run release-2, route stage). Each band, cut at the SRAMs' middles,
-# gets a root of its own in its channel, and the trunk feeds the bands
-# along the column's west side.
+# The sinks are split into the spine, the encoder and one band per channel
+# of the southeast SRAM column, each with its own root fed by a buffered
+# trunk. The SRAM column blocks Metal1 to Metal4, and with a single
+# southeast root the net to slot 0's tap went round the column's end
+# (1,679 um for 590 um between pins, run release-2).
 set spine_bottom [[[$block findInst u_part0] getBBox] yMax]
 set spine_top    [[[$block findInst u_part2] getBBox] yMin]
 set spine_right  [[[$block findInst u_part1] getBBox] xMax]
@@ -150,14 +133,14 @@ if {![llength $column_macros]} {
 }
 set band_cuts [lmap box $column_macros {expr {([lindex $box 1] + [lindex $box 3]) / 2}}]
 
-# Band of a height: the number of macro middles below it
+# Band of a height
 proc band_of {y} {
   set band 0
   foreach cut $::band_cuts { if {$y >= $cut} { incr band } }
   return $band
 }
 
-# Free heights of a band, between the macros above and below it
+# Free heights of a band
 proc band_span {band} {
   set low  [expr {$band > 0 ? [lindex $::column_macros [expr {$band - 1}] 3] : 0}]
   set high [expr {$band < [llength $::column_macros] ? [lindex $::column_macros $band 1] : $::spine_top}]
@@ -190,7 +173,7 @@ dict for {group iterms} $groups {
   }
   set x [expr {round($x / [llength $iterms])}]
   set y [expr {round($y / [llength $iterms])}]
-  # A band's root stays in the band's channel.
+  # Root stays in its channel
   if {[regexp {^southeast_(\d+)$} $group -> band]} {
     lassign [band_span $band] low high
     set y [expr {min(max($y, $low + [ord::microns_to_dbu 8]), $high - [ord::microns_to_dbu 8])}]
@@ -212,24 +195,14 @@ dict for {group iterms} $groups {
     [microns $x] [microns $y]]
 }
 
-# The trunk runs from the clk pin east along the middle of the spine,
-# round the top of the southeast column, down its east side and west to
-# the encoder's root (or the lowest band's root without an encoder
-# fence), with a buffer every 400 um. Each root hangs from the trunk net nearest by
-# routed_distance.
+# Trunk with a buffer every 400 um
 set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set last_root [dict get $group_roots [expr {[dict exists $group_roots encoder] ? "encoder" : \
   [lindex [lsort -dictionary [lsearch -all -inline [dict keys $group_roots] southeast_*]] 0]}]]
 lassign [$last_root getLocation] encoder_x encoder_y
-#
-# The trunk comes down the east side of the SRAM column, not the west.
-# The strip between u_part1 and the column carries the ring's data to
-# the spine, and the global router took the trunk net through it round
-# the whole column instead (0.43 to 0.70 pF for about 400 um between
-# pins, over 1 ns of slew at clk_trunk_6/A at slow, in a rebuild of
-# release 1.2 and in two trials), on Metal4 and Metal5 as well as on
-# Metal2 to Metal5. The leg runs east midway between the top SRAM and
-# the notch floor, 38.8 um above it, and down 40 um east of the column.
+# The trunk comes down the east side of the SRAM column, 40 um off it. On
+# the west side the global router took it through the ring's data strip
+# and round the whole column (over 1 ns of slew at clk_trunk_6/A at slow).
 set corner_x [expr {$spine_right + [ord::microns_to_dbu 40]}]
 set column_top [tcl::mathfunc::max {*}[lmap box $column_macros {lindex $box 3}]]
 set column_right [tcl::mathfunc::max {*}[lmap box $column_macros {lindex $box 2}]]
@@ -273,7 +246,7 @@ dict for {group root} $group_roots {
   [$root findITerm A] connect [lindex $best 1]
 }
 
-# Trunk buffers past the last root go.
+# Unused trunk tail
 for {set index [expr {$index - 1}]} {$index >= 0} {incr index -1} {
   set net [$block findNet clk_trunk_net_$index]
   if {[llength [$net getITerms]] > 1} break
@@ -285,17 +258,14 @@ for {set index [expr {$index - 1}]} {$index >= 0} {incr index -1} {
 # Clock tree
 # ----------------------------------------------------------------------
 
-# The builder starts at each clock's source, so each group root gets a
-# clock of its own for the run, and the trunk has none. The builder then
-# balances the gated branches of each group. The constraints are read
-# once the tree stands.
+# Each group root gets its own clock for the run, because the builder
+# starts at a clock's source. The constraints are read once the tree stands.
 dict for {group root} $group_roots {
   create_clock -name clk_$group -period 8.5 [get_pins [$root getName]/X]
 }
 create_clock -name fl_clk -period 12.5 [get_ports fl_clk]
 
-# Liberty's fanout limit of 8 holds on the tree too, so leaf clusters
-# take at most 8 sinks, and buffers stand every 300 um on long branches.
+# Fanout limit of 8 on the tree
 clock_tree_synthesis \
   -root_buf                     sg13g2_buf_16 \
   -buf_list                     {sg13g2_buf_8 sg13g2_buf_16} \
@@ -326,9 +296,9 @@ proc input_loads {net} {
   return $loads
 }
 
-# The builder leaves the first level of some gated branches with 16
-# loads. Each such net is split into groups of 8 along x, with a buffer
-# for each group, so every sink on it gains the same stage.
+# The builder leaves some first-level gated nets with 16 loads. Each is
+# split into groups of 8 along x, one buffer a group, so every sink gains
+# the same stage.
 set split 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
@@ -357,28 +327,22 @@ foreach net [$block getNets] {
 }
 utl::report "clock nets over the fanout limit split into $split groups"
 
-# Far sinks, 20 of them past 300 um in the release's first top build
+# Far sinks past 300 um
 buffer_far_sinks 300 sg13g2_buf_8 clk_far
 
-# The tree is legalized before anything is measured on it. Its buffers
-# leave the fences and macros that the builder put them on, which
-# lengthens the tree by about 0.3 ns at the slow corner.
+# The tree is legalized before it is measured, because the builder puts
+# buffers on fences and macros (about 0.3 ns at the slow corner).
 clear_keep_outs
 detailed_placement
 estimate_parasitics -placement
 
-# The builder takes buf_16 for nearly every branch and leaf buffer: 949
-# of them in release 1.2 drew 9.1 of the 11.8 mW of its clock network
-# at typical. A buf_8 switches half the internal energy, so each one
-# whose loads lie within a leaf cluster's 100 um and stay under 0.15 ns
-# of slew at slow on buf_8 keeps it. Built of buf_8 alone, the tree left
-# 128 nets over 0.17 ns after four rounds of the slew repair below
-# (trial on this flow).
+# Clock buffers within a 100 um cluster and under 0.15 ns of slew are
+# downsized to buf_8 to save power. In release 1.2, 949 buf_16 drew 9.1 of
+# the clock network's 11.8 mW at typical.
 downsize_clock_buffers 0.15 100
 
-# Clock-path slew against 0.17 ns on the estimate: on release 1.2's
-# tree the extraction read a median of 1.02 and a ninetieth percentile
-# of 1.33 times the estimate at the pins over 0.1 ns, and 1.33 x 0.17
+# Slew is repaired to 0.17 ns on the estimate because the extraction read
+# up to 1.33 times the estimate on release 1.2's tree, and 1.33 x 0.17
 # stays under the SDC's 0.23 ns.
 repair_clock_slew 0.17 4 {estimate_parasitics -placement}
 clear_keep_outs
@@ -389,7 +353,7 @@ estimate_parasitics -placement
 # Group balance
 # ----------------------------------------------------------------------
 
-# The mean register arrival of each group at the slow corner
+# Mean register arrival per group
 proc group_means {roots} {
   lassign [::clock_arrival::measure clk] name pins means
   set sums {}
@@ -404,7 +368,7 @@ proc group_means {roots} {
   return $result
 }
 
-# Group root that a sink hangs from, found by walking up the tree
+# Group root of a sink
 proc clock_root {inst} {
   while {1} {
     if {[string match clk_root_* [$inst getName]]} { return [$inst getName] }
@@ -426,14 +390,10 @@ proc clock_root {inst} {
 # Gated branches
 # ----------------------------------------------------------------------
 
-# A clock gate is a sink of its group's tree, so the registers behind it
-# arrive later than the group's other registers by the gate's delay and
-# its own branch: 0.42 ns for the cfg_ station of u_part0 in a trial of
-# this flow, which widened every partition's port range to about
-# 0.67 ns. Each gate whose registers' mean lies more than 0.08 ns off its
-# group's mean takes its clock from the tree net within 300 um that
-# brings that mean nearest the group's, counting 0.2 ps a micron of new
-# wire, and keeps the move only if it helps.
+# A gated branch arrives late by the gate's delay (0.42 ns for u_part0's
+# cfg_ station in a trial), which widens every port range. Each gate more
+# than 0.08 ns off its group's mean is moved to the tree net within 300 um
+# that brings it nearest, and the move is kept only if it helps.
 source $::env(FLOW_DIR)/top/clock_gates.tcl
 
 proc register_mean {insts} {
@@ -503,8 +463,7 @@ clear_keep_outs
 detailed_placement
 estimate_parasitics -placement
 
-# The earliest group gets a buffer ahead of its root, one at a time,
-# until all the means are within about one stage.
+# Buffers ahead of earliest group
 set pad_index 0
 for {set round 0} {$round < 40} {incr round} {
   set means [group_means $group_roots]
@@ -526,12 +485,9 @@ for {set round 0} {$round < 40} {incr round} {
 # Ring SRAM data-in registers
 # ----------------------------------------------------------------------
 
-# The registers that drive the ring SRAMs' A_DIN sit behind one clock
-# gate a slot and arrived level with the SRAM's early clock, so every
-# A_DIN pin took one or two delay cells for the SRAM's hold time (422
-# in release 1.2, 166 pins with two). A buf_8 stage ahead of each such
-# gate clocks them about 0.1 ns later at slow, which their setup (over
-# 6 ns to spare in release 1.2) allows.
+# A buf_8 stage ahead of each A_DIN register gate clocks those registers
+# about 0.1 ns later, to avoid the hold delay cells that release 1.2 put on
+# 422 A_DIN pins. Their setup had over 6 ns to spare.
 set din_stages 0
 foreach gate [clock_gates $block] {
   set sinks [clock_gate_sinks $gate]
@@ -561,8 +517,7 @@ estimate_parasitics -placement
 # Early taps
 # ----------------------------------------------------------------------
 
-# Tree nets that carry clk through buffers only, never through a clock
-# gate, with room for one more load
+# Buffer-only tree nets with room
 set tree_nets {}
 set pending [list $clk_net]
 while {[llength $pending]} {
@@ -577,25 +532,24 @@ while {[llength $pending]} {
   }
 }
 
-# Port register offsets from scripts/port_registers.tcl
+# Port register offsets
 set port_offsets [read_port_offsets $::env(PART_PORTS_SLOW)]
 
-# Reference arrival of an early sink
+# Reference arrival of early sink
 proc tap_reference {inst} {
   set master [[$inst getMaster] getName]
   if {$master eq "vsa_part"} { return [port_register_aim [$inst getName]] }
   return [mean_clock_arrival clk slow]
 }
 
-# Lead of an early sink on its reference
+# Lead of early sink
 proc tap_lead {inst} {
   set master [[$inst getMaster] getName]
   if {$master eq "vsa_part"} { return $::part_lead }
   return $::sram_lead
 }
 
-# Buf_8 pads come in steps of about 0.09 ns, so the tap finally takes
-# the drive strength that brings its pin nearest the target.
+# Final tap drive strength
 proc tune_tap {tap sink target masters} {
   set best ""
   foreach name $masters {
@@ -616,8 +570,7 @@ set row_height [ord::microns_to_dbu 3.78]
 set mean_slow  [mean_clock_arrival clk slow]
 utl::report [format "register mean at slow %.3f ns, partition insertion %.3f ns" $mean_slow $part_lead]
 
-# Each early sink gets a buffer beside its pin, driven from the tree net
-# within reach that brings the pin nearest its target.
+# Early sink taps
 set tap_summary {}
 set tap_pads {}
 set tap_index 0
@@ -643,10 +596,9 @@ foreach clock_pin $early_pins {
   set tap_input [$tap findITerm A]
   set sink [get_pins -of_objects [get_nets clk_tap_net_$tap_index] -filter "direction == input"]
 
-  # Candidates are ranked by their driver's arrival plus the delay from
-  # the tap's input to the pin, and the best eight are timed exactly. That
-  # delay starts at a guess of 0.2 ns and is measured on the first
-  # candidate, since a partition pin can load the tap heavily.
+  # Candidates are ranked by estimate and the best eight are timed exactly.
+  # The tap-to-pin delay is measured on the first one, since a partition
+  # pin can load the tap heavily.
   set candidates {}
   foreach net $tree_nets {
     set driver [$net getFirstOutput]
@@ -686,8 +638,7 @@ foreach clock_pin $early_pins {
   }
   $tap_input connect [lindex $best 0]
 
-  # A pin that still arrives early gets buf_8 stages ahead of its tap,
-  # about 0.09 ns each.
+  # Padding of early pins
   estimate_parasitics -placement
   set pad 0
   while {$pad < 20 && $target - [slow_arrival $sink] > 0.06} {
@@ -704,10 +655,9 @@ foreach clock_pin $early_pins {
 }
 estimate_parasitics -placement
 
-# The partition taps load the trunk and move the registers' mean later,
-# so taps chosen against the first mean come out early: the ring SRAMs
-# led by 0.62 to 0.70 ns against 0.40 in run top-route-1. Each tap is
-# padded again against the mean measured with all taps in place.
+# Each tap is padded again against the final mean, because the taps load
+# the trunk and move the mean later (ring SRAMs led by up to 0.70 ns
+# against 0.40 in run top-route-1).
 set mean_slow [mean_clock_arrival clk slow]
 utl::report [format "register mean at slow with every tap %.3f ns" $mean_slow]
 foreach {index inst lead pad} $tap_pads {
@@ -736,13 +686,12 @@ repair_clock_slew 0.17 0 {estimate_parasitics -placement}
 # Timing repair
 # ----------------------------------------------------------------------
 
-# The port budgets count from the registers' mean arrival, which the
-# constraints find again now that the tree is final.
+# Registers' mean found again
 read_constraints $::env(SDC)
 estimate_parasitics -placement
 
-# The constant test controls are lifted for the repair, as in placement,
-# so their nets keep within the fanout limit in shift.
+# The constant test controls are lifted for the repair, so their nets keep
+# within the fanout limit in shift.
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design {*}[max_wire_args]
 set_case_analysis 0 [get_ports {scan_en test_mode}]
@@ -768,10 +717,9 @@ check_supply_pins
 estimate_parasitics -placement
 check_constrained $report
 
-# A net named as an instance loses its nodes in the route's SPEF
-# (STA-1652 on the trunk and tap nets of run top-route-3), and the final
-# repair then timed a clock mean of 2.759 ns where the sign-off read
-# 3.118 ns.
+# Nets named as instances are renamed, because such a net loses its nodes
+# in the route's SPEF (STA-1652 in run top-route-3) and the repair then
+# mistimes the clock mean (2.759 ns against the sign-off's 3.118 ns).
 rename_clashing_nets
 write_db $::env(OUT_DB)
 

@@ -11,13 +11,10 @@ source $::env(FLOW_DIR)/top/taps.tcl
 source $::env(FLOW_DIR)/top/clock_slew.tcl
 spine_capacity
 clock_layers
-# This stage routes the repair's changes among the routed nets' wires,
-# and the reserve of spine_capacity, which eases a full detailed route,
-# is halved for it (Metal3 0.15, Metal5 0.05). With the full reserve the
-# incremental route of a clean checkout's build (commit 6362db1)
-# overflowed by 62 gcells, and that build's full route by one gcell on
-# Metal5 (capacity 12, demand 13), with 17% of Metal5 used over the die;
-# the detailed router refuses congested guides (DRT-0352).
+# The spine_capacity reserve is halved here (Metal3 0.15, Metal5 0.05).
+# With the full reserve the incremental route of commit 6362db1's build
+# overflowed by 62 gcells, and the detailed router refuses congested
+# guides (DRT-0352).
 set_global_routing_layer_adjustment Metal3 0.15
 set_global_routing_layer_adjustment Metal5 0.05
 utl::report "top routing adjustment for the final stage: Metal3 0.15, Metal5 0.05"
@@ -31,14 +28,10 @@ set stage   $::env(STAGE_DIR)
 source $::env(FLOW_DIR)/antenna.tcl
 source $::env(FLOW_DIR)/top/keep_outs.tcl
 
-# The stage runs in two sessions. The first (PHASE=repair) repairs on
-# the route's parasitics and routes the changes; the second
-# (PHASE=close) repairs antennas, fills, writes the views and extracts.
-# In one session the antenna buffers stopped on EST-0104 (inconsistent
-# parasitics state) once the repair's placement estimate had been made
-# (clean checkout's build, commit c157fd3; reproduced in a short
-# session), and without that estimate the repair timed its new nets by
-# wire-load models.
+# The stage runs in two sessions, repair (PHASE=repair) and close
+# (PHASE=close). In one session the antenna buffers stopped on EST-0104
+# once the repair's placement estimate had been made (commit c157fd3's
+# build), and without that estimate new nets were timed by wire-load models.
 set phase $::env(PHASE)
 if {$phase ni {repair close}} {
   utl::error FLW 65 "PHASE must be repair or close, not '$phase'"
@@ -53,13 +46,9 @@ file delete $report
 # Repair on extracted parasitics
 # ----------------------------------------------------------------------
 
-# Long spine and southeast nets are repaired once more on the routed
-# wires, as in the partition's final stage: the route stage's SPEF is
-# read, and the nets that the repair changes are estimated from the
-# global route with the extraction's capacitance per micron.
-# The placement estimate comes first, so that the nets that the repair
-# changes are estimated; the SPEF then replaces it on every routed net.
-# Without it the resizer timed new nets by wire-load models (EST-0027).
+# Long spine and southeast nets are repaired once more on the route
+# stage's SPEF. The placement estimate is made first, so that new nets are
+# estimated rather than timed by wire-load models (EST-0027).
 estimate_parasitics -placement
 read_corner_spef $stage/7_route.spef
 
@@ -70,14 +59,10 @@ utl::teeFileEnd
 set before [net_signatures]
 set masters_before [instance_masters]
 
-# The early taps are aimed again on the route's extraction (reaim_routed_taps
-# in flow/top/taps.tcl), ahead of the buffer removal below, since
-# remove_buffers inside an incremental route crashed the router. The
-# edits leave the estimator's state inconsistent (EST-0104 in the
-# partition's final stage), so the parasitics are read again as above.
-# The stages' effect is not reported here: the SPEF of a net whose load
-# moved to a new stage no longer matches it. The sign-off's extraction
-# and the project's clock check measure the result.
+# The early taps are aimed again on the route's extraction, ahead of the
+# buffer removal below. The parasitics are then read again, because the
+# edits leave the estimator inconsistent (EST-0104). Their effect is
+# measured by the sign-off's extraction and the clock check, not here.
 set port_offsets [read_port_offsets $::env(PART_PORTS_SLOW)]
 set part_lead [insertion_delay $::env(PART_CLOCK_SLOW)]
 utl::teeFileAppendBegin $report
@@ -102,11 +87,10 @@ puts "tap stages added: $tap_added, removed: $tap_removed"
 utl::teeFileEnd
 resync_parasitics
 
-# Rebuffer chains go before the incremental route starts, because
+# Rebuffer chains are removed before the incremental route starts, because
 # remove_buffers inside one crashed the router (signal 11 in
-# GlobalRouter::removeNet, run top-route-2's trial). The nets that the
-# removal changes are then marked for the incremental route by taking
-# one load off and on again.
+# GlobalRouter::removeNet, trial of run top-route-2). The changed nets are
+# marked for the route by taking one load off and on again.
 set chain_buffers [remove_rebuffer_chains]
 set chained_nets {}
 if {$chain_buffers} {
@@ -116,13 +100,10 @@ if {$chain_buffers} {
 }
 
 # The repair's changes are routed incrementally, so that the clock nets
-# and every other unchanged net keep their wires: the full reroute of
-# the clean checkout's build (commit 6362db1) moved the clock trees'
-# wires, and fast hold went from -0.061 ns on the routed database to
-# -0.417 ns on a scan path between two branches. The test controls keep
-# their case analysis: lifting it inside an incremental route left the
-# router's guides congested (DRT-0352, run top-route-2's trial). Their
-# nets were repaired in placement and at global route.
+# keep their wires. A full reroute (commit 6362db1's build) moved the
+# clock wires and took fast hold from -0.061 to -0.417 ns. The test
+# controls keep their case analysis here, because lifting it inside an
+# incremental route left congested guides (DRT-0352).
 global_route -start_incremental
 foreach name $chained_nets {
   set net [$block findNet $name]
@@ -147,9 +128,7 @@ dict for {name pins} [net_signatures] {
 }
 set rerouted [destroy_changed_wires $before]
 
-# An incremental route that overflows is replaced by a full route of
-# every net but the clock nets, whose wires stay, and that route stops
-# the stage on any overflow left.
+# Full route fallback on overflow
 proc route_overflow {route_log} {
   set totals [regexp -all -inline -line {^Total\s+\d+\s+\d+\s+\S+\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $route_log]
   if {![llength $totals]} {
@@ -157,12 +136,10 @@ proc route_overflow {route_log} {
   }
   return [lindex $totals end]
 }
-# An incremental route that overflows gets a second one, in which every
-# signal net whose pins' box meets the box of a changed net (10 um
-# wider) loses its wires too, so that the router can spread the nets
-# round the hot spot. In a trial on the partitions of run part-route-6
-# the first incremental route left 3 gcells over (one each on Metal2 to
-# Metal4), and the full route that followed ended with 116.
+# An overflowing incremental route gets a second one that also rips up
+# every signal net near a changed net (10 um margin), so the router can
+# spread them. A full route after one overflow ended with 116 gcells over
+# in a trial on run part-route-6's partitions.
 proc pin_box {net} {
   set xs {}
   set ys {}
@@ -221,15 +198,21 @@ proc spread_round {block changed margin_um} {
 utl::teeStringBegin
 global_route -end_incremental -allow_congestion -verbose
 set overflow [route_overflow [utl::teeStringEnd]]
+set first_overflow $overflow
 utl::report "overflow of the incremental route: $overflow"
+
+# Widened reroute, a fallback only. Its global route reroutes none of
+# the ripped nets (GRT-0009, "rerouting 0 nets", in release 1.2), so
+# the detailed router routes them again on their earlier guides.
 set spread_nets 0
 if {$overflow > 0} {
+  utl::warn FLW 75 "fallback: widened reroute, since the incremental route overflows by $overflow gcells"
   global_route -start_incremental
   set spread_nets [spread_round $block $changed_nets 10]
   utl::teeStringBegin
   global_route -end_incremental -allow_congestion -verbose
   set overflow [route_overflow [utl::teeStringEnd]]
-  utl::report "overflow after a second incremental route with $spread_nets nets around the changes: $overflow"
+  utl::report "fallback: overflow after the widened reroute of $spread_nets nets around the changes: $overflow"
 }
 if {$overflow > 0} {
   foreach net [$block getNets] {
@@ -240,8 +223,10 @@ if {$overflow > 0} {
   global_route -congestion_iterations 50 -verbose -congestion_report_file $reports/7_final_congestion.rpt
 }
 utl::teeFileAppendBegin $report
-puts "nets around the changes routed again incrementally: $spread_nets"
-puts "overflow of the incremental route: $overflow[expr {$overflow > 0 ? ", routed again but for the clock nets" : ""}]"
+puts "nets changed by the repair and routed incrementally: [llength $changed_nets]"
+puts "overflow of the incremental route: $first_overflow"
+puts "widened reroute (fallback): [expr {$spread_nets ? "ran, $spread_nets nets around the changes" : "not run"}]"
+puts "full route but for the clock nets (fallback): [expr {$overflow > 0 ? "ran" : "not run"}]"
 utl::teeFileEnd
 route_detailed $markers
 
@@ -249,19 +234,12 @@ route_detailed $markers
 # Hold ECO
 # ----------------------------------------------------------------------
 
-# The hold repair above can report a path met that the routed database
-# misses, and its delay cells can drive long wires: in the trials of run
-# top-route-6 a delay cell that it put at the far end of slot 1's
-# A_ADDR[7] wire gave 1.80 ns of slew. The routed database is extracted
-# and repaired once more (hold_eco in flow/repair.tcl).
-# Extraction in this session rewrites the router's patches, which the
-# detailed router of the next session then refuses (DRT-1010,
-# "unsupported non-orthogonal wire", on 31 wires of run release-2's
-# close phase, whose ECO had found nothing to mend and so routed
-# nothing after its extraction). The routed database is therefore first
-# extracted by a session of its own from a copy, and the ECO runs only
-# when that extraction shows a hold or electrical miss; it then routes
-# its changes in this session, as in release 1.0.
+# The routed database is extracted and repaired for hold once more,
+# because the hold repair above can misjudge routed paths and its delay
+# cells can drive long wires (1.80 ns of slew on slot 1's A_ADDR[7] in run
+# top-route-6). The extraction runs in its own session on a copy, because
+# extraction rewrites the router's patches and the next detailed route
+# then refuses them (DRT-1010 on 31 wires, run release-2).
 proc extract_copy {stage spef} {
   set copy $stage/7_final_eco_check.odb
   set script $stage/7_final_eco_check.tcl
@@ -299,15 +277,11 @@ if {$check_hold || $check_electrical} {
 # Clock plan on the routed wires
 # ----------------------------------------------------------------------
 
-# The re-aim above predicts each moved tap from the route stage's
-# extraction, and the new wires can land elsewhere: in a rebuild of
-# release 1.2 three ring SRAMs were predicted within 0.006 ns of their
-# aim and measured 0.15 ns off. The routed database is therefore
-# extracted again after every round of moves, and the taps are aimed
-# again on that extraction, at most twice. A plan still missed stops the
-# stage, so no tree outside it reaches the sign-off. The bounds keep
-# 10 ps inside the own clock check and port_clocks, and 10 ps inside the
-# SDC's clock-path slew limit.
+# The routed database is extracted after every round of tap moves and the
+# taps are aimed again, at most twice, because new wires can land
+# elsewhere (three ring SRAMs measured 0.15 ns off aim in a rebuild of
+# release 1.2). A missed plan stops the stage. The bounds keep 10 ps inside
+# the clock check, port_clocks and the SDC's clock-path slew limit.
 set plan_rounds 0
 for {set round 0} {1} {incr round} {
   file delete $stage/7_final_plan.spef
@@ -338,11 +312,9 @@ for {set round 0} {1} {incr round} {
   utl::teeFileEnd
   resync_parasitics
 
-  # These rounds move taps and size drivers but add no cell. The router
-  # of this session already holds its net list from the route above, so
-  # a net made now gets no guide (DRT-0222 on a new tap stage in a trial
-  # of this flow), and each net that a move changed is marked for it by
-  # taking one load off and on again.
+  # No cell is added in these rounds, because a net made now gets no guide
+  # from this session's router (DRT-0222 in a trial). Each changed net is
+  # marked by taking one load off and on again.
   global_route -start_incremental
   dict for {name pins} [net_signatures] {
     if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
@@ -378,9 +350,9 @@ exit
 # Antennas (second session)
 # ----------------------------------------------------------------------
 
-# Rerouted nets can break the antenna rule again, the buffers' own
-# inputs too (4 nets left after one round in a trial on a clean
-# checkout's routed top), so the repair runs up to three rounds.
+# The antenna repair runs up to three rounds, because rerouted nets and
+# the buffers' own inputs can break the rule again (4 nets left after one
+# round in a trial).
 set antenna_buffers 0
 for {set round 1} {$round <= 3} {incr round} {
   set added [repair_routed_antennas $reports/7_final_antenna.rpt $markers final_antenna_r$round]
@@ -404,8 +376,7 @@ utl::teeFileEnd
 # Fill
 # ----------------------------------------------------------------------
 
-# Decap went in ahead of the router, so the fill list holds plain
-# fillers only.
+# Plain fillers, decap placed earlier
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
@@ -415,8 +386,8 @@ check_supply_pins
 # Views
 # ----------------------------------------------------------------------
 
-# The database and the DEF are written before extraction, which drops
-# the router's patches.
+# The database and DEF are written before extraction, which drops the
+# router's patches.
 rename_clashing_nets
 write_db $::env(OUT_DB)
 write_def $stage/7_final.def
@@ -427,10 +398,8 @@ write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fi
 # Parasitics
 # ----------------------------------------------------------------------
 
-# One extraction with the kit's OpenRCX pattern rules serves both
-# corners, as for the partition: its Magic-derived min and max rules
-# gave about three times the wire capacitance of the pattern rules. The
-# sign-off extracts again with its own rules.
+# One extraction with the kit's OpenRCX pattern rules serves both corners.
+# The Magic-derived rules gave about three times the wire capacitance.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 write_spef $stage/7_final.spef
@@ -442,7 +411,7 @@ read_corner_spef $stage/7_final.spef
 
 check_constrained $report
 
-# The plan's own bounds, without the repair phase's guard
+# Clock bounds without guard
 set port_offsets [read_port_offsets $::env(PART_PORTS_SLOW)]
 lassign [clock_plan_faults [insertion_delay $::env(PART_CLOCK_SLOW)] 0.30 0.50 0.30 0.23] plan_lines plan_faults
 utl::teeFileAppendBegin $report

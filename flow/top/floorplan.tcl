@@ -8,15 +8,14 @@ read_constraints $::env(SDC)
 set report $::env(REPORT)
 set rpt [open $report w]
 
-# The mapper's buffers go, and repair adds its own after placement.
+# Mapper buffers removed
 remove_buffers
 
 # ======================================================================
 # Die and core
 # ======================================================================
 
-# The beamformer takes the northeast notch, so the die is an L. This
-# OpenROAD takes a polygonal die and core and cuts the rows at the notch.
+# L-shaped die and core
 set die_width    3336.00
 set die_height   3199.14
 set notch_width  1334.40
@@ -33,9 +32,8 @@ proc snap {value grid} {
   return [format %.3f [expr {floor($value / $grid + 1e-6) * $grid}]]
 }
 
-# The core starts at the partitions' outer edges, about 20 um in from the
-# die. Its edges are snapped to sites and rows, so the bottom row starts
-# 1.26 um below the south pair.
+# The core starts at the partitions' outer edges, about 20 um inside the
+# die. Snapping to sites puts the bottom row 1.26 um below the south pair.
 set core_left   19.68
 set core_bottom 18.90
 set core_right  [snap [expr {$die_width - 19.68}] $site_width]
@@ -73,9 +71,8 @@ puts $rpt "Core outline (um): $core_outline"
 # Partitions
 # ======================================================================
 
-# Origins are lower-left corners on the 0.48 x 0.42 um track grid, so
-# every copy presents its pins on track. The south pair is mirrored so
-# that all four face the spine with their port edges.
+# Origins sit on the 0.48 x 0.42 um track grid, so every copy presents its
+# pins on track. The south pair is mirrored to face the spine.
 set partition_places {
   u_part0 19.68   20.16   MX
   u_part1 1019.52 20.16   MX
@@ -111,9 +108,7 @@ foreach {name x y orient} $partition_places {
 set part_width  [microns [[[$block findInst u_part0] getMaster] getWidth]]
 set part_height [microns [[[$block findInst u_part0] getMaster] getHeight]]
 
-# The spine runs between the two arms, from the west edge to the
-# southeast region, which starts at the east edge of u_part1. It is
-# 210.42 um tall, and both pairs face it with their port edges.
+# Spine between the arms
 set spine_bottom [expr {20.16 + $part_height}]
 set spine_top    1704.78
 set north_top    [expr {$spine_top + $part_height}]
@@ -128,10 +123,8 @@ set se_top       $core_notch_y
 # Ring SRAMs
 # ======================================================================
 
-# Two facing pairs below the notch. Within a pair the upper SRAM is R0
-# (pins down) and the lower one MX (pins up), so both pin edges face the
-# band that holds their input and DOUT capture registers. The pinless
-# edges of the two pairs face each other across a plain gap.
+# Two facing pairs below the notch. The upper SRAM of a pair is R0 and the
+# lower MX, so both pin edges face their register band.
 set ring_master RM_IHPSG13_1P_512x64_c2_bm_bist
 set rings [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
   [lmap inst [$block getInsts] {
@@ -144,13 +137,11 @@ if {[llength $rings] != 4} {
 set sram_height [microns [[[lindex $rings 0] getMaster] getHeight]]
 set sram_width  [microns [[[lindex $rings 0] getMaster] getWidth]]
 
-# A 100 um strip west of the SRAMs leads the broadcast to the spine, and
-# the strip east of them holds the intake beside the link pins.
+# Broadcast and intake strips
 set ring_x     [snap [expr {$se_left + 100.8}] $track_x]
 set ring_top   [expr {$se_top - 15.12}]
-# Each band carries the DIN and DOUT of both its SRAMs out to the west
-# and east strips, about 300 nets on Metal3 and Metal5. A 60 um band
-# overflowed (run top-place-10).
+# Each band carries about 300 DIN and DOUT nets on Metal3 and Metal5. A
+# 60 um band overflowed (run top-place-10).
 set band       120.96
 set pair_gap   30.24
 
@@ -170,8 +161,7 @@ foreach inst $rings {x y orient} $ring_places {
 }
 set ring_right [expr {$ring_x + $sram_width}]
 
-# Macro legality: every macro on the track grid, inside the die outline
-# and clear of every other macro.
+# Macro legality
 set macros [concat $partitions $rings]
 foreach inst $macros {
   set box [$inst getBBox]
@@ -195,18 +185,17 @@ foreach inst $macros {
   }
 }
 
-# Rows under the macros are removed, with a small halo for pin access.
+# Rows under macros removed
 cut_rows -halo_width_x 2.0 -halo_width_y 2.0
 
 # ======================================================================
 # Keep-outs
 # ======================================================================
 
-# The channels between the two partitions of each pair, the sliver east
-# of u_part3 and any strip above the north pair hold no cells. They lose their rows, which keeps cells
-# out as a hard blockage would: the global placer counts every placement
-# blockage as fixed area inside each fence (GPL-0304 on a negative fence
-# density), so none is used.
+# The channels, the sliver east of u_part3 and any strip above the north
+# pair lose their rows instead of taking a placement blockage. The global
+# placer counts every blockage as fixed area inside each fence (GPL-0304
+# on a negative fence density).
 set channel_left  [expr {19.68 + $part_width}]
 set channel_right 1019.52
 set keep_outs [list \
@@ -246,9 +235,8 @@ foreach {x1 y1 x2 y2} $keep_outs {
   }
 }
 
-# The partition abstract obstructs Metal1 to Metal5 only. TopMetal1 over
-# each partition carries its own supply straps, so the top routes no
-# signal there.
+# No top signals on TopMetal1 over the partitions, because it carries
+# their supply straps and the abstract obstructs Metal1 to Metal5 only.
 set top_metal1 [[$block getTech] findLayer TopMetal1]
 foreach inst $partitions {
   set box [$inst getBBox]
@@ -260,7 +248,7 @@ foreach inst $partitions {
 # Pins
 # ======================================================================
 
-# Bus bits sort by index, so each bus is laid out in order.
+# Bus bits in index order
 proc ports {patterns} {
   set names {}
   foreach bterm [$::block getBTerms] {
@@ -277,8 +265,8 @@ proc ports {patterns} {
   }}} $names]
 }
 
-# The ioplacer stops on a polygonal die, so pins are placed one by one on
-# a fixed pitch. Horizontal layers alternate on the side edges.
+# Pins are placed one by one on a fixed pitch, because the ioplacer stops
+# on a polygonal die.
 proc place_column {names x y_start pitch layers} {
   set y $y_start
   set count 0
@@ -301,7 +289,7 @@ proc place_row {names x_start y pitch} {
   }
 }
 
-# West edge, within the spine: volume output, clock and test, AHB-Lite
+# West edge pins
 set west_pins [concat \
   [ports {vo_*}] \
   [ports {scan_in* scan_en test_mode}] \
@@ -316,9 +304,8 @@ if {$west_start < $spine_bottom} {
 }
 place_column $west_pins 0 $west_start $west_pitch {Metal3 Metal5}
 
-# Notch floor, facing the beamformer: frame link. The pins touch the
-# floor from below, since -force_to_die_boundary would move them to the
-# bounding box of the polygonal die.
+# Frame link pins on the notch floor. They touch the floor from below,
+# because -force_to_die_boundary would move them to the die's bounding box.
 set link_pins [concat [ports {fl_clk fl_rst_n}] [ports {fl_valid fl_last fl_ready}] [ports {fl_data*}]]
 set link_pitch 2.40
 set link_x_center [expr {($ring_x + $sram_width + $core_right) / 2}]
@@ -331,7 +318,7 @@ foreach name $link_pins {
 }
 set link_center $se_top
 
-# South edge below the SRAMs: encoder
+# Encoder pins on south edge
 place_row [ports {enc_a enc_b}] [snap [expr {$ring_x + $sram_width / 2}] $track_x] 0 4.80
 
 set placed 0

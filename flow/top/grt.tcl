@@ -21,16 +21,14 @@ file delete $report
 # Diodes at the partition edges
 # ----------------------------------------------------------------------
 
-# The partition abstract has no antenna areas, so check_antennas sees
-# neither the gates behind its inputs nor the drivers behind its
-# outputs. Every partition input gets a diode just outside its pin, and
-# every top gate that a partition output drives gets one beside it.
+# The partition abstract has no antenna areas, so check_antennas cannot
+# see across its pins. Every partition input gets a diode outside its pin,
+# and every top gate driven by a partition output gets one beside it.
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set row_height   [ord::microns_to_dbu 3.78]
 set diodes 0
 
-# A diode that lands in a fence joins it, so the legalizer keeps it
-# beside its pin instead of pushing it out.
+# A diode in a fence joins it, so the legalizer keeps it by its pin.
 proc add_diode {net x y} {
   set diode [odb::dbInst_create $::block $::diode_master partition_diode_$::diodes]
   $diode setLocation $x $y
@@ -75,11 +73,9 @@ clear_keep_outs
 detailed_placement
 check_placement -verbose
 
-# The tree builder gives its root nets a non-default rule. When the
-# router dropped such a rule to relieve congestion and the repair then
-# rerouted the net incrementally, an edge's usage fell below zero and
-# read 65,532 (GRT-0229 in run top-route-2's trial; GRT-0232 and a
-# Metal5 demand of 264% in the partition). The rules are taken off.
+# The tree builder's non-default rules are taken off the root nets. When
+# the router dropped one and the repair rerouted the net, an edge's usage
+# wrapped to 65,532 (GRT-0229 in a trial of run top-route-2).
 set ndr_nets 0
 foreach net [$block getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} {
@@ -99,11 +95,7 @@ set spine_top    [[[$block findInst u_part2] getBBox] yMin]
 set spine_right  [[[$block findInst u_part1] getBBox] xMax]
 set allowed [expr {[info exists ::env(GRT_OVERFLOW_LIMIT)] ? $::env(GRT_OVERFLOW_LIMIT) : 0}]
 
-# Routes the whole design and appends its congestion table to the report.
-# Every overflowing gcell counts toward the macro it lies over, the
-# spine, the southeast region or the channels, and the nets through
-# gcells over a macro are listed by count. A route that overflows by
-# more than the limit is kept aside for diagnosis and stops the stage.
+# Full route with congestion table by region
 proc route_and_judge {label {fatal 1}} {
   global reports
   set congestion $reports/6_congestion_$label.rpt
@@ -113,8 +105,7 @@ proc route_and_judge {label {fatal 1}} {
   return [judge_route $label [utl::teeStringEnd] $congestion $fatal]
 }
 
-# Judges the congestion table that a route printed. An incremental route
-# writes no congestion report, so its overflow is not split by region.
+# Congestion judgement
 proc judge_route {label route_log congestion {fatal 1}} {
   global block report reports dbu spine_bottom spine_top spine_right allowed
 
@@ -184,13 +175,10 @@ proc judge_route {label route_log congestion {fatal 1}} {
   return $overflow
 }
 
-# The reserve of spine_capacity eases the detailed router; it is not a
-# limit of the layers. A clean checkout's build (commit 2c7d4a3)
-# overflowed here by one gcell on Metal5 in the southeast, with 17% of
-# Metal5 used over the die, as its final stage had before. A route that
-# overflows is routed once more with half the reserve (Metal3 0.15,
-# Metal5 0.05), which the final stage takes too, and that route stops
-# the stage on any overflow left.
+# An overflowing route is routed once more with half the spine_capacity
+# reserve (Metal3 0.15, Metal5 0.05), which the final stage takes too. The
+# reserve only eases the detailed router, and commit 2c7d4a3's build
+# overflowed here by one gcell on Metal5.
 if {[route_and_judge placed 0] > $allowed} {
   set_global_routing_layer_adjustment Metal3 0.15
   set_global_routing_layer_adjustment Metal5 0.05
@@ -202,15 +190,11 @@ if {[route_and_judge placed 0] > $allowed} {
 # Repair on routed wires
 # ----------------------------------------------------------------------
 
-# Long spine nets come out of the route with several times the
-# capacitance that placement estimated, so slew, fanout buffers and
-# timing are repaired again on the routed wires, and each change is
-# routed incrementally. The test controls are lifted for the slew
-# repair, as in placement. A full route after the repair (run
-# top-place-12's trial) moved other long nets: the ring's slot
-# multiplexer then drove 1.1 mm to station S1 unbuffered, and slow
-# setup read -1.909 ns where the repair had left +0.060 ns. The last
-# route is therefore the incremental one, and it is judged as well.
+# Long spine nets are repaired again on the routed wires, because they
+# come out with several times their placement capacitance. The last route
+# must be incremental, because a full route after the repair moved other
+# long nets and took slow setup from +0.060 to -1.909 ns (trial of run
+# top-place-12).
 estimate_parasitics -global_routing
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design {*}[max_wire_args]
@@ -223,27 +207,20 @@ global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 10 -skip_buffer_removal
-# Rebuffer chains are not removed here: remove_buffers inside the
+# Rebuffer chains are not removed here, because remove_buffers inside the
 # incremental route crashed the router (signal 11 in
-# GlobalRouter::removeNet, run top-route-2's trial). Placement and the
-# tree stage remove them.
+# GlobalRouter::removeNet, trial of run top-route-2).
 #
-# Hold is not repaired here. The global route's estimate gives the clock
-# nets the signal layers' raised capacitance and reads the registers
-# 3.05 to 4.29 ns at slow where the route's extraction reads 2.83 to
-# 3.48 ns (trial top-route-8), so its skew is false: 58 to 72 of the 83
-# delay cells that it added in release 1.2 were not needed on the
-# sign-off's parasitics, and in trial top-route-7 it added 1,114 against
-# a worst slack of -2.036 ns that the extraction did not show. The tree
-# stage pads on the placement estimate, and the final stage on the
-# route's extraction.
+# Hold is not repaired here, because the global route's estimate gives
+# the clock nets false skew. In trial top-route-7 it added 1,114 delay
+# cells against a worst slack of -2.036 ns that the extraction did not
+# show.
 clear_keep_outs
 detailed_placement
 check_placement -verbose
 utl::teeStringBegin
 global_route -end_incremental -allow_congestion -verbose
-# An overflowing incremental route is replaced by a full route with half
-# the reserve, which stops the stage on any overflow left.
+# Full route fallback on overflow
 if {[judge_route repaired [utl::teeStringEnd] "" 0] > $allowed} {
   set_global_routing_layer_adjustment Metal3 0.15
   set_global_routing_layer_adjustment Metal5 0.05

@@ -2,11 +2,9 @@
 # keep_outs.tcl: move new cells off macros and foreign fences
 # ----------------------------------------------------------------------
 
-# Rows exist only in the spine and the southeast region, and the
-# legalizer searches a short way only. A cell over a macro, or inside a
-# fence that is not its own, moves just past the nearest edge that leads
-# into one of those areas. A move can land in another keep-out, hence
-# the second pass.
+# A cell over a macro or a foreign fence moves just past the nearest edge
+# into the spine or southeast region, because the legalizer searches only
+# a short way. A second pass catches moves that land in another keep-out.
 proc clear_keep_outs {} {
   set block [ord::get_db_block]
   set margin [ord::microns_to_dbu 4.0]
@@ -37,10 +35,7 @@ proc clear_keep_outs {} {
         if {$name ne "" && $name eq $own} continue
         if {[$box xMax] <= [$area xMin] || [$box xMin] >= [$area xMax]
             || [$box yMax] <= [$area yMin] || [$box yMin] >= [$area yMax]} continue
-        # A repair buffer, inverter or tie that lands in a unit's fence
-        # serves the unit's own nets, so it joins that fence rather than
-        # crowd its edge. The stations' thin bands keep only their
-        # registers.
+        # Repair cells in a unit fence join it
         if {$name ne "" && $own eq "" && ![string match station_* $name]
             && [regexp {^sg13g2_(buf|inv|tie)} [[$inst getMaster] getName]]} {
           [$block findRegion $name] addInst $inst

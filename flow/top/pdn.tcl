@@ -13,7 +13,7 @@ file delete $report
 # Supply nets
 # ----------------------------------------------------------------------
 
-# The SRAM periphery (VDD!) and array (VDDARRAY!) share the core supply.
+# SRAM supplies on core net
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 add_global_connection -net VDD -pin_pattern {^VDD!$} -power
@@ -28,11 +28,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # ----------------------------------------------------------------------
 
-# TopMetal2 runs east-west over the whole L, 10 um wide, one strap of
-# each net every 200 um and 90 um between the two, so no pair of wide
-# lines comes within the 5 um of TM2.bR. TopMetal1 straps carry it down
-# to the Metal1 rails of the spine and the southeast region. They stop
-# at the TopMetal1 obstruction over each partition.
+# TopMetal2 runs east-west, 10 um wide, one strap of each net every 200 um
+# and 90 um between the two, so no wide pair comes within the 5 um of
+# TM2.bR. TopMetal1 straps stop at the obstruction over each partition.
 set strap_width 10.0
 set strap_pitch 200.0
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
@@ -41,12 +39,9 @@ add_pdn_stripe -grid core -layer TopMetal1 -width 4.00 -pitch 50.40 -offset 20.1
 add_pdn_stripe -grid core -layer TopMetal2 -width $strap_width -pitch $strap_pitch \
   -spacing [expr {$strap_pitch / 2 - $strap_width}] -offset 40.0
 
-# Over the west arm the TopMetal2 straps meet only the partitions' own
-# straps. A regular VSS strap falls in the channel between the pairs
-# (x = 995.44 to 999.44), and one 6 um VDD strap beside it (x = 1007.0
-# to 1013.0) ties the VDD straps of that arm to the rest of the grid. It
-# keeps 6.5 um from u_part3, because pdngen cuts a strap that passes a
-# macro closer than that.
+# Over the west arm one 6 um VDD strap (x = 1007.0 to 1013.0) beside the
+# channel's VSS strap ties that arm's VDD to the grid. It keeps 6.5 um
+# from u_part3, because pdngen cuts a strap that passes a macro closer.
 set core_left [ord::dbu_to_microns [[$block getCoreArea] xMin]]
 add_pdn_stripe -grid core -layer TopMetal1 -width 6.00 -pitch 4000.0 \
   -offset [expr {1010.00 - $core_left}] -number_of_straps 1 -starts_with POWER
@@ -57,15 +52,12 @@ add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 # Partition and SRAM grids
 # ----------------------------------------------------------------------
 
-# Each partition brings its supply on TopMetal1 straps, which the top
-# joins from the TopMetal2 straps above them.
+# Partition TopMetal1 straps joined
 define_pdn_grid -name partition -macro -voltage_domains CORE -cells vsa_part -grid_over_boundary
 add_pdn_connect -grid partition -layers {TopMetal1 TopMetal2}
 
-# The ring SRAMs' supply pins stand upright on Metal4, VDD! only along
-# the pin edge (38.8 um deep). Metal5 straps every 15.12 um cross that
-# band at least twice for each net in both orientations, and rise to the
-# core grid's TopMetal1.
+# The ring SRAMs have VDD! only along the pin edge (38.8 um deep), so
+# Metal5 straps every 15.12 um cross that band at least twice per net.
 define_pdn_grid -name ring -macro -voltage_domains CORE \
   -cells RM_IHPSG13_1P_512x64_c2_bm_bist -halo {2.0 2.0}
 add_pdn_stripe -grid ring -layer Metal5 -width 2.00 -pitch 15.12 -offset 4.00
@@ -74,17 +66,15 @@ add_pdn_connect -grid ring -layers {Metal5 TopMetal1}
 
 pdngen
 
-# The grid's connectivity to every cell is checked after placement, when
-# the tie cells that sit on the SRAM pins have moved onto rows.
+# Connectivity is checked after placement, because the tie cells on the
+# SRAM pins move onto rows only then.
 check_supply_pins
 
 # ----------------------------------------------------------------------
 # TopMetal2 spacing
 # ----------------------------------------------------------------------
 
-# TM2.bR: lines wider than 5 um keep 5 um apart wherever they run side by
-# side for more than 50 um. Measured here on every TopMetal2 shape of
-# both nets, rings and straps alike.
+# TM2.bR measured on every TopMetal2 shape, rings and straps alike
 set wide {}
 foreach net {VDD VSS} {
   foreach swire [[$block findNet $net] getSWires] {
@@ -126,11 +116,8 @@ if {$violations} {
 # Bumps
 # ----------------------------------------------------------------------
 
-# The package feeds the grid from a bump array on a 200 um pitch for each
-# net. A bump sits on the centre line of each TopMetal2 strap every
-# 200 um, and the VSS bumps are offset by 100 um along the straps, so
-# neighbouring bumps stand 100 um apart in y and 141 um on the diagonal.
-# The list is the feed for the sign-off's static IR-drop analysis.
+# Bump array on a 200 um pitch per net, VSS offset by 100 um. The list
+# feeds the sign-off's static IR-drop analysis.
 set bump_pitch  200.0
 set bump_margin 50.0
 set bump_offset {VDD 100.0 VSS 200.0}

@@ -18,19 +18,15 @@ file delete $report
 # Global placement
 # ----------------------------------------------------------------------
 
-# A low density leaves room in the spine for the cells that the fences
-# push out. The spine's west half, where the far pair's ports, the drain
-# receiver and the AHB slave meet, overflowed without the routability
-# mode (run top-place-8).
+# A low density leaves spine room for cells pushed out of the fences. The
+# spine's west half overflowed without routability mode (run top-place-8).
 global_placement -density 0.45 -timing_driven -routability_driven
 
 # ----------------------------------------------------------------------
 # Fences
 # ----------------------------------------------------------------------
 
-# Each fence's members keep their arrangement from global placement and
-# are scaled into the fence's box. A group on each fence then holds them
-# there through every legalization, which keeps all other cells out.
+# Fence members are scaled into the fence's box and held there by a group.
 foreach region [$block getRegions] {
   set members [$region getRegionInsts]
   if {![llength $members]} continue
@@ -57,8 +53,7 @@ foreach region [$block getRegions] {
   }
 }
 
-# The timing-driven placer's buffers stay where the members were, so
-# they go, and the repair below buffers the nets again.
+# Placer buffers removed
 remove_buffers
 
 foreach region [$block getRegions] {
@@ -68,9 +63,7 @@ foreach region [$block getRegions] {
   }
 }
 
-# A cell over a macro, or inside a fence that is not its own, moves just
-# past the nearest edge that leads into the spine or the southeast
-# region (flow/top/keep_outs.tcl).
+# Cells off macros and foreign fences
 source $::env(FLOW_DIR)/top/keep_outs.tcl
 source $::env(FLOW_DIR)/ties.tcl
 
@@ -80,7 +73,7 @@ clear_keep_outs
 # Tie cells
 # ----------------------------------------------------------------------
 
-# One tie cell for each load would add about 5,000 cells to the top.
+# Shared tie cells, about 5,000 fewer than one per load
 share_ties
 
 # ----------------------------------------------------------------------
@@ -102,14 +95,11 @@ close $handle
 # Port buffers
 # ----------------------------------------------------------------------
 
-# Every switching port meets a buffer (sign-off electrical, port_buffers:
-# 142 ports of run top-route-2 met logic straight). buffer_ports skips
-# constant inputs, so the test controls' case analysis is lifted for it;
-# it leaves the clock ports, which feed their trunks' first buffers.
-# Every later setup repair runs with -skip_buffer_removal, since the
-# partition's repair took port buffers off (run part-route-3); marking
-# them dont_touch instead stopped the hold repair (RSZ-3009: a register
-# whose only load is a dont_touch buffer gets no delay cell).
+# Every switching port gets a buffer (142 ports of run top-route-2 met
+# logic straight). The test controls' case analysis is lifted for it,
+# because buffer_ports skips constant inputs. Later setup repairs run with
+# -skip_buffer_removal, because the partition's repair took port buffers
+# off (run part-route-3) and dont_touch stopped the hold repair (RSZ-3009).
 set named {}
 foreach inst [$block getInsts] { dict set named [$inst getName] 1 }
 unset_case_analysis [get_ports {scan_en test_mode}]
@@ -129,20 +119,19 @@ if {$port_buffers == 0} {
 # Repair and legalization
 # ----------------------------------------------------------------------
 
-# scan_en and test_mode are constant in functional mode, and the repair
-# skips constant nets. Both reach thousands of pins and must meet the
-# fanout limit in shift, so the case analysis is lifted for the repair.
+# The case analysis is lifted for the repair, because scan_en and
+# test_mode are constant in functional mode yet must meet the fanout
+# limit in shift.
 unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 repair_design {*}[max_wire_args]
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
-# Repair buffers on long nets land on the Steiner points, some of them
-# over a partition, an SRAM or a fence.
+# Buffers off partitions, SRAMs and fences
 clear_keep_outs
 detailed_placement
 
-# Setup repair only. Hold waits for the clock tree.
+# Setup repair only
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -skip_buffer_removal
 if {[remove_rebuffer_chains]} {
@@ -174,8 +163,7 @@ write_db $::env(OUT_DB)
 # Reports at the slow corner
 # ----------------------------------------------------------------------
 
-# Stations by the register names of the broadcast: S1 is bc_s1_*, and
-# the S2 copy of partition P is g_part[P].bc_s2_*.
+# Broadcast stations by register name
 set s1 [get_pins u_bcast/bc_s1_*/CLK]
 
 utl::teeFileAppendBegin $report
@@ -188,7 +176,7 @@ report_worst_slack -min -digits 3
 report_checks -scenes slow -path_delay max -format end -group_path_count 1 -digits 3
 report_design_area
 
-# Standard-cell rows, which the floorplan leaves only where cells go
+# Standard-cell rows
 set row_area 0.0
 foreach row [$block getRows] {
   set box [$row getBBox]
@@ -252,8 +240,7 @@ utl::teeFileEnd
 # Congestion
 # ----------------------------------------------------------------------
 
-# A global route of the placed design, not kept, shows where the spine
-# and the southeast region will crowd.
+# Trial global route
 utl::teeFileAppendBegin $report
 puts "\n==== Congestion (global route, not kept) ===="
 global_route -verbose -allow_congestion -congestion_iterations 3 -congestion_report_file $reports/congestion.rpt

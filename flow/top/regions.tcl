@@ -2,21 +2,16 @@
 # regions.tcl: fences for the top's stations and units
 # ----------------------------------------------------------------------
 
-# Stations are found by what they connect to, units by instance path.
-# Every fence is sized from the cell area of its members, so a box fills
-# to about half before repair and the clock tree. The members are kept
-# as region instances without groups: the global placer's own fences
-# count every row-free area of the die (the notch, the channels) as
-# fixed area inside each fence and diverge (GPL-0304), so the placement
-# script moves the members into their boxes itself and adds the groups,
-# which the legalizer keeps, after global placement.
+# Fences are sized from their members' cell area, to about half full
+# before repair. Members are kept as region instances without groups,
+# because the global placer counts the die's row-free areas inside each
+# fence and diverges (GPL-0304). The placement script adds the groups.
 set fence_density 0.5
 set grouped [dict create]
 
-# Instances once each, ordered by name. Sorting the handles themselves
-# orders them by memory address, which differs from run to run, and the
-# legalizer then placed a fence's registers in another order (two builds
-# of one commit, flow stage 4).
+# Instances are sorted by name, not by handle, because handles sort by
+# memory address and the legalizer then ordered a fence differently from
+# build to build.
 proc unique_insts {insts} {
   set named {}
   foreach inst $insts { dict set named [$inst getName] $inst }
@@ -31,7 +26,7 @@ proc is_buffer {inst} {
   return [regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]
 }
 
-# Flops on a net, looking through at most two buffers or inverters
+# Flops on a net
 proc flops_on_net {net {depth 2}} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -87,7 +82,7 @@ proc insts_matching {pattern} {
   }]
 }
 
-# Depth of a band of the given width that holds the area at the density
+# Band depth for an area
 proc band_depth {area width minimum maximum} {
   set depth [expr {$area / ($::fence_density * $width)}]
   set depth [expr {max($minimum, min($maximum, $depth))}]
@@ -97,21 +92,17 @@ proc band_depth {area width minimum maximum} {
 puts $rpt "\nFences"
 puts $rpt [format "  %-16s %6s %12s %12s %7s  %s" region cells "area um2" "box um2" fill "boxes (um)"]
 
-# Fences keep one row clear of every macro edge, which leaves the
-# partition pins free for access and keeps the placer from counting a
-# touching macro inside the fence.
+# Fences keep one row clear of every macro edge, for pin access and so the
+# placer does not count a touching macro inside the fence.
 set clearance $row_height
 
 # ----------------------------------------------------------------------
 # Port stations beside each partition
 # ----------------------------------------------------------------------
 
-# The registers on a partition's signal pins (S2 of the broadcast, the
-# ctl_ and st_ stations, the drain requests and the cfg_ station) sit in
-# the spine beside those pins, in the half that the partition faces. A
-# pin that loads more than two flops feeds storage (the drain FIFO
-# entries), which is left to the placer because the spine cannot hold
-# it beside the pins.
+# Registers on partition signal pins sit in the spine beside those pins.
+# A pin loading more than two flops feeds drain FIFO storage, which is left
+# to the placer because the spine cannot hold it beside the pins.
 set control_pins {clk rst_n scan_en test_mode scan_in* scan_out*}
 set station_depth 0.0
 set stations {}
@@ -164,7 +155,7 @@ puts $rpt [format "  %-16s %6d %12.0f  left free" storage [llength $storage] [ce
 # Station S1 at the spine's east end
 # ----------------------------------------------------------------------
 
-# S1 is the register that feeds every S2 data register.
+# Register feeding every S2
 proc driver_flop {net {depth 2}} {
   foreach iterm [$net getITerms] {
     if {![$iterm isOutputSignal]} continue
@@ -194,11 +185,6 @@ fence station_s1 $s1 [list [expr {$se_left - $s1_length}] $middle_bottom [expr {
 # Units
 # ----------------------------------------------------------------------
 
-# The units get no fence. Their pins hold the AHB-Lite slave and the
-# volume output at the spine's west end, the intake at the link pins and
-# the encoder at its pins on the south edge. A fence at the west end
-# crowded out the drain storage there (DPL-0036, run top-place-5), and so
-# did a fence of the AHB-Lite slave alone in the spine's middle band,
-# 314 um long at half density (DPL-0036 on the drain's cells, run
-# top-route-2's trial). The fences of the intake and the encoder, filled
-# to half, overflowed in global routing (run top-place-5).
+# The units get no fence. A fence at the spine's west end crowded out the
+# drain storage (DPL-0036, run top-place-5), and the intake and encoder
+# fences overflowed in global routing (run top-place-5).

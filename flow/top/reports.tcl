@@ -2,7 +2,7 @@
 # reports.tcl: report lines shared by the top's stages
 # ----------------------------------------------------------------------
 
-# One line a corner: worst and total setup and hold slack
+# Setup and hold per corner
 proc slack_line {title} {
   puts "\n==== $title ===="
   foreach corner {slow fast} {
@@ -15,13 +15,10 @@ proc slack_line {title} {
   }
 }
 
-# The clock plan at the slow corner on the parasitics loaded: the
-# registers' arrival and each ring SRAM's lead on their mean (planned
-# 0.3 to 0.5 ns). The final stage prints it on the route's extraction.
-# On the global route's parasitics it read far from the extraction
-# (registers 3.05 to 4.29 ns at slow where the route stage's extraction
-# read 2.83 to 3.48 ns, trial top-route-8), so the global-route stage
-# does not print it.
+# Clock plan at slow
+#
+# It is not printed on global-route parasitics, which read registers 3.05
+# to 4.29 ns against 2.83 to 3.48 ns on extraction (trial top-route-8).
 proc clock_plan_lines {title} {
   puts "\n==== $title ===="
   sta::worst_slack_cmd max

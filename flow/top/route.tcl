@@ -16,8 +16,7 @@ file delete $report
 # ----------------------------------------------------------------------
 
 # Decap goes in before detailed routing, where IHP's Metal1 rules stay
-# clean, and where the static drop is highest. The target and the cell
-# values are in um2 of gate area from the kit's netlists.
+# clean. Values are um2 of gate area from the kit's netlists.
 analyze_power_grid -net VDD -corner slow
 insert_decap -target_cap 10000 -cells {sg13g2_decap_8 2.84 sg13g2_decap_4 1.42} -net VDD
 global_connect
@@ -28,8 +27,7 @@ check_supply_pins
 # Detailed route
 # ----------------------------------------------------------------------
 
-# The layers are those of the global route (Metal2 to TopMetal1), so
-# signals stay off TopMetal2, which carries only the supply grid.
+# Signals off TopMetal2
 source $::env(FLOW_DIR)/antenna.tcl
 source $::env(FLOW_DIR)/top/keep_outs.tcl
 set markers $reports/7_route_drc.rpt
@@ -39,9 +37,8 @@ route_detailed $markers
 # Antennas
 # ----------------------------------------------------------------------
 
-# The diodes of the global-route stage were placed against guides, so
-# the routed wires are checked again. Buffers added here are moved off
-# the macros and fences before legalization.
+# The routed wires are checked again, because the diodes were placed
+# against guides.
 set antenna_report $reports/7_route_antenna.rpt
 set antenna_buffers [repair_routed_antennas $antenna_report $markers route_antenna]
 check_antennas -report_file $antenna_report
@@ -77,10 +74,8 @@ if {$violations} {
 # Parasitics
 # ----------------------------------------------------------------------
 
-# Extraction rewrites the router's patches into wires that the router
-# can no longer read, so it runs after the checkpoint, and the final
-# stage reads this SPEF for its repair. The kit's pattern rules serve
-# every corner, as for the partition.
+# Extraction runs after the checkpoint, because it rewrites the router's
+# patches into wires that the router can no longer read.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 write_spef $::env(STAGE_DIR)/7_route.spef

@@ -2,17 +2,15 @@
 # scan_stitch.tcl: top scan chains 8 to 11 by location
 # ----------------------------------------------------------------------
 
-# Chains 0 to 7 run through the partitions. The top's own flops form
-# chains 8 to 10 (clk) and 11 (fl_clk), so no chain crosses a clock
-# domain and none needs a lockup latch.
+# The top's flops form chains 8 to 10 (clk) and 11 (fl_clk), so no chain
+# crosses a clock domain and none needs a lockup latch.
 set chain_ports {clk {8 9 10} fl_clk {11}}
 set chain_band  100.0
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-# Clock port of a flop, traced back through clock gates and buffers. An
-# inverter on the way would make the flop capture on the falling edge.
+# Clock port of a flop
 proc clock_root {iterm} {
   set inverted 0
   for {set depth 0} {$depth < 32} {incr depth} {
@@ -83,10 +81,8 @@ foreach inst [$block getInsts] {
 # Order and stitch
 # ----------------------------------------------------------------------
 
-# Each domain is walked in east-west bands of 100 um that alternate in
-# direction, and the walk is cut into equal chains. A chain never ends
-# on a synchronizer's first stage: such a flop swaps places with the
-# nearest one before it.
+# Domains are walked in alternating 100 um bands and cut into equal
+# chains. A chain never ends on a synchronizer's first stage.
 set scan_chains {}
 dict for {port chain_numbers} $chain_ports {
   if {![dict exists $domains $port]} continue
@@ -132,7 +128,7 @@ foreach {number port chain} $scan_chains {
     set previous [output_net $inst]
   }
 
-  # The scan output was tied off in the RTL; its tie cell goes with it.
+  # Tied-off scan output removed
   set out [$block findBTerm "scan_out\[$number\]"]
   set old [$out getNet]
   if {$old ne "NULL"} {
@@ -148,7 +144,7 @@ foreach {number port chain} $scan_chains {
   $out connect $previous
 }
 
-# Every scan input must now be on a chain.
+# Unchained scan inputs
 foreach inst [$block getInsts] {
   if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
   if {[[$inst findITerm SCD] getNet] eq "NULL" || [[$inst findITerm SCE] getNet] eq "NULL"} {

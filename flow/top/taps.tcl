@@ -2,16 +2,10 @@
 # taps.tcl: clock arrivals and aims of the top's early taps
 # ----------------------------------------------------------------------
 
-# The tree stage aims the taps of the partitions and the ring SRAMs on
-# the placement estimate, and the final stage measures them again on the
-# route's extraction (reaim_routed_taps).
-
-# Partition insertion delay: the mean clock arrival at its registers,
-# which the partition's views measured on the sign-off's extraction. The
-# view's max_clock_tree_path is the latest register, 0.23 ns after the
-# mean at slow (run part-route-4), and tapping against it had left the
-# partitions' registers 0.46 to 0.60 ns ahead of the top's (run
-# top-route-3).
+# Partition insertion delay is the mean register clock arrival from the
+# partition's views. The view's max_clock_tree_path is the latest
+# register, 0.23 ns after the mean, and tapping against it left the
+# partition registers 0.46 to 0.60 ns ahead of the top's (run top-route-3).
 proc insertion_delay {clock_file} {
   set handle [open $clock_file]
   set text [read $handle]
@@ -29,7 +23,7 @@ proc slow_arrival {pin} {
   return [sta::time_sta_ui [dict get $arrival clk slow]]
 }
 
-# Port register offsets from scripts/port_registers.tcl
+# Port register offsets
 proc read_port_offsets {file} {
   set offsets {}
   set handle [open $file]
@@ -45,13 +39,10 @@ proc read_port_offsets {file} {
 }
 # Partition aim
 #
-# The partition's register mean M is put in the middle of the range of
-# M + offset - t over every pair of a top register (arrival t) and a
-# partition register across a port, so the largest distance of either
-# sign is smallest. The reset is left out, since it reaches every
-# partition register rather than port registers. Aiming at the mean of the top port registers had left
-# the partition's port registers, which sit 0.13 to 0.29 ns after its
-# mean, up to 0.336 ns after the top's (run flat-timing-4).
+# The partition's register mean is put in the middle of the range of
+# offsets against the top port registers, so the worst distance of either
+# sign is smallest. Aiming at the top registers' mean had left partition
+# port registers up to 0.336 ns late (run flat-timing-4).
 proc port_register_aim {inst_name} {
   lassign [port_pair_range $inst_name] low high count
   set aim [expr {-($low + $high) / 2}]
@@ -60,7 +51,7 @@ proc port_register_aim {inst_name} {
   return $aim
 }
 
-# Smallest and largest offset less top arrival, and the pair count
+# Offset range and pair count
 proc port_pair_range {inst_name} {
   set low ""
   set high ""
@@ -101,8 +92,7 @@ proc port_pair_range {inst_name} {
   return [list $low $high $count]
 }
 
-# Boxes of the macros east of the partitions (the ring SRAMs' column),
-# lowest first
+# Ring SRAM column boxes
 proc column_boxes {} {
   set block [ord::get_db_block]
   set spine_right [[[$block findInst u_part1] getBBox] xMax]
@@ -116,9 +106,8 @@ proc column_boxes {} {
   return [lsort -integer -index 1 $boxes]
 }
 
-# Manhattan distance with the detour round the column: a vertical leg
-# that must cross a column macro, with both ends within its width, goes
-# round its nearer end. The tap search and the trunk use it.
+# Manhattan distance that goes round the nearer end of a column macro when
+# a vertical leg must cross it.
 proc routed_distance {x1 y1 x2 y2} {
   set distance [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
   set low   [expr {min($y1, $y2)}]
@@ -134,14 +123,13 @@ proc routed_distance {x1 y1 x2 y2} {
   return [expr {$distance + $detour}]
 }
 
-# Tap drive strengths, strongest first
+# Tap drive strengths
 proc tap_masters {inst} {
   if {[[$inst getMaster] getName] eq "vsa_part"} { return {sg13g2_buf_16 sg13g2_buf_8} }
   return {sg13g2_buf_8 sg13g2_buf_4}
 }
 
-# The pin that a tap clocks: the partition's clk or the SRAM's A_CLK.
-# The net also holds the antenna diode beside a partition's clk pin.
+# Pin clocked by a tap
 proc tap_sink {tap} {
   foreach iterm [[[$tap findITerm X] getNet] getITerms] {
     if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} { return $iterm }
@@ -149,9 +137,7 @@ proc tap_sink {tap} {
   return ""
 }
 
-# Tree nets that carry clk from the port through buffers only, never
-# through a clock gate or to a tap's own stages, with room for one more
-# load
+# Buffer-only tree nets with room
 proc clk_tree_nets {} {
   set block [ord::get_db_block]
   set nets {}
@@ -173,8 +159,7 @@ proc clk_tree_nets {} {
   return $nets
 }
 
-# The first buffer ahead of a tap: the tap itself, or the first of the
-# stages that the tree stage put ahead of it (clk_tap_pad_*)
+# First buffer ahead of a tap
 proc tap_head {tap} {
   set head $tap
   while {1} {
@@ -184,15 +169,11 @@ proc tap_head {tap} {
   }
 }
 
-# A tap moves to the tree net and drive strength that bring its pin
-# nearest the target, as the partition's final stage moves its SRAM
-# taps: each net with an input pin within reach_um of the input of the
-# tap's first buffer (tap_head, by routed_distance) is judged by that
-# pin's routed arrival, 0.2 ps a micron of new wire, and the delay from
-# the first buffer's input to the pin with the tap at each of masters,
-# on the extracted wires. The moved input carries the stages ahead of
-# the tap with it. Returns the net, the master and the predicted
-# arrival, or nothing when no move gains 0.02 ns.
+# Tap move
+#
+# A tap moves to the tree net within reach_um and the drive strength that
+# bring its pin nearest the target, judged on the extracted wires at 0.2 ps
+# a micron of new wire. Nothing is moved unless the gain is 0.02 ns.
 proc move_tap {tap sink target tree_nets reach_um masters} {
   set ::column_macros [column_boxes]
   set reach [ord::microns_to_dbu $reach_um]
@@ -240,24 +221,14 @@ proc move_tap {tap sink target tree_nets reach_um masters} {
   return [list $net [$master getName] $predicted]
 }
 
-# Each early tap is measured again on the route's extraction. A
-# partition's register mean is aimed as in the tree stage, on the port
-# registers' routed arrivals, and a ring SRAM's pin at sram_lead ahead
-# of the registers' mean. A pin more than tolerance off its aim first
-# moves to a better tree net (move_tap); failing that it gets buf_8
-# stages ahead of its tap when early (pad_step each at slow), or
-# loses stages that the tree stage put there when late; a late tap
-# without stages takes the strongest drive. In run release-2 the
-# partitions' register means lay 0.02 to 0.14 ns ahead of the middle of
-# their port ranges on the sign-off's extraction, against under 0.02 ns
-# on the estimate that the tree stage aimed by, and port_clocks failed
-# on 6 paths by up to 0.073 ns. The port ranges are about 0.5 ns wide
-# against the 0.6 ns that port_clocks allows, so a stage (0.105 to 0.113
-# ns at slow in trial top-route-8) is too coarse on its own: there two
-# stages put u_part1's registers past the middle of its range and
-# port_clocks failed on 7 paths by up to 0.053 ns, which the move onto
-# a tree net of the right arrival avoids. With stages at 0 only moves
-# are made. Returns one line a tap and the stages added and removed.
+# Routed tap re-aim
+#
+# Each early tap is measured again on the route's extraction. A pin off
+# its aim by more than tolerance is moved first, and only then padded or
+# stripped of stages, because one stage (0.105 to 0.113 ns at slow, trial
+# top-route-8) is too coarse for the 0.6 ns that port_clocks allows. In
+# run release-2 port_clocks failed on 6 paths by up to 0.073 ns with the
+# estimate's aims.
 proc reaim_routed_taps {part_lead sram_lead tolerance pad_step resync {stages 1}} {
   set block [ord::get_db_block]
   set mean [mean_clock_arrival clk slow]
@@ -265,10 +236,8 @@ proc reaim_routed_taps {part_lead sram_lead tolerance pad_step resync {stages 1}
   set added 0
   set removed 0
   set tree_nets [clk_tree_nets]
-  # Every pin is measured and every move made before any stage goes in:
-  # a stage inserted ahead of a move left the estimator inconsistent for
-  # the move's trial sizes (EST-0104), and the caller's resync reads the
-  # parasitics again between the two.
+  # Every move is made before any stage goes in, because a stage inserted
+  # ahead of a move left the estimator inconsistent (EST-0104).
   set stage_edits {}
   foreach tap [$block getInsts] {
     if {![regexp {^clk_tap_(\d+)$} [$tap getName] -> index]} continue
@@ -292,8 +261,7 @@ proc reaim_routed_taps {part_lead sram_lead tolerance pad_step resync {stages 1}
     set error [expr {$arrival - $aim}]
     set source [[[tap_head $tap] findITerm A] getNet]
     if {abs($error) > $tolerance} {
-      # The partition's pin is aimed at its register mean less its
-      # insertion delay.
+  # Pin aimed at mean less insertion
       set pin_target [expr {$aim - ($is_part ? $part_lead : 0)}]
       set masters [expr {$is_part ? {sg13g2_buf_8 sg13g2_buf_16} : {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}}]
       set move [move_tap $tap $pin $pin_target $tree_nets 200 $masters]
@@ -352,11 +320,7 @@ proc reaim_routed_taps {part_lead sram_lead tolerance pad_step resync {stages 1}
   return [list $lines $added $removed]
 }
 
-# The clock plan at slow on the parasitics loaded, as one line a sink
-# group and a list of the faults: each ring SRAM between sram_low and
-# sram_high ahead of the registers' mean, each partition's register
-# pairs across its ports within pair_limit of each other, and no clock
-# pin over slew_limit (clock_slew_misses in flow/top/clock_slew.tcl).
+# Clock plan faults at slow
 proc clock_plan_faults {part_lead sram_low sram_high pair_limit slew_limit} {
   set block [ord::get_db_block]
   set mean [mean_clock_arrival clk slow]
