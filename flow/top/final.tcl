@@ -278,11 +278,16 @@ if {$check_hold || $check_electrical} {
 # ----------------------------------------------------------------------
 
 # The routed database is extracted after every round of tap moves and the
-# taps are aimed again, at most twice, because new wires can land
+# taps are aimed again, at most three times, because new wires can land
 # elsewhere (three ring SRAMs measured 0.15 ns off aim in a rebuild of
-# release 1.2). A missed plan stops the stage. The bounds keep 10 ps inside
-# the clock check, port_clocks and the SDC's clock-path slew limit.
+# release 1.2) and a move changes the load on its old and new nets. A
+# missed plan stops the stage. The bounds keep 10 ps inside the clock
+# check, port_clocks and the SDC's clock-path slew limit.
 set plan_rounds 0
+proc resync_parasitics {} {
+  estimate_parasitics -placement
+  read_corner_spef $::stage/7_final_plan.spef
+}
 for {set round 0} {1} {incr round} {
   file delete $stage/7_final_plan.spef
   extract_copy $stage $stage/7_final_plan.spef
@@ -294,38 +299,22 @@ for {set round 0} {1} {incr round} {
   puts "faults: [expr {[llength $plan_faults] ? [join $plan_faults {; }] : {none}}]"
   utl::teeFileEnd
   if {![llength $plan_faults]} break
-  if {$round == 2} {
-    utl::error FLW 73 "clock plan missed after two rounds of aiming on the routed wires: [join $plan_faults {; }]"
+  if {$round == 3} {
+    utl::error FLW 73 "clock plan missed after three rounds of aiming on the routed wires: [join $plan_faults {; }]"
   }
   incr plan_rounds
   set before [net_signatures]
   set masters_before [instance_masters]
-  proc resync_parasitics {} {
-    estimate_parasitics -placement
-    read_corner_spef $::stage/7_final_plan.spef
-  }
-  repair_clock_slew 0.20 1 resync_parasitics 0
-  lassign [reaim_routed_taps $part_lead 0.40 0.03 0.11 resync_parasitics 0] tap_lines added removed
+
+  # Edits inside the incremental route, so that it routes every net that
+  # they change or make. Stages are added there but none removed.
+  global_route -start_incremental
+  repair_clock_slew 0.20 1 resync_parasitics
+  lassign [reaim_routed_taps $part_lead 0.40 0.03 0.11 resync_parasitics 2] tap_lines added removed
   utl::teeFileAppendBegin $report
   puts [join $tap_lines "\n"]
   puts "tap stages added: $added, removed: $removed"
   utl::teeFileEnd
-  resync_parasitics
-
-  # No cell is added in these rounds, because a net made now gets no guide
-  # from this session's router (DRT-0222 in a trial). Each changed net is
-  # marked by taking one load off and on again.
-  global_route -start_incremental
-  dict for {name pins} [net_signatures] {
-    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
-    set net [$block findNet $name]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      $iterm disconnect
-      $iterm connect $net
-      break
-    }
-  }
   set locked [lock_unchanged $masters_before]
   clear_keep_outs
   detailed_placement

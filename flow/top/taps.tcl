@@ -164,7 +164,7 @@ proc tap_head {tap} {
   set head $tap
   while {1} {
     set driver [[[$head findITerm A] getNet] getFirstOutput]
-    if {$driver eq "NULL" || ![string match clk_tap_pad_* [[$driver getInst] getName]]} { return $head }
+    if {$driver eq "NULL" || ![regexp {^clk_tap_(pad|reaim)_} [[$driver getInst] getName]]} { return $head }
     set head [$driver getInst]
   }
 }
@@ -228,7 +228,9 @@ proc move_tap {tap sink target tree_nets reach_um masters} {
 # stripped of stages, because one stage (0.105 to 0.113 ns at slow, trial
 # top-route-8) is too coarse for the 0.6 ns that port_clocks allows. In
 # run release-2 port_clocks failed on 6 paths by up to 0.073 ns with the
-# estimate's aims.
+# estimate's aims. With stages at 0 only moves are made, and at 2 stages
+# are added but none removed, since remove_buffers inside an incremental
+# route crashed the router. A move carries the tap's stages with it.
 proc reaim_routed_taps {part_lead sram_lead tolerance pad_step resync {stages 1}} {
   set block [ord::get_db_block]
   set mean [mean_clock_arrival clk slow]
@@ -261,7 +263,7 @@ proc reaim_routed_taps {part_lead sram_lead tolerance pad_step resync {stages 1}
     set error [expr {$arrival - $aim}]
     set source [[[tap_head $tap] findITerm A] getNet]
     if {abs($error) > $tolerance} {
-  # Pin aimed at mean less insertion
+      # Pin aimed at mean less insertion
       set pin_target [expr {$aim - ($is_part ? $part_lead : 0)}]
       set masters [expr {$is_part ? {sg13g2_buf_8 sg13g2_buf_16} : {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}}]
       set move [move_tap $tap $pin $pin_target $tree_nets 200 $masters]
@@ -285,6 +287,7 @@ proc reaim_routed_taps {part_lead sram_lead tolerance pad_step resync {stages 1}
   }
 
   uplevel #0 $resync
+  set allowed $stages
   foreach edit $stage_edits {
     lassign $edit tap index name is_part error stages
     if {$error < 0} {
@@ -303,7 +306,7 @@ proc reaim_routed_taps {part_lead sram_lead tolerance pad_step resync {stages 1}
       $pad getName
     }]]
     set names [lrange $pads 0 [expr {$stages - 1}]]
-    if {[llength $names]} {
+    if {[llength $names] && $allowed != 2} {
       remove_buffers {*}$names
       incr removed [llength $names]
       lappend lines [format "%-40s %+.3f ns from its aim, stages removed: %d" $name $error [llength $names]]
