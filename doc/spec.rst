@@ -509,14 +509,13 @@ in its channel fed from the trunk, and measures every tap's distance
 with the detour round the column. The final stage aims each ring SRAM's
 tap again on the route stage's extraction, as it does a partition's.
 
-The trunk is a sg13g2_buf_16 every 400 um from the clk pin along the
+The trunk is a sg13g2_buf_16 every 300 um from the clk pin along the
 middle of the spine, round the top of the column 19.4 um above it, down
 40 um east of the column and west to the encoder's root. The strip
 between u_part1 and the column carries the ring's data to the spine,
 and with the trunk there the global router took the trunk net round the
 whole column (0.43 to 0.70 pF between two trunk buffers 380 um apart,
-over 1 ns of slew at slow). The clock nets above the leaves route on
-Metal4 to TopMetal1. After the route, the final stage extracts the top
+over 1 ns of slew at slow). After the route, the final stage extracts the top
 after each round of aiming and aims again on that extraction, at most
 twice, with 10 ps of guard inside the plan's bounds (0.30 to 0.50 ns of
 SRAM lead, 300 ps between port registers, 0.23 ns of clock slew). A

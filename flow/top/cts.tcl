@@ -195,7 +195,7 @@ dict for {group iterms} $groups {
     [microns $x] [microns $y]]
 }
 
-# Trunk with a buffer every 400 um
+# Trunk with a buffer every 300 um
 set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set last_root [dict get $group_roots [expr {[dict exists $group_roots encoder] ? "encoder" : \
   [lindex [lsort -dictionary [lsearch -all -inline [dict keys $group_roots] southeast_*]] 0]}]]
@@ -203,6 +203,9 @@ lassign [$last_root getLocation] encoder_x encoder_y
 # The trunk comes down the east side of the SRAM column, 40 um off it. On
 # the west side the global router took it through the ring's data strip
 # and round the whole column (over 1 ns of slew at clk_trunk_6/A at slow).
+# Its last leg to the encoder read 0.217 ns at slow on a trial's global
+# route with 400 um between buffers, against the SDC's 0.23 ns, hence
+# 300 um.
 set corner_x [expr {$spine_right + [ord::microns_to_dbu 40]}]
 set column_top [tcl::mathfunc::max {*}[lmap box $column_macros {lindex $box 3}]]
 set column_right [tcl::mathfunc::max {*}[lmap box $column_macros {lindex $box 2}]]
@@ -215,7 +218,7 @@ set waypoints [list \
   $east_x $upper_y \
   $east_x $encoder_y \
   $encoder_x $encoder_y]
-set trunk_step [ord::microns_to_dbu 400]
+set trunk_step [ord::microns_to_dbu 300]
 set trunk_net $clk_net
 set trunk_nodes {}
 set index 0

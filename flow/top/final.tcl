@@ -10,7 +10,6 @@ source $::env(FLOW_DIR)/../scripts/register_pin.tcl
 source $::env(FLOW_DIR)/top/taps.tcl
 source $::env(FLOW_DIR)/top/clock_slew.tcl
 spine_capacity
-clock_layers
 # The spine_capacity reserve is halved here (Metal3 0.15, Metal5 0.05).
 # With the full reserve the incremental route of commit 6362db1's build
 # overflowed by 62 gcells, and the detailed router refuses congested
@@ -309,8 +308,14 @@ for {set round 0} {1} {incr round} {
   # Edits inside the incremental route, so that it routes every net that
   # they change or make. Stages are added there but none removed.
   global_route -start_incremental
-  repair_clock_slew 0.20 1 resync_parasitics
-  lassign [reaim_routed_taps $part_lead 0.40 0.03 0.11 resync_parasitics 2] tap_lines added removed
+  if {[catch {repair_clock_slew 0.20 1 resync_parasitics} message]} {
+    utl::warn FLW 76 "round $round: clock slew repair stopped: $message"
+  }
+  if {[catch {reaim_routed_taps $part_lead 0.40 0.03 0.11 resync_parasitics 2} result]} {
+    utl::warn FLW 77 "round $round: tap aim stopped: $result"
+    set result [list [list "tap aim stopped: $result"] 0 0]
+  }
+  lassign $result tap_lines added removed
   utl::teeFileAppendBegin $report
   puts [join $tap_lines "\n"]
   puts "tap stages added: $added, removed: $removed"

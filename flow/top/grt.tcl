@@ -7,7 +7,6 @@ source $::env(FLOW_DIR)/repair.tcl
 source $::env(FLOW_DIR)/top/reports.tcl
 source $::env(FLOW_DIR)/top/route_settings.tcl
 spine_capacity
-clock_layers
 source $::env(FLOW_DIR)/top/keep_outs.tcl
 set ::clock_tree_built 1
 read_constraints $::env(SDC)

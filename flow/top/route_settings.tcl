@@ -12,10 +12,3 @@ proc spine_capacity {} {
   set_global_routing_layer_adjustment Metal5 0.10
   utl::report "top routing adjustment: Metal3 0.30, Metal5 0.10"
 }
-
-# Clock upper nets on Metal4 to TopMetal1
-proc clock_layers {} {
-  set_routing_layers -signal Metal2-TopMetal1 -clock Metal4-TopMetal1
-  utl::report "top clock nets above the leaves on Metal4 to TopMetal1"
-}
-

@@ -286,8 +286,15 @@ proc reaim_routed_taps {part_lead sram_lead tolerance pad_step resync {stages 1}
     lappend stage_edits [list $tap $index [$inst getName] $is_part $error $count]
   }
 
-  uplevel #0 $resync
+  # In the routed rounds the stages go in on the placement estimate alone:
+  # inserted on nets that the extraction annotates, one stopped the stage
+  # with EST-0104 in a trial.
   set allowed $stages
+  if {$allowed == 2} {
+    estimate_parasitics -placement
+  } else {
+    uplevel #0 $resync
+  }
   foreach edit $stage_edits {
     lassign $edit tap index name is_part error stages
     if {$error < 0} {
