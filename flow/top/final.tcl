@@ -305,16 +305,39 @@ for {set round 0} {1} {incr round} {
   set before [net_signatures]
   set masters_before [instance_masters]
 
-  # Edits inside the incremental route, so that it routes every net that
-  # they change or make. Stages are added there but none removed.
+  # Moves and stage removals come first, outside the incremental route,
+  # since remove_buffers inside one crashed the router. Each net that they
+  # change is then marked for the route by taking one load off and on
+  # again. Slew repairs and new stages go in inside it, so that it routes
+  # their new nets (a net made outside got no guide, DRT-0222).
+  set lines {}
+  set first_removed 0
+  if {[catch {reaim_routed_taps $part_lead 0.40 0.03 0.11 resync_parasitics 3} result]} {
+    utl::warn FLW 77 "round $round: tap moves stopped: $result"
+  } else {
+    lappend lines {*}[lindex $result 0]
+    set first_removed [lindex $result 2]
+  }
+  resync_parasitics
   global_route -start_incremental
+  dict for {name pins} [net_signatures] {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+    set net [$block findNet $name]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      $iterm disconnect
+      $iterm connect $net
+      break
+    }
+  }
   if {[catch {repair_clock_slew 0.20 1 resync_parasitics} message]} {
     utl::warn FLW 76 "round $round: clock slew repair stopped: $message"
   }
   if {[catch {reaim_routed_taps $part_lead 0.40 0.03 0.11 resync_parasitics 2} result]} {
-    utl::warn FLW 77 "round $round: tap aim stopped: $result"
-    set result [list [list "tap aim stopped: $result"] 0 0]
+    utl::warn FLW 77 "round $round: tap stages stopped: $result"
+    set result [list {} 0 0]
   }
+  set result [list [concat $lines [lindex $result 0]] [lindex $result 1] [expr {[lindex $result 2] + $first_removed}]]
   lassign $result tap_lines added removed
   utl::teeFileAppendBegin $report
   puts [join $tap_lines "\n"]

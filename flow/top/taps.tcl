@@ -228,9 +228,10 @@ proc move_tap {tap sink target tree_nets reach_um masters} {
 # stripped of stages, because one stage (0.105 to 0.113 ns at slow, trial
 # top-route-8) is too coarse for the 0.6 ns that port_clocks allows. In
 # run release-2 port_clocks failed on 6 paths by up to 0.073 ns with the
-# estimate's aims. With stages at 0 only moves are made, and at 2 stages
-# are added but none removed, since remove_buffers inside an incremental
-# route crashed the router. A move carries the tap's stages with it.
+# estimate's aims. With stages at 0 only moves are made, at 2 stages are
+# added but none removed (remove_buffers inside an incremental route
+# crashed the router), and at 3 stages are removed but none added. A
+# move carries the tap's stages with it.
 proc reaim_routed_taps {part_lead sram_lead tolerance pad_step resync {stages 1}} {
   set block [ord::get_db_block]
   set mean [mean_clock_arrival clk slow]
@@ -297,6 +298,10 @@ proc reaim_routed_taps {part_lead sram_lead tolerance pad_step resync {stages 1}
   }
   foreach edit $stage_edits {
     lassign $edit tap index name is_part error stages
+    if {$error < 0 && $allowed == 3} {
+      lappend lines [format "%-40s %+.3f ns from its aim, stages wait for the incremental route" $name $error]
+      continue
+    }
     if {$error < 0} {
       lassign [$tap getLocation] x y
       for {set k 0} {$k < $stages} {incr k} {
@@ -309,7 +314,7 @@ proc reaim_routed_taps {part_lead sram_lead tolerance pad_step resync {stages 1}
       continue
     }
     set pads [lsort -dictionary -decreasing [lmap pad [$block getInsts] {
-      if {![string match clk_tap_pad_${index}_* [$pad getName]]} continue
+      if {![regexp "^clk_tap_(pad|reaim)_${index}_" [$pad getName]]} continue
       $pad getName
     }]]
     set names [lrange $pads 0 [expr {$stages - 1}]]

@@ -131,7 +131,7 @@ OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3, and the
 machine's `signoff` command, which is the project's sign-off. The kit is
 IHP SG13G2 in `$PDK_ROOT`.
 
-    make ci              # the test command: bench, mutants and coverage, partition flow through placement, early sign-off
+    make ci              # the test command: bench, mutants and coverage, partition flow through placement, early sign-off, the placed top's floorplan check and its clock-gate fault
     make place-part      # partition: synthesis, floorplan, power grid, scan, placement
     make views-part      # partition LEF and one Liberty view per corner
     make final-part      # partition: clock tree, routing, final database and GDS
@@ -140,8 +140,12 @@ IHP SG13G2 in `$PDK_ROOT`.
     make signoff         # released partition (checked against signoff/vsa_part.release), its sign-off and views, the top to GDS, its sign-off and the own checks
     make check-part-release   # the partition's build inputs against the release's digest
     make handoff         # the views that chip integration receives, into build/handoff
-    make own-checks      # scan shift, utilization and channels, TM2, clock tree, flat timing, port slack
+    make own-checks      # scan shift, utilization and channels, TM2, clock tree, clock-path slew, flat timing, port slack
+    make check-clock-slew-bad check-top-bad   # the clock-slew and clock-gate checks on a bad input, which must fail
     scripts/port_summary.py build/checks/timing   # each placement's worst port slack and register spread, for the run records
+    scripts/power_groups.py build/signoff/vsa_top  # the top's sign-off power by group
+    IN_DB=build/vsa_top/7_final.odb openroad -exit scripts/area_by_kind.tcl   # standard cells by the step that made them (STAGE_DBS names earlier databases)
+    DATABASES="final build/vsa_top/7_final.odb" openroad -exit scripts/gate_distances.tcl   # each clock gate's distance to its sinks' centroid
     tests/run_bench.sh   # every bench run in Verilator, outside sign-off
     scripts/sim_reset_4state.sh   # four-state reset simulation in Icarus
 
