@@ -78,7 +78,7 @@ proc resync_parasitics {} {
   estimate_parasitics -placement
   read_corner_spef $::stage/7_route.spef
 }
-lassign [reaim_routed_taps $part_lead 0.40 0.03 0.11 resync_parasitics] tap_lines tap_added tap_removed
+lassign [reaim_routed_taps $part_lead 0.40 0.03 0.11 resync_parasitics 1 0.5] tap_lines tap_added tap_removed
 utl::teeFileAppendBegin $report
 puts "\n==== Early taps aimed again ===="
 puts [join $tap_lines "\n"]
@@ -305,14 +305,15 @@ for {set round 0} {1} {incr round} {
   set before [net_signatures]
   set masters_before [instance_masters]
 
-  # Moves and stage removals come first, outside the incremental route,
-  # since remove_buffers inside one crashed the router. Each net that they
-  # change is then marked for the route by taking one load off and on
-  # again. Slew repairs and new stages go in inside it, so that it routes
-  # their new nets (a net made outside got no guide, DRT-0222).
+  # Moves within 400 um come first, outside the incremental route, and
+  # no stage is removed (remove_buffers in a session that has routed
+  # crashed the router). Each net that a move changes is then marked for
+  # the route by taking one load off and on again. Slew repairs and new
+  # stages go in inside it, so that it routes their new nets (a net made
+  # outside got no guide, DRT-0222).
   set lines {}
   set first_removed 0
-  if {[catch {reaim_routed_taps $part_lead 0.40 0.03 0.11 resync_parasitics 3} result]} {
+  if {[catch {reaim_routed_taps $part_lead 0.40 0.03 0.11 resync_parasitics 3 1.0 400} result]} {
     utl::warn FLW 77 "round $round: tap moves stopped: $result"
   } else {
     lappend lines {*}[lindex $result 0]

@@ -228,11 +228,14 @@ proc move_tap {tap sink target tree_nets reach_um masters} {
 # stripped of stages, because one stage (0.105 to 0.113 ns at slow, trial
 # top-route-8) is too coarse for the 0.6 ns that port_clocks allows. In
 # run release-2 port_clocks failed on 6 paths by up to 0.073 ns with the
-# estimate's aims. With stages at 0 only moves are made, at 2 stages are
-# added but none removed (remove_buffers inside an incremental route
-# crashed the router), and at 3 stages are removed but none added. A
-# move carries the tap's stages with it.
-proc reaim_routed_taps {part_lead sram_lead tolerance pad_step resync {stages 1}} {
+# estimate's aims. With stages at 0 or 3 only moves are made, and at 2
+# stages are added but none removed: remove_buffers crashed the router
+# inside an incremental route and after one in the same session (signal
+# 11, trial e8). A move carries the tap's stages with it. A partition's
+# tap is corrected by part_share of its error only, because moving or
+# padding it changes the load on its net and the registers' mean moved
+# about 0.1 ns the other way in trial e8.
+proc reaim_routed_taps {part_lead sram_lead tolerance pad_step resync {stages 1} {part_share 1.0} {reach 200}} {
   set block [ord::get_db_block]
   set mean [mean_clock_arrival clk slow]
   set lines {}
@@ -262,12 +265,16 @@ proc reaim_routed_taps {part_lead sram_lead tolerance pad_step resync {stages 1}
       set aim [expr {$mean - $sram_lead}]
     }
     set error [expr {$arrival - $aim}]
+    if {$is_part} {
+      set aim [expr {$aim + (1.0 - $part_share) * $error}]
+      set error [expr {$arrival - $aim}]
+    }
     set source [[[tap_head $tap] findITerm A] getNet]
     if {abs($error) > $tolerance} {
       # Pin aimed at mean less insertion
       set pin_target [expr {$aim - ($is_part ? $part_lead : 0)}]
       set masters [expr {$is_part ? {sg13g2_buf_8 sg13g2_buf_16} : {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}}]
-      set move [move_tap $tap $pin $pin_target $tree_nets 200 $masters]
+      set move [move_tap $tap $pin $pin_target $tree_nets $reach $masters]
       if {[llength $move]} {
         lassign $move net master predicted
         lappend lines [format "%-40s %+.3f ns from its aim on %s, moved to %s on %s, %+.3f predicted" \
@@ -318,7 +325,7 @@ proc reaim_routed_taps {part_lead sram_lead tolerance pad_step resync {stages 1}
       $pad getName
     }]]
     set names [lrange $pads 0 [expr {$stages - 1}]]
-    if {[llength $names] && $allowed != 2} {
+    if {[llength $names] && $allowed == 1} {
       remove_buffers {*}$names
       incr removed [llength $names]
       lappend lines [format "%-40s %+.3f ns from its aim, stages removed: %d" $name $error [llength $names]]
