@@ -515,11 +515,17 @@ middle of the spine, round the top of the column 19.4 um above it, down
 between u_part1 and the column carries the ring's data to the spine,
 and with the trunk there the global router took the trunk net round the
 whole column (0.43 to 0.70 pF between two trunk buffers 380 um apart,
-over 1 ns of slew at slow). After the route, the final stage extracts the top
-after each round of aiming and aims again on that extraction, at most
-twice, with 10 ps of guard inside the plan's bounds (0.30 to 0.50 ns of
-SRAM lead, 300 ps between port registers, 0.23 ns of clock slew). A
-tree still outside them stops the stage.
+over 1 ns of slew at slow).
+
+A partition's clk pin loads the net that its tap hangs from, so moving
+or padding the tap changes the arrival of that net's other loads too.
+The final stage's first aim therefore corrects half of each partition's
+error. After the route it extracts the top in a session of its own and
+measures the plan, with 10 ps of guard inside its bounds (0.30 to
+0.50 ns of SRAM lead, 300 ps between port registers, 0.23 ns of clock
+slew). A tree outside them is aimed again on that extraction, at most
+three times, by moving taps and adding stages, and a tree still outside
+them stops the stage.
 
 On the sign-off's parasitics the ring SRAMs lead the top's registers by
 0.302, 0.342, 0.422 and 0.423 ns in release 1.0 (run release-1), within

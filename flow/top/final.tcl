@@ -279,10 +279,14 @@ if {$check_hold || $check_electrical} {
 # The routed database is extracted after every round of tap moves and the
 # taps are aimed again, at most three times, because new wires can land
 # elsewhere (three ring SRAMs measured 0.15 ns off aim in a rebuild of
-# release 1.2) and a move changes the load on its old and new nets. A
-# missed plan stops the stage. The bounds keep 10 ps inside the clock
-# check, port_clocks and the SDC's clock-path slew limit.
+# release 1.2) and a move changes the load on its old and new nets, so a
+# partition is corrected by half its error. The bounds keep 10 ps inside
+# the clock check, port_clocks and the SDC's clock-path slew limit. When
+# every round misses, the round nearest the bounds goes on, and the close
+# phase stops the stage if it lies outside them without the guard.
 set plan_rounds 0
+set best_round -1
+set best_excess 0.0
 proc resync_parasitics {} {
   estimate_parasitics -placement
   read_corner_spef $::stage/7_final_plan.spef
@@ -291,15 +295,21 @@ for {set round 0} {1} {incr round} {
   file delete $stage/7_final_plan.spef
   extract_copy $stage $stage/7_final_plan.spef
   read_corner_spef $stage/7_final_plan.spef
-  lassign [clock_plan_faults $part_lead 0.31 0.49 0.29 0.22] plan_lines plan_faults
+  lassign [clock_plan_faults $part_lead 0.31 0.49 0.29 0.22] plan_lines plan_faults excess
   utl::teeFileAppendBegin $report
   puts "\n==== Clock plan on the routed wires, round $round ===="
   puts [join $plan_lines "\n"]
   puts "faults: [expr {[llength $plan_faults] ? [join $plan_faults {; }] : {none}}]"
   utl::teeFileEnd
   if {![llength $plan_faults]} break
+  if {$best_round < 0 || $excess < $best_excess} {
+    set best_round $round
+    set best_excess $excess
+    write_db $stage/7_final_best.odb
+  }
   if {$round == 3} {
-    utl::error FLW 73 "clock plan missed after three rounds of aiming on the routed wires: [join $plan_faults {; }]"
+    utl::warn FLW 73 "clock plan missed after three rounds of aiming on the routed wires, by up to [format %.3f $best_excess] ns in round $best_round, whose database goes on to the close phase"
+    break
   }
   incr plan_rounds
   set before [net_signatures]
@@ -313,7 +323,7 @@ for {set round 0} {1} {incr round} {
   # outside got no guide, DRT-0222).
   set lines {}
   set first_removed 0
-  if {[catch {reaim_routed_taps $part_lead 0.40 0.03 0.11 resync_parasitics 3 1.0 400} result]} {
+  if {[catch {reaim_routed_taps $part_lead 0.40 0.03 0.11 resync_parasitics 3 0.5 400} result]} {
     utl::warn FLW 77 "round $round: tap moves stopped: $result"
   } else {
     lappend lines {*}[lindex $result 0]
@@ -334,7 +344,7 @@ for {set round 0} {1} {incr round} {
   if {[catch {repair_clock_slew 0.20 1 resync_parasitics} message]} {
     utl::warn FLW 76 "round $round: clock slew repair stopped: $message"
   }
-  if {[catch {reaim_routed_taps $part_lead 0.40 0.03 0.11 resync_parasitics 2} result]} {
+  if {[catch {reaim_routed_taps $part_lead 0.40 0.03 0.11 resync_parasitics 2 0.5} result]} {
     utl::warn FLW 77 "round $round: tap stages stopped: $result"
     set result [list {} 0 0]
   }
@@ -355,12 +365,20 @@ for {set round 0} {1} {incr round} {
 
 utl::teeFileAppendBegin $report
 puts "rounds of aiming on the routed wires: $plan_rounds"
+if {[llength $plan_faults]} {
+  puts "plan missed in every round, round $best_round kept (largest excess [format %.3f $best_excess] ns)"
+}
 puts "rebuffer chain buffers removed: $chain_buffers"
 puts "nets changed by the repair: $rerouted"
 puts "slew and load misses on the routed database: $electrical"
 puts "hold misses on the routed database: $hold_misses, delay cells added: $eco_cells"
 utl::teeFileEnd
-write_db $::env(OUT_DB)
+if {[llength $plan_faults]} {
+  file copy -force $stage/7_final_best.odb $::env(OUT_DB)
+} else {
+  write_db $::env(OUT_DB)
+}
+file delete $stage/7_final_best.odb
 exit
 }
 

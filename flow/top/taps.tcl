@@ -342,17 +342,19 @@ proc reaim_routed_taps {part_lead sram_lead tolerance pad_step resync {stages 1}
   return [list $lines $added $removed]
 }
 
-# Clock plan faults at slow
+# Clock plan faults at slow, with the largest excess over a bound
 proc clock_plan_faults {part_lead sram_low sram_high pair_limit slew_limit} {
   set block [ord::get_db_block]
   set mean [mean_clock_arrival clk slow]
   set lines [list [format "registers' mean %.3f ns" $mean]]
   set faults {}
+  set excess 0.0
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {$master in $::sram_masters} {
       set lead [expr {$mean - [slow_arrival [get_pins [$inst getName]/A_CLK]]}]
       lappend lines [format "%-24s %.3f ns ahead" [$inst getName] $lead]
+      set excess [expr {max($excess, $sram_low - $lead, $lead - $sram_high)}]
       if {$lead < $sram_low || $lead > $sram_high} {
         lappend faults [format "%s %.3f ns ahead, outside %.2f to %.2f" [$inst getName] $lead $sram_low $sram_high]
       }
@@ -362,6 +364,7 @@ proc clock_plan_faults {part_lead sram_low sram_high pair_limit slew_limit} {
       set low  [expr {$part_mean + $low}]
       set high [expr {$part_mean + $high}]
       lappend lines [format "%-24s %d register pairs %+.3f to %+.3f ns" [$inst getName] $count $low $high]
+      set excess [expr {max($excess, -$pair_limit - $low, $high - $pair_limit)}]
       if {$low < -$pair_limit || $high > $pair_limit} {
         lappend faults [format "%s register pairs %+.3f to %+.3f, outside %.2f" [$inst getName] $low $high $pair_limit]
       }
@@ -369,8 +372,9 @@ proc clock_plan_faults {part_lead sram_low sram_high pair_limit slew_limit} {
   }
   lassign [worst_clock_slew] slew pin
   lappend lines [format "worst clock slew %.3f ns at %s" $slew $pin]
+  set excess [expr {max($excess, $slew - $slew_limit)}]
   if {$slew > $slew_limit} {
     lappend faults [format "clock slew %.3f ns at %s, over %.2f" $slew $pin $slew_limit]
   }
-  return [list $lines $faults]
+  return [list $lines $faults $excess]
 }
