@@ -279,8 +279,8 @@ if {$check_hold || $check_electrical} {
 # The routed database is extracted after every round of tap moves and the
 # taps are aimed again, at most three times, because new wires can land
 # elsewhere (three ring SRAMs measured 0.15 ns off aim in a rebuild of
-# release 1.2) and a move changes the load on its old and new nets, so a
-# partition is corrected by half its error. The bounds keep 10 ps inside
+# release 1.2) and a move changes the load on its old and new nets, so
+# each round adds one stage to a tap at most. The bounds keep 10 ps inside
 # the clock check, port_clocks and the SDC's clock-path slew limit. When
 # every round misses, the round nearest the bounds goes on, and the close
 # phase stops the stage if it lies outside them without the guard.
@@ -315,7 +315,7 @@ for {set round 0} {1} {incr round} {
   set before [net_signatures]
   set masters_before [instance_masters]
 
-  # Moves within 400 um come first, outside the incremental route, and
+  # Moves within 200 um come first, outside the incremental route, and
   # no stage is removed (remove_buffers in a session that has routed
   # crashed the router). Each net that a move changes is then marked for
   # the route by taking one load off and on again. Slew repairs and new
@@ -323,7 +323,7 @@ for {set round 0} {1} {incr round} {
   # outside got no guide, DRT-0222).
   set lines {}
   set first_removed 0
-  if {[catch {reaim_routed_taps $part_lead 0.40 0.03 0.11 resync_parasitics 3 0.5 400} result]} {
+  if {[catch {reaim_routed_taps $part_lead 0.40 0.03 0.11 resync_parasitics 3 1.0 200} result]} {
     utl::warn FLW 77 "round $round: tap moves stopped: $result"
   } else {
     lappend lines {*}[lindex $result 0]
@@ -344,7 +344,7 @@ for {set round 0} {1} {incr round} {
   if {[catch {repair_clock_slew 0.20 1 resync_parasitics} message]} {
     utl::warn FLW 76 "round $round: clock slew repair stopped: $message"
   }
-  if {[catch {reaim_routed_taps $part_lead 0.40 0.03 0.11 resync_parasitics 2 0.5} result]} {
+  if {[catch {reaim_routed_taps $part_lead 0.40 0.03 0.11 resync_parasitics 2 1.0} result]} {
     utl::warn FLW 77 "round $round: tap stages stopped: $result"
     set result [list {} 0 0]
   }

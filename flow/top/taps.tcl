@@ -234,7 +234,9 @@ proc move_tap {tap sink target tree_nets reach_um masters} {
 # 11, trial e8). A move carries the tap's stages with it. A partition's
 # tap is corrected by part_share of its error only, because moving or
 # padding it changes the load on its net and the registers' mean moved
-# about 0.1 ns the other way in trial e8.
+# about 0.1 ns the other way in trial e8. A pin under half a stage off
+# takes the tap drive that brings it nearest, and the routed rounds add
+# one stage a round at most.
 proc reaim_routed_taps {part_lead sram_lead tolerance pad_step resync {stages 1} {part_share 1.0} {reach 200}} {
   set block [ord::get_db_block]
   set mean [mean_clock_arrival clk slow]
@@ -283,10 +285,24 @@ proc reaim_routed_taps {part_lead sram_lead tolerance pad_step resync {stages 1}
       }
     }
     set count [expr {round(abs($error) / $pad_step)}]
-    if {abs($error) <= $tolerance || $count == 0} {
+    if {abs($error) > $tolerance && $count == 0} {
+      # Under half a stage off: the tap's drive takes the rest
+      set best [list [$tap getMaster] $error]
+      foreach name [expr {$is_part ? {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} : {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}}] {
+        $tap swapMaster [[ord::get_db] findMaster $name]
+        set trial [expr {[slow_arrival $pin] + ($is_part ? $part_lead : 0) - $aim}]
+        if {abs($trial) < abs([lindex $best 1])} { set best [list [$tap getMaster] $trial] }
+      }
+      $tap swapMaster [lindex $best 0]
+      lappend lines [format "%-40s %+.3f ns from its aim, tap now %s, %+.3f" [$inst getName] $error \
+        [[lindex $best 0] getName] [lindex $best 1]]
+      continue
+    }
+    if {abs($error) <= $tolerance} {
       lappend lines [format "%-40s %+.3f ns from its aim, kept" [$inst getName] $error]
       continue
     }
+    if {$stages >= 2} { set count 1 }
     if {!$stages} {
       lappend lines [format "%-40s %+.3f ns from its aim, no move found, stages not allowed" [$inst getName] $error]
       continue
