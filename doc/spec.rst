@@ -524,8 +524,11 @@ error. After the route it extracts the top in a session of its own and
 measures the plan, with 10 ps of guard inside its bounds (0.30 to
 0.50 ns of SRAM lead, 300 ps between port registers, 0.23 ns of clock
 slew). A tree outside them is aimed again on that extraction, at most
-three times, by moving taps and adding stages, and a tree still outside
-them stops the stage.
+three times. Each round moves taps, adds one buf_8 stage to a tap at
+most, and gives a tap under half a stage off its aim the drive (buf_2 to
+buf_16) that brings it nearest. When every round misses, the round
+nearest the bounds goes on, and the close phase stops the stage if its
+tree lies outside the bounds without the guard.
 
 On the sign-off's parasitics the ring SRAMs lead the top's registers by
 0.302, 0.342, 0.422 and 0.423 ns in release 1.0 (run release-1), within

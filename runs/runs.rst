@@ -626,3 +626,53 @@ means the stage was not reached.
      - 
      - 
      - release-3.rst
+   * - rebuild-1 (d1, d2)
+     - vsa_top
+     - two builds of 13b11f7's top at THREADS=8; floorplan databases 419 bytes apart, placed DEFs 374 lines apart (fence member order); from one placement every later stage equal byte for byte; d1's route read 1.150 ns of slew at clk_trunk_6/A
+     - 
+     - 
+     - 
+     - 0
+     - 0
+     - 
+     - release-4.rst
+   * - trials e5 to e9
+     - vsa_top
+     - final, flow of this release in steps; the trunk round the column in e5 and e6, faults of the final stage's rounds in e5, e7, e8 and e9 (release-4.rst, section 2)
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - release-4.rst
+   * - release-4
+     - vsa_part
+     - final (sign-off), same DEF as part-route-6
+     - +0.574
+     - 0
+     - +0.023
+     - 0
+     - 0
+     - 53.13%
+     - release-4.rst
+   * - release-4
+     - vsa_top
+     - final (sign-off FAIL on slack alone); clock plan met in the final stage's first round; clock-slew check passes; final DEF equal to trial e9's
+     - -0.039
+     - -0.049
+     - +0.012
+     - 0
+     - 0
+     - 19,391 cells, 429,906 um2
+     - release-4.rst
+   * - release-4, flat timing
+     - both
+     - flat, sign-off parasitics, func; port_clocks 1 of 1,540 over 0.3 ns at slow (u_part3 st_ready, 0.313)
+     - -0.097
+     - -0.222
+     - +0.012
+     - 
+     - 
+     - 
+     - release-4.rst

@@ -17,72 +17,66 @@ columns. There are 20 SRAMs.
 
 ![Top floorplan](runs/vsa_top_floorplan.png)
 
-The picture is the top's floorplan after its power grid (run
-release-1, drawn from the grid stage's DEF by scripts/layout_png.py):
+The picture is the top's floorplan after its power grid, drawn from
+the grid stage's database of run release-4 by scripts/layout_png.py:
 the four partitions as their abstracts in the L's west arm with the
-spine between the two pairs, the southeast region below the notch with
-the four ring SRAMs, and the TopMetal2 straps. runs/vsa_top_route.png
-(release-3, the partitions as their abstracts) and runs/vsa_part_route.png
-(part-route-6) show the routed layouts.
+spine between the two pairs, the port-station fences shaded, the four
+ring SRAMs in the southeast region below the notch, and the TopMetal2
+straps as lines. runs/vsa_top_route.png (the partitions as their
+abstracts) and runs/vsa_part_route.png show the routed layouts of the
+same run.
 
 ## Status
 
-**The design is not signed off.** Release 1.2's top did not rebuild
-from a clean checkout. `make signoff THREADS=8` at commit 13b11f7, whose
-build inputs are those of 692f0e3, ran in a fresh clone with an empty
-build folder on another machine of the same kind for 131 minutes and
-exited 2. The partition repeated run release-3 exactly (SIGNOFF PASS,
-setup +0.574 ns, hold +0.023 ns, partition inputs matching the
-release's digest). The top did not:
-
-| Figure | Rebuild of 13b11f7 | Release-3 |
-|---|---|---|
-| Sign-off | SIGNOFF FAIL, 29 passed, failed clocks and record | SIGNOFF PASS |
-| port_skew, func, slow | 0.5665 ns (limit 0.5), 2 of 210 port registers over | pass |
-| port_skew, func, typical | 0.518 ns | pass |
-| Setup slack against the record | 0.167 ns, recorded 0.746 ns (within 0.17) | pass |
-| Register arrival at slow | 3.059 to 4.426 ns, mean 3.520 ns | 2.511 to 3.413, mean 2.861 |
-| Register skew | 1.368 ns | 0.902 ns |
-| Ring SRAMs, slots 0 to 2 ahead | 0.557 to 0.562 ns (0.30 to 0.50 allowed) | 0.369 to 0.373 ns |
-| Worst clock slew at slow | 1.048 ns at clk_trunk_6/A | 0.573 ns at clk_far_buffer_14/A |
-
-Flat timing, port slack in the four placements, port_clocks, scan
-shift, utilization, channels and TopMetal2 spacing passed in that
-build. The top's build therefore depended on something other than its
-committed inputs, and a release that does not rebuild from its commit
-is not a release. The figures below are those of run release-3, which
-stand only for that build. signoff/pending lists the miss.
-
-Release 1.2 is run release-3 (runs/release-3.rst): `make signoff
-THREADS=8` at commit 692f0e3 in a fresh clone whose build folder began
-empty, which ran through in 113 minutes and exited 0. It rebuilt the
-partition from its second release (run part-route-6, recorded in
-`signoff/vsa_part.release` and checked by `make check-part-release`)
-with a final DEF equal to that run's, built the top on it, signed off
-both levels and ran the project's own checks. The commits after
-692f0e3 change records, documents and a report script that make does
-not run.
+**The design is not signed off.** Release 1.3 (run release-4,
+runs/release-4.rst) was built at commit 76a2dd6 from an empty build
+folder. The top misses setup by 0.039 ns at slow on one input path,
+hready to u_ahb/access_write (3 of 8,608 endpoints), and every other
+check of the sign-off passes at both levels. The final stage's hold
+repair put a 0.70 ns delay cell on the hready input, and the flow's own
+extraction left the path just met. Of the project's own checks, flat
+timing and port_clocks miss at slow (below). signoff/pending lists
+each miss.
 
 - The partition is **signed off: SIGNOFF PASS**, 29 checks passed,
-  also under the release bars. Setup +0.574 ns at slow, hold +0.023 ns
-  at fast.
-- The top is **signed off: SIGNOFF PASS**, 30 checks passed (its record
-  among them), also under the release bars. Setup +0.875 ns at slow,
-  hold +0.011 ns at fast.
-- Flat timing across both levels on the sign-off's extracted parasitics
-  passes in func and shift at slow and fast (func setup +0.868 ns, hold
-  +0.011 ns). Every partition pin has non-negative slack in all four
-  placements, and port_clocks passes in all four runs: no
-  register-to-register port path has its registers more than 300 ps
-  apart (widest 0.267 ns at slow).
-- The project's own checks all pass: scan shift, utilization (53.13%),
+  also under the release bars. Its final DEF equals run part-route-6's
+  byte for byte. Setup +0.574 ns at slow, hold +0.023 ns at fast.
+- The top gives **SIGNOFF FAIL**, 28 checks passed, failed slack
+  (setup -0.039 ns at slow), hold +0.012 ns at fast. Its record was
+  renewed on this build.
+- Two builds of the top from one commit give the same final DEF byte
+  for byte (MD5 92d16f17). Pairs of trials gave equal databases at
+  every stage, placement included.
+- The project's own checks pass for scan shift, utilization (53.13%),
   channels, TopMetal2 spacing, both levels' clock trees (ring SRAMs
-  0.369 to 0.373 ns ahead at slow), flat timing and port slack.
+  0.316 to 0.384 ns ahead at slow) and the new clock-path slew check
+  (worst 0.201 ns at slow against 0.23 ns). Every partition pin has
+  non-negative slack in all four placements. Flat timing fails at slow
+  on the same hready path (-0.097 ns flat) and on two clock buffers that
+  the tree stage's gate moves left driving nothing, and port_clocks
+  fails at slow on one path, u_part3's st_ready, whose registers are
+  0.313 ns apart against 0.3.
 
-Release 1.1 (run release-2) had missed the top's clock plan: two ring
-SRAMs' taps and the southeast tree's upper nets joined channels of the
-SRAM column and were routed round its end. runs/top-route-8.rst gives
-the cause and the change.
+The run was not one uninterrupted `make signoff`. It began at
+ac8ebaf, and its checkout was advanced twice while it ran, to 98953f6
+before the top's first stage and to 76a2dd6 for the top's tree and
+final stages, because trials found faults in the final stage's rounds
+of aiming. No file that the partition's stages read differs between
+those commits (its inputs' digest), and every top stage of the release
+ran at 76a2dd6 or with inputs equal to it. The top's sign-off ran with
+`--record`, and its release bars separately.
+
+Release 1.2 (run release-3) did not rebuild from a clean checkout: on
+another machine its top failed port_skew (0.5665 ns at slow against
+0.5) and its record. The fences' member lists were sorted by OpenDB
+handle, that is by memory address, so the legalizer placed fence
+registers in another order in every run. On such a placement the
+global router took the clock trunk round the whole ring SRAM column
+(over 1 ns of slew at clk_trunk_6/A), and the final stage aimed the
+taps against that tree. The lists are now sorted by name, the trunk
+runs down the column's east side, and the final stage measures the
+clock plan on its own extraction after each round of aiming and stops
+on a tree outside it.
 
 The flow times every corner as the sign-off does, with its capacitance
 factors and the flow platform's standard-cell Liberty (flow/common.tcl).
@@ -93,36 +87,53 @@ The RTL is frozen at commit 803fee4, and the die outline with it:
 ## Targets and results
 
 The table gives each target of the specification against what was
-measured in release 1.2 (run release-3, commit 692f0e3) unless another
-run is named. The partition of release-3 is the build of run
+measured in release 1.3 (run release-4, commit 76a2dd6) unless another
+run is named. The partition of release-4 is the build of run
 part-route-6 (the same final DEF).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, partition | 8.5 ns | setup +0.574 ns at slow, hold +0.023 ns at fast; SIGNOFF PASS, also under the release bars | release-3 (same build as part-route-6) |
-| Core clock, top | 8.5 ns | setup +0.875 ns at slow, hold +0.011 ns at fast; SIGNOFF PASS, also under the release bars | release-3 |
-| Flat timing, both levels | met | func: setup +0.868 ns slow, hold +0.011 ns fast; shift: setup +5.817 ns, hold +0.011 ns | release-3 |
-| Port slack, four placements | non-negative | 800 pins, 788 with paths, none negative (worst setup +1.795 ns, hold +0.511 ns) | release-3 |
+| Core clock, partition | 8.5 ns | setup +0.574 ns at slow, hold +0.023 ns at fast; SIGNOFF PASS, also under the release bars | release-4 (same DEF as part-route-6) |
+| Core clock, top | 8.5 ns | **setup -0.039 ns at slow** (hready to u_ahb/access_write, 3 endpoints), hold +0.012 ns at fast; SIGNOFF FAIL on slack alone | release-4 |
+| Flat timing, both levels | met | func: setup **-0.097 ns** slow (the hready path), hold +0.012 ns fast; shift: setup +5.761 ns, hold +0.012 ns; annotation fails on 2 orphan clock buffers | release-4 |
+| Port slack, four placements | non-negative | 800 pins, 788 with paths, none negative at slow and fast in both modes | release-4 |
 | Port budgets | one rebudget from a flat run | made once from flat-timing-2, second set in the specification (section 9); the partition built twice under it (part-route-5, part-route-6) | rebudget-1 |
-| Clock plan | port-path registers within 300 ps | 0 of 1,540 port paths over 300 ps (func) and 0 of 1,536 (shift), slow and fast; widest 0.267 ns (u_part3 st_ready, slow); top register skew 0.902 ns | release-3 |
-| SRAM clock lead | 0.3 to 0.5 ns at slow | partition: frame store 0.417 and 0.364, banks 0.410 and 0.432; ring 0.373, 0.373, 0.369 and 0.369 | own clock check, release-3 |
-| Clock-pin slew | at most 150 ps at typical | partition 117.9 ps, top 81.8 ps | sign-off, release-3 |
-| Frame rate | at most 2,600 cycles per frame | 2,568 | sign-off bench, release-3 |
-| Partition size | 10,530 cells synthesized (specification section 1.3) | 10,530 synthesized, 14,521 placed | release-3, sign-off |
-| Top size | 13,428 cells of its own | 13,428 synthesized, 19,587 placed | release-3, sign-off and final netlist |
+| Clock plan | port-path registers within 300 ps | **1 of 1,540** port paths over 300 ps at slow in func (u_part3 st_ready, 0.313 ns) and 1 of 1,536 in shift; none at fast; top register skew 0.800 ns | release-4 |
+| SRAM clock lead | 0.3 to 0.5 ns at slow | partition: frame store 0.417 and 0.364, banks 0.410 and 0.432; ring 0.383, 0.384, 0.316 and 0.378 | own clock check, release-4 |
+| Clock-pin slew | at most 150 ps at typical | partition 117.9 ps, top 62.7 ps | sign-off, release-4 |
+| Clock-path slew, top | at most 0.23 ns at every tree pin (section 4.5) | 0.201 ns slow, 0.147 ns typical, 0.116 ns fast, both modes, 5,406 pins | own check, release-4 |
+| Clock gates, top | inside their sinks' box, within 64.26 um of their centroid (section 4.4) | 0.4 to 20.1 um after placement, 0.6 to 62.7 um in the final database | floorplan check and gate_distances.tcl, release-4 |
+| Frame rate | at most 2,600 cycles per frame | 2,568 | sign-off bench, release-4 |
+| Partition size | 10,530 cells synthesized (specification section 1.3) | 10,530 synthesized, 14,521 placed | release-4, sign-off |
+| Top size | 13,428 cells of its own | 13,428 synthesized, 19,391 placed, 429,906 um2 | release-4, sign-off |
 | SRAMs | 20 | 20 | netlists |
-| Partition utilization | 53% (52.5 to 53.5%) | 53.13% | own check, release-3 |
-| Channels between partitions | at most 40 um | 39.84 um | own check, release-3 |
-| Routing, both levels | no violation | 0 router violations, DRC and LVS clean at both levels, 0 antenna nets | release-3 |
-| Electrical | Liberty's and the SDC's limits | clean at both levels | sign-off, release-3 |
-| IR drop | 1.0% (partition), 2.0% (top) of the 3% | 0.030%, 0.118% | sign-off, release-3 |
-| Power | reported | partition 22.49 mW, top 115.4 mW | sign-off, release-3 |
-| Bench | every run passes | all runs pass in both levels' sign-off runs | sign-off, release-3 |
-| Mutants | 26 of 30 and 14 of 20 | partition 29 of 30 and 20 of 20; top 30 of 30 and 18 of 20 | sign-off, release-3 |
-| Coverage | 90% lines and branches | partition 100% and 100%; top 99.5% and 99.0% | sign-off, release-3 |
-| Slice drain | at most 2,097 cycles with vo_ready at 1 | 2,081 | sign-off bench, release-3 |
-| Scan | every chain shifts | 2 partition and 12 top chains shift | own check, release-3 |
-| TopMetal2 spacing | the specification's rule | pass | own check, release-3 |
+| Partition utilization | 53% (52.5 to 53.5%) | 53.13% | own check, release-4 |
+| Channels between partitions | at most 40 um | 39.84 um | own check, release-4 |
+| Routing, both levels | no violation | 0 router violations, DRC and LVS clean at both levels, 0 antenna nets | release-4 |
+| Electrical | Liberty's and the SDC's limits | clean at both levels | sign-off, release-4 |
+| IR drop | 1.0% (partition), 2.0% (top) of the 3% | 0.030%, 0.114% | sign-off, release-4 |
+| Power | reported | partition 22.49 mW, top 113.64 mW (clock network 9.99 mW) | sign-off, release-4 |
+| Bench | every run passes | all runs pass in both levels' sign-off runs | sign-off, release-4 |
+| Mutants | 26 of 30 and 14 of 20 | partition 29 of 30 and 20 of 20; top 30 of 30 and 18 of 20 | sign-off, release-4 |
+| Coverage | 90% lines and branches | partition 100% and 100%; top 99.5% and 99.0% | sign-off, release-4 |
+| Slice drain | at most 2,097 cycles with vo_ready at 1 | 2,081 | sign-off bench, release-4 |
+| Scan | every chain shifts | 2 partition and 12 top chains shift | own check, release-4 |
+| TopMetal2 spacing | the specification's rule | pass | own check, release-4 |
+
+Release 1.3 against release 1.2 (run release-3) on the points that this
+release changed:
+
+| Figure | Release-3 | Release-4 |
+|---|---|---|
+| Top register skew, slow / fast | 0.902 / 0.524 ns | 0.800 / 0.309 ns |
+| Worst clock-path slew, slow / typical / fast | 0.573 / 0.481 / 0.413 ns | 0.201 / 0.147 / 0.116 ns |
+| Clock gates from their sinks' centroid, placed | 6.0 to 706.6 um | 0.4 to 20.1 um |
+| Delay cells of the top | 683 | 498 |
+| Top's own cells and cell area | 19,587, 443,844 um2 | 19,391, 429,906 um2 |
+| Power at typical: clock network, registers, combinational | 11.75, 9.35, 1.56 mW | 9.99, 9.34, 1.54 mW |
+| Power at typical: SRAMs, partitions, total | 2.80, 89.97, 115.44 mW | 2.80, 89.97, 113.64 mW |
+| Final stage: incremental route overflow, nets rerouted round it | 5 gcells, 12,687 nets | 0, none |
+| Top setup / hold at sign-off | +0.875 / +0.011 ns | -0.039 / +0.012 ns |
 
 ## Building
 
@@ -171,39 +182,39 @@ of its inputs changes.
 
 What is not met stands in `signoff/pending` with its figure:
 
+- Setup at the top: -0.039 ns at slow on hready to u_ahb/access_write
+  (3 endpoints, 0.049 ns in all, run release-4). The final stage's hold
+  repair put a 0.70 ns delay cell (hold12938) on the hready input, and
+  the flow's own extraction left the path just met.
 - Mutants: one partition mutant and two top control mutants survive
-  (runs/part-ports-bench.rst).
+  (run part-ports-bench).
 
 Weaknesses found and not mended:
 
+- The tree stage's gate moves leave the clock buffer that fed a moved
+  gate driving nothing when the gate was its only load
+  (clk_far_buffer_22 and u_ahb/delaybuf_4_clk_spine in run release-4),
+  and the flat timing check fails their annotation. The move must take
+  such a buffer out.
+- The tree stage moves some clock gates again after placement had put
+  them beside their sinks (up to 62.7 um, within the rule's 64.26 um),
+  and the floorplan check judges only the placed database. The check
+  crashes on a routed database in its routing-layer section, as it did
+  before this release.
+- The final stage's first aim misses the partitions by up to 0.1 ns on
+  its own extraction, since moving or padding a partition's tap changes
+  the arrival of its net's other loads, and the rounds correct it. The
+  partitions' port ranges are about 0.5 ns wide against the 0.6 ns that
+  port_clocks allows.
+- The partitions' own trees carry no clock-path slew limit. Their
+  clkbuf_0_clk/A reads 0.271 ns at slow in the flat run, over the top's
+  0.23 ns (eight pins over in all).
 - The partition's power and IR checks take the activity of the last
   partition copy that the bench elaborates. The stand-alone partition
   of the partition-port run is declared ahead of the top for that
   reason (tb/vsa_tb.sv).
-- The top's register skew is 0.902 ns at slow (release-3), set by the
-  73 broadcast stage-1 registers behind u_bcast/u_s1_gate: the placer
-  left that clock gate between ring slots 2 and 1, 670 um from its
-  registers, the tree stage grouped its clock pin there, and its clock
-  reaches the spine through a far-sink buffer with the tree's worst
-  slew (0.573 ns). Timing and the clock plan pass with it
-  (runs/release-3.rst).
-- The partitions' port ranges are about 0.5 ns wide at slow against the
-  0.6 ns that port_clocks allows, so the top's taps must land within a
-  few tens of picoseconds of the middle; release-3's widest pair stands
-  0.033 ns inside the limit. The final stage aims them from the
-  partition view's port offsets, which read one end of u_part1's range
-  0.04 ns off the flat run in a trial (runs/top-route-8.rst).
-- The top's final stage reroutes every signal net near the repair's
-  changes when their incremental route overflows (11,347 nets in run
-  release-2, 11,604 in trial top-route-8 A). The clock nets kept their
-  wires there (5 of 424 changed length by more than 1 um).
-- The partition's hold margin moved from its final stage to the top:
-  the top's final database holds about 840 more delay cells than in
-  release 1.0 (trial on part-route-6), on paths into the partitions'
-  inputs, where each partition now holds 243 fewer.
-- The strict antenna deck of 'signoff help closing' (diodes joined only
-  through a higher metal not counted) flags 14 gates of release 1.2's
-  top GDS at ratios of 201.25 to 204.25 against 200, none over the 220
-  that may stand; the sign-off's own antenna check passes them
-  (runs/release-3.rst, section 6).
-- The style pass covered new and changed files only.
+- The strict antenna deck of 'signoff help closing' flagged 14 gates of
+  release 1.2's top GDS at ratios of 201.25 to 204.25 against 200, none
+  over the 220 that may stand. It was not run on release 1.3's GDS.
+- The partition's build inputs keep the style faults that the record of
+  run release-4 lists, since its release digest holds them.
