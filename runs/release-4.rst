@@ -563,10 +563,10 @@ u_ahb/delaybuf_4_clk_spine, which fed clock gates that the
 tree stage moved to another tree net and now drive nothing. The final
 stage's own extraction read u_part3's port pairs at -0.139 to +0.279 ns,
 inside its guard, where the sign-off's extraction puts st_ready at
-0.313 ns. The top's release bars were run as well (``--release``, 29 passed with
-the renewed record) and fail on the same slack item. The hand-off was
-not made from this build, and the strict antenna deck was not run on
-its GDS.
+0.313 ns. The top's release bars were run as well (``--release``, 29
+passed with the renewed record) and fail on the same slack item.
+``make handoff`` then wrote 44 files from this build, and its view check
+passed. The strict antenna deck was not run on its GDS.
 
 9 Open items
 ============
