@@ -193,7 +193,11 @@ every output. Every budget is the time outside the partition, counted
 from the mean clock arrival of the partition's registers. The SDCs find
 that mean with ``at_mean_arrival`` from the sign-off command's
 ``sdc.tcl``, so a timer without it must set the same reference from the
-clock file.
+clock file. The reference register is chosen when the file is read, so
+a timer must load the extracted parasitics first. The top's SDCs work
+the same way, and read ahead of the extraction in the top's final stage
+their reference register sat 0.15 ns before the extracted mean at slow
+(run release-4).
 
 The budgets were set from the floorplan at 4.00 ns for every group and
 moved once, per group, from the flat run on both levels' extracted

@@ -521,9 +521,16 @@ A partition's clk pin loads the net that its tap hangs from, so moving
 or padding the tap changes the arrival of that net's other loads too.
 The final stage's first aim therefore corrects half of each partition's
 error. After the route it extracts the top in a session of its own and
-measures the plan, with 10 ps of guard inside its bounds (0.30 to
-0.50 ns of SRAM lead, 300 ps between port registers, 0.23 ns of clock
-slew). A tree outside them is aimed again on that extraction, at most
+measures the plan, with 10 ps of guard inside the bounds for SRAM lead
+(0.30 to 0.50 ns) and clock slew (0.23 ns), and 20 ps inside the 300 ps
+between port registers. The partition's view gives its registers' mean
+for an ideal clk source, while a tap at the top drives the pin with
+0.10 to 0.17 ns of slew and slows the partition's root buffer. Flat
+timing of run release-4 put the registers 0.019 to 0.036 ns after the
+view's mean, in proportion to that slew, so the final stage adds 0.21
+times the pin's slew to the view's mean. The rest of the difference
+between the stage's extraction and the sign-off's was up to 0.014 ns on
+a register pair, hence the wider guard. A tree outside them is aimed again on that extraction, at most
 three times. Each round moves taps, adds one buf_8 stage to a tap at
 most, and gives a tap under half a stage off its aim the drive (buf_2 to
 buf_16) that brings it nearest. When every round misses, the round

@@ -181,13 +181,17 @@ $(TOP_BE_DIR)/7_route.odb: $(TOP_BE_STAMP)/route
 # Also writes the route SPEF
 $(TOP_BE_DIR)/7_route.spef: $(TOP_BE_DIR)/7_route.odb
 
-# Final stage in two sessions
+# Final stage in three sessions
 $(TOP_BE_DIR)/7_final.odb: $(TOP_BE_STAMP)/final
 	$(TOP_BE_ENV) PHASE=repair IN_DB=$(TOP_BE_DIR)/7_route.odb REPORT=$(TOP_BE_DIR)/reports/7_final.rpt \
 	  OUT_DB=$(TOP_BE_DIR)/7_final_repaired.odb \
 	  $(OPENROAD) flow/top/final.tcl > $(TOP_BE_DIR)/logs/7_final.log 2>&1 \
 	  || { tail -20 $(TOP_BE_DIR)/logs/7_final.log; exit 1; }
-	$(TOP_BE_ENV) PHASE=close IN_DB=$(TOP_BE_DIR)/7_final_repaired.odb REPORT=$(TOP_BE_DIR)/reports/7_final.rpt OUT_DB=$@ \
+	$(TOP_BE_ENV) PHASE=eco IN_DB=$(TOP_BE_DIR)/7_final_repaired.odb REPORT=$(TOP_BE_DIR)/reports/7_final.rpt \
+	  OUT_DB=$(TOP_BE_DIR)/7_final_eco.odb \
+	  $(OPENROAD) flow/top/final.tcl > $(TOP_BE_DIR)/logs/7_final_eco.log 2>&1 \
+	  || { tail -20 $(TOP_BE_DIR)/logs/7_final_eco.log; exit 1; }
+	$(TOP_BE_ENV) PHASE=close IN_DB=$(TOP_BE_DIR)/7_final_eco.odb REPORT=$(TOP_BE_DIR)/reports/7_final.rpt OUT_DB=$@ \
 	  $(OPENROAD) flow/top/final.tcl > $(TOP_BE_DIR)/logs/7_final_close.log 2>&1 \
 	  || { tail -20 $(TOP_BE_DIR)/logs/7_final_close.log; exit 1; }
 

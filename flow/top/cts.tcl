@@ -461,6 +461,33 @@ foreach gate [clock_gates $block] {
   utl::report [format "%s: registers %+.3f ns from their group's mean, %+.3f after" [$gate getName] $excess $after]
 }
 utl::report "clock gates moved to another tree net: $moved_gates"
+
+# Buffers left without a load
+# A gate move can leave the buffer that fed the gate driving nothing. The
+# extraction then gives its net no entry, and the flat check's annotation
+# failed on two such buffers in run release-4. They are removed, and so is
+# any buffer ahead of them that is then idle as well.
+set idle_buffers 0
+while {1} {
+  set idle {}
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    if {$input eq "NULL" || $output eq "NULL" || [$input getSigType] ne "CLOCK"} continue
+    if {[llength [input_loads $output]] || [llength [$output getBTerms]]} continue
+    lappend idle $inst
+  }
+  if {![llength $idle]} break
+  foreach inst $idle {
+    set output [[$inst findITerm X] getNet]
+    utl::report "idle clock buffer removed: [$inst getName]"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr idle_buffers
+  }
+}
+utl::report "idle clock buffers removed: $idle_buffers"
 repair_clock_slew 0.17 2 {estimate_parasitics -placement}
 clear_keep_outs
 detailed_placement

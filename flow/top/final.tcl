@@ -18,7 +18,6 @@ set_global_routing_layer_adjustment Metal3 0.15
 set_global_routing_layer_adjustment Metal5 0.05
 utl::report "top routing adjustment for the final stage: Metal3 0.15, Metal5 0.05"
 set ::clock_tree_built 1
-read_constraints $::env(SDC)
 
 set block   [ord::get_db_block]
 set report  $::env(REPORT)
@@ -27,16 +26,39 @@ set stage   $::env(STAGE_DIR)
 source $::env(FLOW_DIR)/antenna.tcl
 source $::env(FLOW_DIR)/top/keep_outs.tcl
 
-# The stage runs in two sessions, repair (PHASE=repair) and close
-# (PHASE=close). In one session the antenna buffers stopped on EST-0104
-# once the repair's placement estimate had been made (commit c157fd3's
-# build), and without that estimate new nets were timed by wire-load models.
+# The stage runs in three sessions, repair (PHASE=repair), ECO (PHASE=eco)
+# and close (PHASE=close). In one session the antenna buffers stopped on
+# EST-0104 once the repair's placement estimate had been made (commit
+# c157fd3's build), and without that estimate new nets were timed by
+# wire-load models.
 set phase $::env(PHASE)
-if {$phase ni {repair close}} {
-  utl::error FLW 65 "PHASE must be repair or close, not '$phase'"
+if {$phase ni {repair eco close}} {
+  utl::error FLW 65 "PHASE must be repair, eco or close, not '$phase'"
 }
 
 set markers $reports/7_final_drc.rpt
+
+# The routed database is extracted in a session of its own on a copy,
+# because extraction rewrites the router's patches and the next detailed
+# route then refuses them (DRT-1010 on 31 wires, run release-2).
+proc extract_copy {stage spef} {
+  set copy $stage/7_final_eco_check.odb
+  set script $stage/7_final_eco_check.tcl
+  write_db $copy
+  set handle [open $script w]
+  puts $handle "read_db $copy"
+  puts $handle "define_process_corner -ext_model_index 0 X"
+  puts $handle "extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules"
+  puts $handle "write_spef $spef"
+  close $handle
+  if {[catch {exec openroad -no_init -threads 1 -exit $script >& $stage/logs/[file rootname [file tail $spef]].log} message]} {
+    utl::error FLW 68 "extraction of the routed copy failed: $message"
+  }
+  file delete $copy $script
+  if {![file exists $spef]} {
+    utl::error FLW 69 "extraction of the routed copy wrote no $spef"
+  }
+}
 
 if {$phase eq "repair"} {
 file delete $report
@@ -50,6 +72,13 @@ file delete $report
 # estimated rather than timed by wire-load models (EST-0027).
 estimate_parasitics -placement
 read_corner_spef $stage/7_route.spef
+
+# The constraints are read after the extraction, because every port
+# budget counts from the register nearest the clock's mean arrival when
+# the file is read. Read ahead of it, that register's clock was 0.15 ns
+# before the extracted mean at slow (run release-4), so the hold repair
+# padded hready with 0.70 ns that the sign-off then missed in setup.
+read_constraints $::env(SDC)
 
 utl::teeFileBegin $report
 slack_line "Slack of the routed database, extracted"
@@ -69,7 +98,7 @@ clock_plan_lines "Clock at slow on the route's extraction, before the taps are a
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "vsa_part"} continue
   lassign [port_pair_range [$inst getName]] low high count
-  set part_mean [expr {[slow_arrival [get_pins [$inst getName]/clk]] + $part_lead}]
+  set part_mean [partition_arrival [get_pins [$inst getName]/clk] $part_lead]
   puts [format "%-8s %4d register pairs, partition register less top register %+.3f to %+.3f ns" \
     [$inst getName] $count [expr {$part_mean + $low}] [expr {$part_mean + $high}]]
 }
@@ -115,7 +144,7 @@ foreach name $chained_nets {
 }
 repair_design -slew_margin 20 -cap_margin 20 {*}[max_wire_args]
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 10 -skip_buffer_removal
-repair_timing -hold -hold_margin 0.05
+repair_timing -hold -hold_margin 0.05 -setup_margin 0.05
 set locked [lock_unchanged $masters_before]
 clear_keep_outs
 detailed_placement
@@ -236,27 +265,7 @@ route_detailed $markers
 # The routed database is extracted and repaired for hold once more,
 # because the hold repair above can misjudge routed paths and its delay
 # cells can drive long wires (1.80 ns of slew on slot 1's A_ADDR[7] in run
-# top-route-6). The extraction runs in its own session on a copy, because
-# extraction rewrites the router's patches and the next detailed route
-# then refuses them (DRT-1010 on 31 wires, run release-2).
-proc extract_copy {stage spef} {
-  set copy $stage/7_final_eco_check.odb
-  set script $stage/7_final_eco_check.tcl
-  write_db $copy
-  set handle [open $script w]
-  puts $handle "read_db $copy"
-  puts $handle "define_process_corner -ext_model_index 0 X"
-  puts $handle "extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules"
-  puts $handle "write_spef $spef"
-  close $handle
-  if {[catch {exec openroad -no_init -threads 1 -exit $script >& $stage/logs/[file rootname [file tail $spef]].log} message]} {
-    utl::error FLW 68 "extraction of the routed copy failed: $message"
-  }
-  file delete $copy $script
-  if {![file exists $spef]} {
-    utl::error FLW 69 "extraction of the routed copy wrote no $spef"
-  }
-}
+# top-route-6).
 file delete $stage/7_final_eco_check.spef
 extract_copy $stage $stage/7_final_eco_check.spef
 read_corner_spef $stage/7_final_eco_check.spef
@@ -281,7 +290,9 @@ if {$check_hold || $check_electrical} {
 # elsewhere (three ring SRAMs measured 0.15 ns off aim in a rebuild of
 # release 1.2) and a move changes the load on its old and new nets, so
 # each round adds one stage to a tap at most. The bounds keep 10 ps inside
-# the clock check, port_clocks and the SDC's clock-path slew limit. When
+# the clock check and the SDC's clock-path slew limit, and 20 ps inside
+# port_clocks, whose register pairs the sign-off's extraction put up to
+# 0.014 ns further apart than this one in run release-4. When
 # every round misses, the round nearest the bounds goes on, and the close
 # phase stops the stage if it lies outside them without the guard.
 set plan_rounds 0
@@ -295,7 +306,7 @@ for {set round 0} {1} {incr round} {
   file delete $stage/7_final_plan.spef
   extract_copy $stage $stage/7_final_plan.spef
   read_corner_spef $stage/7_final_plan.spef
-  lassign [clock_plan_faults $part_lead 0.31 0.49 0.29 0.22] plan_lines plan_faults excess
+  lassign [clock_plan_faults $part_lead 0.31 0.49 0.28 0.22] plan_lines plan_faults excess
   utl::teeFileAppendBegin $report
   puts "\n==== Clock plan on the routed wires, round $round ===="
   puts [join $plan_lines "\n"]
@@ -383,7 +394,131 @@ exit
 }
 
 # ----------------------------------------------------------------------
-# Antennas (second session)
+# ECO on the routed database (second session)
+# ----------------------------------------------------------------------
+
+# The rounds of aiming move taps after the hold repair and the hold ECO
+# have sized their delay cells, and the constraints' port reference is
+# fixed when they are read. The routed database is therefore extracted
+# again and timed in a session of its own, which reads the constraints on
+# that extraction. In trial f1 the rounds left hold at fast 0.004 ns short
+# on a ring SRAM's A_DIN, and 0.011 ns of setup at slow on hready behind
+# the hold repair's 0.68 ns delay cell.
+if {$phase eq "eco"} {
+file delete $stage/7_final_late.spef
+extract_copy $stage $stage/7_final_late.spef
+estimate_parasitics -placement
+read_corner_spef $stage/7_final_late.spef
+read_constraints $::env(SDC)
+utl::teeFileAppendBegin $report
+slack_line "Slack after the rounds of aiming, extracted"
+utl::teeFileEnd
+
+# Delay cells on short setup paths
+# A delay cell through which setup has under 0.1 ns left at slow takes the
+# fastest delay cell that keeps 0.05 ns of hold through it. In trial f2
+# sg13g2_dlygate4sd1_1 in place of the hold repair's cell on hready took
+# setup from 0.035 to 0.437 ns and kept 0.154 ns of hold.
+set delay_masters {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set delay_lines {}
+set swapped {}
+foreach inst [$block getInsts] {
+  set original [[$inst getMaster] getName]
+  if {$original ni $delay_masters} continue
+  set output [get_pins [$inst getName]/X]
+  set setup [get_property $output slack_max]
+  if {$setup >= 0.1} continue
+  set chosen $original
+  foreach name $delay_masters {
+    $inst swapMaster [[ord::get_db] findMaster $name]
+    if {[get_property $output slack_min] >= 0.05} {
+      set chosen $name
+      break
+    }
+  }
+  $inst swapMaster [[ord::get_db] findMaster $chosen]
+  if {$chosen ne $original} {
+    lappend delay_lines [format "%s %s to %s, setup %.3f to %.3f ns, hold %.3f ns" [$inst getName] \
+      $original $chosen $setup [get_property $output slack_max] [get_property $output slack_min]]
+    lappend swapped [list $inst $chosen]
+  }
+  $inst swapMaster [[ord::get_db] findMaster $original]
+}
+
+# A master swap leaves the estimator inconsistent (EST-0104), so the
+# trials are undone and the extraction is read again.
+estimate_parasitics -placement
+read_corner_spef $stage/7_final_late.spef
+
+# Hold misses left by the rounds
+# Each endpoint under 0.01 ns of hold with at least 0.5 ns of setup gets
+# a delay cell sized for 0.05 ns of hold. The cells are chosen on the
+# extraction and inserted on the placement estimate made once the
+# incremental route has started, because an insertion stopped on EST-0104
+# otherwise.
+set late_pins {}
+foreach end [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 -slack_max 0.01] {
+  set pin [$end pin]
+  set hold [get_property $pin slack_min]
+  set setup [get_property $pin slack_max]
+  set name [get_full_name $pin]
+  if {$setup < 0.5} {
+    lappend delay_lines [format "%s hold %.3f ns left alone: setup %.3f ns" $name $hold $setup]
+    continue
+  }
+  # Delay at fast: sd1 0.09, sd2 0.13, sd3 0.25 ns (trial f2)
+  set need [expr {0.05 - $hold}]
+  set master [expr {$need < 0.08 ? "sg13g2_dlygate4sd1_1" : ($need < 0.12 ? "sg13g2_dlygate4sd2_1" : "sg13g2_dlygate4sd3_1")}]
+  dict set late_pins $name [list $master $hold $setup]
+}
+set before [net_signatures]
+set masters_before [instance_masters]
+global_route -start_incremental
+estimate_parasitics -placement
+
+set late_cells 0
+dict for {name choice} $late_pins {
+  lassign $choice master hold setup
+  set pin [get_pins $name]
+  set box [[sta::sta_to_db_pin $pin] getBBox]
+  insert_buffer -buffer_cell $master -load_pins [list $pin] \
+    -location [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]] \
+    -buffer_name hold_eco_late_$late_cells -net_name hold_eco_late_net_$late_cells
+  lappend delay_lines [format "%s hold %.3f ns, setup %.3f ns, %s added" $name $hold $setup $master]
+  incr late_cells
+}
+foreach swap $swapped {
+  lassign $swap inst master
+  $inst swapMaster [[ord::get_db] findMaster $master]
+  foreach name {A X} {
+    set iterm [$inst findITerm $name]
+    set net [$iterm getNet]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+set locked [lock_unchanged $masters_before]
+clear_keep_outs
+detailed_placement
+unlock $locked
+destroy_changed_wires $before
+global_route -end_incremental -allow_congestion
+if {[llength $swapped] || $late_cells} {
+  route_detailed $markers
+}
+utl::teeFileAppendBegin $report
+puts "\n==== ECO on the routed database ===="
+puts [expr {[llength $delay_lines] ? [join $delay_lines "\n"] : "no delay cell changed, no hold miss"}]
+puts "delay cells changed: [llength $swapped], added: $late_cells"
+utl::teeFileEnd
+write_db $::env(OUT_DB)
+exit
+}
+
+# ----------------------------------------------------------------------
+# Antennas (third session)
 # ----------------------------------------------------------------------
 
 # The antenna repair runs up to three rounds, because rerouted nets and
@@ -440,6 +575,7 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 write_spef $stage/7_final.spef
 read_corner_spef $stage/7_final.spef
+read_constraints $::env(SDC)
 
 # ----------------------------------------------------------------------
 # Reports

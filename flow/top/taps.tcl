@@ -23,6 +23,21 @@ proc slow_arrival {pin} {
   return [sta::time_sta_ui [dict get $arrival clk slow]]
 }
 
+# Partition register mean at slow
+#
+# The view's mean is measured with an ideal clk source, while a tap at
+# the top gives the pin slew, which slows the partition's root buffer.
+# Flat timing of run release-4 put the partitions' registers 0.020 and
+# 0.019 ns after the view's figure at 0.099 ns of pin slew, and 0.036 ns
+# after it at 0.173 and 0.174 ns, so the lead grows by 0.21 times the slew.
+set part_slew_factor 0.21
+
+proc partition_arrival {pin part_lead} {
+  set arrival [slow_arrival $pin]
+  if {$arrival eq ""} { return "" }
+  return [expr {$arrival + $part_lead + $::part_slew_factor * [get_property $pin slew_max]}]
+}
+
 # Port register offsets
 proc read_port_offsets {file} {
   set offsets {}
@@ -255,13 +270,12 @@ proc reaim_routed_taps {part_lead sram_lead tolerance pad_step resync {stages 1}
     }
     set inst [$sink getInst]
     set pin [get_pins [$inst getName]/[[$sink getMTerm] getName]]
-    set arrival [slow_arrival $pin]
+    set is_part [expr {[[$inst getMaster] getName] eq "vsa_part"}]
+    set arrival [expr {$is_part ? [partition_arrival $pin $part_lead] : [slow_arrival $pin]}]
     if {$arrival eq ""} {
       utl::error FLW 72 "no clk arrival at [$inst getName]"
     }
-    set is_part [expr {[[$inst getMaster] getName] eq "vsa_part"}]
     if {$is_part} {
-      set arrival [expr {$arrival + $part_lead}]
       set aim [port_register_aim [$inst getName]]
     } else {
       set aim [expr {$mean - $sram_lead}]
@@ -274,7 +288,7 @@ proc reaim_routed_taps {part_lead sram_lead tolerance pad_step resync {stages 1}
     set source [[[tap_head $tap] findITerm A] getNet]
     if {abs($error) > $tolerance} {
       # Pin aimed at mean less insertion
-      set pin_target [expr {$aim - ($is_part ? $part_lead : 0)}]
+      set pin_target [expr {$aim - ($is_part ? $arrival - [slow_arrival $pin] : 0)}]
       set masters [expr {$is_part ? {sg13g2_buf_8 sg13g2_buf_16} : {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}}]
       set move [move_tap $tap $pin $pin_target $tree_nets $reach $masters]
       if {[llength $move]} {
@@ -290,7 +304,7 @@ proc reaim_routed_taps {part_lead sram_lead tolerance pad_step resync {stages 1}
       set best [list [$tap getMaster] $error]
       foreach name [expr {$is_part ? {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} : {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}}] {
         $tap swapMaster [[ord::get_db] findMaster $name]
-        set trial [expr {[slow_arrival $pin] + ($is_part ? $part_lead : 0) - $aim}]
+        set trial [expr {($is_part ? [partition_arrival $pin $part_lead] : [slow_arrival $pin]) - $aim}]
         if {abs($trial) < abs([lindex $best 1])} { set best [list [$tap getMaster] $trial] }
       }
       $tap swapMaster [lindex $best 0]
@@ -376,7 +390,7 @@ proc clock_plan_faults {part_lead sram_low sram_high pair_limit slew_limit} {
       }
     } elseif {$master eq "vsa_part"} {
       lassign [port_pair_range [$inst getName]] low high count
-      set part_mean [expr {[slow_arrival [get_pins [$inst getName]/clk]] + $part_lead}]
+      set part_mean [partition_arrival [get_pins [$inst getName]/clk] $part_lead]
       set low  [expr {$part_mean + $low}]
       set high [expr {$part_mean + $high}]
       lappend lines [format "%-24s %d register pairs %+.3f to %+.3f ns" [$inst getName] $count $low $high]
