@@ -442,14 +442,16 @@ in all four placements, and every one of the 1,540 (func) and 1,536
 at slow and fast, the widest 0.267 ns (u_part3's st_ready at slow, run
 release-3).
 
-In release 1.3 (run release-4) the trunk runs down the east side of the
+In release 1.3 (run release-5) the trunk runs down the east side of the
 ring SRAM column and every clock gate stands beside its registers. The
-registers arrive at 2.911 to 3.710 ns at slow, mean 3.312 ns, skew
-0.800 ns, and the ring SRAMs lead by 0.316 to 0.384 ns. Every clock-tree
-pin of the top stays under 0.23 ns of slew (0.201 ns at slow). That
-release misses setup by 0.039 ns at slow on the hready input path and
-port_clocks on one path at slow (u_part3's st_ready, 0.313 ns), so
-these figures are not signed off.
+registers arrive at 2.887 to 3.765 ns at slow, mean 3.326 ns, skew
+0.878 ns, and the ring SRAMs lead by 0.414 to 0.420 ns. Every clock-tree
+pin of the top stays under 0.23 ns of slew (0.187 ns at slow). Flat
+timing passes in both modes at both corners (func setup +0.380 ns at
+slow, hold +0.010 ns at fast), and the widest register pair across the
+partition ports is 0.277 ns (u_part1's st_ready at slow). The first
+build of that release (run release-4) missed setup on the hready input
+and port_clocks on one path, and was not signed off.
 
 3.6 Resets
 ----------

@@ -485,7 +485,8 @@ each partition's range again on the route stage's extraction and moves
 the tap onto a tree net of the right arrival, or adds or removes buf_8
 stages ahead of it (about 0.11 ns each at slow). In release 1.2 (run
 release-3) every port path passes, at slow and fast in both modes, the
-widest 0.267 ns (u_part3's st_ready at slow).
+widest 0.267 ns (u_part3's st_ready at slow), and in release 1.3 (run
+release-5) the widest is 0.277 ns (u_part1's st_ready at slow).
 
 The tree builder hangs a few registers and clock gates straight on a
 branch net whose buffer can stand across an SRAM from them. Every
@@ -543,12 +544,14 @@ the 0.3 to 0.5 ns that the own clock-tree check accepts. In release 1.1
 (run release-2) slot 0 arrived 0.268 ns after the registers' mean and
 slot 3 led by only 0.017 ns: their taps hung on nets routed round the
 column's end (runs/top-route-8.rst). In release 1.2 (run release-3)
-they lead by 0.373, 0.373, 0.369 and 0.369 ns. In the partition the tree stage aims each
-SRAM tap on the placement estimate, and the final stage aims it again
-on the route stage's extraction, which sees the branch wires that run
-round the SRAMs: the frame stores lead by 0.417 and 0.364 ns and the
-voxel banks by 0.410 and 0.432 ns (run part-route-6; 0.185 and
-0.296 ns in run part-route-5, aimed on the estimate only).
+they lead by 0.373, 0.373, 0.369 and 0.369 ns, and in release 1.3 (run
+release-5) by 0.416, 0.414, 0.420 and 0.419 ns. In the partition the
+tree stage aims each SRAM tap on the placement estimate, and the final
+stage aims it again on the route stage's extraction, which sees the
+branch wires that run round the SRAMs: the frame stores lead by 0.417
+and 0.364 ns and the voxel banks by 0.410 and 0.432 ns (run
+part-route-6; 0.185 and 0.296 ns in run part-route-5, aimed on the
+estimate only).
 
 Clock gates sit behind ``vsa_clkgate`` at both levels. Each partition
 gates every word of its geometry table, the law word and the sample

@@ -676,3 +676,53 @@ means the stage was not reached.
      - 
      - 
      - release-4.rst
+   * - trial f2
+     - vsa_top
+     - final stage alone on release-4's routed database (commit 75cf4c7 in part); hold repair's 0.68 ns cell on hready left 0.035 ns of setup
+     - +0.035
+     - 0
+     - +0.012
+     - 0
+     - 0
+     - 
+     - release-5.rst
+   * - trial f1
+     - vsa_top
+     - final (sign-off) from release-4's placement at 75cf4c7; FAIL on the stale pending row and the record only; final DEF equal to release-5's
+     - +0.413
+     - 0
+     - +0.0096
+     - 0
+     - 0
+     - 19,463 cells, 430,401 um2
+     - release-5.rst
+   * - release-5
+     - vsa_part
+     - final (sign-off), same DEF as part-route-6
+     - +0.574
+     - 0
+     - +0.023
+     - 0
+     - 0
+     - 53.13%
+     - release-5.rst
+   * - release-5
+     - vsa_top
+     - final (sign-off PASS with the record renewed); final DEF equal to the second build's and trial f1's
+     - +0.413
+     - 0
+     - +0.0096
+     - 0
+     - 0
+     - 19,463 cells, 430,401 um2
+     - release-5.rst
+   * - release-5, flat timing
+     - both
+     - flat, sign-off parasitics, func; port_clocks none of 1,540 over 0.3 ns (widest 0.277 at slow)
+     - +0.380
+     - 0
+     - +0.010
+     - 
+     - 
+     - 
+     - release-5.rst

@@ -19,16 +19,16 @@ vsa_top,bench_cycles_per_frame,2568
 vsa_top,bench_drain_cycles_per_slice,2081
 vsa_top,bench_partition_register_wait_states,8
 vsa_top,bench_top_register_wait_states,1
-vsa_top,cell_area_um2,429906
+vsa_top,cell_area_um2,430401
 vsa_top,core_area_um2,1.04176e+07
 vsa_top,die_area_um2,1.06723e+07
 vsa_top,excepted_endpoints,384
 vsa_top,exceptions,20
-vsa_top,hold_slack_ns,0.011579
+vsa_top,hold_slack_ns,0.009621
 vsa_top,max_delays_ns,8.5
 vsa_top,period_ns,8.5
-vsa_top,power_mw,113.642
-vsa_top,setup_slack_ns,-0.038781
+vsa_top,power_mw,113.468
+vsa_top,setup_slack_ns,0.413006
 vsa_top,synth_cells,13428
 vsa_top,timed_endpoints,18560
-vsa_top,wire_length_um,2.41681e+06
+vsa_top,wire_length_um,2.40868e+06

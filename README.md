@@ -18,7 +18,7 @@ columns. There are 20 SRAMs.
 ![Top floorplan](runs/vsa_top_floorplan.png)
 
 The picture is the top's floorplan after its power grid, drawn from
-the grid stage's database of run release-4 by scripts/layout_png.py:
+the grid stage's database of run release-5 by scripts/layout_png.py:
 the four partitions as their abstracts in the L's west arm with the
 spine between the two pairs, the port-station fences shaded, the four
 ring SRAMs in the southeast region below the notch, and the TopMetal2
@@ -28,55 +28,42 @@ same run.
 
 ## Status
 
-**The design is not signed off.** Release 1.3 (run release-4,
-runs/release-4.rst) was built at commit 76a2dd6 from an empty build
-folder. The top misses setup by 0.039 ns at slow on one input path,
-hready to u_ahb/access_write (3 of 8,608 endpoints), and every other
-check of the sign-off passes at both levels. The final stage's hold
-repair put a 0.70 ns delay cell on the hready input, and the flow's own
-extraction left the path just met. Of the project's own checks, flat
-timing and port_clocks miss at slow (below). signoff/pending lists
-each miss.
+**Both levels are signed off: SIGNOFF PASS.** Release 1.3 is run
+release-5 (runs/release-5.rst), built by one `make signoff THREADS=8`
+at commit 4d29c75 in a fresh clone with an empty build folder.
 
-- The partition is **signed off: SIGNOFF PASS**, 29 checks passed,
-  also under the release bars. Its final DEF equals run part-route-6's
-  byte for byte. Setup +0.574 ns at slow, hold +0.023 ns at fast.
-- The top gives **SIGNOFF FAIL**, 28 checks passed, failed slack
-  (setup -0.039 ns at slow), hold +0.012 ns at fast. Its record was
-  renewed on this build.
-- Two builds of the top from one commit give the same final DEF byte
-  for byte (MD5 92d16f17). Pairs of trials gave equal databases at
-  every stage, placement included.
-- The project's own checks pass for scan shift, utilization (53.13%),
-  channels, TopMetal2 spacing, both levels' clock trees (ring SRAMs
-  0.316 to 0.384 ns ahead at slow) and the new clock-path slew check
-  (worst 0.201 ns at slow against 0.23 ns). Every partition pin has
-  non-negative slack in all four placements. Flat timing fails at slow
-  on the same hready path (-0.097 ns flat) and on two clock buffers that
-  the tree stage's gate moves left driving nothing, and port_clocks
-  fails at slow on one path, u_part3's st_ready, whose registers are
-  0.313 ns apart against 0.3.
+- The partition gives SIGNOFF PASS, 29 checks passed, also under the
+  release bars. Its final DEF equals run part-route-6's byte for byte.
+  Setup +0.574 ns at slow, hold +0.023 ns at fast.
+- The top gives SIGNOFF PASS with its record renewed on this build, 29
+  checks passed, and under the release bars 30. Setup +0.413 ns at slow,
+  hold +0.0096 ns at fast. In the `make signoff` run itself it failed
+  only the record, which still held run release-4's setup (-0.039 ns).
+- A second build of the top from the same commit gives the same final
+  DEF byte for byte (MD5 254cf2d4).
+- Every own check passes: scan shift, utilization (53.13%), channels,
+  TopMetal2 spacing, both levels' clock trees (ring SRAMs 0.414 to
+  0.420 ns ahead at slow), clock-path slew (worst 0.187 ns at slow
+  against 0.23 ns), flat timing in both modes at both corners (setup
+  +0.380 ns, hold +0.010 ns), port slack in all four placements and
+  port_clocks (widest register pair 0.277 ns against 0.3 ns).
 
-The run was not one uninterrupted `make signoff`. It began at
-ac8ebaf, and its checkout was advanced twice while it ran, to 98953f6
-before the top's first stage and to 76a2dd6 for the top's tree and
-final stages, because trials found faults in the final stage's rounds
-of aiming. No file that the partition's stages read differs between
-those commits (its inputs' digest), and every top stage of the release
-ran at 76a2dd6 or with inputs equal to it. The top's sign-off ran with
-`--record`, and its release bars separately.
+Release 1.3's first build (run release-4, commit 76a2dd6) rebuilt the
+same from its commit but missed setup at the top by 0.039 ns on the
+hready input. The top's SDCs count each port budget from the register
+clocked nearest the registers' mean, picked when the file is read, and
+the final stage read them before its extraction, so its reference
+register was clocked 0.157 ns before the sign-off's. The stage now
+reads the constraints after the extraction, predicts a partition's
+registers with the slew at its clk pin, and ends with an ECO on the
+routed database.
 
 Release 1.2 (run release-3) did not rebuild from a clean checkout: on
 another machine its top failed port_skew (0.5665 ns at slow against
 0.5) and its record. The fences' member lists were sorted by OpenDB
 handle, that is by memory address, so the legalizer placed fence
-registers in another order in every run. On such a placement the
-global router took the clock trunk round the whole ring SRAM column
-(over 1 ns of slew at clk_trunk_6/A), and the final stage aimed the
-taps against that tree. The lists are now sorted by name, the trunk
-runs down the column's east side, and the final stage measures the
-clock plan on its own extraction after each round of aiming and stops
-on a tree outside it.
+registers in another order in every run. The lists are sorted by name
+since run release-4.
 
 The flow times every corner as the sign-off does, with its capacitance
 factors and the flow platform's standard-cell Liberty (flow/common.tcl).
@@ -87,53 +74,54 @@ The RTL is frozen at commit 803fee4, and the die outline with it:
 ## Targets and results
 
 The table gives each target of the specification against what was
-measured in release 1.3 (run release-4, commit 76a2dd6) unless another
-run is named. The partition of release-4 is the build of run
+measured in release 1.3 (run release-5, commit 4d29c75) unless another
+run is named. The partition of release-5 is the build of run
 part-route-6 (the same final DEF).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, partition | 8.5 ns | setup +0.574 ns at slow, hold +0.023 ns at fast; SIGNOFF PASS, also under the release bars | release-4 (same DEF as part-route-6) |
-| Core clock, top | 8.5 ns | **setup -0.039 ns at slow** (hready to u_ahb/access_write, 3 endpoints), hold +0.012 ns at fast; SIGNOFF FAIL on slack alone | release-4 |
-| Flat timing, both levels | met | func: setup **-0.097 ns** slow (the hready path), hold +0.012 ns fast; shift: setup +5.761 ns, hold +0.012 ns; annotation fails on 2 orphan clock buffers | release-4 |
-| Port slack, four placements | non-negative | 800 pins, 788 with paths, none negative at slow and fast in both modes | release-4 |
+| Core clock, partition | 8.5 ns | setup +0.574 ns at slow, hold +0.023 ns at fast; SIGNOFF PASS, also under the release bars | release-5 (same DEF as part-route-6) |
+| Core clock, top | 8.5 ns | setup +0.413 ns at slow, hold +0.0096 ns at fast; SIGNOFF PASS, also under the release bars | release-5 |
+| Flat timing, both levels | met | func: setup +0.380 ns slow, hold +0.010 ns fast; shift: setup +5.266 ns slow, hold +0.010 ns fast; every loaded driver annotated | release-5 |
+| Port slack, four placements | non-negative | 800 pins, 788 with paths, none negative at slow and fast in both modes | release-5 |
 | Port budgets | one rebudget from a flat run | made once from flat-timing-2, second set in the specification (section 9); the partition built twice under it (part-route-5, part-route-6) | rebudget-1 |
-| Clock plan | port-path registers within 300 ps | **1 of 1,540** port paths over 300 ps at slow in func (u_part3 st_ready, 0.313 ns) and 1 of 1,536 in shift; none at fast; top register skew 0.800 ns | release-4 |
-| SRAM clock lead | 0.3 to 0.5 ns at slow | partition: frame store 0.417 and 0.364, banks 0.410 and 0.432; ring 0.383, 0.384, 0.316 and 0.378 | own clock check, release-4 |
-| Clock-pin slew | at most 150 ps at typical | partition 117.9 ps, top 62.7 ps | sign-off, release-4 |
-| Clock-path slew, top | at most 0.23 ns at every tree pin (section 4.5) | 0.201 ns slow, 0.147 ns typical, 0.116 ns fast, both modes, 5,406 pins | own check, release-4 |
-| Clock gates, top | inside their sinks' box, within 64.26 um of their centroid (section 4.4) | 0.4 to 20.1 um after placement, 0.6 to 62.7 um in the final database | floorplan check and gate_distances.tcl, release-4 |
-| Frame rate | at most 2,600 cycles per frame | 2,568 | sign-off bench, release-4 |
-| Partition size | 10,530 cells synthesized (specification section 1.3) | 10,530 synthesized, 14,521 placed | release-4, sign-off |
-| Top size | 13,428 cells of its own | 13,428 synthesized, 19,391 placed, 429,906 um2 | release-4, sign-off |
+| Clock plan | port-path registers within 300 ps | none of 1,540 (func) and 1,536 (shift) port paths over 300 ps; widest 0.277 ns at slow (u_part1 st_ready), 0.246 ns at fast; top register skew 0.878 ns at slow | release-5 |
+| SRAM clock lead | 0.3 to 0.5 ns at slow | partition: frame store 0.417 and 0.364, banks 0.410 and 0.432; ring 0.416, 0.414, 0.420 and 0.419 | own clock check, release-5 |
+| Clock-pin slew | at most 150 ps at typical | partition 117.9 ps, top 57.8 ps | sign-off, release-5 |
+| Clock-path slew, top | at most 0.23 ns at every tree pin (section 4.5) | 0.187 ns slow, 0.128 ns typical, 0.100 ns fast, both modes, 5,400 pins | own check, release-5 |
+| Clock gates, top | inside their sinks' box, within 64.26 um of their centroid (section 4.4) | 0.4 to 20.1 um after placement, 1.1 to 62.7 um in the final database | floorplan check and gate_distances.tcl, release-5 |
+| Frame rate | at most 2,600 cycles per frame | 2,568 | sign-off bench, release-5 |
+| Partition size | 10,530 cells synthesized (specification section 1.3) | 10,530 synthesized, 14,521 placed | release-5, sign-off |
+| Top size | 13,428 cells of its own | 13,428 synthesized, 19,463 placed, 430,401 um2 | release-5, sign-off |
 | SRAMs | 20 | 20 | netlists |
-| Partition utilization | 53% (52.5 to 53.5%) | 53.13% | own check, release-4 |
-| Channels between partitions | at most 40 um | 39.84 um | own check, release-4 |
-| Routing, both levels | no violation | 0 router violations, DRC and LVS clean at both levels, 0 antenna nets | release-4 |
-| Electrical | Liberty's and the SDC's limits | clean at both levels | sign-off, release-4 |
-| IR drop | 1.0% (partition), 2.0% (top) of the 3% | 0.030%, 0.114% | sign-off, release-4 |
-| Power | reported | partition 22.49 mW, top 113.64 mW (clock network 9.99 mW) | sign-off, release-4 |
-| Bench | every run passes | all runs pass in both levels' sign-off runs | sign-off, release-4 |
-| Mutants | 26 of 30 and 14 of 20 | partition 29 of 30 and 20 of 20; top 30 of 30 and 18 of 20 | sign-off, release-4 |
-| Coverage | 90% lines and branches | partition 100% and 100%; top 99.5% and 99.0% | sign-off, release-4 |
-| Slice drain | at most 2,097 cycles with vo_ready at 1 | 2,081 | sign-off bench, release-4 |
-| Scan | every chain shifts | 2 partition and 12 top chains shift | own check, release-4 |
-| TopMetal2 spacing | the specification's rule | pass | own check, release-4 |
+| Partition utilization | 53% (52.5 to 53.5%) | 53.13% | own check, release-5 |
+| Channels between partitions | at most 40 um | 39.84 um | own check, release-5 |
+| Routing, both levels | no violation | 0 router violations, DRC and LVS clean at both levels, 0 antenna nets | release-5 |
+| Electrical | Liberty's and the SDC's limits | clean at both levels | sign-off, release-5 |
+| IR drop | 1.0% (partition), 2.0% (top) of the 3% | 0.030%, 0.118% | sign-off, release-5 |
+| Power | reported | partition 22.49 mW, top 113.47 mW (clock network 9.83 mW) | sign-off, release-5 |
+| Bench | every run passes | all runs pass in both levels' sign-off runs | sign-off, release-5 |
+| Mutants | 26 of 30 and 14 of 20 | partition 29 of 30 and 20 of 20; top 30 of 30 and 18 of 20 | sign-off, release-5 |
+| Coverage | 90% lines and branches | partition 100% and 100%; top 99.5% and 99.0% | sign-off, release-5 |
+| Slice drain | at most 2,097 cycles with vo_ready at 1 | 2,081 | sign-off bench, release-5 |
+| Scan | every chain shifts | 2 partition and 12 top chains shift | own check, release-5 |
+| TopMetal2 spacing | the specification's rule | pass | own check, release-5 |
 
-Release 1.3 against release 1.2 (run release-3) on the points that this
-release changed:
+Release 1.3 against release 1.2 (run release-3) and against its first
+build (run release-4):
 
-| Figure | Release-3 | Release-4 |
-|---|---|---|
-| Top register skew, slow / fast | 0.902 / 0.524 ns | 0.800 / 0.309 ns |
-| Worst clock-path slew, slow / typical / fast | 0.573 / 0.481 / 0.413 ns | 0.201 / 0.147 / 0.116 ns |
-| Clock gates from their sinks' centroid, placed | 6.0 to 706.6 um | 0.4 to 20.1 um |
-| Delay cells of the top | 683 | 498 |
-| Top's own cells and cell area | 19,587, 443,844 um2 | 19,391, 429,906 um2 |
-| Power at typical: clock network, registers, combinational | 11.75, 9.35, 1.56 mW | 9.99, 9.34, 1.54 mW |
-| Power at typical: SRAMs, partitions, total | 2.80, 89.97, 115.44 mW | 2.80, 89.97, 113.64 mW |
-| Final stage: incremental route overflow, nets rerouted round it | 5 gcells, 12,687 nets | 0, none |
-| Top setup / hold at sign-off | +0.875 / +0.011 ns | -0.039 / +0.012 ns |
+| Figure | Release-3 | Release-4 | Release-5 |
+|---|---|---|---|
+| Top register skew, slow / fast | 0.902 / 0.524 ns | 0.800 / 0.309 ns | 0.878 / 0.356 ns |
+| Worst clock-path slew, slow / typical / fast | 0.573 / 0.481 / 0.413 ns | 0.201 / 0.147 / 0.116 ns | 0.187 / 0.128 / 0.100 ns |
+| Clock gates from their sinks' centroid, placed | 6.0 to 706.6 um | 0.4 to 20.1 um | 0.4 to 20.1 um |
+| Delay cells of the top | 683 | 498 | 542 |
+| Top's own cells and cell area | 19,587, 443,844 um2 | 19,391, 429,906 um2 | 19,463, 430,401 um2 |
+| Power at typical: clock network, registers, combinational | 11.75, 9.35, 1.56 mW | 9.99, 9.34, 1.54 mW | 9.83, 9.34, 1.53 mW |
+| Power at typical: SRAMs, partitions, total | 2.80, 89.97, 115.44 mW | 2.80, 89.97, 113.64 mW | 2.80, 89.97, 113.47 mW |
+| Final stage: incremental route overflow, nets rerouted round it | 5 gcells, 12,687 nets | 0, none | 0, none |
+| Top setup / hold at sign-off | +0.875 / +0.011 ns | -0.039 / +0.012 ns | +0.413 / +0.0096 ns |
+| Widest port register pair at slow, flat | 0.267 ns | 0.313 ns | 0.277 ns |
 
 ## Building
 
@@ -182,30 +170,32 @@ of its inputs changes.
 
 What is not met stands in `signoff/pending` with its figure:
 
-- Setup at the top: -0.039 ns at slow on hready to u_ahb/access_write
-  (3 endpoints, 0.049 ns in all, run release-4). The final stage's hold
-  repair put a 0.70 ns delay cell (hold12938) on the hready input, and
-  the flow's own extraction left the path just met.
 - Mutants: one partition mutant and two top control mutants survive
   (run part-ports-bench).
 
 Weaknesses found and not mended:
 
-- The tree stage's gate moves leave the clock buffer that fed a moved
-  gate driving nothing when the gate was its only load
-  (clk_far_buffer_22 and u_ahb/delaybuf_4_clk_spine in run release-4),
-  and the flat timing check fails their annotation. The move must take
-  such a buffer out.
+- The top's register skew rose from 0.800 to 0.878 ns at slow between
+  runs release-4 and release-5, since the tree stage now removes three
+  idle clock buffers and the tree below them came out otherwise. It is
+  within every bound, and nothing aims at it.
+- The final stage's rounds of aiming correct a partition's tap by a
+  whole buf_8 stage at most once a round, which is coarse against the
+  0.6 ns that port_clocks allows and swung u_part3 by 0.18 ns in trial
+  f2. The widest register pair of release-5 stands 23 ps inside the
+  300 ps (u_part1's st_ready at slow).
+- The ECO session pads the ring SRAMs' data inputs that the rounds of
+  aiming leave short of hold (35 delay cells in release-5), because the
+  rounds move the SRAMs' taps after the hold repair.
 - The tree stage moves some clock gates again after placement had put
   them beside their sinks (up to 62.7 um, within the rule's 64.26 um),
   and the floorplan check judges only the placed database. The check
-  crashes on a routed database in its routing-layer section, as it did
-  before this release.
-- The final stage's first aim misses the partitions by up to 0.1 ns on
-  its own extraction, since moving or padding a partition's tap changes
-  the arrival of its net's other loads, and the rounds correct it. The
-  partitions' port ranges are about 0.5 ns wide against the 0.6 ns that
-  port_clocks allows.
+  crashes on a routed database in its routing-layer section.
+- The strict antenna deck of 'signoff help closing' flags 16 gate
+  shapes in release 1.3's top GDS at cumulative ratios of 201.25 to
+  261.67 against 200. Two gates, inside u_part1 and u_part3 near their
+  port edge, lie over the 220 that may stand (261.67 and 221.12). The kit's deck,
+  which the sign-off runs, passes them (runs/release-5.rst, section 4).
 - The partitions' own trees carry no clock-path slew limit. Their
   clkbuf_0_clk/A reads 0.271 ns at slow in the flat run, over the top's
   0.23 ns (eight pins over in all).
@@ -213,8 +203,5 @@ Weaknesses found and not mended:
   partition copy that the bench elaborates. The stand-alone partition
   of the partition-port run is declared ahead of the top for that
   reason (tb/vsa_tb.sv).
-- The strict antenna deck of 'signoff help closing' flagged 14 gates of
-  release 1.2's top GDS at ratios of 201.25 to 204.25 against 200, none
-  over the 220 that may stand. It was not run on release 1.3's GDS.
 - The partition's build inputs keep the style faults that the record of
   run release-4 lists, since its release digest holds them.
