@@ -173,6 +173,20 @@ its own folder:
    signoff run signoff/vsa_top.toml --release --out build/release/vsa_top
    SIGNOFF PASS vsa_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
 
+With the renewed record committed (5efc254, which changes no build
+input), ``make signoff THREADS=8`` ran again in the same clone and build
+folder (38 minutes). No stage of either level ran again: the
+partition's views and port-register table were written anew from the
+new sign-off extraction, with the same content, so the top's stamps
+held and its final DEF stayed as it was (MD5 254cf2d4). Both levels
+then sign off:
+
+.. code-block:: text
+
+   SIGNOFF PASS vsa_part: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS vsa_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+   own checks: 7 passed
+
 A second build of the top from the same commit (``make
 signoff-top-build THREADS=8`` in another clone, on a copy of this
 partition build, 47 minutes) and trial f1 gave the same final DEF:
@@ -272,13 +286,19 @@ The top's own cell area and its clock network's power stay below
 release-3's. Against release-4 the cell area grew by 495 um2, mostly by
 the ECO session's delay cells.
 
-6 Pictures
-==========
+6 Pictures and repeated code
+============================
 
 The README's floorplan and runs/vsa_top_route.png and
 runs/vsa_part_route.png are drawn from this run's grid and final
 databases by scripts/layout_png.py. The top's grid database equals
 release-4's (MD5 2ad5e9e5), so the floorplan changes only in its title.
+
+``duplicates --change --base 1789cb4`` finds one repeat that this
+release added: the ECO session opens with the same five commands as the
+repair session (placement estimate, extraction, constraints and slack
+line, flow/top/final.tcl). They stay as plain flow commands, since each
+session reads its own extraction.
 
 7 Open items
 ============

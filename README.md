@@ -35,10 +35,13 @@ at commit 4d29c75 in a fresh clone with an empty build folder.
 - The partition gives SIGNOFF PASS, 29 checks passed, also under the
   release bars. Its final DEF equals run part-route-6's byte for byte.
   Setup +0.574 ns at slow, hold +0.023 ns at fast.
-- The top gives SIGNOFF PASS with its record renewed on this build, 29
-  checks passed, and under the release bars 30. Setup +0.413 ns at slow,
-  hold +0.0096 ns at fast. In the `make signoff` run itself it failed
-  only the record, which still held run release-4's setup (-0.039 ns).
+- The top gives SIGNOFF PASS, 30 checks passed, also under the release
+  bars. Setup +0.413 ns at slow, hold +0.0096 ns at fast. In the first
+  `make signoff` run it failed only the record, which still held run
+  release-4's setup (-0.039 ns). With the record renewed on this build
+  and committed (5efc254), `make signoff` ran again in the same build
+  folder, rebuilt no stage, and gave SIGNOFF PASS at both levels and
+  all seven own checks.
 - A second build of the top from the same commit gives the same final
   DEF byte for byte (MD5 254cf2d4).
 - Every own check passes: scan shift, utilization (53.13%), channels,
