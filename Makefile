@@ -20,3 +20,6 @@ include flow/ci.mk
 -include flow/checks.mk
 -include flow/signoff.mk
 -include flow/handoff.mk
+-include flow/release.mk
+-include flow/eco.mk
+-include flow/formal.mk

@@ -17,16 +17,21 @@ fixed in the architecture, and the specification carries the fix. Rows
 DR-1 to DR-12 are those findings. Rows DR-13 to DR-18 are further cases
 that the specification settles, each with the failing case that the rule
 prevents. Rows DR-19 to DR-22 are the cases raised by the changes that
-closed the top's placement, worked through in the same way.
+closed the top's placement, worked through in the same way. Rows DR-23
+to DR-27 come from a review of ECO 1 made in the same way, against the
+released design as well. ECO 1 adds CTRL.REVERSE to release 1.3's
+routed top for release 1.4.
 
-Testbench runs are named by their plusargs. Each named run passed in
-the bench check of both whole sign-off runs of the clean checkout's
-builds (part-route-4 and top-route-3, run record clean-build-1). The
-mutant check of those runs passed its bars at both levels. In the
-partition's run 28 of 30 mutants were caught over all modules and 18
-of 20 in control logic. In the top's run all of them were caught, and
-90% in control logic. Flow runs are named as in the run record. The
-findings are listed below.
+Testbench runs are named by their plusargs. Each run named in rows DR-1
+to DR-22 passed in the bench check of both whole sign-off runs of the
+clean checkout's builds (part-route-4 and top-route-3, run record
+clean-build-1). The mutant check of those runs passed its bars at both
+levels. In the partition's run 28 of 30 mutants were caught over all
+modules and 18 of 20 in control logic. In the top's run all of them were
+caught, and 90% in control logic. Flow runs are named as in the run
+record. Rows DR-23 to DR-27 name the check or run that covers each
+finding on the ECO level (vsa_top_eco1) and give no result. The findings
+are listed below.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -255,7 +260,101 @@ findings are listed below.
        of a pair drives its dr\_ or cfg\_ response pins in any cycle.
      - ``+test=workload``, ``+test=slices`` and ``+test=geometry`` (node
        reads of all four partitions), pass
+   * - DR-23
+     - The new net of about 3.9 mm from CTRL.REVERSE to the decoder's copy
+       runs along the spine and round the ring column, the path of the
+       clk trunk. The incremental router also reroutes neighbouring nets
+       and clock trunks, whatever their FIXED wiring or dont_touch. One
+       moved trunk leg or tap net shifts a partition's registers by 0.02
+       to 0.14 ns, as routing alone did in release 1.1, and u_part1's
+       widest port pair stands 23 ps inside its 300 ps bound.
+     - high
+     - Only the new and changed nets are routed. Every other net is held
+       as special wiring in a scratch session read from the DEF, and the
+       new wiring is spliced into the patched DEF. The [frozen] table
+       keeps clock_tree, with the two new registers under except. The
+       clock tree check, clock-path slew, port_clocks and flat timing run
+       on the ECO's extraction, and the ECO stops with an error where one
+       misses.
+     - The ECO route of the new nets alone, with every other net held in
+       the scratch session, then [frozen] clock_tree and the clock checks
+       on the ECO database in make signoff, and nets_rerouted against the
+       ECO level's target
+   * - DR-24
+     - With REVERSE set, a host closes a slice by writing CTRL = 0x3. The
+       write clears REVERSE, so forward travel then counts down. From
+       position 21,000 (bin 20, BIN_WIDTH 1,024, HYST 64) BIN falls to 19
+       after 585 counts, and every bin change closes a slice.
+     - medium
+     - None in the logic, since ENABLE already behaves so. The interface
+       definition states that CTRL is written whole and that a CLOSE or
+       ZERO command carries the REVERSE value that the host wants.
+     - ``+test=encoder``, which writes CLOSE and ZERO with REVERSE kept
+       and with it dropped, and checks the count direction and the CTRL
+       read-back
+   * - DR-25
+     - The nearest clk leaf with spare fanout beside CTRL is likely one
+       behind the drain receiver's 14 clock gates beside u_ahb, which
+       pulse only during a drain. A REVERSE write outside a drain is then
+       lost.
+     - medium
+     - Each new register is clocked from the leaf of the register whose
+       path it parallels (CTRL.ENABLE for REVERSE, width_copy for the
+       decoder's copy), or from the nearest leaf of the same group by
+       arrival, and never from one below a clock gate that the parallel
+       register does not have.
+     - equiv (clocks and next state), a case of ``+test=encoder`` that
+       writes and reads REVERSE with no drain running, and the new path's
+       slack beside that of bin_width to width_copy
+   * - DR-26
+     - A vsa_top_eco1 configuration that keeps release 1.3's locked design
+       file runs bench, coverage, mutants and the rtl check on RTL without
+       REVERSE. The rtl check then fails, and nothing exercises the new
+       bit.
+     - medium
+     - designs/vsa_top_eco1.json names the patched copy of the sources,
+       and make writes that copy before CI's bench of the level.
+     - CI's lock, design and bench run on vsa_top_eco1, and rtl and
+       gatesim in make signoff
+   * - DR-27
+     - CTRL.REVERSE is loaded at edge E0 and the decoder's copy at E1, so
+       counts follow the new direction from E2. The first cut of the ECO
+       plan gave the fourth edge, which contradicts the path.
+     - low
+     - The interface definition (section 3.4) derives the edge from the
+       registers on the path, and the model and the bench use it.
+     - A case of ``+test=encoder`` with one count at each of E0 to E4
+       after a REVERSE write, alone and with ZERO
 
 A smaller point was corrected in the architecture without a row. The
 A_ADDR hold time at the slow corner is about 0.9 to 1.0 ns at a typical
 clock slew, not 0.85 ns.
+
+2 Weakness of the frozen RTL
+============================
+
+The register file of release 1.3 forwards a write that completes to a
+read of the same top register that starts in the same cycle (the
+``forward`` term of ``vsa_ahb``). Such a read never starts. A write
+completes in a cycle in which hreadyout is 1. While a newly captured
+access waits for its decode, hreadyout is 1 only in the second cycle of
+an ERROR response, and that cycle never meets a pending write as long
+as hready follows hreadyout during the slave's data phase. The
+forwarding logic is dead. It stays, because the RTL of release 1.3 is
+frozen, and the REVERSE read-back of release 1.4 has no forwarding.
+
+``make formal-forward`` proves this on the released RTL file with
+SymbiYosys, once by abc pdr and once by k-induction of length 2 (smtbmc
+with z3), and a cover run reaches a write, a read, and a read of the
+register written in the cycle before. The proof assumes that hready
+equals hreadyout while the slave holds the data phase of a transfer
+(hsel with htrans NONSEQ or SEQ, taken while hready was 1), and that
+both resets are asserted in the first cycle. Every other input is free,
+and so are both resets after the first cycle, the partitions' responses
+and the status inputs. ``make formal-forward-bad`` drops the hready
+assumption and must give a counterexample. It does so in five cycles.
+The master raises hready in two cycles in which the slave holds
+hreadyout at 0, first with an unmapped access during the write's wait
+state and then with a read of CTRL. The second cycle of the ERROR
+response to the unmapped access then completes the write while the read
+starts.

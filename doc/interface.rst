@@ -372,7 +372,9 @@ and ``vo_ready`` are both 1. Once ``vo_valid`` is 1 it stays 1, with
 -----------
 
 ``enc_a`` and ``enc_b`` are asynchronous. Each is synchronized by two
-flip-flops. The decoder counts every edge (4x decode). The sequence of
+flip-flops, and a change that the first flip-flop captures at a ``clk``
+edge is counted at the second edge after it. The decoder counts every
+edge (4x decode). While CTRL.REVERSE is 0, the sequence of
 ``(enc_a, enc_b)`` values 00, 10, 11, 01, 00 counts up, and the reverse
 counts down. A change of both inputs between two samples is an illegal
 step. It leaves the position unchanged and increments ENC_ERRORS. The
@@ -389,11 +391,48 @@ makes at most one step in any three cycles::
 The bin is a signed 16-bit value and follows the position within 2
 cycles. POSITION, BIN and the encoder tag are read from copies one
 cycle behind the counters, so BIN also follows POSITION within 2
-cycles. CTRL.ZERO sets position, ``b`` and ``lo`` to 0. A write to
-BIN_WIDTH or HYST moves BIN no later than the sixth ``clk`` edge after
-the edge that completes the write's data phase. After ``rst_n`` the
-first input state sampled is the reference, and edges in the first 3
-cycles are not counted.
+cycles. CTRL.ZERO sets position, ``b`` and ``lo`` to 0 at the edge
+after the one that completes the write's data phase, and a count due at
+that edge is lost. A write to BIN_WIDTH or HYST moves BIN no later than
+the sixth ``clk`` edge after the edge that completes the write's data
+phase. After ``rst_n`` the first input state sampled is the reference,
+and edges in the first 3 cycles are not counted.
+
+CTRL.REVERSE, added in release 1.4, sets the count direction for a
+probe carried along the weld in the negative direction or an encoder
+mounted the other way round. While REVERSE is 1, the sequence 00, 10,
+11, 01, 00 counts down and the reverse counts up. Illegal steps are
+counted as before. Position, ``b`` and ``lo`` keep their values when
+REVERSE changes, and the bin tracker follows the position as above.
+
+A new REVERSE value reaches the decoder through two registers. Let E0 be
+the ``clk`` edge that completes the data phase of the CTRL write, and
+E1, E2 and so on the edges after it. The register file loads REVERSE at
+E0, and the decoder loads its copy at E1. A count made at an edge
+takes the direction that the copy held in the cycle before that edge.
+Every count made at E2 or later therefore follows the new direction,
+and a count made at E0 or E1 the old one. Through the synchronizer, the
+first count in the new direction comes from an input change that the
+first flip-flop captures at E0 or later.
+
+ZERO and REVERSE written together both take effect, ZERO at E1 as
+above. The table below gives the outcome of a single count at each edge.
+
+.. list-table:: One count near a CTRL write that changes REVERSE
+   :header-rows: 1
+
+   * - Count made at
+     - REVERSE written
+     - REVERSE and ZERO written together
+   * - E0 or earlier
+     - old direction
+     - old direction, then cleared at E1
+   * - E1
+     - old direction
+     - lost, and the position is 0 after E1
+   * - E2 or later
+     - new direction
+     - new direction, counted from 0
 
 4 Registers
 ===========
@@ -416,6 +455,8 @@ Writes to read-only registers get an ERROR response.
      - [0] ENABLE: accept frames. [1] CLOSE: write 1 to close the
        current slice at the next frame boundary, reads 0. [2] ZERO:
        write 1 to set the position and the bin to 0, reads 0.
+       [3] REVERSE: 1 reverses the encoder count direction (section
+       3.4), added in release 1.4.
    * - 0x0004
      - STATUS
      - RO
@@ -476,6 +517,11 @@ Writes to read-only registers get an ERROR response.
      - [12:0] voxel of the last parity error, ``2048*p + 128*c + r``
        with ``c`` and ``r`` local. [31] set once an error is latched.
        The register reads 0 until then.
+
+CTRL is written whole. Every write sets ENABLE and REVERSE from bits 0
+and 3, so a CLOSE or ZERO command must carry the ENABLE and REVERSE
+values that the host wants to keep. A read of CTRL returns ENABLE in
+bit 0 and REVERSE in bit 3.
 
 Unused bits read 0. Nodes ``n >= GEOM_NODES`` are not mapped. A write
 to ENC_ERRORS or LINK_ERRORS in the same cycle as a new event clears

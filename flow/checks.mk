@@ -40,6 +40,33 @@ check-scan-shift-bad:
 	grep -q 'FAIL  part shift' $(CHECKS)/scan_bad/result.txt
 
 # ----------------------------------------------------------------------
+# Top floorplan on a routed database
+# ----------------------------------------------------------------------
+
+# Report folder beside the database
+CHECK_TOP_REPORTS ?= $(dir $(CHECK_TOP_DB))reports
+CHECK_TOP_NAME     = check_floorplan_$(basename $(notdir $(CHECK_TOP_DB)))
+
+check-top-final:
+	@test -f $(CHECK_TOP_DB) || { echo "$(CHECK_TOP_DB) is missing"; exit 1; }
+	mkdir -p $(CHECK_TOP_REPORTS)
+	IN_DB=$(CHECK_TOP_DB) $(CHECK_OPENROAD) scripts/check_floorplan_top.tcl > $(CHECK_TOP_REPORTS)/$(CHECK_TOP_NAME).rpt.tmp 2>&1 \
+	  || { tail -30 $(CHECK_TOP_REPORTS)/$(CHECK_TOP_NAME).rpt.tmp; exit 1; }
+	mv $(CHECK_TOP_REPORTS)/$(CHECK_TOP_NAME).rpt.tmp $(CHECK_TOP_REPORTS)/$(CHECK_TOP_NAME).rpt
+
+# Seeded clock-gate and wire-layer faults on the routed database
+check-top-final-bad:
+	@test -f $(CHECK_TOP_DB) || { echo "$(CHECK_TOP_DB) is missing"; exit 1; }
+	mkdir -p $(CHECK_TOP_REPORTS)
+	! FAULT=clock_gate IN_DB=$(CHECK_TOP_DB) $(CHECK_OPENROAD) scripts/check_floorplan_top.tcl > $(CHECK_TOP_REPORTS)/$(CHECK_TOP_NAME)_clock_gate.rpt 2>&1
+	grep '^MISS clock gate u_bcast/u_s1_gate.*centroid, over' $(CHECK_TOP_REPORTS)/$(CHECK_TOP_NAME)_clock_gate.rpt
+	! FAULT=signal_layer IN_DB=$(CHECK_TOP_DB) $(CHECK_OPENROAD) scripts/check_floorplan_top.tcl > $(CHECK_TOP_REPORTS)/$(CHECK_TOP_NAME)_signal_layer.rpt 2>&1
+	grep '^MISS .* is routed above TopMetal1' $(CHECK_TOP_REPORTS)/$(CHECK_TOP_NAME)_signal_layer.rpt
+	grep '^MISS .* runs on TopMetal1 over u_part3' $(CHECK_TOP_REPORTS)/$(CHECK_TOP_NAME)_signal_layer.rpt
+
+.PHONY: check-top-final check-top-final-bad
+
+# ----------------------------------------------------------------------
 # Utilization and channels
 # ----------------------------------------------------------------------
 

@@ -4,11 +4,19 @@
 
 CI := $(BUILD)/ci
 
-.PHONY: ci ci-function ci-early-part ci-early-top ci-check-top
+.PHONY: ci ci-function ci-eco1-function ci-release ci-early-part ci-early-top ci-check-top
 
 # Lock, design and bench
 ci-function:
 	signoff run signoff/vsa_top.toml --only lock,design,bench,mutants,coverage --out $(CI)/function
+
+# ECO 1 on the patched copy of the sources
+ci-eco1-function: eco1-src
+	signoff run signoff/vsa_top_eco1.toml --only lock,design,bench --out $(CI)/eco1_function
+
+# Released build inputs of both levels
+ci-release:
+	$(MAKE) --no-print-directory check-part-release check-top-release
 
 # Placed partition checks
 ci-early-part: ci-part
@@ -22,5 +30,5 @@ ci-early-top: synth-top views-part
 ci-check-top: views-part
 	$(MAKE) check-top check-top-bad
 
-ci: ci-function ci-early-part ci-early-top ci-check-top
-	@echo "ci: 5 passed, 0 failed"
+ci: ci-release ci-function ci-eco1-function ci-early-part ci-early-top ci-check-top
+	@echo "ci: 7 passed, 0 failed"

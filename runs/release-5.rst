@@ -231,6 +231,19 @@ u_part3     -0.228 to +0.226 ns        72 ps     +0.030 to +0.230 ns        70 p
 ``make handoff`` then wrote 44 files from this build, and its view check
 passed.
 
+A clean ``make signoff THREADS=8`` at commit e7a4f52, made as a new user
+would make it on another machine of the same kind (a fresh clone and an
+empty build folder), gave the same release in 238 minutes and exited 0:
+
+.. code-block:: text
+
+   83b74f99...  partition final DEF, as part-route-6
+   254cf2d4...  top final DEF, as above
+   SIGNOFF PASS vsa_part: 30 passed (the lock included)
+   SIGNOFF PASS vsa_top: 31 passed (the lock included)
+   top setup +0.413 ns at slow, hold +0.0096 ns at fast
+   own checks: 7 passed
+
 The strict antenna deck of 'signoff help closing' was run on the top's
 GDS of this build (10 minutes). It flags 16 gate shapes, at
 cumulative ratios of 201.25 to 261.67 against 200. Two gates lie over the 220

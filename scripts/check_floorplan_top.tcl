@@ -159,15 +159,22 @@ foreach row [$block getRows] {
   }
 }
 
-# Cells within the cell areas
+# Cells within the cell areas. Fill and decap cells (class CORE SPACER)
+# are placed but stay out of the utilization, which would reach 100% on a
+# filled database.
 lassign [lmap value $spine {dbu $value}] spine_left spine_bottom spine_right spine_top
 set cell_area 0.0
+set spacers 0
 set stray 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
   set master [$inst getMaster]
-  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+  if {[$master getType] eq "CORE_SPACER"} {
+    incr spacers
+  } else {
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+  }
   set bad [expr {[$inst getPlacementStatus] eq "NONE"}]
   foreach other [concat $macros] {
     if {[overlaps $box [$other getBBox]]} { set bad 1 }
@@ -230,7 +237,8 @@ foreach name {station_u_part0 station_u_part1 station_u_part2 station_u_part3 st
 # Clock gates
 # ======================================================================
 
-# Loads through buffers and inverters
+# Loads through buffers, inverters and delay cells. An antenna diode on a
+# clock net is no sink, so it is left out of the box and the centroid.
 incr checks
 proc gate_loads {gate} {
   set loads {}
@@ -243,7 +251,8 @@ proc gate_loads {gate} {
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
-      if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+      if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} continue
+      if {[regexp {^sg13g2_(buf|inv|dlygate4sd\d)_} [[$inst getMaster] getName]]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal]} { lappend nets [$output getNet] }
         }
@@ -282,9 +291,9 @@ if {![llength $gates]} { miss "no clock gate found" }
 # FAULT=clock_gate moves u_bcast/u_s1_gate (or the first gate) 500 um
 # towards the middle of the die, in this session only.
 if {[info exists ::env(FAULT)] && $::env(FAULT) ne ""} {
-  if {$::env(FAULT) ne "clock_gate"} {
+  if {$::env(FAULT) ni {clock_gate signal_layer}} {
     miss "unknown FAULT=$::env(FAULT)"
-  } elseif {[llength $gates]} {
+  } elseif {$::env(FAULT) eq "clock_gate" && [llength $gates]} {
     set moved [lindex $gates 0]
     foreach gate $gates {
       if {[string match u_bcast/u_s1_gate* [$gate getName]]} { set moved $gate }
@@ -405,34 +414,109 @@ foreach inst [lrange $macros 0 3] {
 }
 
 # Signals up to TopMetal1
+set top_level [$top_layer getRoutingLevel]
 set max_routing [$block getMaxRoutingLayer]
-if {$max_routing > 0 && $max_routing > [$top_layer getRoutingLevel]} {
+if {$max_routing > 0 && $max_routing > $top_level} {
   miss "signal routing reaches level $max_routing, above $top_signal"
 }
+
+# FAULT=signal_layer adds a TopMetal1 segment across u_part3 and a
+# TopMetal2 segment to the first routed net of u_part3, in this session only.
+if {[info exists ::env(FAULT)] && $::env(FAULT) eq "signal_layer"} {
+  set faulted ""
+  foreach iterm [[$block findInst u_part3] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+      set faulted $net
+      break
+    }
+  }
+  if {$faulted eq ""} {
+    miss "FAULT=signal_layer found no routed net on u_part3"
+  } else {
+    set box     [[$block findInst u_part3] getBBox]
+    set y       [expr {([$box yMin] + [$box yMax]) / 2}]
+    set extra   [odb::dbNet_create $block fault_signal_layer]
+    set encoder [odb::dbWireEncoder]
+    $encoder begin [odb::dbWire_create $extra]
+    $encoder newPath $top_layer ROUTED
+    $encoder addPoint [expr {[$box xMin] - [dbu 10]}] $y
+    $encoder addPoint [expr {[$box xMin] + [dbu 100]}] $y
+    $encoder newPath [$tech findLayer TopMetal2] ROUTED
+    $encoder addPoint [expr {[$box xMin] - [dbu 10]}] [expr {$y + [dbu 20]}]
+    $encoder addPoint [expr {[$box xMin] + [dbu 100]}] [expr {$y + [dbu 20]}]
+    $encoder end
+    [$faulted getWire] append [$extra getWire]
+    odb::dbNet_destroy $extra
+    puts "note  FAULT=signal_layer: [$faulted getName] gets a $top_signal segment across u_part3 and a TopMetal2 segment"
+  }
+}
+
+# Routed signal wires, where the database has them. Their layers come
+# from the wire decoder, because the path iterator skips patches. Nets that
+# reach TopMetal1 have their path shapes held against the partitions.
+set decoder  [odb::dbWireDecoder]
+set walker   [odb::dbWirePathItr]
+set path     [odb::dbWirePath]
+set segment  [odb::dbWirePathShape]
+set wired    0
+set highest  0
+set top_nets 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  foreach shape [odb::getRectangles $wire] {
-    if {[[$shape getTechLayer] getRoutingLevel] > [$top_layer getRoutingLevel]} {
-      miss "[$net getName] is routed above $top_signal"
-      break
+  incr wired
+  set level 0
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode == $odb::dbWireDecoder_TECH_VIA} {
+      set layer [[$decoder getTechVia] getTopLayer]
+    } elseif {$opcode == $odb::dbWireDecoder_VIA} {
+      set layer [[$decoder getVia] getTopLayer]
+    } else {
+      set layer [$decoder getLayer]
+    }
+    if {$layer ne "NULL"} { set level [expr {max($level, [$layer getRoutingLevel])}] }
+  }
+  set highest [expr {max($highest, $level)}]
+  if {$level > $top_level} { miss "[$net getName] is routed above $top_signal" }
+  if {$level < $top_level} continue
+
+  incr top_nets
+  set crossed {}
+  $walker begin $wire
+  while {[$walker getNextPath $path]} {
+    while {[$walker getNextShape $segment]} {
+      set shape [$segment cget -shape]
+      if {[$shape isVia]} {
+        set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+        set layer [$via getTopLayer]
+      } else {
+        set layer [$shape getTechLayer]
+      }
+      if {$layer ne $top_layer} continue
+      foreach inst [lrange $macros 0 3] {
+        if {[overlaps $shape [$inst getBBox]]} { dict set crossed [$inst getName] 1 }
+      }
     }
   }
+  foreach name [dict keys $crossed] { miss "[$net getName] runs on $top_signal over $name" }
 }
 
 # ======================================================================
 # Scan chains
 # ======================================================================
 
-# Net beyond buffers
+# Net beyond buffers. Hold repair puts delay cells on the scan paths of a
+# routed database, so they pass as buffers.
 incr checks
 proc through_buffers {net direction} {
   for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
     set next ""
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+      if {![regexp {^sg13g2_(buf|dlygate4sd\d)_} [[$inst getMaster] getName]]} continue
       if {$direction eq "forward" && [$iterm isInputSignal]} { set next [[$inst findITerm X] getNet] }
       if {$direction eq "back" && [$iterm isOutputSignal]} { set next [[$inst findITerm A] getNet] }
     }
@@ -472,7 +556,7 @@ proc scan_loads {net} {
     set inst [$iterm getInst]
     if {[[$iterm getMTerm] getName] eq "SCD"} {
       lappend found $inst
-    } elseif {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    } elseif {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|dlygate4sd\d)_} [[$inst getMaster] getName]]} {
       lappend found {*}[scan_loads [[$inst findITerm X] getNet]]
     }
   }
@@ -529,9 +613,13 @@ puts [format "utilization %.1f%% of the rows, fences:" [expr {100 * $utilization
 foreach {name count fill} $fences {
   puts [format "  %-16s %6d cells %5.1f%%" $name $count [expr {100 * $fill}]]
 }
+if {$spacers} { puts "fill and decap cells, outside the utilization: $spacers" }
 puts "scan chains (number flops): $chain_lengths"
 puts [format "clock gates: %d, farthest %.1f um from its sinks' centroid (%s), reach %.2f um" \
   [llength $gates] [um [lindex $farthest 0]] [lindex $farthest 1] [um $gate_reach]]
+if {$wired} {
+  puts "routed signal nets: $wired, highest layer [[$tech findRoutingLayer $highest] getName], $top_nets on $top_signal"
+}
 foreach text [lrange $misses 0 49] { puts "MISS $text" }
 if {[llength $misses] > 50} { puts "MISS ... [expr {[llength $misses] - 50}] more" }
 puts "$checks groups of targets checked"
