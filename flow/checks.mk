@@ -23,7 +23,7 @@ ESTIMATE ?= 0
 CHECK_OPENROAD := openroad -no_init -threads 4 -exit
 CHECK_STA      := sta -no_init -no_splash -exit
 
-.PHONY: own-checks check-scan-shift check-clock-tree check-clock-slew check-utilization check-tm2 flat-timing port-slack
+.PHONY: own-checks check-reset-4state check-scan-shift check-clock-tree check-clock-slew check-utilization check-tm2 flat-timing port-slack
 .PHONY: check-scan-shift-bad check-clock-tree-bad check-clock-slew-bad check-utilization-bad check-tm2-bad flat-timing-bad port-slack-bad
 .PHONY: flat-timing-estimate port-slack-estimate
 
@@ -298,10 +298,24 @@ port-slack-bad-run:
 	grep -q '^FAIL  port_slack' $(FLAT)/bad_period/run/summary.txt
 
 # ----------------------------------------------------------------------
+# Four-state reset
+# ----------------------------------------------------------------------
+
+# The RTL, and the final netlists of both levels as the flat-timing run
+# writes them
+RESET_RTL ?= rtl
+
+check-reset-4state: $(FLAT)/netlists/vsa_part.v $(FLAT)/netlists/vsa_top.v
+	BUILD=$(CHECKS)/reset_4state/rtl RTL=$(RESET_RTL) scripts/sim_reset_4state.sh
+	BUILD=$(CHECKS)/reset_4state/netlist NETLIST="$(FLAT)/netlists/vsa_top.v $(FLAT)/netlists/vsa_part.v" \
+	  scripts/sim_reset_4state.sh
+
+# ----------------------------------------------------------------------
 # All of them
 # ----------------------------------------------------------------------
 
-OWN_CHECKS := check-scan-shift check-clock-tree check-clock-slew check-utilization check-tm2 flat-timing port-slack
+OWN_CHECKS := check-scan-shift check-clock-tree check-clock-slew check-utilization check-tm2 flat-timing port-slack \
+  check-top-final check-reset-4state
 
 own-checks:
 	failed=""; \

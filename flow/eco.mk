@@ -47,6 +47,22 @@ $(ECO1_DIR)/1_synth.v: $(ECO1_STAMP)/synth
 	  || { tail -20 $(ECO1_DIR)/logs/1_synth.log; exit 1; }
 
 # ----------------------------------------------------------------------
+# Changed registers
+# ----------------------------------------------------------------------
+
+# Registers whose next state the patch changes, and the size of a
+# literal copy of their cones, from both synthesized netlists
+$(ECO1_DIR)/reports/8_eco_cones.txt: $(ECO1_DIR)/1_synth.v $(TOP_DIR)/1_synth.v scripts/eco_cones.py flow/eco/flatten.tcl
+	mkdir -p $(ECO1_DIR)/reports
+	for level in released:$(TOP_DIR) patched:$(ECO1_DIR); do \
+	  NETLIST=$${level#*:}/1_synth.v JSON=$(ECO1_DIR)/$${level%%:*}.json PART_LIB=$(PART)/views/vsa_part_slow.lib \
+	    yosys -q -c flow/eco/flatten.tcl > $(ECO1_DIR)/logs/flatten_$${level%%:*}.log 2>&1 \
+	    || { tail -5 $(ECO1_DIR)/logs/flatten_$${level%%:*}.log; exit 1; }; \
+	done
+	python3 scripts/eco_cones.py $(ECO1_DIR)/released.json $(ECO1_DIR)/patched.json > $@.tmp
+	mv $@.tmp $@
+
+# ----------------------------------------------------------------------
 # ECO stage
 # ----------------------------------------------------------------------
 
@@ -65,28 +81,25 @@ $(ECO1_STAMP)/eco: $(TOP_DIR)/7_final.odb $(ECO1_DIR)/1_synth.v FORCE
 	  $(TOP_PART_LIBS) $(TOP_PART_LEF) flow/common.tcl flow/repair.tcl flow/eco/eco1.tcl flow/eco/antenna_fix.tcl \
 	  flow/eco/route.tcl scripts/eco_route_def.py $(TOP_SDC)
 
-# Edit, held-net route, splice, then the final database and its checks.
+# Edit, held-net route, then the final database with the routed wires,
+# and its checks.
 # The checks run on the ECO's own extraction, and a miss removes the
 # database and fails the stage.
 ECO1_CHECK_VARS := CHECKS=$(ECO1_DIR)/checks CHECK_TOP_DB=$(ECO1_DIR)/8_eco.odb \
   TOP_SPEF_SLOW=$(ECO1_DIR)/8_eco_slow.spef TOP_SPEF_TYP=$(ECO1_DIR)/8_eco_typ.spef TOP_SPEF_FAST=$(ECO1_DIR)/8_eco_fast.spef
 
-$(ECO1_DIR)/8_eco.odb: $(ECO1_STAMP)/eco
+$(ECO1_DIR)/8_eco.odb: $(ECO1_STAMP)/eco $(ECO1_DIR)/reports/8_eco_cones.txt
 	rm -f $@ $(ECO1_DIR)/8_eco.def
 	$(ECO1_ENV) PHASE=edit IN_DB=$(TOP_DIR)/7_final.odb REPORT=$(ECO1_DIR)/reports/8_eco.rpt \
 	  $(OPENROAD) flow/eco/eco1.tcl > $(ECO1_DIR)/logs/8_eco_edit.log 2>&1 \
 	  || { tail -20 $(ECO1_DIR)/logs/8_eco_edit.log; exit 1; }
-	python3 scripts/eco_route_def.py hold $(ECO1_KIT_LEF) $(ECO1_DIR)/8_eco_edit.def $(ECO1_DIR)/8_eco_nets.txt \
+	python3 scripts/eco_route_def.py $(ECO1_KIT_LEF) $(ECO1_DIR)/8_eco_edit.def $(ECO1_DIR)/8_eco_nets.txt \
 	  $(ECO1_DIR)/8_eco_held.def
 	$(ECO1_ENV) MODE=route IN_DEF=$(ECO1_DIR)/8_eco_held.def OUT_DEF=$(ECO1_DIR)/8_eco_routed.def \
 	  $(OPENROAD) flow/eco/route.tcl > $(ECO1_DIR)/logs/8_eco_route.log 2>&1 \
 	  || { tail -20 $(ECO1_DIR)/logs/8_eco_route.log; exit 1; }
-	python3 scripts/eco_route_def.py splice $(ECO1_DIR)/8_eco_edit.def $(ECO1_DIR)/8_eco_routed.def \
-	  $(ECO1_DIR)/8_eco_nets.txt $(ECO1_DIR)/8_eco.def
-	$(ECO1_ENV) MODE=load IN_DEF=$(ECO1_DIR)/8_eco.def OUT_DB=$(ECO1_DIR)/8_eco_loaded.odb \
-	  $(OPENROAD) flow/eco/route.tcl > $(ECO1_DIR)/logs/8_eco_load.log 2>&1 \
-	  || { tail -20 $(ECO1_DIR)/logs/8_eco_load.log; exit 1; }
-	$(ECO1_ENV) PHASE=final IN_DB=$(ECO1_DIR)/8_eco_loaded.odb REPORT=$(ECO1_DIR)/reports/8_eco.rpt \
+	$(ECO1_ENV) PHASE=final IN_DB=$(ECO1_DIR)/8_eco_edit.odb ROUTED_DEF=$(ECO1_DIR)/8_eco_routed.def \
+	  REPORT=$(ECO1_DIR)/reports/8_eco.rpt \
 	  $(OPENROAD) flow/eco/eco1.tcl > $(ECO1_DIR)/logs/8_eco_final.log 2>&1 \
 	  || { tail -20 $(ECO1_DIR)/logs/8_eco_final.log; rm -f $@; exit 1; }
 	$(MAKE) --no-print-directory $(ECO1_CHECK_VARS) check-clock-tree check-clock-slew flat-timing port-slack \

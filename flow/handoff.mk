@@ -5,9 +5,13 @@
 HANDOFF         := $(BUILD)/handoff
 HANDOFF_WORK    := $(BUILD)/handoff.partial
 HANDOFF_BAD     := $(BUILD)/handoff_bad
-HANDOFF_TOP     := $(BUILD)/vsa_top
 HANDOFF_SIGNOFF := $(BUILD)/signoff
-HANDOFF_FLAT    := $(BUILD)/checks/timing
+HANDOFF_FLAT    := $(BUILD)/checks_eco1/timing
+
+# Release 1.4 hands over the top after ECO 1
+HANDOFF_TOP      := $(BUILD)/vsa_top_eco1
+HANDOFF_TOP_STEM := $(HANDOFF_TOP)/8_eco
+HANDOFF_TOP_SO   := $(HANDOFF_SIGNOFF)/vsa_top_eco1
 HANDOFF_MAP     := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
 
 # View corners and sign-off SPEFs
@@ -67,14 +71,14 @@ handoff: $(HANDOFF_PART)
 	mkdir -p $(HANDOFF_WORK)/vsa_part $(HANDOFF_WORK)/vsa_top $(HANDOFF_WORK)/flat_timing
 
 # Later sign-off results
-	$(call handoff_after,$(HANDOFF_TOP)/7_final.gds,$(PART)/7_final.gds)
+	$(call handoff_after,$(HANDOFF_TOP_STEM).gds,$(PART)/7_final.gds)
 	for pair in $(HANDOFF_CORNERS); do \
 	  $(call handoff_after,$(HANDOFF_SIGNOFF)/vsa_part/parasitics/$${pair#*:}.spef,$(PART)/7_final.odb); \
-	  $(call handoff_after,$(HANDOFF_SIGNOFF)/vsa_top/parasitics/$${pair#*:}.spef,$(HANDOFF_TOP)/7_final.odb); \
+	  $(call handoff_after,$(HANDOFF_TOP_SO)/parasitics/$${pair#*:}.spef,$(HANDOFF_TOP_STEM).odb); \
 	done
 	for run in $(HANDOFF_RUNS); do \
 	  $(call handoff_after,$(HANDOFF_FLAT)/$$run/summary.txt,$(PART)/7_final.odb); \
-	  $(call handoff_after,$(HANDOFF_FLAT)/$$run/summary.txt,$(HANDOFF_TOP)/7_final.odb); \
+	  $(call handoff_after,$(HANDOFF_FLAT)/$$run/summary.txt,$(HANDOFF_TOP_STEM).odb); \
 	done
 
 # Partition
@@ -98,10 +102,10 @@ handoff: $(HANDOFF_PART)
 	cp constraints/vsa_part.func.sdc constraints/vsa_part.shift.sdc $(HANDOFF_WORK)/vsa_part/
 
 # Top
-	cp $(HANDOFF_TOP)/7_final.gds $(HANDOFF_WORK)/vsa_top/vsa_top.gds
-	cp $(HANDOFF_TOP)/7_final.v $(HANDOFF_WORK)/vsa_top/vsa_top.v
+	cp $(HANDOFF_TOP_STEM).gds $(HANDOFF_WORK)/vsa_top/vsa_top.gds
+	cp $(HANDOFF_TOP_STEM).v $(HANDOFF_WORK)/vsa_top/vsa_top.v
 	for pair in $(HANDOFF_CORNERS); do \
-	  cp $(HANDOFF_SIGNOFF)/vsa_top/parasitics/$${pair#*:}.spef $(HANDOFF_WORK)/vsa_top/vsa_top_$${pair%%:*}.spef; \
+	  cp $(HANDOFF_TOP_SO)/parasitics/$${pair#*:}.spef $(HANDOFF_WORK)/vsa_top/vsa_top_$${pair%%:*}.spef; \
 	done
 	cp constraints/vsa_top.func.sdc constraints/vsa_top.shift.sdc $(HANDOFF_WORK)/vsa_top/
 

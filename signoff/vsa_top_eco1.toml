@@ -12,6 +12,13 @@ synth = "build/vsa_top_eco1/1_synth.v"
 odb   = "build/vsa_top_eco1/8_eco.odb"
 gds   = "build/vsa_top_eco1/8_eco.gds"
 
+# ECO 1 on release 1.3's routed top (specification, section 11)
+[frozen]
+start  = "build/vsa_top/7_final.odb"
+keep   = ["ports", "pins", "outline", "placement", "clock_tree"]
+except = ["u_ahb/reverse$_DFFE_PN0P_", "u_encoder/reverse_copy$_DFF_PN0_"]
+reason = "the two new registers of ECO 1 are sinks of the clk tree's leaves (specification, section 11.2)"
+
 [[mode]]
 name = "func"
 sdc  = ["constraints/vsa_top.func.sdc"]
@@ -114,3 +121,19 @@ names  = ["haddr[16]", "haddr[17]", "haddr[18]", "haddr[19]", "haddr[20]", "hadd
           "hburst", "hprot", "hmastlock", "htrans[0]"]
 reason = "AHB-Lite inputs that the register map and the single-transfer slave leave unused"
 
+# ECO 1's own targets (specification, section 11.5)
+[[goal]]
+figure = "cells_added"
+max    = 23
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 42
