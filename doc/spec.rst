@@ -1184,3 +1184,213 @@ is then carried out. hreadyout is 1 whenever no access is pending, in
 reset too. At power-up these registers are defined after the first clk
 edge on which hready is 1 with the master idle, which the AHB-Lite
 multiplexor provides while the system is in reset.
+
+11 ECO 1: encoder direction
+===========================
+
+Release 1.4 adds CTRL.REVERSE (interface definition, sections 3.4 and
+4) to release 1.3 as an ECO. Release 1.3 stays frozen: its RTL,
+constraints and flow scripts are unchanged, make rebuilds its top
+database exactly (final DEF MD5 254cf2d4, held by the digest in
+signoff/vsa_top.release), and the ECO is a stage on that database. The
+partition's release (run part-route-6) is unchanged. The RTL and test
+changes are patches in eco/, which make applies to a copy of the
+sources (build/vsa_top_eco1/src), and the level ``vsa_top_eco1``
+signs off that copy.
+
+11.1 Logic change
+-----------------
+
+The patched RTL adds two registers and about ten gates: REVERSE in the
+register file (``u_ahb.reverse``, written from CTRL bit 3 by every CTRL
+write and read back in bit 3), its copy beside the decoder
+(``u_encoder.reverse_copy``, loaded every cycle like ``width_copy``),
+and the swap of ``count_up`` and ``count_down`` while the copy is 1.
+The CTRL read of REVERSE has no write forwarding, because a read never
+starts in the cycle in which a write completes (formal/ahb_forward.sby,
+``make formal-forward``).
+
+The registers whose next state the patch changes are found in the two
+synthesized netlists (scripts/eco_cones.py, report
+reports/8_eco_cones.txt of the ECO level): the two new registers, the
+31 count bits above bit 0 and ``hrdata[3]``. A literal copy of their
+fan-in cones from the resynthesized netlist would add 413 gates and
+remove about as many, because synthesis rebuilds the counter's toggle
+network as a whole. The ECO instead edits the released netlist where it
+already computes the functions that the new logic needs, with the nine
+cells below, and the equivalence check of the sign-off proves the
+result against the resynthesized netlist (files.synth).
+
+.. list-table:: Cells of the logic change
+   :header-rows: 1
+
+   * - Cell
+     - Function
+   * - ``u_ahb/reverse$_DFFE_PN0P_`` (sg13g2_sdfrbpq_1)
+     - REVERSE
+   * - ``u_ahb/eco1_mux_reverse_write`` (mux2)
+     - next REVERSE: write_data[3] while CTRL is written, else REVERSE
+   * - ``u_ahb/eco1_nor_read_start`` (nor2)
+     - access_start and a register read decoded
+   * - ``u_ahb/eco1_and_read_reverse`` (and2)
+     - CTRL addressed and REVERSE
+   * - ``u_ahb/eco1_ao_hrdata3`` (a21o)
+     - next hrdata[3]: its released value OR (CTRL read and REVERSE)
+   * - ``u_encoder/reverse_copy$_DFF_PN0_`` (sg13g2_sdfrbpq_1)
+     - copy of REVERSE
+   * - ``u_encoder/eco1_inv_last_phase0`` (inv)
+     - NOT(last_phase[0])
+   * - ``u_encoder/eco1_mux_step_from0`` (mux2)
+     - decoder input last_phase[0], or phase[0] while the copy is 1
+   * - ``u_encoder/eco1_mux_step_to0`` (mux2)
+     - decoder input NOT(phase[0]), or NOT(last_phase[0]) while the copy
+       is 1
+
+Reversing the count equals swapping the phase and the last phase at
+the step decoder, since the step then changes sign: steps of +1 and -1
+swap, and a step of 2 stays illegal. The released decoder reads bit 1
+through one XNOR of phase[1] and last_phase[1], which the swap leaves
+as it is, and bit 0 as last_phase[0] and NOT(phase[0]), which the two
+multiplexers swap. Because a CTRL read of the released design returns 0
+in bit 3, the new ``hrdata[3]`` is its old next state OR (CTRL read and
+REVERSE). The CTRL write strobe, the read decode and the CTRL address
+decode already exist as nets of the released netlist. They were found
+by comparing the functions of its nets with the RTL signals in an SMT
+solver while the ECO was written, and the stage checks the strobe's
+structure before it uses it. The stage stops if the released database
+differs from release 1.3's (its DEF's MD5).
+
+11.2 Placement, clock and scan
+------------------------------
+
+The ECO moves no cell of the released database. Each new cell goes into
+the nearest run of fill and decap cells in one row that is wide enough
+for it, in the spine or the southeast region and outside every fence,
+and only the fill and decap cells under it are removed. Among the runs
+within 80 um of its anchor, one whose pin shapes keep 0.4 um across the
+tracks from every other net's Metal1, Via1 and Metal2 wire is taken
+first, since those nets keep their wires and would leave the pin no
+access. Every other cell is locked while the legalizer checks the new
+ones, and fill goes back into the gaps at the end. The anchors are the
+parallel registers (CTRL.ENABLE for REVERSE and its write multiplexer,
+``width_copy[0]`` for the copy), the CTRL address decode's inverter for
+the read AND, ``hrdata[3]`` for the read NOR and the a21o, and the
+released decoder's gates for its three cells.
+
+Each new register is clocked from the leaf net of the register whose
+path it parallels. A leaf that drives eight sinks is full (the fanout
+limit of the cells' Liberty), and the register then takes the leaf of
+the same tree whose clock arrival at slow is nearest that of the
+parallel register, among the leaves with room whose sinks lie within
+150 um of it and that lie below no clock gate that the parallel
+register lacks. Both new registers go onto the clk_southeast_3_regs
+tree, the tree of CTRL.ENABLE and ``width_copy``.
+
+Each new register is a scan flop and goes into the top chain of the clk
+domain, ahead of the nearest scan flop whose scan input is a net of its
+own, so that no functional net gains a load. A delay cell
+(sg13g2_dlygate4sd3_1) on the link into that flop keeps hold in the
+shift mode, where the two are clocked from different leaves. Two top
+chains of the clk domain are then one flop longer (section 8 and the
+integration notes).
+
+A new net whose loads lie more than 200 um from its driver is buffered
+every 300 um or less (sg13g2_buf_4) on the straight line to their
+centroid. At 360 um a Metal3 run broke the antenna ratio of 200 at the
+next buffer's input in a trial. The read-back term runs from the CTRL
+address decode beside CTRL.ENABLE at the spine's east end to
+``hrdata[3]`` at its west end, about 1,800 um, and the copy's output
+runs about 800 um to the decoder in the southeast region. Note that
+CTRL.ENABLE and ``width_copy`` are placed 60 um apart in release 1.3,
+so the REVERSE to copy path is short and the long net of the change is
+the read-back.
+
+The new paths are timed on release 1.3's extraction for the old nets
+and the placement estimate for the new ones, and a path with less than
+0.05 ns of hold at slow or fast would get a delay cell at its
+endpoint. The final phase times them again on the ECO's extraction.
+
+11.3 Route
+----------
+
+Only the new and changed nets are routed. The incremental router also
+reroutes neighbouring nets and the clock trunk, and one moved trunk leg
+or tap net shifts a partition's registers by 0.02 to 0.14 ns, while
+u_part1's widest port pair stands 23 ps inside its bound. The stage
+therefore writes the edited database as a DEF, in which every other net
+becomes special wiring of the same shapes (scripts/eco_route_def.py),
+routes the changed nets on Metal2 to Metal5 in a scratch session read
+from that DEF, and splices their wiring into the edited DEF. The final
+database is read from the spliced DEF. A marker of the router that
+touches a routed net, or an antenna fault on one, stops the stage.
+Markers between two held nets come from their special wiring and are
+reported only, since the final database keeps those nets' own wires.
+
+11.4 Antenna repair
+-------------------
+
+The strict antenna deck of the sign-off's notes ('signoff help
+closing') finds two gates over 220 in release 1.3's top GDS, both hold
+delay cells (gate area 0.1092 um2) near a partition's port edge, on
+nets that the top's wires join through a partition input:
+``u_fstore/hold9776`` behind bc_data[8] of u_part1 (top net
+bc_data[72]) at 261.67, and ``u_fstore/hold9896`` behind bc_valid of
+u_part3 (top net bc_valid[0]) at 221.12. The deck counts a layer's area
+against a gate unless a diode joins the net through that layer or a
+lower one. The partition's own Metal1 to Metal3 wiring brings these
+gates to about 177 and 193, and the top's Metal3 and Metal4 at the pin
+add the rest. The top flow's diodes for these pins were legalized 12 to
+120 um away and join the net only through Metal5, so they protect
+nothing below it. The same gates read 38.27 and 176.73 in the
+placements whose diodes joined low.
+
+The ECO puts a new sg13g2_antennanp at each partition input on the two
+nets, in free sites within 50 um of the pin
+(flow/eco/antenna_fix.tcl), and routes the two nets again, so that the
+router joins the diode to the pin's leg on Metal2 or Metal3. The diode
+then protects every layer from Metal3 up. Five diodes are added, one at
+bc_data[8] of u_part1 and one at bc_valid of each partition, and the
+two nets are counted among the rerouted ones.
+
+11.5 Targets
+------------
+
+The ECO level's sign-off holds the change to the targets below, which
+follow from sections 11.1 to 11.4. The sign-off's counts leave out fill,
+decap and antenna cells, which are physical cells only.
+
+.. list-table:: Targets of ECO 1
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Derivation
+   * - cells_added
+     - at most 23
+     - 9 cells of the logic change, 2 scan-link delay cells, 8 buffers (6
+       on the read-back's 1,880 um and 2 on the copy's 730 um, each net
+       cut into runs of 300 um or less), and up to 4 hold delay cells,
+       one for each group of new paths that section 11.2 times
+   * - cells_removed
+     - 0
+     - The patch removes no logic cell, and no gate of the released
+       netlist is left without a load
+   * - cells_moved
+     - 0
+     - Every start cell is locked while the new cells are legalized
+   * - nets_rerouted
+     - at most 42
+     - 19 new nets (one for each new cell's output), 9 released nets
+       that gain or lose a pin in the logic change (6 in the register
+       file, 3 at the decoder), 2 reset nets and 2 scan-enable nets of
+       the new registers, 2 scan nets ahead of the insertion points, 2
+       partition-input nets that get diodes, and the clock leaves of the
+       new registers (1, or 2 where they take different leaves), plus 4
+       for the hold cells
+
+The ECO moves no clock-tree cell and adds only the two registers as
+sinks, which the [frozen] table of the level lists under except. The
+clock tree check, the clock-path slew check, port_clocks and flat
+timing run on the ECO's own extraction in both modes and at both
+corners as part of the stage, and the stage fails where one misses, so
+that a route which moved a partition's clock is never passed on.
