@@ -67,6 +67,39 @@ proc data_loads {net} {
   return $loads
 }
 
+# Net ahead of a chain of buffers
+proc tree_root {net} {
+  for {set hops 0} {$hops < 40} {incr hops} {
+    set driver {}
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} { return $net }
+    set net [[$driver findITerm A] getNet]
+  }
+  return $net
+}
+
+# A new register takes the reset or scan-enable net of its neighbour when
+# that net drives fewer than eight pins (the Liberty's fanout limit), or
+# else the nearest net of the same buffer tree that does.
+proc tree_net {register neighbour pin} {
+  set own [pin_net [$neighbour getName] $pin]
+  set root [tree_root $own]
+  set best {}
+  foreach net [[ord::get_db_block] getNets] {
+    set loads {}
+    foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { lappend loads $iterm } }
+    if {[llength $loads] >= 8 || ![llength $loads]} continue
+    if {[[lindex $loads 0] getMTerm] eq "NULL" || [[[lindex $loads 0] getMTerm] getName] ne $pin} continue
+    if {[tree_root $net] ne $root} continue
+    set gap [distance [location [[lindex $loads 0] getInst]] [location $neighbour]]
+    if {$net eq $own} { set gap -1 }
+    if {![llength $best] || $gap < [lindex $best 1]} { set best [list $net $gap] }
+  }
+  if {![llength $best]} { utl::error FLW 129 "no $pin net of [$own getName]'s tree with room for [$register getName]" }
+  connect $register $pin [lindex $best 0]
+  return [[lindex $best 0] getName]
+}
+
 proc location {inst} {
   lassign [$inst getLocation] x y
   return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
@@ -114,11 +147,8 @@ set reverse_copy_q [new_net u_encoder/reverse_copy]
 connect $reverse Q $reverse_q
 connect $reverse_copy Q $reverse_copy_q
 
-# Same reset nets as the parallel registers
 set enable_reg     {u_ahb/enable$_DFF_PN0_}
 set width_copy_reg {u_encoder/width_copy\[0\]$_DFF_PN0_}
-connect $reverse RESET_B [pin_net $enable_reg RESET_B]
-connect $reverse_copy RESET_B [pin_net $width_copy_reg RESET_B]
 
 # ----------------------------------------------------------------------
 # CTRL write
@@ -578,6 +608,7 @@ set leaf_lines {}
 foreach {register parallel} [list $reverse [find_inst $enable_reg] $reverse_copy [find_inst $width_copy_reg]] {
   lassign [leaf_for $register $parallel] leaf offset reason
   lappend leaf_lines [format "%-36s %-40s arrival %.3f ns from %s (%s)" [$register getName] $leaf $offset [$parallel getName] $reason]
+  lappend leaf_lines [format "%-36s reset %s" [$register getName] [tree_net $register $parallel RESET_B]]
 }
 
 write_db $stage/8_eco_3_clock.odb
@@ -623,7 +654,7 @@ foreach register [list $reverse $reverse_copy] {
   if {![llength $best]} { utl::error FLW 116 "no scan flop of the clk domain for [$register getName]" }
   set next [lindex $best 0]
   connect $register SCD [pin_net [$next getName] SCD]
-  connect $register SCE [pin_net [$next getName] SCE]
+  set enable_net [tree_net $register $next SCE]
   set stem [regsub {\$.*$} [$register getName] {}]
   set link [new_net "${stem}_scan"]
   set delay [new_cell sg13g2_dlygate4sd3_1 "${stem}_scan_hold"]
@@ -632,7 +663,7 @@ foreach register [list $reverse $reverse_copy] {
   connect $next SCD $link
   lappend anchors [$delay getName] [$next getName]
   lappend removed_fill {*}[place_at $delay {*}[location $register]]
-  lappend scan_lines [format "%-36s ahead of %s, %.1f um away" [$register getName] [$next getName] [lindex $best 1]]
+  lappend scan_lines [format "%-36s ahead of %s, %.1f um away, scan enable %s" [$register getName] [$next getName] [lindex $best 1] $enable_net]
 }
 
 # ----------------------------------------------------------------------
@@ -818,6 +849,13 @@ foreach net [$block getNets] {
 foreach name [dict keys $start_nets] {
   if {[$block findNet $name] eq "NULL"} { utl::error FLW 117 "net $name was removed" }
 }
+# Every changed net keeps within the Liberty's fanout limit
+foreach name $changed {
+  set loads 0
+  foreach iterm [[find_net $name] getITerms] { if {[$iterm isInputSignal] && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} { incr loads } }
+  if {$loads > 8} { utl::error FLW 130 "$name drives $loads pins, over the fanout limit of 8" }
+}
+
 set handle [open $stage/8_eco_nets.txt w]
 puts $handle [join [lsort $changed] "\n"]
 close $handle
