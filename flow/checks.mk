@@ -311,6 +311,38 @@ check-reset-4state: $(FLAT)/netlists/vsa_part.v $(FLAT)/netlists/vsa_top.v
 	  scripts/sim_reset_4state.sh
 
 # ----------------------------------------------------------------------
+# Strict antenna deck
+# ----------------------------------------------------------------------
+
+# The kit's deck counts a driver that only a higher metal joins as a
+# diode. The copy of 'signoff help closing' counts a diode only where it
+# joins the net at or below the layer judged, and a gate up to 220 may
+# stand. The check runs on the ECO's GDS, and release 1.3's GDS, whose
+# gates reach 261.67, serves as its bad input.
+ANTENNA_GDS   ?= $(BUILD)/vsa_top_eco1/8_eco.gds
+ANTENNA_LIMIT ?= 220
+ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+
+check-antenna-strict:
+	mkdir -p $(CHECKS)/antenna
+	test -f $(ANTENNA_GDS) || { echo "FAIL  antenna strict: $(ANTENNA_GDS) is missing"; exit 1; }
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(CHECKS)/antenna/strict.drc
+	grep -q '"d" => diode' $(CHECKS)/antenna/strict.drc
+	rm -f $(CHECKS)/antenna/strict.lyrdb
+	klayout -b -r $(CHECKS)/antenna/strict.drc -rd input=$(abspath $(ANTENNA_GDS)) -rd topcell=vsa_top -rd threads=4 \
+	  -rd report=$(abspath $(CHECKS))/antenna/strict.lyrdb > $(CHECKS)/antenna/run.log 2>&1
+	python3 scripts/antenna_strict.py $(CHECKS)/antenna/strict.lyrdb $(ANTENNA_LIMIT) > $(CHECKS)/antenna/result.txt \
+	  || { cat $(CHECKS)/antenna/result.txt; exit 1; }
+	cat $(CHECKS)/antenna/result.txt
+
+check-antenna-strict-bad:
+	! $(MAKE) --no-print-directory check-antenna-strict ANTENNA_GDS=$(BUILD)/vsa_top/7_final.gds CHECKS=$(CHECKS)/antenna_bad
+	grep -q '^FAIL  antenna strict: .* [1-9][0-9]* over 220' $(CHECKS)/antenna_bad/antenna/result.txt
+
+.PHONY: check-antenna-strict check-antenna-strict-bad
+
+# ----------------------------------------------------------------------
 # All of them
 # ----------------------------------------------------------------------
 

@@ -46,6 +46,7 @@ signoff-eco1:
 	$(MAKE) eco1 gds-eco1 || status=1; \
 	signoff run signoff/vsa_top_eco1.toml || status=1; \
 	$(MAKE) $(ECO1_OWN_VARS) own-checks || status=1; \
+	$(MAKE) $(ECO1_OWN_VARS) check-antenna-strict || status=1; \
 	exit $$status
 
 signoff: signoff-build
