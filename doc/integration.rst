@@ -468,8 +468,11 @@ number 0.
 
 There are 12 chains. Chains 0 to 7 are the partition chains (section
 2.7), chains 8 to 10 the top's clk registers and chain 11 its fl_clk
-registers. In runs release-1 to release-3 chains 8 to 10 held 1,120
-flops each and chain 11 held 560. The chains shift at 25 MHz.
+registers. In runs release-1 to release-5 chains 8 to 10 held 1,120
+flops each and chain 11 held 560. Release 1.4 adds its two registers to
+chain 9, which then holds 1,122 flops (run eco1-1): REVERSE ahead of
+``u_ahb/bin_width[11]`` and its copy ahead of
+``u_bcast/closed_seen[0]``. The chains shift at 25 MHz.
 
 3.8 Conditions at the ports
 ---------------------------
@@ -487,6 +490,19 @@ The integration must hold these conditions:
 - To drain a run of one-frame slices without stalling the sweep, the
   DMA holds vo_ready at 1 in at least 82% of the cycles.
 - scan_en and test_mode are 0 in functional operation.
+
+3.9 Release 1.4
+---------------
+
+Release 1.4 adds CTRL bit 3, REVERSE (read-write, reset 0), which
+reverses the encoder's count direction for a probe carried along the
+weld in the negative direction or an encoder mounted the other way
+round (interface definition, sections 3.4 and 4). CTRL is written
+whole, so a host that sets CLOSE or ZERO must write REVERSE with the
+value it wants to keep. Counts follow a new REVERSE value from the
+second clk edge after the write's data phase. Nothing else at the
+ports changes, and the partition is release 1.3's. The hand-off's top
+views come from the ECO's database (``build/vsa_top_eco1/8_eco``).
 
 4 Hand-off views
 ================

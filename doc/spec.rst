@@ -937,6 +937,9 @@ Top chain     Contents                        Flops     Clock
 11            top registers                   560       fl_clk
 ============  ==============================  ========  ================
 
+ECO 1 adds its two registers to top chain 9, which then holds 1,122
+flops (section 11.2).
+
 Each partition has two chains of equal length over its 2,208 flops.
 Chain 0 holds the west half of the flops and chain 1 the east half,
 each beside its own scan_in and scan_out pins. A chain climbs the outer
