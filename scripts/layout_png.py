@@ -17,6 +17,7 @@ parser.add_argument("picture")
 parser.add_argument("--route", action="store_true")
 parser.add_argument("--width", type=int, default=700)
 parser.add_argument("--title", action="append", default=[])
+parser.add_argument("--nets", help="file of net names: only their wires and cells are drawn, the cells enlarged")
 args = parser.parse_args()
 if not os.path.isfile(args.database):
     parser.error(f"no database {args.database}")
@@ -108,6 +109,13 @@ route_colours = {
     "Metal1": 0x6a9fd6, "Metal2": 0xd66a6a, "Metal3": 0x5fb36a,
     "Metal4": 0xd6a24a, "Metal5": 0x9a6ad6, "TopMetal1": 0x3fb0bc,
 }
+only = None
+if args.nets:
+    with open(args.nets) as handle:
+        only = {line.strip() for line in handle if line.strip()}
+    found = {net.getName() for net in block.getNets()} & only
+    if len(found) != len(only):
+        parser.error(f"{len(only) - len(found)} nets of {args.nets} are not in the database")
 if args.route:
     wire_layers = {}
     for name, colour in route_colours.items():
@@ -115,7 +123,7 @@ if args.route:
         legend.append((name, wire_layers[name]))
     for net in block.getNets():
         wire = net.getWire()
-        if wire is None or net.isSpecial():
+        if wire is None or net.isSpecial() or (only is not None and net.getName() not in only):
             continue
         paths = odb.dbWirePathItr()
         paths.begin(wire)
@@ -130,6 +138,20 @@ if args.route:
 # ======================================================================
 # Macros and top power straps
 # ======================================================================
+
+# Cells on the listed nets, enlarged to be seen at the die's scale
+if only is not None:
+    cell_layer = new_layer(0x111111)
+    grow = int(6.0 / layout.dbu)
+    for net in block.getNets():
+        if net.getName() not in only:
+            continue
+        for iterm in net.getITerms():
+            inst = iterm.getInst()
+            if inst.getMaster().isBlock():
+                continue
+            top.shapes(cell_layer).insert(box(inst.getBBox()).enlarged(grow, grow))
+    legend.append(("cells on them", cell_layer))
 
 partition_layer = new_layer(0xd5dde6, 0x263238)
 sram_layer = new_layer(0xa9bccd, 0x263238)
