@@ -726,3 +726,13 @@ means the stage was not reached.
      - 
      - 
      - release-5.rst
+   * - eco1-1
+     - vsa_top_eco1
+     - ECO 1 on a copy of release-5's top (commits cbe9aa8 to 36474d1, THREADS=4): five route trials, then make eco1 gds-eco1 and its sign-off; first sign-off FAIL on fanout (two reset nets at 9) and the missing record, fixed in 06e2305
+     - +0.406
+     - 0
+     - +0.0096
+     - 0
+     - 0
+     - 19,487 cells, 430,793 um2
+     - eco1-1.rst

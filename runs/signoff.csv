@@ -32,3 +32,20 @@ vsa_top,setup_slack_ns,0.413006
 vsa_top,synth_cells,13428
 vsa_top,timed_endpoints,18560
 vsa_top,wire_length_um,2.40868e+06
+vsa_top_eco1,bench_cycles_per_frame,2568
+vsa_top_eco1,bench_drain_cycles_per_slice,2081
+vsa_top_eco1,bench_partition_register_wait_states,8
+vsa_top_eco1,bench_top_register_wait_states,1
+vsa_top_eco1,cell_area_um2,430793
+vsa_top_eco1,core_area_um2,1.04176e+07
+vsa_top_eco1,die_area_um2,1.06723e+07
+vsa_top_eco1,excepted_endpoints,384
+vsa_top_eco1,exceptions,20
+vsa_top_eco1,hold_slack_ns,0.009621
+vsa_top_eco1,max_delays_ns,8.5
+vsa_top_eco1,period_ns,8.5
+vsa_top_eco1,power_mw,113.485
+vsa_top_eco1,setup_slack_ns,0.406344
+vsa_top_eco1,synth_cells,13439
+vsa_top_eco1,timed_endpoints,18570
+vsa_top_eco1,wire_length_um,2.41377e+06
