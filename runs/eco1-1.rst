@@ -89,17 +89,45 @@ The first whole sign-off of ``vsa_top_eco1`` failed two checks:
 
 The two new registers had taken the reset nets of their parallel
 registers, each already at eight loads. They now take a reset and a
-scan-enable net of the same buffer tree with fewer than eight loads,
-and the stage stops on any changed net over the limit. Every other
-check passed, frozen, equiv, rtl, drc and lvs among them:
+scan-enable net of the same buffer tree with fewer than eight loads
+(commit 06e2305), and the stage stops on any changed net over the
+limit. The stage was run again at that commit, and the sign-off with
+``--record``, which wrote the level's row of runs/signoff.csv:
 
 .. code-block:: text
 
-   PASS  frozen       6 of 6 items passed, 152 s
+   PASS  electrical   19 of 19 items passed, 106 s
+   PASS  frozen       6 of 6 items passed, 174 s
            note: clock_tree: frozen.except allows 2 changes
-   PASS  drc          3 of 3 items passed, 1367 s
-   PASS  lvs          11 of 11 items passed, 752 s
+   PASS  drc          3 of 3 items passed, 1409 s
    PASS  goals        6 of 6 items passed, 0 s
+   SIGNOFF PASS vsa_top_eco1: 31 passed; not applicable: rebuilt, faults, record
+
+A second run of the stage at the same commit and thread count, in
+another clone on another copy of release-5's databases, gave the same
+final DEF byte for byte:
+
+.. code-block:: text
+
+   787e73270e0f12124383f7ef713411e3  eco1-1           build/vsa_top_eco1/8_eco.def
+   787e73270e0f12124383f7ef713411e3  second run       build/vsa_top_eco1/8_eco.def
+
+Every own check passed on the ECO's database with the sign-off's
+extraction (``make own-checks`` with the ECO level's variables of
+flow/signoff.mk): scan shift through all 12 chains, utilization and
+channels, TopMetal2 spacing, both levels' clock trees (ring SRAMs 0.415
+to 0.421 ns ahead at slow), clock-path slew (0.187 ns at slow, 0.128
+typical, 0.100 fast, none of 5,402 pins over 0.23 ns), flat timing in
+both modes at both corners, port slack (800 pins, none negative) and
+port_clocks (none of 1,540 and 1,536 port paths over 0.3 ns), the
+floorplan check on the final database and the four-state reset
+simulation on the patched RTL and the ECO's netlist. The floorplan check
+holds each of the 37 clock gates inside its sinks' box and within
+64.26 um of their centroid (farthest 62.7 um, unchanged by the ECO),
+gates whose sinks share a fence inside that fence, every fence member
+in its fence with each fence at most 75% full, and no signal wire above
+TopMetal1 nor on TopMetal1 over a partition. ``make handoff`` wrote 44
+files from the ECO's database, and its view check passed.
 
 4 Figures
 =========
@@ -128,6 +156,11 @@ strict antenna deck, gates over 200    16                      10
 strict antenna deck, gates over 220    4 (2 gates)             0
 =====================================  ======================  ======================
 
+On the ECO's own extraction (the stage's final phase), the new path
+from REVERSE to its copy holds +0.241 ns at fast, beside +0.222 ns on
+the parallel path from bin_width[0] to width_copy[0], and the read-back
+through the a21o to hrdata[3] has +2.946 ns of setup at slow.
+
 The strict deck's worst gate on the ECO's GDS is u_part0's
 ``u_fstore/hold9798`` behind bc_data[45] at 210.24, which the ECO does
 not touch. Its diode also joins through Metal5, so a diode at that pin
@@ -138,7 +171,9 @@ placement.
 5 What was not run
 ==================
 
-The electrical fix was checked by the stage's own fanout check and the
-ECO's rebuild in this folder, and by the sign-off of run release-6,
-not by a second sign-off in this run. The bad-input run of the strict
-antenna check was made on release 1.3's GDS of run release-5.
+The strict antenna deck is not part of the sign-off, and runs as the
+project's check ``make check-antenna-strict`` on the ECO's GDS. Its
+bad input is release 1.3's GDS, which it fails on the two gates over
+220. The stage's antenna repair is not a loop: an antenna fault on the
+ECO's nets after its route stops the stage, because a diode added in
+the route's scratch session would not reach the edited database.
