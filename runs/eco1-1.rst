@@ -103,6 +103,14 @@ limit. The stage was run again at that commit, and the sign-off with
    PASS  goals        6 of 6 items passed, 0 s
    SIGNOFF PASS vsa_top_eco1: 31 passed; not applicable: rebuilt, faults, record
 
+Under the release bars, with the record committed, the level passes
+too (``signoff run --release``, its own folder):
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS vsa_top_eco1: 32 passed; not applicable: rebuilt, faults
+
 A second run of the stage at the same commit and thread count, in
 another clone on another copy of release-5's databases, gave the same
 final DEF byte for byte:
@@ -173,7 +181,12 @@ placement.
 
 The strict antenna deck is not part of the sign-off, and runs as the
 project's check ``make check-antenna-strict`` on the ECO's GDS. Its
-bad input is release 1.3's GDS, which it fails on the two gates over
-220. The stage's antenna repair is not a loop: an antenna fault on the
+bad input is release 1.3's GDS, which it fails (``make
+check-antenna-strict-bad``, run in this folder):
+
+.. code-block:: text
+
+   PASS  antenna strict: 10 gate shapes over 200, 0 over 220      ECO's GDS
+   FAIL  antenna strict: 16 gate shapes over 200, 4 over 220      release 1.3's GDS The stage's antenna repair is not a loop: an antenna fault on the
 ECO's nets after its route stops the stage, because a diode added in
 the route's scratch session would not reach the edited database.
