@@ -134,7 +134,10 @@ holds each of the 37 clock gates inside its sinks' box and within
 64.26 um of their centroid (farthest 62.7 um, unchanged by the ECO),
 gates whose sinks share a fence inside that fence, every fence member
 in its fence with each fence at most 75% full, and no signal wire above
-TopMetal1 nor on TopMetal1 over a partition. ``make handoff`` wrote 44
+TopMetal1 nor on TopMetal1 over a partition. On the ECO's database
+``make check-top-final-bad`` sees the check fail on a clock gate moved
+500 um (3 misses) and on a signal wire put on TopMetal2 and over
+u_part3 (2 misses). ``make handoff`` wrote 44
 files from the ECO's database, and its view check passed.
 
 4 Figures
