@@ -736,3 +736,33 @@ means the stage was not reached.
      - 0
      - 19,487 cells, 430,793 um2
      - eco1-1.rst
+   * - release-6
+     - vsa_part
+     - final (sign-off PASS, also under the release bars); make signoff in a fresh clone from 06e2305, pulled to c92696f during the partition's route; final DEF equal to part-route-6's
+     - +0.574
+     - 0
+     - +0.023
+     - 0
+     - 0
+     - 53.13%
+     - release-6.rst
+   * - release-6
+     - vsa_top
+     - final (sign-off PASS, also under the release bars); final DEF equal to release-5's (MD5 254cf2d4)
+     - +0.413
+     - 0
+     - +0.0096
+     - 0
+     - 0
+     - 19,463 cells, 430,401 um2
+     - release-6.rst
+   * - release-6
+     - vsa_top_eco1
+     - ECO 1 and its sign-off (PASS, also under the release bars); final DEF equal to eco1-1's (MD5 787e7327) at THREADS=8
+     - +0.406
+     - 0
+     - +0.0096
+     - 0
+     - 0
+     - 19,487 cells, 430,793 um2
+     - release-6.rst

@@ -28,9 +28,99 @@ same run.
 
 ## Status
 
+### Release 1.4: ECO 1
+
+Release 1.4 is release 1.3 with ECO 1, made on release 1.3's routed top
+without rebuilding it. The change adds CTRL bit 3, REVERSE, which
+reverses the encoder's count direction (interface definition, sections
+3.4 and 4), and repairs the two gates that the strict antenna deck finds
+over 220 in release 1.3's top. The partition is release 1.3's. RTL and
+test changes are patches in eco/, which make applies to a copy of the
+sources, and the level `vsa_top_eco1` signs the ECO off. The method and
+the targets are derived in the specification, section 11.
+
+**ECO 1 is signed off: SIGNOFF PASS for `vsa_top_eco1`**, 31 checks
+passed, and 32 under the release bars (`--release`, record included),
+in run eco1-1 (runs/eco1-1.rst): the ECO stage at commit 06e2305
+(`make eco1 gds-eco1 THREADS=4`) on a copy of run release-5's build,
+whose final top DEF is release 1.3's (MD5 254cf2d4), and its sign-off
+with the record renewed (`--record`, runs/signoff.csv at c92696f).
+Equiv and rtl pass against the resynthesized patched RTL, and [frozen]
+holds ports, pins, outline, placement and the clock tree but for the two
+new registers. Two runs of the stage from that database give the same
+final DEF byte for byte (MD5 787e7327).
+
+- Every own check passes on the ECO's database with the sign-off's
+  extraction: scan shift through all 12 chains, utilization and
+  channels, TopMetal2 spacing, both levels' clock trees (ring SRAMs
+  0.415 to 0.421 ns ahead at slow), clock-path slew (0.187 ns at slow),
+  flat timing in both modes at both corners (setup +0.373 ns, hold
+  +0.010 ns), port slack and port_clocks in all four placements (widest
+  pair 0.277 ns), the floorplan check on the final database and the
+  four-state reset simulation on the patched RTL and netlist.
+- The strict antenna deck finds no gate over 220 on the ECO's GDS (10
+  shapes over 200, worst 210.24), against 4 over 220 (261.67 and
+  221.12) and 16 over 200 in release 1.3's.
+- `make handoff` takes the top from the ECO's database (44 files, view
+  check PASS).
+
+Release 1.4 was then built from a clean checkout as run release-6
+(runs/release-6.rst): one `make signoff THREADS=8` in a fresh clone
+with an empty build folder, started at commit 06e2305 and brought to
+c92696f in two pulls during the partition's stages (no build input of either
+released level changed, and both release digests hold). It rebuilt the
+partition (final DEF equal to part-route-6's) and release 1.3's top
+exactly (MD5 254cf2d4), built the ECO to the same final DEF as run
+eco1-1 (MD5 787e7327), and gave SIGNOFF PASS for `vsa_part` (29 checks),
+`vsa_top` (30) and `vsa_top_eco1` (31), each also under the release
+bars in a folder of its own. Every own check passed on both
+tops, the strict antenna check on the ECO's GDS too, and `make
+signoff` ended with exit 0 after 205 minutes. `make handoff` took the
+top from the ECO's database. Its ECO stage
+and the runs under the release bars were started by hand in the same
+folder beside `make signoff`, which then found the ECO up to date.
+
+The ECO in figures, from runs eco1-1 and release-6, which give the same
+final DEF and the same sign-off figures, against the targets of the
+specification (section 11.5):
+
+| Figure | Target | ECO 1 |
+|---|---|---|
+| cells added (logic, scan, buffers) | at most 23 | 19: 9 of the logic change, 2 scan-link delay cells, 8 buffers, no hold cell |
+| cells removed | 0 | 0 |
+| cells resized | (none set) | 0 |
+| cells moved | 0 | 0 |
+| nets rerouted | at most 42 | 37 |
+| antenna diodes (physical, not counted above) | one per partition input on the two nets | 5 |
+| gates of the strict antenna deck over 200 / 220 | none over 220 | 10 / 0 (16 / 4 shapes in release 1.3) |
+
+A literal copy of the changed registers' cones from the resynthesized
+netlist would add 413 gates. The ECO edits the released netlist at the
+step decoder's inputs and the register file's read and write instead,
+and the sign-off's equivalence check proves the result against the
+resynthesized netlist.
+
+The ECO top against release 1.3, both from the sign-off unless noted:
+
+| Figure | Release 1.3 (release-5) | ECO 1 (eco1-1, release-6) |
+|---|---|---|
+| setup at slow / hold at fast | +0.413 / +0.0096 ns | +0.406 / +0.0096 ns |
+| flat timing func, setup slow / hold fast (own check) | +0.380 / +0.010 ns | +0.373 / +0.010 ns |
+| widest port register pair at slow (own check) | 0.277 ns, u_part1 st_ready | 0.277 ns, u_part1 st_ready |
+| register skew at slow | 0.878 ns | 0.878 ns |
+| clock insertion at slow | 3.33 ns | 3.33 ns |
+| power at typical / clock network | 113.47 / 9.83 mW | 113.49 / 9.84 mW |
+| IR drop | 0.118% | 0.118% |
+| top cell area | 430,401 um2 | 430,793 um2 |
+| scan chains 8 to 11 | 1,120, 1,120, 1,120, 560 | 1,120, 1,122, 1,120, 560 |
+
+### Release 1.3
+
 **Both levels are signed off: SIGNOFF PASS.** Release 1.3 is run
 release-5 (runs/release-5.rst), built by one `make signoff THREADS=8`
-at commit 4d29c75 in a fresh clone with an empty build folder.
+at commit 4d29c75 in a fresh clone with an empty build folder. A clean
+`make signoff` at commit e7a4f52 on another machine gave the same
+release (238 minutes, both levels SIGNOFF PASS, the same final DEFs).
 
 - The partition gives SIGNOFF PASS, 29 checks passed, also under the
   release bars. Its final DEF equals run part-route-6's byte for byte.
@@ -78,7 +168,8 @@ The RTL is frozen at commit 803fee4, and the die outline with it:
 
 The table gives each target of the specification against what was
 measured in release 1.3 (run release-5, commit 4d29c75) unless another
-run is named. The partition of release-5 is the build of run
+run is named. Release 1.4 changes only the top's figures listed in the
+status above. The partition of release-5 is the build of run
 part-route-6 (the same final DEF).
 
 | Target | Specification | Measured | Run |
@@ -139,10 +230,15 @@ IHP SG13G2 in `$PDK_ROOT`.
     make final-part      # partition: clock tree, routing, final database and GDS
     make place-top       # top, with the partition's views
     make final-top gds-top   # top: clock tree, routing, final database and GDS
-    make signoff         # released partition (checked against signoff/vsa_part.release), its sign-off and views, the top to GDS, its sign-off and the own checks
-    make check-part-release   # the partition's build inputs against the release's digest
-    make handoff         # the views that chip integration receives, into build/handoff
-    make own-checks      # scan shift, utilization and channels, TM2, clock tree, clock-path slew, flat timing, port slack
+    make signoff         # released partition and top (checked against their release digests), their sign-offs and own checks, then ECO 1, its sign-off and the own checks on it
+    make check-part-release check-top-release   # both levels' build inputs against the releases' digests
+    make eco1-src        # the patched copy of the sources (eco/*.patch) in build/vsa_top_eco1/src
+    make eco1 gds-eco1   # ECO 1 on release 1.3's final top, with its checks, and its GDS
+    make check-top-final CHECK_TOP_DB=build/vsa_top_eco1/8_eco.odb   # the top's floorplan check on a routed database
+    make check-antenna-strict check-antenna-strict-bad   # the strict antenna deck on the ECO's GDS, and on release 1.3's, which must fail
+    make formal-forward formal-forward-bad   # proof that the CTRL read's write forwarding never fires, and its counterexample without the bus rule
+    make handoff         # the views that chip integration receives (the top from the ECO's database), into build/handoff
+    make own-checks      # scan shift, utilization and channels, TM2, clock tree, clock-path slew, flat timing, port slack, floorplan of the final top, four-state reset
     make check-clock-slew-bad check-top-bad   # the clock-slew and clock-gate checks on a bad input, which must fail
     scripts/port_summary.py build/checks/timing   # each placement's worst port slack and register spread, for the run records
     scripts/power_groups.py build/signoff/vsa_top  # the top's sign-off power by group
@@ -164,8 +260,10 @@ of its inputs changes.
 | tests/ | generated vectors, the bench script and the four-state reset bench |
 | constraints/ | one SDC per level and mode (func, shift) |
 | flow/ | synthesis and OpenROAD scripts, one per stage, and the make fragments |
-| scripts/ | the project's own checks (floorplan and scan targets, four-state reset) |
-| signoff/ | sign-off configurations, the specification's limits and the pending list |
+| scripts/ | the project's own checks (floorplan and scan targets, four-state reset, strict antenna report) and the ECO's helpers |
+| eco/ | RTL and test patches of ECO 1 |
+| formal/ | property proofs on the released RTL |
+| signoff/ | sign-off configurations, the specification's limits, the release digests and the pending list |
 | doc/ | specification, interface definition, review table, integration notes |
 | runs/ | run table, run records and the layout picture |
 
@@ -173,11 +271,40 @@ of its inputs changes.
 
 What is not met stands in `signoff/pending` with its figure:
 
-- Mutants: one partition mutant and two top control mutants survive
-  (run part-ports-bench).
+- Mutants: one partition mutant survives at the partition level, and one
+  top control mutant (request_new in u_part0) at the top and ECO levels.
+  No order that the interface allows shows it, since a frame never
+  reaches a partition without its first-frame flag while no slice is
+  open. The second survivor of release 1.3 (implicit_close in u_part1)
+  is caught by the ECO level's encoder run (runs/eco1-1.rst).
 
 Weaknesses found and not mended:
 
+- The CTRL read's write forwarding in `vsa_ahb` never fires, as
+  `make formal-forward` proves (abc pdr, and k-induction at length 2),
+  so release 1.3's RTL carries dead logic there. It stays, since that
+  RTL is frozen, and REVERSE is read back without forwarding.
+- The top's worst setup path in release 1.3, for a later change: vo_ready
+  into u_drain's 64 output multiplexers through a 0.50 ns hold delay
+  cell (hold13193) and four levels of sg13g2_buf_1 fanout buffers at
+  0.30 to 0.40 ns of slew (+0.440 ns at slow in the flow's timing).
+  The top's clock insertion (3.33 ns at slow in the sign-off, about
+  3.5 ns to the deepest sinks) runs through 17 buf_8 padding stages,
+  which costs OCV and clock power.
+- The ECO's placement puts the two scan insertions 100 and 120 um from
+  their new registers, because it takes only a flop whose scan input is
+  a net of its own, and the read-back's buffers lie on the straight
+  line between the register file's ends, not beside an existing path.
+- One gate over 200 of the strict deck lies on the top's side of a pin
+  that the ECO does not touch (u_part0's bc_data[45] gate, 210.24), and
+  eight lie inside the partition (201.25 and 201.80), all under 220.
+- The DR-25 bench case (REVERSE written and read with no drain running)
+  cannot fail in RTL, where the register has no clock gate. The
+  equivalence check and the gate-level simulation of the ECO's netlist
+  cover the clock the register gets.
+- The ECO level's sign-off mutants put one mutant into the new logic.
+  Eight hand-made mutants of the new logic were each caught by the
+  encoder run, outside the sign-off (runs/eco1-1.rst).
 - The top's register skew rose from 0.800 to 0.878 ns at slow between
   runs release-4 and release-5, since the tree stage now removes three
   idle clock buffers and the tree below them came out otherwise. It is
@@ -186,19 +313,15 @@ Weaknesses found and not mended:
   whole buf_8 stage at most once a round, which is coarse against the
   0.6 ns that port_clocks allows and swung u_part3 by 0.18 ns in trial
   f2. The widest register pair of release-5 stands 23 ps inside the
-  300 ps (u_part1's st_ready at slow).
-- The ECO session pads the ring SRAMs' data inputs that the rounds of
-  aiming leave short of hold (35 delay cells in release-5), because the
-  rounds move the SRAMs' taps after the hold repair.
+  300 ps (u_part1's st_ready at slow), and the same in the ECO.
+- The ECO session of release 1.3's final stage pads the ring SRAMs' data
+  inputs that the rounds of aiming leave short of hold (35 delay cells
+  in release-5), because the rounds move the SRAMs' taps after the hold
+  repair.
 - The tree stage moves some clock gates again after placement had put
-  them beside their sinks (up to 62.7 um, within the rule's 64.26 um),
-  and the floorplan check judges only the placed database. The check
-  crashes on a routed database in its routing-layer section.
-- The strict antenna deck of 'signoff help closing' flags 16 gate
-  shapes in release 1.3's top GDS at cumulative ratios of 201.25 to
-  261.67 against 200. Two gates, inside u_part1 and u_part3 near their
-  port edge, lie over the 220 that may stand (261.67 and 221.12). The kit's deck,
-  which the sign-off runs, passes them (runs/release-5.rst, section 4).
+  them beside their sinks (up to 62.7 um, within the rule's 64.26 um).
+  The floorplan check now runs on the final databases too
+  (`make check-top-final`) and holds them to the rule there.
 - The partitions' own trees carry no clock-path slew limit. Their
   clkbuf_0_clk/A reads 0.271 ns at slow in the flat run, over the top's
   0.23 ns (eight pins over in all).
