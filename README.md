@@ -224,7 +224,7 @@ OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3, and the
 machine's `signoff` command, which is the project's sign-off. The kit is
 IHP SG13G2 in `$PDK_ROOT`.
 
-    make ci              # the test command: bench, mutants and coverage, partition flow through placement, early sign-off, the placed top's floorplan check and its clock-gate fault
+    make ci              # the test command: both release digests, bench, mutants and coverage, the ECO level's bench on the patched copy, partition flow through placement, early sign-off, the placed top's floorplan check and its clock-gate fault
     make place-part      # partition: synthesis, floorplan, power grid, scan, placement
     make views-part      # partition LEF and one Liberty view per corner
     make final-part      # partition: clock tree, routing, final database and GDS
