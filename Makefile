@@ -22,4 +22,6 @@ include flow/ci.mk
 -include flow/handoff.mk
 -include flow/release.mk
 -include flow/eco.mk
+-include flow/eco2.mk
 -include flow/formal.mk
+-include flow/spares.mk

@@ -20,7 +20,10 @@ prevents. Rows DR-19 to DR-22 are the cases raised by the changes that
 closed the top's placement, worked through in the same way. Rows DR-23
 to DR-27 come from a review of ECO 1 made in the same way, against the
 released design as well. ECO 1 adds CTRL.REVERSE to release 1.3's
-routed top for release 1.4.
+routed top for release 1.4. Rows DR-28 to DR-32 come from a review of
+the spare cells of release 1.5 and of ECO 2 made in the same way,
+against release 1.4's design. ECO 2 adds CTRL.CLEAR_ON_READ for release
+1.6 as a metal-only change with those spares.
 
 Testbench runs are named by their plusargs. Each run named in rows DR-1
 to DR-22 passed in the bench check of both whole sign-off runs of the
@@ -30,8 +33,9 @@ levels. In the partition's run 28 of 30 mutants were caught over all
 modules and 18 of 20 in control logic. In the top's run all of them were
 caught, and 90% in control logic. Flow runs are named as in the run
 record. Rows DR-23 to DR-27 name the check or run that covers each
-finding on the ECO level (vsa_top_eco1) and give no result. The findings
-are listed below.
+finding on the ECO level (vsa_top_eco1) and give no result. Rows DR-28
+to DR-32 do the same on the levels vsa_top_spare and vsa_top_eco2.
+The findings are listed below.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -325,6 +329,77 @@ are listed below.
        registers on the path, and the model and the bench use it.
      - A case of ``+test=encoder`` with one count at each of E0 to E4
        after a REVERSE write, alone and with ZERO
+   * - DR-28
+     - The frozen check compares every layer that its ``layers`` list
+       names, and fails on any wire, via or fill shape that is new or
+       gone there. A list of the masks that may change (Via1, Metal2,
+       Via2 and Metal3, say) makes the first Metal2 segment of a new
+       a21o output a new wire on a compared layer, and frozen fails.
+     - medium
+     - ``layers`` names every layer that must not change, which is the
+       complement of the masks that the specification derives.
+     - Frozen layers in vsa_top_eco2's sign-off and the GDS XOR of
+       releases 1.5 and 1.6 (make check-gds-xor). Both run at release
+       1.6's sign-off, which has not run yet.
+   * - DR-29
+     - The frozen check records every cell with a clock pin and the
+       driver of that pin. Every cluster holds two tied sdfrbpq_1, so
+       two sinks are added for each cluster, and clock_tree fails on
+       release 1.5's database.
+     - medium
+     - The spare flops stand under except, with their reason, in
+       vsa_top_spare, and the one flop that ECO 2 uses stands there in
+       vsa_top_eco2.
+     - Frozen clock_tree in vsa_top_spare and vsa_top_eco2, the spare
+       flops and the used flop under except
+   * - DR-30
+     - ECO 1 removes a changed net's wires and routes the net again. In
+       ECO 2 a changed net, such as a counter's clear or an event net,
+       can run along the spine on Metal4, Metal5 and TopMetal1. A reroute
+       moves those segments, so the held layers fail and more masks
+       change than the specification derives.
+     - medium
+     - Every net keeps its existing wires, changed nets too. Only the
+       shapes that reach a pin that the change disconnects are cut, and
+       only the new connections are routed.
+     - Frozen layers in vsa_top_eco2 and the GDS XOR. Both run at
+       release 1.6's sign-off, which has not run yet.
+   * - DR-31
+     - ENC_ERRORS and LINK_ERRORS are cleared by a write. A host that
+       reads ENC_ERRORS and writes it back to back has the read data
+       loaded at edge D and the counter cleared at D + 3, so events
+       counted at D + 1 and D + 2 are cleared unseen, and with software
+       between the two transfers the window is tens of cycles. The first
+       cut of ECO 2 kept an event that meets the clearing write, which
+       leaves this window open.
+     - medium
+     - CTRL.CLEAR_ON_READ: while it is 1, a read of either counter
+       clears it at D, and the data read includes an event counted at
+       D. The interface definition (section 4.3) derives D from the
+       registers on the read path.
+     - Cases of ``+test=encoder``: one illegal step counted at each edge
+       from D - 2 to D + 2 of a read of ENC_ERRORS, with CLEAR_ON_READ at
+       0 and at 1; a read and a clearing write back to back, with the
+       step at each edge from D - 1 to D + 4, at 0 and at 1; CLOSE and
+       ZERO written with CLEAR_ON_READ kept and dropped, with the CTRL
+       read-back; CLEAR_ON_READ written and read with no drain running
+       (the leaf rule of DR-25), and reads of other registers that leave
+       the counter as it is; ``rst_n`` in mid-scan, which clears it. In
+       ``+test=stalls``, dropped frames swept across each edge from D - 2
+       to D + 2 of a read of LINK_ERRORS, at 0 and then at 1.
+   * - DR-32
+     - Under the first cut, a counter at 65,535 that met a clearing
+       write and an event in one cycle became 1 while encoder_counted
+       stayed 0, so header bit 50 disagreed with the counter.
+     - low
+     - The saturating rule stays as released. An event that meets a
+       saturated counter is ignored and sets no flag, also at the edge
+       of a clearing read, which returns 65,535.
+     - A case of ``+test=encoder`` that saturates ENC_ERRORS with 65,535
+       illegal steps and closes that slice, then reads the counter under
+       CLEAR_ON_READ with an illegal step counted at D. It checks the
+       value read (65,535), the counter after it (0) and header bit 50
+       of the next slice (0).
 
 A smaller point was corrected in the architecture without a row. The
 A_ADDR hold time at the slow corner is about 0.9 to 1.0 ns at a typical

@@ -456,7 +456,9 @@ Writes to read-only registers get an ERROR response.
        current slice at the next frame boundary, reads 0. [2] ZERO:
        write 1 to set the position and the bin to 0, reads 0.
        [3] REVERSE: 1 reverses the encoder count direction (section
-       3.4), added in release 1.4.
+       3.4), added in release 1.4. [4] CLEAR_ON_READ: 1 makes a read of
+       ENC_ERRORS or LINK_ERRORS clear the counter (section 4.3), added
+       in release 1.6.
    * - 0x0004
      - STATUS
      - RO
@@ -488,12 +490,14 @@ Writes to read-only registers get an ERROR response.
      - ENC_ERRORS
      - RW
      - 0
-     - [15:0] illegal encoder steps, saturating. A write clears it.
+     - [15:0] illegal encoder steps, saturating. A write clears it, and
+       so does a read while CLEAR_ON_READ is 1.
    * - 0x001C
      - LINK_ERRORS
      - RW
      - 0
-     - [15:0] dropped link frames, saturating. A write clears it.
+     - [15:0] dropped link frames, saturating. A write clears it, and
+       so does a read while CLEAR_ON_READ is 1.
    * - 0x1000 + 0x400*p + 8*n
      - NODE_LAW
      - RW
@@ -518,10 +522,11 @@ Writes to read-only registers get an ERROR response.
        with ``c`` and ``r`` local. [31] set once an error is latched.
        The register reads 0 until then.
 
-CTRL is written whole. Every write sets ENABLE and REVERSE from bits 0
-and 3, so a CLOSE or ZERO command must carry the ENABLE and REVERSE
-values that the host wants to keep. A read of CTRL returns ENABLE in
-bit 0 and REVERSE in bit 3.
+CTRL is written whole. Every write sets ENABLE, REVERSE and
+CLEAR_ON_READ from bits 0, 3 and 4, so a CLOSE or ZERO command must
+carry the ENABLE, REVERSE and CLEAR_ON_READ values that the host wants
+to keep. A read of CTRL returns ENABLE in bit 0, REVERSE in bit 3 and
+CLEAR_ON_READ in bit 4.
 
 Unused bits read 0. Nodes ``n >= GEOM_NODES`` are not mapped. A write
 to ENC_ERRORS or LINK_ERRORS in the same cycle as a new event clears
@@ -568,6 +573,57 @@ free, in the order of closing. A new slice may use a bank only after
 that bank's previous slice has been read out completely. Each partition
 holds its first voxel of the new slice until then. The broadcast of the
 frame into the frame stores goes ahead meanwhile.
+
+4.3 Error counters
+------------------
+
+CTRL.CLEAR_ON_READ, added in release 1.6, lets a host take the error
+counts without losing events. A read followed by a clearing write loses
+every event counted between the two transfers, at least two with
+back-to-back transfers and many more with software between them. While
+CLEAR_ON_READ is 1, a read of ENC_ERRORS or LINK_ERRORS returns the
+count and clears the counter at the same edge, so every event is
+returned by exactly one read. While it is 0, a read has no side effect.
+A write clears either counter whatever the value of CLEAR_ON_READ, and
+a read that gets an ERROR response clears nothing.
+
+The edge follows from the registers on the read path. Let D be the
+``clk`` edge that ends the read's wait state. The slave loads the read
+data into its ``hrdata`` register at D, and the data phase completes at
+D + 1. An event counted at D or earlier is in the data read, because the
+register file adds the event of the cycle to the count that it returns.
+Under CLEAR_ON_READ the counter is 0 after D, and an event counted at
+D + 1 or later counts from 0. A read never starts in the cycle in which
+a write completes, so the clears of a read and of a write never meet.
+The table below gives the outcome of a single event at each edge.
+
+.. list-table:: One event near a read of ENC_ERRORS or LINK_ERRORS
+   :header-rows: 1
+
+   * - Event counted at
+     - CLEAR_ON_READ = 0
+     - CLEAR_ON_READ = 1
+   * - D or earlier
+     - in the data read, and kept
+     - in the data read, and cleared at D
+   * - D + 1 or later
+     - counted after the read
+     - counted from 0
+
+ENC_ERRORS counts an illegal step one edge after the edge at which a
+legal step would be counted (section 3.4), because the decoder
+registers the step before the register file counts it. LINK_ERRORS
+counts a dropped frame at the edge after the intake reads the frame's
+last word from its FIFO. A write of the same counter whose address phase
+falls in the read's last data cycle clears it at D + 3, so under
+CLEAR_ON_READ such a write discards the events counted at D + 1 to
+D + 3.
+
+The saturating rule holds under CLEAR_ON_READ. A read of a counter at
+65,535 returns 65,535 and clears it, and an event that the saturated
+counter ignores at D stays ignored. An event that a read returns sets
+its header flag (bits 49 and 50 of the slice header) as any other
+increment does. ``rst_n`` clears CLEAR_ON_READ with the rest of CTRL.
 
 5 Resets
 ========

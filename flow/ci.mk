@@ -4,7 +4,7 @@
 
 CI := $(BUILD)/ci
 
-.PHONY: ci ci-function ci-eco1-function ci-release ci-early-part ci-early-top ci-check-top
+.PHONY: ci ci-function ci-eco1-function ci-eco2-function ci-release ci-early-part ci-early-top ci-check-top
 
 # Lock, design and bench
 ci-function:
@@ -13,6 +13,10 @@ ci-function:
 # ECO 1 on the patched copy of the sources
 ci-eco1-function: eco1-src
 	signoff run signoff/vsa_top_eco1.toml --only lock,design,bench --out $(CI)/eco1_function
+
+# ECO 2 on the twice-patched copy of the sources
+ci-eco2-function: eco2-src
+	signoff run signoff/vsa_top_eco2.toml --only lock,design,bench --out $(CI)/eco2_function
 
 # Released build inputs of both levels
 ci-release:
@@ -30,5 +34,5 @@ ci-early-top: synth-top views-part
 ci-check-top: views-part
 	$(MAKE) check-top check-top-bad
 
-ci: ci-release ci-function ci-eco1-function ci-early-part ci-early-top ci-check-top
-	@echo "ci: 7 passed, 0 failed"
+ci: ci-release ci-function ci-eco1-function ci-eco2-function ci-early-part ci-early-top ci-check-top
+	@echo "ci: 8 passed, 0 failed"
