@@ -117,6 +117,39 @@ check-tm2-bad:
 	grep -q '^FAIL  space 3.00 um' $(CHECKS)/tm2_bad/result.txt
 
 # ----------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------
+
+check-spares:
+	mkdir -p $(CHECKS)/spares
+	rm -f $(CHECKS)/spares/result.txt
+	IN_DB=$(CHECK_TOP_DB) REPORT=$(CHECKS)/spares/result.txt \
+	  openroad -python -no_init -threads 4 scripts/check_spares.py > $(CHECKS)/spares/run.log 2>&1 \
+	  || { cat $(CHECKS)/spares/result.txt 2>/dev/null || tail -20 $(CHECKS)/spares/run.log; exit 1; }
+	cat $(CHECKS)/spares/result.txt
+
+# Seeded faults, a cluster beside the register file removed and a Metal2
+# wire across a spare's pin
+check-spares-bad:
+	mkdir -p $(CHECKS)/spares_bad
+	rm -f $(CHECKS)/spares_bad/*.txt
+	! FAULT=cluster IN_DB=$(CHECK_TOP_DB) REPORT=$(CHECKS)/spares_bad/cluster.txt \
+	  openroad -python -no_init -threads 4 scripts/check_spares.py > $(CHECKS)/spares_bad/cluster.log 2>&1
+	cat $(CHECKS)/spares_bad/cluster.txt
+	grep -q '^note      FAULT=cluster: cluster [0-9][0-9] ' $(CHECKS)/spares_bad/cluster.txt
+	grep -q '^FAIL  cover  ' $(CHECKS)/spares_bad/cluster.txt
+	! FAULT=wire IN_DB=$(CHECK_TOP_DB) REPORT=$(CHECKS)/spares_bad/wire.txt \
+	  openroad -python -no_init -threads 4 scripts/check_spares.py > $(CHECKS)/spares_bad/wire.log 2>&1
+	cat $(CHECKS)/spares_bad/wire.txt
+	grep -q '^note      FAULT=wire: Metal2 of net ' $(CHECKS)/spares_bad/wire.txt
+	grep -q '^FAIL  pins  ' $(CHECKS)/spares_bad/wire.txt
+	offender=$$(sed -n 's/^note      FAULT=wire: Metal2 of net \(.*\) added across \(.*\) at (.*/\2 under Metal2 wire of net \1 /p' \
+	  $(CHECKS)/spares_bad/wire.txt); \
+	test -n "$$offender" && grep -qF "$$offender" $(CHECKS)/spares_bad/wire.txt
+
+.PHONY: check-spares check-spares-bad
+
+# ----------------------------------------------------------------------
 # Clock trees
 # ----------------------------------------------------------------------
 

@@ -6,12 +6,12 @@ HANDOFF         := $(BUILD)/handoff
 HANDOFF_WORK    := $(BUILD)/handoff.partial
 HANDOFF_BAD     := $(BUILD)/handoff_bad
 HANDOFF_SIGNOFF := $(BUILD)/signoff
-HANDOFF_FLAT    := $(BUILD)/checks_eco1/timing
+HANDOFF_FLAT    := $(BUILD)/checks_spare/timing
 
-# Release 1.4 hands over the top after ECO 1
-HANDOFF_TOP      := $(BUILD)/vsa_top_eco1
-HANDOFF_TOP_STEM := $(HANDOFF_TOP)/8_eco
-HANDOFF_TOP_SO   := $(HANDOFF_SIGNOFF)/vsa_top_eco1
+# Release 1.5 hands over the top with its spare cells
+HANDOFF_TOP      := $(BUILD)/vsa_top_spare
+HANDOFF_TOP_STEM := $(HANDOFF_TOP)/8_spare
+HANDOFF_TOP_SO   := $(HANDOFF_SIGNOFF)/vsa_top_spare
 HANDOFF_MAP     := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
 
 # View corners and sign-off SPEFs

@@ -96,10 +96,26 @@ minutes:
 ``make handoff`` then wrote 44 files, the top's from the ECO's database,
 and its view check passed.
 
+A clean, untouched ``make signoff THREADS=8`` at commit 537f852, made as
+a new user would make it on another machine of the same kind (a fresh
+clone, an empty build folder and no stage started by hand), gave the
+same release in 239 minutes and exited 0:
+
+.. code-block:: text
+
+   83b74f99...  partition final DEF, as part-route-6
+   254cf2d4...  release 1.3's top final DEF
+   787e7327...  ECO 1 final DEF, as above
+   SIGNOFF PASS vsa_part: 30 passed (the lock included)
+   SIGNOFF PASS vsa_top: 31 passed (the lock included)
+   SIGNOFF PASS vsa_top_eco1: 32 passed (the lock included)
+   own checks: 9 passed on each top
+   PASS  antenna strict: 10 gate shapes over 200, 0 over 220
+   ECO 1 setup +0.406 ns at slow, hold +0.0096 ns at fast, 113.49 mW
+
 3 What was not run
 ==================
 
 The bad-input runs of the new checks (the floorplan check's faults on a
 routed database and the strict antenna check on release 1.3's GDS) were
-made in run eco1-1, not in this run. The build was not repeated in a
-second clean clone.
+made in run eco1-1, not in this run.

@@ -43,7 +43,10 @@ if {$::env(CHECK) eq "utilization"} {
   set unplaced 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
+
+    # Fill, decap and spares left out
     if {[string match sg13g2_fill* [$master getName]] || [string match sg13g2_decap* [$master getName]]} continue
+    if {[string match spare_* [$inst getName]]} continue
     set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
     if {![$inst isPlaced]} { incr unplaced }
     if {[$master isBlock]} {
@@ -160,7 +163,10 @@ foreach gap $gaps {
   set cells 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
+
+    # Fill and spares left out
     if {[$master isBlock] || [string match sg13g2_fill* [$master getName]]} continue
+    if {[string match spare_* [$inst getName]]} continue
     set box [$inst getBBox]
     if {[$box xMin] < $gx2 && [$box xMax] > $gx1 && [$box yMin] < $gy2 && [$box yMax] > $gy1} { incr cells }
   }
