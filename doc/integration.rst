@@ -504,6 +504,79 @@ second clk edge after the write's data phase. Nothing else at the
 ports changes, and the partition is release 1.3's. The hand-off's top
 views come from the ECO's database (``build/vsa_top_eco1/8_eco``).
 
+3.10 Release 1.5: spare cells
+-----------------------------
+
+Release 1.5 adds spare cells to the top of release 1.4, for fixes made
+in the metal layers alone. Nothing at the ports changes, and the
+partition is release 1.3's. The spares stand in 37 clusters, and each
+cluster holds the same 21 cells (kinds without the sg13g2 prefix): two
+sdfrbpq_1 flops, one each of buf_8, buf_4, mux2_1, dlygate4sd3_1,
+xor2_1, xnor2_1, a21o_1, and2_1, or2_1, a21oi_1 and o21ai_1, two each of
+nand2_1, nor2_1 and inv_1, and two antennanp diodes. Their inputs are
+tied low by six or seven tielo cells of the cluster, and their outputs
+are open. A spare's name gives its cluster, kind and index
+(``spare_c07_nand2_1_b``), and a tie cell's its cluster and index
+(``spare_c07_tielo_a``).
+
+The clusters are listed below as run spares-1 placed them, with the
+site that the stage planned and the box that holds the cluster's spare
+and tie cells.
+
+=======  ==================  ==================  ==================  =========
+Cluster  Site (um)           Cells, x (um)       Cells, y (um)       Tie cells
+=======  ==================  ==================  ==================  =========
+c01      (2,006.9, 1,481.3)  1,999.2 to 2,063.5  1,436.4 to 1,546.0  6
+c02      (2,006.9, 1,561.3)  1,986.7 to 2,059.2  1,530.9 to 1,576.3  6
+c03      (3,050.0, 1,430.0)  3,020.6 to 3,066.2  1,402.4 to 1,455.3  6
+c04      (1,190.0, 1,610.0)  1,172.6 to 1,209.1  1,595.2 to 1,636.7  7
+c05      (410.0, 1,610.0)    395.5 to 426.2      1,591.4 to 1,633.0  6
+c06      (1,590.0, 1,610.0)  1,573.4 to 1,660.3  1,587.6 to 1,625.4  6
+c07      (710.0, 1,610.0)    694.1 to 737.8      1,595.2 to 1,629.2  6
+c08      (2,930.0, 1,210.0)  2,909.3 to 2,944.8  1,194.5 to 1,239.8  6
+c09      (130.0, 1,570.0)    116.2 to 151.7      1,557.4 to 1,640.5  6
+c10      (2,350.0, 1,310.0)  2,327.5 to 2,369.3  1,281.4 to 1,334.3  7
+c11      (2,550.0, 770.0)    2,524.3 to 2,573.3  748.4 to 801.4      6
+c12      (2,070.0, 1,190.0)  2,024.2 to 2,077.0  1,111.3 to 1,217.2  6
+c13      (2,870.0, 850.0)    2,858.9 to 2,901.1  808.9 to 873.2      6
+c14      (2,650.0, 1,330.0)  2,627.5 to 2,668.3  1,296.5 to 1,353.2  6
+c15      (910.0, 1,570.0)    892.8 to 926.9      1,553.6 to 1,595.2  6
+c16      (2,250.0, 770.0)    2,237.3 to 2,269.9  752.2 to 786.2      7
+c17      (1,770.0, 1,630.0)  1,750.6 to 1,792.8  1,614.1 to 1,648.1  6
+c18      (1,310.0, 1,570.0)  1,263.8 to 1,384.3  1,553.6 to 1,648.1  7
+c19      (2,870.0, 1,470.0)  2,867.5 to 2,892.5  1,428.8 to 1,504.4  7
+c20      (2,130.0, 1,050.0)  2,108.2 to 2,170.1  1,031.9 to 1,054.6  6
+c21      (3,150.0, 1,430.0)  3,096.5 to 3,184.8  1,402.4 to 1,455.3  6
+c22      (2,830.0, 1,050.0)  2,780.6 to 2,876.2  1,031.9 to 1,062.2  6
+c23      (2,790.0, 510.0)    2,774.4 to 2,815.7  491.4 to 517.9      6
+c24      (2,590.0, 730.0)    2,561.8 to 2,623.7  718.2 to 771.1      6
+c25      (2,470.0, 1,050.0)  2,437.4 to 2,498.9  1,031.9 to 1,054.6  6
+c26      (2,050.0, 1,310.0)  2,028.5 to 2,063.5  1,289.0 to 1,334.3  7
+c27      (2,310.0, 1,570.0)  2,269.9 to 2,342.4  1,564.9 to 1,576.3  6
+c28      (3,050.0, 1,170.0)  3,035.0 to 3,079.2  1,149.1 to 1,194.5  7
+c29      (2,570.0, 1,570.0)  2,535.8 to 2,603.5  1,564.9 to 1,576.3  7
+c30      (2,010.0, 850.0)    1,995.4 to 2,022.7  835.4 to 869.4      7
+c31      (2,990.0, 850.0)    2,975.0 to 3,004.8  835.4 to 869.4      6
+c32      (410.0, 1,530.0)    369.1 to 448.8      1,534.7 to 1,640.5  6
+c33      (2,510.0, 1,030.0)  2,486.4 to 2,530.6  1,031.9 to 1,054.6  6
+c34      (1,990.0, 90.0)     1,981.9 to 2,006.4  71.8 to 113.4       7
+c35      (2,350.0, 1,250.0)  2,316.0 to 2,371.2  1,251.2 to 1,292.8  6
+c36      (2,150.0, 1,030.0)  2,144.2 to 2,183.5  1,031.9 to 1,054.6  6
+c37      (2,470.0, 30.0)     2,456.2 to 2,483.5  18.9 to 49.1        6
+=======  ==================  ==================  ==================  =========
+
+Clusters c01 and c02 stand beside the AHB slave's register file (CTRL,
+BIN_WIDTH, HYST, ENC_ERRORS and LINK_ERRORS) at the east end of the
+spine, 40 um south and north of the centroid of its registers. Clusters
+c34 and c37 serve the few cells at the south edge of the southeast
+region.
+
+A metal-only change cuts a spare's tie at the pin and routes its new
+nets to the spare, and adds, removes and moves no cell. A spare flop
+takes its clock from a leaf with room or through the cluster's buf_8,
+and joins a scan chain of clk through a cut link (specification,
+section 12.6).
+
 4 Hand-off views
 ================
 

@@ -1397,3 +1397,320 @@ clock tree check, the clock-path slew check, port_clocks and flat
 timing run on the ECO's own extraction in both modes and at both
 corners as part of the stage, and the stage fails where one misses, so
 that a route which moved a partition's clock is never passed on.
+
+12 Spare cells
+==============
+
+Release 1.5 puts spare cells into the top, so that a later fix can be
+made in the metal layers alone. Release 1.4's top has none, and a change
+to it would need new base layers. The spares are added by a stage on
+ECO 1's final database (``make spares``), which stops unless that
+database's DEF has the MD5 held in signoff/vsa_top_eco1.release
+(787e7327, run release-6). The level ``vsa_top_spare`` signs off the
+result with ECO 1's RTL and the top's limits unchanged. The partition
+keeps release 1.3's build and holds no spares, so a metal-only change
+can reach it only at its ports.
+
+Spares and their tie cells are physical cells for metal-only changes, as
+fill and decap cells are. They carry no function until a change uses
+them, and the size figures of section 1.3 leave them out.
+
+The figures of this section come from the stage's development run
+spares-1 unless another run is named. The level's sign-off and the
+checks that make signoff runs on its database have not run yet.
+
+12.1 Clusters
+-------------
+
+The spares stand in clusters, and every cluster holds the 21 cells
+listed below. Kinds are named without the kit's prefix (sg13g2), and
+the widths are those of the kit's LEF, in rows of 3.78 um.
+
+=============  =====  ==========  ==============================================
+Kind           Count  Width (um)  Use
+=============  =====  ==========  ==============================================
+sdfrbpq_1      2      16.80       a new state bit (scan flop with reset)
+buf_8          1      6.24        a clock leaf for a spare flop, of the tree's
+                                  leaf kind
+mux2_1         1      4.80        a select or a write multiplexer
+dlygate4sd3_1  1      4.32        hold on a new path or scan link
+buf_4          1      3.84        a long new net
+xor2_1         1      3.84        a compare
+xnor2_1        1      3.84        a compare
+a21o_1         1      3.36        a term added to a register's next state
+and2_1         1      2.40        a term of a next state
+or2_1          1      2.40        a term of a next state
+a21oi_1        1      2.40        a term of a next state, inverted
+o21ai_1        1      2.40        a term of a next state, inverted
+nand2_1        2      1.92        any small function
+nor2_1         2      1.92        any small function
+inv_1          2      1.44        any small function
+antennanp      2      1.44        a diode for a long new net
+=============  =====  ==========  ==============================================
+
+One cluster takes 86.88 um of row, or 328.41 um2, and 371.95 um2 with
+six tie cells (tielo, 1.92 um wide, section 12.3). In the cells'
+typical Liberty (typ_1p20V_25C, at 1.20 V and 25 C) the
+cell_leakage_power of the 21 spares adds up to 4.61 nW and that of a
+tie cell is 0.06 nW, so a cluster with six tie cells leaks 4.96 nW.
+The 37 clusters of run spares-1 hold 777 spares and 232 tie cells of
+13,835 um2 in all, which leak 0.18 uW at that corner.
+
+The mix follows the kinds that the top's logic uses most. They were
+counted in the synthesized netlist of ECO 1's top, over the instance
+lines of ``vsa_top`` and of its unit modules, each of which is
+instantiated once (``vsa_part`` is a macro there). The netlist holds
+13,439 cells, of which 12,566 are logic cells once the mapper's 865
+buffers and 8 tie cells are set aside. The 15 kinds used most are
+listed below with the number of each in a cluster.
+
+==========  =========  ============  ====================
+Kind        Instances  Share of      In a cluster
+                       logic cells
+==========  =========  ============  ====================
+dfrbpq_1    3,922      31.2%         2, as sdfrbpq_1
+nand2_1     1,901      15.1%         2
+o21ai_1     1,474      11.7%         1
+a21oi_1     1,210      9.6%          1
+inv_1       1,152      9.2%          2
+nand3_1     608        4.8%          none
+nor2_1      541        4.3%          2
+nand2b_1    267        2.1%          none
+xnor2_1     216        1.7%          1
+nor2b_1     205        1.6%          none
+a22oi_1     169        1.3%          none
+xor2_1      127        1.0%          1
+mux2_1      125        1.0%          1
+nor3_1      104        0.8%          none
+a21o_1      80         0.6%          1
+==========  =========  ============  ====================
+
+The kinds nand2_1, o21ai_1, a21oi_1 and inv_1 lead, and every cluster
+holds them. Synthesis maps each register to dfrbpq_1, which the flow
+replaces by its scan version, sdfrbpq_1, the kind of the spare flops.
+The kinds of a cluster make up 10,780 of the 12,566 logic cells
+(85.8%). Five of the most used kinds are left out, because two spares
+make each of them: nand3_1, nand2b_1, nor2b_1, a22oi_1 and nor3_1 (for
+example, nand2b_1 is inv_1 ahead of nand2_1, and a22oi_1 is and2_1
+ahead of a21oi_1). The kinds and2_1 and or2_1 are rare in the netlist
+(27 and 5 instances) but add a term without an inversion.
+
+Each spare is named ``spare_cNN_KIND_X``, where NN is the cluster's
+number, KIND its kind and X a letter that counts the cells of that kind
+in the cluster. For example, ``spare_c07_nand2_1_b`` is the second
+nand2_1 of cluster c07.
+
+12.2 Placement
+--------------
+
+Every logic cell of the top must lie within 200 um of a cluster that
+holds every kind, so that a new net between a logic cell and a spare
+needs no buffer (section 11.2). The distance from a cell to a cluster
+is that of the cluster's farthest kind, taking the nearest spare of
+each kind, centre to centre. Logic cells are the top's standard cells
+other than fill, decap, diodes and tie cells, found by query, and ECO
+1's final database holds 17,984 of them. Two clusters must also stand
+beside the register file of the AHB slave, because a fix there can
+need more than one cluster's a21o_1 and mux2_1.
+
+The register file is found as the registers of CTRL, BIN_WIDTH, HYST,
+ENC_ERRORS and LINK_ERRORS, 68 flops at the east end of the spine whose
+centroid lies at (2,006.9, 1,521.3) um. Its two clusters are planned
+40 um west and east of that centroid, or 40 um south and north of it
+where a site to the west or east would lie in a fence or outside the
+free areas. In ECO 1's database the western site falls in the station
+fence of u_part1, so c01 and c02 are planned south and north of the
+centroid. The other sites are chosen as follows
+(scripts/spare_clusters.py).
+
+1. The logic cells are counted in bins of 20 um. A candidate site is the
+   centre of a bin that holds logic cells, in the spine or the southeast
+   region and outside every fence, blockage and block.
+2. A site reaches a bin whose far corner lies within 175 um of it, 25 um
+   inside the rule, which leaves room for the spread of a cluster's cells
+   around its site.
+3. The candidate that reaches most of the cells not yet reached is taken,
+   until every bin is reached.
+4. Sites that later ones have made redundant are dropped, the latest
+   first.
+
+Once the spares are placed, the stage measures the rule on their
+places and stops if a logic cell lies farther than 200 um from a full
+cluster. Run spares-1 planned 37 clusters, and its farthest logic cell
+has a full cluster at 187.0 um. The integration notes list the
+clusters.
+
+The architecture estimated about 25 clusters from circles of 200 um. A
+site serves bins whose centres lie within about 161 um of it (175 um
+less half a bin's diagonal), which covers 0.65 of such a circle, and
+25 / 0.65 is about 38. The shape of the top adds to this. The spine is
+210 um tall, so a site there serves at most about 260 um of its length,
+and the ring SRAMs cut the southeast region into bands. Isolated cells
+at the south edge of the southeast region take two clusters of their
+own: c34 for four repeaters at its southwest corner (near x = 1,985 um,
+y = 20 to 220 um) and c37 for the input buffers of enc_a and enc_b.
+
+Each spare takes the nearest sites in a run of abutting fill and decap
+cells in one row, and the fill and decap cells under it are removed.
+The run must lie in the spine or the southeast region, outside the
+station fences, the placement blockage over the notch, the partitions
+and the SRAMs. The search reaches 30 um from the cluster's site (in x
+plus y), then 60, 90, 120 and 150 um, and the stage stops if no run is
+found.
+
+A later change must be able to reach the pin of every spare and tie
+cell. No other net's Metal1 or Metal2 shape (wire, via or special wire)
+may therefore cover the Metal1 pin shape of a spare or tie cell in the
+final database, with the tie nets routed. The stage places a cell only
+where each of its signal pins keeps 0.4 um in x (across the Metal2
+tracks) and 0.2 um in y from other nets' Metal1, Via1, Metal2 and Via2
+shapes, the Metal1 supply rails aside. A nearer wire leaves no room for
+an access via and its spacing. In a trial without this clearance, the
+tie route ran for 25 minutes and left 30 Metal2 spacing markers between
+tie nets and other nets at such pins.
+
+Every start cell is locked while the legalizer checks the new cells,
+and the stage then compares the place and orientation of every start
+cell with ECO 1's database and stops on any difference. In run
+spares-1 no start cell moved. Fill cells go back into the gaps within
+40 um in x and 20 um in y of each new cell. Run spares-1 removed 1,738
+fill and decap cells and added 1,751 fill cells. The 171 decap cells
+among those removed are not put back.
+
+12.3 Ties and route
+-------------------
+
+Every input of a spare is tied low, except the pins of the diodes,
+which have no gate and stay open. The outputs stay open. The tied
+inputs of a cluster are taken in row order (by y, then by x) and cut
+into groups of at most eight, the fanout limit of the cells' Liberty,
+without splitting a cell. Each group gets a tie cell (tielo), placed
+under the rules of section 12.2 in the nearest run to the group's
+centroid. A tie cell is named ``spare_cNN_tielo_X`` and drives the net
+``spare_cNN_tie_X``.
+
+A cluster has 43 tied inputs: five on each flop (CLK, D, SCD, SCE and
+RESET_B), three on each of mux2_1, a21o_1, a21oi_1 and o21ai_1, two on
+each of the eight two-input gates, and one on each buffer, the delay
+cell and each inverter. It needs at least six tie cells. Because a
+group never splits a cell, the order of the cells in the rows can leave
+groups short, and the worst order needs eight. In run spares-1, 27
+clusters have six tie cells and 10 have seven, 232 in all.
+
+Only the tie nets are routed, as the changed nets of ECO 1 are (section
+11.3), in rounds that each take one tie net of every cluster, by the
+tie nets' letters. A cluster of run spares-1 has at most seven tie nets,
+so the tie nets are routed in seven rounds. For each round the
+database is written as a DEF in which every other net is special wiring
+of its own shapes, the round's nets are routed on Metal2 to Metal5 in a
+scratch session read from that DEF, and their wires are copied into the
+database. In that session a held net of Metal2 rectangles covers the
+open pins of the spares and the pins of the other rounds' tie nets,
+because the router otherwise runs a tie net's Metal2 across them. In
+earlier runs of the stage tie wires crossed 209 open pins, and with the
+open pins covered, 3 inputs of another tie net of the same cluster.
+The covering net exists in the scratch session only. A
+router marker that touches a tie net stops the stage, except a spacing
+marker against the covering net, which has no shape in the final
+database. An antenna fault on a tie net stops the stage too. Markers
+between two held nets come from their special wiring and are reported
+only, since the final database keeps those nets' own wires. The last
+round extracts the final database. In run spares-1 the seven rounds
+took about 21 minutes and gave the 232 tie nets 8,450 um of wire
+(3,101 um on Metal2, 5,181 um on Metal3, 109 um on Metal4 and 49 um on
+Metal5). Apart from two spacing markers against the covering net, no
+marker touched a tie net, and the antenna check found no fault.
+
+The stage then runs the clock tree check, the clock-path slew check,
+port_clocks and flat timing on that extraction, in both modes and at
+both corners, and the spare check (``make check-spares``). It fails and
+removes its database where one of them misses. In run spares-1 all of
+them passed. The spare check holds
+the final database to the rules of sections 12.1 to 12.3: the contents
+and names of each cluster, the reach of 200 um, the ties (each input
+but a diode's on a tie net of its own cluster, at most eight loads,
+every output open), the pins, and no spare or tie cell in a fence,
+blockage, block or halo.
+``make check-spares-bad`` runs it on two faulty copies of the database,
+one with a Metal2 wire across a spare's pin and one without the cluster
+nearest the register file among those that alone reach some logic
+cell, and requires both to fail. In run spares-1 the spare check
+counted 1,591 tied inputs (43 in each cluster) and found the 2,600
+signal pins of the spare and tie cells clear.
+
+12.4 Spare flops
+----------------
+
+The two spare flops of a cluster have all their inputs tied low (CLK,
+D, SCD, SCE and RESET_B). The asserted reset holds Q at 0, so a spare
+flop never changes state in either mode and is never unknown in the
+four-state reset simulation. The spare flops stand on no scan chain,
+and the chains of section 8 are those of release 1.4.
+
+The frozen check of the sign-off counts every cell with a clock pin as
+a sink of the clock tree, tied or not. The 74 spare flops therefore
+stand under except in the level's [frozen] table, with that reason.
+
+12.5 Targets
+------------
+
+The level's [frozen] table keeps ports, pins, outline, placement and
+the clock tree of ECO 1's final database, with the spare flops under
+except (section 12.4), and the sign-off holds the stage to the targets
+below. As in section 11.5, the counts leave out fill, decap and
+antenna cells, which are physical cells only, so the two diodes of a
+cluster are not counted.
+
+.. list-table:: Targets of the spare stage
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Derivation
+   * - cells_added
+     - at most 999
+     - 37 clusters, each of 19 counted spares and at most 8 tie cells
+       (section 12.3)
+   * - cells_removed
+     - 0
+     - The spares and tie cells take the sites of fill and decap cells
+       only
+   * - cells_moved
+     - 0
+     - Every start cell is locked while the new cells are legalized
+   * - nets_rerouted
+     - at most 296
+     - The tie nets, at most 8 in each of the 37 clusters. Every other
+       net keeps its wires
+
+By these rules run spares-1 adds 935 cells (703 counted spares and 232
+tie cells) and 232 tie nets.
+
+12.6 Use in a metal-only change
+-------------------------------
+
+A metal-only change takes its cells from the clusters nearest the logic
+that it changes, and adds, removes and moves no cell. An input of a
+spare is taken by cutting only the shapes of its tie net that reach the
+pin, so that the tie cell keeps its other loads, and routing the new
+net to the pin. An output is routed to its new loads. A new net whose
+loads lie more than 200 um from its driver is buffered every 300 um or
+less (section 11.2) by the buf_4 of the clusters on its way, and gets a
+spare diode where its new wire breaks an antenna ratio, since no cell
+can be added.
+
+A spare flop that becomes a register takes its clock from a leaf net of
+the tree of the register whose path it parallels. The leaf is chosen as
+in section 11.2, among the leaves with fewer than eight sinks, and never
+below a clock gate that the parallel register lacks. Where no such leaf
+has room, the cluster's buf_8 is fed from an ungated branch of the same
+tree and drives the flop. The flop's reset comes from the neighbouring
+net of the reset tree that has fewer than eight loads. The flop joins
+the nearest scan chain of clk by metal. One link of the chain is cut and
+taken through the flop's SCD and Q, its SCE joins the scan enable of
+the chain's flops, and the cluster's dlygate4sd3_1 goes into the new
+link where it needs hold.
+
+The spares that a change uses are counted out of the spare check of its
+level, and a flop that it uses stands under except in that level's
+clock tree comparison.

@@ -126,7 +126,7 @@ reason = "AHB-Lite inputs that the register map and the single-transfer slave le
 # Targets of the spare stage (specification, section 12.5)
 [[goal]]
 figure = "cells_added"
-max    = 1036
+max    = 999
 
 [[goal]]
 figure = "cells_removed"
@@ -138,4 +138,4 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 259
+max    = 296
