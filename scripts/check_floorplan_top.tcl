@@ -598,8 +598,14 @@ foreach inst [$block getInsts] {
     if {[string match sg13g2_df* [[$inst getMaster] getName]]} { miss "[$inst getName] is no scan flop" }
     continue
   }
-  if {![dict exists $on_chain $inst]} { miss "[$inst getName] is on no chain" }
   set sce [[$inst findITerm SCE] getNet]
+
+  # Spare flops whose scan enable is still a spare tie net stay off the
+  # chains until a metal change uses them, and the spare check judges
+  # their ties.
+  if {[string match spare_c* [$inst getName]] && $sce ne "NULL" && [string match spare_c*_tie_* [$sce getName]]} continue
+
+  if {![dict exists $on_chain $inst]} { miss "[$inst getName] is on no chain" }
   if {$sce eq "NULL" || [through_buffers $sce back] ne [through_buffers $scan_enable forward] && [through_buffers $sce back] ne $scan_enable} {
     miss "[$inst getName] SCE is not on scan_en"
   }
