@@ -49,3 +49,20 @@ vsa_top_eco1,setup_slack_ns,0.406344
 vsa_top_eco1,synth_cells,13439
 vsa_top_eco1,timed_endpoints,18570
 vsa_top_eco1,wire_length_um,2.41377e+06
+vsa_top_spare,bench_cycles_per_frame,2568
+vsa_top_spare,bench_drain_cycles_per_slice,2081
+vsa_top_spare,bench_partition_register_wait_states,8
+vsa_top_spare,bench_top_register_wait_states,1
+vsa_top_spare,cell_area_um2,444628
+vsa_top_spare,core_area_um2,1.04176e+07
+vsa_top_spare,die_area_um2,1.06723e+07
+vsa_top_spare,excepted_endpoints,384
+vsa_top_spare,exceptions,20
+vsa_top_spare,hold_slack_ns,0.009122
+vsa_top_spare,max_delays_ns,8.5
+vsa_top_spare,period_ns,8.5
+vsa_top_spare,power_mw,113.493
+vsa_top_spare,setup_slack_ns,0.405788
+vsa_top_spare,synth_cells,13439
+vsa_top_spare,timed_endpoints,18570
+vsa_top_spare,wire_length_um,2.42223e+06
