@@ -766,3 +766,13 @@ means the stage was not reached.
      - 0
      - 19,487 cells, 430,793 um2
      - release-6.rst
+   * - spares-1
+     - vsa_top_spare
+     - spare clusters on a copy of release-6's ECO 1 database (commits 3a56ba1 to 4006b49, THREADS=8): six trials of placement and tie route, then make spares gds-spares and its sign-off with the record written; final DEF MD5 ba946a31
+     - +0.406
+     - 0
+     - +0.0091
+     - 0
+     - 0
+     - 20,496 cells, 444,630 um2 (37 clusters, 777 spares, 232 ties)
+     - spares-1.rst

@@ -28,6 +28,67 @@ same run.
 
 ## Status
 
+### Release 1.5: spare cells
+
+Release 1.5 is release 1.4 with spare cells in the top, so that a later
+fix of the top's logic can be made in the metal layers alone. The cells
+are added by a stage on ECO 1's routed database (`make spares`), which
+stops unless that database's DEF is release 1.4's (MD5 787e7327), and
+the level `vsa_top_spare` signs the result off with ECO 1's RTL and the
+top's limits unchanged. The partition is release 1.3's and holds no
+spares. The rules and targets are derived in the specification, section
+12, and the integration notes (section 3.10) list each cluster.
+
+The clusters in figures, from run spares-1 (runs/spares-1.rst), whose
+picture runs/vsa_top_spare_ties.png shows the clusters' cells and tie
+nets, enlarged, on the floorplan:
+
+| Figure | Release 1.5 |
+|---|---|
+| clusters | 37, every one of the same 21 cells (2 sdfrbpq_1, buf_8, mux2_1, dlygate4sd3_1, buf_4, xor2_1, xnor2_1, a21o_1, and2_1, or2_1, a21oi_1, o21ai_1, 2 nand2_1, 2 nor2_1, 2 inv_1, 2 antennanp) |
+| spares and tie cells | 777 spares and 232 tielo, 13,835 um2 (3.2% of the top's cell area) |
+| reach | every one of the 17,984 logic cells has a cluster with every kind within 187.0 um (rule 200 um) |
+| pins | 2,600 signal pins of spares and ties clear of other nets' Metal1 and Metal2 after the tie route |
+| leakage | 0.18 uW at typical (Liberty sum) |
+
+**The spare level signs off in development: SIGNOFF PASS for
+`vsa_top_spare`**, 31 checks passed, in run spares-1 (runs/spares-1.rst):
+the stage at commit 3a56ba1 (`make spares gds-spares`, THREADS=8) on a
+copy of run release-6's build, and its sign-off with the record written
+(`--record`, runs/signoff.csv at 4006b49). Equiv and rtl pass against
+ECO 1's RTL, and [frozen] holds ports, pins, outline, placement and the
+clock tree of ECO 1's final database but for the 74 spare flops. Every
+own check passes on the spare database with the sign-off's extraction,
+the spare check too, which fails on its two seeded faults (a cluster
+taken out, a Metal2 wire over a pin). The release build from a clean
+checkout is run release-7, recorded below once it has ended.
+
+The stage against its targets (specification, section 12.5), from the
+sign-off of run spares-1:
+
+| Figure | Target | Release 1.5 |
+|---|---|---|
+| cells added (spares and ties, diodes not counted) | at most 999 | 935: 703 spares and 232 tie cells |
+| cells removed | 0 | 0 |
+| cells resized | (none set) | 0 |
+| cells moved | 0 | 0 |
+| nets rerouted (tie nets) | at most 296 | 232 |
+
+The top against release 1.4, both from the sign-off unless noted:
+
+| Figure | Release 1.4 (release-6) | Release 1.5 (spares-1) |
+|---|---|---|
+| setup at slow / hold at fast | +0.406 / +0.0096 ns | +0.406 / +0.0091 ns |
+| flat timing func, setup slow / hold fast (own check) | +0.373 / +0.010 ns | +0.374 / +0.009 ns |
+| port register pairs over 0.3 ns (own check, func slow) | 0 of 1,540 | 0 of 1,540 |
+| register skew at slow (own check) | 0.878 ns | 0.875 ns |
+| clock insertion at slow, mean (own check) | 3.33 ns | 3.33 ns |
+| clock-path slew at slow (own check) | 0.187 ns | 0.187 ns |
+| power at typical / clock network | 113.49 / 9.84 mW | 113.49 / 9.85 mW |
+| IR drop | 0.118% | 0.118% |
+| top cell area | 430,793 um2 | 444,630 um2 (430,795 without spares and ties) |
+| scan chains 8 to 11 | 1,120, 1,122, 1,120, 560 | 1,120, 1,122, 1,120, 560 |
+
 ### Release 1.4: ECO 1
 
 Release 1.4 is release 1.3 with ECO 1, made on release 1.3's routed top
@@ -224,20 +285,23 @@ OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3, and the
 machine's `signoff` command, which is the project's sign-off. The kit is
 IHP SG13G2 in `$PDK_ROOT`.
 
-    make ci              # the test command: both release digests, bench, mutants and coverage, the ECO level's bench on the patched copy, partition flow through placement, early sign-off, the placed top's floorplan check and its clock-gate fault
+    make ci              # the test command: both release digests, bench, mutants and coverage, the ECO levels' benches on the patched copies, partition flow through placement, early sign-off, the placed top's floorplan check and its clock-gate fault
     make place-part      # partition: synthesis, floorplan, power grid, scan, placement
     make views-part      # partition LEF and one Liberty view per corner
     make final-part      # partition: clock tree, routing, final database and GDS
     make place-top       # top, with the partition's views
     make final-top gds-top   # top: clock tree, routing, final database and GDS
-    make signoff         # released partition and top (checked against their release digests), their sign-offs and own checks, then ECO 1, its sign-off and the own checks on it
+    make signoff         # every level to GDS in one run: the released partition and top (checked against their release digests), ECO 1 and the spares, with each finished level's sign-off and own checks run beside the later stages (logs in build/signoff/logs)
     make check-part-release check-top-release   # both levels' build inputs against the releases' digests
     make eco1-src        # the patched copy of the sources (eco/*.patch) in build/vsa_top_eco1/src
     make eco1 gds-eco1   # ECO 1 on release 1.3's final top, with its checks, and its GDS
+    make spares gds-spares   # spare clusters on ECO 1's final top, with its checks, and its GDS
+    make check-spares check-spares-bad CHECK_TOP_DB=build/vsa_top_spare/8_spare.odb   # the spare plan's check, and its two seeded faults, which must fail
+    make eco2-src synth-eco2   # ECO 2's twice-patched copy of the sources and its synthesis
     make check-top-final CHECK_TOP_DB=build/vsa_top_eco1/8_eco.odb   # the top's floorplan check on a routed database
     make check-antenna-strict check-antenna-strict-bad   # the strict antenna deck on the ECO's GDS, and on release 1.3's, which must fail
     make formal-forward formal-forward-bad   # proof that the CTRL read's write forwarding never fires, and its counterexample without the bus rule
-    make handoff         # the views that chip integration receives (the top from the ECO's database), into build/handoff
+    make handoff         # the views that chip integration receives (the top from the spare database), into build/handoff
     make own-checks      # scan shift, utilization and channels, TM2, clock tree, clock-path slew, flat timing, port slack, floorplan of the final top, four-state reset
     make check-clock-slew-bad check-top-bad   # the clock-slew and clock-gate checks on a bad input, which must fail
     scripts/port_summary.py build/checks/timing   # each placement's worst port slack and register spread, for the run records
@@ -261,7 +325,7 @@ of its inputs changes.
 | constraints/ | one SDC per level and mode (func, shift) |
 | flow/ | synthesis and OpenROAD scripts, one per stage, and the make fragments |
 | scripts/ | the project's own checks (floorplan and scan targets, four-state reset, strict antenna report) and the ECO's helpers |
-| eco/ | RTL and test patches of ECO 1 |
+| eco/ | RTL and test patches of ECO 1 and ECO 2 |
 | formal/ | property proofs on the released RTL |
 | signoff/ | sign-off configurations, the specification's limits, the release digests and the pending list |
 | doc/ | specification, interface definition, review table, integration notes |
@@ -278,7 +342,38 @@ What is not met stands in `signoff/pending` with its figure:
   open. The second survivor of release 1.3 (implicit_close in u_part1)
   is caught by the ECO level's encoder run (runs/eco1-1.rst).
 
+Release 1.6 (ECO 2, CTRL.CLEAR_ON_READ as a metal-only change with the
+spares) is not built. Its interface rules, model, RTL and test patches
+(eco/eco2_*.patch) and the level's function (`signoff run
+signoff/vsa_top_eco2.toml --only lock,design,bench`, in CI) are in
+place. The metal-only stage, its [frozen] table and goals, and the GDS
+comparison of releases 1.5 and 1.6 do not exist yet, so DR-28 and DR-30
+are not covered.
+
+Still listed for a later job: the top's worst setup path and its clock
+insertion (below), the request_new survivor (above), and that the
+partition has no spares, so a metal-only change reaches it only at its
+ports.
+
 Weaknesses found and not mended:
+
+- The spare plan needs 37 clusters where the plan estimated about 25,
+  since every kind must lie within 200 um of every logic cell and a few
+  cells stand alone at the southeast region's south edge (clusters c34
+  and c37). The spares and ties take 13,835 um2.
+- The tie nets are routed in seven rounds, one tie net of each cluster a
+  round, because in one route the router ran tie wires over other tie
+  nets' inputs, and a routing obstruction over a pin did not stop it.
+  The rounds take about 25 minutes of the stage's 37.
+- Where fill runs with clear pins are scarce the cells of one cluster
+  spread up to 105 um from its site (c32), and the reach rule holds with
+  13 um to spare (187.0 um).
+- ECO 1's stage reads other nets' wires near its new cells without the
+  patches and without Via2's Metal2, which the spare stage's reading
+  includes. ECO 1's stage is released as it is.
+- The TopMetal2 check's step over cell masters' own TopMetal2 shapes
+  would stop with an error in its Python binding. No cell master of the
+  design has TopMetal2, so that step never runs.
 
 - The CTRL read's write forwarding in `vsa_ahb` never fires, as
   `make formal-forward` proves (abc pdr, and k-induction at length 2),
