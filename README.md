@@ -53,9 +53,10 @@ nets, enlarged, on the floorplan:
 
 **The spare level signs off in development: SIGNOFF PASS for
 `vsa_top_spare`**, 31 checks passed, in run spares-1 (runs/spares-1.rst):
-the stage at commit 3a56ba1 (`make spares gds-spares`, THREADS=8) on a
-copy of run release-6's build, and its sign-off with the record written
-(`--record`, runs/signoff.csv at 4006b49). Equiv and rtl pass against
+the recipe of `make spares gds-spares` at commit 3a56ba1, run by hand as
+make runs it (THREADS=8), on a copy of run release-6's build, and its
+sign-off with the record written (`--record`, runs/signoff.csv at
+4006b49). Equiv and rtl pass against
 ECO 1's RTL, and [frozen] holds ports, pins, outline, placement and the
 clock tree of ECO 1's final database but for the 74 spare flops. Every
 own check passes on the spare database with the sign-off's extraction,
