@@ -123,7 +123,9 @@ clock trees (ring SRAMs 0.413 to 0.420 ns ahead at slow, register skew
 in both modes at both corners (func setup +0.374 ns at slow, hold
 +0.009 ns at fast), port slack and port_clocks in all four placements
 (0 of 1,540 port paths over 0.3 ns), and the four-state reset
-simulation on ECO 1's RTL and on the netlists. The spare check fails on
+simulation on ECO 1's RTL and on the netlists. The strict antenna deck
+finds on the spare database's GDS what it found on ECO 1's, 10 gate
+shapes over 200 and none over 220. The spare check fails on
 both seeded faults of ``make check-spares-bad``:
 
 .. code-block:: text
