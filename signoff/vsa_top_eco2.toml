@@ -12,6 +12,16 @@ synth = "build/vsa_top_eco2/1_synth.v"
 odb   = "build/vsa_top_eco2/8_eco.odb"
 gds   = "build/vsa_top_eco2/8_eco.gds"
 
+# ECO 2 on release 1.5's routed top, a metal-only change from its spare
+# cells (run record eco2-1). The layers listed are every layer
+# outside the masks that the change derives.
+[frozen]
+start  = "build/vsa_top_spare/8_spare.odb"
+keep   = ["ports", "pins", "outline", "base_layers", "clock_tree"]
+layers = ["TopMetal1", "TopMetal2", "TopVia1", "TopVia2"]
+except = ["spare_c01_sdfrbpq_1_a"]
+reason = "the spare flop that becomes CTRL.CLEAR_ON_READ takes a clk leaf in place of its tie, so it becomes a sink of the tree (run record eco2-1)"
+
 [[mode]]
 name = "func"
 sdc  = ["constraints/vsa_top.func.sdc"]
@@ -113,3 +123,24 @@ names  = ["haddr[16]", "haddr[17]", "haddr[18]", "haddr[19]", "haddr[20]", "hadd
           "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]",
           "hburst", "hprot", "hmastlock", "htrans[0]"]
 reason = "AHB-Lite inputs that the register map and the single-transfer slave leave unused"
+
+# ECO 2's own targets (run record eco2-1)
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 56

@@ -347,9 +347,14 @@ Release 1.6 (ECO 2, CTRL.CLEAR_ON_READ as a metal-only change with the
 spares) is not built. Its interface rules, model, RTL and test patches
 (eco/eco2_*.patch) and the level's function (`signoff run
 signoff/vsa_top_eco2.toml --only lock,design,bench`, in CI) are in
-place. The metal-only stage, its [frozen] table and goals, and the GDS
-comparison of releases 1.5 and 1.6 do not exist yet, so DR-28 and DR-30
-are not covered.
+place. Its metal-only stage (`make eco2`, flow/eco/eco2.tcl) and the
+GDS comparison (`make check-gds-xor`, and `-bad` on releases 1.4 and
+1.5) exist in development, run eco2-1 (runs/eco2-1.rst): 23 spares, no
+cell added, removed, moved or resized, 56 nets rerouted, masks Metal1 to
+Metal5 and Via1 to Via4, equiv, rtl and frozen passing in a partial
+sign-off. The level's full sign-off, its own checks, the
+specification's section and a clean build have not run, so DR-28 and
+DR-30 are not yet covered by a sign-off.
 
 Still listed for a later job: the top's worst setup path and its clock
 insertion (below), the request_new survivor (above), and that the
