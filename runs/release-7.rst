@@ -58,12 +58,35 @@ build/release, were started once their level's sign-off in
    SIGNOFF PASS vsa_part: 29 passed (--release)
    SIGNOFF PASS vsa_top: 30 passed (--release)
    SIGNOFF PASS vsa_top_eco1: 31 passed (--release)
+   SIGNOFF PASS vsa_top_spare: 31 passed (--release)
 
-3 State when this record was first written
-==========================================
+A ``--record`` run of the spare level on this build, in a folder of its
+own, wrote the same figures as run spares-1, so runs/signoff.csv did not
+change.
 
-At 16:35 the spare level's own checks were running in ``make
-signoff`` (the four-state reset simulation on the netlists, then the
-strict antenna deck and the spare check), and the spare level's run
-under the release bars and its ``--record`` run were running in their
-own folders. The next section gives their results.
+3 Own checks and end
+====================
+
+Every own check passed on both ECO databases with the sign-off's
+extraction, nine on each top, and on the spare database also the strict
+antenna deck and the spare check:
+
+.. code-block:: text
+
+   own checks: 9 passed
+   PASS  antenna strict: 10 gate shapes over 200, 0 over 220
+   ok    pins      2600 signal pins of 777 spares and 232 tie cells clear of other nets' Metal1 and Metal2
+   spares: PASS
+   signoff: vsa_part, vsa_top, vsa_top_eco1 and vsa_top_spare passed with their own checks
+   make signoff exit 0 after 206 min
+
+``make handoff`` then wrote 44 files, the top's from the spare database
+(its GDS equal to the spare stage's), and its view check passed.
+
+4 What was not run
+==================
+
+The bad-input runs of the spare check were made in run spares-1, not in
+this run. The runs under the release bars were started by hand beside
+``make signoff`` once their level's sign-off in it had passed, in their
+own folders, and no stage was started by hand.

@@ -776,3 +776,13 @@ means the stage was not reached.
      - 0
      - 20,496 cells, 444,630 um2 (37 clusters, 777 spares, 232 ties)
      - spares-1.rst
+   * - release-7
+     - all four levels
+     - make signoff THREADS=8 at 4006b49 in a fresh clone, untouched, exit 0 after 206 min; final DEFs 83b74f99, 254cf2d4, 787e7327, ba946a31 as released and as spares-1; SIGNOFF PASS at every level, also under the release bars
+     - +0.406
+     - 0
+     - +0.0091
+     - 0
+     - 0
+     - spare level 20,496 cells, 444,630 um2
+     - release-7.rst

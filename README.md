@@ -61,8 +61,22 @@ ECO 1's RTL, and [frozen] holds ports, pins, outline, placement and the
 clock tree of ECO 1's final database but for the 74 spare flops. Every
 own check passes on the spare database with the sign-off's extraction,
 the spare check too, which fails on its two seeded faults (a cluster
-taken out, a Metal2 wire over a pin). The release build from a clean
-checkout is run release-7, recorded below once it has ended.
+taken out, a Metal2 wire over a pin).
+
+**Release 1.5 is signed off at every level from one clean `make
+signoff`**: run release-7 (runs/release-7.rst), one untouched `make
+signoff THREADS=8` at commit 4006b49 in a fresh clone with an empty
+build folder. It rebuilt the partition (final DEF as part-route-6),
+release 1.3's top (MD5 254cf2d4), ECO 1 (MD5 787e7327) and the spares
+(MD5 ba946a31, the same as run spares-1, so two runs of the stage agree
+byte for byte), and gave SIGNOFF PASS for `vsa_part` (29 checks),
+`vsa_top` (30), `vsa_top_eco1` (31) and `vsa_top_spare` (31), with
+every own check passing on each top, the strict antenna deck and the
+spare check too. It ended with exit 0 after 206 minutes. Each level
+then passed under the release bars in a folder of its own, the spare
+level's record was renewed on this build without change, and `make
+handoff` took the top from the spare database (44 files, view check
+PASS).
 
 The stage against its targets (specification, section 12.5), from the
 sign-off of run spares-1:
