@@ -1714,3 +1714,350 @@ link where it needs hold.
 The spares that a change uses are counted out of the spare check of its
 level, and a flop that it uses stands under except in that level's
 clock tree comparison.
+
+13 ECO 2: counters cleared by their read
+========================================
+
+Release 1.6 adds CTRL.CLEAR_ON_READ (interface definition, sections 4
+and 4.3) to release 1.5 as a metal-only ECO. The change is made from the
+spare cells of section 12 and adds, removes, moves and resizes no cell,
+so the fill and every base layer stay as they are. It is a stage on
+release 1.5's final database (``make eco2``), which stops unless that
+database's DEF has the MD5 held in signoff/vsa_top_spare.release
+(ba946a31, run spares-1). ECO 2's patches in eco/ apply on top of ECO
+1's to a copy of the sources (build/vsa_top_eco2/src), and the level
+``vsa_top_eco2`` signs off that copy with the top's limits unchanged.
+
+The figures of this section come from the stage's development run eco2-1
+unless another run is named. A full sign-off of the level on that run's
+database did not pass (section 13.6). The checks that make signoff runs
+on the level's database have not run, and release 1.6 has not been built
+from a clean checkout.
+
+13.1 Logic change
+-----------------
+
+The patched RTL adds one register, CLEAR_ON_READ in the register file
+(``u_ahb.clear_on_read``), loaded from write_data[4] by every CTRL write
+and read back in bit 4 of CTRL. A counter's read clear is access_start
+AND a register read AND CLEAR_ON_READ AND the counter's index, and the
+patch ORs it into the counter's released write clear. The equivalence
+check of the sign-off proves the edited netlist against the
+resynthesized netlist of the twice-patched RTL.
+
+Each new function is built from spares beside the nets of the released
+netlist that already compute its inputs, and each input is taken from
+such a net by metal. The spares of run eco2-1 are listed below. Spares
+are named by cluster, kind and letter as in section 12.1.
+
+==========================  ===================================  ==============================================
+Function                    Spares                               Inputs and output
+==========================  ===================================  ==============================================
+CLEAR_ON_READ               c01 sdfrbpq_1_a                      D from the write multiplexer
+write multiplexer           c02 mux2_1_a                         select of ECO 1's REVERSE multiplexer (NOT CTRL
+                                                                 write), write_data[4], CLEAR_ON_READ
+read-back                   c02 nand2_1_b, c02 and2_1_a          CTRL addressed and CLEAR_ON_READ, into A1 of
+                                                                 the value gate of hrdata[4] (``u_ahb/_1719_``)
+register read               c05 or2_1_a, c05 nor2_1_a            access_write, NOT(a valid word access),
+                                                                 NOT(access_addr[15:5] = 0)
+register read buffers       c32 buf_8_a, c05 buf_4_a, c07        the register read, carried east along the
+                            mux2_1_a, c15 buf_8_a, c04, c18,     spine
+                            c06 and c17 buf_4_a
+read start                  c01 and2_1_a                         access_start and CLEAR_ON_READ
+ENC_ERRORS clear            c17 a21o_1_a, and2_1_a, buf_8_a      write clear ``u_ahb/_0705_``, index
+                                                                 ``u_ahb/_0197_``
+LINK_ERRORS clear           c01 a21o_1_a, c26 and2_1_a, c01      write clear ``u_ahb/_0767_``, index
+                            buf_8_a                              ``u_ahb/_0210_``
+scan link hold              c02 dlygate4sd3_1_a                  Q of CLEAR_ON_READ
+antenna diode               c26 antennanp_b                      on ``u_ahb/_0210_``
+==========================  ===================================  ==============================================
+
+hrdata[4] at the spine's west end loads its register value through two
+NOR-type gates from a value gate beside the register file (an a21oi
+whose B1 is part_wait), whose A1 input is low while a register read
+returns 1 in bit 4. Because a CTRL read of release 1.5 returns 0 there,
+NAND(CTRL addressed, CLEAR_ON_READ) is ANDed into that A1. This returns
+the bit and leaves every other register and the partition responses as
+they are. The CTRL address decode is the net that ECO 1's read-back AND
+takes (section 11.1).
+
+The write clear of each counter is a NOR4 output that forces every bit's
+next state to 0, and the index is a NOR3 decode of access_addr[4:2].
+These nets were identified by their functions in the released netlist,
+and the stage stops unless their drivers are a NOR4 and a NOR3. The NOR4
+output moves to a new net into B1 of the counter's a21o. A1 takes the
+register read, and A2 takes (access_start AND CLEAR_ON_READ) AND the
+index. The a21o drives the cluster's buf_8, which drives the old clear
+net with its wire and loads kept.
+
+13.2 Choice of spares
+---------------------
+
+Apart from the buffers of the register read, every spare is the nearest
+free spare of its kind to the cells that it joins. The flop is the one
+nearest the centroid of the register file (section 12.2), and its
+multiplexer, the read-back gates and the read start come from c01 and
+c02, the two clusters beside the register file. Each a21o is the nearest
+to the loads of its counter's clear, and its index AND and clear buffer
+the nearest to the a21o. The loads of the ENC_ERRORS clear lie about
+120 um west of the register file. The a21o_1 of c02 is left out because
+its pins stay under its tie wire (section 13.4), and c17's a21o_1,
+140 um from those loads, is nearer than c01's. The gates of that clear
+therefore come from c17. The LINK_ERRORS clear takes c01's a21o and
+buf_8, and its index AND is the and2_1 of c26, about 160 um south, since
+the and2_1 of c01 and c02 are used by the read start and the read-back.
+
+The address decode of a register read lies beside the bus registers at
+the spine's west end, near the AHB-Lite pins, and the register file lies
+at its east end. The OR and NOR of the register read are therefore taken
+from c05 at the west end. The register read then crosses the spine
+through spare buffers at most 300 um apart (section 11.2), chosen by the
+fewest hops, buf_4 first. A buf_8, or an OR2, XOR2 or MUX2 whose other
+inputs stay tied low, stands in where no buf_4 is in reach. From c32's
+buf_8 beside the NOR to the farther a21o, c01's, is 1,620 um, which
+needs at least six hops. Free buffers stand only in the clusters, and
+four of them are left out because their pins stay under their own tie
+wire (section 13.4). The chain found takes eight buffers. The buf_4 of
+c05 is taken 34 um from the first, because c07's mux2_1 stands 301 um
+from it. The other hops are 155 to 297 um long. The last buffer (c17's
+buf_4) drives both a21o gates.
+
+ECO 1's read start (section 11.1) is not used for the clears. It arrives
+5.7 ns after the clock at slow, because its decode waits on the CTRL
+write strobe from the register file, and an early try of run eco2-1 that
+used it missed setup at the counters by 3.1 ns. The access_start term is
+taken instead from its buffer tree where it passes nearest the register
+file (``u_ahb/net9991``).
+
+13.3 Clock, reset and scan
+--------------------------
+
+The new register takes its clock from a leaf of CTRL.ENABLE's group,
+which is the set of leaves driven from the branch net that drives
+ENABLE's leaf buffer (``clknet_3_2__leaf_clk_southeast_3_regs``). Among
+the leaves with fewer than eight sinks, the one whose clock arrival in
+the shift mode is nearest ENABLE's is taken. The leaves of one branch
+lie below the same clock gates, so the register lies below no gate that
+CTRL.ENABLE lacks. ENABLE's own leaf
+(``clknet_leaf_18_clk_southeast_3_regs``) drives eight sinks. Leaf 21
+drives five (REVERSE, its copy, two BIN_WIDTH bits and a load cell) and
+arrives within 0.003 ns of ENABLE's, so the register becomes its sixth
+sink and the cluster's buf_8 is not needed as a clock leaf. No clock
+cell moves, and the level's [frozen] table lists the flop under except,
+since it becomes a sink of the tree.
+
+The reset comes from ENABLE's own reset net where it drives fewer than
+eight pins, or else from the net of the same buffer tree nearest the
+register that does. The register takes ``u_encoder/net10095``, which
+drove seven.
+
+The register goes into the top chain of the clk domain ahead of the
+nearest scan flop whose scan input is a net of its own, so that no
+functional net gains a load. That flop is
+``u_bcast/g_part[1].bc_s2_data_q[27]`` on chain 9, 65.5 um away. Its old
+link (``u_bcast/net13211``) now ends at the register's SCD, and the
+register's SCE joins the nearest scan-enable net of that flop's tree
+that drives fewer than eight pins (``u_bcast/net11584``, which drove
+six). The direct link from Q had -0.254 ns of hold in the shift mode on
+the placement estimate, under the stage's threshold of 0.1 ns, and c02's
+dlygate4sd3_1 therefore goes into the new link. Chain 9 then holds 1,123
+flops, one more than in release 1.5 (section 8).
+
+13.4 Cuts and route
+-------------------
+
+Every net keeps its existing wires, changed nets too, so that only the
+shapes of the change itself are new or gone. A pin that leaves a wired
+net loses only the wire from that pin up to the first shape that the
+net's remaining pins still need (scripts/def_cut_pins.py), and every
+other shape of the net stays. The change cuts 43 pins: 39 spare inputs
+from their tie nets, the value gate's A1 from ``u_ahb/_0449_``, the two
+NOR4 outputs from ``u_ahb/_0705_`` and ``u_ahb/_0767_``, and the scan
+input of the next flop from ``u_bcast/net13211``.
+
+A spare whose cut pin stays covered by a Metal1 or Metal2 shape of its
+own tie net can take no connection. The stage then tries again with
+another spare of that kind. The tie route of release 1.5 runs over such
+pins at seven spares (the a21o_1 of c02, the buf_8 and nor2_1_b of c05,
+the buf_4 and buf_8 of c07, the and2_1 of c12 and the buf_4 of c32). The
+spare check does not find them, because it counts only other nets'
+wires.
+
+The new connections are routed on Metal2 to Metal5 in a scratch session
+read from a DEF in which every other net is special wiring of its own
+shapes, as in sections 11.3 and 12.3, with the open pins of the free
+spares covered. A new net is routed whole. A new pin on a wired net is
+routed as a temporary net to the nearest pin that stays on that net, so
+that the markers between the temporary net and its own net at that pin
+are the join and are accepted. The final database appends the temporary
+net's wires to the net's existing wire. A marker between a temporary net
+and any other net names a crowded join pin, and the next try joins
+another pin of the net. Any other marker on a routed net, or an antenna
+fault, stops the stage. The stage makes up to eight tries.
+
+In run eco2-1 the route took 38 nets (22 new nets and 16 joins, since
+the index AND and the diode of ``u_ahb/_0210_`` join at one pin). It
+needed five tries, two for covered spares and two for crowded join pins,
+and about 40 minutes. The last left no marker on a routed net and 43 at
+the joins.
+
+The index decode ``u_ahb/_0210_`` runs about 250 um to c26's and2_1.
+Without a diode, its new Metal3 reached a cumulative antenna ratio of
+231 against 200 at that input in run eco2-1. The spare diode nearest the
+new input farthest from the net's old pins (c26's antennanp_b) now joins
+the net, and the antenna check of the final database finds no fault.
+
+13.5 Masks
+----------
+
+A new connection is routed on Metal2 to Metal5. It lands on a Metal1 pin
+through Via1, whose Metal1 enclosure can reach past the pin shape, and
+climbs through Via2 to Via4. A cut removes only shapes of the branch
+that it cuts, on the layers that the branch uses in release 1.5. The tie
+nets were routed on Metal2 to Metal5 (section 12.3), and the four
+functional nets that lose a pin are wired up to Metal3 (``u_ahb/_0449_``
+and ``u_bcast/net13211``), Metal4 (``u_ahb/_0705_``) and Metal5
+(``u_ahb/_0767_``, the old write clear of LINK_ERRORS). No cell is
+added, removed, moved or resized, and the partitions' cells are
+unchanged. The masks that can change follow from these facts and are
+listed below.
+
+==========================================  ==========  ==================================================
+Layers                                      Change      Reason
+==========================================  ==========  ==================================================
+Metal2, Via2, Metal3, Via3, Metal4, Via4,   yes         new connections, and the cuts of tie and
+Metal5                                                  functional branches
+Via1                                        yes         pin access of new connections and cut branches
+Metal1                                      yes         Via1 enclosures beyond a pin shape
+TopVia1, TopMetal1, TopVia2, TopMetal2      no          above the router's layers, and on no cut branch
+Every base layer (Activ, GatPoly, Cont,     no          no cell is added, removed, moved or resized, and
+implants, NWell) and the cells' own shapes              the fill stays
+==========================================  ==========  ==================================================
+
+Nine masks can therefore change, Metal1 to Metal5 and Via1 to Via4. The
+[frozen] table of the level cannot name the layers that may change,
+since the frozen check fails on any new or missing shape on a layer that
+``layers`` names. It names the four that must not change (TopMetal1,
+TopMetal2, TopVia1 and TopVia2) and keeps base_layers.
+``make check-gds-xor`` compares release 1.5's top GDS with release 1.6's
+on every layer and fails on a difference outside the nine masks, after
+checking that every cell placed under the top is the same in both.
+``make check-gds-xor-bad`` runs it on release 1.4's and release 1.5's
+top GDS, whose base layers differ, and requires it to fail on Activ.
+
+13.6 Targets
+------------
+
+The level's [frozen] table keeps ports, pins, outline, base_layers and
+the clock tree of release 1.5's final database, with the used spare flop
+under except (section 13.3), and the sign-off holds the stage to the
+targets below. As in section 12.5, the counts leave out fill, decap and
+antenna cells.
+
+.. list-table:: Targets of ECO 2
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Derivation
+   * - cells_added
+     - 0
+     - Every cell of the change is a spare of release 1.5
+   * - cells_removed
+     - 0
+     - No cell is deleted, and every released gate keeps a load
+   * - cells_moved
+     - 0
+     - The stage places no cell
+   * - cells_resized
+     - 0
+     - Every spare keeps its master
+   * - nets_rerouted
+     - at most 56
+     - The nets whose pins change, counted below
+
+A net is rerouted where its wire changes, which in this stage is where
+its pins change. The nets that the edits of sections 13.1 to 13.3 change
+are counted below.
+
+==============================================  =====  ============================================
+Kind                                            Nets   Derivation
+==============================================  =====  ============================================
+new nets                                        22     one for each of the 22 spare outputs used,
+                                                       less the two clear buffers, which drive the
+                                                       old clear nets, plus the two nets that the
+                                                       NOR4 outputs move to
+released nets that gain or lose a pin           16     NOT CTRL write, write_data[4], CTRL
+                                                       addressed, the value gate's old input, the
+                                                       three register read terms, access_start,
+                                                       the two indexes, the two clears (driver
+                                                       changed), the clock leaf, the reset net, the
+                                                       scan link and the scan-enable net
+tie nets that lose a pin                        18     one or more for each cluster used: 3 in c01,
+                                                       2 in c02, 3 in c05, 3 in c17 and 1 in each of
+                                                       c04, c06, c07, c15, c18, c26 and c32
+Total                                           56
+==============================================  =====  ============================================
+
+The tie nets follow from release 1.5's tie groups. A group never splits
+a cell (section 12.3), so the inputs of one spare lie on one tie net,
+and the 22 spares with tied inputs touch 18 tie nets because spares of
+one cluster share them. No other net can change, because the route holds
+every other net as special wiring and the cuts touch only these nets.
+The derived count therefore equals the 56 nets rerouted that the
+sign-off measured on run eco2-1. It rests on the spares named in section
+13.1. Another choice of spares (for example after a covered pin) can put
+each spare on a tie net of its own, which gives at most 60, and a new
+target must then be derived.
+
+Run eco2-1 gave the figures below on its own extraction. The new paths
+are those into the new register, hrdata[4] and both counters.
+
+==============================  ==================================================
+Figure                          Run eco2-1
+==============================  ==================================================
+cells added, removed, moved,    0, 0, 0, 0, and the fill unchanged
+resized
+nets rerouted                   56 (22 new, 43 pins cut, 17 pins joined)
+masks that differ               Metal1 to Metal5, Via1 to Via4
+route markers                   0 on routed nets, 43 at the joins
+antenna faults                  0
+setup and hold at slow          CLEAR_ON_READ +4.610 / +0.852 ns, hrdata[4]
+                                +1.606 / +0.982 ns, ENC_ERRORS +0.743 /
+                                +0.939 ns, LINK_ERRORS +0.212 / +0.788 ns
+hold at fast                    +0.284 ns or more
+==============================  ==================================================
+
+Every figure equals its derivation. Via4 and Metal5 differ because the
+cut of LINK_ERRORS' old write clear reaches its Metal5 run, and
+``make check-gds-xor`` passes. The stage's checks passed on the same
+database: the clock tree check, the clock-path slew check, flat timing
+and port slack in both modes at both corners, and the scan shift
+simulation through all 12 top chains with no wrong bit. A partial
+sign-off of the level passed equiv, rtl and frozen. Its goals check
+ended in an error, because the bench and die figures of the included
+limits come from checks that a partial run leaves out.
+
+A full sign-off of the level on the database of development run eco2-1
+(final DEF MD5 d7c9c298) gave the verdict below.
+
+::
+
+    SIGNOFF FAIL vsa_top_eco2 (not signed off): 28 passed; failed: routing, drc, record; not applicable: lock, rebuilt, faults
+
+Among the checks that passed are goals, frozen, equiv, rtl, bench, slack
+and lvs. The routing check and the kit's DRC deck fail at 12 places of
+the change's own wiring. Six are Via1 cuts at join pins
+(``u_ahb/_0197_``, ``u_ahb/_0522_``, ``u_ahb/_0767_``,
+``u_ahb/access_write``, ``u_ahb/write_data[4]`` and
+``u_bcast/net11584``), where the deck reports a Via1 whose width is not
+0.19 um (V1.a, at all six) and the Metal2 endcap enclosure of Via1
+(M2.c1, at four). This fits an access via of the join that overlaps the
+net's own via. Five are Metal2 stubs under the minimum area of 0.144 um2
+(M2.d) that the cuts leave on ``spare_c01_tie_f``, ``spare_c07_tie_b``,
+``spare_c15_tie_b``, ``u_ahb/_0449_`` and ``u_bcast/net13211``. One
+holds a Metal2 and a Via1 spacing fault on the new wire of the reset net
+``u_encoder/net10095`` (M2.b and V1.b). The stage accepts every marker
+between a temporary net and its own net and checks no shape that a cut
+leaves, so it passed all of them. The record check failed because the
+sign-off table of the runs has no row for the level.

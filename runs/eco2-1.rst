@@ -10,8 +10,8 @@ ECO 2 adds CTRL.CLEAR_ON_READ to release 1.5's top as a metal-only
 change with its spare cells. Run eco2-1 developed the stage
 (``make eco2``, flow/eco/eco2.tcl) on a copy of run spares-1's database,
 whose final DEF is release 1.5's (MD5 ba946a31), at four threads. The
-specification has no section on ECO 2 yet, and the level's full
-sign-off has not run, so release 1.6 is not built.
+specification derives its method and targets in section 13. The level's
+sign-off fails (section 3 below), so release 1.6 is not built.
 
 1 Method
 ========
@@ -95,20 +95,50 @@ release 1.5's and ECO 2's GDS only on Metal1 to Metal5 and Via1 to Via4,
 and ``make check-gds-xor-bad`` (release 1.4 against release 1.5) fails
 on Activ, GatPoly, Cont, pSD, NWell, Recog, Via4 and Metal5, as it must.
 
-3 What is open
+3 Full sign-off and own checks
+==============================
+
+A full sign-off of the level then ran on the same database, in a
+folder of its own in the development build, and failed:
+
+.. code-block:: text
+
+   FAIL  routing      5 of 9 items passed, 421 s
+           fail rules/Cut_Short/Via1: 6 ... u_ahb/_0197_ at 2018.375 1563.207 um, u_ahb/_0522_ at 307.655 1608.153 um, u_ahb/_0767_ at 2049.618 1567.048 um and 3 more
+           fail rules/Cut_Spacing/Via1: 1 ... u_encoder/net10095 at 2030.520 1385.490 um
+           fail rules/Metal_Spacing/Metal2: 1 ... u_encoder/net10095 at 2030.520 1385.490 um
+           fail rules/Min_Area/Metal2: 5 ... spare_c01_tie_f at 2028.480 1545.180 um, spare_c07_tie_b at 708.480 1604.820 um, spare_c15_tie_b at 915.360 1574.580 um and 2 more
+   FAIL  drc          3 of 8 items passed, 1180 s
+           fail rule/M2.b: 1, rule/M2.c1: 4, rule/M2.d: 5, rule/V1.a: 6
+   SIGNOFF FAIL vsa_top_eco2 (not signed off): 28 passed; failed: routing, drc, record; not applicable: lock, rebuilt, faults
+
+Equiv, rtl, frozen, goals, bench, slack and LVS passed. Every fault lies
+in the change's own wiring. At six join pins the new connection's Via1
+lands on the net's own Via1 (V1.a, and M2.c1 at four of them), because
+the stage accepts every router marker at a join. Five cuts leave a
+Metal2 stub under the minimum area of 0.144 um2 (M2.d), because the
+stage does not check what a cut leaves. The reset net's new wire keeps
+too little Metal2 and Via1 spacing at one place (M2.b, V1.b). The record
+fails because runs/signoff.csv has no row for the level.
+
+The nine own checks of the top passed on the ECO 2 database with that
+sign-off's extraction, among them scan shift through all 12 chains at
+their new lengths and flat timing in both modes at both corners. The
+spare check was not run there, since it does not yet count the used
+spares out.
+
+4 What is open
 ==============
 
-- The full sign-off of vsa_top_eco2 and the own checks on its database
-  have not run, and release 1.6 has not been built from a clean
-  checkout.
-- The specification has no ECO 2 section, so the masks, the 56 nets
-  rerouted (the goal's maximum is that measured figure) and the read
-  path are not yet derived there.
-- Tie wires of release 1.5 cross their own spares' pins at eight spares
-  (c02 a21o_1, c05 buf_8, c05 nor2_1_b, c07 buf_4, c07 buf_8, c12
-  and2_1, c32 buf_4), so those cannot take a connection without a larger
+- The level's sign-off fails on routing, DRC and the record (section
+  3), and release 1.6 has not been built from a clean checkout.
+- Tie wires of release 1.5 cross their own spares' pins at seven spares
+  (c02 a21o_1 at two pins, c05 buf_8, c05 nor2_1_b, c07 buf_4, c07
+  buf_8, c12 and2_1, c32 buf_4), so those cannot take a connection without a larger
   cut. The spare check counts only other nets' wires, so it does not
   find them.
 - The stage takes about 40 minutes because of the join retries, and
   LINK_ERRORS' new path has +0.212 ns of setup at slow.
 - The second run's own checks were stopped before all had ended.
+- The spare check does not count the used spares out, so it was not run
+  on the ECO 2 database.

@@ -363,12 +363,16 @@ spares) is not built. Its interface rules, model, RTL and test patches
 signoff/vsa_top_eco2.toml --only lock,design,bench`, in CI) are in
 place. Its metal-only stage (`make eco2`, flow/eco/eco2.tcl) and the
 GDS comparison (`make check-gds-xor`, and `-bad` on releases 1.4 and
-1.5) exist in development, run eco2-1 (runs/eco2-1.rst): 23 spares, no
-cell added, removed, moved or resized, 56 nets rerouted, masks Metal1 to
-Metal5 and Via1 to Via4, equiv, rtl and frozen passing in a partial
-sign-off. The level's full sign-off, its own checks, the
-specification's section and a clean build have not run, so DR-28 and
-DR-30 are not yet covered by a sign-off.
+1.5) exist in development, run eco2-1 (runs/eco2-1.rst), and the
+specification derives them in section 13: 23 spares, no cell added,
+removed, moved or resized, 56 nets rerouted, masks Metal1 to Metal5 and
+Via1 to Via4. **The level does not sign off yet: SIGNOFF FAIL** on
+routing and DRC (12 places in the change's own wiring: six join vias
+landing on the net's own Via1, five Metal2 stubs under the minimum area
+left by cuts, one spacing fault on the new reset wire) and on its
+missing record. Equiv, rtl, frozen, goals, bench, slack and LVS pass, and
+the nine own checks pass on its database. No clean build of release 1.6
+has run, so DR-28 and DR-30 are not yet covered by a passing sign-off.
 
 Still listed for a later job: the top's worst setup path and its clock
 insertion (below), the request_new survivor (above), and that the
