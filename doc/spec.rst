@@ -1730,9 +1730,9 @@ database's DEF has the MD5 held in signoff/vsa_top_spare.release
 
 The figures of this section come from the stage's development run eco2-1
 unless another run is named. A full sign-off of the level on that run's
-database did not pass (section 13.6). The checks that make signoff runs
-on the level's database have not run, and release 1.6 has not been built
-from a clean checkout.
+database did not pass (section 13.6). The nine own checks of the top
+passed on that database, and release 1.6 has not been built from a clean
+checkout.
 
 13.1 Logic change
 -----------------
