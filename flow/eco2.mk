@@ -127,7 +127,7 @@ $(ECO2_DIR)/8_eco.odb: $(ECO2_STAMP)/eco
 	       tail -20 $(ECO2_DIR)/logs/8_eco_checks.log; rm -f $@; exit 1; }
 	grep -h '^\(PASS\|FAIL\|flat timing\|scan shift\)' $(ECO2_DIR)/logs/8_eco_checks.log
 
-$(ECO2_DIR)/8_eco.def $(ECO2_DIR)/8_eco.v $(ECO2_DIR)/8_eco.spef: $(ECO2_DIR)/8_eco.odb
+$(ECO2_DIR)/8_eco.def $(ECO2_DIR)/8_eco.v $(ECO2_DIR)/8_eco.spef $(ECO2_DIR)/8_eco_spares_used.txt: $(ECO2_DIR)/8_eco.odb
 
 $(ECO2_STAMP)/gds: $(ECO2_DIR)/8_eco.odb FORCE
 	@test -f $(PART_GDS) || { echo "$(PART_GDS) is missing: route the partition first"; exit 1; }
@@ -156,15 +156,15 @@ ECO2_XOR   := $(PYTHON_EXE) scripts/check_gds_xor.py --top vsa_top \
   --layers $(TOP_KIT)/libs.tech/klayout/tech/sg13g2.lyp --masks $(ECO2_MASKS)
 
 check-gds-xor: $(ECO2_DIR)/8_eco.gds
-	mkdir -p $(ECO2_DIR)/checks/gds_xor
+	mkdir -p $(ECO2_DIR)/gds_xor
 	$(ECO2_XOR) --before $(ECO2_START)/8_spare.gds --after $(ECO2_DIR)/8_eco.gds \
-	  --report $(ECO2_DIR)/checks/gds_xor/result.txt
+	  --report $(ECO2_DIR)/gds_xor/result.txt
 
 # Release 1.4's top against release 1.5's, whose base layers differ
 check-gds-xor-bad:
-	mkdir -p $(ECO2_DIR)/checks/gds_xor_bad
+	mkdir -p $(ECO2_DIR)/gds_xor_bad
 	! $(ECO2_XOR) --before $(ECO1_DIR)/8_eco.gds --after $(ECO2_START)/8_spare.gds \
-	  --report $(ECO2_DIR)/checks/gds_xor_bad/result.txt
-	grep -q '^FAIL  Activ' $(ECO2_DIR)/checks/gds_xor_bad/result.txt
+	  --report $(ECO2_DIR)/gds_xor_bad/result.txt
+	grep -q '^FAIL  Activ' $(ECO2_DIR)/gds_xor_bad/result.txt
 
 .PHONY: check-gds-xor check-gds-xor-bad

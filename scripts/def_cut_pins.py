@@ -9,7 +9,8 @@ PINS.txt holds lines "NET keep|cut PIN LAYER x0 y0 x1 y1" (DEF units),
 one for each shape of each pin of a changed net. For each net, the
 wiring statements that lead from its cut pins towards the pins that it
 keeps are removed, from the pin up to the first statement that the kept
-pins need to stay joined. Every other statement stays as it is. OUT.def
+pins need to stay joined, and a net that keeps one pin loses all of its
+wiring. Every other statement stays as it is. OUT.def
 is IN.def with those nets' wiring reduced, and a line for each net gives
 the statements removed by layer. A cut pin that a remaining Metal1 or
 Metal2 shape of its net still covers cannot take a new connection, and
@@ -219,6 +220,14 @@ def cut_net(name, routing, pins, widths, vias):
     if not joined(nodes, edges, kept):
         fail(f"{name}: the kept pins are not joined by the wiring before the cut")
 
+    # A net left with one pin needs no wire, and a via kept on that pin
+    # alone would break the minimum area of its landing.
+    if len(kept) < 2:
+        for pin, on_pin in cut:
+            if not on_pin:
+                fail(f"{name}: cut pin {pin} has no wire on it")
+        return [], len(items), count_layers(items, geometry, nodes), []
+
     # From each cut pin outwards, a statement goes as long as the kept
     # pins stay joined without it and it lies on no kept pin.
     on_kept = set().union(*kept) if kept else set()
@@ -237,6 +246,18 @@ def cut_net(name, routing, pins, widths, vias):
             queue.extend(sorted(edges[index] - removed))
     if not removed:
         fail(f"{name}: nothing to cut")
+
+    # A patch stays with the via or wire end on its layer that it pads,
+    # since the branch search reaches it from the removed side as well.
+    points = set()
+    for index in nodes - removed:
+        if " RECT " in items[index]:
+            continue
+        layers = {shape[0] for shape in geometry[index]}
+        points.update((layer, point) for point in statement_points(items[index]) for layer in layers)
+    for index in sorted(removed):
+        if " RECT " in items[index] and (items[index].split()[0], statement_points(items[index])[0]) in points:
+            removed.discard(index)
     remaining = [item for index, item in enumerate(items) if index not in removed]
     covered = []
     for pin, _ in cut:
@@ -246,11 +267,25 @@ def cut_net(name, routing, pins, widths, vias):
                    and rect[2] < shape[4] and shape[2] < rect[4] for shape in geometry[index] for rect in rects):
                 covered.append(pin)
                 break
+    return remaining, len(removed), count_layers(items, geometry, removed), covered
+
+
+def count_layers(items, geometry, indices):
     layers = defaultdict(int)
-    for index in removed:
+    for index in indices:
         layer = items[index].split()[0]
         layers[layer if len(geometry[index]) == 1 else CUT_LAYERS[layer]] += 1
-    return remaining, len(removed), dict(layers), covered
+    return dict(layers)
+
+
+def statement_points(statement):
+    """Points of a statement, with * filled from the point before."""
+    result = []
+    for x, y in re.findall(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)", statement):
+        x = result[-1][0] if x == "*" else int(x)
+        y = result[-1][1] if y == "*" else int(y)
+        result.append((x, y))
+    return result
 
 
 def main():
@@ -296,7 +331,10 @@ def main():
             remaining, count, layers, under = cut_net(name, "+ ROUTED " + routing, pins[name], widths, vias)
             covered.extend(f"{pin} {name}" for pin in under)
             print(f"def_cut_pins: {name} {count} statements cut " + " ".join(f"{key}:{value}" for key, value in sorted(layers.items())))
-            block = head.rstrip() + "\n      + ROUTED " + "\n      NEW ".join(remaining) + properties + " ;\n"
+            if remaining:
+                block = head.rstrip() + "\n      + ROUTED " + "\n      NEW ".join(remaining) + properties + " ;\n"
+            else:
+                block = head.rstrip() + properties + " ;\n"
             done.add(name)
         blocks.append(block)
     missing = set(pins) - done

@@ -54,19 +54,39 @@ set markers $::env(MARKERS)
 detailed_route -output_drc $markers -droute_end_iter 24 -verbose 1
 
 # Markers between held nets come from their special wiring and stay. A
-# marker between a temporary net and its own parent is the join. A
-# spacing marker against the cover net is spacing to a shape that the
-# final database does not have. Any other marker on a routed net stops
-# the stage.
+# metal short between a temporary net and its own parent is the join
+# itself, since the two become one net. A cut or spacing marker between
+# them on the join pin comes from the two access vias there, which the
+# final phase merges, and anywhere else it stops the stage. A spacing marker
+# against the cover net is spacing to a shape that the final database
+# does not have. Any other marker on a routed net stops the stage.
+proc join_region {temporary} {
+  set pin [lindex [dict get $::attach_lines $temporary] 2]
+  set inst [[ord::get_db_block] findInst [regsub {/[^/]*$} $pin {}]]
+  if {$inst eq "NULL"} { utl::error FLW 166 "no cell for join pin $pin" }
+  set box [[$inst findITerm [regsub {^.*/} $pin {}]] getBBox]
+  set margin 600
+  return [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+}
+proc inside {box region} {
+  lassign $box x0 y0 x1 y1
+  lassign $region left bottom right top
+  return [expr {$x0 >= $left && $y0 >= $bottom && $x1 <= $right && $y1 <= $top}]
+}
 set cover $::env(COVER_NET)
 set counts {held 0 join 0 cover 0 routed 0}
 set failed {}
+set units [[ord::get_db_block] getDbUnitsPerMicron]
 if {[file exists $markers]} {
   set handle [open $markers]
   set kind ""
+  set sources ""
   foreach line [split [read $handle] "\n"] {
     regexp {^\s*violation type:\s*(.*)$} $line -> kind
-    if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} continue
+    regexp {^\s*srcs:\s*(.*)$} $line -> sources
+    if {![regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} $line -> x0 y0 x1 y1 layer]} continue
+    set box [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $units)}}]
     set routed {}
     set others {}
     foreach source [regexp -all -inline {net:(\S+)} $sources] {
@@ -74,18 +94,23 @@ if {[file exists $markers]} {
       set net [$block findNet $source]
       if {$net ne "NULL" && ![$net isSpecial]} { lappend routed $source } else { lappend others $source }
     }
+    set temporary [lindex $routed 0]
     if {![llength $routed]} {
       dict incr counts held
-    } elseif {[llength $routed] == 1 && [dict exists $parents [lindex $routed 0]] \
-        && [lsort -unique $others] eq [list [dict get $parents [lindex $routed 0]]]} {
+    } elseif {[llength $routed] == 1 && [dict exists $parents $temporary] \
+        && [lsort -unique $others] eq [list [dict get $parents $temporary]] \
+        && ($kind eq "Short" && [string match Metal* $layer] \
+            || $kind in {{Cut Short} {Cut Spacing} {Metal Spacing}} && $layer in {Metal1 Via1 Metal2} \
+               && [inside $box [join_region $temporary]])} {
       dict incr counts join
     } elseif {[lsort -unique $others] eq [list $cover] && ![string match -nocase *short* $kind]} {
       dict incr counts cover
     } else {
       dict incr counts routed
-      utl::warn FLW 150 "marker $kind between [join [concat $routed $others] {, }]"
+      utl::warn FLW 150 "marker $kind on $layer between [join [concat $routed $others] {, }] at $box"
       foreach name $routed { if {[dict exists $parents $name]} { dict set failed $name 1 } }
     }
+    set sources ""
   }
   close $handle
 }
@@ -775,13 +800,14 @@ set handle [open $stage/8_eco_route_nets.txt w]
 puts $handle [join $route_nets "\n"]
 close $handle
 
-# Open pins of the spares left free, which the route must keep clear
+# Signal pins of the spares left free, tied or open, which the route
+# must keep clear for a later change
 set handle [open $stage/8_eco_covers.txt w]
 dict for {kind insts} $spares {
   foreach inst $insts {
     if {[dict exists $taken $inst]} continue
     foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] ne "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
       foreach shape [$iterm getGeometries] {
         lassign $shape layer rect
         puts $handle "[$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]"
@@ -791,6 +817,11 @@ dict for {kind insts} $spares {
 }
 close $handle
 write_def $stage/8_eco_scratch.def
+
+# Spares taken, for the spare check
+set handle [open $stage/8_eco_spares_used.txt w]
+foreach name [lsort [lmap inst [dict keys $taken] {$inst getName}]] { puts $handle $name }
+close $handle
 
 utl::teeFileBegin $report
 puts "==== ECO 2 edits ===="
@@ -823,35 +854,104 @@ set cut_nets {}
 foreach line [split [string trim [read $handle]] "\n"] { dict set cut_nets [lindex $line 0] 1 }
 close $handle
 set appended {}
+set join_pins {}
 set handle [open $stage/8_eco_attach.txt]
 foreach line [split [string trim [read $handle]] "\n"] {
-  lassign $line temporary parent
+  lassign $line temporary parent pin
   dict lappend appended $parent $temporary
+  dict set join_pins $temporary $pin
 }
 close $handle
 set handle [open $stage/8_eco_route_nets.txt]
 set route_nets [split [string trim [read $handle]] "\n"]
 close $handle
 
-set rewired {}
-foreach name [lsort [concat [dict keys $cut_nets] [dict keys $appended]]] {
-  if {[dict exists $rewired $name]} continue
-  set routing [dict get $cut_wires $name]
-  set statements {}
-  foreach statement [split [regsub -all {\mNEW\M} $routing "\x01"] "\x01"] { dict set statements [join $statement] 1 }
-  # A temporary net's access via on the join pin can repeat the parent's
-  # own via there. The repeat is left out, since the extraction then
-  # keeps the two wires apart and the net's parasitics miss a part.
-  foreach temporary [expr {[dict exists $appended $name] ? [dict get $appended $name] : {}}] {
-    if {![dict exists $routed_wires $temporary]} { utl::error FLW 128 "$temporary has no wiring in $::env(ROUTED_DEF)" }
-    foreach statement [split [regsub -all {\mNEW\M} [dict get $routed_wires $temporary] "\x01"] "\x01"] {
-      if {[dict exists $statements [join $statement]]} continue
-      append routing " NEW $statement"
+# Via1 points of a wiring, as {x y} pairs
+proc via1_points {routing} {
+  set points {}
+  foreach statement [split [regsub -all {\mNEW\M} $routing "\x01"] "\x01"] {
+    if {[regexp {^\s*Metal1\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(Via1\S*)\s*$} $statement -> x y via]} {
+      lappend points [list $x $y]
     }
   }
-  encode_wire [find_net $name] $routing
+  return $points
+}
+
+# Metal2 segments of a wiring, as {x0 y0 x1 y1}
+proc metal2_segments {routing} {
+  set segments {}
+  foreach statement [split [regsub -all {\mNEW\M} $routing "\x01"] "\x01"] {
+    if {![regexp {^\s*Metal2\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(\S+)\s+(\S+)\s*\)\s*$} $statement -> x0 y0 x1 y1]} continue
+    if {$x1 eq "*"} { set x1 $x0 }
+    if {$y1 eq "*"} { set y1 $y0 }
+    dict set segments [list $x0 $y0 $x1 $y1] 1
+  }
+  return $segments
+}
+
+proc on_box {point box} {
+  lassign $point x y
+  return [expr {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]}]
+}
+
+set rewired {}
+set merged {}
+foreach name [lsort [concat [dict keys $cut_nets] [dict keys $appended]]] {
+  if {[dict exists $rewired $name]} continue
+  set routing [expr {[dict exists $cut_wires $name] ? [dict get $cut_wires $name] : ""}]
+  set statements {}
+  foreach statement [split [regsub -all {\mNEW\M} $routing "\x01"] "\x01"] { dict set statements [join $statement] 1 }
+  set own_vias [via1_points $routing]
+
+  # A temporary net's access via on the join pin can repeat the parent's
+  # own via there. The repeat is left out, since the extraction then
+  # keeps the two wires apart and the net's parasitics miss a part. An
+  # access via beside the parent's via on that pin, closer than the cut
+  # and Metal2 spacing allow, is replaced by a Metal2 jog onto the
+  # parent's via.
+  foreach temporary [expr {[dict exists $appended $name] ? [dict get $appended $name] : {}}] {
+    if {![dict exists $routed_wires $temporary]} { utl::error FLW 128 "$temporary has no wiring in $::env(ROUTED_DEF)" }
+    set pin [dict get $join_pins $temporary]
+    set box [[[find_inst [regsub {/[^/]*$} $pin {}]] findITerm [regsub {^.*/} $pin {}]] getBBox]
+    set segments [metal2_segments "$routing NEW [dict get $routed_wires $temporary]"]
+    foreach statement [split [regsub -all {\mNEW\M} [dict get $routed_wires $temporary] "\x01"] "\x01"] {
+      if {[dict exists $statements [join $statement]]} continue
+      set access [via1_points $statement]
+      set target {}
+      if {[llength $access] && [on_box [lindex $access 0] $box]} {
+        lassign [lindex $access 0] x y
+        foreach point $own_vias {
+          lassign $point own_x own_y
+          if {[on_box $point $box] && max(abs($own_x - $x), abs($own_y - $y)) < 500} { set target $point }
+        }
+      }
+      if {![llength $target]} {
+        append routing " NEW $statement"
+        continue
+      }
+      # A jog that the temporary net already runs is not drawn twice,
+      # since the loop would break the net's extraction.
+      lassign $target own_x own_y
+      set jogs {}
+      if {$own_x != $x} { lappend jogs [list $x $y $own_x $y] }
+      if {$own_y != $y} { lappend jogs [list $own_x $y $own_x $own_y] }
+      foreach jog $jogs {
+        lassign $jog x0 y0 x1 y1
+        if {[dict exists $segments [list $x0 $y0 $x1 $y1]] || [dict exists $segments [list $x1 $y1 $x0 $y0]]} continue
+        append routing [expr {$x0 == $x1 ? " NEW Metal2 ( $x0 $y0 ) ( * $y1 )" : " NEW Metal2 ( $x0 $y0 ) ( $x1 * )"}]
+      }
+      lappend merged [format "%s at %s: access via (%d, %d) onto (%d, %d)" $name $pin $x $y $own_x $own_y]
+    }
+  }
+  if {$routing eq ""} {
+    if {[[find_net $name] getWire] ne "NULL"} { odb::dbWire_destroy [[find_net $name] getWire] }
+  } else {
+    encode_wire [find_net $name] $routing
+  }
   dict set rewired $name 1
 }
+utl::report "join vias merged: [llength $merged]"
+foreach line $merged { utl::report "  $line" }
 foreach name $route_nets {
   if {[string match eco2_join_* $name]} continue
   if {![dict exists $routed_wires $name]} { utl::error FLW 128 "$name has no wiring in $::env(ROUTED_DEF)" }
@@ -898,6 +998,7 @@ set ends [list \
 set misses {}
 utl::teeFileAppendBegin $report
 puts "\n==== Routed ECO 2, extracted ===="
+puts "join vias merged: [llength $merged]"
 puts "antenna faults: $faults"
 foreach {name pins} $ends {
   foreach corner {slow fast} {
