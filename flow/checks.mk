@@ -123,7 +123,7 @@ check-tm2-bad:
 check-spares:
 	mkdir -p $(CHECKS)/spares
 	rm -f $(CHECKS)/spares/result.txt
-	IN_DB=$(CHECK_TOP_DB) REPORT=$(CHECKS)/spares/result.txt \
+	IN_DB=$(CHECK_TOP_DB) REPORT=$(CHECKS)/spares/result.txt $(if $(USED_SPARES),USED_SPARES=$(USED_SPARES)) \
 	  openroad -python -no_init -threads 4 scripts/check_spares.py > $(CHECKS)/spares/run.log 2>&1 \
 	  || { cat $(CHECKS)/spares/result.txt 2>/dev/null || tail -20 $(CHECKS)/spares/run.log; exit 1; }
 	cat $(CHECKS)/spares/result.txt
@@ -147,7 +147,24 @@ check-spares-bad:
 	  $(CHECKS)/spares_bad/wire.txt); \
 	test -n "$$offender" && grep -qF "$$offender" $(CHECKS)/spares_bad/wire.txt
 
-.PHONY: check-spares check-spares-bad
+# After a metal change, the used spares listed with one free spare added,
+# and no list at all
+check-spares-used-bad:
+	mkdir -p $(CHECKS)/spares_used_bad
+	rm -f $(CHECKS)/spares_used_bad/*.txt
+	test -s $(USED_SPARES)
+	{ cat $(USED_SPARES); comm -13 <(sort $(USED_SPARES)) <(printf '%s\n' spare_c03_inv_1_a spare_c03_inv_1_b) | head -1; } \
+	  > $(CHECKS)/spares_used_bad/listed.txt
+	! IN_DB=$(CHECK_TOP_DB) REPORT=$(CHECKS)/spares_used_bad/listed_result.txt USED_SPARES=$(CHECKS)/spares_used_bad/listed.txt \
+	  openroad -python -no_init -threads 4 scripts/check_spares.py > $(CHECKS)/spares_used_bad/listed.log 2>&1
+	cat $(CHECKS)/spares_used_bad/listed_result.txt
+	grep -q '^FAIL  used      1 of [0-9]* listed spares not in use' $(CHECKS)/spares_used_bad/listed_result.txt
+	! env -u USED_SPARES IN_DB=$(CHECK_TOP_DB) REPORT=$(CHECKS)/spares_used_bad/unlisted_result.txt \
+	  openroad -python -no_init -threads 4 scripts/check_spares.py > $(CHECKS)/spares_used_bad/unlisted.log 2>&1
+	cat $(CHECKS)/spares_used_bad/unlisted_result.txt
+	grep -q '^FAIL  ties  ' $(CHECKS)/spares_used_bad/unlisted_result.txt
+
+.PHONY: check-spares check-spares-bad check-spares-used-bad
 
 # ----------------------------------------------------------------------
 # Clock trees

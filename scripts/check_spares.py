@@ -240,14 +240,44 @@ elif fault:
     rule("fault", False, "unknown FAULT=%s" % fault)
     finish()
 
+# Spares that a metal change has taken, from its list. Each must have
+# left its ties, and the rules below judge the free spares alone.
+used_names = set()
+used_path = os.environ.get("USED_SPARES", "")
+if used_path:
+    if not os.path.isfile(used_path):
+        rule("used", False, "no list of used spares %s" % used_path)
+        finish()
+    with open(used_path) as handle:
+        used_names = {line.split()[0] for line in handle if line.strip()}
+    if not used_names:
+        rule("used", False, "%s names no spare" % used_path)
+        finish()
+    known = {inst.getName(): (cluster, inst) for cluster, kind, index, inst in spares}
+    unused = []
+    for name in sorted(used_names):
+        if name not in known:
+            unused.append("%s is not a spare of the database" % name)
+            continue
+        cluster, inst = known[name]
+        nets = {iterm.getNet().getName() for iterm in inst.getITerms()
+                if iterm.getNet() is not None and iterm.getSigType() not in ("POWER", "GROUND")}
+        if not any(not net.startswith("spare_c%s_tie_" % cluster) for net in nets):
+            unused.append("%s is on no net of the design" % name)
+    rule("used", not unused, "%d spares used, each on nets of the design" % len(used_names)
+         if not unused else "%d of %d listed spares not in use" % (len(unused), len(used_names)), unused)
+all_spares = spares
+spares = [entry for entry in spares if entry[3].getName() not in used_names]
+
 clusters = defaultdict(lambda: defaultdict(list))
-for cluster, kind, index, inst in spares:
+for cluster, kind, index, inst in all_spares:
     clusters[cluster][kind].append(inst)
 tie_count = defaultdict(int)
 for cluster, kind, index, inst in ties:
     tie_count[cluster] += 1
 
-say("spares    %d in %d clusters, %d tie cells" % (len(spares), len(clusters), len(ties)))
+say("spares    %d in %d clusters, %d of them used, %d tie cells"
+    % (len(all_spares), len(clusters), len(used_names), len(ties)))
 
 # Contents against the list
 contents = list(misnamed)
@@ -291,12 +321,19 @@ if not logic or not complete:
     rule("cover", False, "%d logic cells, %d complete clusters, nothing to judge" % (len(logic), len(complete)))
 else:
     figures = "worst %.1f um (%s, cluster %s)" % worst if worst[1] else "worst 0.0 um"
-    rule("cover", not far,
-         "%d of %d logic cells beyond %.0f um of a complete cluster, %s"
-         % (len(far), len(logic), REACH_UM, figures) if far else
-         "%d logic cells within %.0f um of one of %d complete clusters, %s"
-         % (len(logic), REACH_UM, len(complete), figures),
-         [text for distance, text in far])
+    # With spares used, the clusters that gave one up are no longer
+    # complete, so the reach rule of the placement is reported and not
+    # judged.
+    if used_names:
+        say("skip  %-9s not judged with spares used: %d of %d logic cells beyond %.0f um of one of %d complete"
+            " clusters of free spares, %s" % ("cover", len(far), len(logic), REACH_UM, len(complete), figures))
+    else:
+        rule("cover", not far,
+             "%d of %d logic cells beyond %.0f um of a complete cluster, %s"
+             % (len(far), len(logic), REACH_UM, figures) if far else
+             "%d logic cells within %.0f um of one of %d complete clusters, %s"
+             % (len(logic), REACH_UM, len(complete), figures),
+             [text for distance, text in far])
 
 # ----------------------------------------------------------------------
 # Ties
@@ -510,7 +547,7 @@ for inst in block.getInsts():
             keepouts.append((inst.getName() + " halo", (halo.xMin(), halo.yMin(), halo.xMax(), halo.yMax())))
 
 inside = []
-for cluster, kind, index, inst in spares + ties:
+for cluster, kind, index, inst in all_spares + ties:
     box = inst.getBBox()
     box = (box.xMin(), box.yMin(), box.xMax(), box.yMax())
     if not inst.isPlaced():
@@ -525,7 +562,7 @@ if not keepouts:
 else:
     rule("keepout", not inside,
          "%d spare and tie cells inside a fence or keep-out" % len(inside) if inside else
-         "%d spare and tie cells outside %d fences and keep-outs" % (len(spares) + len(ties), len(keepouts)),
+         "%d spare and tie cells outside %d fences and keep-outs" % (len(all_spares) + len(ties), len(keepouts)),
          inside)
 
 finish()

@@ -98,8 +98,8 @@ foreach {spef path} $spefs {
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
-# Drivers without loads (an unused input port) have no SPEF entry and
-# are not counted.
+# Drivers without loads (an unused input port, or a spare tie cell whose
+# loads a metal change took) have no SPEF entry and are not counted.
 set unannotated 0
 set unloaded 0
 set partial 0
@@ -117,7 +117,11 @@ foreach line [split $annotation "\n"] {
     } else {
       set net [get_nets -quiet -of_objects [get_pins $driver]]
     }
-    set loads [expr {[llength $net] ? [llength [get_pins -quiet -of_objects $net]] : 0}]
+    set loads 0
+    if {[llength $net]} {
+      set loads [expr {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+        + [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]}]
+    }
   }
   if {$loads == 0} {
     incr unloaded
