@@ -5,7 +5,7 @@
 SIGNOFF_DIR := $(BUILD)/signoff
 SIGNOFF_LOG := $(SIGNOFF_DIR)/logs
 
-.PHONY: signoff signoff-part-level signoff-top-level signoff-eco1-level signoff-spare-level
+.PHONY: signoff signoff-part-level signoff-top-level signoff-eco1-level signoff-spare-level signoff-eco2-level
 
 # ----------------------------------------------------------------------
 # One level's sign-off and own checks
@@ -52,6 +52,24 @@ signoff-spare-level:
 	$(MAKE) --no-print-directory $(SPARE_OWN_VARS) check-antenna-strict check-spares || status=1; \
 	exit $$status
 
+# ECO 2's database, with the spares that it used counted out of the spare
+# check, and its GDS against release 1.5's on every layer outside the
+# derived masks
+ECO2_OWN_VARS := CHECKS=$(BUILD)/checks_eco2 CHECK_TOP_DB=$(BUILD)/vsa_top_eco2/8_eco.odb \
+  RESET_RTL=$(BUILD)/vsa_top_eco2/src/rtl ANTENNA_GDS=$(BUILD)/vsa_top_eco2/8_eco.gds \
+  USED_SPARES=$(BUILD)/vsa_top_eco2/8_eco_spares_used.txt \
+  TOP_SPEF_SLOW=$(SIGNOFF_DIR)/vsa_top_eco2/parasitics/slow_1p08V_125C.spef \
+  TOP_SPEF_TYP=$(SIGNOFF_DIR)/vsa_top_eco2/parasitics/typ_1p20V_25C.spef \
+  TOP_SPEF_FAST=$(SIGNOFF_DIR)/vsa_top_eco2/parasitics/fast_1p32V_m40C.spef
+
+signoff-eco2-level:
+	status=0; \
+	signoff run signoff/vsa_top_eco2.toml || status=1; \
+	$(MAKE) --no-print-directory $(ECO2_OWN_VARS) own-checks || status=1; \
+	$(MAKE) --no-print-directory $(ECO2_OWN_VARS) check-antenna-strict check-spares check-spares-used-bad || status=1; \
+	$(MAKE) --no-print-directory check-gds-xor check-gds-xor-bad || status=1; \
+	exit $$status
+
 # ----------------------------------------------------------------------
 # Every level
 # ----------------------------------------------------------------------
@@ -84,7 +102,9 @@ signoff:
 	$(call level_in_background,signoff-eco1-level) \
 	$(MAKE) spares gds-spares || { wait; exit 1; }; \
 	$(call level_in_background,signoff-spare-level) \
+	$(MAKE) eco2 gds-eco2 synth-eco2 || { wait; exit 1; }; \
+	$(call level_in_background,signoff-eco2-level) \
 	wait; \
 	sort $(SIGNOFF_LOG)/levels.txt; \
-	test $$(grep -c ': passed$$' $(SIGNOFF_LOG)/levels.txt) -eq 4
-	@echo "signoff: vsa_part, vsa_top, vsa_top_eco1 and vsa_top_spare passed with their own checks"
+	test $$(grep -c ': passed$$' $(SIGNOFF_LOG)/levels.txt) -eq 5
+	@echo "signoff: vsa_part, vsa_top, vsa_top_eco1, vsa_top_spare and vsa_top_eco2 passed with their own checks"

@@ -124,7 +124,7 @@ names  = ["haddr[16]", "haddr[17]", "haddr[18]", "haddr[19]", "haddr[20]", "hadd
           "hburst", "hprot", "hmastlock", "htrans[0]"]
 reason = "AHB-Lite inputs that the register map and the single-transfer slave leave unused"
 
-# ECO 2's own targets (run record eco2-1)
+# ECO 2's own targets (specification, section 13.6)
 [[goal]]
 figure = "cells_added"
 max    = 0
