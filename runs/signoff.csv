@@ -49,6 +49,23 @@ vsa_top_eco1,setup_slack_ns,0.406344
 vsa_top_eco1,synth_cells,13439
 vsa_top_eco1,timed_endpoints,18570
 vsa_top_eco1,wire_length_um,2.41377e+06
+vsa_top_eco2,bench_cycles_per_frame,2568
+vsa_top_eco2,bench_drain_cycles_per_slice,2081
+vsa_top_eco2,bench_partition_register_wait_states,8
+vsa_top_eco2,bench_top_register_wait_states,1
+vsa_top_eco2,cell_area_um2,444628
+vsa_top_eco2,core_area_um2,1.04176e+07
+vsa_top_eco2,die_area_um2,1.06723e+07
+vsa_top_eco2,excepted_endpoints,384
+vsa_top_eco2,exceptions,20
+vsa_top_eco2,hold_slack_ns,0.009122
+vsa_top_eco2,max_delays_ns,8.5
+vsa_top_eco2,period_ns,8.5
+vsa_top_eco2,power_mw,113.514
+vsa_top_eco2,setup_slack_ns,0.20827
+vsa_top_eco2,synth_cells,13477
+vsa_top_eco2,timed_endpoints,18575
+vsa_top_eco2,wire_length_um,2.42826e+06
 vsa_top_spare,bench_cycles_per_frame,2568
 vsa_top_spare,bench_drain_cycles_per_slice,2081
 vsa_top_spare,bench_partition_register_wait_states,8
