@@ -339,8 +339,8 @@ The findings are listed below.
      - ``layers`` names every layer that must not change, which is the
        complement of the masks that the specification derives.
      - Frozen layers in vsa_top_eco2's sign-off and the GDS XOR of
-       releases 1.5 and 1.6 (make check-gds-xor). Both run at release
-       1.6's sign-off, which has not run yet.
+       releases 1.5 and 1.6 (make check-gds-xor), both in make signoff.
+       Both passed on run eco2-2's database.
    * - DR-29
      - The frozen check records every cell with a clock pin and the
        driver of that pin. Every cluster holds two tied sdfrbpq_1, so
@@ -362,8 +362,8 @@ The findings are listed below.
      - Every net keeps its existing wires, changed nets too. Only the
        shapes that reach a pin that the change disconnects are cut, and
        only the new connections are routed.
-     - Frozen layers in vsa_top_eco2 and the GDS XOR. Both run at
-       release 1.6's sign-off, which has not run yet.
+     - Frozen layers in vsa_top_eco2 and the GDS XOR, both in make
+       signoff. Both passed on run eco2-2's database.
    * - DR-31
      - ENC_ERRORS and LINK_ERRORS are cleared by a write. A host that
        reads ENC_ERRORS and writes it back to back has the read data

@@ -472,7 +472,10 @@ registers. In runs release-1 to release-5 chains 8 to 10 held 1,120
 flops each and chain 11 held 560. Release 1.4 adds its two registers to
 chain 9, which then holds 1,122 flops (run eco1-1): REVERSE ahead of
 ``u_ahb/bin_width[11]`` and its copy ahead of
-``u_bcast/closed_seen[0]``. The chains shift at 25 MHz.
+``u_bcast/closed_seen[0]``. Release 1.6 adds CLEAR_ON_READ to chain 9
+through a spare delay cell, ahead of ``u_bcast/g_part[1].bc_s2_data_q[27]``,
+so chain 9 holds 1,123 flops and chains 8, 10 and 11 are unchanged. The
+chains shift at 25 MHz.
 
 3.8 Conditions at the ports
 ---------------------------
@@ -577,6 +580,49 @@ takes its clock from a leaf with room or through the cluster's buf_8,
 and joins a scan chain of clk through a cut link (specification,
 section 12.6).
 
+3.11 Release 1.6: CLEAR_ON_READ
+-------------------------------
+
+Release 1.6 adds CTRL bit 4, CLEAR_ON_READ (read-write, reset 0),
+defined in the interface definition, section 4.3. While it is 1, a read
+of ENC_ERRORS or LINK_ERRORS returns the count and clears the counter
+at the edge that takes the read data, so that an event is neither lost
+nor counted twice between a read and a clearing write. With the bit at
+0 a read has no side effect, as before, and a write still clears. CTRL
+is written whole, so a CLOSE or ZERO command must carry the ENABLE,
+REVERSE and CLEAR_ON_READ values that the host wants, and CTRL reads the
+bit back in bit 4. ``rst_n`` clears it. Nothing else at the ports
+changes, and the partition is release 1.3's.
+
+The change was made in the metal layers alone from 23 spares of release
+1.5 (specification, section 13). The masks that differ from release
+1.5's are Metal1 to Metal5 and Via1 to Via4, and every other layer of
+the top's GDS, the base layers included, is unchanged. The spares used
+are listed below by cluster.
+
+=======  ==========================================================  ====
+Cluster  Spares used                                                 Left
+=======  ==========================================================  ====
+c01      sdfrbpq_1_a, and2_1_a, a21o_1_a, buf_8_a                    17
+c02      mux2_1_a, nand2_1_b, and2_1_a, dlygate4sd3_1_a              17
+c04      buf_4_a                                                     20
+c05      or2_1_a, nor2_1_a, buf_4_a                                  18
+c06      buf_4_a                                                     20
+c07      mux2_1_a                                                    20
+c15      buf_8_a                                                     20
+c17      a21o_1_a, and2_1_a, buf_8_a, buf_4_a                        17
+c18      buf_4_a                                                     20
+c26      and2_1_a, antennanp_b                                       19
+c32      buf_8_a                                                     20
+=======  ==========================================================  ====
+
+The other 26 clusters are untouched, so 754 of the 777 spares are left,
+each with its inputs tied low and its outputs open. Eleven clusters now
+lack a kind with a single spare, so a later change near them may have
+to reach a farther cluster. The hand-off lists the masks in
+``vsa_top/vsa_top_masks.txt``, and its top views come from the ECO 2
+database (``build/vsa_top_eco2/8_eco``).
+
 4 Hand-off views
 ================
 
@@ -607,6 +653,8 @@ File                                          Contents
 ``vsa_top/vsa_top.v``                         final netlist of the top
 ``vsa_top/vsa_top_<corner>.spef``             the sign-off's extraction of each corner
 ``vsa_top/vsa_top.<mode>.sdc``                top constraints, one SDC per mode
+``vsa_top/vsa_top_masks.txt``                 comparison of the top's GDS with release 1.5's
+                                              by layer, naming the masks that differ
 ``budget_record.rst``                         the specification's section 9 (port budgets)
                                               with its budget record
 ``flat_timing/<mode>_<corner>/``              flat timing across both levels in func and

@@ -1713,7 +1713,13 @@ link where it needs hold.
 
 The spares that a change uses are counted out of the spare check of its
 level, and a flop that it uses stands under except in that level's
-clock tree comparison.
+clock tree comparison. The change's stage writes the spares that it
+takes to a list (``8_eco_spares_used.txt``), and the spare check then
+requires each listed spare to sit on a net of the design and judges the
+ties and pins of the free spares alone. A cluster that gave up the only
+spare of a kind is no longer complete, so the reach rule then binds
+release 1.5's placement and not the change. The check reports the reach
+of the clusters that stay complete and does not judge it.
 
 13 ECO 2: counters cleared by their read
 ========================================
@@ -1728,11 +1734,10 @@ database's DEF has the MD5 held in signoff/vsa_top_spare.release
 1's to a copy of the sources (build/vsa_top_eco2/src), and the level
 ``vsa_top_eco2`` signs off that copy with the top's limits unchanged.
 
-The figures of this section come from the stage's development run eco2-1
-unless another run is named. A full sign-off of the level on that run's
-database did not pass (section 13.6). The nine own checks of the top
-passed on that database, and release 1.6 has not been built from a clean
-checkout.
+The figures of this section come from the stage's development run eco2-2
+unless another run is named. The first development run, eco2-1, did not
+pass the level's sign-off, and section 13.7 gives its faults and their
+fixes.
 
 13.1 Logic change
 -----------------
@@ -1747,7 +1752,7 @@ resynthesized netlist of the twice-patched RTL.
 
 Each new function is built from spares beside the nets of the released
 netlist that already compute its inputs, and each input is taken from
-such a net by metal. The spares of run eco2-1 are listed below. Spares
+such a net by metal. The spares of run eco2-2 are listed below. Spares
 are named by cluster, kind and letter as in section 12.1.
 
 ==========================  ===================================  ==============================================
@@ -1870,7 +1875,11 @@ Every net keeps its existing wires, changed nets too, so that only the
 shapes of the change itself are new or gone. A pin that leaves a wired
 net loses only the wire from that pin up to the first shape that the
 net's remaining pins still need (scripts/def_cut_pins.py), and every
-other shape of the net stays. The change cuts 43 pins: 39 spare inputs
+other shape of the net stays. A Metal2 patch stays with the via or wire
+end on its layer that it pads, because the branch search also reaches it
+from the cut side. A net that keeps one pin loses its whole wire,
+because a via left alone on that pin would break the Metal2 minimum
+area of 0.144 um2. The change cuts 43 pins: 39 spare inputs
 from their tie nets, the value gate's A1 from ``u_ahb/_0449_``, the two
 NOR4 outputs from ``u_ahb/_0705_`` and ``u_ahb/_0767_``, and the scan
 input of the next flop from ``u_bcast/net13211``.
@@ -1887,19 +1896,29 @@ The new connections are routed on Metal2 to Metal5 in a scratch session
 read from a DEF in which every other net is special wiring of its own
 shapes, as in sections 11.3 and 12.3, with the open pins of the free
 spares covered. A new net is routed whole. A new pin on a wired net is
-routed as a temporary net to the nearest pin that stays on that net, so
-that the markers between the temporary net and its own net at that pin
-are the join and are accepted. The final database appends the temporary
-net's wires to the net's existing wire. A marker between a temporary net
-and any other net names a crowded join pin, and the next try joins
-another pin of the net. Any other marker on a routed net, or an antenna
-fault, stops the stage. The stage makes up to eight tries.
+routed as a temporary net to the nearest pin that stays on that net, and
+the final database appends the temporary net's wires to the net's
+existing wire. A metal short between a temporary net and its own net is
+the join itself and is accepted. A cut or spacing marker between them
+is accepted only on the join pin (its box grown by 0.6 um), where it
+comes from the router's access via beside the net's own Via1. The final
+phase leaves out an access via that repeats the net's own. An access via
+on the join pin within 0.5 um of the net's own Via1 is replaced by a
+Metal2 jog onto that via, so that no two Via1 cuts of the net overlap or
+stand closer than the cut spacing. A marker between a temporary net and
+any other net, or a cut or spacing marker away from the join pin, names
+a crowded join pin, and the next try joins another pin of the net. Any
+other marker on a routed net, or an antenna fault, stops the stage. The
+stage makes up to eight tries.
 
-In run eco2-1 the route took 38 nets (22 new nets and 16 joins, since
-the index AND and the diode of ``u_ahb/_0210_`` join at one pin). It
-needed five tries, two for covered spares and two for crowded join pins,
-and about 40 minutes. The last left no marker on a routed net and 43 at
-the joins.
+The open and tied signal pins of every free spare are covered on Metal2
+by a held net of the scratch session alone, so that the route leaves
+them clear for a later change. In run eco2-2 the route took 38 nets (22
+new nets and 16 joins, since the index AND and the diode of
+``u_ahb/_0210_`` join at one pin). It needed six tries, two for covered
+spares and three for crowded join pins, and the stage took 37 minutes.
+The last try left no marker on a routed net and 44 at the joins, and the
+final phase merged eight access vias into the net's own.
 
 The index decode ``u_ahb/_0210_`` runs about 250 um to c26's and2_1.
 Without a diode, its new Metal3 reached a cumulative antenna ratio of
@@ -2005,26 +2024,28 @@ and the 22 spares with tied inputs touch 18 tie nets because spares of
 one cluster share them. No other net can change, because the route holds
 every other net as special wiring and the cuts touch only these nets.
 The derived count therefore equals the 56 nets rerouted that the
-sign-off measured on run eco2-1. It rests on the spares named in section
+sign-off measured on runs eco2-1 and eco2-2. It rests on the spares named in section
 13.1. Another choice of spares (for example after a covered pin) can put
 each spare on a tie net of its own, which gives at most 60, and a new
 target must then be derived.
 
-Run eco2-1 gave the figures below on its own extraction. The new paths
-are those into the new register, hrdata[4] and both counters.
+Run eco2-2 gave the figures below, the timing of the new paths on the
+stage's own extraction. The new paths are those into the new register,
+hrdata[4] and both counters.
 
 ==============================  ==================================================
-Figure                          Run eco2-1
+Figure                          Run eco2-2
 ==============================  ==================================================
 cells added, removed, moved,    0, 0, 0, 0, and the fill unchanged
 resized
 nets rerouted                   56 (22 new, 43 pins cut, 17 pins joined)
 masks that differ               Metal1 to Metal5, Via1 to Via4
-route markers                   0 on routed nets, 43 at the joins
+route markers                   0 on routed nets, 44 at the joins, 8 access
+                                vias merged
 antenna faults                  0
-setup and hold at slow          CLEAR_ON_READ +4.610 / +0.852 ns, hrdata[4]
-                                +1.606 / +0.982 ns, ENC_ERRORS +0.743 /
-                                +0.939 ns, LINK_ERRORS +0.212 / +0.788 ns
+setup and hold at slow          CLEAR_ON_READ +4.610 / +0.848 ns, hrdata[4]
+                                +1.606 / +0.982 ns, ENC_ERRORS +0.700 /
+                                +0.939 ns, LINK_ERRORS +0.208 / +0.788 ns
 hold at fast                    +0.284 ns or more
 ==============================  ==================================================
 
@@ -2033,10 +2054,24 @@ cut of LINK_ERRORS' old write clear reaches its Metal5 run, and
 ``make check-gds-xor`` passes. The stage's checks passed on the same
 database: the clock tree check, the clock-path slew check, flat timing
 and port slack in both modes at both corners, and the scan shift
-simulation through all 12 top chains with no wrong bit. A partial
-sign-off of the level passed equiv, rtl and frozen. Its goals check
-ended in an error, because the bench and die figures of the included
-limits come from checks that a partial run leaves out.
+simulation through all 12 top chains with no wrong bit.
+
+The level's sign-off on that database (final DEF MD5 e2f52756) wrote the
+record and gave the verdict below.
+
+::
+
+    SIGNOFF PASS vsa_top_eco2: 30 passed; not applicable: lock, rebuilt, faults, record
+
+The LINK_ERRORS clear is now the top's worst setup path at slow
+(+0.208 ns, from ``u_ahb/part_wait`` through the register read's eight
+buffers to ``u_ahb/link_errors[14]``), against +0.406 ns in release 1.5.
+Hold at fast (+0.0091 ns) and IR drop (0.118%) are as in release 1.5,
+and power is 113.51 mW at typical (9.86 mW in the clock network) against
+113.49 mW.
+
+13.7 First run
+--------------
 
 A full sign-off of the level on the database of development run eco2-1
 (final DEF MD5 d7c9c298) gave the verdict below.
@@ -2045,19 +2080,18 @@ A full sign-off of the level on the database of development run eco2-1
 
     SIGNOFF FAIL vsa_top_eco2 (not signed off): 28 passed; failed: routing, drc, record; not applicable: lock, rebuilt, faults
 
-Among the checks that passed are goals, frozen, equiv, rtl, bench, slack
-and lvs. The routing check and the kit's DRC deck fail at 12 places of
-the change's own wiring. Six are Via1 cuts at join pins
-(``u_ahb/_0197_``, ``u_ahb/_0522_``, ``u_ahb/_0767_``,
-``u_ahb/access_write``, ``u_ahb/write_data[4]`` and
-``u_bcast/net11584``), where the deck reports a Via1 whose width is not
-0.19 um (V1.a, at all six) and the Metal2 endcap enclosure of Via1
-(M2.c1, at four). This fits an access via of the join that overlaps the
-net's own via. Five are Metal2 stubs under the minimum area of 0.144 um2
-(M2.d) that the cuts leave on ``spare_c01_tie_f``, ``spare_c07_tie_b``,
-``spare_c15_tie_b``, ``u_ahb/_0449_`` and ``u_bcast/net13211``. One
-holds a Metal2 and a Via1 spacing fault on the new wire of the reset net
-``u_encoder/net10095`` (M2.b and V1.b). The stage accepts every marker
-between a temporary net and its own net and checks no shape that a cut
-leaves, so it passed all of them. The record check failed because the
-sign-off table of the runs has no row for the level.
+The routing check and the kit's DRC deck failed at 12 places of the
+change's own wiring. Six were Via1 cuts at join pins (V1.a at all six
+and M2.c1 at four), where the router's access via overlapped the net's
+own Via1 on the kept pin. Five were Metal2 stubs under the minimum area
+(M2.d) that the cuts left: a Via1 alone on the one pin that a net kept
+(``spare_c01_tie_f``, ``u_ahb/_0449_``, ``u_bcast/net13211``), and a
+stacked via whose Metal2 patch the branch search had removed
+(``spare_c07_tie_b``, ``spare_c15_tie_b``). One was a Metal2 and Via1
+spacing fault between two access vias on the reset pin of
+``u_encoder/reverse_copy`` (M2.b, V1.b). The stage accepted every marker
+between a temporary net and its own net and checked no shape that a cut
+left. The rules of section 13.4 for cuts and joins remove all 12. The
+first run with those rules then failed the spare check, with three free
+spares' tied pins under new Metal2, so the route now covers tied pins as
+well as open ones.

@@ -786,3 +786,23 @@ means the stage was not reached.
      - 0
      - spare level 20,496 cells, 444,630 um2
      - release-7.rst
+   * - eco2-1
+     - vsa_top_eco2
+     - make eco2 gds-eco2 on a copy of spares-1's database (commit 30371a9, THREADS=4), five route tries; final DEF MD5 d7c9c298; sign-off FAIL on routing, DRC and the record
+     - 
+     - 
+     - 
+     - 0
+     - 13 (router), 16 (deck)
+     - 20,496 cells (23 spares used)
+     - eco2-1.rst
+   * - eco2-2
+     - vsa_top_eco2
+     - make eco2 gds-eco2 on a copy of spares-1's database (commits 1906a14 and fcf5364, THREADS=4), six route tries, 8 join vias merged; final DEF MD5 e2f52756; SIGNOFF PASS with the record written
+     - +0.208
+     - 0
+     - +0.0091
+     - 0
+     - 0
+     - 20,496 cells, 444,628 um2 (23 spares used)
+     - eco2-2.rst

@@ -28,6 +28,77 @@ same run.
 
 ## Status
 
+### Release 1.6: ECO 2, CLEAR_ON_READ in the metal layers
+
+Release 1.6 is release 1.5 with ECO 2, which adds CTRL bit 4,
+CLEAR_ON_READ: while it is 1, a read of ENC_ERRORS or LINK_ERRORS
+returns the count and clears the counter at the edge that takes the
+read data, so that no event is lost between a read and a clearing write
+(interface definition, section 4.3). The change is made in the metal
+layers alone, from 23 spare cells of release 1.5, by a stage on release
+1.5's routed top (`make eco2`) that stops unless that database's DEF is
+release 1.5's (MD5 ba946a31). It adds, removes, moves and resizes no
+cell, keeps every existing wire, cuts only the branches that reach a
+disconnected pin and routes only the new connections. The RTL and test
+changes are patches in eco/ on top of ECO 1's, and the level
+`vsa_top_eco2` signs the result off against the resynthesized
+twice-patched RTL with the top's limits unchanged. The method, the
+masks and the targets are derived in the specification, section 13, and
+the integration notes (section 3.11) give the bit, the chain lengths and
+the spares used and left.
+
+**ECO 2 signs off in development: SIGNOFF PASS for `vsa_top_eco2`**, 30
+checks passed, with the record written, in run eco2-2 (runs/eco2-2.rst):
+`make eco2 gds-eco2` at commits 1906a14 and fcf5364 (THREADS=4) on a
+copy of run spares-1's database. Equiv and rtl pass, and [frozen] holds
+ports, pins, outline, base layers, the clock tree (the used spare flop
+under except) and TopMetal1, TopMetal2, TopVia1 and TopVia2 of release
+1.5's database. Every own check of the top passes on the ECO 2 database
+with the sign-off's extraction, and beside them the spare check with the
+used spares counted out, the strict antenna deck, and the GDS
+comparison with release 1.5, which finds differences on Metal1 to Metal5
+and Via1 to Via4 only and fails as required on release 1.4's GDS against
+release 1.5's (Activ, GatPoly, Cont, pSD, NWell, Recog). The first run,
+eco2-1 (runs/eco2-1.rst), failed routing and DRC at 12 places of its own
+wiring (join vias on the net's own Via1, Metal2 stubs left by cuts).
+
+The picture runs/vsa_top_eco2_wires.png, drawn from run eco2-2's
+database by scripts/layout_png.py, shows the 56 rerouted nets and their
+cells, enlarged: the register read along the spine from its west end
+and the change's gates beside the register file at its east end.
+
+The stage against its targets (specification, section 13.6), from the
+sign-off of run eco2-2:
+
+| Figure | Target | Release 1.6 |
+|---|---|---|
+| cells added | 0 | 0 (23 spares used) |
+| cells removed | 0 | 0 |
+| cells moved | 0 | 0 |
+| cells resized | 0 | 0 |
+| nets rerouted | at most 56 | 56 (22 new, 43 pins cut, 17 pins joined) |
+| masks that differ from release 1.5 | Metal1 to Metal5, Via1 to Via4 | Metal1 to Metal5, Via1 to Via4 (GDS comparison) |
+| scan chain 9 | one flop more | 1,123 flops; chains 8, 10 and 11 unchanged |
+
+The top against release 1.5, both from the sign-off unless noted:
+
+| Figure | Release 1.5 (release-7) | Release 1.6 (eco2-2) |
+|---|---|---|
+| setup at slow / hold at fast | +0.406 / +0.0091 ns | +0.208 / +0.0091 ns |
+| flat timing func, setup slow / hold fast (own check) | +0.374 / +0.009 ns | +0.208 / +0.009 ns |
+| port register pairs over 0.3 ns (own check, func slow) | 0 of 1,540 | 0 of 1,540 |
+| worst setup path | vo_ready side of u_drain | LINK_ERRORS clear through the register read's eight spare buffers |
+| power at typical / clock network | 113.49 / 9.85 mW | 113.51 / 9.86 mW |
+| IR drop | 0.118% | 0.118% |
+| clock insertion at slow, mean / register skew | 3.33 / 0.875 ns | 3.33 / 0.874 ns |
+| top cell area | 444,630 um2 | 444,628 um2 |
+| spares left | 777 in 37 clusters | 754, 11 clusters short of a kind |
+
+**Release 1.6's clean build is running**: run release-8, one untouched
+`make signoff THREADS=8` at commit 60fce64 in a fresh clone with an
+empty build folder, which builds and signs off all five levels. Its
+result is not in this commit.
+
 ### Release 1.5: spare cells
 
 Release 1.5 is release 1.4 with spare cells in the top, so that a later
@@ -306,17 +377,20 @@ IHP SG13G2 in `$PDK_ROOT`.
     make final-part      # partition: clock tree, routing, final database and GDS
     make place-top       # top, with the partition's views
     make final-top gds-top   # top: clock tree, routing, final database and GDS
-    make signoff         # every level to GDS in one run: the released partition and top (checked against their release digests), ECO 1 and the spares, with each finished level's sign-off and own checks run beside the later stages (logs in build/signoff/logs)
+    make signoff         # every level to GDS in one run: the released partition and top (checked against their release digests), ECO 1, the spares and ECO 2, with each finished level's sign-off and own checks run beside the later stages (logs in build/signoff/logs)
     make check-part-release check-top-release   # both levels' build inputs against the releases' digests
     make eco1-src        # the patched copy of the sources (eco/*.patch) in build/vsa_top_eco1/src
     make eco1 gds-eco1   # ECO 1 on release 1.3's final top, with its checks, and its GDS
     make spares gds-spares   # spare clusters on ECO 1's final top, with its checks, and its GDS
     make check-spares check-spares-bad CHECK_TOP_DB=build/vsa_top_spare/8_spare.odb   # the spare plan's check, and its two seeded faults, which must fail
     make eco2-src synth-eco2   # ECO 2's twice-patched copy of the sources and its synthesis
+    make eco2 gds-eco2   # ECO 2 from the spares on release 1.5's final top, metal only, with its checks, and its GDS
+    make check-gds-xor check-gds-xor-bad   # release 1.5's and ECO 2's top GDS by layer, and releases 1.4 and 1.5, which must fail
+    make check-spares check-spares-used-bad CHECK_TOP_DB=build/vsa_top_eco2/8_eco.odb USED_SPARES=build/vsa_top_eco2/8_eco_spares_used.txt   # the spare check with ECO 2's spares counted out, and its two bad lists
     make check-top-final CHECK_TOP_DB=build/vsa_top_eco1/8_eco.odb   # the top's floorplan check on a routed database
     make check-antenna-strict check-antenna-strict-bad   # the strict antenna deck on the ECO's GDS, and on release 1.3's, which must fail
     make formal-forward formal-forward-bad   # proof that the CTRL read's write forwarding never fires, and its counterexample without the bus rule
-    make handoff         # the views that chip integration receives (the top from the spare database), into build/handoff
+    make handoff         # the views that chip integration receives (the top from the ECO 2 database, with the masks that changed), into build/handoff
     make own-checks      # scan shift, utilization and channels, TM2, clock tree, clock-path slew, flat timing, port slack, floorplan of the final top, four-state reset
     make check-clock-slew-bad check-top-bad   # the clock-slew and clock-gate checks on a bad input, which must fail
     scripts/port_summary.py build/checks/timing   # each placement's worst port slack and register spread, for the run records
@@ -357,22 +431,8 @@ What is not met stands in `signoff/pending` with its figure:
   open. The second survivor of release 1.3 (implicit_close in u_part1)
   is caught by the ECO level's encoder run (runs/eco1-1.rst).
 
-Release 1.6 (ECO 2, CTRL.CLEAR_ON_READ as a metal-only change with the
-spares) is not built. Its interface rules, model, RTL and test patches
-(eco/eco2_*.patch) and the level's function (`signoff run
-signoff/vsa_top_eco2.toml --only lock,design,bench`, in CI) are in
-place. Its metal-only stage (`make eco2`, flow/eco/eco2.tcl) and the
-GDS comparison (`make check-gds-xor`, and `-bad` on releases 1.4 and
-1.5) exist in development, run eco2-1 (runs/eco2-1.rst), and the
-specification derives them in section 13: 23 spares, no cell added,
-removed, moved or resized, 56 nets rerouted, masks Metal1 to Metal5 and
-Via1 to Via4. **The level does not sign off yet: SIGNOFF FAIL** on
-routing and DRC (12 places in the change's own wiring: six join vias
-landing on the net's own Via1, five Metal2 stubs under the minimum area
-left by cuts, one spacing fault on the new reset wire) and on its
-missing record. Equiv, rtl, frozen, goals, bench, slack and LVS pass, and
-the nine own checks pass on its database. No clean build of release 1.6
-has run, so DR-28 and DR-30 are not yet covered by a passing sign-off.
+ECO 2's first development run (eco2-1) failed routing and DRC in its
+own wiring and is kept as a record (runs/eco2-1.rst). Run eco2-2 passed.
 
 Still listed for a later job: the top's worst setup path and its clock
 insertion (below), the request_new survivor (above), and that the
@@ -380,6 +440,17 @@ partition has no spares, so a metal-only change reaches it only at its
 ports.
 
 Weaknesses found and not mended:
+
+- ECO 2 makes the LINK_ERRORS clear the top's worst setup path at slow
+  (+0.208 ns against release 1.5's +0.406 ns), because the register
+  read crosses the spine through eight spare buffers up to 300 um apart.
+- With ECO 2's spares counted out, 11 clusters lack a kind, and 7,921
+  of 17,984 logic cells lie beyond 200 um of a complete cluster (worst
+  1,040 um). The spare check reports the figure and does not judge it
+  after a change.
+- ECO 2's stage needs six route tries (37 minutes at four threads),
+  two for spares whose pins stay under their own tie wire (seven such
+  spares in release 1.5) and three for crowded join pins.
 
 - The spare plan needs 37 clusters where the plan estimated about 25,
   since every kind must lie within 200 um of every logic cell and a few
