@@ -2063,6 +2063,10 @@ record and gave the verdict below.
 
     SIGNOFF PASS vsa_top_eco2: 30 passed; not applicable: lock, rebuilt, faults, record
 
+Release 1.6's clean build (run release-8) rebuilt the same final DEF at
+eight threads and passed the level's sign-off with the record compared
+(31 checks) and under the release bars.
+
 The LINK_ERRORS clear is now the top's worst setup path at slow
 (+0.208 ns, from ``u_ahb/part_wait`` through the register read's eight
 buffers to ``u_ahb/link_errors[14]``), against +0.406 ns in release 1.5.

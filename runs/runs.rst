@@ -806,3 +806,13 @@ means the stage was not reached.
      - 0
      - 20,496 cells, 444,628 um2 (23 spares used)
      - eco2-2.rst
+   * - release-8
+     - all five levels
+     - make signoff THREADS=8 at 60fce64 in a fresh clone, untouched, exit 0 after 186 min; final DEFs 83b74f99, 254cf2d4, 787e7327, ba946a31 as released and e2f52756 as eco2-2; SIGNOFF PASS at every level, also under the release bars
+     - +0.208
+     - 0
+     - +0.0091
+     - 0
+     - 0
+     - ECO 2 level 20,496 cells, 444,628 um2
+     - release-8.rst

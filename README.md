@@ -94,10 +94,22 @@ The top against release 1.5, both from the sign-off unless noted:
 | top cell area | 444,630 um2 | 444,628 um2 |
 | spares left | 777 in 37 clusters | 754, 11 clusters short of a kind |
 
-**Release 1.6's clean build is running**: run release-8, one untouched
-`make signoff THREADS=8` at commit 60fce64 in a fresh clone with an
-empty build folder, which builds and signs off all five levels. Its
-result is not in this commit.
+**Release 1.6 is signed off at every level from one clean `make
+signoff`**: run release-8 (runs/release-8.rst), one untouched `make
+signoff THREADS=8` at commit 60fce64 in a fresh clone with an empty
+build folder. It rebuilt the partition (final DEF as part-route-6),
+release 1.3's top (MD5 254cf2d4), ECO 1 (787e7327), the spares
+(ba946a31) and ECO 2 (e2f52756, the same as run eco2-2 at four threads,
+so two runs of the stage agree byte for byte), and gave SIGNOFF PASS for
+`vsa_part` (29 checks), `vsa_top` (30), `vsa_top_eco1` (31),
+`vsa_top_spare` (31) and `vsa_top_eco2` (31, its record compared), with
+every own check passing on each top, the strict antenna deck, the spare
+checks and the GDS comparison too. It ended with exit 0 after
+186 minutes. Each level then passed under the release bars in a
+folder of its own, ECO 2's record was renewed on this build without
+change, and `make handoff` took the top from the ECO 2 database
+(45 files, view check PASS), with the masks that changed
+against release 1.5 in `vsa_top/vsa_top_masks.txt`.
 
 ### Release 1.5: spare cells
 
