@@ -109,5 +109,5 @@ Activ as required.
   1,040 um). The spare check reports this figure and does not judge it.
 - Tie wires of release 1.5 still cross their own spares' pins at seven
   spares, which the stage avoids by trying again.
-- Two runs of the stage on the same database at the same commit were
-  not compared here. Release 1.6's clean build is the second run.
+- The stage's second run is release 1.6's clean build (run release-8),
+  which gave the same final DEF (e2f52756) at eight threads.
