@@ -87,7 +87,7 @@ The top against release 1.5, both from the sign-off unless noted:
 | setup at slow / hold at fast | +0.406 / +0.0091 ns | +0.208 / +0.0091 ns |
 | flat timing func, setup slow / hold fast (own check) | +0.374 / +0.009 ns | +0.208 / +0.009 ns |
 | port register pairs over 0.3 ns (own check, func slow) | 0 of 1,540 | 0 of 1,540 |
-| worst setup path | vo_ready side of u_drain | LINK_ERRORS clear through the register read's eight spare buffers |
+| worst setup path at slow | hready to u_ahb/access_write | u_ahb/part_wait to u_ahb/link_errors[14], through the register read's eight spare buffers |
 | power at typical / clock network | 113.49 / 9.85 mW | 113.51 / 9.86 mW |
 | IR drop | 0.118% | 0.118% |
 | clock insertion at slow, mean / register skew | 3.33 / 0.875 ns | 3.33 / 0.874 ns |
