@@ -2068,8 +2068,11 @@ eight threads and passed the level's sign-off with the record compared
 (31 checks) and under the release bars.
 
 The LINK_ERRORS clear is now the top's worst setup path at slow
-(+0.208 ns, from ``u_ahb/part_wait`` through the register read's eight
-buffers to ``u_ahb/link_errors[14]``), against +0.406 ns in release 1.5.
+(+0.208 ns, from ``u_ahb/part_wait`` through access_start's buffer tree,
+the read start AND of c01, the index AND of c26 about 160 um south and
+c01's a21o and buf_8 to ``u_ahb/link_errors[14]``), against +0.406 ns in
+release 1.5. The register read's path through its eight buffers keeps
++0.254 ns on the stage's extraction.
 Hold at fast (+0.0091 ns) and IR drop (0.118%) are as in release 1.5,
 and power is 113.51 mW at typical (9.86 mW in the clock network) against
 113.49 mW.

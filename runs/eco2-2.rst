@@ -102,8 +102,9 @@ Activ as required.
 ==============
 
 - The LINK_ERRORS clear is the top's worst setup path at slow
-  (+0.208 ns against release 1.5's +0.406 ns), through the register
-  read's eight spare buffers along the spine.
+  (+0.208 ns against release 1.5's +0.406 ns), from u_ahb/part_wait
+  through access_start's buffer tree, the read start AND of c01 and the
+  index AND of c26, about 160 um south, back to c01's a21o.
 - With the used spares counted out, 11 clusters lack a kind and 7,921
   of 17,984 logic cells lie beyond 200 um of a complete cluster (worst
   1,040 um). The spare check reports this figure and does not judge it.

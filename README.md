@@ -87,7 +87,7 @@ The top against release 1.5, both from the sign-off unless noted:
 | setup at slow / hold at fast | +0.406 / +0.0091 ns | +0.208 / +0.0091 ns |
 | flat timing func, setup slow / hold fast (own check) | +0.374 / +0.009 ns | +0.208 / +0.009 ns |
 | port register pairs over 0.3 ns (own check, func slow) | 0 of 1,540 | 0 of 1,540 |
-| worst setup path at slow | hready to u_ahb/access_write | u_ahb/part_wait to u_ahb/link_errors[14], through the register read's eight spare buffers |
+| worst setup path at slow | hready to u_ahb/access_write | u_ahb/part_wait to u_ahb/link_errors[14], through access_start's buffer tree and the LINK_ERRORS clear's spare gates |
 | power at typical / clock network | 113.49 / 9.85 mW | 113.51 / 9.86 mW |
 | IR drop | 0.118% | 0.118% |
 | clock insertion at slow, mean / register skew | 3.33 / 0.875 ns | 3.33 / 0.874 ns |
@@ -454,8 +454,11 @@ ports.
 Weaknesses found and not mended:
 
 - ECO 2 makes the LINK_ERRORS clear the top's worst setup path at slow
-  (+0.208 ns against release 1.5's +0.406 ns), because the register
-  read crosses the spine through eight spare buffers up to 300 um apart.
+  (+0.208 ns against release 1.5's +0.406 ns, flat timing of run
+  release-8): access_start's released buffer tree along the spine, the
+  read start AND in c01, the index AND in c26 about 160 um south, and
+  back to the a21o and buf_8 in c01. The register read's own path
+  through eight spare buffers keeps +0.254 ns on the stage's extraction.
 - With ECO 2's spares counted out, 11 clusters lack a kind, and 7,921
   of 17,984 logic cells lie beyond 200 um of a complete cluster (worst
   1,040 um). The spare check reports the figure and does not judge it
