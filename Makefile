@@ -25,3 +25,4 @@ include flow/ci.mk
 -include flow/eco2.mk
 -include flow/formal.mk
 -include flow/spares.mk
+-include flow/r17.mk

@@ -1,20 +1,24 @@
 # ----------------------------------------------------------------------
-# spares.mk: spare cell clusters on ECO 1's routed top
+# spares.mk: spare cell clusters on a routed top
 # ----------------------------------------------------------------------
 
 SPARE_DIR   := $(BUILD)/vsa_top_spare
 SPARE_STAMP := $(SPARE_DIR)/stamps
 
-# ECO 1's final DEF, which rebuilds the same from its commit
-SPARE_START_MD5 := $(shell sed -n 's/^def *//p' signoff/vsa_top_eco1.release)
+# The routed top that the stage starts from, ECO 1's unless a level names
+# another, and the release file that holds the MD5 of its DEF, which
+# rebuilds the same from its commit
+SPARE_FROM      ?= $(ECO1_DIR)/8_eco
+SPARE_RELEASE   ?= signoff/vsa_top_eco1.release
+SPARE_START_MD5 := $(shell sed -n 's/^def *//p' $(SPARE_RELEASE) 2>/dev/null)
 
 SPARE_ENV := $(TOP_ENV) STAGE_DIR=$(SPARE_DIR) SCRIPTS_DIR=$(CURDIR)/scripts \
-  START_DEF=$(ECO1_DIR)/8_eco.def START_MD5=$(SPARE_START_MD5) PART_LEF=$(abspath $(TOP_PART_LEF))
+  START_DEF=$(SPARE_FROM).def START_MD5=$(SPARE_START_MD5) PART_LEF=$(abspath $(TOP_PART_LEF))
 
-$(SPARE_STAMP)/spares: $(ECO1_DIR)/8_eco.odb FORCE
-	@scripts/stamp.sh $@ $(ECO1_DIR)/8_eco.odb $(ECO1_DIR)/8_eco.def $(TOP_PART_LIBS) $(TOP_PART_LEF) \
+$(SPARE_STAMP)/spares: $(SPARE_FROM).odb FORCE
+	@scripts/stamp.sh $@ $(SPARE_FROM).odb $(SPARE_FROM).def $(TOP_PART_LIBS) $(TOP_PART_LEF) \
 	  flow/common.tcl flow/repair.tcl flow/eco/eco_lib.tcl flow/eco/spares.tcl flow/eco/held_route.tcl scripts/eco_route_def.py \
-	  scripts/def_pin_cover.py scripts/spare_clusters.py signoff/vsa_top_eco1.release $(TOP_SDC)
+	  scripts/def_pin_cover.py scripts/spare_clusters.py $(SPARE_RELEASE) $(TOP_SDC)
 
 # Edit, then the tie nets in rounds, one tie net of each cluster a round:
 # route with every other net held and the other pins covered, and copy
@@ -29,7 +33,7 @@ SPARE_STAGE_CHECKS := check-clock-tree check-clock-slew flat-timing port-slack c
 $(SPARE_DIR)/8_spare.odb: $(SPARE_STAMP)/spares
 	rm -f $@ $(SPARE_DIR)/8_spare.def
 	mkdir -p $(SPARE_DIR)/logs $(SPARE_DIR)/reports
-	$(SPARE_ENV) PHASE=edit IN_DB=$(ECO1_DIR)/8_eco.odb REPORT=$(SPARE_DIR)/reports/8_spare.rpt \
+	$(SPARE_ENV) PHASE=edit IN_DB=$(SPARE_FROM).odb REPORT=$(SPARE_DIR)/reports/8_spare.rpt \
 	  $(OPENROAD) flow/eco/spares.tcl > $(SPARE_DIR)/logs/8_spare_edit.log 2>&1 \
 	  || { tail -20 $(SPARE_DIR)/logs/8_spare_edit.log; exit 1; }
 	rounds=$$(cat $(SPARE_DIR)/8_spare_rounds.txt); last=$$(tail -1 $(SPARE_DIR)/8_spare_rounds.txt); \

@@ -44,12 +44,12 @@ if {$phase eq "edit"} {
 file delete $report
 set eco_cells {}
 
-# The spares go into ECO 1's final database, which rebuilds the same from
-# its commit.
+# The spares go into a routed top's final database, which rebuilds the same
+# from its commit.
 set start_def $::env(START_DEF)
 set start_md5 [lindex [exec md5sum $start_def] 0]
 if {$start_md5 ne $::env(START_MD5)} {
-  utl::error FLW 107 "$start_def has MD5 $start_md5, not ECO 1's $::env(START_MD5)"
+  utl::error FLW 107 "$start_def has MD5 $start_md5, not the released start's $::env(START_MD5)"
 }
 set start_places {}
 foreach inst [$block getInsts] {
