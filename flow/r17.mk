@@ -72,3 +72,26 @@ spares-r17: $(R17_SRC)/applied
 
 gds-spares-r17: $(R17_SRC)/applied
 	$(R17_SPARE_MAKE) spares gds-spares
+
+# ----------------------------------------------------------------------
+# Link reset on the intake alone
+# ----------------------------------------------------------------------
+
+# The race of a link reset just ahead of a FIFO write edge, emulated on
+# the intake alone. Release 1.6's intake, whose write pointer then takes
+# a mixed value, is the bad input and must fail.
+.PHONY: check-intake-reset check-intake-reset-bad
+
+check-intake-reset: $(R17_SRC)/applied
+	mkdir -p $(R17_DIR)/intake_reset
+	BUILD=$(abspath $(R17_DIR))/intake_reset/mended sh $(R17_SRC)/tests/run_intake_reset.sh $(R17_SRC)/rtl \
+	  > $(R17_DIR)/intake_reset/mended.txt 2>&1 || { tail -20 $(R17_DIR)/intake_reset/mended.txt; exit 1; }
+	grep -h '^INTAKE RESET' $(R17_DIR)/intake_reset/mended.txt
+
+check-intake-reset-bad: $(R17_SRC)/applied eco2-src
+	mkdir -p $(R17_DIR)/intake_reset
+	! BUILD=$(abspath $(R17_DIR))/intake_reset/release16 sh $(R17_SRC)/tests/run_intake_reset.sh $(ECO2_SRC)/rtl \
+	  > $(R17_DIR)/intake_reset/release16.txt 2>&1
+	grep -q '^INTAKE RESET FAIL' $(R17_DIR)/intake_reset/release16.txt
+	grep -m 1 'link_error' $(R17_DIR)/intake_reset/release16.txt
+	@echo "ok    release 1.6's intake fails the link reset test"
