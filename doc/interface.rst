@@ -215,7 +215,8 @@ sampled on the rising edge of its clock.
      - in
      - 1
      - 
-     - frame link clock, 80 MHz (12.5 ns), asynchronous to clk
+     - frame link clock, 80 MHz (12.5 ns), asynchronous to clk; fl_clk
+       runs continuously
    * - fl_rst_n
      - in
      - 1
@@ -317,14 +318,16 @@ words are discarded up to and including the next ``fl_last``. Each
 dropped frame increments LINK_ERRORS.
 
 The frame's encoder tag is the bin of the position at the ``fl_clk``
-edge that transfers its first word. The tag is taken in the ``clk``
-domain within 4 ``clk`` cycles of that edge, so an encoder step within
-that window may or may not be included. At most two frame starts can
+edge that transfers its first word. The tag is the value that BIN holds
+after the second ``clk`` edge following that ``fl_clk`` edge (the third
+where the two edges nearly coincide). At most two frame starts can
 wait for their tag, so ``fl_ready`` can fall briefly at a frame start
 that follows short frames.
 
 A frame whose first word is read from the intake FIFO while
 CTRL.ENABLE is 0 is discarded whole. It is not counted as an error.
+While CTRL.ENABLE is 0 the intake reads and discards frames whether or
+not a ring slot is free.
 
 3.2 AHB-Lite slave
 ------------------
@@ -389,14 +392,28 @@ makes at most one step in any three cycles::
     elif position < lo - H:     b = b - 1, lo = lo - W
 
 The bin is a signed 16-bit value and follows the position within 2
-cycles. POSITION, BIN and the encoder tag are read from copies one
-cycle behind the counters, so BIN also follows POSITION within 2
-cycles. CTRL.ZERO sets position, ``b`` and ``lo`` to 0 at the edge
-after the one that completes the write's data phase, and a count due at
-that edge is lost. A write to BIN_WIDTH or HYST moves BIN no later than
-the sixth ``clk`` edge after the edge that completes the write's data
-phase. After ``rst_n`` the first input state sampled is the reference,
-and edges in the first 3 cycles are not counted.
+cycles, apart from the walk after a change of BIN_WIDTH given below.
+BIN, the tag and the slice header hold ``b`` modulo 65,536. POSITION,
+BIN and the encoder tag are read from copies one cycle behind the
+counters, so BIN also follows POSITION within 2 cycles. CTRL.ZERO sets
+position, ``b`` and ``lo`` to 0 at the edge after the one that completes
+the write's data phase, and a count due at that edge is lost.
+
+A write to BIN_WIDTH or HYST moves BIN no later than the sixth ``clk``
+edge after the edge that completes the write's data phase. A position
+counted from the third edge after that edge on is judged with the new
+values, an earlier one with the old. A write that changes BIN_WIDTH also
+sets ``lo`` to ``b*W`` with the new W at the second edge after that
+edge, with ``b`` taken as a signed 16-bit value, and that edge and the
+two after it make no step, so a position counted from the edge of the
+write on is judged with the new values only. BIN then moves to the new
+bin of the position one step in any three cycles, and the frames tagged
+meanwhile carry the bins that it passes.
+
+After ``rst_n`` rises, the input state that the first synchronizer
+flip-flop captures at the third ``clk`` edge is the reference, and
+changes captured from the fourth edge on are counted (one edge later
+where ``rst_n`` rises just before an edge).
 
 CTRL.REVERSE, added in release 1.4, sets the count direction for a
 probe carried along the weld in the negative direction or an encoder
@@ -550,9 +567,12 @@ it started has been swept and written back in all four partitions. The
 ring may still hold frames that were received before ENABLE fell. They
 are broadcast after ENABLE is set again. PAUSED is 0 while a closing is
 in progress. STATUS is read from a copy one cycle behind the live
-state, so PAUSED may read 1 for up to 3 cycles after a CLOSE write. A
-geometry write is judged on the live state. A geometry write in the
-same cycle as a write of ENABLE = 1 is refused.
+state, so a STATUS read whose address phase completes at the edge that
+completes a CLOSE write, or at one of the next 3 edges, can return
+PAUSED = 1. A geometry write is judged on the live state. A geometry
+write in the same cycle as a write of ENABLE = 1 is refused. A write of
+ENABLE = 1 ends the pause for STATUS too, from the cycle in which it
+completes, so a STATUS read that follows it returns PAUSED = 0.
 
 4.2 Frames, slices and bins
 ---------------------------
@@ -614,7 +634,8 @@ ENC_ERRORS counts an illegal step one edge after the edge at which a
 legal step would be counted (section 3.4), because the decoder
 registers the step before the register file counts it. LINK_ERRORS
 counts a dropped frame at the edge after the intake reads the frame's
-last word from its FIFO. A write of the same counter whose address phase
+last word from its FIFO (for a frame without ``fl_last`` on its 512th
+word, that 512th word). A write of the same counter whose address phase
 falls in the read's last data cycle clears it at D + 3, so under
 CLEAR_ON_READ such a write discards the events counted at D + 1 to
 D + 3.
@@ -648,11 +669,16 @@ synchronizers. The effect of each reset is given below.
        sees the reset through a synchronizer, drives ``fl_ready`` low
        within 3 ``fl_clk`` edges, clears its FIFO write pointer
        synchronously, and discards link words up to and including the
-       next ``fl_last``. Words transferred in those 3 edges are taken
-       by the link receiver, which is not in reset, and discarded.
+       first ``fl_last`` transferred after ``fl_ready`` has returned to
+       1. Words transferred in those 3 edges are taken by the link
+       receiver, which is not in reset, and discarded.
    * - ``fl_rst_n``
-     - Every ``fl_clk`` register returns to its reset value and
-       ``fl_ready`` is 0. The ``clk`` side of the intake sees the reset
+     - ``fl_ready`` is 0 from the assertion on. The intake's link-side
+       control registers return to their reset values at the first
+       ``fl_clk`` edge after the assertion, and its FIFO write pointer
+       is cleared once the ``clk`` side has stopped. A word that the
+       intake stores at that first edge is never shown to the ``clk``
+       side. The ``clk`` side of the intake sees the reset
        through a synchronizer, clears its FIFO read pointer
        synchronously and frees a partly written ring slot. The ring's
        full slots, the broadcast, the partitions, the register map and
@@ -660,7 +686,8 @@ synchronizers. The effect of each reset is given below.
        including the next ``fl_last``.
 
 ``fl_ready`` stays 0 until both sides are out of reset and the pointer
-synchronizers have reloaded. After power-up and after either reset the
+synchronizers have reloaded. Words discarded after a reset are not
+counted in LINK_ERRORS. After power-up and after either reset the
 beamformer must send a word with ``fl_last`` = 1 (or a whole frame that
 is then discarded) before the first frame that is to be kept.
 

@@ -380,9 +380,11 @@ the last ctl_frame or ctl_close left S1.
 --------------------------
 
 The intake FIFO is 8 words deep with Gray pointers and two-stage
-pointer synchronizers. A write pointer takes about 3 clk cycles to reach
-the read side and the read pointer about 3 fl_clk cycles to return, so
-8 words keep the link at one word per fl_clk cycle. The clk side drains
+pointer synchronizers. The Gray write pointer follows the binary one an
+fl_clk edge later (section 10.2), so a word reaches the read side about
+one fl_clk cycle and 3 clk cycles after it is written, and the read
+pointer takes about 3 fl_clk cycles to return. 8 words keep the link at
+one word per fl_clk cycle. The clk side drains
 faster than the link fills, so the FIFO is empty in normal operation.
 
 A frame's encoder tag is the 16-bit bin of the encoder position at the
@@ -393,7 +395,13 @@ position itself is not kept with the frame. The tag is held until the
 frame has been written to its ring slot, where it is stored with the
 slot. Word 0 of the next frame can be accepted while the
 last words of the current one are still in the FIFO, so the intake holds
-two tags. A dropped or discarded frame drops its tag. fl_last travels
+two tags. A dropped or discarded frame drops its tag. The clk side
+counts the tags that it takes in a two-bit Gray count, which returns to
+fl_clk through a two-stage synchronizer, and the fl_clk side subtracts
+the count's advance from its open tags. A one-word frame's tag and the
+next frame's can be taken in consecutive clk cycles, less than one
+fl_clk period apart, and both still arrive, because the count never
+advances by more than the two open tags. fl_last travels
 with each word through the FIFO, so the length check and the discard
 after a reset are made on the clk side.
 
@@ -1131,8 +1139,8 @@ Reset       Own domain                                      Other domain
 rst_n       every clk register of both levels, ring,        sees the reset through a
             slices, register map, drain and vo\_ cleared    synchronizer, stops and
                                                             clears its FIFO side
-fl_rst_n    every fl_clk register cleared, fl_ready 0       sees the reset through a
-                                                            synchronizer, clears its
+fl_rst_n    fl_ready 0 at once, the other fl_clk registers  sees the reset through a
+            cleared at the first fl_clk edge                synchronizer, clears its
                                                             FIFO side, frees a partly
                                                             written ring slot
 ==========  ==============================================  =========================
@@ -1142,7 +1150,26 @@ fl_rst_n    every fl_clk register cleared, fl_ready 0       sees the reset throu
 
 Each reset's assertion is synchronized into the other domain, where the
 FIFO is stopped and its pointer cleared synchronously. No domain
-samples state that the other clears asynchronously. Each side of the
+samples state that the other clears asynchronously, and neither FIFO
+pointer loads a value that moves inside its setup window.
+
+On the fl_clk side, fl_ready falls as soon as fl_rst_n is asserted, but
+every other register of the intake takes the reset from a flip-flop
+that samples it, at the first fl_clk edge after the assertion. The
+write enable of the FIFO, and so the binary write pointer and the
+entries' clock gates, then change only at edges. That flip-flop can go
+metastable and has the rest of the cycle, about 10 ns, to settle. The
+Gray pointer that the clk side samples follows the binary pointer one
+edge later and holds while the reset is taken, so a word stored at the
+first edge after the assertion, which the link saw refused, never
+reaches the clk side.
+
+On the clk side, rst_n clears registers outside the intake (the
+register file's ENABLE, the ring's count) that decide a FIFO read, so a
+read can still change inside the cycle in which rst_n is asserted. The
+read pointer is therefore held in Gray code alone, and such a read
+moves it by one step or not at all. The read-side clear and the tag
+count that returns to fl_clk change at clk edges only. Each side of the
 intake publishes a running flag, which the other side receives through
 a two-stage synchronizer that runs through both resets. A side clears
 its own pointer only after it has seen the other side stop, and it
@@ -1171,8 +1198,10 @@ reload of the pointer synchronizers (2 stages)                  3        37.5
 Handshake                                                       11       137.5
 ==============================================================  =======  ========
 
-Every other register with a reset clears as soon as the reset is
-asserted, and the registers without one (the AHB address phase and data
+The intake's fl_clk registers clear at the first fl_clk edge after
+fl_rst_n is asserted, within the first transfer step. Every other
+register with a reset clears as soon as the reset is asserted, and the
+registers without one (the AHB address phase and data
 paths behind a valid bit) need no clearing. The minimum is set at
 200 ns, 16 fl_clk periods, which leaves 62.5 ns of margin over the
 handshake.
