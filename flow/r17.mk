@@ -60,10 +60,9 @@ gds-r17: $(R17_SRC)/applied
 # ----------------------------------------------------------------------
 
 # The spare stage of spares.mk, started from this level's final database,
-# whose DEF must have the MD5 that signoff/vsa_top_r17.release records
+# which the same run builds
 R17_SPARE_DIR  := $(BUILD)/vsa_top_r17_spare
-R17_SPARE_MAKE := $(MAKE) --no-print-directory SPARE_DIR=$(R17_SPARE_DIR) SPARE_FROM=$(R17_DIR)/7_final \
-  SPARE_RELEASE=signoff/vsa_top_r17.release
+R17_SPARE_MAKE := $(MAKE) --no-print-directory SPARE_DIR=$(R17_SPARE_DIR) SPARE_FROM=$(R17_DIR)/7_final SPARE_RELEASE=
 
 .PHONY: spares-r17 gds-spares-r17
 

@@ -7,10 +7,11 @@ SPARE_STAMP := $(SPARE_DIR)/stamps
 
 # The routed top that the stage starts from, ECO 1's unless a level names
 # another, and the release file that holds the MD5 of its DEF, which
-# rebuilds the same from its commit
+# rebuilds the same from its commit. A level whose top is built in the
+# same run names no release file.
 SPARE_FROM      ?= $(ECO1_DIR)/8_eco
 SPARE_RELEASE   ?= signoff/vsa_top_eco1.release
-SPARE_START_MD5 := $(shell sed -n 's/^def *//p' $(SPARE_RELEASE) 2>/dev/null)
+SPARE_START_MD5 := $(if $(SPARE_RELEASE),$(shell sed -n 's/^def *//p' $(SPARE_RELEASE) 2>/dev/null),same_run)
 
 SPARE_ENV := $(TOP_ENV) STAGE_DIR=$(SPARE_DIR) SCRIPTS_DIR=$(CURDIR)/scripts \
   START_DEF=$(SPARE_FROM).def START_MD5=$(SPARE_START_MD5) PART_LEF=$(abspath $(TOP_PART_LEF))

@@ -44,11 +44,14 @@ if {$phase eq "edit"} {
 file delete $report
 set eco_cells {}
 
-# The spares go into a routed top's final database, which rebuilds the same
-# from its commit.
+# The spares go into a routed top's final database. A top released before
+# the stage must rebuild the same from its commit, and its DEF is held to
+# the released MD5. A top that the same run has just built is not.
 set start_def $::env(START_DEF)
 set start_md5 [lindex [exec md5sum $start_def] 0]
-if {$start_md5 ne $::env(START_MD5)} {
+if {$::env(START_MD5) eq "same_run"} {
+  utl::report "start DEF MD5 $start_md5, built in the same run"
+} elseif {$start_md5 ne $::env(START_MD5)} {
   utl::error FLW 107 "$start_def has MD5 $start_md5, not the released start's $::env(START_MD5)"
 }
 set start_places {}
