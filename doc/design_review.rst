@@ -23,7 +23,10 @@ released design as well. ECO 1 adds CTRL.REVERSE to release 1.3's
 routed top for release 1.4. Rows DR-28 to DR-32 come from a review of
 the spare cells of release 1.5 and of ECO 2 made in the same way,
 against release 1.4's design. ECO 2 adds CTRL.CLEAR_ON_READ for release
-1.6 as a metal-only change with those spares.
+1.6 as a metal-only change with those spares. Rows DR-33 to DR-36 are
+faults of release 1.6 found at the top's ports, which release 1.7 mends,
+and rows DR-37 to DR-40 come from a review of those mends made in the
+same way, against release 1.6's design.
 
 Testbench runs are named by their plusargs. Each run named in rows DR-1
 to DR-22 passed in the bench check of both whole sign-off runs of the
@@ -34,7 +37,8 @@ modules and 18 of 20 in control logic. In the top's run all of them were
 caught, and 90% in control logic. Flow runs are named as in the run
 record. Rows DR-23 to DR-27 name the check or run that covers each
 finding on the ECO level (vsa_top_eco1) and give no result. Rows DR-28
-to DR-32 do the same on the levels vsa_top_spare and vsa_top_eco2.
+to DR-32 do the same on the levels vsa_top_spare and vsa_top_eco2, and
+rows DR-33 to DR-40 on the level vsa_top_r17.
 The findings are listed below.
 
 .. list-table:: Review findings
@@ -400,6 +404,99 @@ The findings are listed below.
        CLEAR_ON_READ with an illegal step counted at D. It checks the
        value read (65,535), the counter after it (0) and header bit 50
        of the next slice (0).
+
+   * - DR-33
+     - BIN_WIDTH = 4, HYST = 0, ZERO, then 120 steps up: POSITION 120,
+       BIN 30, lo 120. BIN_WIDTH = 2 is written. ``lo`` keeps 30 times
+       the old width, so no step is due and BIN stays 30 for good. From
+       BIN_WIDTH 65,535 to 1 at position -50, the tracker starts 65,000
+       steps away (release 1.6).
+     - high
+     - A change of width reloads ``lo`` with ``b`` times the new width
+       at the second edge after the write, and that edge and the next
+       two make no step (interface definition, section 3.4).
+     - Cases of ``+test=encoder``: 4 to 2 at position 120 and back,
+       65,535 to 1 at -50 and back, and three HYST writes, each read
+       back to back from the write with BIN's first move at E6. Fails
+       on release 1.6's RTL.
+   * - DR-34
+     - Rounds of two 512-word frames, a one-word frame 0 to 23 fl_clk
+       cycles later and a 512-word frame, with fl_clk drifting. The
+       one-word frame's tag and the next frame's are taken in
+       consecutive clk cycles, the acknowledge toggle holds each level
+       for less than an fl_clk period, the link side misses both, and
+       fl_ready stays 0 for good (release 1.6).
+     - high
+     - The clk side counts the tags it takes in a two-bit Gray count,
+       and the link side subtracts the count's advance (specification,
+       section 3.4).
+     - Rounds at the end of ``+test=stalls`` with fl_clk drifting
+       between 12.492 and 12.508 ns, a watchdog of 20,000 fl_clk edges
+       on a refused word, and LINK_ERRORS checked. Fails on release
+       1.6's RTL in round 5 at 8.5 ns.
+   * - DR-35
+     - ENABLE = 0 with PAUSED = 1, then a CTRL write of 1 and a STATUS
+       read back to back. The read returns PAUSED = 1 from the status
+       copy, two cycles behind ENABLE, while a geometry write there is
+       refused (release 1.6).
+     - medium
+     - The STATUS read masks PAUSED with ENABLE.
+     - Cases at the end of ``+test=geom_write``, with the ring empty and
+       with a frame waiting, and a node write in the same place. Fails
+       on release 1.6's RTL.
+   * - DR-36
+     - fl_rst_n falls within the setup window of an fl_clk edge that
+       stores word 7. ``fl_ready`` and ``discard`` clear asynchronously,
+       so the unreset write pointer can load 15 while entry 7's clock
+       gate stays closed. The clk side reads the previous frame's word
+       511 as word 7 and counts a dropped frame (release 1.6).
+     - medium
+     - The link side's state takes the reset at the first fl_clk edge
+       after it, and the Gray write pointer follows the binary one an
+       edge later and holds meanwhile. The read pointer is held in Gray
+       code alone (specification, section 10.2).
+     - ``make check-intake-reset``: the intake alone, reset 0.05 ns
+       ahead of the edge that stores word 7, 0, 3 or 15 at 8 clk phases,
+       with every state bit whose input moves in the window given its
+       adverse value. ``make check-intake-reset-bad`` runs it on release
+       1.6's intake, which fails at word 7 in every phase. No test
+       emulates the read side's race under rst_n.
+   * - DR-37
+     - Position 10,240 with width 1,024, then width 1. ``lo`` becomes
+       10 and BIN walks to 10,240 one step in three cycles, so frames
+       meanwhile carry the bins it passes. At a bin past 32,767 the
+       reload takes ``b`` as a negative value and the walk is longer
+       (45,536 steps from 40,000 at width 1 to 2).
+     - medium
+     - None in the logic. The reload keeps ``lo = b*W`` as the interface
+       definition requires, and the walk follows from the tracker's one
+       step in three cycles. The interface definition (section 3.4)
+       states the walk.
+     - Cases of ``+test=encoder`` follow the walk from 30 to 60 and from
+       -1 to -50. No case walks past 32,767.
+   * - DR-38
+     - The first text of the width rule said that a position counted
+       before the third edge is judged with the old values. Under a width
+       change, positions counted from the write's edge on are judged with
+       the new values only, since three edges make no step.
+     - low
+     - The interface definition (section 3.4) says so.
+     - The encoder cases of DR-33 read BIN at every edge from the write.
+   * - DR-39
+     - The first text of the fl_rst_n row said that every fl_clk register
+       clears at the first edge. ``link_alive`` and the reset synchronizer
+       clear at once, and the write pointer, its Gray copy and the start
+       toggle only once the clk side has stopped.
+     - low
+     - The interface definition (section 5) says so.
+     - ``+test=resets`` and ``+test=reset_sweep`` on the release 1.7 RTL.
+   * - DR-40
+     - BIN_WIDTH = 0 is accepted, and BIN then steps up once in three
+       cycles for good, although the interface definition asks for a
+       width of at least 1. The behaviour is release 1.3's.
+     - low
+     - None. No change of the register's write rule was asked for.
+     - Not covered.
 
 A smaller point was corrected in the architecture without a row. The
 A_ADDR hold time at the slow corner is about 0.9 to 1.0 ns at a typical
