@@ -413,8 +413,8 @@ The findings are listed below.
        steps away (release 1.6).
      - high
      - A change of width reloads ``lo`` with ``b`` times the new width
-       at the second edge after the write, and that edge and the next
-       two make no step (interface definition, section 3.4).
+       at the third edge after the write, and the second edge and the
+       two after it make no step (interface definition, section 3.4).
      - Cases of ``+test=encoder``: 4 to 2 at position 120 and back,
        65,535 to 1 at -50 and back, and three HYST writes, each read
        back to back from the write with BIN's first move at E6. Fails

@@ -2131,3 +2131,73 @@ left. The rules of section 13.4 for cuts and joins remove all 12. The
 first run with those rules then failed the spare check, with three free
 spares' tied pins under new Metal2, so the route now covers tied pins as
 well as open ones.
+
+14 Release 1.7: four mends, laid out again
+==========================================
+
+Release 1.7 mends four faults of release 1.6's top logic (review rows
+DR-33 to DR-36): BIN kept the old grid after a BIN_WIDTH write, the
+link stopped for good after a one-word frame, STATUS.PAUSED read 1
+right after a write of ENABLE = 1, and an fl_rst_n assertion could move
+the FIFO write enable inside the write pointer's setup window. The
+partition is not involved, and its release (run part-route-6) is
+unchanged.
+
+14.1 Method
+-----------
+
+The bin tracker's mend needs the product of the bin and the new width
+in one cycle, about 2,200 cells, which neither the spare cells of
+section 12 nor a small cell ECO can carry. The top is therefore laid
+out again from its sources through the same top flow. Release 1.3's RTL
+and testbench stay as they are. make applies the patches of releases
+1.4 and 1.6 (eco/eco1_*, eco/eco2_*) and of release 1.7 (eco/r17_*), in
+that order, to a copy of the sources (build/vsa_top_r17/src), and the
+level ``vsa_top_r17`` signs off that copy's layout with the top's
+limits. The spare stage of section 12 then runs on that routed top, and
+the level ``vsa_top_r17_spare`` signs off the result with the targets
+of section 12.5. The ECO stages of sections 11 and 13 and the levels
+``vsa_top``, ``vsa_top_eco1``, ``vsa_top_spare`` and ``vsa_top_eco2``
+are no longer built. Their scripts stay in the tree and run at commit
+83eaff7.
+
+14.2 Logic changes
+------------------
+
+The changes by unit are listed below. The cell counts are from the
+synthesis of release 1.6's and release 1.7's patched sources, counted
+as in section 1.3.
+
+==============  ==================================================  ================
+Unit            Change                                              Cells
+==============  ==================================================  ================
+vsa_encoder     carry-save tree of 16 rows of ``b`` by the width    2,175 to 4,414
+                bits, its two rows registered (64 registers), one
+                adder into ``lo``, a selector ahead of the four
+                bound adders and a reload flag
+vsa_intake      two-bit Gray tag count and its two-bit              2,464 to 2,422
+                synchronizer in place of the toggle, the link
+                reset flop, the held Gray write pointer, the
+                Gray-only read pointer and the read-clear
+                synchronizer
+vsa_ahb         PAUSED masked with ENABLE in the STATUS read        1,439 to 1,467
+top total                                                           13,477 to 15,701
+==============  ==================================================  ================
+
+The reload keeps the tracker's rule of one adder a path. A changed
+width copy registers the carry-save rows at the second edge after the
+write, which makes no step. At the third edge ``lo`` takes their sum,
+and the four bound registers are formed from that sum in place of
+``lo``, so the bounds carry the new ``lo`` at the same edge and BIN
+moves by the sixth edge as before. The rows are 32-bit two's
+complement, which holds any product of a signed 16-bit bin and a 16-bit
+width. Before placement the worst register-to-register path of the
+encoder has 4.8 ns of slack at slow. A first cut that multiplied into
+``lo`` in one cycle through Yosys's array multiplier took about 45
+gates and missed the cycle by 1.9 ns at placement.
+
+The tag count advances by one Gray step a take, and the fl_clk side
+turns its synchronized copy into binary and subtracts the last one. The
+count's advance between two fl_clk edges is at most two, the number of
+open tags, so the two-bit count cannot wrap unseen. The reset changes
+are described in section 10.2.

@@ -23,24 +23,133 @@ index cb1e2ad..eb046df 100644
        REG_HYST:        read_value = {16'd0, forward ? write_data : hysteresis};
        REG_POSITION:    read_value = position;
 diff --git a/rtl/vsa_encoder.sv b/rtl/vsa_encoder.sv
-index e3f4853..53c04a8 100644
+index e3f4853..032b88c 100644
 --- a/rtl/vsa_encoder.sv
 +++ b/rtl/vsa_encoder.sv
-@@ -176,13 +176,21 @@ module vsa_encoder (
-   assign step_up   = (settle == 2'd0) && above;
-   assign step_down = (settle == 2'd0) && below;
+@@ -135,6 +135,88 @@ module vsa_encoder (
+     end
+   end
  
 +  // A new bin width moves lo to b times the new width, so that lo stays a
-+  // multiple of the width that the bounds use. That edge makes no step.
++  // multiple of the width that the bounds use. A carry-save tree over one
++  // row of b for each bit of the width is registered on the edge at which
++  // the width copy changes, which makes no step. Its two rows are added
++  // into lo on the next edge, where the bounds are formed from the sum at
++  // once, so BIN still moves by the sixth edge after the write. Rows are
++  // 32-bit two's complement, which holds any product of a 16-bit bin and
++  // width.
++  function automatic logic [63:0] compress(input logic [31:0] a, input logic [31:0] b, input logic [31:0] c);
++    logic [31:0] carry;
++    carry = (a & b) | (a & c) | (b & c);
++    return {carry[30:0], 1'b0, a ^ b ^ c};
++  endfunction
++
++  logic [15:0]        tracked_bin;
 +  logic               width_change;
-+  logic signed [31:0] width_product;
++  logic               reload;
++  logic [31:0]        bin_row;
++  logic [31:0]        rows [16];
++  logic [31:0]        level1 [11];
++  logic [31:0]        level2 [8];
++  logic [31:0]        level3 [6];
++  logic [31:0]        level4 [4];
++  logic [31:0]        level5 [3];
++  logic [31:0]        level6 [2];
++  logic [31:0]        product_sum;
++  logic [31:0]        product_carry;
++  logic [31:0]        width_product;
++  logic signed [33:0] product;
++  logic signed [33:0] base;
 +
-+  assign width_change  = (width_copy != width[15:0]);
-+  assign width_product = $signed(tracked_bin) * $signed({1'b0, width_copy});
++  assign width_change = (width_copy != width[15:0]);
++  assign bin_row      = {{16{tracked_bin[15]}}, tracked_bin};
 +
++  for (genvar i = 0; i < 16; i++) begin : g_row
++    assign rows[i] = width_copy[i] ? (bin_row << i) : 32'd0;
++  end
++
++  // Sixteen rows to two in six levels of 3:2 compressors
++  for (genvar i = 0; i < 5; i++) begin : g_level1
++    assign {level1[2*i+1], level1[2*i]} = compress(rows[3*i], rows[3*i+1], rows[3*i+2]);
++  end
++  assign level1[10] = rows[15];
++
++  for (genvar i = 0; i < 3; i++) begin : g_level2
++    assign {level2[2*i+1], level2[2*i]} = compress(level1[3*i], level1[3*i+1], level1[3*i+2]);
++  end
++  assign level2[6] = level1[9];
++  assign level2[7] = level1[10];
++
++  for (genvar i = 0; i < 2; i++) begin : g_level3
++    assign {level3[2*i+1], level3[2*i]} = compress(level2[3*i], level2[3*i+1], level2[3*i+2]);
++  end
++  assign level3[4] = level2[6];
++  assign level3[5] = level2[7];
++
++  for (genvar i = 0; i < 2; i++) begin : g_level4
++    assign {level4[2*i+1], level4[2*i]} = compress(level3[3*i], level3[3*i+1], level3[3*i+2]);
++  end
++
++  assign {level5[1], level5[0]} = compress(level4[0], level4[1], level4[2]);
++  assign level5[2]              = level4[3];
++
++  assign {level6[1], level6[0]} = compress(level5[0], level5[1], level5[2]);
++
++  // A ZERO at the width's edge leaves nothing to reload.
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      product_sum   <= 32'd0;
++      product_carry <= 32'd0;
++      reload        <= 1'b0;
++    end else begin
++      product_sum   <= level6[0];
++      product_carry <= level6[1];
++      reload        <= width_change && !zero;
++    end
++  end
++
++  assign width_product = product_sum + product_carry;
++  assign product       = {{2{width_product[31]}}, width_product};
++  assign base          = reload ? product : lower;
++
+   // Every sum and compare is registered, so a path holds one adder. The
+   // boundaries and the compare results then trail a change of lo by two
+   // cycles, and those two cycles make no step.
+@@ -149,7 +231,6 @@ module vsa_encoder (
+   logic [1:0]         settle;
+   logic               step_up;
+   logic               step_down;
+-  logic [15:0]        tracked_bin;
+ 
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
-       settle      <= 2'd2;
+@@ -162,10 +243,10 @@ module vsa_encoder (
+       above       <= 1'b0;
+       below       <= 1'b0;
+     end else begin
+-      upper_bound <= lower + upper_span;
+-      lower_bound <= lower + lower_span;
+-      lower_up    <= lower + width;
+-      lower_down  <= lower - width;
++      upper_bound <= base + upper_span;
++      lower_bound <= base + lower_span;
++      lower_up    <= base + width;
++      lower_down  <= base - width;
+       bin_up      <= tracked_bin + 16'd1;
+       bin_down    <= tracked_bin - 16'd1;
+       above       <= $signed({{2{count[31]}}, count}) >= upper_bound;
+@@ -173,8 +254,8 @@ module vsa_encoder (
+     end
+   end
+ 
+-  assign step_up   = (settle == 2'd0) && above;
+-  assign step_down = (settle == 2'd0) && below;
++  assign step_up   = (settle == 2'd0) && above && !width_change;
++  assign step_down = (settle == 2'd0) && below && !width_change;
+ 
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+@@ -182,7 +263,7 @@ module vsa_encoder (
        lower       <= 34'sd0;
        tracked_bin <= 16'd0;
      end else begin
@@ -49,12 +158,12 @@ index e3f4853..53c04a8 100644
          settle <= 2'd2;
        end else if (settle != 2'd0) begin
          settle <= settle - 2'd1;
-@@ -190,6 +198,8 @@ module vsa_encoder (
+@@ -190,6 +271,8 @@ module vsa_encoder (
        if (zero) begin
          lower       <= 34'sd0;
          tracked_bin <= 16'd0;
-+      end else if (width_change) begin
-+        lower       <= {{2{width_product[31]}}, width_product};
++      end else if (reload) begin
++        lower       <= product;
        end else if (step_up) begin
          lower       <= lower_up;
          tracked_bin <= bin_up;
