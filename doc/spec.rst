@@ -1230,6 +1230,10 @@ changes are patches in eco/, which make applies to a copy of the
 sources (build/vsa_top_eco1/src), and the level ``vsa_top_eco1``
 signs off that copy.
 
+Since release 1.7 this stage is not built (section 14.1). Its scripts
+run at commit 83eaff7, and its patches are applied to the sources that
+release 1.7 lays out.
+
 11.1 Logic change
 -----------------
 
@@ -1430,23 +1434,24 @@ that a route which moved a partition's clock is never passed on.
 12 Spare cells
 ==============
 
-Release 1.5 puts spare cells into the top, so that a later fix can be
-made in the metal layers alone. Release 1.4's top has none, and a change
-to it would need new base layers. The spares are added by a stage on
-ECO 1's final database (``make spares``), which stops unless that
-database's DEF has the MD5 held in signoff/vsa_top_eco1.release
-(787e7327, run release-6). The level ``vsa_top_spare`` signs off the
-result with ECO 1's RTL and the top's limits unchanged. The partition
-keeps release 1.3's build and holds no spares, so a metal-only change
-can reach it only at its ports.
+Spare cells in the top let a later fix be made in the metal layers
+alone. They are added by a stage on a routed top (``make spares``). The
+stage first ran in release 1.5, on ECO 1's final database, and stopped
+unless that database's DEF had the MD5 held in
+signoff/vsa_top_eco1.release (787e7327, run release-6). Since release
+1.7 it starts from release 1.7's routed top (``vsa_top_r17``), which
+the same run builds, and the level ``vsa_top_r17_spare`` signs off its
+result with release 1.7's sources and the top's limits unchanged. The
+partition holds no spares, so a metal-only change can reach it only at
+its ports.
 
 Spares and their tie cells are physical cells for metal-only changes, as
 fill and decap cells are. They carry no function until a change uses
 them, and the size figures of section 1.3 leave them out.
 
-The figures of this section come from the stage's development run
-spares-1 unless another run is named. The level's sign-off and the
-checks that make signoff runs on its database have not run yet.
+The rules and targets below hold for both tops. The figures of sections
+12.1 to 12.5 come from the stage's run spares-1 on ECO 1's database
+unless another run is named, and section 14.3 gives release 1.7's.
 
 12.1 Clusters
 -------------
@@ -1762,6 +1767,11 @@ database's DEF has the MD5 held in signoff/vsa_top_spare.release
 (ba946a31, run spares-1). ECO 2's patches in eco/ apply on top of ECO
 1's to a copy of the sources (build/vsa_top_eco2/src), and the level
 ``vsa_top_eco2`` signs off that copy with the top's limits unchanged.
+
+Since release 1.7 this stage is not built (section 14.1): its scripts
+run at commit 83eaff7, and its patches are applied to the sources that
+release 1.7 lays out, so CLEAR_ON_READ is synthesized logic there and
+uses no spare.
 
 The figures of this section come from the stage's development run eco2-2
 unless another run is named. The first development run, eco2-1, did not

@@ -6,14 +6,13 @@ HANDOFF         := $(BUILD)/handoff
 HANDOFF_WORK    := $(BUILD)/handoff.partial
 HANDOFF_BAD     := $(BUILD)/handoff_bad
 HANDOFF_SIGNOFF := $(BUILD)/signoff
-HANDOFF_FLAT    := $(BUILD)/checks_eco2/timing
+HANDOFF_FLAT    := $(BUILD)/checks_r17_spare/timing
 
-# Release 1.6 hands over ECO 2's top, with the masks that changed against
-# release 1.5 from the GDS comparison
-HANDOFF_TOP      := $(BUILD)/vsa_top_eco2
-HANDOFF_TOP_STEM := $(HANDOFF_TOP)/8_eco
-HANDOFF_TOP_SO   := $(HANDOFF_SIGNOFF)/vsa_top_eco2
-HANDOFF_MASKS    := $(HANDOFF_TOP)/gds_xor/result.txt
+# Release 1.7 hands over its top with the spare clusters. The top is laid
+# out again, so every mask differs from release 1.6's.
+HANDOFF_TOP      := $(BUILD)/vsa_top_r17_spare
+HANDOFF_TOP_STEM := $(HANDOFF_TOP)/8_spare
+HANDOFF_TOP_SO   := $(HANDOFF_SIGNOFF)/vsa_top_r17_spare
 HANDOFF_MAP     := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
 
 # View corners and sign-off SPEFs
@@ -110,10 +109,6 @@ handoff: $(HANDOFF_PART)
 	  cp $(HANDOFF_TOP_SO)/parasitics/$${pair#*:}.spef $(HANDOFF_WORK)/vsa_top/vsa_top_$${pair%%:*}.spef; \
 	done
 	cp constraints/vsa_top.func.sdc constraints/vsa_top.shift.sdc $(HANDOFF_WORK)/vsa_top/
-	$(call handoff_after,$(HANDOFF_MASKS),$(HANDOFF_TOP_STEM).gds)
-	grep -q '^gds xor: PASS$$' $(HANDOFF_MASKS)
-	grep -q '^note  masks that differ: ' $(HANDOFF_MASKS)
-	cp $(HANDOFF_MASKS) $(HANDOFF_WORK)/vsa_top/vsa_top_masks.txt
 
 # Port budgets and budget record
 	awk 'NR > 1 { if ($$0 ~ /^=+$$/ && last ~ /^[0-9]+ /) { if (inside) { inside = 0; exit } inside = last ~ / Port budgets$$/ } \

@@ -141,6 +141,30 @@ if {[remove_rebuffer_chains]} {
 clear_keep_outs
 detailed_placement
 
+# Data nets are then held to a slew of 0.75 ns, where Liberty allows
+# 2.5 ns, and setup is repaired once more. The register read crosses
+# from the spine's west end to the encoder's output copies in the
+# southeast region and back through one-drive gates (a22oi_1, o21ai_1,
+# nand3_1) that drove 0.1 to 0.14 pF of wire at 1.1 to 2.2 ns of slew,
+# which the setup repair does not buffer, and placed setup was -2.51 ns
+# (run top-place-13). On copies of that placement this step buffered
+# about 2,000 nets and left -0.09 and +0.01 ns (run top-place-14). Held
+# from the first repair instead, the limit buffered 3,400 nets more and
+# left -1.73 ns after legalization (run top-place-15); as this step it
+# left -0.05 ns (run top-place-16). The later stages read the SDC again,
+# so the limit binds this step only.
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_max_transition 0.75 [current_design]
+estimate_parasitics -placement
+repair_design {*}[max_wire_args]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+clear_keep_outs
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100 -skip_buffer_removal
+clear_keep_outs
+detailed_placement
+
 # Clock gates beside their registers
 source $::env(FLOW_DIR)/top/clock_gates.tcl
 place_clock_gates
