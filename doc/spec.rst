@@ -2211,3 +2211,31 @@ turns its synchronized copy into binary and subtracts the last one. The
 count's advance between two fl_clk edges is at most two, the number of
 open tags, so the two-bit count cannot wrap unseen. The reset changes
 are described in section 10.2.
+
+14.3 Layout
+-----------
+
+The top flow is release 1.3's but for one step at the end of placement.
+The encoder's carry-save rows draw it east of the ring SRAMs, and its
+POSITION and BIN output copies with it, about 900 um further from the
+spine's east end than release 1.3's encoder. The register read crosses
+from the spine's west end to those copies and back in one cycle, and
+the gates of one drive on it drove 0.1 to 0.14 pF of wire at up to
+2.2 ns of slew, which the setup repair did not buffer (-2.51 ns at
+placement, run top-place-13). Placement now ends with a repair that
+holds data nets to 0.75 ns of slew, a legalization and one more setup
+repair. The limit binds that step alone, and the later stages and the
+sign-off keep Liberty's 2.5 ns. Run top-place-13's record gives the
+trials: a fence for the 48 copies moved them without their logic, and
+copies fixed in the fence through global placement spread the encoder
+round the SRAMs.
+
+The figures of the laid-out top are given in the README and in the
+record of the run that built the release.
+
+14.4 Spare cells
+----------------
+
+The spare stage of section 12 runs on release 1.7's final top with its
+rules and targets unchanged. Its clusters, from the run that built the
+release, are listed in the integration notes (section 3.10).
