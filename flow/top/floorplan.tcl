@@ -143,7 +143,12 @@ set ring_top   [expr {$se_top - 15.12}]
 # Each band carries about 300 DIN and DOUT nets on Metal3 and Metal5. A
 # 60 um band overflowed (run top-place-10).
 set band       120.96
-set pair_gap   30.24
+# The pairs' pinless edges leave a channel for the nets between the
+# column west of the SRAMs and the region east of them. Release 1.7's
+# larger encoder stands east of the SRAMs, and with a gap of 30.24 um
+# its nets to the spine overflowed the global route by 333 gcells over
+# the middle pair, mostly on Metal5 (run top-route-9).
+set pair_gap   90.72
 
 set ring_y0 [snap [expr {$ring_top - $sram_height}] $track_y]
 set ring_y1 [snap [expr {$ring_y0 - $band - $sram_height}] $track_y]
