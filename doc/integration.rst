@@ -16,9 +16,12 @@ and 20 SRAMs. Its ports, registers and data formats are defined in the
 Dhulikhel-VSA interface definition, and its floorplan, clocks and
 budgets in the Dhulikhel-VSA specification.
 
-The RTL is frozen at commit 803fee4, and the outline with it. The
-outline, the notch and the pin edges below change only with a reason
-from a report, a review or a failing test.
+Release 1.3's RTL is frozen at commit 803fee4, and the outline with it.
+Later releases change the top's RTL only by the patches in eco/, which
+make applies to a copy of the sources, and release 1.7's top is laid
+out from that copy with the same outline, partitions, SRAMs and pins.
+The outline, the notch and the pin edges below change only with a
+reason from a report, a review or a failing test.
 
 Figures below that were measured name the run that gave them, from the
 run record. The partition's figures are those of its release (run
@@ -468,14 +471,11 @@ number 0.
 
 There are 12 chains. Chains 0 to 7 are the partition chains (section
 2.7), chains 8 to 10 the top's clk registers and chain 11 its fl_clk
-registers. In runs release-1 to release-5 chains 8 to 10 held 1,120
-flops each and chain 11 held 560. Release 1.4 adds its two registers to
-chain 9, which then holds 1,122 flops (run eco1-1): REVERSE ahead of
-``u_ahb/bin_width[11]`` and its copy ahead of
-``u_bcast/closed_seen[0]``. Release 1.6 adds CLEAR_ON_READ to chain 9
-through a spare delay cell, ahead of ``u_bcast/g_part[1].bc_s2_data_q[27]``,
-so chain 9 holds 1,123 flops and chains 8, 10 and 11 are unchanged. The
-chains shift at 25 MHz.
+registers. In release 1.7 chains 8 to 10 hold 1,140, 1,140 and 1,141
+flops and chain 11 holds 565 (placement runs top-place-16 and
+top-place-17; the routed top has not been built yet). The stitch orders the
+registers by place, so the order differs from release 1.6's. The chains
+shift at 25 MHz.
 
 3.8 Conditions at the ports
 ---------------------------
@@ -494,18 +494,29 @@ The integration must hold these conditions:
   DMA holds vo_ready at 1 in at least 82% of the cycles.
 - scan_en and test_mode are 0 in functional operation.
 
-3.9 Release 1.4
----------------
+3.9 Control bits since release 1.3
+---------------------------------
 
-Release 1.4 adds CTRL bit 3, REVERSE (read-write, reset 0), which
-reverses the encoder's count direction for a probe carried along the
-weld in the negative direction or an encoder mounted the other way
-round (interface definition, sections 3.4 and 4). CTRL is written
-whole, so a host that sets CLOSE or ZERO must write REVERSE with the
-value it wants to keep. Counts follow a new REVERSE value from the
-second clk edge after the write's data phase. Nothing else at the
-ports changes, and the partition is release 1.3's. The hand-off's top
-views come from the ECO's database (``build/vsa_top_eco1/8_eco``).
+CTRL bit 3, REVERSE (read-write, reset 0), reverses the encoder's count
+direction for a probe carried along the weld in the negative direction
+or an encoder mounted the other way round (interface definition,
+sections 3.4 and 4). Counts follow a new REVERSE value from the second
+clk edge after the write's data phase.
+
+CTRL bit 4, CLEAR_ON_READ (read-write, reset 0), is defined in the
+interface definition, section 4.3. While it is 1, a read of ENC_ERRORS
+or LINK_ERRORS returns the count and clears the counter at the edge
+that takes the read data, so that an event is neither lost nor counted
+twice between a read and a clearing write. With the bit at 0 a read has
+no side effect, and a write still clears. ``rst_n`` clears both bits.
+
+CTRL is written whole, so a CLOSE or ZERO command must carry the
+ENABLE, REVERSE and CLEAR_ON_READ values that the host wants, and CTRL
+reads REVERSE back in bit 3 and CLEAR_ON_READ in bit 4. Release 1.4
+added REVERSE and release 1.6 CLEAR_ON_READ, each as a change of the
+routed top; in release 1.7 both are synthesized logic of the laid-out
+top. Nothing else at the ports changed, and the partition is release
+1.3's.
 
 3.10 Release 1.5: spare cells
 -----------------------------
@@ -522,9 +533,11 @@ are open. A spare's name gives its cluster, kind and index
 (``spare_c07_nand2_1_b``), and a tie cell's its cluster and index
 (``spare_c07_tielo_a``).
 
-The clusters are listed below as run spares-1 placed them, with the
-site that the stage planned and the box that holds the cluster's spare
-and tie cells.
+The clusters are listed below as run spares-1 placed them on release
+1.5's top, with the site that the stage planned and the box that holds
+the cluster's spare and tie cells. The spare stage has not yet run on
+release 1.7's top, whose layout differs, so this table is not release
+1.7's.
 
 =======  ==================  ==================  ==================  =========
 Cluster  Site (um)           Cells, x (um)       Cells, y (um)       Tie cells
@@ -580,49 +593,6 @@ takes its clock from a leaf with room or through the cluster's buf_8,
 and joins a scan chain of clk through a cut link (specification,
 section 12.6).
 
-3.11 Release 1.6: CLEAR_ON_READ
--------------------------------
-
-Release 1.6 adds CTRL bit 4, CLEAR_ON_READ (read-write, reset 0),
-defined in the interface definition, section 4.3. While it is 1, a read
-of ENC_ERRORS or LINK_ERRORS returns the count and clears the counter
-at the edge that takes the read data, so that an event is neither lost
-nor counted twice between a read and a clearing write. With the bit at
-0 a read has no side effect, as before, and a write still clears. CTRL
-is written whole, so a CLOSE or ZERO command must carry the ENABLE,
-REVERSE and CLEAR_ON_READ values that the host wants, and CTRL reads the
-bit back in bit 4. ``rst_n`` clears it. Nothing else at the ports
-changes, and the partition is release 1.3's.
-
-The change was made in the metal layers alone from 23 spares of release
-1.5 (specification, section 13). The masks that differ from release
-1.5's are Metal1 to Metal5 and Via1 to Via4, and every other layer of
-the top's GDS, the base layers included, is unchanged. The spares used
-are listed below by cluster.
-
-=======  ==========================================================  ====
-Cluster  Spares used                                                 Left
-=======  ==========================================================  ====
-c01      sdfrbpq_1_a, and2_1_a, a21o_1_a, buf_8_a                    17
-c02      mux2_1_a, nand2_1_b, and2_1_a, dlygate4sd3_1_a              17
-c04      buf_4_a                                                     20
-c05      or2_1_a, nor2_1_a, buf_4_a                                  18
-c06      buf_4_a                                                     20
-c07      mux2_1_a                                                    20
-c15      buf_8_a                                                     20
-c17      a21o_1_a, and2_1_a, buf_8_a, buf_4_a                        17
-c18      buf_4_a                                                     20
-c26      and2_1_a, antennanp_b                                       19
-c32      buf_8_a                                                     20
-=======  ==========================================================  ====
-
-The other 26 clusters are untouched, so 754 of the 777 spares are left,
-each with its inputs tied low and its outputs open. Eleven clusters now
-lack a kind with a single spare, so a later change near them may have
-to reach a farther cluster. The hand-off lists the masks in
-``vsa_top/vsa_top_masks.txt``, and its top views come from the ECO 2
-database (``build/vsa_top_eco2/8_eco``).
-
 4 Hand-off views
 ================
 
@@ -653,8 +623,6 @@ File                                          Contents
 ``vsa_top/vsa_top.v``                         final netlist of the top
 ``vsa_top/vsa_top_<corner>.spef``             the sign-off's extraction of each corner
 ``vsa_top/vsa_top.<mode>.sdc``                top constraints, one SDC per mode
-``vsa_top/vsa_top_masks.txt``                 comparison of the top's GDS with release 1.5's
-                                              by layer, naming the masks that differ
 ``budget_record.rst``                         the specification's section 9 (port budgets)
                                               with its budget record
 ``flat_timing/<mode>_<corner>/``              flat timing across both levels in func and

@@ -816,3 +816,73 @@ means the stage was not reached.
      - 0
      - ECO 2 level 20,496 cells, 444,628 um2
      - release-8.rst
+   * - top-place-13
+     - vsa_top_r17
+     - placement on the partition's placed views (commit c701765, THREADS=6)
+     - -2.510
+     - -18.881
+     - -0.693
+     - 236
+     - 
+     - 397,179 (standard cells)
+     - top-place-13.rst
+   * - top-place-14
+     - vsa_top_r17
+     - placement, POSITION and BIN copies fenced after global placement; trials of a held fence and of a 0.75 ns slew repair
+     - -2.490
+     - -20.361
+     - -0.693
+     - 557
+     - 
+     - 397,697 (standard cells)
+     - top-place-13.rst
+   * - top-place-15
+     - vsa_top_r17
+     - placement, 0.75 ns data slew on the first repair
+     - -1.728
+     - -56.421
+     - -0.693
+     - 1,778
+     - 
+     - 462,090 (standard cells)
+     - top-place-13.rst
+   * - top-place-16
+     - vsa_top_r17
+     - placement, 0.75 ns data slew in a last repair (commit 70dcd28)
+     - -0.048
+     - -0.092
+     - -0.693
+     - 977
+     - 
+     - 435,984 (standard cells)
+     - top-place-13.rst
+   * - top-place-17
+     - vsa_top_r17
+     - placement at commit 70dcd28 on the released partition's final views (THREADS=6; the same figures at eight threads in a clean clone)
+     - +0.033
+     - 0.000
+     - -0.684
+     - 1,030
+     - 
+     - 
+     - top-place-13.rst
+   * - top-route-9
+     - vsa_top_r17
+     - clock tree (-0.035 ns, hold +0.051 ns at fast) and global route, stopped on 333 gcells of overflow over the middle ring SRAMs
+     - -0.035
+     - -0.035
+     - +0.051
+     - 333
+     - 
+     - 
+     - top-place-13.rst
+   * - r17-tests-1
+     - vsa_top_r17 (bench)
+     - encoder, geom_write and stalls on release 1.6's RTL with release 1.7's tests (3 fail) and on release 1.7's RTL (3 pass), commit 2388cfd
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r17-tests-1.rst

@@ -120,3 +120,25 @@ estimate overflow of 760, and that top routed without overflow. The
 hold figure is before the clock tree, which the tree stage repairs.
 Top-place-16's floorplan check passed, with scan chains 8 to 11 of
 1,140, 1,140, 1,141 and 565 flops.
+
+4 Clock tree and global route
+=============================
+
+Run top-place-17 is top-place-16's commit (70dcd28) on the released
+partition's final views (final DEF 83b74f99, as part-route-6, rebuilt
+at eight threads in a clean clone), at six threads. Placed setup read
++0.033 ns, TNS 0, with an estimate overflow of 1,030, and the clean
+clone's build of the same commit at eight threads gave the same
+placement figures. After the clock tree the stage read -0.035 ns at slow
+(``u_ahb/hrdata[3]``, one endpoint) and +0.051 ns of hold at fast.
+
+Run top-route-9 is its global-route stage. It stopped (FLW-0061): the
+route overflowed by 501 gcells with the spine's full reserve and by 333
+with half of it, on Metal5 (241), Metal4 (52), TopMetal1 (24) and
+Metal3 (16). Of the 333, 275 lay over the middle ring SRAMs
+(``g_slot[1]`` and ``g_slot[2]``, whose pinless edges stood 30.24 um
+apart) and 58 elsewhere in the southeast region, on the nets between
+the encoder east of the SRAMs and the spine: ``u_encoder/width_copy``,
+the register read, the broadcast and the intake. Commit 3dcecbc sets
+the pairs 90.72 um apart so that a channel with Metal2 to Metal5 runs
+between them. That floorplan has not yet been placed or routed.
