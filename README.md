@@ -28,7 +28,59 @@ same run.
 
 ## Status
 
+### Release 1.7: four mends of the top's logic, laid out again (not signed off)
+
+Release 1.7 mends four faults of release 1.6's top logic (review rows
+DR-33 to DR-36): BIN kept the old grid after a BIN_WIDTH write, the
+link stopped for good after a one-word frame, STATUS.PAUSED read 1 right
+after a write of ENABLE = 1, and an fl_rst_n assertion could move the
+FIFO write enable inside the write pointer's setup window. The interface
+definition also states ten behaviours that a reader had to guess
+(fl_clk runs continuously, the tag's edge, intake while ENABLE is 0, BIN
+modulo 65,536, the encoder's reference after rst_n, the edge from which
+new BIN_WIDTH and HYST values judge a position, PAUSED after CLOSE, the
+last word of a long frame, LINK_ERRORS after resets and the end of the
+discard after rst_n).
+
+The bin tracker's mend takes about 2,200 cells, more than the spares or
+a cell ECO can carry, so the top is laid out again from release 1.3's
+sources with the patches of releases 1.4, 1.6 and 1.7 applied in that
+order (eco/eco1_*, eco/eco2_*, eco/r17_*), as the levels
+`vsa_top_r17` and `vsa_top_r17_spare` (specification, section 14). The
+partition is release 1.3's. Release 1.3's RTL and testbench stay as
+they are. The levels `vsa_top`, `vsa_top_eco1`, `vsa_top_spare` and
+`vsa_top_eco2` and their stages are no longer built by `make signoff`
+or `make ci`; their scripts and patches stay in the tree and run at
+commit 83eaff7, which builds and signs off release 1.6.
+
+Where it stands:
+
+- Tests: the encoder, geom_write and stalls runs with release 1.7's
+  cases fail on release 1.6's RTL (21, 2 and 1 bench errors) and pass
+  on release 1.7's (run r17-tests-1). The link reset race is tested on
+  the intake alone (`make check-intake-reset`, and
+  `make check-intake-reset-bad` on release 1.6's intake, which must
+  fail); neither ran in this run.
+- Partition: rebuilt in a clean clone at eight threads to its released
+  final DEF (MD5 83b74f99, as part-route-6), with its sign-off passing.
+- Top placement: -2.51 ns at first, on the register read to the
+  encoder's output copies (run top-place-13). Placement now ends with a
+  repair that holds data nets to 0.75 ns of slew, and reads +0.033 ns on
+  the final partition views (run top-place-17; runs/top-place-13.rst).
+- Top clock tree and global route: -0.035 ns after the tree, then the
+  global route overflowed by 333 gcells over the middle ring SRAM pair
+  (run top-route-9). Commit 3dcecbc sets the pairs 90.72 um apart
+  instead of 30.24 um; that floorplan has not yet been placed or routed.
+- Not yet run on release 1.7's top: detailed route, the final stage,
+  the spare stage, either level's sign-off and record, the own checks,
+  the clean `make signoff`, `make ci` on this commit and the hand-off.
+  The figures below are release 1.6's and earlier.
+
 ### Release 1.6: ECO 2, CLEAR_ON_READ in the metal layers
+
+Release 1.6 is signed off at every level and is built at commit 83eaff7
+(below). The sections on releases 1.3 to 1.6 give those releases as
+they were signed off.
 
 Release 1.6 is release 1.5 with ECO 2, which adds CTRL bit 4,
 CLEAR_ON_READ: while it is 1, a read of ENC_ERRORS or LINK_ERRORS
@@ -383,26 +435,20 @@ OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3, and the
 machine's `signoff` command, which is the project's sign-off. The kit is
 IHP SG13G2 in `$PDK_ROOT`.
 
-    make ci              # the test command: both release digests, bench, mutants and coverage, the ECO levels' benches on the patched copies, partition flow through placement, early sign-off, the placed top's floorplan check and its clock-gate fault
+    make ci              # the test command: the partition's release digest, lock, design, bench, mutants and coverage on release 1.7's patched sources, the intake reset test and its bad input, partition flow through placement with early sign-off, early sign-off of release 1.7's top netlist, and the placed top's floorplan check and its clock-gate fault
     make place-part      # partition: synthesis, floorplan, power grid, scan, placement
-    make views-part      # partition LEF and one Liberty view per corner
+    make views-part      # partition LEF and one Liberty view per corner, each in a session of its own
     make final-part      # partition: clock tree, routing, final database and GDS
-    make place-top       # top, with the partition's views
-    make final-top gds-top   # top: clock tree, routing, final database and GDS
-    make signoff         # every level to GDS in one run: the released partition and top (checked against their release digests), ECO 1, the spares and ECO 2, with each finished level's sign-off and own checks run beside the later stages (logs in build/signoff/logs)
-    make check-part-release check-top-release   # both levels' build inputs against the releases' digests
-    make eco1-src        # the patched copy of the sources (eco/*.patch) in build/vsa_top_eco1/src
-    make eco1 gds-eco1   # ECO 1 on release 1.3's final top, with its checks, and its GDS
-    make spares gds-spares   # spare clusters on ECO 1's final top, with its checks, and its GDS
-    make check-spares check-spares-bad CHECK_TOP_DB=build/vsa_top_spare/8_spare.odb   # the spare plan's check, and its two seeded faults, which must fail
-    make eco2-src synth-eco2   # ECO 2's twice-patched copy of the sources and its synthesis
-    make eco2 gds-eco2   # ECO 2 from the spares on release 1.5's final top, metal only, with its checks, and its GDS
-    make check-gds-xor check-gds-xor-bad   # release 1.5's and ECO 2's top GDS by layer, and releases 1.4 and 1.5, which must fail
-    make check-spares check-spares-used-bad CHECK_TOP_DB=build/vsa_top_eco2/8_eco.odb USED_SPARES=build/vsa_top_eco2/8_eco_spares_used.txt   # the spare check with ECO 2's spares counted out, and its two bad lists
-    make check-top-final CHECK_TOP_DB=build/vsa_top_eco1/8_eco.odb   # the top's floorplan check on a routed database
-    make check-antenna-strict check-antenna-strict-bad   # the strict antenna deck on the ECO's GDS, and on release 1.3's, which must fail
+    make r17-src         # release 1.7's patched copy of the sources in build/vsa_top_r17/src
+    make place-r17       # release 1.7's top through placement, with the partition's views, and its floorplan check
+    make gds-r17         # release 1.7's top: clock tree, routing, final database and GDS
+    make spares-r17 gds-spares-r17   # spare clusters on release 1.7's final top, and its GDS
+    make check-intake-reset check-intake-reset-bad   # the link reset race on the intake alone, and on release 1.6's intake, which must fail
+    make signoff         # the released partition (checked against its digest), release 1.7's top and its spare level to GDS, with each level's sign-off and own checks (logs in build/signoff/logs)
+    make check-part-release   # the partition's build inputs against its release digest
+    make check-antenna-strict check-antenna-strict-bad   # the strict antenna deck on a top's GDS (ANTENNA_GDS), and on release 1.3's, which must fail
     make formal-forward formal-forward-bad   # proof that the CTRL read's write forwarding never fires, and its counterexample without the bus rule
-    make handoff         # the views that chip integration receives (the top from the ECO 2 database, with the masks that changed), into build/handoff
+    make handoff         # the views that chip integration receives (the top from release 1.7's spare database), into build/handoff
     make own-checks      # scan shift, utilization and channels, TM2, clock tree, clock-path slew, flat timing, port slack, floorplan of the final top, four-state reset
     make check-clock-slew-bad check-top-bad   # the clock-slew and clock-gate checks on a bad input, which must fail
     scripts/port_summary.py build/checks/timing   # each placement's worst port slack and register spread, for the run records
@@ -413,7 +459,12 @@ IHP SG13G2 in `$PDK_ROOT`.
     scripts/sim_reset_4state.sh   # four-state reset simulation in Icarus
 
 Results go to `build/`. A stage runs again only when the content of one
-of its inputs changes.
+of its inputs changes. The ECO levels of releases 1.4 to 1.6
+(`make eco1`, `make spares`, `make eco2`, `make check-gds-xor` and
+their checks) and release 1.3's top (`make place-top`, `make final-top
+gds-top`) are outside `make signoff` and `make ci`. They are run at
+commit 83eaff7, whose `make signoff` builds and signs off release 1.6;
+they have not been run at later commits.
 
 ## Layout of the repository
 
@@ -426,13 +477,21 @@ of its inputs changes.
 | constraints/ | one SDC per level and mode (func, shift) |
 | flow/ | synthesis and OpenROAD scripts, one per stage, and the make fragments |
 | scripts/ | the project's own checks (floorplan and scan targets, four-state reset, strict antenna report) and the ECO's helpers |
-| eco/ | RTL and test patches of ECO 1 and ECO 2 |
+| eco/ | RTL and test patches of releases 1.4, 1.6 and 1.7 |
 | formal/ | property proofs on the released RTL |
 | signoff/ | sign-off configurations, the specification's limits, the release digests and the pending list |
 | doc/ | specification, interface definition, review table, integration notes |
 | runs/ | run table, run records and the layout picture |
 
 ## Open items
+
+Release 1.7 is not laid out to the end and not signed off (status
+above). Weaknesses of release 1.7's RTL found and not mended: BIN walks
+one step in three cycles to its new bin after a width change, which
+takes longer past 32,767, where the reload takes the bin as negative
+(DR-37, no case past 32,767); BIN_WIDTH = 0 is accepted as in release
+1.3 (DR-40, not covered); no test emulates the read side's race under
+rst_n (DR-36).
 
 What is not met stands in `signoff/pending` with its figure:
 
