@@ -886,3 +886,13 @@ means the stage was not reached.
      - 
      - 
      - r17-tests-1.rst
+   * - top-route-10
+     - vsa_top_r17
+     - commit 3dcecbc (pair gap 90.72 um, THREADS=8, clean clone): placement -0.144 ns, overflow 0 at global route, 0 router violations; final stage stopped on the clock plan (u_part1 +0.312 ns, u_part2 +0.301 ns against 0.30)
+     - -0.673 (global route)
+     - -3.377
+     - -0.341
+     - 0
+     - 0
+     - 
+     - top-place-13.rst

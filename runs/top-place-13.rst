@@ -141,4 +141,26 @@ apart) and 58 elsewhere in the southeast region, on the nets between
 the encoder east of the SRAMs and the spine: ``u_encoder/width_copy``,
 the register read, the broadcast and the intake. Commit 3dcecbc sets
 the pairs 90.72 um apart so that a channel with Metal2 to Metal5 runs
-between them. That floorplan has not yet been placed or routed.
+between them (section 5).
+
+5 Wider pair gap
+================
+
+Run top-route-10 is commit 3dcecbc (``make signoff THREADS=8`` in the
+clean clone, the partition's stages and sign-off already done there).
+The middle pair's gap is 90.72 um, ``g_slot[2]`` at (2,080.32, 774.90).
+
+.. code-block:: text
+
+   placement    setup -0.144 ns, estimate overflow 495
+   clock tree   setup -2.410 ns (TNS -29.4), hold +0.048 ns at fast
+   global route overflow 0; after its repair setup -0.673 ns, hold -0.341 ns at slow
+   route        router violations 0
+   final stage  stopped (FLW-0074): the clock plan of the final database
+                u_part1 register pairs -0.258 to +0.312 ns, u_part2 -0.222 to +0.301 ns,
+                outside 0.30 ns; ring SRAMs 0.368 to 0.457 ns ahead
+
+So the gap cleared the global route and the route, and the final
+stage's rounds of aiming left two partitions' widest register pairs 12
+and 1 ps over the clock plan's 300 ps. The stage was not passed, and no
+GDS, spare stage or sign-off of release 1.7's top has run.

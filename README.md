@@ -70,8 +70,11 @@ Where it stands:
 - Top clock tree and global route: -0.035 ns after the tree, then the
   global route overflowed by 333 gcells over the middle ring SRAM pair
   (run top-route-9). Commit 3dcecbc sets the pairs 90.72 um apart
-  instead of 30.24 um; that floorplan has not yet been placed or routed.
-- Not yet run on release 1.7's top: detailed route, the final stage,
+  instead of 30.24 um: the global route then had no overflow and the
+  route no violation, but the final stage stopped on its clock plan,
+  with u_part1's and u_part2's widest register pairs at +0.312 and
+  +0.301 ns against 0.30 ns (run top-route-10).
+- Not yet run on release 1.7's top: a passing final stage and GDS,
   the spare stage, either level's sign-off and record, the own checks,
   the clean `make signoff`, `make ci` on this commit and the hand-off.
   The figures below are release 1.6's and earlier.
