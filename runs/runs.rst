@@ -886,6 +886,16 @@ means the stage was not reached.
      - 
      - 
      - r17-tests-1.rst
+   * - r17-tests-2
+     - vsa_top_r17 (intake)
+     - link reset test, commit 70cc65c: release 1.7's intake passes (32 trials, 0 errors), release 1.6's fails (8 errors)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r17-tests-2.rst
    * - top-route-10
      - vsa_top_r17
      - commit 3dcecbc (pair gap 90.72 um, THREADS=8, clean clone): placement -0.144 ns, overflow 0 at global route, 0 router violations; final stage stopped on the clock plan (u_part1 +0.312 ns, u_part2 +0.301 ns against 0.30)
