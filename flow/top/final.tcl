@@ -8,6 +8,7 @@ source $::env(FLOW_DIR)/top/reports.tcl
 source $::env(FLOW_DIR)/top/route_settings.tcl
 source $::env(FLOW_DIR)/../scripts/register_pin.tcl
 source $::env(FLOW_DIR)/top/taps.tcl
+source $::env(FLOW_DIR)/top/port_registers.tcl
 source $::env(FLOW_DIR)/top/clock_slew.tcl
 spine_capacity
 # The spine_capacity reserve is halved here (Metal3 0.15, Metal5 0.05).
@@ -296,6 +297,7 @@ if {$check_hold || $check_electrical} {
 # every round misses, the round nearest the bounds goes on, and the close
 # phase stops the stage if it lies outside them without the guard.
 set plan_rounds 0
+set port_registers_moved 0
 set best_round -1
 set best_excess 0.0
 proc resync_parasitics {} {
@@ -334,6 +336,13 @@ for {set round 0} {1} {incr round} {
   # outside got no guide, DRT-0222).
   set lines {}
   set first_removed 0
+  # Top registers with a pair more than 0.27 ns from zero move to
+  # another tree net first, so that the aim below has room
+  # (move_port_registers in port_registers.tcl).
+  lassign [move_port_registers $part_lead 0.27 150] register_lines registers_moved
+  lappend lines {*}$register_lines
+  incr port_registers_moved $registers_moved
+  if {$registers_moved} { resync_parasitics }
   if {[catch {reaim_routed_taps $part_lead 0.40 0.03 0.11 resync_parasitics 3 1.0 200} result]} {
     utl::warn FLW 77 "round $round: tap moves stopped: $result"
   } else {
@@ -376,6 +385,7 @@ for {set round 0} {1} {incr round} {
 
 utl::teeFileAppendBegin $report
 puts "rounds of aiming on the routed wires: $plan_rounds"
+puts "top port registers moved to other tree nets: $port_registers_moved"
 if {[llength $plan_faults]} {
   puts "plan missed in every round, round $best_round kept (largest excess [format %.3f $best_excess] ns)"
 }
