@@ -857,8 +857,9 @@ broadcast to the spine and a strip east of them holds the intake beside
 the link pins. Within each pair the upper SRAM is R0 (pins down) and
 the lower one MX (pins up), so both pin edges face the 120.96 um band
 that holds their input and DOUT capture registers. The pairs' pinless
-edges face each other across a gap of 30.24 um. Their origins are
-listed below.
+edges face each other across a gap of 30.24 um (90.72 um from release
+1.7 on, section 14.3). Their origins up to release 1.6 are listed
+below.
 
 ===================================  ======================  ===========
 Instance                             Origin (um)             Orientation
@@ -2229,6 +2230,40 @@ sign-off keep Liberty's 2.5 ns. Run top-place-13's record gives the
 trials: a fence for the 48 copies moved them without their logic, and
 copies fixed in the fence through global placement spread the encoder
 round the SRAMs.
+
+The ring SRAM pairs stand 90.72 um apart instead of 30.24 um. With
+the encoder east of the SRAMs, its nets to the spine crossed the middle
+pair, and the global route overflowed by 333 gcells there, mostly on
+Metal5 (run top-route-9). With the wider gap the global route has no
+overflow and the route no violation (run top-route-10). The upper pair
+stays where it was, and the lower pair moves 60.48 um south (origins
+read from the floorplan database of release 1.7's top):
+
+===================================  ======================  ===========
+Instance                             Origin (um)             Orientation
+===================================  ======================  ===========
+``u_ring/g_slot[0].u_sram.u_macro``  (2,080.32, 1,369.62)    R0
+``u_ring/g_slot[1].u_sram.u_macro``  (2,080.32, 1,057.14)    MX
+``u_ring/g_slot[2].u_sram.u_macro``  (2,080.32, 774.90)      R0
+``u_ring/g_slot[3].u_sram.u_macro``  (2,080.32, 462.42)      MX
+===================================  ======================  ===========
+
+The final stage adds one step to each routed round of aiming (section
+4.3): top registers whose register pair with a partition lies more than
+0.27 ns from zero move their clock pin to a nearby tree net of the same
+clock domain, before the taps are aimed (flow/top/port_registers.tcl).
+In run top-route-10 u_part1's and u_part2's taps already stood at
+buf_16 with no padding stage, and the partitions still arrived 27 and
+39 ps later than the middle of their pairs. The routed rounds remove no
+stage, so the latest pairs, u_bcast's st_ready registers of both
+partitions, stayed 12 and 1 ps over the 300 ps, and the stage stopped.
+u_part1 faces the drain and register-file copies that it shares with
+u_part3, whose clocks arrive up to 0.3 ns apart. A register moves no
+further than brings its pairs 0.07 ns inside the bound, so that its
+other paths move little. Where it is its net's only load, the net's
+buffer is resized instead, since a buffer with no load stops the
+detailed router. A trial that took the pairs about their median moved
+the low ones and left u_part1 0.13 ns later than its new middle.
 
 The figures of the laid-out top are given in the README and in the
 record of the run that built the release.

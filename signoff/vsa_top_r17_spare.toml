@@ -91,16 +91,19 @@ to     = ["u_rst_link.stage1", "u_rst_link.stage2"]
 reason = "fl_rst_n released to fl_clk through u_rst_link"
 
 # The intake FIFO between fl_clk and clk: Gray write and read pointers,
-# the start and acknowledge toggles and the live flags, each through a
-# two-stage synchronizer (specification, section 3.4). The read pointer's
+# the start toggle, the two-bit Gray tag-acknowledge count and the live
+# flags, each through a two-stage synchronizer (specification, section
+# 3.4). Release 1.7's Gray write pointer is registered from the binary
+# one an edge later, so synthesis no longer merges its top bit into
+# write_ptr[3], which release 1.6 listed here. The read pointer's
 # synchronizer is cleared while the reader is not live.
 [[crossing]]
 scheme   = "synchroniser"
 from     = ["u_intake.ack_gray", "u_intake.read_gray", "u_intake.reader_running",
-            "u_intake.start_toggle", "u_intake.u_writer_live.d", "u_intake.write_gray", "u_intake.write_ptr[3]",
+            "u_intake.start_toggle", "u_intake.u_writer_live.d", "u_intake.write_gray",
             "u_intake.link_alive"]
 gated_by = ["u_intake.reader_live"]
-reason   = "Gray pointers, toggles and live flags of the intake FIFO"
+reason   = "Gray pointers, start toggle, Gray acknowledge count and live flags of the intake FIFO"
 
 # FIFO words are written in fl_clk and held until the synchronized write
 # pointer shows them to clk.

@@ -51,11 +51,12 @@ proc domain_nets {root} {
 # (buf_1 to buf_16) that does the same instead, since a buffer left with
 # no load stops the detailed router (DRT-0222). A net takes
 # at most per_net moved registers a call, since the estimate leaves out
-# the load that they add. The registers furthest out choose first.
+# the load that they add, and none once it has max_fanout loads, the
+# sign-off's fanout bar (a trial without it left clkbuf_leaf_49 with 13). The registers furthest out choose first.
 # Taking the pairs about their median instead moved the low ones and
 # left u_part1 0.13 ns later than its new middle, with no stage to
 # remove (trial of this step on release 1.7's top).
-proc move_port_registers {part_lead half_ns reach_um {per_net 4}} {
+proc move_port_registers {part_lead half_ns reach_um {per_net 4} {max_fanout 8}} {
   set block [ord::get_db_block]
   set reach [ord::microns_to_dbu $reach_um]
   set lines {}
@@ -186,6 +187,9 @@ proc move_port_registers {part_lead half_ns reach_um {per_net 4}} {
     foreach net [domain_nets $root] {
       if {$net eq $old_net} continue
       if {[dict exists $added [$net getName]] && [dict get $added [$net getName]] >= $per_net} continue
+      set net_loads 0
+      foreach load [$net getITerms] { if {[$load isInputSignal]} { incr net_loads } }
+      if {$net_loads >= $max_fanout} continue
       set nearest ""
       foreach load [$net getITerms] {
         if {![$load isInputSignal]} continue
