@@ -108,7 +108,13 @@ proc resync_parasitics {} {
   estimate_parasitics -placement
   read_corner_spef $::stage/7_route.spef
 }
-lassign [reaim_routed_taps $part_lead 0.40 0.03 0.11 resync_parasitics 1 0.5] tap_lines tap_added tap_removed
+# This aim moves taps and changes their drive but adds or removes no
+# stage (stages 0). The route stage's extraction put u_part1 0.13 ns
+# early, this aim gave its tap a stage, and the routed rounds then found
+# it up to 0.09 ns late with no stage that they may remove, in runs
+# top-route-10 and release 1.7's first builds. The rounds add stages
+# where the plan's own extraction asks for them.
+lassign [reaim_routed_taps $part_lead 0.40 0.03 0.11 resync_parasitics 0 0.5] tap_lines tap_added tap_removed
 utl::teeFileAppendBegin $report
 puts "\n==== Early taps aimed again ===="
 puts [join $tap_lines "\n"]
