@@ -4,7 +4,7 @@
 # ----------------------------------------------------------------------
 
 """Usage: spare_clusters.py plan CELLS.txt AREAS.txt RADIUS OUT.txt
-          spare_clusters.py verify CELLS.txt SPARES.txt KINDS REACH
+          spare_clusters.py verify CELLS.txt SPARES.txt KINDS REACH [UNREACHED.txt]
 
 plan reads the top's logic cells (x y, um) and the free areas (FIXED
 x0 y0 x1 y1 for a site that must be taken, AREA and FENCE rectangles)
@@ -12,7 +12,10 @@ and writes cluster sites, the fixed ones first, then greedily the site
 that reaches most of the cells not yet reached within RADIUS.
 
 verify reads the placed spares (cluster kind x y) and fails unless every
-logic cell has one cluster with a spare of every kind within REACH.
+logic cell has one cluster with a spare of every kind within REACH. With
+UNREACHED.txt it also writes each cell out of reach there (x y, um),
+with the cluster nearest to serving it and that cluster's kinds beyond
+REACH of it (x y CLUSTER KIND,KIND...).
 """
 
 import math
@@ -123,7 +126,7 @@ def plan(cells_path, areas_path, radius, out_path):
     print(f"clusters: {len(sites)} ({len(fixed)} fixed), {len(cells)} logic cells, radius {radius:g} um")
 
 
-def verify(cells_path, spares_path, kinds, reach):
+def verify(cells_path, spares_path, kinds, reach, unreached_path=None):
     cells = points(cells_path)
     clusters = {}
     with open(spares_path) as handle:
@@ -141,15 +144,24 @@ def verify(cells_path, spares_path, kinds, reach):
 
     worst, unreached = 0.0, []
     for x, y in cells:
-        best = min(
-            max(min(math.hypot(x - sx, y - sy) for sx, sy in held[kind]) for kind in kinds)
-            for held in clusters.values())
+        best, best_name = None, None
+        for name, held in clusters.items():
+            far = max(min(math.hypot(x - sx, y - sy) for sx, sy in held[kind]) for kind in kinds)
+            if best is None or far < best:
+                best, best_name = far, name
         worst = max(worst, best)
         if best > reach:
-            unreached.append((x, y, best))
+            held = clusters[best_name]
+            beyond = [kind for kind in kinds
+                      if min(math.hypot(x - sx, y - sy) for sx, sy in held[kind]) > reach]
+            unreached.append((x, y, best, best_name, beyond))
+    if unreached_path is not None:
+        with open(unreached_path, "w") as handle:
+            for x, y, best, name, beyond in unreached:
+                handle.write(f"{x:.2f} {y:.2f} {name} {','.join(beyond)}\n")
     print(f"cells: {len(cells)}, clusters: {len(clusters)}, worst reach {worst:.1f} um against {reach:g} um")
     if unreached:
-        for x, y, best in unreached[:5]:
+        for x, y, best, name, beyond in unreached[:5]:
             print(f"cell at ({x:.1f}, {y:.1f}) has every kind only {best:.1f} um away")
         fail(f"{len(unreached)} logic cells beyond {reach:g} um of a full cluster")
 
@@ -157,8 +169,9 @@ def verify(cells_path, spares_path, kinds, reach):
 def main():
     if len(sys.argv) == 6 and sys.argv[1] == "plan":
         plan(sys.argv[2], sys.argv[3], float(sys.argv[4]), sys.argv[5])
-    elif len(sys.argv) == 6 and sys.argv[1] == "verify":
-        verify(sys.argv[2], sys.argv[3], sys.argv[4].split(","), float(sys.argv[5]))
+    elif len(sys.argv) in (6, 7) and sys.argv[1] == "verify":
+        verify(sys.argv[2], sys.argv[3], sys.argv[4].split(","), float(sys.argv[5]),
+               sys.argv[6] if len(sys.argv) == 7 else None)
     else:
         fail(__doc__)
 

@@ -154,21 +154,86 @@ proc place_near {cell x y} {
 
 set clusters {}
 set number 0
-foreach site $sites {
-  incr number
-  lassign $site x y
-  set name [format c%02d $number]
-  set members {}
-  foreach {kind count} $cluster_kinds {
-    for {set index 0} {$index < $count} {incr index} {
-      set cell [new_cell sg13g2_$kind spare_${name}_${kind}_[lindex $letters $index]]
-      incr fill_removed [place_near $cell $x $y]
-      lappend members $cell
+proc place_clusters {sites} {
+  foreach site $sites {
+    incr ::number
+    lassign $site x y
+    set name [format c%02d $::number]
+    set members {}
+    foreach {kind count} $::cluster_kinds {
+      for {set index 0} {$index < $count} {incr index} {
+        set cell [new_cell sg13g2_$kind spare_${name}_${kind}_[lindex $::letters $index]]
+        incr ::fill_removed [place_near $cell $x $y]
+        lappend members $cell
+      }
+    }
+    dict set ::clusters $name [list $x $y $members]
+  }
+}
+proc write_placed {path} {
+  set handle [open $path w]
+  dict for {name cluster} $::clusters {
+    foreach cell [lindex $cluster 2] {
+      regexp {^spare_c\d+_(.*)_[a-z]$} [$cell getName] -> kind
+      puts $handle "$name $kind [join [centre $cell]]"
     }
   }
-  dict set clusters $name [list $x $y $members]
+  close $handle
 }
-utl::report "spares placed: [dict size $eco_cells] in [dict size $clusters] clusters"
+place_clusters $sites
+
+# A cluster's cells can spread further from its site than the plan's
+# 25 um: in release 1.7's top c25's o21ai stood 67 um south of its site,
+# and one logic cell at the notch was left 202.7 um from a full cluster.
+# The cluster nearest to serving such a cell then moves its spare of each
+# kind that lies beyond 200 um of the cell (the nearer one, for a kind
+# with two) to a free run near the midpoint of its site and the cell, and
+# the reach is judged again, up to three rounds. A new cluster at the
+# notch found no room for its scan flops in trials, and an added spare
+# would break the cluster list (section 12.1).
+set kinds [join [dict keys $cluster_kinds] ,]
+set moved_spares 0
+for {set round 1} {1} {incr round} {
+  write_placed $stage/8_spare_placed.txt
+  file delete $stage/8_spare_unreached.txt
+  if {![catch {exec python3 $::env(SCRIPTS_DIR)/spare_clusters.py verify $stage/8_spare_cells.txt \
+    $stage/8_spare_placed.txt $kinds 200 $stage/8_spare_unreached.txt} line]} break
+  if {![file exists $stage/8_spare_unreached.txt] || ![file size $stage/8_spare_unreached.txt]} {
+    utl::error FLW 145 "reach of the spare clusters not judged: $line"
+  }
+  if {$round > 3} {
+    utl::error FLW 146 "spare clusters out of reach after three rounds of moves: $line"
+  }
+  utl::report "spare reach, round $round: [lindex [split $line "\n"] 0]"
+  set handle [open $stage/8_spare_unreached.txt]
+  set unreached [split [string trim [read $handle]] "\n"]
+  close $handle
+  set served {}
+  foreach entry $unreached {
+    if {[llength $entry] != 4} { utl::error FLW 148 "unparsed line of 8_spare_unreached.txt: '$entry'" }
+    lassign $entry x y name far_kinds
+    lassign [dict get $clusters $name] site_x site_y members
+    # One move serves every cell of the same cluster and kind a round
+    foreach kind [split $far_kinds ,] {
+      if {[dict exists $served $name,$kind]} continue
+      dict set served $name,$kind 1
+      set nearest ""
+      foreach cell $members {
+        if {![regexp "^spare_${name}_${kind}_\[a-z\]\$" [$cell getName]]} continue
+        lassign [centre $cell] cx cy
+        set distance [expr {hypot($cx - $x, $cy - $y)}]
+        if {$nearest eq "" || $distance < [lindex $nearest 1]} { set nearest [list $cell $distance] }
+      }
+      if {$nearest eq ""} { utl::error FLW 149 "cluster $name has no $kind" }
+      set cell [lindex $nearest 0]
+      set from [centre $cell]
+      incr fill_removed [place_near $cell [expr {($site_x + $x) / 2}] [expr {($site_y + $y) / 2}]]
+      incr moved_spares
+      utl::report "[$cell getName] moved from ([join $from {, }]) to ([join [centre $cell] {, }]) for the cell at ($x, $y)"
+    }
+  }
+}
+utl::report "spares placed: [dict size $eco_cells] in [dict size $clusters] clusters, $moved_spares moved for cells out of reach"
 
 write_db $stage/8_spare_1_cells.odb
 
@@ -256,15 +321,7 @@ write_db $stage/8_spare_3_fill.odb
 # ----------------------------------------------------------------------
 
 # Every logic cell must have a cluster with every kind within 200 um.
-set handle [open $stage/8_spare_placed.txt w]
-dict for {name cluster} $clusters {
-  foreach cell [lindex $cluster 2] {
-    regexp {^spare_c\d+_(.*)_[a-z]$} [$cell getName] -> kind
-    puts $handle "$name $kind [join [centre $cell]]"
-  }
-}
-close $handle
-set kinds [join [dict keys $cluster_kinds] ,]
+write_placed $stage/8_spare_placed.txt
 set reach_line [exec python3 $::env(SCRIPTS_DIR)/spare_clusters.py verify $stage/8_spare_cells.txt \
   $stage/8_spare_placed.txt $kinds 200]
 utl::report $reach_line
