@@ -342,6 +342,11 @@ for {set round 0} {1} {incr round} {
   # outside got no guide, DRT-0222).
   set lines {}
   set first_removed 0
+  # A partition's tap is corrected by half its error here too, as in
+  # the first aim: in run top-route-11 a full correction took u_part3
+  # from 0.036 ns late through a drive change and a stage to 0.09 ns late,
+  # a stage that no round may remove, and the stage missed the plan by
+  # 2 ps on u_part3.
   # Top registers with a pair more than 0.27 ns from zero move to
   # another tree net first, so that the aim below has room
   # (move_port_registers in port_registers.tcl).
@@ -349,7 +354,7 @@ for {set round 0} {1} {incr round} {
   lappend lines {*}$register_lines
   incr port_registers_moved $registers_moved
   if {$registers_moved} { resync_parasitics }
-  if {[catch {reaim_routed_taps $part_lead 0.40 0.03 0.11 resync_parasitics 3 1.0 200} result]} {
+  if {[catch {reaim_routed_taps $part_lead 0.40 0.03 0.11 resync_parasitics 3 0.5 200} result]} {
     utl::warn FLW 77 "round $round: tap moves stopped: $result"
   } else {
     lappend lines {*}[lindex $result 0]
@@ -370,7 +375,7 @@ for {set round 0} {1} {incr round} {
   if {[catch {repair_clock_slew 0.20 1 resync_parasitics} message]} {
     utl::warn FLW 76 "round $round: clock slew repair stopped: $message"
   }
-  if {[catch {reaim_routed_taps $part_lead 0.40 0.03 0.11 resync_parasitics 2 1.0} result]} {
+  if {[catch {reaim_routed_taps $part_lead 0.40 0.03 0.11 resync_parasitics 2 0.5} result]} {
     utl::warn FLW 77 "round $round: tap stages stopped: $result"
     set result [list {} 0 0]
   }
