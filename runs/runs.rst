@@ -896,6 +896,16 @@ means the stage was not reached.
      - 
      - 
      - r17-tests-2.rst
+   * - r17-tests-3
+     - vsa_top_r17 (bench)
+     - encoder run with the width-20 case on release 1.7's RTL (passes) and with the reload's row 4 held at 0 by hand (fails at the first read after E6)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r17-tests-3.rst
    * - top-route-10
      - vsa_top_r17
      - commit 3dcecbc (pair gap 90.72 um, THREADS=8, clean clone): placement -0.144 ns, overflow 0 at global route, 0 router violations; final stage stopped on the clock plan (u_part1 +0.312 ns, u_part2 +0.301 ns against 0.30)
