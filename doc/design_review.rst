@@ -416,9 +416,10 @@ The findings are listed below.
        at the third edge after the write, and the second edge and the
        two after it make no step (interface definition, section 3.4).
      - Cases of ``+test=encoder``: 4 to 2 at position 120 and back,
-       65,535 to 1 at -50 and back, and three HYST writes, each read
-       back to back from the write with BIN's first move at E6. Fails
-       on release 1.6's RTL.
+       4 to 20 and back (width bit 4, run r17-tests-3), 65,535 to 1 at
+       -50 and back, and three HYST writes, each read back to back from
+       the write with BIN's first move at E6. Fails on release 1.6's
+       RTL.
    * - DR-34
      - Rounds of two 512-word frames, a one-word frame 0 to 23 fl_clk
        cycles later and a 512-word frame, with fl_clk drifting. The
