@@ -346,7 +346,11 @@ for {set round 0} {1} {incr round} {
   # the first aim: in run top-route-11 a full correction took u_part3
   # from 0.036 ns late through a drive change and a stage to 0.09 ns late,
   # a stage that no round may remove, and the stage missed the plan by
-  # 2 ps on u_part3.
+  # 2 ps on u_part3. The tolerance is halved with it (0.015 ns), since
+  # the halved error is judged against it: with 0.03 ns u_part2 stayed
+  # 0.042 ns early, and the stage stopped 3 ps over the plan on its
+  # earliest pair (run top-route-12). The SRAM taps take the same
+  # tolerance, well inside their 0.18 ns window.
   # Top registers with a pair more than 0.27 ns from zero move to
   # another tree net first, so that the aim below has room
   # (move_port_registers in port_registers.tcl).
@@ -354,7 +358,7 @@ for {set round 0} {1} {incr round} {
   lappend lines {*}$register_lines
   incr port_registers_moved $registers_moved
   if {$registers_moved} { resync_parasitics }
-  if {[catch {reaim_routed_taps $part_lead 0.40 0.03 0.11 resync_parasitics 3 0.5 200} result]} {
+  if {[catch {reaim_routed_taps $part_lead 0.40 0.015 0.11 resync_parasitics 3 0.5 200} result]} {
     utl::warn FLW 77 "round $round: tap moves stopped: $result"
   } else {
     lappend lines {*}[lindex $result 0]
@@ -375,7 +379,7 @@ for {set round 0} {1} {incr round} {
   if {[catch {repair_clock_slew 0.20 1 resync_parasitics} message]} {
     utl::warn FLW 76 "round $round: clock slew repair stopped: $message"
   }
-  if {[catch {reaim_routed_taps $part_lead 0.40 0.03 0.11 resync_parasitics 2 0.5} result]} {
+  if {[catch {reaim_routed_taps $part_lead 0.40 0.015 0.11 resync_parasitics 2 0.5} result]} {
     utl::warn FLW 77 "round $round: tap stages stopped: $result"
     set result [list {} 0 0]
   }
