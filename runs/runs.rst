@@ -916,3 +916,23 @@ means the stage was not reached.
      - 0
      - 
      - top-place-13.rst
+   * - top-route-11
+     - vsa_top_r17
+     - final stage at commit b596e42 (THREADS=8, clean clone of top-route-10's stages; the same rounds at THREADS=6): register moves, three rounds, stopped on the clock plan (u_part3 +0.302 ns against 0.30); setup +0.669 ns and hold +0.012 ns after the rounds
+     - +0.669
+     - 0.000
+     - +0.012
+     - 0
+     - 0
+     - 
+     - top-route-11.rst
+   * - top-route-12
+     - vsa_top_r17
+     - final stage at commit 02d3723 (THREADS=8): no partition stage in the rounds; u_part2's earliest pair -0.303 ns in round 3, stopped before the close phase
+     - 
+     - 
+     - 
+     - 0
+     - 0
+     - 
+     - top-route-11.rst
