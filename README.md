@@ -57,23 +57,42 @@ Where it stands:
 
 - Tests: the encoder, geom_write and stalls runs with release 1.7's
   cases fail on release 1.6's RTL (21, 2 and 1 bench errors) and pass
-  on release 1.7's (run r17-tests-1). The link reset race is tested on
-  the intake alone (`make check-intake-reset`, and
-  `make check-intake-reset-bad` on release 1.6's intake, which must
-  fail); neither ran in this run.
-- Partition: rebuilt in a clean clone at eight threads to its released
-  final DEF (MD5 83b74f99, as part-route-6), with its sign-off passing.
+  on release 1.7's (run r17-tests-1). The link reset test passes on
+  release 1.7's intake (32 trials, no write-pointer bit moves in the
+  window) and fails on release 1.6's (8 errors, run r17-tests-2). An
+  encoder case with BIN_WIDTH = 20 was added for a mutant of the
+  reload's width bit 4 that a trial sign-off left alive; it fails on
+  that mutant and passes on release 1.7's RTL (run r17-tests-3).
+- Partition: rebuilt twice in clean clones at eight threads to its
+  released final DEF (MD5 83b74f99, as part-route-6), with its sign-off
+  passing both times.
 - Top placement: -2.51 ns at first, on the register read to the
   encoder's output copies (run top-place-13). Placement now ends with a
   repair that holds data nets to 0.75 ns of slew, and reads +0.033 ns on
   the final partition views (run top-place-17; runs/top-place-13.rst).
-- Top clock tree and global route: -0.035 ns after the tree, then the
-  global route overflowed by 333 gcells over the middle ring SRAM pair
-  (run top-route-9). Commit 3dcecbc sets the pairs 90.72 um apart
-  instead of 30.24 um: the global route then had no overflow and the
-  route no violation, but the final stage stopped on its clock plan,
-  with u_part1's and u_part2's widest register pairs at +0.312 and
-  +0.301 ns against 0.30 ns (run top-route-10).
+- Top clock tree and route: the ring SRAM pairs stand 90.72 um apart
+  instead of 30.24 um (commit 3dcecbc): the global route has no
+  overflow and the route no violation (run top-route-10).
+- Final stage: its clock plan missed port_clocks' 0.30 ns by 12 and
+  1 ps in run top-route-10, since u_part1's and u_part2's taps could
+  not be brought earlier. The stage now moves the clock pins of top
+  registers whose pairs lie beyond 0.27 ns to nearby tree nets
+  (flow/top/port_registers.tcl), the first aim adds no tap stage, and
+  the rounds correct a partition's tap by half its error. Runs
+  top-route-11 and top-route-12 still stopped 2 and 3 ps over the
+  plan (runs/top-route-11.rst), with setup +0.669 ns and hold
+  +0.012 ns after the rounds in top-route-11.
+- A trial sign-off of vsa_top_r17 on an earlier trial database failed
+  crossings (a stale entry, since dropped) and electrical (a register
+  move had overloaded a clock leaf, since bounded by the fanout bar of
+  8), and passed every other group that judged the layout: DRC, LVS,
+  antenna, slack, clocks (port_clocks), IR, power, bench, gate-level
+  simulation, mutants
+  and coverage. Its record row does not exist yet.
+- The spare stage's trial on that database needed one move of a far
+  spare for a cell at the notch (now part of the stage) and then
+  stopped in its first tie route on a short against the pin cover
+  (runs/top-route-11.rst).
 - Not yet run on release 1.7's top: a passing final stage and GDS,
   the spare stage, either level's sign-off and record, the own checks,
   the clean `make signoff`, `make ci` on this commit and the hand-off.
