@@ -936,3 +936,13 @@ means the stage was not reached.
      - 0
      - 
      - top-route-11.rst
+   * - top-route-13
+     - vsa_top_r17
+     - final stage and GDS at commit d33fd32 (THREADS=8, clean clone): clock plan met without guard (widest pair u_part2 -0.29976 ns against 0.30), 0 router violations, 0 antenna nets; final DEF MD5 83fa7d99
+     - +0.612
+     - 0.000
+     - +0.043
+     - 0
+     - 0
+     - 6,757,358 (die)
+     - top-route-11.rst

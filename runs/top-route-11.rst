@@ -95,6 +95,37 @@ its halved error (-0.021 ns) lay within the 0.03 ns tolerance. The run
 was stopped before the close phase, which would have failed on u_part2
 at -0.303 ns. Commit d33fd32 judges the halved error against 0.015 ns.
 
+Run top-route-13 (commit d33fd32, THREADS=8)
+============================================
+
+The clone of run top-route-10's stages, pulled to commit d33fd32; the
+stages up to the route had the same inputs, so only the final stage
+and GDS ran. One register moved (u_ahb's g_pair[1].cfg_wdata_q[10]);
+the rest found no tree net under the fanout bar within 150 um.
+
+.. code-block:: text
+
+   round   u_part0          u_part1          u_part2          u_part3
+   0       -0.218 +0.161    -0.357 +0.213    -0.303 +0.221    -0.293 +0.268
+   1       -0.215 +0.164    -0.258 +0.216    -0.300 +0.224    -0.193 +0.271
+   2, 3    the same as round 1
+
+   FLW-0073: missed the guarded plan (0.28 ns) in every round by up to
+   0.020 ns, round 1 kept
+   close, without guard: faults none; u_part2's earliest pair
+   -0.29976 ns against 0.30 (a script on round 1's database, the same
+   extraction)
+   SRAM leads 0.450, 0.449, 0.360, 0.396 ns; worst clock slew 0.191 ns
+   final: setup +0.612 ns slow, hold +0.043 ns fast, 0 router
+   violations, 0 antenna nets, final DEF MD5 83fa7d99
+
+u_part2's earliest pair stands 0.24 ps inside the bound, which leaves
+nothing for a difference between this extraction and the sign-off's.
+A trim of the partition taps' drive was tried on round 1's database:
+buf_8 for u_part2's tap moved its pairs 0.074 ns later (-0.226 to
++0.297 ns) and the other partitions by 0.008 ns, so a drive step is too
+coarse for the 0.6 ns window. It was not committed.
+
 Crossings
 =========
 
