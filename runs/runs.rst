@@ -944,5 +944,5 @@ means the stage was not reached.
      - +0.043
      - 0
      - 0
-     - 6,757,358 (die)
+     - 6,757,358 (cells, partitions and SRAMs, 65%)
      - top-route-11.rst
