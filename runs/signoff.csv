@@ -66,6 +66,23 @@ vsa_top_eco2,setup_slack_ns,0.20827
 vsa_top_eco2,synth_cells,13477
 vsa_top_eco2,timed_endpoints,18575
 vsa_top_eco2,wire_length_um,2.42826e+06
+vsa_top_r17,bench_cycles_per_frame,2568
+vsa_top_r17,bench_drain_cycles_per_slice,2081
+vsa_top_r17,bench_partition_register_wait_states,8
+vsa_top_r17,bench_top_register_wait_states,1
+vsa_top_r17,cell_area_um2,496021
+vsa_top_r17,core_area_um2,1.04176e+07
+vsa_top_r17,die_area_um2,1.06723e+07
+vsa_top_r17,excepted_endpoints,388
+vsa_top_r17,exceptions,20
+vsa_top_r17,hold_slack_ns,0.042914
+vsa_top_r17,max_delays_ns,8.5
+vsa_top_r17,period_ns,8.5
+vsa_top_r17,power_mw,114.935
+vsa_top_r17,setup_slack_ns,0.612256
+vsa_top_r17,synth_cells,15701
+vsa_top_r17,timed_endpoints,18863
+vsa_top_r17,wire_length_um,2.77744e+06
 vsa_top_spare,bench_cycles_per_frame,2568
 vsa_top_spare,bench_drain_cycles_per_slice,2081
 vsa_top_spare,bench_partition_register_wait_states,8
