@@ -28,7 +28,7 @@ same run.
 
 ## Status
 
-### Release 1.7: four mends of the top's logic, laid out again (not signed off)
+### Release 1.7: four mends of the top's logic, laid out again (not released)
 
 Release 1.7 mends four faults of release 1.6's top logic (review rows
 DR-33 to DR-36): BIN kept the old grid after a BIN_WIDTH write, the
@@ -76,27 +76,35 @@ Where it stands:
 - Final stage: its clock plan missed port_clocks' 0.30 ns by 12 and
   1 ps in run top-route-10, since u_part1's and u_part2's taps could
   not be brought earlier. The stage now moves the clock pins of top
-  registers whose pairs lie beyond 0.27 ns to nearby tree nets
-  (flow/top/port_registers.tcl), the first aim adds no tap stage, and
-  the rounds correct a partition's tap by half its error. Runs
-  top-route-11 and top-route-12 still stopped 2 and 3 ps over the
-  plan (runs/top-route-11.rst), with setup +0.669 ns and hold
-  +0.012 ns after the rounds in top-route-11.
-- A trial sign-off of vsa_top_r17 on an earlier trial database failed
-  crossings (a stale entry, since dropped) and electrical (a register
-  move had overloaded a clock leaf, since bounded by the fanout bar of
-  8), and passed every other group that judged the layout: DRC, LVS,
-  antenna, slack, clocks (port_clocks), IR, power, bench, gate-level
-  simulation, mutants
-  and coverage. Its record row does not exist yet.
-- The spare stage's trial on that database needed one move of a far
-  spare for a cell at the notch (now part of the stage) and then
-  stopped in its first tie route on a short against the pin cover
-  (runs/top-route-11.rst).
-- Not yet run on release 1.7's top: a passing final stage and GDS,
-  the spare stage, either level's sign-off and record, the own checks,
-  the clean `make signoff`, `make ci` on this commit and the hand-off.
-  The figures below are release 1.6's and earlier.
+  registers whose pairs lie beyond 0.27 ns to nearby tree nets of their
+  own clock domain (flow/top/port_registers.tcl), the first aim adds no
+  tap stage, and the rounds correct a partition's tap by half its error
+  against 0.015 ns. Runs top-route-11 and top-route-12 stopped 2 and
+  3 ps over; run top-route-13 met the plan on the stage's own
+  extraction with 0.24 ps to spare (runs/top-route-11.rst).
+- Run release-9 (clean clone, eight threads; runs/release-9.rst):
+  `vsa_top_r17` gives SIGNOFF PASS (setup +0.612 ns at slow, hold
+  +0.043 ns at fast, 114.93 mW), and its rows are in runs/signoff.csv.
+  Every own check passes but port_clocks, which finds one register pair
+  over 0.3 ns on the sign-off's extraction: u_part2's bc_data[46] at
+  0.316 ns. Flat timing passes in both modes (setup +0.612 ns, hold
+  +0.023 ns).
+- The spare stage stopped in its first tie route: two tie nets cross
+  the Metal2 covers of their own spares' open outputs (c06's nor2_1,
+  whose Y bar lies between its A and B pins, and a spare of c25 that
+  the stage had moved toward a cell at the notch). `vsa_top_r17_spare`
+  is not built or signed off, so `make signoff` fails at that level and
+  the hand-off is not made.
+- `make ci` passed in a fresh clone with an empty HOME at commit
+  7944391 (6 targets, THREADS=4).
+- Release 1.6 (commit 83eaff7) stays the last release signed off in
+  full. The figures below are release 1.6's and earlier.
+
+![Release 1.7 top, routed](runs/vsa_top_r17_route.png)
+
+The picture is release 1.7's top from the final database of run
+top-route-13 (the database that release-9 signed off), drawn by
+scripts/layout_png.py with the partitions as their abstracts.
 
 ### Release 1.6: ECO 2, CLEAR_ON_READ in the metal layers
 
@@ -507,8 +515,16 @@ they have not been run at later commits.
 
 ## Open items
 
-Release 1.7 is not laid out to the end and not signed off (status
-above). Weaknesses of release 1.7's RTL found and not mended: BIN walks
+Release 1.7 is not released (status above): its top gives SIGNOFF
+PASS in run release-9, but the own check port_clocks finds u_part2's
+bc_data[46] pair at 0.316 ns against 0.3 ns, and the spare stage stops
+in its tie route, so `vsa_top_r17_spare`, `make signoff` and the
+hand-off are open. The final stage met its plan on its own extraction
+by 0.24 ps; the sign-off's extraction puts that pair 16 ps further out,
+so the stage's 20 ps guard for the rounds is too thin to be dropped at
+the close. A tie net that must cross its own spare's open output (a
+nor2_1's Y bar between its two inputs) has no way round the pin cover
+where Metal3 above is taken. Weaknesses of release 1.7's RTL found and not mended: BIN walks
 one step in three cycles to its new bin after a width change, which
 takes longer past 32,767, where the reload takes the bin as negative
 (DR-37, no case past 32,767); BIN_WIDTH = 0 is accepted as in release
