@@ -70,8 +70,15 @@ Own checks with the sign-off's extraction:
 The final stage's own extraction put that pair at 0.29976 ns, 0.24 ps
 inside the bound (runs/top-route-11.rst); the sign-off's extraction
 puts it 16 ps further out. The top register, u_bcast's
-g_part[2].bc_s2_data_q[46], found no tree net of its clock domain
-within 150 um and under the fanout bar that would bring it inside.
+g_part[2].bc_s2_data_q[46], hangs on a leaf of the stage-2 clock gate
+of that partition's broadcast, whose registers arrive about 0.2 ns after
+the other top registers facing u_part2 (3.539 ns at slow on the final
+stage's extraction). A script on the final database read that domain:
+the gate's output net feeds one buffer, whose split net already drives
+eight leaf buffers, the fanout bar, and the gate's own net lies
+0.3 ns too early. No net of the domain within 300 um brings the pair
+inside 0.27 ns, and a buf_16 for its leaf buffer makes it 2 ps later. The
+remedy lies in the tree stage, not in the final stage's moves.
 
 3 Spare stage
 =============
