@@ -75,10 +75,11 @@ of that partition's broadcast, whose registers arrive about 0.2 ns after
 the other top registers facing u_part2 (3.539 ns at slow on the final
 stage's extraction). A script on the final database read that domain:
 the gate's output net feeds one buffer, whose split net already drives
-eight leaf buffers, the fanout bar, and the gate's own net lies
-0.3 ns too early. No net of the domain within 300 um brings the pair
-inside 0.27 ns, and a buf_16 for its leaf buffer makes it 2 ps later. The
-remedy lies in the tree stage, not in the final stage's moves.
+eight leaf buffers, the fanout bar. The move step found no net of the
+domain that brings the pair inside 0.27 ns, within 150 um in the run
+and within 300 um in a trial on its round-1 database, and a buf_16 for
+the register's leaf buffer made the pair 2 ps wider. The remedy lies in
+the tree stage, not in the final stage's moves; it was not tried.
 
 3 Spare stage
 =============
