@@ -183,14 +183,15 @@ proc write_placed {path} {
 place_clusters $sites
 
 # A cluster's cells can spread further from its site than the plan's
-# 25 um: in release 1.7's top c25's o21ai stood 67 um south of its site,
-# and one logic cell at the notch was left 202.7 um from a full cluster.
+# 25 um: on release 1.7's top one spare of c25 stood 67 um south of its
+# site, and one logic cell at the notch was left 202.7 um from a full
+# cluster.
 # The cluster nearest to serving such a cell then moves its spare of each
 # kind that lies beyond 200 um of the cell (the nearer one, for a kind
 # with two) to a free run near the midpoint of its site and the cell, and
 # the reach is judged again, up to three rounds. A new cluster at the
 # notch found no room for its scan flops in trials, and an added spare
-# would break the cluster list (section 12.1).
+# would break the cluster list (specification, section 12.1).
 set kinds [join [dict keys $cluster_kinds] ,]
 set moved_spares 0
 for {set round 1} {1} {incr round} {
