@@ -2265,6 +2265,17 @@ buffer is resized instead, since a buffer with no load stops the
 detailed router. A trial that took the pairs about their median moved
 the low ones and left u_part1 0.13 ns later than its new middle.
 
+Two more changes of the final stage come from the same runs. The first
+aim, on the route stage's extraction, moves taps and changes their
+drive but adds no stage: it had given u_part1 a stage that the plan's
+own extraction then found 0.09 ns too late, and the routed rounds remove
+none. The rounds correct a partition's tap by half its error, judged
+against 0.015 ns, as the first aim does, since a full correction took
+u_part3 through a drive change and a stage from 0.036 ns late to 0.09 ns
+late (runs top-route-11 to top-route-13). In run top-route-13 the stage
+met the plan without guard by 0.24 ps, and the sign-off's extraction
+put u_part2's bc_data[46] pair at 0.316 ns (run release-9).
+
 The figures of the laid-out top are given in the README and in the
 record of the run that built the release.
 
