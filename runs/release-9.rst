@@ -66,6 +66,16 @@ Own checks with the sign-off's extraction:
                                bc_data[46], 0.316 ns at slow (setup view)
    floorplan, final      PASS
    reset, four-state     PASS  RTL and netlist, 5 of 5 each
+   antenna, strict deck  FAIL  10 gate shapes over 200, 2 over 220: two
+                               shapes at (2454.6, 1207.0 and 1209.0),
+                               ratio 241.93, inside ring SRAM slot 1's
+                               box; the others 201.25 and 201.80
+
+The sign-off's own antenna check passed on the same GDS. The strict
+deck is the kit's antenna deck with the diode credit taken only for
+diodes over 0.16 um2, against 220; release 1.3's top had 4 shapes over
+220, and ECO 1's antenna repair cleared them (README, release 1.4). No
+such repair has run on release 1.7's top.
 
 The final stage's own extraction put that pair at 0.29976 ns, 0.24 ps
 inside the bound (runs/top-route-11.rst); the sign-off's extraction

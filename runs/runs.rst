@@ -948,7 +948,7 @@ means the stage was not reached.
      - top-route-11.rst
    * - release-9
      - vsa_part, vsa_top_r17
-     - release 1.7 candidate in a clean clone (THREADS=8, commits 70cc65c to d33fd32): partition SIGNOFF PASS, vsa_top_r17 SIGNOFF PASS with its record; own check port_clocks fails on one pair (0.316 ns); spare stage stopped in its tie route
+     - release 1.7 candidate in a clean clone (THREADS=8, commits 70cc65c to d33fd32): partition SIGNOFF PASS, vsa_top_r17 SIGNOFF PASS with its record; own checks port_clocks (one pair at 0.316 ns) and strict antenna (2 shapes at 241.93 over 220) fail; spare stage stopped in its tie route
      - +0.612
      - 0.000
      - +0.043

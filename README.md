@@ -85,10 +85,12 @@ Where it stands:
 - Run release-9 (clean clone, eight threads; runs/release-9.rst):
   `vsa_top_r17` gives SIGNOFF PASS (setup +0.612 ns at slow, hold
   +0.043 ns at fast, 114.93 mW), and its rows are in runs/signoff.csv.
-  Every own check passes but port_clocks, which finds one register pair
-  over 0.3 ns on the sign-off's extraction: u_part2's bc_data[46] at
-  0.316 ns. Flat timing passes in both modes (setup +0.612 ns, hold
-  +0.023 ns).
+  Every own check passes but two: port_clocks finds one register pair
+  over 0.3 ns on the sign-off's extraction (u_part2's bc_data[46] at
+  0.316 ns), and the strict antenna deck finds 2 gate shapes over 220
+  (241.93, inside ring SRAM slot 1's box) and 10 over 200, where the
+  sign-off's antenna check passes. Flat timing passes in both modes
+  (setup +0.612 ns, hold +0.023 ns).
 - The spare stage stopped in its first tie route: two tie nets cross
   the Metal2 covers of their own spares' open outputs (c06's nor2_1,
   whose Y bar lies between its A and B pins, and a spare of c25 that
@@ -517,7 +519,9 @@ they have not been run at later commits.
 
 Release 1.7 is not released (status above): its top gives SIGNOFF
 PASS in run release-9, but the own check port_clocks finds u_part2's
-bc_data[46] pair at 0.316 ns against 0.3 ns, and the spare stage stops
+bc_data[46] pair at 0.316 ns against 0.3 ns, the strict antenna deck
+finds two gate shapes at 241.93 against 220 (no antenna repair like
+ECO 1's has run on release 1.7's top), and the spare stage stops
 in its tie route, so `vsa_top_r17_spare`, `make signoff` and the
 hand-off are open. The final stage met its plan on its own extraction
 by 0.24 ps; the sign-off's extraction puts that pair 16 ps further out,
