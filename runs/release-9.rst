@@ -72,10 +72,11 @@ Own checks with the sign-off's extraction:
                                box; the others 201.25 and 201.80
 
 The sign-off's own antenna check passed on the same GDS. The strict
-deck is the kit's antenna deck with the diode credit taken only for
-diodes over 0.16 um2, against 220; release 1.3's top had 4 shapes over
-220, and ECO 1's antenna repair cleared them (README, release 1.4). No
-such repair has run on release 1.7's top.
+deck is a copy of the kit's antenna deck that counts a diode only where
+it joins the net at or below the layer judged, with gates up to 220
+allowed (flow/checks.mk); release 1.3's top had 4 shapes over 220, and
+ECO 1's antenna repair cleared them (README, release 1.4). No such
+repair has run on release 1.7's top.
 
 The final stage's own extraction put that pair at 0.29976 ns, 0.24 ps
 inside the bound (runs/top-route-11.rst); the sign-off's extraction
