@@ -29,9 +29,10 @@ between those commits, so only the final stage and GDS ran at the last.
    commit d33fd32  own checks and the strict antenna deck on that database
    commit d33fd32  make gds-spares-r17: stopped (section 3)
 
-The encoder case of run r17-tests-3 (commit f89b733) was added to the
-patched sources after the final stage; the sign-off ran on them, and
-synthesis and layout do not read the cases.
+The encoder case of run r17-tests-3 (commit f89b733) entered the
+patched sources with the pull to d33fd32. Synthesis and layout read no
+test case, and synthesis was not redone; the sign-off's bench and
+mutants ran with the new case.
 
 2 Sign-off of vsa_top_r17
 =========================
