@@ -97,8 +97,8 @@ Where it stands:
   the stage had moved toward a cell at the notch). `vsa_top_r17_spare`
   is not built or signed off, so `make signoff` fails at that level and
   the hand-off is not made.
-- `make ci` passed in a fresh clone with an empty HOME at commit
-  7944391 (6 targets, THREADS=4).
+- `make ci` passed in fresh clones with an empty HOME at commits
+  7944391 (THREADS=4) and 9d3b10e (THREADS=8), 6 targets each.
 - Release 1.6 (commit 83eaff7) stays the last release signed off in
   full. The figures below are release 1.6's and earlier.
 
