@@ -400,13 +400,14 @@ position, ``b`` and ``lo`` to 0 at the edge after the one that completes
 the write's data phase, and a count due at that edge is lost.
 
 A write to BIN_WIDTH or HYST moves BIN no later than the sixth ``clk``
-edge after the edge that completes the write's data phase. A position
-counted from the third edge after that edge on is judged with the new
-values, an earlier one with the old. A write that changes BIN_WIDTH also
-sets ``lo`` to ``b*W`` with the new W at the third edge after that edge,
-with ``b`` taken as a signed 16-bit value. The second edge and the two
-after it make no step, so a position counted from the edge of the write
-on is judged with the new values only. BIN then moves to the new
+edge after the edge that completes the write's data phase. After a
+write to HYST, a position counted from the third edge after that edge on
+is judged with the new value, an earlier one with the old. A write that
+changes BIN_WIDTH also sets ``lo`` to ``b*W`` with the new W at the
+third edge after that edge, with ``b`` taken as a signed 16-bit value.
+The second edge and the two after it make no step, so a position counted
+from the edge of the write on is judged with the new values only, and an
+earlier one with the old. BIN then moves to the new
 bin of the position one step in any three cycles, and the frames tagged
 meanwhile carry the bins that it passes.
 
