@@ -137,7 +137,8 @@ $(TOP_BE_STAMP)/route: $(TOP_BE_DIR)/6_grt.odb FORCE
 $(TOP_BE_STAMP)/final: $(TOP_BE_DIR)/7_route.odb $(TOP_BE_DIR)/7_route.spef FORCE
 	@scripts/stamp.sh $@ $< $(TOP_BE_DIR)/7_route.spef flow/common.tcl flow/repair.tcl flow/top/reports.tcl flow/top/route_settings.tcl flow/antenna.tcl \
 	  $(PART)/views/vsa_part_slow.clock $(PART)/views/vsa_part_slow.ports scripts/register_pin.tcl flow/top/taps.tcl \
-	  flow/top/port_registers.tcl flow/top/clock_slew.tcl flow/top/keep_outs.tcl flow/top/final.tcl $(TOP_SDC)
+	  flow/top/port_registers.tcl flow/top/clock_slew.tcl flow/top/keep_outs.tcl flow/top/macro_antennas.tcl \
+	  flow/top/final.tcl $(TOP_SDC)
 
 # Partition layout required
 $(TOP_BE_STAMP)/gds: $(TOP_BE_DIR)/7_final.odb FORCE

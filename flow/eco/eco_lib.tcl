@@ -186,11 +186,18 @@ proc bin_shape {shapes x0 y0 x1 y1} {
   }
 }
 
-proc wire_obstacles {skip} {
+#
+# With upper_var, the Metal3 shapes (wires, and the Metal3 ends of Via2
+# and Via3) go into that variable's bins too, for bridged_pins below.
+proc wire_obstacles {skip {upper_var ""}} {
   set decoder_path [odb::dbWirePathItr]
   set path [odb::dbWirePath]
   set segment [odb::dbWirePathShape]
   set shapes {}
+  if {$upper_var ne ""} {
+    upvar $upper_var upper
+    set upper {}
+  }
   foreach net [[ord::get_db_block] getNets] {
     if {[dict exists $skip [$net getName]]} continue
     foreach swire [$net getSWires] {
@@ -199,6 +206,9 @@ proc wire_obstacles {skip} {
           set layer [[$box getBlockVia] getBottomLayer]
         } else {
           set layer [$box getTechLayer]
+        }
+        if {$upper_var ne "" && ([$layer getName] eq "Metal3" || ([$box isVia] && [$layer getName] eq "Metal2"))} {
+          bin_shape upper [$box xMin] [$box yMin] [$box xMax] [$box yMax]
         }
         if {[$layer getName] ne "Metal2" && !([$box isVia] && [$layer getName] eq "Metal1")} continue
         bin_shape shapes [$box xMin] [$box yMin] [$box xMax] [$box yMax]
@@ -212,9 +222,17 @@ proc wire_obstacles {skip} {
         set shape [$segment cget -shape]
         if {[$shape isVia]} {
           set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
-          if {[[$via getBottomLayer] getName] ni {Metal1 Metal2}} continue
-        } elseif {[[$shape getTechLayer] getName] ni {Metal1 Metal2}} {
-          continue
+          set bottom [[$via getBottomLayer] getName]
+          if {$upper_var ne "" && $bottom in {Metal2 Metal3}} {
+            bin_shape upper [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+          }
+          if {$bottom ni {Metal1 Metal2}} continue
+        } else {
+          set layer [[$shape getTechLayer] getName]
+          if {$upper_var ne "" && $layer eq "Metal3"} {
+            bin_shape upper [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+          }
+          if {$layer ni {Metal1 Metal2}} continue
         }
         bin_shape shapes [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
       }
@@ -223,13 +241,87 @@ proc wire_obstacles {skip} {
   return $shapes
 }
 
+# Input pins of a master that flank one of its outputs on Metal1: an
+# output shape lies between the two inputs in x and overlaps both in y,
+# as Y does between A and B of nor2_1 and nand2_1 and among A1, A2 and B1
+# of a21oi_1. A net that feeds both inputs must cross the output on
+# Metal3 or go round it.
+proc bridged_pins {master} {
+  set name [$master getName]
+  if {[dict exists $::bridged_cache $name]} { return [dict get $::bridged_cache $name] }
+  set inputs {}
+  set outputs {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    set boxes {}
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] { lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
+    }
+    if {[$mterm getIoType] eq "INPUT"} { dict set inputs [$mterm getName] $boxes }
+    if {[$mterm getIoType] eq "OUTPUT"} { lappend outputs {*}$boxes }
+  }
+  set bridged {}
+  foreach out $outputs {
+    lassign $out ox0 oy0 ox1 oy1
+    dict for {left left_boxes} $inputs {
+      dict for {right right_boxes} $inputs {
+        if {$left eq $right} continue
+        foreach a $left_boxes {
+          foreach b $right_boxes {
+            lassign $a ax0 ay0 ax1 ay1
+            lassign $b bx0 by0 bx1 by1
+            if {$ax1 <= $ox0 && $ox1 <= $bx0 && $oy0 < $ay1 && $oy1 > $ay0 && $oy0 < $by1 && $oy1 > $by0} {
+              lappend bridged $left $right
+            }
+          }
+        }
+      }
+    }
+  }
+  set bridged [lsort -unique $bridged]
+  dict set ::bridged_cache $name $bridged
+  return $bridged
+}
+set ::bridged_cache {}
+
+# Shapes of a bin map near a box grown by the margins
+proc shape_near {bins px0 py0 px1 py1} {
+  set bin [ord::microns_to_dbu 20.0]
+  for {set bx [expr {$px0 / $bin}]} {$bx <= $px1 / $bin} {incr bx} {
+    for {set by [expr {$py0 / $bin}]} {$by <= $py1 / $bin} {incr by} {
+      if {![dict exists $bins "$bx,$by"]} continue
+      foreach shape [dict get $bins "$bx,$by"] {
+        lassign $shape sx0 sy0 sx1 sy1
+        if {$sx1 <= $px0 || $sx0 >= $px1 || $sy1 <= $py0 || $sy0 >= $py1} continue
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 # Pins of a master at a spot that a wire of ::obstacles covers, or comes
-# within ::pin_clearance (x and y, um) of
+# within ::pin_clearance (x and y, um) of. Where ::upper_obstacles exists
+# (wire_obstacles' Metal3 bins), the bridged input pins must keep the
+# same clearance from Metal3 as well, so that their tie net can rise
+# through Via2 at the pin and cross the output on Metal3.
 proc blocked_pins {master x y orient} {
   set bin [ord::microns_to_dbu 20.0]
   set margin_x [ord::microns_to_dbu [lindex $::pin_clearance 0]]
   set margin_y [ord::microns_to_dbu [lindex $::pin_clearance 1]]
   set count 0
+  if {[info exists ::upper_obstacles]} {
+    foreach name [bridged_pins $master] {
+      foreach pin [pin_boxes $master $x $y $orient $name] {
+        lassign $pin px0 py0 px1 py1
+        if {[shape_near $::upper_obstacles [expr {$px0 - $margin_x}] [expr {$py0 - $margin_y}] \
+              [expr {$px1 + $margin_x}] [expr {$py1 + $margin_y}]]} {
+          incr count
+          break
+        }
+      }
+    }
+  }
   foreach pin [pin_boxes $master $x $y $orient] {
     lassign $pin px0 py0 px1 py1
     set px0 [expr {$px0 - $margin_x}]

@@ -138,7 +138,13 @@ close $handle
 # site. A wire within 0.4 um of a pin across the tracks leaves no room
 # for an access via's landing and its spacing, and the held-net route
 # then left 30 spacing markers at such pins.
-set obstacles [wire_obstacles {}]
+# The inputs that flank an output (bridged_pins in eco_lib.tcl) keep the
+# same clearance from other nets' Metal3 too: in run release-9 the tie
+# route of nor2_1 spare_c06_nor2_1_a, under a clock net's Metal3 along
+# its pin row, and of a21oi_1 spare_c25_a21oi_1_a ran Metal2 across the
+# open Y between the inputs, and the stage stopped (3 shorts against the
+# covers).
+set obstacles [wire_obstacles {} upper_obstacles]
 set pin_clearance {0.4 0.2}
 set fill_rows [fill_index]
 set fill_removed 0

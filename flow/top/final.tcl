@@ -26,6 +26,7 @@ set reports [file dirname $report]
 set stage   $::env(STAGE_DIR)
 source $::env(FLOW_DIR)/antenna.tcl
 source $::env(FLOW_DIR)/top/keep_outs.tcl
+source $::env(FLOW_DIR)/top/macro_antennas.tcl
 
 # The stage runs in three sessions, repair (PHASE=repair), ECO (PHASE=eco)
 # and close (PHASE=close). In one session the antenna buffers stopped on
@@ -549,6 +550,15 @@ exit
 # The antenna repair runs up to three rounds, because rerouted nets and
 # the buffers' own inputs can break the rule again (4 nets left after one
 # round in a trial).
+# SRAM inputs first, so that the rounds below judge the buffers' nets too
+# (macro_antennas.tcl).
+lassign [buffer_macro_antennas 150 $markers final_sram_antenna $reports/7_final_sram_antenna.rpt] \
+  sram_antenna_lines sram_antenna_buffers
+utl::teeFileAppendBegin $report
+puts "\n==== SRAM inputs against the strict antenna deck ===="
+puts [join $sram_antenna_lines "\n"]
+utl::teeFileEnd
+
 set antenna_buffers 0
 for {set round 1} {$round <= 3} {incr round} {
   set added [repair_routed_antennas $reports/7_final_antenna.rpt $markers final_antenna_r$round]
@@ -563,6 +573,7 @@ if {[file exists $markers]} {
   close $handle
 }
 utl::teeFileAppendBegin $report
+puts "SRAM input buffers against the strict deck: $sram_antenna_buffers"
 puts "antenna buffers: $antenna_buffers"
 puts "router violations: $violations"
 check_antennas -report_file $reports/7_final_antenna.rpt

@@ -30,6 +30,62 @@ proc domain_nets {root} {
   return $nets
 }
 
+# Delay buffer ahead of a clock gate
+#
+# A register that no tree net of its own domain brings within the bound
+# can lie in a gated domain that the tree builder delayed as a whole. In
+# run top-route-13 u_bcast's stage-2 gate of u_part2 stood behind three
+# of the tree's delay buffers (delaybuf_6 to delaybuf_8 of clk_spine),
+# all 37 registers of its domain arrived together, and bc_data[46]'s
+# pair stood at -0.300 ns in every routed round (plan bound 0.28 ns) and
+# at 0.316 ns in port_clocks on the sign-off's extraction. The tree
+# buffer that alone drives the gate's clock pin, one of the tree
+# builder's delaybuf_* cells, is removed when every register of the
+# domain on a partition's port paths keeps its pairs within the bound
+# with the domain earlier by that buffer's delay (its input to the
+# gate's clock pin, at slow). One buffer a domain is removed in a call.
+# Returns the buffer's name and the shift, or an empty name and the
+# reason.
+proc bypass_gate_delay {root registers half_ns} {
+  set driver [$root getFirstOutput]
+  if {$driver eq "NULL"} { return [list "" 0 "no driver above the domain"] }
+  set gate [$driver getInst]
+  if {![string match sg13g2_*lgcp* [[$gate getMaster] getName]]} {
+    return [list "" 0 "the domain is not below a clock gate"]
+  }
+  set clock_net [[$gate findITerm CLK] getNet]
+  set source [expr {$clock_net eq "NULL" ? "NULL" : [$clock_net getFirstOutput]}]
+  if {$source eq "NULL"} { return [list "" 0 "the gate's clock pin has no driver"] }
+  set loads 0
+  foreach load [$clock_net getITerms] { if {[$load isInputSignal]} { incr loads } }
+  set buffer [$source getInst]
+  if {$loads != 1 || ![string match *delaybuf_* [$buffer getName]]
+      || ![string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
+    return [list "" 0 "no delay buffer drives the gate alone"]
+  }
+  set at_gate  [slow_arrival [get_pins [$gate getName]/CLK]]
+  set at_input [slow_arrival [get_pins [$buffer getName]/A]]
+  if {$at_gate eq "" || $at_input eq ""} { return [list "" 0 "no arrival at [$buffer getName]"] }
+  set shift [expr {$at_gate - $at_input}]
+  set domain {}
+  foreach net [domain_nets $root] { dict set domain [$net getName] 1 }
+  dict for {key value} $registers {
+    lassign $value arrival low high parts
+    set net [[sta::sta_to_db_pin [get_pins $key]] getNet]
+    if {$net eq "NULL" || ![dict exists $domain [$net getName]]} continue
+    if {$low + $shift < -$half_ns || $high + $shift > $half_ns} {
+      return [list "" 0 [format "%s would stand at %+.3f to %+.3f without %s" $key \
+        [expr {$low + $shift}] [expr {$high + $shift}] [$buffer getName]]]
+    }
+  }
+  set name [$buffer getName]
+  remove_buffers $name
+  if {[[ord::get_db_block] findInst $name] ne "NULL"} {
+    utl::error FLW 82 "remove_buffers left $name in place"
+  }
+  return [list $name $shift ""]
+}
+
 # Port register clock moves
 #
 # A partition's register pairs can spread wider than its tap can serve.
@@ -120,6 +176,7 @@ proc move_port_registers {part_lead half_ns reach_um {per_net 4} {max_fanout 8}}
   }
   set ::column_macros [column_boxes]
   set added {}
+  set bypassed {}
   foreach entry [lsort -real -decreasing -index 0 $outside] {
     set key [lindex $entry 1]
     lassign [dict get $registers $key] arrival low high parts
@@ -211,7 +268,19 @@ proc move_port_registers {part_lead half_ns reach_um {per_net 4} {max_fanout 8}}
     }
     lassign $best net predicted
     if {$net eq ""} {
-      lappend lines "$label, no tree net brings them within the bound, kept"
+      if {[dict exists $bypassed [$root getName]]} {
+        lappend lines "$label, its domain moved earlier by [dict get $bypassed [$root getName]] this call"
+        continue
+      }
+      lassign [bypass_gate_delay $root $registers $half_ns] buffer shift reason
+      if {$buffer eq ""} {
+        lappend lines "$label, no tree net brings them within the bound, kept ($reason)"
+        continue
+      }
+      dict set bypassed [$root getName] $buffer
+      incr moved
+      lappend lines [format "%s, delay buffer %s ahead of the domain's clock gate removed, domain %.3f ns earlier predicted" \
+        $label $buffer $shift]
       continue
     }
     $iterm disconnect
