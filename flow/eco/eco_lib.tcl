@@ -283,6 +283,7 @@ proc bridged_pins {master} {
   return $bridged
 }
 set ::bridged_cache {}
+set ::upper_check 1
 
 # Shapes of a bin map near a box grown by the margins
 proc shape_near {bins px0 py0 px1 py1} {
@@ -302,15 +303,16 @@ proc shape_near {bins px0 py0 px1 py1} {
 
 # Pins of a master at a spot that a wire of ::obstacles covers, or comes
 # within ::pin_clearance (x and y, um) of. Where ::upper_obstacles exists
-# (wire_obstacles' Metal3 bins), the bridged input pins must keep the
-# same clearance from Metal3 as well, so that their tie net can rise
-# through Via2 at the pin and cross the output on Metal3.
+# (wire_obstacles' Metal3 bins) and ::upper_check is 1, the bridged input
+# pins must keep the same clearance from Metal3 as well, so that their
+# tie net can rise through Via2 at the pin and cross the output on
+# Metal3.
 proc blocked_pins {master x y orient} {
   set bin [ord::microns_to_dbu 20.0]
   set margin_x [ord::microns_to_dbu [lindex $::pin_clearance 0]]
   set margin_y [ord::microns_to_dbu [lindex $::pin_clearance 1]]
   set count 0
-  if {[info exists ::upper_obstacles]} {
+  if {[info exists ::upper_obstacles] && $::upper_check} {
     foreach name [bridged_pins $master] {
       foreach pin [pin_boxes $master $x $y $orient $name] {
         lassign $pin px0 py0 px1 py1

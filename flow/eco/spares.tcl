@@ -150,11 +150,25 @@ set fill_rows [fill_index]
 set fill_removed 0
 set letters {a b c d e f g h i j k l m n o p}
 
+# Within each reach a cell with bridged inputs takes a site with Metal3
+# room over them where one exists, and otherwise a site with the Metal1
+# and Metal2 clearance alone, which is counted: with Metal3 room demanded
+# at every reach, c34's nand2_1 found no site within 150 um of its
+# cluster's site near the ring SRAMs (first trial of this rule, on run
+# top-route-14's database).
+set relaxed_spares {}
 proc place_near {cell x y} {
   foreach reach {30.0 60.0 90.0 120.0 150.0} {
-    set spot [free_spot [$cell getMaster] $x $y $reach]
-    if {[llength $spot]} { return [place_at $cell $spot] }
+    foreach ::upper_check {1 0} {
+      set spot [free_spot [$cell getMaster] $x $y $reach]
+      if {![llength $spot]} continue
+      set bridged [llength [bridged_pins [$cell getMaster]]]
+      if {$bridged && !$::upper_check} { lappend ::relaxed_spares [$cell getName] }
+      set ::upper_check 1
+      return [place_at $cell $spot]
+    }
   }
+  set ::upper_check 1
   utl::error FLW 141 "no free run for [$cell getName] within 150 um of ($x, $y)"
 }
 
@@ -241,6 +255,7 @@ for {set round 1} {1} {incr round} {
   }
 }
 utl::report "spares placed: [dict size $eco_cells] in [dict size $clusters] clusters, $moved_spares moved for cells out of reach"
+utl::report "spares with bridged inputs placed without Metal3 room over them: [llength $relaxed_spares][expr {[llength $relaxed_spares] ? " ([join $relaxed_spares {, }])" : ""}]"
 
 write_db $stage/8_spare_1_cells.odb
 
