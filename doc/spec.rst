@@ -2276,6 +2276,37 @@ late (runs top-route-11 to top-route-13). In run top-route-13 the stage
 met the plan without guard by 0.24 ps, and the sign-off's extraction
 put u_part2's bc_data[46] pair at 0.316 ns (run release-9).
 
+A register that no tree net of its own domain brings within the bound
+can lie in a gated domain that the tree builder delayed as a whole. In
+run top-route-13 u_bcast's stage-2 gate of u_part2 stood behind three
+of the tree builder's delay buffers (delaybuf_6 to delaybuf_8 of
+clk_spine), its 37 registers arrived together, and the pair of
+bc_data[46] stayed at -0.300 ns in every routed round. Where the clock
+gate of such a domain is driven alone by one of those delay buffers,
+the routed round removes that buffer, one a domain in a round, when
+every register of the domain on a partition's port paths keeps its
+pairs within the bound with the domain earlier by the buffer's delay
+(bypass_gate_delay in flow/top/port_registers.tcl). In run
+top-route-14 the first round removed delaybuf_8_clk_spine (0.109 ns
+predicted), u_part2's pairs went from -0.303..+0.221 ns to
+-0.249..+0.221 ns, and the second round met the plan.
+
+The close phase of the final stage gives an SRAM input a buf_8 at the
+pin where check_antennas puts its net over 150, scaled to a limit of
+200 (flow/top/macro_antennas.tcl), ahead of the antenna rounds. The
+SRAMs' LEF gives each input a gate area (0.20085 um2 on A_ADDR), which
+check_antennas judges. The strict antenna deck measures the gates in
+the SRAM's layout: on the top of run top-route-13 it gave slot 1's
+A_ADDR[6] gates 241.93, over the 220 that may stand, where
+check_antennas gave the same Metal3 island 186.15 (the net ran 183 um
+on Metal3 from the pin and met its driver only through Metal4). The LEF
+area thus stands about 1.30 times the drawn one, and 150 leaves a
+margin under 220 / 1.30 = 169 for the spread over other inputs, which
+was not measured. The buffer ends the long wire at its own input, which
+both checks judge alike. In run top-route-14 one input of 1,136 stood
+over 150 (the same A_ADDR[6], 186.15), and the next highest stood at
+64.72 in top-route-13.
+
 The figures of the laid-out top are given in the README and in the
 record of the run that built the release.
 
@@ -2283,5 +2314,21 @@ record of the run that built the release.
 ----------------
 
 The spare stage of section 12 runs on release 1.7's final top with its
-rules and targets unchanged. Its clusters, from the run that built the
-release, are listed in the integration notes (section 3.10).
+targets unchanged and one placement rule added. On release 1.7's top
+(run release-9) its first tie route stopped on 3 shorts against the
+covers: the tie nets of c06's nor2_1, under a clock net's Metal3 along
+its pin row, and of c25's a21oi_1 ran Metal2 across the open Y between
+the tied inputs. Inputs that flank an output on Metal1 (A and B of
+nor2_1 and nand2_1, A1, A2 and B1 of a21oi_1; bridged_pins in
+flow/eco/eco_lib.tcl) are bridged: within each reach of section 12.2, a
+cell with bridged inputs takes a site where those pins also keep the
+pin clearance from other nets' Metal3 and the Metal3 ends of Via2 and
+Via3, so that the tie net can rise at the pin and cross the output on
+Metal3, and takes a site with the Metal1 and Metal2 clearance alone only
+where the reach holds no such site. Demanded at every reach, the rule
+left c34's nand2_1 without a site within 150 um. In run release-10, 72
+of the 220 cells with bridged inputs took a site without the Metal3
+room, and no tie route left a marker on a tie net.
+
+Its clusters, from the run that built the release, are listed in the
+integration notes (section 3.10).
