@@ -2330,5 +2330,14 @@ left c34's nand2_1 without a site within 150 um. In run release-10, 72
 of the 220 cells with bridged inputs took a site without the Metal3
 room, and no tie route left a marker on a tie net.
 
+The targets of section 12.5 follow their derivation for the clusters
+that the stage plans on release 1.7's top: 44 clusters, so at most
+1,188 cells added (19 counted spares and at most 8 tie cells each) and
+at most 352 nets rerouted (8 tie nets each). The level's configuration
+first held release 1.5's figures for 37 clusters (999 and 296), and
+the first sign-off of run release-10 failed on 1,112 cells added. Run
+release-10 adds 1,112 cells (836 counted spares and 276 tie cells) and
+276 tie nets.
+
 Its clusters, from the run that built the release, are listed in the
 integration notes (section 3.10).

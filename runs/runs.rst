@@ -956,3 +956,23 @@ means the stage was not reached.
      - 0
      - 
      - release-9.rst
+   * - top-route-14
+     - vsa_top_r17
+     - final stage and GDS at commit b2a58f7 (THREADS=8, release-9's clone): delay buffer ahead of u_part2's stage-2 broadcast gate removed, plan met with guard in round 1, one SRAM input buffered against the strict deck, 0 router violations, 0 antenna nets; final DEF MD5 f90bb4ed
+     - +0.612
+     - 0.000
+     - +0.040
+     - 0
+     - 0
+     - 
+     - release-10.rst
+   * - release-10
+     - vsa_part, vsa_top_r17, vsa_top_r17_spare
+     - release 1.7's final and spare stages rebuilt in release-9's clone (THREADS=8, commits b2a58f7 and 5eb6a3e): partition SIGNOFF PASS, vsa_top_r17 SIGNOFF PASS with its record and every own check passing; spare stage with 0 markers on tie nets (8_spare.def MD5 ac824d8a); SPARE_ROW
+     - +0.612
+     - 0.000
+     - +0.040
+     - 0
+     - 0
+     - 
+     - release-10.rst

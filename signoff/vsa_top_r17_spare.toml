@@ -126,10 +126,13 @@ names  = ["haddr[16]", "haddr[17]", "haddr[18]", "haddr[19]", "haddr[20]", "hadd
           "hburst", "hprot", "hmastlock", "htrans[0]"]
 reason = "AHB-Lite inputs that the register map and the single-transfer slave leave unused"
 
-# Targets of the spare stage (specification, section 12.5)
+# Targets of the spare stage (specification, sections 12.5 and 14.4):
+# 19 counted spares and at most 8 tie cells in each cluster, and at most
+# 8 tie nets, for the 44 clusters that the stage plans on release 1.7's
+# top (37 on release 1.5's gave 999 and 296)
 [[goal]]
 figure = "cells_added"
-max    = 999
+max    = 1188
 
 [[goal]]
 figure = "cells_removed"
@@ -141,4 +144,4 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 296
+max    = 352

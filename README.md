@@ -77,26 +77,33 @@ Where it stands:
   1 ps in run top-route-10, since u_part1's and u_part2's taps could
   not be brought earlier. The stage now moves the clock pins of top
   registers whose pairs lie beyond 0.27 ns to nearby tree nets of their
-  own clock domain (flow/top/port_registers.tcl), the first aim adds no
-  tap stage, and the rounds correct a partition's tap by half its error
-  against 0.015 ns. Runs top-route-11 and top-route-12 stopped 2 and
-  3 ps over; run top-route-13 met the plan on the stage's own
-  extraction with 0.24 ps to spare (runs/top-route-11.rst).
-- Run release-9 (clean clone, eight threads; runs/release-9.rst):
-  `vsa_top_r17` gives SIGNOFF PASS (setup +0.612 ns at slow, hold
-  +0.043 ns at fast, 114.93 mW), and its rows are in runs/signoff.csv.
-  Every own check passes but two: port_clocks finds one register pair
-  over 0.3 ns on the sign-off's extraction (u_part2's bc_data[46] at
-  0.316 ns), and the strict antenna deck finds 2 gate shapes over 220
-  (241.93, inside ring SRAM slot 1's box) and 10 over 200, where the
-  sign-off's antenna check passes. Flat timing passes in both modes
-  (setup +0.612 ns, hold +0.023 ns).
-- The spare stage stopped in its first tie route: two tie nets cross
-  the Metal2 covers of their own spares' open outputs (c06's nor2_1,
-  whose Y bar lies between its A and B pins, and a spare of c25 that
-  the stage had moved toward a cell at the notch). `vsa_top_r17_spare`
-  is not built or signed off, so `make signoff` fails at that level and
-  the hand-off is not made.
+  own clock domain, removes a tree delay buffer that alone drives the
+  clock gate of a domain left outside (flow/top/port_registers.tcl),
+  adds no tap stage in the first aim, and corrects a partition's tap by
+  half its error in the rounds. Its close phase gives an SRAM input a
+  buf_8 at the pin where check_antennas puts the net over 150
+  (flow/top/macro_antennas.tcl), since the strict antenna deck measures
+  the SRAM's gates at about 1/1.30 of the LEF's area. Run top-route-14
+  removed the delay buffer ahead of u_part2's stage-2 broadcast gate,
+  met the plan with its guard in the first round and buffered one SRAM
+  input (specification, section 14.3; runs/release-10.rst).
+- Run release-10 (release-9's clone pulled to commits b2a58f7 and
+  5eb6a3e, eight threads; runs/release-10.rst): the partition's
+  sign-off passes again, and `vsa_top_r17` gives SIGNOFF PASS (setup
+  +0.612 ns at slow, hold +0.040 ns at fast, 114.91 mW), its rows in
+  runs/signoff.csv. Every own check passes on it: port_clocks finds no
+  pair over 0.3 ns (widest 0.280 ns), the strict antenna deck none over
+  220 (8 over 200, at 201.25 and 201.80), flat timing setup +0.612 ns
+  and hold +0.023 ns, and the link reset test passes with its faulty
+  copy failing.
+- Spare stage: in run release-9 two tie nets crossed the Metal2 covers
+  of their own spares' open outputs (a nor2_1's Y between its tied A
+  and B, under a clock net's Metal3). Inputs that flank an output now
+  take a site with Metal3 room over them where the reach holds one
+  (specification, section 14.4). In run release-10 the seven tie route
+  rounds left no marker on a tie net, 72 of the 220 such cells took a
+  site without that room, and the stage's own checks passed.
+SPARE_LEVEL_RESULT
 - `make ci` passed in fresh clones with an empty HOME at commits
   7944391 (THREADS=4) and 9d3b10e (THREADS=8), 6 targets each.
 - Release 1.6 (commit 83eaff7) stays the last release signed off in
@@ -104,8 +111,8 @@ Where it stands:
 
 ![Release 1.7 top, routed](runs/vsa_top_r17_route.png)
 
-The picture is release 1.7's top from the final database of run
-top-route-13 (the database that release-9 signed off), drawn by
+The picture is release 1.7's top with its spare clusters, from the
+spare stage's database of run release-10, drawn by
 scripts/layout_png.py with the partitions as their abstracts.
 
 ### Release 1.6: ECO 2, CLEAR_ON_READ in the metal layers
@@ -517,18 +524,7 @@ they have not been run at later commits.
 
 ## Open items
 
-Release 1.7 is not released (status above): its top gives SIGNOFF
-PASS in run release-9, but the own check port_clocks finds u_part2's
-bc_data[46] pair at 0.316 ns against 0.3 ns, the strict antenna deck
-finds two gate shapes at 241.93 against 220 (no antenna repair like
-ECO 1's has run on release 1.7's top), and the spare stage stops
-in its tie route, so `vsa_top_r17_spare`, `make signoff` and the
-hand-off are open. The final stage met its plan on its own extraction
-by 0.24 ps; the sign-off's extraction puts that pair 16 ps further out,
-so the stage's 20 ps guard for the rounds is too thin to be dropped at
-the close. A tie net that must cross its own spare's open output (a
-nor2_1's Y bar between its two inputs) has no way round the pin cover
-where Metal3 above is taken. Weaknesses of release 1.7's RTL found and not mended: BIN walks
+OPEN_ITEMS_HEAD Weaknesses of release 1.7's RTL found and not mended: BIN walks
 one step in three cycles to its new bin after a width change, which
 takes longer past 32,767, where the reload takes the bin as negative
 (DR-37, no case past 32,767); BIN_WIDTH = 0 is accepted as in release
