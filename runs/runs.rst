@@ -968,7 +968,7 @@ means the stage was not reached.
      - release-10.rst
    * - release-10
      - vsa_part, vsa_top_r17, vsa_top_r17_spare
-     - release 1.7's final and spare stages rebuilt in release-9's clone (THREADS=8, commits b2a58f7 and 5eb6a3e): partition SIGNOFF PASS, vsa_top_r17 SIGNOFF PASS with its record and every own check passing; spare stage with 0 markers on tie nets (8_spare.def MD5 ac824d8a); SPARE_ROW
+     - release 1.7's final and spare stages rebuilt in release-9's clone (THREADS=8, commits b2a58f7 and 5eb6a3e): partition SIGNOFF PASS, vsa_top_r17 SIGNOFF PASS with its record and every own check passing; spare stage with 0 markers on tie nets (8_spare.def MD5 ac824d8a); vsa_top_r17_spare SIGNOFF PASS at commit 6b51b72 with its record (first sign-off failed its goal cells_added against release 1.5's 999), spare check and every own check passing; release bars pass at every level; hand-off made
      - +0.612
      - 0.000
      - +0.040

@@ -70,19 +70,36 @@ vsa_top_r17,bench_cycles_per_frame,2568
 vsa_top_r17,bench_drain_cycles_per_slice,2081
 vsa_top_r17,bench_partition_register_wait_states,8
 vsa_top_r17,bench_top_register_wait_states,1
-vsa_top_r17,cell_area_um2,496021
+vsa_top_r17,cell_area_um2,495977
 vsa_top_r17,core_area_um2,1.04176e+07
 vsa_top_r17,die_area_um2,1.06723e+07
 vsa_top_r17,excepted_endpoints,388
 vsa_top_r17,exceptions,20
-vsa_top_r17,hold_slack_ns,0.042914
+vsa_top_r17,hold_slack_ns,0.040327
 vsa_top_r17,max_delays_ns,8.5
 vsa_top_r17,period_ns,8.5
-vsa_top_r17,power_mw,114.935
-vsa_top_r17,setup_slack_ns,0.612256
+vsa_top_r17,power_mw,114.91
+vsa_top_r17,setup_slack_ns,0.612198
 vsa_top_r17,synth_cells,15701
 vsa_top_r17,timed_endpoints,18863
-vsa_top_r17,wire_length_um,2.77744e+06
+vsa_top_r17,wire_length_um,2.78019e+06
+vsa_top_r17_spare,bench_cycles_per_frame,2568
+vsa_top_r17_spare,bench_drain_cycles_per_slice,2081
+vsa_top_r17_spare,bench_partition_register_wait_states,8
+vsa_top_r17_spare,bench_top_register_wait_states,1
+vsa_top_r17_spare,cell_area_um2,512430
+vsa_top_r17_spare,core_area_um2,1.04176e+07
+vsa_top_r17_spare,die_area_um2,1.06723e+07
+vsa_top_r17_spare,excepted_endpoints,388
+vsa_top_r17_spare,exceptions,20
+vsa_top_r17_spare,hold_slack_ns,0.040328
+vsa_top_r17_spare,max_delays_ns,8.5
+vsa_top_r17_spare,period_ns,8.5
+vsa_top_r17_spare,power_mw,114.919
+vsa_top_r17_spare,setup_slack_ns,0.612233
+vsa_top_r17_spare,synth_cells,15701
+vsa_top_r17_spare,timed_endpoints,18863
+vsa_top_r17_spare,wire_length_um,2.78996e+06
 vsa_top_spare,bench_cycles_per_frame,2568
 vsa_top_spare,bench_drain_cycles_per_slice,2081
 vsa_top_spare,bench_partition_register_wait_states,8

@@ -28,7 +28,7 @@ same run.
 
 ## Status
 
-### Release 1.7: four mends of the top's logic, laid out again (not released)
+### Release 1.7: four mends of the top's logic, laid out again
 
 Release 1.7 mends four faults of release 1.6's top logic (review rows
 DR-33 to DR-36): BIN kept the old grid after a BIN_WIDTH write, the
@@ -103,11 +103,42 @@ Where it stands:
   (specification, section 14.4). In run release-10 the seven tie route
   rounds left no marker on a tie net, 72 of the 220 such cells took a
   site without that room, and the stage's own checks passed.
-SPARE_LEVEL_RESULT
+- `vsa_top_r17_spare` (run release-10): its spare check passes (44
+  clusters, worst reach 198.0 um, 3,092 pins clear, 276 tie cells with
+  at most 8 loads), with both faulty copies failing as required; every
+  own check passes on it (port_clocks 0 of 1,540 pairs over 0.3 ns, flat
+  timing setup +0.612 ns), and the strict antenna deck finds none over
+  220. Its first sign-off failed one goal, cells_added 1,112 against
+  999: the level's configuration held release 1.5's targets for 37
+  clusters, and the stage plans 44 on release 1.7's top. The targets now
+  follow section 12.5's derivation for 44 clusters (1,188 cells, 352
+  nets; commit 6b51b72), and the level was signed off again:
+  SIGNOFF PASS for `vsa_top_r17_spare` (30 checks, setup +0.612 ns,
+  hold +0.040 ns, 114.92 mW), its rows in runs/signoff.csv.
+- Under the release bars (`signoff run --release`, each in a folder of
+  its own) `vsa_part` and `vsa_top_r17` pass (29 and 30 checks);
+  `vsa_top_r17_spare` passes too (31 checks, its record compared).
+- `make handoff` took the top from the spare database (44 files in
+  build/handoff, view check PASS).
 - `make ci` passed in fresh clones with an empty HOME at commits
   7944391 (THREADS=4) and 9d3b10e (THREADS=8), 6 targets each.
-- Release 1.6 (commit 83eaff7) stays the last release signed off in
-  full. The figures below are release 1.6's and earlier.
+- Release 1.6 (commit 83eaff7) is the last release signed off by one
+  untouched `make signoff` in a clean clone. The sections below give
+  release 1.6 and earlier.
+
+Release 1.7 against release 1.6, from the sign-offs of runs release-10
+(`vsa_top_r17_spare`, and the own checks on it) and eco2-2:
+
+| Figure | Release 1.6 (eco2-2) | Release 1.7 (release-10) |
+|---|---|---|
+| setup at slow / hold at fast | +0.208 / +0.0091 ns | +0.612 / +0.0403 ns |
+| flat timing func, setup slow / hold fast (own check) | +0.208 / +0.009 ns | +0.612 / +0.023 ns |
+| port register pairs over 0.3 ns (own check, func slow) | 0 of 1,540 | 0 of 1,540 (widest 0.280 ns) |
+| power at typical / clock network | 113.51 / 9.86 mW | 114.92 / 10.45 mW |
+| IR drop | 0.118% | 0.058% |
+| clock insertion at slow, mean / register skew | 3.33 / 0.874 ns | 3.32 / 1.648 ns |
+| top cell area (with spares) | 444,628 um2 | 512,430 um2 |
+| spare clusters | 37 (754 spares left after ECO 2) | 44 (924 spares, 276 tie cells) |
 
 ![Release 1.7 top, routed](runs/vsa_top_r17_route.png)
 
@@ -524,7 +555,16 @@ they have not been run at later commits.
 
 ## Open items
 
-OPEN_ITEMS_HEAD Weaknesses of release 1.7's RTL found and not mended: BIN walks
+Release 1.7 is signed off level by level in run release-10 (status
+above), but not by one untouched `make signoff` in a clean clone: that
+run reuses run release-9's clone and its stages before the final stage,
+and its steps were started one by one, and the final and spare stages
+were built once. The final stage met its plan with its guard, and the sign-off's extraction put the
+widest port pair at 0.280 ns; the strict deck's margin for SRAM inputs
+(150 against 169) rests on one net's two figures. 72 spares with
+bridged inputs stand where another net's Metal3 runs near those pins,
+so a later change may find their ties harder to cut; no such change has
+been tried. Weaknesses of release 1.7's RTL found and not mended: BIN walks
 one step in three cycles to its new bin after a width change, which
 takes longer past 32,767, where the reload takes the bin as negative
 (DR-37, no case past 32,767); BIN_WIDTH = 0 is accepted as in release
