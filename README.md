@@ -121,8 +121,8 @@ Where it stands:
 - `make handoff` took the top from the spare database (44 files in
   build/handoff, view check PASS).
 - `make ci` passed in fresh clones with an empty HOME at commits
-  7944391 (THREADS=4), 9d3b10e (THREADS=8) and b2a58f7 (THREADS=4),
-  6 targets each.
+  7944391 (THREADS=4), 9d3b10e (THREADS=8), b2a58f7 (THREADS=4) and
+  272be20 (THREADS=8), 6 targets each.
 - Release 1.6 (commit 83eaff7) is the last release signed off by one
   untouched `make signoff` in a clean clone. The sections below give
   release 1.6 and earlier.
