@@ -472,8 +472,7 @@ number 0.
 There are 12 chains. Chains 0 to 7 are the partition chains (section
 2.7), chains 8 to 10 the top's clk registers and chain 11 its fl_clk
 registers. In release 1.7 chains 8 to 10 hold 1,140, 1,140 and 1,141
-flops and chain 11 holds 565 (placement runs top-place-16 and
-top-place-17; the routed top has not been built yet). The stitch orders the
+flops and chain 11 holds 565 (run release-10). The stitch orders the
 registers by place, so the order differs from release 1.6's. The chains
 shift at 25 MHz.
 

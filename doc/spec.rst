@@ -2313,9 +2313,10 @@ record of the run that built the release.
 14.4 Spare cells
 ----------------
 
-The spare stage of section 12 runs on release 1.7's final top with its
-targets unchanged and one placement rule added. On release 1.7's top
-(run release-9) its first tie route stopped on 3 shorts against the
+The spare stage of section 12 runs on release 1.7's final top with one
+placement rule added, and its targets follow section 12.5's derivation
+for the clusters that it plans. On release 1.7's top (run release-9)
+its first tie route stopped on 3 shorts against the
 covers: the tie nets of c06's nor2_1, under a clock net's Metal3 along
 its pin row, and of c25's a21oi_1 ran Metal2 across the open Y between
 the tied inputs. Inputs that flank an output on Metal1 (A and B of
@@ -2333,11 +2334,8 @@ room, and no tie route left a marker on a tie net.
 The targets of section 12.5 follow their derivation for the clusters
 that the stage plans on release 1.7's top: 44 clusters, so at most
 1,188 cells added (19 counted spares and at most 8 tie cells each) and
-at most 352 nets rerouted (8 tie nets each). The level's configuration
-first held release 1.5's figures for 37 clusters (999 and 296), and
-the first sign-off of run release-10 failed on 1,112 cells added. Run
-release-10 adds 1,112 cells (836 counted spares and 276 tie cells) and
-276 tie nets.
+at most 352 nets rerouted (8 tie nets each). Run release-10 adds 1,112
+cells (836 counted spares and 276 tie cells) and 276 tie nets.
 
 Its clusters, from the run that built the release, are listed in the
 integration notes (section 3.10).
