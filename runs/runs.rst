@@ -976,3 +976,13 @@ means the stage was not reached.
      - 0
      - 
      - release-10.rst
+   * - release-11
+     - vsa_part, vsa_top_r17, vsa_top_r17_spare
+     - release 1.7: one untouched make signoff at commit 13a3434 in a fresh clone with an empty build folder (THREADS=8), exit 0 after 193 minutes; final DEFs as release-10 (partition 83b74f99, top f90bb4ed, spare ac824d8a); SIGNOFF PASS at every level with every own check passing, release bars pass at every level; hand-off made
+     - +0.612
+     - 0.000
+     - +0.040
+     - 0
+     - 0
+     - 512,430 (top cells with spares)
+     - release-11.rst

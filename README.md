@@ -53,84 +53,69 @@ they are. The levels `vsa_top`, `vsa_top_eco1`, `vsa_top_spare` and
 or `make ci`; their scripts and patches stay in the tree and run at
 commit 83eaff7, which builds and signs off release 1.6.
 
-Where it stands:
+**Release 1.7 is signed off at every level from one clean `make
+signoff`**: run release-11 (runs/release-11.rst), one untouched `make
+signoff THREADS=8` at commit 13a3434 in a fresh clone with an empty
+build folder. It rebuilt the partition (final DEF MD5 83b74f99, as
+part-route-6), release 1.7's top (final DEF MD5 f90bb4ed) and its spare
+level (MD5 ac824d8a), the same final DEFs as run release-10, so two
+builds of each stage agree byte for byte. It gave SIGNOFF PASS for
+`vsa_part` (29 checks), `vsa_top_r17` (30) and `vsa_top_r17_spare`
+(31), the tops' records of run release-10 holding on this build, with
+every own check passing on both tops, the strict antenna deck on both,
+the link reset test with its faulty copy failing, and the spare check
+with both faulty copies failing. It ended with exit 0 after 193
+minutes. Each level then passed under the release bars in a folder of
+its own (29, 30 and 31 checks, each record compared), and `make handoff` took the top from the spare
+database (44 files in build/handoff, view check PASS).
+
+The release in figures, from run release-11 unless another run is
+named:
 
 - Tests: the encoder, geom_write and stalls runs with release 1.7's
   cases fail on release 1.6's RTL (21, 2 and 1 bench errors) and pass
   on release 1.7's (run r17-tests-1). The link reset test passes on
   release 1.7's intake (32 trials, no write-pointer bit moves in the
   window) and fails on release 1.6's (8 errors, run r17-tests-2). An
-  encoder case with BIN_WIDTH = 20 was added for a mutant of the
-  reload's width bit 4 that a trial sign-off left alive; it fails on
-  that mutant and passes on release 1.7's RTL (run r17-tests-3).
-- Partition: rebuilt twice in clean clones at eight threads to its
-  released final DEF (MD5 83b74f99, as part-route-6), with its sign-off
-  passing both times.
-- Top placement: -2.51 ns at first, on the register read to the
-  encoder's output copies (run top-place-13). Placement now ends with a
-  repair that holds data nets to 0.75 ns of slew, and reads +0.033 ns on
-  the final partition views (run top-place-17; runs/top-place-13.rst).
-- Top clock tree and route: the ring SRAM pairs stand 90.72 um apart
-  instead of 30.24 um (commit 3dcecbc): the global route has no
-  overflow and the route no violation (run top-route-10).
-- Final stage: its clock plan missed port_clocks' 0.30 ns by 12 and
-  1 ps in run top-route-10, since u_part1's and u_part2's taps could
-  not be brought earlier. The stage now moves the clock pins of top
-  registers whose pairs lie beyond 0.27 ns to nearby tree nets of their
-  own clock domain, removes a tree delay buffer that alone drives the
-  clock gate of a domain left outside (flow/top/port_registers.tcl),
-  adds no tap stage in the first aim, and corrects a partition's tap by
-  half its error in the rounds. Its close phase gives an SRAM input a
-  buf_8 at the pin where check_antennas puts the net over 150
-  (flow/top/macro_antennas.tcl), since the strict antenna deck measures
-  the SRAM's gates at about 1/1.30 of the LEF's area. Run top-route-14
-  removed the delay buffer ahead of u_part2's stage-2 broadcast gate,
-  met the plan with its guard in the first round and buffered one SRAM
-  input (specification, section 14.3; runs/release-10.rst).
-- Run release-10 (release-9's clone pulled to commits b2a58f7 and
-  5eb6a3e, eight threads; runs/release-10.rst): the partition's
-  sign-off passes again, and `vsa_top_r17` gives SIGNOFF PASS (setup
-  +0.612 ns at slow, hold +0.040 ns at fast, 114.91 mW), its rows in
-  runs/signoff.csv. Every own check passes on it: port_clocks finds no
-  pair over 0.3 ns (widest 0.280 ns), the strict antenna deck none over
-  220 (8 over 200, at 201.25 and 201.80), flat timing setup +0.612 ns
-  and hold +0.023 ns, and the link reset test passes with its faulty
-  copy failing.
-- Spare stage: in run release-9 two tie nets crossed the Metal2 covers
-  of their own spares' open outputs (a nor2_1's Y between its tied A
-  and B, under a clock net's Metal3). Inputs that flank an output now
-  take a site with Metal3 room over them where the reach holds one
-  (specification, section 14.4). In run release-10 the seven tie route
-  rounds left no marker on a tie net, 72 of the 220 such cells took a
-  site without that room, and the stage's own checks passed.
-- `vsa_top_r17_spare` (run release-10): its spare check passes (44
-  clusters, worst reach 198.0 um, 3,092 pins clear, 276 tie cells with
-  at most 8 loads), with both faulty copies failing as required; every
-  own check passes on it (port_clocks 0 of 1,540 pairs over 0.3 ns, flat
-  timing setup +0.612 ns), and the strict antenna deck finds none over
-  220. Its first sign-off failed one goal, cells_added 1,112 against
-  999: the level's configuration held release 1.5's targets for 37
-  clusters, and the stage plans 44 on release 1.7's top. The targets now
-  follow section 12.5's derivation for 44 clusters (1,188 cells, 352
-  nets; commit 6b51b72), and the level was signed off again:
-  SIGNOFF PASS for `vsa_top_r17_spare` (30 checks, setup +0.612 ns,
-  hold +0.040 ns, 114.92 mW), its rows in runs/signoff.csv.
-- Under the release bars (`signoff run --release`, each in a folder of
-  its own) `vsa_part` and `vsa_top_r17` pass (29 and 30 checks);
-  `vsa_top_r17_spare` passes too (31 checks, its record compared).
-- `make handoff` took the top from the spare database (44 files in
-  build/handoff, view check PASS).
+  encoder case with BIN_WIDTH = 20 fails on a mutant of the reload's
+  width bit 4 and passes on release 1.7's RTL (run r17-tests-3).
+- Top placement ends with a repair that holds data nets to 0.75 ns of
+  slew, for the register read to the encoder's output copies east of
+  the ring SRAMs (specification, section 14.3). The ring SRAM pairs
+  stand 90.72 um apart; the global route has no overflow and the route
+  no violation.
+- Final stage: top registers whose pairs with a partition lie beyond
+  0.27 ns move their clock pin to a nearby tree net of their own
+  domain, a tree delay buffer that alone drives the clock gate of a
+  domain left outside is removed (flow/top/port_registers.tcl), and an
+  SRAM input that check_antennas puts over 150 gets a buf_8 at its pin
+  (flow/top/macro_antennas.tcl). In this run the stage removed the delay
+  buffer ahead of u_part2's stage-2 broadcast gate, met the plan with
+  its guard in the first round, buffered one SRAM input of 1,136, and
+  left 0 router violations.
+- `vsa_top_r17`: setup +0.612 ns at slow, hold +0.040 ns at fast,
+  114.91 mW. port_clocks finds no pair over 0.3 ns (widest 0.280 ns),
+  the strict antenna deck none over 220 (8 over 200, at 201.25 and
+  201.80), and flat timing gives setup +0.612 ns and hold +0.023 ns.
+- Spare stage: 44 clusters of 21 cells (924 spares, 276 tie cells), worst
+  reach 198.0 um, 3,092 signal pins clear. Inputs that flank an output
+  on Metal1 take a site with Metal3 room over them where the reach holds
+  one (specification, section 14.4): 72 of the 220 such cells took a
+  site without it, and the seven tie route rounds left no marker on a
+  tie net. The stage adds 1,112 cells and reroutes 276 nets against
+  targets of 1,188 and 352 (section 12.5's derivation for 44 clusters).
+- `vsa_top_r17_spare`: setup +0.612 ns at slow, hold +0.040 ns at fast,
+  114.92 mW, 512,430 um2 of cells; every own check passes on it
+  (port_clocks 0 of 1,540 pairs over 0.3 ns), and the strict antenna
+  deck finds none over 220.
 - `make ci` passed in fresh clones with an empty HOME at commits
-  7944391 (THREADS=4), 9d3b10e (THREADS=8), b2a58f7 (THREADS=4) and
-  272be20 (THREADS=8), 6 targets each.
-- Release 1.6 (commit 83eaff7) is the last release signed off by one
-  untouched `make signoff` in a clean clone. The sections below give
-  release 1.6 and earlier.
+  b2a58f7 (THREADS=4), 272be20 and 13a3434 (THREADS=8), 6 targets
+  each.
 
-Release 1.7 against release 1.6, from the sign-offs of runs release-10
+Release 1.7 against release 1.6, from the sign-offs of runs release-11
 (`vsa_top_r17_spare`, and the own checks on it) and eco2-2:
 
-| Figure | Release 1.6 (eco2-2) | Release 1.7 (release-10) |
+| Figure | Release 1.6 (eco2-2) | Release 1.7 (release-11) |
 |---|---|---|
 | setup at slow / hold at fast | +0.208 / +0.0091 ns | +0.612 / +0.0403 ns |
 | flat timing func, setup slow / hold fast (own check) | +0.208 / +0.009 ns | +0.612 / +0.023 ns |
@@ -144,8 +129,9 @@ Release 1.7 against release 1.6, from the sign-offs of runs release-10
 ![Release 1.7 top, routed](runs/vsa_top_r17_route.png)
 
 The picture is release 1.7's top with its spare clusters, from the
-spare stage's database of run release-10, drawn by
-scripts/layout_png.py with the partitions as their abstracts.
+spare stage's database of run release-10, whose final DEF run
+release-11 repeats, drawn by scripts/layout_png.py with the partitions
+as their abstracts.
 
 ### Release 1.6: ECO 2, CLEAR_ON_READ in the metal layers
 
@@ -443,46 +429,6 @@ since run release-4.
 The flow times every corner as the sign-off does, with its capacitance
 factors and the flow platform's standard-cell Liberty (flow/common.tcl).
 
-The RTL is frozen at commit 803fee4, and the die outline with it:
-3,336.00 x 3,199.14 um with a notch of 1,334.40 x 1,599.36 um, 8.54 mm2.
-
-## Targets and results
-
-The table gives each target of the specification against what was
-measured in release 1.3 (run release-5, commit 4d29c75) unless another
-run is named. Release 1.4 changes only the top's figures listed in the
-status above. The partition of release-5 is the build of run
-part-route-6 (the same final DEF).
-
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Core clock, partition | 8.5 ns | setup +0.574 ns at slow, hold +0.023 ns at fast; SIGNOFF PASS, also under the release bars | release-5 (same DEF as part-route-6) |
-| Core clock, top | 8.5 ns | setup +0.413 ns at slow, hold +0.0096 ns at fast; SIGNOFF PASS, also under the release bars | release-5 |
-| Flat timing, both levels | met | func: setup +0.380 ns slow, hold +0.010 ns fast; shift: setup +5.266 ns slow, hold +0.010 ns fast; every loaded driver annotated | release-5 |
-| Port slack, four placements | non-negative | 800 pins, 788 with paths, none negative at slow and fast in both modes | release-5 |
-| Port budgets | one rebudget from a flat run | made once from flat-timing-2, second set in the specification (section 9); the partition built twice under it (part-route-5, part-route-6) | rebudget-1 |
-| Clock plan | port-path registers within 300 ps | none of 1,540 (func) and 1,536 (shift) port paths over 300 ps; widest 0.277 ns at slow (u_part1 st_ready), 0.246 ns at fast; top register skew 0.878 ns at slow | release-5 |
-| SRAM clock lead | 0.3 to 0.5 ns at slow | partition: frame store 0.417 and 0.364, banks 0.410 and 0.432; ring 0.416, 0.414, 0.420 and 0.419 | own clock check, release-5 |
-| Clock-pin slew | at most 150 ps at typical | partition 117.9 ps, top 57.8 ps | sign-off, release-5 |
-| Clock-path slew, top | at most 0.23 ns at every tree pin (section 4.5) | 0.187 ns slow, 0.128 ns typical, 0.100 ns fast, both modes, 5,400 pins | own check, release-5 |
-| Clock gates, top | inside their sinks' box, within 64.26 um of their centroid (section 4.4) | 0.4 to 20.1 um after placement, 1.1 to 62.7 um in the final database | floorplan check and gate_distances.tcl, release-5 |
-| Frame rate | at most 2,600 cycles per frame | 2,568 | sign-off bench, release-5 |
-| Partition size | 10,530 cells synthesized (specification section 1.3) | 10,530 synthesized, 14,521 placed | release-5, sign-off |
-| Top size | 13,428 cells of its own | 13,428 synthesized, 19,463 placed, 430,401 um2 | release-5, sign-off |
-| SRAMs | 20 | 20 | netlists |
-| Partition utilization | 53% (52.5 to 53.5%) | 53.13% | own check, release-5 |
-| Channels between partitions | at most 40 um | 39.84 um | own check, release-5 |
-| Routing, both levels | no violation | 0 router violations, DRC and LVS clean at both levels, 0 antenna nets | release-5 |
-| Electrical | Liberty's and the SDC's limits | clean at both levels | sign-off, release-5 |
-| IR drop | 1.0% (partition), 2.0% (top) of the 3% | 0.030%, 0.118% | sign-off, release-5 |
-| Power | reported | partition 22.49 mW, top 113.47 mW (clock network 9.83 mW) | sign-off, release-5 |
-| Bench | every run passes | all runs pass in both levels' sign-off runs | sign-off, release-5 |
-| Mutants | 26 of 30 and 14 of 20 | partition 29 of 30 and 20 of 20; top 30 of 30 and 18 of 20 | sign-off, release-5 |
-| Coverage | 90% lines and branches | partition 100% and 100%; top 99.5% and 99.0% | sign-off, release-5 |
-| Slice drain | at most 2,097 cycles with vo_ready at 1 | 2,081 | sign-off bench, release-5 |
-| Scan | every chain shifts | 2 partition and 12 top chains shift | own check, release-5 |
-| TopMetal2 spacing | the specification's rule | pass | own check, release-5 |
-
 Release 1.3 against release 1.2 (run release-3) and against its first
 build (run release-4):
 
@@ -498,6 +444,48 @@ build (run release-4):
 | Final stage: incremental route overflow, nets rerouted round it | 5 gcells, 12,687 nets | 0, none | 0, none |
 | Top setup / hold at sign-off | +0.875 / +0.011 ns | -0.039 / +0.012 ns | +0.413 / +0.0096 ns |
 | Widest port register pair at slow, flat | 0.267 ns | 0.313 ns | 0.277 ns |
+
+The RTL is frozen at commit 803fee4, and the die outline with it:
+3,336.00 x 3,199.14 um with a notch of 1,334.40 x 1,599.36 um, 8.54 mm2.
+
+## Targets and results
+
+The table gives each target of the specification against what release
+1.7 measures in run release-11 (commit 13a3434), whose partition is the
+build of run part-route-6 (the same final DEF) and whose top is
+`vsa_top_r17` and, where named, its spare level `vsa_top_r17_spare`.
+The sections on releases 1.3 to 1.6 give the earlier releases' figures.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Core clock, partition | 8.5 ns | setup +0.574 ns at slow, hold +0.023 ns at fast; SIGNOFF PASS, also under the release bars | release-11 (same DEF as part-route-6) |
+| Core clock, top | 8.5 ns | setup +0.612 ns at slow, hold +0.0403 ns at fast, at both top levels; SIGNOFF PASS, also under the release bars | release-11 |
+| Flat timing, both levels | met | func: setup +0.612 ns slow, hold +0.023 ns fast; shift: setup +5.275 ns slow, hold +0.023 ns fast; every loaded driver annotated | own check, release-11 |
+| Port slack, four placements | non-negative | 800 pins, 788 with paths (784 in shift), none negative at slow and fast in both modes | own check, release-11 |
+| Port budgets | one rebudget from a flat run | made once from flat-timing-2, second set in the specification (section 9); the partition built twice under it (part-route-5, part-route-6) | rebudget-1 |
+| Clock plan | port-path registers within 300 ps | none of 1,540 (func) and 1,536 (shift) port paths over 300 ps; widest 0.280 ns at slow (u_part3 st_ready), 0.232 ns at fast (u_part1 st_ready); top register skew 1.648 ns at slow | own check, release-11 |
+| SRAM clock lead | 0.3 to 0.5 ns at slow | partition: frame store 0.417 and 0.364, banks 0.410 and 0.432; ring slots 0 to 3: 0.447, 0.439, 0.360 and 0.399 | own clock check, release-11 |
+| Clock-pin slew | at most 150 ps at typical | partition 117.9 ps, top 62.6 ps | sign-off, release-11 |
+| Clock-path slew, top | at most 0.23 ns at every tree pin (section 4.5) | 0.191 ns slow, 0.143 ns typical, 0.116 ns fast, both modes, 5,540 pins | own check, release-11 |
+| Clock gates, top | inside their sinks' box, within 64.26 um of their centroid (section 4.4) | 37 gates, farthest 16.2 um after placement and 52.4 um in the final database | floorplan check, release-11 |
+| Frame rate | at most 2,600 cycles per frame | 2,568 | sign-off bench, release-11 |
+| Partition size | 10,530 cells synthesized (specification section 1.3) | 10,530 synthesized, 14,521 placed | sign-off, release-11 |
+| Top size | 13,428 cells of its own (section 1.3), 15,701 with release 1.7's changes (section 14.2) | 15,701 synthesized, 23,610 placed, 495,977 um2; with the spares 24,810 placed, 512,430 um2 | sign-off, release-11 |
+| SRAMs | 20 | 20 | netlists |
+| Partition utilization | 53% (52.5 to 53.5%) | 53.13% | own check, release-11 |
+| Channels between partitions | at most 40 um | 39.84 um | own check, release-11 |
+| Routing, every level | no violation | 0 router violations; DRC, LVS and antenna checks pass at every level | sign-off, release-11 |
+| Antenna, strict deck | no gate over 220 | 8 gate shapes over 200 (201.25 and 201.80), none over 220, on both tops | own check, release-11 |
+| Electrical | Liberty's and the SDC's limits | clean at every level | sign-off, release-11 |
+| IR drop | 1.0% (partition), 2.0% (top) of the 3% | 0.030%, 0.058% | sign-off, release-11 |
+| Power | reported | partition 22.49 mW, top 114.91 mW (clock network 10.45 mW), 114.92 mW with the spares | sign-off, release-11 |
+| Bench | every run passes | all runs pass in each level's sign-off run | sign-off, release-11 |
+| Mutants | 26 of 30 and 14 of 20 | partition 29 of 30 and 20 of 20; top 30 of 30 and 19 of 20 | sign-off, release-11 |
+| Coverage | 90% lines and branches | partition 100% and 100%; top 99.7% and 99.3% | sign-off, release-11 |
+| Slice drain | at most 2,097 cycles with vo_ready at 1 | 2,081 | sign-off bench, release-11 |
+| Scan | every chain shifts | 2 partition and 12 top chains shift; chains 8 to 11 hold 1,140, 1,140, 1,141 and 565 flops | own check, release-11 |
+| TopMetal2 spacing | the specification's rule | pass | own check, release-11 |
+| Spare cells (section 12.5, for 44 clusters) | at most 1,188 cells added and 352 nets rerouted; every logic cell within 200 um of a complete cluster | 1,112 cells (836 spares, 276 tie cells) and 276 nets; worst reach 198.0 um | sign-off and spare check, release-11 |
 
 ## Building
 
@@ -556,21 +544,19 @@ they have not been run at later commits.
 
 ## Open items
 
-Release 1.7 is signed off level by level in run release-10 (status
-above), but not by one untouched `make signoff` in a clean clone: that
-run reuses run release-9's clone and its stages before the final stage,
-and its steps were started one by one, and the final and spare stages
-were built once. The final stage met its plan with its guard, and the sign-off's extraction put the
-widest port pair at 0.280 ns; the strict deck's margin for SRAM inputs
-(150 against 169) rests on one net's two figures. 72 spares with
-bridged inputs stand where another net's Metal3 runs near those pins,
-so a later change may find their ties harder to cut; no such change has
-been tried. Weaknesses of release 1.7's RTL found and not mended: BIN walks
-one step in three cycles to its new bin after a width change, which
-takes longer past 32,767, where the reload takes the bin as negative
-(DR-37, no case past 32,767); BIN_WIDTH = 0 is accepted as in release
-1.3 (DR-40, not covered); no test emulates the read side's race under
-rst_n (DR-36).
+In release 1.7 the final stage met its clock plan with its guard, and
+the sign-off's extraction puts the widest port pair at 0.280 ns against
+0.3 ns. The strict deck's margin for SRAM inputs (150 against 169)
+rests on one net's two figures. 72 spares with bridged inputs stand
+where another net's Metal3 runs near those pins, so a later change may
+find their ties harder to cut; no such change has been tried. The top's
+register skew at slow is 1.648 ns (0.874 ns in release 1.6); every own
+check and the sign-off pass with it, and nothing aims at it. Weaknesses
+of release 1.7's RTL found and not mended: BIN walks one step in three
+cycles to its new bin after a width change, which takes longer past
+32,767, where the reload takes the bin as negative (DR-37, no case past
+32,767); BIN_WIDTH = 0 is accepted as in release 1.3 (DR-40, not
+covered); no test emulates the read side's race under rst_n (DR-36).
 
 What is not met stands in `signoff/pending` with its figure:
 
